@@ -1,0 +1,453 @@
+========================
+Vaduz-HIST specification
+========================
+
+Vaduz-HIST is the range-prior histogram engine of the lidar receiver. It bins the photon returns of a 64-pixel SPAD column into one histogram per pixel. Two TDC lanes deliver up to one event each per lane cycle at 100 MHz. The core runs at 120 MHz, maps each timestamp to one of the pixel's 128 bin slots and increments a 16-bit saturating bin in one of eight two-port SRAM banks. When a frame (one angular step of the mirror) ends, the core streams every pixel's bins to the point-cloud DSP, finds the peaks, writes the next frame's fine windows and clears the bins.
+
+Returns move little from one frame to the next, so each pixel keeps 64 fine slots around last frame's peaks and 64 coarse bins over the whole range. The fine slots are shared by up to two windows of 16 to 48 bins of 312.5 ps (the timestamp unit). A coarse bin is 64 timestamp units wide, and the 64 coarse bins cover the 1.28 us range.
+
+The block is one flat level, ``vaduz_hist``, in IHP SG13G2 with eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros. The size parameter is ``PIXELS``, planned at 64 and allowed from 48 to 80 in steps of 8 after trial synthesis. ``BANKS`` is ``PIXELS``/8, and each bank holds eight pixels. Lane A carries pixels 0 to ``PIXELS``/2-1 and lane B the rest. Each lane sends a local pixel index, and lane B's global pixel is its local index plus ``PIXELS``/2.
+
+Ports, the lane word, the ring register map and the stream format are given in *Vaduz-HIST interface*. Area, timing and clock figures below are the plan's estimates until trial synthesis and layout replace them with measured ones.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ``vh_lane_capture`` (x2)
+     - lane
+     - 21 capture flops at the pins, parity and format checks, lane error counters
+   * - ``vh_link_checker`` (x2)
+     - lane
+     - walking-victim link test on all 21 bits, sticky flag per bit
+   * - ``vh_lane_fifo`` (x2)
+     - lane, core
+     - 16 x 19-bit asynchronous FIFO in flops, Gray pointers, flushed by either side's reset
+   * - ``vh_window_table``
+     - core
+     - one 32-bit entry per pixel in flops, two registered read ports, one write port
+   * - ``vh_dispatch``
+     - core
+     - slot map per lane, bank steering, a 4-entry conflict queue per bank (``vh_bank_queue``)
+   * - ``vh_bank`` (x ``BANKS``)
+     - core
+     - read issue, registered read, forward, increment and write, readout read and clear
+   * - ``vh_bank_sram`` (x ``BANKS``)
+     - core
+     - SRAM wrapper with BIST pins tied off, ``*_DLY`` tied high and ``*_BM`` all ones
+   * - ``vh_frame_ctrl``
+     - core
+     - lane states, shot markers, frame close, in-flight count, readout start, clear sweep, ``readout_busy``
+   * - ``vh_readout``
+     - core
+     - pixel sequencer, gather pipeline, peak finder, window writer, descriptor
+   * - ``vh_stream_out``
+     - core
+     - AXI4-Stream output stage with a 16-beat skid buffer that returns credits to the readout
+   * - ``vh_ring``
+     - ring
+     - 200-bit ring segment, configuration shadow, status snapshot
+   * - ``vh_cdc_*``, ``vh_sync2``, ``vh_reset_sync``, ``vh_clock_gate``
+     -
+     - wrappers of crossings, synchronizers, reset synchronizers and clock gates (``sg13g2_slgcp_1``)
+
+Lane words and frames
+=====================
+
+Word checks
+-----------
+
+The capture stage sorts every word it captures. A word with valid low is idle and ignored. A valid word with bad parity is dropped and counted in ``parity_errors``. A valid event word (marker bit low) whose pixel field is ``PIXELS``/2 or more is dropped and counted in ``format_errors``. The pixel field of a shot marker is not checked. Every other valid word is written into the FIFO as {marker, timestamp[11:0], pixel[5:0]}, or dropped and counted in ``overflow_drops`` when the FIFO is full.
+
+Nothing is written and nothing is counted while the lane's copy of its ``link_test`` bit is set, or while either side of the FIFO is in reset. The core side counts as in reset until its clear sweep has ended. The lane counters are 8 bits wide, saturate, and are cleared only by the lane's own reset.
+
+Shot markers
+------------
+
+A valid word with the marker bit set closes one laser shot. The TDC sends it after the last return of that shot, once the range has closed, so the marker updates no bin. Its timestamp field carries the shot's index within the frame, from 0 to ``shots_per_frame``-1 (a setting of 0 acts as 1). Both TDC halves see every shot, so each lane carries every marker.
+
+Lane states
+-----------
+
+Frame control keeps one state per lane on the core side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - State
+     - Entered when
+     - Popping
+   * - OFF
+     - the lane is not enabled in the active settings, the core's copy of its ``link_test`` is set, or the lane is in reset as seen by the core
+     - popped and discarded whenever the lane side is out of reset, so the FIFO never keeps stale words
+   * - RESYNC
+     - the lane leaves OFF, and every enabled lane when the clear sweep ends
+     - popped and discarded; a closing marker (index ``shots_per_frame``-1) moves the lane to CLOSED
+   * - OPEN
+     - a CLOSED lane at the end of a readout
+     - events go to dispatch, markers follow the rules below
+   * - CLOSED
+     - a marker closes the lane, or ``close_wait`` expires
+     - not popped, because the next words belong to the next frame
+
+In OPEN each lane keeps the index L of the last marker it popped in this frame. The expected index e is 0 when no marker has been seen, else L+1. A marker with index i is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Marker
+     - Action
+     - ``framing_errors``
+   * - i = ``shots_per_frame``-1 and i >= e
+     - popped, lane CLOSED
+     - +1 if i > e
+   * - i >= e, not closing
+     - popped, L = i
+     - +1 if i > e
+   * - i < e
+     - not popped, lane CLOSED (the closing marker was lost, and this marker is the next frame's)
+     - +1
+
+Frame states
+------------
+
+The frame runs through RUN, CLOSING, DRAIN and READOUT.
+
+* RUN moves to CLOSING when a lane enters CLOSED by a marker, from OPEN or from RESYNC. The timer is loaded with ``close_wait`` core cycles.
+* CLOSING moves to DRAIN when no lane is OPEN. If the timer expires first, the frame moves to DRAIN anyway, ``short_frames`` counts, and the lanes still OPEN become CLOSED without popping.
+* Entering DRAIN is the frame close. ``readout_busy`` rises, and every lane's last-seen index is cleared, after a timeout as well.
+* DRAIN moves to READOUT when the in-flight count is zero. The count covers events popped and not yet written to a bank.
+* READOUT ends when the last beat has been accepted. The active settings are then taken from the core's copy of the configuration, CLOSED lanes become OPEN, ``frame_seq`` steps (4 bits) and ``readout_busy`` falls.
+
+An OFF or RESYNC lane never counts as closed. It neither starts CLOSING nor holds it, so a frame closes only when an enabled lane has closed on a marker. RESYNC lanes keep popping through DRAIN and READOUT and may reach CLOSED there. While no lane is enabled in the active settings, the active settings follow the core's copy every cycle, so a lane can be enabled without a readout.
+
+The active settings are every core field of the configuration except the two ``link_test`` bits: the lane enables, ``wcfg0``, ``wcfg1``, ``shots_per_frame``, ``close_wait``, ``track_min`` and ``acquire_min``. They are taken from the core's copy when a readout ends, when the clear sweep ends, and every cycle while no lane is enabled. The ``link_test`` bits act as soon as each copy changes.
+
+Slots and banks
+===============
+
+Window k covers the timestamps [start_k, start_k + 16 wcode_k), where wcode 0 means the window is off. With W0 = 16 wcode0 and W1 = 16 wcode1, the slot of timestamp ts is:
+
+* ts - start0 when ts lies in window 0,
+* W0 + ts - start1 when it lies in window 1 and not in window 0,
+* 64 + ts[11:6] otherwise.
+
+Every event updates exactly one bin, so a coarse bin counts only the returns outside both windows. Fine slots from W0+W1 to 63 are unused and stay zero. The readout writes wcode0 = ``wcfg0`` and wcode1 = min(``wcfg1``, 4 - ``wcfg0``), so wcode0 + wcode1 never exceeds 4 and the fine slots never reach the coarse ones.
+
+Global pixel p lives in bank p mod ``BANKS`` at row p div ``BANKS`` (0 to 7). The word address is {row[2:0], slot[6:1]}, and slot[0] selects bits 15:0 (0) or 31:16 (1). For example, pixel 37 with eight banks is bank 5, row 4, and its slot 70 is bits 15:0 of word 291. Port A only reads and port B only writes whole words.
+
+Update pipeline
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Cycle
+     - Stage
+     - Work
+   * - L0
+     - capture
+     - pins into the capture flops (lane clock)
+   * - L1
+     - FIFO write
+     - entry written, write pointer Gray code registered
+   * - X1, X2
+     - synchronizer
+     - Gray pointer into the core domain
+   * - X3, X4
+     - receiver
+     - two more flops on the pointer
+   * - C3
+     - FIFO read
+     - entry registered out of the FIFO
+   * - C4
+     - window read
+     - pixel's table entry registered, both lanes
+   * - C5
+     - slot map
+     - compares and subtraction, bank, address and half registered
+   * - C6
+     - bank queue
+     - event enters its bank's queue, which is bypassed when empty
+   * - C7
+     - R
+     - ``A_ADDR`` sampled by the SRAM
+   * - C8
+     - D
+     - ``A_DOUT`` registered beside the macro pins, forward address compares registered
+   * - C9
+     - U
+     - forward select, saturating increment, half merge, port B write at the end of the cycle
+
+The receiver flops follow the pointer's synchronizer and not the reset's, so a lane reset closes the read side before the cleared pointer arrives. The same two flops follow the configuration update toggle (see Crossings).
+
+Each queue holds four entries and takes up to two events and issues one per cycle. When an event's queue lacks room, dispatch holds C3 to C5 and the pops of both lanes together. The two lanes never address the same word, because ``PIXELS``/2 is four times ``BANKS``. Lane A's pixels lie in rows 0 to 3 and lane B's in rows 4 to 7.
+
+An event read at edge t writes at edge t+2. The next two events to the same word read stale data, and the second reads during the write, which the macro leaves undefined. U therefore takes the word from the two previous writes when their addresses match, the newer first (WD1, WA1 newer, WD2, WA2 older), and from ``A_DOUT`` otherwise. The address compares are made in D, so U holds only a 3:1 word mux, the increment and the half merge. A bin stops at 0xFFFF.
+
+Readout
+=======
+
+Pixels go out in order 0 to ``PIXELS``-1. Pixel p comes from bank p mod ``BANKS``, so successive pixels read different banks and overlap without a gap. Each pixel gives 65 beats, a descriptor followed by its 64 words. The descriptor carries the windows the frame was binned with, which is the table entry before the readout rewrites it. Port B writes zero to each word two cycles after it is read, and the pixel's new table entry is written after its last beat. The beat and descriptor layouts are in *Vaduz-HIST interface*, section Stream.
+
+The gather from a bank's ``A_DOUT`` registers to the stream pins runs up to about 3.4 mm (bank 0 to the north-east corner). It has a register stage at each channel mouth and about every 800 um after, four or five in all. The readout issues a read only against a credit, and the output stage returns one credit for every beat that leaves. Its 16-beat skid buffer covers the round trip of about 14 beats, so ``m_axis_tready`` never reaches the sequencer within a cycle.
+
+The readout borrows the window table's read port A, which is free because no event is in flight during a readout. After a core reset the table holds no windows.
+
+Peak finder
+-----------
+
+The peak finder sees every bin of the pixel as it passes. Ties always go to the lower slot.
+
+* F0 is the highest bin in slots [0, W0) of the current entry and o0 its slot (none when W0 = 0).
+* F1 is the highest bin in slots [W0, W0+W1) and o1 its slot less W0 (none when W1 = 0).
+* C1 and C2 are the two highest coarse bins (slots 64 to 127), with bin indices c1 and c2 from 0 to 63, c1 different from c2 and C1 >= C2.
+
+The new widths come from the active settings at readout start: W0n = 16 ``wcfg0`` and W1n = 16 min(``wcfg1``, 4 - ``wcfg0``). A window searching a coarse bin steps through nph(W) = ceil(64/W) phases (4 for W = 16, 2 for 32 and 48). We write clamp(x, W) for min(max(x, 0), 4096 - W), and range(c) for [64c, 64c + 64).
+
+Next window 0 is off when W0n = 0. Otherwise the first rule that applies sets it:
+
+a. Track: W0 is not 0 and F0 >= ``track_min``. The start is clamp(start0 + o0 - W0n/2, W0n) and the phase 0.
+b. Keep: W0 is not 0, b0 = start0[11:6] is c1 or c2, and that coarse bin is at least ``acquire_min``. The phase is (phase0 + 1) mod nph(W0n), the start is clamp(64 b0 + phase W0n, W0n), and window 0 takes coarse bin k0 = b0.
+c. Acquire: C1 >= ``acquire_min``. The phase is 0, the start clamp(64 c1, W0n), and window 0 takes k0 = c1.
+d. Off.
+
+Next window 1 is off when W1n = 0. N0 is the span [s0n, s0n + W0n) of the next window 0, empty when that window is off. k0 is none unless window 0 used rule b or c. The first rule that applies sets it:
+
+a. Track: W1 is not 0, F1 >= ``track_min``, and the centre start1 + o1 does not lie in N0. The start is clamp(start1 + o1 - W1n/2, W1n) and the phase 0.
+b. Keep: W1 is not 0, b1 = start1[11:6] is c1 or c2, that coarse bin is at least ``acquire_min``, b1 is not k0, and range(b1) does not overlap N0. The phase is (phase1 + 1) mod nph(W1n) and the start clamp(64 b1 + phase W1n, W1n).
+c. Acquire: the first of c1 and c2 whose bin is at least ``acquire_min``, that is not k0 and whose range does not overlap N0. The phase is 0 and the start clamp(64 c, W1n).
+d. Off.
+
+An off window is written as start 0, wcode 0 and phase 0, and an on window with wcode = Wn/16. Rule b keeps a searching window on its coarse bin while that bin stays among the two highest, so two similar targets cannot trade windows every frame. A return anywhere in a coarse bin is then inside a fine window within nph(W) + 1 frames.
+
+Note that a target in the coarse bin next to window 0 gets no window 1 while window 0 reaches into that bin, because rule c refuses any coarse bin that overlaps N0. With W0n = 48 and a target at offset 56 of bin a, window 0 settles at [64a + 32, 64a + 80), and a second target in bin a+1 stays in the coarse bins.
+
+Throughput and latency
+======================
+
+Each lane delivers at most one word per lane cycle (100 M words/s). The core can pop one word per lane per core cycle (120 M/s), and the 20% margin drains the bank queues after conflicts. With every event of both lanes on one bank, the pair enters once every two core cycles and the FIFOs fill, which the workload's random pixels do not do.
+
+With ``m_axis_tready`` high a readout gives 65 beats per pixel with no idle cycle between pixels, 4,160 cycles at 64 pixels. The specification's limit is 65.6 cycles per pixel from the frame-closing marker at the pins to the last beat, which is 4,198 cycles (35.0 us) at 64 pixels. The frame close, the drain, the table read and the gather fill must therefore fit in 38 cycles at 64 pixels and in 29 at 48 pixels. The frame close takes about 11 of these when the FIFO holds nothing ahead of the marker (*Vaduz-HIST interface*, section Obligations of the SoC).
+
+Capture to commit runs from the lane edge that captures an event at the pins to the core edge that writes its bin. Absent bank conflicts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Core cycles
+   * - capture to FIFO write, one lane cycle
+     - 1.2
+   * - FIFO write to the first synchronizer edge, asynchronous phase and one missed edge
+     - up to 2
+   * - second synchronizer flop, two receiver flops, FIFO read, window read, slot map, queue, R, D, U write
+     - 10
+   * - total
+     - 13.2
+
+The specification's limit is 14 core cycles, which leaves 0.8 cycles. The bench sees no commit, so the latency script measures this figure.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Clock
+     - Period (func, shift)
+     - Source
+   * - ``core_clk``
+     - 8.333 ns, 40 ns
+     - west pin
+   * - ``lane_a_clk``, ``lane_b_clk``
+     - 10 ns, 40 ns
+     - north pins, forwarded by the TDC array's two halves, asynchronous to the core and to each other
+   * - ``ring_clk``
+     - 40 ns, 40 ns
+     - west pin, asynchronous
+
+The uncertainties for hold and setup are 0.05 and 0.25 ns on the core clock, 0.05 and 0.30 ns on the lane clocks and 0.05 and 1.0 ns on the ring clock, in both modes.
+
+Each domain has its own reset pin (``core_rst_n``, ``lane_a_rst_n``, ``lane_b_rst_n``, ``ring_rst_n``). A reset is asserted asynchronously and released through a reset synchronizer in its own domain, at the second rising clock edge after the pin is sampled high. Another domain's reset reaches a unit only through a local synchronizer, as a synchronous flush and a push or pop gate, never as an asynchronous clear.
+
+* Core reset clears frame control, the window table, dispatch, the banks' pipelines, the readout, the stream stage and the core counters. ``readout_busy`` is high from the assertion. When the reset is released the clear sweep writes zero to every word of every bank (512 cycles, banks in parallel), and the core's copy of the configuration is loaded from the ring's shadow once. The core reset ends when the sweep ends. ``readout_busy`` falls then, the active settings are taken from the core's copy, and every enabled lane enters RESYNC.
+* A lane reset clears the lane's capture stage, link checker, error counters, its copy of ``link_test`` and the FIFO's write side. The core sees the lane as not ready, holds the read pointer at zero and treats the lane as OFF. When the reset ends the lane's copy is loaded from the shadow once, and the lane enters RESYNC on the core side.
+* Ring reset clears the ring's shift register, the shadow to its defaults and the status snapshots, holds ``ring_out`` low and ignores the strobes. The receivers keep their copies of the configuration, so binning and readout go on unchanged.
+
+No port accepts a transfer while the logic behind it is in reset. The lanes write nothing into a FIFO while either side of it is in reset or the sweep runs. The stream holds ``m_axis_tvalid`` low in core reset. The ring ignores its strobes in ring reset.
+
+Configuration copies
+--------------------
+
+The ring holds the shadow steady between updates and flips an update toggle on each ``ring_update``. Each receiver (core, lane A, lane B) passes the toggle through a synchronizer and two receiver flops, and loads its copy from the shadow when the delayed toggle changes. A ring reset, synchronized into the receiver without the extra flops, blocks loads and lets the receiver's toggle copy follow the delayed toggle without a load, so the copies keep their values. A receiver leaving its own reset realigns its toggle copy and loads the shadow once, unless the ring is in reset. The copies then equal the shadow whatever number of updates came before, and their reset values are the shadow's defaults.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Crossing
+     - Direction
+     - Method
+   * - FIFO write pointer
+     - lane to core
+     - Gray code, synchronizer and two receiver flops (``vh_cdc_gray``)
+   * - FIFO read pointer
+     - core to lane
+     - Gray code, synchronizer (``vh_cdc_gray``)
+   * - core ready, lane ready
+     - core to lane, lane to core
+     - level through ``vh_sync2``
+   * - configuration
+     - ring to core and lanes
+     - held shadow, update toggle through ``vh_sync2`` and two receiver flops (``vh_cdc_config``)
+   * - ring reset
+     - ring to core and lanes
+     - level through ``vh_sync2``
+   * - status
+     - core and lanes to ring
+     - snapshot on a toggle handshake (``vh_cdc_status``)
+   * - reset pins
+     - pin to own domain
+     - asynchronous assertion, synchronized release (``vh_reset_sync``)
+
+Every crossing gets ``set_max_delay -ignore_clock_latency`` of 8.0 ns with ``set_false_path -hold``, and no clock groups are declared. Because 8.0 ns is shorter than every receiving period, a reset and a toggle or pointer launched at one edge reach the receiver's synchronizers at most one receiver edge apart, and the synchronizer can add one more. The two receiver flops cover both, so the synchronized reset always acts first.
+
+Modes and scan
+==============
+
+The modes are ``func`` and ``shift`` (scan shift, every clock at 25 MHz from its own pin). Every flop is a scan flop, and the chains follow the clock domains without lockup latches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Chains
+     - Clock
+     - Contents
+   * - 0 to 6
+     - ``core_clk``
+     - core logic, at most 800 flops each (the plan's estimate)
+   * - 7
+     - ``lane_a_clk``
+     - lane A capture, checker, counters and FIFO write side
+   * - 8
+     - ``lane_b_clk``
+     - lane B capture, checker, counters and FIFO write side
+   * - 9
+     - ``ring_clk``
+     - ring segment, shadow and snapshots
+
+The flops are swapped after the floorplan and the chains stitched by location after global placement, so the RTL ties ``scan_out`` low and leaves ``scan_in`` unread. ``scan_en`` drives the SCE pin of every clock gate. ``test_mode`` bypasses the reset synchronizers and, together with ``scan_en``, holds the SRAMs' MEN low so that the macros stay idle during shift.
+
+Floorplan
+=========
+
+The outline is set by area. The cell area is estimated at 0.60 mm2 with scan, and each macro is 685.49 x 219.77 um (0.1507 mm2), so the eight macros take 1.205 mm2. At 52% utilization, counting cells and macros over the core, the core is 1.805 / 0.52 = 3.47 mm2. The die, not the core, is 1.6:1. With a 25 um margin on each side, solving (1.6 H - 50)(H - 50) = 3.47 mm2 gives a die of 2,422 x 1,514 um and a core of 2,372 x 1,464 um. These are the plan's figures, and trial synthesis fixes the real outline before RTL freeze.
+
+The macros stand in two columns flush with the west and east core edges, in R0 and MX, so that their Metal4 supply pins run upright and their signal pins face the channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Size
+   * - pair: MX macro below (pins up), 130 um channel, R0 macro above (pins down)
+     - 2 x 219.77 + 130 = 569.5 um high
+   * - column: two pairs with their backs 20 um apart
+     - 2 x 569.5 + 20 = 1,159 um from the core's south edge
+   * - north strip above the columns
+     - 1,464 - 1,159 = 305 um
+   * - spine between the columns
+     - 2,372 - 2 x 685.49 = 1,001 um wide
+
+The west column holds banks 0 to 3 and the east column banks 4 to 7, bottom up. Each channel holds both banks' pipelines, and the ``A_DOUT`` registers sit within 50 um of the macro pins. The bank queues sit at the channel mouths facing the spine. The spine holds dispatch and the window table in its upper part and the readout gather in its lower part.
+
+The north strip holds the lane front ends under their pins, lane A near x = W/4 (about 605 um) and lane B near 3W/4 (about 1,815 um), with the FIFOs' read sides toward the spine. ``core_clk`` enters on the west edge at the 20 um gap between the west pairs, about 605 um above the die's south edge. The other west pins (resets, ring and scan) sit on the north strip's west edge, and the stream pins and the output stage on its east edge.
+
+The floorplan script places macros, regions and pins by query from the bank count. At six banks one column holds two pairs and the other one pair. At ten banks the fifth pair stands at the south of the spine, because a column of three pairs (1,749 um) is taller than the core.
+
+Clock tree
+==========
+
+The core tree is a scripted trunk of large buffers from the west pin through the gap between the west pairs to the die centre, about 1.4 mm, with the tree builder below its taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment
+     - Budget at the slow corner
+   * - port and input buffer
+     - 0.10 ns
+   * - trunk
+     - 0.70 ns
+   * - distribution
+     - 1.00 ns
+   * - clock gate
+     - 0.25 ns
+   * - leaf
+     - 0.30 ns
+   * - insertion
+     - 2.35 ns, against the specification's 2.7 ns
+
+Skew must stay within 0.6 ns over all core sinks, the SRAM clock pins included. The SRAM clock pins run 0.2 to 0.35 ns ahead of the register mean, which gives the read path room and means that hold into the macros (about 1.0 ns at the slow corner) needs fewer buffers.
+
+Each lane tree is rooted at its clock pin. The 21 capture flops hang on a short branch of their own, within 0.1 ns of each other, and the rest of the lane domain on another. Within each lane, data pin-to-D less clock pin-to-CK must spread by at most 0.4 ns at both corners and in both modes. We aim the design point between -0.2 and +0.3 ns and put equal delay cells on every data bit where the branch needs them. Hold repair also runs with the shift constraints, so it adds no uneven buffers to one bit.
+
+Power grid and layers
+=====================
+
+The block routes on Metal1 to TopMetal1, and signals may use TopMetal1. TopMetal2 belongs to the SoC.
+
+* Metal1 rails feed the standard cell rows.
+* TopMetal1 stripes carry the supplies and are the block's supply pins.
+* Metal5 stripes cross each macro's Metal4 supply pins, which stand upright because the macros are unrotated.
+* A core ring on Metal5 and TopMetal1 joins the stripes.
+
+Feed points are where the SoC's TopMetal2 straps cross our TopMetal1 stripes, assumed every 100 um. The specification's static IR drop limit of 3% applies to each rail, measured from those feed points. The SoC's grid above them takes its own share (*Vaduz-HIST integration notes*, section Power).
+
+Timing budgets
+==============
+
+All figures are at the slow corner (1.08 V, 125 C) with OCV. The SRAM access time comes from the macro's slow Liberty model and has not yet been checked against extracted layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - ``A_DOUT`` to register
+     - 8.333 - 6.63 x 1.05 (access at 0.15 ns clock slew, 13 fF, plus 5%) - 0.32 (scan flop setup) - 0.25 (uncertainty) = 0.80 ns for wire and skew, plus the SRAM clock lead
+   * - U stage (register, forward mux, increment, half merge, ``B_DIN``)
+     - about 3.5 ns of 8.08 ns
+   * - window read (64:1 mux of 28 bits), slot map
+     - one stage each, about 3 ns
+   * - readout gather
+     - one register stage per channel mouth and about every 800 um
+   * - stream outputs, ``readout_busy``
+     - 8.333 - 3.7 - 0.25 = 4.38 ns from the mean clock arrival
+   * - ``m_axis_tready`` to register
+     - 8.333 - 4.2 - 0.25 - 0.32 = 3.56 ns
+   * - ring ports
+     - 40 - 16 - 1.0 = 23 ns
+   * - lane capture, both modes
+     - pin-to-D less pin-to-CK between about -1.6 ns (hold) and 10 - 8.25 - 0.30 - 0.32 = 1.13 ns (setup)
+   * - crossings
+     - 8.0 ns maximum delay, no hold check
