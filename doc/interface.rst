@@ -1,0 +1,476 @@
+====================
+Vaduz-HIST interface
+====================
+
+Vaduz-HIST takes events from the TDC array over two forwarded-clock lanes, sends each frame's histograms to the point-cloud DSP over a 32-bit AXI4-Stream master, and is configured through one segment of the SoC's register ring. This document gives what is seen at the ports and registers. The function behind them is described in *Vaduz-HIST specification*.
+
+Ports
+=====
+
+Budgets hold in ``func`` and are taken against the mean clock arrival at the port registers, except the lane data, which is taken against the lane clock pin. In ``shift`` the lane data keep their window, because the TDC keeps its source-synchronous timing, and every other port gets 16 ns. Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 8 14 22 30
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Side
+     - Budget (func)
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - west, at the gap between the west macro pairs
+     - 8.333 ns period, 40 ns in shift
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - 8.0 ns to its synchronizer
+   * - ``lane_a_rst_n``, ``lane_b_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - 8.0 ns to its synchronizer
+   * - ``lane_a_clk``
+     - in
+     - 1
+     -
+     - north, west half, amid lane A's bits
+     - 10 ns period, 40 ns in shift
+   * - ``lane_a_data``
+     - in
+     - 21
+     - ``lane_a_clk``
+     - north, west half
+     - valid 1.75 ns either side of the rising edge at the pins (input delay 1.75 to 8.25 ns)
+   * - ``lane_b_clk``
+     - in
+     - 1
+     -
+     - north, east half, amid lane B's bits
+     - 10 ns period, 40 ns in shift
+   * - ``lane_b_data``
+     - in
+     - 21
+     - ``lane_b_clk``
+     - north, east half
+     - as lane A
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``core_clk``
+     - east
+     - output delay 3.7 ns
+   * - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - output delay 3.7 ns
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``core_clk``
+     - east
+     - input delay 4.2 ns
+   * - ``readout_busy``
+     - out
+     - 1
+     - ``core_clk``
+     - east
+     - output delay 3.7 ns
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - west
+     - 40 ns period
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - 8.0 ns to its synchronizer
+   * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - in
+     - 1
+     - ``ring_clk``
+     - west
+     - input delay 16 ns
+   * - ``ring_out``
+     - out
+     - 1
+     - ``ring_clk``
+     - west
+     - output delay 16 ns
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - west
+     - held low in func, 16 ns in shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10
+     - clock of each chain
+     - west
+     - 16 ns in shift
+
+Lane word
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - valid
+     - 0 marks an idle word
+   * - 6:1
+     - pixel
+     - local pixel index, 0 to ``PIXELS``/2-1
+   * - 18:7
+     - timestamp
+     - arrival time in 312.5 ps units, or the shot index in a marker
+   * - 19
+     - marker
+     - 1 closes a shot
+   * - 20
+     - parity
+     - makes the XOR of bits 20:0 zero (even parity)
+
+The checks and counters that apply to a word are described in *Vaduz-HIST specification*, section Word checks.
+
+Register ring
+=============
+
+The block's ring segment is one 200-bit shift register. On a rising edge of ``ring_clk``:
+
+* ``ring_capture`` loads bits 71:0 from the configuration shadow and bits 199:72 from the status snapshot.
+* ``ring_shift`` moves the register one place toward bit 0, with ``ring_in`` entering at bit 199.
+* ``ring_update`` loads the shadow from bits 71:0 and flips the update toggle.
+
+Capture has priority over shift and shift over update, so only the highest strobe acts when several are high. ``ring_out`` is the registered bit 0. A full access is a capture, 200 shifts and an update. Bits leave with bit 0 first, and after 200 shifts the first bit shifted in stands at bit 0. The strobes are ignored and ``ring_out`` is low during ring reset, and the shift register clears to zero.
+
+Configuration
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 12 50
+
+   * - Bits
+     - Field
+     - Default
+     - Effect
+   * - 0
+     - ``lane_a_enable``
+     - 1
+     - lane A is binned
+   * - 1
+     - ``lane_b_enable``
+     - 1
+     - lane B is binned
+   * - 2
+     - ``lane_a_link_test``
+     - 0
+     - lane A runs the link test
+   * - 3
+     - ``lane_b_link_test``
+     - 0
+     - lane B runs the link test
+   * - 5:4
+     - ``wcfg0``
+     - 2
+     - width code of window 0 (W = 16 x code, 0 is off)
+   * - 7:6
+     - ``wcfg1``
+     - 1
+     - width code of window 1, applied as min(``wcfg1``, 4 - ``wcfg0``)
+   * - 19:8
+     - ``shots_per_frame``
+     - 16
+     - markers per frame, 0 acts as 1
+   * - 35:20
+     - ``close_wait``
+     - 512
+     - core cycles the other lanes get to close
+   * - 51:36
+     - ``track_min``
+     - 8
+     - lowest fine peak that a window tracks
+   * - 67:52
+     - ``acquire_min``
+     - 16
+     - lowest coarse bin that a window acquires or keeps
+   * - 71:68
+     - reserved
+     - 0
+     - read back as written
+
+The core, lane A and lane B each hold a copy of the configuration, and a capture reads the shadow, not the copies. The ``link_test`` bits act as soon as each copy changes. Every other field takes effect at the end of a readout, at the end of the clear sweep, or at once while no lane is enabled (*Vaduz-HIST specification*, section Frame states).
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 16 32
+
+   * - Bits
+     - Field
+     - Domain
+     - Cleared by
+   * - 79:72
+     - lane A ``parity_errors``
+     - lane A
+     - lane A reset
+   * - 87:80
+     - lane A ``format_errors``
+     - lane A
+     - lane A reset
+   * - 95:88
+     - lane A ``overflow_drops``
+     - lane A
+     - lane A reset
+   * - 116:96
+     - lane A ``link_flags[20:0]``
+     - lane A
+     - lane A reset, start of a link test
+   * - 117
+     - lane A ``link_locked``
+     - lane A
+     - lane A reset, start of a link test
+   * - 125:118
+     - lane B ``parity_errors``
+     - lane B
+     - lane B reset
+   * - 133:126
+     - lane B ``format_errors``
+     - lane B
+     - lane B reset
+   * - 141:134
+     - lane B ``overflow_drops``
+     - lane B
+     - lane B reset
+   * - 162:142
+     - lane B ``link_flags[20:0]``
+     - lane B
+     - lane B reset, start of a link test
+   * - 163
+     - lane B ``link_locked``
+     - lane B
+     - lane B reset, start of a link test
+   * - 171:164
+     - lane A ``framing_errors``
+     - core
+     - core reset
+   * - 179:172
+     - lane B ``framing_errors``
+     - core
+     - core reset
+   * - 187:180
+     - ``short_frames``
+     - core
+     - core reset
+   * - 191:188
+     - ``frame_seq``, of the next frame to be read out
+     - core
+     - core reset
+   * - 192
+     - ``readout_busy``
+     - core
+     -
+   * - 199:193
+     - zero
+     -
+     -
+
+Counters are 8 bits wide and saturate at 255. Each domain's fields are refreshed continuously by a toggle handshake and always come from one snapshot of that domain. A captured field is at most 8 ring cycles older than its source. Fields of different domains may come from different moments.
+
+Stream
+======
+
+A frame is ``PIXELS`` x 65 beats (4,160 at 64 pixels), pixel 0 first. Each pixel sends its descriptor and then its 64 words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - Beat of pixel p
+     - ``m_axis_tdata``
+     - ``tuser``
+     - ``tlast``
+   * - 0
+     - descriptor
+     - 1 when p = 0
+     - 0
+   * - 1 + w, w = 0 to 63
+     - slot 2w in bits 15:0, slot 2w+1 in bits 31:16
+     - 0
+     - 1 when w = 63
+
+Words 0 to 31 carry the fine slots (window 0 first, then window 1, unused slots zero) and words 32 to 63 the coarse bins 0 to 63.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - start0
+     - first timestamp of window 0
+   * - 13:12
+     - wcode0
+     - width code of window 0, 0 when off
+   * - 25:14
+     - start1
+     - first timestamp of window 1
+   * - 27:26
+     - wcode1
+     - width code of window 1, 0 when off
+   * - 31:28
+     - ``frame_seq``
+     - sequence number of this frame
+
+The descriptor gives the windows this frame was binned with. Once ``m_axis_tvalid`` is high, the beat holds until ``m_axis_tready`` takes it, and ``m_axis_tvalid`` falls without a transfer only in core reset. With ``m_axis_tready`` held high the beats come one per cycle with no gap between pixels. ``readout_busy`` falls within three core cycles after the last beat is taken.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - both lanes on one bank in one cycle
+     - Both events are queued and served one per cycle, and both bins count. They always address different words, so the order is free. A full queue stalls both lanes' pops together, the FIFOs absorb the stall, and a word that meets a full FIFO is dropped and counted in ``overflow_drops``.
+   * - the same word in flight
+     - Up to three events of one lane can address one word between its read and its write, on either half. Every increment counts, the forward takes the newer write first, and a bin stops exactly at 65535.
+   * - a marker behind events on one lane
+     - The FIFO keeps the lane's order, so every event before a closing marker is binned into the frame it closes. Between the lanes the order is free.
+   * - frame close with events in flight
+     - The readout starts only when every popped event has been written, so no beat misses an event and no event meets a readout.
+   * - readout and clear on one bank
+     - Each word is read on port A and written zero on port B two cycles later. The readout reads each word once, and no event reaches a bank during a readout, so every bin gives its frame's count once and starts the next frame at zero.
+   * - window table read and write
+     - The readout writes pixel p's new entry after its last beat, and dispatch reads the table only outside a readout.
+   * - ring update during binning
+     - The new ``link_test`` bits act at once. Every other field takes effect when the current frame's readout ends. New width codes shape the windows written by the readout after that, so they bin the frame after next.
+   * - ring update during a readout
+     - The fields take effect at the end of that readout. If the core's copy changes in the readout's last cycle, they take effect at that end or at the next one, and either order is allowed.
+   * - ring update during a reset
+     - During ring reset the update is ignored. A core or lane copy in reset loads the shadow when its reset ends.
+   * - capture while counters move
+     - Each domain's fields come from one snapshot, at most 8 ring cycles old. Which of two changes close together a capture sees is free.
+   * - shot fired while ``readout_busy`` is high
+     - CLOSED lanes are not popped, so the returns fill the FIFO, and words past 16 are dropped and counted in ``overflow_drops``.
+   * - link test started mid-traffic
+     - From the lane clock edge at which the lane's copy of ``link_test`` is set, nothing is written into the FIFO and no lane counter counts. When the core's copy is set the lane is OFF, and the words still in the FIFO are popped and discarded. Events popped before that are binned. The two copies change in either order with the same outcome.
+   * - link test stopped mid-traffic
+     - When the lane's copy clears, words are written again. When the core's copy clears, the lane is treated as newly enabled and enters RESYNC, discarding words until a closing marker. The two copies change in either order with the same outcome.
+   * - closing marker lost on one lane
+     - The lane stays OPEN until ``close_wait`` expires after the other lane closed, or until it pops a lower index. The frame then closes, ``short_frames`` or the lane's ``framing_errors`` counts, and the next frame is complete because the last-seen indices are cleared at every frame close.
+   * - closing marker later than ``close_wait``
+     - The lane was closed by the timeout. The late marker is popped when the next frame opens, counts a framing error and closes the lane again, so the next frame ends after ``close_wait`` as a short frame.
+   * - closing markers lost on both lanes
+     - The frame closes only when the next frame's first marker is seen, and that shot's returns, which precede it, are binned into the closing frame. Both lanes count a framing error.
+
+Resets
+======
+
+A reset ends at the second rising edge of its domain's clock after the pin is sampled high, except the core reset, which ends when the clear sweep ends and ``readout_busy`` falls. Edges below are counted from the first rising edge that samples the pin high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Alone in mid-traffic
+     - First access after it ends
+   * - core
+     - ``m_axis_tvalid`` falls at once and a readout in progress is cut short, so the DSP must drop a frame that ends without pixel ``PIXELS``-1's last beat. ``readout_busy`` is high. Words at both lanes are lost without being counted, and words already in the FIFOs are flushed. The ring goes on, and the core fields of the status may show the last snapshot or the reset values.
+     - A lane word captured at the third lane clock edge after the core edge at which ``readout_busy`` falls is accepted. Earlier words may be lost without being counted. Enabled lanes are in RESYNC, so the first readout carries the frame in progress with every bin zero, no windows and ``frame_seq`` 0.
+   * - lane A or B
+     - The lane's counters, link flags and FIFO write side clear, and its words are ignored. The core treats the lane as OFF within three core cycles and never pops the words left in its FIFO. Events already popped are binned. The frame closes when the other lane closes, without waiting for this one. When this lane is the only one enabled, the frame stays open until the lane closes on a marker after the reset.
+     - The word captured at the fourth lane clock edge is the first one written or counted. The lane is in RESYNC, so words before the next closing marker are discarded.
+   * - ring
+     - ``ring_out`` is low and the strobes are ignored. The shadow returns to its defaults, while the core and lane copies keep their values, so binning and readout go on unchanged.
+     - A strobe sampled at the third ring clock edge acts normally. A capture then reads the defaults in bits 71:0, not the copies in use, and status fields read zero until the first snapshot arrives within 8 ring cycles.
+
+Link test
+=========
+
+The link test checks every bit of a lane with a walking victim. The sequence has 42 words, i = 0 to 41, repeating. The victim is bit v = i div 2. An even i sends every bit high except bit v, and an odd i sends every bit low except bit v. Pattern 0 is therefore 0x1FFFFE.
+
+When the lane's copy of ``link_test`` rises, the checker clears ``link_flags`` and ``link_locked`` and searches. A word equal to pattern 0 sets ``link_locked`` and expects pattern 1 next. Once locked, every word is compared with the expected pattern, each differing bit sets its flag, and the expected index steps modulo 42. The flags and ``link_locked`` hold after the test ends until the lane's reset or its next test.
+
+Obligations of the SoC
+======================
+
+Shots
+-----
+
+The SoC holds the laser while ``readout_busy`` is high. After the last shot of a frame it waits ``close_wait`` plus 44 core cycles from the moment the later lane's closing marker is at the pins, then samples ``readout_busy``, and fires again only when it is low. ``readout_busy`` rises only when the frame closes, which comes after the marker has crossed the FIFO and, when one lane's marker is lost, after ``close_wait`` more. The 44 cycles are the worst case from the marker at the pins to ``readout_busy`` at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Core cycles
+   * - capture and FIFO write, one lane cycle
+     - 1.2
+   * - write pointer synchronizer, asynchronous phase included
+     - 3
+   * - receiver flops
+     - 2
+   * - FIFO read
+     - 1
+   * - pop, lane enters CLOSED
+     - 1
+   * - frame close, ``readout_busy`` registered
+     - 2
+   * - output to the pin
+     - 1
+   * - subtotal with nothing ahead of the marker
+     - 11.2
+   * - up to 16 words ahead of the marker, two cycles each when both lanes hit one bank
+     - 32
+   * - total, rounded up
+     - 44
+
+At the default ``close_wait`` of 512 the SoC waits 556 core cycles (4.63 us).
+
+Configuration
+-------------
+
+A new value reaches every receiver's copy within six receiver cycles of the ``ring_update`` edge (50 ns in the core, 60 ns in a lane). The SoC waits at least 16 lane cycles (160 ns, four ring cycles) after ``ring_update`` before it relies on a new value. After a ring reset the SoC writes the whole configuration again, because the shadow then holds the defaults while the copies keep the old values.
+
+Link test sequence
+------------------
+
+1. Set the lane's ``link_test`` bit with a full ring access.
+2. Wait at least 16 lane cycles after ``ring_update``.
+3. Send the sequence back to back from pattern 0 and keep it repeating.
+4. Clear ``link_test`` with a full ring access while the sequence still runs, and keep it running for at least 16 lane cycles after ``ring_update``. Any other word that arrives while the test is on sets flags.
+5. Capture and read ``link_flags`` and ``link_locked``.
+
+The lane then rejoins at the next closing marker.
+
+Resets and clocks
+-----------------
+
+The resets can be asserted and released in any order, each alone or together. Each clock must run while its reset is released. The lane clocks must also run during a core reset and its clear sweep, so that the write sides see the flush.
