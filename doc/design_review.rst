@@ -1,0 +1,139 @@
+=============
+Design review
+=============
+
+Before design work the plan was reviewed against the requirements by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Rows R1 to R15 are the faults found in the first plan, and N1 and N2 were raised and left unchanged. Rows S1 to S6 are faults found in the amended plan, after the shot markers, lane states and stepped acquisition had been added. Every fix is now part of *Vaduz-HIST specification* and *Vaduz-HIST interface*.
+
+The last column names the bench run, the project's own script or the timing run that must cover the row. Bench runs are workload, windows, conflicts, forward, backpressure, link, errors, resets, ring, overflow and lanes. Our own scripts measure latency, lane skew, the clock tree and utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - A marker sent when the laser fires closes the frame before that shot's returns arrive. Up to 128 words per lane come during readout, 16 are binned into the next frame and the rest dropped, so the lane rate falls to about 94%.
+     - high
+     - The marker is sent after the last return of its shot, once the range has closed.
+     - workload, ``lane_rate_pct`` 100
+   * - R2
+     - One marker lost to a parity error leaves lane A at 99 of 100 shots. The frame never ends, or ends a shot late, and the lanes stay a shot apart. A lane reset across a marker does the same.
+     - high
+     - Markers carry the shot index. A lane closes at index ``shots_per_frame``-1 or on a lower index. ``close_wait`` bounds the wait for the other lane, a lane leaving reset rejoins after a closing marker, and frame settings take effect at readout end.
+     - errors (lost closing and middle markers), resets (lane reset across a marker)
+   * - R3
+     - The last event is popped one cycle before the closing marker. Readout starts while the event is still in the pipeline, and the event meets a readout read or clear on bank 0, so a beat, a clear or the event is lost.
+     - high
+     - An in-flight count from pop to commit. Readout starts only when it is zero.
+     - conflicts (one event just before the closing marker after a quiet spell), assertion in every run that no event enters a bank queue during a readout
+   * - R4
+     - A ring reset alone returns the update toggle to 0 and every receiver loads the reset shadow. After an even number of updates a core reset sees no toggle change and keeps running on defaults.
+     - high
+     - A synchronized ring reset realigns each receiver's toggle copy without a load. A receiver leaving its own reset loads the shadow once.
+     - ring (ring reset after one and two updates, core reset after two)
+   * - R5
+     - A return at ts 1282 lies in coarse bin 20, but the window acquired on the bin centre is [1288, 1336) for W = 48, so the return never enters a fine window. A return on a bin edge is missed by both windows.
+     - high
+     - Stepped acquisition with a phase per window in the table.
+     - windows (returns at 64c+2 and 64c+63 inside a fine window within ceil(64/W)+1 frames)
+   * - R6
+     - The first shift window for lane data, [0, 16] ns, makes the capture flops miss hold in shift by 0.71 ns at the slow corner and 0.36 ns at the fast one with a 1.0 ns lane tree.
+     - high
+     - The shift window for lane data is the functional one. The design point for pin-to-D less pin-to-CK is -0.2 to +0.3 ns in both modes, and hold repair sees the shift constraints.
+     - lane skew (both modes, both corners), timing runs in ``shift``
+   * - R7
+     - The FIFOs accept words during the 512-cycle clear sweep after a core reset. About 411 words a lane are dropped, and the first word after reset commits 520 cycles later.
+     - high
+     - Both FIFOs refuse words until the sweep ends, which counts as the end of core reset, and ``readout_busy`` is high during the sweep.
+     - resets (word at the first accepted lane edge after the sweep), latency
+   * - R8
+     - With the DSP taking 9 beats in 10, readout lasts 38.5 us, and an SoC holding shots for a fixed 35 us resumes early and loses 334 words a lane.
+     - medium
+     - A registered ``readout_busy`` output on the east side with the stream's 3.7 ns budget.
+     - backpressure
+   * - R9
+     - ``lane_a_rst_n`` falls 0.1 ns before a core edge and clears the read pointer inside the setup window of the pop logic, so a garbage word can leave the FIFO.
+     - medium
+     - Another domain's reset enters only through a local synchronizer, as a synchronous flush and gate.
+     - resets (resets at random phases of the other clocks), assertion that nothing leaves a FIFO in flush, the sign-off crossing check
+   * - R10
+     - Window 0 tracks target A at [992, 1008). A's tails fill coarse bin 15, window 1 acquires it and keeps A's tail as its fine peak, and target B never gets a window.
+     - medium
+     - Window 1 gives up tracking inside next window 0 and acquires only coarse bins clear of it.
+     - windows (one spread strong return and one weaker return)
+   * - R11
+     - With the clock root at the north-west corner the farthest core sinks are 3.36 mm away, and insertion comes to 2.8 to 2.95 ns against the specification's 2.7 ns.
+     - medium
+     - ``core_clk`` enters on the west edge at the gap between the west pairs, and a scripted trunk runs through the gap to the die centre. Budget 2.35 ns.
+     - clock tree
+   * - R12
+     - The gather from bank 0 to the stream pins is 3.4 mm, not 1.5 mm, so it needs four or five register stages and a longer return for ``m_axis_tready``.
+     - medium
+     - A stage at each channel mouth and about every 800 um, credit-based flow, and a skid buffer for the round trip of about 14 beats.
+     - workload (``readout_cycles``), backpressure
+   * - R13
+     - At 80 pixels a column of three pairs is 1,749 um high, taller than the 1,647 um core.
+     - medium
+     - At ten banks the fifth pair stands at the south of the spine, and the floorplan script handles six to ten banks.
+     - utilization at the chosen bank count
+   * - R14
+     - The budgets used a 0.15 ns flop setup and a 6.56 ns access, where the scan flop needs 0.32 ns and the access is 6.63 ns. The stated outline was 1.58:1.
+     - low
+     - Budgets corrected (0.80 ns left on the ``A_DOUT`` path, 1.1 ns lane setup bound), and the die, not the core, is 1.6:1.
+     - timing runs (placed, slow corner), utilization
+   * - R15
+     - ``wcfg0`` = ``wcfg1`` = 3 gives 96 fine slots, so window 1 would overwrite coarse bins.
+     - low
+     - wcode1 = min(``wcfg1``, 4 - ``wcfg0``).
+     - windows (both width codes at 3)
+   * - N1
+     - The sign-off cell ceiling of 62,000 is twice the estimate and was called too loose.
+     - low
+     - Not changed. The ceiling allows for synthesis settings that move the count by half. The 31,000-cell target is held by our own count, and ``PIXELS`` is set after trial synthesis.
+     - utilization
+   * - N2
+     - Core insertion and skew, lane skew and capture-to-commit latency are not among the sign-off limits.
+     - low
+     - Not changed. Sign-off counts one level's registers and leaves out macro pins and the core's internal path, so our own scripts measure these targets, and a miss is listed as pending under a key without a colon.
+     - clock tree, lane skew, latency
+   * - S1
+     - A ring or lane reset changes the crossing signals before the receiver is blocked. After an odd number of updates ``ring_rst_n`` clears the toggle and the shadow at once. Toggle and reset cross through separate synchronizers whose routes may differ by up to 8 ns, so the core can see the toggle change first and load reset values. A lane reset clears the FIFO write pointer from 5 to 0 in the same way, and the core pops stale entry 5 before its gate closes.
+     - high
+     - Two receiver flops follow the synchronizers of the update toggle and of the write pointer, not of the reset, so the synchronized reset always acts first. Capture to commit becomes 13.2 cycles, within the specification's 14.
+     - ring, resets, latency
+   * - S2
+     - The next frame's first shot can start before ``readout_busy`` rises, because it rises only after capture, synchronizer, pop and frame close, and a further ``close_wait`` when a marker is lost. The returns of a shot fired early overflow the FIFOs.
+     - high
+     - Settled in the interface. After a frame's last shot the SoC waits ``close_wait`` plus 44 core cycles from the closing marker at the pins, then samples ``readout_busy`` before firing again.
+     - backpressure (follows the rule), overflow
+   * - S3
+     - Lanes that count as closed cause endless readouts: with only lane A enabled and lane A in reset, both lanes count as closed and the readout repeats. With both lanes disabled a lane can never be enabled, because only a real marker closes a frame and enables apply only at readout end.
+     - high
+     - Only an enabled lane closing on a marker starts ``close_wait`` or a readout. A resynchronizing lane keeps being popped and its words discarded. While no lane is enabled, new settings apply at once.
+     - lanes
+   * - S4
+     - Two similar targets swap windows every frame and neither is tracked (``wcfg0`` = 3, ``wcfg1`` = 1, ``track_min`` 20, ``acquire_min`` 100, bins a < b each with 64 ambient counts and a 100-count target at offset 56).
+     - medium
+     - A searching window keeps its coarse bin and steps its phase while that bin is still C1 or C2 and at least ``acquire_min``. Only the remaining coarse peak goes to the other window.
+     - windows (this case, both targets tracked within five frames for b >= a+2)
+   * - S5
+     - After a ``close_wait`` timeout the lost marker cuts the next frame short. The last-seen index 2 stays, the next frame's marker 0 is lower, and the lane closes again.
+     - medium
+     - Every lane's last-seen index is cleared whenever the frame closes, timeout included.
+     - errors (lost closing marker followed by a normal frame)
+   * - S6
+     - A link-test word passes every check and is taken as a shot marker (victim at bit 6: valid, pixel 31, marker, timestamp 4095, even parity).
+     - medium
+     - While a lane's link test runs, its FIFO writes and error counters stop at once and the core treats the lane as OFF. When the test ends the lane is treated as newly enabled and resynchronizes on a closing marker.
+     - link
+
+The forward and overflow runs also cover the same-word hazard of the update pipeline and the FIFO limits, which no row raised.
+
+Status
+======
+
+None of these checks has been run yet. The unit bodies, the reference model, the testbench and the flow are still being written, so every row above is covered only on paper until its run passes. The timing figures quoted in the rows are the plan's estimates.
