@@ -391,7 +391,7 @@ Where requests meet
 Resets
 ======
 
-A reset ends at the second rising edge of its domain's clock after the pin is sampled high, except the core reset, which ends when the clear sweep ends and ``readout_busy`` falls. Edges below are counted from the first rising edge that samples the pin high.
+A reset ends at the second rising edge of its domain's clock that samples the pin high, except the core reset, which ends when the clear sweep ends and ``readout_busy`` falls. Edges below are counted from the first rising edge that samples the pin high.
 
 .. list-table::
    :header-rows: 1

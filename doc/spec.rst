@@ -89,7 +89,7 @@ Frame control keeps one state per lane on the core side.
      - popped and discarded whenever the lane side is out of reset, so the FIFO never keeps stale words
    * - RESYNC
      - the lane leaves OFF, and every enabled lane when the clear sweep ends
-     - popped and discarded; a closing marker (index ``shots_per_frame``-1) moves the lane to CLOSED
+     - popped and discarded, and a closing marker (index ``shots_per_frame``-1) moves the lane to CLOSED
    * - OPEN
      - a CLOSED lane at the end of a readout
      - events go to dispatch, markers follow the rules below
@@ -280,7 +280,7 @@ Clocks and resets
 
 The uncertainties for hold and setup are 0.05 and 0.25 ns on the core clock, 0.05 and 0.30 ns on the lane clocks and 0.05 and 1.0 ns on the ring clock, in both modes.
 
-Each domain has its own reset pin (``core_rst_n``, ``lane_a_rst_n``, ``lane_b_rst_n``, ``ring_rst_n``). A reset is asserted asynchronously and released through a reset synchronizer in its own domain, at the second rising clock edge after the pin is sampled high. Another domain's reset reaches a unit only through a local synchronizer, as a synchronous flush and a push or pop gate, never as an asynchronous clear.
+Each domain has its own reset pin (``core_rst_n``, ``lane_a_rst_n``, ``lane_b_rst_n``, ``ring_rst_n``). A reset is asserted asynchronously and released through a reset synchronizer in its own domain, at the second rising clock edge that samples the pin high. Another domain's reset reaches a unit only through a local synchronizer, as a synchronous flush and a push or pop gate, never as an asynchronous clear.
 
 * Core reset clears frame control, the window table, dispatch, the banks' pipelines, the readout, the stream stage and the core counters. ``readout_busy`` is high from the assertion. When the reset is released the clear sweep writes zero to every word of every bank (512 cycles, banks in parallel), and the core's copy of the configuration is loaded from the ring's shadow once. The core reset ends when the sweep ends. ``readout_busy`` falls then, the active settings are taken from the core's copy, and every enabled lane enters RESYNC.
 * A lane reset clears the lane's capture stage, link checker, error counters, its copy of ``link_test`` and the FIFO's write side. The core sees the lane as not ready, holds the read pointer at zero and treats the lane as OFF. When the reset ends the lane's copy is loaded from the shadow once, and the lane enters RESYNC on the core side.
@@ -367,9 +367,9 @@ The macros stand in two columns flush with the west and east core edges, in R0 a
 
    * - Item
      - Size
-   * - pair: MX macro below (pins up), 130 um channel, R0 macro above (pins down)
+   * - macro pair (MX macro below with pins up, 130 um channel, R0 macro above with pins down)
      - 2 x 219.77 + 130 = 569.5 um high
-   * - column: two pairs with their backs 20 um apart
+   * - column of two pairs with their backs 20 um apart
      - 2 x 569.5 + 20 = 1,159 um from the core's south edge
    * - north strip above the columns
      - 1,464 - 1,159 = 305 um
