@@ -283,7 +283,7 @@ The uncertainties for hold and setup are 0.05 and 0.25 ns on the core clock, 0.0
 Each domain has its own reset pin (``core_rst_n``, ``lane_a_rst_n``, ``lane_b_rst_n``, ``ring_rst_n``). A reset is asserted asynchronously and released through a reset synchronizer in its own domain, at the second rising clock edge that samples the pin high. Another domain's reset reaches a unit only through a local synchronizer, as a synchronous flush and a push or pop gate, never as an asynchronous clear.
 
 * Core reset clears frame control, the window table, dispatch, the banks' pipelines, the readout, the stream stage and the core counters. ``readout_busy`` is high from the assertion. When the reset is released the clear sweep writes zero to every word of every bank (512 cycles, banks in parallel), and the core's copy of the configuration is loaded from the ring's shadow once. The core reset ends when the sweep ends. ``readout_busy`` falls then, the active settings are taken from the core's copy, and every enabled lane enters RESYNC.
-* A lane reset clears the lane's capture stage, link checker, error counters, its copy of ``link_test`` and the FIFO's write side. The core sees the lane as not ready, holds the read pointer at zero and treats the lane as OFF. When the reset ends the lane's copy is loaded from the shadow once, and the lane enters RESYNC on the core side.
+* A lane reset clears the lane's capture stage, link checker, error counters, its copy of ``link_test`` and the FIFO's write side. The core sees the lane as not ready, holds the read pointer at zero and treats the lane as OFF. When the reset ends the lane's copy is loaded from the shadow once, and the core moves the lane to RESYNC if it is enabled and not in a link test.
 * Ring reset clears the ring's shift register, the shadow to its defaults and the status snapshots, holds ``ring_out`` low and ignores the strobes. The receivers keep their copies of the configuration, so binning and readout go on unchanged.
 
 No port accepts a transfer while the logic behind it is in reset. The lanes write nothing into a FIFO while either side of it is in reset or the sweep runs. The stream holds ``m_axis_tvalid`` low in core reset. The ring ignores its strobes in ring reset.
