@@ -405,7 +405,7 @@ A reset ends at the second rising edge of its domain's clock that samples the pi
      - A lane word captured at the third lane clock edge after the core edge at which ``readout_busy`` falls is accepted. Earlier words may be lost without being counted. Enabled lanes are in RESYNC, so the first readout carries the frame in progress with every bin zero, no windows and ``frame_seq`` 0.
    * - lane A or B
      - The lane's counters, link flags and FIFO write side clear, and its words are ignored. The core treats the lane as OFF within three core cycles and never pops the words left in its FIFO. Events already popped are binned. The frame closes when the other lane closes, without waiting for this one. When this lane is the only one enabled, the frame stays open until the lane closes on a marker after the reset.
-     - The word captured at the fourth lane clock edge is the first one written or counted. The lane is in RESYNC, so words before the next closing marker are discarded.
+     - Every word captured from the sixth lane clock edge on is written and counted, and words captured earlier may be ignored without being counted. This holds for a reset held at least four lane cycles, because the lane also waits until the core has closed its read side. The lane is in RESYNC, so words before the next closing marker are discarded.
    * - ring
      - ``ring_out`` is low and the strobes are ignored. The shadow returns to its defaults, while the core and lane copies keep their values, so binning and readout go on unchanged.
      - A strobe sampled at the third ring clock edge acts normally. A capture then reads the defaults in bits 71:0, not the copies in use, and status fields read zero until the first snapshot arrives within 8 ring cycles.
