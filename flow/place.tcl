@@ -1,0 +1,33 @@
+source flow/libraries.tcl
+read_db $env(FLOW_DIR)/4_pdn.odb
+read_sdc $env(SDC_FUNC)
+source $platform/setRC.tcl
+
+# The repair steps size and buffer with plain logic cells only.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_* sg13g2_dfrbpq_*
+              sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate4sd*}
+
+# GLOBAL PLACEMENT
+# Cells fill about a quarter of the room beside the macros. A target density well above that keeps each
+# unit's logic together.
+set density 0.55
+global_placement -density $density
+
+source flow/scan_stitch.tcl
+
+global_placement -incremental -timing_driven -density $density
+
+# PORT BUFFERS AND DESIGN RULES
+# scan_en and test_mode are constant in both modes, so port buffering passes them over and their nets
+# are buffered on request.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 -buffer_name test_mode_port -net_name test_mode_buffered
+repair_design -case_ports
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+write_db $env(FLOW_DIR)/5_place.odb
+write_def $env(FLOW_DIR)/5_place.def
+write_verilog $env(FLOW_DIR)/5_place.v
