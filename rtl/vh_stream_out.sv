@@ -15,4 +15,98 @@ module vh_stream_out #(
   output logic        m_axis_tuser,
   input  logic        m_axis_tready
 );
+
+  // The output register is one of the DEPTH entries, so the buffer behind it holds DEPTH - 1. The
+  // register only runs empty when the buffer was empty a cycle before, so DEPTH - 1 is enough.
+  localparam int BUFFER  = DEPTH - 1;
+  localparam int PTR_W   = $clog2(BUFFER);
+  localparam int COUNT_W = $clog2(BUFFER + 1);
+
+  // SKID BUFFER
+  logic [33:0]        buffer_entry [BUFFER];
+  logic [PTR_W-1:0]   write_ptr;
+  logic [PTR_W-1:0]   read_ptr;
+  logic [COUNT_W-1:0] buffer_count;
+  logic               buffer_empty;
+  logic               output_free;
+  logic               buffer_write;
+  logic               buffer_read;
+
+  // Every beat enters the buffer, with no bypass to the output register, so tready steers only the
+  // output register and the read pointer and never the write enables of the buffer.
+  assign buffer_empty = buffer_count == '0;
+  assign output_free  = !m_axis_tvalid || m_axis_tready;
+  assign buffer_read  = output_free && !buffer_empty;
+  assign buffer_write = beat_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < BUFFER; entry++) begin
+        buffer_entry[entry] <= '0;
+      end
+    end else if (buffer_write) begin
+      buffer_entry[write_ptr] <= {beat_user, beat_last, beat_data};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+    end else if (buffer_write) begin
+      if (write_ptr == PTR_W'(BUFFER - 1)) begin
+        write_ptr <= '0;
+      end else begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+    end else if (buffer_read) begin
+      if (read_ptr == PTR_W'(BUFFER - 1)) begin
+        read_ptr <= '0;
+      end else begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_count <= '0;
+    end else if (buffer_write && !buffer_read) begin
+      buffer_count <= buffer_count + 1'b1;
+    end else if (buffer_read && !buffer_write) begin
+      buffer_count <= buffer_count - 1'b1;
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      m_axis_tdata  <= '0;
+      m_axis_tlast  <= 1'b0;
+      m_axis_tuser  <= 1'b0;
+    end else if (output_free) begin
+      m_axis_tvalid <= !buffer_empty;
+      {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= buffer_entry[read_ptr];
+    end
+  end
+
+  // CREDITS
+  // Registered so that tready never reaches the readout's issue logic in the same cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= m_axis_tvalid && m_axis_tready;
+    end
+  end
+
+  // The readout issues only on credit, so a beat never meets a full buffer.
+  overflow_check : assert property (@(posedge clk) !(buffer_write && !buffer_read && buffer_count == COUNT_W'(BUFFER)));
+
 endmodule
