@@ -10,4 +10,59 @@ module vh_cdc_config #(
   input  logic [WIDTH-1:0] shadow,         // ring domain, held between updates
   output logic [WIDTH-1:0] copy
 );
+
+  // TOGGLE SYNCHRONIZER
+  logic toggle_synced;
+
+  vh_sync2 u_toggle_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (update_toggle),
+    .q     (toggle_synced)
+  );
+
+  // RECEIVER FLOPS
+  // The toggle takes two more flops than the ring reset, so a ring reset is always seen before
+  // the toggle change that it causes. The ring-ready delay matches them so that loads resume only
+  // once the delayed toggle again shows the ring's value.
+  logic toggle_delay1;
+  logic toggle_delay2;
+  logic ring_ready1;
+  logic ring_ready2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_delay1 <= 1'b0;
+      toggle_delay2 <= 1'b0;
+      ring_ready1   <= 1'b0;
+      ring_ready2   <= 1'b0;
+    end else begin
+      toggle_delay1 <= toggle_synced;
+      toggle_delay2 <= toggle_delay1;
+      ring_ready1   <= ring_rst_sync_n;
+      ring_ready2   <= ring_ready1;
+    end
+  end
+
+  // COPY LOAD
+  logic loads_blocked;
+  logic toggle_seen;
+  logic reload;                 // one load owed since the receiver's own reset
+
+  assign loads_blocked = !ring_rst_sync_n || !ring_ready2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_seen <= 1'b0;
+      reload      <= 1'b1;
+      copy        <= DEFAULT;
+    end else if (loads_blocked) begin
+      toggle_seen <= toggle_delay2;
+    end else if (reload || toggle_seen != toggle_delay2) begin
+      toggle_seen <= toggle_delay2;
+      reload      <= 1'b0;
+      copy        <= shadow;
+    end
+  end
+
 endmodule
