@@ -79,23 +79,27 @@ set_output_delay {*}$ring_outside -max 16.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
 # SCAN INTERFACE
-# Chains 0 to 6 shift on core_clk, 7 on lane_a_clk, 8 on lane_b_clk and 9 on ring_clk. Functional mode
-# keeps the shift budget's share of the period, so the ports stay timed without a false path.
+# Chains 0 to 6 shift on core_clk, 7 on lane_a_clk, 8 on lane_b_clk and 9 on ring_clk.
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk lane_a_clk lane_b_clk ring_clk}
-set chain 0
-foreach clock $chain_clocks {
-    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max $budget [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max $budget [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
-    incr chain
-}
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
 
 if {$mode eq "shift"} {
+    set chain 0
+    foreach clock $chain_clocks {
+        set outside [at_mean_arrival $clock]
+        set_input_delay {*}$outside -max 16.0 [get_ports "scan_in\[$chain\]"]
+        set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay {*}$outside -max 16.0 [get_ports "scan_out\[$chain\]"]
+        set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+        incr chain
+    }
     set_input_delay {*}$core_outside -max 16.0 [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+} else {
+    # The tester holds the scan ports still in functional mode, so they get a bound in place of a budget.
+    set_max_delay 8.0 -from $scan_inputs
+    set_max_delay 8.0 -to $scan_outputs
 }
 
 # RESETS
