@@ -8,4 +8,64 @@ module vh_bank_queue (
   output logic       head_valid,
   output logic [9:0] head_entry
 );
+
+  localparam int DEPTH = 4;
+
+  logic [9:0] entries [DEPTH];         // entries[0] is the head
+  logic [2:0] count_q;
+  logic       head_valid_q;
+
+  logic       pop;
+  logic [2:0] kept;
+  logic [2:0] second_slot;
+  logic [2:0] count_next;
+  logic [9:0] entries_next [DEPTH];
+
+  // NEXT STATE
+  // The bank takes the head in every cycle that it is valid, so a pop needs no request.
+  assign pop         = head_valid_q;
+  assign kept        = count_q - {2'd0, pop};
+  assign second_slot = kept + {2'd0, push[0]};
+  assign count_next  = second_slot + {2'd0, push[1]};
+
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (push[0] && kept == 3'(slot)) begin
+        entries_next[slot] = push_entry[0];
+      end else if (push[1] && second_slot == 3'(slot)) begin
+        entries_next[slot] = push_entry[1];
+      end else if (pop && slot < DEPTH - 1) begin
+        entries_next[slot] = entries[(slot + 1) % DEPTH];
+      end else begin
+        entries_next[slot] = entries[slot];
+      end
+    end
+  end
+
+  // REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        entries[slot] <= '0;
+      end
+      count_q      <= '0;
+      head_valid_q <= 1'b0;
+    end else begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        entries[slot] <= entries_next[slot];
+      end
+      count_q      <= count_next;
+      head_valid_q <= count_next != 3'd0;
+    end
+  end
+
+  assign count      = count_q;
+  assign head_valid = head_valid_q;
+  assign head_entry = entries[0];
+
+  // CHECKS
+  // Dispatch judges room from the registered count, so the queue never overflows.
+  a_no_overflow : assert property (@(posedge clk)
+    ({1'b0, count_q} + {3'd0, push[0]} + {3'd0, push[1]}) <= 4'(DEPTH) + {3'd0, pop});
+
 endmodule
