@@ -15,7 +15,9 @@ global_placement -density $density
 
 source flow/scan_stitch.tcl
 
-global_placement -incremental -timing_driven -density $density
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $density
+
+source flow/fanout_tree.tcl
 
 # PORT BUFFERS AND DESIGN RULES
 # scan_en and test_mode are constant in both modes, so port buffering passes them over and their nets
@@ -27,6 +29,7 @@ repair_design -case_ports
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose
+global_connect
 
 write_db $env(FLOW_DIR)/5_place.odb
 write_def $env(FLOW_DIR)/5_place.def
