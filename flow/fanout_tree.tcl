@@ -3,7 +3,7 @@
 # chains of buffers, so they get a balanced tree here: sinks are grouped by place, at most eight to a
 # buffer as the library's fanout limit asks, level by level up to the driver.
 
-set tree_buffer sg13g2_buf_8
+set tree_buffer sg13g2_buf_4
 set tree_fanout 8
 set tree_threshold 200
 
