@@ -3,6 +3,11 @@ read_db $env(FLOW_DIR)/4_pdn.odb
 read_sdc $env(SDC_FUNC)
 source $platform/setRC.tcl
 
+# scan_en and test_mode change between the modes, so placement and repair see them free. Their ports then
+# get buffers, and shift paths are timed at the functional clocks.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
 # The repair steps size and buffer with plain logic cells only.
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_* sg13g2_dfrbpq_*
               sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate4sd*}
@@ -20,11 +25,8 @@ global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -dens
 source flow/fanout_tree.tcl
 
 # PORT BUFFERS AND DESIGN RULES
-# scan_en and test_mode are constant in both modes, so port buffering passes them over and their nets
-# are buffered on request.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 -buffer_name test_mode_port -net_name test_mode_buffered
-repair_design -case_ports
+repair_design
 
 # DETAILED PLACEMENT
 detailed_placement
