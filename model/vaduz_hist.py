@@ -1,0 +1,492 @@
+from collections import deque
+from dataclasses import dataclass, replace
+
+# SIZES
+PIXELS = 64
+LANE_PIXELS = PIXELS // 2
+SLOTS = 128
+WORDS_PER_PIXEL = SLOTS // 2
+BEATS_PER_PIXEL = 1 + WORDS_PER_PIXEL
+BEATS_PER_FRAME = PIXELS * BEATS_PER_PIXEL
+FIFO_DEPTH = 16
+BIN_MAX = 0xFFFF
+COUNT_MAX = 0xFF
+LINK_PATTERNS = [(0x1FFFFF ^ (1 << (i >> 1))) if i % 2 == 0 else (1 << (i >> 1)) for i in range(42)]
+
+OFF, RESYNC, OPEN, CLOSED = "OFF", "RESYNC", "OPEN", "CLOSED"
+RUN, CLOSING, DRAIN = "RUN", "CLOSING", "DRAIN"
+
+
+class ModelError(Exception):
+    pass
+
+
+@dataclass(frozen=True)
+class Config:
+    lane_enable: tuple = (1, 1)
+    link_test: tuple = (0, 0)
+    wcfg0: int = 2
+    wcfg1: int = 1
+    shots_per_frame: int = 16
+    close_wait: int = 512
+    track_min: int = 8
+    acquire_min: int = 16
+    reserved: int = 0
+
+    def pack(self):
+        return (self.lane_enable[0] | self.lane_enable[1] << 1 | self.link_test[0] << 2 | self.link_test[1] << 3
+                | self.wcfg0 << 4 | self.wcfg1 << 6 | self.shots_per_frame << 8 | self.close_wait << 20
+                | self.track_min << 36 | self.acquire_min << 52 | self.reserved << 68)
+
+    @property
+    def closing_index(self):
+        return max(self.shots_per_frame, 1) - 1
+
+    @property
+    def widths(self):
+        code1 = min(self.wcfg1, 4 - self.wcfg0)
+        return 16 * self.wcfg0, 16 * code1
+
+
+DEFAULTS = Config()
+
+
+# LANE WORDS
+def lane_word(pixel=0, ts=0, marker=0, valid=1, bad_parity=False):
+    word = valid | (pixel & 0x3F) << 1 | (ts & 0xFFF) << 7 | marker << 19
+    word |= (bin(word).count("1") & 1) << 20
+    return word ^ (1 << 20) if bad_parity else word
+
+
+def marker_word(index, pixel=0, bad_parity=False):
+    return lane_word(pixel, index, marker=1, bad_parity=bad_parity)
+
+
+def decode(word):
+    parity_ok = bin(word & 0x1FFFFF).count("1") % 2 == 0
+    return word & 1, (word >> 1) & 0x3F, (word >> 7) & 0xFFF, (word >> 19) & 1, parity_ok
+
+
+class Count:
+    """Saturating counter with a lower and an upper bound."""
+
+    def __init__(self):
+        self.lo = self.hi = 0
+
+    def add(self, maybe=False):
+        self.hi = min(self.hi + 1, COUNT_MAX)
+        if not maybe:
+            self.lo = min(self.lo + 1, COUNT_MAX)
+
+
+class Lane:
+    def __init__(self):
+        self.in_reset = False
+        self.link_test = 0
+        self.fifo = deque()
+        self.state = OFF
+        self.last = None
+        self.framing = Count()
+        self.clear_counters()
+
+    def clear_counters(self):
+        self.parity, self.format, self.overflow = Count(), Count(), Count()
+        self.flags, self.locked, self.expect = 0, False, 0
+
+
+# SLOT MAP AND NEXT WINDOWS
+def slot_of(entry, ts):
+    (start0, code0, _), (start1, code1, _) = entry
+    width0, width1 = 16 * code0, 16 * code1
+    if width0 and start0 <= ts < start0 + width0:
+        return ts - start0
+    if width1 and start1 <= ts < start1 + width1:
+        return width0 + ts - start1
+    return 64 + (ts >> 6)
+
+
+def descriptor(entry, frame_seq):
+    (start0, code0, _), (start1, code1, _) = entry
+    return start0 | code0 << 12 | start1 << 14 | code1 << 26 | (frame_seq & 15) << 28
+
+
+def clamp(x, width):
+    return min(max(x, 0), 4096 - width)
+
+
+def phases(width):
+    return -(-64 // width)
+
+
+def highest(bins, first, count):
+    if count == 0:
+        return None
+    offset = max(range(count), key=lambda k: (bins[first + k], -k))
+    return bins[first + offset], offset
+
+
+def next_entry(bins, entry, cfg):
+    (start0, code0, phase0), (start1, code1, phase1) = entry
+    width0, width1 = 16 * code0, 16 * code1
+    new0, new1 = cfg.widths
+    fine0 = highest(bins, 0, width0)
+    fine1 = highest(bins, width0, width1)
+    coarse = bins[64:]
+    c1, c2 = sorted(range(64), key=lambda c: (-coarse[c], c))[:2]
+
+    # window 0
+    window0, taken = (0, 0, 0), None
+    if new0:
+        bin0 = start0 >> 6
+        if width0 and fine0[0] >= cfg.track_min:
+            window0 = (clamp(start0 + fine0[1] - new0 // 2, new0), new0 // 16, 0)
+        elif width0 and bin0 in (c1, c2) and coarse[bin0] >= cfg.acquire_min:
+            phase = (phase0 + 1) % phases(new0)
+            window0, taken = (clamp(64 * bin0 + phase * new0, new0), new0 // 16, phase), bin0
+        elif coarse[c1] >= cfg.acquire_min:
+            window0, taken = (clamp(64 * c1, new0), new0 // 16, 0), c1
+    span = (window0[0], window0[0] + new0) if window0[1] else (0, 0)
+
+    def inside(ts):
+        return span[0] <= ts < span[1]
+
+    def overlaps(c):
+        return 64 * c < span[1] and span[0] < 64 * c + 64
+
+    # window 1
+    window1 = (0, 0, 0)
+    if new1:
+        bin1 = start1 >> 6
+        if width1 and fine1[0] >= cfg.track_min and not inside(start1 + fine1[1]):
+            window1 = (clamp(start1 + fine1[1] - new1 // 2, new1), new1 // 16, 0)
+        elif (width1 and bin1 in (c1, c2) and coarse[bin1] >= cfg.acquire_min and bin1 != taken
+              and not overlaps(bin1)):
+            phase = (phase1 + 1) % phases(new1)
+            window1 = (clamp(64 * bin1 + phase * new1, new1), new1 // 16, phase)
+        else:
+            for c in (c1, c2):
+                if coarse[c] >= cfg.acquire_min and c != taken and not overlaps(c):
+                    window1 = (clamp(64 * c, new1), new1 // 16, 0)
+                    break
+    return [window0, window1]
+
+
+# BLOCK
+class Model:
+    """Vaduz-HIST at the level of word order: lanes, frame control, bins, readout and ring."""
+
+    def __init__(self, core_period_ns=8.333):
+        self.core_period = core_period_ns
+        self.now = 0.0
+        self.shadow = self.copy = self.active = DEFAULTS
+        self.ring_in_reset = False
+        self.core_in_reset = False
+        self.core_ready = False
+        self.lanes = [Lane(), Lane()]
+        self.frames = []
+        self.clear_core()
+
+    def clear_core(self):
+        self.table = [[(0, 0, 0), (0, 0, 0)] for _ in range(PIXELS)]
+        self.lo = [[0] * SLOTS for _ in range(PIXELS)]
+        self.hi = [[0] * SLOTS for _ in range(PIXELS)]
+        self.frame = RUN
+        self.deadline = None
+        self.frame_seq = 0
+        self.short_frames = Count()
+        for lane in self.lanes:
+            lane.framing = Count()
+            lane.fifo.clear()
+            lane.last = None
+
+    # EVENTS
+    def advance(self, time):
+        if self.frame == CLOSING and time >= self.deadline:
+            self.expire()
+        self.now = max(self.now, time)
+
+    def word(self, time, index, word, tag="sure"):
+        self.advance(time)
+        lane = self.lanes[index]
+        if tag == "drop":
+            return
+        maybe = tag == "maybe"
+        if lane.in_reset or not self.core_ready:
+            if not maybe:
+                raise ModelError(f"lane {index}: word {word:06x} marked sure while it or the core is in reset")
+            return
+        if lane.link_test:
+            self.link_check(lane, word)
+            return
+        valid, pixel, ts, marker, parity_ok = decode(word)
+        if not valid:
+            return
+        if not parity_ok:
+            lane.parity.add(maybe)
+            return
+        if not marker and pixel >= LANE_PIXELS:
+            lane.format.add(maybe)
+            return
+        if marker and maybe and (lane.state not in (OFF, RESYNC) or ts == self.active.closing_index):
+            raise ModelError(f"lane {index}: uncertain marker {ts} would change the lane state")
+        if not self.popping(lane):
+            if len(lane.fifo) > FIFO_DEPTH:
+                lane.overflow.add(maybe)
+                return
+            if len(lane.fifo) == FIFO_DEPTH:
+                if marker:
+                    raise ModelError(f"lane {index}: marker at the FIFO's uncertain last place")
+                lane.overflow.add(True)
+                maybe = True
+        lane.fifo.append((marker, ts, pixel, maybe))
+        self.pop_all()
+
+    def link_check(self, lane, word):
+        if lane.locked:
+            lane.flags |= word ^ LINK_PATTERNS[lane.expect]
+            lane.expect = (lane.expect + 1) % 42
+        elif word == LINK_PATTERNS[0]:
+            lane.locked, lane.expect = True, 1
+
+    def config(self, time, cfg):
+        self.advance(time)
+        if self.ring_in_reset:
+            return
+        self.shadow = cfg
+        if not self.core_in_reset:
+            self.copy = cfg
+        for index, lane in enumerate(self.lanes):
+            if not lane.in_reset:
+                self.set_link_test(lane, cfg.link_test[index])
+        self.update_lanes()
+
+    def set_link_test(self, lane, value):
+        if value and not lane.link_test:
+            lane.flags, lane.locked, lane.expect = 0, False, 0
+        lane.link_test = value
+
+    def ring_reset(self, time, asserted):
+        self.advance(time)
+        self.ring_in_reset = asserted
+        if asserted:
+            self.shadow = DEFAULTS
+
+    def lane_reset(self, time, index, asserted):
+        self.advance(time)
+        lane = self.lanes[index]
+        lane.in_reset = asserted
+        if asserted:
+            lane.clear_counters()
+            lane.fifo.clear()
+            lane.link_test = 0
+        else:
+            self.set_link_test(lane, self.shadow.link_test[index])
+        self.update_lanes()
+
+    def core_reset(self, time, asserted):
+        self.advance(time)
+        if asserted:
+            self.core_in_reset = True
+            self.core_ready = False
+            self.copy = self.active = DEFAULTS
+            self.clear_core()
+        else:
+            self.core_in_reset = False
+            self.copy = self.shadow
+        self.update_lanes()
+
+    def sweep_end(self, time):
+        self.advance(time)
+        self.core_ready = True
+        self.active = self.copy
+        self.update_lanes()
+
+    # FRAME CONTROL
+    def popping(self, lane):
+        return self.core_ready and not lane.in_reset and lane.state != CLOSED
+
+    def update_lanes(self):
+        if not any(self.active.lane_enable):
+            self.active = self.copy
+        for index, lane in enumerate(self.lanes):
+            off = (not self.active.lane_enable[index] or self.copy.link_test[index]
+                   or lane.in_reset or not self.core_ready)
+            if off and lane.state != OFF:
+                lane.state, lane.last = OFF, None
+            elif not off and lane.state == OFF:
+                lane.state = RESYNC
+        self.pop_all()
+
+    def pop_all(self):
+        for index, lane in enumerate(self.lanes):
+            while lane.fifo and self.popping(lane):
+                self.pop(index, lane)
+        if self.frame == RUN and any(lane.state == CLOSED for lane in self.lanes):
+            self.frame = CLOSING
+            self.deadline = self.now + self.active.close_wait * self.core_period
+        if self.frame == CLOSING and not any(lane.state == OPEN for lane in self.lanes):
+            self.close_frame()
+
+    def pop(self, index, lane):
+        marker, ts, pixel, maybe = lane.fifo[0]
+        closing = self.active.closing_index
+        if lane.state == OPEN and marker:
+            expected = 0 if lane.last is None else lane.last + 1
+            if ts < expected:
+                lane.state = CLOSED
+                lane.framing.add()
+                return
+            if ts > expected:
+                lane.framing.add()
+            if ts == closing:
+                lane.state = CLOSED
+            else:
+                lane.last = ts
+        elif lane.state == OPEN:
+            self.bin(index * LANE_PIXELS + pixel, ts, maybe)
+        elif lane.state == RESYNC and marker and ts == closing:
+            lane.state = CLOSED
+        lane.fifo.popleft()
+
+    def bin(self, pixel, ts, maybe):
+        slot = slot_of(self.table[pixel], ts)
+        self.hi[pixel][slot] = min(self.hi[pixel][slot] + 1, BIN_MAX)
+        if not maybe:
+            self.lo[pixel][slot] = min(self.lo[pixel][slot] + 1, BIN_MAX)
+
+    def close_frame(self):
+        self.frame = DRAIN
+        for lane in self.lanes:
+            lane.last = None
+
+    def expire(self):
+        self.short_frames.add()
+        for lane in self.lanes:
+            if lane.state == OPEN:
+                lane.state = CLOSED
+        self.close_frame()
+
+    # READOUT
+    def wait_readout(self, abort=False):
+        if self.frame == CLOSING:
+            self.expire()
+        if self.frame != DRAIN:
+            raise ModelError(f"no frame to read out (frame state {self.frame})")
+        pixels = []
+        for p in range(PIXELS):
+            entry = self.table[p]
+            pixels.append((descriptor(entry, self.frame_seq), self.lo[p], self.hi[p]))
+            after = next_entry(self.lo[p], entry, self.active)
+            if next_entry(self.hi[p], entry, self.active) != after:
+                raise ModelError(f"pixel {p}: next windows depend on uncertain bins")
+            if any(h != l and h >= min(self.active.track_min, self.active.acquire_min)
+                   for l, h in zip(self.lo[p], self.hi[p])):
+                raise ModelError(f"pixel {p}: an uncertain bin reaches a window threshold")
+            self.table[p] = after
+        self.frames.append(pixels)
+        self.lo = [[0] * SLOTS for _ in range(PIXELS)]
+        self.hi = [[0] * SLOTS for _ in range(PIXELS)]
+        if abort:
+            return
+        self.active = self.copy
+        for lane in self.lanes:
+            if lane.state == CLOSED:
+                lane.state = OPEN
+        self.frame_seq = (self.frame_seq + 1) & 15
+        self.frame = RUN
+        self.update_lanes()
+
+    def beats(self, frame):
+        """Expected beats of one readout as (tuser, tlast, low bound, high bound)."""
+        out = []
+        for p, (desc, lo, hi) in enumerate(frame):
+            out.append((int(p == 0), 0, desc, desc))
+            for w in range(WORDS_PER_PIXEL):
+                low = lo[2 * w] | lo[2 * w + 1] << 16
+                high = hi[2 * w] | hi[2 * w + 1] << 16
+                out.append((0, int(w == WORDS_PER_PIXEL - 1), low, high))
+        return out
+
+    # STATUS
+    def status(self):
+        """Ring fields as (name, lsb, width, low, high) after a capture."""
+        a, b = self.lanes
+        fields = [
+            ("lane_a_enable", 0, 1, self.shadow.lane_enable[0]), ("lane_b_enable", 1, 1, self.shadow.lane_enable[1]),
+            ("lane_a_link_test", 2, 1, self.shadow.link_test[0]), ("lane_b_link_test", 3, 1, self.shadow.link_test[1]),
+            ("wcfg0", 4, 2, self.shadow.wcfg0), ("wcfg1", 6, 2, self.shadow.wcfg1),
+            ("shots_per_frame", 8, 12, self.shadow.shots_per_frame), ("close_wait", 20, 16, self.shadow.close_wait),
+            ("track_min", 36, 16, self.shadow.track_min), ("acquire_min", 52, 16, self.shadow.acquire_min),
+            ("reserved", 68, 4, self.shadow.reserved),
+        ]
+        out = [(name, lsb, width, value, value) for name, lsb, width, value in fields]
+        for prefix, lane, base in (("lane_a", a, 72), ("lane_b", b, 118)):
+            out += [(f"{prefix}_parity_errors", base, 8, lane.parity.lo, lane.parity.hi),
+                    (f"{prefix}_format_errors", base + 8, 8, lane.format.lo, lane.format.hi),
+                    (f"{prefix}_overflow_drops", base + 16, 8, lane.overflow.lo, lane.overflow.hi),
+                    (f"{prefix}_link_flags", base + 24, 21, lane.flags, lane.flags),
+                    (f"{prefix}_link_locked", base + 45, 1, int(lane.locked), int(lane.locked))]
+        out += [("lane_a_framing_errors", 164, 8, a.framing.lo, a.framing.hi),
+                ("lane_b_framing_errors", 172, 8, b.framing.lo, b.framing.hi),
+                ("short_frames", 180, 8, self.short_frames.lo, self.short_frames.hi),
+                ("frame_seq", 188, 4, self.frame_seq, self.frame_seq),
+                ("readout_busy", 192, 1, 0, 0),
+                ("zero", 193, 7, 0, 0)]
+        return out
+
+
+# HAND-WORKED CHECKS
+def self_test():
+    entry = [(100, 2, 0), (300, 1, 0)]
+    assert [slot_of(entry, ts) for ts in (99, 100, 131, 132, 300, 315, 316, 4095)] == [65, 0, 31, 66, 32, 47, 68, 127]
+
+    # window swap: wcfg0 3, wcfg1 1, targets at offset 56 of coarse bins 10 and 20 over 64 ambient counts
+    cfg = Config(wcfg0=3, wcfg1=1, track_min=20, acquire_min=100)
+
+    def frame_bins(entry):
+        bins = [0] * SLOTS
+        for c in (10, 20):
+            for ts in range(64 * c, 64 * c + 64):
+                bins[slot_of(entry, ts)] += 1
+            bins[slot_of(entry, 64 * c + 56)] += 100
+        return bins
+
+    entry = [(0, 0, 0), (0, 0, 0)]
+    history = []
+    for _ in range(6):
+        entry = next_entry(frame_bins(entry), entry, cfg)
+        history.append(entry)
+    assert history[0] == [(640, 3, 0), (1280, 1, 0)]
+    assert history[1] == [(688, 3, 1), (1296, 1, 1)]
+    assert history[2] == [(672, 3, 0), (1312, 1, 2)]
+    assert history[3] == [(672, 3, 0), (1328, 1, 3)]
+    assert history[4] == [(672, 3, 0), (1328, 1, 0)]
+
+    # the neighbour case: window 0 reaching into bin a+1 keeps window 1 off that bin
+    cfg = Config(wcfg0=3, wcfg1=1, track_min=20, acquire_min=100)
+    bins = [0] * SLOTS
+    bins[24] = 101
+    bins[64 + 10] = 48
+    bins[64 + 11] = 150
+    assert next_entry(bins, [(672, 3, 0), (0, 0, 0)], cfg) == [(672, 3, 0), (0, 0, 0)]
+    bins[24] = 1
+    bins[64 + 10] = 164
+    assert next_entry(bins, [(688, 3, 1), (0, 0, 0)], cfg) == [(640, 3, 0), (704, 1, 0)]
+
+    # clamping at both ends of the range
+    bins = [0] * SLOTS
+    bins[2] = 30
+    assert next_entry(bins, [(0, 2, 0), (0, 0, 0)], Config())[0] == (0, 2, 0)
+    bins = [0] * SLOTS
+    bins[31] = 30
+    assert next_entry(bins, [(4064, 2, 0), (0, 0, 0)], Config())[0] == (4064, 2, 0)
+
+    # parity and decode
+    word = lane_word(5, 1000)
+    assert decode(word) == (1, 5, 1000, 0, True)
+    assert not decode(lane_word(5, 1000, bad_parity=True))[4]
+    print("model self test passed")
+
+
+if __name__ == "__main__":
+    self_test()
