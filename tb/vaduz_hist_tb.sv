@@ -1,0 +1,681 @@
+// Self-checking top-level testbench of vaduz_hist, driven by the cases in tests/cases.
+`timescale 1ns/1ps
+
+module vaduz_hist_tb;
+
+  // SIZES
+  localparam int PIXELS          = 64;
+  localparam int LANE_PIXELS     = PIXELS / 2;
+  localparam int BEATS_PER_PIXEL = 65;
+  localparam int BEATS_PER_FRAME = PIXELS * BEATS_PER_PIXEL;
+  localparam int MAX_FRAMES      = 12;
+  localparam int MAX_BEATS       = MAX_FRAMES * BEATS_PER_FRAME;
+  localparam int PROGRAM_DEPTH   = 4096;
+  localparam int LANE_DEPTH      = 16384;
+  localparam int EXPECT_DEPTH    = 32768;
+  localparam int SCAN_CHAINS     = 10;
+
+  // PROGRAM OPCODES
+  localparam logic [7:0] OP_HEADER      = 8'h01;
+  localparam logic [7:0] OP_END         = 8'h02;
+  localparam logic [7:0] OP_ASSERT      = 8'h10;
+  localparam logic [7:0] OP_RELEASE     = 8'h11;
+  localparam logic [7:0] OP_WAIT_PS     = 8'h12;
+  localparam logic [7:0] OP_WAIT_EDGES  = 8'h13;
+  localparam logic [7:0] OP_LANES_START = 8'h20;
+  localparam logic [7:0] OP_LANES_WAIT  = 8'h21;
+  localparam logic [7:0] OP_LANES_STOP  = 8'h22;
+  localparam logic [7:0] OP_WAIT_SIGNAL = 8'h23;
+  localparam logic [7:0] OP_WAIT_FRAMES = 8'h24;
+  localparam logic [7:0] OP_WAIT_BEATS  = 8'h25;
+  localparam logic [7:0] OP_WAIT_SWEEP  = 8'h26;
+  localparam logic [7:0] OP_CHECK_QUIET = 8'h27;
+  localparam logic [7:0] OP_ABORT       = 8'h28;
+  localparam logic [7:0] OP_RING_WRITE  = 8'h30;
+  localparam logic [7:0] OP_RING_READ   = 8'h31;
+  localparam logic [7:0] OP_CHECK_FIELD = 8'h32;
+  localparam logic [7:0] OP_TREADY      = 8'h40;
+  localparam logic [7:0] OP_FIGURES     = 8'h41;
+  localparam logic [7:0] OP_CHECK_BUSY  = 8'h42;
+
+  // LANE ITEM KINDS
+  localparam logic [3:0] K_WORDS        = 4'd1;
+  localparam logic [3:0] K_SEG_END      = 4'd2;
+  localparam logic [3:0] K_LOOP_END     = 4'd3;
+  localparam logic [3:0] K_SIGNAL       = 4'd4;
+  localparam logic [3:0] K_WAIT_RELEASE = 4'd5;
+  localparam logic [3:0] K_BUSY_LOW     = 4'd6;
+  localparam logic [3:0] K_BUSY_HIGH    = 4'd7;
+
+  // CLOCKS
+  real  core_period;
+  logic core_clk   = 1'b0;
+  logic lane_a_clk = 1'b0;
+  logic lane_b_clk = 1'b0;
+  logic ring_clk   = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 8.333;
+    end
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial forever #5.0 lane_a_clk = ~lane_a_clk;
+
+  // lane B runs 0.3% fast with its own phase, so the lanes drift against each other and the core
+  initial begin
+    #3.1;
+    forever #4.985 lane_b_clk = ~lane_b_clk;
+  end
+
+  initial forever #20.0 ring_clk = ~ring_clk;
+
+  // DUT
+  logic                   core_rst_n   = 1'b0;
+  logic                   lane_a_rst_n = 1'b0;
+  logic                   lane_b_rst_n = 1'b0;
+  logic                   ring_rst_n   = 1'b0;
+  wire  [20:0]            lane_a_data;
+  wire  [20:0]            lane_b_data;
+  logic                   m_axis_tready = 1'b1;
+  logic                   ring_in      = 1'b0;
+  logic                   ring_shift   = 1'b0;
+  logic                   ring_capture = 1'b0;
+  logic                   ring_update  = 1'b0;
+  logic                   scan_en      = 1'b0;
+  logic                   test_mode    = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in      = '0;
+  wire  [31:0]            m_axis_tdata;
+  wire                    m_axis_tvalid;
+  wire                    m_axis_tlast;
+  wire                    m_axis_tuser;
+  wire                    readout_busy;
+  wire                    ring_out;
+  wire  [SCAN_CHAINS-1:0] scan_out;
+
+  vaduz_hist dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .lane_a_rst_n  (lane_a_rst_n),
+    .lane_b_rst_n  (lane_b_rst_n),
+    .lane_a_clk    (lane_a_clk),
+    .lane_a_data   (lane_a_data),
+    .lane_b_clk    (lane_b_clk),
+    .lane_b_data   (lane_b_data),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tready (m_axis_tready),
+    .readout_busy  (readout_busy),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in       (ring_in),
+    .ring_shift    (ring_shift),
+    .ring_capture  (ring_capture),
+    .ring_update   (ring_update),
+    .ring_out      (ring_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // FAILURE
+  string test_name;
+  bit    failed = 1'b0;
+
+  task automatic fail(input string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL test=%s at %0.3f ns: %s", test_name, $realtime, message);
+      $finish;
+    end
+  endtask
+
+  // CASE FILES
+  logic [63:0] program_mem [PROGRAM_DEPTH];
+  logic [63:0] lane_a_mem  [LANE_DEPTH];
+  logic [63:0] lane_b_mem  [LANE_DEPTH];
+  logic [63:0] expect_mem  [EXPECT_DEPTH];
+  logic [31:0] expect_low  [MAX_BEATS];
+  logic [31:0] expect_high [MAX_BEATS];
+  int          total_frames;
+  int          total_beats;
+  bit          loaded = 1'b0;
+
+  task automatic load_case();
+    string folder;
+    int    frame;
+    int    pixel;
+    int    beat;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    folder = {"tests/cases/", test_name, "/"};
+    for (int i = 0; i < PROGRAM_DEPTH; i++) program_mem[i] = '0;
+    for (int i = 0; i < LANE_DEPTH; i++) begin
+      lane_a_mem[i] = '0;
+      lane_b_mem[i] = '0;
+    end
+    for (int i = 0; i < EXPECT_DEPTH; i++) expect_mem[i] = '0;
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      expect_low[i]  = '0;
+      expect_high[i] = '0;
+    end
+    $readmemh({folder, "program.hex"}, program_mem);
+    $readmemh({folder, "lane_a.hex"}, lane_a_mem);
+    $readmemh({folder, "lane_b.hex"}, lane_b_mem);
+    $readmemh({folder, "expect.hex"}, expect_mem);
+    if (program_mem[0][63:56] !== OP_HEADER) begin
+      fail({"no case program in ", folder});
+    end
+    total_frames = int'(program_mem[0][31:0]);
+    total_beats  = total_frames * BEATS_PER_FRAME;
+    if (total_frames > MAX_FRAMES) begin
+      fail($sformatf("case has %0d frames, the bench holds %0d", total_frames, MAX_FRAMES));
+    end
+
+    // expected beats from the sparse list: every bin not listed is zero
+    frame = -1;
+    pixel = 0;
+    for (int i = 0; i < EXPECT_DEPTH; i++) begin
+      logic [63:0] line;
+      line = expect_mem[i];
+      if (line[63:60] == 4'hF) break;
+      case (line[63:60])
+        4'h1: frame = int'(line[15:0]);
+        4'h2: begin
+          pixel = int'(line[55:48]);
+          beat  = frame * BEATS_PER_FRAME + pixel * BEATS_PER_PIXEL;
+          expect_low[beat]  = line[31:0];
+          expect_high[beat] = line[31:0];
+        end
+        4'h3: begin
+          beat = frame * BEATS_PER_FRAME + int'(line[55:48]) * BEATS_PER_PIXEL + 1 + int'(line[46:41]);
+          if (line[40]) begin
+            expect_low[beat][31:16]  = line[31:16];
+            expect_high[beat][31:16] = line[15:0];
+          end else begin
+            expect_low[beat][15:0]  = line[31:16];
+            expect_high[beat][15:0] = line[15:0];
+          end
+        end
+        default: fail($sformatf("bad expected line %0d: %016x", i, line));
+      endcase
+    end
+    loaded = 1'b1;
+  endtask
+
+  // CORE CYCLE COUNT
+  longint core_cycles = 0;
+
+  always @(posedge core_clk) begin
+    core_cycles <= core_cycles + 1;
+  end
+
+  // STREAM CHECK
+  int     beat_index = 0;
+  int     abort_request = 0;
+  int     abort_done = 0;
+  int     abort_target;
+  longint lane_binned [2] = '{0, 0};
+  longint frame_end_cycle;
+  bit     hold_pending = 1'b0;
+  logic [34:0] hold_beat;
+  bit     busy_fall_due = 1'b0;
+  longint busy_fall_cycle;
+  logic   busy_before = 1'b0;
+
+  function automatic bit half_in_range(input logic [15:0] value, input logic [15:0] low, input logic [15:0] high);
+    return value >= low && value <= high;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (loaded && !failed) begin
+      int          in_frame;
+      int          pixel;
+      int          position;
+      logic [31:0] data;
+
+      // a core reset cuts the frame in progress short
+      if (!core_rst_n && abort_request != abort_done) begin
+        if (beat_index > abort_target) begin
+          fail($sformatf("beat %0d passed the end %0d of the frame cut short", beat_index, abort_target));
+        end
+        beat_index = abort_target;
+        abort_done = abort_request;
+      end
+
+      // outputs idle in reset, known after it
+      if ($realtime > 20.0 && ($isunknown(m_axis_tvalid) || $isunknown(readout_busy))) begin
+        fail("m_axis_tvalid or readout_busy unknown");
+      end
+      if (!core_rst_n && m_axis_tvalid) begin
+        fail("m_axis_tvalid high in core reset");
+      end
+      if (m_axis_tvalid && !readout_busy) begin
+        fail("m_axis_tvalid high while readout_busy is low");
+      end
+
+      // a beat holds until it is taken
+      if (hold_pending && core_rst_n) begin
+        if (!m_axis_tvalid || {m_axis_tuser, m_axis_tlast, m_axis_tdata} !== hold_beat[33:0]) begin
+          fail("beat changed or withdrawn before m_axis_tready took it");
+        end
+      end
+      hold_pending = m_axis_tvalid && !m_axis_tready && core_rst_n;
+      hold_beat    = {1'b0, m_axis_tuser, m_axis_tlast, m_axis_tdata};
+
+      // readout_busy falls at a frame boundary, within three cycles of the last beat
+      if (busy_before && !readout_busy && core_rst_n && beat_index % BEATS_PER_FRAME != 0) begin
+        fail($sformatf("readout_busy fell at beat %0d, inside a frame", beat_index));
+      end
+      if (busy_fall_due && (!readout_busy || core_cycles > busy_fall_cycle + 64)) begin
+        busy_fall_due = 1'b0;
+        if (core_cycles - busy_fall_cycle > 4) begin
+          fail($sformatf("readout_busy fell %0d cycles after the last beat, the specification's limit is 3",
+                         core_cycles - busy_fall_cycle - 1));
+        end
+      end
+      busy_before = readout_busy;
+
+      if (m_axis_tvalid && m_axis_tready && core_rst_n) begin
+        if (beat_index >= total_beats) begin
+          fail($sformatf("beat %0d beyond the %0d expected (tdata %08x)", beat_index, total_beats, m_axis_tdata));
+        end
+        in_frame = beat_index % BEATS_PER_FRAME;
+        pixel    = in_frame / BEATS_PER_PIXEL;
+        position = in_frame % BEATS_PER_PIXEL;
+        data     = m_axis_tdata;
+        if (m_axis_tuser !== (in_frame == 0) || m_axis_tlast !== (position == BEATS_PER_PIXEL - 1)) begin
+          fail($sformatf("frame %0d pixel %0d beat %0d: tuser %b tlast %b", beat_index / BEATS_PER_FRAME, pixel,
+                         position, m_axis_tuser, m_axis_tlast));
+        end
+        if (!half_in_range(data[15:0], expect_low[beat_index][15:0], expect_high[beat_index][15:0])
+            || !half_in_range(data[31:16], expect_low[beat_index][31:16], expect_high[beat_index][31:16])) begin
+          fail($sformatf("frame %0d pixel %0d %s: tdata %08x, expected %08x..%08x",
+                         beat_index / BEATS_PER_FRAME, pixel,
+                         position == 0 ? "descriptor" : $sformatf("word %0d", position - 1),
+                         data, expect_low[beat_index], expect_high[beat_index]));
+        end
+        if (position != 0) begin
+          lane_binned[pixel / LANE_PIXELS] += longint'(data[15:0]) + longint'(data[31:16]);
+        end
+        if (in_frame == BEATS_PER_FRAME - 1) begin
+          frame_done(beat_index / BEATS_PER_FRAME);
+          busy_fall_due   = 1'b1;
+          busy_fall_cycle = core_cycles;
+        end
+        beat_index++;
+      end
+    end
+  end
+
+  // TREADY
+  int tready_pct = 100;
+
+  always @(negedge core_clk) begin
+    m_axis_tready <= ($urandom_range(99) < tready_pct);
+  end
+
+  // RING OUTPUT IN RESET
+  always @(negedge ring_clk) begin
+    if (!ring_rst_n && ring_out !== 1'b0) begin
+      fail("ring_out not low in ring reset");
+    end
+  end
+
+  // LANE DRIVERS
+  int     start_request [2] = '{0, 0};
+  int     start_index [2];
+  bit     stop_lanes = 1'b0;
+  int     done_count [2] = '{0, 0};
+  int     signal_value [2] = '{0, 0};
+  longint lane_offered [2] = '{0, 0};
+  longint closing_cycle [2] = '{-1, -1};
+  logic [20:0] lane_word [2];
+
+  assign lane_a_data = lane_word[0];
+  assign lane_b_data = lane_word[1];
+
+  function automatic logic [63:0] lane_item(input int lane, input int index);
+    return lane == 0 ? lane_a_mem[index] : lane_b_mem[index];
+  endfunction
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    wire clk    = lane == 0 ? lane_a_clk : lane_b_clk;
+    wire rst_n  = lane == 0 ? lane_a_rst_n : lane_b_rst_n;
+    int  start_seen = 0;
+    bit  running = 1'b0;
+    bit  fresh;
+    int  index;
+    int  repeat_left;
+    int  gap_left;
+    bit  closing_pending = 1'b0;
+
+    initial lane_word[lane] = '0;
+
+    always @(negedge clk) begin
+      logic [63:0] item;
+      logic [20:0] value;
+      bit          driven;
+      int          guard;
+
+      // idle words carry noise, with parity low so that none equals link pattern 0
+      value  = {1'b0, 19'($urandom), 1'b0};
+      driven = 1'b0;
+      guard  = 0;
+      if (start_request[lane] != start_seen) begin
+        start_seen = start_request[lane];
+        index      = start_index[lane];
+        running    = 1'b1;
+        fresh      = 1'b1;
+      end
+      while (running && !driven) begin
+        item = lane_item(lane, index);
+        guard++;
+        if (guard > 100) begin
+          fail($sformatf("lane %0d: no word after 100 items at %0d", lane, index));
+          break;
+        end
+        case (item[63:60])
+          K_WORDS: begin
+            if (item[57] && stop_lanes) begin
+              while (lane_item(lane, index)[63:60] != K_LOOP_END) index++;
+              index++;
+              fresh = 1'b1;
+            end else begin
+              if (fresh) begin
+                repeat_left = int'(item[55:32]);
+                gap_left    = int'(item[31:21]);
+                fresh       = 1'b0;
+              end
+              driven = 1'b1;
+              if (gap_left > 0) begin
+                gap_left--;
+              end else begin
+                value = item[20:0];
+                count_offered(lane, value);
+                closing_pending = item[56];
+                repeat_left--;
+                gap_left = int'(item[31:21]);
+                if (repeat_left == 0) begin
+                  index++;
+                  fresh = 1'b1;
+                end
+              end
+            end
+          end
+          K_SEG_END: begin
+            running = 1'b0;
+            done_count[lane]++;
+          end
+          K_LOOP_END: begin
+            index = stop_lanes ? index + 1 : int'(item[23:0]);
+            fresh = 1'b1;
+          end
+          K_SIGNAL: begin
+            signal_value[lane] = int'(item[23:0]);
+            index++;
+          end
+          K_WAIT_RELEASE, K_BUSY_LOW, K_BUSY_HIGH: begin
+            if ((item[63:60] == K_WAIT_RELEASE && rst_n) || (item[63:60] == K_BUSY_LOW && !readout_busy)
+                || (item[63:60] == K_BUSY_HIGH && readout_busy)) begin
+              index++;
+              fresh = 1'b1;
+            end else begin
+              driven = 1'b1;
+            end
+          end
+          default: begin
+            fail($sformatf("lane %0d: bad item %016x at %0d", lane, item, index));
+            running = 1'b0;
+          end
+        endcase
+      end
+      lane_word[lane] <= value;
+    end
+
+    // the closing marker counts from the lane edge that captures it
+    always @(posedge clk) begin
+      if (closing_pending) begin
+        closing_cycle[lane] = core_cycles;
+        closing_pending     = 1'b0;
+      end
+    end
+  end
+
+  function automatic void count_offered(input int lane, input logic [20:0] value);
+    if (value[0] && !(^value) && !value[19] && value[6:1] < LANE_PIXELS) begin
+      lane_offered[lane]++;
+    end
+  endfunction
+
+  // FIGURES
+  longint readout_cycles_max = 0;
+  longint last_frame_cycle = 0;
+
+  // only frames whose two closing markers both came after the previous frame count
+  function automatic void frame_done(input int frame);
+    longint later;
+    later = closing_cycle[0] > closing_cycle[1] ? closing_cycle[0] : closing_cycle[1];
+    if (closing_cycle[0] > last_frame_cycle && closing_cycle[1] > last_frame_cycle
+        && core_cycles - later > readout_cycles_max) begin
+      readout_cycles_max = core_cycles - later;
+    end
+    last_frame_cycle = core_cycles;
+  endfunction
+
+  task automatic print_figures();
+    longint worst;
+    worst = 100;
+    for (int lane = 0; lane < 2; lane++) begin
+      longint rate;
+      rate = lane_offered[lane] == 0 ? 0 : lane_binned[lane] * 100 / lane_offered[lane];
+      $display("lane %0d: %0d events offered, %0d binned", lane, lane_offered[lane], lane_binned[lane]);
+      if (rate < worst) worst = rate;
+    end
+    $display("FIGURE lane_rate_pct %0d", worst);
+    $display("FIGURE readout_cycles %0d", readout_cycles_max);
+    $display("FIGURE pixels %0d", PIXELS);
+  endtask
+
+  // RING ACCESS
+  logic [199:0] ring_value;
+
+  task automatic ring_access(input logic [199:0] data_in, input bit do_update);
+    @(negedge ring_clk);
+    ring_capture = 1'b1;
+    @(negedge ring_clk);
+    ring_capture = 1'b0;
+    for (int i = 0; i < 200; i++) begin
+      ring_value[i] = ring_out;
+      ring_shift    = 1'b1;
+      ring_in       = data_in[i];
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+    ring_in    = 1'b0;
+    if (do_update) begin
+      ring_update = 1'b1;
+      @(negedge ring_clk);
+      ring_update = 1'b0;
+    end
+  endtask
+
+  // QUIET CHECK
+  task automatic check_quiet(input longint ns);
+    realtime finish_time;
+    finish_time = $realtime + ns;
+    while ($realtime < finish_time) begin
+      @(posedge core_clk);
+      if (readout_busy || m_axis_tvalid) begin
+        fail("readout_busy or m_axis_tvalid high while no frame can close");
+      end
+    end
+  endtask
+
+  // PROGRAM
+  longint core_release_cycle = 0;
+  int     pc;
+
+  task automatic set_resets(input logic [3:0] mask, input logic value);
+    if (mask[0]) core_rst_n   = value;
+    if (mask[1]) lane_a_rst_n = value;
+    if (mask[2]) lane_b_rst_n = value;
+    if (mask[3]) ring_rst_n   = value;
+    if (mask[0] && value) core_release_cycle = core_cycles;
+  endtask
+
+  task automatic wait_edges(input logic [63:0] op);
+    for (int i = 0; i < int'(op[31:0]); i++) begin
+      case ({op[56], op[49:48]})
+        3'b000: @(posedge core_clk);
+        3'b001: @(posedge lane_a_clk);
+        3'b010: @(posedge lane_b_clk);
+        3'b011: @(posedge ring_clk);
+        3'b100: @(negedge core_clk);
+        3'b101: @(negedge lane_a_clk);
+        3'b110: @(negedge lane_b_clk);
+        default: @(negedge ring_clk);
+      endcase
+    end
+  endtask
+
+  task automatic check_field(input logic [63:0] op, input logic [63:0] bounds);
+    int          lsb;
+    int          width;
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    lsb   = int'(op[55:48]);
+    width = int'(op[47:40]);
+    value = '0;
+    for (int i = 0; i < width; i++) value[i] = ring_value[lsb + i];
+    low  = bounds[63:32];
+    high = bounds[31:0];
+    if (op[32] ? ((value & low) != low || (value & ~high) != 0) : (value < low || value > high)) begin
+      fail($sformatf("ring bits %0d..%0d read %0d (%0h), expected %s %0d..%0d", lsb + width - 1, lsb, value, value,
+                     op[32] ? "bits" : "range", low, high));
+    end
+  endtask
+
+  task automatic run_program();
+    logic [63:0] op;
+    pc = 1;
+    forever begin
+      op = program_mem[pc];
+      pc++;
+      case (op[63:56])
+        OP_END: break;
+        OP_ASSERT: begin
+          set_resets(op[3:0], 1'b0);
+        end
+        OP_RELEASE: begin
+          set_resets(op[3:0], 1'b1);
+        end
+        OP_WAIT_PS: begin
+          #(real'(op[47:0]) / 1000.0);
+        end
+        OP_WAIT_EDGES: begin
+          wait_edges(op);
+        end
+        OP_LANES_START: begin
+          stop_lanes     = 1'b0;
+          start_index[0] = int'(op[47:24]);
+          start_index[1] = int'(op[23:0]);
+          start_request[0]++;
+          start_request[1]++;
+        end
+        OP_LANES_WAIT: begin
+          wait (done_count[0] == start_request[0] && done_count[1] == start_request[1]);
+        end
+        OP_LANES_STOP: begin
+          stop_lanes = 1'b1;
+        end
+        OP_WAIT_SIGNAL: begin
+          wait (signal_value[op[48]] == int'(op[31:0]));
+        end
+        OP_WAIT_FRAMES: begin
+          wait (beat_index >= int'(op[31:0]) * BEATS_PER_FRAME && !readout_busy);
+        end
+        OP_WAIT_BEATS: begin
+          wait (beat_index >= int'(op[31:0]));
+        end
+        OP_WAIT_SWEEP: begin
+          @(posedge core_clk);
+          if (!readout_busy) begin
+            fail("readout_busy low at the start of the clear sweep");
+          end
+          wait (!readout_busy);
+          if (core_cycles - core_release_cycle < longint'(op[47:24])
+              || core_cycles - core_release_cycle > longint'(op[23:0])) begin
+            fail($sformatf("clear sweep ended %0d cycles after the core reset, expected %0d..%0d",
+                           core_cycles - core_release_cycle, op[47:24], op[23:0]));
+          end
+        end
+        OP_CHECK_QUIET: begin
+          check_quiet(longint'(op[31:0]));
+        end
+        OP_ABORT: begin
+          abort_target = int'(op[31:0]);
+          abort_request++;
+        end
+        OP_RING_WRITE: begin
+          logic [199:0] data;
+          data = '0;
+          data[63:0]  = program_mem[pc];
+          data[71:64] = program_mem[pc + 1][7:0];
+          pc += 2;
+          ring_access(data, 1'b1);
+        end
+        OP_RING_READ: begin
+          ring_access('0, 1'b0);
+        end
+        OP_CHECK_FIELD: begin
+          check_field(op, program_mem[pc]);
+          pc++;
+        end
+        OP_TREADY: begin
+          tready_pct = int'(op[7:0]);
+        end
+        OP_FIGURES: begin
+          print_figures();
+        end
+        OP_CHECK_BUSY: begin
+          if (readout_busy !== op[0]) begin
+            fail($sformatf("readout_busy %b, expected %b", readout_busy, op[0]));
+          end
+        end
+        default: begin
+          fail($sformatf("bad program word %016x at %0d", op, pc - 1));
+        end
+      endcase
+    end
+  endtask
+
+  // MAIN
+  initial begin
+    load_case();
+    fork
+      begin
+        #(real'(program_mem[0][55:32]) * 1000.0);
+        fail($sformatf("watchdog after %0d us at program word %0d, beat %0d", program_mem[0][55:32], pc, beat_index));
+      end
+    join_none
+    run_program();
+    repeat (200) @(posedge core_clk);
+    if (beat_index != total_beats) begin
+      fail($sformatf("%0d beats seen, %0d expected", beat_index, total_beats));
+    end
+    if (!failed) begin
+      $display("test %s: %0d frames, %0d beats checked, %0d core cycles", test_name, total_frames, beat_index,
+               core_cycles);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
