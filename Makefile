@@ -92,3 +92,55 @@ versions:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR)
+
+# PROJECT CHECKS
+# Targets that sign-off does not measure. Each check prints one PASS or FAIL line with its figure and
+# exits non-zero on a miss or when it cannot run. check-faults runs each check on its deliberate bad
+# input in tests/faults and passes only when every one of them fails.
+CHECK_DIR := build/checks
+CHECK_OUT ?= $(CHECK_DIR)
+CHECK_THREADS := 4
+CHECK_RTL ?= rtl
+SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CLOCK_GATE_MODEL := tb/cells/sg13g2_slgcp_1.sv
+LATENCY_SEEDS := 1 2 3 4 5 6 7 8
+RESET_X_SEEDS := 1 2 3
+
+.PHONY: checks check-latency check-reset-x check-faults
+
+checks: check-latency check-reset-x
+
+check-latency:
+	rm -rf $(CHECK_OUT)/latency
+	mkdir -p $(CHECK_OUT)/latency
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module latency_tb -j $(CHECK_THREADS) \
+	    --Mdir $(CHECK_OUT)/latency/obj -o latency_tb $(CHECK_RTL)/*.sv $(CLOCK_GATE_MODEL) $(SRAM_MODELS) \
+	    tests/latency/latency_tb.sv > $(CHECK_OUT)/latency/build.log 2>&1 || (tail -20 $(CHECK_OUT)/latency/build.log; exit 1)
+	python3 scripts/check_latency.py --binary $(CHECK_OUT)/latency/obj/latency_tb --seeds $(LATENCY_SEEDS) \
+	    --jobs $(CHECK_THREADS) --log-dir $(CHECK_OUT)/latency/logs
+
+check-reset-x:
+	rm -rf $(CHECK_OUT)/reset_x
+	mkdir -p $(CHECK_OUT)/reset_x
+	ls $(CHECK_RTL)/*.sv > $(CHECK_OUT)/reset_x/files.f
+	printf '%s\n' $(CLOCK_GATE_MODEL) $(SRAM_MODELS) tests/reset_x/reset_x_tb.sv >> $(CHECK_OUT)/reset_x/files.f
+	for seed in $(RESET_X_SEEDS); do \
+	    $(call SIMULATE,$(CHECK_OUT)/reset_x/files.f,reset_x_tb,$$seed,+report=$(CHECK_OUT)/reset_x/seed$$seed.rpt) \
+	        > $(CHECK_OUT)/reset_x/seed$$seed.log 2>&1; \
+	    echo $$? > $(CHECK_OUT)/reset_x/seed$$seed.status; \
+	done
+	python3 scripts/check_reset_x.py $(foreach seed,$(RESET_X_SEEDS),$(CHECK_OUT)/reset_x/seed$(seed).rpt)
+
+# FAULTS
+# A patched copy of the RTL, or a bad layout made from the good one, goes to build/checks/faults.
+expect_failure = if $(MAKE) --no-print-directory $(1); then echo "FAIL faults: $(2) passed on its deliberate bad input"; exit 1; \
+                 else echo "fault seen: $(2) failed on its deliberate bad input"; fi
+patched_rtl = rm -rf $(CHECK_DIR)/faults/$(1) && mkdir -p $(CHECK_DIR)/faults/$(1) && cp -r rtl $(CHECK_DIR)/faults/$(1)/ && \
+              patch -s -p1 -d $(CHECK_DIR)/faults/$(1) < tests/faults/$(2)
+
+check-faults:
+	$(call patched_rtl,latency,latency_slow_pointer.patch)
+	$(call expect_failure,check-latency CHECK_RTL=$(CHECK_DIR)/faults/latency/rtl CHECK_OUT=$(CHECK_DIR)/faults/latency,check-latency)
+	$(call patched_rtl,reset_x,reset_x_busy_unreset.patch)
+	$(call expect_failure,check-reset-x CHECK_RTL=$(CHECK_DIR)/faults/reset_x/rtl CHECK_OUT=$(CHECK_DIR)/faults/reset_x,check-reset-x)

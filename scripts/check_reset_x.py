@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+"""Judge the four-state reset runs: no control output may be unknown once every reset has been released."""
+
+import pathlib
+import re
+import sys
+
+OUTPUTS = ("m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "readout_busy", "ring_out", "scan_out")
+MIN_CYCLES = 300
+
+OUTPUT_LINE = re.compile(r"^output (?P<name>\w+) unknown_samples (?P<count>\d+) first_unknown_ns (?P<first>[\d.]+)$")
+START_LINE = re.compile(r"^start unknown_outputs (?P<count>\d+)$")
+RUN_LINE = re.compile(r"^run release_order (?P<order>[\d ]+) last_release_ns (?P<release>[\d.]+) "
+                      r"watched_core_cycles (?P<cycles>\d+) samples (?P<samples>\d+)$")
+
+
+def judge(report, problems, unknown):
+    status_file = report.with_suffix(".status")
+    if not status_file.exists():
+        problems.append(f"{status_file}: no exit status")
+        return 0
+    status = status_file.read_text().strip()
+    if status != "0":
+        problems.append(f"{report.stem}: the simulation exited {status or 'without a status'}")
+    if not report.exists():
+        problems.append(f"{report}: no report")
+        return 0
+
+    seen = {}
+    start = None
+    cycles = 0
+    for number, line in enumerate(report.read_text().splitlines(), 1):
+        if match := OUTPUT_LINE.match(line):
+            seen[match["name"]] = (int(match["count"]), float(match["first"]))
+        elif match := START_LINE.match(line):
+            start = int(match["count"])
+        elif match := RUN_LINE.match(line):
+            cycles = int(match["cycles"])
+            if int(match["samples"]) == 0:
+                problems.append(f"{report.stem}: no sample was taken")
+        else:
+            problems.append(f"{report} line {number} not understood: {line.strip()}")
+
+    for name in OUTPUTS:
+        if name not in seen:
+            problems.append(f"{report.stem}: {name} was not watched")
+        elif seen[name][0]:
+            unknown.add(name)
+            problems.append(f"{report.stem}: {name} unknown in {seen[name][0]} samples, first at {seen[name][1]:.3f} ns")
+    # Outputs that are defined before any reset mean that the run did not start from X.
+    if start is None:
+        problems.append(f"{report.stem}: no start line")
+    elif start == 0:
+        problems.append(f"{report.stem}: no output was unknown before the resets, so the run did not start from X")
+    if cycles < MIN_CYCLES:
+        problems.append(f"{report.stem}: watched {cycles} core cycles, fewer than {MIN_CYCLES}")
+    return cycles
+
+
+def main():
+    reports = [pathlib.Path(argument) for argument in sys.argv[1:]]
+    problems = []
+    if not reports:
+        problems.append("no report given")
+    unknown = set()
+    cycles = [judge(report, problems, unknown) for report in reports]
+    for problem in problems:
+        print(f"  {problem}")
+    verdict = "FAIL" if problems else "PASS"
+    print(f"{verdict} reset_x: {len(OUTPUTS)} control outputs over {min(cycles, default=0)} core cycles after the last "
+          f"reset release, {len(reports)} runs, "
+          f"outputs unknown: {', '.join(sorted(unknown)) or 'none'}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
