@@ -158,6 +158,12 @@ class Case:
             self.op(OP_CHECK_FIELD, lsb << 48 | width << 40 | mode << 32)
             self.program.append(lo << 32 | hi)
 
+    def check_config(self):
+        for name, lsb, width, lo, hi in self.model.status():
+            if lsb < 72 or name == "zero":
+                self.op(OP_CHECK_FIELD, lsb << 48 | width << 40)
+                self.program.append(lo << 32 | hi)
+
     def check_ring_zero(self):
         self.op(OP_RING_READ)
         self.time = self.ring_access_end(self.time)[1]
@@ -828,8 +834,9 @@ def case_resets_lane():
 
     # ring reset in mid-traffic, then a capture at the third ring edge after it ends
     actions = [("wait_ns", 900.0), ("assert", RING), ("wait_ns", 400), ("wait_fall", CLK_RING, 1),
-               ("wait_ns", 5), ("release", RING), ("wait_edges", CLK_RING, 1), ("ring_read",)]
+               ("wait_ns", 5), ("release", RING), ("wait_edges", CLK_RING, 2), ("ring_read",)]
     c.segment(*random_frame(c, cfg, 9, targets), actions=actions)
+    c.check_config()
     c.wait_readout()
     c.check_status()
     c.segment(*random_frame(c, cfg, 9, targets))
@@ -901,7 +908,10 @@ def ring_reset(c, during=None):
     c.wait_ns(13.1)
     c.op(OP_RELEASE, RING)
     c.model.ring_reset(c.time, False)
-    c.wait_edges(CLK_RING, 3)
+    c.wait_edges(CLK_RING, 2)
+    c.op(OP_RING_READ)
+    c.time = c.ring_access_end(c.time)[1]
+    c.check_config()
 
 
 def small_frame(c, cfg, returns=4):

@@ -227,6 +227,7 @@ module vaduz_hist_tb;
   bit     busy_fall_due = 1'b0;
   longint busy_fall_cycle;
   logic   busy_before = 1'b0;
+  bit     core_reset_seen = 1'b0;
 
   function automatic bit half_in_range(input logic [15:0] value, input logic [15:0] low, input logic [15:0] high);
     return value >= low && value <= high;
@@ -255,6 +256,10 @@ module vaduz_hist_tb;
       if (!core_rst_n && m_axis_tvalid) begin
         fail("m_axis_tvalid high in core reset");
       end
+      if (!core_rst_n && core_reset_seen && !readout_busy) begin
+        fail("readout_busy low in core reset");
+      end
+      core_reset_seen = !core_rst_n;
       if (m_axis_tvalid && !readout_busy) begin
         fail("m_axis_tvalid high while readout_busy is low");
       end
@@ -280,6 +285,11 @@ module vaduz_hist_tb;
         end
       end
       busy_before = readout_busy;
+
+      // with tready held high a frame streams without a gap
+      if (tready_pct == 100 && core_rst_n && beat_index % BEATS_PER_FRAME != 0 && !m_axis_tvalid) begin
+        fail($sformatf("gap in the stream at beat %0d with m_axis_tready held high", beat_index));
+      end
 
       if (m_axis_tvalid && m_axis_tready && core_rst_n) begin
         if (beat_index >= total_beats) begin
@@ -480,6 +490,9 @@ module vaduz_hist_tb;
     $display("FIGURE lane_rate_pct %0d", worst);
     $display("FIGURE readout_cycles %0d", readout_cycles_max);
     $display("FIGURE pixels %0d", PIXELS);
+    if (readout_cycles_max * 10 > PIXELS * 656) begin
+      fail($sformatf("readout took %0d cycles, the specification's limit is 65.6 per pixel", readout_cycles_max));
+    end
   endtask
 
   // RING ACCESS
