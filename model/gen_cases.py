@@ -610,6 +610,8 @@ def case_windows():
         return stamps
 
     for number in range(7):
+        if number == 1:
+            c.config(Config(wcfg0=3, wcfg1=1, track_min=20, acquire_min=100))
         if number == 4:
             c.config(Config(wcfg0=1, wcfg1=3, track_min=20, acquire_min=100))
         stamps = frame_stamps(number)
