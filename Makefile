@@ -26,7 +26,7 @@ SYNTH_KEY := $(call key,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) tool
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/libraries.tcl flow/floorplan.tcl)
 SCAN_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_swap.tcl)
 PDN_KEY := $(call key,$(SCAN_KEY),flow/pdn.tcl)
-PLACE_KEY := $(call key,$(PDN_KEY),flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl $(SDC_FILES))
+PLACE_KEY := $(call key,$(PDN_KEY),flow/place.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/fanout_tree.tcl $(SDC_FILES))
 PLACE_REPORT_KEY := $(call key,$(PLACE_KEY),flow/report_timing.tcl flow/report_summary.tcl flow/picture.tcl)
 
 SYNTH_STAMP := $(STAMP_DIR)/synth.$(SYNTH_KEY)

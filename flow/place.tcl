@@ -19,6 +19,7 @@ set density 0.55
 global_placement -density $density
 
 source flow/scan_stitch.tcl
+source flow/tie_share.tcl
 
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $density
 
