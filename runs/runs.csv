@@ -1,0 +1,3 @@
+stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
+5_place,b92f500,0.845,0.000,-0.274,,,671114,"first placement, PIXELS 64, func slow corner, estimated wires, ideal clocks; 32,183 cells with 2,049 tie cells"
+5_place,bdb265f,0.785,0.000,-0.280,,,658796,"tie cells shared eight to a net; 30,437 cells"
