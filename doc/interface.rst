@@ -344,7 +344,7 @@ Words 0 to 31 carry the fine slots (window 0 first, then window 1, unused slots 
      - ``frame_seq``
      - sequence number of this frame
 
-The descriptor gives the windows this frame was binned with. Once ``m_axis_tvalid`` is high, the beat holds until ``m_axis_tready`` takes it, and ``m_axis_tvalid`` falls without a transfer only in core reset. With ``m_axis_tready`` held high the beats come one per cycle with no gap between pixels. ``readout_busy`` falls within three core cycles after the last beat is taken.
+The descriptor gives the windows this frame was binned with. Once ``m_axis_tvalid`` is high, the beat holds until ``m_axis_tready`` takes it, and ``m_axis_tvalid`` falls without a transfer only in core reset. With ``m_axis_tready`` held high the beats come one per cycle with no gap between pixels. ``readout_busy`` falls within 12 core cycles after the last beat is taken, once the last pixel's new window entry has been written.
 
 Where requests meet
 ===================

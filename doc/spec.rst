@@ -125,7 +125,7 @@ The frame runs through RUN, CLOSING, DRAIN and READOUT.
 * CLOSING moves to DRAIN when no lane is OPEN. If the timer expires first, the frame moves to DRAIN anyway, ``short_frames`` counts, and the lanes still OPEN become CLOSED without popping.
 * Entering DRAIN is the frame close. ``readout_busy`` rises, and every lane's last-seen index is cleared, after a timeout as well.
 * DRAIN moves to READOUT when the in-flight count is zero. The count covers events popped and not yet written to a bank.
-* READOUT ends when the last beat has been accepted. The active settings are then taken from the core's copy of the configuration, CLOSED lanes become OPEN, ``frame_seq`` steps (4 bits) and ``readout_busy`` falls.
+* READOUT ends when the last beat has been accepted and the last pixel's new window entry has been written, at most 12 cycles after that beat. Ending it at the beat alone would let a popped event read pixel ``PIXELS``-1's entry before the readout rewrites it. The active settings are then taken from the core's copy of the configuration, CLOSED lanes become OPEN, ``frame_seq`` steps (4 bits) and ``readout_busy`` falls.
 
 An OFF or RESYNC lane never counts as closed. It neither starts CLOSING nor holds it, so a frame closes only when an enabled lane has closed on a marker. RESYNC lanes keep popping through DRAIN and READOUT and may reach CLOSED there. While no lane is enabled in the active settings, the active settings follow the core's copy every cycle, so a lane can be enabled without a readout.
 

@@ -166,7 +166,7 @@ module vh_bank (
 
   // CHECKS
   // Frame control keeps events, readout and the clear sweep apart in time.
-  a_event_read_apart : assert property (@(posedge clk) !(event_valid && read_valid));
-  a_sweep_alone      : assert property (@(posedge clk) !(sweep_active && (event_valid || read_valid || d_event || d_read || u_event || u_read)));
+  a_event_read_apart : assert property (@(posedge clk) disable iff (!rst_n) !(event_valid && read_valid));
+  a_sweep_alone      : assert property (@(posedge clk) disable iff (!rst_n) !(sweep_active && (event_valid || read_valid || d_event || d_read || u_event || u_read)));
 
 endmodule

@@ -65,7 +65,7 @@ module vh_bank_queue (
 
   // CHECKS
   // Dispatch judges room from the registered count, so the queue never overflows.
-  a_no_overflow : assert property (@(posedge clk)
+  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     ({1'b0, count_q} + {3'd0, push[0]} + {3'd0, push[1]}) <= 4'(DEPTH) + {3'd0, pop});
 
 endmodule

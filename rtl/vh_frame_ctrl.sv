@@ -338,7 +338,7 @@ module vh_frame_ctrl #(
   end
 
   // ASSERTIONS
-  no_event_in_readout : assert property (@(posedge clk) !(readout_active && event_valid != 2'b00));
-  no_commit_underflow : assert property (@(posedge clk) !(in_flight == 8'd0 && popped == 2'b00 && committed != '0));
+  no_event_in_readout : assert property (@(posedge clk) disable iff (!rst_n) !(readout_active && event_valid != 2'b00));
+  no_commit_underflow : assert property (@(posedge clk) disable iff (!rst_n) !(in_flight == 8'd0 && popped == 2'b00 && committed != '0));
 
 endmodule

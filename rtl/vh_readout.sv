@@ -827,7 +827,7 @@ module vh_readout #(
 
   // ASSERTIONS
   // Bank data must arrive exactly where the issue sideband expects it.
-  gather_aligned : assert property (@(posedge clk) (side[4][3] && !side[4][2]) == (group_valid != '0));
-  credit_bound   : assert property (@(posedge clk) credits <= 5'(CREDITS));
+  gather_aligned : assert property (@(posedge clk) disable iff (!rst_n) (side[4][3] && !side[4][2]) == (group_valid != '0));
+  credit_bound   : assert property (@(posedge clk) disable iff (!rst_n) credits <= 5'(CREDITS));
 
 endmodule

@@ -107,6 +107,6 @@ module vh_stream_out #(
   end
 
   // The readout issues only on credit, so a beat never meets a full buffer.
-  overflow_check : assert property (@(posedge clk) !(buffer_write && !buffer_read && buffer_count == COUNT_W'(BUFFER)));
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) !(buffer_write && !buffer_read && buffer_count == COUNT_W'(BUFFER)));
 
 endmodule
