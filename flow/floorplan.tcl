@@ -118,9 +118,10 @@ foreach inst $macros {
 
 # ROWS AROUND THE MACROS
 # Rows stop 5 um short of every macro, so the router reaches the pins along the channel edges. The two
-# rows left in each gap between pair backs are kept for the core clock trunk.
+# rows left in each gap between pair backs are kept for the core clock trunk. The vertical halo is given
+# as 4 um because a 5 um halo also cuts those two rows, while the channel rows come out the same.
 set halo 5.0
-cut_rows -halo_width_x $halo -halo_width_y $halo
+cut_rows -halo_width_x $halo -halo_width_y [expr {$halo - 1.0}]
 
 # PINS
 # Lanes enter north, each clock amid its 21 data bits. Stream ports leave east and the other inputs enter
