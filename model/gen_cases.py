@@ -483,7 +483,7 @@ class Timeline:
     @staticmethod
     def auto_tag(t, period, core, lane_pins):
         tag = "sure"
-        for edges, before, inside, after in ((core, 20, 45, 3 * period + 35), (lane_pins, 80, 3, 4.5 * period)):
+        for edges, before, inside, after in ((core, 20, 45, 3 * period + 35), (lane_pins, 80, 3, 5 * period + 0.5)):
             state = None
             for edge, asserted in sorted(edges):
                 if asserted and edge - before <= t <= edge + inside:
@@ -799,25 +799,34 @@ def case_errors():
     return c
 
 
-def reset_lane_frame(c, lane, cfg, targets):
-    """A frame in which one lane is reset after its third shot."""
+def reset_lane_frame(c, lane, cfg, targets, hold_cycles, marker_first):
+    """A frame in which one lane is reset after its third shot and resynchronizes at the sixth edge after release."""
     rng = c.rng
     mask = LANE_MASK[lane]
+    period = LANE_PERIOD[lane]
     items = []
     for shot in range(3):
         items += shot_words(rng, lane, 12, targets) + [word(marker_word(shot))]
     items += shot_words(rng, lane, 10, targets)
     items.append(Item(K_SIGNAL, value=1))
-    items += shot_words(rng, lane, 12, targets)
+    items += shot_words(rng, lane, 12 if hold_cycles > 10 else 2, targets)
     items.append(Item(K_WAIT_RELEASE))
+
+    # edges 1 to 5 after release may be ignored, every word from edge 6 on counts
+    early = lane_word(40, 1234)
     bad = lane_word(3, 1234, bad_parity=True)
-    items += [word(bad, tag="drop")] * 3 + [word(bad, tag="sure")]
-    for shot in range(3, cfg.shots_per_frame):
-        items += shot_words(rng, lane, 6, targets) + [word(marker_word(shot), closing=shot == cfg.shots_per_frame - 1)]
+    closing = word(marker_word(cfg.closing_index), tag="sure", closing=True)
+    items += [word(early, tag="maybe")] * 5
+    if marker_first:
+        items += [closing, word(bad, tag="sure")]
+    else:
+        items += [word(bad, tag="sure"), word(lane_word(9, 2000), tag="sure"), word(marker_word(3), tag="sure"),
+                  closing]
+
     other = frame_items(rng, 1 - lane, cfg, 9, targets)
     clock = (CLK_LANE_A, CLK_LANE_B)[lane]
-    actions = [("wait_signal", lane, 1), ("wait_ns", 25.3), ("assert", mask), ("wait_ns", 200),
-               ("wait_fall", clock, 1), ("wait_ns", LANE_PERIOD[lane] - 1.0), ("release", mask)]
+    actions = [("wait_signal", lane, 1), ("wait_fall", clock, 1), ("wait_ns", period - 1.2), ("assert", mask),
+               ("wait_fall", clock, hold_cycles), ("wait_ns", period - 1.0), ("release", mask)]
     lanes = [items, other] if lane == 0 else [other, items]
     c.segment(*lanes, actions=actions)
     c.wait_readout()
@@ -829,9 +838,9 @@ def case_resets_lane():
     c.config(cfg)
     c.sync_frame()
     targets = random_targets(c.rng)
-    reset_lane_frame(c, 0, cfg, targets)
+    reset_lane_frame(c, 0, cfg, targets, 20, False)
     c.check_status()
-    reset_lane_frame(c, 1, cfg, targets)
+    reset_lane_frame(c, 1, cfg, targets, 4, True)
     c.check_status()
 
     # ring reset in mid-traffic, then a capture at the third ring edge after it ends
