@@ -96,20 +96,24 @@ clean:
 # PROJECT CHECKS
 # Targets that sign-off does not measure. Each check prints one PASS or FAIL line with its figure and
 # exits non-zero on a miss or when it cannot run. check-faults runs each check on its deliberate bad
-# input in tests/faults and passes only when every one of them fails.
+# input in tests/faults and passes only when every one of them fails for that fault.
 CHECK_DIR := build/checks
 CHECK_OUT ?= $(CHECK_DIR)
 CHECK_THREADS := 4
 CHECK_RTL ?= rtl
+PLACED_DEF ?= $(FLOW_DIR)/5_place.def
+PLACED_NETLIST ?= $(FLOW_DIR)/5_place.v
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODELS := $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v
 CLOCK_GATE_MODEL := tb/cells/sg13g2_slgcp_1.sv
 LATENCY_SEEDS := 1 2 3 4 5 6 7 8
 RESET_X_SEEDS := 1 2 3
 
-.PHONY: checks check-latency check-reset-x check-faults
+.PHONY: checks check-latency check-reset-x check-utilization check-floorplan check-scan check-faults
 
-checks: check-latency check-reset-x
+checks: check-latency check-reset-x check-utilization check-floorplan check-scan
 
 check-latency:
 	rm -rf $(CHECK_OUT)/latency
@@ -132,15 +136,130 @@ check-reset-x:
 	done
 	python3 scripts/check_reset_x.py $(foreach seed,$(RESET_X_SEEDS),$(CHECK_OUT)/reset_x/seed$(seed).rpt)
 
+check-utilization:
+	python3 scripts/check_utilization.py --def $(PLACED_DEF)
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow-dir flow
+
+# The chains are traced in the placed DEF, and the netlist written from the same database must shift
+# through each of them in exactly its traced length.
+check-scan:
+	rm -rf $(CHECK_OUT)/scan
+	mkdir -p $(CHECK_OUT)/scan
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --groups scan --chains-out $(CHECK_OUT)/scan/chains.json
+	printf '%s\n' $(PLACED_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) tests/scan/scan_shift_tb.sv > $(CHECK_OUT)/scan/files.f
+	$(call SIMULATE,$(CHECK_OUT)/scan/files.f,scan_shift_tb,1,+report=$(CHECK_OUT)/scan/shift.rpt) \
+	    > $(CHECK_OUT)/scan/shift.log 2>&1; echo $$? > $(CHECK_OUT)/scan/shift.status
+	python3 scripts/check_scan.py --report $(CHECK_OUT)/scan/shift.rpt --status $(CHECK_OUT)/scan/shift.status \
+	    --chains $(CHECK_OUT)/scan/chains.json
+
 # FAULTS
-# A patched copy of the RTL, or a bad layout made from the good one, goes to build/checks/faults.
-expect_failure = if $(MAKE) --no-print-directory $(1); then echo "FAIL faults: $(2) passed on its deliberate bad input"; exit 1; \
-                 else echo "fault seen: $(2) failed on its deliberate bad input"; fi
-patched_rtl = rm -rf $(CHECK_DIR)/faults/$(1) && mkdir -p $(CHECK_DIR)/faults/$(1) && cp -r rtl $(CHECK_DIR)/faults/$(1)/ && \
-              patch -s -p1 -d $(CHECK_DIR)/faults/$(1) < tests/faults/$(2)
+# A patched copy of the RTL, or a bad copy of the placed design, goes to build/checks/faults. Each check
+# must fail, and its output must name the fault.
+FAULT_DIR := $(CHECK_DIR)/faults
+expect_failure = $(MAKE) --no-print-directory $(1) > $(FAULT_DIR)/$(2).log 2>&1; status=$$?; \
+                 grep -E '^(  |PASS|FAIL)' $(FAULT_DIR)/$(2).log; \
+                 if [ $$status -eq 0 ]; then echo "FAIL faults: $(2) passed on its deliberate bad input"; exit 1; fi; \
+                 if ! grep -q -- '$(3)' $(FAULT_DIR)/$(2).log; then echo "FAIL faults: $(2) failed without naming the fault"; exit 1; fi; \
+                 echo "fault seen: $(2)"
+patched_rtl = rm -rf $(FAULT_DIR)/$(1) && mkdir -p $(FAULT_DIR)/$(1) && cp -r rtl $(FAULT_DIR)/$(1)/ && \
+              patch -s -p1 -d $(FAULT_DIR)/$(1) < tests/faults/$(2)
 
 check-faults:
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)
 	$(call patched_rtl,latency,latency_slow_pointer.patch)
-	$(call expect_failure,check-latency CHECK_RTL=$(CHECK_DIR)/faults/latency/rtl CHECK_OUT=$(CHECK_DIR)/faults/latency,check-latency)
+	$(call expect_failure,check-latency CHECK_RTL=$(FAULT_DIR)/latency/rtl CHECK_OUT=$(FAULT_DIR)/latency,latency,exceeds the limit)
 	$(call patched_rtl,reset_x,reset_x_busy_unreset.patch)
-	$(call expect_failure,check-reset-x CHECK_RTL=$(CHECK_DIR)/faults/reset_x/rtl CHECK_OUT=$(CHECK_DIR)/faults/reset_x,check-reset-x)
+	$(call expect_failure,check-reset-x CHECK_RTL=$(FAULT_DIR)/reset_x/rtl CHECK_OUT=$(FAULT_DIR)/reset_x,reset_x,readout_busy unknown)
+	python3 tests/faults/bad_floorplan.py $(PLACED_DEF) $(FAULT_DIR)/layout
+	$(call expect_failure,check-utilization PLACED_DEF=$(FAULT_DIR)/layout/wide_die.def,utilization,die aspect)
+	$(call expect_failure,check-floorplan PLACED_DEF=$(FAULT_DIR)/layout/rotated_macro.def,rotated_macro,bank 2 is R0)
+	$(call expect_failure,check-floorplan PLACED_DEF=$(FAULT_DIR)/layout/moved_pin.def,moved_pin,pin lane_b_clk is on the north edge at x 300.00)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --groups scan --chains-out $(FAULT_DIR)/layout/chains.json > /dev/null
+	python3 tests/faults/scan_skip_flop.py $(PLACED_NETLIST) $(FAULT_DIR)/layout/chains.json $(FAULT_DIR)/layout/skip_flop.v
+	$(call expect_failure,check-scan PLACED_NETLIST=$(FAULT_DIR)/layout/skip_flop.v CHECK_OUT=$(FAULT_DIR)/scan,scan,chain 3: pattern out after)
+
+# EQUIVALENCE CHECK AND PLACEMENT GATE
+# equiv proves the netlist named by EQUIV_NETLIST (the placed one by default) equal to the RTL, and
+# check-place holds the placed database to its constraints, macro rules and supply connections in both
+# modes. Both fail on any verdict other than a pass.
+include tools/equiv.mk
+
+EQUIV_DIR := build/equiv
+EQUIV_NETLIST ?= $(FLOW_DIR)/5_place.v
+EQUIV_TOP := vaduz_hist
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET_S ?= 900
+EQUIV_STAGES := $(SYNTH_DIR)/stages
+EQUIV_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+EQUIV_CLOCKS := core_clk lane_a_clk lane_b_clk ring_clk
+# Scan is proved in functional mode only. Shift and test mode are held off, and the chain outputs, which
+# the RTL ties low, are taken off both designs.
+EQUIV_HELD := scan_en=0 test_mode=0
+EQUIV_REMOVED_PORTS := scan_out
+export EQUIV_TOP EQUIV_THREADS EQUIV_BUDGET_S EQUIV_STAGES EQUIV_LIBERTY EQUIV_CLOCKS EQUIV_HELD EQUIV_REMOVED_PORTS
+
+PLACE_CHECK_DB ?= $(FLOW_DIR)/5_place.odb
+PLACE_CHECK_SDC_DIR ?= constraints
+PLACE_CHECK_OUT ?= $(FLOW_DIR)/reports
+GATE_FAULT_DIR := $(EQUIV_DIR)/faults
+
+.PHONY: equiv equiv-synth check-place check-place-faults equiv-faults
+
+equiv: place
+	$(EQUIV) $(EQUIV_NETLIST) $(EQUIV_DIR)/$(basename $(notdir $(EQUIV_NETLIST)))
+
+equiv-synth: synth
+	$(EQUIV) $(NETLIST) $(EQUIV_DIR)/synth
+
+check-place: place
+	mkdir -p $(PLACE_CHECK_OUT)
+	status=0; \
+	for mode in func shift; do \
+	    log=$(PLACE_CHECK_OUT)/check_place_$$mode.log; \
+	    report=$(PLACE_CHECK_OUT)/check_place_$$mode.rpt; \
+	    rm -f $$report; \
+	    CHECK_DB=$(PLACE_CHECK_DB) MODE=$$mode SDC_FILE=$(PLACE_CHECK_SDC_DIR)/vaduz_hist_$$mode.sdc REPORT=$$report \
+	        NUM_THREADS=$(EQUIV_THREADS) $(LAYOUT) flow/check_place.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(func|shift) +[a-z_A-Z]+ +(PASS|FAIL) ' $$log || tail -n 5 $$log; \
+	    test -s $$report || { echo "FAIL check-place: no report in mode $$mode"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL check-place (reports in $(PLACE_CHECK_OUT)/check_place_*.rpt)"; \
+	else echo "PASS check-place"; fi; \
+	exit $$status
+
+# GATE FAULTS
+# Each deliberate bad input must make its check fail, and for the reason given as the pattern.
+$(GATE_FAULT_DIR)/%.odb: tests/faults/%.tcl $(PLACE_STAMP)
+	mkdir -p $(GATE_FAULT_DIR)
+	FAULT_DB=$@ $(LAYOUT) $< > $(GATE_FAULT_DIR)/$*.log 2>&1 || (tail -20 $(GATE_FAULT_DIR)/$*.log; exit 1)
+
+expect_gate_failure = rm -rf $(GATE_FAULT_DIR)/$(1)/out && mkdir -p $(GATE_FAULT_DIR)/$(1)/out && \
+    if $(MAKE) --no-print-directory $(2) > $(GATE_FAULT_DIR)/$(1)/make.log 2>&1; then \
+        cat $(GATE_FAULT_DIR)/$(1)/make.log; echo "FAIL faults: $(1) passed its check"; exit 1; \
+    elif ! cat $(GATE_FAULT_DIR)/$(1)/make.log $(GATE_FAULT_DIR)/$(1)/out/* 2>/dev/null | grep -Eq '$(3)'; then \
+        cat $(GATE_FAULT_DIR)/$(1)/make.log; echo "FAIL faults: $(1) failed, but not for '$(3)'"; exit 1; \
+    else cat $(GATE_FAULT_DIR)/$(1)/make.log $(GATE_FAULT_DIR)/$(1)/out/* 2>/dev/null | grep -E '$(3)' | head -n 3; \
+        echo "fault seen: $(1)"; fi
+
+check-place-faults: place $(GATE_FAULT_DIR)/macro_on_macro.odb $(GATE_FAULT_DIR)/macro_off_grid.odb \
+                    $(GATE_FAULT_DIR)/supply_open.odb
+	bash tests/faults/sdc_misspelled_port.sh $(GATE_FAULT_DIR)/sdc_misspelled_port/sdc
+	$(call expect_gate_failure,sdc_misspelled_port,check-place PLACE_CHECK_SDC_DIR=$(GATE_FAULT_DIR)/sdc_misspelled_port/sdc \
+	    PLACE_CHECK_OUT=$(GATE_FAULT_DIR)/sdc_misspelled_port/out,func +constraints_read +FAIL)
+	bash tests/faults/sdc_no_output_delay.sh $(GATE_FAULT_DIR)/sdc_no_output_delay/sdc
+	$(call expect_gate_failure,sdc_no_output_delay,check-place PLACE_CHECK_SDC_DIR=$(GATE_FAULT_DIR)/sdc_no_output_delay/sdc \
+	    PLACE_CHECK_OUT=$(GATE_FAULT_DIR)/sdc_no_output_delay/out,^  m_axis_tvalid$$)
+	$(call expect_gate_failure,macro_on_macro,check-place PLACE_CHECK_DB=$(GATE_FAULT_DIR)/macro_on_macro.odb \
+	    PLACE_CHECK_OUT=$(GATE_FAULT_DIR)/macro_on_macro/out,overlaps)
+	$(call expect_gate_failure,macro_off_grid,check-place PLACE_CHECK_DB=$(GATE_FAULT_DIR)/macro_off_grid.odb \
+	    PLACE_CHECK_OUT=$(GATE_FAULT_DIR)/macro_off_grid/out,off the manufacturing grid)
+	$(call expect_gate_failure,supply_open,check-place PLACE_CHECK_DB=$(GATE_FAULT_DIR)/supply_open.odb \
+	    PLACE_CHECK_OUT=$(GATE_FAULT_DIR)/supply_open/out,func +supply_pins +FAIL)
+
+equiv-faults: place
+	bash tests/faults/equiv_swapped_gate.sh $(FLOW_DIR)/5_place.v $(GATE_FAULT_DIR)/swapped_gate/5_place_swapped.v
+	$(call expect_gate_failure,swapped_gate,equiv EQUIV_NETLIST=$(GATE_FAULT_DIR)/swapped_gate/5_place_swapped.v,equivalence check FAILED)

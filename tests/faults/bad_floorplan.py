@@ -1,0 +1,23 @@
+# deliberate test bug: bad copies of the placed DEF, each with one floorplan fault for the layout checks
+import pathlib
+import re
+import sys
+
+good = pathlib.Path(sys.argv[1]).read_text()
+out = pathlib.Path(sys.argv[2])
+out.mkdir(parents=True, exist_ok=True)
+
+# bank 2 turned from MX to R0
+rotated, count = re.subn(r"(- g_bank\\\[2\\\]\.u_bank\.u_sram\.u_macro \S+ \+ FIXED \( \d+ \d+ \)) FS ;", r"\1 N ;", good)
+assert count == 1, "bank 2 not found"
+(out / "rotated_macro.def").write_text(rotated)
+
+# lane_b_clk moved into the west half of the north edge
+moved, count = re.subn(r"(- lane_b_clk \+ NET lane_b_clk .*?\+ FIXED \( )\d+( \d+ \) N ;)", r"\g<1>300000\2", good, flags=re.S)
+assert count == 1, "lane_b_clk not found"
+(out / "moved_pin.def").write_text(moved)
+
+# die widened to 2,600 um with the core unchanged
+wide, count = re.subn(r"^DIEAREA \( 0 0 \) \( \d+ (\d+) \) ;", r"DIEAREA ( 0 0 ) ( 2600000 \1 ) ;", good, flags=re.M)
+assert count == 1, "DIEAREA not found"
+(out / "wide_die.def").write_text(wide)
