@@ -205,6 +205,7 @@ export EQUIV_TOP EQUIV_THREADS EQUIV_BUDGET_S EQUIV_STAGES EQUIV_LIBERTY EQUIV_C
 PLACE_CHECK_DB ?= $(FLOW_DIR)/5_place.odb
 PLACE_CHECK_SDC_DIR ?= constraints
 PLACE_CHECK_OUT ?= $(FLOW_DIR)/reports
+PLACE_CHECK_THREADS ?= 4
 GATE_FAULT_DIR := $(EQUIV_DIR)/faults
 
 .PHONY: equiv equiv-synth check-place check-place-faults equiv-faults
@@ -223,7 +224,7 @@ check-place: place
 	    report=$(PLACE_CHECK_OUT)/check_place_$$mode.rpt; \
 	    rm -f $$report; \
 	    CHECK_DB=$(PLACE_CHECK_DB) MODE=$$mode SDC_FILE=$(PLACE_CHECK_SDC_DIR)/vaduz_hist_$$mode.sdc REPORT=$$report \
-	        NUM_THREADS=$(EQUIV_THREADS) $(LAYOUT) flow/check_place.tcl > $$log 2>&1 || status=1; \
+	        NUM_THREADS=$(PLACE_CHECK_THREADS) $(LAYOUT) flow/check_place.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(func|shift) +[a-z_A-Z]+ +(PASS|FAIL) ' $$log || tail -n 5 $$log; \
 	    test -s $$report || { echo "FAIL check-place: no report in mode $$mode"; status=1; }; \
 	done; \
@@ -242,7 +243,7 @@ expect_gate_failure = rm -rf $(GATE_FAULT_DIR)/$(1)/out && mkdir -p $(GATE_FAULT
         cat $(GATE_FAULT_DIR)/$(1)/make.log; echo "FAIL faults: $(1) passed its check"; exit 1; \
     elif ! cat $(GATE_FAULT_DIR)/$(1)/make.log $(GATE_FAULT_DIR)/$(1)/out/* 2>/dev/null | grep -Eq '$(3)'; then \
         cat $(GATE_FAULT_DIR)/$(1)/make.log; echo "FAIL faults: $(1) failed, but not for '$(3)'"; exit 1; \
-    else cat $(GATE_FAULT_DIR)/$(1)/make.log $(GATE_FAULT_DIR)/$(1)/out/* 2>/dev/null | grep -E '$(3)' | head -n 3; \
+    else cat $(GATE_FAULT_DIR)/$(1)/make.log $(GATE_FAULT_DIR)/$(1)/out/*.rpt 2>/dev/null | grep -E '$(3)' | sort -u | head -n 3; \
         echo "fault seen: $(1)"; fi
 
 check-place-faults: place $(GATE_FAULT_DIR)/macro_on_macro.odb $(GATE_FAULT_DIR)/macro_off_grid.odb \
