@@ -39,10 +39,47 @@ estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints
 set setup_text [utl::teeStringEnd]
-set unconstrained 0
-regexp {There (?:are|is) (\d+) unconstrained endpoints?} $setup_text -> unconstrained
-record unconstrained [expr {$unconstrained == 0}] "$unconstrained endpoints without a timing check"
+set listed 0
+regexp {There (?:are|is) (\d+) unconstrained endpoints?} $setup_text -> listed
 puts $report $setup_text
+
+# An endpoint that the timer lists only because an asynchronous input reaches it with no input delay still
+# counts as constrained when every such input bounds it by set_max_delay. Any other listed endpoint fails.
+set endpoints [lmap line [split $setup_text "\n"] {
+    expr {[regexp {^  (\S+)$} $line -> pin] ? $pin : [continue]}
+}]
+if {[llength $endpoints] != $listed} {
+    record unconstrained 0 "$listed endpoints listed but [llength $endpoints] names read from the report"
+} else {
+    set unbounded {}
+    foreach endpoint $endpoints {
+        # scan_en is held at 0 in functional mode, which turns off the scan data input's checks
+        if {$mode eq "func" && [string match */SCD $endpoint]} continue
+        set pin [get_pins -quiet $endpoint]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $endpoint]
+        }
+        set starts [expr {$pin eq "" ? {} : [get_fanin -to $pin -startpoints_only -flat]}]
+        if {[llength $starts] == 0} {
+            lappend unbounded "$endpoint, whose fan-in could not be traced"
+        }
+        foreach start $starts {
+            set bounded 0
+            if {[get_ports -quiet [get_full_name $start]] ne ""} {
+                set path [report_checks -from $start -to $pin -path_delay max -format end]
+                set bounded [regexp {\((MET|VIOLATED)\)} $path]
+            }
+            if {!$bounded} {
+                lappend unbounded "$endpoint from [get_full_name $start]"
+            }
+        }
+    }
+    foreach entry $unbounded {
+        puts $report "    unbounded: $entry"
+    }
+    record unconstrained [expr {[llength $unbounded] == 0}] \
+        "$listed endpoints without a check of their own, [llength $unbounded] paths to them not bounded"
+}
 report_checks -unconstrained -path_delay max -group_path_count 1 -format end >> $env(REPORT)
 
 # LAYOUT CHECKS
