@@ -264,3 +264,10 @@ check-place-faults: place $(GATE_FAULT_DIR)/macro_on_macro.odb $(GATE_FAULT_DIR)
 equiv-faults: place
 	bash tests/faults/equiv_swapped_gate.sh $(FLOW_DIR)/5_place.v $(GATE_FAULT_DIR)/swapped_gate/5_place_swapped.v
 	$(call expect_gate_failure,swapped_gate,equiv EQUIV_NETLIST=$(GATE_FAULT_DIR)/swapped_gate/5_place_swapped.v,equivalence check FAILED)
+
+# CONTINUOUS INTEGRATION
+# The sign-off command's function checks, the flow through placement with its gate, the equivalence check,
+# sign-off's early run on the placed design, and the project's own checks, as one script.
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

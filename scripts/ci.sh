@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Steps run in order; a failed step is counted and the later ones still run where their inputs exist.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 30 "$log" | sed 's/^/    /'
+  fi
+}
+
+# FUNCTION
+step function signoff run signoff/vaduz_hist.toml --only lock,design,bench --out build/signoff/ci_function -j 8
+
+# FLOW THROUGH PLACEMENT
+step place make place
+step check-place make check-place
+step equiv make equiv
+step early signoff run signoff/vaduz_hist.toml --early build/flow/5_place.def --out build/signoff/ci_early -j 8
+step check-floorplan make check-floorplan
+step check-utilization make check-utilization
+step check-scan make check-scan
+
+# OWN CHECKS ON THE RTL
+step check-latency make check-latency
+step check-reset-x make check-reset-x
+
+echo "ci: ${failures[*]:-nothing} failed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
