@@ -23,6 +23,7 @@ module vaduz_hist_tb;
   localparam logic [7:0] OP_RELEASE     = 8'h11;
   localparam logic [7:0] OP_WAIT_PS     = 8'h12;
   localparam logic [7:0] OP_WAIT_EDGES  = 8'h13;
+  localparam logic [7:0] OP_TEST_MODE   = 8'h14;
   localparam logic [7:0] OP_LANES_START = 8'h20;
   localparam logic [7:0] OP_LANES_WAIT  = 8'h21;
   localparam logic [7:0] OP_LANES_STOP  = 8'h22;
@@ -35,9 +36,12 @@ module vaduz_hist_tb;
   localparam logic [7:0] OP_RING_WRITE  = 8'h30;
   localparam logic [7:0] OP_RING_READ   = 8'h31;
   localparam logic [7:0] OP_CHECK_FIELD = 8'h32;
+  localparam logic [7:0] OP_RING_CAPTURE = 8'h33;
+  localparam logic [7:0] OP_CHECK_RING_OUT = 8'h34;
   localparam logic [7:0] OP_TREADY      = 8'h40;
   localparam logic [7:0] OP_FIGURES     = 8'h41;
   localparam logic [7:0] OP_CHECK_BUSY  = 8'h42;
+  localparam logic [7:0] OP_CHECK_CLOSE = 8'h43;
 
   // LANE ITEM KINDS
   localparam logic [3:0] K_WORDS        = 4'd1;
@@ -217,6 +221,7 @@ module vaduz_hist_tb;
   end
 
   // STREAM CHECK
+  int     tready_pct = 100;
   int     beat_index = 0;
   int     abort_request = 0;
   int     abort_done = 0;
@@ -329,8 +334,6 @@ module vaduz_hist_tb;
   end
 
   // TREADY
-  int tready_pct = 100;
-
   always @(negedge core_clk) begin
     m_axis_tready <= ($urandom_range(99) < tready_pct);
   end
@@ -535,8 +538,23 @@ module vaduz_hist_tb;
     end
   endtask
 
+  // FRAME CLOSE SEEN BY THE SOC
+  // The SoC samples readout_busy this many core edges after the later closing marker was captured.
+  task automatic check_close(input longint wait_cycles);
+    longint later;
+    if (closing_cycle[0] < segment_cycle || closing_cycle[1] < segment_cycle) begin
+      fail("check of the frame close without a closing marker on both lanes");
+    end
+    later = closing_cycle[0] > closing_cycle[1] ? closing_cycle[0] : closing_cycle[1];
+    while (core_cycles < later + wait_cycles) @(posedge core_clk);
+    if (readout_busy !== 1'b1) begin
+      fail($sformatf("readout_busy low %0d core cycles after the later closing marker", wait_cycles));
+    end
+  endtask
+
   // PROGRAM
   longint core_release_cycle = 0;
+  longint segment_cycle = 0;
   int     pc;
 
   task automatic set_resets(input logic [3:0] mask, input logic value);
@@ -600,12 +618,16 @@ module vaduz_hist_tb;
         OP_WAIT_EDGES: begin
           wait_edges(op);
         end
+        OP_TEST_MODE: begin
+          test_mode = op[0];
+        end
         OP_LANES_START: begin
           stop_lanes     = 1'b0;
           start_index[0] = int'(op[47:24]);
           start_index[1] = int'(op[23:0]);
           start_request[0]++;
           start_request[1]++;
+          segment_cycle = core_cycles;
         end
         OP_LANES_WAIT: begin
           wait (done_count[0] == start_request[0] && done_count[1] == start_request[1]);
@@ -656,6 +678,17 @@ module vaduz_hist_tb;
           check_field(op, program_mem[pc]);
           pc++;
         end
+        OP_RING_CAPTURE: begin
+          @(negedge ring_clk);
+          ring_capture = 1'b1;
+          @(negedge ring_clk);
+          ring_capture = 1'b0;
+        end
+        OP_CHECK_RING_OUT: begin
+          if (ring_out !== op[0]) begin
+            fail($sformatf("ring_out %b, expected %b", ring_out, op[0]));
+          end
+        end
         OP_TREADY: begin
           tready_pct = int'(op[7:0]);
         end
@@ -666,6 +699,9 @@ module vaduz_hist_tb;
           if (readout_busy !== op[0]) begin
             fail($sformatf("readout_busy %b, expected %b", readout_busy, op[0]));
           end
+        end
+        OP_CHECK_CLOSE: begin
+          check_close(longint'(op[31:0]));
         end
         default: begin
           fail($sformatf("bad program word %016x at %0d", op, pc - 1));
