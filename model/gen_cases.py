@@ -17,6 +17,7 @@ LANE_FIRST_FALL = (10.0, 3.1 + 9.97)
 RING_PERIOD = 40.0
 SWEEP_CYCLES = 512
 SWEEP_LIMITS = (512, 540)
+BUSY_RISE_CYCLES = 44    # closing marker at the pins to readout_busy at the pin, worst case
 PHASE_SLACK = 60.0        # the builder knows clock phases only to this many ns across a segment
 
 # RESET MASKS
@@ -25,11 +26,11 @@ LANE_MASK = (LANE_A, LANE_B)
 
 # PROGRAM OPCODES
 OP_HEADER, OP_END = 0x01, 0x02
-OP_ASSERT, OP_RELEASE, OP_WAIT_PS, OP_WAIT_EDGES = 0x10, 0x11, 0x12, 0x13
+OP_ASSERT, OP_RELEASE, OP_WAIT_PS, OP_WAIT_EDGES, OP_TEST_MODE = 0x10, 0x11, 0x12, 0x13, 0x14
 OP_LANES_START, OP_LANES_WAIT, OP_LANES_STOP, OP_WAIT_SIGNAL = 0x20, 0x21, 0x22, 0x23
 OP_WAIT_FRAMES, OP_WAIT_BEATS, OP_WAIT_SWEEP, OP_CHECK_QUIET, OP_ABORT = 0x24, 0x25, 0x26, 0x27, 0x28
-OP_RING_WRITE, OP_RING_READ, OP_CHECK_FIELD = 0x30, 0x31, 0x32
-OP_TREADY, OP_FIGURES, OP_CHECK_BUSY = 0x40, 0x41, 0x42
+OP_RING_WRITE, OP_RING_READ, OP_CHECK_FIELD, OP_RING_CAPTURE, OP_CHECK_RING_OUT = 0x30, 0x31, 0x32, 0x33, 0x34
+OP_TREADY, OP_FIGURES, OP_CHECK_BUSY, OP_CHECK_CLOSE = 0x40, 0x41, 0x42, 0x43
 
 # LANE ITEM KINDS
 K_WORDS, K_SEG_END, K_LOOP_END, K_SIGNAL, K_WAIT_RELEASE, K_BUSY_LOW, K_BUSY_HIGH = 1, 2, 3, 4, 5, 6, 7
@@ -177,9 +178,14 @@ class Case:
         self.op(OP_WAIT_FRAMES, len(self.model.frames))
         self.time += (BEATS_PER_FRAME + 60) * CORE_PERIOD
 
+    def check_close(self):
+        """readout_busy must be high when the SoC samples it after the frame's last shot."""
+        self.op(OP_CHECK_CLOSE, self.model.active.close_wait + BUSY_RISE_CYCLES)
+
     def sync_frame(self):
         cfg = self.model.active
         self.segment([closing_marker(cfg, gap=3)], [closing_marker(cfg, gap=3)])
+        self.check_close()
         self.wait_readout()
 
     def quiet(self, ns):
@@ -506,7 +512,10 @@ def shot_words(rng, lane, returns, targets, ambient=0.3):
         if rng.random() < ambient:
             ts = rng.randrange(4096)
         else:
-            ts = min(max(targets[lane * LANE_PIXELS + pixel] + rng.randint(-3, 3), 0), 4095)
+            target = targets[lane * LANE_PIXELS + pixel]
+            if isinstance(target, tuple):
+                target = rng.choice(target)
+            ts = min(max(target + rng.randint(-3, 3), 0), 4095)
         out.append(word(lane_word(pixel, ts)))
     return out
 
@@ -559,14 +568,24 @@ def random_targets(rng):
     return [rng.randrange(100, 3990) for _ in range(PIXELS)]
 
 
+def target_pairs(rng):
+    """Two targets per pixel, each a few stamps into its own coarse bin, so both windows hold one."""
+    pairs = []
+    for _ in range(PIXELS):
+        first, second = rng.sample(range(2, 62, 2), 2)
+        pairs.append((64 * first + 5, 64 * second + 5))
+    return pairs
+
+
 def case_workload():
     c = Case("workload", 11)
-    cfg = Config(track_min=4, acquire_min=8)
+    cfg = Config(track_min=3, acquire_min=4)
     c.config(cfg)
     c.sync_frame()
-    targets = random_targets(c.rng)
+    targets = target_pairs(c.rng)
     for _ in range(2):
         c.segment(*random_frame(c, cfg, 40, targets))
+        c.check_close()
         c.wait_readout()
     c.check_status()
     c.op(OP_FIGURES)
@@ -597,6 +616,8 @@ def case_windows():
         # pixels 4 and 35: targets at both ends of the range
         stamps[4] += [5] * 120 + [0] * 3
         stamps[35] += [4094] * 120 + [4095] * 3
+        # pixel 37: a weaker target near the top of the range, where window 1 is clamped
+        stamps[37] += [2000] * 150 + [4093] * 110
         # pixel 36: a spread strong return and a weaker one
         stamps[36] += [1000 + k for k in range(-9, 10) for _ in range(60 - 6 * abs(k))] + [1100] * 110
         # every pixel: one event on each edge of its current windows
@@ -609,11 +630,13 @@ def case_windows():
             stamps[p].append(rng.randrange(4096))
         return stamps
 
-    for number in range(7):
+    for number in range(9):
         if number == 1:
             c.config(Config(wcfg0=3, wcfg1=1, track_min=20, acquire_min=100))
         if number == 4:
             c.config(Config(wcfg0=1, wcfg1=3, track_min=20, acquire_min=100))
+        if number == 6:
+            c.config(Config(wcfg0=0, wcfg1=3, track_min=20, acquire_min=100))
         stamps = frame_stamps(number)
         events = [[], []]
         for lane in (0, 1):
@@ -652,6 +675,7 @@ def case_conflicts():
                 lanes[lane].append(word(marker_word(shot), gap=0 if shot == cfg.shots_per_frame - 1 else 30,
                                         closing=shot == cfg.shots_per_frame - 1))
         c.segment(*lanes)
+        c.check_close()
         c.wait_readout()
     c.check_status()
     return c
@@ -698,6 +722,7 @@ def case_backpressure():
     targets = random_targets(c.rng)
     for number in range(2):
         c.segment(*random_frame(c, cfg, 20, targets))
+        c.check_close()
         frames = len(c.model.frames)
         c.op(OP_WAIT_BEATS, frames * BEATS_PER_FRAME + 700 + 900 * number)
         c.op(OP_CHECK_BUSY, 1)
@@ -784,6 +809,7 @@ def case_errors():
 
     # lost closing marker on lane A: the frame ends on close_wait, then a normal frame
     c.segment(shots(0, 0, 8, lost=(7,)), shots(1, 0, 8))
+    c.check_close()
     c.wait_readout()
     c.config(Config(shots_per_frame=8, close_wait=65535))
     c.segment(shots(0, 0, 8), shots(1, 0, 8))
@@ -910,8 +936,16 @@ def case_resets_core():
 
 
 def ring_reset(c, during=None):
+    # the reset is asserted asynchronously, so ring_out falls without a ring edge
+    assert c.model.shadow.lane_enable[0]
+    c.op(OP_RING_CAPTURE)
+    c.time = next_edge(RING_PERIOD, RING_PERIOD, c.time + 1e-6) + RING_PERIOD
+    c.op(OP_CHECK_RING_OUT, 1)
+    c.wait_ns(3.0)
     c.op(OP_ASSERT, RING)
     c.model.ring_reset(c.time, True)
+    c.wait_ns(1.0)
+    c.op(OP_CHECK_RING_OUT, 0)
     c.wait_edges(CLK_RING, 3)
     if during:
         c.config(during, settle=False)
@@ -967,6 +1001,27 @@ def case_ring():
         c.core_release()
         c.sync_frame()
     small_frame(c, c.model.active)
+    c.check_status()
+
+    # test mode bypasses the ring's reset synchronizer, so a capture at the first edge after release acts
+    c.op(OP_ASSERT, RING)
+    c.model.ring_reset(c.time, True)
+    c.wait_ns(100)
+    c.op(OP_TEST_MODE, 1)
+    c.op(OP_WAIT_EDGES, 1 << 56 | CLK_RING << 48 | 1)
+    c.time = clock_fall_after(CLK_RING, c.time)
+    c.wait_ns(RING_PERIOD - 5)
+    c.op(OP_RELEASE, RING)
+    c.model.ring_reset(c.time, False)
+    c.op(OP_RING_READ)
+    c.time = c.ring_access_end(c.time)[1]
+    c.check_config()
+
+    # test mode alone leaves the macros running, so a frame still bins
+    c.config(Config(shots_per_frame=2))
+    small_frame(c, c.model.active)
+    small_frame(c, c.model.active)
+    c.op(OP_TEST_MODE, 0)
     c.check_status()
     return c
 
