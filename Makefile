@@ -87,6 +87,28 @@ $(PLACE_REPORT_STAMP): $(PLACE_STAMP)
 	head -n 1 $(FLOW_DIR)/reports/place_func.rpt $(FLOW_DIR)/reports/place_shift.rpt
 	touch $@
 
+# CLOCK TREES
+CTS_KEY := $(call key,$(PLACE_KEY),flow/corners.tcl flow/cts.tcl $(SDC_FILES))
+CTS_REPORT_KEY := $(call key,$(CTS_KEY),flow/report_clocks.tcl flow/report_slack.tcl)
+CTS_STAMP := $(STAMP_DIR)/cts.$(CTS_KEY)
+CTS_REPORT_STAMP := $(STAMP_DIR)/cts_report.$(CTS_REPORT_KEY)
+
+.PHONY: cts
+cts: $(CTS_STAMP) $(CTS_REPORT_STAMP)
+
+$(CTS_STAMP): $(PLACE_STAMP)
+	$(call layout_stage,cts,cts,6_cts)
+
+$(CTS_REPORT_STAMP): $(CTS_STAMP)
+	rm -f $(STAMP_DIR)/cts_report.*
+	STAGE=6_cts REPORT=$(FLOW_DIR)/reports/cts_clocks.rpt \
+	    $(LAYOUT) flow/report_clocks.tcl > $(FLOW_DIR)/report_cts_clocks.log 2>&1
+	STAGE=6_cts PARASITICS=placement REPORT=$(FLOW_DIR)/reports/cts_slack.rpt \
+	    $(LAYOUT) flow/report_slack.tcl > $(FLOW_DIR)/report_cts_slack.log 2>&1
+	cat $(FLOW_DIR)/reports/cts_clocks.rpt
+	head -n 4 $(FLOW_DIR)/reports/cts_slack.rpt
+	touch $@
+
 versions:
 	$(TOOL_VERSIONS)
 

@@ -1,0 +1,264 @@
+source flow/corners.tcl
+read_db $env(FLOW_DIR)/5_place.odb
+read_constraints
+define_scenes
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_* sg13g2_dfrbpq_*
+              sg13g2_fill_* sg13g2_decap_*}
+
+proc microns {value} {
+    global dbu
+    return [expr {round($value * $dbu)}]
+}
+
+# A new buffer at a place given in microns, its output on a new net.
+proc add_buffer {master_name name x y} {
+    global block db
+    set buffer [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    $buffer setLocation [microns $x] [microns $y]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    return $buffer
+}
+
+proc move_loads {iterms buffer} {
+    set net [[$buffer findITerm X] getNet]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc pin_centre {bterm} {
+    global dbu
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set die_centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+
+# CORE CLOCK TRUNK
+# buf_16 stages about 240 um apart run from the west pin along the gap between the west macro pairs to
+# the middle of the die. There the last stage feeds two taps: one for the registers and clock gates, and
+# one for the SRAM clock pins, whose own shallow tree runs them ahead of the registers.
+set trunk_cell sg13g2_buf_16
+set trunk_pitch 240.0
+set core_port [$block findBTerm core_clk]
+set core_net [$core_port getNet]
+lassign [pin_centre $core_port] pin_x trunk_y
+set trunk_end_x [expr {round($die_centre_x / 0.48) * 0.48}]
+
+set sram_loads {}
+set register_loads {}
+foreach iterm [$core_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend sram_loads $iterm
+    } else {
+        lappend register_loads $iterm
+    }
+}
+
+set stage_count [expr {int(ceil(($trunk_end_x - $core_lx) / $trunk_pitch)) + 1}]
+set step [expr {($trunk_end_x - $core_lx - 2.0) / ($stage_count - 1)}]
+set driver_net $core_net
+set trunk {}
+for {set stage 0} {$stage < $stage_count} {incr stage} {
+    set x [expr {$core_lx + 2.0 + $stage * $step}]
+    set buffer [add_buffer $trunk_cell core_clk_trunk_$stage $x [expr {$trunk_y - 1.9}]]
+    [$buffer findITerm A] connect $driver_net
+    set driver_net [[$buffer findITerm X] getNet]
+    lappend trunk $buffer
+}
+
+set register_tap [add_buffer $trunk_cell core_clk_tap_registers $trunk_end_x $die_centre_y]
+[$register_tap findITerm A] connect $driver_net
+move_loads $register_loads $register_tap
+
+set sram_tap [add_buffer sg13g2_buf_8 core_clk_tap_sram $trunk_end_x [expr {$trunk_y + 12.0}]]
+[$sram_tap findITerm A] connect $driver_net
+move_loads $sram_loads $sram_tap
+lappend trunk $register_tap $sram_tap
+puts "core clock trunk: [llength $trunk] buffers, $stage_count stages [format %.0f $step] um apart"
+
+# LANE CLOCK ROOTS
+# A root buffer under each lane clock pin feeds three leaf buffers for the 21 capture flops, seven flops
+# each, and the driver of the rest of the lane domain. The capture branch is kept out of the tree builder,
+# so that its two levels stay short and even.
+set lane_trees {}
+foreach lane {a b} {
+    set port [$block findBTerm lane_${lane}_clk]
+    set net [$port getNet]
+    lassign [pin_centre $port] x y
+    set capture {}
+    set rest {}
+    foreach iterm [$net getITerms] {
+        if {[string match "u_lane_${lane}_capture.capture_word*" [[$iterm getInst] getName]]} {
+            lappend capture $iterm
+        } else {
+            lappend rest $iterm
+        }
+    }
+    if {[llength $capture] != 21} {
+        error "lane $lane has [llength $capture] capture flops on its clock pin, not 21"
+    }
+
+    set root [add_buffer sg13g2_buf_8 lane_${lane}_clk_root $x [expr {$y - 40.0}]]
+    [$root findITerm A] connect $net
+    set root_net [[$root findITerm X] getNet]
+
+    set ordered [lsort -real -index 1 [lmap iterm $capture {
+        lassign [[$iterm getInst] getLocation] ix iy
+        list $iterm [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}]
+    }]]
+    for {set group 0} {$group < 3} {incr group} {
+        set members [lrange $ordered [expr {7 * $group}] [expr {7 * $group + 6}]]
+        set gx [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / 7.0}]
+        set gy [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / 7.0}]
+        set leaf [add_buffer sg13g2_buf_4 lane_${lane}_clk_capture_$group $gx [expr {$gy - 8.0}]]
+        [$leaf findITerm A] connect $root_net
+        move_loads [lmap member $members { lindex $member 0 }] $leaf
+        lappend trunk $leaf
+    }
+
+    set branch [add_buffer sg13g2_buf_8 lane_${lane}_clk_rest $x [expr {$y - 60.0}]]
+    [$branch findITerm A] connect $root_net
+    move_loads $rest $branch
+    lappend trunk $root $branch
+    lappend lane_trees [[$branch findITerm X] getNet]
+}
+
+# LANE DATA DELAY
+# Each data bit gets the same delay cell ahead of its capture flop. Without it the data lead the clock
+# by about 0.19 ns at the slow corner, at the edge of the design point; with it the point sits near zero
+# at both corners.
+set lane_delay_cell sg13g2_dlygate4sd1_1
+foreach lane {a b} {
+    for {set bit 0} {$bit < 21} {incr bit} {
+        set data [get_pins "u_lane_${lane}_capture.capture_word\\\[$bit\\\]\$_DFF_PP0_/D"]
+        set flop [$block findInst "u_lane_${lane}_capture.capture_word\\\[$bit\\\]\$_DFF_PP0_"]
+        lassign [$flop getLocation] x y
+        set delay [insert_buffer -buffer_cell $lane_delay_cell -load_pins [list $data] \
+                       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 3.78}]] \
+                       -buffer_name lane_${lane}_data_delay_$bit -net_name lane_${lane}_data_delay_$bit]
+        lappend trunk [$block findInst [get_full_name $delay]]
+    }
+}
+
+# LEGAL PLACES FOR THE HAND-BUILT TREE
+detailed_placement
+foreach buffer $trunk {
+    $buffer setPlacementStatus FIRM
+    set_dont_touch [$buffer getName]
+}
+
+# NETS FOR THE TREE BUILDER
+# Below the taps and root branches, and behind every clock gate, the tree builder makes the tree.
+proc gated_nets {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+            lappend found [[$inst findITerm GCLK] getNet]
+        }
+    }
+    return $found
+}
+
+set gated_trees {}
+foreach net [list [[$register_tap findITerm X] getNet] {*}$lane_trees] {
+    lappend gated_trees {*}[gated_nets $net]
+}
+set root_trees [list [[$register_tap findITerm X] getNet] [[$sram_tap findITerm X] getNet] \
+                    [[$block findBTerm ring_clk] getNet] {*}$lane_trees]
+
+# CLOCK TREES
+# Trees behind the clock gates come first, so that the trees above them see each gate's own insertion
+# delay and drive the gates early enough to balance them against the ungated registers.
+set tree_options {-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_size 8}
+clock_tree_synthesis -clk_nets [lmap net $gated_trees { $net getName }] {*}$tree_options
+clock_tree_synthesis -clk_nets [lmap net $root_trees { $net getName }] {*}$tree_options -max_skew 0.2
+
+write_db $env(FLOW_DIR)/6_1_tree.odb
+
+# CONSTRAINTS ON THE BUILT TREE
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# SRAM CLOCK LEAD
+# The SRAM tree is shallower than the register tree, so it runs further ahead than the 0.2 to 0.35 ns
+# that the read path needs. Buffers in front of its tap take up the rest, aiming at 0.27 ns at the
+# slow corner.
+set lead_target 0.27
+set lead_cell sg13g2_buf_2
+set lead_buffers 0
+while 1 {
+    lassign [sink_latencies core_clk func_slow] registers macros
+    set lead [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - [tcl::mathfunc::max {*}$macros]}]
+    puts [format "SRAM clock lead %.3f ns after %d buffers" $lead $lead_buffers]
+    if {$lead < $lead_target + 0.04 || $lead_buffers >= 6} break
+    set location [list [expr {[lindex [$sram_tap getLocation] 0] / double($dbu)}] \
+                       [expr {[lindex [$sram_tap getLocation] 1] / double($dbu) - 3.78}]]
+    unset_dont_touch [$sram_tap getName]
+    set buffer [insert_buffer -buffer_cell $lead_cell -load_pins [list [get_pins [$sram_tap getName]/A]] \
+                    -location $location -buffer_name core_clk_sram_lead -net_name core_clk_sram_lead]
+    set_dont_touch [list [$sram_tap getName] [get_full_name $buffer]]
+    incr lead_buffers
+    estimate_parasitics -placement
+}
+
+# SMALL TREES
+# A clock net that a port or a clock gate drives straight into registers gets a buffer of its own.
+set unbuffered {}
+foreach pin [all_registers -clock_pins] {
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers]} {
+        set cell [get_property [get_property [lindex $drivers 0] instance] ref_name]
+        if {![string match *lgcp* $cell]} continue
+    } elseif {![llength [get_ports -quiet -of_objects $net]]} {
+        continue
+    }
+    lappend unbuffered [get_full_name $net]
+}
+foreach name [lsort -unique $unbuffered] {
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] \
+                    -buffer_name [regsub -all {[^A-Za-z0-9_]} $name _]_clkbuf \
+                    -net_name [regsub -all {[^A-Za-z0-9_]} $name _]_clkbuf]
+    puts "small clock tree on $name: buffer [get_full_name $buffer]"
+}
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup repair runs only where setup misses its margin, because with slack in hand it removes and rebuilds
+# thousands of buffers for area. Hold is repaired at every scene, and keeps the 0.1 ns that hold into the
+# SRAMs needs.
+set setup_margin 0.1
+if {[sta::worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+}
+repair_timing -hold -hold_margin 0.1
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $env(FLOW_DIR)/6_cts.odb
+write_def $env(FLOW_DIR)/6_cts.def
