@@ -108,16 +108,6 @@ set reset_inputs [get_ports {core_rst_n lane_a_rst_n lane_b_rst_n ring_rst_n}]
 set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
-# In shift the tester drives each reset from the clock of its own domain, and test_mode takes the pin past
-# the reset synchronizer, so the pin gets that clock's 16 ns budget there.
-if {$mode eq "shift"} {
-    foreach {reset clock} {core_rst_n core_clk lane_a_rst_n lane_a_clk lane_b_rst_n lane_b_clk ring_rst_n ring_clk} {
-        set outside [at_mean_arrival $clock]
-        set_input_delay {*}$outside -max 16.0 [get_ports $reset]
-        set_input_delay {*}$outside -min 0.0 [get_ports $reset]
-    }
-}
-
 # CLOCK DOMAIN CROSSINGS
 # The four clocks are asynchronous. Every crossing goes through a synchronizer, Gray code or held-data
 # handshake, so each ordered pair of clocks gets a bound on the data path and no hold check.

@@ -65,8 +65,11 @@ if {[llength $endpoints] != $listed} {
         }
         foreach start $starts {
             set bounded 0
-            if {[get_ports -quiet [get_full_name $start]] ne ""} {
-                set path [report_checks -from $start -to $pin -path_delay max -format end]
+            set port [get_ports -quiet [get_full_name $start]]
+            if {$port ne ""} {
+                utl::teeStringBegin
+                report_checks -from $port -to $pin -path_delay max -format end
+                set path [utl::teeStringEnd]
                 set bounded [regexp {\((MET|VIOLATED)\)} $path]
             }
             if {!$bounded} {
