@@ -539,6 +539,8 @@ module vaduz_hist_tb;
   endtask
 
   // FRAME CLOSE SEEN BY THE SOC
+  longint segment_cycle = 0;
+
   // The SoC samples readout_busy this many core edges after the later closing marker was captured.
   task automatic check_close(input longint wait_cycles);
     longint later;
@@ -554,7 +556,6 @@ module vaduz_hist_tb;
 
   // PROGRAM
   longint core_release_cycle = 0;
-  longint segment_cycle = 0;
   int     pc;
 
   task automatic set_resets(input logic [3:0] mask, input logic value);
@@ -586,15 +587,31 @@ module vaduz_hist_tb;
     logic [31:0] value;
     logic [31:0] low;
     logic [31:0] high;
+    bit          bad;
+    string       kind;
     lsb   = int'(op[55:48]);
     width = int'(op[47:40]);
     value = '0;
     for (int i = 0; i < width; i++) value[i] = ring_value[lsb + i];
     low  = bounds[63:32];
     high = bounds[31:0];
-    if (op[32] ? ((value & low) != low || (value & ~high) != 0) : (value < low || value > high)) begin
+    case (op[33:32])
+      2'd1: begin
+        bad  = (value & low) != low || (value & ~high) != 0;
+        kind = "bits";
+      end
+      2'd2: begin
+        bad  = value != 0 && (value < low || value > high);
+        kind = "zero or range";
+      end
+      default: begin
+        bad  = value < low || value > high;
+        kind = "range";
+      end
+    endcase
+    if (bad) begin
       fail($sformatf("ring bits %0d..%0d read %0d (%0h), expected %s %0d..%0d", lsb + width - 1, lsb, value, value,
-                     op[32] ? "bits" : "range", low, high));
+                     kind, low, high));
     end
   endtask
 
