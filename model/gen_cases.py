@@ -159,6 +159,13 @@ class Case:
             self.op(OP_CHECK_FIELD, lsb << 48 | width << 40 | mode << 32)
             self.program.append(lo << 32 | hi)
 
+    def check_status_after_ring_reset(self, settled):
+        """Status fields read zero until the first snapshot after a ring reset, which is never stale."""
+        for name, lsb, width, lo, hi in self.model.status():
+            if lsb >= 72 and name != "zero":
+                self.op(OP_CHECK_FIELD, lsb << 48 | width << 40 | (0 if settled else 2) << 32)
+                self.program.append(lo << 32 | hi)
+
     def check_config(self):
         for name, lsb, width, lo, hi in self.model.status():
             if lsb < 72 or name == "zero":
@@ -1023,6 +1030,23 @@ def case_ring():
     small_frame(c, c.model.active)
     c.op(OP_TEST_MODE, 0)
     c.check_status()
+
+    # parity errors on both lanes before and during ring resets, then captures at ring edges 3 to 12
+    bad = lane_word(3, 1234, bad_parity=True)
+    for trial in range(10):
+        c.segment([word(bad, gap=2, tag="sure")] * 2, [word(bad, gap=3, tag="sure")])
+        c.wait_edges(CLK_RING, 12)
+        c.op(OP_ASSERT, RING)
+        c.model.ring_reset(c.time, True)
+        c.wait_ns(50)
+        c.segment([word(bad, gap=2, tag="sure")] * 3, [word(bad, gap=2, tag="sure")] * 2)
+        c.wait_ns(300 + 7.3 * trial)
+        c.op(OP_RELEASE, RING)
+        c.model.ring_reset(c.time, False)
+        c.wait_edges(CLK_RING, 2 + trial)
+        c.op(OP_RING_READ)
+        c.time = c.ring_access_end(c.time)[1]
+        c.check_status_after_ring_reset(settled=trial >= 8)
     return c
 
 
