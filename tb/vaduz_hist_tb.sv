@@ -135,6 +135,7 @@ module vaduz_hist_tb;
     if (!failed) begin
       failed = 1'b1;
       $display("BENCH FAIL test=%s at %0.3f ns: %s", test_name, $realtime, message);
+      $error("bench failed");
       $finish;
     end
   endtask
