@@ -15,6 +15,7 @@ module vh_cdc_status #(
   logic             acknowledge;
   logic             acknowledge_synced;
   logic [WIDTH-1:0] snapshot;
+  logic             primed;     // a full handshake has run since the ring reset
 
   // SOURCE SIDE
   vh_sync2 u_request_sync (
@@ -35,8 +36,8 @@ module vh_cdc_status #(
   end
 
   // RING SIDE
-  // The acknowledge synchronizer resets to 1 so that after a ring reset the copy waits for a real
-  // acknowledge of the cleared request, by which time the source has settled its snapshot.
+  // After a ring reset the first acknowledge that matches may answer a request from before the reset,
+  // with a snapshot taken then, so it only starts a new request and the copy waits for the next one.
   vh_sync2 #(
     .RESET_VALUE (1'b1)
   ) u_acknowledge_sync (
@@ -49,10 +50,14 @@ module vh_cdc_status #(
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       request  <= 1'b0;
+      primed   <= 1'b0;
       dst_data <= '0;
     end else if (acknowledge_synced == request) begin
-      dst_data <= snapshot;
-      request  <= ~request;
+      if (primed) begin
+        dst_data <= snapshot;
+      end
+      primed  <= 1'b1;
+      request <= ~request;
     end
   end
 
