@@ -4,7 +4,7 @@ Design review
 
 Before design work the plan was reviewed against the requirements by working concrete cases through it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Rows R1 to R15 are the faults found in the first plan, and N1 and N2 were raised and left unchanged. Rows S1 to S6 are faults found in the amended plan, after the shot markers, lane states and stepped acquisition had been added. Every fix is now part of *Vaduz-HIST specification* and *Vaduz-HIST interface*.
 
-The last column names the bench run, the project's own script or the timing run that must cover the row. Bench runs are workload, windows, conflicts, forward, backpressure, link, errors, resets, ring, overflow and lanes. Our own scripts measure latency, lane skew, the clock tree and utilization.
+The last column names the bench run, the project's own script or the timing run that must cover the row. Bench runs are workload, windows, conflicts, forward, backpressure, linktest, errors, resets_core, resets_lane, ring, overflow and lanes. Our own scripts measure latency, lane skew, the clock tree and utilization.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ The last column names the bench run, the project's own script or the timing run 
      - One marker lost to a parity error leaves lane A at 99 of 100 shots. The frame never ends, or ends a shot late, and the lanes stay a shot apart. A lane reset across a marker does the same.
      - high
      - Markers carry the shot index. A lane closes at index ``shots_per_frame``-1 or on a lower index. ``close_wait`` bounds the wait for the other lane, a lane leaving reset rejoins after a closing marker, and frame settings take effect at readout end.
-     - errors (lost closing and middle markers), resets (lane reset across a marker)
+     - errors (lost closing and middle markers), resets_lane (lane reset across a marker)
    * - R3
      - The last event is popped one cycle before the closing marker. Readout starts while the event is still in the pipeline, and the event meets a readout read or clear on bank 0, so a beat, a clear or the event is lost.
      - high
@@ -49,7 +49,7 @@ The last column names the bench run, the project's own script or the timing run 
      - The FIFOs accept words during the 512-cycle clear sweep after a core reset. About 411 words a lane are dropped, and the first word after reset commits 520 cycles later.
      - high
      - Both FIFOs refuse words until the sweep ends, which counts as the end of core reset, and ``readout_busy`` is high during the sweep.
-     - resets (word at the first accepted lane edge after the sweep), latency
+     - resets_core (word at the first accepted lane edge after the sweep), latency
    * - R8
      - With the DSP taking 9 beats in 10, readout lasts 38.5 us, and an SoC holding shots for a fixed 35 us resumes early and loses 334 words a lane.
      - medium
@@ -59,7 +59,7 @@ The last column names the bench run, the project's own script or the timing run 
      - ``lane_a_rst_n`` falls 0.1 ns before a core edge and clears the read pointer inside the setup window of the pop logic, so a garbage word can leave the FIFO.
      - medium
      - Another domain's reset enters only through a local synchronizer, as a synchronous flush and gate.
-     - resets (resets at random phases of the other clocks), assertion that nothing leaves a FIFO in flush, the sign-off crossing check
+     - resets_core and resets_lane (resets at random phases of the other clocks), the FIFO head gated by the synchronized lane-ready flag, the sign-off crossing check
    * - R10
      - Window 0 tracks target A at [992, 1008). A's tails fill coarse bin 15, window 1 acquires it and keeps A's tail as its fine peak, and target B never gets a window.
      - medium
@@ -104,7 +104,7 @@ The last column names the bench run, the project's own script or the timing run 
      - A ring or lane reset changes the crossing signals before the receiver is blocked. After an odd number of updates ``ring_rst_n`` clears the toggle and the shadow at once. Toggle and reset cross through separate synchronizers whose routes may differ by up to 8 ns, so the core can see the toggle change first and load reset values. A lane reset clears the FIFO write pointer from 5 to 0 in the same way, and the core pops stale entry 5 before its gate closes.
      - high
      - Two receiver flops follow the synchronizers of the update toggle and of the write pointer, not of the reset, so the synchronized reset always acts first. Capture to commit becomes 13.2 cycles, within the specification's 14.
-     - ring, resets, latency
+     - ring, resets_core, resets_lane, latency
    * - S2
      - The next frame's first shot can start before ``readout_busy`` rises, because it rises only after capture, synchronizer, pop and frame close, and a further ``close_wait`` when a marker is lost. The returns of a shot fired early overflow the FIFOs.
      - high
@@ -129,7 +129,7 @@ The last column names the bench run, the project's own script or the timing run 
      - A link-test word passes every check and is taken as a shot marker (victim at bit 6: valid, pixel 31, marker, timestamp 4095, even parity).
      - medium
      - While a lane's link test runs, its FIFO writes and error counters stop at once and the core treats the lane as OFF. When the test ends the lane is treated as newly enabled and resynchronizes on a closing marker.
-     - link
+     - linktest
 
 The forward and overflow runs also cover the same-word hazard of the update pipeline and the FIFO limits, which no row raised.
 
