@@ -26,7 +26,7 @@ SYNTH_KEY := $(call key,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) tool
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/libraries.tcl flow/floorplan.tcl)
 SCAN_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_swap.tcl)
 PDN_KEY := $(call key,$(SCAN_KEY),flow/pdn.tcl)
-PLACE_KEY := $(call key,$(PDN_KEY),flow/place.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/fanout_tree.tcl $(SDC_FILES))
+PLACE_KEY := $(call key,$(PDN_KEY),flow/place.tcl flow/route_layers.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/fanout_tree.tcl $(SDC_FILES))
 PLACE_REPORT_KEY := $(call key,$(PLACE_KEY),flow/report_timing.tcl flow/report_summary.tcl flow/picture.tcl)
 
 SYNTH_STAMP := $(STAMP_DIR)/synth.$(SYNTH_KEY)
@@ -107,6 +107,54 @@ $(CTS_REPORT_STAMP): $(CTS_STAMP)
 	    $(LAYOUT) flow/report_slack.tcl > $(FLOW_DIR)/report_cts_slack.log 2>&1
 	cat $(FLOW_DIR)/reports/cts_clocks.rpt
 	head -n 4 $(FLOW_DIR)/reports/cts_slack.rpt
+	touch $@
+
+# ROUTING
+include tools/route.mk
+
+ROUTE_CORNERS := slow fast
+GROUTE_KEY := $(call key,$(CTS_KEY),flow/route_layers.tcl flow/groute.tcl $(ROUTE_HOOK))
+ROUTE_KEY := $(call key,$(GROUTE_KEY),flow/droute.tcl)
+ROUTE_REPORT_KEY := $(call key,$(ROUTE_KEY),flow/report_slack.tcl flow/report_clocks.tcl flow/picture.tcl)
+GDS_KEY := $(call key,$(ROUTE_KEY),flow/gds.py)
+GROUTE_STAMP := $(STAMP_DIR)/groute.$(GROUTE_KEY)
+ROUTE_STAMP := $(STAMP_DIR)/route.$(ROUTE_KEY)
+ROUTE_REPORT_STAMP := $(STAMP_DIR)/route_report.$(ROUTE_REPORT_KEY)
+GDS_STAMP := $(STAMP_DIR)/gds.$(GDS_KEY)
+
+.PHONY: groute route gds
+groute: $(GROUTE_STAMP)
+route: $(ROUTE_STAMP) $(ROUTE_REPORT_STAMP)
+gds: $(GDS_STAMP)
+
+$(GROUTE_STAMP): $(CTS_STAMP)
+	$(call layout_stage,groute,groute,7_groute)
+
+$(ROUTE_STAMP): $(GROUTE_STAMP)
+	$(call layout_stage,route,droute,8_droute)
+
+# Timing is extracted and reported one corner a session, as sign-off does.
+$(ROUTE_REPORT_STAMP): $(ROUTE_STAMP)
+	rm -f $(STAMP_DIR)/route_report.*
+	for corner in $(ROUTE_CORNERS); do \
+	    STAGE=9_final PARASITICS=extracted CORNERS=$$corner REPORT=$(FLOW_DIR)/reports/route_slack_$$corner.rpt \
+	        $(LAYOUT) flow/report_slack.tcl > $(FLOW_DIR)/report_route_slack_$$corner.log 2>&1 || exit 1; \
+	    STAGE=9_final CORNERS=$$corner SPEF=$(FLOW_DIR)/9_final_$$corner.spef REPORT=$(FLOW_DIR)/reports/route_clocks_$$corner.rpt \
+	        $(LAYOUT) flow/report_clocks.tcl > $(FLOW_DIR)/report_route_clocks_$$corner.log 2>&1 || exit 1; \
+	done
+	STAGE=9_final REPORT=$(FLOW_DIR)/reports/route_cells.rpt $(LAYOUT) flow/report_summary.tcl > $(FLOW_DIR)/report_route_cells.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/9_final.def PICTURE=$(FLOW_DIR)/route.png \
+	    $(LAYOUT_VIEWER) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture_route.log 2>&1
+	test -s $(FLOW_DIR)/route.png
+	cat $(FLOW_DIR)/reports/route_cells.rpt
+	head -n 2 $(FLOW_DIR)/reports/route_slack_*.rpt
+	touch $@
+
+# GDS
+$(GDS_STAMP): $(ROUTE_STAMP)
+	rm -f $(STAMP_DIR)/gds.*
+	FLOW_DIR=$(FLOW_DIR) $(PYTHON_EXE) flow/gds.py > $(FLOW_DIR)/10_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/10_gds.log; exit 1)
+	tail -n 1 $(FLOW_DIR)/10_gds.log
 	touch $@
 
 versions:
@@ -293,3 +341,107 @@ equiv-faults: place
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# HAND-OFF
+# The views and the lane and clock tree checks read HANDOFF_DB: the routed database once it exists, else
+# the clock tree stage's, on placement estimates. Every timing session loads exactly one corner.
+HANDOFF_DIR := build/handoff
+HANDOFF_DB ?= $(firstword $(wildcard $(FLOW_DIR)/9_final.odb) $(FLOW_DIR)/6_cts.odb)
+HANDOFF_SPEF ?=
+HANDOFF_THREADS := 4
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_GDS := $(FLOW_DIR)/vaduz_hist.gds
+MODEL_SDC_DIR := $(HANDOFF_DIR)/sdc_model
+LANE_CORNERS := slow fast
+LANE_SKEW_OUT ?= $(HANDOFF_DIR)
+CLOCK_TREE_CORNERS := slow fast
+CLOCK_TREE_OUT ?= $(CHECK_DIR)/clock_tree
+
+# The specification's lane skew, insertion and skew, and the plan's design point and SRAM lead
+LANE_SKEW_MAX := 0.4
+LANE_POINT_MIN := -0.2
+LANE_POINT_MAX := 0.3
+LANE_VALID := 1.75
+CORE_INSERTION_MAX := 2.7
+CORE_SKEW_MAX := 0.6
+SRAM_LEAD_MIN := 0.2
+SRAM_LEAD_MAX := 0.35
+
+timing_session = CORNER=$(1) DB=$(HANDOFF_DB) SPEF=$(HANDOFF_SPEF) NUM_THREADS=$(HANDOFF_THREADS)
+
+.PHONY: check-lane-skew check-clock-tree handoff handoff-check handoff-faults
+
+# A session that stops leaves no report, so the judging script fails on it.
+check-lane-skew:
+	mkdir -p $(LANE_SKEW_OUT)
+	for corner in $(LANE_CORNERS); do \
+	    report=$(LANE_SKEW_OUT)/lane_skew_$$corner.rpt; \
+	    rm -f $$report; \
+	    $(call timing_session,$$corner) REPORT=$$report $(LAYOUT) flow/report_lane_skew.tcl \
+	        > $(LANE_SKEW_OUT)/lane_skew_$$corner.log 2>&1 || { tail -n 3 $(LANE_SKEW_OUT)/lane_skew_$$corner.log; rm -f $$report; }; \
+	done
+	python3 scripts/check_lane_skew.py $(foreach corner,$(LANE_CORNERS),$(LANE_SKEW_OUT)/lane_skew_$(corner).rpt) \
+	    --corners $(LANE_CORNERS) --max-spread $(LANE_SKEW_MAX) --point-min $(LANE_POINT_MIN) \
+	    --point-max $(LANE_POINT_MAX) --valid $(LANE_VALID)
+
+check-clock-tree:
+	mkdir -p $(CLOCK_TREE_OUT)
+	for corner in $(CLOCK_TREE_CORNERS); do \
+	    report=$(CLOCK_TREE_OUT)/clock_tree_$$corner.rpt; \
+	    rm -f $$report; \
+	    $(call timing_session,$$corner) REPORT=$$report $(LAYOUT) flow/report_clock_tree.tcl \
+	        > $(CLOCK_TREE_OUT)/clock_tree_$$corner.log 2>&1 || { tail -n 3 $(CLOCK_TREE_OUT)/clock_tree_$$corner.log; rm -f $$report; }; \
+	done
+	python3 scripts/check_clock_tree.py $(foreach corner,$(CLOCK_TREE_CORNERS),$(CLOCK_TREE_OUT)/clock_tree_$(corner).rpt) \
+	    --judged-corners slow --max-insertion $(CORE_INSERTION_MAX) --max-skew $(CORE_SKEW_MAX) \
+	    --lead-min $(SRAM_LEAD_MIN) --lead-max $(SRAM_LEAD_MAX) --srams 8
+
+# The timing models are written from a copy of the constraints without the driving cell, because the
+# model would otherwise carry the driver's delay in every arc. Views that cannot be made yet (the GDS and
+# SPEF before routing) fail the final check.
+handoff:
+	rm -rf $(HANDOFF_DIR)/sdc $(MODEL_SDC_DIR) $(HANDOFF_DIR)/vaduz_hist*
+	mkdir -p $(HANDOFF_DIR)/sdc $(MODEL_SDC_DIR)
+	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc/
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(MODEL_SDC_DIR)/
+	grep -v -E '^\s*set_driving_cell' constraints/vaduz_hist.sdc > $(MODEL_SDC_DIR)/vaduz_hist.sdc
+	if [ -f $(HANDOFF_GDS) ]; then cp $(HANDOFF_GDS) $(HANDOFF_DIR)/; fi
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(call timing_session,$$corner) SDC_DIR=$(MODEL_SDC_DIR) VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_model.tcl \
+	        > $(HANDOFF_DIR)/model_$$corner.log 2>&1 || { tail -n 3 $(HANDOFF_DIR)/model_$$corner.log; status=1; }; \
+	done; \
+	$(call timing_session,slow) VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_abstract.tcl \
+	    > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -n 3 $(HANDOFF_DIR)/abstract.log; status=1; }; \
+	$(MAKE) --no-print-directory check-lane-skew LANE_SKEW_OUT=$(HANDOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
+	exit $$status
+
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
+handoff-check:
+	python3 scripts/check_handoff.py --dir $(HANDOFF_CHECK_DIR) --constraints constraints \
+	    --model-sdc $(HANDOFF_CHECK_DIR)/sdc_model --corners $(HANDOFF_CORNERS) --lane-corners $(LANE_CORNERS)
+
+# HAND-OFF FAULTS
+# Each check runs on a bad copy and must fail, naming the fault.
+HANDOFF_FAULT_DIR := $(CHECK_DIR)/handoff_faults
+expect_handoff_failure = if $(MAKE) --no-print-directory $(2) > $(HANDOFF_FAULT_DIR)/$(1).log 2>&1; then \
+        cat $(HANDOFF_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) passed its check"; exit 1; \
+    elif ! grep -qF -- '$(3)' $(HANDOFF_FAULT_DIR)/$(1).log; then \
+        cat $(HANDOFF_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) failed, but not for '$(3)'"; exit 1; \
+    else grep -E '^(  |PASS|FAIL)' $(HANDOFF_FAULT_DIR)/$(1).log | grep -F -- '$(3)' | head -n 2; \
+        grep -E '^(PASS|FAIL)' $(HANDOFF_FAULT_DIR)/$(1).log; echo "fault seen: $(1)"; fi
+
+handoff-faults:
+	rm -rf $(HANDOFF_FAULT_DIR)
+	mkdir -p $(HANDOFF_FAULT_DIR)
+	DB=$(HANDOFF_DB) FAULT_DB=$(HANDOFF_FAULT_DIR)/lane_delay_swapped.odb $(LAYOUT) tests/faults/lane_delay_swapped.tcl \
+	    > $(HANDOFF_FAULT_DIR)/lane_delay_swapped_db.log 2>&1 || (tail -n 5 $(HANDOFF_FAULT_DIR)/lane_delay_swapped_db.log; exit 1)
+	$(call expect_handoff_failure,lane_delay_swapped,check-lane-skew HANDOFF_DB=$(HANDOFF_FAULT_DIR)/lane_delay_swapped.odb \
+	    LANE_SKEW_OUT=$(HANDOFF_FAULT_DIR)/lane_skew,ns at bit 5 is above)
+	DB=$(HANDOFF_DB) FAULT_DB=$(HANDOFF_FAULT_DIR)/sram_clock_moved.odb $(LAYOUT) tests/faults/sram_clock_moved.tcl \
+	    > $(HANDOFF_FAULT_DIR)/sram_clock_moved_db.log 2>&1 || (tail -n 5 $(HANDOFF_FAULT_DIR)/sram_clock_moved_db.log; exit 1)
+	$(call expect_handoff_failure,sram_clock_moved,check-clock-tree HANDOFF_DB=$(HANDOFF_FAULT_DIR)/sram_clock_moved.odb \
+	    CLOCK_TREE_OUT=$(HANDOFF_FAULT_DIR)/clock_tree,between g_bank[3].u_bank.u_sram.u_macro/B_CLK)
+	python3 tests/faults/liberty_hold_dropped.py $(HANDOFF_DIR) $(HANDOFF_FAULT_DIR)/views
+	$(call expect_handoff_failure,liberty_hold_dropped,handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR)/views,lane_b_data[7] has no hold_rising arc against lane_b_clk)

@@ -12,6 +12,12 @@ unset_case_analysis [get_ports test_mode]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_* sg13g2_dfrbpq_*
               sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate4sd*}
 
+# ROUTING CAPACITY
+# Placement judges congestion from global routes, so it gets the router's layers and derates. Without them
+# it saw room everywhere and packed the window table and the west channel mouths to twice what the router
+# can carry.
+source flow/route_layers.tcl
+
 # GLOBAL PLACEMENT
 # Cells fill about a quarter of the room beside the macros. A target density well above that keeps each
 # unit's logic together.
@@ -21,7 +27,7 @@ global_placement -density $density
 source flow/scan_stitch.tcl
 source flow/tie_share.tcl
 
-global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $density
+global_placement -incremental -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $density
 
 source flow/fanout_tree.tcl
 

@@ -1,0 +1,64 @@
+source flow/corners.tcl
+read_db $env(FLOW_DIR)/6_cts.odb
+set ::clock_tree_built 1
+read_constraints
+define_scenes
+source $platform/setRC.tcl
+source $env(ROUTE_HOOK)
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_* sg13g2_dfrbpq_*
+              sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate4sd*}
+
+source flow/route_layers.tcl
+
+# GLOBAL ROUTE
+# Congestion is accepted here only so that the report and the database are written. The stage fails
+# below if any overflow is left.
+set congestion_report $env(FLOW_DIR)/reports/groute_congestion.rpt
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+    -congestion_report_file $congestion_report
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+# Only where the routes miss, since the tree stage already repaired setup and hold with margin.
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+    global_route -start_incremental
+    if {$setup_slack < 0.0} {
+        repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+    }
+    if {$hold_slack < 0.0} {
+        repair_timing -hold -hold_margin 0.1
+    }
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
+# ANTENNAS
+# Diodes go on the nets that break the ratio on their global routes, with a margin for the detours that
+# the detailed router adds.
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_placement -verbose
+global_connect
+
+write_db $env(FLOW_DIR)/7_groute.odb
+write_guides $env(FLOW_DIR)/7_groute.guide
+
+# OVERFLOW
+set overflow 0
+if {[file exists $congestion_report]} {
+    set stream [open $congestion_report]
+    set overflow [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+}
+puts "global route overflow: $overflow congested gcell groups"
+if {$overflow > 0} {
+    error "global route left $overflow congested gcell groups, see $congestion_report"
+}
