@@ -2,3 +2,7 @@ stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 5_place,b92f500,0.845,0.000,-0.274,,,671114,"first placement, PIXELS 64, func slow corner, estimated wires, ideal clocks; 32,183 cells with 2,049 tie cells"
 5_place,bdb265f,0.785,0.000,-0.280,,,658796,"tie cells shared eight to a net; 30,437 cells"
 6_cts,a5f3aec,0.891,0.000,0.097,,,714404,"core trunk, two tree builder calls, SRAM lead 0.27 ns, lane delay cells; core insertion 2.49 ns, skew 0.34 ns; shift resets miss by 15.3 ns in the constraints; 31,984 cells"
+6_cts,d1d64f9,0.878,0.000,0.100,,,703648,"shift-mode reset delays taken back, shift clean (setup 2.310, hold 0.101); core insertion 2.48 ns, skew 0.33 ns, SRAM lead 0.25 ns; 32,002 cells"
+7_groute,d1d64f9,-2.405,-9.900,-0.299,91524,,,"derates 0.65, 0.5, 0.15, Metal2 to TopMetal1; 20% of the die over capacity, up to 208%; stopped before detailed routing"
+6_cts,2917ca1,0.472,0.000,0.100,,,701173,"placement routability-driven with the router's layers; core insertion 2.07 ns, skew 0.34 ns, SRAM lead 0.28 ns; 31,924 cells"
+7_groute,2917ca1,0.81,0.000,0.100,33278,,707923,"slack after repair at global route (before: -0.41, -0.06); 10% of the die over capacity, up to 155%; stopped before detailed routing; 32,784 cells"
