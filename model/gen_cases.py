@@ -233,7 +233,7 @@ class Case:
         elif kind == "wait_edges":
             self.op(OP_WAIT_EDGES, args[0] << 48 | args[1])
         elif kind == "wait_fall":
-            self.op(OP_WAIT_EDGES, 1 << 56 | args[0] << 48 | args[1])
+            self.op(OP_WAIT_EDGES, 1 << 52 | args[0] << 48 | args[1])
         elif kind == "ring_read":
             self.op(OP_RING_READ)
         elif kind == "wait_sweep":
@@ -1015,7 +1015,7 @@ def case_ring():
     c.model.ring_reset(c.time, True)
     c.wait_ns(100)
     c.op(OP_TEST_MODE, 1)
-    c.op(OP_WAIT_EDGES, 1 << 56 | CLK_RING << 48 | 1)
+    c.op(OP_WAIT_EDGES, 1 << 52 | CLK_RING << 48 | 1)
     c.time = clock_fall_after(CLK_RING, c.time)
     c.wait_ns(RING_PERIOD - 5)
     c.op(OP_RELEASE, RING)
@@ -1028,6 +1028,14 @@ def case_ring():
     c.config(Config(shots_per_frame=2))
     small_frame(c, c.model.active)
     small_frame(c, c.model.active)
+
+    # In test mode a core reset pulse between two core edges reaches every core flop at once. Bank 3 is kept
+    # busy at the pulse, so an event left in its write stage would take port B from the sweep at address 0.
+    burst = [[Item(K_SIGNAL, value=7)] + bank_burst(c.rng, 3, 16), bank_burst(c.rng, 3, 16)]
+    actions = [("wait_signal", 0, 7), ("wait_ns", 200.0), ("wait_edges", CLK_CORE, 1), ("wait_ns", 1.5),
+               ("assert", CORE), ("wait_ns", 3.0), ("release", CORE), ("wait_sweep",)]
+    c.segment(*burst, actions=actions)
+    c.sync_frame()
     c.op(OP_TEST_MODE, 0)
     c.check_status()
 

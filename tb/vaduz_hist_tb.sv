@@ -8,10 +8,10 @@ module vaduz_hist_tb;
   localparam int LANE_PIXELS     = PIXELS / 2;
   localparam int BEATS_PER_PIXEL = 65;
   localparam int BEATS_PER_FRAME = PIXELS * BEATS_PER_PIXEL;
-  localparam int MAX_FRAMES      = 12;
+  localparam int MAX_FRAMES      = 16;
   localparam int MAX_BEATS       = MAX_FRAMES * BEATS_PER_FRAME;
   localparam int PROGRAM_DEPTH   = 4096;
-  localparam int LANE_DEPTH      = 16384;
+  localparam int LANE_DEPTH      = 32768;
   localparam int EXPECT_DEPTH    = 32768;
   localparam int SCAN_CHAINS     = 10;
   localparam int BUSY_FALL_LIMIT = 12;  // core cycles from the last beat to readout_busy low
@@ -569,7 +569,7 @@ module vaduz_hist_tb;
 
   task automatic wait_edges(input logic [63:0] op);
     for (int i = 0; i < int'(op[31:0]); i++) begin
-      case ({op[56], op[49:48]})
+      case ({op[52], op[49:48]})
         3'b000: @(posedge core_clk);
         3'b001: @(posedge lane_a_clk);
         3'b010: @(posedge lane_b_clk);
