@@ -886,6 +886,26 @@ def case_resets_lane():
     c.segment(*random_frame(c, cfg, 9, targets))
     c.wait_readout()
     c.check_status()
+
+    # Short lane A pulses one nanosecond before a lane edge, after exactly 16 words since a flush. The lane's
+    # copy of the read pointer must not catch the core's old value 16, which reads as a full FIFO, so the word
+    # at lane edge 4 after the pulse is never counted. Each trial moves the pulse one lane cycle against the core.
+    good = lane_word(9, 2000)
+    for trial in range(5):
+        c.op(OP_ASSERT, LANE_A)
+        c.model.lane_reset(c.time, 0, True)
+        c.wait_ns(200)
+        c.op(OP_RELEASE, LANE_A)
+        c.model.lane_reset(c.time, 0, False)
+        c.wait_edges(CLK_LANE_A, 10)
+        items = [word(good, tag="sure")] * 16 + [word(0, gap=12), Item(K_SIGNAL, value=20 + trial),
+                                                 word(good, gap=3 + trial, tag="maybe"), word(0, gap=6)]
+        actions = [("wait_signal", 0, 20 + trial), ("wait_ns", 10 * trial + 4.0), ("assert", LANE_A),
+                   ("wait_ns", 0.5), ("release", LANE_A)]
+        c.segment(items, [], actions=actions)
+        c.check_status()
+    c.sync_frame()
+    c.check_status()
     return c
 
 
