@@ -13,25 +13,24 @@ proc tree_location {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Groups of at most tree_fanout nodes along a serpentine whose bands hold about one group's share of area.
+# Groups of at most tree_fanout nodes, by halving the set across its longer side until each part is small
+# enough. Each group then covers a compact patch however densely its unit is packed. Bands of a fixed
+# height would give tall, narrow groups in the dense spine.
 proc tree_groups {nodes} {
     global tree_fanout
+    set count [llength $nodes]
+    if {$count <= $tree_fanout} {
+        return [list $nodes]
+    }
     set xs [lmap node $nodes { lindex $node 1 }]
     set ys [lmap node $nodes { lindex $node 2 }]
-    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    set band [expr {max(1, int(sqrt(double($width) * $height * $tree_fanout / [llength $nodes])))}]
-    set keyed [lmap node $nodes {
-        lassign $node iterm x y
-        set row [expr {$y / $band}]
-        list $row [expr {$row % 2 ? -$x : $x}] $node
-    }]
-    set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }]
-    set groups {}
-    for {set first 0} {$first < [llength $ordered]} {incr first $tree_fanout} {
-        lappend groups [lrange $ordered $first [expr {$first + $tree_fanout - 1}]]
-    }
-    return $groups
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set ordered [lsort -integer -index $axis $nodes]
+    set groups [expr {($count + $tree_fanout - 1) / $tree_fanout}]
+    set split [expr {($groups / 2) * $tree_fanout}]
+    return [concat [tree_groups [lrange $ordered 0 [expr {$split - 1}]]] [tree_groups [lrange $ordered $split end]]]
 }
 
 proc build_fanout_tree {net} {
