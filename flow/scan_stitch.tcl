@@ -81,7 +81,8 @@ proc serpentine_units {insts} {
         if {[dict exists $followers $inst]} { lappend unit [dict get $followers $inst] }
         lappend keyed [list $band $along $unit]
     }
-    return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }]
+    # lsort is stable, so the outer sort, by band, sets the order and the inner one orders each band.
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
 # STITCHING
