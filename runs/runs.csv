@@ -6,3 +6,6 @@ stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 7_groute,d1d64f9,-2.405,-9.900,-0.299,91524,,,"derates 0.65, 0.5, 0.15, Metal2 to TopMetal1; 20% of the die over capacity, up to 208%; stopped before detailed routing"
 6_cts,2917ca1,0.472,0.000,0.100,,,701173,"placement routability-driven with the router's layers; core insertion 2.07 ns, skew 0.34 ns, SRAM lead 0.28 ns; 31,924 cells"
 7_groute,2917ca1,0.81,0.000,0.100,33278,,707923,"slack after repair at global route (before: -0.41, -0.06); 10% of the die over capacity, up to 155%; stopped before detailed routing; 32,784 cells"
+7_groute,80e1424,,,,401,,,"global route alone; gap rows blocked in placement, tree sinks grouped by halving; excess over adjusted capacity on 316 edges (24,910 with the gap fix alone); a density of 0.40 gave 74,863"
+7_groute,d7a3a3b,0.84,0.000,0.100,3,,,"scan order by band; slack after repair (before: 0.84, -0.04), 521 hold buffers; excess over adjusted capacity on 2 edges; stopped before detailed routing"
+7_groute,6ce75b5,0.86,0.000,0.100,2,,684927,"Metal4 to TopMetal1 derated by 0.10; slack after repair (before: 0.86, -0.05), 625 hold buffers; 2 tracks on one edge under a TopMetal1 stripe; stopped before detailed routing; 30,087 cells"
