@@ -18,7 +18,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 4.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The stacks from TopMetal1 down to the rails stand at every row. Kept to four cuts across, minimum-width
+# metal and on the tracks, they leave most of the Metal2 to Metal5 tracks under each stripe to the router.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4 -min_width_layers {Metal2 Metal3 Metal4 Metal5} \
+    -ongrid {Metal2 Metal3 Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRIDS
