@@ -445,3 +445,10 @@ handoff-faults:
 	    CLOCK_TREE_OUT=$(HANDOFF_FAULT_DIR)/clock_tree,between g_bank[3].u_bank.u_sram.u_macro/B_CLK)
 	python3 tests/faults/liberty_hold_dropped.py $(HANDOFF_DIR) $(HANDOFF_FAULT_DIR)/views
 	$(call expect_handoff_failure,liberty_hold_dropped,handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR)/views,lane_b_data[7] has no hold_rising arc against lane_b_clk)
+
+# SIGN-OFF
+# Every stage to GDS, the whole sign-off run on the routed design, then the project's own checks on it.
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS)
+	$(MAKE) checks check-lane-skew check-clock-tree handoff

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/vaduz_hist.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/9_final.def"
+gds = "build/flow/vaduz_hist.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
