@@ -15,6 +15,8 @@ source flow/route_layers.tcl
 # Congestion is accepted here only so that the report and the database are written. The stage fails
 # below if any overflow is left.
 set congestion_report $env(FLOW_DIR)/reports/groute_congestion.rpt
+# The router writes the report only when routes overflow, so an old one must not stand in for it.
+file delete -force $congestion_report
 global_route -congestion_iterations 100 -allow_congestion -verbose \
     -congestion_report_file $congestion_report
 
