@@ -16,9 +16,15 @@ foreach kind $kinds {
     set count($kind) 0
     set area($kind) 0.0
 }
+set fill_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    # fill and decap cells occupy rows but hold no logic, so they stay out of the counts
+    if {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
+        incr fill_count
+        continue
+    }
     switch -glob $name {
         RM_IHPSG13_*              { set kind macro }
         sg13g2_*df*               { set kind flop }
@@ -46,6 +52,9 @@ foreach kind $kinds {
 }
 puts $report [format "  standard cells %d (%d without buffers and inverters), %.1f um2" \
     $cells [expr {$cells - $count(buffer) - $count(inverter)}] $cell_area]
+if {$fill_count > 0} {
+    puts $report "  fill cells $fill_count, not counted"
+}
 
 # OUTLINE AND UTILIZATION
 if {$env(STAGE) ne "synth"} {
