@@ -448,7 +448,11 @@ handoff-faults:
 
 # SIGN-OFF
 # Every stage to GDS, the whole sign-off run on the routed design, then the project's own checks on it.
-.PHONY: signoff
-signoff: gds
+# The supply feed points for the static drop follow the routed TopMetal1 stripes.
+.PHONY: signoff feed-points
+feed-points: route
+	python3 scripts/feed_points.py $(FLOW_DIR)/9_final.def signoff/power_sources.toml
+
+signoff: gds feed-points
 	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS)
 	$(MAKE) checks check-lane-skew check-clock-tree handoff

@@ -1,4 +1,4 @@
-include = "signoff/vaduz_hist.limits.toml"
+include = ["signoff/vaduz_hist.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
