@@ -94,7 +94,13 @@ puts "core clock trunk: [llength $trunk] buffers, $stage_count stages [format %.
 # LANE CLOCK ROOTS
 # A root buffer under each lane clock pin feeds three leaf buffers for the 21 capture flops, seven flops
 # each, and the driver of the rest of the lane domain. The capture branch is kept out of the tree builder,
-# so that its two levels stay short and even.
+# so that its levels stay short and even.
+#
+# Each capture leaf has a delay cell in front of it. The rest of the domain sits behind clock gates and
+# arrives near 1.0 ns at the slow corner, and a bare capture branch reached its flops at 0.3 ns, beyond
+# the 0.5 ns that sign-off allows port registers from the clock's mean. With the delay cell the capture
+# flops come about 0.15 ns before the mean. Every data bit carries the same cell to keep its point.
+set capture_delay_cell sg13g2_dlygate4sd3_1
 set lane_trees {}
 foreach lane {a b} {
     set port [$block findBTerm lane_${lane}_clk]
@@ -125,10 +131,12 @@ foreach lane {a b} {
         set members [lrange $ordered [expr {7 * $group}] [expr {7 * $group + 6}]]
         set gx [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / 7.0}]
         set gy [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / 7.0}]
+        set delay [add_buffer $capture_delay_cell lane_${lane}_clk_capture_delay_$group $gx [expr {$gy - 11.78}]]
+        [$delay findITerm A] connect $root_net
         set leaf [add_buffer sg13g2_buf_4 lane_${lane}_clk_capture_$group $gx [expr {$gy - 8.0}]]
-        [$leaf findITerm A] connect $root_net
+        [$leaf findITerm A] connect [[$delay findITerm X] getNet]
         move_loads [lmap member $members { lindex $member 0 }] $leaf
-        lappend trunk $leaf
+        lappend trunk $delay $leaf
     }
 
     set branch [add_buffer sg13g2_buf_8 lane_${lane}_clk_rest $x [expr {$y - 60.0}]]
@@ -139,19 +147,22 @@ foreach lane {a b} {
 }
 
 # LANE DATA DELAY
-# Each data bit gets the same delay cell ahead of its capture flop. Without it the data lead the clock
-# by about 0.19 ns at the slow corner, at the edge of the design point; with it the point sits near zero
-# at both corners.
+# Each data bit gets the capture branch's delay cell, then a short delay cell at its capture flop.
+# Without the short one the data lead the clock by about 0.19 ns at the slow corner, at the edge of the
+# design point; with it the point sits near zero at both corners. Both cells are the same on every bit.
 set lane_delay_cell sg13g2_dlygate4sd1_1
 foreach lane {a b} {
     for {set bit 0} {$bit < 21} {incr bit} {
         set data [get_pins "u_lane_${lane}_capture.capture_word\\\[$bit\\\]\$_DFF_PP0_/D"]
         set flop [$block findInst "u_lane_${lane}_capture.capture_word\\\[$bit\\\]\$_DFF_PP0_"]
         lassign [$flop getLocation] x y
-        set delay [insert_buffer -buffer_cell $lane_delay_cell -load_pins [list $data] \
-                       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 3.78}]] \
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        set match [insert_buffer -buffer_cell $capture_delay_cell -load_pins [list $data] -location [list $x [expr {$y - 7.56}]] \
+                       -buffer_name lane_${lane}_data_match_$bit -net_name lane_${lane}_data_match_$bit]
+        set delay [insert_buffer -buffer_cell $lane_delay_cell -load_pins [list $data] -location [list $x [expr {$y - 3.78}]] \
                        -buffer_name lane_${lane}_data_delay_$bit -net_name lane_${lane}_data_delay_$bit]
-        lappend trunk [$block findInst [get_full_name $delay]]
+        lappend trunk [$block findInst [get_full_name $match]] [$block findInst [get_full_name $delay]]
     }
 }
 
