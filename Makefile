@@ -180,10 +180,12 @@ CELL_MODELS := $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v
 CLOCK_GATE_MODEL := tb/cells/sg13g2_slgcp_1.sv
 LATENCY_SEEDS := 1 2 3 4 5 6 7 8
 RESET_X_SEEDS := 1 2 3
+CDC_RACE_SEEDS := 1 2 3 4 5 6 7 8
+CDC_RACE_RTL := vh_reset_sync.sv vh_clock_gate.sv vh_cdc_gray.sv vh_cdc_config.sv vh_lane_fifo.sv vh_ring.sv
 
-.PHONY: checks check-latency check-reset-x check-utilization check-floorplan check-scan check-faults
+.PHONY: checks check-latency check-reset-x check-cdc-race check-utilization check-floorplan check-scan check-faults
 
-checks: check-latency check-reset-x check-utilization check-floorplan check-scan
+checks: check-latency check-reset-x check-cdc-race check-utilization check-floorplan check-scan
 
 check-latency:
 	rm -rf $(CHECK_OUT)/latency
@@ -205,6 +207,18 @@ check-reset-x:
 	    echo $$? > $(CHECK_OUT)/reset_x/seed$$seed.status; \
 	done
 	python3 scripts/check_reset_x.py $(foreach seed,$(RESET_X_SEEDS),$(CHECK_OUT)/reset_x/seed$(seed).rpt)
+
+# The FIFO and configuration crossings run with a synchronizer model that resolves a change a cycle late at
+# random and gives the reset routes one more flop than the data crossings.
+check-cdc-race:
+	rm -rf $(CHECK_OUT)/cdc_race
+	mkdir -p $(CHECK_OUT)/cdc_race
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module cdc_race_tb -j $(CHECK_THREADS) \
+	    --Mdir $(CHECK_OUT)/cdc_race/obj -o cdc_race_tb $(addprefix $(CHECK_RTL)/,$(CDC_RACE_RTL)) $(CLOCK_GATE_MODEL) \
+	    tests/cdc_race/vh_sync2_race.sv tests/cdc_race/cdc_race_tb.sv > $(CHECK_OUT)/cdc_race/build.log 2>&1 \
+	    || (tail -20 $(CHECK_OUT)/cdc_race/build.log; exit 1)
+	python3 scripts/check_cdc_race.py --binary $(CHECK_OUT)/cdc_race/obj/cdc_race_tb --seeds $(CDC_RACE_SEEDS) \
+	    --jobs $(CHECK_THREADS) --log-dir $(CHECK_OUT)/cdc_race/logs
 
 check-utilization:
 	python3 scripts/check_utilization.py --def $(PLACED_DEF)
@@ -243,6 +257,8 @@ check-faults:
 	$(call expect_failure,check-latency CHECK_RTL=$(FAULT_DIR)/latency/rtl CHECK_OUT=$(FAULT_DIR)/latency,latency,exceeds the limit)
 	$(call patched_rtl,reset_x,reset_x_busy_unreset.patch)
 	$(call expect_failure,check-reset-x CHECK_RTL=$(FAULT_DIR)/reset_x/rtl CHECK_OUT=$(FAULT_DIR)/reset_x,reset_x,readout_busy unknown)
+	$(call patched_rtl,cdc_race,cdc_race_no_receivers.patch)
+	$(call expect_failure,check-cdc-race CHECK_RTL=$(FAULT_DIR)/cdc_race/rtl CHECK_OUT=$(FAULT_DIR)/cdc_race,cdc_race,stale head loads)
 	python3 tests/faults/bad_floorplan.py $(PLACED_DEF) $(FAULT_DIR)/layout
 	$(call expect_failure,check-utilization PLACED_DEF=$(FAULT_DIR)/layout/wide_die.def,utilization,die aspect)
 	$(call expect_failure,check-floorplan PLACED_DEF=$(FAULT_DIR)/layout/rotated_macro.def,rotated_macro,bank 2 is R0)

@@ -104,7 +104,7 @@ The last column names the bench run, the project's own script or the timing run 
      - A ring or lane reset changes the crossing signals before the receiver is blocked. After an odd number of updates ``ring_rst_n`` clears the toggle and the shadow at once. Toggle and reset cross through separate synchronizers whose routes may differ by up to 8 ns, so the core can see the toggle change first and load reset values. A lane reset clears the FIFO write pointer from 5 to 0 in the same way, and the core pops stale entry 5 before its gate closes.
      - high
      - Two receiver flops follow the synchronizers of the update toggle and of the write pointer, not of the reset, so the synchronized reset always acts first. Capture to commit becomes 13.2 cycles, within the specification's 14.
-     - ring, resets_core, resets_lane, latency
+     - ring, resets_core, resets_lane, latency, crossing race harness (``make check-cdc-race``: synchronizers that resolve a change a cycle late at random, reset routes one flop slower than the data crossings)
    * - S2
      - The next frame's first shot can start before ``readout_busy`` rises, because it rises only after capture, synchronizer, pop and frame close, and a further ``close_wait`` when a marker is lost. The returns of a shot fired early overflow the FIFOs.
      - high
