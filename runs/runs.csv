@@ -9,3 +9,6 @@ stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 7_groute,80e1424,,,,401,,,"global route alone; gap rows blocked in placement, tree sinks grouped by halving; excess over adjusted capacity on 316 edges (24,910 with the gap fix alone); a density of 0.40 gave 74,863"
 7_groute,d7a3a3b,0.84,0.000,0.100,3,,,"scan order by band; slack after repair (before: 0.84, -0.04), 521 hold buffers; excess over adjusted capacity on 2 edges; stopped before detailed routing"
 7_groute,6ce75b5,0.86,0.000,0.100,2,,684927,"Metal4 to TopMetal1 derated by 0.10; slack after repair (before: 0.86, -0.05), 625 hold buffers; 2 tracks on one edge under a TopMetal1 stripe; stopped before detailed routing; 30,087 cells"
+9_final,842b178,0.873,0.000,0.034,,,,"sign-off slack and electrical pass; clocks fail on lane port skew, 0.695 and 0.716 ns at the slow corner against 0.5, capture flops at 0.29 ns and lane means at 0.99 and 1.01 ns; 30,054 cells"
+6_cts,1f3b333,0.604,0.000,0.100,,,,"dlygate4sd3_1 in front of each lane capture leaf and on every lane data bit; capture flops at 0.92 ns against lane means of 1.09 and 1.11 ns at slow; points +0.002 to +0.083 ns, spread 0.062 ns; core insertion 1.93 ns, skew 0.30 ns, SRAM lead 0.24 ns; 209 hold buffers"
+9_final,1f3b333,0.874,0.000,0.034,0,0,684290,"sign-off slack, electrical and clocks pass; lane port skew 0.139 and 0.156 ns at slow, 0.057 and 0.073 ns at fast; points +0.003 to +0.082 ns, spread 0.068 ns; core insertion 1.89 ns, skew 0.33 ns, SRAM lead 0.23 ns; 29,980 cells"
