@@ -6,55 +6,33 @@ link_design vaduz_hist
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CELL AND MACRO AREA
-# Flops are counted at the size of their scan twins, which replace them right after this stage.
-set scan_twin {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-               sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
-set db [ord::get_db]
-set cell_area 0.0
-set macro_area 0.0
-set macros {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        lappend macros $inst
-        set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-        continue
-    }
-    set name [$master getName]
-    if {[dict exists $scan_twin $name]} {
-        set master [$db findMaster [dict get $scan_twin $name]]
-    }
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-}
-
 # OUTLINE
-# The die is 1.6:1 wide and the core sits inside a 25 um margin, rounded to whole sites and rows so that
-# the cells' pins fall on the routing tracks.
-set utilization 0.52
-set aspect 1.6
+# Fixed at RTL freeze: the routed cells of commit 1f3b333 (684,290 um2) and the eight macros
+# (1,205,201 um2) fill 52% of this core, and the die is 1.6:1 wide with the core inside a margin of 52
+# sites and 7 rows, so that the cells' pins fall on the routing tracks.
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {52 * $site_width}]
 set margin_y [expr {7 * $row_height}]
-
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set a $aspect
-set b [expr {-2.0 * ($margin_x + $aspect * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
+set core_width [expr {5062 * $site_width}]
+set core_height [expr {396 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
 set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$margin_x + $core_width}]
 set core_uy [expr {$margin_y + $core_height}]
 
-puts [format "cells %.0f um2 with scan, macros %.0f um2, core %.1f x %.1f um, die %.2f x %.2f um (%.4f:1)" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um (%.4f:1)" \
+    $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
