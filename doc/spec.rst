@@ -8,7 +8,7 @@ Returns move little from one frame to the next, so each pixel keeps 64 fine slot
 
 The block is one flat level, ``vaduz_hist``, in IHP SG13G2 with eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros. The size parameter is ``PIXELS``, planned at 64 and allowed from 48 to 80 in steps of 8 after trial synthesis. ``BANKS`` is ``PIXELS``/8, and each bank holds eight pixels. Lane A carries pixels 0 to ``PIXELS``/2-1 and lane B the rest. Each lane sends a local pixel index, and lane B's global pixel is its local index plus ``PIXELS``/2.
 
-Ports, the lane word, the ring register map and the stream format are given in *Vaduz-HIST interface*. Area, timing and clock figures below are the plan's estimates until trial synthesis and layout replace them with measured ones.
+Ports, the lane word, the ring register map and the stream format are given in *Vaduz-HIST interface*. The outline below is fixed at RTL freeze from the routed area. The timing and clock budgets are the plan's estimates, and the measured figures are in the run records.
 
 Units
 =====
@@ -357,7 +357,7 @@ The flops are swapped after the floorplan and the chains stitched by location af
 Floorplan
 =========
 
-The outline is set by area. The cell area is estimated at 0.60 mm2 with scan, and each macro is 685.49 x 219.77 um (0.1507 mm2), so the eight macros take 1.205 mm2. At 52% utilization, counting cells and macros over the core, the core is 1.805 / 0.52 = 3.47 mm2. The die, not the core, is 1.6:1. With a 25 um margin on each side, solving (1.6 H - 50)(H - 50) = 3.47 mm2 gives a die of 2,422 x 1,514 um and a core of 2,372 x 1,464 um. These are the plan's figures, and trial synthesis fixes the real outline before RTL freeze.
+The outline is set by area. The RTL was frozen at commit babe8f8, and the routed design of commit 1f3b333 on the plan's trial outline had 684,290 um2 of standard cells. Each macro is 685.49 x 219.77 um (0.1507 mm2), so the eight macros take 1.205 mm2. At 52% utilization, counting cells and macros over the core, the core must be 1.889 / 0.52 = 3.634 mm2. The die, not the core, is 1.6:1. The core sits inside a margin of 52 sites (24.96 um) on the west and east and 7 rows (26.46 um) on the south and north, so that the cells' pins stay on the routing tracks. Solving for whole sites and rows gives a core of 5,062 sites by 396 rows, which is 2,429.76 x 1,496.88 um, in a die of 2,479.68 x 1,549.80 um (1.6000:1, 3.843 mm2). The routed design on this outline has 29,419 cells at 51.9%.
 
 The macros stand in two columns flush with the west and east core edges, in R0 and MX, so that their Metal4 supply pins run upright and their signal pins face the channels.
 
@@ -372,13 +372,13 @@ The macros stand in two columns flush with the west and east core edges, in R0 a
    * - column of two pairs with their backs 20 um apart
      - 2 x 569.5 + 20 = 1,159 um from the core's south edge
    * - north strip above the columns
-     - 1,464 - 1,159 = 305 um
+     - 1,496.88 - 1,159 = 338 um
    * - spine between the columns
-     - 2,372 - 2 x 685.49 = 1,001 um wide
+     - 2,429.76 - 2 x 685.49 = 1,058.8 um wide
 
 The west column holds banks 0 to 3 and the east column banks 4 to 7, bottom up. Each channel holds both banks' pipelines, and the ``A_DOUT`` registers sit within 50 um of the macro pins. The bank queues sit at the channel mouths facing the spine. The spine holds dispatch and the window table in its upper part and the readout gather in its lower part.
 
-The north strip holds the lane front ends under their pins, lane A near x = W/4 (about 605 um) and lane B near 3W/4 (about 1,815 um), with the FIFOs' read sides toward the spine. ``core_clk`` enters on the west edge at the 20 um gap between the west pairs, about 605 um above the die's south edge. The other west pins (resets, ring and scan) sit on the north strip's west edge, and the stream pins and the output stage on its east edge.
+The north strip holds the lane front ends under their pins, lane A near x = W/4 (about 620 um) and lane B near 3W/4 (about 1,860 um), with the FIFOs' read sides toward the spine. ``core_clk`` enters on the west edge at the 20 um gap between the west pairs, about 605 um above the die's south edge. The other west pins (resets, ring and scan) sit on the north strip's west edge, and the stream pins and the output stage on its east edge.
 
 The floorplan script places macros, regions and pins by query from the bank count. At six banks one column holds two pairs and the other one pair. At ten banks the fifth pair stands at the south of the spine, because a column of three pairs (1,749 um) is taller than the core.
 
@@ -408,15 +408,15 @@ The core tree is a scripted trunk of large buffers from the west pin through the
 
 Skew must stay within 0.6 ns over all core sinks, the SRAM clock pins included. The SRAM clock pins run 0.2 to 0.35 ns ahead of the register mean, which gives the read path room and means that hold into the macros (about 1.0 ns at the slow corner) needs fewer buffers.
 
-Each lane tree is rooted at its clock pin. The 21 capture flops hang on a short branch of their own, within 0.1 ns of each other, and the rest of the lane domain on another. Within each lane, data pin-to-D less clock pin-to-CK must spread by at most 0.4 ns at both corners and in both modes. We aim the design point between -0.2 and +0.3 ns and put equal delay cells on every data bit where the branch needs them. Hold repair also runs with the shift constraints, so it adds no uneven buffers to one bit.
+Each lane tree is rooted at its clock pin. The 21 capture flops hang on a short branch of their own, within 0.1 ns of each other, and the rest of the lane domain on another. Most of a lane's 481 sinks are FIFO entries behind their clock gates, which arrive near 1.0 ns at the slow corner. A delay cell ahead of each capture leaf brings the capture flops to about 0.87 ns, within 0.5 ns of the domain's mean arrival as sign-off requires of port registers, and an equal delay cell on each data bit keeps the design point. Within each lane, data pin-to-D less clock pin-to-CK must spread by at most 0.4 ns at both corners and in both modes. We aim the design point between -0.2 and +0.3 ns and put equal delay cells on every data bit where the branch needs them. Hold repair also runs with the shift constraints, so it adds no uneven buffers to one bit.
 
 Power grid and layers
 =====================
 
-The block routes on Metal1 to TopMetal1, and signals may use TopMetal1. TopMetal2 belongs to the SoC.
+The block uses Metal1 to TopMetal1. Signals route on Metal2 to TopMetal1, and Metal1 holds the rails and the cells' pins. TopMetal2 belongs to the SoC, and nothing of the block is drawn on it.
 
 * Metal1 rails feed the standard cell rows.
-* TopMetal1 stripes carry the supplies and are the block's supply pins.
+* TopMetal1 stripes, 4 um wide at a 60 um pitch for each net, carry the supplies and are the block's supply pins. Their via stacks down to the rails are four cuts wide with minimum-width metal on the tracks between, so that most Metal2 to Metal5 tracks under a stripe stay free for signals.
 * Metal5 stripes cross each macro's Metal4 supply pins, which stand upright because the macros are unrotated.
 * A core ring on Metal5 and TopMetal1 joins the stripes.
 
