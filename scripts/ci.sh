@@ -25,7 +25,7 @@ step() {
 }
 
 # FUNCTION
-step function signoff run signoff/vaduz_hist.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j 8
+step function signoff run signoff/vaduz_hist.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
 
 # FLOW THROUGH PLACEMENT
 step place make place
