@@ -472,3 +472,19 @@ feed-points: route
 signoff: gds feed-points
 	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS)
 	$(MAKE) checks check-lane-skew check-clock-tree handoff
+
+# TESTBENCH IN THE SIMULATOR
+# All twelve runs of the top-level testbench, each passing only on its closing BENCH PASS line.
+BENCH_RUNS := workload windows conflicts forward backpressure linktest errors resets_core resets_lane ring overflow lanes
+BENCH_OUT := build/bench/sim
+
+.PHONY: bench
+bench:
+	mkdir -p $(BENCH_OUT)
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	    $(call SIMULATE,tb/files.f,vaduz_hist_tb,1,+test=$$run) > $(BENCH_OUT)/$$run.log 2>&1; \
+	    if tail -n 1 $(BENCH_OUT)/$$run.log | grep -q '^BENCH PASS'; then echo "PASS bench $$run"; \
+	    else echo "FAIL bench $$run (see $(BENCH_OUT)/$$run.log)"; status=1; fi; \
+	done; \
+	exit $$status

@@ -136,4 +136,9 @@ The forward and overflow runs also cover the same-word hazard of the update pipe
 Status
 ======
 
-None of these checks has been run yet. The unit bodies, the reference model, the testbench and the flow are still being written, so every row above is covered only on paper until its run passes. The timing figures quoted in the rows are the plan's estimates.
+Every bench run named in the table passes, in the simulator and in sign-off's bench check, and the own scripts for latency, the lane crossing race (S1), lane skew, the clock tree and utilization pass on the routed design. The timing rows are covered by sign-off's slack and clocks checks on the routed, extracted layout at the slow, typical and fast corners in both modes. The run records in runs/ give the figures and the commits they come from.
+
+Two rows are covered only in part:
+
+* R9 and S1 rest on zero-delay simulation and a harness whose synchronizer model resolves a changed input one cycle late at random. Metastability and real route delays are not simulated.
+* R1 and R8 rest on the bench's own model of the SoC, which follows the interface's rules for holding shots. The SoC itself is not simulated.
