@@ -39,6 +39,7 @@ step check-scan make check-scan
 # OWN CHECKS ON THE RTL
 step check-latency make check-latency
 step check-reset-x make check-reset-x
+step check-cdc-race make check-cdc-race
 
 echo "ci: ${failures[*]:-nothing} failed"
 echo "$passed passed, $failed failed"
