@@ -7,46 +7,56 @@ increments a 16-bit saturating bin in one of eight two-port 512x32 SRAM banks. A
 streams every pixel's bins over AXI4-Stream, finds the peaks and writes the next frame's windows. It is
 one flat level, `vaduz_hist`, in IHP SG13G2.
 
-![Placed design](doc/images/placed.png)
+![Routed design](doc/images/routed.png)
 
-The picture is the placed design of commit a96bf0f: the eight SRAMs in two columns with their bank
-pipelines in the channels, the lane front ends under their north pins, and the TopMetal1 supply stripes.
+The routed design: the eight SRAMs in two columns with their bank pipelines in the channels, dispatch,
+the window table and the readout gather in the spine, the lane front ends under their north pins, and the
+TopMetal1 supply stripes.
 
 ## Targets and results
 
-Figures are from the runs named; "not run" means the design has not reached that check yet.
+Figures come from the whole sign-off run `full2` on the layout built from commit 898368b (the flow and RTL
+are unchanged since; later commits touch the checks, records and documents), and from the own scripts on
+that layout. runs/06_outline_and_signoff.rst has the report excerpts.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| core clock | 120 MHz, 0.25 ns setup uncertainty, slow corner with 5% OCV | placed: setup WNS +0.75 ns; after the clock trees +0.89 ns (estimated wires) | `make place` at d1d64f9, `make cts` at a5f3aec |
-| lane clocks | 100 MHz, 0.30 ns | placed: capture flops +0.97 ns | `make place` at b92f500 |
-| ring clock | 25 MHz, 1 ns | placed: +5.65 ns | `make place` at b92f500 |
-| hold | 50 ps on every clock, fast corner too | after the clock trees: +0.10 ns at the fast corner (estimated wires) | `make cts` at a5f3aec |
-| lane skew | spread of pin-to-D less pin-to-CK within 0.4 ns per lane | 0.051 ns (lane A), 0.048 ns (lane B) at slow, estimated wires | `make cts` at a5f3aec |
-| core clock tree | insertion within 2.7 ns, skew within 0.6 ns | 2.49 ns, 0.34 ns at slow, SRAM clock pins included, estimated wires | `make cts` at a5f3aec |
-| stream and ring ports | outputs 3.7 ns, tready 4.2 ns, ring 16 ns | in the constraints; sign-off timing not run | |
-| capture to commit | within 14 core cycles | 12.20 cycles, 13.20 with a late synchronizer edge | `make check-latency` at 1bcbf67 |
+| core clock | 120 MHz, 0.25 ns setup uncertainty, slow corner with 5% OCV | setup WNS +0.959 ns (func, slow, extracted) | sign-off slack |
+| lane clocks | 100 MHz, 0.30 ns | lane capture setup slack about 0.95 ns | sign-off slack, lane skew script |
+| ring clock | 25 MHz, 1 ns | met | sign-off slack |
+| hold | 50 ps on every clock, fast corner too | hold WNS +0.005 ns (func, fast, into an SRAM's B_DIN) | sign-off slack |
+| lane input window | valid 1.75 ns either side of the forwarded edge | the capture flops need 0.494 ns setup and -0.059 ns hold at the pins | `make check-lane-skew` |
+| lane skew | spread of pin-to-D less pin-to-CK within 0.4 ns per lane | 0.056 ns worst (lane B, slow); points +0.005 to +0.076 ns | `make check-lane-skew` |
+| core clock tree | insertion within 2.7 ns, skew within 0.6 ns at slow | 2.033 ns, 0.371 ns over every sink with the SRAM clock pins; SRAM lead 0.277 ns | `make check-clock-tree` |
+| stream and ring ports | outputs 3.7 ns, tready 4.2 ns, ring 16 ns | met against the mean clock arrival | sign-off sdc, slack |
+| capture to commit | within 14 core cycles | 12.20 cycles, 13.20 with a late synchronizer edge | `make check-latency` |
 | lane rate | 100% of events binned | 100 | bench `workload` |
 | readout | at most 65.6 cycles per pixel | 4,182 cycles for 64 pixels (65.3) | bench `workload` |
-| cells | about 31,000 placed | 30,330 placed, 31,984 after the clock trees | `make place`, `make cts` |
-| utilization and outline | 52%, 1.6:1 die | 53.8% placed, die 2,419.20 x 1,512.00 um (1.6000:1) | `make check-utilization` at 6d7e92b |
-| layers and IR drop | Metal1 to TopMetal1, static drop within 3% per rail | not routed yet | |
+| cells | about 31,000 placed | 29,419 routed (18,768 without buffers and inverters) | `make route` |
+| utilization and outline | 52%, 1.6:1 die, fixed at RTL freeze | 51.9% routed; die 2,479.68 x 1,549.80 um (1.6000:1) | `make route`, `make check-utilization` |
+| layers | Metal1 to TopMetal1, TopMetal2 left to the SoC | signals on Metal2 to TopMetal1; nothing on TopMetal2 | sign-off routing, `make check-floorplan` |
+| static IR drop | within 3% per rail | 0.14% (VDD), 0.17% (VSS) from feed points every 100 um | sign-off ir |
 
 ## Status
 
+The RTL is frozen at commit babe8f8; later RTL changes need a reason from a report, a review or a failing
+test. The outline was fixed then from the routed area at 52%.
+
 Closed:
 - Specification, interface, integration notes and the design review table (doc/).
-- Reference model and case generator (model/, tests/cases/), full-size RTL (rtl/), testbench (tb/) with twelve runs.
-- Constraints for both modes (constraints/), synthesis, floorplan, scan, power grid and placement (flow/), clock trees.
-- CI: sign-off's lock, design and bench checks, the flow through placement with its gate, the equivalence check of
-  the placed netlist, sign-off's early run on the placed design, and the project's own checks.
+- Reference model and case generator (model/, tests/cases/), full-size RTL (rtl/), testbench (tb/) with
+  twelve runs that pass in Verilator and in the simulator.
+- Constraints for both modes, synthesis, floorplan, scan, power grid, placement, clock trees, routing and GDS.
+- Sign-off run `full2`: every check that had finished passed, drc still running at the time of writing
+  (see runs/06_outline_and_signoff.rst).
+- Own checks on the routed design: lane skew, clock tree, utilization, floorplan and scan rules, scan shift
+  through all ten chains, latency, four-state reset, lane crossing race; hand-off views (`make handoff`).
+- CI: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its gate,
+  the equivalence check of the placed netlist, sign-off's early run, and the own checks on the RTL.
 
 Open:
-- Routing, GDS, extracted timing and the whole sign-off run.
-- Coverage and mutants are measured but not yet in CI.
-- RTL freeze and the fixed outline.
-
-The design is not signed off.
+- The design is not signed off until a whole run prints SIGNOFF PASS; see signoff/pending and the run record.
+- Hold into the SRAM write data has 5 ps of margin at the fast corner.
 
 ## Building and testing
 
@@ -55,12 +65,14 @@ The test command is `make ci`, which `.ci/run` calls. Other targets:
 | target | what it does |
 |---|---|
 | `make synth` | synthesis into build/synth/ |
-| `make floorplan scan pdn place` | the layout stages through placement, each saving a database in build/flow/ |
-| `make cts` | clock trees and post-tree repair |
-| `make check-place` | placement gate: unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies |
-| `make equiv` | equivalence check of the placed netlist against the RTL |
-| `make checks` | the project's own checks: latency, four-state reset, utilization, floorplan and scan rules, scan shift |
-| `make check-faults check-place-faults equiv-faults` | each own check on its deliberate bad input |
+| `make floorplan scan pdn place cts groute route gds` | the layout stages, each saving a database in build/flow/ |
+| `make signoff` | every stage to GDS, the whole sign-off run, then the own checks and the hand-off views |
+| `make handoff` | GDS, abstract LEF, Liberty at three corners, netlists, SPEF, SDC and lane skew reports in build/handoff/ |
+| `make bench` | the twelve testbench runs in the simulator |
+| `make checks` | latency, four-state reset, lane crossing race, utilization, floorplan and scan rules, scan shift |
+| `make check-lane-skew check-clock-tree` | lane skew and core clock tree on the routed design |
+| `make check-place equiv` | placement gate and equivalence check of the placed netlist |
+| `make check-faults check-place-faults equiv-faults handoff-faults` | each own check on its deliberate bad input |
 
 Each stage is redone when the content of its inputs changes. `NUM_THREADS` (default 8) pins the thread count.
 
@@ -69,20 +81,21 @@ Each stage is redone when the content of its inputs changes. `NUM_THREADS` (defa
 The project needs `signoff`, the sign-off command, which judges the design from `signoff/vaduz_hist.toml`;
 only its SIGNOFF PASS counts as signed off. The synthesis, place-and-route, simulation and equivalence tools,
 their versions and the step each runs are listed in [tools/README.rst](tools/README.rst). OpenROAD draws the
-pictures, Verilator runs the latency check, and Python 3 runs the model and the check scripts.
+pictures and writes nothing else, KLayout merges the GDS, Verilator runs the latency and race harnesses, and
+Python 3 runs the model and the check scripts.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench and its file list |
+| tb/ | top-level testbench, its file list and the clock gate's simulation model |
 | model/ | reference model and case generator |
 | tests/ | generated cases, harnesses of the own checks, deliberate faults |
 | constraints/ | SDC of the func and shift modes |
 | flow/ | layout stages in OpenROAD's commands |
-| scripts/ | own checks and the CI script |
-| signoff/ | sign-off configuration and the specification's limits |
+| scripts/ | own checks, the feed point generator and the CI script |
+| signoff/ | sign-off configuration, the specification's limits and the supply feed points |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and run records |
 | tools/ | tool-specific scripts, command lines and versions |
