@@ -44,9 +44,28 @@ dict for {key loads} $tie_loads {
     lassign $key master_name load_inst
     set master [[ord::get_db] findMaster $master_name]
     set output [expr {$master_name eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+    # Neighbouring pins go to different tie cells. Two pins of one net that lie 0.25 um apart draw the
+    # router into a Metal2 jog between them, which leaves a notch under the M2.b spacing.
     set ordered [lsort -integer -index 1 $loads]
-    for {set first 0} {$first < [llength $ordered]} {incr first $tie_fanout} {
-        set group [lrange $ordered $first [expr {$first + $tie_fanout - 1}]]
+    set groups {}
+    for {set first 0} {$first < [llength $ordered]} {incr first [expr {2 * $tie_fanout}]} {
+        set chunk [lrange $ordered $first [expr {$first + 2 * $tie_fanout - 1}]]
+        set even {}
+        set odd {}
+        for {set index 0} {$index < [llength $chunk]} {incr index} {
+            if {$index % 2 == 0} {
+                lappend even [lindex $chunk $index]
+            } else {
+                lappend odd [lindex $chunk $index]
+            }
+        }
+        foreach half [list $even $odd] {
+            if {[llength $half] > 0} {
+                lappend groups $half
+            }
+        }
+    }
+    foreach group $groups {
         set name "tie_${tie_count}"
         set tie [odb::dbInst_create $block $master $name]
         set net [odb::dbNet_create $block "${name}_net"]
