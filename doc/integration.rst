@@ -33,7 +33,7 @@ The views are built by the repository's Makefile. Until the block signs off, its
 Outline and pins
 ================
 
-The plan's outline is a die of 2,422 x 1,514 um (1.6:1) with a 25 um margin around a 2,372 x 1,464 um core. Trial synthesis fixes the real figure before RTL freeze, and the LEF is the reference after that.
+The die is 2,479.68 x 1,549.80 um (1.6:1), fixed at RTL freeze, with a core of 2,429.76 x 1,496.88 um inside a margin of about 25 um. The LEF written by ``make handoff`` is the reference.
 
 * North: ``lane_a_clk`` and ``lane_a_data`` in the west half near x = 605 um, ``lane_b_clk`` and ``lane_b_data`` in the east half near x = 1,815 um, each clock amid its own bits.
 * East: the stream and ``readout_busy``, on the upper part of the edge.
@@ -86,7 +86,7 @@ Every flop is a scan flop. There is one set of chains per clock domain and no lo
      - Chain
    * - 0 to 6
      - ``core_clk``
-     - core logic, at most 800 flops each (the plan's estimate)
+     - core logic, at most 800 flops each (777 or 778 in the routed design)
    * - 7
      - ``lane_a_clk``
      - lane A front end
