@@ -341,7 +341,7 @@ The modes are ``func`` and ``shift`` (scan shift, every clock at 25 MHz from its
      - Contents
    * - 0 to 6
      - ``core_clk``
-     - core logic, at most 800 flops each (the plan's estimate)
+     - core logic, at most 800 flops each (777 or 778 in the routed design)
    * - 7
      - ``lane_a_clk``
      - lane A capture, checker, counters and FIFO write side
