@@ -12,3 +12,5 @@ stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 9_final,842b178,0.873,0.000,0.034,,,,"sign-off slack and electrical pass; clocks fail on lane port skew, 0.695 and 0.716 ns at the slow corner against 0.5, capture flops at 0.29 ns and lane means at 0.99 and 1.01 ns; 30,054 cells"
 6_cts,1f3b333,0.604,0.000,0.100,,,,"dlygate4sd3_1 in front of each lane capture leaf and on every lane data bit; capture flops at 0.92 ns against lane means of 1.09 and 1.11 ns at slow; points +0.002 to +0.083 ns, spread 0.062 ns; core insertion 1.93 ns, skew 0.30 ns, SRAM lead 0.24 ns; 209 hold buffers"
 9_final,1f3b333,0.874,0.000,0.034,0,0,684290,"sign-off slack, electrical and clocks pass; lane port skew 0.139 and 0.156 ns at slow, 0.057 and 0.073 ns at fast; points +0.003 to +0.082 ns, spread 0.068 ns; core insertion 1.89 ns, skew 0.33 ns, SRAM lead 0.23 ns; 29,980 cells"
+9_final,898368b,0.959,0.000,0.005,0,1,681213,"fixed outline; whole sign-off run full2: all pass but drc (one M2.b notch between same-net tie pins) and record; 29,419 cells at 51.9%"
+9_final,d326708,0.919,0.000,0.057,0,0,685413,"tie nets alternate between neighbouring pins; whole sign-off run full3: SIGNOFF PASS; 29,951 cells at 52.0%, 31.6 mW, IR drop 0.16%"

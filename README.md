@@ -15,16 +15,16 @@ TopMetal1 supply stripes.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `full2` on the layout built from commit 898368b (the flow and RTL
-are unchanged since; later commits touch the checks, records and documents), and from the own scripts on
-that layout. runs/06_outline_and_signoff.rst has the report excerpts.
+Figures come from the whole sign-off run `full3` on the layout built from commit d326708, which ended in
+SIGNOFF PASS, and from the own scripts (those marked with a make target ran on the layout of 898368b, which
+differs only in the tie nets). runs/06_outline_and_signoff.rst has the report excerpts.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 120 MHz, 0.25 ns setup uncertainty, slow corner with 5% OCV | setup WNS +0.959 ns (func, slow, extracted) | sign-off slack |
+| core clock | 120 MHz, 0.25 ns setup uncertainty, slow corner with 5% OCV | setup WNS +0.919 ns (func, slow, extracted) | sign-off slack |
 | lane clocks | 100 MHz, 0.30 ns | lane capture setup slack about 0.95 ns | sign-off slack, lane skew script |
 | ring clock | 25 MHz, 1 ns | met | sign-off slack |
-| hold | 50 ps on every clock, fast corner too | hold WNS +0.005 ns (func, fast, into an SRAM's B_DIN) | sign-off slack |
+| hold | 50 ps on every clock, fast corner too | hold WNS +0.057 ns (func, fast) | sign-off slack |
 | lane input window | valid 1.75 ns either side of the forwarded edge | the capture flops need 0.494 ns setup and -0.059 ns hold at the pins | `make check-lane-skew` |
 | lane skew | spread of pin-to-D less pin-to-CK within 0.4 ns per lane | 0.056 ns worst (lane B, slow); points +0.005 to +0.076 ns | `make check-lane-skew` |
 | core clock tree | insertion within 2.7 ns, skew within 0.6 ns at slow | 2.033 ns, 0.371 ns over every sink with the SRAM clock pins; SRAM lead 0.277 ns | `make check-clock-tree` |
@@ -32,10 +32,10 @@ that layout. runs/06_outline_and_signoff.rst has the report excerpts.
 | capture to commit | within 14 core cycles | 12.20 cycles, 13.20 with a late synchronizer edge | `make check-latency` |
 | lane rate | 100% of events binned | 100 | bench `workload` |
 | readout | at most 65.6 cycles per pixel | 4,182 cycles for 64 pixels (65.3) | bench `workload` |
-| cells | about 31,000 placed | 29,419 routed (18,768 without buffers and inverters) | `make route` |
-| utilization and outline | 52%, 1.6:1 die, fixed at RTL freeze | 51.9% routed; die 2,479.68 x 1,549.80 um (1.6000:1) | `make route`, `make check-utilization` |
+| cells | about 31,000 placed | 29,951 routed (18,776 without buffers and inverters) | sign-off placement |
+| utilization and outline | 52%, 1.6:1 die, fixed at RTL freeze | 52.0% routed; die 2,479.68 x 1,549.80 um (1.6000:1) | `make route`, `make check-utilization` |
 | layers | Metal1 to TopMetal1, TopMetal2 left to the SoC | signals on Metal2 to TopMetal1; nothing on TopMetal2 | sign-off routing, `make check-floorplan` |
-| static IR drop | within 3% per rail | 0.14% (VDD), 0.17% (VSS) from feed points every 100 um | sign-off ir |
+| static IR drop | within 3% per rail | 0.16% worst rail, from feed points every 100 um; 31.6 mW on the workload | sign-off ir, power |
 
 ## Status
 
@@ -47,16 +47,17 @@ Closed:
 - Reference model and case generator (model/, tests/cases/), full-size RTL (rtl/), testbench (tb/) with
   twelve runs that pass in Verilator and in the simulator.
 - Constraints for both modes, synthesis, floorplan, scan, power grid, placement, clock trees, routing and GDS.
-- Sign-off run `full2`: every check that had finished passed, drc still running at the time of writing
-  (see runs/06_outline_and_signoff.rst).
+- Sign-off: the whole run `full3` gives SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and
+  record not applicable), and runs/signoff.csv holds its figures.
 - Own checks on the routed design: lane skew, clock tree, utilization, floorplan and scan rules, scan shift
   through all ten chains, latency, four-state reset, lane crossing race; hand-off views (`make handoff`).
 - CI: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement with its gate,
   the equivalence check of the placed netlist, sign-off's early run, and the own checks on the RTL.
 
 Open:
-- The design is not signed off until a whole run prints SIGNOFF PASS; see signoff/pending and the run record.
-- Hold into the SRAM write data has 5 ps of margin at the fast corner.
+- DRC density rules were not checked (no density setting), and metal fill is not drawn.
+- Mutant survivors 20, 24 and 98 are shown unobservable at the outputs; 20 is a dead term in dispatch.
+- The own lane skew and clock tree figures were measured on the layout of 898368b, not rerun on d326708.
 
 ## Building and testing
 
