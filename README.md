@@ -16,8 +16,7 @@ TopMetal1 supply stripes.
 ## Targets and results
 
 Figures come from the whole sign-off run `full3` on the layout built from commit d326708, which ended in
-SIGNOFF PASS, and from the own scripts (those marked with a make target ran on the layout of 898368b, which
-differs only in the tie nets). runs/06_outline_and_signoff.rst has the report excerpts.
+SIGNOFF PASS, and from the own scripts on that layout. runs/06_outline_and_signoff.rst has the report excerpts.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -25,9 +24,9 @@ differs only in the tie nets). runs/06_outline_and_signoff.rst has the report ex
 | lane clocks | 100 MHz, 0.30 ns | lane capture setup slack about 0.95 ns | sign-off slack, lane skew script |
 | ring clock | 25 MHz, 1 ns | met | sign-off slack |
 | hold | 50 ps on every clock, fast corner too | hold WNS +0.057 ns (func, fast) | sign-off slack |
-| lane input window | valid 1.75 ns either side of the forwarded edge | the capture flops need 0.494 ns setup and -0.059 ns hold at the pins | `make check-lane-skew` |
-| lane skew | spread of pin-to-D less pin-to-CK within 0.4 ns per lane | 0.056 ns worst (lane B, slow); points +0.005 to +0.076 ns | `make check-lane-skew` |
-| core clock tree | insertion within 2.7 ns, skew within 0.6 ns at slow | 2.033 ns, 0.371 ns over every sink with the SRAM clock pins; SRAM lead 0.277 ns | `make check-clock-tree` |
+| lane input window | valid 1.75 ns either side of the forwarded edge | the capture flops need 0.500 ns setup and -0.058 ns hold at the pins | `make check-lane-skew` |
+| lane skew | spread of pin-to-D less pin-to-CK within 0.4 ns per lane | 0.060 ns worst (lane B, slow); points +0.004 to +0.084 ns | `make check-lane-skew` |
+| core clock tree | insertion within 2.7 ns, skew within 0.6 ns at slow | 2.072 ns, 0.322 ns over every sink with the SRAM clock pins; SRAM lead 0.248 ns | `make check-clock-tree` |
 | stream and ring ports | outputs 3.7 ns, tready 4.2 ns, ring 16 ns | met against the mean clock arrival | sign-off sdc, slack |
 | capture to commit | within 14 core cycles | 12.20 cycles, 13.20 with a late synchronizer edge | `make check-latency` |
 | lane rate | 100% of events binned | 100 | bench `workload` |
@@ -57,7 +56,6 @@ Closed:
 Open:
 - DRC density rules were not checked (no density setting), and metal fill is not drawn.
 - Mutant survivors 20, 24 and 98 are shown unobservable at the outputs; 20 is a dead term in dispatch.
-- The own lane skew and clock tree figures were measured on the layout of 898368b, not rerun on d326708.
 
 ## Building and testing
 
