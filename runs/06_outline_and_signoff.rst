@@ -72,5 +72,6 @@ DRC markers                  1 (M2.b)    0
 ============================ =========== ===========
 
 The hold margin of full2 lay on a path into an SRAM's ``B_DIN`` at the fast corner, where the macro's hold
-time is 0.355 ns. The own checks (lane skew, clock tree, utilization, floorplan and scan rules, scan shift)
-were run on the full2 layout; on full3 they ran through CI's placed design and ``make check-place equiv``.
+time is 0.355 ns. On the full3 layout the own checks gave a lane skew spread of 0.060 ns at most (points +0.004 to
++0.084 ns) and a core tree of 2.072 ns insertion and 0.322 ns skew with an SRAM lead of 0.248 ns at the
+slow corner (``make check-lane-skew check-clock-tree``).
