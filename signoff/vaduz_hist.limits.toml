@@ -98,3 +98,9 @@ min = 100.0
 figure = "readout_cycles_per_pixel"
 value = "bench_readout_cycles / bench_pixels"
 max = 65.6                       # 4,200 cycles for 64 pixels
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"          # fixed at RTL freeze: 2,479.68 x 1,549.80 um, 1.6:1, 52% utilization
+min = 3843000.0
+max = 3843020.0
