@@ -469,8 +469,9 @@ handoff-faults:
 feed-points: route
 	python3 scripts/feed_points.py $(FLOW_DIR)/9_final.def signoff/power_sources.toml
 
+SIGNOFF_FLAGS ?= --record
 signoff: gds feed-points
-	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS)
+	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks check-lane-skew check-clock-tree handoff
 
 # TESTBENCH IN THE SIMULATOR
