@@ -377,6 +377,8 @@ Where requests meet
      - Each domain's fields come from one snapshot, at most 8 ring cycles old. Which of two changes close together a capture sees is free.
    * - shot fired while ``readout_busy`` is high
      - CLOSED lanes are not popped, so the returns fill the FIFO, and words past 16 are dropped and counted in ``overflow_drops``.
+   * - resynchronizing lane's closing marker during a readout
+     - A lane in RESYNC is popped through the readout. A closing marker popped in READOUT, its last cycle included, closes the lane for the frame being read out, so the lane joins the next frame when the readout ends and that frame holds all of its events.
    * - link test started mid-traffic
      - From the lane clock edge at which the lane's copy of ``link_test`` is set, nothing is written into the FIFO and no lane counter counts. When the core's copy is set the lane is OFF, and the words still in the FIFO are popped and discarded. Events popped before that are binned. The two copies change in either order with the same outcome.
    * - link test stopped mid-traffic

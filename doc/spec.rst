@@ -451,3 +451,32 @@ All figures are at the slow corner (1.08 V, 125 C) with OCV. The SRAM access tim
      - pin-to-D less pin-to-CK between about -1.6 ns (hold) and 10 - 8.25 - 0.30 - 0.32 = 1.13 ns (setup)
    * - crossings
      - 8.0 ns maximum delay, no hold check
+
+Verification
+============
+
+The top-level testbench drives only the ports. Its twelve runs read the cases written by the reference model's generator and check every beat of the stream, ``readout_busy`` against the readout, and the status fields read through the ring. The runs and the review rows they cover are listed in *Vaduz-HIST design review*.
+
+The lanes run ends with a directed step that the generator does not write. After a core reset, lane B is reset while the first frame streams out, so it resynchronizes during the readout. The bench holds the frame's last beat and releases it so that the readout ends in the cycle in which lane B's closing marker is at the head of its FIFO, and it checks that ``readout_busy`` falls at the next edge. A marker popped in READOUT, its last cycle included, closes the lane for the frame being read out, so lane B joins the next frame when the readout ends. The bench checks that the next frame holds every event of both lanes and that the status then shows no framing error, no short frame and no drop on lane B. This timing is the only way into the branch of frame control that opens a resynchronizing lane directly. With the step, sign-off's coverage check on the bench reaches all 935 lines and 372 branches of the RTL, against 933 and 371 without it.
+
+Mutant survivors
+----------------
+
+Sign-off's mutant check passes with three survivors in its default draw. None of them can be seen at the ports, so no test can kill them, and the design is not changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Survivor
+     - Mutation
+     - Why no run can observe it
+   * - 20
+     - ``vh_dispatch``, ``bank_blocked``, lane B's request to bank 2 held at 0 in the one-event term ``|request & ~room_for_one``
+     - The term is always zero. The bank takes a valid queue head in every cycle, and a queue never holds more than four entries, so at most three are kept through a cycle and ``room_for_one`` is always true. The bound holds from reset on, because dispatch lets a pair in only onto at most two kept entries and one event onto at most three. A single event therefore never meets a full queue, and only the pair term can stall dispatch. The term stands for no case that dispatch has to handle.
+   * - 24
+     - ``vh_window_table``, read port B, bit 27 (``start1[11]``) of pixel 10's entry inverted
+     - Port B serves lane B, whose events are pixels 32 to 63, because the capture stage drops an event whose local index is 32 or more. Port B reads pixel 10 only for a lane B shot marker with pixel field 42, which is not checked. A marker never enters C4 as a valid event, so the entry read for it maps no slot. The readout reads the table on port A.
+   * - 98
+     - ``vh_bank_queue`` of bank 3, ``push[1]`` held at 1 where it selects the second pushed entry
+     - Without a second push the mutant writes lane B's C5 entry into the first slot past the new count. That slot holds no event, and the push that later fills it writes it again. When the queue runs empty this slot is the head, so the head's address and half change while its valid flag is low. The bank ignores both for an invalid head, because port A then takes the readout address and the half only steers an event's write.

@@ -69,9 +69,11 @@ module vaduz_hist_tb;
   initial forever #5.0 lane_a_clk = ~lane_a_clk;
 
   // lane B runs 0.3% fast with its own phase, so the lanes drift against each other and the core
+  localparam real LANE_B_PERIOD = 9.97;
+
   initial begin
     #3.1;
-    forever #4.985 lane_b_clk = ~lane_b_clk;
+    forever #(LANE_B_PERIOD / 2.0) lane_b_clk = ~lane_b_clk;
   end
 
   initial forever #20.0 ring_clk = ~ring_clk;
@@ -217,8 +219,11 @@ module vaduz_hist_tb;
   // CORE CYCLE COUNT
   longint core_cycles = 0;
 
+  realtime core_rise_time = 0.0;
+
   always @(posedge core_clk) begin
     core_cycles <= core_cycles + 1;
+    core_rise_time = $realtime;
   end
 
   // STREAM CHECK
@@ -335,8 +340,15 @@ module vaduz_hist_tb;
   end
 
   // TREADY
+  bit   tready_forced = 1'b0;
+  logic tready_value  = 1'b1;
+
   always @(negedge core_clk) begin
-    m_axis_tready <= ($urandom_range(99) < tready_pct);
+    if (tready_forced) begin
+      m_axis_tready <= tready_value;
+    end else begin
+      m_axis_tready <= ($urandom_range(99) < tready_pct);
+    end
   end
 
   // RING OUTPUT IN RESET
@@ -355,6 +367,13 @@ module vaduz_hist_tb;
   longint lane_offered [2] = '{0, 0};
   longint closing_cycle [2] = '{-1, -1};
   logic [20:0] lane_word [2];
+
+  // Words queued by directed steps are sent while no segment runs. A queued word with valid low stands
+  // for an idle cycle.
+  localparam int DIRECT_DEPTH = 256;
+  logic [20:0] direct_word [2][DIRECT_DEPTH];
+  int          direct_head [2] = '{0, 0};
+  int          direct_tail [2] = '{0, 0};
 
   assign lane_a_data = lane_word[0];
   assign lane_b_data = lane_word[1];
@@ -453,6 +472,12 @@ module vaduz_hist_tb;
             running = 1'b0;
           end
         endcase
+      end
+      if (!driven && direct_head[lane] != direct_tail[lane]) begin
+        if (direct_word[lane][direct_head[lane] % DIRECT_DEPTH][0]) begin
+          value = direct_word[lane][direct_head[lane] % DIRECT_DEPTH];
+        end
+        direct_head[lane]++;
       end
       lane_word[lane] <= value;
     end
@@ -728,6 +753,168 @@ module vaduz_hist_tb;
     end
   endtask
 
+  // DIRECTED WORDS AND EXPECTED BINS
+  function automatic logic [20:0] with_parity(input logic [19:0] bits);
+    return {^bits, bits};
+  endfunction
+
+  function automatic logic [20:0] event_word(input int pixel, input int stamp);
+    return with_parity({1'b0, 12'(stamp), 6'(pixel), 1'b1});
+  endfunction
+
+  function automatic logic [20:0] marker_word(input int index);
+    return with_parity({1'b1, 12'(index), 6'd0, 1'b1});
+  endfunction
+
+  task automatic send(input int lane, input logic [20:0] value, input int gap);
+    for (int i = 0; i <= gap; i++) begin
+      if (direct_tail[lane] - direct_head[lane] >= DIRECT_DEPTH) begin
+        fail($sformatf("lane %0d: directed word queue full", lane));
+      end
+      direct_word[lane][direct_tail[lane] % DIRECT_DEPTH] = i == gap ? value : 21'd0;
+      direct_tail[lane]++;
+    end
+  endtask
+
+  task automatic send_markers(input int lane, input int count);
+    for (int index = 0; index < count; index++) send(lane, marker_word(index), 1);
+  endtask
+
+  // an event in a frame without windows counts in the pixel's coarse bin
+  task automatic expect_coarse(input int frame, input int pixel, input int stamp);
+    int slot;
+    int beat;
+    slot = 64 + stamp / 64;
+    beat = frame * BEATS_PER_FRAME + pixel * BEATS_PER_PIXEL + 1 + slot / 2;
+    expect_low[beat][(slot % 2) * 16 +: 16]  += 16'd1;
+    expect_high[beat][(slot % 2) * 16 +: 16] += 16'd1;
+  endtask
+
+  task automatic expect_descriptors(input int frame, input logic [31:0] descriptor);
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      expect_low[frame * BEATS_PER_FRAME + pixel * BEATS_PER_PIXEL]  = descriptor;
+      expect_high[frame * BEATS_PER_FRAME + pixel * BEATS_PER_PIXEL] = descriptor;
+    end
+  endtask
+
+  task automatic expect_status(input int lsb, input int width, input int value);
+    check_field({8'h00, 8'(lsb), 8'(width), 40'd0}, {32'(value), 32'(value)});
+  endtask
+
+  // RESYNC MARKER IN THE LAST READOUT CYCLE
+  // Lane B leaves a reset during a readout and resynchronizes, and its closing marker must reach the head
+  // of its FIFO in the cycle in which the readout ends. The readout ends two cycles after its last beat is
+  // taken, and the marker's write pointer needs four core edges after the FIFO write to make the head
+  // valid. The last beat is therefore held and released so that it is taken at the third of those edges.
+  // The marker is popped within the readout, so lane B bins from its next word on, as lane A does.
+  task automatic resync_marker_at_readout_end();
+    int      frame;
+    int      last_beat;
+    realtime phase;
+
+    frame        = total_frames;
+    total_frames = total_frames + 2;
+    total_beats  = total_frames * BEATS_PER_FRAME;
+    if (total_frames > MAX_FRAMES) begin
+      fail($sformatf("case has %0d frames, the bench holds %0d", total_frames, MAX_FRAMES));
+    end
+
+    // core reset clears the table and resynchronizes both lanes
+    @(posedge core_clk);
+    set_resets(4'b0001, 1'b0);
+    repeat (20) @(posedge core_clk);
+    set_resets(4'b0001, 1'b1);
+    @(posedge core_clk);
+    wait (!readout_busy);
+    repeat (10) @(posedge lane_a_clk);
+
+    // first frame, discarded by both resynchronizing lanes up to marker 15
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < 6; i++) send(lane, event_word(i * 5, 700 * i + 3), 1);
+      send(lane, marker_word(15), 1);
+    end
+    expect_descriptors(frame, 32'd0);
+    wait (beat_index > frame * BEATS_PER_FRAME);
+
+    // lane B reset while the frame streams out, then events that it must discard
+    lane_b_rst_n = 1'b0;
+    repeat (20) @(posedge lane_b_clk);
+    lane_b_rst_n = 1'b1;
+    repeat (10) @(posedge lane_b_clk);
+    for (int i = 0; i < 8; i++) send(1, event_word(i, 300 * i + 11), 1);
+
+    // hold the last beat of the frame
+    last_beat     = (frame + 1) * BEATS_PER_FRAME - 1;
+    tready_pct    = 0;
+    tready_value  = 1'b1;
+    tready_forced = 1'b1;
+    do begin
+      @(posedge core_clk);
+      #0.1;
+    end while (beat_index < last_beat);
+    tready_value = 1'b0;
+    repeat (40) @(posedge core_clk);
+    if (!m_axis_tvalid || !m_axis_tlast || beat_index != last_beat || !readout_busy) begin
+      fail("last beat of the frame not held on the stream");
+    end
+
+    // lane B edge whose FIFO write lies at least 1 ns from every core edge
+    forever begin
+      @(posedge lane_b_clk);
+      phase = $realtime + 2.0 * LANE_B_PERIOD - core_rise_time;
+      while (phase >= core_period) phase -= core_period;
+      if (phase > 1.0 && phase < core_period - 1.0) break;
+    end
+    send(1, marker_word(15), 0);
+    @(posedge lane_b_clk);
+    @(posedge lane_b_clk);
+    @(posedge core_clk);
+    @(posedge core_clk);
+    tready_value = 1'b1;
+    @(posedge core_clk);
+    tready_value = 1'b0;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    #1.0;
+    if (beat_index != last_beat + 1 || !readout_busy) begin
+      fail("readout ended before lane B's closing marker reached the head of its FIFO");
+    end
+    @(posedge core_clk);
+    #1.0;
+    if (readout_busy) begin
+      fail("readout did not end in the cycle of lane B's closing marker");
+    end
+    tready_forced = 1'b0;
+    tready_pct    = 100;
+
+    // next frame, binned by both lanes from their first word
+    repeat (10) @(posedge lane_a_clk);
+    for (int i = 0; i < 12; i++) begin
+      send(0, event_word(i * 2 + 1, 320 * i + 40), 1);
+      expect_coarse(frame + 1, i * 2 + 1, 320 * i + 40);
+    end
+    for (int i = 0; i < 24; i++) begin
+      send(1, event_word(i % 16, 170 * i + 9), 1);
+      expect_coarse(frame + 1, LANE_PIXELS + i % 16, 170 * i + 9);
+    end
+    send_markers(0, 16);
+    send_markers(1, 16);
+    expect_descriptors(frame + 1, 32'h1000_0000);
+    wait (beat_index >= total_beats && !readout_busy);
+
+    // no framing error, no short frame, nothing dropped on lane B
+    repeat (12) @(posedge ring_clk);
+    ring_access('0, 1'b0);
+    expect_status(118, 8, 0);
+    expect_status(126, 8, 0);
+    expect_status(134, 8, 0);
+    expect_status(164, 8, 0);
+    expect_status(172, 8, 0);
+    expect_status(180, 8, 0);
+    expect_status(188, 4, 2);
+    expect_status(192, 1, 0);
+  endtask
+
   // MAIN
   initial begin
     load_case();
@@ -738,6 +925,9 @@ module vaduz_hist_tb;
       end
     join_none
     run_program();
+    if (test_name == "lanes") begin
+      resync_marker_at_readout_end();
+    end
     repeat (200) @(posedge core_clk);
     if (beat_index != total_beats) begin
       fail($sformatf("%0d beats seen, %0d expected", beat_index, total_beats));
