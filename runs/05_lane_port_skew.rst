@@ -88,7 +88,7 @@ standard cells                     30,054                  29,980
 ================================== ======================= =======================
 
 At the pins the capture flops now need 0.499 ns of setup and -0.057 ns of hold (slow and fast), a window
-of 0.334 ns out of 3.5 ns, and the least lane hold slack is 1.763 ns at the fast corner. The spread grew
+of 0.442 ns out of 3.5 ns, and the least lane hold slack is 1.763 ns at the fast corner. The spread grew
 because each bit now has 0.6 ns more cell delay under the 5% derates, and it is still far inside 0.4 ns.
 The core tree did not change (insertion 1.892 ns, skew 0.329 ns, SRAM lead 0.234 ns at the slow corner
 after routing). Detailed routing ended without violations, and the global route had no overflow.

@@ -14,3 +14,5 @@ stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 9_final,1f3b333,0.874,0.000,0.034,0,0,684290,"sign-off slack, electrical and clocks pass; lane port skew 0.139 and 0.156 ns at slow, 0.057 and 0.073 ns at fast; points +0.003 to +0.082 ns, spread 0.068 ns; core insertion 1.89 ns, skew 0.33 ns, SRAM lead 0.23 ns; 29,980 cells"
 9_final,898368b,0.959,0.000,0.005,0,1,681213,"fixed outline; whole sign-off run full2: all pass but drc (one M2.b notch between same-net tie pins) and record; 29,419 cells at 51.9%"
 9_final,d326708,0.919,0.000,0.057,0,0,685413,"tie nets alternate between neighbouring pins; whole sign-off run full3: SIGNOFF PASS; 29,951 cells at 52.0%, 31.6 mW, IR drop 0.16%"
+9_final,524ca68,0.919,0.000,0.057,0,0,685413,"whole sign-off run clean1 from a clean checkout with the outline goal: SIGNOFF PASS, own checks and hand-off pass; same layout as d326708; 29,951 cells"
+9_final,524ca68 with trial,0.954,0.000,0.063,0,0,662713,"gated leaves of two levels (buf_8 beside each gate, buf_4 leaves); sign-off slack, electrical, clocks and power pass; clock power 8.736 against 8.619 mW and clock pin slew 81.5 against 52.4 ps, so not adopted; 29,714 cells"
