@@ -412,6 +412,74 @@ check-clock-tree:
 	    --judged-corners slow --max-insertion $(CORE_INSERTION_MAX) --max-skew $(CORE_SKEW_MAX) \
 	    --lead-min $(SRAM_LEAD_MIN) --lead-max $(SRAM_LEAD_MAX) --srams 8
 
+# TIMING BY MODE AND CORNER
+# One session for each mode and corner on the routed database, with a table by path group, the worst
+# paths and the endpoints that each exception covers. A corner reads its SPEF from TIMING_MODES_SPEF_DIR,
+# the sign-off run's parasitics where they exist (slow_*.spef) and else the flow's (9_final_slow.spef).
+# Only the corners in TIMING_MODES_EXTRACTED may be extracted in the session, because the flow writes no
+# typical SPEF. A SPEF of another layout leaves loaded drivers unannotated, and the summary fails on it.
+TIMING_MODES_DB ?= $(FLOW_DIR)/9_final.odb
+TIMING_MODES_SPEF_DIR ?= $(firstword $(wildcard build/signoff/vaduz_hist/parasitics) $(FLOW_DIR))
+TIMING_MODES_EXTRACTED ?= typ
+TIMING_MODES_SDC_DIR ?= constraints
+TIMING_MODES_OUT ?= build/timing_modes
+TIMING_MODES_MODES ?= func shift
+TIMING_MODES_CORNERS ?= slow typ fast
+TIMING_MODES_THREADS := 4
+TIMING_MODES_FAULT_DIR := build/timing_modes_faults
+RESET_SYNCHRONIZERS := u_*_rst_sync.release_stage*
+
+.PHONY: timing-modes timing-modes-faults
+
+timing-modes:
+	mkdir -p $(TIMING_MODES_OUT)
+	rm -f $(TIMING_MODES_OUT)/*.rpt $(TIMING_MODES_OUT)/*.log $(TIMING_MODES_OUT)/summary.rst
+	for corner in $(TIMING_MODES_CORNERS); do \
+	    spef=$$(ls $(TIMING_MODES_SPEF_DIR)/$${corner}_*.spef $(TIMING_MODES_SPEF_DIR)/9_final_$$corner.spef 2>/dev/null | head -n 1); \
+	    if [ -z "$$spef" ] && ! echo " $(TIMING_MODES_EXTRACTED) " | grep -q " $$corner "; then \
+	        echo "no SPEF of the $$corner corner in $(TIMING_MODES_SPEF_DIR)"; continue; \
+	    fi; \
+	    for mode in $(TIMING_MODES_MODES); do \
+	        report=$(TIMING_MODES_OUT)/$${mode}_$$corner.rpt; \
+	        CORNER=$$corner MODES=$$mode DB=$(TIMING_MODES_DB) SPEF=$$spef SDC_DIR=$(TIMING_MODES_SDC_DIR) \
+	            NUM_THREADS=$(TIMING_MODES_THREADS) REPORT=$$report $(LAYOUT) flow/report_modes.tcl \
+	            > $(TIMING_MODES_OUT)/$${mode}_$$corner.log 2>&1 || { tail -n 3 $(TIMING_MODES_OUT)/$${mode}_$$corner.log; rm -f $$report; }; \
+	    done; \
+	done
+	python3 scripts/report_modes.py --dir $(TIMING_MODES_OUT) --modes $(TIMING_MODES_MODES) \
+	    --corners $(TIMING_MODES_CORNERS) --synchronizers '$(RESET_SYNCHRONIZERS)' \
+	    --signoff-figures runs/signoff.csv --out $(TIMING_MODES_OUT)/summary.rst
+
+# Three bad inputs must each fail: a report cut short, constraints that bound the core reset
+# synchronizer's release and drop its removal checks, and a SPEF without one net. The first needs the
+# reports of a timing-modes run.
+expect_timing_failure = if $(2) > $(TIMING_MODES_FAULT_DIR)/$(1).log 2>&1; then \
+        tail -n 5 $(TIMING_MODES_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) passed"; exit 1; \
+    elif ! grep -q -- '$(3)' $(TIMING_MODES_FAULT_DIR)/$(1).log; then \
+        tail -n 5 $(TIMING_MODES_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) failed, but not for '$(3)'"; exit 1; \
+    else grep -F -- '$(3)' $(TIMING_MODES_FAULT_DIR)/$(1).log | head -n 2; grep '^FAIL' $(TIMING_MODES_FAULT_DIR)/$(1).log; \
+        echo "fault seen: $(1)"; fi
+
+timing-modes-faults:
+	rm -rf $(TIMING_MODES_FAULT_DIR)
+	mkdir -p $(TIMING_MODES_FAULT_DIR)/truncated $(TIMING_MODES_FAULT_DIR)/sdc $(TIMING_MODES_FAULT_DIR)/spef
+	test -s $(TIMING_MODES_OUT)/func_slow.rpt || { echo "FAIL faults: no reports in $(TIMING_MODES_OUT), run make timing-modes"; exit 1; }
+	cp $(TIMING_MODES_OUT)/*.rpt $(TIMING_MODES_FAULT_DIR)/truncated/
+	head -n 40 $(TIMING_MODES_OUT)/func_slow.rpt > $(TIMING_MODES_FAULT_DIR)/truncated/func_slow.rpt
+	$(call expect_timing_failure,truncated,python3 scripts/report_modes.py --dir $(TIMING_MODES_FAULT_DIR)/truncated \
+	    --modes $(TIMING_MODES_MODES) --corners $(TIMING_MODES_CORNERS) --synchronizers '$(RESET_SYNCHRONIZERS)',func_slow.rpt: the report is cut short)
+	cp $(SDC_FILES) $(TIMING_MODES_FAULT_DIR)/sdc/
+	printf '%s\n' 'set_max_delay 8.0 -ignore_clock_latency -from [get_pins {u_core_rst_sync.release_stage2*/CLK}]' \
+	    'set_false_path -hold -from [get_pins {u_core_rst_sync.release_stage2*/CLK}]' >> $(TIMING_MODES_FAULT_DIR)/sdc/vaduz_hist.sdc
+	$(call expect_timing_failure,bounded_release,$(MAKE) --no-print-directory timing-modes TIMING_MODES_MODES=func \
+	    TIMING_MODES_CORNERS=slow TIMING_MODES_SDC_DIR=$(TIMING_MODES_FAULT_DIR)/sdc \
+	    TIMING_MODES_OUT=$(TIMING_MODES_FAULT_DIR)/bounded_release,same-clock core_clk endpoints are under a bound)
+	awk '/^\*D_NET/ { count++ } count == 101 && !done { if (/^\*END/) done = 1; next } 1' $(FLOW_DIR)/9_final_slow.spef \
+	    > $(TIMING_MODES_FAULT_DIR)/spef/9_final_slow.spef
+	$(call expect_timing_failure,spef_cut,$(MAKE) --no-print-directory timing-modes TIMING_MODES_MODES=func \
+	    TIMING_MODES_CORNERS=slow TIMING_MODES_SPEF_DIR=$(TIMING_MODES_FAULT_DIR)/spef \
+	    TIMING_MODES_OUT=$(TIMING_MODES_FAULT_DIR)/spef_cut,drivers with loads have no parasitics)
+
 # The timing models are written from a copy of the constraints without the driving cell, because the
 # model would otherwise carry the driver's delay in every arc. Views that cannot be made yet (the GDS and
 # SPEF before routing) fail the final check.
