@@ -361,13 +361,14 @@ ci:
 # HAND-OFF
 # The views and the lane and clock tree checks read HANDOFF_DB: the routed database once it exists, else
 # the clock tree stage's, on placement estimates. Every timing session loads exactly one corner.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR ?= build/handoff
 HANDOFF_DB ?= $(firstword $(wildcard $(FLOW_DIR)/9_final.odb) $(FLOW_DIR)/6_cts.odb)
 HANDOFF_SPEF ?=
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_GDS := $(FLOW_DIR)/vaduz_hist.gds
-MODEL_SDC_DIR := $(HANDOFF_DIR)/sdc_model
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+MODEL_SDC_DIR = $(HANDOFF_WORK)/sdc_model
 LANE_CORNERS := slow fast
 LANE_SKEW_OUT ?= $(HANDOFF_DIR)
 CLOCK_TREE_CORNERS := slow fast
@@ -383,7 +384,12 @@ CORE_SKEW_MAX := 0.6
 SRAM_LEAD_MIN := 0.2
 SRAM_LEAD_MAX := 0.35
 
-timing_session = CORNER=$(1) DB=$(HANDOFF_DB) SPEF=$(HANDOFF_SPEF) NUM_THREADS=$(HANDOFF_THREADS)
+# A session reads the sign-off run's extraction of its corner where there is one, because the flow's own
+# extraction has the nominal RC model only, and sign-off scales it at the slow and fast corners. The run
+# must be of the same routed database. HANDOFF_SPEF overrides it, and without either the session extracts.
+SIGNOFF_PARASITICS ?= build/signoff/vaduz_hist/parasitics
+corner_spef = $(if $(HANDOFF_SPEF),$(HANDOFF_SPEF),$$(ls $(SIGNOFF_PARASITICS)/"$(1)"_*.spef 2>/dev/null | head -n 1))
+timing_session = CORNER=$(1) DB=$(HANDOFF_DB) SPEF=$(call corner_spef,$(1)) NUM_THREADS=$(HANDOFF_THREADS)
 
 .PHONY: check-lane-skew check-clock-tree handoff handoff-check handoff-faults
 
@@ -393,7 +399,7 @@ check-lane-skew:
 	for corner in $(LANE_CORNERS); do \
 	    report=$(LANE_SKEW_OUT)/lane_skew_$$corner.rpt; \
 	    rm -f $$report; \
-	    $(call timing_session,$$corner) REPORT=$$report $(LAYOUT) flow/report_lane_skew.tcl \
+	    $(call timing_session,$$corner) REPORT=$$report LANE_VALID=$(LANE_VALID) $(LAYOUT) flow/report_lane_skew.tcl \
 	        > $(LANE_SKEW_OUT)/lane_skew_$$corner.log 2>&1 || { tail -n 3 $(LANE_SKEW_OUT)/lane_skew_$$corner.log; rm -f $$report; }; \
 	done
 	python3 scripts/check_lane_skew.py $(foreach corner,$(LANE_CORNERS),$(LANE_SKEW_OUT)/lane_skew_$(corner).rpt) \
@@ -481,40 +487,79 @@ timing-modes-faults:
 	    TIMING_MODES_OUT=$(TIMING_MODES_FAULT_DIR)/spef_cut,drivers with loads have no parasitics)
 
 # The timing models are written from a copy of the constraints without the driving cell, because the
-# model would otherwise carry the driver's delay in every arc. Views that cannot be made yet (the GDS and
-# SPEF before routing) fail the final check.
+# model would otherwise carry the driver's delay in every arc. The SDC is written once for each mode and
+# corner, after that corner's SPEF, because the register that the port budgets refer to is chosen again
+# at every corner. Views that cannot be made yet (the GDS and SPEF before routing) fail the final check.
 handoff:
-	rm -rf $(HANDOFF_DIR)/sdc $(MODEL_SDC_DIR) $(HANDOFF_DIR)/vaduz_hist*
-	mkdir -p $(HANDOFF_DIR)/sdc $(MODEL_SDC_DIR)
-	cp $(SDC_FILES) $(HANDOFF_DIR)/sdc/
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(MODEL_SDC_DIR)
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(MODEL_SDC_DIR)/
 	grep -v -E '^\s*set_driving_cell' constraints/vaduz_hist.sdc > $(MODEL_SDC_DIR)/vaduz_hist.sdc
 	if [ -f $(HANDOFF_GDS) ]; then cp $(HANDOFF_GDS) $(HANDOFF_DIR)/; fi
 	status=0; \
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(call timing_session,$$corner) SDC_DIR=$(MODEL_SDC_DIR) VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_model.tcl \
-	        > $(HANDOFF_DIR)/model_$$corner.log 2>&1 || { tail -n 3 $(HANDOFF_DIR)/model_$$corner.log; status=1; }; \
+	        > $(HANDOFF_WORK)/model_$$corner.log 2>&1 || { tail -n 3 $(HANDOFF_WORK)/model_$$corner.log; status=1; }; \
+	    $(call timing_session,$$corner) VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_constraints.tcl \
+	        > $(HANDOFF_WORK)/constraints_$$corner.log 2>&1 || { tail -n 3 $(HANDOFF_WORK)/constraints_$$corner.log; status=1; }; \
 	done; \
 	$(call timing_session,slow) VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_abstract.tcl \
-	    > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -n 3 $(HANDOFF_DIR)/abstract.log; status=1; }; \
+	    > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -n 3 $(HANDOFF_WORK)/abstract.log; status=1; }; \
 	$(MAKE) --no-print-directory check-lane-skew LANE_SKEW_OUT=$(HANDOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 
+# READ-BACK
+# The views are read as a new user reads them. The abstract LEF must agree with the GDS. The netlist
+# and its SPEF are timed with the hand-off SDC, and the Liberty model in place of the netlist, each in a
+# session of its own, in a temporary folder that holds copies of the views, with this repository, its
+# build folder, the kits and the sign-off installation hidden. The routed database is timed with the
+# committed constraints as sign-off reads them. The model must give the netlist's port slacks, lane
+# windows and clock insertion within READBACK_TOLERANCE, which covers the interpolation of its tables
+# between their slew and load points (10.2 ps on the ring clock's outputs at the slow corner with sign-off's
+# extraction), and the hand-off SDC the committed SDC's port slacks within
+# READBACK_SDC_TOLERANCE, the rounding of the written numbers. HANDOFF_CHECKS picks the checks.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECKS ?= views lanes abstract timing
+READBACK_OUT ?= $(HANDOFF_CHECK_DIR)/readback
+READBACK_CORNERS ?= $(HANDOFF_CORNERS)
+READBACK_TOLERANCE := 0.015
+READBACK_SDC_TOLERANCE := 0.001
+READBACK_LIBERTY_DIRS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+READBACK_HIDDEN := $(realpath build) $(FLOW_HOME) $(PDK_ROOT)
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
 handoff-check:
-	python3 scripts/check_handoff.py --dir $(HANDOFF_CHECK_DIR) --constraints constraints \
-	    --model-sdc $(HANDOFF_CHECK_DIR)/sdc_model --corners $(HANDOFF_CORNERS) --lane-corners $(LANE_CORNERS)
+	mkdir -p $(READBACK_OUT)
+	status=0; \
+	$(if $(filter views,$(HANDOFF_CHECKS)),python3 scripts/check_handoff.py --dir $(HANDOFF_CHECK_DIR) \
+	    --corners $(HANDOFF_CORNERS) --lane-corners $(LANE_CORNERS) || status=1;) \
+	$(if $(filter lanes,$(HANDOFF_CHECKS)),python3 scripts/check_lane_skew.py \
+	    $(foreach corner,$(LANE_CORNERS),$(HANDOFF_CHECK_DIR)/lane_skew_$(corner).rpt) --corners $(LANE_CORNERS) \
+	    --max-spread $(LANE_SKEW_MAX) --point-min $(LANE_POINT_MIN) --point-max $(LANE_POINT_MAX) \
+	    --valid $(LANE_VALID) || status=1;) \
+	$(if $(filter abstract,$(HANDOFF_CHECKS)),python3 scripts/check_abstract.py --lef $(HANDOFF_CHECK_DIR)/vaduz_hist.lef \
+	    --gds $(HANDOFF_CHECK_DIR)/vaduz_hist.gds --netlist $(HANDOFF_CHECK_DIR)/vaduz_hist.v --layer-map $(LAYER_MAP) \
+	    --report $(READBACK_OUT)/abstract.rpt || status=1;) \
+	$(if $(filter timing,$(HANDOFF_CHECKS)),python3 scripts/handoff_readback.py --views $(HANDOFF_CHECK_DIR) \
+	    --db $(HANDOFF_DB) --constraints constraints --corners $(READBACK_CORNERS) \
+	    --liberty-dirs $(READBACK_LIBERTY_DIRS) --timer '$(LAYOUT)' --out $(READBACK_OUT) \
+	    --tolerance $(READBACK_TOLERANCE) --sdc-tolerance $(READBACK_SDC_TOLERANCE) --hide $(READBACK_HIDDEN) \
+	    --threads $(HANDOFF_THREADS) || status=1;) \
+	exit $$status
 
 # HAND-OFF FAULTS
-# Each check runs on a bad copy and must fail, naming the fault.
-HANDOFF_FAULT_DIR := $(CHECK_DIR)/handoff_faults
+# Each check runs on a bad copy and must fail, naming the fault. A copy of the views links to the good
+# files and holds only its bad one. The timing read-back of a bad copy runs at the slow corner alone.
+HANDOFF_FAULT_DIR ?= $(CHECK_DIR)/handoff_faults
 expect_handoff_failure = if $(MAKE) --no-print-directory $(2) > $(HANDOFF_FAULT_DIR)/$(1).log 2>&1; then \
         cat $(HANDOFF_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) passed its check"; exit 1; \
     elif ! grep -qF -- '$(3)' $(HANDOFF_FAULT_DIR)/$(1).log; then \
         cat $(HANDOFF_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) failed, but not for '$(3)'"; exit 1; \
     else grep -E '^(  |PASS|FAIL)' $(HANDOFF_FAULT_DIR)/$(1).log | grep -F -- '$(3)' | head -n 2; \
         grep -E '^(PASS|FAIL)' $(HANDOFF_FAULT_DIR)/$(1).log; echo "fault seen: $(1)"; fi
+fault_views = python3 -B tests/faults/$(1).py $(HANDOFF_DIR) $(HANDOFF_FAULT_DIR)/$(1)
+fault_check = handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR)/$(1) HANDOFF_CHECKS=$(2) READBACK_CORNERS=slow
 
 handoff-faults:
 	rm -rf $(HANDOFF_FAULT_DIR)
@@ -527,8 +572,18 @@ handoff-faults:
 	    > $(HANDOFF_FAULT_DIR)/sram_clock_moved_db.log 2>&1 || (tail -n 5 $(HANDOFF_FAULT_DIR)/sram_clock_moved_db.log; exit 1)
 	$(call expect_handoff_failure,sram_clock_moved,check-clock-tree HANDOFF_DB=$(HANDOFF_FAULT_DIR)/sram_clock_moved.odb \
 	    CLOCK_TREE_OUT=$(HANDOFF_FAULT_DIR)/clock_tree,between g_bank[3].u_bank.u_sram.u_macro/B_CLK)
-	python3 tests/faults/liberty_hold_dropped.py $(HANDOFF_DIR) $(HANDOFF_FAULT_DIR)/views
-	$(call expect_handoff_failure,liberty_hold_dropped,handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR)/views,lane_b_data[7] has no hold_rising arc against lane_b_clk)
+	$(call fault_views,liberty_hold_dropped)
+	$(call expect_handoff_failure,liberty_hold_dropped,$(call fault_check,liberty_hold_dropped,views),lane_b_data[7] has no hold_rising arc against lane_b_clk)
+	$(call fault_views,sdc_helper_kept)
+	$(call expect_handoff_failure,sdc_helper_kept,$(call fault_check,sdc_helper_kept,timing),/opt/signoff/sdc.tcl)
+	$(call fault_views,sdc_derate_dropped)
+	$(call expect_handoff_failure,sdc_derate_dropped,$(call fault_check,sdc_derate_dropped,timing),slow func hand-off SDC: func)
+	$(call fault_views,liberty_setup_shifted)
+	$(call expect_handoff_failure,liberty_setup_shifted,$(call fault_check,liberty_setup_shifted,timing),slow model: lane_a_data[11] max lane_a_clk)
+	$(call fault_views,lef_pin_moved)
+	$(call expect_handoff_failure,lef_pin_moved,$(call fault_check,lef_pin_moved,abstract),pin lane_b_data[3]: LEF Metal4 shape)
+	$(call fault_views,lane_summary_edited)
+	$(call expect_handoff_failure,lane_summary_edited,$(call fault_check,lane_summary_edited,lanes),lane b func slow: the summary gives spread)
 
 # SIGN-OFF
 # Every stage to GDS, the whole sign-off run on the routed design, then the project's own checks on it.

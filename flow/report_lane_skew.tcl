@@ -22,9 +22,11 @@ puts $report ""
 puts $report "Delays are in ns and start at the pins, after the SoC's driver. The point is pin-to-D less pin-to-CK,"
 puts $report "early with early and late with late. Setup and hold are what the capture flop needs at the pins"
 puts $report "against the rising edge of the lane clock at its pin, without clock uncertainty. Slack is the"
-puts $report "timer's, with the specification's input delays and uncertainties."
+puts $report "timer's, with the specification's input delays and uncertainties. What is left is the valid time at the"
+puts $report "pins, [format %.2f $env(LANE_VALID)] ns either side of the edge, less uncertainty and what the flop needs."
 
 # EVERY BIT
+set summary {}
 set header [format "%-4s %-5s %3s %-16s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %-44s" \
     lane mode bit port D_early D_late CK_early CK_late pt_early pt_late setup hold slk_setup slk_hold flop]
 foreach lane {a b} {
@@ -34,6 +36,9 @@ foreach lane {a b} {
         puts $report "\n$header"
         set unc_setup {}
         set unc_hold {}
+        set points {}
+        set setups {}
+        set holds {}
         lassign [clock_edge_arrival [get_ports $clock] $scene $clock] clock_pin_early clock_pin_late
         for {set bit 0} {$bit < 21} {incr bit} {
             set port [get_ports "lane_${lane}_data\[$bit\]"]
@@ -62,14 +67,37 @@ foreach lane {a b} {
             set hold [expr {$hold_margin + $c_late - $d_early - $hold_crpr}]
             lappend unc_setup [expr {$setup_clock - $setup_margin + $setup_crpr - $setup_required}]
             lappend unc_hold [expr {$hold_required - $hold_clock - $hold_margin + $hold_crpr}]
+            lappend points [list [expr {$d_early - $c_early}] $bit] [list [expr {$d_late - $c_late}] $bit]
+            lappend setups [list $setup $bit]
+            lappend holds [list $hold $bit]
 
             puts $report [format "%-4s %-5s %3d %-16s %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %7.3f %-44s" \
                 $lane $mode $bit [get_full_name $port] $d_early $d_late $c_early $c_late \
                 [expr {$d_early - $c_early}] [expr {$d_late - $c_late}] $setup $hold $setup_slack $hold_slack $flop]
         }
-        puts $report [format "uncertainty %s %s setup %.3f hold %.3f" $clock $mode \
-            [tcl::mathfunc::max {*}$unc_setup] [tcl::mathfunc::max {*}$unc_hold]]
+        set unc_setup [tcl::mathfunc::max {*}$unc_setup]
+        set unc_hold [tcl::mathfunc::max {*}$unc_hold]
+        puts $report [format "uncertainty %s %s setup %.3f hold %.3f" $clock $mode $unc_setup $unc_hold]
+
+        set points [lsort -real -index 0 $points]
+        lassign [lindex $points 0] low low_bit
+        lassign [lindex $points end] high high_bit
+        lassign [lindex [lsort -real -index 0 $setups] end] setup setup_bit
+        lassign [lindex [lsort -real -index 0 $holds] end] hold hold_bit
+        lappend summary [format "%-4s %-5s %7.3f %+9.3f %3d %+9.3f %3d %7.3f %3d %7.3f %3d %10.3f %9.3f" \
+            $lane $mode [expr {$high - $low}] $low $low_bit $high $high_bit $setup $setup_bit $hold $hold_bit \
+            [expr {$env(LANE_VALID) - $unc_setup - $setup}] [expr {$env(LANE_VALID) - $unc_hold - $hold}]]
     }
+}
+
+# SUMMARY BY LANE AND MODE
+# Each point counts early and late. What is left at the pins is the valid time less uncertainty and
+# the worst bit's setup or hold.
+puts $report "\nSummary by lane and mode"
+puts $report [format "%-4s %-5s %7s %9s %3s %9s %3s %7s %3s %7s %3s %10s %9s" \
+    lane mode spread pt_low bit pt_high bit setup bit hold bit setup_left hold_left]
+foreach line $summary {
+    puts $report $line
 }
 close $report
 puts "lane skew report written to $env(REPORT)"

@@ -6,9 +6,3 @@ puts "parasitics: $parasitics"
 write_abstract_lef $env(VIEW_DIR)/vaduz_hist.lef
 write_verilog $env(VIEW_DIR)/vaduz_hist.v
 write_verilog -include_pwr_gnd $env(VIEW_DIR)/vaduz_hist_pg.v
-
-# CONSTRAINTS AFTER THE TREE
-# The port budgets now refer to the register nearest the mean clock arrival, which these files name.
-foreach mode $modes {
-    write_sdc -mode $mode $env(VIEW_DIR)/vaduz_hist_${mode}_tree.sdc
-}

@@ -5,6 +5,9 @@ source flow/one_corner.tcl
 set spef $env(VIEW_DIR)/vaduz_hist_$corner.spef
 file delete $spef
 set parasitics [load_parasitics $spef]
+if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
+    file copy $env(SPEF) $spef
+}
 puts "parasitics at the $corner corner: $parasitics"
 
 # TIMING MODEL

@@ -2,7 +2,6 @@
 """Check that every hand-off view is present and readable, and that the Liberty models carry the lane windows."""
 
 import argparse
-import filecmp
 import os
 import re
 import sys
@@ -13,6 +12,11 @@ LANE_BITS = 21
 # The SRAM's fast view is at -55 C and the written model takes its temperature, so either stands for the
 # fast corner.
 CORNER_CONDITIONS = {"slow": (1.08, (125.0,)), "typ": (1.20, (25.0,)), "fast": (1.32, (-40.0, -55.0))}
+# Held by case analysis in both modes, so the model has no arc on them
+HELD = ("scan_en", "test_mode")
+# What a written SDC must not need: a file, a package or a helper of the sign-off installation
+OUTSIDE = re.compile(r"^\s*(source|package\s+require|load)\b|/opt/signoff|\b(at_mean_arrival|mean_clock_arrival|clock_arrival)\b"
+                     r"|\[\s*(file|info\s+script|open|glob)\b", re.M)
 
 
 class ViewError(Exception):
@@ -112,10 +116,31 @@ def check_liberty(path, corner):
                     missing.append(f"{name} {kind} arc has no values")
                 else:
                     found.append(value)
+
+    # OTHER PORTS AND CLOCK INSERTION
+    insertion = {}
+    for name, pin in sorted(pins.items()):
+        kinds = {timing["attributes"].get("timing_type") for timing in pin["groups"] if timing["name"] == "timing"}
+        direction = pin["attributes"].get("direction")
+        if name in CLOCKS:
+            for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                if kind not in kinds:
+                    missing.append(f"clock {name} has no {kind}")
+            latest = [first_value(timing) for timing in pin["groups"] if timing["name"] == "timing"
+                      and timing["attributes"].get("timing_type") == "max_clock_tree_path"]
+            if latest and latest[0] is not None:
+                insertion[name] = latest[0]
+        elif name in HELD:
+            continue
+        elif direction == "input" and "setup_rising" not in kinds:
+            missing.append(f"input {name} has no setup arc against a clock")
+        elif direction == "output" and "rising_edge" not in kinds:
+            missing.append(f"output {name} has no arc from a clock")
     if missing:
         raise ViewError("; ".join(missing[:4]) + (f" and {len(missing) - 4} more" if len(missing) > 4 else ""))
     return (f"{len(pins)} pins; setup {min(setups):.3f} to {max(setups):.3f}, hold {min(holds):.3f} to"
-            f" {max(holds):.3f} ns on all {2 * LANE_BITS} lane bits at the smallest slews")
+            f" {max(holds):.3f} ns on all {2 * LANE_BITS} lane bits at the smallest slews; latest insertion "
+            + ", ".join(f"{clock} {insertion.get(clock, float('nan')):.3f}" for clock in CLOCKS))
 
 
 # LEF
@@ -195,25 +220,27 @@ def check_spef(path):
 
 
 # SDC
-def check_tree_sdc(path):
+def check_sdc(path):
     text = read_text(path)
-    problems = [f"no clock {clock}" for clock in CLOCKS
-                if not re.search(rf"^create_clock .*-name {clock}\b", text, re.M)]
+    problems = [f"line {text.count(chr(10), 0, match.start()) + 1} needs more than the file: {match.group(0).strip()}"
+                for match in OUTSIDE.finditer(text)]
+    problems += [f"no clock {clock}" for clock in CLOCKS
+                 if not re.search(rf"^create_clock .*-name {clock}\b", text, re.M)]
     problems += [f"{clock} is not propagated" for clock in CLOCKS
                  if not re.search(rf"^set_propagated_clock \[get_clocks {{{clock}}}\]", text, re.M)]
     if re.search(r"^set_driving_cell .*-library", text, re.M):
         problems.append("a driving cell names a library")
+    if not re.search(r"^set_case_analysis", text, re.M):
+        problems.append("no case analysis")
     if problems:
         raise ViewError("; ".join(problems[:4]))
     references = len(re.findall(r"-reference_pin", text))
-    return f"{len(text.splitlines())} lines, {references} port delays against a reference pin"
+    return f"{len(text.splitlines())} lines, {references} port delays against a reference pin, nothing sourced"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
-    parser.add_argument("--constraints", required=True)
-    parser.add_argument("--model-sdc", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--lane-corners", nargs="+", required=True)
     args = parser.parse_args()
@@ -274,28 +301,13 @@ def main():
               "extract_parasitics with the platform's rules, write_spef")
 
     # CONSTRAINTS
-    def committed():
-        names = sorted(name for name in os.listdir(args.constraints) if name.endswith(".sdc"))
-        for name in names:
-            if not os.path.exists(view(f"sdc/{name}")) or not filecmp.cmp(os.path.join(args.constraints, name),
-                                                                          view(f"sdc/{name}"), shallow=False):
-                raise ViewError(f"sdc/{name} differs from the committed file")
-        return f"{len(names)} files as committed"
-    judge("SDC, committed", "sdc/", committed, "copy of the constraints")
-
-    def model_sdc():
-        names = sorted(os.listdir(args.model_sdc)) if os.path.isdir(args.model_sdc) else []
-        if not names:
-            raise ViewError("missing")
-        for name in names:
-            if re.search(r"^\s*set_driving_cell", read_text(os.path.join(args.model_sdc, name)), re.M):
-                raise ViewError(f"{name} still sets a driving cell")
-        return f"{len(names)} files without set_driving_cell"
-    judge("SDC for the models", os.path.basename(args.model_sdc.rstrip("/")) + "/", model_sdc,
-          "the committed files less set_driving_cell")
+    # One copy for each mode and corner, because the register nearest the mean clock arrival, which the
+    # port budgets refer to, is found again at every corner.
     for mode in ("func", "shift"):
-        name = f"{DESIGN}_{mode}_tree.sdc"
-        judge(f"SDC, {mode}, after the tree", name, lambda: check_tree_sdc(view(name)), f"write_sdc -mode {mode}")
+        for corner in args.corners:
+            name = f"{DESIGN}_{mode}_{corner}.sdc"
+            judge(f"SDC, {mode}, {corner}", name, lambda: check_sdc(view(name)),
+                  f"write_sdc -mode {mode}, {corner} corner alone, read after its SPEF")
 
     # LANE SKEW REPORTS
     for corner in args.lane_corners:

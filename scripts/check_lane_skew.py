@@ -15,6 +15,13 @@ HEADER = re.compile(r"^lane +mode +bit +port +D_early")
 NUMBER = r"(-?\d+\.\d+)"
 ROW = re.compile(r"^([ab]) +(func|shift) +(\d+) +(lane_[ab]_data\[\d+\])" + (r" +" + NUMBER) * 10 + r" +(\S+) *$")
 UNCERTAINTY = re.compile(r"^uncertainty (lane_[ab]_clk) (func|shift) setup " + NUMBER + " hold " + NUMBER + "$")
+SUMMARY_TITLE = re.compile(r"^Summary by lane and mode$")
+SUMMARY_HEADER = re.compile(r"^lane +mode +spread +pt_low")
+SIGNED = r"([-+]?\d+\.\d+)"
+SUMMARY_ROW = re.compile(r"^([ab]) +(func|shift) +" + NUMBER + r" +" + SIGNED + r" +(\d+) +" + SIGNED + r" +(\d+) +"
+                         + NUMBER + r" +(\d+) +" + NUMBER + r" +(\d+) +" + NUMBER + r" +" + NUMBER + r" *$")
+# The summary is printed to 1 ps, and the check recomputes it from rows that are rounded as well.
+SUMMARY_TOLERANCE = 0.0015
 
 
 class ReportError(Exception):
@@ -28,7 +35,7 @@ def read_report(path):
         raise ReportError(f"{path}: {error.strerror}")
     if not lines or not TITLE.match(lines[0]):
         raise ReportError(f"{path}: no title line")
-    report = {"corner": TITLE.match(lines[0]).group(1), "rows": {}, "uncertainty": {}}
+    report = {"corner": TITLE.match(lines[0]).group(1), "rows": {}, "uncertainty": {}, "summary": {}}
     in_tables = False
     for number, line in enumerate(lines[1:], start=2):
         if not in_tables:
@@ -39,7 +46,17 @@ def read_report(path):
             if not HEADER.match(line):
                 continue
             in_tables = True
-        if not line.strip() or HEADER.match(line):
+        if not line.strip() or HEADER.match(line) or SUMMARY_TITLE.match(line) or SUMMARY_HEADER.match(line):
+            continue
+        summary = SUMMARY_ROW.match(line)
+        if summary:
+            key = (summary.group(1), summary.group(2))
+            if key in report["summary"]:
+                raise ReportError(f"{path}:{number}: lane {key[0]} {key[1]} has two summary rows")
+            names = ("spread", "low", "low_bit", "high", "high_bit", "setup", "setup_bit", "hold", "hold_bit",
+                     "setup_left", "hold_left")
+            report["summary"][key] = {name: float(value) if "bit" not in name else int(value)
+                                      for name, value in zip(names, summary.group(*range(3, 14)))}
             continue
         row = ROW.match(line)
         if row:
@@ -71,6 +88,8 @@ def read_report(path):
                 raise ReportError(f"{path}: lane {lane} {mode} lacks bits {missing}")
             if (lane, mode) not in report["uncertainty"]:
                 raise ReportError(f"{path}: lane {lane} {mode} has no uncertainty line")
+            if (lane, mode) not in report["summary"]:
+                raise ReportError(f"{path}: lane {lane} {mode} has no summary row")
     return report
 
 
@@ -95,7 +114,13 @@ def judge(report, args):
             figures.append(dict(name=name, spread=spread, low=low, high=high, setup=setup, hold=hold))
             print(f"  {name}: point {low:+.3f} (bit {low_bit}) to {high:+.3f} (bit {high_bit}), spread {spread:.3f},"
                   f" needs setup {setup:.3f} (bit {setup_bit}) and hold {hold:.3f} (bit {hold_bit}) at the pins,"
-                  f" window {setup + hold:.3f} of {2 * args.valid:.2f} ns")
+                  f" leaves setup {setup_limit - setup:.3f} and hold {hold_limit - hold:.3f} ns")
+            printed = report["summary"][(lane, mode)]
+            computed = dict(spread=spread, low=low, high=high, setup=setup, hold=hold,
+                            setup_left=setup_limit - setup, hold_left=hold_limit - hold)
+            for field, value in computed.items():
+                if abs(printed[field] - value) > SUMMARY_TOLERANCE:
+                    failures.append(f"{name}: the summary gives {field} {printed[field]:.3f} ns, its rows give {value:.3f}")
             if spread > args.max_spread:
                 failures.append(f"{name}: spread {spread:.3f} ns exceeds {args.max_spread:.2f} (bits {low_bit} and {high_bit})")
             if low < args.point_min:
