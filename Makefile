@@ -588,9 +588,13 @@ handoff-faults:
 # SIGN-OFF
 # Every stage to GDS, the whole sign-off run on the routed design, then the project's own checks on it.
 # The supply feed points for the static drop follow the routed TopMetal1 stripes.
-.PHONY: signoff feed-points
+.PHONY: signoff feed-points pin-table
 feed-points: route
 	python3 scripts/feed_points.py $(FLOW_DIR)/9_final.def signoff/power_sources.toml
+
+# The pin table of the integration notes
+pin-table: route
+	python3 scripts/pin_table.py $(FLOW_DIR)/9_final.def doc/pins.rst
 
 SIGNOFF_FLAGS ?= --record
 signoff: gds feed-points
