@@ -596,6 +596,8 @@ feed-points: route
 pin-table: route
 	python3 scripts/pin_table.py $(FLOW_DIR)/9_final.def doc/pins.rst
 
+# A release run applies sign-off's release bars and compares its figures with runs/signoff.csv, which
+# only a run of its own may write: make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?= --record
 signoff: gds feed-points
 	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
