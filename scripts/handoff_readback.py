@@ -203,6 +203,8 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     view = lambda name: os.path.join(args.views, name)
     hidden = sorted({os.path.realpath(path) for path in ["/opt/signoff", os.getcwd(), *args.hide] if os.path.isdir(path)})
+    # A folder inside another hidden one (the build folder of a checkout) is covered with it.
+    hidden = [path for path in hidden if not any(path.startswith(outer + os.sep) for outer in hidden)]
     failures = []
     report = [f"Read-back of the hand-off views in {args.views}", ""]
     report.append(f"Isolated sessions run in a temporary folder with copies of the views and with {', '.join(hidden)}"
