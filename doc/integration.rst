@@ -2,10 +2,14 @@
 Vaduz-HIST integration notes
 =============================
 
-Vaduz-HIST is delivered as one hard block, ``vaduz_hist``, for IHP SG13G2. It sits between the two halves of the TDC array on its north side and the point-cloud DSP on its east side, and joins the SoC's register ring, clocks, resets and scan on its west side. These notes cover what the SoC needs to place, power, time and test it. Port-level behaviour is in *Vaduz-HIST interface*.
+Vaduz-HIST is delivered as one hard block, ``vaduz_hist``, for IHP SG13G2. It sits between the two halves of the TDC array on its north side and the point-cloud DSP on its east side, and joins the SoC's register ring, clocks, resets and scan on its west side. These notes give what the SoC needs to place, power, time and test it. What is seen at the ports is specified in *Vaduz-HIST interface*, and the function behind them in *Vaduz-HIST specification*.
+
+Every measured figure names the run that produced it. ``release`` is the whole sign-off run with the release bars on a clean checkout of the release commit (tag ``v1.0``), which gave SIGNOFF PASS. Its layout is the same as that of the earlier whole runs ``full3`` and ``clean1``, because no input of the layout has changed since commit d326708. "release layout" marks a figure that the project's own checks or the route stage's reports took from that same routed layout. The run record *Release 1.0* holds the report lines.
 
 Hand-off views
 ==============
+
+``make handoff`` writes the views from the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -14,87 +18,313 @@ Hand-off views
    * - View
      - Contents
    * - GDS
-     - merged layout with cells and SRAM macros, pins on TopMetal1 and below
+     - merged layout of the cells and the eight SRAM macros, with no metal fill (see Fill and density)
    * - LEF
-     - outline, pins, obstructions from Metal1 to TopMetal1, supply pins on TopMetal1
+     - outline, pins, obstructions from Metal1 to TopMetal1, supply pins on TopMetal1 alone
    * - Liberty
-     - slow (1.08 V, 125 C) and fast corners, with every lane bit's setup and hold against its forwarded clock at the pins, which is the lane's capture window, and the budgets of the other ports
-   * - netlist
-     - Verilog of the routed block with the scan chains stitched
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners, written in ``func`` without a driving cell, so the SoC's own driver is timed on top. Every lane bit has setup and hold arcs against its forwarded clock at the pins, which is the lane's capture window.
+   * - netlists
+     - Verilog of the routed block with the scan chains stitched, with and without supply ports
    * - SPEF
-     - extracted parasitics at both corners
+     - sign-off's extraction at each of the three corners
    * - SDC
-     - ``func`` and ``shift``, arranged by clock and interface
+     - one file for each mode and corner (``vaduz_hist_func_slow.sdc`` and so on), written after that corner's SPEF and sourcing nothing. The port budgets are resolved to plain input and output delays against the register that sign-off refers them to at that corner, which differs between corners.
    * - lane skew reports
-     - data pin-to-D less clock pin-to-CK for every bit of each lane, in both modes at both corners
+     - data pin-to-D less clock pin-to-CK for every bit of each lane, in both modes at the slow and fast corners
 
-The views are built by the repository's Makefile. Until the block signs off, its open items stand in ``signoff/pending``.
+``make handoff`` reads the views back as a new user would, in a folder that holds only copies of them. The LEF agrees with the GDS in its outline, its 114 signal pins and its 85 supply stripes, and its obstructions cover every shape from Metal1 to TopMetal1. The Liberty model in place of the netlist gives the netlist's port slacks, lane windows and clock insertion within 15 ps at every corner. The largest difference is 10.2 ps, on ``ring_clk``'s outputs at the slow corner, and comes from the interpolation of the model's tables. The hand-off SDC gives the committed constraints' port slacks within 1 ps.
 
-Outline and pins
-================
+* The model's setup and hold arcs already hold the block's 5% OCV, so the SoC must not derate them again. Its clock-to-output arcs take the SoC's own derate.
+* The model's clock insertion figures are nominal, without derate.
+* The reset pins' paths into plain logic end at no register, so they have no arc in the model. Only their recovery and removal arcs are there.
 
-The die is 2,479.68 x 1,549.80 um (1.6:1), fixed at RTL freeze, with a core of 2,429.76 x 1,496.88 um inside a margin of about 25 um. The LEF written by ``make handoff`` is the reference.
+Placement and pins
+==================
 
-* North: ``lane_a_clk`` and ``lane_a_data`` in the west half near x = 605 um, ``lane_b_clk`` and ``lane_b_data`` in the east half near x = 1,815 um, each clock amid its own bits.
-* East: the stream and ``readout_busy``, on the upper part of the edge.
-* West: ``core_clk`` at about 605 um above the south edge, the resets, the ring and scan on the upper part of the edge.
+The die is 2,479.68 x 1,549.80 um (1.6:1), fixed at RTL freeze, with a core of 2,429.76 x 1,496.88 um inside a margin of 24.96 um on the west and east and 26.46 um on the south and north. The block is placed unrotated, so that the lanes face the TDC array to the north and the stream faces the DSP to the east.
 
-The block uses Metal1 to TopMetal1. TopMetal2 belongs to the SoC and may cross the block anywhere.
+* North: each lane's 21 data bits at a 4.8 um pitch on Metal4, with the forwarded clock between bits 9 and 10. Lane A lies in the west half and lane B in the east half.
+* East: the stream and ``readout_busy`` on Metal3, in the north strip above the east macro column.
+* West: ``core_clk`` at y = 606.06 um, in the gap between the two west macro pairs, and the resets, ring and scan pins on Metal3 in the north strip above the west macro column.
+
+The table below is generated from the routed DEF. The LEF written by ``make handoff`` remains the reference for the shapes.
+
+.. include:: pins.rst
+
+Layers and keep-outs
+--------------------
+
+The block uses Metal1 to TopMetal1. Signals route on Metal2 to TopMetal1, and Metal1 holds the rails and the cells' pins. Nothing of the block is drawn on TopMetal2.
+
+* TopMetal2 belongs to the SoC and may cross the block anywhere, with signals and with its supply straps.
+* TopVia2 may land only on the block's TopMetal1 supply stripes. TopMetal1 also carries the block's signals, so a TopVia2 anywhere else over the block can short to one of them.
+* The SoC routes nothing on Metal1 to TopMetal1 over the outline, including the 25 um margin, which holds the Metal5 and TopMetal1 supply ring. The block's DRC, timing and IR figures were taken without foreign shapes on those layers.
+* Each pin is reached from outside the die on its own layer, Metal4 from the north and Metal3 from the east and west.
 
 Power
 =====
 
-The supply pins are the block's TopMetal1 stripes, VDD and VSS. The SoC connects them with TopMetal2 straps, and each crossing of a strap and a stripe is a feed point. We assume a strap every 100 um along each stripe. A coarser strap pitch lengthens the paths inside the block, and the block's IR analysis must then be rerun with the real feed points.
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' periphery and array supplies are joined to them inside the block, so there are no other supplies, power domains or switches. The supply pins are the block's TopMetal1 stripes, 4 um wide at a 60 um pitch for each net, running across the whole height of the block (see the supply pin table). The SoC connects them with TopMetal2 straps running east to west, and each crossing of a strap with a stripe of its own net is a feed point.
 
-Static IR drops of the two levels add, so the limit is shared out.
+The IR figure assumes the following hookup, and the SoC must provide at least this much:
 
-* The block keeps its drop within the specification's 3% on each rail, measured from the feed points to every cell and macro pin.
-* The SoC's grid, from its supply source down to the feed points, takes the rest of the chip's budget, and the sum of the two must meet that budget.
+* a ``VDD`` strap and a ``VSS`` strap across the whole width of the block every 100 um, at y = 100, 200, ... 1,500 um,
+* a TopVia2 array at every crossing of a strap with a stripe of its own net, which gives 600 ``VDD`` feed points on 40 stripes and 615 ``VSS`` feed points on 41 stripes.
 
-Lane timing
+The analysis takes each feed point as an ideal supply and puts both nets' points at the same y, so a ``VDD`` and ``VSS`` strap pair a few microns apart counts as one row. The ring stripes at the block's edges are not fed in the analysis. A coarser strap pitch lengthens the paths inside the block, and the feed points (``make feed-points``, at the generator's strap pitch) and sign-off's ``ir`` check must then be rerun with the real straps.
+
+Static IR share
+---------------
+
+The specification's limit is a 3% static drop on each rail, and the drops of the block and the SoC add. We share it out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Part
+     - Share per rail
+     - Measured
+   * - block, from the feed points to every cell and macro pin
+     - 0.5%
+     - 0.16% on the worse rail, ``VSS`` (release, typical corner, 31.6 mW with the workload's activity)
+   * - SoC, from its supply source to the feed points
+     - 2.5%
+     - the SoC's own analysis
+   * - total
+     - 3%
+     -
+
+The block's share leaves about three times its measured drop for changes in activity and straps. Note that the block's own sign-off bar is the whole 3%, so the 0.5% share is held by these notes and by each new sign-off figure, not by the sign-off verdict.
+
+Clocks and what the SoC balances
+================================
+
+Each clock enters at its own pin, and the four are asynchronous to each other. Insertion below is the late arrival at the sink clock pins, measured from the clock pin, on the release layout (route stage clock report, with the flow's nominal extraction). The figures are the same in ``func`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Sinks
+     - Count
+     - Slow: min, max, mean (ns)
+     - Fast: min, max, mean (ns)
+   * - ``core_clk`` registers
+     - 5,444
+     - 1.913, 2.072, 2.006
+     - 0.836, 0.901, 0.875
+   * - ``core_clk`` SRAM clock pins
+     - 16
+     - 1.750, 1.758, 1.754
+     - 0.775, 0.776, 0.776
+   * - ``lane_a_clk``
+     - 481
+     - 0.914, 1.100, 1.062
+     - 0.395, 0.475, 0.460
+   * - ``lane_b_clk``
+     - 481
+     - 0.910, 1.129, 1.085
+     - 0.393, 0.489, 0.467
+   * - ``ring_clk``
+     - 408
+     - 0.801, 0.827, 0.821
+     - 0.358, 0.364, 0.361
+
+With sign-off's extraction at the slow corner the core tree has 2.161 ns insertion and 0.331 ns skew over every sink, SRAM clock pins included, with the SRAM pins 0.250 ns ahead of the register mean of 2.086 ns (release, ``make check-clock-tree``), against the specification's 2.7 ns and 0.6 ns. At the fast corner the register mean is 0.916 ns.
+
+* ``core_clk``: the stream budgets are referred to the register nearest the mean arrival, 2.006 ns after the pin at the slow corner and 0.875 ns at the fast one. The SoC must balance its clock at the DSP's stream registers against our pin plus that mean. Any difference at either corner, including the difference between how the two trees scale from slow to fast, comes out of the 3.7 ns and 4.2 ns stream budgets.
+* ``ring_clk``: the same rule against a mean of 0.821 ns (slow) and 0.361 ns (fast). The ring's 16 ns budgets leave wide room.
+* ``lane_a_clk``, ``lane_b_clk``: nothing to balance. The lanes are source-synchronous, their budgets are taken against the clock pin, and the capture flops sit 0.91 ns (slow) and 0.39 ns (fast) after the pin, which the lane window already includes.
+
+Every clock must run while its own reset is released, and the lane clocks must also run through a core reset and its clear sweep.
+
+Port budgets
+============
+
+The SoC's part of each path is given as input or output delay. Budgets of the core and ring ports are taken against the mean register clock arrival described above, and those of the lane data against the lane clock pin. Every input is timed with an ``sg13g2_buf_4`` driver and every output with a 20 fF load, in both modes. A weaker driver or a larger load must be checked against the Liberty model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 22 20
+
+   * - Ports
+     - ``func``
+     - ``shift``
+     - Clock
+   * - ``lane_a_data``, ``lane_b_data``
+     - input delay 1.75 to 8.25 ns (valid 1.75 ns either side of the rising edge at the pins)
+     - as ``func``
+     - own lane clock
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, ``readout_busy``
+     - output delay 3.7 ns
+     - 16 ns
+     - ``core_clk``
+   * - ``m_axis_tready``
+     - input delay 4.2 ns
+     - 16 ns
+     - ``core_clk``
+   * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
+     - input delay 16 ns
+     - 16 ns
+     - ``ring_clk``
+   * - ``ring_out``
+     - output delay 16 ns
+     - 16 ns
+     - ``ring_clk``
+   * - ``core_rst_n``, ``lane_a_rst_n``, ``lane_b_rst_n``, ``ring_rst_n``
+     - asynchronous, 8.0 ns maximum delay from the pin, no hold check
+     - as ``func``
+     -
+   * - ``scan_en``, ``test_mode``
+     - held low
+     - input delay 16 ns, held high
+     - ``core_clk``
+   * - ``scan_in``, ``scan_out``
+     - held still, 8.0 ns maximum delay
+     - input and output delay 16 ns
+     - clock of each chain
+
+Inside the block this leaves 4.38 ns from the mean clock to a stream output pin, 3.56 ns from ``m_axis_tready`` to its register and 23 ns for the ring ports (*Vaduz-HIST specification*, section Timing budgets). Every port path met these budgets in release. The least budget slack is +2.862 ns on the stream outputs and +1.089 ns on ``m_axis_tready`` at the slow corner, with hold slacks of +0.222 and +0.132 ns at the fast corner, and +18.457 ns on the ring ports (hand-off read-back).
+
+Lane capture window
+===================
+
+Each lane is center-aligned SDR at 100 MHz. Every data bit must be valid from 1.75 ns before to 1.75 ns after the rising edge of its forwarded clock at our pins. The TDC's launch skew and the route to our pins take the other 6.5 ns (65%) of the 10 ns period. The SoC's route from the TDC to our pins is part of the TDC's share, so it must keep each lane's 21 bits matched to their clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part of the 3.5 ns window at the pins
+     - Setup side (ns)
+     - Hold side (ns)
+   * - half window
+     - 1.75
+     - 1.75
+   * - uncertainty
+     - 0.30
+     - 0.05
+   * - capture flop requirement at the pins (release, ``make check-lane-skew``)
+     - 0.496
+     - -0.058
+   * - margin
+     - 0.954
+     - 1.758
+
+The capture flops therefore use 0.438 ns of the 3.5 ns window. Within each lane the spread of data pin-to-D less clock pin-to-CK is 0.061 ns at worst (lane A, slow), with every bit between +0.003 and +0.080 ns, against the specification's 0.4 ns spread (release, ``make check-lane-skew``, both modes at the slow and fast corners on sign-off's extraction). The reports are in build/handoff/ and excerpted in the run record *Release 1.0*.
+
+The Liberty models give the same window. Their setup arcs of the lane bits need 0.496 ns at worst at the slow corner and their hold arcs -0.058 ns at the fast corner, within 1.4 ps of the netlist on every bit (release, ``make handoff``).
+
+Resets
+======
+
+Each domain has its own active-low reset pin, asserted asynchronously and released through a synchronizer in its own domain. The resets can be asserted and released in any order, alone or together, as long as each clock runs while its reset is released. A normal start is:
+
+#. Start ``core_clk`` and ``ring_clk``, and let the TDC start the lane clocks.
+#. Release ``ring_rst_n`` and write the whole configuration with one ring access.
+#. Release ``core_rst_n``, ``lane_a_rst_n`` and ``lane_b_rst_n``. Each copy of the configuration loads the ring's shadow when its own reset ends. The core reset ends when the clear sweep of the banks ends (512 core cycles, about 4.3 us), the settings are then put in use, and ``readout_busy`` falls.
+#. Fire shots. Each enabled lane discards words until it has seen a closing marker, so the first readout carries the frame in progress with every bin zero.
+
+Settings written after the sweep, while a lane is enabled, take effect only at the end of the first readout (*Vaduz-HIST specification*, section Frame states).
+
+What a reset of one domain alone does in mid-traffic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Reset
+     - Effect
+     - Ports ready again
+   * - core
+     - ``m_axis_tvalid`` falls at once and a readout in progress is cut short, so the DSP must drop a frame that ends without pixel 63's last beat. ``readout_busy`` is high. Words at both lanes are lost uncounted and the FIFOs are flushed. The ring runs on.
+     - lane words from the third lane edge after ``readout_busy`` falls
+   * - lane A or B
+     - The lane's counters, link flags and FIFO write side clear and its words are ignored. The frame closes on the other lane alone, unless this lane is the only one enabled.
+     - words from the sixth lane edge after release, for a reset held at least four lane cycles, then discarded until the next closing marker
+   * - ring
+     - ``ring_out`` is low, the strobes are ignored and the shadow returns to its defaults. The core and lane copies keep their values, so binning and readout go on.
+     - strobes from the third ring edge after release, then the SoC must write the whole configuration again
+
+The exact edge counts and the status fields after each reset are in *Vaduz-HIST interface*, section Resets.
+
+Shot pacing
 ===========
 
-Each lane is center-aligned SDR. Every data bit must be valid from 1.75 ns before to 1.75 ns after the rising edge of its forwarded clock at our pins. The TDC's launch skew and the route to our pins take the other 65% of the 10 ns period, so the SoC's route from the TDC to our pins is part of the TDC's share and must keep each lane's bits matched to its clock.
+``readout_busy`` is high from frame close until the last beat has been accepted and the last window entry written, and during a core reset and its clear sweep. The SoC holds the laser while it is high. After the last shot of a frame the SoC waits ``close_wait`` plus 44 core cycles from the later lane's closing marker at our pins, then samples ``readout_busy`` and fires again only when it is low. At the default ``close_wait`` of 512 this is 556 core cycles (4.63 us). The 44 cycles are derived in *Vaduz-HIST interface*, section Shots.
 
-Inside the block the capture window at the pins must fit in what is left after uncertainty. Setup at the pins is at most 1.75 - 0.30 = 1.45 ns and hold at most 1.75 - 0.05 = 1.70 ns. The Liberty model gives the real setup and hold for every bit, and the lane skew reports show the spread of pin-to-D less pin-to-CK, which must stay within 0.4 ns per lane at both corners and in both modes.
+With ``m_axis_tready`` held high a readout takes at most 65.6 cycles per pixel from the closing marker at the pins to the last beat, 4,198 cycles (35.0 us) at 64 pixels. The bench's workload measured 4,182 cycles (release). Backpressure from the DSP lengthens the readout beat for beat, and ``readout_busy`` falls within 12 core cycles after the last beat. A shot fired while it is high fills the lane FIFOs, and every word past 16 is dropped and counted in ``overflow_drops``.
 
-The other port budgets assume a ``sg13g2_buf_4`` driver on every input and a 20 fF load on every output. The stream outputs and ``readout_busy`` have a 3.7 ns output delay, ``m_axis_tready`` a 4.2 ns input delay, and the ring ports 16 ns. A stronger load or weaker driver in the SoC must be checked against the Liberty model.
+Configuration and link test
+===========================
 
-Rules for the SoC
-=================
-
-* Hold the laser while ``readout_busy`` is high.
-* After the last shot of a frame, wait ``close_wait`` plus 44 core cycles from the later lane's closing marker at our pins, then sample ``readout_busy`` and fire again only when it is low. The derivation is in *Vaduz-HIST interface*, section Shots.
-* Wait at least 16 lane cycles after ``ring_update`` before relying on a new setting, and rewrite the whole configuration after a ring reset.
-* Run a lane's link test as set out in *Vaduz-HIST interface*, section Link test sequence. The pattern sequence must keep running until 16 lane cycles after ``link_test`` is cleared, because any other word seen during the test sets flags.
-* Assert and release the resets in any order, and keep every clock running while its reset is released. The lane clocks must also run through a core reset and its clear sweep.
-* Keep ``scan_en`` and ``test_mode`` low in functional operation.
-
-The block's ring segment is 200 bits long, and the SoC's ring driver must count it in the chain length.
+* The block's ring segment is 200 bits long, and the SoC's ring driver must count it in the chain length.
+* The SoC waits at least 16 lane cycles (160 ns, four ring cycles) after ``ring_update`` before it relies on a new value. Every field but the ``link_test`` bits then takes effect at the end of the next readout.
+* A lane's link test follows *Vaduz-HIST interface*, section Link test sequence. The pattern sequence must keep running until 16 lane cycles after ``link_test`` is cleared, because any other word seen during the test sets flags.
 
 Scan
 ====
 
-Every flop is a scan flop. There is one set of chains per clock domain and no lockup latches, so a chain's ``scan_in`` and ``scan_out`` are timed against its own clock.
+Every flop is a scan flop. The chains follow the clock domains without lockup latches, so each chain's ``scan_in`` and ``scan_out`` are timed against its own clock. Chain lengths are from the release layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 50
+   :widths: 22 18 20 40
 
    * - ``scan_in``, ``scan_out`` bit
      - Clock
-     - Chain
+     - Flops
+     - Contents
    * - 0 to 6
      - ``core_clk``
-     - core logic, at most 800 flops each (777 or 778 in the routed design)
+     - 777 or 778 each, 5,444 in all
+     - core logic
    * - 7
      - ``lane_a_clk``
-     - lane A front end
+     - 481
+     - lane A capture, checker, counters and FIFO write side
    * - 8
      - ``lane_b_clk``
-     - lane B front end
+     - 481
+     - lane B capture, checker, counters and FIFO write side
    * - 9
      - ``ring_clk``
-     - ring segment
+     - 408
+     - ring segment, shadow and snapshots
 
-In shift every clock runs at 25 MHz from its own pin. ``scan_en`` high enables every clock gate. ``test_mode`` high bypasses the reset synchronizers, so the reset pins act directly, and with ``scan_en`` it holds the SRAMs idle. The SRAMs' BIST pins are tied off inside the block, so the macros cannot be reached by a memory test from outside.
+In ``shift`` every clock runs at 25 MHz (40 ns) from its own pin, so the SoC must give ``lane_a_clk`` and ``lane_b_clk`` a test clock in place of the TDC's forwarded clocks. A load of the longest chain takes 778 cycles (31.1 us).
+
+* ``scan_en`` high selects the scan path of every flop and enables every clock gate through its SCE pin.
+* ``test_mode`` high bypasses the reset synchronizers, so the reset pins act directly on the flops and must be held high while shifting. Together with ``scan_en`` it holds the SRAMs idle (MEN low).
+* Both are held low in functional operation.
+
+The SRAMs' BIST pins are tied off inside the block, so the macros cannot be reached by a memory test from outside.
+
+Fill and density
+================
+
+The block's GDS has no metal fill, and the density rules were not checked at block level. Sign-off's DRC run is configured without the density deck, so release passed the main and extra rules and left density out. We leave both to the chip because density is judged over windows of the whole chip. The windows at the block's edges take in the SoC's own shapes, and TopMetal2, one of the density layers, is drawn over the block by the SoC alone.
+
+The SoC must therefore:
+
+* fill over the block at chip level on the block's layers, Metal1 to TopMetal1, Activ and GatPoly, keeping the block's own shapes and pins clear,
+* fill TopMetal2 over the block as part of its own layer,
+* run the kit's density checks on the filled chip.
+
+Note that the block's timing, lane skew and IR figures were extracted without fill.
+
+Checks not run or not met
+=========================
+
+The block signed off in release. The following were not run, not met, or are covered only in part.
+
+* Density rules were not checked at block level, and metal fill is not drawn (see Fill and density).
+* Timing, lane skew and IR were not extracted with fill or with the SoC's TopMetal2 above the block.
+* The static drop was analysed at the typical corner with ideal feed points every 100 um. Dynamic drop and current density were not checked.
+* Design review rows R9 and S1 (another domain's reset against the crossings) rest on zero-delay simulation and a harness whose synchronizers resolve a change one cycle late at random. Metastability and real route delays were not simulated.
+* Design review rows R1 and R8 (shot pacing around ``readout_busy``) rest on the bench's own model of the SoC. The SoC itself was not simulated.
+* Scan shift was simulated through all ten chains on the placed netlist, and shift timing is signed off. No test patterns were generated, so the fault coverage is not known. A capture cycle with ``scan_en`` low and ``test_mode`` high is timed in neither mode.
+* The SRAMs have no memory test path (BIST pins tied off).
+* Mutant survivors 20, 24 and 98 cannot be observed at the ports (*Vaduz-HIST specification*, section Verification).
+* The hand-off check traces no scan chain through the routed netlist. The scan shift simulation runs on the placed netlist.
