@@ -65,13 +65,14 @@ standard cells               29,419      29,951
 utilization                  51.9%       52.0%
 setup WNS, func slow (ns)    +0.959      +0.919
 hold WNS, func fast (ns)     +0.005      +0.057
-core insertion, slow (ns)    1.93        1.99
+core clock arrival (ns)      1.93        1.99
 power (mW)                   31.7        31.6
 IR drop, worst rail          0.17%       0.16%
 DRC markers                  1 (M2.b)    0
 ============================ =========== ===========
 
 The hold margin of full2 lay on a path into an SRAM's ``B_DIN`` at the fast corner, where the macro's hold
-time is 0.355 ns. On the full3 layout the own checks gave a lane skew spread of 0.060 ns at most (points +0.004 to
+time is 0.355 ns. The core clock arrival is sign-off's mean figure at the slow corner, not the
+latest sink. On the full3 layout the own checks gave a lane skew spread of 0.060 ns at most (points +0.004 to
 +0.084 ns) and a core tree of 2.072 ns insertion and 0.322 ns skew with an SRAM lead of 0.248 ns at the
 slow corner (``make check-lane-skew check-clock-tree``).
