@@ -41,10 +41,41 @@ With sign-off's extraction the model came 10.2 ps from the netlist on ``ring_clk
 corner, over the 10 ps first set on the flow's nominal extraction. Table interpolation is the cause, and
 the tolerance is now 15 ps. The fault that shifts a lane bit's setup arc by 50 ps still fails it.
 
+Release run on commit 69000ad
+-----------------------------
+
+The commit tagged ``v1.0`` holds that fix, and a new clean checkout of it ran ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty build folder. Every stage, sign-off, the own checks and the hand-off
+views passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        18 of 18 items passed, 35 s
+    PASS  coverage     3 of 3 items passed, 37 s
+    PASS  slack        39 of 39 items passed, 182 s
+    PASS  clocks       28 of 28 items passed, 371 s
+    PASS  ir           2 of 2 items passed, 587 s
+    PASS  drc          3 of 3 items passed, 692 s
+    PASS  lvs          10 of 10 items passed, 713 s
+    PASS  mutants      2 of 2 items passed, 740 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vaduz_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS latency: worst 12.20 core cycles (13 rounded up), 13.20 (14) with a late synchronizer edge, limit 14, 2448 events over 8 seeds
+    PASS scan: 10 of 10 chains shift with their traced length (778 778 778 777 778 778 777 481 481 408 cycles)
+    PASS check-clock-tree: insertion 2.161 ns of 2.70, skew 0.331 ns of 0.60, SRAM lead 0.250 to 0.250 ns (slow)
+    PASS check-lane-skew: worst spread 0.061 ns (lane a func slow) of 0.40, points +0.003 to +0.080 ns, setup 0.496 and hold -0.058 ns at the pins
+    PASS handoff: 18 views in build/handoff
+    PASS check-abstract: outline 2479.68 x 1549.80 um, 114 signal pins and 85 supply stripes agree with the GDS, obstructions Metal1 to TopMetal1 cover it
+    PASS readback: the model within 0.015 ns and the hand-off SDC within 0.001 ns of the netlist at slow, typ, fast (build/handoff/readback/timing.rpt)
+
+The reset, crossing race, utilization and floorplan checks passed too. CI (``.ci/run``) passed on the same
+commit with an empty home folder, 11 steps in 5.5 minutes.
+
 Lane skew at the pins
 ---------------------
 
-From build/handoff/lane_skew_slow.rpt and lane_skew_fast.rpt, on sign-off's extraction. The design point
+From build/handoff/lane_skew_slow.rpt and lane_skew_fast.rpt of the release run, on sign-off's extraction
+(the candidate run gave the same lines). The design point
 is data pin-to-D less clock pin-to-CK. Setup and hold are what the capture flops need at the pins, and
 what the 1.75 ns half window leaves after them and the uncertainty. Both modes give the same figures.
 
@@ -63,7 +94,7 @@ Figures
 -------
 
 =============================== ==============================
-figure                          release runs
+figure                          release run
 =============================== ==============================
 setup slack, func slow          +0.919 ns
 hold slack, func fast           +0.057 ns
