@@ -618,3 +618,129 @@ bench:
 	    else echo "FAIL bench $$run (see $(BENCH_OUT)/$$run.log)"; status=1; fi; \
 	done; \
 	exit $$status
+
+# ECO 1 SOURCES
+# Release 1.0's RTL, testbench, model and cases stay as they are. The ECO's sources are a copy with the
+# patches in eco/ applied, and the cases are written again by the patched generator.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES_KEY := $(call key,eco_sources,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/cells/*) $(wildcard model/*.py))
+ECO_SOURCES_STAMP := $(STAMP_DIR)/eco_sources.$(ECO_SOURCES_KEY)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES_STAMP)
+
+$(ECO_SOURCES_STAMP):
+	rm -f $(STAMP_DIR)/eco_sources.*
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests $(STAMP_DIR)
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log 2>&1 || (tail -n 20 gen_cases.log; exit 1)
+	touch $@
+
+# ECO 1 SYNTHESIS
+# The patched copy is synthesized with the release's synthesis script and settings.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/vaduz_hist.v
+ECO_SYNTH_KEY := $(call key,$(ECO_SOURCES_KEY),$(SDC_FILES) $(SYNTHESIS_SCRIPT) tools/tools.mk)
+ECO_SYNTH_STAMP := $(STAMP_DIR)/eco_synth.$(ECO_SYNTH_KEY)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_STAMP)
+
+$(ECO_SYNTH_STAMP): $(ECO_SOURCES_STAMP)
+	rm -f $(STAMP_DIR)/eco_synth.*
+	mkdir -p $(ECO_SYNTH_DIR)
+	RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort)" SYNTH_DIR=$(ECO_SYNTH_DIR) SDC_FILE=$(SDC_FUNC) \
+	    $(SYNTHESIS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	grep -c ' sg13g2_' $(ECO_NETLIST)
+	touch $@
+
+# ECO 1 LAYOUT
+# The ECO starts from the release's routed database. The plan compares the release's and the patched
+# netlists register by register and lists the changed registers' data cones. The edit stage copies the
+# cones in, hangs the new flops on their clock, reset and scan enable trees and stitches them into the
+# scan chains, the repair stage mends hold at the fast corner in both modes, and the route stage routes
+# the changed nets again and fills. Each stage keeps a record of what it changed.
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_PLAN_DIR := $(ECO_DIR)/plan
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_HOLD_MARGIN := 0.08
+ECO_PLAN_KEY := $(call key,$(ECO_SYNTH_KEY)$(SYNTH_KEY),scripts/eco_plan.py)
+ECO_EDIT_KEY := $(call key,$(ECO_PLAN_KEY)$(ROUTE_KEY),flow/libraries.tcl flow/eco_edit.tcl)
+ECO_REPAIR_KEY := $(call key,$(ECO_EDIT_KEY)$(ROUTE_REPORT_KEY)$(ECO_HOLD_MARGIN),flow/corners.tcl flow/eco_repair.tcl $(SDC_FILES) $(ROUTE_HOOK))
+ECO_ROUTE_KEY := $(call key,$(ECO_REPAIR_KEY),flow/eco_route.tcl flow/route_layers.tcl $(ROUTE_HOOK))
+ECO_ROUTE_REPORT_KEY := $(call key,$(ECO_ROUTE_KEY),flow/report_slack.tcl flow/report_clocks.tcl flow/report_summary.tcl flow/picture.tcl)
+ECO_GDS_KEY := $(call key,$(ECO_ROUTE_KEY),flow/gds.py)
+ECO_PLAN_STAMP := $(STAMP_DIR)/eco_plan.$(ECO_PLAN_KEY)
+ECO_EDIT_STAMP := $(STAMP_DIR)/eco_edit.$(ECO_EDIT_KEY)
+ECO_REPAIR_STAMP := $(STAMP_DIR)/eco_repair.$(ECO_REPAIR_KEY)
+ECO_ROUTE_STAMP := $(STAMP_DIR)/eco_route.$(ECO_ROUTE_KEY)
+ECO_ROUTE_REPORT_STAMP := $(STAMP_DIR)/eco_route_report.$(ECO_ROUTE_REPORT_KEY)
+ECO_GDS_STAMP := $(STAMP_DIR)/eco_gds.$(ECO_GDS_KEY)
+ECO_RECORDS := ECO_EDIT_RECORD=$(ECO_FLOW_DIR)/eco_edit.tsv ECO_REPAIR_RECORD=$(ECO_FLOW_DIR)/eco_repair.tsv
+
+.PHONY: eco-plan eco-edit eco-repair eco-route eco eco-gds
+eco-plan: $(ECO_PLAN_STAMP)
+eco-edit: $(ECO_EDIT_STAMP)
+eco-repair: $(ECO_REPAIR_STAMP)
+eco-route: $(ECO_ROUTE_STAMP) $(ECO_ROUTE_REPORT_STAMP)
+eco-gds: $(ECO_GDS_STAMP)
+eco: eco-route eco-gds
+
+$(ECO_PLAN_STAMP): $(ECO_SYNTH_STAMP) $(SYNTH_STAMP)
+	rm -f $(STAMP_DIR)/eco_plan.*
+	mkdir -p $(ECO_PLAN_DIR)
+	python3 scripts/eco_plan.py --release $(NETLIST) --patched $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
+	    --plan $(ECO_PLAN_DIR)/eco_plan.tcl --report $(ECO_PLAN_DIR)/eco_plan.rpt
+	touch $@
+
+$(ECO_EDIT_STAMP): $(ECO_PLAN_STAMP) $(ROUTE_STAMP)
+	rm -f $(STAMP_DIR)/eco_edit.*
+	mkdir -p $(ECO_FLOW_DIR)/reports
+	START_DB=$(FLOW_DIR)/9_final.odb ECO_PLAN=$(ECO_PLAN_DIR)/eco_plan.tcl ECO_RECORD=$(ECO_FLOW_DIR)/eco_edit.tsv \
+	    FLOW_DIR=$(ECO_FLOW_DIR) $(LAYOUT) flow/eco_edit.tcl > $(ECO_FLOW_DIR)/10_eco_edit.log 2>&1 \
+	    || (tail -20 $(ECO_FLOW_DIR)/10_eco_edit.log; exit 1)
+	grep -E '^(cells_added|cells_removed|chain_after)' $(ECO_FLOW_DIR)/eco_edit.tsv
+	touch $@
+
+$(ECO_REPAIR_STAMP): $(ECO_EDIT_STAMP) $(ROUTE_REPORT_STAMP)
+	rm -f $(STAMP_DIR)/eco_repair.*
+	CORNERS=fast START_SPEF=$(FLOW_DIR)/9_final_fast.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    ECO_EDIT_RECORD=$(ECO_FLOW_DIR)/eco_edit.tsv ECO_RECORD=$(ECO_FLOW_DIR)/eco_repair.tsv FLOW_DIR=$(ECO_FLOW_DIR) \
+	    $(LAYOUT) flow/eco_repair.tcl > $(ECO_FLOW_DIR)/11_eco_repair.log 2>&1 || (tail -20 $(ECO_FLOW_DIR)/11_eco_repair.log; exit 1)
+	grep -A 2 -E '^(before|after) repair' $(ECO_FLOW_DIR)/11_eco_repair.log
+	grep '^ECO ends' $(ECO_FLOW_DIR)/11_eco_repair.log
+	touch $@
+
+$(ECO_ROUTE_STAMP): $(ECO_REPAIR_STAMP)
+	rm -f $(STAMP_DIR)/eco_route.*
+	$(ECO_RECORDS) FLOW_DIR=$(ECO_FLOW_DIR) $(LAYOUT) flow/eco_route.tcl > $(ECO_FLOW_DIR)/12_eco_route.log 2>&1 \
+	    || (tail -20 $(ECO_FLOW_DIR)/12_eco_route.log; exit 1)
+	grep -E 'wires removed|Number of violations' $(ECO_FLOW_DIR)/12_eco_route.log | tail -n 3
+	touch $@
+
+$(ECO_ROUTE_REPORT_STAMP): $(ECO_ROUTE_STAMP)
+	rm -f $(STAMP_DIR)/eco_route_report.*
+	for corner in $(ROUTE_CORNERS); do \
+	    FLOW_DIR=$(ECO_FLOW_DIR) STAGE=9_final PARASITICS=extracted CORNERS=$$corner \
+	        REPORT=$(ECO_FLOW_DIR)/reports/route_slack_$$corner.rpt \
+	        $(LAYOUT) flow/report_slack.tcl > $(ECO_FLOW_DIR)/report_route_slack_$$corner.log 2>&1 || exit 1; \
+	done
+	FLOW_DIR=$(ECO_FLOW_DIR) STAGE=9_final REPORT=$(ECO_FLOW_DIR)/reports/route_cells.rpt \
+	    $(LAYOUT) flow/report_summary.tcl > $(ECO_FLOW_DIR)/report_route_cells.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW_DIR)/9_final.def PICTURE=$(ECO_FLOW_DIR)/route.png \
+	    $(LAYOUT_VIEWER) -exit -no_init flow/picture.tcl > $(ECO_FLOW_DIR)/picture_route.log 2>&1
+	test -s $(ECO_FLOW_DIR)/route.png
+	cat $(ECO_FLOW_DIR)/reports/route_cells.rpt
+	head -n 2 $(ECO_FLOW_DIR)/reports/route_slack_*.rpt
+	touch $@
+
+$(ECO_GDS_STAMP): $(ECO_ROUTE_STAMP)
+	rm -f $(STAMP_DIR)/eco_gds.*
+	FLOW_DIR=$(ECO_FLOW_DIR) $(PYTHON_EXE) flow/gds.py > $(ECO_FLOW_DIR)/13_gds.log 2>&1 || (tail -20 $(ECO_FLOW_DIR)/13_gds.log; exit 1)
+	tail -n 1 $(ECO_FLOW_DIR)/13_gds.log
+	touch $@

@@ -201,6 +201,8 @@ Pixels go out in order 0 to ``PIXELS``-1. Pixel p comes from bank p mod ``BANKS`
 
 The gather from a bank's ``A_DOUT`` registers to the stream pins runs up to about 3.4 mm (bank 0 to the north-east corner). It has a register stage at each channel mouth and about every 800 um after, four or five in all. The readout issues a read only against a credit, and the output stage returns one credit for every beat that leaves. Its 16-beat skid buffer covers the round trip of about 14 beats, so ``m_axis_tready`` never reaches the sequencer within a cycle.
 
+From release 1.1 the readout also counts saturated pixels. Each word is compared with 65,535 in both halves as it leaves the gather, descriptors excluded, a flag holds the result for the pixel in flight, and a 7-bit counter, cleared at readout start, steps at each pixel's last word if the pixel had a slot at 65,535. The count loads ``saturated_pixels`` on the edge on which ``readout_done`` ends the readout, which is the edge on which frame control steps ``frame_seq``. The core status snapshot carries both, so a ring capture shows them from one frame. The core status crossing is 36 bits wide (29 in release 1.0). A core reset clears the counter and the field, so after a reset during a readout the field reads 0.
+
 The readout borrows the window table's read port A, which is free because no event is in flight during a readout. After a core reset the table holds no windows.
 
 Peak finder
