@@ -44,7 +44,7 @@ the tolerance is now 15 ps. The fault that shifts a lane bit's setup arc by 50 p
 Release run on commit 69000ad
 -----------------------------
 
-The commit tagged ``v1.0`` holds that fix, and a new clean checkout of it ran ``make signoff
+Commit 69000ad, release 1.0, holds that fix, and a new clean checkout of it ran ``make signoff
 SIGNOFF_FLAGS=--release`` from an empty build folder. Every stage, sign-off, the own checks and the hand-off
 views passed::
 

@@ -17,4 +17,4 @@ stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 9_final,524ca68,0.919,0.000,0.057,0,0,685413,"whole sign-off run clean1 from a clean checkout with the outline goal: SIGNOFF PASS, own checks and hand-off pass; same layout as d326708; 29,951 cells"
 9_final,524ca68 with trial,0.954,0.000,0.063,0,0,662713,"gated leaves of two levels (buf_8 beside each gate, buf_4 leaves); sign-off slack, electrical, clocks and power pass; clock power 8.736 against 8.619 mW and clock pin slew 81.5 against 52.4 ps, so not adopted; 29,714 cells"
 9_final,8eaee36,0.919,0.000,0.057,0,0,685413,"release candidate: whole sign-off run with the release bars and the lock compared, SIGNOFF PASS; own checks pass; the hand-off timing read-back failed to hide a build folder inside a clean checkout, fixed in 1e98737"
-9_final,69000ad,0.919,0.000,0.057,0,0,685413,"release 1.0 (tag v1.0): whole sign-off run with the release bars on a clean checkout, SIGNOFF PASS; own checks, hand-off views and read-backs pass; lane spread 0.061 ns worst"
+9_final,69000ad,0.919,0.000,0.057,0,0,685413,"release 1.0 (commit 69000ad): whole sign-off run with the release bars on a clean checkout, SIGNOFF PASS; own checks, hand-off views and read-backs pass; lane spread 0.061 ns worst"

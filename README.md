@@ -16,7 +16,7 @@ TopMetal1 supply stripes.
 ## Targets and results
 
 Figures come from the whole sign-off run `release`, made with `make signoff SIGNOFF_FLAGS=--release` on a
-clean checkout of the release commit 69000ad (tag `v1.0`), which ended in SIGNOFF PASS with the release bars, and
+clean checkout of the release commit 69000ad, which ended in SIGNOFF PASS with the release bars, and
 from the own scripts and hand-off read-backs of that run. Its layout is the one built since commit d326708:
 the earlier whole runs `full3` and `clean1` (commit 524ca68, which wrote runs/signoff.csv) gave the same
 figures. runs/09_release.rst has the report excerpts, and runs/07_timing_by_mode.rst the timing by mode,
@@ -77,7 +77,7 @@ Open:
 
 ## Release
 
-Release 1.0 is commit 69000ad, tagged `v1.0`. A clean checkout of it ran `make signoff
+Release 1.0 is commit 69000ad. A clean checkout of it ran `make signoff
 SIGNOFF_FLAGS=--release` (the run `release`): SIGNOFF PASS with the release bars, every own check passed,
 and `make handoff` built the views and read them back. Later commits change only records and notes.
 
