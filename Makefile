@@ -598,10 +598,16 @@ pin-table: route
 
 # A release run applies sign-off's release bars and compares its figures with runs/signoff.csv, which
 # only a run of its own may write: make signoff SIGNOFF_FLAGS=--release.
+# Release 1.0 and ECO 1 are built, signed off and checked one after the other, and the target fails if
+# either fails anywhere.
 SIGNOFF_FLAGS ?= --record
-signoff: gds feed-points
-	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) checks check-lane-skew check-clock-tree handoff
+signoff: gds feed-points eco-gds
+	status=0; \
+	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/vaduz_hist_eco1.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks check-lane-skew check-clock-tree handoff || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
 
 # TESTBENCH IN THE SIMULATOR
 # All twelve runs of the top-level testbench, each passing only on its closing BENCH PASS line.
@@ -744,3 +750,22 @@ $(ECO_GDS_STAMP): $(ECO_ROUTE_STAMP)
 	FLOW_DIR=$(ECO_FLOW_DIR) $(PYTHON_EXE) flow/gds.py > $(ECO_FLOW_DIR)/13_gds.log 2>&1 || (tail -20 $(ECO_FLOW_DIR)/13_gds.log; exit 1)
 	tail -n 1 $(ECO_FLOW_DIR)/13_gds.log
 	touch $@
+
+# ECO 1 CHECKS
+# The project's own checks and the hand-off on the ECO's layout and patched RTL, with the sign-off run's
+# parasitics of the ECO. The ECO's abstract must keep release 1.0's outline and pins.
+ECO_CHECK_OUT := $(CHECK_DIR)/eco
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_CHECK_VARIABLES := FLOW_DIR=$(ECO_FLOW_DIR) CHECK_RTL=$(ECO_SRC)/rtl CHECK_OUT=$(ECO_CHECK_OUT) \
+    PLACED_DEF=$(ECO_FLOW_DIR)/9_final.def PLACED_NETLIST=$(ECO_FLOW_DIR)/9_final.v HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+    CLOCK_TREE_OUT=$(ECO_CHECK_OUT)/clock_tree SIGNOFF_PARASITICS=build/signoff/vaduz_hist_eco1/parasitics
+
+.PHONY: eco-checks eco-abstract
+eco-checks:
+	status=0; \
+	$(MAKE) --no-print-directory checks check-lane-skew check-clock-tree handoff $(ECO_CHECK_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory eco-abstract || status=1; \
+	exit $$status
+
+eco-abstract:
+	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/vaduz_hist.lef $(ECO_HANDOFF_DIR)/vaduz_hist.lef
