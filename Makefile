@@ -760,12 +760,37 @@ ECO_CHECK_VARIABLES := FLOW_DIR=$(ECO_FLOW_DIR) CHECK_RTL=$(ECO_SRC)/rtl CHECK_O
     PLACED_DEF=$(ECO_FLOW_DIR)/9_final.def PLACED_NETLIST=$(ECO_FLOW_DIR)/9_final.v HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
     CLOCK_TREE_OUT=$(ECO_CHECK_OUT)/clock_tree SIGNOFF_PARASITICS=build/signoff/vaduz_hist_eco1/parasitics
 
-.PHONY: eco-checks eco-abstract
+.PHONY: eco-checks eco-abstract eco-faults eco-plan-faults
 eco-checks:
 	status=0; \
 	$(MAKE) --no-print-directory checks check-lane-skew check-clock-tree handoff $(ECO_CHECK_VARIABLES) || status=1; \
 	$(MAKE) --no-print-directory eco-abstract || status=1; \
+	$(MAKE) --no-print-directory eco-faults || status=1; \
 	exit $$status
 
 eco-abstract:
 	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/vaduz_hist.lef $(ECO_HANDOFF_DIR)/vaduz_hist.lef
+
+# ECO 1 FAULTS
+# The plan must refuse a patched netlist whose output logic changed, and the abstract comparison an ECO
+# abstract with a moved pin.
+ECO_FAULT_DIR := $(ECO_CHECK_OUT)/faults
+expect_eco_failure = if $(2) > $(ECO_FAULT_DIR)/$(1).log 2>&1; then \
+        tail -n 5 $(ECO_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) passed"; exit 1; \
+    elif ! grep -qF -- '$(3)' $(ECO_FAULT_DIR)/$(1).log; then \
+        tail -n 5 $(ECO_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) failed, but not for '$(3)'"; exit 1; \
+    else grep -F -- '$(3)' $(ECO_FAULT_DIR)/$(1).log | head -n 1; echo "fault seen: $(1)"; fi
+
+eco-plan-faults: $(ECO_SYNTH_STAMP) $(SYNTH_STAMP)
+	rm -rf $(ECO_FAULT_DIR)/plan
+	mkdir -p $(ECO_FAULT_DIR)/plan
+	python3 tests/faults/eco_plan_output.py $(ECO_NETLIST) $(ECO_FAULT_DIR)/plan/output_changed.v
+	$(call expect_eco_failure,output_changed,python3 scripts/eco_plan.py --release $(NETLIST) \
+	    --patched $(ECO_FAULT_DIR)/plan/output_changed.v --liberty $(ECO_LIBERTY) --plan $(ECO_FAULT_DIR)/plan/plan.tcl \
+	    --report $(ECO_FAULT_DIR)/plan/plan.rpt,FAIL output readout_busy changes)
+
+eco-faults: eco-plan-faults
+	rm -rf $(ECO_FAULT_DIR)/lef_pin_moved
+	python3 -B tests/faults/lef_pin_moved.py $(ECO_HANDOFF_DIR) $(ECO_FAULT_DIR)/lef_pin_moved
+	$(call expect_eco_failure,abstract_pin_moved,python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/vaduz_hist.lef \
+	    $(ECO_FAULT_DIR)/lef_pin_moved/vaduz_hist.lef,pin lane_b_data[3]: shapes differ)

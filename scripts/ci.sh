@@ -27,6 +27,11 @@ step() {
 # FUNCTION
 step function signoff run signoff/vaduz_hist.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
 
+# ECO 1: PATCHED SOURCES, FUNCTION AND PLAN
+step eco-sources make eco-sources
+step eco-function signoff run signoff/vaduz_hist_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function -j 8
+step eco-plan make eco-plan eco-plan-faults
+
 # FLOW THROUGH PLACEMENT
 step place make place
 step check-place make check-place

@@ -246,15 +246,20 @@ def main():
     changed = sorted(point for point in new_points if point in old_points and new_points[point] != old_points[point])
     added = sorted(point for point in new_points if point not in old_points)
 
-    new_registers = sorted({point.split("/")[0] for point in added})
-    changed_registers = sorted({point.split("/")[0] for point in changed})
+    new_registers = sorted({point.split("/")[0] for point in added if not point.startswith("port:")})
+    changed_registers = sorted({point.split("/")[0] for point in changed if not point.startswith("port:")})
     for point in changed + added:
-        instance, pin = point.rsplit("/", 1) if "/" in point else (point, "")
-        if point.startswith("port:") or patched.instances[instance][0] not in cells:
+        if point.startswith("port:"):
+            report.append(f"FAIL output {point[5:]} changes, and only register inputs are patched")
+            continue
+        instance, pin = point.rsplit("/", 1)
+        if patched.instances[instance][0] not in cells:
             report.append(f"FAIL {point} changes, and only register inputs are patched")
         elif SEQUENTIAL.match(patched.instances[instance][0]) and not re.match(r"sg13g2_dfrbpq?_", patched.instances[instance][0]):
             report.append(f"FAIL {point} is on a {patched.instances[instance][0]}, which the plan does not patch")
     for point in changed:
+        if point.startswith("port:"):
+            continue
         pin = point.rsplit("/", 1)[1]
         if pin not in DATA_PINS:
             report.append(f"FAIL {point} of an existing register changes, and only data pins are patched")
