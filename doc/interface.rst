@@ -403,7 +403,7 @@ A reset ends at the second rising edge of its domain's clock that samples the pi
      - Alone in mid-traffic
      - First access after it ends
    * - core
-     - ``m_axis_tvalid`` falls at once and a readout in progress is cut short, so the DSP must drop a frame that ends without pixel ``PIXELS``-1's last beat. ``readout_busy`` is high. Words at both lanes are lost without being counted, and words already in the FIFOs are flushed. The ring goes on, and the core fields of the status may show the last snapshot or the reset values.
+     - ``m_axis_tvalid`` falls at once and a readout in progress is cut short, so the DSP must drop a frame that ends without pixel ``PIXELS``-1's last beat. ``readout_busy`` is high. Words at both lanes are lost without being counted, and words already in the FIFOs are flushed. The ring goes on, and the core fields of the status may show the last snapshot or their reset values. The reset values are zero for every core field, ``readout_busy`` included, and a capture can show them until the first snapshot after the release arrives, within 8 ring cycles.
      - A lane word captured at the third lane clock edge after the core edge at which ``readout_busy`` falls is accepted. Earlier words may be lost without being counted. Enabled lanes are in RESYNC, so the first readout carries the frame in progress with every bin zero, no windows and ``frame_seq`` 0.
    * - lane A or B
      - The lane's counters, link flags and FIFO write side clear, and its words are ignored. The core treats the lane as OFF within three core cycles and never pops the words left in its FIFO. Events already popped are binned. The frame closes when the other lane closes, without waiting for this one. When this lane is the only one enabled, the frame stays open until the lane closes on a marker after the reset.

@@ -66,7 +66,7 @@
  );
  
    // Must equal the stream stage's buffer depth.
-@@ -299,6 +301,40 @@
+@@ -299,6 +301,42 @@
      end
    end
  
@@ -103,6 +103,8 @@
 +      end
 +    end
 +  end
++
++  field_with_frame_seq : assert property (@(posedge clk) disable iff (!rst_n) saturated_pixels != $past(saturated_pixels) |-> frame_seq != $past(frame_seq));
 +
    // PEAK FINDER: ENTRY OF THE PIXEL IN FLIGHT
    // Each copy is taken as the descriptor passes, one stage behind the last.
