@@ -601,7 +601,7 @@ pin-table: route
 # Release 1.0 and ECO 1 are built, signed off and checked one after the other, and the target fails if
 # either fails anywhere.
 SIGNOFF_FLAGS ?= --record
-signoff: gds feed-points eco-gds
+signoff: gds feed-points eco-route eco-gds
 	status=0; \
 	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/vaduz_hist_eco1.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -680,7 +680,7 @@ ECO_EDIT_KEY := $(call key,$(ECO_PLAN_KEY)$(ROUTE_KEY),flow/libraries.tcl flow/e
 ECO_REPAIR_KEY := $(call key,$(ECO_EDIT_KEY)$(ROUTE_REPORT_KEY)$(ECO_HOLD_MARGIN),flow/corners.tcl flow/eco_repair.tcl $(SDC_FILES) $(ROUTE_HOOK))
 ECO_ROUTE_KEY := $(call key,$(ECO_REPAIR_KEY),flow/eco_route.tcl flow/route_layers.tcl $(ROUTE_HOOK))
 ECO_ROUTE_REPORT_KEY := $(call key,$(ECO_ROUTE_KEY),flow/report_slack.tcl flow/report_clocks.tcl flow/report_summary.tcl flow/picture.tcl)
-ECO_GDS_KEY := $(call key,$(ECO_ROUTE_KEY),flow/gds.py)
+ECO_GDS_KEY := $(call key,$(ECO_ROUTE_KEY),flow/gds.py flow/eco_picture.py)
 ECO_PLAN_STAMP := $(STAMP_DIR)/eco_plan.$(ECO_PLAN_KEY)
 ECO_EDIT_STAMP := $(STAMP_DIR)/eco_edit.$(ECO_EDIT_KEY)
 ECO_REPAIR_STAMP := $(STAMP_DIR)/eco_repair.$(ECO_REPAIR_KEY)
@@ -745,10 +745,13 @@ $(ECO_ROUTE_REPORT_STAMP): $(ECO_ROUTE_STAMP)
 	head -n 2 $(ECO_FLOW_DIR)/reports/route_slack_*.rpt
 	touch $@
 
+# The picture marks every cell that the ECO added on the merged layout.
 $(ECO_GDS_STAMP): $(ECO_ROUTE_STAMP)
 	rm -f $(STAMP_DIR)/eco_gds.*
 	FLOW_DIR=$(ECO_FLOW_DIR) $(PYTHON_EXE) flow/gds.py > $(ECO_FLOW_DIR)/13_gds.log 2>&1 || (tail -20 $(ECO_FLOW_DIR)/13_gds.log; exit 1)
 	tail -n 1 $(ECO_FLOW_DIR)/13_gds.log
+	FLOW_DIR=$(ECO_FLOW_DIR) PICTURE=$(ECO_FLOW_DIR)/eco_cells.png QT_QPA_PLATFORM=offscreen \
+	    $(PYTHON_EXE) flow/eco_picture.py > $(ECO_FLOW_DIR)/eco_picture.log 2>&1 || (tail -5 $(ECO_FLOW_DIR)/eco_picture.log; exit 1)
 	touch $@
 
 # ECO 1 CHECKS

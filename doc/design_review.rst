@@ -133,6 +133,41 @@ The last column names the bench run, the project's own script or the timing run 
 
 The forward and overflow runs also cover the same-word hazard of the update pipeline and the FIFO limits, which no row raised.
 
+ECO 1 review
+============
+
+The plan's section on ECO 1, the saturated pixel count of release 1.1, was reviewed against the requirements and the released project before the change was made. A ring capture in the cycle in which a readout ends, a core reset during a readout, a ring reset alone, the last pixel's last word, descriptors, and 65,535 in a fine slot against a coarse bin were worked through without a fault. Rows E1 to E4 are the faults that the review found in the ECO method. Each is covered by the ECO's sign-off configuration or an own check on the ECO's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A new flop hung on its nearest clock leaf, which already drives eight flops, makes nine against the library's fanout limit of eight, and a reset net split by fanout repair gains a pin the same way. The electrical check fails, and a new leaf buffer trips the frozen clock tree check.
+     - medium
+     - A new sink goes on the nearest leaf with room within 40 um, else on a new leaf buffer hung on a parent net with room. A full reset or scan enable leaf gets a buffer in front of its sink nearest the new flop. Clock leaves are never split. New clock sinks and leaf buffers are listed under the frozen check's exceptions, and every buffer counts toward the 400 cells.
+     - ECO sign-off: electrical, frozen (clock_tree), clocks; the clock tree check on the ECO layout
+   * - E2
+     - The new snapshot and ring-side copy flops sit beside the status handshake's synchronizers. Spliced into a chain right after a first stage, they give that stage's output a second load, and the crossings check fails.
+     - medium
+     - The ECO never splices a new flop after a synchronizer's first stage, as the release's stitching rule does.
+     - ECO sign-off: crossings; scan shift through every chain on the ECO layout
+   * - E3
+     - Splicing a new flop between chain flops N and N+1 leaves the hold buffers of the old hop driving nothing. The sweep then removes them, and the new hop to N+1 has no hold margin, while shift hold at the fast corner was only +0.065 ns.
+     - medium
+     - The old hop's net and its hold buffers move to the new flop's scan input, and the new flop's output takes the old successor. Hold is then repaired in both modes at the fast corner with the start cells locked.
+     - ECO sign-off: slack in both modes at the fast corner
+   * - E4
+     - All 22 new core flops in one chain of 778 make 800 or more, past the plan's 800 flops per core chain, and change the longest chain that the SoC loads.
+     - low
+     - The new core flops are spread over the two core chains nearest them, at most half of them in each. The integration notes give the new chain lengths.
+     - scan shift through every chain; the floorplan and scan rules check on the ECO layout
+
 Status
 ======
 
