@@ -35,6 +35,11 @@ proc eco_name {name} {
     return "eco1_[string trim $name _]"
 }
 
+# The database keeps bus brackets in flat names escaped, as the release's registers have them.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
 proc is_buffer {inst} {
     return [string match sg13g2_buf_* [[$inst getMaster] getName]]
 }
@@ -62,15 +67,15 @@ set new_registers {}
 foreach entry $eco_registers {
     lassign $entry name kind master data trees
     if {$kind eq "new"} {
-        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-        set q_net [odb::dbNet_create $block [regsub {\$.*$} $name ""]]
+        set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
+        set q_net [odb::dbNet_create $block [db_name [regsub {\$.*$} $name ""]]]
         [$inst findITerm Q] connect $q_net
         lappend new_registers $inst
-        note added_register $name $master
+        note added_register [$inst getName] $master
     } else {
-        set inst [$block findInst $name]
+        set inst [$block findInst [db_name $name]]
         if {$inst eq "NULL"} { error "register $name of the plan is not in the release" }
-        note changed_register $name $master
+        note changed_register [$inst getName] $master
     }
 }
 
@@ -87,7 +92,7 @@ proc plan_net {reference} {
             return $net
         }
         reg {
-            set inst [$block findInst [regsub {/Q$} $name ""]]
+            set inst [$block findInst [db_name [regsub {/Q$} $name ""]]]
             if {$inst eq "NULL"} { error "no register for $reference" }
             set net [[$inst findITerm Q] getNet]
             if {$net eq "NULL"} { error "register output of $reference is open" }
@@ -124,7 +129,7 @@ note cone_cells [llength $new_cells]
 set orphans {}
 foreach entry $eco_registers {
     lassign $entry name kind master data trees
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     foreach pin $data {
         lassign $pin pin_name reference
         set iterm [$inst findITerm $pin_name]
@@ -277,7 +282,7 @@ proc new_leaf_buffer {master parent place pin_name} {
 
 proc attach {inst pin_name partner_name} {
     global block max_fanout leaf_reach
-    set partner [$block findInst $partner_name]
+    set partner [$block findInst [db_name $partner_name]]
     set root [tree_root [[$partner findITerm $pin_name] getNet]]
     set place [center $inst]
     set ranked {}
@@ -333,7 +338,7 @@ set scan_root [[$block findBTerm scan_en] getNet]
 foreach entry $eco_registers {
     lassign $entry name kind master data trees
     if {$kind ne "new"} continue
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     foreach tree $trees {
         lassign $tree pin_name partner
         attach $inst $pin_name $partner

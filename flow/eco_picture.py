@@ -14,7 +14,7 @@ for record in ("eco_edit.tsv", "eco_repair.tsv"):
     for line in (flow_dir / record).read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "added_cell":
-            added.add(fields[1])
+            added.add(fields[1].replace("\\", ""))
 
 # PLACES FROM THE ROUTED DEF
 text = (flow_dir / "9_final.def").read_text()
