@@ -6,6 +6,45 @@ Vaduz-HIST is delivered as one hard block, ``vaduz_hist``, for IHP SG13G2. It si
 
 Every measured figure names the run that produced it. ``release`` is the whole sign-off run with the release bars on a clean checkout of the release commit 69000ad, which gave SIGNOFF PASS. Its layout is the same as that of the earlier whole runs ``full3`` and ``clean1``, because no input of the layout has changed since commit d326708. "release layout" marks a figure that the project's own checks or the route stage's reports took from that same routed layout. The run record *Release 1.0* holds the report lines.
 
+Release 1.1
+===========
+
+Release 1.1 adds ``saturated_pixels`` to status bits 199:193 as a functional ECO on release 1.0's routed block. For the SoC it changes the following, and nothing else:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - status bits 199:193
+     - zero
+     - ``saturated_pixels`` (*Vaduz-HIST interface*, section Register ring)
+   * - outline, pins, pin order, LEF
+     - 2,479.68 x 1,549.80 um, 116 pins
+     - equal to release 1.0 (``make eco-abstract``)
+   * - scan chains 4 and 5 (``core_clk``)
+     - 778 flops each
+     - 789 flops each, the longest chains, so a load takes 789 cycles (31.6 us)
+   * - scan chain 9 (``ring_clk``)
+     - 408 flops
+     - 415 flops
+   * - core clock insertion at slow
+     - 2.161 ns, skew 0.331 ns, SRAM lead 0.250 ns
+     - 2.161 ns, skew 0.331 ns, SRAM lead 0.251 ns
+   * - stream port budget slack at slow
+     - outputs +2.862 ns, ``m_axis_tready`` +1.089 ns
+     - outputs +2.855 ns, ``m_axis_tready`` +1.088 ns
+   * - ring ports, hold at fast
+     - +0.184 ns
+     - +0.196 ns
+   * - power on the workload, static IR drop
+     - 31.6 mW, 0.16%
+     - 31.8 mW, 0.16%
+
+The lane window and the lane skew are those of release 1.0, because the lane front ends and the lane clock trees were not touched. The mean clock arrivals that the SoC balances against moved by at most 2.4 ps (``ring_clk`` at the slow corner, 0.819 ns against 0.817 ns), and by 1.3 ps on ``core_clk``. Release 1.1's views come from ``make eco-checks``, which writes them to build/eco/handoff and reads them back as for release 1.0. The figures above are from the run ``eco1`` and its own checks (runs/10_eco1.rst).
+
 Hand-off views
 ==============
 
@@ -266,7 +305,7 @@ Configuration and link test
 Scan
 ====
 
-Every flop is a scan flop. The chains follow the clock domains without lockup latches, so each chain's ``scan_in`` and ``scan_out`` are timed against its own clock. Chain lengths are from the release layout.
+Every flop is a scan flop. The chains follow the clock domains without lockup latches, so each chain's ``scan_in`` and ``scan_out`` are timed against its own clock. Chain lengths are from the release 1.0 layout. Release 1.1 has 789 flops on chains 4 and 5 and 415 on chain 9 (see Release 1.1).
 
 .. list-table::
    :header-rows: 1

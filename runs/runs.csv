@@ -18,3 +18,6 @@ stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 9_final,524ca68 with trial,0.954,0.000,0.063,0,0,662713,"gated leaves of two levels (buf_8 beside each gate, buf_4 leaves); sign-off slack, electrical, clocks and power pass; clock power 8.736 against 8.619 mW and clock pin slew 81.5 against 52.4 ps, so not adopted; 29,714 cells"
 9_final,8eaee36,0.919,0.000,0.057,0,0,685413,"release candidate: whole sign-off run with the release bars and the lock compared, SIGNOFF PASS; own checks pass; the hand-off timing read-back failed to hide a build folder inside a clean checkout, fixed in 1e98737"
 9_final,69000ad,0.919,0.000,0.057,0,0,685413,"release 1.0 (commit 69000ad): whole sign-off run with the release bars on a clean checkout, SIGNOFF PASS; own checks, hand-off views and read-backs pass; lane spread 0.061 ns worst"
+9_final,88fdc72,0.919,0.000,0.057,0,0,685413,"whole run clean4 of release 1.0 from a clean checkout with --record, main and extra DRC rules: SIGNOFF PASS, 29 passed, same figures as the release"
+eco1,88fdc72,0.919,0.000,0.057,0,0,688362,"first whole ECO 1 run: parasitics, power and IR failed, because the new registers had unescaped bus brackets and extraction lost them; frozen, electrical, slack, clocks, DRC and LVS passed"
+eco1,7e79885,0.919,0.000,0.057,0,0,688362,"whole ECO 1 run eco1 with --record: SIGNOFF PASS, 30 passed, 161 cells added, 14 removed, none moved, 308 nets rerouted; 31.81 mW, IR 0.162%; own checks and release 1.1 views pass"

@@ -16,3 +16,20 @@ vaduz_hist,setup_slack_ns,0.919153
 vaduz_hist,synth_cells,23745
 vaduz_hist,timed_endpoints,41534
 vaduz_hist,wire_length_um,2.14371e+06
+vaduz_hist_eco1,bench_lane_rate_pct,100
+vaduz_hist_eco1,bench_pixels,64
+vaduz_hist_eco1,bench_readout_cycles,4182
+vaduz_hist_eco1,cell_area_um2,688362
+vaduz_hist_eco1,core_area_um2,3.63706e+06
+vaduz_hist_eco1,die_area_um2,3.84301e+06
+vaduz_hist_eco1,excepted_endpoints,14834
+vaduz_hist_eco1,exceptions,10
+vaduz_hist_eco1,hold_slack_ns,0.057271
+vaduz_hist_eco1,max_delays_ns,8
+vaduz_hist_eco1,period_ns,8.333
+vaduz_hist_eco1,power_mw,31.8108
+vaduz_hist_eco1,readout_cycles_per_pixel,65.3438
+vaduz_hist_eco1,setup_slack_ns,0.919359
+vaduz_hist_eco1,synth_cells,23854
+vaduz_hist_eco1,timed_endpoints,41708
+vaduz_hist_eco1,wire_length_um,2.15997e+06
