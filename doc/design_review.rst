@@ -136,7 +136,7 @@ The forward and overflow runs also cover the same-word hazard of the update pipe
 ECO 1 review
 ============
 
-The plan's section on ECO 1, the saturated pixel count of release 1.1, was reviewed against the requirements and the released project before the change was made. A ring capture in the cycle in which a readout ends, a core reset during a readout, a ring reset alone, the last pixel's last word, descriptors, and 65,535 in a fine slot against a coarse bin were worked through without a fault. Rows E1 to E4 are the faults that the review found in the ECO method. Each is covered by the ECO's sign-off configuration or an own check on the ECO's layout.
+The plan's section on ECO 1, the saturated pixel count of release 1.1, was reviewed against the requirements and the released project before the change was made. A ring capture in the cycle in which a readout ends, a core reset during a readout, a ring reset alone, the last pixel's last word, descriptors, and 65,535 in a fine slot against a coarse bin were worked through without a fault. Rows E1 to E4 are the faults that the review found in the ECO method. Each is covered by the ECO's sign-off configuration or an own check on the ECO's layout, and every check named in the last column passed in the whole run ``eco1`` and the own checks on its build (run record *ECO 1: saturated pixel count*).
 
 .. list-table::
    :header-rows: 1

@@ -461,7 +461,7 @@ The top-level testbench drives only the ports. Its twelve runs read the cases wr
 
 The lanes run ends with a directed step that the generator does not write. After a core reset, lane B is reset while the first frame streams out, so it resynchronizes during the readout. The bench holds the frame's last beat and releases it so that the readout ends in the cycle in which lane B's closing marker is at the head of its FIFO, and it checks that ``readout_busy`` falls at the next edge. A marker popped in READOUT, its last cycle included, closes the lane for the frame being read out, so lane B joins the next frame when the readout ends. The bench checks that the next frame holds every event of both lanes and that the status then shows no framing error, no short frame and no drop on lane B. This timing is the only way into the branch of frame control that opens a resynchronizing lane directly. With the step, sign-off's coverage check on the bench reaches all 935 lines and 372 branches of the RTL, against 933 and 371 without it.
 
-Release 1.1's bench and model come as a patch in eco/, with the RTL's. Every run that reads the ring counts the saturated pixels of each frame from the beats it checks, and each capture must show ``frame_seq`` and ``saturated_pixels`` as one pair that the core held in the last 8 ring cycles: the count of the frame before ``frame_seq``, or 0 after a core reset. The forward run saturates a coarse bin of pixel 5 while pixel 38 stops at 65,534, then a fine slot of pixel 5 and slot 127 of pixel 63, the frame's last word, then nothing, with ring reads during each next readout. The resets_core run cuts a readout short with a core reset and reads 0 at the first capture after the clear sweep. Because a status snapshot is taken only about every 14 core cycles, the ports show a field that loads one cycle late only by chance. An assertion in the readout therefore requires ``frame_seq`` to step on every edge on which the field changes, and it fails the forward and resets_core runs for that fault.
+Release 1.1's bench and model come as a patch in eco/, with the RTL's. Every run that reads the ring counts the saturated pixels of each frame from the beats it checks, and each capture must show ``frame_seq`` and ``saturated_pixels`` as one pair that the core held in the last 8 ring cycles: the count of the frame before ``frame_seq``, or 0 after a core reset. The forward run saturates a coarse bin of pixel 5 while pixel 38 stops at 65,534, then a fine slot of pixel 5 and slot 127 of pixel 63, the frame's last word, then nothing, with ring reads during each next readout. The resets_core run cuts a readout short with a core reset and reads 0 at the first capture after the clear sweep. Because a status snapshot is taken only about every 14 core cycles, the ports show a field that loads one cycle late only by chance. An assertion in the readout therefore requires ``frame_seq`` to step on every edge on which the field changes, and it fails the forward and resets_core runs for that fault. In the whole run ``eco1`` sign-off's coverage check on the patched RTL reached all 952 lines and 382 branches, and its mutant check caught 28 of 30 mutants and 19 of 20 in control logic.
 
 Mutant survivors
 ----------------
