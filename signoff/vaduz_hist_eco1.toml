@@ -67,6 +67,8 @@ modes = ["func"]
 reason = "reset pins, asserted asynchronously and released through each domain's reset synchronizer"
 
 # ECO
+# The start is the release's routed database as its DEF, because sign-off's reader does not take the
+# layout tool's newer database schema.
 [frozen]
 start = "build/flow/9_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
