@@ -43,7 +43,7 @@ Release 1.1 adds ``saturated_pixels`` to status bits 199:193 as a functional ECO
      - 31.6 mW, 0.16%
      - 31.8 mW, 0.16%
 
-The lane window and the lane skew are those of release 1.0, because the lane front ends and the lane clock trees were not touched. The mean clock arrivals that the SoC balances against moved by at most 2.4 ps (``ring_clk`` at the slow corner, 0.819 ns against 0.817 ns), and by 1.3 ps on ``core_clk``. Release 1.1's views come from ``make eco-checks``, which writes them to build/eco/handoff and reads them back as for release 1.0. The figures above are from the run ``eco1`` and its own checks (runs/10_eco1.rst).
+The lane window and the lane skew are those of release 1.0, because the lane front ends and the lane clock trees were not touched. The mean clock arrivals that the SoC balances against moved by at most 2.4 ps (``ring_clk`` at the slow corner, 0.819 ns against 0.817 ns), and by 1.3 ps on ``core_clk``. Release 1.1's views come from ``make eco-checks``, which writes them to build/eco/handoff and reads them back as for release 1.0. The figures above are from the release run ``release11`` on commit 8f7c0b2 and its own checks, which equal those of the earlier run ``eco1`` (run record *ECO 1: saturated pixel count*).
 
 Hand-off views
 ==============

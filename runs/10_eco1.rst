@@ -126,6 +126,24 @@ passed every own check on the ECO's layout and patched RTL, built release 1.1's 
     PASS readback: the model within 0.015 ns and the hand-off SDC within 0.001 ns of the netlist at slow, typ, fast
     PASS abstract against the release: outline 2479.68 x 1549.80 um and 116 pins equal
 
+Release run on commit 8f7c0b2
+-----------------------------
+
+Commit 8f7c0b2, release 1.1, holds the record above, and a clean checkout of it beside the lock ran
+``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (run ``release11``, 44 minutes). Both
+configurations passed with the release bars, and their figures equal the record::
+
+    SIGNOFF PASS vaduz_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 320 s
+    PASS  drc          3 of 3 items passed, 1009 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vaduz_hist_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check, both hand-offs with their read-backs, the abstract comparison and the ECO faults passed
+on the same build, with the figures given below. With the release bars sign-off runs DRC without the
+kit's extra rules at this size; they passed on the same ECO geometry in ``eco1``.
+
 Before and after
 ----------------
 

@@ -21,3 +21,4 @@ stage,commit,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 9_final,88fdc72,0.919,0.000,0.057,0,0,685413,"whole run clean4 of release 1.0 from a clean checkout with --record, main and extra DRC rules: SIGNOFF PASS, 29 passed, same figures as the release"
 eco1,88fdc72,0.919,0.000,0.057,0,0,688362,"first whole ECO 1 run: parasitics, power and IR failed, because the new registers had unescaped bus brackets and extraction lost them; frozen, electrical, slack, clocks, DRC and LVS passed"
 eco1,7e79885,0.919,0.000,0.057,0,0,688362,"whole ECO 1 run eco1 with --record: SIGNOFF PASS, 30 passed, 161 cells added, 14 removed, none moved, 308 nets rerouted; 31.81 mW, IR 0.162%; own checks and release 1.1 views pass"
+release11,8f7c0b2,0.919,0.000,0.057,0,0,688362,"release 1.1: make signoff with the release bars on a clean checkout beside the lock; SIGNOFF PASS for vaduz_hist (30 passed) and vaduz_hist_eco1 (31 passed, record included); own checks, both hand-offs and read-backs pass"

@@ -23,7 +23,7 @@ beside the status crossing.
 | release | commit | what it holds | signed off by |
 |---|---|---|---|
 | 1.0 | 69000ad | the block as specified | run `release`: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, SIGNOFF PASS |
-| 1.1 | candidate | ECO 1: `saturated_pixels` in status bits 199:193, as a functional ECO on release 1.0's routed database | runs `clean4` and `eco1` (commit 7e79885, `--record`): SIGNOFF PASS for `vaduz_hist` and `vaduz_hist_eco1`; the release run with the release bars is to follow |
+| 1.1 | 8f7c0b2 | ECO 1: `saturated_pixels` in status bits 199:193, as a functional ECO on release 1.0's routed database | run `release11`: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, SIGNOFF PASS for `vaduz_hist` (30 passed) and `vaduz_hist_eco1` (31 passed) |
 
 Release 1.0's RTL, testbench, cases and constraints are locked, and `make` still builds its layout
 unchanged. Release 1.1 is built from the same checkout: the patches in eco/ make its sources under
@@ -33,8 +33,10 @@ after a release change only records and notes.
 ## Targets and results
 
 Release 1.0's figures come from the run `release` on commit 69000ad (runs/09_release.rst), and release
-1.1's from the whole run `eco1` on a clean checkout of commit 7e79885 (runs/10_eco1.rst), each with its
-own checks and hand-off read-backs. runs/07_timing_by_mode.rst has release 1.0's timing by mode, corner and path
+1.1's from the run `release11` on commit 8f7c0b2 (runs/10_eco1.rst), each with its own checks and
+hand-off read-backs. `release11` gave release 1.0's figures again, and release 1.1's equal those of the
+earlier whole run `eco1` (commit 7e79885), which wrote them to runs/signoff.csv and also ran the kit's
+extra DRC rules on the ECO layout. runs/07_timing_by_mode.rst has release 1.0's timing by mode, corner and path
 group.
 
 | target | specification | release 1.0 | release 1.1 | source |
@@ -68,8 +70,9 @@ Closed for both releases:
   model, bench and RTL changes are patches in eco/. Coverage reaches every line and branch of each.
 - Constraints for both modes, synthesis, floorplan, scan, power grid, placement, clock trees, routing and
   GDS; for release 1.1 the ECO plan, edit, repair and route stages.
-- Sign-off: SIGNOFF PASS for `vaduz_hist` (run `release`, release bars) and `vaduz_hist_eco1` (run `eco1`,
-  30 passed); runs/signoff.csv holds both configurations' figures.
+- Sign-off: SIGNOFF PASS with the release bars for `vaduz_hist` (runs `release` and `release11`) and
+  `vaduz_hist_eco1` (run `release11`, 31 passed, lock and record included); runs/signoff.csv holds both
+  configurations' figures.
 - Own checks on both routed designs: lane skew, clock tree, utilization, floorplan and scan rules, scan
   shift through all ten chains, latency, four-state reset, lane crossing race; timing by mode and corner.
 - Hand-off views of both releases (`make handoff`, and the same on the ECO layout), each read back.
