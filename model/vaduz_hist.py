@@ -193,6 +193,7 @@ class Model:
         self.frame = RUN
         self.deadline = None
         self.frame_seq = 0
+        self.saturated = (0, 0)
         self.short_frames = Count()
         for lane in self.lanes:
             lane.framing = Count()
@@ -384,10 +385,12 @@ class Model:
                 raise ModelError(f"pixel {p}: an uncertain bin reaches a window threshold")
             self.table[p] = after
         self.frames.append(pixels)
+        counted = (sum(BIN_MAX in bins for bins in self.lo), sum(BIN_MAX in bins for bins in self.hi))
         self.lo = [[0] * SLOTS for _ in range(PIXELS)]
         self.hi = [[0] * SLOTS for _ in range(PIXELS)]
         if abort:
             return
+        self.saturated = counted
         self.active = self.copy
         for lane in self.lanes:
             if lane.state == CLOSED:
@@ -431,7 +434,7 @@ class Model:
                 ("short_frames", 180, 8, self.short_frames.lo, self.short_frames.hi),
                 ("frame_seq", 188, 4, self.frame_seq, self.frame_seq),
                 ("readout_busy", 192, 1, 0, 0),
-                ("zero", 193, 7, 0, 0)]
+                ("saturated_pixels", 193, 7, *self.saturated)]
         return out
 
 

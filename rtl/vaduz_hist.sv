@@ -408,6 +408,7 @@ module vaduz_hist #(
   logic        beat_last;
   logic        beat_user;
   logic        credit_return;
+  logic [6:0]  saturated_pixels;
 
   vh_readout #(
     .PIXELS (PIXELS),
@@ -436,7 +437,8 @@ module vaduz_hist #(
     .beat_data            (beat_data),
     .beat_last            (beat_last),
     .beat_user            (beat_user),
-    .credit_return        (credit_return)
+    .credit_return        (credit_return),
+    .saturated_pixels     (saturated_pixels)
   );
 
   vh_stream_out u_stream_out (
@@ -457,14 +459,14 @@ module vaduz_hist #(
   // STATUS TO THE RING
   logic [45:0] lane_a_status;
   logic [45:0] lane_b_status;
-  logic [28:0] core_status;
+  logic [35:0] core_status;
   logic [45:0] lane_a_status_ring;
   logic [45:0] lane_b_status_ring;
-  logic [28:0] core_status_ring;
+  logic [35:0] core_status_ring;
 
   assign lane_a_status = {lane_a_link_locked, lane_a_link_flags, lane_a_overflow_drops, lane_a_format_errors, lane_a_parity_errors};
   assign lane_b_status = {lane_b_link_locked, lane_b_link_flags, lane_b_overflow_drops, lane_b_format_errors, lane_b_parity_errors};
-  assign core_status   = {readout_busy, frame_seq, short_frames, framing_errors[1], framing_errors[0]};
+  assign core_status   = {saturated_pixels, readout_busy, frame_seq, short_frames, framing_errors[1], framing_errors[0]};
 
   vh_cdc_status #(
     .WIDTH (46)
@@ -489,7 +491,7 @@ module vaduz_hist #(
   );
 
   vh_cdc_status #(
-    .WIDTH (29)
+    .WIDTH (36)
   ) u_core_status (
     .src_clk   (core_clk),
     .src_rst_n (core_rst_sync_n),
@@ -499,6 +501,6 @@ module vaduz_hist #(
     .dst_data  (core_status_ring)
   );
 
-  assign ring_status = {7'd0, core_status_ring, lane_b_status_ring, lane_a_status_ring};
+  assign ring_status = {core_status_ring, lane_b_status_ring, lane_a_status_ring};
 
 endmodule

@@ -29,7 +29,9 @@ module vh_readout #(
   output logic [31:0]      beat_data,
   output logic             beat_last,
   output logic             beat_user,
-  input  logic             credit_return      // one credit per beat that left the stream stage
+  input  logic             credit_return,     // one credit per beat that left the stream stage
+  // status
+  output logic [PIX_W:0]   saturated_pixels   // pixels of the last frame read out with a slot at 65,535
 );
 
   // Must equal the stream stage's buffer depth.
@@ -298,6 +300,42 @@ module vh_readout #(
       beat_descriptor <= spine_descriptor;
     end
   end
+
+  // SATURATED PIXELS
+  // Each word is compared as it leaves the gather, descriptors excluded. A pixel counts once at its last word
+  // if any of its 128 slots, fine or coarse, reads 65,535. The count starts at each readout and loads the
+  // field with readout_done, on the edge on which frame control steps frame_seq, so that one status
+  // snapshot never holds a new frame_seq with the old count.
+  logic           word_saturated;
+  logic           pixel_saturated;
+  logic [PIX_W:0] saturated_count;
+
+  assign word_saturated = beat_valid && !beat_descriptor && (&beat_data[15:0] || &beat_data[31:16]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_saturated  <= 1'b0;
+      saturated_count  <= '0;
+      saturated_pixels <= '0;
+    end else begin
+      if (readout_start) begin
+        pixel_saturated <= 1'b0;
+        saturated_count <= '0;
+      end else if (beat_valid && !beat_descriptor && beat_last) begin
+        pixel_saturated <= 1'b0;
+        if (pixel_saturated || word_saturated) begin
+          saturated_count <= saturated_count + 1'b1;
+        end
+      end else if (word_saturated) begin
+        pixel_saturated <= 1'b1;
+      end
+      if (readout_done) begin
+        saturated_pixels <= saturated_count;
+      end
+    end
+  end
+
+  field_with_frame_seq : assert property (@(posedge clk) disable iff (!rst_n) saturated_pixels != $past(saturated_pixels) |-> frame_seq != $past(frame_seq));
 
   // PEAK FINDER: ENTRY OF THE PIXEL IN FLIGHT
   // Each copy is taken as the descriptor passes, one stage behind the last.

@@ -15,6 +15,7 @@ module vaduz_hist_tb;
   localparam int EXPECT_DEPTH    = 32768;
   localparam int SCAN_CHAINS     = 10;
   localparam int BUSY_FALL_LIMIT = 12;  // core cycles from the last beat to readout_busy low
+  localparam int STATUS_AGE      = 8;   // ring cycles a captured status field may lag its source
 
   // PROGRAM OPCODES
   localparam logic [7:0] OP_HEADER      = 8'h01;
@@ -76,7 +77,9 @@ module vaduz_hist_tb;
     forever #(LANE_B_PERIOD / 2.0) lane_b_clk = ~lane_b_clk;
   end
 
-  initial forever #20.0 ring_clk = ~ring_clk;
+  localparam real RING_PERIOD = 40.0;
+
+  initial forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
 
   // DUT
   logic                   core_rst_n   = 1'b0;
@@ -240,6 +243,62 @@ module vaduz_hist_tb;
   longint busy_fall_cycle;
   logic   busy_before = 1'b0;
   bit     core_reset_seen = 1'b0;
+  bit     pixel_saturated = 1'b0;
+  int     frame_saturated = 0;
+
+  // CORE STATUS HISTORY
+  // Each entry is a pair of frame_seq and saturated_pixels that the core held, with the time span in which
+  // it held it. A readout end keeps the old pair valid until readout_busy must have fallen, so the exact
+  // edge is left to the design, while a capture that mixes two pairs never matches.
+  typedef struct {
+    int      seq;
+    int      count;
+    realtime held_from;
+    realtime held_until;  // negative while held
+  } core_status_t;
+
+  core_status_t status_history[$];
+  int           frames_since_reset = 0;
+  realtime      ring_zero_from = 0.0;
+  realtime      ring_zero_until = -1.0;
+
+  function automatic void status_push(input int count, input realtime old_until);
+    core_status_t entry;
+    if (status_history.size() != 0) begin
+      status_history[$].held_until = old_until;
+    end
+    while (status_history.size() != 0 && status_history[0].held_until >= 0.0
+           && status_history[0].held_until < $realtime - 10_000.0) begin
+      void'(status_history.pop_front());
+    end
+    entry.seq        = frames_since_reset % 16;
+    entry.count      = count;
+    entry.held_from  = $realtime;
+    entry.held_until = -1.0;
+    status_history.push_back(entry);
+  endfunction
+
+  function automatic void status_step(input int count);
+    frames_since_reset++;
+    status_push(count, $realtime + (BUSY_FALL_LIMIT + 1) * core_period);
+  endfunction
+
+  initial status_push(0, 0.0);
+
+  always @(negedge core_rst_n) begin
+    frames_since_reset = 0;
+    status_push(0, $realtime);
+  end
+
+  // a ring reset clears the snapshots, which read zero until the ring's own reset has ended
+  always @(negedge ring_rst_n) begin
+    ring_zero_from  = $realtime;
+    ring_zero_until = -1.0;
+  end
+
+  always @(posedge ring_rst_n) begin
+    ring_zero_until = $realtime + 2.0 * RING_PERIOD;
+  end
 
   function automatic bit half_in_range(input logic [15:0] value, input logic [15:0] low, input logic [15:0] high);
     return value >= low && value <= high;
@@ -253,6 +312,10 @@ module vaduz_hist_tb;
       logic [31:0] data;
 
       // a core reset cuts the frame in progress short
+      if (!core_rst_n) begin
+        pixel_saturated = 1'b0;
+        frame_saturated = 0;
+      end
       if (!core_rst_n && abort_request != abort_done) begin
         if (beat_index > abort_target) begin
           fail($sformatf("beat %0d passed the end %0d of the frame cut short", beat_index, abort_target));
@@ -326,11 +389,21 @@ module vaduz_hist_tb;
                          position == 0 ? "descriptor" : $sformatf("word %0d", position - 1),
                          data, expect_low[beat_index], expect_high[beat_index]));
         end
+        // saturated pixels, counted from the checked beats
         if (position != 0) begin
           lane_binned[pixel / LANE_PIXELS] += longint'(data[15:0]) + longint'(data[31:16]);
+          if (data[15:0] == 16'hFFFF || data[31:16] == 16'hFFFF) begin
+            pixel_saturated = 1'b1;
+          end
+        end
+        if (position == BEATS_PER_PIXEL - 1) begin
+          frame_saturated += int'(pixel_saturated);
+          pixel_saturated = 1'b0;
         end
         if (in_frame == BEATS_PER_FRAME - 1) begin
           frame_done(beat_index / BEATS_PER_FRAME);
+          status_step(frame_saturated);
+          frame_saturated = 0;
           busy_fall_due   = 1'b1;
           busy_fall_cycle = core_cycles;
         end
@@ -531,10 +604,40 @@ module vaduz_hist_tb;
 
   // RING ACCESS
   logic [199:0] ring_value;
+  int           captures_checked = 0;
+
+  // A capture must show frame_seq and saturated_pixels as one pair that the core held at most STATUS_AGE
+  // ring cycles before the capture edge: the count of the frame before frame_seq, 0 after a core reset.
+  task automatic check_saturated(input realtime capture_time);
+    int      seq;
+    int      count;
+    realtime oldest;
+    bit      found;
+    seq    = int'(ring_value[191:188]);
+    count  = int'(ring_value[199:193]);
+    oldest = capture_time - STATUS_AGE * RING_PERIOD;
+    found  = seq == 0 && count == 0 && ring_zero_from <= capture_time
+             && (ring_zero_until < 0.0 || ring_zero_until >= oldest);
+    foreach (status_history[i]) begin
+      if (status_history[i].held_from <= capture_time
+          && (status_history[i].held_until < 0.0 || status_history[i].held_until >= oldest)
+          && status_history[i].seq == seq && status_history[i].count == count) begin
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("capture at %0.3f ns: frame_seq %0d with saturated_pixels %0d, the core holds %0d with %0d",
+                     capture_time, seq, count, status_history[$].seq, status_history[$].count));
+    end
+    captures_checked++;
+  endtask
 
   task automatic ring_access(input logic [199:0] data_in, input bit do_update);
+    realtime capture_time;
     @(negedge ring_clk);
     ring_capture = 1'b1;
+    @(posedge ring_clk);
+    capture_time = $realtime;
     @(negedge ring_clk);
     ring_capture = 1'b0;
     for (int i = 0; i < 200; i++) begin
@@ -545,6 +648,7 @@ module vaduz_hist_tb;
     end
     ring_shift = 1'b0;
     ring_in    = 1'b0;
+    check_saturated(capture_time);
     if (do_update) begin
       ring_update = 1'b1;
       @(negedge ring_clk);
@@ -933,8 +1037,8 @@ module vaduz_hist_tb;
       fail($sformatf("%0d beats seen, %0d expected", beat_index, total_beats));
     end
     if (!failed) begin
-      $display("test %s: %0d frames, %0d beats checked, %0d core cycles", test_name, total_frames, beat_index,
-               core_cycles);
+      $display("test %s: %0d frames, %0d beats checked, %0d core cycles, %0d ring captures checked", test_name,
+               total_frames, beat_index, core_cycles, captures_checked);
       $display("BENCH PASS");
     end
     $finish;

@@ -1,132 +1,0 @@
-include = ["signoff/vaduz_hist_eco1.limits.toml", "signoff/power_sources.toml"]
-design = "eco/design.json"
-
-[files]
-synth = "build/eco/synth/vaduz_hist.v"
-def = "build/eco/flow/9_final.def"
-gds = "build/eco/flow/vaduz_hist.gds"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/vaduz_hist_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vaduz_hist_shift.sdc"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane_a_fifo.wr_gray", "u_lane_b_fifo.wr_gray", "u_lane_a_fifo.rd_gray", "u_lane_b_fifo.rd_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing per step; the write pointer has two receiver flops behind its synchronizer so that the flush acts first"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane_a_fifo.lane_up", "u_lane_b_fifo.lane_up", "u_lane_a_fifo.read_closed", "u_lane_b_fifo.read_closed", "u_frame_ctrl.core_ready"]
-reason = "FIFO flush handshake levels: lane out of reset, core read side flushed, core out of reset and clear sweep done"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.update_toggle", "u_ring_rst_sync.release_stage2"]
-reason = "configuration update toggle, and the synchronized ring reset that blocks the receivers' loads"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_status.request", "u_lane_a_status.request", "u_lane_b_status.request", "u_core_status.acknowledge", "u_lane_a_status.acknowledge", "u_lane_b_status.acknowledge"]
-reason = "status snapshot handshake toggles"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_lane_a_fifo.g_entry[*].entry_data", "u_lane_a_fifo.g_entry[*].entry_loaded", "u_lane_b_fifo.g_entry[*].entry_data", "u_lane_b_fifo.g_entry[*].entry_loaded"]
-reason = "FIFO words, read only behind the synchronized write pointer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.shadow"]
-reason = "configuration held in the ring domain between updates, loaded on the synchronized update toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_status.snapshot", "u_lane_a_status.snapshot", "u_lane_b_status.snapshot"]
-reason = "status snapshots held in the source domain until the ring side's synchronized acknowledge copies them"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "lane_a_rst_n", "lane_b_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "reset pins, asserted asynchronously and released through each domain's reset synchronizer"
-
-# ECO
-# The start is the release's routed database as its DEF, because sign-off's reader does not take the
-# layout tool's newer database schema.
-[frozen]
-start = "build/flow/9_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-    # new flops, each a new sink on a clock leaf with room or on a new leaf buffer
-    "u_core_status.dst_data[29]$_DFFE_PP0P_",
-    "u_core_status.dst_data[30]$_DFFE_PP0P_",
-    "u_core_status.dst_data[31]$_DFFE_PP0P_",
-    "u_core_status.dst_data[32]$_DFFE_PP0P_",
-    "u_core_status.dst_data[33]$_DFFE_PP0P_",
-    "u_core_status.dst_data[34]$_DFFE_PP0P_",
-    "u_core_status.dst_data[35]$_DFFE_PP0P_",
-    "u_core_status.snapshot[29]$_DFFE_PP0P_",
-    "u_core_status.snapshot[30]$_DFFE_PP0P_",
-    "u_core_status.snapshot[31]$_DFFE_PP0P_",
-    "u_core_status.snapshot[32]$_DFFE_PP0P_",
-    "u_core_status.snapshot[33]$_DFFE_PP0P_",
-    "u_core_status.snapshot[34]$_DFFE_PP0P_",
-    "u_core_status.snapshot[35]$_DFFE_PP0P_",
-    "u_readout.pixel_saturated$_DFFE_PP0P_",
-    "u_readout.saturated_count[0]$_DFFE_PP0P_",
-    "u_readout.saturated_count[1]$_DFFE_PP0P_",
-    "u_readout.saturated_count[2]$_DFFE_PP0P_",
-    "u_readout.saturated_count[3]$_DFFE_PP0P_",
-    "u_readout.saturated_count[4]$_DFFE_PP0P_",
-    "u_readout.saturated_count[5]$_DFFE_PP0P_",
-    "u_readout.saturated_count[6]$_DFFE_PP0P_",
-    "u_readout.saturated_pixels[0]$_DFFE_PP0P_",
-    "u_readout.saturated_pixels[1]$_DFFE_PP0P_",
-    "u_readout.saturated_pixels[2]$_DFFE_PP0P_",
-    "u_readout.saturated_pixels[3]$_DFFE_PP0P_",
-    "u_readout.saturated_pixels[4]$_DFFE_PP0P_",
-    "u_readout.saturated_pixels[5]$_DFFE_PP0P_",
-    "u_readout.saturated_pixels[6]$_DFFE_PP0P_",
-    # new clock leaf buffers, each on a parent net with room, beside the new flops it drives
-    "eco1_leaf_CLK_*",
-    # gates of the old data cones of ring bits 193 to 199, which drove only those bits and are swept
-    "_31288_",
-    "_31290_",
-    "_31292_",
-    "_31294_",
-    "_31296_",
-    "_31298_",
-    "_31300_",
-    "_31287_",
-    "_31289_",
-    "_31291_",
-    "_31293_",
-    "_31295_",
-    "_31297_",
-    "_31299_"
-]
-reason = "the ECO adds 29 flops as new clock sinks and leaf buffers for them, and sweeps the dead gates of the ring bits that now load the new status field"
-
-[[goal]]
-figure = "cells_added"
-max = 400
-
-[[goal]]
-figure = "cells_moved"
-max = 0
