@@ -291,11 +291,13 @@ Status
      - core
      -
    * - 199:193
-     - ``saturated_pixels`` (release 1.1; zero in release 1.0): pixels of the frame most recently read out that had at least one of their 128 slots, fine or coarse, at 65,535 when streamed, 0 to ``PIXELS``
+     - ``saturated_pixels``, pixels of the frame most recently read out that had at least one of their 128 slots, fine or coarse, at 65,535 when streamed, 0 to ``PIXELS``
      - core
      - core reset, a readout cut short by it included
 
-``saturated_pixels`` loads on the core edge on which ``frame_seq`` steps at the end of a readout, so one capture never shows the new ``frame_seq`` with the old count, and it holds through the next frame's readout. Counters are 8 bits wide and saturate at 255. Each domain's fields are refreshed continuously by a toggle handshake and always come from one snapshot of that domain. A captured field is at most 8 ring cycles older than its source. Fields of different domains may come from different moments.
+``saturated_pixels`` loads on the core edge on which ``frame_seq`` steps at the end of a readout, so one capture never shows the new ``frame_seq`` with the old count, and it holds through the next frame's readout. Every other counter is 8 bits wide and saturates at 255. Each domain's fields are refreshed continuously by a toggle handshake and always come from one snapshot of that domain. A captured field is at most 8 ring cycles older than its source. Fields of different domains may come from different moments.
+
+Release 1.0 has no ``saturated_pixels``, and its status bits 199:193 read zero.
 
 Stream
 ======

@@ -46,7 +46,7 @@ Units
      - lane states, shot markers, frame close, in-flight count, readout start, clear sweep, ``readout_busy``
    * - ``vh_readout``
      - core
-     - pixel sequencer, gather pipeline, peak finder, window writer, descriptor
+     - pixel sequencer, gather pipeline, peak finder, window writer, descriptor, saturated pixel count
    * - ``vh_stream_out``
      - core
      - AXI4-Stream output stage with a 16-beat skid buffer that returns credits to the readout
@@ -201,8 +201,6 @@ Pixels go out in order 0 to ``PIXELS``-1. Pixel p comes from bank p mod ``BANKS`
 
 The gather from a bank's ``A_DOUT`` registers to the stream pins runs up to about 3.4 mm (bank 0 to the north-east corner). It has a register stage at each channel mouth and about every 800 um after, four or five in all. The readout issues a read only against a credit, and the output stage returns one credit for every beat that leaves. Its 16-beat skid buffer covers the round trip of about 14 beats, so ``m_axis_tready`` never reaches the sequencer within a cycle.
 
-From release 1.1 the readout also counts saturated pixels. Each word is compared with 65,535 in both halves as it leaves the gather, descriptors excluded, a flag holds the result for the pixel in flight, and a 7-bit counter, cleared at readout start, steps at each pixel's last word if the pixel had a slot at 65,535. The count loads ``saturated_pixels`` on the edge on which ``readout_done`` ends the readout, which is the edge on which frame control steps ``frame_seq``. The core status snapshot carries both, so a ring capture shows them from one frame. The core status crossing is 36 bits wide (29 in release 1.0). A core reset clears the counter and the field, so after a reset during a readout the field reads 0.
-
 The readout borrows the window table's read port A, which is free because no event is in flight during a readout. After a core reset the table holds no windows.
 
 Peak finder
@@ -233,6 +231,19 @@ d. Off.
 An off window is written as start 0, wcode 0 and phase 0, and an on window with wcode = Wn/16. Rule b keeps a searching window on its coarse bin while that bin stays among the two highest, so two similar targets cannot trade windows every frame. A return anywhere in a coarse bin is then inside a fine window within nph(W) + 1 frames.
 
 Note that a target in the coarse bin next to window 0 gets no window 1 while window 0 reaches into that bin, because rule c refuses any coarse bin that overlaps N0. With W0n = 48 and a target at offset 56 of bin a, window 0 settles at [64a + 32, 64a + 80), and a second target in bin a+1 stays in the coarse bins.
+
+Saturated pixels
+----------------
+
+The readout counts the pixels of each frame that had at least one slot at 65,535 when streamed. The receiver's exposure control reads the count from the ring, so that it can lower the laser power or shorten the gate when returns pile up, without parsing the stream.
+
+* Each word is compared with 65,535 in both halves as it leaves the gather, descriptors excluded. A flag holds the result for the pixel in flight.
+* A 7-bit counter is cleared at readout start and steps at each pixel's last word if the pixel had a slot at 65,535, fine or coarse. The count runs from 0 to ``PIXELS``.
+* The count loads ``saturated_pixels`` (status bits 199:193) on the edge on which ``readout_done`` ends the readout, which is the edge on which frame control steps ``frame_seq``. The field holds through the next frame's readout.
+* The core status snapshot carries both fields, so a ring capture never shows a new ``frame_seq`` with the old count. The core status crossing is 36 bits wide.
+* A core reset clears the flag, the counter and the field, so after a reset during a readout the field reads 0.
+
+Release 1.0 has no count. Its core status crossing is 29 bits wide, and its status bits 199:193 read zero. The count first came in release 1.1, as a functional ECO on release 1.0's layout.
 
 Throughput and latency
 ======================
@@ -459,14 +470,25 @@ Verification
 
 The top-level testbench drives only the ports. Its twelve runs read the cases written by the reference model's generator and check every beat of the stream, ``readout_busy`` against the readout, and the status fields read through the ring. The runs and the review rows they cover are listed in *Vaduz-HIST design review*.
 
-The lanes run ends with a directed step that the generator does not write. After a core reset, lane B is reset while the first frame streams out, so it resynchronizes during the readout. The bench holds the frame's last beat and releases it so that the readout ends in the cycle in which lane B's closing marker is at the head of its FIFO, and it checks that ``readout_busy`` falls at the next edge. A marker popped in READOUT, its last cycle included, closes the lane for the frame being read out, so lane B joins the next frame when the readout ends. The bench checks that the next frame holds every event of both lanes and that the status then shows no framing error, no short frame and no drop on lane B. This timing is the only way into the branch of frame control that opens a resynchronizing lane directly. With the step, sign-off's coverage check on the bench reaches all 935 lines and 372 branches of the RTL, against 933 and 371 without it.
+The lanes run ends with a directed step that the generator does not write. After a core reset, lane B is reset while the first frame streams out, so it resynchronizes during the readout. The bench holds the frame's last beat and releases it so that the readout ends in the cycle in which lane B's closing marker is at the head of its FIFO, and it checks that ``readout_busy`` falls at the next edge. A marker popped in READOUT, its last cycle included, closes the lane for the frame being read out, so lane B joins the next frame when the readout ends. The bench checks that the next frame holds every event of both lanes and that the status then shows no framing error, no short frame and no drop on lane B. This timing is the only way into the branch of frame control that opens a resynchronizing lane directly.
 
-Release 1.1's bench and model come as a patch in eco/, with the RTL's. Every run that reads the ring counts the saturated pixels of each frame from the beats it checks, and each capture must show ``frame_seq`` and ``saturated_pixels`` as one pair that the core held in the last 8 ring cycles: the count of the frame before ``frame_seq``, or 0 after a core reset. The forward run saturates a coarse bin of pixel 5 while pixel 38 stops at 65,534, then a fine slot of pixel 5 and slot 127 of pixel 63, the frame's last word, then nothing, with ring reads during each next readout. The resets_core run cuts a readout short with a core reset and reads 0 at the first capture after the clear sweep. Because a status snapshot is taken only about every 14 core cycles, the ports show a field that loads one cycle late only by chance. An assertion in the readout therefore requires ``frame_seq`` to step on every edge on which the field changes, and it fails the forward and resets_core runs for that fault. In the whole run ``eco1`` sign-off's coverage check on the patched RTL reached all 952 lines and 382 branches, and its mutant check caught 28 of 30 mutants and 19 of 20 in control logic.
+With the step, sign-off's coverage check reached all 952 lines and 382 branches of the RTL, and its mutant check caught 28 of 30 mutants and 19 of 20 in control logic (whole run ``eco1``, whose patched sources equal this RTL and bench). On release 1.0's RTL, which had no saturated pixel count, the coverage check reached all 935 lines and 372 branches with the step, against 933 and 371 without it.
+
+Saturated pixel count
+---------------------
+
+The bench counts the saturated pixels of each frame from the beats it checks. Every ring read (a capture and 200 shifts) must show ``frame_seq`` and ``saturated_pixels`` as one pair that the core held in the last 8 ring cycles, which is the count of the frame before ``frame_seq``, or 0 after a core reset. The old pair stays acceptable until ``readout_busy`` must have fallen, so the exact edge of the change is left to the design, while a capture that mixes two pairs never matches.
+
+* The forward run saturates a coarse bin of pixel 5 while pixel 38 stops at 65,534, then a fine slot of pixel 5 and slot 127 of pixel 63, the frame's last word, then nothing, with ring reads during each next readout.
+* The backpressure run reads the status after every frame, because the stalls change the readout's length and must not change the count.
+* The resets_core run reads a count of 1 (pixel 12 at 65,535, pixel 62 at 65,534), then cuts the next readout short with a core reset and reads 0 at the first capture after the clear sweep.
+
+A status snapshot is taken only about every 14 core cycles, so the ports show a field that loads one cycle late only by chance. An assertion in ``vh_readout`` (``field_with_frame_seq``) therefore requires ``frame_seq`` to step on every edge on which the field changes, and it fails the forward and resets_core runs for that fault.
 
 Mutant survivors
 ----------------
 
-Sign-off's mutant check passes with three survivors in its default draw, for release 1.0 and for release 1.1's patched RTL alike. None of them can be seen at the ports, so no test can kill them, and the design is not changed for them.
+Sign-off's mutant check passes with three survivors in its default draw, on the RTL with the saturated pixel count as on release 1.0's. None of them can be seen at the ports, so no test can kill them, and the design is not changed for them.
 
 .. list-table::
    :header-rows: 1
