@@ -26,7 +26,7 @@ SYNTH_KEY := $(call key,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) tool
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/libraries.tcl flow/floorplan.tcl)
 SCAN_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_swap.tcl)
 PDN_KEY := $(call key,$(SCAN_KEY),flow/pdn.tcl)
-PLACE_KEY := $(call key,$(PDN_KEY),flow/place.tcl flow/route_layers.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/fanout_tree.tcl $(SDC_FILES))
+PLACE_KEY := $(call key,$(PDN_KEY),flow/place.tcl flow/route_layers.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/spares.tcl flow/fanout_tree.tcl $(SDC_FILES))
 PLACE_REPORT_KEY := $(call key,$(PLACE_KEY),flow/report_timing.tcl flow/report_summary.tcl flow/picture.tcl)
 
 SYNTH_STAMP := $(STAMP_DIR)/synth.$(SYNTH_KEY)
@@ -87,6 +87,15 @@ $(PLACE_REPORT_STAMP): $(PLACE_STAMP)
 	head -n 1 $(FLOW_DIR)/reports/place_func.rpt $(FLOW_DIR)/reports/place_shift.rpt
 	touch $@
 
+# SPARE CELL TABLE
+# The committed table of spare clusters is the placement stage's own, copied after a new placement
+# (make place spare-table). check-spares holds it to the layout.
+SPARE_TABLE := doc/spare_clusters.csv
+
+.PHONY: spare-table
+spare-table:
+	cp $(FLOW_DIR)/spare_clusters.csv $(SPARE_TABLE)
+
 # CLOCK TREES
 CTS_KEY := $(call key,$(PLACE_KEY),flow/corners.tcl flow/cts.tcl $(SDC_FILES))
 CTS_REPORT_KEY := $(call key,$(CTS_KEY),flow/report_clocks.tcl flow/report_slack.tcl)
@@ -116,7 +125,7 @@ ROUTE_CORNERS := slow fast
 GROUTE_KEY := $(call key,$(CTS_KEY),flow/route_layers.tcl flow/groute.tcl $(ROUTE_HOOK))
 ROUTE_KEY := $(call key,$(GROUTE_KEY),flow/droute.tcl)
 ROUTE_REPORT_KEY := $(call key,$(ROUTE_KEY),flow/report_slack.tcl flow/report_clocks.tcl flow/picture.tcl)
-GDS_KEY := $(call key,$(ROUTE_KEY),flow/gds.py)
+GDS_KEY := $(call key,$(ROUTE_KEY),flow/gds.py flow/spare_picture.py)
 GROUTE_STAMP := $(STAMP_DIR)/groute.$(GROUTE_KEY)
 ROUTE_STAMP := $(STAMP_DIR)/route.$(ROUTE_KEY)
 ROUTE_REPORT_STAMP := $(STAMP_DIR)/route_report.$(ROUTE_REPORT_KEY)
@@ -155,6 +164,8 @@ $(GDS_STAMP): $(ROUTE_STAMP)
 	rm -f $(STAMP_DIR)/gds.*
 	FLOW_DIR=$(FLOW_DIR) $(PYTHON_EXE) flow/gds.py > $(FLOW_DIR)/10_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/10_gds.log; exit 1)
 	tail -n 1 $(FLOW_DIR)/10_gds.log
+	FLOW_DIR=$(FLOW_DIR) PICTURE=$(FLOW_DIR)/spares.png QT_QPA_PLATFORM=offscreen \
+	    $(PYTHON_EXE) flow/spare_picture.py > $(FLOW_DIR)/spare_picture.log 2>&1 || (tail -5 $(FLOW_DIR)/spare_picture.log; exit 1)
 	touch $@
 
 versions:
@@ -173,6 +184,7 @@ CHECK_THREADS := 4
 CHECK_RTL ?= rtl
 PLACED_DEF ?= $(FLOW_DIR)/5_place.def
 PLACED_NETLIST ?= $(FLOW_DIR)/5_place.v
+SPARE_DEF ?= $(if $(wildcard $(FLOW_DIR)/9_final.def),$(FLOW_DIR)/9_final.def,$(PLACED_DEF))
 SRAM_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -183,9 +195,9 @@ RESET_X_SEEDS := 1 2 3
 CDC_RACE_SEEDS := 1 2 3 4 5 6 7 8
 CDC_RACE_RTL := vh_reset_sync.sv vh_clock_gate.sv vh_cdc_gray.sv vh_cdc_config.sv vh_lane_fifo.sv vh_ring.sv
 
-.PHONY: checks check-latency check-reset-x check-cdc-race check-utilization check-floorplan check-scan check-faults
+.PHONY: checks check-latency check-reset-x check-cdc-race check-utilization check-floorplan check-scan check-spares check-faults
 
-checks: check-latency check-reset-x check-cdc-race check-utilization check-floorplan check-scan
+checks: check-latency check-reset-x check-cdc-race check-utilization check-floorplan check-scan check-spares
 
 check-latency:
 	rm -rf $(CHECK_OUT)/latency
@@ -238,6 +250,10 @@ check-scan:
 	python3 scripts/check_scan.py --report $(CHECK_OUT)/scan/shift.rpt --status $(CHECK_OUT)/scan/shift.status \
 	    --chains $(CHECK_OUT)/scan/chains.json
 
+# The spares are checked on the routed design when there is one, and on the placed design otherwise.
+check-spares:
+	python3 scripts/check_spares.py --def $(SPARE_DEF) --table $(SPARE_TABLE)
+
 # FAULTS
 # A patched copy of the RTL, or a bad copy of the placed design, goes to build/checks/faults. Each check
 # must fail, and its output must name the fault.
@@ -263,6 +279,9 @@ check-faults:
 	$(call expect_failure,check-utilization PLACED_DEF=$(FAULT_DIR)/layout/wide_die.def,utilization,die aspect)
 	$(call expect_failure,check-floorplan PLACED_DEF=$(FAULT_DIR)/layout/rotated_macro.def,rotated_macro,bank 2 is R0)
 	$(call expect_failure,check-floorplan PLACED_DEF=$(FAULT_DIR)/layout/moved_pin.def,moved_pin,pin lane_b_clk is on the north edge at x 300.00)
+	$(call expect_failure,check-floorplan PLACED_DEF=$(FAULT_DIR)/layout/spare_scan_enable.def,spare_scan_enable,spare_c00_ff_0 is on no chain)
+	python3 tests/faults/spare_cluster_removed.py $(SPARE_DEF) $(FLOW_DIR)/spare_clusters.csv $(FAULT_DIR)/layout/spare_cluster_removed.def
+	$(call expect_failure,check-spares SPARE_DEF=$(FAULT_DIR)/layout/spare_cluster_removed.def,spare_cluster_removed,more than 200 um from every whole cluster)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --groups scan --chains-out $(FAULT_DIR)/layout/chains.json > /dev/null
 	python3 tests/faults/scan_skip_flop.py $(PLACED_NETLIST) $(FAULT_DIR)/layout/chains.json $(FAULT_DIR)/layout/skip_flop.v
 	$(call expect_failure,check-scan PLACED_NETLIST=$(FAULT_DIR)/layout/skip_flop.v CHECK_OUT=$(FAULT_DIR)/scan,scan,chain 3: pattern out after)
@@ -598,15 +617,13 @@ pin-table: route
 
 # A release run applies sign-off's release bars and compares its figures with runs/signoff.csv, which
 # only a run of its own may write: make signoff SIGNOFF_FLAGS=--release.
-# Release 1.0 and ECO 1 are built, signed off and checked one after the other, and the target fails if
-# either fails anywhere.
+# The target fails if sign-off or any own check fails.
 SIGNOFF_FLAGS ?= --record
-signoff: gds feed-points eco-route eco-gds
+signoff: gds feed-points
 	status=0; \
 	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/vaduz_hist_eco1.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-lane-skew check-clock-tree handoff || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory abstract-compare abstract-faults || status=1; \
 	exit $$status
 
 # TESTBENCH IN THE SIMULATOR
@@ -625,175 +642,24 @@ bench:
 	done; \
 	exit $$status
 
-# ECO 1 SOURCES
-# Release 1.0's RTL, testbench, model and cases stay as they are. The ECO's sources are a copy with the
-# patches in eco/ applied, and the cases are written again by the patched generator.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES_KEY := $(call key,eco_sources,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/cells/*) $(wildcard model/*.py))
-ECO_SOURCES_STAMP := $(STAMP_DIR)/eco_sources.$(ECO_SOURCES_KEY)
+# ABSTRACT AGAINST RELEASE 1.1
+# Release 2.0 keeps release 1.1's outline and pins, so the SoC takes its abstract in place of the old one.
+# The reference is the outline and pins of release 1.1's hand-off abstract, written by
+# scripts/abstract_pins.py. The comparison must fail on an abstract with one pin moved.
+RELEASE_ABSTRACT := doc/abstracts/vaduz_hist_release11.lef
+ABSTRACT_FAULT_DIR := $(CHECK_DIR)/faults/abstract
 
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES_STAMP)
+.PHONY: abstract-compare abstract-faults
+abstract-compare:
+	python3 scripts/compare_abstracts.py $(RELEASE_ABSTRACT) $(HANDOFF_DIR)/vaduz_hist.lef
 
-$(ECO_SOURCES_STAMP):
-	rm -f $(STAMP_DIR)/eco_sources.*
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests $(STAMP_DIR)
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log 2>&1 || (tail -n 20 gen_cases.log; exit 1)
-	touch $@
-
-# ECO 1 SYNTHESIS
-# The patched copy is synthesized with the release's synthesis script and settings.
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/vaduz_hist.v
-ECO_SYNTH_KEY := $(call key,$(ECO_SOURCES_KEY),$(SDC_FILES) $(SYNTHESIS_SCRIPT) tools/tools.mk)
-ECO_SYNTH_STAMP := $(STAMP_DIR)/eco_synth.$(ECO_SYNTH_KEY)
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH_STAMP)
-
-$(ECO_SYNTH_STAMP): $(ECO_SOURCES_STAMP)
-	rm -f $(STAMP_DIR)/eco_synth.*
-	mkdir -p $(ECO_SYNTH_DIR)
-	RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort)" SYNTH_DIR=$(ECO_SYNTH_DIR) SDC_FILE=$(SDC_FUNC) \
-	    $(SYNTHESIS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
-	grep -c ' sg13g2_' $(ECO_NETLIST)
-	touch $@
-
-# ECO 1 LAYOUT
-# The ECO starts from the release's routed database. The plan compares the release's and the patched
-# netlists register by register and lists the changed registers' data cones. The edit stage copies the
-# cones in, hangs the new flops on their clock, reset and scan enable trees and stitches them into the
-# scan chains, the repair stage mends hold at the fast corner in both modes, and the route stage routes
-# the changed nets again and fills. Each stage keeps a record of what it changed.
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_PLAN_DIR := $(ECO_DIR)/plan
-ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_HOLD_MARGIN := 0.08
-ECO_PLAN_KEY := $(call key,$(ECO_SYNTH_KEY)$(SYNTH_KEY),scripts/eco_plan.py)
-ECO_EDIT_KEY := $(call key,$(ECO_PLAN_KEY)$(ROUTE_KEY),flow/libraries.tcl flow/eco_edit.tcl)
-ECO_REPAIR_KEY := $(call key,$(ECO_EDIT_KEY)$(ROUTE_REPORT_KEY)$(ECO_HOLD_MARGIN),flow/corners.tcl flow/eco_repair.tcl $(SDC_FILES) $(ROUTE_HOOK))
-ECO_ROUTE_KEY := $(call key,$(ECO_REPAIR_KEY),flow/eco_route.tcl flow/route_layers.tcl $(ROUTE_HOOK))
-ECO_ROUTE_REPORT_KEY := $(call key,$(ECO_ROUTE_KEY),flow/report_slack.tcl flow/report_clocks.tcl flow/report_summary.tcl flow/picture.tcl)
-ECO_GDS_KEY := $(call key,$(ECO_ROUTE_KEY),flow/gds.py flow/eco_picture.py)
-ECO_PLAN_STAMP := $(STAMP_DIR)/eco_plan.$(ECO_PLAN_KEY)
-ECO_EDIT_STAMP := $(STAMP_DIR)/eco_edit.$(ECO_EDIT_KEY)
-ECO_REPAIR_STAMP := $(STAMP_DIR)/eco_repair.$(ECO_REPAIR_KEY)
-ECO_ROUTE_STAMP := $(STAMP_DIR)/eco_route.$(ECO_ROUTE_KEY)
-ECO_ROUTE_REPORT_STAMP := $(STAMP_DIR)/eco_route_report.$(ECO_ROUTE_REPORT_KEY)
-ECO_GDS_STAMP := $(STAMP_DIR)/eco_gds.$(ECO_GDS_KEY)
-ECO_RECORDS := ECO_EDIT_RECORD=$(ECO_FLOW_DIR)/eco_edit.tsv ECO_REPAIR_RECORD=$(ECO_FLOW_DIR)/eco_repair.tsv
-
-.PHONY: eco-plan eco-edit eco-repair eco-route eco eco-gds
-eco-plan: $(ECO_PLAN_STAMP)
-eco-edit: $(ECO_EDIT_STAMP)
-eco-repair: $(ECO_REPAIR_STAMP)
-eco-route: $(ECO_ROUTE_STAMP) $(ECO_ROUTE_REPORT_STAMP)
-eco-gds: $(ECO_GDS_STAMP)
-eco: eco-route eco-gds
-
-$(ECO_PLAN_STAMP): $(ECO_SYNTH_STAMP) $(SYNTH_STAMP)
-	rm -f $(STAMP_DIR)/eco_plan.*
-	mkdir -p $(ECO_PLAN_DIR)
-	python3 scripts/eco_plan.py --release $(NETLIST) --patched $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
-	    --plan $(ECO_PLAN_DIR)/eco_plan.tcl --report $(ECO_PLAN_DIR)/eco_plan.rpt
-	touch $@
-
-$(ECO_EDIT_STAMP): $(ECO_PLAN_STAMP) $(ROUTE_STAMP)
-	rm -f $(STAMP_DIR)/eco_edit.*
-	mkdir -p $(ECO_FLOW_DIR)/reports
-	START_DB=$(FLOW_DIR)/9_final.odb ECO_PLAN=$(ECO_PLAN_DIR)/eco_plan.tcl ECO_RECORD=$(ECO_FLOW_DIR)/eco_edit.tsv \
-	    FLOW_DIR=$(ECO_FLOW_DIR) $(LAYOUT) flow/eco_edit.tcl > $(ECO_FLOW_DIR)/10_eco_edit.log 2>&1 \
-	    || (tail -20 $(ECO_FLOW_DIR)/10_eco_edit.log; exit 1)
-	grep -E '^(cells_added|cells_removed|chain_after)' $(ECO_FLOW_DIR)/eco_edit.tsv
-	touch $@
-
-$(ECO_REPAIR_STAMP): $(ECO_EDIT_STAMP) $(ROUTE_REPORT_STAMP)
-	rm -f $(STAMP_DIR)/eco_repair.*
-	CORNERS=fast START_SPEF=$(FLOW_DIR)/9_final_fast.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_EDIT_RECORD=$(ECO_FLOW_DIR)/eco_edit.tsv ECO_RECORD=$(ECO_FLOW_DIR)/eco_repair.tsv FLOW_DIR=$(ECO_FLOW_DIR) \
-	    $(LAYOUT) flow/eco_repair.tcl > $(ECO_FLOW_DIR)/11_eco_repair.log 2>&1 || (tail -20 $(ECO_FLOW_DIR)/11_eco_repair.log; exit 1)
-	grep -A 2 -E '^(before|after) repair' $(ECO_FLOW_DIR)/11_eco_repair.log
-	grep '^ECO ends' $(ECO_FLOW_DIR)/11_eco_repair.log
-	touch $@
-
-$(ECO_ROUTE_STAMP): $(ECO_REPAIR_STAMP)
-	rm -f $(STAMP_DIR)/eco_route.*
-	$(ECO_RECORDS) FLOW_DIR=$(ECO_FLOW_DIR) $(LAYOUT) flow/eco_route.tcl > $(ECO_FLOW_DIR)/12_eco_route.log 2>&1 \
-	    || (tail -20 $(ECO_FLOW_DIR)/12_eco_route.log; exit 1)
-	grep -E 'wires removed|Number of violations' $(ECO_FLOW_DIR)/12_eco_route.log | tail -n 3
-	touch $@
-
-$(ECO_ROUTE_REPORT_STAMP): $(ECO_ROUTE_STAMP)
-	rm -f $(STAMP_DIR)/eco_route_report.*
-	for corner in $(ROUTE_CORNERS); do \
-	    FLOW_DIR=$(ECO_FLOW_DIR) STAGE=9_final PARASITICS=extracted CORNERS=$$corner \
-	        REPORT=$(ECO_FLOW_DIR)/reports/route_slack_$$corner.rpt \
-	        $(LAYOUT) flow/report_slack.tcl > $(ECO_FLOW_DIR)/report_route_slack_$$corner.log 2>&1 || exit 1; \
-	done
-	FLOW_DIR=$(ECO_FLOW_DIR) STAGE=9_final REPORT=$(ECO_FLOW_DIR)/reports/route_cells.rpt \
-	    $(LAYOUT) flow/report_summary.tcl > $(ECO_FLOW_DIR)/report_route_cells.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW_DIR)/9_final.def PICTURE=$(ECO_FLOW_DIR)/route.png \
-	    $(LAYOUT_VIEWER) -exit -no_init flow/picture.tcl > $(ECO_FLOW_DIR)/picture_route.log 2>&1
-	test -s $(ECO_FLOW_DIR)/route.png
-	cat $(ECO_FLOW_DIR)/reports/route_cells.rpt
-	head -n 2 $(ECO_FLOW_DIR)/reports/route_slack_*.rpt
-	touch $@
-
-# The picture marks every cell that the ECO added on the merged layout.
-$(ECO_GDS_STAMP): $(ECO_ROUTE_STAMP)
-	rm -f $(STAMP_DIR)/eco_gds.*
-	FLOW_DIR=$(ECO_FLOW_DIR) $(PYTHON_EXE) flow/gds.py > $(ECO_FLOW_DIR)/13_gds.log 2>&1 || (tail -20 $(ECO_FLOW_DIR)/13_gds.log; exit 1)
-	tail -n 1 $(ECO_FLOW_DIR)/13_gds.log
-	FLOW_DIR=$(ECO_FLOW_DIR) PICTURE=$(ECO_FLOW_DIR)/eco_cells.png QT_QPA_PLATFORM=offscreen \
-	    $(PYTHON_EXE) flow/eco_picture.py > $(ECO_FLOW_DIR)/eco_picture.log 2>&1 || (tail -5 $(ECO_FLOW_DIR)/eco_picture.log; exit 1)
-	touch $@
-
-# ECO 1 CHECKS
-# The project's own checks and the hand-off on the ECO's layout and patched RTL, with the sign-off run's
-# parasitics of the ECO. The ECO's abstract must keep release 1.0's outline and pins.
-ECO_CHECK_OUT := $(CHECK_DIR)/eco
-ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
-ECO_CHECK_VARIABLES := FLOW_DIR=$(ECO_FLOW_DIR) CHECK_RTL=$(ECO_SRC)/rtl CHECK_OUT=$(ECO_CHECK_OUT) \
-    PLACED_DEF=$(ECO_FLOW_DIR)/9_final.def PLACED_NETLIST=$(ECO_FLOW_DIR)/9_final.v HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-    CLOCK_TREE_OUT=$(ECO_CHECK_OUT)/clock_tree SIGNOFF_PARASITICS=build/signoff/vaduz_hist_eco1/parasitics
-
-.PHONY: eco-checks eco-abstract eco-faults eco-plan-faults
-eco-checks:
-	status=0; \
-	$(MAKE) --no-print-directory checks check-lane-skew check-clock-tree handoff $(ECO_CHECK_VARIABLES) || status=1; \
-	$(MAKE) --no-print-directory eco-abstract || status=1; \
-	$(MAKE) --no-print-directory eco-faults || status=1; \
-	exit $$status
-
-eco-abstract:
-	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/vaduz_hist.lef $(ECO_HANDOFF_DIR)/vaduz_hist.lef
-
-# ECO 1 FAULTS
-# The plan must refuse a patched netlist whose output logic changed, and the abstract comparison an ECO
-# abstract with a moved pin.
-ECO_FAULT_DIR := $(ECO_CHECK_OUT)/faults
-expect_eco_failure = if $(2) > $(ECO_FAULT_DIR)/$(1).log 2>&1; then \
-        tail -n 5 $(ECO_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) passed"; exit 1; \
-    elif ! grep -qF -- '$(3)' $(ECO_FAULT_DIR)/$(1).log; then \
-        tail -n 5 $(ECO_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) failed, but not for '$(3)'"; exit 1; \
-    else grep -F -- '$(3)' $(ECO_FAULT_DIR)/$(1).log | head -n 1; echo "fault seen: $(1)"; fi
-
-eco-plan-faults: $(ECO_SYNTH_STAMP) $(SYNTH_STAMP)
-	rm -rf $(ECO_FAULT_DIR)/plan
-	mkdir -p $(ECO_FAULT_DIR)/plan
-	python3 tests/faults/eco_plan_output.py $(ECO_NETLIST) $(ECO_FAULT_DIR)/plan/output_changed.v
-	$(call expect_eco_failure,output_changed,python3 scripts/eco_plan.py --release $(NETLIST) \
-	    --patched $(ECO_FAULT_DIR)/plan/output_changed.v --liberty $(ECO_LIBERTY) --plan $(ECO_FAULT_DIR)/plan/plan.tcl \
-	    --report $(ECO_FAULT_DIR)/plan/plan.rpt,FAIL output readout_busy changes)
-
-eco-faults: eco-plan-faults
-	rm -rf $(ECO_FAULT_DIR)/lef_pin_moved
-	python3 -B tests/faults/lef_pin_moved.py $(ECO_HANDOFF_DIR) $(ECO_FAULT_DIR)/lef_pin_moved
-	$(call expect_eco_failure,abstract_pin_moved,python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/vaduz_hist.lef \
-	    $(ECO_FAULT_DIR)/lef_pin_moved/vaduz_hist.lef,pin lane_b_data[3]: shapes differ)
+abstract-faults:
+	rm -rf $(ABSTRACT_FAULT_DIR)
+	mkdir -p $(ABSTRACT_FAULT_DIR)
+	python3 -B tests/faults/lef_pin_moved.py $(HANDOFF_DIR) $(ABSTRACT_FAULT_DIR)/lef_pin_moved
+	if python3 scripts/compare_abstracts.py $(RELEASE_ABSTRACT) $(ABSTRACT_FAULT_DIR)/lef_pin_moved/vaduz_hist.lef \
+	        > $(ABSTRACT_FAULT_DIR)/compare.log 2>&1; then \
+	    cat $(ABSTRACT_FAULT_DIR)/compare.log; echo "FAIL faults: abstract_pin_moved passed"; exit 1; \
+	elif ! grep -qF 'pin lane_b_data[3]: shapes differ' $(ABSTRACT_FAULT_DIR)/compare.log; then \
+	    cat $(ABSTRACT_FAULT_DIR)/compare.log; echo "FAIL faults: abstract_pin_moved failed for another reason"; exit 1; \
+	else grep -F 'pin lane_b_data[3]: shapes differ' $(ABSTRACT_FAULT_DIR)/compare.log; echo "fault seen: abstract_pin_moved"; fi

@@ -201,6 +201,11 @@ set tree_options {-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_1
 clock_tree_synthesis -clk_nets [lmap net $gated_trees { $net getName }] {*}$tree_options
 clock_tree_synthesis -clk_nets [lmap net $root_trees { $net getName }] {*}$tree_options -max_skew 0.2
 
+# Spare flops are left free until here, because a dont_touch flop stops the tree builder.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 write_db $env(FLOW_DIR)/6_1_tree.odb
 
 # CONSTRAINTS ON THE BUILT TREE

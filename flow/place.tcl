@@ -50,6 +50,7 @@ global_placement -density $density
 
 source flow/scan_stitch.tcl
 source flow/tie_share.tcl
+source flow/spares.tcl
 
 global_placement -incremental -timing_driven -routability_driven -keep_resize_below_overflow 0 -density $density
 

@@ -26,6 +26,7 @@ WEST_PORTS = re.compile(r"^(core_clk|core_rst_n|lane_[ab]_rst_n|ring_\w+|scan_\w
 EAST_PORTS = re.compile(r"^(m_axis_\w+(\[\d+\])?|readout_busy)$")
 LANE_PORTS = re.compile(r"^lane_(?P<lane>[ab])_(?P<kind>clk|data\[(?P<bit>\d+)\])$")
 FIRST_STAGE_NAME = re.compile(r"stage1")
+TIE_CELLS = {"sg13g2_tielo": "tie-low", "sg13g2_tiehi": "tie-high"}
 
 GROUPS = ("utilization", "pins", "macros", "keep-outs", "layers", "scan")
 ORIENTATION = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
@@ -78,6 +79,22 @@ def is_inverter(master):
 
 def is_clock_gate(master):
     return re.match(r"^sg13g2_s?lgcp", master) is not None
+
+
+def tie_level(netlist, net):
+    """tie-low or tie-high for a net driven by a tie cell, None otherwise."""
+    component, _ = netlist.driver.get(net, ("PIN", None))
+    if component == "PIN":
+        return None
+    return TIE_CELLS.get(netlist.master(component))
+
+
+def is_tied_spare(netlist, component):
+    """A spare flop whose clock and scan enable are tied low and whose scan input is tied."""
+    if not component.startswith("spare_"):
+        return False
+    levels = {pin: tie_level(netlist, netlist.pin_net.get((component, pin))) for pin in ("CLK", "SCE", "SCD")}
+    return levels["CLK"] == "tie-low" and levels["SCE"] == "tie-low" and levels["SCD"] is not None
 
 
 def source_port(netlist, net, through_gates):
@@ -331,11 +348,12 @@ def trace_chains(netlist, problems):
     if len(chain_ports) != len(CHAIN_CLOCKS) or len(out_ports) != len(CHAIN_CLOCKS):
         problems.append(f"{len(chain_ports)} scan inputs and {len(out_ports)} scan outputs, expected {len(CHAIN_CLOCKS)} each")
 
+    # A tied clock is named by its level, so that a tied flop on a chain shows in the chain's clocks.
     clocks = {}
     for component in layout.components.values():
         if is_sequential(component.master):
             net = netlist.pin_net.get((component.name, "CLK"))
-            clocks[component.name] = source_port(netlist, net, True) if net else None
+            clocks[component.name] = (tie_level(netlist, net) or source_port(netlist, net, True)) if net else None
 
     chains = {}
     for chain, port in chain_ports:
@@ -389,8 +407,14 @@ def check_chains(netlist, chains, clocks, problems):
             if is_first_stage(netlist, last, clocks):
                 problems.append(f"chain {chain} ends on the synchronizer first stage {last}")
 
+    # Spare flops with a tied clock, scan enable and scan input take no part in scan, and the spare check
+    # holds them. Any other spare flop is judged as a design flop.
+    skipped = 0
     for component in layout.components.values():
         if not is_sequential(component.master):
+            continue
+        if component.name not in placed and is_tied_spare(netlist, component.name):
+            skipped += 1
             continue
         if not is_scan_flop(component.master):
             problems.append(f"{component.name} ({component.master}) is not a scan flop")
@@ -400,6 +424,7 @@ def check_chains(netlist, chains, clocks, problems):
             net = netlist.pin_net.get((component.name, "SCE"))
             if source_port(netlist, net, False) != "scan_en":
                 problems.append(f"the scan enable of {component.name} does not come from scan_en")
+    return skipped
 
 
 def is_first_stage(netlist, component, clocks):
@@ -454,10 +479,11 @@ def main():
         routes = check_layers(layout, args.flow_dir, groups.setdefault("layers", []))
 
     chains = {}
+    skipped = 0
     if "scan" in args.groups:
         problems = groups.setdefault("scan", [])
         chains, clocks = trace_chains(netlist, problems)
-        check_chains(netlist, chains, clocks, problems)
+        skipped = check_chains(netlist, chains, clocks, problems)
         if args.chains_out:
             args.chains_out.parent.mkdir(parents=True, exist_ok=True)
             args.chains_out.write_text(json.dumps({str(chain): record for chain, record in chains.items()}, indent=1))
@@ -471,7 +497,8 @@ def main():
         "keep-outs": f"halo {halo[0]:g} x {halo[1]:g} um" if halo else "no halo",
         "layers": f"top shape layer {max(layout.shape_layers, key=library.layer_index)}"
                   + ("" if routes else ", no routing stage yet"),
-        "scan": f"{len(chains)} chains of {' '.join(str(length) for length in lengths)} flops",
+        "scan": f"{len(chains)} chains of {' '.join(str(length) for length in lengths)} flops, "
+                f"{skipped} tied spare flops skipped",
     }
     failed = []
     for group, problems in groups.items():

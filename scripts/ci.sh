@@ -27,11 +27,6 @@ step() {
 # FUNCTION
 step function signoff run signoff/vaduz_hist.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
 
-# ECO 1: PATCHED SOURCES, FUNCTION AND PLAN
-step eco-sources make eco-sources
-step eco-function signoff run signoff/vaduz_hist_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function -j 8
-step eco-plan make eco-plan eco-plan-faults
-
 # FLOW THROUGH PLACEMENT
 step place make place
 step check-place make check-place
@@ -40,6 +35,7 @@ step early signoff run signoff/vaduz_hist.toml --early build/flow/5_place.def --
 step check-floorplan make check-floorplan
 step check-utilization make check-utilization
 step check-scan make check-scan
+step check-spares make check-spares SPARE_DEF=build/flow/5_place.def
 
 # OWN CHECKS ON THE RTL
 step check-latency make check-latency

@@ -21,3 +21,10 @@ assert count == 1, "lane_b_clk not found"
 wide, count = re.subn(r"^DIEAREA \( 0 0 \) \( \d+ (\d+) \) ;", r"DIEAREA ( 0 0 ) ( 2600000 \1 ) ;", good, flags=re.M)
 assert count == 1, "DIEAREA not found"
 (out / "wide_die.def").write_text(wide)
+
+# the scan enable of spare flop spare_c00_ff_0 taken off its tie-low cell and put on scan_en
+untied, count = re.subn(r"(- spare_c00_tie_low [^;]*?) \( spare_c00_ff_0 SCE \)", r"\1", good)
+assert count == 1, "scan enable of spare_c00_ff_0 not found"
+untied, count = re.subn(r"(- scan_en \( PIN scan_en \))", r"\1 ( spare_c00_ff_0 SCE )", untied)
+assert count == 1, "net scan_en not found"
+(out / "spare_scan_enable.def").write_text(untied)
