@@ -168,6 +168,41 @@ The plan's section on ECO 1, the saturated pixel count of release 1.1, was revie
      - The new core flops are spread over the two core chains nearest them, at most half of them in each. The integration notes give the new chain lengths.
      - scan shift through every chain; the floorplan and scan rules check on the ECO layout
 
+Release 2.0 review
+==================
+
+The plan's section on release 2.0, the new base with release 1.1's function in the RTL and spare cells for metal-only fixes, was reviewed against the requirements and the released project, and the spare cells were worked through the checks and a later metal-only fix. Tie-cell fanout (constant pins are not held to the fanout limit), equivalence, LVS and gate simulation with open spare outputs, scan shift, ``test_mode`` and single-domain resets with the spares unused, DRC at tied pins, and the wire delay of a fix that reaches a cluster passed without a fault. Rows B1 to B4 are the faults found. The first three are covered by the checks named below, which passed on the release 2.0 build (run record *Release 2.0: new base with spare cells*). B4 is for the next fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - The floorplan and scan rules check requires every flop on a chain with ``SCE`` from ``scan_en``, so 130 spare flops fail it in CI. Inserted before the scan stitch, a spare flop's tied clock stops the stitch's clock tracing. Inserted before the tie sharing, its tie cells are replaced and renamed.
+     - high
+     - The clusters are inserted after the scan stitch and the tie sharing and placed FIRM. The floorplan check skips a ``spare_*`` flop whose clock, ``SCE`` and scan input are tied, and the spare check holds it instead.
+     - floorplan and scan rules check and spare check, in CI and on the routed design; scan shift through every chain
+   * - B2
+     - A one-flop fix in frame control needs a clock leaf, a reset leaf and a ``scan_en`` leaf with room. All three trees are built full (ECO 1 needed 4 clock, 5 reset and 5 ``scan_en`` leaf buffers for 29 flops), and a cluster with one buffer can open only one of them.
+     - high
+     - Each cluster holds three buffers, ``buf_2``, ``buf_4`` and ``buf_8``. The ``buf_8`` can drive a clock leaf of eight flops.
+     - spare check (mix); the metal-only fix that follows
+   * - B3
+     - Spare flops under ``dont_touch`` stop the clock tree builder.
+     - medium
+     - The flops stay free until the clock trees are built, and the clock tree stage then marks them. The spare check holds their ties and open outputs on the routed design.
+     - clock tree stage; spare check on the routed design
+   * - B4
+     - The ECO stages kept from release 1.1 add and remove cells, buffer with new cells, place antenna diodes and redo the fill, so a fix made with them fails the frozen check of the base layers.
+     - high
+     - The next fix adapts them. Its cones are mapped onto spares found in the cluster table, dead gates stay, the fill stays, fanout and hold are repaired with spares only, and antennas are mended by a layer change. Its sign-off configuration keeps ``base_layers`` in its frozen table.
+     - the metal-only fix's sign-off with ``base_layers`` (not yet run)
+
 Status
 ======
 

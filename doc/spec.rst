@@ -354,7 +354,7 @@ The modes are ``func`` and ``shift`` (scan shift, every clock at 25 MHz from its
      - Contents
    * - 0 to 6
      - ``core_clk``
-     - core logic, at most 800 flops each (777 or 778 in the routed design)
+     - core logic, at most 800 flops each (780 or 781 in release 2.0's routed design)
    * - 7
      - ``lane_a_clk``
      - lane A capture, checker, counters and FIFO write side
@@ -394,6 +394,51 @@ The west column holds banks 0 to 3 and the east column banks 4 to 7, bottom up. 
 The north strip holds the lane front ends under their pins, lane A near x = W/4 (about 620 um) and lane B near 3W/4 (about 1,860 um), with the FIFOs' read sides toward the spine. ``core_clk`` enters on the west edge at the 20 um gap between the west pairs, about 605 um above the die's south edge. The other west pins (resets, ring and scan) sit on the north strip's west edge, and the stream pins and the output stage on its east edge.
 
 The floorplan script places macros, regions and pins by query from the bank count. At six banks one column holds two pairs and the other one pair. At ten banks the fifth pair stands at the south of the spine, because a column of three pairs (1,749 um) is taller than the core.
+
+Spare cells
+-----------
+
+The layout carries clusters of spare cells, so that a later fix can be made in the metal and via masks alone. Each cluster holds 17 cells in two rows, 37.44 um wide and 7.56 um high (272 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Cells
+     - Master
+     - Use
+   * - ``ff_0``, ``ff_1``
+     - ``sg13g2_sdfrbpq_1``
+     - the design's scan flop with reset
+   * - ``aoi22_0``
+     - ``sg13g2_a22oi_1``
+     - and-or logic, and with the two inverters a 2:1 multiplexer
+   * - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - gates
+   * - ``aoi21_0``, ``oai21_0``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - gates
+   * - ``xnor2_0``
+     - ``sg13g2_xnor2_1``
+     - compares and parity
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_1``
+     - inverters
+   * - ``buf_0``, ``buf_1``, ``clkbuf_0``
+     - ``sg13g2_buf_2``, ``sg13g2_buf_4``, ``sg13g2_buf_8``
+     - a reset, ``scan_en`` or clock leaf for a spare flop; the ``buf_8`` can drive a clock leaf of eight flops
+   * - ``tiehi``, ``tielo``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - the cluster's own constants
+
+We replaced the plan's 2:1 multiplexer with an and-or-invert gate and its XOR with an XNOR, because synthesis maps these far more often. Release 2.0's netlist holds 5,714 ``a22oi_1`` against 20 ``mux2_1`` and 444 ``xnor2_1`` against 171 ``xor2_1``, and ECO 1's cones held 35 and-or-invert gates and no multiplexer. A spare flop that goes into use needs a clock leaf, a reset leaf and a ``scan_en`` leaf with room under the fanout limit of 8, and all three trees are built full, so each cluster has three buffers.
+
+Every input is tied on the cluster's own tie cells: ``RESET_B`` high, ``CLK`` and ``SCE`` low, and the other inputs alternately low and high in their order along the rows, so that neighbouring pins of one net do not draw Metal2 jogs. Every output is open. Cells are named ``spare_<cluster>_<cell>``, and the tie nets ``spare_<cluster>_tie_high`` and ``spare_<cluster>_tie_low``. Gates, buffers, tie cells and tie nets are ``dont_touch``. The flops stay free until the clock trees are built, because a ``dont_touch`` flop stops the tree builder, and are marked then. Spares are on no scan chain and are no clock sinks.
+
+The clusters are placed FIRM in the placement stage, after the scan stitch and the tie sharing and before the incremental placement, so that neither script sees them. Each area gets its own lattice of cluster centres: the north strip (338 um high, three rows), the spine (1,163 um high, eight rows) and each of the four channels (one row). Rows run from an area's bottom edge to its top edge no more than 178 um apart, and centres in a row from its left edge to its right edge, alternate rows on the midpoints. A site between two rows dy apart, with centres s apart, is then within (s/2 + dy)/2 of a centre. The lattice radius of 178 um leaves room for the cells of a cluster, whose farthest cell centre lies about 20 um from its centre. A cluster that would touch a lane capture region (within 50 um of the core's top edge and 40 um beside the lane's outermost pin) is replaced by one on each side of it, and one that would touch the core clock trunk's band moves above or below it. The rows between pair backs get no cluster.
+
+This gives 65 clusters, 1,105 cells and 17,690 um2, and every standard-cell site of the spine, the channels and the north strip lies within 200 um (Manhattan) of every cell of a cluster, 195.5 um at worst. At the core's wire delay that is about 0.25 ns of the 0.87 ns setup slack. The flow writes the table of clusters with their areas, corners and cells, and the project keeps it as doc/spare_clusters.csv, so that a fix finds its spares by query.
 
 Clock tree
 ==========
