@@ -215,24 +215,65 @@ estimate_parasitics -placement
 
 # SRAM CLOCK LEAD
 # The SRAM tree is shallower than the register tree, so it runs further ahead than the 0.2 to 0.35 ns
-# that the read path needs. Buffers in front of its tap take up the rest, aiming at 0.27 ns at the
-# slow corner.
-set lead_target 0.27
+# that the read path needs. Buffers in front of its tap take up the rest. A buffer moves the lead by about
+# 0.1 ns, and the routed lead lies up to 0.03 ns either side of this estimate, so the chain is then sized,
+# or cut by its last buffer, for the lead nearest the middle of the range at the slow corner.
+set lead_target 0.275
 set lead_cell sg13g2_buf_2
-set lead_buffers 0
-while 1 {
+set trim_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+
+proc sram_lead {} {
+    estimate_parasitics -placement
     lassign [sink_latencies core_clk func_slow] registers macros
-    set lead [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - [tcl::mathfunc::max {*}$macros]}]
-    puts [format "SRAM clock lead %.3f ns after %d buffers" $lead $lead_buffers]
-    if {$lead < $lead_target + 0.04 || $lead_buffers >= 6} break
+    return [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - [tcl::mathfunc::max {*}$macros]}]
+}
+
+set lead [sram_lead]
+set lead_buffers {}
+set lead_before $lead
+puts [format "SRAM clock lead %.3f ns after 0 buffers" $lead]
+while {$lead > $lead_target && [llength $lead_buffers] < 6} {
     set location [list [expr {[lindex [$sram_tap getLocation] 0] / double($dbu)}] \
                        [expr {[lindex [$sram_tap getLocation] 1] / double($dbu) - 3.78}]]
     unset_dont_touch [$sram_tap getName]
     set buffer [insert_buffer -buffer_cell $lead_cell -load_pins [list [get_pins [$sram_tap getName]/A]] \
                     -location $location -buffer_name core_clk_sram_lead -net_name core_clk_sram_lead]
     set_dont_touch [list [$sram_tap getName] [get_full_name $buffer]]
-    incr lead_buffers
-    estimate_parasitics -placement
+    lappend lead_buffers [$block findInst [get_full_name $buffer]]
+    set lead_before $lead
+    set lead [sram_lead]
+    puts [format "SRAM clock lead %.3f ns after %d buffers" $lead [llength $lead_buffers]]
+}
+
+if {[llength $lead_buffers]} {
+    set best_cell none
+    set best_error [expr {abs($lead_before - $lead_target)}]
+    foreach buffer $lead_buffers { $buffer setDoNotTouch 0 }
+    foreach cell $trim_cells {
+        foreach buffer $lead_buffers { $buffer swapMaster [$db findMaster $cell] }
+        set lead [sram_lead]
+        puts [format "SRAM clock lead %.3f ns with %d buffers of %s" $lead [llength $lead_buffers] $cell]
+        if {abs($lead - $lead_target) < $best_error} {
+            set best_cell $cell
+            set best_error [expr {abs($lead - $lead_target)}]
+        }
+    }
+    if {$best_cell eq "none"} {
+        # The chain without its last buffer comes nearest: the tap takes that buffer's input net again.
+        set best_cell $lead_cell
+        set last [lindex $lead_buffers end]
+        set input_net [[$last findITerm A] getNet]
+        set output_net [[$last findITerm X] getNet]
+        [$sram_tap findITerm A] connect $input_net
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $output_net
+        set lead_buffers [lrange $lead_buffers 0 end-1]
+    }
+    foreach buffer $lead_buffers {
+        $buffer swapMaster [$db findMaster $best_cell]
+        $buffer setDoNotTouch 1
+    }
+    puts [format "SRAM clock lead %.3f ns with %d buffers of %s" [sram_lead] [llength $lead_buffers] $best_cell]
 }
 
 # SMALL TREES
