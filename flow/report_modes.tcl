@@ -217,12 +217,22 @@ foreach clock $clocks {
         if {[lindex $entry 3] eq "removal" && ![lindex $entry 1]} { dict set clocked_removal $pin 1 }
     }
 }
+# A spare flop's reset pin sits on its cluster's tie-high cell and has no path to check.
+proc tied_pin {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] -filter "direction == output"] {
+        if {[string match sg13g2_tie* [get_property [get_property $driver instance] ref_name]]} { return 1 }
+    }
+    return 0
+}
+
 set reset_pins [lmap pin [all_registers -async_pins] { get_full_name $pin }]
-set counts [dict create clocked 0 port_bounded 0 not_at_period 0]
+set counts [dict create clocked 0 port_bounded 0 tied 0 not_at_period 0]
 set port_bounded {}
 set not_at_period {}
 foreach pin $reset_pins {
-    if {[dict exists $clocked_recovery $pin] && [dict exists $clocked_removal $pin]} {
+    if {[tied_pin $pin]} {
+        dict incr counts tied
+    } elseif {[dict exists $clocked_recovery $pin] && [dict exists $clocked_removal $pin]} {
         dict incr counts clocked
     } elseif {![dict exists $clocked_recovery $pin] && ![dict exists $clocked_removal $pin]
               && [dict exists $reset_setup $pin] && [lindex [dict get $reset_setup $pin] 1]} {
@@ -235,7 +245,7 @@ foreach pin $reset_pins {
 }
 puts $report ""
 puts $report "reset_pins total [llength $reset_pins] clocked [dict get $counts clocked] port_bounded\
-    [dict get $counts port_bounded] not_at_period [dict get $counts not_at_period]"
+    [dict get $counts port_bounded] tied [dict get $counts tied] not_at_period [dict get $counts not_at_period]"
 if {[llength $port_bounded] <= 64} {
     foreach pin $port_bounded { puts $report "port_bounded $pin" }
 }

@@ -28,7 +28,7 @@ UNCLASSIFIED = re.compile(r"^unclassified (\S+)$")
 SAME_CLOCK = re.compile(r"^same_clock (\w+) period (\d+\.\d+) setup_ends (\d+) hold_ends (\d+) bounded (\d+)"
                         r" off_period (\d+) setup_only (\d+) hold_only (\d+) recovery (\d+) worst " + VALUE +
                         r" removal (\d+) worst " + VALUE + "$")
-RESET_PINS = re.compile(r"^reset_pins total (\d+) clocked (\d+) port_bounded (\d+) not_at_period (\d+)$")
+RESET_PINS = re.compile(r"^reset_pins total (\d+) clocked (\d+) port_bounded (\d+) tied (\d+) not_at_period (\d+)$")
 RESET_PIN = re.compile(r"^(port_bounded|not_at_period) (\S+)$")
 MAX_DELAY = re.compile(r"^exception max_delay (\S+) (\S+) ends (\d+|none) unbounded (\d+)$")
 FALSE_HOLD = re.compile(r"^exception false_hold (\S+) (\S+) ends (\d+|none) hold_left (\d+)$")
@@ -90,7 +90,7 @@ def read_report(path):
                      "recovery", "recovery_worst", "removal", "removal_worst")
             report["same_clock"][match.group(1)] = dict(zip(names, (number(value) for value in match.groups()[1:])))
         elif match := RESET_PINS.match(line):
-            report["reset_pins"] = dict(zip(("total", "clocked", "port_bounded", "not_at_period"),
+            report["reset_pins"] = dict(zip(("total", "clocked", "port_bounded", "tied", "not_at_period"),
                                             (int(value) for value in match.groups())))
         elif match := RESET_PIN.match(line):
             report[match.group(1)].append(match.group(2))
@@ -300,7 +300,7 @@ def summary(reports, modes, corners, signoff):
     lines += ["Reset pins and clear arcs", "-------------------------", "",
               "Recovery and removal are the worst clocked checks at the period. The last two columns are timed"
               " with the clear-to-output arcs on, and only for comparison.", ""]
-    header = ["session", "reset pins", "clocked", "port bounded", "not at period", "recovery", "removal",
+    header = ["session", "reset pins", "clocked", "port bounded", "tied", "not at period", "recovery", "removal",
               "bounded with clear arcs", "same-clock WNS with clear arcs"]
     rows = []
     for corner in corners:
@@ -316,7 +316,7 @@ def summary(reports, modes, corners, signoff):
                           if figures[f"{check}_worst"] is not None]
                 checks.append(f"{min(slacks):.3f}" if slacks else "no checks")
             rows.append([f"{mode} {corner}", f"{resets['total']:,}", f"{resets['clocked']:,}",
-                         f"{resets['port_bounded']:,}", f"{resets['not_at_period']:,}", *checks,
+                         f"{resets['port_bounded']:,}", f"{resets['tied']:,}", f"{resets['not_at_period']:,}", *checks,
                          f"{clear['ends']:,}", f"{clear['slack']:.3f} ({clear['clock']})"])
     lines += table(header, rows) + [""]
     return lines
