@@ -43,7 +43,54 @@ Release 1.1 adds ``saturated_pixels`` to status bits 199:193 as a functional ECO
      - 31.6 mW, 0.16%
      - 31.8 mW, 0.16%
 
-The lane window and the lane skew are those of release 1.0, because the lane front ends and the lane clock trees were not touched. The mean clock arrivals that the SoC balances against moved by at most 2.4 ps (``ring_clk`` at the slow corner, 0.819 ns against 0.817 ns), and by 1.3 ps on ``core_clk``. Release 1.1's views come from ``make eco-checks``, which writes them to build/eco/handoff and reads them back as for release 1.0. The figures above are from the release run ``release11`` on commit 8f7c0b2 and its own checks, which equal those of the earlier run ``eco1`` (run record *ECO 1: saturated pixel count*).
+The lane window and the lane skew are those of release 1.0, because the lane front ends and the lane clock trees were not touched. The mean clock arrivals that the SoC balances against moved by at most 2.4 ps (``ring_clk`` at the slow corner, 0.819 ns against 0.817 ns), and by 1.3 ps on ``core_clk``. Release 1.1's views are written to build/eco/handoff by ``make eco-checks`` on a checkout of commit 8f7c0b2, and read back as for release 1.0. The figures above are from the release run ``release11`` on commit 8f7c0b2 and its own checks, which equal those of the earlier run ``eco1`` (run record *ECO 1: saturated pixel count*).
+
+Release 2.0
+===========
+
+Release 2.0 is a new base for later fixes. Its RTL holds release 1.1's function, ``saturated_pixels`` in status bits 199:193, and the block is placed and routed again with spare cells, so that a later fix can change the metal and via masks alone. Releases 1.0 and 1.1 stay buildable from their own commits (69000ad and 8f7c0b2). Against release 1.1 it changes the following for the SoC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - function and status map
+     - ``saturated_pixels`` in status bits 199:193
+     - the same (*Vaduz-HIST interface*, section Register ring)
+   * - outline, pins, pin order, LEF
+     - 2,479.68 x 1,549.80 um, 116 pins
+     - equal to release 1.1 in outline, pin names, uses and shapes (abstract comparison, ``make abstract-compare``)
+   * - spare cells
+     - none
+     - 65 clusters of 17 cells over the spine, the bank channels and the north strip (1,105 cells)
+   * - scan chains
+     - 789 flops on chains 4 and 5, 415 on chain 9
+     - 781 flops on chains 0 to 5, 780 on chain 6, 481 on chains 7 and 8, 415 on chain 9, so a load takes 781 cycles (31.2 us)
+   * - core clock insertion at slow
+     - 2.161 ns, skew 0.331 ns, SRAM lead 0.251 ns
+     - 2.145 ns, skew 0.328 ns, SRAM lead 0.234 ns
+   * - mean clock arrivals of ``core_clk`` and ``ring_clk``
+     - those of release 1.0 within 2.4 ps: 2.006 and 0.821 ns at slow, 0.875 and 0.361 ns at fast
+     - 1.987 and 0.835 ns at slow, 0.868 and 0.365 ns at fast
+   * - stream port budget slack at slow
+     - outputs +2.855 ns, ``m_axis_tready`` +1.088 ns
+     - outputs +2.889 ns, ``m_axis_tready`` +1.149 ns; hold at fast +0.195 and +0.157 ns
+   * - ring ports, hold at fast
+     - +0.196 ns
+     - +0.204 ns
+   * - lane window and lane skew
+     - those of release 1.0: setup 0.496 ns and hold -0.058 ns needed at the pins, spread 0.061 ns
+     - setup 0.504 ns (slow) and hold -0.058 ns (fast) needed at the pins, spread 0.069 ns
+   * - power on the workload, static IR drop
+     - 31.8 mW, 0.16%
+     - 31.7 mW, 0.17%
+
+The spare cells change nothing at the ports. Their inputs are tied inside the block and their outputs are open. Their flops are scan flops left out of the chains and off the clock trees, so the SoC still sees ten chains shifted as before. A later fix on release 2.0 is made with these cells, so it keeps the base layers, the outline and the pins.
+
+Every cell is placed again, so timing, hold, lane skew, IR drop and DRC were judged anew. The figures above are from the whole run ``release20`` on a clean checkout of commit 3aa8e06 (SIGNOFF PASS), its own checks and its hand-off read-back (run record *Release 2.0: new base with spare cells*). The figures in the rest of these notes are release 1.0's unless marked. Release 2.0's views come from ``make handoff`` as release 1.0's did, and the SoC balances its clocks against the mean arrivals in the table above. The lane A capture registers sit 0.345 ns before the mean of their domain at the slow corner, against sign-off's 0.5 ns, where release 1.0 had 0.139 ns.
 
 Hand-off views
 ==============
@@ -305,7 +352,7 @@ Configuration and link test
 Scan
 ====
 
-Every flop is a scan flop. The chains follow the clock domains without lockup latches, so each chain's ``scan_in`` and ``scan_out`` are timed against its own clock. Chain lengths are from the release 1.0 layout. Release 1.1 has 789 flops on chains 4 and 5 and 415 on chain 9 (see Release 1.1).
+Every flop is a scan flop. The chains follow the clock domains without lockup latches, so each chain's ``scan_in`` and ``scan_out`` are timed against its own clock. Chain lengths are from the release 1.0 layout. Release 1.1 has 789 flops on chains 4 and 5 and 415 on chain 9 (see Release 1.1), and release 2.0's are given in section Release 2.0.
 
 .. list-table::
    :header-rows: 1

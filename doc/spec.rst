@@ -517,7 +517,7 @@ The top-level testbench drives only the ports. Its twelve runs read the cases wr
 
 The lanes run ends with a directed step that the generator does not write. After a core reset, lane B is reset while the first frame streams out, so it resynchronizes during the readout. The bench holds the frame's last beat and releases it so that the readout ends in the cycle in which lane B's closing marker is at the head of its FIFO, and it checks that ``readout_busy`` falls at the next edge. A marker popped in READOUT, its last cycle included, closes the lane for the frame being read out, so lane B joins the next frame when the readout ends. The bench checks that the next frame holds every event of both lanes and that the status then shows no framing error, no short frame and no drop on lane B. This timing is the only way into the branch of frame control that opens a resynchronizing lane directly.
 
-With the step, sign-off's coverage check reached all 952 lines and 382 branches of the RTL, and its mutant check caught 28 of 30 mutants and 19 of 20 in control logic (whole run ``eco1``, whose patched sources equal this RTL and bench). On release 1.0's RTL, which had no saturated pixel count, the coverage check reached all 935 lines and 372 branches with the step, against 933 and 371 without it.
+With the step, sign-off's coverage check reached all 952 lines and 382 branches of the RTL, and its mutant check caught 28 of 30 mutants and 19 of 20 in control logic (whole run ``release20`` on commit 3aa8e06, and the same in the earlier run ``eco1`` on release 1.1's patched sources). On release 1.0's RTL, which had no saturated pixel count, the coverage check reached all 935 lines and 372 branches with the step, against 933 and 371 without it.
 
 Saturated pixel count
 ---------------------
