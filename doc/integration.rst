@@ -90,7 +90,7 @@ Release 2.0 is a new base for later fixes. Its RTL holds release 1.1's function,
 
 The spare cells change nothing at the ports. Their inputs are tied inside the block and their outputs are open. Their flops are scan flops left out of the chains and off the clock trees, so the SoC still sees ten chains shifted as before. A later fix on release 2.0 is made with these cells, so it keeps the base layers, the outline and the pins.
 
-Every cell is placed again, so timing, hold, lane skew, IR drop and DRC were judged anew. The figures above are from the whole run ``release20`` on a clean checkout of commit 3aa8e06 (SIGNOFF PASS), its own checks and its hand-off read-back (run record *Release 2.0: new base with spare cells*). The figures in the rest of these notes are release 1.0's unless marked. Release 2.0's views come from ``make handoff`` as release 1.0's did, and the SoC balances its clocks against the mean arrivals in the table above. The lane A capture registers sit 0.345 ns before the mean of their domain at the slow corner, against sign-off's 0.5 ns, where release 1.0 had 0.139 ns.
+Every cell is placed again, so timing, hold, lane skew, IR drop and DRC were judged anew. The figures above are from the whole run ``release20`` on a clean checkout of commit 3aa8e06 (SIGNOFF PASS), its own checks and its hand-off read-back, and the release run ``release20r`` on commit 97fc1e0, release 2.0, gave the same (run record *Release 2.0: new base with spare cells*). The figures in the rest of these notes are release 1.0's unless marked. Release 2.0's views come from ``make handoff`` as release 1.0's did, and the SoC balances its clocks against the mean arrivals in the table above. The lane A capture registers sit 0.345 ns before the mean of their domain at the slow corner, against sign-off's 0.5 ns, where release 1.0 had 0.139 ns.
 
 Hand-off views
 ==============

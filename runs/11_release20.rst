@@ -135,6 +135,24 @@ build::
 
 The CI script passed on a clean checkout of the same commit in 6 minutes (12 steps).
 
+Release run on commit 97fc1e0
+-----------------------------
+
+Commit 97fc1e0, release 2.0, adds this record and runs/signoff.csv to 3aa8e06 and changes no input of the
+layout. A clean checkout of it beside the lock ran ``make signoff SIGNOFF_FLAGS=--release`` from an empty
+build folder (run ``release20r``, 25 minutes). With the release bars, sign-off runs DRC without the kit's
+extra rules at this size; they passed in ``release20``::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 991 s
+    PASS  mutants      2 of 2 items passed, 1010 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS vaduz_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check, the spare check, the hand-off with its read-back and the abstract comparison passed on
+the same build with the figures above.
+
 Before and after
 ----------------
 

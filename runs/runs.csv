@@ -25,3 +25,4 @@ release11,8f7c0b2,0.919,0.000,0.057,0,0,688362,"release 1.1: make signoff with t
 9_final,7197533,0.871,0.000,0.034,0,,705527,"first release 2.0 layout: 65 spare clusters (1,105 cells); sign-off logic, timing, layout and gatesim groups pass, and LVS in a whole run; check-clock-tree fails on the SRAM lead, 0.196 ns against 0.2; 31,276 cells at 52.5%"
 9_final,55321dc,0.900,0.000,0.027,0,,704963,"SRAM lead chain sized for 0.275 ns (three buf_16): lead 0.234 ns; sign-off slack and electrical pass; 31,213 cells at 52.5%"
 release20,3aa8e06,0.900,0.000,0.027,0,0,704963,"release 2.0: whole run of make signoff with --record on a clean checkout beside the lock, main and extra DRC rules: SIGNOFF PASS, 29 passed; own checks, spare check, hand-off, read-back and abstract comparison pass; 31.69 mW, IR 0.168%; 31,213 cells with 1,105 spares at 52.5%"
+release20r,97fc1e0,0.900,0.000,0.027,0,0,704963,"release 2.0: make signoff with the release bars on a clean checkout beside the lock: SIGNOFF PASS, 30 passed, lock and record included; own checks, spare check, hand-off, read-back and abstract comparison pass; same figures as release20"

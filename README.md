@@ -23,7 +23,7 @@ below, so that a later fix can change the metal and via masks alone.
 |---|---|---|---|
 | 1.0 | 69000ad | the block as specified | run `release`: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, SIGNOFF PASS |
 | 1.1 | 8f7c0b2 | ECO 1: `saturated_pixels` in status bits 199:193, as a functional ECO on release 1.0's routed database | run `release11`: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, SIGNOFF PASS for `vaduz_hist` (30 passed) and `vaduz_hist_eco1` (31 passed) |
-| 2.0 | 3aa8e06 | release 1.1's function in the RTL, placed and routed again with spare cells for metal-only fixes; release 1.1's outline and pins | run `release20`: `make signoff` (`--record`, main and extra DRC rules) on a clean checkout, SIGNOFF PASS (29 passed) |
+| 2.0 | 97fc1e0 | release 1.1's function in the RTL, placed and routed again with spare cells for metal-only fixes; release 1.1's outline and pins | run `release20r`: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, SIGNOFF PASS (30 passed, lock and record included); its figures were recorded by the run `release20` (`--record`, main and extra DRC rules) on commit 3aa8e06, whose layout inputs are the same |
 
 A checkout of each release commit builds that release with `make`. Main builds and signs off release 2.0
 alone. Release 1.1's ECO stages (`scripts/eco_plan.py`, `flow/eco_*.tcl`) stay as that release used
@@ -34,7 +34,8 @@ release change only records and notes.
 
 Release 1.1's figures come from the run `release11` on commit 8f7c0b2 and the earlier whole run `eco1`
 (runs/10_eco1.rst), release 2.0's from the run `release20` on commit 3aa8e06 with the own checks,
-`make timing-modes` and the hand-off read-back on its build (runs/11_release20.rst). Release 1.0's
+`make timing-modes` and the hand-off read-back on its build (runs/11_release20.rst). The release run
+`release20r` on commit 97fc1e0 gave the same figures and layout. Release 1.0's
 figures are in runs/09_release.rst.
 
 | target | specification | release 1.1 | release 2.0 | source |
@@ -69,8 +70,9 @@ Closed for release 2.0:
   with twelve runs. Coverage reaches every line and branch.
 - Constraints for both modes, synthesis, floorplan, scan, power grid, placement with the spare clusters,
   clock trees, routing and GDS; the table of clusters in doc/spare_clusters.csv.
-- Sign-off: SIGNOFF PASS for `vaduz_hist` in the run `release20` (29 passed, DRC with the kit's extra
-  rules); runs/signoff.csv holds its figures. The rows under `vaduz_hist_eco1` are release 1.1's, from
+- Sign-off: SIGNOFF PASS for `vaduz_hist` with the release bars in the run `release20r` (30 passed,
+  lock and record included), and in the run `release20` (29 passed, DRC with the kit's extra rules),
+  which wrote runs/signoff.csv. The rows under `vaduz_hist_eco1` are release 1.1's, from
   the run `eco1`.
 - Own checks on the routed design: lane skew, clock tree, utilization with the spares, floorplan and scan
   rules, scan shift through all ten chains, the spare check, latency, four-state reset, lane crossing
