@@ -663,3 +663,44 @@ abstract-faults:
 	elif ! grep -qF 'pin lane_b_data[3]: shapes differ' $(ABSTRACT_FAULT_DIR)/compare.log; then \
 	    cat $(ABSTRACT_FAULT_DIR)/compare.log; echo "FAIL faults: abstract_pin_moved failed for another reason"; exit 1; \
 	else grep -F 'pin lane_b_data[3]: shapes differ' $(ABSTRACT_FAULT_DIR)/compare.log; echo "fault seen: abstract_pin_moved"; fi
+
+# ECO 2 SOURCES
+# Release 2.0's RTL, testbench, model and cases stay as they are. The ECO's sources are a copy with the
+# patches in eco/ applied, and the cases are written again by the patched generator.
+ECO_DIR := build/eco2
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES_KEY := $(call key,eco_sources,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/cells/*) $(wildcard model/*.py))
+ECO_SOURCES_STAMP := $(STAMP_DIR)/eco_sources.$(ECO_SOURCES_KEY)
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES_STAMP)
+
+$(ECO_SOURCES_STAMP):
+	rm -f $(STAMP_DIR)/eco_sources.*
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests $(STAMP_DIR)
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log 2>&1 || (tail -n 20 gen_cases.log; exit 1)
+	touch $@
+
+# ECO 2 SYNTHESIS
+# The patched copy is synthesized with the release's synthesis script and settings, for the plan and for
+# the equivalence check.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/vaduz_hist.v
+ECO_SYNTH_KEY := $(call key,$(ECO_SOURCES_KEY),$(SDC_FILES) $(SYNTHESIS_SCRIPT) tools/tools.mk)
+ECO_SYNTH_STAMP := $(STAMP_DIR)/eco_synth.$(ECO_SYNTH_KEY)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_STAMP)
+
+$(ECO_SYNTH_STAMP): $(ECO_SOURCES_STAMP)
+	rm -f $(STAMP_DIR)/eco_synth.*
+	mkdir -p $(ECO_SYNTH_DIR)
+	RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | LC_ALL=C sort)" SYNTH_DIR=$(ECO_SYNTH_DIR) SDC_FILE=$(SDC_FUNC) \
+	    $(SYNTHESIS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	grep -c ' sg13g2_' $(ECO_NETLIST)
+	touch $@
