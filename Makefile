@@ -704,3 +704,111 @@ $(ECO_SYNTH_STAMP): $(ECO_SOURCES_STAMP)
 	    $(SYNTHESIS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
 	grep -c ' sg13g2_' $(ECO_NETLIST)
 	touch $@
+
+# ECO 2 LAYOUT
+# A metal-only change on release 2.0's routed database. The plan finds the changed registers by comparing
+# the release's routed netlist with the patched netlist, maps their cones onto spare cells and picks the
+# spares, tree leaves and scan hops. The edit stage only rewires: no cell is added, removed, moved or
+# resized. The route stage routes the nets whose pins changed and nothing else.
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_PLAN_DIR := $(ECO_DIR)/plan
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_PLAN_KEY := $(call key,$(ECO_SYNTH_KEY)$(ROUTE_KEY),scripts/eco_spares.py scripts/eco_plan.py scripts/layout_reader.py doc/spare_clusters.csv)
+ECO_EDIT_KEY := $(call key,$(ECO_PLAN_KEY),flow/libraries.tcl flow/eco_edit.tcl)
+ECO_ROUTE_KEY := $(call key,$(ECO_EDIT_KEY),flow/eco_route.tcl flow/route_layers.tcl $(ROUTE_HOOK))
+ECO_ROUTE_REPORT_KEY := $(call key,$(ECO_ROUTE_KEY),flow/report_slack.tcl flow/report_clocks.tcl flow/report_summary.tcl flow/picture.tcl)
+ECO_GDS_KEY := $(call key,$(ECO_ROUTE_KEY),flow/gds.py flow/eco_picture.py)
+ECO_PLAN_STAMP := $(STAMP_DIR)/eco_plan.$(ECO_PLAN_KEY)
+ECO_EDIT_STAMP := $(STAMP_DIR)/eco_edit.$(ECO_EDIT_KEY)
+ECO_ROUTE_STAMP := $(STAMP_DIR)/eco_route.$(ECO_ROUTE_KEY)
+ECO_ROUTE_REPORT_STAMP := $(STAMP_DIR)/eco_route_report.$(ECO_ROUTE_REPORT_KEY)
+ECO_GDS_STAMP := $(STAMP_DIR)/eco_gds.$(ECO_GDS_KEY)
+ECO_PLAN_ARGS = --def $(FLOW_DIR)/9_final.def --liberty $(ECO_LIBERTY) --clusters doc/spare_clusters.csv
+
+.PHONY: eco-plan eco-edit eco-route eco-gds eco
+eco-plan: $(ECO_PLAN_STAMP)
+eco-edit: $(ECO_EDIT_STAMP)
+eco-route: $(ECO_ROUTE_STAMP) $(ECO_ROUTE_REPORT_STAMP)
+eco-gds: $(ECO_GDS_STAMP)
+eco: eco-route eco-gds
+
+$(ECO_PLAN_STAMP): $(ECO_SYNTH_STAMP) $(ROUTE_STAMP)
+	rm -f $(STAMP_DIR)/eco_plan.*
+	mkdir -p $(ECO_PLAN_DIR)
+	python3 scripts/eco_spares.py $(ECO_PLAN_ARGS) --patched $(ECO_NETLIST) --plan $(ECO_PLAN_DIR)/eco_plan.tcl \
+	    --table $(ECO_PLAN_DIR)/eco_spares.tsv --report $(ECO_PLAN_DIR)/eco_plan.rpt
+	touch $@
+
+$(ECO_EDIT_STAMP): $(ECO_PLAN_STAMP) $(ROUTE_STAMP)
+	rm -f $(STAMP_DIR)/eco_edit.*
+	mkdir -p $(ECO_FLOW_DIR)/reports
+	START_DB=$(FLOW_DIR)/9_final.odb ECO_PLAN=$(ECO_PLAN_DIR)/eco_plan.tcl ECO_RECORD=$(ECO_FLOW_DIR)/eco_edit.tsv \
+	    FLOW_DIR=$(ECO_FLOW_DIR) $(LAYOUT) flow/eco_edit.tcl > $(ECO_FLOW_DIR)/10_eco_edit.log 2>&1 \
+	    || (tail -20 $(ECO_FLOW_DIR)/10_eco_edit.log; exit 1)
+	grep -E '^(start_spares|spares_used)' $(ECO_FLOW_DIR)/eco_edit.tsv
+	touch $@
+
+$(ECO_ROUTE_STAMP): $(ECO_EDIT_STAMP)
+	rm -f $(STAMP_DIR)/eco_route.*
+	ECO_EDIT_RECORD=$(ECO_FLOW_DIR)/eco_edit.tsv FLOW_DIR=$(ECO_FLOW_DIR) $(LAYOUT) flow/eco_route.tcl \
+	    > $(ECO_FLOW_DIR)/12_eco_route.log 2>&1 || (tail -20 $(ECO_FLOW_DIR)/12_eco_route.log; exit 1)
+	grep -E 'wires removed|antenna nets|router violations' $(ECO_FLOW_DIR)/12_eco_route.log
+	touch $@
+
+$(ECO_ROUTE_REPORT_STAMP): $(ECO_ROUTE_STAMP)
+	rm -f $(STAMP_DIR)/eco_route_report.*
+	for corner in $(ROUTE_CORNERS); do \
+	    FLOW_DIR=$(ECO_FLOW_DIR) STAGE=9_final PARASITICS=extracted CORNERS=$$corner \
+	        REPORT=$(ECO_FLOW_DIR)/reports/route_slack_$$corner.rpt \
+	        $(LAYOUT) flow/report_slack.tcl > $(ECO_FLOW_DIR)/report_route_slack_$$corner.log 2>&1 || exit 1; \
+	    FLOW_DIR=$(ECO_FLOW_DIR) STAGE=9_final CORNERS=$$corner SPEF=$(ECO_FLOW_DIR)/9_final_$$corner.spef \
+	        REPORT=$(ECO_FLOW_DIR)/reports/route_clocks_$$corner.rpt \
+	        $(LAYOUT) flow/report_clocks.tcl > $(ECO_FLOW_DIR)/report_route_clocks_$$corner.log 2>&1 || exit 1; \
+	done
+	FLOW_DIR=$(ECO_FLOW_DIR) STAGE=9_final REPORT=$(ECO_FLOW_DIR)/reports/route_cells.rpt \
+	    $(LAYOUT) flow/report_summary.tcl > $(ECO_FLOW_DIR)/report_route_cells.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FLOW_DIR)/9_final.def PICTURE=$(ECO_FLOW_DIR)/route.png \
+	    $(LAYOUT_VIEWER) -exit -no_init flow/picture.tcl > $(ECO_FLOW_DIR)/picture_route.log 2>&1
+	test -s $(ECO_FLOW_DIR)/route.png
+	cat $(ECO_FLOW_DIR)/reports/route_cells.rpt
+	head -n 2 $(ECO_FLOW_DIR)/reports/route_slack_*.rpt
+	touch $@
+
+# The picture marks the spares that the ECO put to use on the merged layout.
+$(ECO_GDS_STAMP): $(ECO_ROUTE_STAMP)
+	rm -f $(STAMP_DIR)/eco_gds.*
+	FLOW_DIR=$(ECO_FLOW_DIR) $(PYTHON_EXE) flow/gds.py > $(ECO_FLOW_DIR)/13_gds.log 2>&1 || (tail -20 $(ECO_FLOW_DIR)/13_gds.log; exit 1)
+	tail -n 1 $(ECO_FLOW_DIR)/13_gds.log
+	ECO_SPARE_TABLE=$(ECO_PLAN_DIR)/eco_spares.tsv FLOW_DIR=$(ECO_FLOW_DIR) PICTURE=$(ECO_FLOW_DIR)/eco_cells.png \
+	    QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/eco_picture.py > $(ECO_FLOW_DIR)/eco_picture.log 2>&1 \
+	    || (tail -5 $(ECO_FLOW_DIR)/eco_picture.log; exit 1)
+	touch $@
+
+# ECO 2 FAULTS
+# The plan must refuse a patched netlist whose output logic changed, and the edit stage a start database
+# in which a spare has lost dont_touch.
+ECO_FAULT_DIR := $(CHECK_DIR)/eco2/faults
+expect_eco_failure = if $(2) > $(ECO_FAULT_DIR)/$(1).log 2>&1; then \
+        tail -n 5 $(ECO_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) passed"; exit 1; \
+    elif ! grep -qF -- '$(3)' $(ECO_FAULT_DIR)/$(1).log; then \
+        tail -n 5 $(ECO_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) failed, but not for '$(3)'"; exit 1; \
+    else grep -F -- '$(3)' $(ECO_FAULT_DIR)/$(1).log | head -n 1; echo "fault seen: $(1)"; fi
+
+.PHONY: eco-plan-faults eco-start-faults eco-faults
+eco-plan-faults: $(ECO_SYNTH_STAMP) $(ROUTE_STAMP)
+	rm -rf $(ECO_FAULT_DIR)/plan
+	mkdir -p $(ECO_FAULT_DIR)/plan
+	python3 tests/faults/eco_plan_output.py $(ECO_NETLIST) $(ECO_FAULT_DIR)/plan/output_changed.v
+	$(call expect_eco_failure,output_changed,python3 scripts/eco_spares.py $(ECO_PLAN_ARGS) \
+	    --patched $(ECO_FAULT_DIR)/plan/output_changed.v --plan $(ECO_FAULT_DIR)/plan/plan.tcl \
+	    --table $(ECO_FAULT_DIR)/plan/spares.tsv --report $(ECO_FAULT_DIR)/plan/plan.rpt,FAIL output readout_busy changes)
+
+eco-start-faults: $(ECO_PLAN_STAMP)
+	rm -rf $(ECO_FAULT_DIR)/start
+	mkdir -p $(ECO_FAULT_DIR)/start
+	DB=$(FLOW_DIR)/9_final.odb FAULT_DB=$(ECO_FAULT_DIR)/start/loose_spare.odb $(LAYOUT) tests/faults/spare_dont_touch_cleared.tcl \
+	    > $(ECO_FAULT_DIR)/start/loose_spare_db.log 2>&1 || (tail -n 5 $(ECO_FAULT_DIR)/start/loose_spare_db.log; exit 1)
+	$(call expect_eco_failure,loose_spare,env START_DB=$(ECO_FAULT_DIR)/start/loose_spare.odb ECO_PLAN=$(ECO_PLAN_DIR)/eco_plan.tcl \
+	    ECO_RECORD=$(ECO_FAULT_DIR)/start/eco_edit.tsv FLOW_DIR=$(ECO_FAULT_DIR)/start $(LAYOUT) flow/eco_edit.tcl,1 of 1105 spares in the start database lack dont_touch)
+
+eco-faults: eco-plan-faults eco-start-faults

@@ -8,13 +8,11 @@ import klayout.lay as lay
 flow_dir = pathlib.Path(os.environ["FLOW_DIR"])
 picture = pathlib.Path(os.environ["PICTURE"])
 
-# CELLS OF THE ECO
+# SPARES THAT THE ECO USES
+table = pathlib.Path(os.environ["ECO_SPARE_TABLE"])
 added = set()
-for record in ("eco_edit.tsv", "eco_repair.tsv"):
-    for line in (flow_dir / record).read_text().splitlines():
-        fields = line.split("\t")
-        if fields[0] == "added_cell":
-            added.add(fields[1].replace("\\", ""))
+for line in table.read_text().splitlines()[1:]:
+    added.add(line.split("\t")[0])
 
 # PLACES FROM THE ROUTED DEF
 text = (flow_dir / "9_final.def").read_text()
@@ -25,10 +23,10 @@ for name, x, y in re.findall(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+)
     if name.replace("\\", "") in added:
         boxes.append(db.DBox(int(x) / units - 4, int(y) / units - 4, int(x) / units + 8, int(y) / units + 8))
 if len(boxes) != len(added):
-    raise SystemExit(f"{len(added)} cells added, {len(boxes)} found in the DEF")
+    raise SystemExit(f"{len(added)} spares used, {len(boxes)} found in the DEF")
 
 # PICTURE
-# The layout without its metal, so the macros, rows and cells show, with each added cell marked in red.
+# The layout without its metal, so the macros, rows and cells show, with each used spare marked in red.
 view = lay.LayoutView()
 view.load_layout(str(flow_dir / "vaduz_hist.gds"), True)
 view.max_hier()
@@ -46,4 +44,4 @@ for box in boxes:
     marker.line_width = 2
 view.zoom_fit()
 view.save_image(str(picture), 1600, 1000)
-print(f"{picture}: {len(boxes)} added cells marked")
+print(f"{picture}: {len(boxes)} used spares marked")

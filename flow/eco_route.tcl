@@ -1,21 +1,23 @@
 source flow/libraries.tcl
-read_db $env(FLOW_DIR)/11_eco_repair.odb
+read_db $env(FLOW_DIR)/10_eco_edit.odb
 source $env(ROUTE_HOOK)
 source flow/route_layers.tcl
 
 set block [ord::get_db_block]
 
 # NETS TO ROUTE AGAIN
-# Every net that gained or lost a pin in the edit or the repair loses its wires. The rest of the release's
-# routing stays, and the router changes it only where it must make room.
+# Only nets that gained or lost a pin lose their wires. Every cell, the fill among them, stays where it is.
 set touched {}
-foreach record [list $env(ECO_EDIT_RECORD) $env(ECO_REPAIR_RECORD)] {
-    set stream [open $record]
-    foreach line [split [read $stream] \n] {
-        lassign [split $line \t] kind name
-        if {$kind eq "touched_net"} { dict set touched $name 1 }
-    }
-    close $stream
+set stream [open $env(ECO_EDIT_RECORD)]
+foreach line [split [read $stream] \n] {
+    lassign [split $line \t] kind name
+    if {$kind eq "touched_net"} { dict set touched $name 1 }
+}
+close $stream
+
+set placements {}
+foreach inst [$block getInsts] {
+    dict set placements [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
 # GLOBAL ROUTE
@@ -25,7 +27,7 @@ global_route -start_incremental
 set destroyed 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL"} { error "touched net $name is gone" }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -44,25 +46,24 @@ if {[file exists $congestion_report]} {
 # DETAILED ROUTE
 detailed_route -output_drc $env(FLOW_DIR)/reports/eco_droute_drc.rpt -verbose 1
 
-# ANTENNAS
-# Diodes go next to the gates of a net that breaks the ratio, and the router then joins them.
-set antenna_nets [check_antennas -report_file $env(FLOW_DIR)/reports/eco_antennas_first.rpt]
-if {$antenna_nets > 0} {
-    repair_antennas sg13g2_antennanp -ratio_margin 20
-    detailed_placement
-    detailed_route -output_drc $env(FLOW_DIR)/reports/eco_droute_antenna_drc.rpt -verbose 1
+# PLACES KEPT
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placements $name]} { error "routing added cell $name" }
+    if {[dict get $placements $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+        error "routing moved or changed cell $name"
+    }
 }
-write_db $env(FLOW_DIR)/12_eco_route.odb
-
-# FILL AND SUPPLIES
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
+if {[llength [$block getInsts]] != [dict size $placements]} { error "routing removed cells" }
 
 # ROUTED CHECKS
-check_antennas -report_file $env(FLOW_DIR)/reports/eco_droute_antennas.rpt
+# A net that breaks the antenna rule is routed again with its long runs on a higher layer, never mended
+# with a diode, since a diode is a new cell.
+set antenna_nets [check_antennas -report_file $env(FLOW_DIR)/reports/eco_antennas.rpt]
+puts "antenna nets: $antenna_nets"
+if {$antenna_nets > 0} { error "the ECO's routing breaks the antenna rule on $antenna_nets nets" }
 set violations [detailed_route -check_only]
-puts "router violations after fill: $violations"
+puts "router violations: $violations"
 
 write_db $env(FLOW_DIR)/9_final.odb
 write_def $env(FLOW_DIR)/9_final.def

@@ -70,8 +70,13 @@ reason = "reset pins, asserted asynchronously and released through each domain's
 [frozen]
 start = "build/flow/9_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = []
-reason = "the ECO makes two spare flops new clock sinks"
+except = [
+    # spare flops put to use as u_core_config.copy[68] and u_readout.readout_hold, each a new sink on a
+    # core clock leaf that had room under the fanout limit; no clock tree cell is added or changed
+    "spare_c59_ff_0",
+    "spare_c56_ff_0"
+]
+reason = "the ECO puts two spare flops to use as registers, so they leave their ties and become core clock sinks"
 
 [[goal]]
 figure = "cells_added"
