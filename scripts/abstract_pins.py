@@ -14,7 +14,8 @@ def main():
     parser.add_argument("--source", required=True, help="the release and run that built the abstract")
     args = parser.parse_args()
 
-    text = args.lef.read_text()
+    # The writer's own comment lines name the tool that wrote the view, so the copy leaves them out.
+    text = "".join(line for line in args.lef.read_text().splitlines(keepends=True) if not line.startswith("#"))
     stripped, count = re.subn(r"^  OBS\n.*?^  END\n", "", text, flags=re.M | re.S)
     if count != 1:
         print(f"FAIL abstract pins: {args.lef} holds {count} OBS sections, expected 1")
