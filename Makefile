@@ -197,7 +197,7 @@ CDC_RACE_RTL := vh_reset_sync.sv vh_clock_gate.sv vh_cdc_gray.sv vh_cdc_config.s
 
 .PHONY: checks check-latency check-reset-x check-cdc-race check-utilization check-floorplan check-scan check-spares check-faults
 
-checks: check-latency check-reset-x check-cdc-race check-utilization check-floorplan check-scan check-spares
+checks: check-latency check-reset-x check-cdc-race check-utilization check-floorplan check-scan check-spares check-spares-dont-touch
 
 check-latency:
 	rm -rf $(CHECK_OUT)/latency
@@ -618,12 +618,15 @@ pin-table: route
 # A release run applies sign-off's release bars and compares its figures with runs/signoff.csv, which
 # only a run of its own may write: make signoff SIGNOFF_FLAGS=--release.
 # The target fails if sign-off or any own check fails.
+# Release 2.0 and ECO 2 are built, signed off and checked one after the other.
 SIGNOFF_FLAGS ?= --record
-signoff: gds feed-points
+signoff: gds feed-points eco-route eco-gds
 	status=0; \
 	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/vaduz_hist_eco2.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-lane-skew check-clock-tree handoff || status=1; \
 	$(MAKE) --no-print-directory abstract-compare abstract-faults || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # TESTBENCH IN THE SIMULATOR
@@ -811,4 +814,84 @@ eco-start-faults: $(ECO_PLAN_STAMP)
 	$(call expect_eco_failure,loose_spare,env START_DB=$(ECO_FAULT_DIR)/start/loose_spare.odb ECO_PLAN=$(ECO_PLAN_DIR)/eco_plan.tcl \
 	    ECO_RECORD=$(ECO_FAULT_DIR)/start/eco_edit.tsv FLOW_DIR=$(ECO_FAULT_DIR)/start $(LAYOUT) flow/eco_edit.tcl,1 of 1105 spares in the start database lack dont_touch)
 
-eco-faults: eco-plan-faults eco-start-faults
+eco-faults: eco-plan-faults eco-start-faults spare-eco-faults
+
+# ECO 2 CHECKS
+# The project's own checks and the hand-off on the ECO's layout and patched RTL, with the sign-off run's
+# parasitics of the ECO. The ECO's abstract must equal release 2.0's in outline and pins.
+ECO_CHECK_OUT := $(CHECK_DIR)/eco2
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_CHECK_VARIABLES := FLOW_DIR=$(ECO_FLOW_DIR) CHECK_RTL=$(ECO_SRC)/rtl CHECK_OUT=$(ECO_CHECK_OUT) \
+    PLACED_DEF=$(ECO_FLOW_DIR)/9_final.def PLACED_NETLIST=$(ECO_FLOW_DIR)/9_final.v HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
+    CLOCK_TREE_OUT=$(ECO_CHECK_OUT)/clock_tree SIGNOFF_PARASITICS=build/signoff/vaduz_hist_eco2/parasitics
+ECO_OWN_CHECKS := check-latency check-reset-x check-cdc-race check-utilization check-floorplan check-scan
+
+.PHONY: eco-checks eco-abstract
+eco-checks: eco-sources
+	status=0; \
+	$(MAKE) --no-print-directory $(ECO_OWN_CHECKS) check-lane-skew check-clock-tree handoff $(ECO_CHECK_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory check-spares-eco || status=1; \
+	$(MAKE) --no-print-directory check-base-layers BASE_LAYERS_GDS=$(ECO_FLOW_DIR)/vaduz_hist.gds || status=1; \
+	$(MAKE) --no-print-directory eco-abstract || status=1; \
+	$(MAKE) --no-print-directory eco-faults || status=1; \
+	exit $$status
+
+eco-abstract:
+	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/vaduz_hist.lef $(ECO_HANDOFF_DIR)/vaduz_hist.lef
+	python3 scripts/compare_abstracts.py $(RELEASE_ABSTRACT) $(ECO_HANDOFF_DIR)/vaduz_hist.lef
+
+# SPARE CELLS IN THE DATABASE
+# The DEF carries no dont_touch, so the flag is read from the database that wrote SPARE_DEF. Spare flops
+# are marked only after the clock tree is built, so in the placement database they may still be free.
+SPARE_DB ?= $(SPARE_DEF:.def=.odb)
+SPARE_DONT_TOUCH ?=
+SPARE_OUT ?= $(CHECK_OUT)/spares
+spare_report = rm -f $(2)/dont_touch.csv; DB=$(1) OUT=$(2)/dont_touch.csv $(LAYOUT) flow/report_spares.tcl \
+               > $(2)/report_spares.log 2>&1 || (tail -n 5 $(2)/report_spares.log; exit 1)
+
+.PHONY: check-spares-dont-touch check-spares-eco spare-eco-faults
+
+check-spares-dont-touch:
+	mkdir -p $(SPARE_OUT)
+	$(if $(SPARE_DONT_TOUCH),,$(call spare_report,$(SPARE_DB),$(SPARE_OUT)))
+	python3 scripts/check_spares.py --def $(SPARE_DEF) --table $(SPARE_TABLE) \
+	    --dont-touch $(or $(SPARE_DONT_TOUCH),$(SPARE_OUT)/dont_touch.csv) $(if $(filter %/5_place.odb,$(SPARE_DB)),--flops-free)
+
+# SPARE CELLS AFTER ECO 2
+# Each used spare must sit on exactly the nets of the ECO's table and lose dont_touch. Every other spare
+# stays tied, open and dont_touch. The radius is reported from the whole clusters that the ECO left free,
+# but not held, because the fix is judged by its connections.
+ECO_DEF ?= $(ECO_FLOW_DIR)/9_final.def
+ECO_DB ?= $(ECO_DEF:.def=.odb)
+ECO_SPARE_TABLE ?= $(ECO_PLAN_DIR)/eco_spares.tsv
+ECO_DONT_TOUCH ?=
+ECO_SPARE_OUT ?= $(CHECK_DIR)/eco2/spares
+
+check-spares-eco:
+	mkdir -p $(ECO_SPARE_OUT)
+	$(if $(ECO_DONT_TOUCH),,$(call spare_report,$(ECO_DB),$(ECO_SPARE_OUT)))
+	python3 scripts/check_spares.py --def $(ECO_DEF) --table $(SPARE_TABLE) --eco-table $(ECO_SPARE_TABLE) \
+	    --dont-touch $(or $(ECO_DONT_TOUCH),$(ECO_SPARE_OUT)/dont_touch.csv)
+
+# The faults are made on a synthetic fix in a copy of the release DEF, so that they need no ECO run: a
+# NAND2 and an inverter of the cluster nearest table_write_en gate its D input. The fix must pass, and
+# each bad copy must fail and name its fault.
+SPARE_ECO_FAULT_DIR := $(CHECK_DIR)/eco2/faults/spares
+spare_eco_case = ECO_DEF=$(SPARE_ECO_FAULT_DIR)/$(1) ECO_SPARE_TABLE=$(SPARE_ECO_FAULT_DIR)/eco_spares.tsv \
+                 ECO_DONT_TOUCH=$(SPARE_ECO_FAULT_DIR)/$(2) ECO_SPARE_OUT=$(SPARE_ECO_FAULT_DIR)/out
+
+spare-eco-faults: FAULT_DIR := $(SPARE_ECO_FAULT_DIR)
+spare-eco-faults:
+	rm -rf $(SPARE_ECO_FAULT_DIR)
+	mkdir -p $(SPARE_ECO_FAULT_DIR)
+	$(call spare_report,$(FLOW_DIR)/9_final.odb,$(SPARE_ECO_FAULT_DIR))
+	python3 tests/faults/spare_eco_layout.py $(FLOW_DIR)/9_final.def $(SPARE_TABLE) $(SPARE_ECO_FAULT_DIR)/dont_touch.csv \
+	    $(SPARE_ECO_FAULT_DIR)
+	$(MAKE) --no-print-directory check-spares-eco $(call spare_eco_case,eco.def,eco_dont_touch.csv) \
+	    > $(SPARE_ECO_FAULT_DIR)/synthetic_fix.log 2>&1 || (cat $(SPARE_ECO_FAULT_DIR)/synthetic_fix.log; exit 1)
+	grep -E '^(PASS|FAIL)' $(SPARE_ECO_FAULT_DIR)/synthetic_fix.log
+	$(call expect_failure,check-spares-eco $(call spare_eco_case,spare_eco_wrong_net.def,eco_dont_touch.csv),spare_eco_wrong_net,B is on .*the ECO table says u_readout.d8_valid)
+	$(call expect_failure,check-spares-eco $(call spare_eco_case,spare_eco_untied_input.def,eco_dont_touch.csv),spare_eco_untied_input,nand2_1 A is on no net)
+	$(call expect_failure,check-spares-eco $(call spare_eco_case,eco.def,spare_eco_dont_touch_dropped.csv),spare_eco_dont_touch_dropped,nand2_1 lacks dont_touch)
+	$(call expect_failure,check-spares-dont-touch SPARE_DEF=$(FLOW_DIR)/9_final.def \
+	    SPARE_DONT_TOUCH=$(SPARE_ECO_FAULT_DIR)/spare_flop_dont_touch_dropped.csv SPARE_OUT=$(SPARE_ECO_FAULT_DIR)/out,spare_flop_dont_touch_dropped,ff_0 lacks dont_touch)

@@ -21,6 +21,7 @@ CLUSTER_CELLS = {
     "buf_0": "sg13g2_buf_2", "buf_1": "sg13g2_buf_4", "clkbuf_0": "sg13g2_buf_8",
 }
 FLOPS = ("ff_0", "ff_1")
+FIRST_ROW = ("ff_0", "tielo", "tiehi", "ff_1")   # the other cells form the cluster's second row
 TIES = {"tie_high": ("tiehi", "L_HI"), "tie_low": ("tielo", "L_LO")}
 PIN_LEVELS = {"RESET_B": "tie_high", "CLK": "tie_low", "SCE": "tie_low"}
 
@@ -33,12 +34,15 @@ CAPTURE_SIDE = 40.0            # and beside the outermost pin of the lane
 EPSILON = 0.005                # um
 CORNER_TOLERANCE = 0.01        # um, table against layout
 CHUNK = 20000                  # sites per step of the radius computation
+PLACEMENT_STATUS = "FIRM"      # in the database, so that the scan stitch and tie sharing leave spares alone
 
 TABLE_HEADER = "cluster,area,x0,y0,x1,y1,cells"
 SPARE_CELL = re.compile(r"^spare_(?P<cluster>c\d+)_(?P<cell>\w+)$")
 SPARE_NET = re.compile(r"^spare_(?P<cluster>c\d+)_(?P<level>tie_high|tie_low)$")
 LANE_PIN = re.compile(r"^lane_(?P<lane>[ab])_")
 GROUPS = ("radius", "mix", "ties", "open outputs", "no scan or clock", "placement", "table")
+DONT_TOUCH_HEADER = "instance,master,status,dont_touch"
+ECO_HEADER = "instance\tmaster\tcluster\trole\tconnections"
 
 
 class Floorplan:
@@ -107,6 +111,12 @@ def collect_clusters(layout):
         else:
             strays.append(component.name)
     return clusters, sorted(strays)
+
+
+def usable(name):
+    """A gate, buffer or flop of the cluster plan, since the tie cells serve the unused spares."""
+    match = SPARE_CELL.match(name)
+    return match is not None and match["cell"] in CLUSTER_CELLS and match["cell"] not in ("tiehi", "tielo")
 
 
 def is_whole(cells):
@@ -179,7 +189,7 @@ def check_mix(clusters, strays, problems):
         problems.append(f"{name} is no cell of the cluster plan")
 
 
-def check_ties(netlist, clusters, problems):
+def check_ties(netlist, clusters, problems, used=frozenset(), eco_nets=frozenset()):
     layout = netlist.layout
     tied = 0
     for cluster, cells in sorted(clusters.items()):
@@ -203,6 +213,8 @@ def check_ties(netlist, clusters, problems):
 
         # Input pins
         for component in sorted(cells.values(), key=lambda component: component.name):
+            if component.name in used:
+                continue
             master = layout.library.masters[component.master]
             for pin, direction in sorted(master.pins.items()):
                 if direction != "INPUT":
@@ -218,18 +230,18 @@ def check_ties(netlist, clusters, problems):
 
     known = {f"spare_{cluster}_{level}" for cluster in clusters for level in TIES}
     for net in sorted(layout.nets):
-        if net.startswith("spare_") and net not in known:
+        if net.startswith("spare_") and net not in known and net not in eco_nets:
             kind = "tie net of no cluster" if SPARE_NET.match(net) else "no tie net of the cluster plan"
             problems.append(f"net {net} is {kind}")
     return tied
 
 
-def check_open_outputs(netlist, clusters, problems):
+def check_open_outputs(netlist, clusters, problems, used=frozenset()):
     layout = netlist.layout
     open_pins = 0
     for cells in clusters.values():
         for cell, component in sorted(cells.items()):
-            if cell in ("tiehi", "tielo"):
+            if cell in ("tiehi", "tielo") or component.name in used:
                 continue
             master = layout.library.masters[component.master]
             for pin, direction in sorted(master.pins.items()):
@@ -244,13 +256,13 @@ def check_open_outputs(netlist, clusters, problems):
     return open_pins
 
 
-def check_scan_and_clock(netlist, clusters, problems):
+def check_scan_and_clock(netlist, clusters, problems, used=frozenset()):
     layout = netlist.layout
     flops = 0
     for cells in clusters.values():
         for cell in FLOPS:
             component = cells.get(cell)
-            if component is None:
+            if component is None or component.name in used:
                 continue
             flops += 1
             net = netlist.pin_net.get((component.name, "Q"))
@@ -348,11 +360,222 @@ def check_table(path, layout, floorplan, clusters, problems):
     return len(rows)
 
 
+def row_orientations(path):
+    """Orientation of the standard-cell rows by their lower edge, in database units."""
+    orientations = {}
+    with open(path) as text:
+        for line in text:
+            if line.startswith("COMPONENTS"):
+                break
+            match = re.match(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+)", line)
+            if match:
+                orientations[int(match[2])] = match[3]
+    return orientations
+
+
+def check_places(layout, rows, clusters, problems):
+    """Each spare at the place that its cluster's corner and the order of the table give it."""
+    row_height = layout.library.sites[SITE][1]
+    orientations = row_orientations(layout.path)
+    checked = 0
+    for cluster, cells in sorted(clusters.items()):
+        if cluster not in rows:
+            continue
+        _, (x0, y0, _, _), listed = rows[cluster]
+        offsets = [x0, x0]
+        for name, master in listed.items():
+            match = SPARE_CELL.match(name)
+            if not match or master not in layout.library.masters:
+                continue
+            row = 0 if match["cell"] in FIRST_ROW else 1
+            x, y = offsets[row], y0 + row * row_height
+            offsets[row] += layout.library.masters[master].width
+            component = layout.components.get(name)
+            if component is None:
+                continue
+            orientation = orientations.get(int(round(y * layout.units)))
+            if abs(component.x - x) > CORNER_TOLERANCE + 1e-6 or abs(component.y - y) > CORNER_TOLERANCE + 1e-6:
+                problems.append(f"{name} is at ({component.x:.2f}, {component.y:.2f}), its place in cluster "
+                                f"{cluster} is ({x:.2f}, {y:.2f})")
+            elif orientation is None or component.orient != orientation:
+                problems.append(f"{name} is {component.orient}, its row is {orientation or 'not found'}")
+            else:
+                checked += 1
+    return checked
+
+
+def read_dont_touch(path):
+    """The database's spare instances by name: master, placement status and dont_touch."""
+    lines = [line for line in path.read_text().splitlines() if line.strip()]
+    if not lines or lines[0] != DONT_TOUCH_HEADER:
+        raise ValueError(f"{path} does not begin with the header {DONT_TOUCH_HEADER}")
+    rows = {}
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != 4 or fields[3] not in ("0", "1"):
+            raise ValueError(f"{path}: line '{line[:60]}' is not instance,master,status,0 or 1")
+        if fields[0] in rows:
+            raise ValueError(f"{path} lists {fields[0]} twice")
+        rows[fields[0]] = (fields[1], fields[2], fields[3] == "1")
+    if not rows:
+        raise ValueError(f"{path} lists no instance")
+    return rows
+
+
+def check_dont_touch(path, layout, used, flops_free, problems):
+    """Unused spares hold dont_touch and used ones have lost it."""
+    try:
+        report = read_dont_touch(path)
+    except (OSError, ValueError) as error:
+        problems.append(f"the dont_touch report could not be read: {error}")
+        return 0, 0, 0
+    spares = {name: component for name, component in layout.components.items() if name.startswith("spare_")}
+    missing = sorted(set(spares) - set(report))
+    if missing:
+        problems.append(f"the report lacks {len(missing)} spare cells of the layout, first {missing[0]}")
+    for name in sorted(set(report) - set(spares)):
+        problems.append(f"the report lists {name}, which the layout does not hold")
+
+    held = released = free = 0
+    for name in sorted(set(report) & set(spares)):
+        master, status, dont_touch = report[name]
+        match = SPARE_CELL.match(name)
+        is_flop = match is not None and match["cell"] in FLOPS
+        if master != spares[name].master:
+            problems.append(f"{name} is {master} in the database and {spares[name].master} in the layout")
+        if status != PLACEMENT_STATUS:
+            problems.append(f"{name} is {status} in the database, expected {PLACEMENT_STATUS}")
+        if name in used and dont_touch:
+            problems.append(f"{name} is used by the ECO but keeps dont_touch")
+        elif name in used:
+            released += 1
+        elif dont_touch:
+            held += 1
+        elif is_flop and flops_free:
+            free += 1
+        else:
+            problems.append(f"{name} lacks dont_touch")
+    return held, released, free
+
+
+def read_eco_table(path):
+    """The ECO's used spares: instance, master, cluster, role and its pins by name with their nets."""
+    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if not lines or lines[0] != ECO_HEADER:
+        raise ValueError(f"{path} does not begin with the header {ECO_HEADER.expandtabs(1)}")
+    rows = []
+    names = set()
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 5:
+            raise ValueError(f"{path}: line '{line[:60]}' has {len(fields)} tab-separated fields, expected 5")
+        instance, master, cluster, role, text = (field.strip() for field in fields)
+        if instance in names:
+            raise ValueError(f"{path} lists {instance} twice")
+        names.add(instance)
+        connections = {}
+        for entry in text.split(","):
+            pin, equals, net = entry.strip().partition("=")
+            if not equals or not pin or not net:
+                raise ValueError(f"{path}: {instance} has the connection '{entry}', expected PIN=NET")
+            if pin in connections:
+                raise ValueError(f"{path}: {instance} lists pin {pin} twice")
+            connections[pin] = net
+        rows.append({"instance": instance, "master": master, "cluster": cluster, "role": role,
+                     "connections": connections})
+    if not rows:
+        raise ValueError(f"{path} lists no used spare")
+    return rows
+
+
+def spare_pin_nets(layout):
+    """Every net that each spare pin is on, so that a pin on two nets is seen."""
+    pin_nets = {}
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            if component.startswith("spare_"):
+                pin_nets.setdefault((component, pin), []).append(net)
+    return pin_nets
+
+
+def check_used(netlist, eco_rows, pin_nets, problems):
+    """Used spares exist with their masters and are on exactly the nets of the ECO's table."""
+    layout = netlist.layout
+    connected = 0
+    for row in eco_rows:
+        name = row["instance"]
+        match = SPARE_CELL.match(name)
+        component = layout.components.get(name)
+        if not match or match["cell"] not in CLUSTER_CELLS:
+            problems.append(f"{name} in the ECO table is no cell of the cluster plan")
+            continue
+        if component is None:
+            problems.append(f"{name} in the ECO table is not in the layout")
+            continue
+        cell = match["cell"]
+        if cell in ("tiehi", "tielo"):
+            problems.append(f"{name} is a tie cell, which the cluster's unused spares need")
+            continue
+        if row["cluster"] != match["cluster"]:
+            problems.append(f"{name} is in cluster {match['cluster']}, the ECO table says {row['cluster']}")
+        if row["master"] != CLUSTER_CELLS[cell] or component.master != row["master"]:
+            problems.append(f"{name} is {component.master} in the layout, {CLUSTER_CELLS[cell]} in the plan, "
+                            f"and the ECO table says {row['master']}")
+        is_gate_role = row["role"] == "gate" or row["role"].startswith("gate of ")
+        if cell in FLOPS and (not row["role"] or is_gate_role):
+            problems.append(f"{name} is a flop, so its role must name the register it implements")
+        elif cell not in FLOPS and not is_gate_role:
+            problems.append(f"{name} is a gate, but its role is '{row['role']}'")
+
+        pins = layout.library.masters[component.master].pins
+        for pin in sorted(set(row["connections"]) - set(pins)):
+            problems.append(f"{name} ({component.master}) has no pin {pin}")
+        for pin, direction in sorted(pins.items()):
+            if direction not in ("INPUT", "OUTPUT"):
+                continue
+            nets = pin_nets.get((name, pin), [])
+            listed = row["connections"].get(pin)
+            ties = [net for net in nets if SPARE_NET.match(net)]
+            if ties:
+                problems.append(f"{name} {pin} is still on tie net {ties[0]}")
+            elif listed is None:
+                problems.append(f"{name} {pin} is on {' and '.join(nets) or 'no net'}, and the ECO table "
+                                f"does not list the pin")
+            elif nets != [listed]:
+                problems.append(f"{name} {pin} is on {' and '.join(nets) or 'no net'}, the ECO table says {listed}")
+            elif direction == "OUTPUT" and not netlist.loads.get(listed):
+                problems.append(f"{name} {pin} drives {listed}, which has no load")
+            elif direction == "INPUT" and listed not in netlist.driver:
+                problems.append(f"{name} {pin} is on {listed}, which has no driver")
+            else:
+                connected += 1
+    return connected
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--table", type=pathlib.Path, required=True)
+    parser.add_argument("--dont-touch", type=pathlib.Path)
+    parser.add_argument("--eco-table", type=pathlib.Path)
+    parser.add_argument("--flops-free", action="store_true",
+                        help="the database is from before the clock tree, which marks the spare flops")
     args = parser.parse_args()
+    eco = args.eco_table is not None
+    verdict_name = "spares (ECO)" if eco else "spares"
+
+    # The ECO form holds the flags of used and unused spares, which only the database knows.
+    if eco and args.dont_touch is None:
+        print(f"FAIL {verdict_name}: the ECO form needs the dont_touch report of the ECO's database")
+        return 1
+    eco_rows = []
+    if eco:
+        try:
+            eco_rows = read_eco_table(args.eco_table)
+        except (OSError, ValueError) as error:
+            print(f"  {error}")
+            print(f"FAIL {verdict_name}: the ECO table could not be read")
+            return 1
 
     try:
         library = layout_reader.Library(layout_reader.DEFAULT_LEFS)
@@ -361,19 +584,44 @@ def main():
         floorplan = Floorplan(layout)
     except (layout_reader.LayoutError, OSError, ValueError, IndexError, KeyError) as error:
         print(f"  {error}")
-        print("FAIL spares: the design could not be read")
+        print(f"FAIL {verdict_name}: the design could not be read")
         return 1
 
     groups = {group: [] for group in GROUPS}
+    if eco:
+        groups["used spares"] = []
+    if args.dont_touch is not None:
+        groups["dont_touch"] = []
     clusters, strays = collect_clusters(layout)
+    used = {row["instance"] for row in eco_rows if row["instance"] in layout.components and usable(row["instance"])}
+    eco_nets = {net for row in eco_rows for net in row["connections"].values()}
     whole = sum(1 for cells in clusters.values() if is_whole(cells))
-    sites, worst = check_radius(layout, floorplan, clusters, groups["radius"])
+
+    # The ECO form measures the radius from whole clusters without a used cell, and reports it only,
+    # because the metal-only fix is held to its connections and not to coverage.
+    radius_problems = []
+    free = {cluster: cells for cluster, cells in clusters.items()
+            if is_whole(cells) and not any(component.name in used for component in cells.values())}
+    sites, worst = check_radius(layout, floorplan, free, radius_problems)
+    if not eco:
+        groups["radius"] = radius_problems
+
     check_mix(clusters, strays, groups["mix"])
-    tied = check_ties(netlist, clusters, groups["ties"])
-    open_pins = check_open_outputs(netlist, clusters, groups["open outputs"])
-    flops = check_scan_and_clock(netlist, clusters, groups["no scan or clock"])
+    tied = check_ties(netlist, clusters, groups["ties"], used, eco_nets)
+    open_pins = check_open_outputs(netlist, clusters, groups["open outputs"], used)
+    flops = check_scan_and_clock(netlist, clusters, groups["no scan or clock"], used)
     fixed, keepouts = check_placement(layout, floorplan, clusters, groups["placement"])
     listed = check_table(args.table, layout, floorplan, clusters, groups["table"])
+    if eco:
+        try:
+            table_rows = read_table(args.table)
+        except (OSError, ValueError):
+            table_rows = {}
+        in_place = check_places(layout, table_rows, clusters, groups["placement"])
+        connected = check_used(netlist, eco_rows, spare_pin_nets(layout), groups["used spares"])
+    if args.dont_touch is not None:
+        held, released, free_flops = check_dont_touch(args.dont_touch, layout, used, args.flops_free,
+                                                      groups["dont_touch"])
 
     # REPORT
     figures = {
@@ -385,8 +633,23 @@ def main():
         "placement": f"{fixed} cells FIXED, clusters clear of {keepouts} keep-outs",
         "table": f"{args.table} lists {listed} clusters",
     }
+    if eco:
+        figures["radius"] = (f"worst {worst:.2f} um (limit {RADIUS:.0f}, reported only) from {len(free)} whole "
+                             f"clusters without a used cell over {sites} sites")
+        figures["placement"] += f", {in_place} cells at their cluster places"
+        figures["used spares"] = f"{len(eco_rows)} spares in {args.eco_table}, {connected} pins on their nets"
+    if args.dont_touch is not None:
+        figures["dont_touch"] = f"{held} spares held, {released} used spares released, from {args.dont_touch}"
+        if args.flops_free:
+            figures["dont_touch"] += f", {free_flops} flops free before the clock tree"
+
     failed = []
     for group, problems in groups.items():
+        if eco and group == "radius":
+            print(f"  {group:16s} {'ok' if not radius_problems else 'note'}: {figures[group]}")
+            for problem in radius_problems:
+                print(f"      {problem}")
+            continue
         print(f"  {group:16s} {'ok' if not problems else 'FAIL'}: {figures[group]}")
         for problem in problems[:20]:
             print(f"      {problem}")
@@ -396,8 +659,12 @@ def main():
             failed.append(group)
     verdict = "FAIL" if failed else "PASS"
     detail = f"failed {', '.join(failed)}; " if failed else ""
-    print(f"{verdict} spares: {detail}{len(clusters)} clusters, worst radius {worst:.2f} um (limit {RADIUS:.0f}) "
-          f"over {sites} sites")
+    if eco:
+        print(f"{verdict} {verdict_name}: {detail}{len(clusters)} clusters, {len(used)} spares used, worst radius "
+              f"{worst:.2f} um from {len(free)} whole free clusters (limit {RADIUS:.0f}, reported only)")
+    else:
+        print(f"{verdict} {verdict_name}: {detail}{len(clusters)} clusters, worst radius {worst:.2f} um "
+              f"(limit {RADIUS:.0f}) over {sites} sites")
     return 1 if failed else 0
 
 
