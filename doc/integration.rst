@@ -92,6 +92,35 @@ The spare cells change nothing at the ports. Their inputs are tied inside the bl
 
 Every cell is placed again, so timing, hold, lane skew, IR drop and DRC were judged anew. The figures above are from the whole run ``release20`` on a clean checkout of commit 3aa8e06 (SIGNOFF PASS), its own checks and its hand-off read-back, and the release run ``release20r`` on commit 97fc1e0, release 2.0, gave the same (run record *Release 2.0: new base with spare cells*). The figures in the rest of these notes are release 1.0's unless marked. Release 2.0's views come from ``make handoff`` as release 1.0's did, and the SoC balances its clocks against the mean arrivals in the table above. The lane A capture registers sit 0.345 ns before the mean of their domain at the slow corner, against sign-off's 0.5 ns, where release 1.0 had 0.139 ns.
 
+Release 2.1
+===========
+
+Release 2.1 adds ``window_hold`` in configuration bit 68 as a metal-only ECO on release 2.0's routed block. Spare cells carry the change, so no cell is added or moved. Against release 2.0 it changes the following for the SoC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - configuration bit 68
+     - reserved, reads back as written and has no effect
+     - ``window_hold``, default 0 (*Vaduz-HIST interface*, section Register ring)
+   * - configuration bits 71:69
+     - reserved, read back as written
+     - the same
+   * - outline, pins, pin order, LEF
+     - 2,479.68 x 1,549.80 um, 116 pins
+     - equal to release 2.0
+   * - mask set
+     - release 2.0
+     - release 2.0's base layers with new metal and via masks
+
+A SoC that leaves bit 68 at 0, its default, needs no change. The stream, the status map, the ports and every other field behave as in release 2.0. Releases up to 2.0 read the bit back and ignore it, so software that writes the hold runs on every release and gets the hold from release 2.1 on.
+
+To hold the windows, the SoC sets ``window_hold`` with a full ring access while the frame whose windows it wants to keep is binned, with ``ring_update`` at least 16 lane cycles before ``readout_busy`` rises for that frame, and clears it the same way. A hold written during a readout holds the next readout. After a core reset with the hold set, no pixel gets a window until the hold is cleared. After a ring reset the hold stays in force until the SoC writes the configuration again, which it must do anyway.
+
 Hand-off views
 ==============
 
@@ -346,7 +375,7 @@ Configuration and link test
 ===========================
 
 * The block's ring segment is 200 bits long, and the SoC's ring driver must count it in the chain length.
-* The SoC waits at least 16 lane cycles (160 ns, four ring cycles) after ``ring_update`` before it relies on a new value. Every field but the ``link_test`` bits then takes effect at the end of the next readout.
+* The SoC waits at least 16 lane cycles (160 ns, four ring cycles) after ``ring_update`` before it relies on a new value. Every field but the ``link_test`` bits and ``window_hold`` then takes effect at the end of the next readout. ``window_hold`` applies to the next readout that starts (see Release 2.1).
 * A lane's link test follows *Vaduz-HIST interface*, section Link test sequence. The pattern sequence must keep running until 16 lane cycles after ``link_test`` is cleared, because any other word seen during the test sets flags.
 
 Scan

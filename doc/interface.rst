@@ -212,12 +212,18 @@ Configuration
      - ``acquire_min``
      - 16
      - lowest coarse bin that a window acquires or keeps
-   * - 71:68
+   * - 68
+     - ``window_hold``
+     - 0
+     - 1 holds the windows: a readout that starts while the core's copy is 1 streams and clears every pixel as usual but writes no window entry, so the next frame is binned with the same windows and its descriptors repeat them
+   * - 71:69
      - reserved
      - 0
      - read back as written
 
-The core, lane A and lane B each hold a copy of the configuration, and a capture reads the shadow, not the copies. The ``link_test`` bits act as soon as each copy changes. Every other field takes effect at the end of a readout, at the end of the clear sweep, or at once while no lane is enabled (*Vaduz-HIST specification*, section Frame states).
+The core, lane A and lane B each hold a copy of the configuration, and a capture reads the shadow, not the copies. The ``link_test`` bits act as soon as each copy changes. ``window_hold`` is taken from the core's copy once for each readout, when it starts (see Where requests meet). Every other field takes effect at the end of a readout, at the end of the clear sweep, or at once while no lane is enabled (*Vaduz-HIST specification*, section Frame states).
+
+In releases up to 2.0 bit 68 is reserved. It reads back as written and has no effect.
 
 Status
 ------
@@ -346,7 +352,7 @@ Words 0 to 31 carry the fine slots (window 0 first, then window 1, unused slots 
      - ``frame_seq``
      - sequence number of this frame
 
-The descriptor gives the windows this frame was binned with. Once ``m_axis_tvalid`` is high, the beat holds until ``m_axis_tready`` takes it, and ``m_axis_tvalid`` falls without a transfer only in core reset. With ``m_axis_tready`` held high the beats come one per cycle with no gap between pixels. ``readout_busy`` falls within 12 core cycles after the last beat is taken, once the last pixel's new window entry has been written.
+The descriptor gives the windows this frame was binned with. Once ``m_axis_tvalid`` is high, the beat holds until ``m_axis_tready`` takes it, and ``m_axis_tvalid`` falls without a transfer only in core reset. With ``m_axis_tready`` held high the beats come one per cycle with no gap between pixels. ``readout_busy`` falls within 12 core cycles after the last beat is taken, once the last pixel's new window entry has been written. A held readout ends on the same cycle, although it writes no entry.
 
 Where requests meet
 ===================
@@ -368,11 +374,13 @@ Where requests meet
    * - readout and clear on one bank
      - Each word is read on port A and written zero on port B two cycles later. The readout reads each word once, and no event reaches a bank during a readout, so every bin gives its frame's count once and starts the next frame at zero.
    * - window table read and write
-     - The readout writes pixel p's new entry after its last beat, and dispatch reads the table only outside a readout.
+     - The readout writes pixel p's new entry after its last beat, unless it is held, and dispatch reads the table only outside a readout.
    * - ring update during binning
-     - The new ``link_test`` bits act at once. Every other field takes effect when the current frame's readout ends. New width codes shape the windows written by the readout after that, so they bin the frame after next.
+     - The new ``link_test`` bits act at once. Every other field but ``window_hold`` takes effect when the current frame's readout ends. New width codes shape the windows written by the readout after that, so they bin the frame after next.
    * - ring update during a readout
-     - The fields take effect at the end of that readout. If the core's copy changes in the readout's last cycle, they take effect at that end or at the next one, and either order is allowed.
+     - The fields other than ``window_hold`` take effect at the end of that readout. If the core's copy changes in the readout's last cycle, they take effect at that end or at the next one, and either order is allowed.
+   * - ``window_hold`` changed near a readout
+     - The core's copy is taken in the cycle in which the readout starts, which comes at least one core cycle after ``readout_busy`` rises for the frame close and before the readout's first beat. A change that reaches the copy at or before the core edge at which ``readout_busy`` rises applies to that readout, and one that reaches it after the first beat applies from the next readout. For a change in between, either outcome is allowed. A hold that reaches the copy while a frame is binned therefore holds that frame's readout, and one that reaches it during a readout holds the next.
    * - ring update during a reset
      - During ring reset the update is ignored. A core or lane copy in reset loads the shadow when its reset ends.
    * - capture while counters move
@@ -406,7 +414,7 @@ A reset ends at the second rising edge of its domain's clock that samples the pi
      - First access after it ends
    * - core
      - ``m_axis_tvalid`` falls at once and a readout in progress is cut short, so the DSP must drop a frame that ends without pixel ``PIXELS``-1's last beat. ``readout_busy`` is high. Words at both lanes are lost without being counted, and words already in the FIFOs are flushed. The ring goes on, and the core fields of the status may show the last snapshot or their reset values. The reset values are zero for every core field, ``readout_busy`` included, and a capture can show them until the first snapshot after the release arrives, within 8 ring cycles.
-     - A lane word captured at the third lane clock edge after the core edge at which ``readout_busy`` falls is accepted. Earlier words may be lost without being counted. Enabled lanes are in RESYNC, so the first readout carries the frame in progress with every bin zero, no windows and ``frame_seq`` 0.
+     - A lane word captured at the third lane clock edge after the core edge at which ``readout_busy`` falls is accepted. Earlier words may be lost without being counted. Enabled lanes are in RESYNC, so the first readout carries the frame in progress with every bin zero, no windows and ``frame_seq`` 0. The core's copy of ``window_hold`` is 0 in reset and reloads from the shadow with the other fields, so a hold left set in the shadow keeps the table without windows until the SoC clears it.
    * - lane A or B
      - The lane's counters, link flags and FIFO write side clear, and its words are ignored. The core treats the lane as OFF within three core cycles and never pops the words left in its FIFO. Events already popped are binned. The frame closes when the other lane closes, without waiting for this one. When this lane is the only one enabled, the frame stays open until the lane closes on a marker after the reset.
      - Every word captured from the sixth lane clock edge on is written and counted, and words captured earlier may be ignored without being counted. This holds for a reset held at least four lane cycles, because the lane also waits until the core has closed its read side. The lane is in RESYNC, so words before the next closing marker are discarded.

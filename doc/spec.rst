@@ -46,7 +46,7 @@ Units
      - lane states, shot markers, frame close, in-flight count, readout start, clear sweep, ``readout_busy``
    * - ``vh_readout``
      - core
-     - pixel sequencer, gather pipeline, peak finder, window writer, descriptor, saturated pixel count
+     - pixel sequencer, gather pipeline, peak finder, window writer and its hold, descriptor, saturated pixel count
    * - ``vh_stream_out``
      - core
      - AXI4-Stream output stage with a 16-beat skid buffer that returns credits to the readout
@@ -125,11 +125,11 @@ The frame runs through RUN, CLOSING, DRAIN and READOUT.
 * CLOSING moves to DRAIN when no lane is OPEN. If the timer expires first, the frame moves to DRAIN anyway, ``short_frames`` counts, and the lanes still OPEN become CLOSED without popping.
 * Entering DRAIN is the frame close. ``readout_busy`` rises, and every lane's last-seen index is cleared, after a timeout as well.
 * DRAIN moves to READOUT when the in-flight count is zero. The count covers events popped and not yet written to a bank.
-* READOUT ends when the last beat has been accepted and the last pixel's new window entry has been written, at most 12 cycles after that beat. Ending it at the beat alone would let a popped event read pixel ``PIXELS``-1's entry before the readout rewrites it. The active settings are then taken from the core's copy of the configuration, CLOSED lanes become OPEN, ``frame_seq`` steps (4 bits) and ``readout_busy`` falls.
+* READOUT ends when the last beat has been accepted and the last pixel's new window entry has been written (in a held readout, in the cycle in which it would have been written), at most 12 cycles after that beat. Ending it at the beat alone would let a popped event read pixel ``PIXELS``-1's entry before the readout rewrites it. The active settings are then taken from the core's copy of the configuration, CLOSED lanes become OPEN, ``frame_seq`` steps (4 bits) and ``readout_busy`` falls.
 
 An OFF or RESYNC lane never counts as closed. It neither starts CLOSING nor holds it, so a frame closes only when an enabled lane has closed on a marker. RESYNC lanes keep popping through DRAIN and READOUT and may reach CLOSED there. While no lane is enabled in the active settings, the active settings follow the core's copy every cycle, so a lane can be enabled without a readout.
 
-The active settings are every core field of the configuration except the two ``link_test`` bits: the lane enables, ``wcfg0``, ``wcfg1``, ``shots_per_frame``, ``close_wait``, ``track_min`` and ``acquire_min``. They are taken from the core's copy when a readout ends, when the clear sweep ends, and every cycle while no lane is enabled. The ``link_test`` bits act as soon as each copy changes.
+The active settings are every core field of the configuration except the two ``link_test`` bits and ``window_hold``: the lane enables, ``wcfg0``, ``wcfg1``, ``shots_per_frame``, ``close_wait``, ``track_min`` and ``acquire_min``. They are taken from the core's copy when a readout ends, when the clear sweep ends, and every cycle while no lane is enabled. The ``link_test`` bits act as soon as each copy changes, and ``window_hold`` is taken when a readout starts (section Window hold).
 
 Slots and banks
 ===============
@@ -197,7 +197,7 @@ An event read at edge t writes at edge t+2. The next two events to the same word
 Readout
 =======
 
-Pixels go out in order 0 to ``PIXELS``-1. Pixel p comes from bank p mod ``BANKS``, so successive pixels read different banks and overlap without a gap. Each pixel gives 65 beats, a descriptor followed by its 64 words. The descriptor carries the windows the frame was binned with, which is the table entry before the readout rewrites it. Port B writes zero to each word two cycles after it is read, and the pixel's new table entry is written after its last beat. The beat and descriptor layouts are in *Vaduz-HIST interface*, section Stream.
+Pixels go out in order 0 to ``PIXELS``-1. Pixel p comes from bank p mod ``BANKS``, so successive pixels read different banks and overlap without a gap. Each pixel gives 65 beats, a descriptor followed by its 64 words. The descriptor carries the windows the frame was binned with, which is the table entry before the readout rewrites it. Port B writes zero to each word two cycles after it is read, and the pixel's new table entry is written after its last beat unless the readout is held (section Window hold). The beat and descriptor layouts are in *Vaduz-HIST interface*, section Stream.
 
 The gather from a bank's ``A_DOUT`` registers to the stream pins runs up to about 3.4 mm (bank 0 to the north-east corner). It has a register stage at each channel mouth and about every 800 um after, four or five in all. The readout issues a read only against a credit, and the output stage returns one credit for every beat that leaves. Its 16-beat skid buffer covers the round trip of about 14 beats, so ``m_axis_tready`` never reaches the sequencer within a cycle.
 
@@ -244,6 +244,21 @@ The readout counts the pixels of each frame that had at least one slot at 65,535
 * A core reset clears the flag, the counter and the field, so after a reset during a readout the field reads 0.
 
 Release 1.0 has no count. Its core status crossing is 29 bits wide, and its status bits 199:193 read zero. The count first came in release 1.1, as a functional ECO on release 1.0's layout.
+
+Window hold
+-----------
+
+The receiver's calibration parks the mirror on a target at a known range, and during a burst of interference the peaks can pull the fine windows away from the returns that matter. In both cases the SoC keeps every pixel's windows as they are by setting ``window_hold`` (configuration bit 68).
+
+A readout that starts while the core's copy of ``window_hold`` is 1 streams and clears every pixel as usual but writes no window entry. The next frame is therefore binned with the same windows, and its descriptors repeat them. The entries also keep their width codes and phases, so new width codes reach the table only in the first readout that is not held. The readout's length and ``readout_busy`` are the same as without the hold.
+
+* The register ``readout_hold`` in ``vh_readout`` loads the core's copy on the edge that ends the cycle in which ``readout_start`` is high. The value that the copy holds in that cycle is used for the whole readout.
+* ``readout_hold`` gates the D input of the ``table_write_en`` register (``d8_valid`` and not ``readout_hold``), not its output, so the enables of the table's clock gates keep their paths. The outcome is the same, because ``readout_hold`` loads only at a readout's start, after the previous readout's last write and before this readout's first ``d8_valid``.
+* ``readout_start`` is high for one cycle, at least one cycle after the edge at which frame control enters DRAIN and ``readout_busy`` rises. A hold that reaches the core's copy while a frame is binned or drained, up to the edge that begins the ``readout_start`` cycle, applies to that frame's readout. One that reaches the copy later applies from the next readout. This differs from the other fields, which take effect when a readout ends.
+
+A core reset returns the window table to its reset entries (no windows) and the core's copy and ``readout_hold`` to 0. The copy then reloads the shadow as every field does (section Configuration copies), so a hold that the SoC left set keeps the table without windows until it is cleared. A ring reset returns the shadow's bit to 0, and the core's copy keeps its value until the next update, as for every field. Lane resets do not touch the hold.
+
+In releases up to 2.0 bit 68 reads back as written and has no effect. The hold first came in release 2.1, as a metal-only ECO on release 2.0's layout.
 
 Throughput and latency
 ======================
