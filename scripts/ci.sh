@@ -27,6 +27,10 @@ step() {
 # FUNCTION
 step function signoff run signoff/vaduz_hist.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
 
+# ECO 2: PATCHED SOURCES AND FUNCTION
+step eco-sources make eco-sources
+step eco-function signoff run signoff/vaduz_hist_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function -j 8
+
 # FLOW THROUGH PLACEMENT
 step place make place
 step check-place make check-place
@@ -35,7 +39,18 @@ step early signoff run signoff/vaduz_hist.toml --early build/flow/5_place.def --
 step check-floorplan make check-floorplan
 step check-utilization make check-utilization
 step check-scan make check-scan
-step check-spares make check-spares SPARE_DEF=build/flow/5_place.def
+step check-spares make check-spares check-spares-dont-touch SPARE_DEF=build/flow/5_place.def
+
+# ECO 2 ON THE ROUTED RELEASE
+# The release is routed to GDS, its base layers are held to the committed table, and the ECO maps its cones
+# onto spares from the two netlists, rewires and routes them; then the ECO's own checks and the faults of
+# the plan, the edit stage, the spare check and the base-layer check.
+step route make gds
+step eco-layout make eco-route eco-gds
+step eco-logic signoff run signoff/vaduz_hist_eco2.toml --only equiv,frozen --out build/signoff/ci_eco_logic -j 8
+step check-spares-eco make check-spares-eco
+step check-base-layers make check-base-layers BASE_LAYERS_GDS=build/eco2/flow/vaduz_hist.gds
+step eco-faults make eco-faults base-layers-faults
 
 # OWN CHECKS ON THE RTL
 step check-latency make check-latency
