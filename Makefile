@@ -410,7 +410,7 @@ SIGNOFF_PARASITICS ?= build/signoff/vaduz_hist/parasitics
 corner_spef = $(if $(HANDOFF_SPEF),$(HANDOFF_SPEF),$$(ls $(SIGNOFF_PARASITICS)/"$(1)"_*.spef 2>/dev/null | head -n 1))
 timing_session = CORNER=$(1) DB=$(HANDOFF_DB) SPEF=$(call corner_spef,$(1)) NUM_THREADS=$(HANDOFF_THREADS)
 
-.PHONY: check-lane-skew check-clock-tree handoff handoff-check handoff-faults
+.PHONY: check-lane-skew check-clock-tree handoff handoff-views handoff-check handoff-faults
 
 # A session that stops leaves no report, so the judging script fails on it.
 check-lane-skew:
@@ -509,7 +509,7 @@ timing-modes-faults:
 # model would otherwise carry the driver's delay in every arc. The SDC is written once for each mode and
 # corner, after that corner's SPEF, because the register that the port budgets refer to is chosen again
 # at every corner. Views that cannot be made yet (the GDS and SPEF before routing) fail the final check.
-handoff:
+handoff-views:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(MODEL_SDC_DIR)
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(MODEL_SDC_DIR)/
@@ -624,7 +624,7 @@ signoff: gds feed-points eco-route eco-gds
 	status=0; \
 	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/vaduz_hist_eco2.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-lane-skew check-clock-tree handoff || status=1; \
+	$(MAKE) --no-print-directory checks check-lane-skew check-clock-tree handoff-views || status=1; \
 	$(MAKE) --no-print-directory abstract-compare abstract-faults || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
@@ -717,7 +717,7 @@ ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_PLAN_DIR := $(ECO_DIR)/plan
 ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_PLAN_KEY := $(call key,$(ECO_SYNTH_KEY)$(ROUTE_KEY),scripts/eco_spares.py scripts/eco_plan.py scripts/layout_reader.py doc/spare_clusters.csv)
-ECO_EDIT_KEY := $(call key,$(ECO_PLAN_KEY),flow/libraries.tcl flow/eco_edit.tcl)
+ECO_EDIT_KEY := $(call key,$(ECO_PLAN_KEY)$(GDS_KEY),flow/libraries.tcl flow/eco_edit.tcl scripts/base_layers.py doc/masks/release20_base_layers.tsv)
 ECO_ROUTE_KEY := $(call key,$(ECO_EDIT_KEY),flow/eco_route.tcl flow/route_layers.tcl $(ROUTE_HOOK))
 ECO_ROUTE_REPORT_KEY := $(call key,$(ECO_ROUTE_KEY),flow/report_slack.tcl flow/report_clocks.tcl flow/report_summary.tcl flow/picture.tcl)
 ECO_GDS_KEY := $(call key,$(ECO_ROUTE_KEY),flow/gds.py flow/eco_picture.py)
@@ -742,9 +742,11 @@ $(ECO_PLAN_STAMP): $(ECO_SYNTH_STAMP) $(ROUTE_STAMP)
 	    --table $(ECO_PLAN_DIR)/eco_spares.tsv --report $(ECO_PLAN_DIR)/eco_plan.rpt
 	touch $@
 
-$(ECO_EDIT_STAMP): $(ECO_PLAN_STAMP) $(ROUTE_STAMP)
+# The rebuilt start must have release 2.0's base layers as released, or the ECO's metal would not fit them.
+$(ECO_EDIT_STAMP): $(ECO_PLAN_STAMP) $(ROUTE_STAMP) $(GDS_STAMP)
 	rm -f $(STAMP_DIR)/eco_edit.*
 	mkdir -p $(ECO_FLOW_DIR)/reports
+	$(BASE_LAYERS) check $(FLOW_DIR)/vaduz_hist.gds $(BASE_LAYERS_TABLE)
 	START_DB=$(FLOW_DIR)/9_final.odb ECO_PLAN=$(ECO_PLAN_DIR)/eco_plan.tcl ECO_RECORD=$(ECO_FLOW_DIR)/eco_edit.tsv \
 	    FLOW_DIR=$(ECO_FLOW_DIR) $(LAYOUT) flow/eco_edit.tcl > $(ECO_FLOW_DIR)/10_eco_edit.log 2>&1 \
 	    || (tail -20 $(ECO_FLOW_DIR)/10_eco_edit.log; exit 1)
@@ -826,15 +828,29 @@ ECO_CHECK_VARIABLES := FLOW_DIR=$(ECO_FLOW_DIR) CHECK_RTL=$(ECO_SRC)/rtl CHECK_O
     CLOCK_TREE_OUT=$(ECO_CHECK_OUT)/clock_tree SIGNOFF_PARASITICS=build/signoff/vaduz_hist_eco2/parasitics
 ECO_OWN_CHECKS := check-latency check-reset-x check-cdc-race check-utilization check-floorplan check-scan
 
-.PHONY: eco-checks eco-abstract
+.PHONY: eco-checks eco-abstract eco-masks
 eco-checks: eco-sources
 	status=0; \
-	$(MAKE) --no-print-directory $(ECO_OWN_CHECKS) check-lane-skew check-clock-tree handoff $(ECO_CHECK_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory $(ECO_OWN_CHECKS) check-lane-skew check-clock-tree handoff-views $(ECO_CHECK_VARIABLES) || status=1; \
 	$(MAKE) --no-print-directory check-spares-eco || status=1; \
 	$(MAKE) --no-print-directory check-base-layers BASE_LAYERS_GDS=$(ECO_FLOW_DIR)/vaduz_hist.gds || status=1; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
 	$(MAKE) --no-print-directory eco-abstract || status=1; \
 	$(MAKE) --no-print-directory eco-faults || status=1; \
 	exit $$status
+
+# Release 2.0's views in build/handoff and release 2.1's in build/eco2/handoff, each read back, and the
+# ECO's abstract held to release 2.0's.
+handoff: eco-route eco-gds
+	status=0; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
+	$(MAKE) --no-print-directory handoff-views $(ECO_CHECK_VARIABLES) || status=1; \
+	$(MAKE) --no-print-directory eco-abstract || status=1; \
+	exit $$status
+
+# The masks that the ECO changed, layer by layer against the rebuilt release, for the run record.
+eco-masks:
+	$(BASE_LAYERS) compare $(FLOW_DIR)/vaduz_hist.gds $(ECO_FLOW_DIR)/vaduz_hist.gds | tee $(ECO_FLOW_DIR)/reports/masks.rpt
 
 eco-abstract:
 	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/vaduz_hist.lef $(ECO_HANDOFF_DIR)/vaduz_hist.lef
@@ -895,3 +911,44 @@ spare-eco-faults:
 	$(call expect_failure,check-spares-eco $(call spare_eco_case,eco.def,spare_eco_dont_touch_dropped.csv),spare_eco_dont_touch_dropped,nand2_1 lacks dont_touch)
 	$(call expect_failure,check-spares-dont-touch SPARE_DEF=$(FLOW_DIR)/9_final.def \
 	    SPARE_DONT_TOUCH=$(SPARE_ECO_FAULT_DIR)/spare_flop_dont_touch_dropped.csv SPARE_OUT=$(SPARE_ECO_FAULT_DIR)/out,spare_flop_dont_touch_dropped,ff_0 lacks dont_touch)
+
+# BASE LAYERS OF RELEASE 2.0
+# Every layer but Metal1 to TopMetal2 and their vias must stay as release 2.0 drew it, so that a metal-only
+# ECO fits the released base masks. The table holds a digest of each layer of release 2.0's GDS as
+# released, and check-base-layers fails when a base layer of BASE_LAYERS_GDS differs from it, is missing or
+# is extra. The ECO stage runs the check on its rebuilt start and on its own GDS.
+BASE_LAYERS_TABLE := doc/masks/release20_base_layers.tsv
+BASE_LAYERS_GDS ?= $(FLOW_DIR)/vaduz_hist.gds
+BASE_LAYERS_SOURCE ?= $(GDS)
+BASE_LAYERS := $(PYTHON_EXE) scripts/base_layers.py --jobs 4
+BASE_LAYERS_FAULT_DIR := $(CHECK_DIR)/faults/base_layers
+
+.PHONY: base-layers-table check-base-layers base-layers-faults
+
+# The table is written again only from a GDS of release 2.0 whose sign-off figures equal its release run.
+base-layers-table:
+	test -n "$(GDS)" || (echo "FAIL base-layers-table: name the GDS with GDS=..."; exit 1)
+	$(BASE_LAYERS) table $(GDS) $(BASE_LAYERS_TABLE) --source "$(BASE_LAYERS_SOURCE)"
+
+check-base-layers:
+	$(BASE_LAYERS) check $(BASE_LAYERS_GDS) $(BASE_LAYERS_TABLE)
+
+# BASE LAYER FAULTS
+# Bad copies of BASE_LAYERS_GDS, and a file that is not there. Each must fail the check for its own reason.
+expect_base_failure = if $(2) > $(BASE_LAYERS_FAULT_DIR)/$(1).log 2>&1; then \
+        tail -n 5 $(BASE_LAYERS_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) passed"; exit 1; \
+    elif ! grep -qF -- '$(3)' $(BASE_LAYERS_FAULT_DIR)/$(1).log; then \
+        tail -n 5 $(BASE_LAYERS_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) failed, but not for '$(3)'"; exit 1; \
+    else grep -F -- '$(3)' $(BASE_LAYERS_FAULT_DIR)/$(1).log | head -n 1; echo "fault seen: $(1)"; fi
+
+base-layers-faults:
+	rm -rf $(BASE_LAYERS_FAULT_DIR)
+	mkdir -p $(BASE_LAYERS_FAULT_DIR)
+	$(PYTHON_EXE) -B tests/faults/base_cell_moved.py $(BASE_LAYERS_GDS) $(BASE_LAYERS_FAULT_DIR)/cell_moved.gds
+	$(call expect_base_failure,base_cell_moved,$(BASE_LAYERS) check $(BASE_LAYERS_FAULT_DIR)/cell_moved.gds \
+	    $(BASE_LAYERS_TABLE),FAIL base_layers: Activ.drawing (1/0) differs: digest)
+	$(PYTHON_EXE) -B tests/faults/base_activ_added.py $(BASE_LAYERS_GDS) $(BASE_LAYERS_FAULT_DIR)/activ_added.gds
+	$(call expect_base_failure,base_activ_added,$(BASE_LAYERS) check $(BASE_LAYERS_FAULT_DIR)/activ_added.gds \
+	    $(BASE_LAYERS_TABLE),FAIL base_layers: Activ.drawing (1/0) differs: polygons)
+	$(call expect_base_failure,base_gds_missing,$(BASE_LAYERS) check $(BASE_LAYERS_FAULT_DIR)/missing.gds \
+	    $(BASE_LAYERS_TABLE),FAIL base_layers: cannot read)

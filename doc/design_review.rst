@@ -201,7 +201,47 @@ The plan's section on release 2.0, the new base with release 1.1's function in t
      - The ECO stages kept from release 1.1 add and remove cells, buffer with new cells, place antenna diodes and redo the fill, so a fix made with them fails the frozen check of the base layers.
      - high
      - The next fix adapts them. Its cones are mapped onto spares found in the cluster table, dead gates stay, the fill stays, fanout and hold are repaired with spares only, and antennas are mended by a layer change. Its sign-off configuration keeps ``base_layers`` in its frozen table.
-     - the metal-only fix's sign-off with ``base_layers`` (not yet run)
+     - ECO 2's sign-off with ``base_layers`` in its frozen table (run record *ECO 2: window hold, metal-only*)
+
+ECO 2 review
+============
+
+The plan's section on ECO 2, the window hold in configuration bit 68 as a metal-only change on release 2.0, was reviewed against the requirements and the released project, and the change was worked through the RTL, the spares, the checks and the frozen table. A ring update of ``window_hold`` during binning, during a readout and in the cycle of ``readout_start``, a core reset mid-readout with the hold set, a ring reset alone, lanes disabled, the chain lengths, the crossing from ``u_ring.shadow[68]`` into a spare flop, the qualified structure of a multiplexer built from ``a22oi``, equivalence with renamed registers, frozen placement and ``base_layers`` with FIRM spares and cut ties, and the cone in the gates of one cluster passed without a fault. Rows M1 to M5 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - The clock leaves are built full (clusters of 8). A flop whose neighbouring leaf drives 8 sinks needs a spare ``buf_8`` on the parent net, which is a new clock tree cell, and the frozen clock tree check fails when only the two sinks are excepted.
+     - medium
+     - The plan takes the nearest leaf with room under the fanout limit first. Every spare buffer that joins a clock tree, and the sinks it takes over, go under ``except`` with a reason. ECO 2 found leaves with room for both flops, so only the two sinks are excepted.
+     - ECO 2 sign-off, frozen and electrical
+   * - M2
+     - Gating the output of ``table_write_en`` puts two inverting spare stages and about 390 um of wire on the path into the 64 clock-gate enables of the window table, 0.7 to 0.9 ns against +0.90 ns of worst slack.
+     - medium
+     - The hold gates the register's D input (``d8_valid`` and not ``readout_hold``). The outcome is the same, because the hold changes only at ``readout_start``.
+     - ECO 2 sign-off, slack; the bench's hold cases
+   * - M3
+     - Splicing a flop X between chain flops N and N+1 by moving N+1's ``SCD`` to X's ``Q`` strands the hold buffers of the hop, and X to N+1 loses its shift hold at the fast corner. A splice after a synchronizer's first stage fails the crossings check.
+     - medium
+     - N's ``Q`` drives X's ``SCD``, and X's ``Q`` takes the first load of the old hop, so its hold buffers stay in front of N+1. No splice follows a synchronizer's first stage.
+     - scan shift through every chain on the ECO layout; sign-off crossings; hold in shift mode at the fast corner
+   * - M4
+     - The plan said the last window entry is written up to 12 cycles after ``readout_done``. In the RTL ``readout_done`` waits for ``writes_done``, so no write follows it.
+     - low
+     - Taking the hold at ``readout_start`` stays, as a plain choice.
+     - the bench's sweep of a hold update across the ``readout_start`` cycle
+   * - M5
+     - A layer comparison against today's rebuild of release 2.0 would pass even if a tool or kit update had moved a cell, although the ECO's metal then no longer fits the released base masks.
+     - medium
+     - A committed table holds a digest of each base layer of release 2.0's GDS from a clean rebuild whose sign-off figures equal the release run's. The ECO stage refuses a rebuilt start that differs, and the ECO's GDS must match the table on every base layer.
+     - the base-layer check on the start and on the ECO's GDS, in the ECO stage, in CI and in ``make signoff``, with its faults
 
 Status
 ======
