@@ -738,7 +738,7 @@ eco: eco-route eco-gds
 $(ECO_PLAN_STAMP): $(ECO_SYNTH_STAMP) $(ROUTE_STAMP)
 	rm -f $(STAMP_DIR)/eco_plan.*
 	mkdir -p $(ECO_PLAN_DIR)
-	python3 scripts/eco_spares.py $(ECO_PLAN_ARGS) --patched $(ECO_NETLIST) --plan $(ECO_PLAN_DIR)/eco_plan.tcl \
+	python3 -B scripts/eco_spares.py $(ECO_PLAN_ARGS) --patched $(ECO_NETLIST) --plan $(ECO_PLAN_DIR)/eco_plan.tcl \
 	    --table $(ECO_PLAN_DIR)/eco_spares.tsv --report $(ECO_PLAN_DIR)/eco_plan.rpt
 	touch $@
 
@@ -804,7 +804,7 @@ eco-plan-faults: $(ECO_SYNTH_STAMP) $(ROUTE_STAMP)
 	rm -rf $(ECO_FAULT_DIR)/plan
 	mkdir -p $(ECO_FAULT_DIR)/plan
 	python3 tests/faults/eco_plan_output.py $(ECO_NETLIST) $(ECO_FAULT_DIR)/plan/output_changed.v
-	$(call expect_eco_failure,output_changed,python3 scripts/eco_spares.py $(ECO_PLAN_ARGS) \
+	$(call expect_eco_failure,output_changed,python3 -B scripts/eco_spares.py $(ECO_PLAN_ARGS) \
 	    --patched $(ECO_FAULT_DIR)/plan/output_changed.v --plan $(ECO_FAULT_DIR)/plan/plan.tcl \
 	    --table $(ECO_FAULT_DIR)/plan/spares.tsv --report $(ECO_FAULT_DIR)/plan/plan.rpt,FAIL output readout_busy changes)
 
@@ -836,7 +836,7 @@ eco-checks: eco-sources
 	$(MAKE) --no-print-directory check-base-layers BASE_LAYERS_GDS=$(ECO_FLOW_DIR)/vaduz_hist.gds || status=1; \
 	$(MAKE) --no-print-directory eco-masks || status=1; \
 	$(MAKE) --no-print-directory eco-abstract || status=1; \
-	$(MAKE) --no-print-directory eco-faults || status=1; \
+	$(MAKE) --no-print-directory eco-faults base-layers-faults || status=1; \
 	exit $$status
 
 # Release 2.0's views in build/handoff and release 2.1's in build/eco2/handoff, each read back, and the

@@ -24,12 +24,15 @@ step() {
   fi
 }
 
-# FUNCTION
-step function signoff run signoff/vaduz_hist.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
-
-# ECO 2: PATCHED SOURCES AND FUNCTION
+# FUNCTION, RELEASE AND ECO 2
+# The release's and the patched copy's function checks run side by side, seven threads each.
 step eco-sources make eco-sources
-step eco-function signoff run signoff/vaduz_hist_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function -j 8
+( signoff run signoff/vaduz_hist_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function -j 7 \
+    > build/ci/eco-function.run.log 2>&1; echo $? > build/ci/eco-function.status ) &
+eco_function=$!
+step function signoff run signoff/vaduz_hist.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 7
+wait $eco_function
+step eco-function bash -c 'cat build/ci/eco-function.run.log; exit "$(cat build/ci/eco-function.status)"'
 
 # FLOW THROUGH PLACEMENT
 step place make place
