@@ -853,6 +853,7 @@ eco-masks:
 	$(BASE_LAYERS) compare $(FLOW_DIR)/vaduz_hist.gds $(ECO_FLOW_DIR)/vaduz_hist.gds | tee $(ECO_FLOW_DIR)/reports/masks.rpt
 
 eco-abstract:
+	test -f $(HANDOFF_DIR)/vaduz_hist.lef || $(MAKE) --no-print-directory handoff-views
 	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/vaduz_hist.lef $(ECO_HANDOFF_DIR)/vaduz_hist.lef
 	python3 scripts/compare_abstracts.py $(RELEASE_ABSTRACT) $(ECO_HANDOFF_DIR)/vaduz_hist.lef
 
