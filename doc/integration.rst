@@ -115,7 +115,27 @@ Release 2.1 adds ``window_hold`` in configuration bit 68 as a metal-only ECO on 
      - equal to release 2.0
    * - mask set
      - release 2.0
-     - release 2.0's base layers with new metal and via masks
+     - release 2.0's base layers with new Metal1 to Metal5 and Via1 to Via4 masks; TopVia1 and TopMetal1 unchanged
+   * - scan chains
+     - 781 flops on chains 0 to 5, 780 on chain 6
+     - 782 on chain 4, 781 on chains 0 to 3, 5 and 6, so a load takes 782 cycles; chains 7 to 9 unchanged
+   * - core clock insertion at slow
+     - 2.145 ns, skew 0.328 ns, SRAM lead 0.234 ns
+     - 2.146 ns, skew 0.329 ns, SRAM lead 0.234 ns
+   * - mean clock arrivals of ``core_clk`` and ``ring_clk`` at slow
+     - 1.967 and 0.836 ns (sign-off)
+     - 1.968 and 0.836 ns (sign-off)
+   * - stream port budget slack at slow
+     - outputs +2.889 ns, ``m_axis_tready`` +1.149 ns
+     - outputs +2.829 ns, ``m_axis_tready`` +1.149 ns; the arrivals at the pins are the same, and the hand-off SDC refers the outputs to another register
+   * - lane window and lane skew
+     - setup 0.504 ns (slow) and hold -0.058 ns (fast) needed at the pins, spread 0.069 ns
+     - the same
+   * - power on the workload, static IR drop
+     - 31.7 mW, 0.17%
+     - 31.7 mW, 0.17%
+
+The figures of release 2.1 are from the run ``eco2`` on a clean checkout of commit 6b9f1cb (SIGNOFF PASS), its own checks and its hand-off read-back (run record *ECO 2: window hold, metal-only*). Release 2.1's views come from ``make handoff`` into build/eco2/handoff, beside release 2.0's.
 
 A SoC that leaves bit 68 at 0, its default, needs no change. The stream, the status map, the ports and every other field behave as in release 2.0. Releases up to 2.0 read the bit back and ignore it, so software that writes the hold runs on every release and gets the hold from release 2.1 on.
 

@@ -26,3 +26,6 @@ release11,8f7c0b2,0.919,0.000,0.057,0,0,688362,"release 1.1: make signoff with t
 9_final,55321dc,0.900,0.000,0.027,0,,704963,"SRAM lead chain sized for 0.275 ns (three buf_16): lead 0.234 ns; sign-off slack and electrical pass; 31,213 cells at 52.5%"
 release20,3aa8e06,0.900,0.000,0.027,0,0,704963,"release 2.0: whole run of make signoff with --record on a clean checkout beside the lock, main and extra DRC rules: SIGNOFF PASS, 29 passed; own checks, spare check, hand-off, read-back and abstract comparison pass; 31.69 mW, IR 0.168%; 31,213 cells with 1,105 spares at 52.5%"
 release20r,97fc1e0,0.900,0.000,0.027,0,0,704963,"release 2.0: make signoff with the release bars on a clean checkout beside the lock: SIGNOFF PASS, 30 passed, lock and record included; own checks, spare check, hand-off, read-back and abstract comparison pass; same figures as release20"
+eco2_route,b63a996,0.916,0.000,0.070,0,,704963,"ECO 2 layout: 7 spares rewired, 27 nets rerouted, no cell added, removed, moved or resized; flow's own extraction, func slow setup and func fast hold"
+eco2_partial,b63a996,0.900,0.000,0.027,0,0,704963,"ECO 2: sign-off run of every layout, logic and timing group on the layout above (no function groups): 23 passed, DRC with main and extra rules clean; clock pin slew 86.2 ps at the readout_hold flop"
+eco2,6b9f1cb,0.900,0.000,0.028,0,0,704963,"release 2.1 (ECO 2): signoff run of vaduz_hist_eco2 with --record on a clean checkout beside the lock, main and extra DRC rules: SIGNOFF PASS, 30 passed, frozen 8 of 8 (cells added, removed, moved, resized 0; 27 nets rerouted); ECO own checks, spare check (ECO form), base-layer check and hand-off read-back pass; 31.71 mW, IR 0.168%"

@@ -33,3 +33,20 @@ vaduz_hist_eco1,setup_slack_ns,0.919359
 vaduz_hist_eco1,synth_cells,23854
 vaduz_hist_eco1,timed_endpoints,41708
 vaduz_hist_eco1,wire_length_um,2.15997e+06
+vaduz_hist_eco2,bench_lane_rate_pct,100
+vaduz_hist_eco2,bench_pixels,64
+vaduz_hist_eco2,bench_readout_cycles,4182
+vaduz_hist_eco2,cell_area_um2,704963
+vaduz_hist_eco2,core_area_um2,3.63706e+06
+vaduz_hist_eco2,die_area_um2,3.84301e+06
+vaduz_hist_eco2,excepted_endpoints,14842
+vaduz_hist_eco2,exceptions,10
+vaduz_hist_eco2,hold_slack_ns,0.0275
+vaduz_hist_eco2,max_delays_ns,8
+vaduz_hist_eco2,period_ns,8.333
+vaduz_hist_eco2,power_mw,31.7068
+vaduz_hist_eco2,readout_cycles_per_pixel,65.3438
+vaduz_hist_eco2,setup_slack_ns,0.900278
+vaduz_hist_eco2,synth_cells,23856
+vaduz_hist_eco2,timed_endpoints,41720
+vaduz_hist_eco2,wire_length_um,2.15524e+06
