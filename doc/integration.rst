@@ -135,7 +135,7 @@ Release 2.1 adds ``window_hold`` in configuration bit 68 as a metal-only ECO on 
      - 31.7 mW, 0.17%
      - 31.7 mW, 0.17%
 
-The figures of release 2.1 are from the run ``eco2`` on a clean checkout of commit 6b9f1cb (SIGNOFF PASS), its own checks and its hand-off read-back (run record *ECO 2: window hold, metal-only*). Release 2.1's views come from ``make handoff`` into build/eco2/handoff, beside release 2.0's.
+The figures of release 2.1 are from the run ``eco2`` on a clean checkout of commit 6b9f1cb (SIGNOFF PASS), its own checks and its hand-off read-back, and the release run ``release21`` on commit e2b751c, release 2.1, gave the same (run record *ECO 2: window hold, metal-only*). Release 2.1's views come from ``make handoff`` into build/eco2/handoff, beside release 2.0's.
 
 A SoC that leaves bit 68 at 0, its default, needs no change. The stream, the status map, the ports and every other field behave as in release 2.0. Releases up to 2.0 read the bit back and ignore it, so software that writes the hold runs on every release and gets the hold from release 2.1 on.
 

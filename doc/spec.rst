@@ -545,6 +545,19 @@ The bench counts the saturated pixels of each frame from the beats it checks. Ev
 
 A status snapshot is taken only about every 14 core cycles, so the ports show a field that loads one cycle late only by chance. An assertion in ``vh_readout`` (``field_with_frame_seq``) therefore requires ``frame_seq`` to step on every edge on which the field changes, and it fails the forward and resets_core runs for that fault.
 
+Window hold
+-----------
+
+Release 2.1's bench patch adds the hold's cases to the existing runs on the patched copy, each checked against the patched model. The generator refuses a held readout in which the table writes would have changed fewer than 24 pixels, so a hold that is not applied is always seen.
+
+* The windows run sets the hold while a frame is binned, so that frame's readout writes nothing and the next descriptors repeat the windows. It changes the hold during readouts in both directions, and clears it so that tracking resumes.
+* The windows run then sweeps a ring update across the ``readout_start`` cycle, one core cycle per frame, and requires one step from a written readout to a held one, with every readout either fully written or fully held.
+* The resets_core run cuts a held readout short with a core reset. The next frames keep the reset entries until the hold is cleared.
+* The resets_lane run resets each lane alone in mid-traffic with the hold set, and resets the ring, after which a capture reads bit 68 as 0 while the core copy still holds.
+* The lanes run writes the hold while both lanes are off, and the first readout after they return is held.
+
+On the patched copy sign-off's coverage check reached all 957 lines and 385 branches, and its mutant check caught 28 of 30 and 19 of 20 (run ``eco2``). The ports show neither ``readout_start`` nor the copy's load, so the sweep proves a single step but not its absolute cycle. A copy that takes the hold one cycle after ``readout_start`` passes every run.
+
 Mutant survivors
 ----------------
 

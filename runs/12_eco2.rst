@@ -22,7 +22,7 @@ the new logic (``!readout_hold`` stuck at 1) is caught by the ``lanes`` run.
 The bench sweeps a ring update across the ``readout_start`` cycle one core cycle at a time and requires a
 single step from a written to a held readout, with every readout either fully written or fully held. The
 ports show neither ``readout_start`` nor the copy's load, so a design that took the hold one cycle later
-also passes (tried by hand on a scratch copy).
+also passes (a scratch copy with that change passed every run).
 
 Cone and spares
 ---------------
@@ -180,6 +180,31 @@ are missing, and in the same build it gave::
     PASS abstract against the release: outline 2479.68 x 1549.80 um and 116 pins equal   (release 2.0's LEF)
     PASS abstract against the release: outline 2479.68 x 1549.80 um and 116 pins equal   (release 1.1's pins)
 
+Release run
+-----------
+
+Commit e2b751c records the run ``eco2`` and is release 2.1. A clean checkout of it beside the lock ran
+``make signoff SIGNOFF_FLAGS=--release`` from an empty build folder (run ``release21``, 48 minutes). It
+built release 2.0 and the ECO, signed off both with the release bars, and ran the own checks of both
+releases, both hand-offs and every fault. With the release bars, DRC runs without the kit's extra rules;
+they passed in ``eco2``::
+
+    SIGNOFF PASS vaduz_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       8 of 8 items passed, 235 s
+    PASS  drc          3 of 3 items passed, 809 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=31.707 setup_slack_ns=0.90028 hold_slack_ns=0.0275 timed_endpoints=41720 ...
+    SIGNOFF PASS vaduz_hist_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    PASS base_layers: 9 base layers of build/flow/vaduz_hist.gds (17152639 polygons) match doc/masks/release20_base_layers.tsv
+    PASS base_layers: 9 base layers of build/eco2/flow/vaduz_hist.gds (17152639 polygons) match doc/masks/release20_base_layers.tsv
+    changed: 9 layers, unchanged: 9 base and 15 interconnect layers
+    base layers changed: none
+
+The own checks gave the figures of the run ``eco2`` above, both abstract comparisons passed, and the make
+target ended with status 0.
+
 Every fault of the new checks was seen: the plan on a patched netlist whose ``readout_busy`` logic
 changed, the edit stage on a start with one spare released, the spare check's four bad copies, and the
 base-layer check's three.
@@ -188,7 +213,9 @@ Before and after
 ----------------
 
 Release 2.0's figures are from the run ``release20`` and the own checks on its build, release 2.1's from
-the run ``eco2`` and the ECO's own checks, and ``make timing-modes`` on each layout.
+the run ``eco2`` and the ECO's own checks. ``make timing-modes`` ran on each layout, for the ECO with
+``TIMING_MODES_DB=build/eco2/flow/9_final.odb`` and the parasitics of a sign-off run of the layout groups
+on the same layout (``eco2_partial`` in runs.csv, 23 passed).
 
 .. list-table::
    :header-rows: 1

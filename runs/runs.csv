@@ -29,3 +29,4 @@ release20r,97fc1e0,0.900,0.000,0.027,0,0,704963,"release 2.0: make signoff with 
 eco2_route,b63a996,0.916,0.000,0.070,0,,704963,"ECO 2 layout: 7 spares rewired, 27 nets rerouted, no cell added, removed, moved or resized; flow's own extraction, func slow setup and func fast hold"
 eco2_partial,b63a996,0.900,0.000,0.027,0,0,704963,"ECO 2: sign-off run of every layout, logic and timing group on the layout above (no function groups): 23 passed, DRC with main and extra rules clean; clock pin slew 86.2 ps at the readout_hold flop"
 eco2,6b9f1cb,0.900,0.000,0.028,0,0,704963,"release 2.1 (ECO 2): signoff run of vaduz_hist_eco2 with --record on a clean checkout beside the lock, main and extra DRC rules: SIGNOFF PASS, 30 passed, frozen 8 of 8 (cells added, removed, moved, resized 0; 27 nets rerouted); ECO own checks, spare check (ECO form), base-layer check and hand-off read-back pass; 31.71 mW, IR 0.168%"
+release21,e2b751c,0.900,0.000,0.028,0,0,704963,"release 2.1: make signoff with the release bars on a clean checkout beside the lock: SIGNOFF PASS for vaduz_hist (30 passed) and vaduz_hist_eco2 (31 passed), lock and record included; own checks of both releases, ECO spare check, base-layer check, changed masks, hand-off of both with read-back and abstract comparisons, and every new fault pass; 48 min"

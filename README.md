@@ -30,7 +30,7 @@ marked below on the layout without its metal, and only metal and via masks chang
 | 1.0 | 69000ad | the block as specified | run `release`: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, SIGNOFF PASS |
 | 1.1 | 8f7c0b2 | ECO 1: `saturated_pixels` in status bits 199:193, as a functional ECO on release 1.0's routed database | run `release11`: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, SIGNOFF PASS for `vaduz_hist` (30 passed) and `vaduz_hist_eco1` (31 passed) |
 | 2.0 | 97fc1e0 | release 1.1's function in the RTL, placed and routed again with spare cells for metal-only fixes; release 1.1's outline and pins | run `release20r`: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, SIGNOFF PASS (30 passed, lock and record included); its figures were recorded by the run `release20` (`--record`, main and extra DRC rules) on commit 3aa8e06, whose layout inputs are the same |
-| 2.1 | the commit that adds runs/12_eco2.rst | ECO 2: `window_hold` in configuration bit 68, as a metal-only ECO on release 2.0's routed database; seven spares used, no cell added, removed, moved or resized, release 2.0's base layers | run `eco2`: `signoff run signoff/vaduz_hist_eco2.toml --record` (main and extra DRC rules) and the ECO's own checks on a clean checkout of commit 6b9f1cb, whose sources and layout inputs are the same, SIGNOFF PASS (30 passed); the release run of `make signoff` with the release bars on a clean checkout follows |
+| 2.1 | e2b751c | ECO 2: `window_hold` in configuration bit 68, as a metal-only ECO on release 2.0's routed database; seven spares used, no cell added, removed, moved or resized, release 2.0's base layers | run `release21`: `make signoff SIGNOFF_FLAGS=--release` on a clean checkout, SIGNOFF PASS for `vaduz_hist` (30 passed) and `vaduz_hist_eco2` (31 passed), lock and record included, and every own check; its figures were recorded by the run `eco2` (`--record`, main and extra DRC rules) on commit 6b9f1cb, whose sources and layout inputs are the same |
 
 A checkout of each release commit builds that release with `make`. Main builds and signs off release 2.0
 (`vaduz_hist`) and release 2.1 (`vaduz_hist_eco2`). The patches in eco/ are applied to a copy of the
@@ -45,8 +45,8 @@ Release 2.0's figures come from the run `release20` on commit 3aa8e06 with the o
 `make timing-modes` and the hand-off read-back on its build (runs/11_release20.rst). Release 2.1's come
 from the run `eco2` on commit 6b9f1cb with the ECO's own checks and hand-off read-back on its build, and
 `make timing-modes` on the same layout with sign-off's parasitics of a partial run (runs/12_eco2.rst).
-Earlier releases' figures are in
-runs/09_release.rst and runs/10_eco1.rst.
+The release run `release21` on commit e2b751c gave the same figures for both releases. Earlier releases'
+figures are in runs/09_release.rst and runs/10_eco1.rst.
 
 | target | specification | release 2.0 | release 2.1 | source |
 |---|---|---|---|---|
@@ -83,8 +83,10 @@ Closed for release 2.1:
   picks spares, tree leaves with room and scan hops; the edit stage only rewires and refuses a start whose
   spares lack `dont_touch` or whose base layers differ from release 2.0's table; the route stage routes the
   changed nets only and places no diode or fill.
-- Sign-off: SIGNOFF PASS for `vaduz_hist_eco2` in the run `eco2` (30 passed, DRC with the kit's extra
-  rules), which wrote its rows in runs/signoff.csv; release 2.0 stays signed off by `release20r`. [frozen] keeps ports, pins, pin order, outline, placement, base layers and
+- Sign-off: SIGNOFF PASS for `vaduz_hist` (30 passed) and `vaduz_hist_eco2` (31 passed) with the release
+  bars in the run `release21` on a clean checkout of commit e2b751c, lock and record included, with every
+  own check of both releases; and for `vaduz_hist_eco2` in the run `eco2` (30 passed, DRC with the kit's
+  extra rules), which wrote its rows in runs/signoff.csv. [frozen] keeps ports, pins, pin order, outline, placement, base layers and
   the clock tree, with the two spare flops that became clock sinks excepted.
 - Own checks on the ECO layout: scan shift through all ten chains, four-state reset, lane skew, clock
   tree, latency, lane crossing race, utilization, floorplan and scan rules, the spare check in its ECO
