@@ -2,7 +2,7 @@ import math
 import random
 import sys
 from collections import deque
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 from vaduz_hist import (BEATS_PER_FRAME, DEFAULTS, FIFO_DEPTH, LANE_PIXELS, LINK_PATTERNS, PIXELS, Config, Model,
@@ -30,6 +30,7 @@ OP_ASSERT, OP_RELEASE, OP_WAIT_PS, OP_WAIT_EDGES, OP_TEST_MODE = 0x10, 0x11, 0x1
 OP_LANES_START, OP_LANES_WAIT, OP_LANES_STOP, OP_WAIT_SIGNAL = 0x20, 0x21, 0x22, 0x23
 OP_WAIT_FRAMES, OP_WAIT_BEATS, OP_WAIT_SWEEP, OP_CHECK_QUIET, OP_ABORT = 0x24, 0x25, 0x26, 0x27, 0x28
 OP_RING_WRITE, OP_RING_READ, OP_CHECK_FIELD, OP_RING_CAPTURE, OP_CHECK_RING_OUT = 0x30, 0x31, 0x32, 0x33, 0x34
+OP_RING_SHIFT, OP_HOLD_TRIAL, OP_HOLD_CHECK = 0x35, 0x36, 0x37
 OP_TREADY, OP_FIGURES, OP_CHECK_BUSY, OP_CHECK_CLOSE = 0x40, 0x41, 0x42, 0x43
 
 # LANE ITEM KINDS
@@ -143,6 +144,28 @@ class Case:
         self.model.config(update_edge + 60, cfg)
         if settle:
             self.wait_edges(CLK_LANE_A, 20)
+
+    def ring_shift(self, cfg):
+        """Capture and shift a configuration in, with its update left to a later step."""
+        value = cfg.pack()
+        self.op(OP_RING_SHIFT)
+        self.program += [value & (2**64 - 1), value >> 64]
+        self.time = self.ring_access_end(self.time)[0] - 20
+
+    def config_in_readout(self, cfg, beat=300):
+        """A ring write of window_hold alone, from the given beat of the next readout, so that it lands inside it."""
+        assert replace(self.model.copy, window_hold=cfg.window_hold) == cfg
+        self.model.wait_readout()
+        frames = len(self.model.frames)
+        self.op(OP_WAIT_BEATS, (frames - 1) * BEATS_PER_FRAME + beat)
+        value = cfg.pack()
+        self.op(OP_RING_WRITE)
+        self.program += [value & (2**64 - 1), value >> 64]
+        update_edge, end = self.ring_access_end(self.time + beat * CORE_PERIOD)
+        assert end - self.time + 60 < (BEATS_PER_FRAME - 100) * CORE_PERIOD
+        self.op(OP_WAIT_FRAMES, frames)
+        self.time += (BEATS_PER_FRAME + 60) * CORE_PERIOD
+        self.model.config(self.time, cfg)
 
     def check_status(self, skip=(), bits=None, ranges=None):
         self.wait_edges(CLK_RING, 12)
@@ -311,8 +334,12 @@ class Case:
         expect = []
         for number, frame in enumerate(frames):
             expect.append(1 << 60 | number)
-            for p, (desc, lo, hi) in enumerate(frame):
-                expect.append(2 << 60 | p << 48 | desc)
+            for p, (descriptors, lo, hi) in enumerate(frame):
+                first, *others = sorted(descriptors)
+                assert max(descriptors) < 32
+                expect.append(2 << 60 | p << 48 | first << 32 | descriptors[first])
+                for key in others:
+                    expect.append(4 << 60 | p << 48 | key << 32 | descriptors[key])
                 for slot in range(128):
                     if hi[slot]:
                         expect.append(3 << 60 | p << 48 | slot << 40 | lo[slot] << 16 | hi[slot])
@@ -592,6 +619,89 @@ def two_lanes(cfg, events_a, events_b):
     return lanes
 
 
+# WINDOW HOLD
+HOLD_CONFIG = Config(wcfg0=2, wcfg1=0, shots_per_frame=2, close_wait=2000, track_min=6, acquire_min=8)
+
+
+def hop_lanes(c, step, returns=8):
+    """Every pixel's returns at offset 40 of a coarse bin that moves with each step, so that a frame acquires a
+    32-stamp window at the start of its bin and its returns miss the windows that any earlier step left."""
+    events = [[], []]
+    for p in range(PIXELS):
+        coarse = (7 * step + p) % 60 + 2
+        events[p // LANE_PIXELS] += [word(lane_word(p % LANE_PIXELS, 64 * coarse + 40 + k % 8)) for k in range(returns)]
+    for lane in (0, 1):
+        c.rng.shuffle(events[lane])
+    return two_lanes(c.model.active, *events)
+
+
+def split_frame(c, lanes, cfg):
+    """The frame's first shot, a ring write while the frame is open, then the rest of the frame."""
+    cut = [next(i for i, item in enumerate(items) if item.kind == K_WORDS and decode(item.word)[3]) + 1
+           for items in lanes]
+    assert not any(lanes[lane][cut[lane] - 1].closing for lane in (0, 1))
+    c.segment(lanes[0][:cut[0]], lanes[1][:cut[1]])
+    c.config(cfg)
+    c.segment(lanes[0][cut[0]:], lanes[1][cut[1]:])
+
+
+def held(c, pixels=24):
+    """The readout just modelled kept windows that writing would have changed in at least this many pixels."""
+    assert c.model.hold_effect >= pixels, c.model.hold_effect
+
+
+def hold_sweep(c, first_step, trials=7):
+    """Updates of window_hold that the bench places around each readout's start, one trial a frame, each
+    flipping the core copy. The bench moves the update a core cycle at a time until two trials one cycle apart
+    have different outcomes, so one of them reaches the copy in the cycle of readout_start."""
+    for trial in range(trials):
+        new = replace(c.model.copy, window_hold=1 - c.model.copy.window_hold)
+        c.ring_shift(new)
+        lanes = hop_lanes(c, first_step + trial)
+        marker = lanes[1].pop()
+        assert marker.closing
+        c.segment(*lanes)
+        c.op(OP_HOLD_TRIAL, new.window_hold << 32 | marker.word)
+        c.time += 3000
+        c.model.word(c.time, 1, marker.word)
+        c.model.wait_readout(either=True)
+        c.op(OP_WAIT_FRAMES, len(c.model.frames))
+        c.time += (BEATS_PER_FRAME + 60) * CORE_PERIOD
+        c.model.config(c.time, new)
+    assert c.model.copy.window_hold == 0
+    c.segment(*hop_lanes(c, first_step + trials))
+    c.wait_readout()
+    c.op(OP_HOLD_CHECK)
+
+
+def window_hold_steps(c):
+    cfg = HOLD_CONFIG
+    hold = replace(cfg, window_hold=1)
+
+    # the old settings switch every window off, then the new ones acquire the bins of step 1
+    c.config(cfg)
+    for step in range(2):
+        c.segment(*hop_lanes(c, step))
+        c.wait_readout()
+
+    # hold written while the frame bins: that readout and the next keep the windows of step 1
+    split_frame(c, hop_lanes(c, 2), hold)
+    c.wait_readout()
+    held(c)
+
+    # cleared during a readout that started with the hold, which still keeps the windows
+    c.segment(*hop_lanes(c, 3))
+    c.config_in_readout(cfg)
+    held(c)
+
+    # set during a readout that started without it, which writes the windows of step 4
+    c.segment(*hop_lanes(c, 4))
+    c.config_in_readout(hold)
+    assert c.model.tables[0][0][0][0] == 64 * ((7 * 4) % 60 + 2)
+
+    # the sweep's first frame carries the windows of step 4
+    hold_sweep(c, 5)
+    c.check_status()
 
 
 # CASES
@@ -686,6 +796,7 @@ def case_windows():
             assert table[1][0][0] <= 383 < table[1][0][0] + 48 and table[2][1][0] <= 831 < table[2][1][0] + 16
             assert table[34][1][0] <= 3000 < table[34][1][0] + 16 and table[36][1][1] == 1, table[36]
     c.check_status()
+    window_hold_steps(c)
     return c
 
 
@@ -879,7 +990,7 @@ def case_errors():
     return c
 
 
-def reset_lane_frame(c, lane, cfg, targets, hold_cycles, marker_first):
+def reset_lane_frame(c, lane, cfg, targets, hold_cycles, marker_first, signal=1):
     """A frame in which one lane is reset after its third shot and resynchronizes at the sixth edge after release."""
     rng = c.rng
     mask = LANE_MASK[lane]
@@ -888,7 +999,7 @@ def reset_lane_frame(c, lane, cfg, targets, hold_cycles, marker_first):
     for shot in range(3):
         items += shot_words(rng, lane, 12, targets) + [word(marker_word(shot))]
     items += shot_words(rng, lane, 10, targets)
-    items.append(Item(K_SIGNAL, value=1))
+    items.append(Item(K_SIGNAL, value=signal))
     items += shot_words(rng, lane, 12 if hold_cycles > 10 else 2, targets)
     items.append(Item(K_WAIT_RELEASE))
 
@@ -905,7 +1016,7 @@ def reset_lane_frame(c, lane, cfg, targets, hold_cycles, marker_first):
 
     other = frame_items(rng, 1 - lane, cfg, 9, targets)
     clock = (CLK_LANE_A, CLK_LANE_B)[lane]
-    actions = [("wait_signal", lane, 1), ("wait_fall", clock, 1), ("wait_ns", period - 1.2), ("assert", mask),
+    actions = [("wait_signal", lane, signal), ("wait_fall", clock, 1), ("wait_ns", period - 1.2), ("assert", mask),
                ("wait_fall", clock, hold_cycles), ("wait_ns", period - 1.0), ("release", mask)]
     lanes = [items, other] if lane == 0 else [other, items]
     c.segment(*lanes, actions=actions)
@@ -952,6 +1063,33 @@ def case_resets_lane():
         c.segment(items, [], actions=actions)
         c.check_status()
     c.sync_frame()
+    c.check_status()
+
+    # Window hold set: each lane reset alone in mid-traffic, then a ring reset, with the first access after
+    # each, leave it in force. The ring reset returns the shadow's bit to 0 while the core copy keeps it, so
+    # the table keeps this frame's windows until the next update clears the hold.
+    c.segment(*random_frame(c, cfg, 80, targets))
+    c.wait_readout()
+    hold = replace(cfg, window_hold=1, reserved=5)
+    c.config(hold)
+    c.check_status()
+    reset_lane_frame(c, 0, hold, targets, 20, False, signal=2)
+    held(c)
+    reset_lane_frame(c, 1, hold, targets, 4, True, signal=2)
+    held(c)
+    actions = [("wait_ns", 900.0), ("assert", RING), ("wait_ns", 400), ("wait_fall", CLK_RING, 1),
+               ("wait_ns", 5), ("release", RING), ("wait_edges", CLK_RING, 2), ("ring_read",)]
+    c.segment(*random_frame(c, hold, 9, targets), actions=actions)
+    c.check_config()
+    c.wait_readout()
+    held(c)
+
+    # tracking resumes on targets moved by half a fine window
+    c.config(cfg)
+    moved = [min(t + 8, 4095) for t in targets]
+    for _ in range(2):
+        c.segment(*random_frame(c, cfg, 80, moved))
+        c.wait_readout()
     c.check_status()
     return c
 
@@ -1017,6 +1155,30 @@ def case_resets_core():
     c.segment(*random_frame(c, cfg, 10, targets))
     c.wait_readout()
     c.check_status()
+
+    # A core reset cuts short a readout that started with the hold set. The table returns to its reset
+    # entries and the core copy reloads the hold from the shadow, so the reset entries stay until the hold is
+    # cleared. The closing markers come in the first lane cycle accepted after the clear sweep.
+    hold = replace(cfg, window_hold=1)
+    c.config(hold)
+    c.segment(*random_frame(c, hold, 40, targets))
+    frames = len(c.model.frames)
+    c.model.wait_readout(abort=True)
+    c.op(OP_WAIT_BEATS, frames * BEATS_PER_FRAME + 1200)
+    c.op(OP_ABORT, (frames + 1) * BEATS_PER_FRAME)
+    first = [Item(K_BUSY_HIGH), Item(K_BUSY_LOW), word(lane_word(3, 500), tag="maybe"),
+             word(lane_word(4, 600), tag="maybe"), word(marker_word(hold.closing_index), tag="sure", closing=True)]
+    actions = [("wait_ns", 3.3), ("assert", CORE), ("wait_ns", 200), ("release", CORE), ("wait_sweep",)]
+    c.segment(first, list(first), actions=actions)
+    c.wait_readout()
+    c.segment(*random_frame(c, hold, 40, targets))
+    c.wait_readout()
+    held(c)
+    c.config(cfg)
+    for _ in range(2):
+        c.segment(*random_frame(c, cfg, 40, targets))
+        c.wait_readout()
+    c.check_status()
     return c
 
 
@@ -1054,7 +1216,7 @@ def small_frame(c, cfg, returns=4):
 def case_ring():
     c = Case("ring", 20)
     c.check_status()
-    first = Config(shots_per_frame=8, wcfg0=1, wcfg1=1, close_wait=1000, track_min=5, acquire_min=12, reserved=0xA)
+    first = Config(shots_per_frame=8, wcfg0=1, wcfg1=1, close_wait=1000, track_min=5, acquire_min=12, reserved=5)
     c.config(first)
     c.check_status()
     c.sync_frame()
@@ -1197,6 +1359,23 @@ def case_lanes():
     for _ in range(2):
         c.segment(*random_frame(c, DEFAULTS, 6, targets))
         c.wait_readout()
+    c.check_status()
+
+    # Window hold written while both lanes are disabled, when every other field acts at once: no readout
+    # runs. The lanes return in RESYNC, and the readout of the frame that they close writes no window.
+    c.config(none)
+    c.segment(*random_frame(c, DEFAULTS, 60, targets))
+    c.wait_readout()
+    c.config(replace(none, window_hold=1))
+    c.segment(*random_frame(c, none, 6, targets))
+    c.quiet(5000)
+    c.config(replace(DEFAULTS, window_hold=1))
+    c.segment(*random_frame(c, DEFAULTS, 6, targets))
+    c.wait_readout()
+    held(c)
+    c.segment(*random_frame(c, DEFAULTS, 6, random_targets(c.rng)))
+    c.wait_readout()
+    c.config(DEFAULTS)
     c.check_status()
     return c
 

@@ -31,12 +31,13 @@ class Config:
     close_wait: int = 512
     track_min: int = 8
     acquire_min: int = 16
+    window_hold: int = 0
     reserved: int = 0
 
     def pack(self):
         return (self.lane_enable[0] | self.lane_enable[1] << 1 | self.link_test[0] << 2 | self.link_test[1] << 3
                 | self.wcfg0 << 4 | self.wcfg1 << 6 | self.shots_per_frame << 8 | self.close_wait << 20
-                | self.track_min << 36 | self.acquire_min << 52 | self.reserved << 68)
+                | self.track_min << 36 | self.acquire_min << 52 | self.window_hold << 68 | self.reserved << 69)
 
     @property
     def closing_index(self):
@@ -187,7 +188,8 @@ class Model:
         self.clear_core()
 
     def clear_core(self):
-        self.table = [[(0, 0, 0), (0, 0, 0)] for _ in range(PIXELS)]
+        self.tables = {0: [[(0, 0, 0), (0, 0, 0)] for _ in range(PIXELS)]}
+        self.hold_effect = 0
         self.lo = [[0] * SLOTS for _ in range(PIXELS)]
         self.hi = [[0] * SLOTS for _ in range(PIXELS)]
         self.frame = RUN
@@ -199,6 +201,16 @@ class Model:
             lane.framing = Count()
             lane.fifo.clear()
             lane.last = None
+
+    # WINDOW TABLE
+    # A readout that holds its windows leaves the table as it was, so the table is known as a set of candidates,
+    # each keyed by the number of readouts since the one that wrote it. A readout whose hold the bench cannot
+    # predict keeps both outcomes, and the bench finds the one the design took from the next descriptors.
+    @property
+    def table(self):
+        if len(self.tables) != 1:
+            raise ModelError("the window table is one of several candidates")
+        return next(iter(self.tables.values()))
 
     # EVENTS
     def advance(self, time):
@@ -350,7 +362,10 @@ class Model:
         lane.fifo.popleft()
 
     def bin(self, pixel, ts, maybe):
-        slot = slot_of(self.table[pixel], ts)
+        slots = {slot_of(table[pixel], ts) for table in self.tables.values()}
+        if len(slots) != 1:
+            raise ModelError(f"pixel {pixel}: timestamp {ts} maps to a slot that depends on the window table")
+        slot = slots.pop()
         self.hi[pixel][slot] = min(self.hi[pixel][slot] + 1, BIN_MAX)
         if not maybe:
             self.lo[pixel][slot] = min(self.lo[pixel][slot] + 1, BIN_MAX)
@@ -368,23 +383,32 @@ class Model:
         self.close_frame()
 
     # READOUT
-    def wait_readout(self, abort=False):
+    def wait_readout(self, abort=False, either=False):
+        """One readout. The core copy's window_hold at its start decides the table writes, or either outcome."""
         if self.frame == CLOSING:
             self.expire()
         if self.frame != DRAIN:
             raise ModelError(f"no frame to read out (frame state {self.frame})")
+        hold = self.copy.window_hold
         pixels = []
+        written = []
         for p in range(PIXELS):
-            entry = self.table[p]
-            pixels.append((descriptor(entry, self.frame_seq), self.lo[p], self.hi[p]))
-            after = next_entry(self.lo[p], entry, self.active)
-            if next_entry(self.hi[p], entry, self.active) != after:
-                raise ModelError(f"pixel {p}: next windows depend on uncertain bins")
+            descriptors = {k: descriptor(table[p], self.frame_seq) for k, table in self.tables.items()}
+            pixels.append((descriptors, self.lo[p], self.hi[p]))
+            afters = set()
+            for table in self.tables.values():
+                after = next_entry(self.lo[p], table[p], self.active)
+                if next_entry(self.hi[p], table[p], self.active) != after:
+                    raise ModelError(f"pixel {p}: next windows depend on uncertain bins")
+                afters.add(tuple(after))
             if any(h != l and h >= min(self.active.track_min, self.active.acquire_min)
                    for l, h in zip(self.lo[p], self.hi[p])):
                 raise ModelError(f"pixel {p}: an uncertain bin reaches a window threshold")
-            self.table[p] = after
+            if len(afters) != 1 and (either or not hold):
+                raise ModelError(f"pixel {p}: the written windows depend on the window table candidate")
+            written.append(list(afters.pop()))
         self.frames.append(pixels)
+        self.update_table(written, hold, either)
         counted = (sum(BIN_MAX in bins for bins in self.lo), sum(BIN_MAX in bins for bins in self.hi))
         self.lo = [[0] * SLOTS for _ in range(PIXELS)]
         self.hi = [[0] * SLOTS for _ in range(PIXELS)]
@@ -399,10 +423,26 @@ class Model:
         self.frame = RUN
         self.update_lanes()
 
+    def update_table(self, written, hold, either):
+        held = {k + 1: table for k, table in self.tables.items()}
+        self.hold_effect = 0
+        if len(self.tables) == 1:
+            self.hold_effect = sum(a[:2] != b[:2] for a, b in zip(written, self.table))
+        if either:
+            self.tables = {0: written, **held}
+            keys = [[descriptor(entry, 0) for entry in table] for table in self.tables.values()]
+            if len(set(map(tuple, keys))) != len(keys):
+                raise ModelError("two window table candidates give the same descriptors")
+        elif hold:
+            self.tables = held
+        else:
+            self.tables = {0: written}
+
     def beats(self, frame):
-        """Expected beats of one readout as (tuser, tlast, low bound, high bound)."""
+        """Expected beats of one readout as (tuser, tlast, low bound, high bound), with the first candidate."""
         out = []
-        for p, (desc, lo, hi) in enumerate(frame):
+        for p, (descriptors, lo, hi) in enumerate(frame):
+            desc = descriptors[min(descriptors)]
             out.append((int(p == 0), 0, desc, desc))
             for w in range(WORDS_PER_PIXEL):
                 low = lo[2 * w] | lo[2 * w + 1] << 16
@@ -420,7 +460,7 @@ class Model:
             ("wcfg0", 4, 2, self.shadow.wcfg0), ("wcfg1", 6, 2, self.shadow.wcfg1),
             ("shots_per_frame", 8, 12, self.shadow.shots_per_frame), ("close_wait", 20, 16, self.shadow.close_wait),
             ("track_min", 36, 16, self.shadow.track_min), ("acquire_min", 52, 16, self.shadow.acquire_min),
-            ("reserved", 68, 4, self.shadow.reserved),
+            ("window_hold", 68, 1, self.shadow.window_hold), ("reserved", 69, 3, self.shadow.reserved),
         ]
         out = [(name, lsb, width, value, value) for name, lsb, width, value in fields]
         for prefix, lane, base in (("lane_a", a, 72), ("lane_b", b, 118)):
@@ -483,6 +523,10 @@ def self_test():
     bins = [0] * SLOTS
     bins[31] = 30
     assert next_entry(bins, [(4064, 2, 0), (0, 0, 0)], Config())[0] == (4064, 2, 0)
+
+    # window_hold in bit 68, reserved bits 71:69 above it
+    assert Config(window_hold=1, reserved=5).pack() >> 68 == 0b1011
+    assert DEFAULTS.pack() >> 68 == 0
 
     # parity and decode
     word = lane_word(5, 1000)

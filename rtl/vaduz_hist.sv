@@ -424,6 +424,7 @@ module vaduz_hist #(
     .track_min            (track_min),
     .acquire_min          (acquire_min),
     .frame_seq            (frame_seq),
+    .window_hold          (core_config[68]),
     .table_read_pixel     (readout_table_pixel),
     .table_read_entry     (table_entry[0]),
     .table_write_en       (table_write_en),

@@ -99,6 +99,11 @@ figure = "readout_cycles_per_pixel"
 value = "bench_readout_cycles / bench_pixels"
 max = 65.6                       # 4,200 cycles for 64 pixels
 
+# POWER
+[[goal]]
+figure = "power_mw"              # on the workload run's activity: 10% below release 2.1's 31.7 mW
+max = 28.5
+
 # OUTLINE
 [[goal]]
 figure = "die_area_um2"          # fixed at RTL freeze: 2,479.68 x 1,549.80 um, 1.6:1, 52% utilization

@@ -8,7 +8,7 @@ module vaduz_hist_tb;
   localparam int LANE_PIXELS     = PIXELS / 2;
   localparam int BEATS_PER_PIXEL = 65;
   localparam int BEATS_PER_FRAME = PIXELS * BEATS_PER_PIXEL;
-  localparam int MAX_FRAMES      = 16;
+  localparam int MAX_FRAMES      = 32;
   localparam int MAX_BEATS       = MAX_FRAMES * BEATS_PER_FRAME;
   localparam int PROGRAM_DEPTH   = 4096;
   localparam int LANE_DEPTH      = 32768;
@@ -16,6 +16,8 @@ module vaduz_hist_tb;
   localparam int SCAN_CHAINS     = 10;
   localparam int BUSY_FALL_LIMIT = 12;  // core cycles from the last beat to readout_busy low
   localparam int STATUS_AGE      = 8;   // ring cycles a captured status field may lag its source
+  localparam int MAX_CANDIDATES  = 12;  // window tables that one frame's descriptors may come from
+  localparam int MAX_TRIALS      = 16;
 
   // PROGRAM OPCODES
   localparam logic [7:0] OP_HEADER      = 8'h01;
@@ -39,6 +41,9 @@ module vaduz_hist_tb;
   localparam logic [7:0] OP_CHECK_FIELD = 8'h32;
   localparam logic [7:0] OP_RING_CAPTURE = 8'h33;
   localparam logic [7:0] OP_CHECK_RING_OUT = 8'h34;
+  localparam logic [7:0] OP_RING_SHIFT  = 8'h35;
+  localparam logic [7:0] OP_HOLD_TRIAL  = 8'h36;
+  localparam logic [7:0] OP_HOLD_CHECK  = 8'h37;
   localparam logic [7:0] OP_TREADY      = 8'h40;
   localparam logic [7:0] OP_FIGURES     = 8'h41;
   localparam logic [7:0] OP_CHECK_BUSY  = 8'h42;
@@ -156,6 +161,26 @@ module vaduz_hist_tb;
   int          total_beats;
   bit          loaded = 1'b0;
 
+  // DESCRIPTOR CANDIDATES
+  // A readout that holds its windows leaves the table as it was, so the model gives each descriptor with every
+  // window table that the frame may have been binned with, keyed by the readouts since the one that wrote it.
+  // One key must fit every pixel of a frame, and it is 0 or one more than the previous frame's.
+  logic [31:0] candidate_value [MAX_FRAMES][PIXELS][MAX_CANDIDATES];
+  int          candidate_key   [MAX_FRAMES][PIXELS][MAX_CANDIDATES];
+  int          candidate_count [MAX_FRAMES][PIXELS];
+  int          frame_key       [MAX_FRAMES];
+
+  task automatic add_candidate(input int frame, input int pixel, input int key, input logic [31:0] value);
+    int count;
+    count = candidate_count[frame][pixel];
+    if (count == MAX_CANDIDATES || key > 31) begin
+      fail($sformatf("frame %0d pixel %0d: too many descriptor candidates", frame, pixel));
+    end
+    candidate_value[frame][pixel][count] = value;
+    candidate_key[frame][pixel][count]   = key;
+    candidate_count[frame][pixel]        = count + 1;
+  endtask
+
   task automatic load_case();
     string folder;
     int    frame;
@@ -174,6 +199,10 @@ module vaduz_hist_tb;
     for (int i = 0; i < MAX_BEATS; i++) begin
       expect_low[i]  = '0;
       expect_high[i] = '0;
+    end
+    for (int i = 0; i < MAX_FRAMES; i++) begin
+      frame_key[i] = -1;
+      for (int j = 0; j < PIXELS; j++) candidate_count[i][j] = 0;
     end
     $readmemh({folder, "program.hex"}, program_mem);
     $readmemh({folder, "lane_a.hex"}, lane_a_mem);
@@ -202,7 +231,9 @@ module vaduz_hist_tb;
           beat  = frame * BEATS_PER_FRAME + pixel * BEATS_PER_PIXEL;
           expect_low[beat]  = line[31:0];
           expect_high[beat] = line[31:0];
+          add_candidate(frame, pixel, int'(line[39:32]), line[31:0]);
         end
+        4'h4: add_candidate(frame, int'(line[55:48]), int'(line[39:32]), line[31:0]);
         4'h3: begin
           beat = frame * BEATS_PER_FRAME + int'(line[55:48]) * BEATS_PER_PIXEL + 1 + int'(line[46:41]);
           if (line[40]) begin
@@ -224,8 +255,11 @@ module vaduz_hist_tb;
 
   realtime core_rise_time = 0.0;
 
+  realtime core_tick = 8.334;
+
   always @(posedge core_clk) begin
     core_cycles <= core_cycles + 1;
+    if (core_rise_time > 0.0) core_tick = $realtime - core_rise_time;
     core_rise_time = $realtime;
   end
 
@@ -299,6 +333,36 @@ module vaduz_hist_tb;
   always @(posedge ring_rst_n) begin
     ring_zero_until = $realtime + 2.0 * RING_PERIOD;
   end
+
+  // one key fits every descriptor of the frame so far
+  logic [31:0] key_fit;
+  int          last_key = 0;
+
+  task automatic check_descriptor(input int frame, input int pixel, input logic [31:0] data);
+    logic [31:0] fit;
+    fit = '0;
+    for (int i = 0; i < candidate_count[frame][pixel]; i++) begin
+      if (data == candidate_value[frame][pixel][i]) fit[candidate_key[frame][pixel][i]] = 1'b1;
+    end
+    if (pixel == 0) key_fit = '1;
+    key_fit &= fit;
+    if (key_fit == 0) begin
+      fail($sformatf("frame %0d pixel %0d descriptor: tdata %08x, expected %08x%s", frame, pixel, data,
+                     candidate_value[frame][pixel][0],
+                     candidate_count[frame][pixel] > 1 ? " or another window table's, as for earlier pixels" : ""));
+    end
+    if (pixel == PIXELS - 1) begin
+      fit = key_fit & (32'd1 | (32'd1 << (last_key + 1)));
+      if ($countones(fit) != 1) begin
+        fail($sformatf("frame %0d: the descriptors fit %0d window tables that the last readouts may have left",
+                       frame, $countones(fit)));
+      end
+      for (int key = 0; key < 32; key++) begin
+        if (fit[key]) last_key = key;
+      end
+      frame_key[frame] = last_key;
+    end
+  endtask
 
   function automatic bit half_in_range(input logic [15:0] value, input logic [15:0] low, input logic [15:0] high);
     return value >= low && value <= high;
@@ -382,7 +446,9 @@ module vaduz_hist_tb;
           fail($sformatf("frame %0d pixel %0d beat %0d: tuser %b tlast %b", beat_index / BEATS_PER_FRAME, pixel,
                          position, m_axis_tuser, m_axis_tlast));
         end
-        if (!half_in_range(data[15:0], expect_low[beat_index][15:0], expect_high[beat_index][15:0])
+        if (position == 0) begin
+          check_descriptor(beat_index / BEATS_PER_FRAME, pixel, data);
+        end else if (!half_in_range(data[15:0], expect_low[beat_index][15:0], expect_high[beat_index][15:0])
             || !half_in_range(data[31:16], expect_low[beat_index][31:16], expect_high[beat_index][31:16])) begin
           fail($sformatf("frame %0d pixel %0d %s: tdata %08x, expected %08x..%08x",
                          beat_index / BEATS_PER_FRAME, pixel,
@@ -684,6 +750,182 @@ module vaduz_hist_tb;
     end
   endtask
 
+  // WINDOW HOLD AT READOUT START
+  // Each trial flips window_hold with an update strobe that the bench places against lane B's closing marker,
+  // whose FIFO write starts the frame's readout a fixed number of core cycles later. The lead is the number of
+  // core edges from the update edge to that FIFO write, negative when the update comes later. Every edge
+  // involved stays at least 0.5 ns from a core edge, so the synchronizers give one outcome. A readout takes the
+  // new value when the update leads by enough, and the leads of later trials close in on that step. One
+  // trial's outcome shows in the next frame's descriptors only, so each lead is chosen from all but the
+  // latest trial's outcome.
+  localparam int LEAD_LOW  = -15;  // an update this much after the marker reaches the copy after readout_start
+  localparam int LEAD_HIGH = 9;    // and one this much ahead reaches it before
+
+  realtime lane_b_rise_time = 0.0;
+  realtime ring_rise_time = 0.0;
+  int      trial_count = 0;
+  int      trial_frame [MAX_TRIALS];
+  int      trial_lead  [MAX_TRIALS];
+  bit      trial_value [MAX_TRIALS];
+
+  always @(posedge lane_b_clk) lane_b_rise_time = $realtime;
+  always @(posedge ring_clk) ring_rise_time = $realtime;
+
+  // core edges in (from, to], negative when to comes first
+  function automatic int core_edges(input realtime from, input realtime to);
+    return int'($floor((to - core_rise_time) / core_tick)) - int'($floor((from - core_rise_time) / core_tick));
+  endfunction
+
+  function automatic realtime core_margin(input realtime t);
+    realtime phase;
+    phase = (t - core_rise_time) - $floor((t - core_rise_time) / core_tick) * core_tick;
+    return phase < core_tick - phase ? phase : core_tick - phase;
+  endfunction
+
+  // 1 when the readout took the new value, 0 when not, -1 while the next frame's descriptors are not all seen
+  function automatic int trial_taken(input int trial);
+    int key;
+    key = frame_key[trial_frame[trial] + 1];
+    if (key < 0) return -1;
+    return trial_value[trial] ? int'(key != 0) : int'(key == 0);
+  endfunction
+
+  function automatic int next_lead();
+    int low;
+    int high;
+    int pending;
+    int lead;
+    bit low_seen;
+    bit high_seen;
+    bit has_pending;
+    low         = LEAD_LOW;
+    high        = LEAD_HIGH;
+    low_seen    = 1'b0;
+    high_seen   = 1'b0;
+    has_pending = 1'b0;
+    pending     = 0;
+    for (int i = 0; i < trial_count; i++) begin
+      case (trial_taken(i))
+        -1: begin
+          pending     = trial_lead[i];
+          has_pending = 1'b1;
+        end
+        1: if (trial_lead[i] < high) begin
+          high      = trial_lead[i];
+          high_seen = 1'b1;
+        end
+        default: if (trial_lead[i] > low) begin
+          low      = trial_lead[i];
+          low_seen = 1'b1;
+        end
+      endcase
+    end
+
+    // found: repeat both sides
+    if (high - low <= 1 && low_seen && high_seen) return trial_count % 2 ? low : high;
+
+    // halve the larger side of the pending lead
+    if (has_pending && pending > low && pending < high) begin
+      if (pending - low > high - pending) begin
+        lead = pending - low > 1 ? (low + pending) >>> 1 : pending;
+      end else begin
+        lead = high - pending > 1 ? (pending + high + 1) >>> 1 : pending;
+      end
+      if (lead == pending) lead = low_seen ? high : low;
+      return lead;
+    end
+    return (low + high) >>> 1;
+  endfunction
+
+  task automatic hold_trial(input logic [20:0] marker, input bit value);
+    int      lead;
+    realtime start;
+    realtime update_edge;
+    realtime capture_edge;
+    bit      found;
+    if (trial_count == MAX_TRIALS) begin
+      fail("too many window hold trials");
+    end
+    if (readout_busy) begin
+      fail("window hold trial while a readout runs");
+    end
+    lead  = next_lead();
+    start = $realtime;
+    found = 1'b0;
+    update_edge  = 0.0;
+    capture_edge = 0.0;
+    for (int j = 2; j < 64 && !found; j++) begin
+      update_edge = ring_rise_time + j * RING_PERIOD;
+      if (core_margin(update_edge) >= 0.5) begin
+        for (int i = 2; i < 400 && !found; i++) begin
+          capture_edge = lane_b_rise_time + i * LANE_B_PERIOD;
+          found = capture_edge - 1.5 * LANE_B_PERIOD > start + 1.0
+                  && core_margin(capture_edge + LANE_B_PERIOD) >= 0.5
+                  && core_edges(update_edge, capture_edge + LANE_B_PERIOD) == lead;
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("no ring edge and lane B edge %0d core cycles apart", lead));
+    end
+    trial_frame[trial_count] = beat_index / BEATS_PER_FRAME;
+    trial_lead[trial_count]  = lead;
+    trial_value[trial_count] = value;
+    trial_count++;
+
+    // update strobe for the chosen ring edge, marker driven on the lane B edge before its capture
+    fork
+      begin
+        #(update_edge - RING_PERIOD + 1.0 - $realtime);
+        @(negedge ring_clk);
+        ring_update = 1'b1;
+        @(negedge ring_clk);
+        ring_update = 1'b0;
+      end
+      begin
+        #(capture_edge - 1.5 * LANE_B_PERIOD + 1.0 - $realtime);
+        send(1, marker, 0);
+      end
+    join
+  endtask
+
+  task automatic hold_check();
+    int low;
+    int high;
+    bit low_seen;
+    bit high_seen;
+    low       = LEAD_LOW;
+    high      = LEAD_HIGH;
+    low_seen  = 1'b0;
+    high_seen = 1'b0;
+    for (int i = 0; i < trial_count; i++) begin
+      int    taken;
+      string outcome;
+      taken   = trial_taken(i);
+      outcome = taken == 1 ? "taken" : "not taken";
+      $display("window hold trial %0d: window_hold %0d, update leads the marker by %0d core cycles, %s", i,
+               trial_value[i], trial_lead[i], outcome);
+      if (taken < 0) begin
+        fail($sformatf("window hold trial %0d has no outcome", i));
+      end else if (taken == 1 && trial_lead[i] < high) begin
+        high      = trial_lead[i];
+        high_seen = 1'b1;
+      end else if (taken == 0 && trial_lead[i] > low) begin
+        low      = trial_lead[i];
+        low_seen = 1'b1;
+      end
+    end
+    if (!low_seen || !high_seen || high != low + 1) begin
+      fail($sformatf("window hold: no step from not taken to taken between leads %0d and %0d", LEAD_LOW, LEAD_HIGH));
+    end
+    for (int i = 0; i < trial_count; i++) begin
+      if ((trial_lead[i] >= high) != (trial_taken(i) == 1)) begin
+        fail($sformatf("window hold trial %0d at lead %0d disagrees with the step at lead %0d", i, trial_lead[i],
+                       high));
+      end
+    end
+  endtask
+
   // PROGRAM
   longint core_release_cycle = 0;
   int     pc;
@@ -821,6 +1063,20 @@ module vaduz_hist_tb;
         OP_RING_READ: begin
           ring_access('0, 1'b0);
         end
+        OP_RING_SHIFT: begin
+          logic [199:0] data;
+          data = '0;
+          data[63:0]  = program_mem[pc];
+          data[71:64] = program_mem[pc + 1][7:0];
+          pc += 2;
+          ring_access(data, 1'b0);
+        end
+        OP_HOLD_TRIAL: begin
+          hold_trial(op[20:0], op[32]);
+        end
+        OP_HOLD_CHECK: begin
+          hold_check();
+        end
         OP_CHECK_FIELD: begin
           check_field(op, program_mem[pc]);
           pc++;
@@ -898,6 +1154,8 @@ module vaduz_hist_tb;
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
       expect_low[frame * BEATS_PER_FRAME + pixel * BEATS_PER_PIXEL]  = descriptor;
       expect_high[frame * BEATS_PER_FRAME + pixel * BEATS_PER_PIXEL] = descriptor;
+      candidate_count[frame][pixel] = 0;
+      add_candidate(frame, pixel, 0, descriptor);
     end
   endtask
 
