@@ -127,6 +127,7 @@ module vaduz_hist #(
   ) u_core_config (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .ring_rst_sync_n (ring_rst_core_n),
     .update_toggle   (ring_update_toggle),
     .shadow          (ring_shadow),
@@ -139,6 +140,7 @@ module vaduz_hist #(
   ) u_lane_a_config (
     .clk             (lane_a_clk),
     .rst_n           (lane_a_rst_sync_n),
+    .scan_en         (scan_en),
     .ring_rst_sync_n (ring_rst_lane_a_n),
     .update_toggle   (ring_update_toggle),
     .shadow          (ring_shadow[2]),
@@ -151,6 +153,7 @@ module vaduz_hist #(
   ) u_lane_b_config (
     .clk             (lane_b_clk),
     .rst_n           (lane_b_rst_sync_n),
+    .scan_en         (scan_en),
     .ring_rst_sync_n (ring_rst_lane_b_n),
     .update_toggle   (ring_update_toggle),
     .shadow          (ring_shadow[3]),
@@ -189,6 +192,7 @@ module vaduz_hist #(
   vh_link_checker u_lane_a_link_checker (
     .clk          (lane_a_clk),
     .rst_n        (lane_a_rst_sync_n),
+    .scan_en      (scan_en),
     .link_test    (lane_a_link_test),
     .capture_word (lane_a_capture_word),
     .link_flags   (lane_a_link_flags),
@@ -227,6 +231,7 @@ module vaduz_hist #(
   vh_link_checker u_lane_b_link_checker (
     .clk          (lane_b_clk),
     .rst_n        (lane_b_rst_sync_n),
+    .scan_en      (scan_en),
     .link_test    (lane_b_link_test),
     .capture_word (lane_b_capture_word),
     .link_flags   (lane_b_link_flags),
@@ -342,16 +347,18 @@ module vaduz_hist #(
     .PIXELS (PIXELS),
     .PIX_W  (PIX_W)
   ) u_window_table (
-    .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
-    .scan_en      (scan_en),
-    .read_a_pixel (table_read_a_pixel),
-    .read_a_entry (table_entry[0]),
-    .read_b_pixel (dispatch_table_pixel[1]),
-    .read_b_entry (table_entry[1]),
-    .write_en     (table_write_en),
-    .write_pixel  (table_write_pixel),
-    .write_entry  (table_write_entry)
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
+    .read_a_enable (event_valid[0] | readout_active),
+    .read_a_pixel  (table_read_a_pixel),
+    .read_a_entry  (table_entry[0]),
+    .read_b_enable (event_valid[1]),
+    .read_b_pixel  (dispatch_table_pixel[1]),
+    .read_b_entry  (table_entry[1]),
+    .write_en      (table_write_en),
+    .write_pixel   (table_write_pixel),
+    .write_entry   (table_write_entry)
   );
 
   // DISPATCH
@@ -366,6 +373,7 @@ module vaduz_hist #(
   ) u_dispatch (
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
     .event_valid        (event_valid),
     .event_pixel        (event_pixel),
     .event_timestamp    (event_timestamp),
@@ -417,6 +425,8 @@ module vaduz_hist #(
   ) u_readout (
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
+    .scan_en              (scan_en),
+    .readout_active       (readout_active),
     .readout_start        (readout_start),
     .readout_done         (readout_done),
     .wcfg0                (wcfg0),
@@ -445,6 +455,7 @@ module vaduz_hist #(
   vh_stream_out u_stream_out (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_last     (beat_last),
@@ -474,6 +485,7 @@ module vaduz_hist #(
   ) u_lane_a_status (
     .src_clk   (lane_a_clk),
     .src_rst_n (lane_a_rst_sync_n),
+    .scan_en   (scan_en),
     .src_data  (lane_a_status),
     .dst_clk   (ring_clk),
     .dst_rst_n (ring_rst_sync_n),
@@ -485,6 +497,7 @@ module vaduz_hist #(
   ) u_lane_b_status (
     .src_clk   (lane_b_clk),
     .src_rst_n (lane_b_rst_sync_n),
+    .scan_en   (scan_en),
     .src_data  (lane_b_status),
     .dst_clk   (ring_clk),
     .dst_rst_n (ring_rst_sync_n),
@@ -496,6 +509,7 @@ module vaduz_hist #(
   ) u_core_status (
     .src_clk   (core_clk),
     .src_rst_n (core_rst_sync_n),
+    .scan_en   (scan_en),
     .src_data  (core_status),
     .dst_clk   (ring_clk),
     .dst_rst_n (ring_rst_sync_n),

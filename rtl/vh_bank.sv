@@ -32,8 +32,20 @@ module vh_bank (
   logic        d_read;
   logic [8:0]  d_address;
   logic        d_half;
+  logic        d_enable;
+  logic        d_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // open for an access and in the cycle in which the stage's valid bits fall
+  assign d_enable = event_valid | read_valid | d_event | d_read;
+
+  vh_clock_gate u_d_gate (
+    .clk     (clk),
+    .enable  (d_enable),
+    .scan_en (scan_en),
+    .gclk    (d_clk)
+  );
+
+  always_ff @(posedge d_clk or negedge rst_n) begin
     if (!rst_n) begin
       d_event   <= 1'b0;
       d_read    <= 1'b0;
@@ -66,12 +78,25 @@ module vh_bank (
 
   logic        hit_newer;
   logic        hit_older;
+  logic        u_enable;
+  logic        u_clk;
+  logic        written_enable;
+  logic        written_clk;
 
   // forward compares against the write at the coming edge and the one at the last edge
   assign hit_newer = d_event & (u_event | u_read) & (d_address == u_address);
   assign hit_older = d_event & written_valid_newer & (d_address == written_address_newer);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign u_enable = d_event | d_read | u_event | u_read;
+
+  vh_clock_gate u_u_gate (
+    .clk     (clk),
+    .enable  (u_enable),
+    .scan_en (scan_en),
+    .gclk    (u_clk)
+  );
+
+  always_ff @(posedge u_clk or negedge rst_n) begin
     if (!rst_n) begin
       u_word      <= '0;
       u_event     <= 1'b0;
@@ -132,7 +157,18 @@ module vh_bank (
   end
 
   // WRITE HISTORY FOR THE FORWARD
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The history moves on with each port B access of the pipeline and once more as the newer entry's valid
+  // falls, which the older entry's forward needs. Sweep writes never forward.
+  assign written_enable = u_event | u_read | written_valid_newer;
+
+  vh_clock_gate u_written_gate (
+    .clk     (clk),
+    .enable  (written_enable),
+    .scan_en (scan_en),
+    .gclk    (written_clk)
+  );
+
+  always_ff @(posedge written_clk or negedge rst_n) begin
     if (!rst_n) begin
       written_data_newer    <= '0;
       written_data_older    <= '0;
@@ -168,5 +204,10 @@ module vh_bank (
   // Frame control keeps events, readout and the clear sweep apart in time.
   a_event_read_apart : assert property (@(posedge clk) disable iff (!rst_n) !(event_valid && read_valid));
   a_sweep_alone      : assert property (@(posedge clk) disable iff (!rst_n) !(sweep_active && (event_valid || read_valid || d_event || d_read || u_event || u_read)));
+
+  // Each gate opens only for its stage's work or as a kept valid falls.
+  a_d_gate       : assert property (@(posedge clk) disable iff (!rst_n) d_enable |-> port_a_enable || d_event || d_read);
+  a_u_gate       : assert property (@(posedge clk) disable iff (!rst_n) u_enable |-> d_event || d_read || u_event || u_read);
+  a_written_gate : assert property (@(posedge clk) disable iff (!rst_n) written_enable |-> port_b_enable && !sweep_active || written_valid_newer);
 
 endmodule

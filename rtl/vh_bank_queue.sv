@@ -2,6 +2,8 @@
 module vh_bank_queue (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
+  input  logic [1:0] request,          // events for this bank in C5, before the stall
   input  logic [1:0] push,
   input  logic [9:0] push_entry [2],   // {half, address[8:0]}
   output logic [2:0] count,            // registered occupancy
@@ -43,7 +45,20 @@ module vh_bank_queue (
   end
 
   // REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // With no request and an empty queue the next state equals the present one, so the clock stops then.
+  logic queue_enable;
+  logic queue_clk;
+
+  assign queue_enable = request != 2'b00 || head_valid_q;
+
+  vh_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (queue_enable),
+    .scan_en (scan_en),
+    .gclk    (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int slot = 0; slot < DEPTH; slot++) begin
         entries[slot] <= '0;
@@ -67,5 +82,8 @@ module vh_bank_queue (
   // Dispatch judges room from the registered count, so the queue never overflows.
   a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
     ({1'b0, count_q} + {3'd0, push[0]} + {3'd0, push[1]}) <= 4'(DEPTH) + {3'd0, pop});
+
+  a_push_requested : assert property (@(posedge clk) disable iff (!rst_n) (push & ~request) == 2'b00);
+  a_queue_gate     : assert property (@(posedge clk) disable iff (!rst_n) queue_enable |-> push != 2'b00 || request != 2'b00 || count_q != 3'd0);
 
 endmodule

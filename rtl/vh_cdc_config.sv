@@ -5,6 +5,7 @@ module vh_cdc_config #(
 ) (
   input  logic             clk,            // receiver clock
   input  logic             rst_n,          // receiver reset, synchronized
+  input  logic             scan_en,
   input  logic             ring_rst_sync_n,// ring reset, already synchronized into this domain
   input  logic             update_toggle,  // ring domain
   input  logic [WIDTH-1:0] shadow,         // ring domain, held between updates
@@ -51,17 +52,54 @@ module vh_cdc_config #(
 
   assign loads_blocked = !ring_rst_sync_n || !ring_ready2;
 
+  logic copy_load;
+
+  assign copy_load = !loads_blocked && (reload || toggle_seen != toggle_delay2);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen <= 1'b0;
       reload      <= 1'b1;
-      copy        <= DEFAULT;
     end else if (loads_blocked) begin
       toggle_seen <= toggle_delay2;
-    end else if (reload || toggle_seen != toggle_delay2) begin
+    end else if (copy_load) begin
       toggle_seen <= toggle_delay2;
       reload      <= 1'b0;
-      copy        <= shadow;
+    end
+  end
+
+  // COPY
+  // A wide copy has a clock gate, open for a load and until the first load after reset. The hold mux stays,
+  // and the open gate lets a simulation in two states see the copy's reset value.
+  if (WIDTH >= 8) begin : g_gated
+    logic copy_enable;
+    logic copy_clk;
+
+    assign copy_enable = copy_load | reload;
+
+    vh_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (copy_enable),
+      .scan_en (scan_en),
+      .gclk    (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy <= DEFAULT;
+      end else if (copy_load) begin
+        copy <= shadow;
+      end
+    end
+
+    a_copy_gate : assert property (@(posedge clk) disable iff (!rst_n) copy_enable |-> copy_load || reload);
+  end else begin : g_held
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy <= DEFAULT;
+      end else if (copy_load) begin
+        copy <= shadow;
+      end
     end
   end
 

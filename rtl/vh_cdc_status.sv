@@ -4,6 +4,7 @@ module vh_cdc_status #(
 ) (
   input  logic             src_clk,
   input  logic             src_rst_n,
+  input  logic             scan_en,
   input  logic [WIDTH-1:0] src_data,
   input  logic             dst_clk,
   input  logic             dst_rst_n,
@@ -25,11 +26,23 @@ module vh_cdc_status #(
     .q     (request_synced)
   );
 
-  always_ff @(posedge src_clk or negedge src_rst_n) begin
+  logic src_enable;
+  logic src_gclk;
+
+  assign src_enable = request_synced != acknowledge;
+
+  vh_clock_gate u_src_gate (
+    .clk     (src_clk),
+    .enable  (src_enable),
+    .scan_en (scan_en),
+    .gclk    (src_gclk)
+  );
+
+  always_ff @(posedge src_gclk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       snapshot    <= '0;
       acknowledge <= 1'b0;
-    end else if (request_synced != acknowledge) begin
+    end else begin
       snapshot    <= src_data;
       acknowledge <= request_synced;
     end
@@ -47,12 +60,24 @@ module vh_cdc_status #(
     .q     (acknowledge_synced)
   );
 
-  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+  logic dst_enable;
+  logic dst_gclk;
+
+  assign dst_enable = acknowledge_synced == request;
+
+  vh_clock_gate u_dst_gate (
+    .clk     (dst_clk),
+    .enable  (dst_enable),
+    .scan_en (scan_en),
+    .gclk    (dst_gclk)
+  );
+
+  always_ff @(posedge dst_gclk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       request  <= 1'b0;
       primed   <= 1'b0;
       dst_data <= '0;
-    end else if (acknowledge_synced == request) begin
+    end else begin
       if (primed) begin
         dst_data <= snapshot;
       end
@@ -60,5 +85,9 @@ module vh_cdc_status #(
       request <= ~request;
     end
   end
+
+  // The source gate opens only while a request waits, the ring gate only once it is answered.
+  a_src_gate : assert property (@(posedge src_clk) disable iff (!src_rst_n) src_enable |-> request_synced != acknowledge);
+  a_dst_gate : assert property (@(posedge dst_clk) disable iff (!dst_rst_n) dst_enable |-> acknowledge_synced == request);
 
 endmodule

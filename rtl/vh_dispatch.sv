@@ -6,6 +6,7 @@ module vh_dispatch #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   // events from frame control (stage C3)
   input  logic [1:0]       event_valid,
   input  logic [PIX_W-1:0] event_pixel [2],
@@ -25,21 +26,37 @@ module vh_dispatch #(
   // C3: TABLE ADDRESS
   assign table_pixel = event_pixel;
 
-  // C4: EVENT BESIDE ITS TABLE ENTRY
+  // LANE CLOCK GATES
+  // A lane's C4 and C5 registers and its held entry move only while the lane has an event in C3 to C5, and
+  // in the cycle in which its last valid bit falls. Without a valid event their contents are never read.
   logic [1:0]       c4_valid;
+  logic [1:0]       c5_valid;
+  logic [1:0]       lane_enable;
+  logic [1:0]       lane_clk;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_gate
+    assign lane_enable[lane] = event_valid[lane] | c4_valid[lane] | c5_valid[lane];
+
+    vh_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (lane_enable[lane]),
+      .scan_en (scan_en),
+      .gclk    (lane_clk[lane])
+    );
+  end
+
+  // C4: EVENT BESIDE ITS TABLE ENTRY
   logic [PIX_W-1:0] c4_pixel [2];
   logic [11:0]      c4_timestamp [2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      c4_valid <= '0;
-      for (int lane = 0; lane < 2; lane++) begin
+  for (genvar lane = 0; lane < 2; lane++) begin : g_c4
+    always_ff @(posedge lane_clk[lane] or negedge rst_n) begin
+      if (!rst_n) begin
+        c4_valid[lane]     <= 1'b0;
         c4_pixel[lane]     <= '0;
         c4_timestamp[lane] <= '0;
-      end
-    end else if (!stall) begin
-      c4_valid <= event_valid;
-      for (int lane = 0; lane < 2; lane++) begin
+      end else if (!stall) begin
+        c4_valid[lane]     <= event_valid[lane];
         c4_pixel[lane]     <= event_pixel[lane];
         c4_timestamp[lane] <= event_timestamp[lane];
       end
@@ -66,12 +83,16 @@ module vh_dispatch #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_held <= 1'b0;
-      for (int lane = 0; lane < 2; lane++) begin
-        held_window[lane] <= '0;
-      end
     end else begin
       entry_held <= stall;
-      for (int lane = 0; lane < 2; lane++) begin
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_held
+    always_ff @(posedge lane_clk[lane] or negedge rst_n) begin
+      if (!rst_n) begin
+        held_window[lane] <= '0;
+      end else begin
         held_window[lane] <= c4_window[lane];
       end
     end
@@ -121,20 +142,17 @@ module vh_dispatch #(
   end
 
   // C5 REGISTERS
-  logic [1:0]       c5_valid;
   logic [BANKS-1:0] c5_bank [2];
   logic [9:0]       c5_entry [2];       // {half, address}
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      c5_valid <= '0;
-      for (int lane = 0; lane < 2; lane++) begin
+  for (genvar lane = 0; lane < 2; lane++) begin : g_c5
+    always_ff @(posedge lane_clk[lane] or negedge rst_n) begin
+      if (!rst_n) begin
+        c5_valid[lane] <= 1'b0;
         c5_bank[lane]  <= '0;
         c5_entry[lane] <= '0;
-      end
-    end else if (!stall) begin
-      c5_valid <= c4_valid;
-      for (int lane = 0; lane < 2; lane++) begin
+      end else if (!stall) begin
+        c5_valid[lane] <= c4_valid[lane];
         c5_bank[lane]  <= bank_select[lane];
         c5_entry[lane] <= {slot[lane][0], row[lane], slot[lane][6:1]};
       end
@@ -173,6 +191,8 @@ module vh_dispatch #(
     vh_bank_queue u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .request    (request[bank]),
       .push       (push),
       .push_entry (c5_entry),
       .count      (queue_count[bank]),
@@ -180,5 +200,8 @@ module vh_dispatch #(
       .head_entry ({bank_event_half[bank], bank_event_address[bank]})
     );
   end
+
+  // CHECKS
+  a_lane_gate : assert property (@(posedge clk) disable iff (!rst_n) lane_enable != '0 |-> event_valid != '0 || c4_valid != '0 || c5_valid != '0);
 
 endmodule

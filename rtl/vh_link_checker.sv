@@ -2,6 +2,7 @@
 module vh_link_checker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        link_test,
   input  logic [20:0] capture_word,
   output logic [20:0] link_flags,
@@ -24,7 +25,21 @@ module vh_link_checker (
   assign expected_word = victim_high ? victim_mask : ~victim_mask;
 
   // SEARCH, LOCK AND COMPARE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Outside a test only link_test_q would move, so the gate stays open one cycle after the test ends to
+  // let it fall; the next test's start is then seen.
+  logic check_enable;
+  logic check_clk;
+
+  assign check_enable = link_test | link_test_q;
+
+  vh_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (check_enable),
+    .scan_en (scan_en),
+    .gclk    (check_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_test_q <= 1'b0;
       link_flags  <= '0;
@@ -51,5 +66,7 @@ module vh_link_checker (
       end
     end
   end
+
+  a_check_gate : assert property (@(posedge clk) disable iff (!rst_n) check_enable |-> link_test || link_test_q);
 
 endmodule

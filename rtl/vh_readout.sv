@@ -6,6 +6,8 @@ module vh_readout #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             readout_active,    // from the readout_start cycle through the readout_done cycle
   input  logic             readout_start,     // pulse from frame control
   output logic             readout_done,      // pulse when the last beat has left the stream stage
   input  logic [1:0]       wcfg0,
@@ -40,6 +42,43 @@ module vh_readout #(
   localparam int PAIRS   = (BANKS + 1) / 2;
   localparam int GROUPS  = (PAIRS + 1) / 2;
 
+  // CLOCK GATES
+  // Every register here works only from readout_start through readout_done, so all of them are gated by
+  // readout_active: one gate for each gather pair and column group, which sit beside their banks, and one
+  // each for the control, gather, peak finder and decision registers.
+  logic control_clk;
+  logic gather_clk;
+  logic peak_clk;
+  logic decision_clk;
+
+  vh_clock_gate u_control_gate (
+    .clk     (clk),
+    .enable  (readout_active),
+    .scan_en (scan_en),
+    .gclk    (control_clk)
+  );
+
+  vh_clock_gate u_gather_gate (
+    .clk     (clk),
+    .enable  (readout_active),
+    .scan_en (scan_en),
+    .gclk    (gather_clk)
+  );
+
+  vh_clock_gate u_peak_gate (
+    .clk     (clk),
+    .enable  (readout_active),
+    .scan_en (scan_en),
+    .gclk    (peak_clk)
+  );
+
+  vh_clock_gate u_decision_gate (
+    .clk     (clk),
+    .enable  (readout_active),
+    .scan_en (scan_en),
+    .gclk    (decision_clk)
+  );
+
   // WIDTHS OF THE NEXT WINDOWS
   logic [1:0] next_code0;
   logic [1:0] next_code1;
@@ -47,7 +86,7 @@ module vh_readout #(
 
   assign code1_room = 3'd4 - {1'b0, wcfg0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_code0 <= '0;
       next_code1 <= '0;
@@ -79,7 +118,7 @@ module vh_readout #(
   assign last_word  = word == 6'd63;
   assign last_pixel = pixel == PIX_W'(PIXELS - 1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing       <= 1'b0;
       at_descriptor <= 1'b1;
@@ -114,6 +153,8 @@ module vh_readout #(
     end
   end
 
+  // The credit count resets to a value other than zero, so it stays on the free clock: a simulation in two
+  // states sees the reset of a gated register only at a gated edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= 5'(CREDITS);
@@ -126,7 +167,7 @@ module vh_readout #(
 
   // DONE
   // Done waits for the last table write too, so dispatch never reads a stale entry after the readout.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       draining     <= 1'b0;
       readout_done <= 1'b0;
@@ -144,7 +185,7 @@ module vh_readout #(
   // ISSUE REGISTERS
   logic [3:0] side [5];    // {valid, descriptor, last, user} per stage; index = cycles after issue
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_read_valid   <= '0;
       bank_read_address <= '0;
@@ -165,7 +206,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage < 5; stage++) begin
         side[stage] <= '0;
@@ -182,7 +223,7 @@ module vh_readout #(
   // long after this pixel's descriptor has reached the spine and the peak finder.
   logic [31:0] pixel_entry;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_entry <= '0;
     end else if (side[1][2]) begin
@@ -201,13 +242,21 @@ module vh_readout #(
     logic        high_valid;
     logic [31:0] low_data;
     logic [31:0] high_data;
+    logic        pair_clk;
+
+    vh_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (readout_active),
+      .scan_en (scan_en),
+      .gclk    (pair_clk)
+    );
 
     assign low_valid  = bank_read_data_valid[LOW];
     assign high_valid = HIGH != LOW && bank_read_data_valid[HIGH];
     assign low_data   = low_valid ? bank_read_data[LOW] : '0;
     assign high_data  = high_valid ? bank_read_data[HIGH] : '0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pair_clk or negedge rst_n) begin
       if (!rst_n) begin
         pair_valid[pair] <= 1'b0;
         pair_data[pair]  <= '0;
@@ -229,13 +278,21 @@ module vh_readout #(
     logic        high_valid;
     logic [31:0] low_data;
     logic [31:0] high_data;
+    logic        group_clk;
+
+    vh_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (readout_active),
+      .scan_en (scan_en),
+      .gclk    (group_clk)
+    );
 
     assign low_valid  = pair_valid[LOW];
     assign high_valid = HIGH != LOW && pair_valid[HIGH];
     assign low_data   = low_valid ? pair_data[LOW] : '0;
     assign high_data  = high_valid ? pair_data[HIGH] : '0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge group_clk or negedge rst_n) begin
       if (!rst_n) begin
         group_valid[group] <= 1'b0;
         group_data[group]  <= '0;
@@ -263,7 +320,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gather_clk or negedge rst_n) begin
     if (!rst_n) begin
       spine_valid      <= 1'b0;
       spine_data       <= '0;
@@ -286,7 +343,7 @@ module vh_readout #(
   // GATHER: OUTPUT
   logic beat_descriptor;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gather_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid      <= 1'b0;
       beat_data       <= '0;
@@ -313,7 +370,7 @@ module vh_readout #(
 
   assign word_saturated = beat_valid && !beat_descriptor && (&beat_data[15:0] || &beat_data[31:16]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gather_clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_saturated  <= 1'b0;
       saturated_count  <= '0;
@@ -343,7 +400,7 @@ module vh_readout #(
   logic [31:0] scan_entry;
   logic [31:0] track_entry;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_entry <= '0;
     end else if (beat_valid && beat_descriptor) begin
@@ -372,7 +429,7 @@ module vh_readout #(
   assign window1_end   = {1'b0, scan_entry[13:12]} + {1'b0, scan_entry[29:28]};
   assign upper_greater = beat_data[31:16] > beat_data[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_word <= '0;
     end else if (beat_valid) begin
@@ -384,7 +441,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       sort_descriptor   <= 1'b0;
       sort_last         <= 1'b0;
@@ -445,7 +502,7 @@ module vh_readout #(
   assign high_bin           = {sort_word, sort_odd};
   assign low_bin            = {sort_word, !sort_odd};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       track_entry <= '0;
     end else if (sort_descriptor) begin
@@ -453,7 +510,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       fine0_peak   <= '0;
       fine0_offset <= '0;
@@ -476,7 +533,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       coarse1_peak <= '0;
       coarse1_bin  <= '0;
@@ -505,7 +562,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       track_last <= 1'b0;
     end else begin
@@ -540,7 +597,7 @@ module vh_readout #(
   assign b0_strong = (track_entry[11:6] == coarse1_bin && c1_strong) || (track_entry[11:6] == coarse2_bin && c2_strong);
   assign b1_strong = (track_entry[27:22] == coarse1_bin && c1_strong) || (track_entry[27:22] == coarse2_bin && c2_strong);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       d1_valid          <= 1'b0;
       d1_bin0           <= '0;
@@ -600,7 +657,7 @@ module vh_readout #(
   assign phase0_width = {2'b00, phase0_step} * {2'b00, next_code0};
   assign phase1_width = {2'b00, phase1_step} * {2'b00, next_code1};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       d2_valid        <= 1'b0;
       d2_rule0        <= 2'd3;
@@ -642,7 +699,7 @@ module vh_readout #(
   logic        d3_taken_valid;       // window 0 holds a coarse bin (keep or acquire)
   logic [5:0]  d3_taken;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       d3_valid       <= 1'b0;
       d3_on0         <= 1'b0;
@@ -690,7 +747,7 @@ module vh_readout #(
   assign limit0 = 13'd4096 - {7'd0, next_code0, 4'd0};
   assign limit1 = 13'd4096 - {7'd0, next_code1, 4'd0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       d4_valid  <= 1'b0;
       d4_start0 <= '0;
@@ -715,7 +772,7 @@ module vh_readout #(
   logic        d5_c1_free;
   logic        d5_c2_free;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       d5_valid   <= 1'b0;
       d5_end0    <= '0;
@@ -741,7 +798,7 @@ module vh_readout #(
   logic        d6_c1_overlap;
   logic        d6_c2_overlap;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       d6_valid          <= 1'b0;
       d6_centre1_inside <= 1'b0;
@@ -774,7 +831,7 @@ module vh_readout #(
   assign acquire_c1_ok = d1_coarse1_strong && d5_c1_free && !d6_c1_overlap;
   assign acquire_c2_ok = d1_coarse2_strong && d5_c2_free && !d6_c2_overlap;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       d7_valid  <= 1'b0;
       d7_on1    <= 1'b0;
@@ -809,7 +866,7 @@ module vh_readout #(
   logic        d8_valid;
   logic [11:0] d8_start1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       d8_valid  <= 1'b0;
       d8_start1 <= '0;
@@ -831,7 +888,7 @@ module vh_readout #(
   // Taken once at the readout's start and held for all of that readout's table writes.
   logic readout_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_hold <= 1'b0;
     end else if (readout_start) begin
@@ -847,7 +904,7 @@ module vh_readout #(
   assign write_code0 = d3_on0 ? next_code0 : 2'd0;
   assign write_code1 = d7_on1 ? next_code1 : 2'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_write_en    <= 1'b0;
       table_write_pixel <= '0;
@@ -861,7 +918,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_count <= '0;
       writes_done <= 1'b0;
@@ -882,6 +939,17 @@ module vh_readout #(
   credit_bound   : assert property (@(posedge clk) disable iff (!rst_n) credits <= 5'(CREDITS));
 
   // The hold is taken in the readout_start cycle and in no other, which the ports show only at the next frame.
+  // Outside a readout every valid bit is low and stays low, so the gated registers hold nothing in flight.
+  logic side_idle;
+  logic pipeline_idle;
+
+  assign side_idle     = side[0] == '0 && side[1] == '0 && side[2] == '0 && side[3] == '0 && side[4] == '0;
+  assign pipeline_idle = pair_valid == '0 && group_valid == '0 && !spine_valid && !beat_valid && !d1_valid && !d2_valid && !d3_valid
+                         && !d4_valid && !d5_valid && !d6_valid && !d7_valid && !d8_valid && !table_write_en;
+
+  idle_when_gated : assert property (@(posedge clk) disable iff (!rst_n) !readout_active |-> !issuing && !draining && side_idle && bank_read_valid == '0 && pipeline_idle);
+  start_in_readout : assert property (@(posedge clk) disable iff (!rst_n) readout_start || readout_done |-> readout_active);
+
   hold_taken : assert property (@(posedge clk) disable iff (!rst_n) $past(readout_start) |-> readout_hold == $past(window_hold));
   hold_kept  : assert property (@(posedge clk) disable iff (!rst_n) !$past(readout_start) |-> $stable(readout_hold));
 

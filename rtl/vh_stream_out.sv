@@ -4,6 +4,7 @@ module vh_stream_out #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        beat_valid,
   input  logic [31:0] beat_data,
   input  logic        beat_last,
@@ -39,14 +40,32 @@ module vh_stream_out #(
   assign buffer_read  = output_free && !buffer_empty;
   assign buffer_write = beat_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int entry = 0; entry < BUFFER; entry++) begin
-        buffer_entry[entry] <= '0;
+  // Each entry has its own clock gate, opened by a write to that entry.
+  for (genvar entry = 0; entry < BUFFER; entry++) begin : g_entry
+    logic        entry_write;
+    logic        entry_clk;
+    logic [33:0] entry_q;
+
+    assign entry_write = buffer_write && write_ptr == PTR_W'(entry);
+
+    vh_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (entry_write),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= {beat_user, beat_last, beat_data};
       end
-    end else if (buffer_write) begin
-      buffer_entry[write_ptr] <= {beat_user, beat_last, beat_data};
     end
+
+    assign buffer_entry[entry] = entry_q;
+
+    a_entry_gate : assert property (@(posedge clk) disable iff (!rst_n) entry_write |-> beat_valid && write_ptr == PTR_W'(entry));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,7 +103,20 @@ module vh_stream_out #(
   end
 
   // OUTPUT REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Idle with nothing buffered, the register would only load the same entry again, so its clock stops.
+  logic output_enable;
+  logic output_clk;
+
+  assign output_enable = m_axis_tvalid || !buffer_empty;
+
+  vh_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (output_enable),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tdata  <= '0;
@@ -107,6 +139,7 @@ module vh_stream_out #(
   end
 
   // The readout issues only on credit, so a beat never meets a full buffer.
+  output_gate    : assert property (@(posedge clk) disable iff (!rst_n) output_enable |-> m_axis_tvalid || buffer_count != '0);
   overflow_check : assert property (@(posedge clk) disable iff (!rst_n) !(buffer_write && !buffer_read && buffer_count == COUNT_W'(BUFFER)));
 
 endmodule

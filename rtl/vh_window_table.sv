@@ -6,8 +6,10 @@ module vh_window_table #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             read_a_enable,  // a user of port A reads in this cycle
   input  logic [PIX_W-1:0] read_a_pixel,
   output logic [31:0]      read_a_entry,   // registered, one cycle after the address
+  input  logic             read_b_enable,
   input  logic [PIX_W-1:0] read_b_pixel,
   output logic [31:0]      read_b_entry,
   input  logic             write_en,
@@ -58,12 +60,37 @@ module vh_window_table #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // READ PORT REGISTERS
+  // A port's entry register moves only in cycles in which one of its users reads, and holds otherwise.
+  logic read_a_clk;
+  logic read_b_clk;
+
+  vh_clock_gate u_read_a_gate (
+    .clk     (clk),
+    .enable  (read_a_enable),
+    .scan_en (scan_en),
+    .gclk    (read_a_clk)
+  );
+
+  vh_clock_gate u_read_b_gate (
+    .clk     (clk),
+    .enable  (read_b_enable),
+    .scan_en (scan_en),
+    .gclk    (read_b_clk)
+  );
+
+  always_ff @(posedge read_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_a_entry <= '0;
-      read_b_entry <= '0;
     end else begin
       read_a_entry <= read_a_next;
+    end
+  end
+
+  always_ff @(posedge read_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_b_entry <= '0;
+    end else begin
       read_b_entry <= read_b_next;
     end
   end
