@@ -135,11 +135,9 @@ Release 2.1 adds ``window_hold`` in configuration bit 68 as a metal-only ECO on 
      - 31.7 mW, 0.17%
      - 31.7 mW, 0.17%
 
-The figures of release 2.1 are from the run ``eco2`` on a clean checkout of commit 6b9f1cb (SIGNOFF PASS), its own checks and its hand-off read-back, and the release run ``release21`` on commit e2b751c, release 2.1, gave the same (run record *ECO 2: window hold, metal-only*). Release 2.1's views come from ``make handoff`` into build/eco2/handoff, beside release 2.0's.
+The figures of release 2.1 are from the run ``eco2`` on a clean checkout of commit 6b9f1cb (SIGNOFF PASS), its own checks and its hand-off read-back, and the release run ``release21`` on commit e2b751c, release 2.1, gave the same (run record *ECO 2: window hold, metal-only*). Release 2.1's views come from ``make handoff`` on a checkout of commit e2b751c, into build/eco2/handoff beside release 2.0's.
 
-A SoC that leaves bit 68 at 0, its default, needs no change. The stream, the status map, the ports and every other field behave as in release 2.0. Releases up to 2.0 read the bit back and ignore it, so software that writes the hold runs on every release and gets the hold from release 2.1 on.
-
-To hold the windows, the SoC sets ``window_hold`` with a full ring access while the frame whose windows it wants to keep is binned, with ``ring_update`` at least 16 lane cycles before ``readout_busy`` rises for that frame, and clears it the same way. A hold written during a readout holds the next readout. After a core reset with the hold set, no pixel gets a window until the hold is cleared. After a ring reset the hold stays in force until the SoC writes the configuration again, which it must do anyway.
+A SoC that leaves bit 68 at 0, its default, needs no change. The stream, the status map, the ports and every other field behave as in release 2.0. Releases up to 2.0 read the bit back and ignore it, so software that writes the hold runs on every release and gets the hold from release 2.1 on. Its use is described in section Configuration and link test.
 
 Hand-off views
 ==============
@@ -395,7 +393,8 @@ Configuration and link test
 ===========================
 
 * The block's ring segment is 200 bits long, and the SoC's ring driver must count it in the chain length.
-* The SoC waits at least 16 lane cycles (160 ns, four ring cycles) after ``ring_update`` before it relies on a new value. Every field but the ``link_test`` bits and ``window_hold`` then takes effect at the end of the next readout. ``window_hold`` applies to the next readout that starts (see Release 2.1).
+* The SoC waits at least 16 lane cycles (160 ns, four ring cycles) after ``ring_update`` before it relies on a new value. Every field but the ``link_test`` bits and ``window_hold`` then takes effect at the end of the next readout. ``window_hold`` applies to the next readout that starts.
+* To hold every pixel's windows, for a calibration on a target at a known range or through a burst of interference, the SoC sets ``window_hold`` with a full ring access while the frame whose windows it wants to keep is binned, with ``ring_update`` at least 16 lane cycles before ``readout_busy`` rises for that frame, and clears it the same way. A hold written during a readout holds the next readout. After a core reset with the hold set, no pixel gets a window until the hold is cleared. After a ring reset the hold stays in force until the SoC writes the configuration again, which it must do anyway.
 * A lane's link test follows *Vaduz-HIST interface*, section Link test sequence. The pattern sequence must keep running until 16 lane cycles after ``link_test`` is cleared, because any other word seen during the test sets flags.
 
 Scan

@@ -258,7 +258,7 @@ A readout that starts while the core's copy of ``window_hold`` is 1 streams and 
 
 A core reset returns the window table to its reset entries (no windows) and the core's copy and ``readout_hold`` to 0. The copy then reloads the shadow as every field does (section Configuration copies), so a hold that the SoC left set keeps the table without windows until it is cleared. A ring reset returns the shadow's bit to 0, and the core's copy keeps its value until the next update, as for every field. Lane resets do not touch the hold.
 
-In releases up to 2.0 bit 68 reads back as written and has no effect. The hold first came in release 2.1, as a metal-only ECO on release 2.0's layout.
+In releases up to 2.0 bit 68 is reserved. It reads back as written and has no effect.
 
 Throughput and latency
 ======================
@@ -548,7 +548,7 @@ A status snapshot is taken only about every 14 core cycles, so the ports show a 
 Window hold
 -----------
 
-Release 2.1's bench patch adds the hold's cases to the existing runs on the patched copy, each checked against the patched model. The generator refuses a held readout in which the table writes would have changed fewer than 24 pixels, so a hold that is not applied is always seen.
+The hold's cases are part of the existing runs and are checked against the reference model. The generator refuses a held readout in which the table writes would have changed fewer than 24 pixels, so a hold that is not applied is always seen.
 
 * The windows run sets the hold while a frame is binned, so that frame's readout writes nothing and the next descriptors repeat the windows. It changes the hold during readouts in both directions, and clears it so that tracking resumes.
 * The windows run then sweeps a ring update across the ``readout_start`` cycle, one core cycle per frame, and requires one step from a written readout to a held one, with every readout either fully written or fully held.
@@ -556,7 +556,9 @@ Release 2.1's bench patch adds the hold's cases to the existing runs on the patc
 * The resets_lane run resets each lane alone in mid-traffic with the hold set, and resets the ring, after which a capture reads bit 68 as 0 while the core copy still holds.
 * The lanes run writes the hold while both lanes are off, and the first readout after they return is held.
 
-On the patched copy sign-off's coverage check reached all 957 lines and 385 branches, and its mutant check caught 28 of 30 and 19 of 20 (run ``eco2``). The ports show neither ``readout_start`` nor the copy's load, so the sweep proves a single step but not its absolute cycle. A copy that takes the hold one cycle after ``readout_start`` passes every run.
+With these cases sign-off's coverage check reached all 957 lines and 385 branches of release 2.1's RTL, and its mutant check caught 28 of 30 and 19 of 20 (run ``eco2``).
+
+The ports show neither ``readout_start`` nor the copy's load, so the sweep proves a single step but not its absolute cycle, and a copy that takes the hold one cycle after ``readout_start`` passes every run. Two assertions in ``vh_readout`` therefore check the load itself. ``hold_taken`` requires that after every edge that ends a ``readout_start`` cycle ``readout_hold`` equals the value that the core's copy had in that cycle, and ``hold_kept`` requires it to stay unchanged at every other edge outside core reset. Together they hold the register to a load exactly in the ``readout_start`` cycle.
 
 Mutant survivors
 ----------------

@@ -57,8 +57,8 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $placements]} { error "routing removed cells" }
 
 # ROUTED CHECKS
-# A net that breaks the antenna rule is routed again with its long runs on a higher layer, never mended
-# with a diode, since a diode is a new cell.
+# A net that breaks the antenna rule stops the stage with an error. It is not mended with a diode, since a
+# diode is a new cell, and no reroute on a higher layer is tried.
 set antenna_nets [check_antennas -report_file $env(FLOW_DIR)/reports/eco_antennas.rpt]
 puts "antenna nets: $antenna_nets"
 if {$antenna_nets > 0} { error "the ECO's routing breaks the antenna rule on $antenna_nets nets" }

@@ -1,0 +1,78 @@
+===================
+Vaduz-HIST releases
+===================
+
+Vaduz-HIST goes to chip integration as numbered releases of the hard block ``vaduz_hist``. Each release is one commit of this repository, and a clean checkout of that commit builds it. A release counts as signed off when ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout gives SIGNOFF PASS with sign-off's release bars. What each release changes for the SoC is given in *Vaduz-HIST integration notes*, and the report lines of each run are in its run record.
+
+Release history
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 42 40
+
+   * - Release
+     - Commit
+     - What it holds
+     - Signed off by
+   * - 1.0
+     - 69000ad
+     - the block as specified
+     - run ``release``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, SIGNOFF PASS
+   * - 1.1
+     - 8f7c0b2
+     - ECO 1: ``saturated_pixels`` in status bits 199:193, as a functional ECO on release 1.0's routed database
+     - run ``release11``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, SIGNOFF PASS for ``vaduz_hist`` (30 passed) and ``vaduz_hist_eco1`` (31 passed)
+   * - 2.0
+     - 97fc1e0
+     - release 1.1's function in the RTL, placed and routed again with spare cells for metal-only fixes, with release 1.1's outline and pins
+     - run ``release20r``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, SIGNOFF PASS (30 passed, lock and record included). Its figures were recorded by the run ``release20`` (``--record``, main and extra DRC rules) on commit 3aa8e06, whose layout inputs are the same.
+   * - 2.1
+     - e2b751c
+     - ECO 2: ``window_hold`` in configuration bit 68, as a metal-only ECO on release 2.0's routed database. Seven spares are used, no cell is added, removed, moved or resized, and the base layers are release 2.0's.
+     - run ``release21``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, SIGNOFF PASS for ``vaduz_hist`` (30 passed) and ``vaduz_hist_eco2`` (31 passed), lock and record included, and every own check. Its figures were recorded by the run ``eco2`` (``--record``, main and extra DRC rules) on commit 6b9f1cb, whose sources and layout inputs are the same.
+   * - 3.0
+     - pending
+     - power recovery: release 2.1's function as a new base with clock gating; power at most 28.5 mW on the workload
+     - pending
+
+The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells* and *ECO 2: window hold, metal-only*.
+
+Building a release
+==================
+
+Main builds and signs off release 3.0 alone, as ``vaduz_hist``. Earlier releases are rebuilt from their own commits, and a checkout of each builds and signs off that release with ``make signoff``:
+
+* release 2.0 from commit 97fc1e0,
+* release 2.1 from commit e2b751c, where release 2.0 is built first and ECO 2 is then made on its routed database,
+* releases 1.0 and 1.1 from commits 69000ad and 8f7c0b2.
+
+Spare cells
+===========
+
+Release 2.0 was placed and routed with 65 clusters of 17 spare cells, marked below, so that a later fix can change the metal and via masks alone.
+
+.. image:: images/spares.png
+
+Release 2.1 is such a fix. The window hold in configuration bit 68 is built from seven of the spares, marked below on the layout without its metal, and only metal and via masks change (Metal1 to Metal5 and Via1 to Via4).
+
+.. image:: images/eco2_spares.png
+
+After ECO 2 the worst distance from a site to a whole free cluster is 349.9 um, against the 200 um that release 2.0 was built to. The partly used clusters still hold free cells.
+
+Metal-only ECO stages
+=====================
+
+The stages that made release 2.1 stay for the next metal-only fix. A fix is made on the routed database of the release whose base masks it must fit, as a clean checkout rebuilds it. That release's base-layer table must be committed in doc/masks first. It holds a digest of every base layer of the release's GDS and is written with ``make base-layers-table`` from a clean rebuild whose sign-off figures equal those of the release run.
+
+We run a fix as follows:
+
+#. The RTL change, with the bench change that tests it, is written as patches in eco/. The patches are applied to a copy of the sources, the model writes the cases again, and the copy is synthesized with the release's settings.
+#. The plan stage (``scripts/eco_spares.py``) compares the release's routed netlist with the patched one and finds the registers that changed. It maps each cone onto the masters that the clusters hold, and picks the nearest free spares from the cluster table, the clock, reset and ``scan_en`` leaves with room, and the scan hops.
+#. The edit stage (``flow/eco_edit.tcl``) refuses a start whose base layers differ from the release's table or whose spares lack ``dont_touch``. It then only rewires. No cell is added, removed, moved or resized, and dead gates stay in place.
+#. The route stage (``flow/eco_route.tcl``) removes the wires of the nets whose pins changed and routes those nets alone. It places no diode or fill, and it stops with an error when a cell has been added, removed or moved, or when a net breaks the antenna rule.
+#. The GDS stage merges the GDS and draws the spares in use.
+
+``make eco`` runs these stages in order. The ECO's GDS must then match the release's base-layer table on every base layer, and the masks that changed are listed layer by layer against the rebuilt release. The fix is signed off with a configuration of its own, whose [frozen] table keeps ports, pins, pin order, outline, placement, base layers and the clock tree. The run record *ECO 2: window hold, metal-only* shows a whole fix with its cone, spares, masks and sign-off.
+
+The stages do not yet mend an antenna violation by a layer change, and they repair neither hold nor slew with spare buffers. ECO 2 needed none of these.
