@@ -243,6 +243,41 @@ The plan's section on ECO 2, the window hold in configuration bit 68 as a metal-
      - A committed table holds a digest of each base layer of release 2.0's GDS from a clean rebuild whose sign-off figures equal the release run's. The ECO stage refuses a rebuilt start that differs, and the ECO's GDS must match the table on every base layer.
      - the base-layer check on the start and on the ECO's GDS, in the ECO stage, in CI and in ``make signoff``, with its faults
 
+Release 3.0 review
+==================
+
+The plan's section on release 3.0, a new base with release 2.1's function and clock gates on idle register groups, was reviewed against the requirements, the locked limits and bench, the released RTL and records, and the cell and macro Liberty, and the gating was worked through the RTL. The power budget (two frames of about 13 us of binning and three readouts of about 105 us give 3.6 to 6 mW of idle-weighted clock against the 3.2 mW needed), readout gating on ``readout_active`` (inside which ``readout_hold``, the next window codes, the fall of ``readout_done`` and ``saturated_pixels`` all load), enable timing from registers with more than 7 ns left after the gate's 0.6 ns lead, and the forward history enabled by the bank's access or the newer entry's valid passed without a fault. Rows P1 to P4 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - Bank 3 is idle during pixel 0's readout. In release 2.1 its ``d_address`` follows the broadcast readout address every cycle and ``written_data_newer`` loads 0 after each write. Gated, both hold, so their next state differs from release 2.1's in a reachable state, and a register-by-register proof against release 2.1 cannot close on any pipeline stage.
+     - high
+     - Equivalence with release 2.1 is shown at the ports and SRAM pins by a lockstep simulation of both RTLs over all twelve bench runs. It compares every output port each cycle and each SRAM port's address, data and write enable while its MEN is high. Registers that release 2.1 held with a load enable are compared register by register.
+     - ``make lockstep`` and its fault with one gate enable cut (``make lockstep-faults``); sign-off equivalence of release 3.0's RTL against its netlist
+   * - P2
+     - With the link checker gated on ``link_test``, ``link_test_q`` loads 1 in the test's last cycle and then holds, because the gate closes. A second link test on lane B never sees ``test_start``, keeps the first test's flags and fails its status check.
+     - medium
+     - A register that keeps a previous value for an edge detect or a compare opens its gate in the cycle in which its input falls. The link checker's gate is enabled by ``link_test`` or ``link_test_q``.
+     - bench run linktest; lockstep with the link checker's registers compared register by register
+   * - P3
+     - Window table read port A serves lane A's dispatch and, in a readout, the descriptor and the peak finder. Gated as part of lane A's stages, it stays shut for the whole readout, and all 64 descriptors carry the last binned event's entry.
+     - medium
+     - A shared register is enabled by every user. The read port A entry is enabled by lane A's valid or ``readout_active``.
+     - bench runs workload and windows; lockstep
+   * - P4
+     - The SRAM ports already hold MEN low when idle, and the macro's Liberty gives no clock energy then (36.0 pJ a read, 42.3 pJ a write), so idle SRAM clocks cost about 10 uW. A gate in the single SRAM lead chain gates all eight macros on the OR of their accesses, and a gate per bank below the tap takes 0.23 ns of the 0.234 ns lead.
+     - low
+     - SRAM clocks stay ungated.
+     - power breakdown in the release's run record; ``make check-clock-tree`` (SRAM lead)
+
 Status
 ======
 
