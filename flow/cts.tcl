@@ -187,12 +187,12 @@ proc gated_nets {net} {
     return $found
 }
 
+set ring_net [[$block findBTerm ring_clk] getNet]
 set gated_trees {}
-foreach net [list [[$register_tap findITerm X] getNet] {*}$lane_trees] {
+foreach net [list [[$register_tap findITerm X] getNet] {*}$lane_trees $ring_net] {
     lappend gated_trees {*}[gated_nets $net]
 }
-set root_trees [list [[$register_tap findITerm X] getNet] [[$sram_tap findITerm X] getNet] \
-                    [[$block findBTerm ring_clk] getNet] {*}$lane_trees]
+set root_trees [list [[$register_tap findITerm X] getNet] [[$sram_tap findITerm X] getNet] $ring_net {*}$lane_trees]
 
 # CLOCK TREES
 # Trees behind the clock gates come first, so that the trees above them see each gate's own insertion
@@ -264,7 +264,9 @@ if {[llength $lead_buffers]} {
         set last [lindex $lead_buffers end]
         set input_net [[$last findITerm A] getNet]
         set output_net [[$last findITerm X] getNet]
+        $sram_tap setDoNotTouch 0
         [$sram_tap findITerm A] connect $input_net
+        $sram_tap setDoNotTouch 1
         odb::dbInst_destroy $last
         odb::dbNet_destroy $output_net
         set lead_buffers [lrange $lead_buffers 0 end-1]
