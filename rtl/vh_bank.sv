@@ -205,6 +205,10 @@ module vh_bank (
   a_event_read_apart : assert property (@(posedge clk) disable iff (!rst_n) !(event_valid && read_valid));
   a_sweep_alone      : assert property (@(posedge clk) disable iff (!rst_n) !(sweep_active && (event_valid || read_valid || d_event || d_read || u_event || u_read)));
 
+  // An idle bank keeps both macro ports disabled, so that its SRAM draws no access energy.
+  a_port_a_idle : assert property (@(posedge clk) disable iff (!rst_n) port_a_enable |-> event_valid || read_valid);
+  a_port_b_idle : assert property (@(posedge clk) disable iff (!rst_n) port_b_enable |-> u_event || u_read || sweep_active);
+
   // Each gate opens only for its stage's work or as a kept valid falls.
   a_d_gate       : assert property (@(posedge clk) disable iff (!rst_n) d_enable |-> port_a_enable || d_event || d_read);
   a_u_gate       : assert property (@(posedge clk) disable iff (!rst_n) u_enable |-> d_event || d_read || u_event || u_read);
