@@ -190,6 +190,8 @@ SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODEL_
 CELL_MODEL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CELL_MODELS := $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v
 CLOCK_GATE_MODEL := tb/cells/sg13g2_slgcp_1.sv
+# The four-state reset run takes a copy of the gate model that also counts unknown enables.
+RESET_X_GATE_MODEL := tests/reset_x/sg13g2_slgcp_1_watch.sv
 LATENCY_SEEDS := 1 2 3 4 5 6 7 8
 RESET_X_SEEDS := 1 2 3
 CDC_RACE_SEEDS := 1 2 3 4 5 6 7 8
@@ -212,7 +214,7 @@ check-reset-x:
 	rm -rf $(CHECK_OUT)/reset_x
 	mkdir -p $(CHECK_OUT)/reset_x
 	ls $(CHECK_RTL)/*.sv > $(CHECK_OUT)/reset_x/files.f
-	printf '%s\n' $(CLOCK_GATE_MODEL) $(SRAM_MODELS) tests/reset_x/reset_x_tb.sv >> $(CHECK_OUT)/reset_x/files.f
+	printf '%s\n' $(RESET_X_GATE_MODEL) $(SRAM_MODELS) tests/reset_x/reset_x_tb.sv >> $(CHECK_OUT)/reset_x/files.f
 	for seed in $(RESET_X_SEEDS); do \
 	    $(call SIMULATE,$(CHECK_OUT)/reset_x/files.f,reset_x_tb,$$seed,+report=$(CHECK_OUT)/reset_x/seed$$seed.rpt) \
 	        > $(CHECK_OUT)/reset_x/seed$$seed.log 2>&1; \
@@ -273,6 +275,8 @@ check-faults:
 	$(call expect_failure,check-latency CHECK_RTL=$(FAULT_DIR)/latency/rtl CHECK_OUT=$(FAULT_DIR)/latency,latency,exceeds the limit)
 	$(call patched_rtl,reset_x,reset_x_busy_unreset.patch)
 	$(call expect_failure,check-reset-x CHECK_RTL=$(FAULT_DIR)/reset_x/rtl CHECK_OUT=$(FAULT_DIR)/reset_x,reset_x,readout_busy unknown)
+	$(call patched_rtl,reset_x_gate,reset_x_gate_unreset.patch)
+	$(call expect_failure,check-reset-x CHECK_RTL=$(FAULT_DIR)/reset_x_gate/rtl CHECK_OUT=$(FAULT_DIR)/reset_x_gate,reset_x_gate,link_checker.u_gate.u_gate enable unknown)
 	$(call patched_rtl,cdc_race,cdc_race_no_receivers.patch)
 	$(call expect_failure,check-cdc-race CHECK_RTL=$(FAULT_DIR)/cdc_race/rtl CHECK_OUT=$(FAULT_DIR)/cdc_race,cdc_race,stale head loads)
 	python3 tests/faults/bad_floorplan.py $(PLACED_DEF) $(FAULT_DIR)/layout
@@ -524,9 +528,10 @@ handoff-views:
 	done; \
 	$(call timing_session,slow) VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_abstract.tcl \
 	    > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -n 3 $(HANDOFF_WORK)/abstract.log; status=1; }; \
-	$(MAKE) --no-print-directory check-lane-skew LANE_SKEW_OUT=$(HANDOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory handoff-check || status=1; \
-	exit $$status
+	if [ $$status -ne 0 ]; then echo views > $(HANDOFF_WORK)/failed; fi
+	$(MAKE) --no-print-directory check-lane-skew LANE_SKEW_OUT=$(HANDOFF_DIR) || echo lane-skew >> $(HANDOFF_WORK)/failed
+	$(MAKE) --no-print-directory handoff-check || echo read-back >> $(HANDOFF_WORK)/failed
+	test ! -s $(HANDOFF_WORK)/failed || { echo "FAIL handoff-views: $$(paste -sd' ' $(HANDOFF_WORK)/failed)"; exit 1; }
 
 # READ-BACK
 # The views are read as a new user reads them. The abstract LEF must agree with the GDS. The netlist
@@ -604,6 +609,13 @@ handoff-faults:
 	$(call fault_views,lane_summary_edited)
 	$(call expect_handoff_failure,lane_summary_edited,$(call fault_check,lane_summary_edited,lanes),lane b func slow: the summary gives spread)
 
+# Release 3.0's views in build/handoff, read back, and the read-back's faults
+handoff: route gds
+	status=0; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
+	$(MAKE) --no-print-directory handoff-faults || status=1; \
+	exit $$status
+
 # SIGN-OFF
 # Every stage to GDS, the whole sign-off run on the routed design, then the project's own checks on it.
 # The supply feed points for the static drop follow the routed TopMetal1 stripes.
@@ -617,17 +629,21 @@ pin-table: route
 
 # A release run applies sign-off's release bars and compares its figures with runs/signoff.csv, which
 # only a run of its own may write: make signoff SIGNOFF_FLAGS=--release.
-# The target fails if sign-off or any own check fails.
-# Release 2.0 and ECO 2 are built, signed off and checked one after the other.
+# The target fails if sign-off or any own check fails. A missing base-layer table fails its step.
+# Each step is a recipe line of its own, so that make -n prints the sign-off command and does not run it.
 SIGNOFF_FLAGS ?= --record
-signoff: gds feed-points eco-route eco-gds
-	status=0; \
-	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/vaduz_hist_eco2.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-lane-skew check-clock-tree handoff-views || status=1; \
-	$(MAKE) --no-print-directory abstract-compare abstract-faults || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	exit $$status
+SIGNOFF_FAILED := $(CHECK_DIR)/signoff_failed.txt
+OWN_CHECKS_EXTRA ?= check-faults lockstep lockstep-faults assertion-faults spare-eco-faults
+
+signoff: gds feed-points
+	mkdir -p $(CHECK_DIR)
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || echo sign-off >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory checks check-lane-skew check-clock-tree $(OWN_CHECKS_EXTRA) || echo own-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory abstract-compare abstract-faults || echo abstract >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-base-layers base-layers-faults || echo base-layers >> $(SIGNOFF_FAILED)
+	test ! -s $(SIGNOFF_FAILED) || { echo "FAIL signoff: $$(paste -sd' ' $(SIGNOFF_FAILED))"; exit 1; }
 
 # TESTBENCH IN THE SIMULATOR
 # All twelve runs of the top-level testbench, each passing only on its closing BENCH PASS line.
@@ -645,10 +661,93 @@ bench:
 	done; \
 	exit $$status
 
+# LOCKSTEP WITH RELEASE 2.1
+# Release 2.1's RTL, taken from its commit with ECO 2's patch, and the current RTL run side by side under the
+# bench, all twelve runs. Every output port is compared each cycle, each SRAM port while its MEN is high,
+# and each register of the list each cycle of its clock. A run passes only on its closing BENCH PASS line
+# with no mismatch.
+LOCKSTEP_DIR := build/lockstep
+LOCKSTEP_RELEASE := e2b751c
+LOCKSTEP_RELEASE_PATCH := eco/eco2_rtl.patch
+LOCKSTEP_REGISTERS ?= tests/lockstep/registers.txt
+LOCKSTEP_RTL ?= rtl
+LOCKSTEP_OUT ?= $(LOCKSTEP_DIR)/rtl
+LOCKSTEP_JOBS ?= 6
+LOCKSTEP_SIMULATE = $(call SIMULATE,{files},{top},1,{args})
+LOCKSTEP = python3 -B scripts/lockstep.py
+
+.PHONY: lockstep lockstep-sources lockstep-faults
+lockstep-sources:
+	$(LOCKSTEP) generate --release $(LOCKSTEP_RELEASE) --release-patch $(LOCKSTEP_RELEASE_PATCH) --rtl $(LOCKSTEP_RTL) \
+	    --bench-files tb/files.f --registers $(LOCKSTEP_REGISTERS) --simulate '$(LOCKSTEP_SIMULATE)' --out $(LOCKSTEP_OUT)
+
+lockstep: lockstep-sources
+	$(LOCKSTEP) run --files $(LOCKSTEP_OUT)/files.f --simulate '$(LOCKSTEP_SIMULATE)' --jobs $(LOCKSTEP_JOBS) \
+	    --log-dir $(LOCKSTEP_OUT)/sim $(BENCH_RUNS)
+
+# LOCKSTEP FAULTS
+# The lockstep must fail on a copy of the RTL with one gate enable cut, with a mismatch that names
+# LOCKSTEP_FAULT_SIGNAL, and the sources must not be written from a list that names a register that is not
+# there.
+LOCKSTEP_FAULT ?= tests/faults/lockstep_enable_cut.patch
+LOCKSTEP_FAULT_SIGNAL ?= u_sram.u_macro.B_DIN
+LOCKSTEP_FAULT_DIR := $(LOCKSTEP_DIR)/faults
+
+lockstep-faults:
+	rm -rf $(LOCKSTEP_FAULT_DIR)
+	mkdir -p $(LOCKSTEP_FAULT_DIR)/source
+	cp -r rtl $(LOCKSTEP_FAULT_DIR)/source/
+	patch -s -p1 -d $(LOCKSTEP_FAULT_DIR)/source < $(LOCKSTEP_FAULT)
+	if $(MAKE) --no-print-directory lockstep LOCKSTEP_RTL=$(LOCKSTEP_FAULT_DIR)/source/rtl \
+	        LOCKSTEP_OUT=$(LOCKSTEP_FAULT_DIR)/patched > $(LOCKSTEP_FAULT_DIR)/patched.log 2>&1; then \
+	    cat $(LOCKSTEP_FAULT_DIR)/patched.log; echo "FAIL faults: $(notdir $(LOCKSTEP_FAULT)) passed the lockstep"; exit 1; \
+	elif ! grep -F 'LOCKSTEP MISMATCH' $(LOCKSTEP_FAULT_DIR)/patched.log | grep -qF -- '$(LOCKSTEP_FAULT_SIGNAL)'; then \
+	    tail -n 15 $(LOCKSTEP_FAULT_DIR)/patched.log; \
+	    echo "FAIL faults: $(notdir $(LOCKSTEP_FAULT)) failed without a mismatch on $(LOCKSTEP_FAULT_SIGNAL)"; exit 1; \
+	else grep -F 'LOCKSTEP MISMATCH' $(LOCKSTEP_FAULT_DIR)/patched.log | grep -F -m 1 -- '$(LOCKSTEP_FAULT_SIGNAL)'; \
+	    echo "fault seen: $(notdir $(LOCKSTEP_FAULT))"; fi
+	{ cat $(LOCKSTEP_REGISTERS); echo 'core u_readout.readout_held'; } > $(LOCKSTEP_FAULT_DIR)/registers_misspelled.txt
+	if $(MAKE) --no-print-directory lockstep-sources LOCKSTEP_REGISTERS=$(LOCKSTEP_FAULT_DIR)/registers_misspelled.txt \
+	        LOCKSTEP_OUT=$(LOCKSTEP_FAULT_DIR)/misspelled > $(LOCKSTEP_FAULT_DIR)/misspelled.log 2>&1; then \
+	    cat $(LOCKSTEP_FAULT_DIR)/misspelled.log; echo "FAIL faults: a misspelled register passed the lockstep's list"; exit 1; \
+	elif ! grep -q 'u_readout.readout_held.*names no register' $(LOCKSTEP_FAULT_DIR)/misspelled.log; then \
+	    tail -n 5 $(LOCKSTEP_FAULT_DIR)/misspelled.log; echo "FAIL faults: the misspelled register failed for another reason"; exit 1; \
+	else grep 'names no register' $(LOCKSTEP_FAULT_DIR)/misspelled.log; echo "fault seen: lockstep_register_misspelled"; fi
+
+# ASSERTION FAULTS
+# Two assertions guard what no port shows: the window hold taken in the readout_start cycle, and a clock
+# gate that opens only for its group's work. Each must fail a bench run on a copy of the RTL with its fault:
+# the hold taken a cycle late, and a bank's first gate stuck open. A case is patch:run:file:assertion.
+ASSERTION_FAULTS := hold_taken_late.patch:windows:vh_readout.sv:hold_taken gate_stuck_open.patch:workload:vh_bank.sv:a_d_gate
+ASSERTION_FAULT_DIR := $(CHECK_DIR)/faults/assertions
+
+.PHONY: assertion-faults
+assertion-faults:
+	rm -rf $(ASSERTION_FAULT_DIR)
+	mkdir -p $(ASSERTION_FAULT_DIR)
+	for case in $(ASSERTION_FAULTS); do \
+	    set -- $$(echo $$case | tr : ' '); patch=$$1; run=$$2; file=$$3; assertion=$$4; \
+	    name=$${patch%.patch}; \
+	    mkdir -p $(ASSERTION_FAULT_DIR)/$$name; \
+	    cp -r rtl $(ASSERTION_FAULT_DIR)/$$name/; \
+	    patch -s -p1 -d $(ASSERTION_FAULT_DIR)/$$name < tests/faults/$$patch || exit 1; \
+	    sed 's|^rtl/|$(ASSERTION_FAULT_DIR)/'$$name'/rtl/|' tb/files.f > $(ASSERTION_FAULT_DIR)/$$name/files.f; \
+	    line=$$(grep -n "^ *$$assertion *: *assert" $(ASSERTION_FAULT_DIR)/$$name/rtl/$$file | cut -d: -f1); \
+	    test -n "$$line" || { echo "FAIL faults: $$assertion not found in $$file"; exit 1; }; \
+	    if $(call SIMULATE,$(ASSERTION_FAULT_DIR)/$$name/files.f,vaduz_hist_tb,1,+test=$$run) \
+	            > $(ASSERTION_FAULT_DIR)/$$name/$$run.log 2>&1; then \
+	        echo "FAIL faults: $$name passed bench run $$run"; exit 1; \
+	    elif ! grep -q "rtl/$$file:$$line:.*assert" $(ASSERTION_FAULT_DIR)/$$name/$$run.log; then \
+	        tail -n 5 $(ASSERTION_FAULT_DIR)/$$name/$$run.log; \
+	        echo "FAIL faults: $$name failed bench run $$run, but not on $$assertion"; exit 1; \
+	    else grep -m 1 "rtl/$$file:$$line:" $(ASSERTION_FAULT_DIR)/$$name/$$run.log; echo "fault seen: $$name ($$assertion)"; fi; \
+	done
+
 # ABSTRACT AGAINST RELEASE 1.1
-# Release 2.0 keeps release 1.1's outline and pins, so the SoC takes its abstract in place of the old one.
-# The reference is the outline and pins of release 1.1's hand-off abstract, written by
-# scripts/abstract_pins.py. The comparison must fail on an abstract with one pin moved.
+# Release 3.0 keeps release 2.1's outline and 116 pins, and release 2.1's abstract equals release 1.1's,
+# so the SoC takes the new abstract in place of the old one. The reference is the outline and pins of
+# release 1.1's hand-off abstract, written by scripts/abstract_pins.py. The comparison must fail on an
+# abstract with one pin moved.
 RELEASE_ABSTRACT := doc/abstracts/vaduz_hist_release11.lef
 ABSTRACT_FAULT_DIR := $(CHECK_DIR)/faults/abstract
 
@@ -667,16 +766,138 @@ abstract-faults:
 	    cat $(ABSTRACT_FAULT_DIR)/compare.log; echo "FAIL faults: abstract_pin_moved failed for another reason"; exit 1; \
 	else grep -F 'pin lane_b_data[3]: shapes differ' $(ABSTRACT_FAULT_DIR)/compare.log; echo "fault seen: abstract_pin_moved"; fi
 
-# ECO 2 SOURCES
-# Release 2.0's RTL, testbench, model and cases stay as they are. The ECO's sources are a copy with the
-# patches in eco/ applied, and the cases are written again by the patched generator.
-ECO_DIR := build/eco2
-ECO_SRC := $(ECO_DIR)/src
+# SPARE CELLS IN THE DATABASE
+# The DEF carries no dont_touch, so the flag is read from the database that wrote SPARE_DEF. Spare flops
+# are marked only after the clock tree is built, so in the placement database they may still be free.
+SPARE_DB ?= $(SPARE_DEF:.def=.odb)
+SPARE_DONT_TOUCH ?=
+SPARE_OUT ?= $(CHECK_OUT)/spares
+spare_report = rm -f $(2)/dont_touch.csv; DB=$(1) OUT=$(2)/dont_touch.csv $(LAYOUT) flow/report_spares.tcl \
+               > $(2)/report_spares.log 2>&1 || (tail -n 5 $(2)/report_spares.log; exit 1)
+
+.PHONY: check-spares-dont-touch
+
+check-spares-dont-touch:
+	mkdir -p $(SPARE_OUT)
+	$(if $(SPARE_DONT_TOUCH),,$(call spare_report,$(SPARE_DB),$(SPARE_OUT)))
+	python3 scripts/check_spares.py --def $(SPARE_DEF) --table $(SPARE_TABLE) \
+	    --dont-touch $(or $(SPARE_DONT_TOUCH),$(SPARE_OUT)/dont_touch.csv) $(if $(filter %/5_place.odb,$(SPARE_DB)),--flops-free)
+
+# BASE LAYERS OF RELEASE 3.0
+# Every layer but Metal1 to TopMetal2 and their vias must stay as release 3.0 draws it, so that a metal-only
+# ECO fits the released base masks. The table holds a digest of each layer of release 3.0's GDS as
+# released, and check-base-layers fails when a base layer of BASE_LAYERS_GDS differs from it, is missing or
+# is extra. The ECO stage runs the check on its rebuilt start. Release 2.0's table stays in doc/masks, as
+# the base of release 2.1.
+BASE_LAYERS_TABLE := doc/masks/release30_base_layers.tsv
+BASE_LAYERS_GDS ?= $(FLOW_DIR)/vaduz_hist.gds
+BASE_LAYERS := $(PYTHON_EXE) scripts/base_layers.py --jobs 4
+BASE_LAYERS_FAULT_DIR := $(CHECK_DIR)/faults/base_layers
+base_layers_table_present = test -f $(BASE_LAYERS_TABLE) || { echo "FAIL $(1): no base-layer table $(BASE_LAYERS_TABLE); \
+    write it with make base-layers-table from a clean rebuild of the release and commit it"; exit 1; }
+
+.PHONY: base-layers-table check-base-layers base-layers-faults
+
+# The table is written again only from a GDS of release 3.0 whose sign-off figures equal its release run.
+# Without GDS=... it is this checkout's own GDS, built first.
+BASE_LAYERS_SOURCE ?= $(or $(GDS),$(FLOW_DIR)/vaduz_hist.gds)
+base-layers-table: $(if $(GDS),,gds)
+	$(BASE_LAYERS) table $(or $(GDS),$(FLOW_DIR)/vaduz_hist.gds) $(BASE_LAYERS_TABLE) --source "$(BASE_LAYERS_SOURCE)"
+
+check-base-layers:
+	$(call base_layers_table_present,check-base-layers)
+	$(BASE_LAYERS) check $(BASE_LAYERS_GDS) $(BASE_LAYERS_TABLE)
+
+# BASE LAYER FAULTS
+# Bad copies of BASE_LAYERS_GDS, and a file that is not there. Each must fail the check for its own reason.
+expect_base_failure = if $(2) > $(BASE_LAYERS_FAULT_DIR)/$(1).log 2>&1; then \
+        tail -n 5 $(BASE_LAYERS_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) passed"; exit 1; \
+    elif ! grep -qF -- '$(3)' $(BASE_LAYERS_FAULT_DIR)/$(1).log; then \
+        tail -n 5 $(BASE_LAYERS_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) failed, but not for '$(3)'"; exit 1; \
+    else grep -F -- '$(3)' $(BASE_LAYERS_FAULT_DIR)/$(1).log | head -n 1; echo "fault seen: $(1)"; fi
+
+base-layers-faults:
+	$(call base_layers_table_present,base-layers-faults)
+	rm -rf $(BASE_LAYERS_FAULT_DIR)
+	mkdir -p $(BASE_LAYERS_FAULT_DIR)
+	$(PYTHON_EXE) -B tests/faults/base_cell_moved.py $(BASE_LAYERS_GDS) $(BASE_LAYERS_FAULT_DIR)/cell_moved.gds
+	$(call expect_base_failure,base_cell_moved,$(BASE_LAYERS) check $(BASE_LAYERS_FAULT_DIR)/cell_moved.gds \
+	    $(BASE_LAYERS_TABLE),FAIL base_layers: Activ.drawing (1/0) differs: digest)
+	$(PYTHON_EXE) -B tests/faults/base_activ_added.py $(BASE_LAYERS_GDS) $(BASE_LAYERS_FAULT_DIR)/activ_added.gds
+	$(call expect_base_failure,base_activ_added,$(BASE_LAYERS) check $(BASE_LAYERS_FAULT_DIR)/activ_added.gds \
+	    $(BASE_LAYERS_TABLE),FAIL base_layers: Activ.drawing (1/0) differs: polygons)
+	$(call expect_base_failure,base_gds_missing,$(BASE_LAYERS) check $(BASE_LAYERS_FAULT_DIR)/missing.gds \
+	    $(BASE_LAYERS_TABLE),FAIL base_layers: cannot read)
+
+# METAL-ONLY ECO
+# A fix after release is a patch of the sources in eco/ (eco/*.patch), made on the released layout with
+# metal alone. Without a patch the ECO stages stop at once, and none of them is part of make signoff.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/vaduz_hist.v
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_PLAN_DIR := $(ECO_DIR)/plan
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_PLAN_ARGS = --def $(FLOW_DIR)/9_final.def --liberty $(ECO_LIBERTY) --clusters doc/spare_clusters.csv
+ECO_FAULT_DIR := $(CHECK_DIR)/eco/faults
+ECO_TARGETS := eco eco-sources eco-synth eco-plan eco-edit eco-route eco-gds eco-plan-faults eco-start-faults eco-faults
+
+.PHONY: $(ECO_TARGETS)
+
+# SPARE CELLS AFTER AN ECO
+# Each used spare must sit on exactly the nets of the ECO's table and lose dont_touch. Every other spare
+# stays tied, open and dont_touch. The radius is reported from the whole clusters that the ECO left free,
+# but not held, because the fix is judged by its connections.
+ECO_DEF ?= $(ECO_FLOW_DIR)/9_final.def
+ECO_DB ?= $(ECO_DEF:.def=.odb)
+ECO_SPARE_TABLE ?= $(ECO_PLAN_DIR)/eco_spares.tsv
+ECO_DONT_TOUCH ?=
+ECO_SPARE_OUT ?= $(CHECK_DIR)/eco/spares
+
+.PHONY: check-spares-eco spare-eco-faults
+
+check-spares-eco:
+	mkdir -p $(ECO_SPARE_OUT)
+	$(if $(ECO_DONT_TOUCH),,$(call spare_report,$(ECO_DB),$(ECO_SPARE_OUT)))
+	python3 scripts/check_spares.py --def $(ECO_DEF) --table $(SPARE_TABLE) --eco-table $(ECO_SPARE_TABLE) \
+	    --dont-touch $(or $(ECO_DONT_TOUCH),$(ECO_SPARE_OUT)/dont_touch.csv)
+
+# The faults are made on a synthetic fix in a copy of the release DEF, so that they need no ECO run: a
+# NAND2 and an inverter of the cluster nearest table_write_en gate its D input. The fix must pass, and
+# each bad copy must fail and name its fault.
+SPARE_ECO_FAULT_DIR := $(ECO_FAULT_DIR)/spares
+spare_eco_case = ECO_DEF=$(SPARE_ECO_FAULT_DIR)/$(1) ECO_SPARE_TABLE=$(SPARE_ECO_FAULT_DIR)/eco_spares.tsv \
+                 ECO_DONT_TOUCH=$(SPARE_ECO_FAULT_DIR)/$(2) ECO_SPARE_OUT=$(SPARE_ECO_FAULT_DIR)/out
+
+spare-eco-faults: FAULT_DIR := $(SPARE_ECO_FAULT_DIR)
+spare-eco-faults:
+	rm -rf $(SPARE_ECO_FAULT_DIR)
+	mkdir -p $(SPARE_ECO_FAULT_DIR)
+	$(call spare_report,$(FLOW_DIR)/9_final.odb,$(SPARE_ECO_FAULT_DIR))
+	python3 tests/faults/spare_eco_layout.py $(FLOW_DIR)/9_final.def $(SPARE_TABLE) $(SPARE_ECO_FAULT_DIR)/dont_touch.csv \
+	    $(SPARE_ECO_FAULT_DIR)
+	$(MAKE) --no-print-directory check-spares-eco $(call spare_eco_case,eco.def,eco_dont_touch.csv) \
+	    > $(SPARE_ECO_FAULT_DIR)/synthetic_fix.log 2>&1 || (cat $(SPARE_ECO_FAULT_DIR)/synthetic_fix.log; exit 1)
+	grep -E '^(PASS|FAIL)' $(SPARE_ECO_FAULT_DIR)/synthetic_fix.log
+	$(call expect_failure,check-spares-eco $(call spare_eco_case,spare_eco_wrong_net.def,eco_dont_touch.csv),spare_eco_wrong_net,B is on .*the ECO table says u_readout.d8_valid)
+	$(call expect_failure,check-spares-eco $(call spare_eco_case,spare_eco_untied_input.def,eco_dont_touch.csv),spare_eco_untied_input,nand2_1 A is on no net)
+	$(call expect_failure,check-spares-eco $(call spare_eco_case,eco.def,spare_eco_dont_touch_dropped.csv),spare_eco_dont_touch_dropped,nand2_1 lacks dont_touch)
+	$(call expect_failure,check-spares-dont-touch SPARE_DEF=$(FLOW_DIR)/9_final.def \
+	    SPARE_DONT_TOUCH=$(SPARE_ECO_FAULT_DIR)/spare_flop_dont_touch_dropped.csv SPARE_OUT=$(SPARE_ECO_FAULT_DIR)/out,spare_flop_dont_touch_dropped,ff_0 lacks dont_touch)
+
+ifeq ($(ECO_PATCHES),)
+$(ECO_TARGETS):
+	$(error no ECO patch in eco/)
+else
+
+# ECO SOURCES
+# The ECO's sources are a copy of the RTL, testbench, model and cases with the patches applied, and the
+# cases are written again by the patched generator.
 ECO_SOURCES_KEY := $(call key,eco_sources,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/cells/*) $(wildcard model/*.py))
 ECO_SOURCES_STAMP := $(STAMP_DIR)/eco_sources.$(ECO_SOURCES_KEY)
 
-.PHONY: eco-sources
 eco-sources: $(ECO_SOURCES_STAMP)
 
 $(ECO_SOURCES_STAMP):
@@ -689,15 +910,12 @@ $(ECO_SOURCES_STAMP):
 	cd $(ECO_SRC) && python3 model/gen_cases.py > gen_cases.log 2>&1 || (tail -n 20 gen_cases.log; exit 1)
 	touch $@
 
-# ECO 2 SYNTHESIS
+# ECO SYNTHESIS
 # The patched copy is synthesized with the release's synthesis script and settings, for the plan and for
 # the equivalence check.
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/vaduz_hist.v
 ECO_SYNTH_KEY := $(call key,$(ECO_SOURCES_KEY),$(SDC_FILES) $(SYNTHESIS_SCRIPT) tools/tools.mk)
 ECO_SYNTH_STAMP := $(STAMP_DIR)/eco_synth.$(ECO_SYNTH_KEY)
 
-.PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_STAMP)
 
 $(ECO_SYNTH_STAMP): $(ECO_SOURCES_STAMP)
@@ -708,16 +926,13 @@ $(ECO_SYNTH_STAMP): $(ECO_SOURCES_STAMP)
 	grep -c ' sg13g2_' $(ECO_NETLIST)
 	touch $@
 
-# ECO 2 LAYOUT
-# A metal-only change on release 2.0's routed database. The plan finds the changed registers by comparing
+# ECO LAYOUT
+# A metal-only change on the release's routed database. The plan finds the changed registers by comparing
 # the release's routed netlist with the patched netlist, maps their cones onto spare cells and picks the
 # spares, tree leaves and scan hops. The edit stage only rewires: no cell is added, removed, moved or
 # resized. The route stage routes the nets whose pins changed and nothing else.
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_PLAN_DIR := $(ECO_DIR)/plan
-ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_PLAN_KEY := $(call key,$(ECO_SYNTH_KEY)$(ROUTE_KEY),scripts/eco_spares.py scripts/eco_plan.py scripts/layout_reader.py doc/spare_clusters.csv)
-ECO_EDIT_KEY := $(call key,$(ECO_PLAN_KEY)$(GDS_KEY),flow/libraries.tcl flow/eco_edit.tcl scripts/base_layers.py doc/masks/release20_base_layers.tsv)
+ECO_PLAN_KEY := $(call key,$(ECO_SYNTH_KEY)$(ROUTE_KEY),scripts/eco_spares.py scripts/eco_plan.py scripts/layout_reader.py $(SPARE_TABLE))
+ECO_EDIT_KEY := $(call key,$(ECO_PLAN_KEY)$(GDS_KEY),flow/libraries.tcl flow/eco_edit.tcl scripts/base_layers.py $(wildcard $(BASE_LAYERS_TABLE)))
 ECO_ROUTE_KEY := $(call key,$(ECO_EDIT_KEY),flow/eco_route.tcl flow/route_layers.tcl $(ROUTE_HOOK))
 ECO_ROUTE_REPORT_KEY := $(call key,$(ECO_ROUTE_KEY),flow/report_slack.tcl flow/report_clocks.tcl flow/report_summary.tcl flow/picture.tcl)
 ECO_GDS_KEY := $(call key,$(ECO_ROUTE_KEY),flow/gds.py flow/eco_picture.py)
@@ -726,9 +941,7 @@ ECO_EDIT_STAMP := $(STAMP_DIR)/eco_edit.$(ECO_EDIT_KEY)
 ECO_ROUTE_STAMP := $(STAMP_DIR)/eco_route.$(ECO_ROUTE_KEY)
 ECO_ROUTE_REPORT_STAMP := $(STAMP_DIR)/eco_route_report.$(ECO_ROUTE_REPORT_KEY)
 ECO_GDS_STAMP := $(STAMP_DIR)/eco_gds.$(ECO_GDS_KEY)
-ECO_PLAN_ARGS = --def $(FLOW_DIR)/9_final.def --liberty $(ECO_LIBERTY) --clusters doc/spare_clusters.csv
 
-.PHONY: eco-plan eco-edit eco-route eco-gds eco
 eco-plan: $(ECO_PLAN_STAMP)
 eco-edit: $(ECO_EDIT_STAMP)
 eco-route: $(ECO_ROUTE_STAMP) $(ECO_ROUTE_REPORT_STAMP)
@@ -742,10 +955,11 @@ $(ECO_PLAN_STAMP): $(ECO_SYNTH_STAMP) $(ROUTE_STAMP)
 	    --table $(ECO_PLAN_DIR)/eco_spares.tsv --report $(ECO_PLAN_DIR)/eco_plan.rpt
 	touch $@
 
-# The rebuilt start must have release 2.0's base layers as released, or the ECO's metal would not fit them.
+# The rebuilt start must have the release's base layers as released, or the ECO's metal would not fit them.
 $(ECO_EDIT_STAMP): $(ECO_PLAN_STAMP) $(ROUTE_STAMP) $(GDS_STAMP)
 	rm -f $(STAMP_DIR)/eco_edit.*
 	mkdir -p $(ECO_FLOW_DIR)/reports
+	$(call base_layers_table_present,eco-edit)
 	$(BASE_LAYERS) check $(FLOW_DIR)/vaduz_hist.gds $(BASE_LAYERS_TABLE)
 	START_DB=$(FLOW_DIR)/9_final.odb ECO_PLAN=$(ECO_PLAN_DIR)/eco_plan.tcl ECO_RECORD=$(ECO_FLOW_DIR)/eco_edit.tsv \
 	    FLOW_DIR=$(ECO_FLOW_DIR) $(LAYOUT) flow/eco_edit.tcl > $(ECO_FLOW_DIR)/10_eco_edit.log 2>&1 \
@@ -789,17 +1003,15 @@ $(ECO_GDS_STAMP): $(ECO_ROUTE_STAMP)
 	    || (tail -5 $(ECO_FLOW_DIR)/eco_picture.log; exit 1)
 	touch $@
 
-# ECO 2 FAULTS
+# ECO FAULTS
 # The plan must refuse a patched netlist whose output logic changed, and the edit stage a start database
-# in which a spare has lost dont_touch.
-ECO_FAULT_DIR := $(CHECK_DIR)/eco2/faults
+# in which a spare has lost dont_touch. Both need the ECO's own netlist and plan.
 expect_eco_failure = if $(2) > $(ECO_FAULT_DIR)/$(1).log 2>&1; then \
         tail -n 5 $(ECO_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) passed"; exit 1; \
     elif ! grep -qF -- '$(3)' $(ECO_FAULT_DIR)/$(1).log; then \
         tail -n 5 $(ECO_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) failed, but not for '$(3)'"; exit 1; \
     else grep -F -- '$(3)' $(ECO_FAULT_DIR)/$(1).log | head -n 1; echo "fault seen: $(1)"; fi
 
-.PHONY: eco-plan-faults eco-start-faults eco-faults
 eco-plan-faults: $(ECO_SYNTH_STAMP) $(ROUTE_STAMP)
 	rm -rf $(ECO_FAULT_DIR)/plan
 	mkdir -p $(ECO_FAULT_DIR)/plan
@@ -818,138 +1030,4 @@ eco-start-faults: $(ECO_PLAN_STAMP)
 
 eco-faults: eco-plan-faults eco-start-faults spare-eco-faults
 
-# ECO 2 CHECKS
-# The project's own checks and the hand-off on the ECO's layout and patched RTL, with the sign-off run's
-# parasitics of the ECO. The ECO's abstract must equal release 2.0's in outline and pins.
-ECO_CHECK_OUT := $(CHECK_DIR)/eco2
-ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
-ECO_CHECK_VARIABLES := FLOW_DIR=$(ECO_FLOW_DIR) CHECK_RTL=$(ECO_SRC)/rtl CHECK_OUT=$(ECO_CHECK_OUT) \
-    PLACED_DEF=$(ECO_FLOW_DIR)/9_final.def PLACED_NETLIST=$(ECO_FLOW_DIR)/9_final.v HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
-    CLOCK_TREE_OUT=$(ECO_CHECK_OUT)/clock_tree SIGNOFF_PARASITICS=build/signoff/vaduz_hist_eco2/parasitics
-ECO_OWN_CHECKS := check-latency check-reset-x check-cdc-race check-utilization check-floorplan check-scan
-
-.PHONY: eco-checks eco-abstract eco-masks
-eco-checks: eco-sources
-	status=0; \
-	$(MAKE) --no-print-directory $(ECO_OWN_CHECKS) check-lane-skew check-clock-tree handoff-views $(ECO_CHECK_VARIABLES) || status=1; \
-	$(MAKE) --no-print-directory check-spares-eco || status=1; \
-	$(MAKE) --no-print-directory check-base-layers BASE_LAYERS_GDS=$(ECO_FLOW_DIR)/vaduz_hist.gds || status=1; \
-	$(MAKE) --no-print-directory eco-masks || status=1; \
-	$(MAKE) --no-print-directory eco-abstract || status=1; \
-	$(MAKE) --no-print-directory eco-faults base-layers-faults || status=1; \
-	exit $$status
-
-# Release 2.0's views in build/handoff and release 2.1's in build/eco2/handoff, each read back, and the
-# ECO's abstract held to release 2.0's.
-handoff: eco-route eco-gds
-	status=0; \
-	$(MAKE) --no-print-directory handoff-views || status=1; \
-	$(MAKE) --no-print-directory handoff-views $(ECO_CHECK_VARIABLES) || status=1; \
-	$(MAKE) --no-print-directory eco-abstract || status=1; \
-	exit $$status
-
-# The masks that the ECO changed, layer by layer against the rebuilt release, for the run record.
-eco-masks:
-	$(BASE_LAYERS) compare $(FLOW_DIR)/vaduz_hist.gds $(ECO_FLOW_DIR)/vaduz_hist.gds | tee $(ECO_FLOW_DIR)/reports/masks.rpt
-
-eco-abstract:
-	test -f $(HANDOFF_DIR)/vaduz_hist.lef || $(MAKE) --no-print-directory handoff-views
-	python3 scripts/compare_abstracts.py $(HANDOFF_DIR)/vaduz_hist.lef $(ECO_HANDOFF_DIR)/vaduz_hist.lef
-	python3 scripts/compare_abstracts.py $(RELEASE_ABSTRACT) $(ECO_HANDOFF_DIR)/vaduz_hist.lef
-
-# SPARE CELLS IN THE DATABASE
-# The DEF carries no dont_touch, so the flag is read from the database that wrote SPARE_DEF. Spare flops
-# are marked only after the clock tree is built, so in the placement database they may still be free.
-SPARE_DB ?= $(SPARE_DEF:.def=.odb)
-SPARE_DONT_TOUCH ?=
-SPARE_OUT ?= $(CHECK_OUT)/spares
-spare_report = rm -f $(2)/dont_touch.csv; DB=$(1) OUT=$(2)/dont_touch.csv $(LAYOUT) flow/report_spares.tcl \
-               > $(2)/report_spares.log 2>&1 || (tail -n 5 $(2)/report_spares.log; exit 1)
-
-.PHONY: check-spares-dont-touch check-spares-eco spare-eco-faults
-
-check-spares-dont-touch:
-	mkdir -p $(SPARE_OUT)
-	$(if $(SPARE_DONT_TOUCH),,$(call spare_report,$(SPARE_DB),$(SPARE_OUT)))
-	python3 scripts/check_spares.py --def $(SPARE_DEF) --table $(SPARE_TABLE) \
-	    --dont-touch $(or $(SPARE_DONT_TOUCH),$(SPARE_OUT)/dont_touch.csv) $(if $(filter %/5_place.odb,$(SPARE_DB)),--flops-free)
-
-# SPARE CELLS AFTER ECO 2
-# Each used spare must sit on exactly the nets of the ECO's table and lose dont_touch. Every other spare
-# stays tied, open and dont_touch. The radius is reported from the whole clusters that the ECO left free,
-# but not held, because the fix is judged by its connections.
-ECO_DEF ?= $(ECO_FLOW_DIR)/9_final.def
-ECO_DB ?= $(ECO_DEF:.def=.odb)
-ECO_SPARE_TABLE ?= $(ECO_PLAN_DIR)/eco_spares.tsv
-ECO_DONT_TOUCH ?=
-ECO_SPARE_OUT ?= $(CHECK_DIR)/eco2/spares
-
-check-spares-eco:
-	mkdir -p $(ECO_SPARE_OUT)
-	$(if $(ECO_DONT_TOUCH),,$(call spare_report,$(ECO_DB),$(ECO_SPARE_OUT)))
-	python3 scripts/check_spares.py --def $(ECO_DEF) --table $(SPARE_TABLE) --eco-table $(ECO_SPARE_TABLE) \
-	    --dont-touch $(or $(ECO_DONT_TOUCH),$(ECO_SPARE_OUT)/dont_touch.csv)
-
-# The faults are made on a synthetic fix in a copy of the release DEF, so that they need no ECO run: a
-# NAND2 and an inverter of the cluster nearest table_write_en gate its D input. The fix must pass, and
-# each bad copy must fail and name its fault.
-SPARE_ECO_FAULT_DIR := $(CHECK_DIR)/eco2/faults/spares
-spare_eco_case = ECO_DEF=$(SPARE_ECO_FAULT_DIR)/$(1) ECO_SPARE_TABLE=$(SPARE_ECO_FAULT_DIR)/eco_spares.tsv \
-                 ECO_DONT_TOUCH=$(SPARE_ECO_FAULT_DIR)/$(2) ECO_SPARE_OUT=$(SPARE_ECO_FAULT_DIR)/out
-
-spare-eco-faults: FAULT_DIR := $(SPARE_ECO_FAULT_DIR)
-spare-eco-faults:
-	rm -rf $(SPARE_ECO_FAULT_DIR)
-	mkdir -p $(SPARE_ECO_FAULT_DIR)
-	$(call spare_report,$(FLOW_DIR)/9_final.odb,$(SPARE_ECO_FAULT_DIR))
-	python3 tests/faults/spare_eco_layout.py $(FLOW_DIR)/9_final.def $(SPARE_TABLE) $(SPARE_ECO_FAULT_DIR)/dont_touch.csv \
-	    $(SPARE_ECO_FAULT_DIR)
-	$(MAKE) --no-print-directory check-spares-eco $(call spare_eco_case,eco.def,eco_dont_touch.csv) \
-	    > $(SPARE_ECO_FAULT_DIR)/synthetic_fix.log 2>&1 || (cat $(SPARE_ECO_FAULT_DIR)/synthetic_fix.log; exit 1)
-	grep -E '^(PASS|FAIL)' $(SPARE_ECO_FAULT_DIR)/synthetic_fix.log
-	$(call expect_failure,check-spares-eco $(call spare_eco_case,spare_eco_wrong_net.def,eco_dont_touch.csv),spare_eco_wrong_net,B is on .*the ECO table says u_readout.d8_valid)
-	$(call expect_failure,check-spares-eco $(call spare_eco_case,spare_eco_untied_input.def,eco_dont_touch.csv),spare_eco_untied_input,nand2_1 A is on no net)
-	$(call expect_failure,check-spares-eco $(call spare_eco_case,eco.def,spare_eco_dont_touch_dropped.csv),spare_eco_dont_touch_dropped,nand2_1 lacks dont_touch)
-	$(call expect_failure,check-spares-dont-touch SPARE_DEF=$(FLOW_DIR)/9_final.def \
-	    SPARE_DONT_TOUCH=$(SPARE_ECO_FAULT_DIR)/spare_flop_dont_touch_dropped.csv SPARE_OUT=$(SPARE_ECO_FAULT_DIR)/out,spare_flop_dont_touch_dropped,ff_0 lacks dont_touch)
-
-# BASE LAYERS OF RELEASE 2.0
-# Every layer but Metal1 to TopMetal2 and their vias must stay as release 2.0 drew it, so that a metal-only
-# ECO fits the released base masks. The table holds a digest of each layer of release 2.0's GDS as
-# released, and check-base-layers fails when a base layer of BASE_LAYERS_GDS differs from it, is missing or
-# is extra. The ECO stage runs the check on its rebuilt start and on its own GDS.
-BASE_LAYERS_TABLE := doc/masks/release20_base_layers.tsv
-BASE_LAYERS_GDS ?= $(FLOW_DIR)/vaduz_hist.gds
-BASE_LAYERS_SOURCE ?= $(GDS)
-BASE_LAYERS := $(PYTHON_EXE) scripts/base_layers.py --jobs 4
-BASE_LAYERS_FAULT_DIR := $(CHECK_DIR)/faults/base_layers
-
-.PHONY: base-layers-table check-base-layers base-layers-faults
-
-# The table is written again only from a GDS of release 2.0 whose sign-off figures equal its release run.
-base-layers-table:
-	test -n "$(GDS)" || (echo "FAIL base-layers-table: name the GDS with GDS=..."; exit 1)
-	$(BASE_LAYERS) table $(GDS) $(BASE_LAYERS_TABLE) --source "$(BASE_LAYERS_SOURCE)"
-
-check-base-layers:
-	$(BASE_LAYERS) check $(BASE_LAYERS_GDS) $(BASE_LAYERS_TABLE)
-
-# BASE LAYER FAULTS
-# Bad copies of BASE_LAYERS_GDS, and a file that is not there. Each must fail the check for its own reason.
-expect_base_failure = if $(2) > $(BASE_LAYERS_FAULT_DIR)/$(1).log 2>&1; then \
-        tail -n 5 $(BASE_LAYERS_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) passed"; exit 1; \
-    elif ! grep -qF -- '$(3)' $(BASE_LAYERS_FAULT_DIR)/$(1).log; then \
-        tail -n 5 $(BASE_LAYERS_FAULT_DIR)/$(1).log; echo "FAIL faults: $(1) failed, but not for '$(3)'"; exit 1; \
-    else grep -F -- '$(3)' $(BASE_LAYERS_FAULT_DIR)/$(1).log | head -n 1; echo "fault seen: $(1)"; fi
-
-base-layers-faults:
-	rm -rf $(BASE_LAYERS_FAULT_DIR)
-	mkdir -p $(BASE_LAYERS_FAULT_DIR)
-	$(PYTHON_EXE) -B tests/faults/base_cell_moved.py $(BASE_LAYERS_GDS) $(BASE_LAYERS_FAULT_DIR)/cell_moved.gds
-	$(call expect_base_failure,base_cell_moved,$(BASE_LAYERS) check $(BASE_LAYERS_FAULT_DIR)/cell_moved.gds \
-	    $(BASE_LAYERS_TABLE),FAIL base_layers: Activ.drawing (1/0) differs: digest)
-	$(PYTHON_EXE) -B tests/faults/base_activ_added.py $(BASE_LAYERS_GDS) $(BASE_LAYERS_FAULT_DIR)/activ_added.gds
-	$(call expect_base_failure,base_activ_added,$(BASE_LAYERS) check $(BASE_LAYERS_FAULT_DIR)/activ_added.gds \
-	    $(BASE_LAYERS_TABLE),FAIL base_layers: Activ.drawing (1/0) differs: polygons)
-	$(call expect_base_failure,base_gds_missing,$(BASE_LAYERS) check $(BASE_LAYERS_FAULT_DIR)/missing.gds \
-	    $(BASE_LAYERS_TABLE),FAIL base_layers: cannot read)
+endif

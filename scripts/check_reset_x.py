@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Judge the four-state reset runs: no control output may be unknown once every reset has been released."""
+"""Judge the four-state reset runs: no control output and no clock gate enable may be unknown once every reset
+has been released."""
 
 import pathlib
 import re
@@ -9,12 +10,14 @@ OUTPUTS = ("m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "readout_busy", "rin
 MIN_CYCLES = 300
 
 OUTPUT_LINE = re.compile(r"^output (?P<name>\w+) unknown_samples (?P<count>\d+) first_unknown_ns (?P<first>[\d.]+)$")
+GATE_LINE = re.compile(r"^gate (?P<name>\S+) samples (?P<samples>\d+) unknown_samples (?P<count>\d+) "
+                       r"first_unknown_ns (?P<first>[\d.]+)$")
 START_LINE = re.compile(r"^start unknown_outputs (?P<count>\d+)$")
 RUN_LINE = re.compile(r"^run release_order (?P<order>[\d ]+) last_release_ns (?P<release>[\d.]+) "
                       r"watched_core_cycles (?P<cycles>\d+) samples (?P<samples>\d+)$")
 
 
-def judge(report, problems, unknown):
+def judge(report, problems, unknown, gates):
     status_file = report.with_suffix(".status")
     if not status_file.exists():
         problems.append(f"{status_file}: no exit status")
@@ -27,11 +30,20 @@ def judge(report, problems, unknown):
         return 0
 
     seen = {}
+    gate_count = 0
     start = None
     cycles = 0
     for number, line in enumerate(report.read_text().splitlines(), 1):
         if match := OUTPUT_LINE.match(line):
             seen[match["name"]] = (int(match["count"]), float(match["first"]))
+        elif match := GATE_LINE.match(line):
+            gate_count += 1
+            if int(match["samples"]) == 0:
+                problems.append(f"{report.stem}: gate {match['name']} saw no clock edge while watched")
+            if int(match["count"]):
+                unknown.add(match["name"])
+                problems.append(f"{report.stem}: gate {match['name']} enable unknown in {match['count']} samples, "
+                                f"first at {float(match['first']):.3f} ns")
         elif match := START_LINE.match(line):
             start = int(match["count"])
         elif match := RUN_LINE.match(line):
@@ -52,6 +64,9 @@ def judge(report, problems, unknown):
         problems.append(f"{report.stem}: no start line")
     elif start == 0:
         problems.append(f"{report.stem}: no output was unknown before the resets, so the run did not start from X")
+    if gate_count == 0:
+        problems.append(f"{report.stem}: no clock gate reported its enable")
+    gates.add(gate_count)
     if cycles < MIN_CYCLES:
         problems.append(f"{report.stem}: watched {cycles} core cycles, fewer than {MIN_CYCLES}")
     return cycles
@@ -63,13 +78,16 @@ def main():
     if not reports:
         problems.append("no report given")
     unknown = set()
-    cycles = [judge(report, problems, unknown) for report in reports]
+    gates = set()
+    cycles = [judge(report, problems, unknown, gates) for report in reports]
+    if len(gates) > 1:
+        problems.append(f"the runs report different numbers of clock gates: {sorted(gates)}")
     for problem in problems:
         print(f"  {problem}")
     verdict = "FAIL" if problems else "PASS"
-    print(f"{verdict} reset_x: {len(OUTPUTS)} control outputs over {min(cycles, default=0)} core cycles after the last "
-          f"reset release, {len(reports)} runs, "
-          f"outputs unknown: {', '.join(sorted(unknown)) or 'none'}")
+    print(f"{verdict} reset_x: {len(OUTPUTS)} control outputs and {max(gates, default=0)} clock gate enables over "
+          f"{min(cycles, default=0)} core cycles after the last reset release, {len(reports)} runs, "
+          f"unknown: {', '.join(sorted(unknown)) or 'none'}")
     return 1 if problems else 0
 
 

@@ -123,6 +123,7 @@ module reset_x_tb;
   realtime last_release;
   string   report_path;
   int      report;
+  event    gate_report;       // each clock gate model writes its line on this event
   int      order [4] = '{0, 1, 2, 3};
 
   task automatic set_reset(int which, logic value);
@@ -174,6 +175,8 @@ module reset_x_tb;
       $fdisplay(report, "output %s unknown_samples %0d first_unknown_ns %.3f", output_name[index],
                 unknown_samples[index], unknown_samples[index] ? first_unknown[index] : 0.0);
     end
+    -> gate_report;
+    #0.001;
     $fdisplay(report, "start unknown_outputs %0d", unknown_at_start);
     $fdisplay(report, "run release_order %0d %0d %0d %0d last_release_ns %.3f watched_core_cycles %0d samples %0d",
               order[0], order[1], order[2], order[3], last_release, WATCH_CYCLES, samples);
