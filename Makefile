@@ -633,7 +633,7 @@ pin-table: route
 # Each step is a recipe line of its own, so that make -n prints the sign-off command and does not run it.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_FAILED := $(CHECK_DIR)/signoff_failed.txt
-OWN_CHECKS_EXTRA ?= check-faults lockstep lockstep-faults assertion-faults spare-eco-faults
+OWN_CHECKS_EXTRA ?= check-faults lockstep lockstep-faults assertion-faults spare-eco-faults power-breakdown power-phases power-faults
 
 signoff: gds feed-points
 	mkdir -p $(CHECK_DIR)
@@ -742,6 +742,66 @@ assertion-faults:
 	        echo "FAIL faults: $$name failed bench run $$run, but not on $$assertion"; exit 1; \
 	    else grep -m 1 "rtl/$$file:$$line:" $(ASSERTION_FAULT_DIR)/$$name/$$run.log; echo "fault seen: $$name ($$assertion)"; fi; \
 	done
+
+# POWER BREAKDOWN AND POWER BY PHASE
+# The breakdown splits sign-off's power table of the routed layout by class and unit. Power by phase runs the
+# workload on the routed netlist, takes each net's activity in a binning and a readout window, and reports
+# them at the typical corner with sign-off's extraction. Both are reported, not held. The timer is OpenROAD's,
+# because the layout tool's power report gave 30% less sequential power than sign-off on the same activity.
+POWER_DIR := build/power
+POWER_DEF ?= $(FLOW_DIR)/9_final.def
+POWER_SIGNOFF ?= build/signoff/vaduz_hist
+POWER_THREADS := 4
+POWER_TOLERANCE_PCT := 5
+POWER_TIMER ?= openroad -no_splash -exit
+POWER_PHASES = $(POWER_DIR)/phases
+power_session = DEF=$(POWER_DEF) SPEF=$$(ls $(POWER_SIGNOFF)/parasitics/typ_*.spef | head -n 1) \
+    NUM_THREADS=$(POWER_THREADS) POWER_OUT=$(1) $(POWER_TIMER) flow/power_phases.tcl > $(1)/power.log 2>&1 \
+    || (tail -n 5 $(1)/power.log; exit 1)
+signoff_power_mw = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+    $(POWER_SIGNOFF)/report.json)
+
+.PHONY: power-breakdown power-phases power-faults
+
+power-breakdown:
+	mkdir -p $(POWER_DIR)
+	python3 -B scripts/power_breakdown.py --power $(POWER_SIGNOFF)/power/instances.tsv --def $(POWER_DEF) \
+	    --out $(POWER_DIR)/breakdown.txt --tsv $(POWER_DIR)/breakdown.tsv
+	cat $(POWER_DIR)/breakdown.txt
+
+power-phases:
+	rm -rf $(POWER_PHASES)
+	mkdir -p $(POWER_PHASES)
+	DEF=$(POWER_DEF) NETLIST=$(POWER_PHASES)/final.v NUM_THREADS=$(POWER_THREADS) $(POWER_TIMER) flow/power_phases.tcl \
+	    > $(POWER_PHASES)/netlist.log 2>&1 || (tail -n 5 $(POWER_PHASES)/netlist.log; exit 1)
+	python3 -B scripts/power_phases.py dump-module --out $(POWER_PHASES)/power_dump.sv
+	printf '%s\n' $(POWER_PHASES)/final.v $(CELL_MODELS) $(SRAM_MODELS) tb/vaduz_hist_tb.sv $(POWER_PHASES)/power_dump.sv \
+	    > $(POWER_PHASES)/files.f
+	$(call SIMULATE,$(POWER_PHASES)/files.f,vaduz_hist_tb,1,+test=workload +power_vcd=$(POWER_PHASES)/nets.vcd) \
+	    > $(POWER_PHASES)/sim.log 2>&1; \
+	tail -n 1 $(POWER_PHASES)/sim.log | grep -q '^BENCH PASS' || \
+	    { tail -n 5 $(POWER_PHASES)/sim.log; echo "FAIL power-phases: the workload run failed on the routed netlist"; exit 1; }
+	python3 -B scripts/power_phases.py activity --vcd $(POWER_PHASES)/nets.vcd --out-dir $(POWER_PHASES)
+	$(call power_session,$(POWER_PHASES))
+	python3 -B scripts/power_phases.py report --dir $(POWER_PHASES) --signoff-mw $(signoff_power_mw) \
+	    --tolerance-pct $(POWER_TOLERANCE_PCT) --out $(POWER_PHASES)/phases.txt
+	cat $(POWER_PHASES)/phases.txt
+
+# A power table with an instance that the DEF lacks, and a dump without bank 3's nets, must each fail.
+# The second needs the activity of a power-phases run.
+power-faults:
+	rm -rf $(POWER_DIR)/faults
+	mkdir -p $(POWER_DIR)/faults/dropped
+	python3 -B tests/faults/power_table_foreign.py $(POWER_SIGNOFF)/power/instances.tsv $(POWER_DIR)/faults/instances.tsv
+	if python3 -B scripts/power_breakdown.py --power $(POWER_DIR)/faults/instances.tsv --def $(POWER_DEF) \
+	    --out $(POWER_DIR)/faults/breakdown.txt --tsv $(POWER_DIR)/faults/breakdown.tsv > $(POWER_DIR)/faults/foreign.log 2>&1; \
+	then echo "FAIL faults: power_table_foreign passed"; exit 1; fi
+	grep 'not in the DEF' $(POWER_DIR)/faults/foreign.log && echo "fault seen: power_table_foreign"
+	python3 -B tests/faults/power_activity_dropped.py $(POWER_PHASES) $(POWER_DIR)/faults/dropped
+	$(call power_session,$(POWER_DIR)/faults/dropped)
+	if python3 -B scripts/power_phases.py report --dir $(POWER_DIR)/faults/dropped --out $(POWER_DIR)/faults/dropped/phases.txt \
+	    > $(POWER_DIR)/faults/dropped.log 2>&1; then echo "FAIL faults: power_activity_dropped passed"; exit 1; fi
+	grep 'have no activity from the dump' $(POWER_DIR)/faults/dropped.log && echo "fault seen: power_activity_dropped"
 
 # ABSTRACT AGAINST RELEASE 1.1
 # Release 3.0 keeps release 2.1's outline and 116 pins, and release 2.1's abstract equals release 1.1's,
