@@ -277,6 +277,8 @@ check-faults:
 	$(call expect_failure,check-reset-x CHECK_RTL=$(FAULT_DIR)/reset_x/rtl CHECK_OUT=$(FAULT_DIR)/reset_x,reset_x,readout_busy unknown)
 	$(call patched_rtl,reset_x_gate,reset_x_gate_unreset.patch)
 	$(call expect_failure,check-reset-x CHECK_RTL=$(FAULT_DIR)/reset_x_gate/rtl CHECK_OUT=$(FAULT_DIR)/reset_x_gate,reset_x_gate,link_checker.u_gate.u_gate enable unknown)
+	$(call patched_rtl,reset_x_locked,reset_x_locked_unreset.patch)
+	$(call expect_failure,check-reset-x CHECK_RTL=$(FAULT_DIR)/reset_x_locked/rtl CHECK_OUT=$(FAULT_DIR)/reset_x_locked,reset_x_locked,ring_out unknown)
 	$(call patched_rtl,cdc_race,cdc_race_no_receivers.patch)
 	$(call expect_failure,check-cdc-race CHECK_RTL=$(FAULT_DIR)/cdc_race/rtl CHECK_OUT=$(FAULT_DIR)/cdc_race,cdc_race,stale head loads)
 	python3 tests/faults/bad_floorplan.py $(PLACED_DEF) $(FAULT_DIR)/layout

@@ -4,6 +4,7 @@
 module reset_x_tb;
 
   localparam int  SCAN_CHAINS  = 10;
+  localparam int  RING_BITS    = 200;
   localparam int  WATCH_CYCLES = 900;      // core cycles after the last release, past the 512-cycle clear sweep
   localparam real SAMPLE_NS    = 0.5;
 
@@ -39,6 +40,8 @@ module reset_x_tb;
   logic                   lane_b_rst_n = 1'bx;
   logic                   ring_rst_n   = 1'bx;
   logic                   m_axis_tready = 1'b1;
+  logic                   ring_shift    = 1'b0;
+  logic                   ring_capture  = 1'b0;
   logic [31:0]            m_axis_tdata;
   logic                   m_axis_tvalid;
   logic                   m_axis_tlast;
@@ -65,8 +68,8 @@ module reset_x_tb;
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
     .ring_in       (1'b0),
-    .ring_shift    (1'b0),
-    .ring_capture  (1'b0),
+    .ring_shift    (ring_shift),
+    .ring_capture  (ring_capture),
     .ring_update   (1'b0),
     .ring_out      (ring_out),
     .scan_en       (1'b0),
@@ -164,6 +167,17 @@ module reset_x_tb;
     watching = 1'b1;
 
     repeat (WATCH_CYCLES) @(posedge core_clk);
+
+    // STATUS READ
+    // A capture and a whole shift put every status bit on ring_out, so that an unreset status register
+    // shows even where the bench's own runs never read it.
+    @(negedge ring_clk);
+    ring_capture = 1'b1;
+    @(negedge ring_clk);
+    ring_capture = 1'b0;
+    ring_shift   = 1'b1;
+    repeat (RING_BITS) @(negedge ring_clk);
+    ring_shift   = 1'b0;
     watching = 1'b0;
 
     // REPORT
