@@ -774,7 +774,7 @@ power-breakdown:
 power-phases:
 	rm -rf $(POWER_PHASES)
 	mkdir -p $(POWER_PHASES)
-	DEF=$(POWER_DEF) NETLIST=$(POWER_PHASES)/final.v NUM_THREADS=$(POWER_THREADS) $(POWER_TIMER) flow/power_phases.tcl \
+	DEF=$(POWER_DEF) POWER_NETLIST=$(POWER_PHASES)/final.v NUM_THREADS=$(POWER_THREADS) $(POWER_TIMER) flow/power_phases.tcl \
 	    > $(POWER_PHASES)/netlist.log 2>&1 || (tail -n 5 $(POWER_PHASES)/netlist.log; exit 1)
 	python3 -B scripts/power_phases.py dump-module --out $(POWER_PHASES)/power_dump.sv
 	printf '%s\n' $(POWER_PHASES)/final.v $(CELL_MODELS) $(SRAM_MODELS) tb/vaduz_hist_tb.sv $(POWER_PHASES)/power_dump.sv \

@@ -8,8 +8,8 @@ read_lef $sram_dir/lef/$sram_cell.lef
 read_def $env(DEF)
 
 # NETLIST FOR THE GATE-LEVEL RUN
-if {[info exists env(NETLIST)]} {
-    write_verilog $env(NETLIST)
+if {[info exists env(POWER_NETLIST)]} {
+    write_verilog $env(POWER_NETLIST)
     exit
 }
 
