@@ -2,20 +2,20 @@ name,figure,value
 vaduz_hist,bench_lane_rate_pct,100
 vaduz_hist,bench_pixels,64
 vaduz_hist,bench_readout_cycles,4182
-vaduz_hist,cell_area_um2,704963
+vaduz_hist,cell_area_um2,720952
 vaduz_hist,core_area_um2,3.63706e+06
 vaduz_hist,die_area_um2,3.84301e+06
-vaduz_hist,excepted_endpoints,14834
+vaduz_hist,excepted_endpoints,14842
 vaduz_hist,exceptions,10
-vaduz_hist,hold_slack_ns,0.027474
+vaduz_hist,hold_slack_ns,0.049772
 vaduz_hist,max_delays_ns,8
 vaduz_hist,period_ns,8.333
-vaduz_hist,power_mw,31.6855
+vaduz_hist,power_mw,18.552
 vaduz_hist,readout_cycles_per_pixel,65.3438
-vaduz_hist,setup_slack_ns,0.900208
-vaduz_hist,synth_cells,23854
-vaduz_hist,timed_endpoints,41708
-vaduz_hist,wire_length_um,2.15222e+06
+vaduz_hist,setup_slack_ns,0.944503
+vaduz_hist,synth_cells,22499
+vaduz_hist,timed_endpoints,41856
+vaduz_hist,wire_length_um,2.12221e+06
 vaduz_hist_eco1,bench_lane_rate_pct,100
 vaduz_hist_eco1,bench_pixels,64
 vaduz_hist_eco1,bench_readout_cycles,4182
