@@ -139,6 +139,53 @@ The figures of release 2.1 are from the run ``eco2`` on a clean checkout of comm
 
 A SoC that leaves bit 68 at 0, its default, needs no change. The stream, the status map, the ports and every other field behave as in release 2.0. Releases up to 2.0 read the bit back and ignore it, so software that writes the hold runs on every release and gets the hold from release 2.1 on. Its use is described in section Configuration and link test.
 
+Release 3.0
+===========
+
+Release 3.0 is a new base with release 2.1's function in the RTL and clock gates on the register groups that are idle in most cycles (*Vaduz-HIST specification*, section Clock gating). The ports, the register ring and the stream behave exactly as in release 2.1, which a lockstep simulation of both RTLs over every bench run shows at the ports and the SRAM pins. Against release 2.1 it changes the following for the SoC:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.1
+     - Release 3.0
+   * - power on the workload (typical corner)
+     - 31.7 mW, clock network 8.6 mW
+     - 18.55 mW, clock network 7.6 mW
+   * - power in a binning window, in a readout window
+     - 36.1 mW, 31.8 mW
+     - 21.5 mW, 20.6 mW
+   * - static IR drop, worst rail
+     - 0.17%
+     - 0.14%
+   * - outline, pins, pin order, LEF
+     - 2,479.68 x 1,549.80 um, 116 pins
+     - equal to release 2.1
+   * - mask set
+     - release 2.0's base layers with new Metal1 to Metal5 and Via1 to Via4
+     - all new
+   * - scan chains
+     - 782 on chain 4, 781 on chains 0 to 3, 5 and 6
+     - 782 on chain 0, 781 on chains 1 to 6; chains 7 to 9 481, 481 and 415
+   * - core clock insertion at slow
+     - 2.146 ns, skew 0.329 ns, SRAM lead 0.234 ns
+     - 2.296 ns, skew 0.363 ns, SRAM lead 0.293 ns
+   * - mean clock arrivals of ``core_clk`` and ``ring_clk`` at slow
+     - 1.968 and 0.836 ns (sign-off)
+     - 2.122 and 1.094 ns (sign-off)
+   * - stream port budget slack at slow
+     - outputs +2.829 ns, ``m_axis_tready`` +1.149 ns
+     - outputs +2.956 ns, ``m_axis_tready`` +1.412 ns
+   * - lane window and lane skew
+     - setup 0.504 ns (slow) and hold -0.058 ns (fast) needed at the pins, spread 0.069 ns
+     - setup 0.506 ns and hold -0.059 ns, spread 0.072 ns
+
+The power by phase comes from ``make power-phases``: the workload run on the routed netlist, each net's activity taken in a window of 6.5 us of binning at the full lane rate (89.2 to 95.7 us) and in 34.7 us of one readout (95.9 to 130.6 us), at the typical corner with sign-off's extraction. The whole workload gives 18.546 mW there against sign-off's 18.552 mW. A SoC whose frames spend a larger share binning than the bench's workload should budget from the binning figure. The figures are from the run ``rec30`` on a clean checkout of commit c41aa61 (SIGNOFF PASS) and its own checks, and the release run ``release30`` on commit 6e9845c gave the same (run record *Release 3.0: power recovery*).
+
+A SoC that used release 2.1 needs no change beyond the new views. Releases 2.0 and 2.1 are rebuilt from their commits, 97fc1e0 and e2b751c.
+
 Hand-off views
 ==============
 

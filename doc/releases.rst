@@ -32,17 +32,18 @@ Release history
      - ECO 2: ``window_hold`` in configuration bit 68, as a metal-only ECO on release 2.0's routed database. Seven spares are used, no cell is added, removed, moved or resized, and the base layers are release 2.0's.
      - run ``release21``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, SIGNOFF PASS for ``vaduz_hist`` (30 passed) and ``vaduz_hist_eco2`` (31 passed), lock and record included, and every own check. Its figures were recorded by the run ``eco2`` (``--record``, main and extra DRC rules) on commit 6b9f1cb, whose sources and layout inputs are the same.
    * - 3.0
-     - pending
-     - power recovery: release 2.1's function as a new base with clock gating; power at most 28.5 mW on the workload
-     - pending
+     - 6e9845c
+     - power recovery: release 2.1's function as a new base with 167 clock gates, 18.55 mW on the workload against the goal of 28.5 mW, with release 2.1's outline and pins
+     - run ``release30``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, SIGNOFF PASS with lock and record, and every own check. Its figures were recorded by the run ``rec30`` (``--record``, main and extra DRC rules) on commit c41aa61, whose layout inputs are the same.
 
-The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells* and *ECO 2: window hold, metal-only*.
+The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells* *ECO 2: window hold, metal-only* and *Release 3.0: power recovery*.
 
 Building a release
 ==================
 
 Main builds and signs off release 3.0 alone, as ``vaduz_hist``. Earlier releases are rebuilt from their own commits, and a checkout of each builds and signs off that release with ``make signoff``:
 
+* release 3.0 from commit 6e9845c, or main,
 * release 2.0 from commit 97fc1e0,
 * release 2.1 from commit e2b751c, where release 2.0 is built first and ECO 2 is then made on its routed database,
 * releases 1.0 and 1.1 from commits 69000ad and 8f7c0b2.
@@ -54,7 +55,9 @@ Release 2.0 was placed and routed with 65 clusters of 17 spare cells, marked bel
 
 .. image:: images/spares.png
 
-Release 2.1 is such a fix. The window hold in configuration bit 68 is built from seven of the spares, marked below on the layout without its metal, and only metal and via masks change (Metal1 to Metal5 and Via1 to Via4).
+Release 3.0 was placed again with clusters of the same mix and the same 200 um coverage, at new places, and its base layers are held in the table doc/masks/release30_base_layers.tsv for the next metal-only fix.
+
+Release 2.1 was such a fix. The window hold in configuration bit 68 is built from seven of the spares, marked below on the layout without its metal, and only metal and via masks change (Metal1 to Metal5 and Via1 to Via4).
 
 .. image:: images/eco2_spares.png
 

@@ -483,6 +483,90 @@ Skew must stay within 0.6 ns over all core sinks, the SRAM clock pins included. 
 
 Each lane tree is rooted at its clock pin. The 21 capture flops hang on a short branch of their own, within 0.1 ns of each other, and the rest of the lane domain on another. Most of a lane's 481 sinks are FIFO entries behind their clock gates, which arrive near 1.0 ns at the slow corner. A delay cell ahead of each capture leaf brings the capture flops to about 0.87 ns, within 0.5 ns of the domain's mean arrival as sign-off requires of port registers, and an equal delay cell on each data bit keeps the design point. Within each lane, data pin-to-D less clock pin-to-CK must spread by at most 0.4 ns at both corners and in both modes. We aim the design point between -0.2 and +0.3 ns and put equal delay cells on every data bit where the branch needs them. Hold repair also runs with the shift constraints, so it adds no uneven buffers to one bit.
 
+Clock gating
+============
+
+Every register group that is idle in most cycles of the workload sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. Of 6,845 flops, 6,086 sit behind 167 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 42
+
+   * - Group
+     - Gates
+     - Flops a gate
+     - Open in the cycles in which
+   * - bank D stage
+     - 8
+     - 12
+     - the bank's port A reads, or a D valid bit falls
+   * - bank U stage
+     - 8
+     - 46
+     - a D or U valid bit is set
+   * - bank write history
+     - 8
+     - 74
+     - the U stage writes port B, or the newer entry's valid falls
+   * - dispatch lane (C4, C5 and held entry)
+     - 2
+     - 66
+     - the lane has a valid event in C3, C4 or C5
+   * - bank queue
+     - 8
+     - 44
+     - C5 requests the bank or the queue holds an entry
+   * - readout control, gather, peak finder, decision, gather pairs and groups
+     - 10
+     - 33 to 215
+     - ``readout_active`` is high, from the ``readout_start`` cycle through the ``readout_done`` cycle
+   * - window table read port A
+     - 1
+     - 32
+     - lane A's C3 valid or ``readout_active``
+   * - window table read port B
+     - 1
+     - 28
+     - lane B's C3 valid
+   * - window table entry
+     - 64
+     - 32
+     - the entry is written
+   * - lane FIFO entry
+     - 32
+     - 20
+     - the entry is written
+   * - stream buffer entry
+     - 15
+     - 34
+     - the entry is written
+   * - stream output register
+     - 1
+     - 35
+     - ``m_axis_tvalid`` is high or the buffer holds a beat
+   * - link checker
+     - 2
+     - 29
+     - ``link_test`` or ``link_test_q`` is high
+   * - status snapshot, source side
+     - 3
+     - 37 to 47
+     - a request waits
+   * - status snapshot, ring side
+     - 3
+     - 38 to 48
+     - the acknowledge has arrived
+   * - core configuration copy
+     - 1
+     - 69
+     - the copy loads, or no load has happened since reset
+
+A register that keeps a previous value for an edge detect or a compare opens its gate in the cycle in which its input falls, so that a valid bit or ``link_test_q`` returns to zero. Otherwise a second link test would never see ``test_start``. A register that more than one unit reads is enabled by each of them, as read port A is by lane A and by the readout. Outside its enable a gated register holds, so a pipeline register's value in idle cycles differs from release 2.1's, where it loaded every cycle. Its contents are never read then.
+
+Not gated are the synchronizers and reset synchronizers, the lane capture flops with their short clock branch, the readout's credit count, frame control, the ring and the SRAM clock pins. The SRAM ports already hold MEN low when idle, and the macro's Liberty gives no clock energy then. The credit count resets to 16, and a simulation in two states sees the reset of a gated register only at a gated clock edge, so the count stays on the free clock. The configuration copy keeps its hold multiplexer for the same reason.
+
+Each gate's enable carries an assertion that names the only cycles in which it may be open, so that an enable stuck open, which changes only power, fails a bench run. The assertions ``a_port_a_idle`` and ``a_port_b_idle`` hold each bank's SRAM ports disabled when the bank is idle.
+
 Power grid and layers
 =====================
 
@@ -532,7 +616,13 @@ The top-level testbench drives only the ports. Its twelve runs read the cases wr
 
 The lanes run ends with a directed step that the generator does not write. After a core reset, lane B is reset while the first frame streams out, so it resynchronizes during the readout. The bench holds the frame's last beat and releases it so that the readout ends in the cycle in which lane B's closing marker is at the head of its FIFO, and it checks that ``readout_busy`` falls at the next edge. A marker popped in READOUT, its last cycle included, closes the lane for the frame being read out, so lane B joins the next frame when the readout ends. The bench checks that the next frame holds every event of both lanes and that the status then shows no framing error, no short frame and no drop on lane B. This timing is the only way into the branch of frame control that opens a resynchronizing lane directly.
 
-With the step, sign-off's coverage check reached all 952 lines and 382 branches of the RTL, and its mutant check caught 28 of 30 mutants and 19 of 20 in control logic (whole run ``release20`` on commit 3aa8e06, and the same in the earlier run ``eco1`` on release 1.1's patched sources). On release 1.0's RTL, which had no saturated pixel count, the coverage check reached all 935 lines and 372 branches with the step, against 933 and 371 without it.
+With the step, sign-off's coverage check reaches every line and branch of the RTL, and its mutant check catches 26 of 30 mutants and 19 of 20 in control logic (run ``rec30`` of release 3.0). On release 2.0's RTL it reached all 952 lines and 382 branches and caught 28 of 30 (run ``release20``); the two more survivors of release 3.0 are explained below.
+
+Lockstep with release 2.1
+-------------------------
+
+Clock gating leaves most pipeline registers holding in idle cycles, where release 2.1 loaded them, so their next-state functions differ and a register-by-register proof against release 2.1 cannot close. Equivalence is therefore shown at the ports and SRAM pins. ``make lockstep`` runs release 2.1's RTL, taken from its commit, and the current RTL on the same stimulus under every one of the twelve bench runs. Each output port is compared on its clock's rising edge, each SRAM port's address, data and enables in every cycle in which its MEN is high, and each register that release 2.1 already loaded under an enable (the window table and queue entries, the stream buffer, the configuration copy, the readout's held values, the link checkers and the status snapshots) register by register. A copy with one bank gate's enable tied low fails it.
+
 
 Saturated pixel count
 ---------------------
@@ -563,7 +653,7 @@ The ports show neither ``readout_start`` nor the copy's load, so the sweep prove
 Mutant survivors
 ----------------
 
-Sign-off's mutant check passes with three survivors in its default draw, on the RTL with the saturated pixel count as on release 1.0's. None of them can be seen at the ports, so no test can kill them, and the design is not changed for them.
+Sign-off's mutant check passes with four survivors in its default draw on release 3.0's RTL. Three are release 2.1's survivors under new numbers and cannot be seen at the ports, so no test can kill them, and the design is not changed for them. The fourth is caught by the own four-state reset check.
 
 .. list-table::
    :header-rows: 1
@@ -571,13 +661,18 @@ Sign-off's mutant check passes with three survivors in its default draw, on the 
 
    * - Survivor
      - Mutation
-     - Why no run can observe it
+     - Why no bench run observes it
+   * - 17
+     - ``vh_link_checker`` of lane A, ``link_locked`` left out of the lane reset
+     - No bench run resets a lane after a link test has locked it, and sign-off's two-state simulation starts the flop at 0. The four-state reset check reads the whole status through the ring after every reset is released and fails on this mutant (``make check-faults``, fault ``reset_x_locked``).
    * - 20
-     - ``vh_dispatch``, ``bank_blocked``, lane B's request to bank 2 held at 0 in the one-event term ``|request & ~room_for_one``
-     - The term is always zero. The bank takes a valid queue head in every cycle, and a queue never holds more than four entries, so at most three are kept through a cycle and ``room_for_one`` is always true. The bound holds from reset on, because dispatch lets a pair in only onto at most two kept entries and one event onto at most three. A single event therefore never meets a full queue, and only the pair term can stall dispatch. The term stands for no case that dispatch has to handle.
-   * - 24
+     - ``vh_dispatch``, ``bank_blocked``, lane B's request to bank 5 held at 0 in the one-event term ``|request & ~room_for_one``
+     - The term is always zero. The bank takes a valid queue head in every cycle, and a queue never holds more than four entries, so at most three are kept through a cycle and ``room_for_one`` is always true. The bound holds from reset on, because dispatch lets a pair in only onto at most two kept entries and one event onto at most three. A single event therefore never meets a full queue, and only the pair term can stall dispatch.
+   * - 26
      - ``vh_window_table``, read port B, bit 27 (``start1[11]``) of pixel 10's entry inverted
      - Port B serves lane B, whose events are pixels 32 to 63, because the capture stage drops an event whose local index is 32 or more. Port B reads pixel 10 only for a lane B shot marker with pixel field 42, which is not checked. A marker never enters C4 as a valid event, so the entry read for it maps no slot. The readout reads the table on port A.
-   * - 98
+   * - 100
      - ``vh_bank_queue`` of bank 3, ``push[1]`` held at 1 where it selects the second pushed entry
      - Without a second push the mutant writes lane B's C5 entry into the first slot past the new count. That slot holds no event, and the push that later fills it writes it again. When the queue runs empty this slot is the head, so the head's address and half change while its valid flag is low. The bank ignores both for an invalid head, because port A then takes the readout address and the half only steers an event's write.
+
+Mutant 1 of the same draw, a bank's port A enable held high, changed only power (the SRAM read in idle cycles) and survived at first. The assertions ``a_port_a_idle`` and ``a_port_b_idle`` now fail it in every run.

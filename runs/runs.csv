@@ -30,3 +30,8 @@ eco2_route,b63a996,0.916,0.000,0.070,0,,704963,"ECO 2 layout: 7 spares rewired, 
 eco2_partial,b63a996,0.900,0.000,0.027,0,0,704963,"ECO 2: sign-off run of every layout, logic and timing group on the layout above (no function groups): 23 passed, DRC with main and extra rules clean; clock pin slew 86.2 ps at the readout_hold flop"
 eco2,6b9f1cb,0.900,0.000,0.028,0,0,704963,"release 2.1 (ECO 2): signoff run of vaduz_hist_eco2 with --record on a clean checkout beside the lock, main and extra DRC rules: SIGNOFF PASS, 30 passed, frozen 8 of 8 (cells added, removed, moved, resized 0; 27 nets rerouted); ECO own checks, spare check (ECO form), base-layer check and hand-off read-back pass; 31.71 mW, IR 0.168%"
 release21,e2b751c,0.900,0.000,0.028,0,0,704963,"release 2.1: make signoff with the release bars on a clean checkout beside the lock: SIGNOFF PASS for vaduz_hist (30 passed) and vaduz_hist_eco2 (31 passed), lock and record included; own checks of both releases, ECO spare check, base-layer check, changed masks, hand-off of both with read-back and abstract comparisons, and every new fault pass; 48 min"
+so1,d14d6dd,0.944,0.000,0.035,0,,718127,"release 3.0, first gated layout (167 gates): signoff --only slack,electrical,clocks,power,ir; 18.55 mW; electrical and clocks fail: three ring-side status gates drive 47 to 48 flops through one buffer, 236 ps clock slew"
+so3,cad6414,0.945,0.000,0.050,0,,720952,"trees behind the ring clock's gates, SRAM lead trim reconnects its dont_touch tap: slack, electrical, clocks, power pass; 18.55 mW"
+so4,cad6414,0.946,0.000,0.033,0,,,"trial, dropped: gated trees from buf_2 to buf_8; the tree builder kept buf_16 leaves; 18.83 mW"
+so5,cad6414,0.945,0.000,0.080,0,,,"trial, dropped: gated trees with buf_4 sink cluster buffers; more and deeper buffers, 19.33 mW"
+rec30,c41aa61,0.945,0.000,0.050,0,0,720952,"release 3.0: make signoff with --record on a clean checkout beside the lock, main and extra DRC rules: SIGNOFF PASS, 29 passed; 18.55 mW (release 2.1 31.71), IR 0.14%; own checks, lockstep, hand-off and base-layer check pass; the power-phases step stopped on an exported variable and was rerun on the same build after e208a9a; 62 min"
