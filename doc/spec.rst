@@ -648,7 +648,7 @@ The hold's cases are part of the existing runs and are checked against the refer
 
 With these cases sign-off's coverage check reached all 957 lines and 385 branches of release 2.1's RTL, and its mutant check caught 28 of 30 and 19 of 20 (run ``eco2``).
 
-The ports show neither ``readout_start`` nor the copy's load, so the sweep proves a single step but not its absolute cycle, and a copy that takes the hold one cycle after ``readout_start`` passes every run. Two assertions in ``vh_readout`` therefore check the load itself. ``hold_taken`` requires that after every edge that ends a ``readout_start`` cycle ``readout_hold`` equals the value that the core's copy had in that cycle, and ``hold_kept`` requires it to stay unchanged at every other edge outside core reset. Together they hold the register to a load exactly in the ``readout_start`` cycle.
+The ports show neither ``readout_start`` nor the copy's load, so the sweep proves a single step but not its absolute cycle, and a copy that takes the hold one cycle after ``readout_start`` passes every run. Two assertions in ``vh_readout`` therefore check the load itself. ``hold_taken`` requires that after every edge that ends a ``readout_start`` cycle ``readout_hold`` equals the value that the core's copy had in that cycle, and ``hold_kept`` requires it to stay unchanged at every other edge outside core reset. Together they hold the register to a load exactly in the ``readout_start`` cycle. A copy that takes the hold one cycle late fails ``hold_taken`` in the windows run (``make assertion-faults``).
 
 Mutant survivors
 ----------------

@@ -35,3 +35,4 @@ so3,cad6414,0.945,0.000,0.050,0,,720952,"trees behind the ring clock's gates, SR
 so4,cad6414,0.946,0.000,0.033,0,,,"trial, dropped: gated trees from buf_2 to buf_8; the tree builder kept buf_16 leaves; 18.83 mW"
 so5,cad6414,0.945,0.000,0.080,0,,,"trial, dropped: gated trees with buf_4 sink cluster buffers; more and deeper buffers, 19.33 mW"
 rec30,c41aa61,0.945,0.000,0.050,0,0,720952,"release 3.0: make signoff with --record on a clean checkout beside the lock, main and extra DRC rules: SIGNOFF PASS, 29 passed; 18.55 mW (release 2.1 31.71), IR 0.14%; own checks, lockstep, hand-off and base-layer check pass; the power-phases step stopped on an exported variable and was rerun on the same build after e208a9a; 62 min"
+release30,6e9845c,0.945,0.000,0.050,0,0,720952,"release 3.0: make signoff with the release bars on a clean checkout beside the lock: SIGNOFF PASS, 30 passed, lock and record included; own checks, check-faults, lockstep with its fault, assertion faults, spare faults, power breakdown and power by phase (18.546 mW whole, 21.516 binning, 20.562 readout) with their faults, hand-off with read-back and faults, abstract against release 2.1's outline and pins, base-layer check and faults pass (65 faults seen); 41 min"

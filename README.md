@@ -55,7 +55,9 @@ commit c41aa61, with its own checks, hand-off read-back and `make timing-modes` 
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC and lane skew reports in build/handoff/, each read back as a new user reads it |
 | `make ci` | the test command that `.ci/run` calls: sign-off's function checks, the flow through placement with its gate and equivalence check, sign-off's early run and the own checks |
 
-`NUM_THREADS` (default 8) sets the thread count. `make checks check-faults` runs the own checks and faults.
+`NUM_THREADS` (default 8) sets the thread count. `make checks check-faults` runs the own checks and faults,
+`make lockstep` compares the RTL with release 2.1's over the bench runs, and after a sign-off run
+`make power-breakdown power-phases` splits its power by unit and by phase of the workload.
 
 ## Status
 
