@@ -1,6 +1,8 @@
 # CLOCKS
+# The functional core period is the grade's: 8.333 ns unless the sign-off configuration or the flow sets
+# CORE_PERIOD_NS (7.5 ns for the 133 MHz grade).
 if {$mode eq "func"} {
-    set core_period 8.333
+    set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 8.333}]
     set lane_period 10.0
 } else {
     set core_period 40.0
@@ -78,6 +80,10 @@ set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
 set_output_delay {*}$ring_outside -max 16.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
+# BOUNDS
+# One bound serves both grades, because it must stay below the 7.5 ns core period of the faster one.
+set max_delay 7.0
+
 # SCAN INTERFACE
 # Chains 0 to 6 shift on core_clk, 7 on lane_a_clk, 8 on lane_b_clk and 9 on ring_clk.
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk lane_a_clk lane_b_clk ring_clk}
@@ -98,14 +104,14 @@ if {$mode eq "shift"} {
     set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
 } else {
     # The tester holds the scan ports still in functional mode, so they get a bound in place of a budget.
-    set_max_delay 8.0 -from $scan_inputs
-    set_max_delay 8.0 -to $scan_outputs
+    set_max_delay $max_delay -from $scan_inputs
+    set_max_delay $max_delay -to $scan_outputs
 }
 
 # RESETS
 # Every reset pin is asserted asynchronously, so its paths are bounded in length and have no hold check.
 set reset_inputs [get_ports {core_rst_n lane_a_rst_n lane_b_rst_n ring_rst_n}]
-set_max_delay 8.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay $max_delay -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # CLOCK DOMAIN CROSSINGS
@@ -114,7 +120,7 @@ set_false_path -hold -from $reset_inputs
 foreach launch {core_clk lane_a_clk lane_b_clk ring_clk} {
     foreach capture {core_clk lane_a_clk lane_b_clk ring_clk} {
         if {$launch eq $capture} continue
-        set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        set_max_delay $max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
         set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
     }
 }

@@ -12,6 +12,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/vaduz_hist_func.sdc"]
+vars = { CORE_PERIOD_NS = "8.333" }
 
 [[mode]]
 name = "shift"

@@ -1,0 +1,111 @@
+# Vaduz-HIST range-prior histogram engine, 133 MHz grade: the specification's limits with the core clock at 7.5 ns.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000                  # ceiling: twice the planned 31,000 placed cells
+
+[limits]
+ir_drop_pct = 3.0              # static drop on each supply net
+
+[routing]
+top_layer = "TopMetal1"        # TopMetal2 belongs to the SoC
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 7.0             # bound on every clock-domain crossing and asynchronous input, below the 7.5 ns core period
+
+# FUNCTIONAL MODE CLOCKS
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 7.5                # 133 MHz grade
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["lane_a_clk", "lane_b_clk"]
+modes = ["func"]
+period_ns = 10.0               # 100 MHz, forwarded by the TDC array
+uncertainty_ns = [0.05, 0.30]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 40.0               # 25 MHz register ring
+uncertainty_ns = [0.05, 1.0]
+
+# SCAN SHIFT MODE CLOCKS
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["lane_a_clk", "lane_b_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.30]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
+# FUNCTIONAL MODE PORTS
+[[timing.port]]
+name = ["lane_a_data*", "lane_b_data*"]
+modes = ["func"]
+input_ns = [1.75, 8.25]        # center-aligned SDR: valid 1.75 ns either side of the forwarded edge
+against = "pin"
+
+[[timing.port]]
+name = ["m_axis_*", "readout_busy"]
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# SCAN SHIFT MODE PORTS
+[[timing.port]]
+name = ["lane_a_data*", "lane_b_data*"]
+modes = ["shift"]
+input_ns = [1.75, 8.25]        # the TDC keeps its source-synchronous window in every mode
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# THROUGHPUT AND READOUT
+[[goal]]
+figure = "bench_lane_rate_pct"   # sustained workload: events binned per event offered, worse lane
+min = 100.0
+
+[[goal]]
+figure = "readout_cycles_per_pixel"
+value = "bench_readout_cycles / bench_pixels"
+max = 65.6                       # 4,200 cycles for 64 pixels
+
+# POWER
+[[goal]]
+figure = "power_mw"              # on the workload run's activity at the grade's core clock
+max = 28.5
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"          # fixed at RTL freeze: 2,479.68 x 1,549.80 um, 1.6:1, 52% utilization
+min = 3843000.0
+max = 3843020.0
