@@ -17,12 +17,18 @@ NETLIST := $(SYNTH_DIR)/vaduz_hist.v
 
 export NUM_THREADS RTL_FILES SYNTH_DIR FLOW_DIR NETLIST SDC_FUNC SDC_SHIFT
 
+# GRADE
+# One layout serves both grades. It is built and repaired against the 133 MHz grade's core period, which the
+# constraints read from CORE_PERIOD_NS, and signed off at 120 MHz as well.
+FLOW_CORE_PERIOD_NS := 7.5
+export CORE_PERIOD_NS ?= $(FLOW_CORE_PERIOD_NS)
+
 # STAGE KEYS
 # Each stage is keyed by a hash of its own inputs and the key of the stage before it, so a stage is redone
 # exactly when the content of something upstream changes, whatever the file dates say.
 key = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha256sum))
 
-SYNTH_KEY := $(call key,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) tools/tools.mk)
+SYNTH_KEY := $(call key,synth$(CORE_PERIOD_NS),$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) tools/tools.mk)
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/libraries.tcl flow/floorplan.tcl)
 SCAN_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_swap.tcl)
 PDN_KEY := $(call key,$(SCAN_KEY),flow/pdn.tcl)
@@ -406,8 +412,8 @@ LANE_POINT_MAX := 0.3
 LANE_VALID := 1.75
 CORE_INSERTION_MAX := 2.7
 CORE_SKEW_MAX := 0.6
-SRAM_LEAD_MIN := 0.2
-SRAM_LEAD_MAX := 0.35
+SRAM_LEAD_MIN := 0.35
+SRAM_LEAD_MAX := 0.45
 
 # A session reads the sign-off run's extraction of its corner where there is one, because the flow's own
 # extraction has the nominal RC model only, and sign-off scales it at the slow and fast corners. The run
@@ -619,7 +625,8 @@ handoff: route gds
 	exit $$status
 
 # SIGN-OFF
-# Every stage to GDS, the whole sign-off run on the routed design, then the project's own checks on it.
+# Every stage to GDS, the whole sign-off run of each grade on the one routed design, then the project's
+# own checks on it.
 # The supply feed points for the static drop follow the routed TopMetal1 stripes.
 .PHONY: signoff feed-points pin-table
 feed-points: route
@@ -641,6 +648,7 @@ signoff: gds feed-points
 	mkdir -p $(CHECK_DIR)
 	rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || echo sign-off >> $(SIGNOFF_FAILED)
+	signoff run signoff/vaduz_hist_133.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || echo sign-off-133 >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory checks check-lane-skew check-clock-tree $(OWN_CHECKS_EXTRA) || echo own-checks >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory abstract-compare abstract-faults || echo abstract >> $(SIGNOFF_FAILED)
@@ -752,26 +760,41 @@ assertion-faults:
 # because the layout tool's power report gave 30% less sequential power than sign-off on the same activity.
 POWER_DIR := build/power
 POWER_DEF ?= $(FLOW_DIR)/9_final.def
-POWER_SIGNOFF ?= build/signoff/vaduz_hist
 POWER_THREADS := 4
 POWER_TOLERANCE_PCT := 5
 POWER_TIMER ?= openroad -no_splash -exit
-POWER_PHASES = $(POWER_DIR)/phases
+# Each grade's figures come from its own sign-off run, whose workload ran at its core period.
+POWER_GRADES := vaduz_hist:8.333 vaduz_hist_133:7.5
+POWER_LEVEL ?= vaduz_hist
+POWER_PERIOD_NS ?= 8.333
+POWER_SIGNOFF ?= build/signoff/$(POWER_LEVEL)
+POWER_OUT = $(POWER_DIR)/$(POWER_LEVEL)
+POWER_PHASES = $(POWER_OUT)/phases
 power_session = DEF=$(POWER_DEF) SPEF=$$(ls $(POWER_SIGNOFF)/parasitics/typ_*.spef | head -n 1) \
     NUM_THREADS=$(POWER_THREADS) POWER_OUT=$(1) $(POWER_TIMER) flow/power_phases.tcl > $(1)/power.log 2>&1 \
     || (tail -n 5 $(1)/power.log; exit 1)
 signoff_power_mw = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
     $(POWER_SIGNOFF)/report.json)
+each_power_grade = status=0; for grade in $(POWER_GRADES); do \
+        $(MAKE) --no-print-directory $(1) POWER_LEVEL=$${grade%%:*} POWER_PERIOD_NS=$${grade\#\#*:} || status=1; \
+    done; exit $$status
 
-.PHONY: power-breakdown power-phases power-faults
+.PHONY: power-breakdown power-phases power-faults power-breakdown-grade power-phases-grade
 
 power-breakdown:
-	mkdir -p $(POWER_DIR)
-	python3 -B scripts/power_breakdown.py --power $(POWER_SIGNOFF)/power/instances.tsv --def $(POWER_DEF) \
-	    --out $(POWER_DIR)/breakdown.txt --tsv $(POWER_DIR)/breakdown.tsv
-	cat $(POWER_DIR)/breakdown.txt
+	$(call each_power_grade,power-breakdown-grade)
 
 power-phases:
+	$(call each_power_grade,power-phases-grade)
+
+power-breakdown-grade:
+	mkdir -p $(POWER_OUT)
+	python3 -B scripts/power_breakdown.py --power $(POWER_SIGNOFF)/power/instances.tsv --def $(POWER_DEF) \
+	    --out $(POWER_OUT)/breakdown.txt --tsv $(POWER_OUT)/breakdown.tsv --gates $(POWER_OUT)/gates.txt
+	echo "$(POWER_LEVEL), core period $(POWER_PERIOD_NS) ns"
+	cat $(POWER_OUT)/breakdown.txt
+
+power-phases-grade:
 	rm -rf $(POWER_PHASES)
 	mkdir -p $(POWER_PHASES)
 	DEF=$(POWER_DEF) POWER_NETLIST=$(POWER_PHASES)/final.v NUM_THREADS=$(POWER_THREADS) $(POWER_TIMER) flow/power_phases.tcl \
@@ -779,14 +802,15 @@ power-phases:
 	python3 -B scripts/power_phases.py dump-module --out $(POWER_PHASES)/power_dump.sv
 	printf '%s\n' $(POWER_PHASES)/final.v $(CELL_MODELS) $(SRAM_MODELS) tb/vaduz_hist_tb.sv $(POWER_PHASES)/power_dump.sv \
 	    > $(POWER_PHASES)/files.f
-	$(call SIMULATE,$(POWER_PHASES)/files.f,vaduz_hist_tb,1,+test=workload +power_vcd=$(POWER_PHASES)/nets.vcd) \
-	    > $(POWER_PHASES)/sim.log 2>&1; \
+	$(call SIMULATE,$(POWER_PHASES)/files.f,vaduz_hist_tb,1,+test=workload +period_ns=$(POWER_PERIOD_NS) \
+	    +power_vcd=$(POWER_PHASES)/nets.vcd) > $(POWER_PHASES)/sim.log 2>&1; \
 	tail -n 1 $(POWER_PHASES)/sim.log | grep -q '^BENCH PASS' || \
 	    { tail -n 5 $(POWER_PHASES)/sim.log; echo "FAIL power-phases: the workload run failed on the routed netlist"; exit 1; }
 	python3 -B scripts/power_phases.py activity --vcd $(POWER_PHASES)/nets.vcd --out-dir $(POWER_PHASES)
 	$(call power_session,$(POWER_PHASES))
 	python3 -B scripts/power_phases.py report --dir $(POWER_PHASES) --signoff-mw $(signoff_power_mw) \
 	    --tolerance-pct $(POWER_TOLERANCE_PCT) --out $(POWER_PHASES)/phases.txt
+	echo "$(POWER_LEVEL), core period $(POWER_PERIOD_NS) ns"
 	cat $(POWER_PHASES)/phases.txt
 
 # A power table with an instance that the DEF lacks, and a dump without bank 3's nets, must each fail.

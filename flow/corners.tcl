@@ -68,3 +68,15 @@ proc sink_latencies {clock scene} {
     }
     return [list $registers $macros]
 }
+
+# SRAM HOLD TARGET
+# Sign-off's extraction reads hold into the SRAM data pins about 0.03 ns thinner than the flow's routes,
+# and the release keeps at least 0.05 ns there. The repair stages therefore ask the SRAM clock pins for
+# 0.06 ns more hold than the constraints do. This stays in the flow and is never written into a view.
+proc sram_hold_target {} {
+    global modes
+    foreach mode $modes {
+        set_mode $mode
+        set_clock_uncertainty -hold 0.11 [get_pins -hierarchical {*u_macro/A_CLK *u_macro/B_CLK}]
+    }
+}

@@ -211,14 +211,16 @@ write_db $env(FLOW_DIR)/6_1_tree.odb
 # CONSTRAINTS ON THE BUILT TREE
 set ::clock_tree_built 1
 read_constraints
+sram_hold_target
 estimate_parasitics -placement
 
 # SRAM CLOCK LEAD
-# The SRAM tree is shallower than the register tree, so it runs further ahead than the 0.2 to 0.35 ns
-# that the read path needs. Buffers in front of its tap take up the rest. A buffer moves the lead by about
+# The SRAM tree is shallower than the register tree, so it runs further ahead than the 0.35 to 0.45 ns
+# that the read path needs at 7.5 ns. The core skew counts the SRAM pins, so a lead much above 0.5 ns
+# breaks its limit. Buffers in front of the tap take up the rest. A buffer moves the lead by about
 # 0.1 ns, and the routed lead lies up to 0.03 ns either side of this estimate, so the chain is then sized,
 # or cut by its last buffer, for the lead nearest the middle of the range at the slow corner.
-set lead_target 0.275
+set lead_target 0.40
 set lead_cell sg13g2_buf_2
 set trim_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 

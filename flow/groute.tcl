@@ -2,6 +2,7 @@ source flow/corners.tcl
 read_db $env(FLOW_DIR)/6_cts.odb
 set ::clock_tree_built 1
 read_constraints
+sram_hold_target
 define_scenes
 source $platform/setRC.tcl
 source $env(ROUTE_HOOK)

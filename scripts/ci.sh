@@ -26,12 +26,14 @@ step() {
 
 # FUNCTION
 step function signoff run signoff/vaduz_hist.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 14
+step function-133 signoff run signoff/vaduz_hist_133.toml --only lock,design,bench --out build/signoff/ci_function_133 -j 14
 
 # FLOW THROUGH PLACEMENT
 step place make place
 step check-place make check-place
 step equiv make equiv
 step early signoff run signoff/vaduz_hist.toml --early build/flow/5_place.def --out build/signoff/ci_early -j 8
+step early-133 signoff run signoff/vaduz_hist_133.toml --early build/flow/5_place.def --out build/signoff/ci_early_133 -j 8
 step check-floorplan make check-floorplan
 step check-utilization make check-utilization
 step check-scan make check-scan

@@ -233,6 +233,48 @@ def write_tables(table, registers, power_sum, text_path, tsv_path):
     return text
 
 
+# GATED GROUPS
+
+def gate_table(power, netlist, kinds, path):
+    """Each clock gate with the clock cells below it, the registers it clocks and their power."""
+    rows = []
+    for name in sorted(netlist.layout.components):
+        if kinds[name] != "clock" or not CLOCK_GATE_CELL.match(netlist.master(name)):
+            continue
+        clock = power.get(name, ("", 0.0))[1]
+        registers = 0.0
+        flops = 0
+        cells = 1
+        seen = {name}
+        stack = [name]
+        while stack:
+            component = stack.pop()
+            for net in netlist.outputs[component]:
+                for sink, pin in netlist.sinks[net]:
+                    if sink in seen:
+                        continue
+                    seen.add(sink)
+                    if kinds[sink] == "clock" and not CLOCK_GATE_CELL.match(netlist.master(sink)):
+                        stack.append(sink)
+                        clock += power.get(sink, ("", 0.0))[1]
+                        cells += 1
+                    elif kinds[sink] == "registers" and pin in CLOCK_PINS:
+                        registers += power.get(sink, ("", 0.0))[1]
+                        flops += 1
+        rows.append((name, flops, cells, clock, registers))
+    if not rows:
+        raise BreakdownError("no clock gate in the layout")
+    width = max(len(row[0]) for row in rows)
+    lines = ["Clock gates: the gate and the clock cells below it, and the registers it clocks, mW", "",
+             f"{'gate':{width}s} {'flops':>5s} {'cells':>5s} {'clock':>8s} {'registers':>9s} {'total':>8s} {'uW/flop':>8s}"]
+    for name, flops, cells, clock, registers in rows:
+        per_flop = (clock + registers) / flops * 1e6 if flops else 0.0
+        lines.append(f"{name:{width}s} {flops:5d} {cells:5d} {clock * 1e3:8.3f} {registers * 1e3:9.3f} "
+                     f"{(clock + registers) * 1e3:8.3f} {per_flop:8.2f}")
+    pathlib.Path(path).write_text("\n".join(lines) + "\n")
+    return len(rows)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--power", required=True, help="sign-off's power/instances.tsv")
@@ -240,6 +282,7 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[str(path) for path in DEFAULT_LEFS])
     parser.add_argument("--out", required=True, help="text table")
     parser.add_argument("--tsv", required=True)
+    parser.add_argument("--gates", help="table of every clock gate with its tree and registers")
     args = parser.parse_args()
     try:
         power = read_power(args.power)
@@ -247,11 +290,14 @@ def main():
         table, registers, clock_nets = breakdown(power, netlist)
         power_sum = sum(total for _, total in power.values())
         text = write_tables(table, registers, power_sum, args.out, args.tsv)
+        gates = gate_table(power, netlist, classify(netlist)[0], args.gates) if args.gates else 0
     except (BreakdownError, LayoutError, OSError) as error:
         print(f"FAIL power-breakdown: {error}")
         return 1
     print(text, end="")
     print(f"{clock_nets} clock nets")
+    if args.gates:
+        print(f"{gates} clock gates in {args.gates}")
     return 0
 
 
