@@ -199,6 +199,9 @@ CLOCK_GATE_MODEL := tb/cells/sg13g2_slgcp_1.sv
 # The four-state reset run takes a copy of the gate model that also counts unknown enables.
 RESET_X_GATE_MODEL := tests/reset_x/sg13g2_slgcp_1_watch.sv
 LATENCY_SEEDS := 1 2 3 4 5 6 7 8
+# Both grades' core periods, in ns
+LATENCY_PERIODS := 8.333 7.5
+LATENCY_TB ?= tests/latency/latency_tb.sv
 RESET_X_SEEDS := 1 2 3
 CDC_RACE_SEEDS := 1 2 3 4 5 6 7 8
 CDC_RACE_RTL := vh_reset_sync.sv vh_clock_gate.sv vh_cdc_gray.sv vh_cdc_config.sv vh_lane_fifo.sv vh_ring.sv
@@ -212,9 +215,13 @@ check-latency:
 	mkdir -p $(CHECK_OUT)/latency
 	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module latency_tb -j $(CHECK_THREADS) \
 	    --Mdir $(CHECK_OUT)/latency/obj -o latency_tb $(CHECK_RTL)/*.sv $(CLOCK_GATE_MODEL) $(SRAM_MODELS) \
-	    tests/latency/latency_tb.sv > $(CHECK_OUT)/latency/build.log 2>&1 || (tail -20 $(CHECK_OUT)/latency/build.log; exit 1)
-	python3 scripts/check_latency.py --binary $(CHECK_OUT)/latency/obj/latency_tb --seeds $(LATENCY_SEEDS) \
-	    --jobs $(CHECK_THREADS) --log-dir $(CHECK_OUT)/latency/logs
+	    $(LATENCY_TB) > $(CHECK_OUT)/latency/build.log 2>&1 || (tail -20 $(CHECK_OUT)/latency/build.log; exit 1)
+	status=0; \
+	for period in $(LATENCY_PERIODS); do \
+	    python3 scripts/check_latency.py --binary $(CHECK_OUT)/latency/obj/latency_tb --seeds $(LATENCY_SEEDS) \
+	        --period-ns $$period --jobs $(CHECK_THREADS) --log-dir $(CHECK_OUT)/latency/logs_$$period || status=1; \
+	done; \
+	exit $$status
 
 check-reset-x:
 	rm -rf $(CHECK_OUT)/reset_x
@@ -279,6 +286,10 @@ check-faults:
 	mkdir -p $(FAULT_DIR)
 	$(call patched_rtl,latency,latency_slow_pointer.patch)
 	$(call expect_failure,check-latency CHECK_RTL=$(FAULT_DIR)/latency/rtl CHECK_OUT=$(FAULT_DIR)/latency,latency,exceeds the limit)
+	mkdir -p $(FAULT_DIR)/latency_period/tests && cp -r tests/latency $(FAULT_DIR)/latency_period/tests/ && \
+	    patch -s -p1 -d $(FAULT_DIR)/latency_period < tests/faults/latency_period_ignored.patch
+	$(call expect_failure,check-latency LATENCY_TB=$(FAULT_DIR)/latency_period/tests/latency/latency_tb.sv \
+	    CHECK_OUT=$(FAULT_DIR)/latency_period,latency_period,the harness ran at 8.333 ns)
 	$(call patched_rtl,reset_x,reset_x_busy_unreset.patch)
 	$(call expect_failure,check-reset-x CHECK_RTL=$(FAULT_DIR)/reset_x/rtl CHECK_OUT=$(FAULT_DIR)/reset_x,reset_x,readout_busy unknown)
 	$(call patched_rtl,reset_x_gate,reset_x_gate_unreset.patch)
@@ -642,7 +653,7 @@ pin-table: route
 # Each step is a recipe line of its own, so that make -n prints the sign-off command and does not run it.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_FAILED := $(CHECK_DIR)/signoff_failed.txt
-OWN_CHECKS_EXTRA ?= check-faults lockstep lockstep-faults assertion-faults spare-eco-faults power-breakdown power-phases power-faults
+OWN_CHECKS_EXTRA ?= check-faults lockstep lockstep-faults assertion-faults spare-eco-faults eco-slack-faults power-breakdown power-phases power-faults
 
 signoff: gds feed-points
 	mkdir -p $(CHECK_DIR)
@@ -973,6 +984,48 @@ spare-eco-faults:
 	$(call expect_failure,check-spares-dont-touch SPARE_DEF=$(FLOW_DIR)/9_final.def \
 	    SPARE_DONT_TOUCH=$(SPARE_ECO_FAULT_DIR)/spare_flop_dont_touch_dropped.csv SPARE_OUT=$(SPARE_ECO_FAULT_DIR)/out,spare_flop_dont_touch_dropped,ff_0 lacks dont_touch)
 
+# SLACK OF THE FIX AT BOTH GRADES
+# Before the edit, the plan's targets are timed on the release's routed database at the slow corner at each
+# grade's core period, into and out of each target. The margin is the slack into the target less the wire
+# to its farthest spare, and the stage fails when it is negative at either grade.
+# The wire figure is a spare gate's slow-corner load slope (4.5 to 9 ns/pF, about 6 over the cluster's
+# gates) on the signal wire's 0.173 fF/um, with the 5% late derate and the slower input slope of the next
+# stage: about 1.25 ps/um, so a spare at the 200 um cluster radius costs 0.25 ns.
+ECO_GRADE_PERIODS := 8.333 7.5
+ECO_WIRE_PS_PER_UM := 1.25
+ECO_SLACK_DB ?= $(FLOW_DIR)/9_final.odb
+ECO_SLACK_TABLE ?= $(ECO_PLAN_DIR)/eco_spares.tsv
+ECO_SLACK_REPORT ?= $(ECO_PLAN_DIR)/eco_slack.rpt
+ECO_SLACK_FAULT_DIR := $(ECO_FAULT_DIR)/slack
+
+.PHONY: check-eco-slack eco-slack-faults
+
+check-eco-slack:
+	rm -f $(ECO_SLACK_REPORT)
+	mkdir -p $(dir $(ECO_SLACK_REPORT))
+	DB=$(ECO_SLACK_DB) ECO_TABLE=$(ECO_SLACK_TABLE) REPORT=$(ECO_SLACK_REPORT) GRADE_PERIODS="$(ECO_GRADE_PERIODS)" \
+	    WIRE_PS_PER_UM=$(ECO_WIRE_PS_PER_UM) NUM_THREADS=$(CHECK_THREADS) $(LAYOUT) flow/eco_slack.tcl \
+	    > $(basename $(ECO_SLACK_REPORT)).log 2>&1; status=$$?; \
+	test -s $(ECO_SLACK_REPORT) && cat $(ECO_SLACK_REPORT) || tail -n 20 $(basename $(ECO_SLACK_REPORT)).log; \
+	if [ $$status -ne 0 ]; then grep -q '^FAIL' $(ECO_SLACK_REPORT) 2>/dev/null || echo "FAIL eco slack: the session stopped"; exit 1; fi
+
+# A synthetic plan on the release's routed database: an inverter from the nearest cluster in front of a
+# register with ample slack must pass, and one about 400 um from the worst core_clk endpoint must fail.
+eco-slack-faults: FAULT_DIR := $(ECO_SLACK_FAULT_DIR)
+eco-slack-faults:
+	rm -rf $(ECO_SLACK_FAULT_DIR)
+	mkdir -p $(ECO_SLACK_FAULT_DIR)
+	DB=$(ECO_SLACK_DB) SPARE_TABLE=$(SPARE_TABLE) OUT=$(ECO_SLACK_FAULT_DIR) GRADE_PERIODS="$(ECO_GRADE_PERIODS)" \
+	    FAR_UM=400 AMPLE_NS=3.0 NUM_THREADS=$(CHECK_THREADS) $(LAYOUT) tests/faults/eco_slack_cases.tcl \
+	    > $(ECO_SLACK_FAULT_DIR)/cases.log 2>&1 || (tail -n 20 $(ECO_SLACK_FAULT_DIR)/cases.log; exit 1)
+	grep -E '^(ample|tight).tsv' $(ECO_SLACK_FAULT_DIR)/cases.log
+	$(MAKE) --no-print-directory check-eco-slack ECO_SLACK_TABLE=$(ECO_SLACK_FAULT_DIR)/ample.tsv \
+	    ECO_SLACK_REPORT=$(ECO_SLACK_FAULT_DIR)/ample.rpt > $(ECO_SLACK_FAULT_DIR)/ample_run.log 2>&1 \
+	    || (cat $(ECO_SLACK_FAULT_DIR)/ample_run.log; exit 1)
+	grep -E '^(  |PASS|FAIL)' $(ECO_SLACK_FAULT_DIR)/ample.rpt
+	$(call expect_failure,check-eco-slack ECO_SLACK_TABLE=$(ECO_SLACK_FAULT_DIR)/tight.tsv \
+	    ECO_SLACK_REPORT=$(ECO_SLACK_FAULT_DIR)/tight.rpt,eco_slack_tight,FAIL eco slack: .* margin -[0-9.]* ns at 7.5 ns)
+
 ifeq ($(ECO_PATCHES),)
 $(ECO_TARGETS):
 	$(error no ECO patch in eco/)
@@ -999,7 +1052,7 @@ $(ECO_SOURCES_STAMP):
 # ECO SYNTHESIS
 # The patched copy is synthesized with the release's synthesis script and settings, for the plan and for
 # the equivalence check.
-ECO_SYNTH_KEY := $(call key,$(ECO_SOURCES_KEY),$(SDC_FILES) $(SYNTHESIS_SCRIPT) tools/tools.mk)
+ECO_SYNTH_KEY := $(call key,$(ECO_SOURCES_KEY)$(CORE_PERIOD_NS),$(SDC_FILES) $(SYNTHESIS_SCRIPT) tools/tools.mk)
 ECO_SYNTH_STAMP := $(STAMP_DIR)/eco_synth.$(ECO_SYNTH_KEY)
 
 eco-synth: $(ECO_SYNTH_STAMP)
@@ -1017,7 +1070,8 @@ $(ECO_SYNTH_STAMP): $(ECO_SOURCES_STAMP)
 # the release's routed netlist with the patched netlist, maps their cones onto spare cells and picks the
 # spares, tree leaves and scan hops. The edit stage only rewires: no cell is added, removed, moved or
 # resized. The route stage routes the nets whose pins changed and nothing else.
-ECO_PLAN_KEY := $(call key,$(ECO_SYNTH_KEY)$(ROUTE_KEY),scripts/eco_spares.py scripts/eco_plan.py scripts/layout_reader.py $(SPARE_TABLE))
+ECO_PLAN_KEY := $(call key,$(ECO_SYNTH_KEY)$(ROUTE_KEY),scripts/eco_spares.py scripts/eco_plan.py scripts/layout_reader.py $(SPARE_TABLE) \
+                flow/corners.tcl flow/eco_slack.tcl $(SDC_FILES))
 ECO_EDIT_KEY := $(call key,$(ECO_PLAN_KEY)$(GDS_KEY),flow/libraries.tcl flow/eco_edit.tcl scripts/base_layers.py $(wildcard $(BASE_LAYERS_TABLE)))
 ECO_ROUTE_KEY := $(call key,$(ECO_EDIT_KEY),flow/eco_route.tcl flow/route_layers.tcl $(ROUTE_HOOK))
 ECO_ROUTE_REPORT_KEY := $(call key,$(ECO_ROUTE_KEY),flow/report_slack.tcl flow/report_clocks.tcl flow/report_summary.tcl flow/picture.tcl)
@@ -1039,6 +1093,7 @@ $(ECO_PLAN_STAMP): $(ECO_SYNTH_STAMP) $(ROUTE_STAMP)
 	mkdir -p $(ECO_PLAN_DIR)
 	python3 -B scripts/eco_spares.py $(ECO_PLAN_ARGS) --patched $(ECO_NETLIST) --plan $(ECO_PLAN_DIR)/eco_plan.tcl \
 	    --table $(ECO_PLAN_DIR)/eco_spares.tsv --report $(ECO_PLAN_DIR)/eco_plan.rpt
+	$(MAKE) --no-print-directory check-eco-slack
 	touch $@
 
 # The rebuilt start must have the release's base layers as released, or the ECO's metal would not fit them.

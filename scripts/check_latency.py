@@ -10,7 +10,6 @@ import subprocess
 import sys
 
 LIMIT_CYCLES = 14          # the specification's limit, absent bank conflicts
-CORE_PERIOD_NS = 8.333
 PHASE_BINS = 8
 REQUIRED_TAGS = ("after_core_reset", "after_lane_reset", "idle")
 
@@ -19,13 +18,14 @@ EVENT = re.compile(
     r"capture_ns (?P<capture>[\d.]+) commit_ns (?P<commit>[\d.]+) latency_ns (?P<latency>[\d.]+) "
     r"cycles (?P<cycles>\d+) phase (?P<phase>[\d.]+)$")
 END = re.compile(r"^END events (?P<count>\d+)$")
+PERIOD = re.compile(r"^INFO core_period_ps (?P<period>\d+) ")
 INFO = re.compile(r"^INFO ")
 FINISH = re.compile(r"^- \S+: Verilog \$finish$")
 
 
-def run_seed(binary, seed, events, log_dir, timeout):
+def run_seed(binary, seed, events, period_ps, log_dir, timeout):
     log = log_dir / f"seed{seed}.log"
-    command = [str(binary), f"+seed={seed}", f"+events={events}", "+verilator+quiet"]
+    command = [str(binary), f"+seed={seed}", f"+events={events}", f"+core_period_ps={period_ps}", "+verilator+quiet"]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
@@ -39,10 +39,15 @@ def run_seed(binary, seed, events, log_dir, timeout):
     return seed, result.stdout + result.stderr, None
 
 
-def parse(seed, text, problems):
+def parse(seed, text, period_ps, problems):
     events = []
     ended = None
+    periods = []
     for number, line in enumerate(text.splitlines(), 1):
+        match = PERIOD.match(line)
+        if match:
+            periods.append(int(match["period"]))
+            continue
         match = EVENT.match(line)
         if match:
             events.append(match.groupdict() | {"seed": seed})
@@ -54,6 +59,12 @@ def parse(seed, text, problems):
         if INFO.match(line) or FINISH.match(line) or not line.strip():
             continue
         problems.append(f"seed {seed} line {number} not understood: {line.strip()}")
+    # A harness that ignores the period would measure the wrong grade and still pass.
+    if not periods:
+        problems.append(f"seed {seed}: the harness did not say its core period")
+    elif periods != [period_ps]:
+        problems.append(f"seed {seed}: the harness ran at {', '.join(f'{value / 1000:g}' for value in periods)} ns, "
+                        f"not {period_ps / 1000:g} ns")
     if ended is None:
         problems.append(f"seed {seed}: the harness did not reach its end")
     elif ended != len(events):
@@ -69,7 +80,14 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300)
     parser.add_argument("--log-dir", required=True, type=pathlib.Path)
+    parser.add_argument("--period-ns", type=float, default=8.333, help="core clock period")
     args = parser.parse_args()
+
+    if args.period_ns <= 0:
+        parser.error("--period-ns must be positive")
+    period_ps = round(args.period_ns * 1000)
+    period_ns = period_ps / 1000
+    grade = f"at {period_ns:g} ns"
 
     args.log_dir.mkdir(parents=True, exist_ok=True)
     problems = []
@@ -77,14 +95,14 @@ def main():
 
     # RUNS
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_seed, args.binary, seed, args.events, args.log_dir, args.timeout)
+        futures = [pool.submit(run_seed, args.binary, seed, args.events, period_ps, args.log_dir, args.timeout)
                    for seed in args.seeds]
         for future in futures:
             seed, text, error = future.result()
             if error:
                 problems.append(f"seed {seed}: {error}")
                 continue
-            events += parse(seed, text, problems)
+            events += parse(seed, text, period_ps, problems)
 
     # COVERAGE
     for lane in "AB":
@@ -106,10 +124,10 @@ def main():
                 if chosen:
                     worst = max(chosen, key=lambda event: float(event["latency"]))
                     print(f"lane {lane} {tag:17s} {len(chosen):5d} events, worst {float(worst['latency']):7.3f} ns "
-                          f"({float(worst['latency']) / CORE_PERIOD_NS:.2f} core cycles, seed {worst['seed']}, "
+                          f"({float(worst['latency']) / period_ns:.2f} core cycles, seed {worst['seed']}, "
                           f"pixel {worst['pixel']})")
         worst = max(events, key=lambda event: float(event["latency"]))
-        worst_cycles = float(worst["latency"]) / CORE_PERIOD_NS
+        worst_cycles = float(worst["latency"]) / period_ns
         late_cycles = worst_cycles + 1.0
         rounded = math.ceil(worst_cycles - 1e-6)
         late_rounded = math.ceil(late_cycles - 1e-6)
@@ -130,7 +148,7 @@ def main():
     for problem in problems:
         print(f"  {problem}")
     verdict = "FAIL" if problems else "PASS"
-    print(f"{verdict} latency: {figure}")
+    print(f"{verdict} latency {grade}: {figure}")
     return 1 if problems else 0
 
 

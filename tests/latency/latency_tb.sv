@@ -9,9 +9,11 @@ module latency_tb;
   localparam int  CLOSING_INDEX  = 15;        // shots_per_frame at its default of 16
   localparam int  COMMIT_TIMEOUT = 64;        // core cycles
   localparam int  READOUT_LIMIT  = 6000;      // core cycles
-  localparam real CORE_PERIOD    = 8.333;
 
   // SETTINGS
+  int          core_period_ps;
+  real         core_period;                   // ns
+  realtime     first_core_edge;
   int unsigned seed;
   int          event_count;
   int unsigned random_state;
@@ -53,11 +55,26 @@ module latency_tb;
     $display("INFO seed %0d lane_a_period_ps %0d lane_b_period_ps %0d", seed, lane_period_ps[0], lane_period_ps[1]);
   end
 
-  // 8.333 ns from half periods of 4.167 and 4.166 ns at 1 ps resolution
+  // The grade's period comes in ps, and an odd one gives the low half the extra ps (8.333 ns from 4.167
+  // and 4.166 ns).
   initial begin
+    int low_ps;
+    int high_ps;
+    if (!$value$plusargs("core_period_ps=%d", core_period_ps)) begin
+      core_period_ps = 8333;
+    end
+    if (core_period_ps < 2) begin
+      $display("ERROR core period of %0d ps", core_period_ps);
+      $fatal(1);
+    end
+    high_ps         = core_period_ps / 2;
+    low_ps          = core_period_ps - high_ps;
+    core_period     = core_period_ps / 1000.0;
+    first_core_edge = low_ps * 1ps;
+    $display("INFO core_period_ps %0d low_ps %0d high_ps %0d", core_period_ps, low_ps, high_ps);
     forever begin
-      #4.167 core_clk = 1'b1;
-      #4.166 core_clk = 1'b0;
+      #(low_ps * 1ps) core_clk = 1'b1;
+      #(high_ps * 1ps) core_clk = 1'b0;
     end
   end
 
@@ -307,8 +324,8 @@ module latency_tb;
     end
 
     latency = commit_time[bank] - capture_time;
-    cycles  = int'($ceil(latency / CORE_PERIOD - 1.0e-6));
-    phase   = (capture_time - 4.167) / CORE_PERIOD - $floor((capture_time - 4.167) / CORE_PERIOD);
+    cycles  = int'($ceil(latency / core_period - 1.0e-6));
+    phase   = (capture_time - first_core_edge) / core_period - $floor((capture_time - first_core_edge) / core_period);
     $display("EVENT lane %s tag %s pixel %0d timestamp %0d capture_ns %.3f commit_ns %.3f latency_ns %.3f cycles %0d phase %.4f",
              lane == 0 ? "A" : "B", tag, pixel, timestamp, capture_time, commit_time[bank], latency, cycles, phase);
   endtask
