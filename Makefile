@@ -409,6 +409,13 @@ HANDOFF_SPEF ?=
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_GDS := $(FLOW_DIR)/vaduz_hist.gds
+
+# Each grade is the name of its sign-off configuration, which prefixes its SDC files, and its functional
+# core period. Every session that reads the committed constraints is given the period it needs, because
+# the exported default is the flow's grade. The first grade's period also serves the views that do not
+# depend on it (models, abstract, lane and clock tree reports).
+HANDOFF_GRADES := vaduz_hist:8.333 vaduz_hist_133:7.5
+HANDOFF_BASE_PERIOD := $(word 2,$(subst :, ,$(firstword $(HANDOFF_GRADES))))
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 MODEL_SDC_DIR = $(HANDOFF_WORK)/sdc_model
 LANE_CORNERS := slow fast
@@ -431,7 +438,8 @@ SRAM_LEAD_MAX := 0.45
 # must be of the same routed database. HANDOFF_SPEF overrides it, and without either the session extracts.
 SIGNOFF_PARASITICS ?= build/signoff/vaduz_hist/parasitics
 corner_spef = $(if $(HANDOFF_SPEF),$(HANDOFF_SPEF),$$(ls $(SIGNOFF_PARASITICS)/"$(1)"_*.spef 2>/dev/null | head -n 1))
-timing_session = CORNER=$(1) DB=$(HANDOFF_DB) SPEF=$(call corner_spef,$(1)) NUM_THREADS=$(HANDOFF_THREADS)
+timing_session = CORE_PERIOD_NS=$(or $(2),$(HANDOFF_BASE_PERIOD)) CORNER=$(1) DB=$(HANDOFF_DB) SPEF=$(call corner_spef,$(1)) \
+                 NUM_THREADS=$(HANDOFF_THREADS)
 
 .PHONY: check-lane-skew check-clock-tree handoff handoff-views handoff-check handoff-faults
 
@@ -529,9 +537,10 @@ timing-modes-faults:
 	    TIMING_MODES_OUT=$(TIMING_MODES_FAULT_DIR)/spef_cut,drivers with loads have no parasitics)
 
 # The timing models are written from a copy of the constraints without the driving cell, because the
-# model would otherwise carry the driver's delay in every arc. The SDC is written once for each mode and
-# corner, after that corner's SPEF, because the register that the port budgets refer to is chosen again
-# at every corner. Views that cannot be made yet (the GDS and SPEF before routing) fail the final check.
+# model would otherwise carry the driver's delay in every arc. The SDC is written once for each grade,
+# mode and corner, after that corner's SPEF, because the register that the port budgets refer to is
+# chosen again at every corner. Views that cannot be made yet (the GDS and SPEF before routing) fail the
+# final check.
 handoff-views:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(MODEL_SDC_DIR)
@@ -542,8 +551,11 @@ handoff-views:
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(call timing_session,$$corner) SDC_DIR=$(MODEL_SDC_DIR) VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_model.tcl \
 	        > $(HANDOFF_WORK)/model_$$corner.log 2>&1 || { tail -n 3 $(HANDOFF_WORK)/model_$$corner.log; status=1; }; \
-	    $(call timing_session,$$corner) VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_constraints.tcl \
-	        > $(HANDOFF_WORK)/constraints_$$corner.log 2>&1 || { tail -n 3 $(HANDOFF_WORK)/constraints_$$corner.log; status=1; }; \
+	    for grade in $(HANDOFF_GRADES); do \
+	        log=$(HANDOFF_WORK)/constraints_$${grade%%:*}_$$corner.log; \
+	        $(call timing_session,$$corner,$${grade#*:}) GRADE=$${grade%%:*} VIEW_DIR=$(HANDOFF_DIR) \
+	            $(LAYOUT) flow/write_constraints.tcl > $$log 2>&1 || { tail -n 3 $$log; status=1; }; \
+	    done; \
 	done; \
 	$(call timing_session,slow) VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_abstract.tcl \
 	    > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -n 3 $(HANDOFF_WORK)/abstract.log; status=1; }; \
@@ -576,7 +588,7 @@ handoff-check:
 	mkdir -p $(READBACK_OUT)
 	status=0; \
 	$(if $(filter views,$(HANDOFF_CHECKS)),python3 scripts/check_handoff.py --dir $(HANDOFF_CHECK_DIR) \
-	    --corners $(HANDOFF_CORNERS) --lane-corners $(LANE_CORNERS) || status=1;) \
+	    --corners $(HANDOFF_CORNERS) --lane-corners $(LANE_CORNERS) --grades $(HANDOFF_GRADES) || status=1;) \
 	$(if $(filter lanes,$(HANDOFF_CHECKS)),python3 scripts/check_lane_skew.py \
 	    $(foreach corner,$(LANE_CORNERS),$(HANDOFF_CHECK_DIR)/lane_skew_$(corner).rpt) --corners $(LANE_CORNERS) \
 	    --max-spread $(LANE_SKEW_MAX) --point-min $(LANE_POINT_MIN) --point-max $(LANE_POINT_MAX) \
@@ -585,7 +597,7 @@ handoff-check:
 	    --gds $(HANDOFF_CHECK_DIR)/vaduz_hist.gds --netlist $(HANDOFF_CHECK_DIR)/vaduz_hist.v --layer-map $(LAYER_MAP) \
 	    --report $(READBACK_OUT)/abstract.rpt || status=1;) \
 	$(if $(filter timing,$(HANDOFF_CHECKS)),python3 scripts/handoff_readback.py --views $(HANDOFF_CHECK_DIR) \
-	    --db $(HANDOFF_DB) --constraints constraints --corners $(READBACK_CORNERS) \
+	    --db $(HANDOFF_DB) --constraints constraints --grades $(HANDOFF_GRADES) --corners $(READBACK_CORNERS) \
 	    --liberty-dirs $(READBACK_LIBERTY_DIRS) --timer '$(LAYOUT)' --out $(READBACK_OUT) \
 	    --tolerance $(READBACK_TOLERANCE) --sdc-tolerance $(READBACK_SDC_TOLERANCE) --hide $(READBACK_HIDDEN) \
 	    --threads $(HANDOFF_THREADS) || status=1;) \
@@ -603,6 +615,7 @@ expect_handoff_failure = if $(MAKE) --no-print-directory $(2) > $(HANDOFF_FAULT_
         grep -E '^(PASS|FAIL)' $(HANDOFF_FAULT_DIR)/$(1).log; echo "fault seen: $(1)"; fi
 fault_views = python3 -B tests/faults/$(1).py $(HANDOFF_DIR) $(HANDOFF_FAULT_DIR)/$(1)
 fault_check = handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR)/$(1) HANDOFF_CHECKS=$(2) READBACK_CORNERS=slow
+SDC_GRADE_PERIOD_FAULT := vaduz_hist_133_func_slow.sdc): core_clk period 8.333 ns
 
 handoff-faults:
 	rm -rf $(HANDOFF_FAULT_DIR)
@@ -620,7 +633,9 @@ handoff-faults:
 	$(call fault_views,sdc_helper_kept)
 	$(call expect_handoff_failure,sdc_helper_kept,$(call fault_check,sdc_helper_kept,timing),/opt/signoff/sdc.tcl)
 	$(call fault_views,sdc_derate_dropped)
-	$(call expect_handoff_failure,sdc_derate_dropped,$(call fault_check,sdc_derate_dropped,timing),slow func hand-off SDC: func)
+	$(call expect_handoff_failure,sdc_derate_dropped,$(call fault_check,sdc_derate_dropped,timing),slow vaduz_hist func hand-off SDC:)
+	$(call fault_views,sdc_grade_period)
+	$(call expect_handoff_failure,sdc_grade_period,$(call fault_check,sdc_grade_period,views),$(SDC_GRADE_PERIOD_FAULT))
 	$(call fault_views,liberty_setup_shifted)
 	$(call expect_handoff_failure,liberty_setup_shifted,$(call fault_check,liberty_setup_shifted,timing),slow model: lane_a_data[11] max lane_a_clk)
 	$(call fault_views,lef_pin_moved)
@@ -628,7 +643,7 @@ handoff-faults:
 	$(call fault_views,lane_summary_edited)
 	$(call expect_handoff_failure,lane_summary_edited,$(call fault_check,lane_summary_edited,lanes),lane b func slow: the summary gives spread)
 
-# Release 3.0's views in build/handoff, read back, and the read-back's faults
+# The release's views in build/handoff, read back, and the read-back's faults
 handoff: route gds
 	status=0; \
 	$(MAKE) --no-print-directory handoff-views || status=1; \

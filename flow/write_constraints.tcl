@@ -23,13 +23,16 @@ foreach mode $modes {
     define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner] -spef parasitics
 }
 
-# CONSTRAINTS
+# CONSTRAINTS OF ONE GRADE
 # The port budgets refer to the register nearest the mean clock arrival, which the helper finds on the
 # extracted clock trees of this corner. They are read after the parasitics, as sign-off reads them, and
-# the written copy names that register, so it needs neither the helper nor this repository.
+# the written copy names that register, so it needs neither the helper nor this repository. The grade
+# names the files and sets the functional core period through CORE_PERIOD_NS.
+set grade $env(GRADE)
+puts "grade $grade: core period $env(CORE_PERIOD_NS) ns in func"
 foreach mode $modes {
     read_sdc -mode $mode constraints/vaduz_hist_$mode.sdc
 }
 foreach mode $modes {
-    write_sdc -mode $mode $env(VIEW_DIR)/vaduz_hist_${mode}_$corner.sdc
+    write_sdc -mode $mode $env(VIEW_DIR)/${grade}_${mode}_$corner.sdc
 }

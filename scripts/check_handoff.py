@@ -14,9 +14,10 @@ LANE_BITS = 21
 CORNER_CONDITIONS = {"slow": (1.08, (125.0,)), "typ": (1.20, (25.0,)), "fast": (1.32, (-40.0, -55.0))}
 # Held by case analysis in both modes, so the model has no arc on them
 HELD = ("scan_en", "test_mode")
+SHIFT_CORE_PERIOD = 40.0
 # What a written SDC must not need: a file, a package or a helper of the sign-off installation
 OUTSIDE = re.compile(r"^\s*(source|package\s+require|load)\b|/opt/signoff|\b(at_mean_arrival|mean_clock_arrival|clock_arrival)\b"
-                     r"|\[\s*(file|info\s+script|open|glob)\b", re.M)
+                     r"|\[\s*(file|info\s+script|open|glob)\b|\benv\(", re.M)
 
 
 class ViewError(Exception):
@@ -220,7 +221,7 @@ def check_spef(path):
 
 
 # SDC
-def check_sdc(path):
+def check_sdc(path, core_period, grade):
     text = read_text(path)
     problems = [f"line {text.count(chr(10), 0, match.start()) + 1} needs more than the file: {match.group(0).strip()}"
                 for match in OUTSIDE.finditer(text)]
@@ -232,10 +233,14 @@ def check_sdc(path):
         problems.append("a driving cell names a library")
     if not re.search(r"^set_case_analysis", text, re.M):
         problems.append("no case analysis")
+    period = re.search(r"^create_clock -name core_clk -period (\S+)", text, re.M)
+    if period and abs(float(period.group(1)) - core_period) > 1e-4:
+        problems.insert(0, f"core_clk period {float(period.group(1)):g} ns, not the {core_period:g} ns of {grade}")
     if problems:
         raise ViewError("; ".join(problems[:4]))
     references = len(re.findall(r"-reference_pin", text))
-    return f"{len(text.splitlines())} lines, {references} port delays against a reference pin, nothing sourced"
+    return (f"core_clk {core_period:g} ns, {len(text.splitlines())} lines, {references} port delays against a"
+            " reference pin, nothing sourced")
 
 
 def main():
@@ -243,7 +248,10 @@ def main():
     parser.add_argument("--dir", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--lane-corners", nargs="+", required=True)
+    parser.add_argument("--grades", nargs="+", required=True,
+                        help="name:period of each grade, the prefix of its SDC files and its functional core period")
     args = parser.parse_args()
+    grades = [(grade.split(":")[0], float(grade.split(":")[1])) for grade in args.grades]
     view = lambda name: os.path.join(args.dir, name)
 
     rows = []
@@ -301,13 +309,18 @@ def main():
               "extract_parasitics with the platform's rules, write_spef")
 
     # CONSTRAINTS
-    # One copy for each mode and corner, because the register nearest the mean clock arrival, which the
-    # port budgets refer to, is found again at every corner.
-    for mode in ("func", "shift"):
-        for corner in args.corners:
-            name = f"{DESIGN}_{mode}_{corner}.sdc"
-            judge(f"SDC, {mode}, {corner}", name, lambda: check_sdc(view(name)),
-                  f"write_sdc -mode {mode}, {corner} corner alone, read after its SPEF")
+    # One copy for each grade, mode and corner, because the register nearest the mean clock arrival, which
+    # the port budgets refer to, is found again at every corner.
+    for grade, period in grades:
+        for mode in ("func", "shift"):
+            core_period = period if mode == "func" else SHIFT_CORE_PERIOD
+            for corner in args.corners:
+                name = f"{grade}_{mode}_{corner}.sdc"
+                judge(f"SDC, {grade}, {mode}, {corner}", name, lambda: check_sdc(view(name), core_period, grade),
+                      f"write_sdc -mode {mode}, CORE_PERIOD_NS {period:g}, {corner} corner alone, read after its SPEF")
+    notes.append(f"the GDS, LEF, netlists, Liberty models and SPEF are the same for every grade"
+                 f" ({', '.join(f'{grade} {period:g} ns' for grade, period in grades)}), because no timing arc"
+                 " depends on the core period, and only the SDC differs")
 
     # LANE SKEW REPORTS
     for corner in args.lane_corners:

@@ -190,6 +190,8 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--db", required=True, help="routed database, timed with the committed constraints")
     parser.add_argument("--constraints", required=True)
+    parser.add_argument("--grades", nargs="+", required=True,
+                        help="name:period of each grade, the prefix of its SDC files and its functional core period")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--liberty-dirs", nargs="+", required=True)
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in a fresh timer session")
@@ -199,6 +201,9 @@ def main():
     parser.add_argument("--hide", nargs="*", default=[], help="folders that an isolated session must not see")
     parser.add_argument("--threads", default="4")
     args = parser.parse_args()
+    grades = [tuple(grade.split(":", 1)) for grade in args.grades]
+    # The first grade's functional SDC times the model and gives the budgets and clock insertion.
+    base_func = f"{grades[0][0]}_func"
 
     os.makedirs(args.out, exist_ok=True)
     view = lambda name: os.path.join(args.views, name)
@@ -220,7 +225,7 @@ def main():
         return 1
 
     base_environment = {key: value for key, value in os.environ.items()
-                        if key not in ("FLOW_HOME", "PDK_ROOT")}
+                        if key not in ("FLOW_HOME", "PDK_ROOT", "CORE_PERIOD_NS")}
     base_environment["NUM_THREADS"] = args.threads
     summary = []
     for corner in args.corners:
@@ -230,10 +235,10 @@ def main():
             model = view(notes["liberty"])
             cells = [find_library(name.strip(), args.liberty_dirs) for name in notes["libraries"].split(",")]
             spef = view(f"{DESIGN}_{corner}.spef")
-            sdc = {mode: view(f"{DESIGN}_{mode}_{corner}.sdc") for mode in MODES}
+            sdc = {f"{grade}_{mode}": view(f"{grade}_{mode}_{corner}.sdc") for grade, _ in grades for mode in MODES}
             sdc["func_ports"] = os.path.join(args.out, f"{DESIGN}_func_{corner}_ports.sdc")
             with open(sdc["func_ports"], "w") as handle:
-                handle.write(port_constraints(read_text(sdc["func"])))
+                handle.write(port_constraints(read_text(sdc[base_func])))
             for path in [model, spef, *sdc.values()]:
                 if not os.path.isfile(path):
                     raise ReadbackError(f"{path} is missing")
@@ -251,12 +256,12 @@ def main():
                                        READBACK_LIBERTY=" ".join(os.path.basename(path) for path in libraries),
                                        READBACK_OUT=f"{name}.txt")
                     if name == "netlist":
-                        for path in (view(f"{DESIGN}.v"), spef, sdc["func"], sdc["shift"], sdc["func_ports"]):
+                        for path in (view(f"{DESIGN}.v"), spef, *sdc.values()):
                             shutil.copy(path, workdir)
                         environment.update(READBACK_VERILOG=f"{DESIGN}.v", READBACK_TOP=DESIGN,
                                            READBACK_SPEF=os.path.basename(spef),
-                                           READBACK_SDC=" ".join(f"{mode} {os.path.basename(sdc[mode])}"
-                                                                 for mode in ("func", "shift", "func_ports")))
+                                           READBACK_SDC=" ".join(f"{mode} {os.path.basename(path)}"
+                                                                 for mode, path in sdc.items()))
                     else:
                         shutil.copy(wrapper, workdir)
                         shutil.copy(sdc["func_ports"], workdir)
@@ -270,21 +275,27 @@ def main():
                 dumps[name] = read_dump(os.path.join(args.out, f"{name}_{corner}.txt"), name)
 
             # ROUTED DATABASE WITH THE COMMITTED CONSTRAINTS, AS SIGN-OFF READS THEM
-            environment = dict(os.environ, NUM_THREADS=args.threads, READBACK_VIEW="design", READBACK_CORNER=corner,
-                               READBACK_LIBERTY=" ".join(cells), READBACK_DB=args.db, READBACK_SPEF=spef,
-                               READBACK_OUT=os.path.join(args.out, f"design_{corner}.txt"),
-                               READBACK_SDC=" ".join(f"{mode} {os.path.join(args.constraints, f'{DESIGN}_{mode}.sdc')}"
-                                                     for mode in MODES))
-            log = os.path.join(args.out, f"design_{corner}.log")
-            with open(log, "w") as handle:
-                try:
-                    result = subprocess.run(shlex.split(args.timer) + [SESSION_SCRIPT], env=environment, stdout=handle,
-                                            stderr=subprocess.STDOUT, timeout=1800)
-                except (OSError, subprocess.TimeoutExpired) as error:
-                    raise ReadbackError(f"design_{corner}.log: the session did not run ({error})")
-            if result.returncode != 0:
-                raise ReadbackError(f"design_{corner}.log: the session stopped with exit {result.returncode}")
-            dumps["design"] = read_dump(os.path.join(args.out, f"design_{corner}.txt"), "design")
+            # One session for each grade, which sets the functional core period as that grade's sign-off does.
+            dumps["design"] = ({}, {})
+            for grade, period in grades:
+                dump = os.path.join(args.out, f"design_{grade}_{corner}.txt")
+                environment = dict(os.environ, NUM_THREADS=args.threads, CORE_PERIOD_NS=period, READBACK_VIEW="design",
+                                   READBACK_CORNER=corner, READBACK_LIBERTY=" ".join(cells), READBACK_DB=args.db,
+                                   READBACK_SPEF=spef, READBACK_OUT=dump,
+                                   READBACK_SDC=" ".join(f"{grade}_{mode} "
+                                                         f"{os.path.join(args.constraints, f'{DESIGN}_{mode}.sdc')}"
+                                                         for mode in MODES))
+                log = os.path.join(args.out, f"design_{grade}_{corner}.log")
+                with open(log, "w") as handle:
+                    try:
+                        result = subprocess.run(shlex.split(args.timer) + [SESSION_SCRIPT], env=environment,
+                                                stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
+                    except (OSError, subprocess.TimeoutExpired) as error:
+                        raise ReadbackError(f"{os.path.basename(log)}: the session did not run ({error})")
+                if result.returncode != 0:
+                    raise ReadbackError(f"{os.path.basename(log)}: the session stopped with exit {result.returncode}")
+                for whole, part in zip(dumps["design"], read_dump(dump, "design")):
+                    whole.update(part)
         except ReadbackError as error:
             failures.append(f"{corner}: {error}")
             report.append(f"not compared: {error}")
@@ -294,17 +305,18 @@ def main():
         model_slacks, model_insertion = dumps["model"]
         design_slacks, design_insertion = dumps["design"]
 
-        # HAND-OFF SDC AGAINST THE COMMITTED ONE
+        # HAND-OFF SDC AGAINST THE COMMITTED ONE, GRADE BY GRADE
         corner_failures = []
-        for mode in MODES:
-            reference = {key: value for key, value in design_slacks.items() if key[0] == mode}
-            copy = {key: value for key, value in netlist_slacks.items() if key[0] == mode}
-            worst, key = compare(reference, copy, args.sdc_tolerance, f"{corner} {mode} hand-off SDC", corner_failures,
-                                 ("database with the committed SDC", "netlist with the hand-off SDC"))
-            line = (f"{corner} {mode}: hand-off SDC on the netlist against the committed SDC on the database,"
-                    f" {len(copy)} port paths, at most {worst:.4f} ns apart")
-            report.append(line + (f" ({' '.join(key[1:])})" if key else ""))
-            summary.append(line)
+        for grade, period in grades:
+            for mode in MODES:
+                reference = {key[1:]: value for key, value in design_slacks.items() if key[0] == f"{grade}_{mode}"}
+                copy = {key[1:]: value for key, value in netlist_slacks.items() if key[0] == f"{grade}_{mode}"}
+                worst, key = compare(reference, copy, args.sdc_tolerance, f"{corner} {grade} {mode} hand-off SDC",
+                                     corner_failures, ("database with the committed SDC", "netlist with the hand-off SDC"))
+                line = (f"{corner} {grade} {mode}: hand-off SDC on the netlist against the committed SDC"
+                        f" (CORE_PERIOD_NS {period}) on the database, {len(copy)} port paths, at most {worst:.4f} ns apart")
+                report.append(line + (f" ({' '.join(key)})" if key else ""))
+                summary.append(line)
 
         # MODEL AGAINST NETLIST
         netlist_ports = by_clock(netlist_slacks, "func_ports")
@@ -323,7 +335,7 @@ def main():
                    " budgets counted from the clock edge at the pin.",
                    f"{'ports':<15}{'check':<7}{'paths':>6}{'budget slack':>14}{'from pin, netlist':>19}{'model':>9}"
                    f"{'most apart':>12}"]
-        budget = by_clock(netlist_slacks, "func")
+        budget = by_clock(netlist_slacks, base_func)
         for family in sorted({re.sub(r"\[\d+\]$", "", port) for port, _, _ in netlist_ports}):
             for side in ("max", "min"):
                 keys = [key for key in netlist_ports if re.sub(r"\[\d+\]$", "", key[0]) == family and key[1] == side]
@@ -344,8 +356,8 @@ def main():
                 corner_failures.append(f"{corner} lane {lane} {check}: model and netlist {apart:.4f} ns apart")
 
         report += ["", f"{'clock':<12}{'netlist early':>14}{'model early':>13}{'netlist late':>14}{'model late':>12}"]
-        for clock in sorted(clock for mode, clock in netlist_insertion if mode == "func"):
-            netlist_times = netlist_insertion[("func", clock)]
+        for clock in sorted(clock for mode, clock in netlist_insertion if mode == base_func):
+            netlist_times = netlist_insertion[(base_func, clock)]
             model_times = model_insertion.get(("func_ports", clock))
             if model_times is None:
                 corner_failures.append(f"{corner} insertion: the model gives no clock tree path for {clock}")
@@ -356,7 +368,7 @@ def main():
                 if abs(netlist_time - model_time) > args.tolerance:
                     corner_failures.append(f"{corner} insertion: {clock} {name} {model_time:.4f} in the model against"
                                            f" {netlist_time:.4f} ns in the netlist")
-            if design_insertion.get(("func", clock)) != netlist_times:
+            if design_insertion.get((base_func, clock)) != netlist_times:
                 corner_failures.append(f"{corner} insertion: {clock} differs between the netlist and the database")
         failures += corner_failures
         report += [""] + [f"FAIL {failure}" for failure in corner_failures]
@@ -375,8 +387,9 @@ def main():
         print(f"FAIL readback: {len(failures)} differences over tolerance or views that could not be read"
               f" ({args.out}/timing.rpt)")
         return 1
-    print(f"PASS readback: the model within {args.tolerance:.3f} ns and the hand-off SDC within {args.sdc_tolerance:.3f} ns"
-          f" of the netlist at {', '.join(args.corners)} ({args.out}/timing.rpt)")
+    print(f"PASS readback: the model within {args.tolerance:.3f} ns and the hand-off SDC of"
+          f" {' and '.join(grade for grade, _ in grades)} within {args.sdc_tolerance:.3f} ns of the netlist at"
+          f" {', '.join(args.corners)} ({args.out}/timing.rpt)")
     return 0
 
 
