@@ -483,6 +483,9 @@ TIMING_MODES_MODES ?= func shift
 TIMING_MODES_CORNERS ?= slow typ fast
 TIMING_MODES_THREADS := 4
 TIMING_MODES_FAULT_DIR := build/timing_modes_faults
+# The grade's sign-off level and core period: vaduz_hist at 8.333 ns, or vaduz_hist_133 at 7.5 ns
+TIMING_MODES_LEVEL ?= vaduz_hist
+TIMING_MODES_PERIOD ?= 8.333
 RESET_SYNCHRONIZERS := u_*_rst_sync.release_stage*
 
 .PHONY: timing-modes timing-modes-faults
@@ -497,14 +500,14 @@ timing-modes:
 	    fi; \
 	    for mode in $(TIMING_MODES_MODES); do \
 	        report=$(TIMING_MODES_OUT)/$${mode}_$$corner.rpt; \
-	        CORNER=$$corner MODES=$$mode DB=$(TIMING_MODES_DB) SPEF=$$spef SDC_DIR=$(TIMING_MODES_SDC_DIR) \
+	        CORE_PERIOD_NS=$(TIMING_MODES_PERIOD) CORNER=$$corner MODES=$$mode DB=$(TIMING_MODES_DB) SPEF=$$spef SDC_DIR=$(TIMING_MODES_SDC_DIR) \
 	            NUM_THREADS=$(TIMING_MODES_THREADS) REPORT=$$report $(LAYOUT) flow/report_modes.tcl \
 	            > $(TIMING_MODES_OUT)/$${mode}_$$corner.log 2>&1 || { tail -n 3 $(TIMING_MODES_OUT)/$${mode}_$$corner.log; rm -f $$report; }; \
 	    done; \
 	done
 	python3 scripts/report_modes.py --dir $(TIMING_MODES_OUT) --modes $(TIMING_MODES_MODES) \
 	    --corners $(TIMING_MODES_CORNERS) --synchronizers '$(RESET_SYNCHRONIZERS)' \
-	    --signoff-figures runs/signoff.csv --out $(TIMING_MODES_OUT)/summary.rst
+	    --signoff-figures runs/signoff.csv --level $(TIMING_MODES_LEVEL) --out $(TIMING_MODES_OUT)/summary.rst
 
 # Three bad inputs must each fail: a report cut short, constraints that bound the core reset
 # synchronizer's release and drop its removal checks, and a SPEF without one net. The first needs the

@@ -322,12 +322,12 @@ def summary(reports, modes, corners, signoff):
     return lines
 
 
-def read_signoff(path):
+def read_signoff(path, level):
     if not path:
         return {}
     try:
         with open(path) as handle:
-            return {row["figure"]: row["value"] for row in csv.DictReader(handle)}
+            return {row["figure"]: row["value"] for row in csv.DictReader(handle) if row["name"] == level}
     except OSError:
         return {}
 
@@ -339,6 +339,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--synchronizers", nargs="+", required=True)
     parser.add_argument("--signoff-figures")
+    parser.add_argument("--level", default="vaduz_hist", help="sign-off level whose figures to quote")
     parser.add_argument("--out")
     args = parser.parse_args()
 
@@ -358,7 +359,7 @@ def main():
             reports[(mode, corner)] = report
             failures += judge(report, args.synchronizers)
 
-    text = "\n".join(summary(reports, args.modes, args.corners, read_signoff(args.signoff_figures)))
+    text = "\n".join(summary(reports, args.modes, args.corners, read_signoff(args.signoff_figures, args.level)))
     print(text)
     if args.out:
         with open(args.out, "w") as handle:
