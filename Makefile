@@ -754,10 +754,15 @@ lockstep-faults:
 	else grep 'names no register' $(LOCKSTEP_FAULT_DIR)/misspelled.log; echo "fault seen: lockstep_register_misspelled"; fi
 
 # ASSERTION FAULTS
-# Two assertions guard what no port shows: the window hold taken in the readout_start cycle, and a clock
-# gate that opens only for its group's work. Each must fail a bench run on a copy of the RTL with its fault:
-# the hold taken a cycle late, and a bank's first gate stuck open. A case is patch:run:file:assertion.
-ASSERTION_FAULTS := hold_taken_late.patch:windows:vh_readout.sv:hold_taken gate_stuck_open.patch:workload:vh_bank.sv:a_d_gate
+# Four assertions guard what no port shows: the window hold taken in the readout_start cycle, a clock gate
+# that opens only for its group's work, a gate that closes only on an idle stage, and an SRAM port enabled
+# only for an access. Each must fail a bench run on a copy of the RTL with its fault: the hold taken a cycle
+# late, a bank's first gate stuck open, the decision gate closed while stage 5 holds a pixel, and port A's
+# enable stuck high (sign-off's mutant 1, which its mutant runs cannot see, because they ignore assertions).
+# A case is patch:run:file:assertion.
+ASSERTION_FAULTS := hold_taken_late.patch:windows:vh_readout.sv:hold_taken gate_stuck_open.patch:workload:vh_bank.sv:a_d_gate \
+                    decision_gate_early_close.patch:workload:vh_readout.sv:a_decision_gate \
+                    port_a_stuck_open.patch:workload:vh_bank.sv:a_port_a_idle
 ASSERTION_FAULT_DIR := $(CHECK_DIR)/faults/assertions
 
 .PHONY: assertion-faults

@@ -43,41 +43,18 @@ module vh_readout #(
   localparam int GROUPS  = (PAIRS + 1) / 2;
 
   // CLOCK GATES
-  // Every register here works only from readout_start through readout_done, so all of them are gated by
-  // readout_active: one gate for each gather pair and column group, which sit beside their banks, and one
-  // each for the control, gather, peak finder and decision registers.
-  logic control_clk;
-  logic gather_clk;
-  logic peak_clk;
+  // The sequencer, gather spine and peak finder work in nearly every cycle of a readout and run on the free
+  // clock. Gates are kept for stages that have their own valid bits and are idle most of a readout. Each gate
+  // opens while its stage takes data and in the cycle in which the stage's valid bit falls, so a closed
+  // stage's registers already hold what they would load.
+  // Each gather pair's gate is enabled by its two banks' read data valid bits and its own valid bit, and each
+  // column group's by its two pairs' valid bits and its own. The decision gate, which also clocks the table
+  // write's pixel and entry, is enabled by track_last and the eight decision valid bits. The entry gate opens
+  // in the cycles in which one of the three copies of the descriptor entry loads, once each per pixel.
+  // A register that resets to a value other than zero must stay on the free clock, because a simulation in
+  // two states sees the reset of a gated register only at a gated edge.
+  logic entry_clk;
   logic decision_clk;
-
-  vh_clock_gate u_control_gate (
-    .clk     (clk),
-    .enable  (readout_active),
-    .scan_en (scan_en),
-    .gclk    (control_clk)
-  );
-
-  vh_clock_gate u_gather_gate (
-    .clk     (clk),
-    .enable  (readout_active),
-    .scan_en (scan_en),
-    .gclk    (gather_clk)
-  );
-
-  vh_clock_gate u_peak_gate (
-    .clk     (clk),
-    .enable  (readout_active),
-    .scan_en (scan_en),
-    .gclk    (peak_clk)
-  );
-
-  vh_clock_gate u_decision_gate (
-    .clk     (clk),
-    .enable  (readout_active),
-    .scan_en (scan_en),
-    .gclk    (decision_clk)
-  );
 
   // WIDTHS OF THE NEXT WINDOWS
   logic [1:0] next_code0;
@@ -86,7 +63,7 @@ module vh_readout #(
 
   assign code1_room = 3'd4 - {1'b0, wcfg0};
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_code0 <= '0;
       next_code1 <= '0;
@@ -118,7 +95,7 @@ module vh_readout #(
   assign last_word  = word == 6'd63;
   assign last_pixel = pixel == PIX_W'(PIXELS - 1);
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing       <= 1'b0;
       at_descriptor <= 1'b1;
@@ -167,7 +144,7 @@ module vh_readout #(
 
   // DONE
   // Done waits for the last table write too, so dispatch never reads a stale entry after the readout.
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       draining     <= 1'b0;
       readout_done <= 1'b0;
@@ -185,7 +162,7 @@ module vh_readout #(
   // ISSUE REGISTERS
   logic [3:0] side [5];    // {valid, descriptor, last, user} per stage; index = cycles after issue
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_read_valid   <= '0;
       bank_read_address <= '0;
@@ -206,7 +183,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage < 5; stage++) begin
         side[stage] <= '0;
@@ -223,7 +200,7 @@ module vh_readout #(
   // long after this pixel's descriptor has reached the spine and the peak finder.
   logic [31:0] pixel_entry;
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_entry <= '0;
     end else if (side[1][2]) begin
@@ -242,19 +219,22 @@ module vh_readout #(
     logic        high_valid;
     logic [31:0] low_data;
     logic [31:0] high_data;
+    logic        pair_enable;
     logic        pair_clk;
-
-    vh_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (readout_active),
-      .scan_en (scan_en),
-      .gclk    (pair_clk)
-    );
 
     assign low_valid  = bank_read_data_valid[LOW];
     assign high_valid = HIGH != LOW && bank_read_data_valid[HIGH];
     assign low_data   = low_valid ? bank_read_data[LOW] : '0;
     assign high_data  = high_valid ? bank_read_data[HIGH] : '0;
+
+    assign pair_enable = low_valid || high_valid || pair_valid[pair];
+
+    vh_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (pair_enable),
+      .scan_en (scan_en),
+      .gclk    (pair_clk)
+    );
 
     always_ff @(posedge pair_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -265,6 +245,9 @@ module vh_readout #(
         pair_data[pair]  <= low_data | high_data;
       end
     end
+
+    // Closed only while the pair is empty and no bank data arrives
+    a_pair_gate : assert property (@(posedge clk) disable iff (!rst_n) pair_enable == (low_valid || high_valid || pair_valid[pair] || pair_data[pair] != '0));
   end
 
   // GATHER: COLUMN GROUPS
@@ -278,19 +261,22 @@ module vh_readout #(
     logic        high_valid;
     logic [31:0] low_data;
     logic [31:0] high_data;
+    logic        group_enable;
     logic        group_clk;
-
-    vh_clock_gate u_gate (
-      .clk     (clk),
-      .enable  (readout_active),
-      .scan_en (scan_en),
-      .gclk    (group_clk)
-    );
 
     assign low_valid  = pair_valid[LOW];
     assign high_valid = HIGH != LOW && pair_valid[HIGH];
     assign low_data   = low_valid ? pair_data[LOW] : '0;
     assign high_data  = high_valid ? pair_data[HIGH] : '0;
+
+    assign group_enable = low_valid || high_valid || group_valid[group];
+
+    vh_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (group_enable),
+      .scan_en (scan_en),
+      .gclk    (group_clk)
+    );
 
     always_ff @(posedge group_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -301,6 +287,9 @@ module vh_readout #(
         group_data[group]  <= low_data | high_data;
       end
     end
+
+    // Closed only while the group is empty and no pair data arrives
+    a_group_gate : assert property (@(posedge clk) disable iff (!rst_n) group_enable == (low_valid || high_valid || group_valid[group] || group_data[group] != '0));
   end
 
   // GATHER: SPINE AND DESCRIPTOR SLOT
@@ -320,7 +309,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge gather_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spine_valid      <= 1'b0;
       spine_data       <= '0;
@@ -343,7 +332,7 @@ module vh_readout #(
   // GATHER: OUTPUT
   logic beat_descriptor;
 
-  always_ff @(posedge gather_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid      <= 1'b0;
       beat_data       <= '0;
@@ -370,7 +359,7 @@ module vh_readout #(
 
   assign word_saturated = beat_valid && !beat_descriptor && (&beat_data[15:0] || &beat_data[31:16]);
 
-  always_ff @(posedge gather_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_saturated  <= 1'b0;
       saturated_count  <= '0;
@@ -400,7 +389,7 @@ module vh_readout #(
   logic [31:0] scan_entry;
   logic [31:0] track_entry;
 
-  always_ff @(posedge peak_clk or negedge rst_n) begin
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_entry <= '0;
     end else if (beat_valid && beat_descriptor) begin
@@ -429,7 +418,7 @@ module vh_readout #(
   assign window1_end   = {1'b0, scan_entry[13:12]} + {1'b0, scan_entry[29:28]};
   assign upper_greater = beat_data[31:16] > beat_data[15:0];
 
-  always_ff @(posedge peak_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_word <= '0;
     end else if (beat_valid) begin
@@ -441,7 +430,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge peak_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sort_descriptor   <= 1'b0;
       sort_last         <= 1'b0;
@@ -474,6 +463,18 @@ module vh_readout #(
     end
   end
 
+  // ENTRY GATE
+  logic entry_enable;
+
+  assign entry_enable = side[1][2] || beat_valid && beat_descriptor || sort_descriptor;
+
+  vh_clock_gate u_entry_gate (
+    .clk     (clk),
+    .enable  (entry_enable),
+    .scan_en (scan_en),
+    .gclk    (entry_clk)
+  );
+
   // PEAK FINDER: RUNNING MAXIMA
   // Strict compares keep the earlier slot on a tie. F0 and F1 start at zero on the window's first
   // slot, which is the right answer when every bin of the window is zero.
@@ -502,7 +503,7 @@ module vh_readout #(
   assign high_bin           = {sort_word, sort_odd};
   assign low_bin            = {sort_word, !sort_odd};
 
-  always_ff @(posedge peak_clk or negedge rst_n) begin
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       track_entry <= '0;
     end else if (sort_descriptor) begin
@@ -510,7 +511,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge peak_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fine0_peak   <= '0;
       fine0_offset <= '0;
@@ -533,7 +534,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge peak_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coarse1_peak <= '0;
       coarse1_bin  <= '0;
@@ -562,7 +563,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge peak_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       track_last <= 1'b0;
     end else begin
@@ -660,7 +661,7 @@ module vh_readout #(
   always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
       d2_valid        <= 1'b0;
-      d2_rule0        <= 2'd3;
+      d2_rule0        <= 2'd0;
       d2_track0_start <= '0;
       d2_keep0_start  <= '0;
       d2_track1_start <= '0;
@@ -884,11 +885,24 @@ module vh_readout #(
     end
   end
 
+  // DECISION GATE
+  logic decision_enable;
+
+  assign decision_enable = track_last || d1_valid || d2_valid || d3_valid || d4_valid || d5_valid || d6_valid || d7_valid
+                           || d8_valid;
+
+  vh_clock_gate u_decision_gate (
+    .clk     (clk),
+    .enable  (decision_enable),
+    .scan_en (scan_en),
+    .gclk    (decision_clk)
+  );
+
   // WINDOW HOLD
   // Taken once at the readout's start and held for all of that readout's table writes.
   logic readout_hold;
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readout_hold <= 1'b0;
     end else if (readout_start) begin
@@ -904,21 +918,25 @@ module vh_readout #(
   assign write_code0 = d3_on0 ? next_code0 : 2'd0;
   assign write_code1 = d7_on1 ? next_code1 : 2'd0;
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      table_write_en    <= 1'b0;
-      table_write_pixel <= '0;
-      table_write_entry <= '0;
+      table_write_en <= 1'b0;
     end else begin
       table_write_en <= d8_valid && !readout_hold;
-      if (d8_valid) begin
-        table_write_pixel <= write_count;
-        table_write_entry <= {d7_phase1, write_code1, d8_start1, d3_phase0, write_code0, d4_start0};
-      end
     end
   end
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge decision_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_write_pixel <= '0;
+      table_write_entry <= '0;
+    end else if (d8_valid) begin
+      table_write_pixel <= write_count;
+      table_write_entry <= {d7_phase1, write_code1, d8_start1, d3_phase0, write_code0, d4_start0};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_count <= '0;
       writes_done <= 1'b0;
@@ -939,7 +957,8 @@ module vh_readout #(
   credit_bound   : assert property (@(posedge clk) disable iff (!rst_n) credits <= 5'(CREDITS));
 
   // The hold is taken in the readout_start cycle and in no other, which the ports show only at the next frame.
-  // Outside a readout every valid bit is low and stays low, so the gated registers hold nothing in flight.
+  // Outside a readout every valid bit is low and stays low, so the registers on the free clock keep what they
+  // hold, as they did behind a gate on readout_active.
   logic side_idle;
   logic pipeline_idle;
 
@@ -947,10 +966,15 @@ module vh_readout #(
   assign pipeline_idle = pair_valid == '0 && group_valid == '0 && !spine_valid && !beat_valid && !d1_valid && !d2_valid && !d3_valid
                          && !d4_valid && !d5_valid && !d6_valid && !d7_valid && !d8_valid && !table_write_en;
 
-  idle_when_gated : assert property (@(posedge clk) disable iff (!rst_n) !readout_active |-> !issuing && !draining && side_idle && bank_read_valid == '0 && pipeline_idle);
-  start_in_readout : assert property (@(posedge clk) disable iff (!rst_n) readout_start || readout_done |-> readout_active);
+  idle_outside_readout : assert property (@(posedge clk) disable iff (!rst_n) !readout_active |-> !issuing && !draining && side_idle && bank_read_valid == '0 && pipeline_idle);
+  start_in_readout     : assert property (@(posedge clk) disable iff (!rst_n) readout_start || readout_done |-> readout_active);
 
   hold_taken : assert property (@(posedge clk) disable iff (!rst_n) $past(readout_start) |-> readout_hold == $past(window_hold));
   hold_kept  : assert property (@(posedge clk) disable iff (!rst_n) !$past(readout_start) |-> $stable(readout_hold));
+
+  // Each gate is open exactly while its stage loads or clears a valid bit.
+  a_decision_gate : assert property (@(posedge clk) disable iff (!rst_n) decision_enable == (track_last || d1_valid || d2_valid || d3_valid
+                                     || d4_valid || d5_valid || d6_valid || d7_valid || d8_valid));
+  a_entry_gate    : assert property (@(posedge clk) disable iff (!rst_n) entry_enable == (side[1][2] || beat_valid && beat_descriptor || sort_descriptor));
 
 endmodule
