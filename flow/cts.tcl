@@ -201,6 +201,39 @@ set tree_options {-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_1
 clock_tree_synthesis -clk_nets [lmap net $gated_trees { $net getName }] {*}$tree_options
 clock_tree_synthesis -clk_nets [lmap net $root_trees { $net getName }] {*}$tree_options -max_skew 0.2
 
+# FANOUT OF THE BUILT TREES
+# The tree builder can hang more than the kit's fanout limit of 8 on a branch net (ten leaves on lane B's
+# branch in one layout). The loads of such a net are split by place, and the far half moves behind a copy
+# of the driving buffer.
+set max_clock_fanout 8
+set trunk_names [lmap buffer $trunk { $buffer getName }]
+foreach net [$block getNets] {
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= $max_clock_fanout} continue
+    if {![string match clkbuf_* [$driver getName]] && [$driver getName] ni $trunk_names} continue
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} continue
+    set ordered [lsort -real -index 1 [lmap iterm $loads {
+        lassign [[$iterm getInst] getLocation] ix iy
+        list $iterm [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}]
+    }]]
+    set moved [lrange $ordered [expr {[llength $ordered] / 2}] end]
+    set mx [expr {[tcl::mathop::+ {*}[lmap member $moved { lindex $member 1 }]] / [llength $moved]}]
+    set my [expr {[tcl::mathop::+ {*}[lmap member $moved { lindex $member 2 }]] / [llength $moved]}]
+    set name [$driver getName]_split
+    set buffer [insert_buffer -buffer_cell $master -load_pins [lmap member $moved { get_pins [[lindex $member 0] getName] }] \
+                    -location [list $mx $my] -buffer_name $name -net_name $name]
+    puts "clock net [$net getName]: [llength $loads] loads, [llength $moved] moved behind [get_full_name $buffer]"
+}
+
 # Spare flops are left free until here, because a dont_touch flop stops the tree builder.
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
