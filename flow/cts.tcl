@@ -251,9 +251,10 @@ estimate_parasitics -placement
 # The SRAM tree is shallower than the register tree, so it runs further ahead than the 0.35 to 0.45 ns
 # that the read path needs at 7.5 ns. The core skew counts the SRAM pins, so a lead much above 0.5 ns
 # breaks its limit. Buffers in front of the tap take up the rest. A buffer moves the lead by about
-# 0.1 ns, and the routed lead lies up to 0.03 ns either side of this estimate, so the chain is then sized,
-# or cut by its last buffer, for the lead nearest the middle of the range at the slow corner.
-set lead_target 0.40
+# 0.1 ns, so the chain is then sized, or cut by its last buffer, for the lead nearest the target at the
+# slow corner. The routed lead has come out 0.03 to 0.04 ns under this placement estimate, so the target
+# sits that much above the middle of the range.
+set lead_target 0.44
 set lead_cell sg13g2_buf_2
 set trim_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 
