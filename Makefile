@@ -864,7 +864,7 @@ power-faults:
 	grep 'have no activity from the dump' $(POWER_DIR)/faults/dropped.log && echo "fault seen: power_activity_dropped"
 
 # ABSTRACT AGAINST RELEASE 1.1
-# Release 3.0 keeps release 2.1's outline and 116 pins, and release 2.1's abstract equals release 1.1's,
+# Release 4.0 keeps release 3.0's outline and 116 pins, which equal release 1.1's,
 # so the SoC takes the new abstract in place of the old one. The reference is the outline and pins of
 # release 1.1's hand-off abstract, written by scripts/abstract_pins.py. The comparison must fail on an
 # abstract with one pin moved.
@@ -903,13 +903,13 @@ check-spares-dont-touch:
 	python3 scripts/check_spares.py --def $(SPARE_DEF) --table $(SPARE_TABLE) \
 	    --dont-touch $(or $(SPARE_DONT_TOUCH),$(SPARE_OUT)/dont_touch.csv) $(if $(filter %/5_place.odb,$(SPARE_DB)),--flops-free)
 
-# BASE LAYERS OF RELEASE 3.0
-# Every layer but Metal1 to TopMetal2 and their vias must stay as release 3.0 draws it, so that a metal-only
-# ECO fits the released base masks. The table holds a digest of each layer of release 3.0's GDS as
+# BASE LAYERS OF RELEASE 4.0
+# Every layer but Metal1 to TopMetal2 and their vias must stay as release 4.0 draws it, so that a metal-only
+# ECO fits the released base masks. The table holds a digest of each layer of release 4.0's GDS as
 # released, and check-base-layers fails when a base layer of BASE_LAYERS_GDS differs from it, is missing or
-# is extra. The ECO stage runs the check on its rebuilt start. Release 2.0's table stays in doc/masks, as
-# the base of release 2.1.
-BASE_LAYERS_TABLE := doc/masks/release30_base_layers.tsv
+# is extra. The ECO stage runs the check on its rebuilt start. The tables of releases 2.0 and 3.0 stay in
+# doc/masks, as the bases of fixes to those releases.
+BASE_LAYERS_TABLE := doc/masks/release40_base_layers.tsv
 BASE_LAYERS_GDS ?= $(FLOW_DIR)/vaduz_hist.gds
 BASE_LAYERS := $(PYTHON_EXE) scripts/base_layers.py --jobs 4
 BASE_LAYERS_FAULT_DIR := $(CHECK_DIR)/faults/base_layers
@@ -918,7 +918,7 @@ base_layers_table_present = test -f $(BASE_LAYERS_TABLE) || { echo "FAIL $(1): n
 
 .PHONY: base-layers-table check-base-layers base-layers-faults
 
-# The table is written again only from a GDS of release 3.0 whose sign-off figures equal its release run.
+# The table is written again only from a GDS of release 4.0 whose sign-off figures equal its release run.
 # Without GDS=... it is this checkout's own GDS, built first.
 BASE_LAYERS_SOURCE ?= $(or $(GDS),$(FLOW_DIR)/vaduz_hist.gds)
 base-layers-table: $(if $(GDS),,gds)
