@@ -278,6 +278,46 @@ The plan's section on release 3.0, a new base with release 2.1's function and cl
      - SRAM clocks stay ungated.
      - power breakdown in the release's run record; ``make check-clock-tree`` (SRAM lead)
 
+Release 4.0 review
+==================
+
+The plan's section on release 4.0, a 133 MHz grade (core clock 7.5 ns) signed off on the same layout as the 120 MHz one, was reviewed against the requirements, both locked limits files, the released constraints, scripts, run records and bench, and the SRAM Liberty, and the budgets were recomputed at 7.5 ns. The SRAM read (6.96 ns of access, 0.24 ns of setup and 0.25 ns of uncertainty, +0.11 ns on release 3.0's tree), the stream port budgets (3.55 ns out, 2.81 ns for ``m_axis_tready``), the 7.0 ns crossing bound against both clocks of every crossing, the 16 credits against a round trip of about 14 cycles, the frame close (43.3 core cycles against the stated 44), the bench at 7.5 ns and one layout for both levels passed without a fault. Rows G1 to G5 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The clock tree check counts the SRAM pins in the core skew, and skew less lead was 0.07 to 0.09 ns in every release, so a lead of 0.6 ns gives 0.67 to 0.69 ns of skew against the 0.6 ns limit. ``A_MEN``, ``B_MEN`` and ``B_WEN`` pay the whole lead.
+     - medium
+     - The SRAM clock lead is aimed at 0.40 ns, and the clock tree check holds it to 0.35 to 0.45 ns.
+     - ``make check-clock-tree``; sign-off slack of the SRAM enable pins at both levels
+   * - G2
+     - At 7.5 ns the lane part of the capture-to-commit time is 1.33 core cycles, so release 3.0's 12.20 cycles (13.20 with a late synchronizer edge) becomes 12.33 (13.33), which rounds up to 14, the limit. One more register stage on the event path fails it. The latency check had the period 8.333 ns written in.
+     - medium
+     - The event path from the FIFO read through the bank's U stage keeps its stage count and closes by placement, sizing and buffering. The latency check takes the period and runs at 8.333 and 7.5 ns.
+     - ``make check-latency`` at both periods, with a harness that ignores the period as a fault
+   * - G3
+     - The grade's ``max_delay_ns`` of 7.0 ns bounds the longest ``set_max_delay``, but the plan lowered only the crossing bound. The 8.0 ns bounds on the scan ports in func and on the reset pins would fail the grade's sdc check and the early run.
+     - low
+     - Every bound in the constraints is 7.0 ns, in both configurations.
+     - sign-off sdc and slack at both levels; the early run of both levels in CI
+   * - G4
+     - A spare 200 um away costs about 0.25 ns of wire and ECO 2's cone added 0.7 to 0.9 ns, so at 7.5 ns a metal-only fix may not hold in the banks, dispatch and window table.
+     - low
+     - A metal-only fix is signed off at both grades on one GDS. The specification gives each region's routed setup slack at 7.5 ns beside the wire budget, the release record lists the endpoints under 0.9 ns, and the ECO plan times each target at both grades before the edit and stops on a negative margin.
+     - specification, section Spare cells; run record of release 4.0; ``make eco-slack-faults``
+   * - G5
+     - The lock held the constraints, which set the core period to 8.333 ns and every bound to 8.0 ns. Unchanged they fail the grade's sdc check, and changed they fail the lock check.
+     - medium
+     - The constraints left the lock. One set of SDC files takes the functional core period from a mode variable of each sign-off configuration.
+     - sign-off lock and sdc at both levels; CI
+
 Status
 ======
 

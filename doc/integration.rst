@@ -2,7 +2,7 @@
 Vaduz-HIST integration notes
 =============================
 
-Vaduz-HIST is delivered as one hard block, ``vaduz_hist``, for IHP SG13G2. It sits between the two halves of the TDC array on its north side and the point-cloud DSP on its east side, and joins the SoC's register ring, clocks, resets and scan on its west side. These notes give what the SoC needs to place, power, time and test it. What is seen at the ports is specified in *Vaduz-HIST interface*, and the function behind them in *Vaduz-HIST specification*.
+Vaduz-HIST is delivered as one hard block, ``vaduz_hist``, for IHP SG13G2. It sits between the two halves of the TDC array on its north side and the point-cloud DSP on its east side, and joins the SoC's register ring, clocks, resets and scan on its west side. From release 4.0 the same layout is delivered in two grades, with the core clock at 120 MHz or at 133 MHz (section Release 4.0). These notes give what the SoC needs to place, power, time and test it. What is seen at the ports is specified in *Vaduz-HIST interface*, and the function behind them in *Vaduz-HIST specification*.
 
 Every measured figure names the run that produced it. ``release`` is the whole sign-off run with the release bars on a clean checkout of the release commit 69000ad, which gave SIGNOFF PASS. Its layout is the same as that of the earlier whole runs ``full3`` and ``clean1``, because no input of the layout has changed since commit d326708. "release layout" marks a figure that the project's own checks or the route stage's reports took from that same routed layout. The run record *Release 1.0* holds the report lines.
 
@@ -186,10 +186,92 @@ The power by phase comes from ``make power-phases``: the workload run on the rou
 
 A SoC that used release 2.1 needs no change beyond the new views. Releases 2.0 and 2.1 are rebuilt from their commits, 97fc1e0 and e2b751c.
 
+Release 4.0
+===========
+
+Release 4.0 is a new base with release 3.0's function, closed at a core clock of 7.5 ns and signed off on one layout at two levels: ``vaduz_hist`` at 8.333 ns (120 MHz), with the specification's limits, and ``vaduz_hist_133`` at 7.5 ns (133 MHz). The lanes stay at 100 MHz, and the ring and scan shift at 25 MHz. The readout's clock gates were narrowed to the stages that have valid bits of their own (*Vaduz-HIST specification*, section Clock gating). The ports, the register ring and the stream behave as in release 3.0 at either grade. Against release 3.0 it changes the following for the SoC. Where the 133 MHz column reads "the same", the figure does not depend on the core period and holds at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - Release 3.0
+     - Release 4.0, 120 MHz
+     - Release 4.0, 133 MHz
+   * - power on the workload (typical corner)
+     - 18.55 mW, clock network 7.6 mW
+     - 15.57 mW, clock network 5.82 mW
+     - 16.72 mW, clock network 6.32 mW
+   * - power in a binning window, in a readout window
+     - 21.5 mW, 20.6 mW
+     - 24.1 mW, 15.8 mW
+     - 24.3 mW, 17.1 mW
+   * - static IR drop, worst rail
+     - 0.14%
+     - 0.12% (VSS)
+     - 0.13% (VSS)
+   * - outline, pins, pin order, LEF
+     - 2,479.68 x 1,549.80 um, 116 pins
+     - equal to release 3.0
+     - the same
+   * - mask set
+     - all new
+     - all new
+     - the same
+   * - scan chains
+     - 782 on chain 0, 781 on chains 1 to 6; chains 7 to 9 481, 481 and 415
+     - equal to release 3.0
+     - the same
+   * - core clock insertion at slow
+     - 2.296 ns, skew 0.363 ns, SRAM lead 0.293 ns
+     - 2.291 ns, skew 0.553 ns, SRAM lead 0.438 ns
+     - the same
+   * - mean clock arrivals of ``core_clk`` and ``ring_clk`` at slow
+     - 2.122 and 1.094 ns (sign-off)
+     - 2.107 and 1.124 ns (sign-off)
+     - the same
+   * - stream port budget slack at slow
+     - outputs +2.956 ns, ``m_axis_tready`` +1.412 ns
+     - outputs +2.719 ns (``readout_busy``), ``m_axis_tready`` +1.701 ns
+     - outputs +1.885 ns, ``m_axis_tready`` +0.868 ns
+   * - lane window and lane skew
+     - setup 0.506 ns and hold -0.059 ns, spread 0.072 ns
+     - setup 0.515 ns (slow) and hold -0.054 ns (fast) needed at the pins, spread 0.105 ns (lane B)
+     - the same
+   * - capture to commit, worst case (limit 14 core cycles)
+     - 12.20 core cycles, 13.20 with a late synchronizer edge
+     - 12.20 core cycles, 13.20
+     - 12.33 core cycles, 13.33
+   * - readout on the workload, 64 pixels
+     - 4,182 core cycles, 34.85 us
+     - 4,182 core cycles, 34.85 us
+     - 4,182 core cycles, 31.37 us
+   * - wait from the closing marker at the default ``close_wait``
+     - 556 core cycles, 4.63 us
+     - 556 core cycles, 4.63 us
+     - 556 core cycles, 4.17 us
+   * - maximum delay of crossings, reset pins and scan ports in ``func``
+     - 8.0 ns
+     - 7.0 ns, worst crossing slack 3.982 ns
+     - the same
+   * - SDC
+     - ``vaduz_hist_{func,shift}_{corner}.sdc``
+     - ``vaduz_hist_{func,shift}_{corner}.sdc``
+     - ``vaduz_hist_133_{func,shift}_{corner}.sdc``
+
+The SoC gets one set of views for both grades and takes the SDC of the grade at which it clocks the block (section Hand-off views). The stream's 3.7 ns and 4.2 ns budgets stay in ns, so at 133 MHz the block keeps 0.83 ns less of each stream path, which the slacks above include. A figure in core cycles is the same at both grades unless these notes give two, and a time derived from one is a tenth shorter at 133 MHz. A SoC that used release 3.0 at 120 MHz needs no change beyond the new views.
+
+The SRAM clock pins now lead the register mean by 0.438 ns, against 0.293 ns, to give the SRAM read room at 7.5 ns. The core skew counts them and comes to 0.553 ns, within the specification's 0.6 ns. The SoC balances against the register mean as before.
+
+The power by phase comes from ``make power-phases`` as in release 3.0, in 6.5 us of binning and in one readout of each grade's workload run: 89.2 to 95.7 us and 95.9 to 130.6 us at 120 MHz, 43.8 to 50.3 us and 50.5 to 81.7 us at 133 MHz. The whole workload gives 15.566 and 16.717 mW there against sign-off's 15.57 and 16.72 mW. At 120 MHz the binning window rose from 21.5 to 24.1 mW, while the whole workload and the readout window fell. The readout's sequencer, gather spine and peak finder now run on the free clock, so they are clocked during binning too. Release 3.0 gated them on ``readout_active``, but they work in nearly every cycle of a readout, and their gated trees cost more over the readouts than they saved in binning. A SoC whose frames spend a larger share binning than the bench's workload should budget from its grade's binning figure.
+
+The figures are from the sign-off runs ``rec40`` (``signoff run`` with ``--record`` of both levels on a clean checkout of commit a81b083) and from the project's own checks on the same layout: the hand-off read-back, power by phase and timing by mode. Release 3.0 is rebuilt from its commit, 6e9845c.
+
 Hand-off views
 ==============
 
-``make handoff`` writes the views from the routed database.
+``make handoff`` writes the views from the routed database. From release 4.0 one set of GDS, LEF, Liberty, netlists and SPEF serves both grades, because no arc of the Liberty model depends on the core period, and only the SDC comes for each grade.
 
 .. list-table::
    :header-rows: 1
@@ -208,11 +290,11 @@ Hand-off views
    * - SPEF
      - sign-off's extraction at each of the three corners
    * - SDC
-     - one file for each mode and corner (``vaduz_hist_func_slow.sdc`` and so on), written after that corner's SPEF and sourcing nothing. The port budgets are resolved to plain input and output delays against the register that sign-off refers them to at that corner, which differs between corners.
+     - one file for each grade, mode and corner, ``vaduz_hist_{func,shift}_{corner}.sdc`` at 120 MHz and ``vaduz_hist_133_{func,shift}_{corner}.sdc`` at 133 MHz (``vaduz_hist_func_slow.sdc`` and so on), each written after that corner's SPEF and sourcing nothing. Up to release 3.0 only the first set was written. The port budgets are resolved to plain input and output delays against the register that sign-off refers them to at that corner, which differs between corners.
    * - lane skew reports
      - data pin-to-D less clock pin-to-CK for every bit of each lane, in both modes at the slow and fast corners
 
-``make handoff`` reads the views back as a new user would, in a folder that holds only copies of them. The LEF agrees with the GDS in its outline, its 114 signal pins and its 85 supply stripes, and its obstructions cover every shape from Metal1 to TopMetal1. The Liberty model in place of the netlist gives the netlist's port slacks, lane windows and clock insertion within 15 ps at every corner. The largest difference is 10.2 ps, on ``ring_clk``'s outputs at the slow corner, and comes from the interpolation of the model's tables. The hand-off SDC gives the committed constraints' port slacks within 1 ps.
+``make handoff`` reads the views back as a new user would, in a folder that holds only copies of them. The LEF agrees with the GDS in its outline, its 114 signal pins and its 85 supply stripes, and its obstructions cover every shape from Metal1 to TopMetal1. The Liberty model in place of the netlist gives the netlist's port slacks, lane windows and clock insertion within 15 ps at every corner. The largest difference is 10.2 ps, on ``ring_clk``'s outputs at the slow corner, and comes from the interpolation of the model's tables. The hand-off SDC of each grade gives the committed constraints' port slacks at that grade's period within 1 ps.
 
 * The model's setup and hold arcs already hold the block's 5% OCV, so the SoC must not derate them again. Its clock-to-output arcs take the SoC's own derate.
 * The model's clock insertion figures are nominal, without derate.
@@ -322,7 +404,7 @@ Every clock must run while its own reset is released, and the lane clocks must a
 Port budgets
 ============
 
-The SoC's part of each path is given as input or output delay. Budgets of the core and ring ports are taken against the mean register clock arrival described above, and those of the lane data against the lane clock pin. Every input is timed with an ``sg13g2_buf_4`` driver and every output with a 20 fF load, in both modes. A weaker driver or a larger load must be checked against the Liberty model.
+The SoC's part of each path is given as input or output delay. Budgets of the core and ring ports are taken against the mean register clock arrival described above, and those of the lane data against the lane clock pin. Every input is timed with an ``sg13g2_buf_4`` driver and every output with a 20 fF load, in both modes. A weaker driver or a larger load must be checked against the Liberty model. The delays are the same at both grades. Up to release 3.0 the maximum delays were 8.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +435,7 @@ The SoC's part of each path is given as input or output delay. Budgets of the co
      - 16 ns
      - ``ring_clk``
    * - ``core_rst_n``, ``lane_a_rst_n``, ``lane_b_rst_n``, ``ring_rst_n``
-     - asynchronous, 8.0 ns maximum delay from the pin, no hold check
+     - asynchronous, 7.0 ns maximum delay from the pin, no hold check
      - as ``func``
      -
    * - ``scan_en``, ``test_mode``
@@ -361,11 +443,11 @@ The SoC's part of each path is given as input or output delay. Budgets of the co
      - input delay 16 ns, held high
      - ``core_clk``
    * - ``scan_in``, ``scan_out``
-     - held still, 8.0 ns maximum delay
+     - held still, 7.0 ns maximum delay
      - input and output delay 16 ns
      - clock of each chain
 
-Inside the block this leaves 4.38 ns from the mean clock to a stream output pin, 3.56 ns from ``m_axis_tready`` to its register and 23 ns for the ring ports (*Vaduz-HIST specification*, section Timing budgets). Every port path met these budgets in release. The least budget slack is +2.862 ns on the stream outputs and +1.089 ns on ``m_axis_tready`` at the slow corner, with hold slacks of +0.222 and +0.132 ns at the fast corner, and +18.457 ns on the ring ports (hand-off read-back).
+Inside the block this leaves 4.38 ns from the mean clock to a stream output pin and 3.56 ns from ``m_axis_tready`` to its register at 120 MHz, 3.55 and 2.73 ns at 133 MHz, and 23 ns for the ring ports at both (*Vaduz-HIST specification*, section Timing budgets). Every port path met these budgets in release. The least budget slack is +2.862 ns on the stream outputs and +1.089 ns on ``m_axis_tready`` at the slow corner, with hold slacks of +0.222 and +0.132 ns at the fast corner, and +18.457 ns on the ring ports (hand-off read-back).
 
 Lane capture window
 ===================
@@ -403,7 +485,7 @@ Each domain has its own active-low reset pin, asserted asynchronously and releas
 
 #. Start ``core_clk`` and ``ring_clk``, and let the TDC start the lane clocks.
 #. Release ``ring_rst_n`` and write the whole configuration with one ring access.
-#. Release ``core_rst_n``, ``lane_a_rst_n`` and ``lane_b_rst_n``. Each copy of the configuration loads the ring's shadow when its own reset ends. The core reset ends when the clear sweep of the banks ends (512 core cycles, about 4.3 us), the settings are then put in use, and ``readout_busy`` falls.
+#. Release ``core_rst_n``, ``lane_a_rst_n`` and ``lane_b_rst_n``. Each copy of the configuration loads the ring's shadow when its own reset ends. The core reset ends when the clear sweep of the banks ends (512 core cycles, about 4.3 us at 120 MHz and 3.8 us at 133 MHz), the settings are then put in use, and ``readout_busy`` falls.
 #. Fire shots. Each enabled lane discards words until it has seen a closing marker, so the first readout carries the frame in progress with every bin zero.
 
 Settings written after the sweep, while a lane is enabled, take effect only at the end of the first readout (*Vaduz-HIST specification*, section Frame states).
@@ -432,9 +514,9 @@ The exact edge counts and the status fields after each reset are in *Vaduz-HIST 
 Shot pacing
 ===========
 
-``readout_busy`` is high from frame close until the last beat has been accepted and the last window entry written, and during a core reset and its clear sweep. The SoC holds the laser while it is high. After the last shot of a frame the SoC waits ``close_wait`` plus 44 core cycles from the later lane's closing marker at our pins, then samples ``readout_busy`` and fires again only when it is low. At the default ``close_wait`` of 512 this is 556 core cycles (4.63 us). The 44 cycles are derived in *Vaduz-HIST interface*, section Shots.
+``readout_busy`` is high from frame close until the last beat has been accepted and the last window entry written, and during a core reset and its clear sweep. The SoC holds the laser while it is high. After the last shot of a frame the SoC waits ``close_wait`` plus 44 core cycles from the later lane's closing marker at our pins, then samples ``readout_busy`` and fires again only when it is low. At the default ``close_wait`` of 512 this is 556 core cycles, 4.63 us at 120 MHz and 4.17 us at 133 MHz. The 44 cycles hold at both grades and are derived in *Vaduz-HIST interface*, section Shots.
 
-With ``m_axis_tready`` held high a readout takes at most 65.6 cycles per pixel from the closing marker at the pins to the last beat, 4,198 cycles (35.0 us) at 64 pixels. The bench's workload measured 4,182 cycles (release). Backpressure from the DSP lengthens the readout beat for beat, and ``readout_busy`` falls within 12 core cycles after the last beat. A shot fired while it is high fills the lane FIFOs, and every word past 16 is dropped and counted in ``overflow_drops``.
+With ``m_axis_tready`` held high a readout takes at most 65.6 cycles per pixel from the closing marker at the pins to the last beat, 4,198 cycles at 64 pixels (35.0 us at 120 MHz, 31.5 us at 133 MHz). The bench's workload measured 4,182 cycles (release), and the same at both grades in release 4.0 (34.85 and 31.37 us). Backpressure from the DSP lengthens the readout beat for beat, and ``readout_busy`` falls within 12 core cycles after the last beat. A shot fired while it is high fills the lane FIFOs, and every word past 16 is dropped and counted in ``overflow_drops``.
 
 Configuration and link test
 ===========================
@@ -447,7 +529,7 @@ Configuration and link test
 Scan
 ====
 
-Every flop is a scan flop. The chains follow the clock domains without lockup latches, so each chain's ``scan_in`` and ``scan_out`` are timed against its own clock. Chain lengths are from the release 1.0 layout. Release 1.1 has 789 flops on chains 4 and 5 and 415 on chain 9 (see Release 1.1), and release 2.0's are given in section Release 2.0.
+Every flop is a scan flop. The chains follow the clock domains without lockup latches, so each chain's ``scan_in`` and ``scan_out`` are timed against its own clock. Chain lengths are from the release 1.0 layout. Release 1.1 has 789 flops on chains 4 and 5 and 415 on chain 9 (see Release 1.1), and later releases' are given in their own sections.
 
 .. list-table::
    :header-rows: 1

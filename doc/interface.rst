@@ -7,7 +7,7 @@ Vaduz-HIST takes events from the TDC array over two forwarded-clock lanes, sends
 Ports
 =====
 
-Budgets hold in ``func`` and are taken against the mean clock arrival at the port registers, except the lane data, which is taken against the lane clock pin. In ``shift`` the lane data keep their window, because the TDC keeps its source-synchronous timing, and every other port gets 16 ns. Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
+Budgets hold in ``func`` and are taken against the mean clock arrival at the port registers, except the lane data, which is taken against the lane clock pin. They are the same in the 120 MHz and the 133 MHz grade, which differ only in the core clock's period. Up to release 3.0 the reset pins had 8.0 ns. In ``shift`` the lane data keep their window, because the TDC keeps its source-synchronous timing, and every other port gets 16 ns. Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -24,19 +24,19 @@ Budgets hold in ``func`` and are taken against the mean clock arrival at the por
      - 1
      -
      - west, at the gap between the west macro pairs
-     - 8.333 ns period, 40 ns in shift
+     - 8.333 ns period (7.5 ns in the 133 MHz grade), 40 ns in shift
    * - ``core_rst_n``
      - in
      - 1
      - asynchronous
      - west
-     - 8.0 ns to its synchronizer
+     - 7.0 ns to its synchronizer
    * - ``lane_a_rst_n``, ``lane_b_rst_n``
      - in
      - 1
      - asynchronous
      - west
-     - 8.0 ns to its synchronizer
+     - 7.0 ns to its synchronizer
    * - ``lane_a_clk``
      - in
      - 1
@@ -96,7 +96,7 @@ Budgets hold in ``func`` and are taken against the mean clock arrival at the por
      - 1
      - asynchronous
      - west
-     - 8.0 ns to its synchronizer
+     - 7.0 ns to its synchronizer
    * - ``ring_in``, ``ring_shift``, ``ring_capture``, ``ring_update``
      - in
      - 1
@@ -435,41 +435,55 @@ Obligations of the SoC
 Shots
 -----
 
-The SoC holds the laser while ``readout_busy`` is high. After the last shot of a frame it waits ``close_wait`` plus 44 core cycles from the moment the later lane's closing marker is at the pins, then samples ``readout_busy``, and fires again only when it is low. ``readout_busy`` rises only when the frame closes, which comes after the marker has crossed the FIFO and, when one lane's marker is lost, after ``close_wait`` more. The 44 cycles are the worst case from the marker at the pins to ``readout_busy`` at the pin.
+The SoC holds the laser while ``readout_busy`` is high. After the last shot of a frame it waits ``close_wait`` plus 44 core cycles from the moment the later lane's closing marker is at the pins, then samples ``readout_busy``, and fires again only when it is low. ``readout_busy`` rises only when the frame closes, which comes after the marker has crossed the FIFO and, when one lane's marker is lost, after ``close_wait`` more. The 44 cycles are the worst case from the marker at the pins to ``readout_busy`` at the pin, in both grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
    * - Step
-     - Core cycles
+     - Core cycles at 8.333 ns
+     - at 7.5 ns
    * - capture and FIFO write, one lane cycle
      - 1.2
+     - 1.33
    * - write pointer synchronizer, asynchronous phase included
+     - 3
      - 3
    * - receiver flops
      - 2
+     - 2
    * - FIFO read
+     - 1
      - 1
    * - pop, lane enters CLOSED
      - 1
+     - 1
    * - frame close, ``readout_busy`` registered
+     - 2
      - 2
    * - output to the pin
      - 1
+     - 1
    * - subtotal with nothing ahead of the marker
      - 11.2
+     - 11.33
    * - up to 16 words ahead of the marker, two cycles each when both lanes hit one bank
      - 32
+     - 32
+   * - total
+     - 43.2
+     - 43.33
    * - total, rounded up
      - 44
+     - 44
 
-At the default ``close_wait`` of 512 the SoC waits 556 core cycles (4.63 us).
+Only the lane cycle depends on the core period. At the default ``close_wait`` of 512 the SoC waits 556 core cycles, 4.63 us at 120 MHz and 4.17 us at 133 MHz.
 
 Configuration
 -------------
 
-A new value reaches every receiver's copy within six receiver cycles of the ``ring_update`` edge (50 ns in the core, 60 ns in a lane). The SoC waits at least 16 lane cycles (160 ns, four ring cycles) after ``ring_update`` before it relies on a new value. After a ring reset the SoC writes the whole configuration again, because the shadow then holds the defaults while the copies keep the old values.
+A new value reaches every receiver's copy within six receiver cycles of the ``ring_update`` edge (50 ns in the core at 120 MHz, 45 ns at 133 MHz, 60 ns in a lane). The SoC waits at least 16 lane cycles (160 ns, four ring cycles) after ``ring_update`` before it relies on a new value. After a ring reset the SoC writes the whole configuration again, because the shadow then holds the defaults while the copies keep the old values.
 
 Link test sequence
 ------------------

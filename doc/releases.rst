@@ -35,15 +35,20 @@ Release history
      - 6e9845c
      - power recovery: release 2.1's function as a new base with 167 clock gates, 18.55 mW on the workload against the goal of 28.5 mW, with release 2.1's outline and pins
      - run ``release30``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, SIGNOFF PASS with lock and record, and every own check. Its figures were recorded by the run ``rec30`` (``--record``, main and extra DRC rules) on commit c41aa61, whose layout inputs are the same.
+   * - 4.0
+     - not yet released
+     - 133 MHz grade: release 3.0's function with the readout's clock gates narrowed, one layout closed at 7.5 ns and signed off as ``vaduz_hist`` (120 MHz) and ``vaduz_hist_133`` (133 MHz), with release 3.0's outline and pins
+     - not yet: the run ``rec40`` (``signoff run --record`` of both levels, main and extra DRC rules, on a clean checkout of a81b083) gave SIGNOFF PASS for ``vaduz_hist`` and ``vaduz_hist_133``, and the own checks of both grades passed on the same layout. The release run with the release bars has not been made.
 
-The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells* *ECO 2: window hold, metal-only* and *Release 3.0: power recovery*.
+The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells*, *ECO 2: window hold, metal-only*, *Release 3.0: power recovery* and *Release 4.0: 133 MHz grade*.
 
 Building a release
 ==================
 
-Main builds and signs off release 3.0 alone, as ``vaduz_hist``. Earlier releases are rebuilt from their own commits, and a checkout of each builds and signs off that release with ``make signoff``:
+Main builds and signs off release 4.0 at both grades, as ``vaduz_hist`` and ``vaduz_hist_133``. Earlier releases are rebuilt from their own commits, and a checkout of each builds and signs off that release with ``make signoff``:
 
-* release 3.0 from commit 6e9845c, or main,
+* release 4.0 from main,
+* release 3.0 from commit 6e9845c,
 * release 2.0 from commit 97fc1e0,
 * release 2.1 from commit e2b751c, where release 2.0 is built first and ECO 2 is then made on its routed database,
 * releases 1.0 and 1.1 from commits 69000ad and 8f7c0b2.
@@ -55,7 +60,7 @@ Release 2.0 was placed and routed with 65 clusters of 17 spare cells, marked bel
 
 .. image:: images/spares.png
 
-Release 3.0 was placed again with clusters of the same mix and the same 200 um coverage, at new places, and its base layers are held in the table doc/masks/release30_base_layers.tsv for the next metal-only fix.
+Releases 3.0 and 4.0 were each placed again with clusters of the same mix and the same 200 um coverage, and their base layers are held in the tables doc/masks/release30_base_layers.tsv and doc/masks/release40_base_layers.tsv. Main's ECO stages read release 4.0's.
 
 Release 2.1 was such a fix. The window hold in configuration bit 68 is built from seven of the spares, marked below on the layout without its metal, and only metal and via masks change (Metal1 to Metal5 and Via1 to Via4).
 
@@ -71,11 +76,11 @@ The stages that made release 2.1 stay for the next metal-only fix. A fix is made
 We run a fix as follows:
 
 #. The RTL change, with the bench change that tests it, is written as patches in eco/. The patches are applied to a copy of the sources, the model writes the cases again, and the copy is synthesized with the release's settings.
-#. The plan stage (``scripts/eco_spares.py``) compares the release's routed netlist with the patched one and finds the registers that changed. It maps each cone onto the masters that the clusters hold, and picks the nearest free spares from the cluster table, the clock, reset and ``scan_en`` leaves with room, and the scan hops.
+#. The plan stage (``scripts/eco_spares.py``) compares the release's routed netlist with the patched one and finds the registers that changed. It maps each cone onto the masters that the clusters hold, and picks the nearest free spares from the cluster table, the clock, reset and ``scan_en`` leaves with room, and the scan hops. It then times each target on the release's routed database at 8.333 and 7.5 ns (``flow/eco_slack.tcl``), into and out of the register, less 1.25 ps/um of wire to its farthest spare, and stops when the margin is negative at either grade.
 #. The edit stage (``flow/eco_edit.tcl``) refuses a start whose base layers differ from the release's table or whose spares lack ``dont_touch``. It then only rewires. No cell is added, removed, moved or resized, and dead gates stay in place.
 #. The route stage (``flow/eco_route.tcl``) removes the wires of the nets whose pins changed and routes those nets alone. It places no diode or fill, and it stops with an error when a cell has been added, removed or moved, or when a net breaks the antenna rule.
 #. The GDS stage merges the GDS and draws the spares in use.
 
-``make eco`` runs these stages in order. The ECO's GDS must then match the release's base-layer table on every base layer, and the masks that changed are listed layer by layer against the rebuilt release. The fix is signed off with a configuration of its own, whose [frozen] table keeps ports, pins, pin order, outline, placement, base layers and the clock tree. The run record *ECO 2: window hold, metal-only* shows a whole fix with its cone, spares, masks and sign-off.
+``make eco`` runs these stages in order. The ECO's GDS must then match the release's base-layer table on every base layer, and the masks that changed are listed layer by layer against the rebuilt release. The fix is signed off at both grades on the same GDS, with a configuration of its own for each, whose [frozen] table keeps ports, pins, pin order, outline, placement, base layers and the clock tree. The run record *ECO 2: window hold, metal-only* shows a whole fix with its cone, spares, masks and sign-off.
 
 The stages do not yet mend an antenna violation by a layer change, and they repair neither hold nor slew with spare buffers. ECO 2 needed none of these.

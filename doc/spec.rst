@@ -2,7 +2,7 @@
 Vaduz-HIST specification
 ========================
 
-Vaduz-HIST is the range-prior histogram engine of the lidar receiver. It bins the photon returns of a 64-pixel SPAD column into one histogram per pixel. Two TDC lanes deliver up to one event each per lane cycle at 100 MHz. The core runs at 120 MHz, maps each timestamp to one of the pixel's 128 bin slots and increments a 16-bit saturating bin in one of eight two-port SRAM banks. When a frame (one angular step of the mirror) ends, the core streams every pixel's bins to the point-cloud DSP, finds the peaks, writes the next frame's fine windows and clears the bins.
+Vaduz-HIST is the range-prior histogram engine of the lidar receiver. It bins the photon returns of a 64-pixel SPAD column into one histogram per pixel. Two TDC lanes deliver up to one event each per lane cycle at 100 MHz. The core runs at 120 MHz, or at 133 MHz in the faster grade, maps each timestamp to one of the pixel's 128 bin slots and increments a 16-bit saturating bin in one of eight two-port SRAM banks. When a frame (one angular step of the mirror) ends, the core streams every pixel's bins to the point-cloud DSP, finds the peaks, writes the next frame's fine windows and clears the bins.
 
 Returns move little from one frame to the next, so each pixel keeps 64 fine slots around last frame's peaks and 64 coarse bins over the whole range. The fine slots are shared by up to two windows of 16 to 48 bins of 312.5 ps (the timestamp unit). A coarse bin is 64 timestamp units wide, and the 64 coarse bins cover the 1.28 us range.
 
@@ -263,28 +263,33 @@ In releases up to 2.0 bit 68 is reserved. It reads back as written and has no ef
 Throughput and latency
 ======================
 
-Each lane delivers at most one word per lane cycle (100 M words/s). The core can pop one word per lane per core cycle (120 M/s), and the 20% margin drains the bank queues after conflicts. With every event of both lanes on one bank, the pair enters once every two core cycles and the FIFOs fill, which the workload's random pixels do not do.
+Each lane delivers at most one word per lane cycle (100 M words/s). The core can pop one word per lane per core cycle (120 M/s, or 133 M/s in the faster grade), and the margin of 20% (33%) drains the bank queues after conflicts. With every event of both lanes on one bank, the pair enters once every two core cycles and the FIFOs fill, which the workload's random pixels do not do.
 
-With ``m_axis_tready`` high a readout gives 65 beats per pixel with no idle cycle between pixels, 4,160 cycles at 64 pixels. The specification's limit is 65.6 cycles per pixel from the frame-closing marker at the pins to the last beat, which is 4,198 cycles (35.0 us) at 64 pixels. The frame close, the drain, the table read and the gather fill must therefore fit in 38 cycles at 64 pixels and in 29 at 48 pixels. The frame close takes about 11 of these when the FIFO holds nothing ahead of the marker (*Vaduz-HIST interface*, section Obligations of the SoC).
+With ``m_axis_tready`` high a readout gives 65 beats per pixel with no idle cycle between pixels, 4,160 cycles at 64 pixels. The specification's limit is 65.6 cycles per pixel from the frame-closing marker at the pins to the last beat, which is 4,198 cycles (35.0 us, or 31.5 us at 7.5 ns) at 64 pixels. The frame close, the drain, the table read and the gather fill must therefore fit in 38 cycles at 64 pixels and in 29 at 48 pixels. The frame close takes about 11 of these when the FIFO holds nothing ahead of the marker (*Vaduz-HIST interface*, section Obligations of the SoC).
 
 Capture to commit runs from the lane edge that captures an event at the pins to the core edge that writes its bin. Absent bank conflicts:
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
    * - Step
-     - Core cycles
+     - Core cycles at 8.333 ns
+     - at 7.5 ns
    * - capture to FIFO write, one lane cycle
      - 1.2
+     - 1.33
    * - FIFO write to the first synchronizer edge, asynchronous phase and one missed edge
+     - up to 2
      - up to 2
    * - second synchronizer flop, two receiver flops, FIFO read, window read, slot map, queue, R, D, U write
      - 10
+     - 10
    * - total
      - 13.2
+     - 13.33
 
-The specification's limit is 14 core cycles, which leaves 0.8 cycles. The bench sees no commit, so the latency script measures this figure.
+The specification's limit is 14 core cycles, which leaves 0.8 cycles at 120 MHz and 0.67 at 133 MHz. One more register stage anywhere on this path would break the limit at 133 MHz, so the path keeps its stage count at both grades. The bench sees no commit, so the latency script measures this figure at both periods.
 
 Clocks and resets
 =================
@@ -297,7 +302,7 @@ Clocks and resets
      - Period (func, shift)
      - Source
    * - ``core_clk``
-     - 8.333 ns, 40 ns
+     - 8.333 ns (7.5 ns in the 133 MHz grade), 40 ns
      - west pin
    * - ``lane_a_clk``, ``lane_b_clk``
      - 10 ns, 40 ns
@@ -353,7 +358,7 @@ Crossings
      - pin to own domain
      - asynchronous assertion, synchronized release (``vh_reset_sync``)
 
-Every crossing gets ``set_max_delay -ignore_clock_latency`` of 8.0 ns with ``set_false_path -hold``, and no clock groups are declared. Because 8.0 ns is shorter than every receiving period, a reset and a toggle or pointer launched at one edge reach the receiver's synchronizers at most one receiver edge apart, and the synchronizer can add one more. The two receiver flops cover both, so the synchronized reset always acts first.
+Every crossing gets ``set_max_delay -ignore_clock_latency`` of 7.0 ns with ``set_false_path -hold``, and no clock groups are declared. Because 7.0 ns is shorter than every receiving period at both grades, a reset and a toggle or pointer launched at one edge reach the receiver's synchronizers at most one receiver edge apart, and the synchronizer can add one more. The two receiver flops cover both, so the synchronized reset always acts first.
 
 Modes and scan
 ==============
@@ -453,7 +458,36 @@ Every input is tied on the cluster's own tie cells: ``RESET_B`` high, ``CLK`` an
 
 The clusters are placed FIRM in the placement stage, after the scan stitch and the tie sharing and before the incremental placement, so that neither script sees them. Each area gets its own lattice of cluster centres: the north strip (338 um high, three rows), the spine (1,163 um high, eight rows) and each of the four channels (one row). Rows run from an area's bottom edge to its top edge no more than 178 um apart, and centres in a row from its left edge to its right edge, alternate rows on the midpoints. A site between two rows dy apart, with centres s apart, is then within (s/2 + dy)/2 of a centre. The lattice radius of 178 um leaves room for the cells of a cluster, whose farthest cell centre lies about 20 um from its centre. A cluster that would touch a lane capture region (within 50 um of the core's top edge and 40 um beside the lane's outermost pin) is replaced by one on each side of it, and one that would touch the core clock trunk's band moves above or below it. The rows between pair backs get no cluster.
 
-This gives 65 clusters, 1,105 cells and 17,690 um2, and every standard-cell site of the spine, the channels and the north strip lies within 200 um (Manhattan) of every cell of a cluster, 195.5 um at worst. At the core's wire delay that is about 0.25 ns of the 0.87 ns setup slack. The flow writes the table of clusters with their areas, corners and cells, and the project keeps it as doc/spare_clusters.csv, so that a fix finds its spares by query.
+This gives 65 clusters, 1,105 cells and 17,690 um2, and every standard-cell site of the spine, the channels and the north strip lies within 200 um (Manhattan) of every cell of a cluster, 195.5 um at worst. A spare gate at that distance adds about 0.25 ns of wire (1.25 ps/um at the slow corner), before the delay of the cone it builds, which was 0.7 to 0.9 ns for ECO 2.
+
+At the 133 MHz grade that budget is tight in the channels, where the SRAM read sets the slack. Routed setup slack of release 4.0 at 7.5 ns, func mode, slow corner, by the region of the endpoint's nearest cluster (``flow/report_endpoints.tcl`` on sign-off's extraction):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Region
+     - Endpoints
+     - Worst slack (ns)
+     - Under 0.9 ns
+     - Left after 0.25 ns of wire
+   * - north strip
+     - 4,952
+     - 0.935
+     - 0
+     - 0.685
+   * - spine
+     - 12,626
+     - 0.372
+     - 10
+     - 0.122
+   * - channels
+     - 3,758
+     - 0.293
+     - 247
+     - 0.043
+
+Every endpoint under 0.9 ns in the channels is an SRAM read into a bank word register, which a fix in the bank pipeline would not touch. At 8.333 ns each figure is 0.833 ns larger. A fix whose cone ends on a register of the spine or the channels may therefore meet 120 MHz and miss 133 MHz, so the ECO plan times each target at both grades before it edits and stops on a negative margin (``flow/eco_slack.tcl``), and the fix is signed off at both grades on one GDS. The flow writes the table of clusters with their areas, corners and cells, and the project keeps it as doc/spare_clusters.csv, so that a fix finds its spares by query.
 
 Clock tree
 ==========
@@ -479,14 +513,14 @@ The core tree is a scripted trunk of large buffers from the west pin through the
    * - insertion
      - 2.35 ns, against the specification's 2.7 ns
 
-Skew must stay within 0.6 ns over all core sinks, the SRAM clock pins included. The SRAM clock pins run 0.2 to 0.35 ns ahead of the register mean, which gives the read path room and means that hold into the macros (about 1.0 ns at the slow corner) needs fewer buffers.
+Skew must stay within 0.6 ns over all core sinks, the SRAM clock pins included. The SRAM clock pins run 0.35 to 0.45 ns ahead of the register mean, which gives the read path room at 7.5 ns and means that hold into the macros (about 1.0 ns at the slow corner) needs fewer buffers. Skew less lead has been 0.07 to 0.12 ns in every release, so a lead above about 0.5 ns would break the skew limit. The tree stage aims the lead at 0.44 ns on placement estimates, because the routed lead has come out 0.03 to 0.04 ns lower.
 
 Each lane tree is rooted at its clock pin. The 21 capture flops hang on a short branch of their own, within 0.1 ns of each other, and the rest of the lane domain on another. Most of a lane's 481 sinks are FIFO entries behind their clock gates, which arrive near 1.0 ns at the slow corner. A delay cell ahead of each capture leaf brings the capture flops to about 0.87 ns, within 0.5 ns of the domain's mean arrival as sign-off requires of port registers, and an equal delay cell on each data bit keeps the design point. Within each lane, data pin-to-D less clock pin-to-CK must spread by at most 0.4 ns at both corners and in both modes. We aim the design point between -0.2 and +0.3 ns and put equal delay cells on every data bit where the branch needs them. Hold repair also runs with the shift constraints, so it adds no uneven buffers to one bit.
 
 Clock gating
 ============
 
-Every register group that is idle in most cycles of the workload sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. Of 6,845 flops, 6,086 sit behind 167 gates.
+Every register group that is idle in most cycles of the workload sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. Of 6,845 flops, 5,772 sit behind 165 gates.
 
 .. list-table::
    :header-rows: 1
@@ -516,10 +550,22 @@ Every register group that is idle in most cycles of the workload sits behind a `
      - 8
      - 44
      - C5 requests the bank or the queue holds an entry
-   * - readout control, gather, peak finder, decision, gather pairs and groups
-     - 10
-     - 33 to 215
-     - ``readout_active`` is high, from the ``readout_start`` cycle through the ``readout_done`` cycle
+   * - readout gather pair
+     - 4
+     - 33
+     - one of its two banks' read data is valid, or its own valid bit is set
+   * - readout column group
+     - 2
+     - 33
+     - one of its two pairs' valid bits or its own valid bit is set
+   * - readout decision stages and table write registers
+     - 1
+     - 253
+     - ``track_last`` or a decision stage's valid bit is set, nine cycles of each pixel's 65
+   * - readout descriptor entry copies
+     - 1
+     - 96
+     - one of the three copies of the pixel's entry loads, once each per pixel
    * - window table read port A
      - 1
      - 32
@@ -563,7 +609,7 @@ Every register group that is idle in most cycles of the workload sits behind a `
 
 A register that keeps a previous value for an edge detect or a compare opens its gate in the cycle in which its input falls, so that a valid bit or ``link_test_q`` returns to zero. Otherwise a second link test would never see ``test_start``. A register that more than one unit reads is enabled by each of them, as read port A is by lane A and by the readout. Outside its enable a gated register holds, so a pipeline register's value in idle cycles differs from release 2.1's, where it loaded every cycle. Its contents are never read then.
 
-Not gated are the synchronizers and reset synchronizers, the lane capture flops with their short clock branch, the readout's credit count, frame control, the ring and the SRAM clock pins. The SRAM ports already hold MEN low when idle, and the macro's Liberty gives no clock energy then. The credit count resets to 16, and a simulation in two states sees the reset of a gated register only at a gated clock edge, so the count stays on the free clock. The configuration copy keeps its hold multiplexer for the same reason.
+Not gated are the synchronizers and reset synchronizers, the lane capture flops with their short clock branch, the readout's sequencer, credit count, gather spine and peak finder, frame control, the ring and the SRAM clock pins. The readout's free groups work in nearly every cycle of a readout, and readouts fill three quarters of the workload. Gated on ``readout_active`` in release 3.0, each of them cost more in its gated tree than its flops saved, so a readout group is gated only where it has valid bits of its own and is idle in most readout cycles. The SRAM ports already hold MEN low when idle, and the macro's Liberty gives no clock energy then. The credit count resets to 16, and a simulation in two states sees the reset of a gated register only at a gated clock edge, so the count stays on the free clock. The configuration copy keeps its hold multiplexer for the same reason.
 
 Each gate's enable carries an assertion that names the only cycles in which it may be open, so that an enable stuck open, which changes only power, fails a bench run. The assertions ``a_port_a_idle`` and ``a_port_b_idle`` hold each bank's SRAM ports disabled when the bank is idle.
 
@@ -582,32 +628,46 @@ Feed points are where the SoC's TopMetal2 straps cross our TopMetal1 stripes, as
 Timing budgets
 ==============
 
-All figures are at the slow corner (1.08 V, 125 C) with OCV. The SRAM access time comes from the macro's slow Liberty model and has not yet been checked against extracted layout.
+The block has two grades on one layout. The specification's grade runs the core at 120 MHz (8.333 ns), and the faster grade at 133 MHz (7.5 ns), with the lanes at 100 MHz and the ring and scan shift at 25 MHz in both. The constraints take the functional core period from ``CORE_PERIOD_NS`` (default 8.333 ns), which each sign-off configuration sets as a mode variable: ``vaduz_hist`` at 8.333 ns and ``vaduz_hist_133`` at 7.5 ns. The flow builds and repairs the layout at 7.5 ns, so the same netlist, DEF, SPEF and GDS are signed off at both. Hold, shift, the lane window and every delay in ns at the ports are the same at both grades.
+
+All figures are at the slow corner (1.08 V, 125 C) with OCV. The SRAM access time comes from the macro's slow Liberty model.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 38 38
 
    * - Path
-     - Budget
+     - Budget at 8.333 ns
+     - Budget at 7.5 ns
    * - ``A_DOUT`` to register
      - 8.333 - 6.63 x 1.05 (access at 0.15 ns clock slew, 13 fF, plus 5%) - 0.32 (scan flop setup) - 0.25 (uncertainty) = 0.80 ns for wire and skew, plus the SRAM clock lead
+     - 7.5 - 6.96 - 0.32 - 0.25 = -0.03 ns, so the path needs the SRAM clock lead of 0.35 to 0.45 ns
    * - U stage (register, forward mux, increment, half merge, ``B_DIN``)
      - about 3.5 ns of 8.08 ns
+     - about 3.5 ns of 7.25 ns
    * - window read (64:1 mux of 28 bits), slot map
+     - one stage each, about 3 ns
      - one stage each, about 3 ns
    * - readout gather
      - one register stage per channel mouth and about every 800 um
+     - the same; at most two more stages, because the credit round trip takes about 14 of the 16 credits
    * - stream outputs, ``readout_busy``
      - 8.333 - 3.7 - 0.25 = 4.38 ns from the mean clock arrival
+     - 7.5 - 3.7 - 0.25 = 3.55 ns
    * - ``m_axis_tready`` to register
      - 8.333 - 4.2 - 0.25 - 0.32 = 3.56 ns
+     - 7.5 - 4.2 - 0.25 - 0.32 = 2.73 ns
    * - ring ports
      - 40 - 16 - 1.0 = 23 ns
+     - 23 ns
    * - lane capture, both modes
      - pin-to-D less pin-to-CK between about -1.6 ns (hold) and 10 - 8.25 - 0.30 - 0.32 = 1.13 ns (setup)
-   * - crossings
-     - 8.0 ns maximum delay, no hold check
+     - the same
+   * - crossings, reset pins, scan ports in func
+     - 7.0 ns maximum delay, no hold check
+     - 7.0 ns, below the core period, so the bits of a Gray pointer still arrive within one period of either clock
+
+The ``A_MEN``, ``B_MEN`` and ``B_WEN`` pins need 0.32 to 0.85 ns of setup and pay the whole SRAM clock lead, and their paths have the room. The repair stages ask the SRAM clock pins for 0.06 ns more hold than the constraints do, because sign-off's extraction has read hold into ``B_DIN`` about 0.03 ns thinner than the flow's routes. This margin stays in the flow and is never written into a view.
 
 Verification
 ============
@@ -616,7 +676,7 @@ The top-level testbench drives only the ports. Its twelve runs read the cases wr
 
 The lanes run ends with a directed step that the generator does not write. After a core reset, lane B is reset while the first frame streams out, so it resynchronizes during the readout. The bench holds the frame's last beat and releases it so that the readout ends in the cycle in which lane B's closing marker is at the head of its FIFO, and it checks that ``readout_busy`` falls at the next edge. A marker popped in READOUT, its last cycle included, closes the lane for the frame being read out, so lane B joins the next frame when the readout ends. The bench checks that the next frame holds every event of both lanes and that the status then shows no framing error, no short frame and no drop on lane B. This timing is the only way into the branch of frame control that opens a resynchronizing lane directly.
 
-With the step, sign-off's coverage check reaches every line and branch of the RTL, and its mutant check catches 26 of 30 mutants and 19 of 20 in control logic (run ``rec30`` of release 3.0). On release 2.0's RTL it reached all 952 lines and 382 branches and caught 28 of 30 (run ``release20``); the two more survivors of release 3.0 are explained below.
+With the step, sign-off's coverage check reaches every line and branch of the RTL, and its mutant check catches 26 of 30 mutants and 19 of 20 in control logic, with two more control mutants proved equivalent (run ``rec40`` of release 4.0). On release 2.0's RTL it reached all 952 lines and 382 branches and caught 28 of 30 (run ``release20``). The survivors are explained below. The bench passes its twelve runs at both grades' core periods.
 
 Lockstep with release 2.1
 -------------------------
@@ -653,7 +713,7 @@ The ports show neither ``readout_start`` nor the copy's load, so the sweep prove
 Mutant survivors
 ----------------
 
-Sign-off's mutant check passes with four survivors in its default draw on release 3.0's RTL. Three are release 2.1's survivors under new numbers and cannot be seen at the ports, so no test can kill them, and the design is not changed for them. The fourth is caught by the own four-state reset check.
+Sign-off's mutant check passes with five survivors in its default draw on release 4.0's RTL, the same five as on release 3.0's. Three cannot be seen at the ports, so no test can kill them, and the design is not changed for them. Two change only power or a reset and are caught by the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -662,17 +722,20 @@ Sign-off's mutant check passes with four survivors in its default draw on releas
    * - Survivor
      - Mutation
      - Why no bench run observes it
+   * - 1
+     - ``vh_bank`` of bank 2, ``port_a_enable`` held at 1
+     - Port A then reads in idle cycles. The bank ignores the data, so only power changes. The assertion ``a_port_a_idle`` fails it in every bench run, but sign-off's mutant runs ignore assertions. The same fault is kept as an assertion fault (``make assertion-faults``, fault ``port_a_stuck_open``).
    * - 17
      - ``vh_link_checker`` of lane A, ``link_locked`` left out of the lane reset
      - No bench run resets a lane after a link test has locked it, and sign-off's two-state simulation starts the flop at 0. The four-state reset check reads the whole status through the ring after every reset is released and fails on this mutant (``make check-faults``, fault ``reset_x_locked``).
    * - 20
      - ``vh_dispatch``, ``bank_blocked``, lane B's request to bank 5 held at 0 in the one-event term ``|request & ~room_for_one``
      - The term is always zero. The bank takes a valid queue head in every cycle, and a queue never holds more than four entries, so at most three are kept through a cycle and ``room_for_one`` is always true. The bound holds from reset on, because dispatch lets a pair in only onto at most two kept entries and one event onto at most three. A single event therefore never meets a full queue, and only the pair term can stall dispatch.
-   * - 26
+   * - 25
      - ``vh_window_table``, read port B, bit 27 (``start1[11]``) of pixel 10's entry inverted
      - Port B serves lane B, whose events are pixels 32 to 63, because the capture stage drops an event whose local index is 32 or more. Port B reads pixel 10 only for a lane B shot marker with pixel field 42, which is not checked. A marker never enters C4 as a valid event, so the entry read for it maps no slot. The readout reads the table on port A.
    * - 100
      - ``vh_bank_queue`` of bank 3, ``push[1]`` held at 1 where it selects the second pushed entry
      - Without a second push the mutant writes lane B's C5 entry into the first slot past the new count. That slot holds no event, and the push that later fills it writes it again. When the queue runs empty this slot is the head, so the head's address and half change while its valid flag is low. The bank ignores both for an invalid head, because port A then takes the readout address and the half only steers an event's write.
 
-Mutant 1 of the same draw, a bank's port A enable held high, changed only power (the SRAM read in idle cycles) and survived at first. The assertions ``a_port_a_idle`` and ``a_port_b_idle`` now fail it in every run.
+Release 3.0's records said that ``a_port_a_idle`` kills mutant 1. It fails the mutant in the bench, but sign-off's mutant runs read the RTL without assertions, so mutant 1 survived there in release 3.0 too (run ``rec30``). Mutant 25 is release 3.0's 26 under a new number. The two equivalent control mutants hold a column group's gate enable high, which changes only power.

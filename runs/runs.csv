@@ -36,3 +36,8 @@ so4,cad6414,0.946,0.000,0.033,0,,,"trial, dropped: gated trees from buf_2 to buf
 so5,cad6414,0.945,0.000,0.080,0,,,"trial, dropped: gated trees with buf_4 sink cluster buffers; more and deeper buffers, 19.33 mW"
 rec30,c41aa61,0.945,0.000,0.050,0,0,720952,"release 3.0: make signoff with --record on a clean checkout beside the lock, main and extra DRC rules: SIGNOFF PASS, 29 passed; 18.55 mW (release 2.1 31.71), IR 0.14%; own checks, lockstep, hand-off and base-layer check pass; the power-phases step stopped on an exported variable and was rerun on the same build after e208a9a; 62 min"
 release30,6e9845c,0.945,0.000,0.050,0,0,720952,"release 3.0: make signoff with the release bars on a clean checkout beside the lock: SIGNOFF PASS, 30 passed, lock and record included; own checks, check-faults, lockstep with its fault, assertion faults, spare faults, power breakdown and power by phase (18.546 mW whole, 21.516 binning, 20.562 readout) with their faults, hand-off with read-back and faults, abstract against release 2.1's outline and pins, base-layer check and faults pass (65 faults seen); 41 min"
+g75a,cb6c00f,0.232,0.000,0.033,0,,716231,"first layout built at 7.5 ns, release 3.0's RTL, SRAM lead aimed at 0.40 ns, before the SRAM hold target of that commit: vaduz_hist_133 slack, electrical, clocks pass; hold into B_DIN +0.033 ns, under release 3.0's +0.050; figures at 7.5 ns"
+g75b,cb6c00f,0.235,0.000,0.071,0,,718450,"repair stages ask the SRAM clock pins for 0.06 ns more hold: vaduz_hist_133 slack passes with hold +0.071 ns; figures at 7.5 ns"
+g75c,e68783e,0.203,0.000,0.084,0,,713907,"readout gates narrowed: electrical fails, lane_b_clk_rest drives 10 (fanout limit 8); 16.75 mW at 7.5 ns"
+g75d,afe212b,0.215,0.000,0.054,0,,,"tree nets over 8 loads split: slack, electrical, clocks, power, ir pass at both levels; SRAM lead 0.362 ns routed; 15.60 mW at 8.333 ns, 16.75 at 7.5 ns; figures at 7.5 ns"
+g75e,7393ec5,0.294,0.000,0.099,0,,711657,"SRAM lead aimed at 0.44 ns, routed 0.438 ns, skew 0.553 ns: slack, electrical, clocks, power pass at both levels; 15.57 mW at 8.333 ns, 16.72 at 7.5 ns; setup +0.935 ns at 8.333 ns; figures at 7.5 ns"

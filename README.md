@@ -1,12 +1,12 @@
 # Vaduz-HIST
 
 Vaduz-HIST is the range-prior histogram engine of a scanning-lidar receiver SoC. Two forwarded-clock TDC
-lanes at 100 MHz deliver photon returns of a 64-pixel SPAD column. A 120 MHz core maps each timestamp to one
-of the pixel's 128 bin slots (two fine windows around last frame's peaks plus 64 coarse bins) and increments
-a 16-bit saturating bin in one of eight two-port 512x32 SRAM banks. At frame end the block streams every
+lanes at 100 MHz deliver photon returns of a 64-pixel SPAD column. The core maps each timestamp to one of
+the pixel's 128 bin slots (two fine windows around last frame's peaks plus 64 coarse bins) and increments a
+16-bit saturating bin in one of eight two-port 512x32 SRAM banks. At frame end the block streams every
 pixel's bins over AXI4-Stream, finds the peaks and writes the next frame's windows. A 25 MHz register ring
-configures it and reads its status, which counts each frame's saturated pixels, and one configuration bit
-holds every pixel's windows. The block is one flat level, `vaduz_hist`, in IHP SG13G2.
+configures it and reads its status. The block is one flat level in IHP SG13G2, and one layout is signed off
+at two grades: `vaduz_hist` with the core at 120 MHz, and `vaduz_hist_133` at 133 MHz.
 
 ![Routed design](doc/images/routed.png)
 
@@ -16,64 +16,72 @@ that a later fix can change the metal and via masks alone.
 
 ## Targets and results
 
-Release 3.0's figures are from the run `rec30`, `make signoff` with `--record` on a clean checkout of
-commit c41aa61, with its own checks, hand-off read-back and `make timing-modes` on the same build (run record
-*Release 3.0: power recovery*). Release 2.1's are from the run `eco2` on commit 6b9f1cb and the release run
-`release21` on e2b751c (run record *ECO 2: window hold, metal-only*).
+Release 4.0's figures are from the run `rec40`, the whole sign-off runs of both levels with `--record` on
+a clean checkout of commit a81b083, and from the own checks on the same layout (run record *Release 4.0:
+133 MHz grade*). Release 3.0's are from the run `rec30` on commit c41aa61. Core-clock figures of the
+133 MHz grade are against its own limits (7.5 ns, bounds of 7.0 ns); the rest are the same at both grades.
 
-| target | specification | release 2.1 | release 3.0 | source |
-|---|---|---|---|---|
-| core clock | 120 MHz, 0.25 ns setup uncertainty, slow corner with 5% OCV | setup WNS +0.900 ns func slow, +1.140 typ, +1.262 fast; TNS 0 | setup WNS +0.944 ns func slow, +1.140 typ, +1.262 fast; TNS 0 | sign-off slack, `make timing-modes` |
-| lane clocks | 100 MHz, 0.30 ns | capture setup +0.946 ns (lane A), +0.949 ns (lane B) at slow; hold +0.088 ns at fast | capture setup +0.944 ns (lane A), +0.955 ns (lane B) at slow; hold +0.105 ns at fast | `make timing-modes` |
-| ring clock | 25 MHz, 1 ns | setup +17.336 ns at slow; hold +0.146 ns (shift, fast) | setup +19.544 ns at slow; hold +0.126 ns (shift, fast) | `make timing-modes` |
-| hold | 50 ps on every clock, fast corner too | +0.028 ns (func, fast, into an SRAM data pin), +0.088 ns (shift, fast) | +0.050 ns (func, fast, into an SRAM data pin), +0.068 ns (shift, fast) | sign-off slack |
-| shift mode | 25 MHz on every clock | setup +3.356 ns (a reset pin's recovery, slow), hold +0.088 ns | setup +3.337 ns (a reset pin's recovery, slow), hold +0.068 ns | sign-off slack, `make timing-modes` |
-| lane input window | valid 1.75 ns either side of the forwarded edge | setup 0.504 ns (slow) and hold -0.058 ns (fast) needed at the pins; models within 15 ps of the netlist | setup 0.506 ns (slow) and hold -0.059 ns (fast) needed at the pins; models within 15 ps of the netlist | `make check-lane-skew`, `make handoff` |
-| lane skew | spread within 0.4 ns per lane | 0.069 ns worst (lane B, slow); points +0.004 to +0.086 ns | 0.072 ns worst (lane A, slow); points +0.004 to +0.089 ns | `make check-lane-skew` |
-| core clock tree | insertion within 2.7 ns, skew within 0.6 ns at slow | 2.146 ns, 0.329 ns; SRAM lead 0.234 ns | 2.296 ns, 0.363 ns over every core sink with the 167 gates in; SRAM lead 0.293 ns | `make check-clock-tree` |
-| clock pin slew | within 150 ps | 86.2 ps, at the `readout_hold` flop (typ) | 51.9 ps (typ) | sign-off clocks |
-| stream ports | outputs 3.7 ns, tready 4.2 ns | +2.829 ns, +1.149 ns at slow; hold +0.193 and +0.157 ns at fast | +2.956 ns, +1.412 ns at slow | hand-off read-back |
-| capture to commit | within 14 core cycles | 12.20 cycles, 13.20 with a late synchronizer edge | 12.20 cycles, 13.20 with a late synchronizer edge | `make check-latency` |
-| lane rate | 100% of events binned | 100 | 100 | bench `workload` |
-| readout | at most 65.6 cycles per pixel | 4,182 cycles for 64 pixels (65.3) | 4,182 cycles for 64 pixels (65.3) | bench `workload` |
-| power | at most 28.5 mW on the workload | 31.7 mW | 18.55 mW (clock network 7.61 mW); binning 21.5 mW, readout 20.6 mW | sign-off power |
-| static IR drop | within 3% per rail | 0.17% worst rail | 0.14% worst rail | sign-off ir |
-| cells | about 31,000 placed | 31,213 routed (19,631 without buffers and inverters), 1,105 of them spares, 7 in use | 30,088 routed (19,168 without buffers and inverters), 1,105 of them spares | route report, sign-off frozen |
-| spare cells | every site of the spine, channels and north strip within 200 um of a whole cluster | 1,098 spares held; 349.9 um at worst from the 62 whole clusters left by ECO 2 (reported) | 1,105 spares in 65 clusters; 195.5 um at worst from a whole cluster | `make check-spares` |
-| outline | die fixed at RTL freeze, 3,843,000 to 3,843,020 um2 | 2,479.68 x 1,549.80 um, 3,843,008 um2; LEF outline and 116 pins equal release 2.0's | 2,479.68 x 1,549.80 um, 3,843,008 um2; LEF outline and 116 pins equal release 2.1's | sign-off goals, abstract comparison |
-| utilization | 52% | 52.5% routed | 53.0% routed | `make check-utilization`, route report |
-| scan chains | at most 800 flops on a core chain | 782 worst; 781 781 781 781 782 781 781 481 481 415 | 782 worst; 782 781 781 781 781 781 781 481 481 415 | `make check-scan` |
-| layers | Metal1 to TopMetal1 | nothing on TopMetal2 | nothing on TopMetal2 | sign-off routing |
-| DRC and LVS | clean, no waiver | clean (main and extra rules; density not run) | clean (main and extra rules; density not run) | sign-off drc, lvs |
+| target | specification | release 3.0 | release 4.0, 120 MHz | release 4.0, 133 MHz | source |
+|---|---|---|---|---|---|
+| core clock, slow corner, 5% OCV | 120 MHz (133 MHz grade: 7.5 ns), 0.25 ns uncertainty | setup WNS +0.944 ns, TNS 0 | +0.935 ns (a lane capture path), core_clk +1.126 ns | +0.294 ns (SRAM read), TNS 0 | sign-off slack, `make timing-modes` |
+| lane clocks | 100 MHz, 0.30 ns | capture setup +0.944 / +0.955 ns | +0.947 / +0.935 ns | same | `make timing-modes` |
+| hold | 50 ps on every clock, fast corner too | +0.050 ns (into an SRAM data pin) | +0.099 ns; SRAM data pins +0.12 ns | same | sign-off slack |
+| shift mode | 25 MHz on every clock | setup +3.337 ns, hold +0.068 ns | setup +2.150 ns, hold +0.099 ns | same | sign-off slack |
+| crossings and reset pins | bounded, 8.0 ns (grade: 7.0 ns) | 8.0 ns bounds | 7.0 ns bounds, worst slack +3.982 ns | same | sign-off sdc, slack |
+| lane input window | valid 1.75 ns either side of the edge | setup 0.506, hold -0.059 ns needed | setup 0.515, hold -0.054 ns needed | same | `make check-lane-skew`, `make handoff` |
+| lane skew | within 0.4 ns per lane | 0.072 ns | 0.105 ns | same | `make check-lane-skew` |
+| core clock tree | insertion 2.7 ns, skew 0.6 ns | 2.296 / 0.363 ns; SRAM lead 0.293 ns | 2.291 / 0.553 ns; SRAM lead 0.438 ns (window 0.35 to 0.45) | same | `make check-clock-tree` |
+| clock pin slew | within 150 ps | 51.9 ps | 51.5 ps | same | sign-off clocks |
+| stream ports | outputs 3.7 ns, tready 4.2 ns | +2.956 / +1.412 ns | +2.719 / +1.701 ns | +1.885 / +0.868 ns | hand-off read-back |
+| capture to commit | within 14 core cycles | 12.20 (13.20 with a late synchronizer edge) | 12.20 (13.20) | 12.33 (13.33) | `make check-latency` |
+| lane rate, readout | 100%, at most 65.6 cycles a pixel | 100%, 65.3 | 100%, 65.3 (34.9 us) | 100%, 65.3 (31.4 us) | bench `workload` |
+| power | at most 28.5 mW on the workload | 18.55 mW | 15.57 mW (clock 5.82) | 16.72 mW (clock 6.32) | sign-off power |
+| power by phase | reported | binning 21.5, readout 20.6 mW | binning 24.1, readout 15.8 mW | binning 24.3, readout 17.1 mW | `make power-phases` |
+| static IR drop | within 3% per rail | 0.14% | 0.12% (VSS) | 0.13% (VSS) | sign-off ir |
+| cells | about 31,000 placed | 30,088 routed | 31,005 routed (18,929 without buffers and inverters), 1,105 spares | same | route report |
+| spare cells | every site within 200 um of a cluster | 65 clusters, 195.5 um | 65 clusters, 195.5 um | same | `make check-spares` |
+| outline, pins | die fixed at RTL freeze | 2,479.68 x 1,549.80 um, 116 pins | equal to release 3.0 | same | sign-off goals, abstract comparison |
+| utilization | 52% | 53.0% routed | 52.7% routed (51.05% placed) | same | `make check-utilization` |
+| scan chains | at most 800 flops on a core chain | 782 worst | 782 worst; 782 781 781 781 781 781 781 481 481 415 | same | `make check-scan` |
+| DRC and LVS | clean, no waiver | clean (density not run) | clean (density not run) | same | sign-off drc, lvs |
 
 ## Building and checking
 
 | command | what it does |
 |---|---|
 | `make` | synthesis into build/synth/ (the default goal); `make gds` runs every layout stage to the merged GDS in build/flow/ |
-| `make signoff` | every stage to GDS, the whole sign-off run of `vaduz_hist`, then the own checks, the hand-off views and the abstract comparison; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make handoff` | GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC and lane skew reports in build/handoff/, each read back as a new user reads it |
+| `make signoff` | every stage to GDS, the whole sign-off runs of `vaduz_hist` and `vaduz_hist_133` on the one layout, then the own checks of both grades, the hand-off views and the abstract comparison; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff` | GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC for each grade and mode, and lane skew reports in build/handoff/, each read back as a new user reads it |
 | `make ci` | the test command that `.ci/run` calls: sign-off's function checks, the flow through placement with its gate and equivalence check, sign-off's early run and the own checks |
 
 `NUM_THREADS` (default 8) sets the thread count. `make checks check-faults` runs the own checks and faults,
 `make lockstep` compares the RTL with release 2.1's over the bench runs, and after a sign-off run
-`make power-breakdown power-phases` splits its power by unit and by phase of the workload.
+`make power-breakdown power-phases` splits each grade's power by unit, clock gate and phase of the workload.
+The layout is built against the 133 MHz grade: the constraints read the core period from `CORE_PERIOD_NS`,
+which the flow sets to 7.5 ns and each sign-off configuration sets for its own grade.
 
 ## Status
 
 Closed:
-- Release 3.0, release 2.1's function as a new base with 167 clock gates: SIGNOFF PASS with the release bars
-  in the run `release30` on a clean checkout of 6e9845c, every own check included, at 18.55 mW on the
-  workload against the goal of 28.5 mW and release 2.1's 31.71 mW.
+- Release 4.0, release 3.0's function with the readout's clock gates narrowed, closed at 7.5 ns on one
+  layout: SIGNOFF PASS for `vaduz_hist` (29 passed) and `vaduz_hist_133` (29 passed) in the run `rec40`
+  with `--record` on a clean checkout of a81b083, and every own check of both grades passed on the same
+  layout (38 faults seen).
 - Equivalence with release 2.1 at the ports and SRAM pins, by a lockstep simulation of both RTLs over the
   twelve bench runs (`make lockstep`).
 
 Open:
+- The release run of release 4.0 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout, both levels)
+  was not run, so the release bars (lock and record compared) have not been applied to release 4.0.
+- Power in a binning window rose from 21.5 to 24.1 mW at 120 MHz, because the readout's sequencer, gather
+  spine and peak finder now run on the free clock. The whole workload and the readout fell.
+- At 133 MHz the channels' SRAM read endpoints keep +0.29 ns, so a metal-only fix there has little room
+  beyond a spare's 0.25 ns of wire (*Vaduz-HIST specification*, section Spare cells).
 - The metal-only ECO stages stop on an antenna violation and repair neither hold nor slew with spare buffers.
 - DRC density rules were not checked at block level, and no metal fill is drawn. The SoC must fill over the
   block (*Vaduz-HIST integration notes*, section Fill and density).
-- Three mutant survivors of sign-off's draw cannot be observed at the ports, and a fourth is killed only by
-  the own four-state reset check (*Vaduz-HIST specification*, section Mutant survivors).
+- Mutant survivors of sign-off's draw that no port shows are listed with their reasons and the own checks
+  that catch two of them (*Vaduz-HIST specification*, section Mutant survivors).
 - No test patterns were generated, so fault coverage is not known. A capture cycle with `scan_en` low and
   `test_mode` high is timed in neither mode.
 - Metastability and real route delays at the crossings were not simulated.
@@ -87,8 +95,9 @@ latency and race harnesses, and Python 3 with NumPy runs the model and the check
 
 ## Releases
 
-Main builds and signs off release 3.0 alone, as `vaduz_hist`. Releases 2.0 and 2.1 are rebuilt from their
-commits, 97fc1e0 and e2b751c, and a checkout of each builds and signs off that release with `make signoff`.
+Main builds and signs off release 4.0 at both grades, as `vaduz_hist` and `vaduz_hist_133`. Release 3.0 is
+rebuilt from its commit, 6e9845c, and releases 2.0 and 2.1 from 97fc1e0 and e2b751c; a checkout of each
+builds and signs off that release with `make signoff`.
 The metal-only ECO stages (`scripts/eco_spares.py`, `flow/eco_edit.tcl`, `flow/eco_route.tcl`) stay for the
 next metal-only fix, a patch of the RTL in eco/ applied to a copy of the sources. `make eco` runs the plan,
 edit, route and GDS stages on the release's rebuilt routed database, checked against the release's
