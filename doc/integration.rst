@@ -266,7 +266,7 @@ The SRAM clock pins now lead the register mean by 0.438 ns, against 0.293 ns, to
 
 The power by phase comes from ``make power-phases`` as in release 3.0, in 6.5 us of binning and in one readout of each grade's workload run: 89.2 to 95.7 us and 95.9 to 130.6 us at 120 MHz, 43.8 to 50.3 us and 50.5 to 81.7 us at 133 MHz. The whole workload gives 15.566 and 16.717 mW there against sign-off's 15.57 and 16.72 mW. At 120 MHz the binning window rose from 21.5 to 24.1 mW, while the whole workload and the readout window fell. The readout's sequencer, gather spine and peak finder now run on the free clock, so they are clocked during binning too. Release 3.0 gated them on ``readout_active``, but they work in nearly every cycle of a readout, and their gated trees cost more over the readouts than they saved in binning. A SoC whose frames spend a larger share binning than the bench's workload should budget from its grade's binning figure.
 
-The figures are from the sign-off runs ``rec40`` (``signoff run`` with ``--record`` of both levels on a clean checkout of commit a81b083) and from the project's own checks on the same layout: the hand-off read-back, power by phase and timing by mode. Release 3.0 is rebuilt from its commit, 6e9845c.
+The figures are from the sign-off runs ``rec40`` (``signoff run`` with ``--record`` of both levels on a clean checkout of commit a81b083) and from the project's own checks on the same layout: the hand-off read-back, power by phase and timing by mode. The release run ``release40`` on commit a701404, release 4.0, gave the same (run record *Release 4.0: 133 MHz grade*). Release 3.0 is rebuilt from its commit, 6e9845c.
 
 Hand-off views
 ==============

@@ -36,9 +36,9 @@ Release history
      - power recovery: release 2.1's function as a new base with 167 clock gates, 18.55 mW on the workload against the goal of 28.5 mW, with release 2.1's outline and pins
      - run ``release30``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, SIGNOFF PASS with lock and record, and every own check. Its figures were recorded by the run ``rec30`` (``--record``, main and extra DRC rules) on commit c41aa61, whose layout inputs are the same.
    * - 4.0
-     - not yet released
+     - a701404
      - 133 MHz grade: release 3.0's function with the readout's clock gates narrowed, one layout closed at 7.5 ns and signed off as ``vaduz_hist`` (120 MHz) and ``vaduz_hist_133`` (133 MHz), with release 3.0's outline and pins
-     - not yet: the run ``rec40`` (``signoff run --record`` of both levels, main and extra DRC rules, on a clean checkout of a81b083) gave SIGNOFF PASS for ``vaduz_hist`` and ``vaduz_hist_133``, and the own checks of both grades passed on the same layout. The release run with the release bars has not been made.
+     - run ``release40``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, SIGNOFF PASS for ``vaduz_hist`` (30 passed) and ``vaduz_hist_133`` (30 passed) with lock and record, and every own check of both grades. Its figures were recorded by the run ``rec40`` (``--record``, main and extra DRC rules) on commit a81b083, whose layout inputs are the same.
 
 The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells*, *ECO 2: window hold, metal-only*, *Release 3.0: power recovery* and *Release 4.0: 133 MHz grade*.
 
@@ -47,7 +47,7 @@ Building a release
 
 Main builds and signs off release 4.0 at both grades, as ``vaduz_hist`` and ``vaduz_hist_133``. Earlier releases are rebuilt from their own commits, and a checkout of each builds and signs off that release with ``make signoff``:
 
-* release 4.0 from main,
+* release 4.0 from main, or from commit a701404,
 * release 3.0 from commit 6e9845c,
 * release 2.0 from commit 97fc1e0,
 * release 2.1 from commit e2b751c, where release 2.0 is built first and ECO 2 is then made on its routed database,

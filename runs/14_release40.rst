@@ -152,7 +152,28 @@ faults, hand-off with both grades' SDC read back and its faults, the abstract ag
 outline and 116 pins, and the base-layer check against the table from a clean rebuild of 7393ec5: 38 faults
 seen, every check passed. CI (``.ci/run``) passed on a clean clone of 6f87b3f in 10 minutes, 16 steps.
 
-The release run (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout) has not been made.
+The release run ``release40`` made ``make signoff SIGNOFF_FLAGS=--release NUM_THREADS=8`` on a clean
+checkout of a701404 beside the lock, with an empty build folder: every stage to GDS, both levels with the
+release bars (lock and record compared with runs/signoff.csv; the kit's extra DRC rules are not run at
+this size), then the own checks of both grades, hand-off, abstract and base-layer check, 27 minutes::
+
+    vaduz_hist:     figures: ... power_mw=15.572 period_ns=8.333 setup_slack_ns=0.93486 hold_slack_ns=0.099152 timed_endpoints=41852 ... max_delays_ns=7
+                    SIGNOFF PASS vaduz_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    vaduz_hist_133: figures: ... power_mw=16.719 period_ns=7.5 setup_slack_ns=0.29372 hold_slack_ns=0.099152 timed_endpoints=41852 ... max_delays_ns=7
+                    SIGNOFF PASS vaduz_hist_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS latency at 8.333 ns: worst 12.20 core cycles (13 rounded up), 13.20 (14) with a late synchronizer edge, limit 14
+    PASS latency at 7.5 ns: worst 12.33 core cycles (13 rounded up), 13.33 (14) with a late synchronizer edge, limit 14
+    PASS check-clock-tree: insertion 2.291 ns of 2.70, skew 0.553 ns of 0.60, SRAM lead 0.438 to 0.438 ns (slow)
+    PASS check-lane-skew: worst spread 0.105 ns (lane b func slow) of 0.40
+    PASS eco slack: worst margin +3.596 ns at 8.333 ns, +2.763 ns at 7.5 ns
+    PASS power-phases: binning 24.061 mW, readout 15.785 mW        (120 MHz)
+    PASS power-phases: binning 24.318 mW, readout 17.051 mW        (133 MHz)
+    PASS readback: the model within 0.015 ns and the hand-off SDC of vaduz_hist and vaduz_hist_133 within 0.001 ns of the netlist at slow, typ, fast
+    PASS abstract against the release: outline 2479.68 x 1549.80 um and 116 pins equal
+    PASS base_layers: 10 base layers of build/flow/vaduz_hist.gds (17160138 polygons) match doc/masks/release40_base_layers.tsv
+
+The mutant survivors were the same five, every own check passed and 38 faults were seen; the target ended
+with exit status 0. The figures equal those of ``rec40``.
 
 What is not checked
 -------------------

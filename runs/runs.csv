@@ -42,3 +42,4 @@ g75c,e68783e,0.203,0.000,0.084,0,,713907,"readout gates narrowed: electrical fai
 g75d,afe212b,0.215,0.000,0.054,0,,,"tree nets over 8 loads split: slack, electrical, clocks, power, ir pass at both levels; SRAM lead 0.362 ns routed; 15.60 mW at 8.333 ns, 16.75 at 7.5 ns; figures at 7.5 ns"
 g75e,7393ec5,0.294,0.000,0.099,0,,711657,"SRAM lead aimed at 0.44 ns, routed 0.438 ns, skew 0.553 ns: slack, electrical, clocks, power pass at both levels; 15.57 mW at 8.333 ns, 16.72 at 7.5 ns; setup +0.935 ns at 8.333 ns; figures at 7.5 ns"
 rec40,a81b083,0.935,0.000,0.099,0,0,711660,"release 4.0: signoff run --record of vaduz_hist and vaduz_hist_133 on a clean checkout beside the lock, main and extra DRC rules: SIGNOFF PASS at both (29 passed each); 15.57 mW at 8.333 ns, 16.72 mW at 7.5 ns, setup +0.294 ns at 7.5 ns, IR 0.12% and 0.13%; own checks of both grades pass on the same layout (38 faults seen); 107 min"
+release40,a701404,0.935,0.000,0.099,0,0,711657,"release 4.0: make signoff with the release bars on a clean checkout beside the lock: SIGNOFF PASS for vaduz_hist (30 passed) and vaduz_hist_133 (30 passed), lock and record included; 15.57 mW at 8.333 ns, 16.72 mW at 7.5 ns, setup +0.294 ns at 7.5 ns; own checks of both grades, hand-off with read-back, abstract against release 3.0's outline and pins, base-layer check pass (38 faults seen); 27 min"

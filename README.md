@@ -16,9 +16,11 @@ that a later fix can change the metal and via masks alone.
 
 ## Targets and results
 
-Release 4.0's figures are from the run `rec40`, the whole sign-off runs of both levels with `--record` on
-a clean checkout of commit a81b083, and from the own checks on the same layout (run record *Release 4.0:
-133 MHz grade*). Release 3.0's are from the run `rec30` on commit c41aa61. Core-clock figures of the
+Release 4.0 is commit a701404, signed off by the release run `release40` (`make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of a701404: both levels with the release bars and every own
+check). Its figures are from that run and from the run `rec40`, the whole sign-off runs of both levels with
+`--record` on a clean checkout of commit a81b083, whose layout and figures are the same (run record
+*Release 4.0: 133 MHz grade*). Release 3.0's are from the run `rec30` on commit c41aa61. Core-clock figures of the
 133 MHz grade are against its own limits (7.5 ns, bounds of 7.0 ns); the rest are the same at both grades.
 
 | target | specification | release 3.0 | release 4.0, 120 MHz | release 4.0, 133 MHz | source |
@@ -63,16 +65,14 @@ which the flow sets to 7.5 ns and each sign-off configuration sets for its own g
 ## Status
 
 Closed:
-- Release 4.0, release 3.0's function with the readout's clock gates narrowed, closed at 7.5 ns on one
-  layout: SIGNOFF PASS for `vaduz_hist` (29 passed) and `vaduz_hist_133` (29 passed) in the run `rec40`
-  with `--record` on a clean checkout of a81b083, and every own check of both grades passed on the same
-  layout (38 faults seen).
+- Release 4.0 (commit a701404), release 3.0's function with the readout's clock gates narrowed, closed at
+  7.5 ns on one layout: SIGNOFF PASS for `vaduz_hist` (30 passed) and `vaduz_hist_133` (30 passed) with
+  the release bars, lock and record included, and every own check of both grades passed (38 faults seen),
+  in the release run `release40` on a clean checkout of a701404.
 - Equivalence with release 2.1 at the ports and SRAM pins, by a lockstep simulation of both RTLs over the
   twelve bench runs (`make lockstep`).
 
 Open:
-- The release run of release 4.0 (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout, both levels)
-  was not run, so the release bars (lock and record compared) have not been applied to release 4.0.
 - Power in a binning window rose from 21.5 to 24.1 mW at 120 MHz, because the readout's sequencer, gather
   spine and peak finder now run on the free clock. The whole workload and the readout fell.
 - At 133 MHz the channels' SRAM read endpoints keep +0.29 ns, so a metal-only fix there has little room
@@ -95,7 +95,7 @@ latency and race harnesses, and Python 3 with NumPy runs the model and the check
 
 ## Releases
 
-Main builds and signs off release 4.0 at both grades, as `vaduz_hist` and `vaduz_hist_133`. Release 3.0 is
+Main builds and signs off release 4.0 (commit a701404) at both grades, as `vaduz_hist` and `vaduz_hist_133`. Release 3.0 is
 rebuilt from its commit, 6e9845c, and releases 2.0 and 2.1 from 97fc1e0 and e2b751c; a checkout of each
 builds and signs off that release with `make signoff`.
 The metal-only ECO stages (`scripts/eco_spares.py`, `flow/eco_edit.tcl`, `flow/eco_route.tcl`) stay for the
