@@ -1,6 +1,7 @@
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set out $env(SYNTH_DIR)
+set top $env(DESIGN_TOP)
 
 set_thread_count $env(NUM_THREADS)
 
@@ -27,14 +28,14 @@ set_design_rules -same_polarity
 set_reset_inputs {core_rst_n lane_a_rst_n lane_b_rst_n ring_rst_n}
 
 # DESIGN
-read_rtl -top vaduz_hist {*}$env(RTL_FILES)
-link_design vaduz_hist
+read_rtl -top $top {*}$env(RTL_FILES)
+link_design $top
 read_sdc -read_dir [file dirname $env(SDC_FILE)] -read_dir /opt/signoff $env(SDC_FILE)
 
 # BUILD
 synthesize -stages $out/stages
 
-write_netlist $out/vaduz_hist.v
+write_netlist $out/$top.v
 report_cell_usage > $out/cell_usage.rpt
 report_checks -path_count 20 > $out/timing.rpt
 report_results > $out/results.rpt
