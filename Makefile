@@ -5,22 +5,29 @@ include tools/tools.mk
 
 LAYOUT_VIEWER ?= openroad
 
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
-STAMP_DIR := build/stamps
+# DESIGN
+# The 64-pixel block by default; DESIGN=vaduz_hist_80 builds and checks the 80-pixel derivative in a build
+# folder of its own. The settings file keys every stage.
+DESIGN ?= vaduz_hist
+DESIGN_SETTINGS := flow/designs/$(DESIGN).mk
+include $(DESIGN_SETTINGS)
+export DESIGN_TOP CORE_SITES CORE_ROWS SRAM_COUNT SRAM_LEAD_AIM HIER_PREFIX
+
+SYNTH_DIR := $(BUILD_DIR)/synth
+FLOW_DIR := $(BUILD_DIR)/flow
+STAMP_DIR := $(BUILD_DIR)/stamps
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 SDC_FUNC := constraints/vaduz_hist_func.sdc
 SDC_SHIFT := constraints/vaduz_hist_shift.sdc
-NETLIST := $(SYNTH_DIR)/vaduz_hist.v
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 export NUM_THREADS RTL_FILES SYNTH_DIR FLOW_DIR NETLIST SDC_FUNC SDC_SHIFT
 
 # GRADE
-# One layout serves both grades. It is built and repaired against the 133 MHz grade's core period, which the
-# constraints read from CORE_PERIOD_NS, and signed off at 120 MHz as well.
-FLOW_CORE_PERIOD_NS := 7.5
+# The 64-pixel layout serves both grades. It is built and repaired against the 133 MHz grade's core period,
+# which the constraints read from CORE_PERIOD_NS, and signed off at 120 MHz as well.
 export CORE_PERIOD_NS ?= $(FLOW_CORE_PERIOD_NS)
 
 # STAGE KEYS
@@ -28,7 +35,7 @@ export CORE_PERIOD_NS ?= $(FLOW_CORE_PERIOD_NS)
 # exactly when the content of something upstream changes, whatever the file dates say.
 key = $(firstword $(shell (echo '$(1)'; cat $(2)) | sha256sum))
 
-SYNTH_KEY := $(call key,synth$(CORE_PERIOD_NS),$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) tools/tools.mk)
+SYNTH_KEY := $(call key,synth$(CORE_PERIOD_NS),$(RTL_FILES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) tools/tools.mk $(DESIGN_SETTINGS))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/libraries.tcl flow/floorplan.tcl)
 SCAN_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_swap.tcl)
 PDN_KEY := $(call key,$(SCAN_KEY),flow/pdn.tcl)
@@ -96,7 +103,6 @@ $(PLACE_REPORT_STAMP): $(PLACE_STAMP)
 # SPARE CELL TABLE
 # The committed table of spare clusters is the placement stage's own, copied after a new placement
 # (make place spare-table). check-spares holds it to the layout.
-SPARE_TABLE := doc/spare_clusters.csv
 
 .PHONY: spare-table
 spare-table:
@@ -184,7 +190,7 @@ clean:
 # Targets that sign-off does not measure. Each check prints one PASS or FAIL line with its figure and
 # exits non-zero on a miss or when it cannot run. check-faults runs each check on its deliberate bad
 # input in tests/faults and passes only when every one of them fails for that fault.
-CHECK_DIR := build/checks
+CHECK_DIR := $(BUILD_DIR)/checks
 CHECK_OUT ?= $(CHECK_DIR)
 CHECK_THREADS := 4
 CHECK_RTL ?= rtl
@@ -315,9 +321,9 @@ check-faults:
 # modes. Both fail on any verdict other than a pass.
 include tools/equiv.mk
 
-EQUIV_DIR := build/equiv
+EQUIV_DIR := $(BUILD_DIR)/equiv
 EQUIV_NETLIST ?= $(FLOW_DIR)/5_place.v
-EQUIV_TOP := vaduz_hist
+EQUIV_TOP := $(DESIGN_TOP)
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 900
 EQUIV_STAGES := $(SYNTH_DIR)/stages
@@ -403,12 +409,12 @@ ci:
 # HAND-OFF
 # The views and the lane and clock tree checks read HANDOFF_DB: the routed database once it exists, else
 # the clock tree stage's, on placement estimates. Every timing session loads exactly one corner.
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_DB ?= $(firstword $(wildcard $(FLOW_DIR)/9_final.odb) $(FLOW_DIR)/6_cts.odb)
 HANDOFF_SPEF ?=
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_GDS := $(FLOW_DIR)/vaduz_hist.gds
+HANDOFF_GDS := $(FLOW_DIR)/$(DESIGN_TOP).gds
 
 # Each grade is the name of its sign-off configuration, which prefixes its SDC files, and its functional
 # core period. Every session that reads the committed constraints is given the period it needs, because
@@ -436,7 +442,7 @@ SRAM_LEAD_MAX := 0.45
 # A session reads the sign-off run's extraction of its corner where there is one, because the flow's own
 # extraction has the nominal RC model only, and sign-off scales it at the slow and fast corners. The run
 # must be of the same routed database. HANDOFF_SPEF overrides it, and without either the session extracts.
-SIGNOFF_PARASITICS ?= build/signoff/vaduz_hist/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/$(firstword $(SIGNOFF_LEVELS))/parasitics
 corner_spef = $(if $(HANDOFF_SPEF),$(HANDOFF_SPEF),$$(ls $(SIGNOFF_PARASITICS)/"$(1)"_*.spef 2>/dev/null | head -n 1))
 timing_session = CORE_PERIOD_NS=$(or $(2),$(HANDOFF_BASE_PERIOD)) CORNER=$(1) DB=$(HANDOFF_DB) SPEF=$(call corner_spef,$(1)) \
                  NUM_THREADS=$(HANDOFF_THREADS)
@@ -475,16 +481,16 @@ check-clock-tree:
 # Only the corners in TIMING_MODES_EXTRACTED may be extracted in the session, because the flow writes no
 # typical SPEF. A SPEF of another layout leaves loaded drivers unannotated, and the summary fails on it.
 TIMING_MODES_DB ?= $(FLOW_DIR)/9_final.odb
-TIMING_MODES_SPEF_DIR ?= $(firstword $(wildcard build/signoff/vaduz_hist/parasitics) $(FLOW_DIR))
+TIMING_MODES_SPEF_DIR ?= $(firstword $(wildcard build/signoff/$(firstword $(SIGNOFF_LEVELS))/parasitics) $(FLOW_DIR))
 TIMING_MODES_EXTRACTED ?= typ
 TIMING_MODES_SDC_DIR ?= constraints
-TIMING_MODES_OUT ?= build/timing_modes
+TIMING_MODES_OUT ?= $(BUILD_DIR)/timing_modes
 TIMING_MODES_MODES ?= func shift
 TIMING_MODES_CORNERS ?= slow typ fast
 TIMING_MODES_THREADS := 4
-TIMING_MODES_FAULT_DIR := build/timing_modes_faults
+TIMING_MODES_FAULT_DIR := $(BUILD_DIR)/timing_modes_faults
 # The grade's sign-off level and core period: vaduz_hist at 8.333 ns, or vaduz_hist_133 at 7.5 ns
-TIMING_MODES_LEVEL ?= vaduz_hist
+TIMING_MODES_LEVEL ?= $(firstword $(SIGNOFF_LEVELS))
 TIMING_MODES_PERIOD ?= 8.333
 RESET_SYNCHRONIZERS := u_*_rst_sync.release_stage*
 
@@ -687,7 +693,7 @@ signoff: gds feed-points
 # TESTBENCH IN THE SIMULATOR
 # All twelve runs of the top-level testbench, each passing only on its closing BENCH PASS line.
 BENCH_RUNS := workload windows conflicts forward backpressure linktest errors resets_core resets_lane ring overflow lanes
-BENCH_OUT := build/bench/sim
+BENCH_OUT := $(BUILD_DIR)/bench/sim
 
 .PHONY: bench
 bench:
@@ -792,7 +798,7 @@ assertion-faults:
 # workload on the routed netlist, takes each net's activity in a binning and a readout window, and reports
 # them at the typical corner with sign-off's extraction. Both are reported, not held. The timer is OpenROAD's,
 # because the layout tool's power report gave 30% less sequential power than sign-off on the same activity.
-POWER_DIR := build/power
+POWER_DIR := $(BUILD_DIR)/power
 POWER_DEF ?= $(FLOW_DIR)/9_final.def
 POWER_THREADS := 4
 POWER_TOLERANCE_PCT := 5

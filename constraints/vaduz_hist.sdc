@@ -85,9 +85,10 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 set max_delay 7.0
 
 # SCAN INTERFACE
-# Chains 0 to 6 shift on core_clk, 7 on lane_a_clk, 8 on lane_b_clk and 9 on ring_clk.
-set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk lane_a_clk lane_b_clk ring_clk}
+# The last three chains shift on lane_a_clk, lane_b_clk and ring_clk, and all before them on core_clk.
 set scan_inputs [get_ports {scan_in[*]}]
+set core_chains [expr {[llength $scan_inputs] - 3}]
+set chain_clocks [concat [lrepeat $core_chains core_clk] lane_a_clk lane_b_clk ring_clk]
 set scan_outputs [get_ports {scan_out[*]}]
 
 if {$mode eq "shift"} {

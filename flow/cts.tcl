@@ -109,7 +109,7 @@ foreach lane {a b} {
     set capture {}
     set rest {}
     foreach iterm [$net getITerms] {
-        if {[string match "u_lane_${lane}_capture.capture_word*" [[$iterm getInst] getName]]} {
+        if {[string match "$env(HIER_PREFIX)u_lane_${lane}_capture.capture_word*" [[$iterm getInst] getName]]} {
             lappend capture $iterm
         } else {
             lappend rest $iterm
@@ -153,8 +153,8 @@ foreach lane {a b} {
 set lane_delay_cell sg13g2_dlygate4sd1_1
 foreach lane {a b} {
     for {set bit 0} {$bit < 21} {incr bit} {
-        set data [get_pins "u_lane_${lane}_capture.capture_word\\\[$bit\\\]\$_DFF_PP0_/D"]
-        set flop [$block findInst "u_lane_${lane}_capture.capture_word\\\[$bit\\\]\$_DFF_PP0_"]
+        set data [get_pins "$env(HIER_PREFIX)u_lane_${lane}_capture.capture_word\\\[$bit\\\]\$_DFF_PP0_/D"]
+        set flop [$block findInst "$env(HIER_PREFIX)u_lane_${lane}_capture.capture_word\\\[$bit\\\]\$_DFF_PP0_"]
         lassign [$flop getLocation] x y
         set x [expr {$x / double($dbu)}]
         set y [expr {$y / double($dbu)}]
@@ -248,13 +248,13 @@ sram_hold_target
 estimate_parasitics -placement
 
 # SRAM CLOCK LEAD
-# The SRAM tree is shallower than the register tree, so it runs further ahead than the 0.35 to 0.45 ns
-# that the read path needs at 7.5 ns. The core skew counts the SRAM pins, so a lead much above 0.5 ns
-# breaks its limit. Buffers in front of the tap take up the rest. A buffer moves the lead by about
-# 0.1 ns, so the chain is then sized, or cut by its last buffer, for the lead nearest the target at the
-# slow corner. The routed lead has come out 0.03 to 0.04 ns under this placement estimate, so the target
-# sits that much above the middle of the range.
-set lead_target 0.44
+# The SRAM tree is shallower than the register tree, so it runs further ahead than the design's lead
+# window (0.35 to 0.45 ns for the 64-pixel layout's read path at 7.5 ns). The core skew counts the SRAM
+# pins, so a lead much above 0.5 ns breaks its limit. Buffers in front of the tap take up the rest. A
+# buffer moves the lead by about 0.1 ns, so the chain is then sized, or cut by its last buffer, for the
+# lead nearest the target at the slow corner. The routed lead has come out 0.03 to 0.04 ns under this
+# placement estimate, so the target sits that much above the middle of the window.
+set lead_target $env(SRAM_LEAD_AIM)
 set lead_cell sg13g2_buf_2
 set trim_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 

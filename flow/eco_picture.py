@@ -28,7 +28,7 @@ if len(boxes) != len(added):
 # PICTURE
 # The layout without its metal, so the macros, rows and cells show, with each used spare marked in red.
 view = lay.LayoutView()
-view.load_layout(str(flow_dir / "vaduz_hist.gds"), True)
+view.load_layout(str(flow_dir / f"{os.environ['DESIGN_TOP']}.gds"), True)
 view.max_hier()
 for layer in view.each_layer():
     if layer.source_layer not in (1, 5, 31):

@@ -1,21 +1,21 @@
 set read_lefs 1
 source flow/libraries.tcl
 read_verilog $env(NETLIST)
-link_design vaduz_hist
+link_design $env(DESIGN_TOP)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# Fixed at RTL freeze: the routed cells of commit 1f3b333 (684,290 um2) and the eight macros
-# (1,205,201 um2) fill 52% of this core, and the die is 1.6:1 wide with the core inside a margin of 52
-# sites and 7 rows, so that the cells' pins fall on the routing tracks.
+# The core in whole sites and rows is the design's setting, fixed at its RTL freeze so that the routed
+# cells and the macros fill 52% of it and the die is 1.6:1 wide. The core sits inside a margin of 52 sites
+# and 7 rows, so that the cells' pins fall on the routing tracks.
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {52 * $site_width}]
 set margin_y [expr {7 * $row_height}]
-set core_width [expr {5062 * $site_width}]
-set core_height [expr {396 * $row_height}]
+set core_width [expr {$env(CORE_SITES) * $site_width}]
+set core_height [expr {$env(CORE_ROWS) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
@@ -138,7 +138,9 @@ place_row $stream_ports $side_layer $die_width $y0 0 $side_pitch
 
 set west_ports {core_rst_n lane_a_rst_n lane_b_rst_n ring_clk ring_rst_n ring_in ring_shift ring_capture
                 ring_update ring_out scan_en test_mode}
-for {set chain 0} {$chain < 10} {incr chain} { lappend west_ports "scan_in\[$chain\]" "scan_out\[$chain\]" }
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_count }
+for {set chain 0} {$chain < $chain_count} {incr chain} { lappend west_ports "scan_in\[$chain\]" "scan_out\[$chain\]" }
 set west_pitch [expr {min($side_pitch, floor(($core_uy - $strip_ly) / ([llength $west_ports] + 1) / 0.42) * 0.42)}]
 set y0 [expr {$strip_centre - [llength $west_ports] * $west_pitch / 2}]
 place_row $west_ports $side_layer 0 $y0 0 $west_pitch

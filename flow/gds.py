@@ -5,7 +5,7 @@ import sys
 
 import klayout.db as db
 
-TOP = "vaduz_hist"
+TOP = os.environ["DESIGN_TOP"]
 
 flow_dir = pathlib.Path(os.environ["FLOW_DIR"]).resolve()
 platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"

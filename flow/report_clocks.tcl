@@ -62,7 +62,7 @@ foreach lane {a b} {
         foreach port [get_ports "lane_${lane}_data\[*\]"] {
             set flop ""
             foreach data [get_fanout -from $port -endpoints_only] {
-                if {[string match "u_lane_${lane}_capture.capture_word*/D" [get_full_name $data]]} { set flop $data }
+                if {[string match "$env(HIER_PREFIX)u_lane_${lane}_capture.capture_word*/D" [get_full_name $data]]} { set flop $data }
             }
             if {$flop eq ""} { error "[get_full_name $port] reaches no capture flop" }
             set clock_pin [get_pins [file dirname [get_full_name $flop]]/CLK]

@@ -44,7 +44,7 @@ foreach lane {a b} {
             set port [get_ports "lane_${lane}_data\[$bit\]"]
             set flops {}
             foreach data [get_fanout -from $port -endpoints_only] {
-                if {[get_full_name $data] eq "u_lane_${lane}_capture.capture_word\[$bit\]\$_DFF_PP0_/D"} {
+                if {[get_full_name $data] eq "$env(HIER_PREFIX)u_lane_${lane}_capture.capture_word\[$bit\]\$_DFF_PP0_/D"} {
                     lappend flops $data
                 }
             }

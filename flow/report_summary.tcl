@@ -2,7 +2,7 @@ if {$env(STAGE) eq "synth"} {
     set read_lefs 1
     source flow/libraries.tcl
     read_verilog $env(NETLIST)
-    link_design vaduz_hist
+    link_design $env(DESIGN_TOP)
 } else {
     read_db $env(FLOW_DIR)/$env(STAGE).odb
 }

@@ -1,11 +1,17 @@
 # SCAN CHAINS
-# Chains follow the clock domains: 0 to 6 on core_clk, 7 on lane_a_clk, 8 on lane_b_clk and 9 on ring_clk.
-# Flops are ordered along a serpentine over the placed core and the core list is cut into seven equal
-# chains, so that every shift path is short.
+# Chains follow the clock domains: the last three shift on lane_a_clk, lane_b_clk and ring_clk, and all
+# before them on core_clk (0 to 6 of ten chains at 64 pixels, 0 to 8 of twelve at 80). Flops are ordered
+# along a serpentine over the placed core and the core list is cut into equal chains, so that every shift
+# path is short.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set chain_domains {core_clk {0 1 2 3 4 5 6} lane_a_clk 7 lane_b_clk 8 ring_clk 9}
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_count }
+set core_chains {}
+for {set chain 0} {$chain < $chain_count - 3} {incr chain} { lappend core_chains $chain }
+set chain_domains [list core_clk $core_chains lane_a_clk [expr {$chain_count - 3}] \
+                       lane_b_clk [expr {$chain_count - 2}] ring_clk [expr {$chain_count - 1}]]
 set band_height 50.0
 
 # The clock port behind a flop's clock pin, through buffers, inverters and clock gates.

@@ -18,7 +18,7 @@ if not clusters:
 # The layout without its metal, so the macros, rows and cells show, with a frame around each cluster.
 # A cluster is about 37 x 8 um, so the frame is drawn 10 um wider all round to be seen at this scale.
 view = lay.LayoutView()
-view.load_layout(str(flow_dir / "vaduz_hist.gds"), True)
+view.load_layout(str(flow_dir / f"{os.environ['DESIGN_TOP']}.gds"), True)
 view.max_hier()
 for layer in view.each_layer():
     if layer.source_layer not in (1, 5, 31):

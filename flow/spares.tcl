@@ -106,19 +106,36 @@ proc row_extent {x0 y0 x1 y1} {
                  [tcl::mathfunc::max {*}[lmap span $spans { lindex $span 3 }]]]
 }
 
+# Column macros stand flush with the core's west or east edge, and any other macro stands in the spine.
 set columns_top [tcl::mathfunc::max {*}[lmap box $macro_boxes { lindex $box 3 }]]
-set west_right [tcl::mathfunc::max {*}[lmap box $macro_boxes { if {[lindex $box 0] > ($core_lx + $core_ux) / 2} continue; lindex $box 2 }]]
-set east_left [tcl::mathfunc::min {*}[lmap box $macro_boxes { if {[lindex $box 0] < ($core_lx + $core_ux) / 2} continue; lindex $box 0 }]]
+set west_boxes [lmap box $macro_boxes { if {[lindex $box 0] > $core_lx + 1.0} continue; set box }]
+set east_boxes [lmap box $macro_boxes { if {[lindex $box 2] < $core_ux - 1.0} continue; set box }]
+set spine_boxes [lmap box $macro_boxes { if {$box in $west_boxes || $box in $east_boxes} continue; set box }]
+set west_right [tcl::mathfunc::max {*}[lmap box $west_boxes { lindex $box 2 }]]
+set east_left [tcl::mathfunc::min {*}[lmap box $east_boxes { lindex $box 0 }]]
 
 # Areas: name, box. Channels are the rows between the two macros of a pair; the two rows between pair
-# backs belong to the clock trunk and are no area.
+# backs belong to the clock trunk and are no area. A pair in the spine splits it into the part above the
+# pair and one part beside it on each side.
 set areas {}
 set box [row_extent $core_lx $columns_top $core_ux $core_uy]
 lappend areas [list north $box]
 # Rows stop 5 um short of the macros, as the floorplan cuts them.
 set row_halo 5.0
-set box [row_extent [expr {$west_right + $row_halo}] $core_ly [expr {$east_left - $row_halo}] $columns_top]
-lappend areas [list spine $box]
+if {![llength $spine_boxes]} {
+    set box [row_extent [expr {$west_right + $row_halo}] $core_ly [expr {$east_left - $row_halo}] $columns_top]
+    lappend areas [list spine $box]
+} else {
+    set spine_top [tcl::mathfunc::max {*}[lmap box $spine_boxes { lindex $box 3 }]]
+    set pair_left [tcl::mathfunc::min {*}[lmap box $spine_boxes { lindex $box 0 }]]
+    set pair_right [tcl::mathfunc::max {*}[lmap box $spine_boxes { lindex $box 2 }]]
+    set box [row_extent [expr {$west_right + $row_halo}] $spine_top [expr {$east_left - $row_halo}] $columns_top]
+    lappend areas [list spine $box]
+    set box [row_extent [expr {$west_right + $row_halo}] $core_ly [expr {$pair_left - $row_halo}] $spine_top]
+    lappend areas [list spine_west $box]
+    set box [row_extent [expr {$pair_right + $row_halo}] $core_ly [expr {$east_left - $row_halo}] $spine_top]
+    lappend areas [list spine_east $box]
+}
 set channel_count 0
 foreach lower [lsort -real -index 1 [lsort -real -index 0 $macro_boxes]] {
     set above {}
@@ -213,27 +230,37 @@ proc snap_origin {x y box} {
 
 # The clusters for a lattice centre. One that would touch a lane capture region is replaced by two at its
 # height, one on each side of the region, and one that would touch the trunk band moves just above or
-# below it.
+# below it, to the nearer side unless its area ends there.
 proc cluster_origins {cx cy box} {
     global cluster_width cluster_height site_width row_height
     lassign [snap_origin [expr {$cx - $cluster_width / 2.0}] [expr {$cy - $cluster_height / 2.0}] $box] x y
     set keepout [overlapping_keepout $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}]]
     if {$keepout eq {}} { return [list [list $x $y]] }
     lassign $keepout name kx0 ky0 kx1 ky1
+    set above [list $x [expr {$ky1 + $row_height / 2}]]
+    set below [list $x [expr {$ky0 - $cluster_height - $row_height / 2}]]
     if {[string match lane_* $name]} {
-        set candidates [list [list [expr {$kx0 - $cluster_width - $site_width}] $y] [list [expr {$kx1 + $site_width}] $y]]
+        set candidates [list [list [list [expr {$kx0 - $cluster_width - $site_width}] $y]] \
+                             [list [list [expr {$kx1 + $site_width}] $y]]]
     } elseif {$cy >= ($ky0 + $ky1) / 2} {
-        set candidates [list [list $x [expr {$ky1 + $row_height / 2}]]]
+        set candidates [list [list $above $below]]
     } else {
-        set candidates [list [list $x [expr {$ky0 - $cluster_height - $row_height / 2}]]]
+        set candidates [list [list $below $above]]
     }
     set origins {}
-    foreach candidate $candidates {
-        lassign [snap_origin {*}$candidate $box] x y
-        if {[overlapping_keepout $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}]] ne {}} {
+    foreach choices $candidates {
+        set origin {}
+        foreach choice $choices {
+            lassign [snap_origin {*}$choice $box] x y
+            if {[overlapping_keepout $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}]] eq {}} {
+                set origin [list $x $y]
+                break
+            }
+        }
+        if {$origin eq {}} {
             error [format "spare cells: no room for a cluster near (%.1f, %.1f)" $cx $cy]
         }
-        lappend origins [list $x $y]
+        lappend origins $origin
     }
     return $origins
 }
@@ -273,7 +300,7 @@ foreach area $areas {
 set tie_high_pins {RESET_B}
 set tie_low_pins {CLK SCE}
 set table [open $env(FLOW_DIR)/spare_clusters.csv w]
-puts $table "# Spare cell clusters of vaduz_hist, written by flow/spares.tcl in the placement stage (make place)."
+puts $table "# Spare cell clusters of $env(DESIGN_TOP), written by flow/spares.tcl in the placement stage (make place)."
 puts $table "# Coordinates in um: the cluster's lower left corner and upper right corner. Cells are named spare_<cluster>_<cell>."
 puts $table "cluster,area,x0,y0,x1,y1,cells"
 set cluster_index 0

@@ -1,0 +1,29 @@
+# 64-PIXEL BLOCK
+# One layout, signed off as vaduz_hist at 120 MHz and as vaduz_hist_133 at 133 MHz, and built against the
+# faster grade's core period.
+DESIGN_TOP := vaduz_hist
+BUILD_DIR := build
+FLOW_CORE_PERIOD_NS := 7.5
+SIGNOFF_LEVELS := vaduz_hist vaduz_hist_133
+GRADES := vaduz_hist:8.333 vaduz_hist_133:7.5
+
+# OUTLINE
+# Whole sites and rows of the core, fixed at RTL freeze
+CORE_SITES := 5062
+CORE_ROWS := 396
+
+# MACROS AND CLOCK TREE
+# The SRAM clock lead window serves the read path at 7.5 ns, and the tree stage aims above its middle
+# because the routed lead comes out lower than the placement estimate.
+SRAM_COUNT := 8
+SRAM_LEAD_MIN := 0.35
+SRAM_LEAD_MAX := 0.45
+SRAM_LEAD_AIM := 0.44
+
+# SPARE CELLS
+# The committed table of the placement stage's spare clusters
+SPARE_TABLE := doc/spare_clusters.csv
+
+# NAMES
+# Hierarchical names in the netlist start at the design's own top.
+HIER_PREFIX :=

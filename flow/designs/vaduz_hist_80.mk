@@ -1,0 +1,28 @@
+# 80-PIXEL DERIVATIVE
+# The same design at 80 pixels behind its own top, signed off at 120 MHz alone.
+DESIGN_TOP := vaduz_hist_80
+BUILD_DIR := build/vaduz_hist_80
+FLOW_CORE_PERIOD_NS := 8.333
+SIGNOFF_LEVELS := vaduz_hist_80
+GRADES := vaduz_hist_80:8.333
+
+# OUTLINE
+# Trial outline from the plan's estimate, until the derivative's RTL freeze
+CORE_SITES := 5591
+CORE_ROWS := 438
+
+# MACROS AND CLOCK TREE
+# At 120 MHz alone the SRAM read has room, so the lead stays low to keep the core skew, which counts the
+# SRAM pins, inside its limit over the larger die.
+SRAM_COUNT := 10
+SRAM_LEAD_MIN := 0.2
+SRAM_LEAD_MAX := 0.35
+SRAM_LEAD_AIM := 0.30
+
+# SPARE CELLS
+# The committed table of the placement stage's spare clusters
+SPARE_TABLE := doc/spare_clusters_80.csv
+
+# NAMES
+# The wrapper's instance of the 64-pixel top module heads every hierarchical name.
+HIER_PREFIX := u_core.
