@@ -34,7 +34,7 @@ module vh_readout #(
   output logic             beat_user,
   input  logic             credit_return,     // one credit per beat that left the stream stage
   // status
-  output logic [PIX_W:0]   saturated_pixels   // pixels of the last frame read out with a slot at 65,535
+  output logic [6:0]       saturated_pixels   // pixels of the last frame read out with a slot at 65,535, up to 80
 );
 
   // Must equal the stream stage's buffer depth.
@@ -355,7 +355,7 @@ module vh_readout #(
   // snapshot never holds a new frame_seq with the old count.
   logic           word_saturated;
   logic           pixel_saturated;
-  logic [PIX_W:0] saturated_count;
+  logic [6:0]     saturated_count;
 
   assign word_saturated = beat_valid && !beat_descriptor && (&beat_data[15:0] || &beat_data[31:16]);
 
