@@ -11,7 +11,7 @@ LAYOUT_VIEWER ?= openroad
 DESIGN ?= vaduz_hist
 DESIGN_SETTINGS := flow/designs/$(DESIGN).mk
 include $(DESIGN_SETTINGS)
-export DESIGN_TOP CORE_SITES CORE_ROWS SRAM_COUNT SRAM_LEAD_AIM HIER_PREFIX
+export DESIGN_TOP CORE_SITES CORE_ROWS SRAM_COUNT SRAM_LEAD_AIM HIER_PREFIX SPARE_LATTICE_RADIUS
 
 SYNTH_DIR := $(BUILD_DIR)/synth
 FLOW_DIR := $(BUILD_DIR)/flow
@@ -205,8 +205,6 @@ CLOCK_GATE_MODEL := tb/cells/sg13g2_slgcp_1.sv
 # The four-state reset run takes a copy of the gate model that also counts unknown enables.
 RESET_X_GATE_MODEL := tests/reset_x/sg13g2_slgcp_1_watch.sv
 LATENCY_SEEDS := 1 2 3 4 5 6 7 8
-# Both grades' core periods, in ns
-LATENCY_PERIODS := 8.333 7.5
 LATENCY_TB ?= tests/latency/latency_tb.sv
 RESET_X_SEEDS := 1 2 3
 CDC_RACE_SEEDS := 1 2 3 4 5 6 7 8
@@ -420,7 +418,7 @@ HANDOFF_GDS := $(FLOW_DIR)/$(DESIGN_TOP).gds
 # core period. Every session that reads the committed constraints is given the period it needs, because
 # the exported default is the flow's grade. The first grade's period also serves the views that do not
 # depend on it (models, abstract, lane and clock tree reports).
-HANDOFF_GRADES := vaduz_hist:8.333 vaduz_hist_133:7.5
+HANDOFF_GRADES := $(GRADES)
 HANDOFF_BASE_PERIOD := $(word 2,$(subst :, ,$(firstword $(HANDOFF_GRADES))))
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 MODEL_SDC_DIR = $(HANDOFF_WORK)/sdc_model
@@ -429,15 +427,14 @@ LANE_SKEW_OUT ?= $(HANDOFF_DIR)
 CLOCK_TREE_CORNERS := slow fast
 CLOCK_TREE_OUT ?= $(CHECK_DIR)/clock_tree
 
-# The specification's lane skew, insertion and skew, and the plan's design point and SRAM lead
+# The specification's lane skew, insertion and skew, and the plan's design point. The SRAM lead window
+# and the SRAM count are the design's settings.
 LANE_SKEW_MAX := 0.4
 LANE_POINT_MIN := -0.2
 LANE_POINT_MAX := 0.3
 LANE_VALID := 1.75
 CORE_INSERTION_MAX := 2.7
 CORE_SKEW_MAX := 0.6
-SRAM_LEAD_MIN := 0.35
-SRAM_LEAD_MAX := 0.45
 
 # A session reads the sign-off run's extraction of its corner where there is one, because the flow's own
 # extraction has the nominal RC model only, and sign-off scales it at the slow and fast corners. The run
@@ -472,7 +469,7 @@ check-clock-tree:
 	done
 	python3 scripts/check_clock_tree.py $(foreach corner,$(CLOCK_TREE_CORNERS),$(CLOCK_TREE_OUT)/clock_tree_$(corner).rpt) \
 	    --judged-corners slow --max-insertion $(CORE_INSERTION_MAX) --max-skew $(CORE_SKEW_MAX) \
-	    --lead-min $(SRAM_LEAD_MIN) --lead-max $(SRAM_LEAD_MAX) --srams 8
+	    --lead-min $(SRAM_LEAD_MIN) --lead-max $(SRAM_LEAD_MAX) --srams $(SRAM_COUNT)
 
 # TIMING BY MODE AND CORNER
 # One session for each mode and corner on the routed database, with a table by path group, the worst
@@ -665,7 +662,7 @@ handoff: route gds
 # The supply feed points for the static drop follow the routed TopMetal1 stripes.
 .PHONY: signoff feed-points pin-table
 feed-points: route
-	python3 scripts/feed_points.py $(FLOW_DIR)/9_final.def signoff/power_sources.toml
+	python3 scripts/feed_points.py $(FLOW_DIR)/9_final.def $(POWER_SOURCES)
 
 # The pin table of the integration notes
 pin-table: route
@@ -677,17 +674,16 @@ pin-table: route
 # Each step is a recipe line of its own, so that make -n prints the sign-off command and does not run it.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_FAILED := $(CHECK_DIR)/signoff_failed.txt
-OWN_CHECKS_EXTRA ?= check-faults lockstep lockstep-faults assertion-faults spare-eco-faults eco-slack-faults power-breakdown power-phases power-faults
-
+# The design's settings give its sign-off levels, its own checks beyond make checks (OWN_CHECKS_EXTRA) and
+# which of the hand-off, abstract and base-layer steps it takes (SIGNOFF_VIEWS).
 signoff: gds feed-points
 	mkdir -p $(CHECK_DIR)
 	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/vaduz_hist.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || echo sign-off >> $(SIGNOFF_FAILED)
-	signoff run signoff/vaduz_hist_133.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || echo sign-off-133 >> $(SIGNOFF_FAILED)
+	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || echo sign-off:$$level >> $(SIGNOFF_FAILED); done
 	$(MAKE) --no-print-directory checks check-lane-skew check-clock-tree $(OWN_CHECKS_EXTRA) || echo own-checks >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory abstract-compare abstract-faults || echo abstract >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory check-base-layers base-layers-faults || echo base-layers >> $(SIGNOFF_FAILED)
+	$(if $(filter handoff,$(SIGNOFF_VIEWS)),$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED))
+	$(if $(filter abstract,$(SIGNOFF_VIEWS)),$(MAKE) --no-print-directory abstract-compare abstract-faults || echo abstract >> $(SIGNOFF_FAILED))
+	$(if $(filter base-layers,$(SIGNOFF_VIEWS)),$(MAKE) --no-print-directory check-base-layers base-layers-faults || echo base-layers >> $(SIGNOFF_FAILED))
 	test ! -s $(SIGNOFF_FAILED) || { echo "FAIL signoff: $$(paste -sd' ' $(SIGNOFF_FAILED))"; exit 1; }
 
 # TESTBENCH IN THE SIMULATOR
@@ -804,9 +800,9 @@ POWER_THREADS := 4
 POWER_TOLERANCE_PCT := 5
 POWER_TIMER ?= openroad -no_splash -exit
 # Each grade's figures come from its own sign-off run, whose workload ran at its core period.
-POWER_GRADES := vaduz_hist:8.333 vaduz_hist_133:7.5
-POWER_LEVEL ?= vaduz_hist
-POWER_PERIOD_NS ?= 8.333
+POWER_GRADES := $(GRADES)
+POWER_LEVEL ?= $(firstword $(SIGNOFF_LEVELS))
+POWER_PERIOD_NS ?= $(word 2,$(subst :, ,$(firstword $(GRADES))))
 POWER_SIGNOFF ?= build/signoff/$(POWER_LEVEL)
 POWER_OUT = $(POWER_DIR)/$(POWER_LEVEL)
 POWER_PHASES = $(POWER_OUT)/phases
@@ -830,7 +826,7 @@ power-phases:
 power-breakdown-grade:
 	mkdir -p $(POWER_OUT)
 	python3 -B scripts/power_breakdown.py --power $(POWER_SIGNOFF)/power/instances.tsv --def $(POWER_DEF) \
-	    --out $(POWER_OUT)/breakdown.txt --tsv $(POWER_OUT)/breakdown.tsv --gates $(POWER_OUT)/gates.txt
+	    --out $(POWER_OUT)/breakdown.txt --tsv $(POWER_OUT)/breakdown.tsv --gates $(POWER_OUT)/gates.txt --prefix '$(HIER_PREFIX)'
 	echo "$(POWER_LEVEL), core period $(POWER_PERIOD_NS) ns"
 	cat $(POWER_OUT)/breakdown.txt
 

@@ -14,9 +14,10 @@
 # to $env(FLOW_DIR)/spare_clusters.csv.
 
 set spare_radius 200.0
-# The lattice is laid for a smaller radius, since a site must reach every cell of a cluster and the
-# farthest cell centre lies about 20 um from the cluster's centre.
-set lattice_radius 178.0
+# The lattice is laid for a smaller radius, the design's setting, since a site must reach every cell of a
+# cluster and the farthest cell centre lies about 20 um from the cluster's centre. Clusters moved aside
+# for the lane capture regions take more of the margin in a taller north strip.
+set lattice_radius $env(SPARE_LATTICE_RADIUS)
 # Lane capture regions: the lane front ends' capture flops, delay cells and root buffers lie within
 # 50 um of the core's top edge and 40 um beside the outermost lane pin.
 set capture_depth 50.0
@@ -290,7 +291,7 @@ foreach area $areas {
             set taken 0
             foreach origin $origins {
                 lassign $origin other_area ox oy
-                if {abs($ox - $x) + abs($oy - $y) < 2.0 * $cluster_width} { set taken 1 ; break }
+                if {abs($ox - $x) + abs($oy - $y) < $cluster_width} { set taken 1 ; break }
             }
             if {!$taken} { lappend origins [list $area_name $x $y] }
         }

@@ -53,10 +53,16 @@ class Floorplan:
         if not boxes:
             raise layout_reader.LayoutError("the design has no macros")
         core_x0, _, core_x1, self.core_top = layout.core
-        middle = (core_x0 + core_x1) / 2
         self.columns_top = max(box[3] for box in boxes)
-        self.west_right = max(box[2] for box in boxes if box[0] < middle)
-        self.east_left = min(box[0] for box in boxes if box[0] >= middle)
+        # Column macros stand flush with the core's west or east edge, and any other macro in the spine.
+        west = [box for box in boxes if box[0] < core_x0 + 1.0]
+        east = [box for box in boxes if box[2] > core_x1 - 1.0]
+        spine = [box for box in boxes if box not in west and box not in east]
+        self.west_right = max(box[2] for box in west)
+        self.east_left = min(box[0] for box in east)
+        self.spine_pair = None
+        if spine:
+            self.spine_pair = (min(box[0] for box in spine), max(box[2] for box in spine), max(box[3] for box in spine))
         self.channels = []
         self.back_gaps = []
         for lower in boxes:
@@ -78,7 +84,16 @@ class Floorplan:
                 return f"channel{index}"
         # The spine's top rows reach a little above the columns, as far as the north strip's first row.
         if x0 > self.west_right - EPSILON and x1 < self.east_left + EPSILON:
-            return "spine"
+            if self.spine_pair is None:
+                return "spine"
+            # A pair in the spine splits it into the part above the pair and one part on each side.
+            pair_left, pair_right, pair_top = self.spine_pair
+            if y0 > pair_top - EPSILON:
+                return "spine"
+            if x1 < pair_left + EPSILON:
+                return "spine_west"
+            if x0 > pair_right - EPSILON:
+                return "spine_east"
         return "none"
 
 

@@ -41,9 +41,15 @@ def read_power(path):
     return power
 
 
+# The instance of the block under a wrapper, such as the 80-pixel derivative's u_core, is no unit.
+HIER_PREFIX = ""
+
+
 def unit_of(name):
     if name.startswith("spare_"):
         return "spares"
+    if HIER_PREFIX and name.startswith(HIER_PREFIX):
+        name = name[len(HIER_PREFIX):]
     if "." not in name:
         return None
     return name.split(".")[0]
@@ -283,7 +289,10 @@ def main():
     parser.add_argument("--out", required=True, help="text table")
     parser.add_argument("--tsv", required=True)
     parser.add_argument("--gates", help="table of every clock gate with its tree and registers")
+    parser.add_argument("--prefix", default="", help="hierarchy prefix of the block under a wrapper, such as u_core.")
     args = parser.parse_args()
+    global HIER_PREFIX
+    HIER_PREFIX = args.prefix
     try:
         power = read_power(args.power)
         netlist = Netlist(Layout(args.def_path, Library(args.lef)))

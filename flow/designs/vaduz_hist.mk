@@ -23,7 +23,17 @@ SRAM_LEAD_AIM := 0.44
 # SPARE CELLS
 # The committed table of the placement stage's spare clusters
 SPARE_TABLE := doc/spare_clusters.csv
+SPARE_LATTICE_RADIUS := 178.0
 
 # NAMES
 # Hierarchical names in the netlist start at the design's own top.
 HIER_PREFIX :=
+
+# SIGN-OFF
+# Own checks beyond make checks, the views, the abstract against release 1.1's and the base layers of
+# release 4.0
+OWN_CHECKS_EXTRA := check-faults lockstep lockstep-faults assertion-faults spare-eco-faults eco-slack-faults power-breakdown \
+                    power-phases power-faults
+SIGNOFF_VIEWS := handoff abstract base-layers
+POWER_SOURCES := signoff/power_sources.toml
+LATENCY_PERIODS := 8.333 7.5

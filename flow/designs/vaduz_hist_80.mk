@@ -22,7 +22,16 @@ SRAM_LEAD_AIM := 0.30
 # SPARE CELLS
 # The committed table of the placement stage's spare clusters
 SPARE_TABLE := doc/spare_clusters_80.csv
+SPARE_LATTICE_RADIUS := 170.0
 
 # NAMES
 # The wrapper's instance of the 64-pixel top module heads every hierarchical name.
 HIER_PREFIX := u_core.
+
+# SIGN-OFF
+# Own checks beyond make checks. The checks' faults are seen on the 64-pixel block, and the derivative
+# has no views or base layers to hold yet.
+OWN_CHECKS_EXTRA := power-breakdown power-phases
+SIGNOFF_VIEWS :=
+POWER_SOURCES := signoff/power_sources_80.toml
+LATENCY_PERIODS := 8.333
