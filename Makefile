@@ -209,6 +209,11 @@ LATENCY_TB ?= tests/latency/latency_tb.sv
 RESET_X_SEEDS := 1 2 3
 CDC_RACE_SEEDS := 1 2 3 4 5 6 7 8
 CDC_RACE_RTL := vh_reset_sync.sv vh_clock_gate.sv vh_cdc_gray.sv vh_cdc_config.sv vh_lane_fifo.sv vh_ring.sv
+# The own harnesses build the design's top and reach its core through the wrapper's instance.
+HARNESS_DEFINES := +define+BENCH_PIXELS=$(PIXELS) +define+BENCH_TOP=$(DESIGN_TOP) +define+BENCH_SCAN_CHAINS=$(SCAN_CHAINS) \
+                   +define+BENCH_CORE=dut$(if $(HIER_PREFIX),.$(HIER_PREFIX:.=))
+LATENCY_DESIGN := $(if $(filter-out vaduz_hist,$(DESIGN_TOP)),--design $(DESIGN_TOP))
+FLOORPLAN_ARGS := --banks $(SRAM_COUNT) --core-chains $(CORE_CHAINS) --hier-prefix=$(HIER_PREFIX)
 
 .PHONY: checks check-latency check-reset-x check-cdc-race check-utilization check-floorplan check-scan check-spares check-faults
 
@@ -217,20 +222,22 @@ checks: check-latency check-reset-x check-cdc-race check-utilization check-floor
 check-latency:
 	rm -rf $(CHECK_OUT)/latency
 	mkdir -p $(CHECK_OUT)/latency
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module latency_tb -j $(CHECK_THREADS) \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module latency_tb $(HARNESS_DEFINES) -j $(CHECK_THREADS) \
 	    --Mdir $(CHECK_OUT)/latency/obj -o latency_tb $(CHECK_RTL)/*.sv $(CLOCK_GATE_MODEL) $(SRAM_MODELS) \
 	    $(LATENCY_TB) > $(CHECK_OUT)/latency/build.log 2>&1 || (tail -20 $(CHECK_OUT)/latency/build.log; exit 1)
 	status=0; \
 	for period in $(LATENCY_PERIODS); do \
 	    python3 scripts/check_latency.py --binary $(CHECK_OUT)/latency/obj/latency_tb --seeds $(LATENCY_SEEDS) \
-	        --period-ns $$period --jobs $(CHECK_THREADS) --log-dir $(CHECK_OUT)/latency/logs_$$period || status=1; \
+	        --period-ns $$period --pixels $(PIXELS) $(LATENCY_DESIGN) --jobs $(CHECK_THREADS) \
+	        --log-dir $(CHECK_OUT)/latency/logs_$$period || status=1; \
 	done; \
 	exit $$status
 
 check-reset-x:
 	rm -rf $(CHECK_OUT)/reset_x
 	mkdir -p $(CHECK_OUT)/reset_x
-	ls $(CHECK_RTL)/*.sv > $(CHECK_OUT)/reset_x/files.f
+	printf '%s\n' $(HARNESS_DEFINES) > $(CHECK_OUT)/reset_x/files.f
+	ls $(CHECK_RTL)/*.sv >> $(CHECK_OUT)/reset_x/files.f
 	printf '%s\n' $(RESET_X_GATE_MODEL) $(SRAM_MODELS) tests/reset_x/reset_x_tb.sv >> $(CHECK_OUT)/reset_x/files.f
 	for seed in $(RESET_X_SEEDS); do \
 	    $(call SIMULATE,$(CHECK_OUT)/reset_x/files.f,reset_x_tb,$$seed,+report=$(CHECK_OUT)/reset_x/seed$$seed.rpt) \
@@ -255,19 +262,19 @@ check-utilization:
 	python3 scripts/check_utilization.py --def $(PLACED_DEF)
 
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow-dir flow
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow-dir flow $(FLOORPLAN_ARGS)
 
 # The chains are traced in the placed DEF, and the netlist written from the same database must shift
 # through each of them in exactly its traced length.
 check-scan:
 	rm -rf $(CHECK_OUT)/scan
 	mkdir -p $(CHECK_OUT)/scan
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --groups scan --chains-out $(CHECK_OUT)/scan/chains.json
-	printf '%s\n' $(PLACED_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) tests/scan/scan_shift_tb.sv > $(CHECK_OUT)/scan/files.f
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --groups scan --chains-out $(CHECK_OUT)/scan/chains.json $(FLOORPLAN_ARGS)
+	printf '%s\n' $(HARNESS_DEFINES) $(PLACED_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) tests/scan/scan_shift_tb.sv > $(CHECK_OUT)/scan/files.f
 	$(call SIMULATE,$(CHECK_OUT)/scan/files.f,scan_shift_tb,1,+report=$(CHECK_OUT)/scan/shift.rpt) \
 	    > $(CHECK_OUT)/scan/shift.log 2>&1; echo $$? > $(CHECK_OUT)/scan/shift.status
 	python3 scripts/check_scan.py --report $(CHECK_OUT)/scan/shift.rpt --status $(CHECK_OUT)/scan/shift.status \
-	    --chains $(CHECK_OUT)/scan/chains.json
+	    --chains $(CHECK_OUT)/scan/chains.json --scan-chains $(SCAN_CHAINS)
 
 # The spares are checked on the routed design when there is one, and on the placed design otherwise.
 check-spares:
@@ -309,9 +316,19 @@ check-faults:
 	$(call expect_failure,check-floorplan PLACED_DEF=$(FAULT_DIR)/layout/spare_scan_enable.def,spare_scan_enable,spare_c00_ff_0 is on no chain)
 	python3 tests/faults/spare_cluster_removed.py $(SPARE_DEF) $(FLOW_DIR)/spare_clusters.csv $(FAULT_DIR)/layout/spare_cluster_removed.def
 	$(call expect_failure,check-spares SPARE_DEF=$(FAULT_DIR)/layout/spare_cluster_removed.def,spare_cluster_removed,more than 200 um from every whole cluster)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --groups scan --chains-out $(FAULT_DIR)/layout/chains.json > /dev/null
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --groups scan --chains-out $(FAULT_DIR)/layout/chains.json $(FLOORPLAN_ARGS) > /dev/null
 	python3 tests/faults/scan_skip_flop.py $(PLACED_NETLIST) $(FAULT_DIR)/layout/chains.json $(FAULT_DIR)/layout/skip_flop.v
 	$(call expect_failure,check-scan PLACED_NETLIST=$(FAULT_DIR)/layout/skip_flop.v CHECK_OUT=$(FAULT_DIR)/scan,scan,chain 3: pattern out after)
+
+# The pair south of the spine stands in the derivative's floorplan alone, so its faults are seen there.
+.PHONY: spine-faults
+spine-faults: FAULT_DIR := $(CHECK_DIR)/spine_faults
+spine-faults:
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)
+	python3 tests/faults/spine_pair_moved.py $(PLACED_DEF) $(FAULT_DIR)/layout
+	$(call expect_failure,check-floorplan PLACED_DEF=$(FAULT_DIR)/layout/spine_pair_off_centre.def,spine_pair_off_centre,bank 8 is centred 40.000 um east)
+	$(call expect_failure,check-floorplan PLACED_DEF=$(FAULT_DIR)/layout/spine_pair_lifted.def,spine_pair_lifted,the spine pair starts 37.800 um above)
 
 # EQUIVALENCE CHECK AND PLACEMENT GATE
 # equiv proves the netlist named by EQUIV_NETLIST (the placed one by default) equal to the RTL, and

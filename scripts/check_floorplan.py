@@ -12,12 +12,14 @@ import check_utilization
 import layout_reader
 
 # RULES OF THE SPECIFICATION
+# Bank and chain counts are the design's and come from the command line, with the 64-pixel block's as defaults.
 BANKS = 8
 COLUMN_BANKS = 4
+CORE_CHAINS = 7
 CHANNEL = 130.0                # between the macros of a pair
 BACK_GAP = 20.0                # between the backs of two pairs
-CHAIN_CLOCKS = {0: "core_clk", 1: "core_clk", 2: "core_clk", 3: "core_clk", 4: "core_clk", 5: "core_clk",
-                6: "core_clk", 7: "lane_a_clk", 8: "lane_b_clk", 9: "ring_clk"}
+# The floorplan centres a pair south of the spine on the core, and place_macro may round that to the site.
+SPINE_TOLERANCE = 0.48         # um
 MAX_CHAIN = 800
 TOP_LAYER = "TopMetal1"
 EPSILON = 0.005                # um
@@ -81,6 +83,18 @@ def is_clock_gate(master):
     return re.match(r"^sg13g2_s?lgcp", master) is not None
 
 
+def chain_domains(core_chains):
+    """Core chains first, then one chain each for lane A, lane B and the ring."""
+    clocks = {chain: "core_clk" for chain in range(core_chains)}
+    clocks.update({core_chains: "lane_a_clk", core_chains + 1: "lane_b_clk", core_chains + 2: "ring_clk"})
+    return clocks
+
+
+def local_name(name, prefix):
+    """An instance name without the wrapper's prefix, which the derivative's names carry."""
+    return name[len(prefix):] if prefix and name.startswith(prefix) else name
+
+
 def tie_level(netlist, net):
     """tie-low or tie-high for a net driven by a tie cell, None otherwise."""
     component, _ = netlist.driver.get(net, ("PIN", None))
@@ -89,9 +103,9 @@ def tie_level(netlist, net):
     return TIE_CELLS.get(netlist.master(component))
 
 
-def is_tied_spare(netlist, component):
+def is_tied_spare(netlist, component, prefix=""):
     """A spare flop whose clock and scan enable are tied low and whose scan input is tied."""
-    if not component.startswith("spare_"):
+    if not local_name(component, prefix).startswith("spare_"):
         return False
     levels = {pin: tie_level(netlist, netlist.pin_net.get((component, pin))) for pin in ("CLK", "SCE", "SCD")}
     return levels["CLK"] == "tie-low" and levels["SCE"] == "tie-low" and levels["SCD"] is not None
@@ -159,7 +173,7 @@ def scan_successors(netlist, net):
 
 # CHECKS
 
-def check_pins(layout, problems):
+def check_pins(layout, scan_chains, problems):
     die_x0, die_y0, die_x1, die_y1 = layout.die
     middle = (die_x0 + die_x1) / 2
     lanes = {"a": {"clk": None, "data": []}, "b": {"clk": None, "data": []}}
@@ -205,33 +219,50 @@ def check_pins(layout, problems):
         east = len(found["data"]) - west
         if abs(west - east) > 1:
             problems.append(f"lane_{lane}_clk is not amid its bits: {west} data pins west of it and {east} east")
+
+    # SCAN PORTS
+    wanted = {f"scan_{kind}[{chain}]" for kind in ("in", "out") for chain in range(scan_chains)}
+    found = {name for name in layout.pins if re.match(r"^scan_(in|out)\[\d+\]$", name)}
+    for name in sorted(wanted - found):
+        problems.append(f"pin {name} is missing")
+    for name in sorted(found - wanted):
+        problems.append(f"pin {name} is not a port of a design with {scan_chains} scan chains")
     return sides
 
 
-def macro_banks(layout, problems):
+def macro_banks(layout, bank_count, prefix, problems):
     banks = {}
     for macro in layout.macros():
-        match = re.search(r"g_bank\[(\d+)\]", macro.name)
+        match = re.search(r"g_bank\[(\d+)\]", local_name(macro.name, prefix))
         if not match:
             problems.append(f"macro {macro.name} carries no bank index")
             continue
         banks[int(match.group(1))] = macro
-    if sorted(banks) != list(range(BANKS)):
-        problems.append(f"found banks {sorted(banks)}, expected 0 to {BANKS - 1}")
+    if sorted(banks) != list(range(bank_count)):
+        problems.append(f"found banks {sorted(banks)}, expected 0 to {bank_count - 1}")
     return banks
 
 
-def check_macros(layout, banks, problems):
+def check_macros(layout, banks, column_banks, problems):
+    """Two columns flush with the west and east core edges, and any banks beyond them in pairs south of the
+    spine, centred on the core."""
     library = layout.library
     core_x0, core_y0, core_x1, _ = layout.core
-    columns = {"west": [], "east": []}
+    middle = (core_x0 + core_x1) / 2
+    columns = {"west": [], "east": [], "spine": []}
     for bank, macro in sorted(banks.items()):
         x0, y0, x1, y1 = macro.box(library)
-        column = "west" if bank < COLUMN_BANKS else "east"
-        slot = bank % COLUMN_BANKS
-        edge = x0 - core_x0 if column == "west" else core_x1 - x1
-        if abs(edge) > EPSILON:
-            problems.append(f"bank {bank} stands {edge:.3f} um off the {column} core edge")
+        column = ("west", "east", "spine")[min(bank // column_banks, 2)]
+        slot = bank - 2 * column_banks if column == "spine" else bank % column_banks
+        if column == "spine":
+            offset = (x0 + x1) / 2 - middle
+            if abs(offset) > SPINE_TOLERANCE:
+                problems.append(f"bank {bank} is centred {abs(offset):.3f} um {'east' if offset > 0 else 'west'} of "
+                                f"the core's middle, beyond the {SPINE_TOLERANCE:g} um allowed south of the spine")
+        else:
+            edge = x0 - core_x0 if column == "west" else core_x1 - x1
+            if abs(edge) > EPSILON:
+                problems.append(f"bank {bank} stands {edge:.3f} um off the {column} core edge")
         wanted = "MX" if slot % 2 == 0 else "R0"
         orientation = ORIENTATION.get(macro.orient, macro.orient)
         if orientation != wanted:
@@ -244,7 +275,8 @@ def check_macros(layout, banks, problems):
         if not entries:
             continue
         if abs(entries[0][2] - core_y0) > EPSILON:
-            problems.append(f"the {column} column starts {entries[0][2] - core_y0:.3f} um above the core's south edge")
+            name = "spine pair" if column == "spine" else f"{column} column"
+            problems.append(f"the {name} starts {entries[0][2] - core_y0:.3f} um above the core's south edge")
         for (slot, bank, _, top), (_, next_bank, bottom, _) in zip(entries, entries[1:]):
             gap = bottom - top
             wanted = CHANNEL if slot % 2 == 0 else BACK_GAP
@@ -340,13 +372,13 @@ def check_layers(layout, flow_dir, problems):
     return routes
 
 
-def trace_chains(netlist, problems):
+def trace_chains(netlist, chain_clocks, problems):
     layout = netlist.layout
     chain_ports = sorted((int(re.search(r"\[(\d+)\]", name).group(1)), name)
                          for name in layout.pins if re.match(r"^scan_in\[\d+\]$", name))
     out_ports = {name for name in layout.pins if re.match(r"^scan_out\[\d+\]$", name)}
-    if len(chain_ports) != len(CHAIN_CLOCKS) or len(out_ports) != len(CHAIN_CLOCKS):
-        problems.append(f"{len(chain_ports)} scan inputs and {len(out_ports)} scan outputs, expected {len(CHAIN_CLOCKS)} each")
+    if len(chain_ports) != len(chain_clocks) or len(out_ports) != len(chain_clocks):
+        problems.append(f"{len(chain_ports)} scan inputs and {len(out_ports)} scan outputs, expected {len(chain_clocks)} each")
 
     # A tied clock is named by its level, so that a tied flop on a chain shows in the chain's clocks.
     clocks = {}
@@ -387,7 +419,7 @@ def trace_chains(netlist, problems):
     return chains, clocks
 
 
-def check_chains(netlist, chains, clocks, problems):
+def check_chains(netlist, chains, clocks, chain_clocks, prefix, problems):
     layout = netlist.layout
     placed = {}
     for chain, record in chains.items():
@@ -399,8 +431,11 @@ def check_chains(netlist, chains, clocks, problems):
             problems.append(f"chain {chain} holds {record['length']} flops, more than {MAX_CHAIN}")
         if record["length"] == 0:
             problems.append(f"chain {chain} holds no flop")
-        wanted = CHAIN_CLOCKS.get(chain)
-        if record["clocks"] != [wanted]:
+        wanted = chain_clocks.get(chain)
+        if wanted is None:
+            problems.append(f"chain {chain} is clocked from {', '.join(record['clocks'])}, but the design has "
+                            f"{len(chain_clocks)} chains")
+        elif record["clocks"] != [wanted]:
             problems.append(f"chain {chain} is clocked from {', '.join(record['clocks'])}, expected {wanted} alone")
         if record["flops"]:
             last = record["flops"][-1]
@@ -413,7 +448,7 @@ def check_chains(netlist, chains, clocks, problems):
     for component in layout.components.values():
         if not is_sequential(component.master):
             continue
-        if component.name not in placed and is_tied_spare(netlist, component.name):
+        if component.name not in placed and is_tied_spare(netlist, component.name, prefix):
             skipped += 1
             continue
         if not is_scan_flop(component.master):
@@ -441,7 +476,14 @@ def main():
     parser.add_argument("--flow-dir", default="flow")
     parser.add_argument("--chains-out", type=pathlib.Path)
     parser.add_argument("--groups", nargs="+", default=list(GROUPS), choices=GROUPS)
+    parser.add_argument("--banks", type=int, default=BANKS)
+    parser.add_argument("--column-banks", type=int, default=COLUMN_BANKS, help="banks in each edge column")
+    parser.add_argument("--core-chains", type=int, default=CORE_CHAINS, help="scan chains on core_clk")
+    parser.add_argument("--hier-prefix", default="", help="prefix that instance names may carry, such as u_core.")
     args = parser.parse_args()
+    if args.banks < 1 or args.column_banks < 1 or args.core_chains < 1:
+        parser.error("--banks, --column-banks and --core-chains must be positive")
+    clocks_by_chain = chain_domains(args.core_chains)
 
     groups = {}
     try:
@@ -458,13 +500,13 @@ def main():
         check_utilization.judge(figures, groups.setdefault("utilization", []))
 
     if "pins" in args.groups:
-        check_pins(layout, groups.setdefault("pins", []))
+        check_pins(layout, len(clocks_by_chain), groups.setdefault("pins", []))
 
     banks = {}
     if "macros" in args.groups:
         problems = groups.setdefault("macros", [])
-        banks = macro_banks(layout, problems)
-        check_macros(layout, banks, problems)
+        banks = macro_banks(layout, args.banks, args.hier_prefix, problems)
+        check_macros(layout, banks, args.column_banks, problems)
         core_clock_in_gap(layout, banks, problems)
 
     halo = None
@@ -482,8 +524,8 @@ def main():
     skipped = 0
     if "scan" in args.groups:
         problems = groups.setdefault("scan", [])
-        chains, clocks = trace_chains(netlist, problems)
-        skipped = check_chains(netlist, chains, clocks, problems)
+        chains, clocks = trace_chains(netlist, clocks_by_chain, problems)
+        skipped = check_chains(netlist, chains, clocks, clocks_by_chain, args.hier_prefix, problems)
         if args.chains_out:
             args.chains_out.parent.mkdir(parents=True, exist_ok=True)
             args.chains_out.write_text(json.dumps({str(chain): record for chain, record in chains.items()}, indent=1))

@@ -19,6 +19,7 @@ EVENT = re.compile(
     r"cycles (?P<cycles>\d+) phase (?P<phase>[\d.]+)$")
 END = re.compile(r"^END events (?P<count>\d+)$")
 PERIOD = re.compile(r"^INFO core_period_ps (?P<period>\d+) ")
+DESIGN = re.compile(r"^INFO design (?P<top>\w+) pixels (?P<pixels>\d+) banks (?P<banks>\d+)$")
 INFO = re.compile(r"^INFO ")
 FINISH = re.compile(r"^- \S+: Verilog \$finish$")
 
@@ -39,14 +40,19 @@ def run_seed(binary, seed, events, period_ps, log_dir, timeout):
     return seed, result.stdout + result.stderr, None
 
 
-def parse(seed, text, period_ps, problems):
+def parse(seed, text, period_ps, design, problems):
     events = []
     ended = None
     periods = []
+    designs = []
     for number, line in enumerate(text.splitlines(), 1):
         match = PERIOD.match(line)
         if match:
             periods.append(int(match["period"]))
+            continue
+        match = DESIGN.match(line)
+        if match:
+            designs.append((match["top"], int(match["pixels"])))
             continue
         match = EVENT.match(line)
         if match:
@@ -65,6 +71,13 @@ def parse(seed, text, period_ps, problems):
     elif periods != [period_ps]:
         problems.append(f"seed {seed}: the harness ran at {', '.join(f'{value / 1000:g}' for value in periods)} ns, "
                         f"not {period_ps / 1000:g} ns")
+    # A harness built with the other design's defines would measure that design.
+    top, pixels = design
+    if not designs:
+        problems.append(f"seed {seed}: the harness did not say its design")
+    elif any(found_pixels != pixels or (top and found_top != top) for found_top, found_pixels in designs):
+        problems.append(f"seed {seed}: the harness ran {', '.join(f'{name} at {count} pixels' for name, count in designs)}, "
+                        f"not {top + ' at ' if top else ''}{pixels} pixels")
     if ended is None:
         problems.append(f"seed {seed}: the harness did not reach its end")
     elif ended != len(events):
@@ -81,13 +94,15 @@ def main():
     parser.add_argument("--timeout", type=int, default=300)
     parser.add_argument("--log-dir", required=True, type=pathlib.Path)
     parser.add_argument("--period-ns", type=float, default=8.333, help="core clock period")
+    parser.add_argument("--pixels", type=int, default=64)
+    parser.add_argument("--design", help="top module that the harness must have built")
     args = parser.parse_args()
 
     if args.period_ns <= 0:
         parser.error("--period-ns must be positive")
     period_ps = round(args.period_ns * 1000)
     period_ns = period_ps / 1000
-    grade = f"at {period_ns:g} ns"
+    grade = f"{args.design + ' ' if args.design else ''}at {period_ns:g} ns"
 
     args.log_dir.mkdir(parents=True, exist_ok=True)
     problems = []
@@ -102,7 +117,7 @@ def main():
             if error:
                 problems.append(f"seed {seed}: {error}")
                 continue
-            events += parse(seed, text, period_ps, problems)
+            events += parse(seed, text, period_ps, (args.design, args.pixels), problems)
 
     # COVERAGE
     for lane in "AB":

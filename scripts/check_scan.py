@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--report", required=True, type=pathlib.Path)
     parser.add_argument("--status", required=True, type=pathlib.Path)
     parser.add_argument("--chains", required=True, type=pathlib.Path)
+    parser.add_argument("--scan-chains", type=int, default=10, help="chains of the design")
     args = parser.parse_args()
 
     problems = []
@@ -48,6 +49,12 @@ def main():
                 problems.append(f"{args.report} line {number} not understood")
                 continue
             streams.setdefault(int(match["chain"]), {})[match["kind"]] = match["bits"].lower()
+
+    # Both sides may agree with each other and still miss a chain of the design.
+    if traced and len(traced) != args.scan_chains:
+        problems.append(f"{len(traced)} chains traced in the layout, the design has {args.scan_chains}")
+    if streams and len(streams) != args.scan_chains:
+        problems.append(f"{len(streams)} chains simulated, the design has {args.scan_chains}")
 
     lengths = []
     matched = 0

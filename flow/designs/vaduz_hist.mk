@@ -7,6 +7,12 @@ FLOW_CORE_PERIOD_NS := 7.5
 SIGNOFF_LEVELS := vaduz_hist vaduz_hist_133
 GRADES := vaduz_hist:8.333 vaduz_hist_133:7.5
 
+# SIZE
+# Pixels, scan chains in all and chains on core_clk
+PIXELS := 64
+SCAN_CHAINS := 10
+CORE_CHAINS := 7
+
 # OUTLINE
 # Whole sites and rows of the core, fixed at RTL freeze
 CORE_SITES := 5062

@@ -6,6 +6,12 @@ FLOW_CORE_PERIOD_NS := 8.333
 SIGNOFF_LEVELS := vaduz_hist_80
 GRADES := vaduz_hist_80:8.333
 
+# SIZE
+# Pixels, scan chains in all and chains on core_clk
+PIXELS := 80
+SCAN_CHAINS := 12
+CORE_CHAINS := 9
+
 # OUTLINE
 # Trial outline from the plan's estimate, until the derivative's RTL freeze
 CORE_SITES := 5591
@@ -31,7 +37,7 @@ HIER_PREFIX := u_core.
 # SIGN-OFF
 # Own checks beyond make checks. The checks' faults are seen on the 64-pixel block, and the derivative
 # has no views or base layers to hold yet.
-OWN_CHECKS_EXTRA := power-breakdown power-phases
+OWN_CHECKS_EXTRA := spine-faults power-breakdown power-phases
 SIGNOFF_VIEWS :=
 POWER_SOURCES := signoff/power_sources_80.toml
 LATENCY_PERIODS := 8.333

@@ -8,7 +8,7 @@ out = pathlib.Path(sys.argv[2])
 out.mkdir(parents=True, exist_ok=True)
 
 # bank 2 turned from MX to R0
-rotated, count = re.subn(r"(- g_bank\\\[2\\\]\.u_bank\.u_sram\.u_macro \S+ \+ FIXED \( \d+ \d+ \)) FS ;", r"\1 N ;", good)
+rotated, count = re.subn(r"(- (?:u_core\.)?g_bank\\\[2\\\]\.u_bank\.u_sram\.u_macro \S+ \+ FIXED \( \d+ \d+ \)) FS ;", r"\1 N ;", good)
 assert count == 1, "bank 2 not found"
 (out / "rotated_macro.def").write_text(rotated)
 

@@ -1,9 +1,26 @@
 // Capture-to-commit latency harness: single events on otherwise idle lanes, timed from the pins to the bank write.
 `timescale 1ns/1ps
 
+// DESIGN
+// The derivative's wrapper holds the core one level down, so its runs set BENCH_CORE to dut.u_core.
+`ifndef BENCH_PIXELS
+`define BENCH_PIXELS 64
+`endif
+`ifndef BENCH_TOP
+`define BENCH_TOP vaduz_hist
+`endif
+`ifndef BENCH_SCAN_CHAINS
+`define BENCH_SCAN_CHAINS 10
+`endif
+`ifndef BENCH_CORE
+`define BENCH_CORE dut
+`endif
+`define LATENCY_NAME(text) `"text`"
+
 module latency_tb;
 
-  localparam int  PIXELS         = 64;
+  localparam int  PIXELS         = `BENCH_PIXELS;
+  localparam int  SCAN_CHAINS    = `BENCH_SCAN_CHAINS;
   localparam int  BANKS          = PIXELS / 8;
   localparam int  LANE_PIXELS    = PIXELS / 2;
   localparam int  CLOSING_INDEX  = 15;        // shots_per_frame at its default of 16
@@ -53,6 +70,16 @@ module latency_tb;
       lane_start_ps[lane]  = int'(pick(0, 9999));
     end
     $display("INFO seed %0d lane_a_period_ps %0d lane_b_period_ps %0d", seed, lane_period_ps[0], lane_period_ps[1]);
+  end
+
+  // A run whose defines disagree with the design it built would place events in the wrong banks.
+  initial begin
+    if (`BENCH_CORE.PIXELS != PIXELS || `BENCH_CORE.SCAN_CHAINS != SCAN_CHAINS) begin
+      $display("ERROR %s holds %0d pixels and %0d scan chains, the harness was set for %0d and %0d",
+               `LATENCY_NAME(`BENCH_TOP), `BENCH_CORE.PIXELS, `BENCH_CORE.SCAN_CHAINS, PIXELS, SCAN_CHAINS);
+      $fatal(1);
+    end
+    $display("INFO design %s pixels %0d banks %0d", `LATENCY_NAME(`BENCH_TOP), PIXELS, BANKS);
   end
 
   // The grade's period comes in ps, and an odd one gives the low half the extra ps (8.333 ns from 4.167
@@ -115,11 +142,9 @@ module latency_tb;
   logic        m_axis_tuser;
   logic        readout_busy;
   logic        ring_out;
-  logic [9:0]  scan_out;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
-  vaduz_hist #(
-    .PIXELS (PIXELS)
-  ) dut (
+  `BENCH_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .lane_a_rst_n  (lane_a_rst_n),
@@ -143,7 +168,7 @@ module latency_tb;
     .ring_out      (ring_out),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (10'd0),
+    .scan_in       ('0),
     .scan_out      (scan_out)
   );
 
@@ -159,8 +184,8 @@ module latency_tb;
     logic [8:0] write_address = '0;
 
     always @(negedge core_clk) begin
-      write_pending = dut.g_bank[bank].u_bank.u_event && dut.g_bank[bank].u_bank.u_sram.port_b_enable;
-      write_address = dut.g_bank[bank].u_bank.u_sram.write_address;
+      write_pending = `BENCH_CORE.g_bank[bank].u_bank.u_event && `BENCH_CORE.g_bank[bank].u_bank.u_sram.port_b_enable;
+      write_address = `BENCH_CORE.g_bank[bank].u_bank.u_sram.write_address;
     end
 
     always @(posedge core_clk) begin
@@ -219,7 +244,7 @@ module latency_tb;
     lane_edge(lane);
     capture_time = $realtime;
     #0.001;
-    captured = (lane == 0) ? dut.u_lane_a_capture.capture_word : dut.u_lane_b_capture.capture_word;
+    captured = (lane == 0) ? `BENCH_CORE.u_lane_a_capture.capture_word : `BENCH_CORE.u_lane_b_capture.capture_word;
     if (captured !== word) begin
       $display("ERROR lane %s word %06h not captured at %.3f ns", lane == 0 ? "A" : "B", word, capture_time);
       $fatal(1);
@@ -230,7 +255,7 @@ module latency_tb;
 
   // LANE STATES
   function automatic logic [1:0] lane_state(int lane);
-    return dut.u_frame_ctrl.lane_state[lane];
+    return `BENCH_CORE.u_frame_ctrl.lane_state[lane];
   endfunction
 
   task automatic wait_lane_closed(int lane, string what);

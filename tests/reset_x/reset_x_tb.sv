@@ -1,9 +1,26 @@
 // Four-state reset harness: every reset asserted and released with clocks running, control outputs watched for X.
 `timescale 1ns/1ps
 
+// DESIGN
+// The derivative's wrapper holds the core one level down, so its runs set BENCH_CORE to dut.u_core.
+`ifndef BENCH_PIXELS
+`define BENCH_PIXELS 64
+`endif
+`ifndef BENCH_TOP
+`define BENCH_TOP vaduz_hist
+`endif
+`ifndef BENCH_SCAN_CHAINS
+`define BENCH_SCAN_CHAINS 10
+`endif
+`ifndef BENCH_CORE
+`define BENCH_CORE dut
+`endif
+`define RESET_X_NAME(text) `"text`"
+
 module reset_x_tb;
 
-  localparam int  SCAN_CHAINS  = 10;
+  localparam int  PIXELS       = `BENCH_PIXELS;
+  localparam int  SCAN_CHAINS  = `BENCH_SCAN_CHAINS;
   localparam int  RING_BITS    = 200;
   localparam int  WATCH_CYCLES = 900;      // core cycles after the last release, past the 512-cycle clear sweep
   localparam real SAMPLE_NS    = 0.5;
@@ -50,7 +67,7 @@ module reset_x_tb;
   logic                   ring_out;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  vaduz_hist dut (
+  `BENCH_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .lane_a_rst_n  (lane_a_rst_n),
@@ -143,6 +160,10 @@ module reset_x_tb;
   initial begin
     if (!$value$plusargs("report=%s", report_path)) begin
       $fatal(1, "no +report= path given");
+    end
+    if (`BENCH_CORE.PIXELS != PIXELS || `BENCH_CORE.SCAN_CHAINS != SCAN_CHAINS) begin
+      $fatal(1, "%s holds %0d pixels and %0d scan chains, the harness was set for %0d and %0d",
+             `RESET_X_NAME(`BENCH_TOP), `BENCH_CORE.PIXELS, `BENCH_CORE.SCAN_CHAINS, PIXELS, SCAN_CHAINS);
     end
     $assertoff(0, dut);
     #($urandom_range(20, 60) * 1.0);

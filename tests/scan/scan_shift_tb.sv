@@ -1,9 +1,17 @@
 // Scan shift harness for the placed netlist: a seeded pattern into every chain, scan_out recorded each cycle.
 `timescale 1ns/1ps
 
+// DESIGN
+`ifndef BENCH_TOP
+`define BENCH_TOP vaduz_hist
+`endif
+`ifndef BENCH_SCAN_CHAINS
+`define BENCH_SCAN_CHAINS 10
+`endif
+
 module scan_shift_tb;
 
-  localparam int SCAN_CHAINS = 10;
+  localparam int SCAN_CHAINS = `BENCH_SCAN_CHAINS;
   localparam int CYCLES      = 1000;       // longer than the 800-flop chain limit plus the compared window
   localparam real PERIOD     = 40.0;       // every clock at 25 MHz in shift
 
@@ -23,7 +31,7 @@ module scan_shift_tb;
   logic                   readout_busy;
   logic                   ring_out;
 
-  vaduz_hist dut (
+  `BENCH_TOP dut (
     .core_clk      (shift_clk),
     .core_rst_n    (1'b1),
     .lane_a_rst_n  (1'b1),
