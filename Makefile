@@ -704,16 +704,20 @@ signoff: gds feed-points
 	test ! -s $(SIGNOFF_FAILED) || { echo "FAIL signoff: $$(paste -sd' ' $(SIGNOFF_FAILED))"; exit 1; }
 
 # TESTBENCH IN THE SIMULATOR
-# All twelve runs of the top-level testbench, each passing only on its closing BENCH PASS line.
+# All twelve runs of the top-level testbench, each passing only on its closing BENCH PASS line. The bench
+# builds the design's top from the same defines as the own harnesses.
 BENCH_RUNS := workload windows conflicts forward backpressure linktest errors resets_core resets_lane ring overflow lanes
 BENCH_OUT := $(BUILD_DIR)/bench/sim
 
 .PHONY: bench
 bench:
 	mkdir -p $(BENCH_OUT)
+	printf '%s\n' $(HARNESS_DEFINES) > $(BENCH_OUT)/files.f
+	cat tb/files.f >> $(BENCH_OUT)/files.f
+	printf '%s\n' $(WRAPPER_RTL) >> $(BENCH_OUT)/files.f
 	status=0; \
 	for run in $(BENCH_RUNS); do \
-	    $(call SIMULATE,tb/files.f,vaduz_hist_tb,1,+test=$$run) > $(BENCH_OUT)/$$run.log 2>&1; \
+	    $(call SIMULATE,$(BENCH_OUT)/files.f,vaduz_hist_tb,1,+test=$$run) > $(BENCH_OUT)/$$run.log 2>&1; \
 	    if tail -n 1 $(BENCH_OUT)/$$run.log | grep -q '^BENCH PASS'; then echo "PASS bench $$run"; \
 	    else echo "FAIL bench $$run (see $(BENCH_OUT)/$$run.log)"; status=1; fi; \
 	done; \
@@ -853,8 +857,8 @@ power-phases-grade:
 	DEF=$(POWER_DEF) POWER_NETLIST=$(POWER_PHASES)/final.v NUM_THREADS=$(POWER_THREADS) $(POWER_TIMER) flow/power_phases.tcl \
 	    > $(POWER_PHASES)/netlist.log 2>&1 || (tail -n 5 $(POWER_PHASES)/netlist.log; exit 1)
 	python3 -B scripts/power_phases.py dump-module --out $(POWER_PHASES)/power_dump.sv
-	printf '%s\n' $(POWER_PHASES)/final.v $(CELL_MODELS) $(SRAM_MODELS) tb/vaduz_hist_tb.sv $(POWER_PHASES)/power_dump.sv \
-	    > $(POWER_PHASES)/files.f
+	printf '%s\n' $(HARNESS_DEFINES) $(POWER_PHASES)/final.v $(CELL_MODELS) $(SRAM_MODELS) tb/vaduz_hist_tb.sv \
+	    $(POWER_PHASES)/power_dump.sv > $(POWER_PHASES)/files.f
 	$(call SIMULATE,$(POWER_PHASES)/files.f,vaduz_hist_tb,1,+test=workload +period_ns=$(POWER_PERIOD_NS) \
 	    +power_vcd=$(POWER_PHASES)/nets.vcd) > $(POWER_PHASES)/sim.log 2>&1; \
 	tail -n 1 $(POWER_PHASES)/sim.log | grep -q '^BENCH PASS' || \

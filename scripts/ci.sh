@@ -46,6 +46,16 @@ step check-cdc-race make check-cdc-race
 step lockstep make lockstep lockstep-faults LOCKSTEP_JOBS=8
 step assertion-faults make assertion-faults
 
+# 80-PIXEL DERIVATIVE
+step function-80 signoff run signoff/vaduz_hist_80.toml --only lock,design,bench --out build/signoff/ci_function_80 -j 14
+step place-80 make DESIGN=vaduz_hist_80 place
+step check-place-80 make DESIGN=vaduz_hist_80 check-place
+step equiv-80 make DESIGN=vaduz_hist_80 equiv
+step early-80 signoff run signoff/vaduz_hist_80.toml --early build/vaduz_hist_80/flow/5_place.def --out build/signoff/ci_early_80 -j 8
+step layout-checks-80 make DESIGN=vaduz_hist_80 check-floorplan check-utilization check-scan spine-faults
+step check-spares-80 make DESIGN=vaduz_hist_80 check-spares check-spares-dont-touch SPARE_DEF=build/vaduz_hist_80/flow/5_place.def
+step rtl-checks-80 make DESIGN=vaduz_hist_80 check-latency check-reset-x
+
 echo "ci: ${failures[*]:-nothing} failed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -32,7 +32,8 @@ SPARE_TABLE := doc/spare_clusters.csv
 SPARE_LATTICE_RADIUS := 178.0
 
 # NAMES
-# Hierarchical names in the netlist start at the design's own top.
+# No wrapper: hierarchical names in the netlist start at the design's own top
+WRAPPER_RTL :=
 HIER_PREFIX :=
 
 # SIGN-OFF

@@ -31,7 +31,9 @@ SPARE_TABLE := doc/spare_clusters_80.csv
 SPARE_LATTICE_RADIUS := 170.0
 
 # NAMES
-# The wrapper's instance of the 64-pixel top module heads every hierarchical name.
+# The wrapper, which the bench adds to the block's sources, and its instance of the 64-pixel top module,
+# which heads every hierarchical name
+WRAPPER_RTL := rtl/vaduz_hist_80.sv
 HIER_PREFIX := u_core.
 
 # SIGN-OFF
