@@ -2,12 +2,11 @@ from collections import deque
 from dataclasses import dataclass, replace
 
 # SIZES
-PIXELS = 64
-LANE_PIXELS = PIXELS // 2
+PIXELS = 64             # planned size, the default of the model and the generator
+PIXEL_COUNTS = range(48, 81, 8)
 SLOTS = 128
 WORDS_PER_PIXEL = SLOTS // 2
 BEATS_PER_PIXEL = 1 + WORDS_PER_PIXEL
-BEATS_PER_FRAME = PIXELS * BEATS_PER_PIXEL
 FIFO_DEPTH = 16
 BIN_MAX = 0xFFFF
 COUNT_MAX = 0xFF
@@ -176,7 +175,11 @@ def next_entry(bins, entry, cfg):
 class Model:
     """Vaduz-HIST at the level of word order: lanes, frame control, bins, readout and ring."""
 
-    def __init__(self, core_period_ns=8.333):
+    def __init__(self, core_period_ns=8.333, pixels=PIXELS):
+        if pixels not in PIXEL_COUNTS:
+            raise ModelError(f"{pixels} pixels, the design allows 48 to 80 in steps of 8")
+        self.pixels = pixels
+        self.lane_pixels = pixels // 2
         self.core_period = core_period_ns
         self.now = 0.0
         self.shadow = self.copy = self.active = DEFAULTS
@@ -188,10 +191,10 @@ class Model:
         self.clear_core()
 
     def clear_core(self):
-        self.tables = {0: [[(0, 0, 0), (0, 0, 0)] for _ in range(PIXELS)]}
+        self.tables = {0: [[(0, 0, 0), (0, 0, 0)] for _ in range(self.pixels)]}
         self.hold_effect = 0
-        self.lo = [[0] * SLOTS for _ in range(PIXELS)]
-        self.hi = [[0] * SLOTS for _ in range(PIXELS)]
+        self.lo = [[0] * SLOTS for _ in range(self.pixels)]
+        self.hi = [[0] * SLOTS for _ in range(self.pixels)]
         self.frame = RUN
         self.deadline = None
         self.frame_seq = 0
@@ -237,7 +240,7 @@ class Model:
         if not parity_ok:
             lane.parity.add(maybe)
             return
-        if not marker and pixel >= LANE_PIXELS:
+        if not marker and pixel >= self.lane_pixels:
             lane.format.add(maybe)
             return
         if marker and maybe and (lane.state not in (OFF, RESYNC) or ts == self.active.closing_index):
@@ -356,7 +359,7 @@ class Model:
             else:
                 lane.last = ts
         elif lane.state == OPEN:
-            self.bin(index * LANE_PIXELS + pixel, ts, maybe)
+            self.bin(index * self.lane_pixels + pixel, ts, maybe)
         elif lane.state == RESYNC and marker and ts == closing:
             lane.state = CLOSED
         lane.fifo.popleft()
@@ -392,7 +395,7 @@ class Model:
         hold = self.copy.window_hold
         pixels = []
         written = []
-        for p in range(PIXELS):
+        for p in range(self.pixels):
             descriptors = {k: descriptor(table[p], self.frame_seq) for k, table in self.tables.items()}
             pixels.append((descriptors, self.lo[p], self.hi[p]))
             afters = set()
@@ -410,8 +413,8 @@ class Model:
         self.frames.append(pixels)
         self.update_table(written, hold, either)
         counted = (sum(BIN_MAX in bins for bins in self.lo), sum(BIN_MAX in bins for bins in self.hi))
-        self.lo = [[0] * SLOTS for _ in range(PIXELS)]
-        self.hi = [[0] * SLOTS for _ in range(PIXELS)]
+        self.lo = [[0] * SLOTS for _ in range(self.pixels)]
+        self.hi = [[0] * SLOTS for _ in range(self.pixels)]
         if abort:
             return
         self.saturated = counted
@@ -532,6 +535,14 @@ def self_test():
     word = lane_word(5, 1000)
     assert decode(word) == (1, 5, 1000, 0, True)
     assert not decode(lane_word(5, 1000, bad_parity=True))[4]
+
+    # a lane's local index at or above half the pixel count is a format error
+    for pixels in (64, 80):
+        model = Model(pixels=pixels)
+        model.sweep_end(0.0)
+        for pixel in (pixels // 2 - 1, pixels // 2, 63):
+            model.word(1.0, 1, lane_word(pixel, 1000))
+        assert model.lanes[1].format.lo == 2
     print("model self test passed")
 
 

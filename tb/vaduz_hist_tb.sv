@@ -1,10 +1,22 @@
-// Self-checking top-level testbench of vaduz_hist, driven by the cases in tests/cases.
+// Self-checking top-level testbench of vaduz_hist and its 80-pixel derivative, driven by the cases in tests/cases.
 `timescale 1ns/1ps
+
+// DESIGN UNDER TEST
+// The derivative's design description sets these, because a sign-off bench may not override parameters.
+`ifndef BENCH_TOP
+`define BENCH_TOP vaduz_hist
+`endif
+`ifndef BENCH_PIXELS
+`define BENCH_PIXELS 64
+`endif
+`ifndef BENCH_SCAN_CHAINS
+`define BENCH_SCAN_CHAINS 10
+`endif
 
 module vaduz_hist_tb;
 
   // SIZES
-  localparam int PIXELS          = 64;
+  localparam int PIXELS          = `BENCH_PIXELS;
   localparam int LANE_PIXELS     = PIXELS / 2;
   localparam int BEATS_PER_PIXEL = 65;
   localparam int BEATS_PER_FRAME = PIXELS * BEATS_PER_PIXEL;
@@ -13,7 +25,7 @@ module vaduz_hist_tb;
   localparam int PROGRAM_DEPTH   = 4096;
   localparam int LANE_DEPTH      = 32768;
   localparam int EXPECT_DEPTH    = 32768;
-  localparam int SCAN_CHAINS     = 10;
+  localparam int SCAN_CHAINS     = `BENCH_SCAN_CHAINS;
   localparam int BUSY_FALL_LIMIT = 12;  // core cycles from the last beat to readout_busy low
   localparam int STATUS_AGE      = 8;   // ring cycles a captured status field may lag its source
   localparam int MAX_CANDIDATES  = 12;  // window tables that one frame's descriptors may come from
@@ -109,7 +121,7 @@ module vaduz_hist_tb;
   wire                    ring_out;
   wire  [SCAN_CHAINS-1:0] scan_out;
 
-  vaduz_hist dut (
+  `BENCH_TOP dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .lane_a_rst_n  (lane_a_rst_n),
@@ -189,7 +201,12 @@ module vaduz_hist_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
-    folder = {"tests/cases/", test_name, "/"};
+    // the planned size reads tests/cases/NAME, any other tests/cases/NAME_PIXELS
+    if (PIXELS == 64) begin
+      folder = {"tests/cases/", test_name, "/"};
+    end else begin
+      folder = $sformatf("tests/cases/%s_%0d/", test_name, PIXELS);
+    end
     for (int i = 0; i < PROGRAM_DEPTH; i++) program_mem[i] = '0;
     for (int i = 0; i < LANE_DEPTH; i++) begin
       lane_a_mem[i] = '0;
@@ -228,6 +245,9 @@ module vaduz_hist_tb;
         4'h1: frame = int'(line[15:0]);
         4'h2: begin
           pixel = int'(line[55:48]);
+          if (pixel >= PIXELS) begin
+            fail($sformatf("%s was written for more than %0d pixels", folder, PIXELS));
+          end
           beat  = frame * BEATS_PER_FRAME + pixel * BEATS_PER_PIXEL;
           expect_low[beat]  = line[31:0];
           expect_high[beat] = line[31:0];
