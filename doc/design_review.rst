@@ -158,12 +158,12 @@ The plan's section on ECO 1, the saturated pixel count of release 1.1, was revie
      - The ECO never splices a new flop after a synchronizer's first stage, as the release's stitching rule does.
      - ECO sign-off: crossings; scan shift through every chain on the ECO layout
    * - E3
-     - Splicing a new flop between chain flops N and N+1 leaves the hold buffers of the old hop driving nothing. The sweep then removes them, and the new hop to N+1 has no hold margin, while shift hold at the fast corner was only +0.065 ns.
+     - Splicing a new flop between chain flops N and N+1 leaves the hold buffers of the old hop driving nothing. The sweep then removes them, and the new hop to N+1 has no hold margin, while shift hold at the fast corner was only +0.065 ns in release 1.0 (run record *Timing by mode, corner and path group*, sign-off's extraction).
      - medium
      - The old hop's net and its hold buffers move to the new flop's scan input, and the new flop's output takes the old successor. Hold is then repaired in both modes at the fast corner with the start cells locked.
      - ECO sign-off: slack in both modes at the fast corner
    * - E4
-     - All 22 new core flops in one chain of 778 make 800 or more, past the plan's 800 flops per core chain, and change the longest chain that the SoC loads.
+     - All 22 new core flops in one of release 1.0's chains of 778 make 800 or more, past the plan's 800 flops per core chain, and change the longest chain that the SoC loads.
      - low
      - The new core flops are spread over the two core chains nearest them, at most half of them in each. The integration notes give the new chain lengths.
      - scan shift through every chain; the floorplan and scan rules check on the ECO layout
@@ -183,12 +183,12 @@ The plan's section on release 2.0, the new base with release 1.1's function in t
      - Fix
      - Test or run
    * - B1
-     - The floorplan and scan rules check requires every flop on a chain with ``SCE`` from ``scan_en``, so 130 spare flops fail it in CI. Inserted before the scan stitch, a spare flop's tied clock stops the stitch's clock tracing. Inserted before the tie sharing, its tie cells are replaced and renamed.
+     - The floorplan and scan rules check requires every flop on a chain with ``SCE`` from ``scan_en``, so release 2.0's 130 spare flops fail it in CI. Inserted before the scan stitch, a spare flop's tied clock stops the stitch's clock tracing. Inserted before the tie sharing, its tie cells are replaced and renamed.
      - high
      - The clusters are inserted after the scan stitch and the tie sharing and placed FIRM. The floorplan check skips a ``spare_*`` flop whose clock, ``SCE`` and scan input are tied, and the spare check holds it instead.
      - floorplan and scan rules check and spare check, in CI and on the routed design; scan shift through every chain
    * - B2
-     - A one-flop fix in frame control needs a clock leaf, a reset leaf and a ``scan_en`` leaf with room. All three trees are built full (ECO 1 needed 4 clock, 5 reset and 5 ``scan_en`` leaf buffers for 29 flops), and a cluster with one buffer can open only one of them.
+     - A one-flop fix in frame control needs a clock leaf, a reset leaf and a ``scan_en`` leaf with room. All three trees are built full (ECO 1 needed 4 clock, 5 reset and 5 ``scan_en`` leaf buffers for 29 flops, run ``eco1``), and a cluster with one buffer can open only one of them.
      - high
      - Each cluster holds three buffers, ``buf_2``, ``buf_4`` and ``buf_8``. The ``buf_8`` can drive a clock leaf of eight flops.
      - spare check (mix); the metal-only fix that follows
@@ -223,7 +223,7 @@ The plan's section on ECO 2, the window hold in configuration bit 68 as a metal-
      - The plan takes the nearest leaf with room under the fanout limit first. Every spare buffer that joins a clock tree, and the sinks it takes over, go under ``except`` with a reason. ECO 2 found leaves with room for both flops, so only the two sinks are excepted.
      - ECO 2 sign-off, frozen and electrical
    * - M2
-     - Gating the output of ``table_write_en`` puts two inverting spare stages and about 390 um of wire on the path into the 64 clock-gate enables of the window table, 0.7 to 0.9 ns against +0.90 ns of worst slack.
+     - Gating the output of ``table_write_en`` puts two inverting spare stages and about 390 um of wire on the path into the 64 clock-gate enables of the window table, 0.7 to 0.9 ns against release 2.0's worst slack of +0.90 ns (run ``release20``).
      - medium
      - The hold gates the register's D input (``d8_valid`` and not ``readout_hold``). The outcome is the same, because the hold changes only at ``readout_start``.
      - ECO 2 sign-off, slack; the bench's hold cases
@@ -273,7 +273,7 @@ The plan's section on release 3.0, a new base with release 2.1's function and cl
      - A shared register is enabled by every user. The read port A entry is enabled by lane A's valid or ``readout_active``.
      - bench runs workload and windows; lockstep
    * - P4
-     - The SRAM ports already hold MEN low when idle, and the macro's Liberty gives no clock energy then (36.0 pJ a read, 42.3 pJ a write), so idle SRAM clocks cost about 10 uW. A gate in the single SRAM lead chain gates all eight macros on the OR of their accesses, and a gate per bank below the tap takes 0.23 ns of the 0.234 ns lead.
+     - The SRAM ports already hold MEN low when idle, and the macro's Liberty gives no clock energy then (against 36.0 pJ a read and 42.3 pJ a write), so idle SRAM clocks cost about 10 uW by estimate. A gate in the single SRAM lead chain gates all eight macros on the OR of their accesses, and a gate per bank below the tap takes 0.23 ns (run record *Gated clock leaves*) of release 2.1's 0.234 ns lead (run ``eco2``).
      - low
      - SRAM clocks stay ungated.
      - power breakdown in the release's run record; ``make check-clock-tree`` (SRAM lead)
@@ -293,9 +293,9 @@ The plan's section on release 4.0, a 133 MHz grade (core clock 7.5 ns) signed of
      - Fix
      - Test or run
    * - G1
-     - The clock tree check counts the SRAM pins in the core skew, and skew less lead was 0.07 to 0.09 ns in every release, so a lead of 0.6 ns gives 0.67 to 0.69 ns of skew against the 0.6 ns limit. ``A_MEN``, ``B_MEN`` and ``B_WEN`` pay the whole lead.
+     - The clock tree check counts the SRAM pins in the core skew, and skew less lead was 0.081, 0.094 and 0.070 ns in releases 1.0, 2.0 and 3.0 (runs ``release``, ``release20`` and ``rec30``), so a lead of 0.6 ns gives 0.67 to 0.69 ns of skew against the 0.6 ns limit. ``A_MEN``, ``B_MEN`` and ``B_WEN`` pay the whole lead.
      - medium
-     - The SRAM clock lead is aimed at 0.40 ns, and the clock tree check holds it to 0.35 to 0.45 ns.
+     - The clock tree check holds the SRAM clock lead to 0.35 to 0.45 ns. Aimed at 0.40 ns it routed at 0.362 ns (run ``g75d``), at the window's edge, so the tree stage now aims at 0.44 ns, which routed at 0.438 ns with 0.553 ns of skew (runs ``g75e`` and ``rec40``).
      - ``make check-clock-tree``; sign-off slack of the SRAM enable pins at both levels
    * - G2
      - At 7.5 ns the lane part of the capture-to-commit time is 1.33 core cycles, so release 3.0's 12.20 cycles (13.20 with a late synchronizer edge) becomes 12.33 (13.33), which rounds up to 14, the limit. One more register stage on the event path fails it. The latency check had the period 8.333 ns written in.
@@ -318,12 +318,39 @@ The plan's section on release 4.0, a 133 MHz grade (core clock 7.5 ns) signed of
      - The constraints left the lock. One set of SDC files takes the functional core period from a mode variable of each sign-off configuration.
      - sign-off lock and sdc at both levels; CI
 
+Release 5.0 review
+==================
+
+The plan's section on the 80-pixel derivative ``vaduz_hist_80``, the same RTL at ``PIXELS`` = 80 with ten macros, its own outline and the 120 MHz grade alone, was reviewed against the requirements, the locked limits, the released RTL, floorplan, scan, grid and tree scripts, the bench, the trial synthesis record and release 4.0's record, and the budgets were recomputed at 80 pixels. The macro area of 1.507 mm2 and a core of about 4.44 mm2 (2,682 x 1,654 um in a die of 2,732 x 1,707 um), a column of three pairs against the core, a spine of 1,311 um with 313 um beside the fifth pair, a north strip of 495 um with its west and east pins, the bank map (pixel 79 in bank 9, row 7, and no word shared by the lanes, because 40 is a multiple of 10), the RTL elaborated at 80 pixels, the readout (5,200 beats against 5,248 cycles), the credit loop, capture to commit with the event path unchanged, the seven-stage trunk, the status widths, the stall loop from the slot map to every queue, power and IR drop passed without a fault. Rows D1 and D2 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The plan gave about 6,300 core flops and eight core chains. Counted from the RTL at 80 pixels the core has about 6,414 flops: release 4.0's 5,468 on chains 0 to 6, plus 512 in the window table, 352 in two more banks and their queues, 66 in the fifth gather pair and third column group, and 16 in wider selects and counters. Eight chains hold at most 6,400, so a chain of 801 or 802 flops fails the 800-flop scan rule and the floorplan and scan check, and leaves no room for a spare flop spliced in by a metal-only fix.
+     - medium
+     - Nine core chains of about 713 flops, twelve chains in all (``SCAN_CHAINS`` = 12), and four more scan pins, 120 in all. The chain count is set from the trial netlist's flop count with room under 800, and the stitch, the constraints and the checks follow it.
+     - ``make check-floorplan`` and ``make check-scan`` on the derivative, with the scan shift through every chain; the abstract's pin count at the derivative's freeze
+   * - D2
+     - The plan closed the derivative with the 120 MHz lead window of 0.2 to 0.35 ns, but since release 4.0 the specification, the tree stage (aimed at 0.44 ns) and the clock tree check held every layout to 0.35 to 0.45 ns, so either choice failed the check as written. At 0.44 ns, with skew less lead of 0.115 ns in release 4.0 (run ``rec40``) growing to 0.12 to 0.16 ns in the larger die, skew reaches 0.56 to 0.60 ns against the 0.6 ns limit. The check also had the SRAM count of eight written in.
+     - medium
+     - The lead window and the SRAM count are settings of each level, which the tree stage and the clock tree check read. The derivative, at 120 MHz alone, uses 0.2 to 0.35 ns aimed at about 0.30 ns with ten SRAMs, and the 64-pixel layout keeps 0.35 to 0.45 ns with eight. Hold into the SRAM pins gets the usual repair.
+     - ``make check-clock-tree`` on both designs, each with its own window and SRAM count; sign-off hold into the SRAM pins of ``vaduz_hist_80``
+
+Both rows are covered by the derivative's first full pass: the trial, the layout on the outline fixed at the derivative's freeze, sign-off of ``vaduz_hist_80`` and the project's own checks on both designs. That pass and its figures are recorded in the run record *Derivative vaduz_hist_80: trial and first pass*, and the rows stay open until it has passed. Row R13, the fifth pair at the south of the spine, meets its first layout in the derivative and is covered by the same pass.
+
 Status
 ======
 
-Every bench run named in the table passes, in the simulator and in sign-off's bench check, and the own scripts for latency, the lane crossing race (S1), lane skew, the clock tree and utilization pass on the routed design. The timing rows are covered by sign-off's slack and clocks checks on the routed, extracted layout at the slow, typical and fast corners in both modes. The run records in runs/ give the figures and the commits they come from.
+On release 4.0 every bench run named in the tables passes, in the simulator and in sign-off's bench check, and the own scripts for latency, the lane crossing race (S1), lane skew, the clock tree and utilization pass on the routed design at both grades (runs ``rec40`` and ``release40``). The timing rows are covered by sign-off's slack and clocks checks on the routed, extracted layout at the slow, typical and fast corners in both modes. The run records give the figures and the commits they come from.
 
-Two rows are covered only in part:
+Rows D1 and D2 are open until the derivative's first full pass. Two rows are covered only in part:
 
 * R9 and S1 rest on zero-delay simulation and a harness whose synchronizer model resolves a changed input one cycle late at random. Metastability and real route delays are not simulated.
 * R1 and R8 rest on the bench's own model of the SoC, which follows the interface's rules for holding shots. The SoC itself is not simulated.

@@ -2,9 +2,9 @@
 Vaduz-HIST integration notes
 =============================
 
-Vaduz-HIST is delivered as one hard block, ``vaduz_hist``, for IHP SG13G2. It sits between the two halves of the TDC array on its north side and the point-cloud DSP on its east side, and joins the SoC's register ring, clocks, resets and scan on its west side. From release 4.0 the same layout is delivered in two grades, with the core clock at 120 MHz or at 133 MHz (section Release 4.0). These notes give what the SoC needs to place, power, time and test it. What is seen at the ports is specified in *Vaduz-HIST interface*, and the function behind them in *Vaduz-HIST specification*.
+Vaduz-HIST is delivered as one hard block, ``vaduz_hist``, for IHP SG13G2. It sits between the two halves of the TDC array on its north side and the point-cloud DSP on its east side, and joins the SoC's register ring, clocks, resets and scan on its west side. From release 4.0 the same layout is delivered in two grades, with the core clock at 120 MHz or at 133 MHz (section Release 4.0). A second level, ``vaduz_hist_80``, is the same design for an 80-pixel column and joins release 5.0 at its sign-off (section 80-pixel derivative). These notes give what the SoC needs to place, power, time and test it. What is seen at the ports is specified in *Vaduz-HIST interface*, and the function behind them in *Vaduz-HIST specification*.
 
-Every measured figure names the run that produced it. ``release`` is the whole sign-off run with the release bars on a clean checkout of the release commit 69000ad, which gave SIGNOFF PASS. Its layout is the same as that of the earlier whole runs ``full3`` and ``clean1``, because no input of the layout has changed since commit d326708. "release layout" marks a figure that the project's own checks or the route stage's reports took from that same routed layout. The run record *Release 1.0* holds the report lines.
+Every measured figure names the release and the run that produced it. The run ``release`` is release 1.0's whole sign-off run with the release bars on a clean checkout of the release commit 69000ad, which gave SIGNOFF PASS. Its layout is the same as that of the earlier whole runs ``full3`` and ``clean1``, because no input of the layout has changed since commit d326708. "Release 1.0's layout" marks a figure that the project's own checks or the route stage's reports took from that same routed layout. The run record *Release 1.0* holds the report lines. Later releases' figures are given in their own sections, and the sections after them keep release 1.0's figures, each marked, where the later releases did not change them or report them apart.
 
 Release 1.1
 ===========
@@ -268,6 +268,19 @@ The power by phase comes from ``make power-phases`` as in release 3.0, in 6.5 us
 
 The figures are from the sign-off runs ``rec40`` (``signoff run`` with ``--record`` of both levels on a clean checkout of commit a81b083) and from the project's own checks on the same layout: the hand-off read-back, power by phase and timing by mode. The release run ``release40`` on commit a701404, release 4.0, gave the same (run record *Release 4.0: 133 MHz grade*). Release 3.0 is rebuilt from its commit, 6e9845c.
 
+80-pixel derivative
+===================
+
+Release 5.0 adds a second level, ``vaduz_hist_80``, for an SoC with an 80-pixel SPAD column. It is the same design at 80 pixels, with ten banks and ten SRAM macros, on a layout and outline of its own (*Vaduz-HIST specification*, section 80-pixel derivative). Release 4.0's 64-pixel block is delivered unchanged beside it, at both grades.
+
+* Its GDS, LEF, Liberty, netlists and SPEF carry the level's own name, so they sit beside the 64-pixel block's views in one library, and an SoC can place either or both.
+* The port names, their sides and the modes are those of the 64-pixel block, and so are the lane word, the register ring and the stream format. ``scan_in`` and ``scan_out`` are 12 bits wide, for nine ``core_clk`` chains, one on each lane clock and one on the ring clock, which gives 120 pins.
+* It has the 120 MHz grade alone, with the port budgets of section Port budgets, and its SDC comes for each mode and corner at that grade.
+* Lane A carries pixels 0 to 39 and lane B pixels 40 to 79, as local indices in the same 6-bit field, and a frame is 80 x 65 beats. These and the other figures that follow the pixel count are in *Vaduz-HIST interface*, section Pixel count.
+* We hold its static drop to the same 0.5% share of section Static IR share.
+
+Its outline, pin positions, mean clock arrivals, chain lengths, port slacks, lane window, power and IR drop will be given here from its sign-off run, which is recorded in *Derivative vaduz_hist_80: trial and first pass*. Until then no figure of the derivative is measured.
+
 Hand-off views
 ==============
 
@@ -294,7 +307,7 @@ Hand-off views
    * - lane skew reports
      - data pin-to-D less clock pin-to-CK for every bit of each lane, in both modes at the slow and fast corners
 
-``make handoff`` reads the views back as a new user would, in a folder that holds only copies of them. The LEF agrees with the GDS in its outline, its 114 signal pins and its 85 supply stripes, and its obstructions cover every shape from Metal1 to TopMetal1. The Liberty model in place of the netlist gives the netlist's port slacks, lane windows and clock insertion within 15 ps at every corner. The largest difference is 10.2 ps, on ``ring_clk``'s outputs at the slow corner, and comes from the interpolation of the model's tables. The hand-off SDC of each grade gives the committed constraints' port slacks at that grade's period within 1 ps.
+``make handoff`` reads the views back as a new user would, in a folder that holds only copies of them. The LEF agrees with the GDS in its outline, its 114 signal pins and its 85 supply stripes, and its obstructions cover every shape from Metal1 to TopMetal1 (release 1.0, run ``release``). Release 4.0's LEF has the same outline and 116 pins, supplies included (run ``release40``). The Liberty model in place of the netlist gives the netlist's port slacks, lane windows and clock insertion within 15 ps at every corner (releases 1.0 and 4.0, runs ``release`` and ``release40``). The largest difference in release 1.0 was 10.2 ps, on ``ring_clk``'s outputs at the slow corner (its candidate run on commit 8eaee36), and comes from the interpolation of the model's tables. The hand-off SDC of each grade gives the committed constraints' port slacks at that grade's period within 1 ps (release 4.0, run ``release40``).
 
 * The model's setup and hold arcs already hold the block's 5% OCV, so the SoC must not derate them again. Its clock-to-output arcs take the SoC's own derate.
 * The model's clock insertion figures are nominal, without derate.
@@ -303,13 +316,13 @@ Hand-off views
 Placement and pins
 ==================
 
-The die is 2,479.68 x 1,549.80 um (1.6:1), fixed at RTL freeze, with a core of 2,429.76 x 1,496.88 um inside a margin of 24.96 um on the west and east and 26.46 um on the south and north. The block is placed unrotated, so that the lanes face the TDC array to the north and the stream faces the DSP to the east.
+The 64-pixel block's die is 2,479.68 x 1,549.80 um (1.6:1), fixed at RTL freeze and unchanged from release 1.0 to release 4.0, with a core of 2,429.76 x 1,496.88 um inside a margin of 24.96 um on the west and east and 26.46 um on the south and north. The block is placed unrotated, so that the lanes face the TDC array to the north and the stream faces the DSP to the east.
 
 * North: each lane's 21 data bits at a 4.8 um pitch on Metal4, with the forwarded clock between bits 9 and 10. Lane A lies in the west half and lane B in the east half.
 * East: the stream and ``readout_busy`` on Metal3, in the north strip above the east macro column.
 * West: ``core_clk`` at y = 606.06 um, in the gap between the two west macro pairs, and the resets, ring and scan pins on Metal3 in the north strip above the west macro column.
 
-The table below is generated from the routed DEF. The LEF written by ``make handoff`` remains the reference for the shapes.
+The table below is generated from release 4.0's routed DEF, whose pins equal release 1.0's. The LEF written by ``make handoff`` remains the reference for the shapes. The derivative's pins are given after its sign-off (section 80-pixel derivative).
 
 .. include:: pins.rst
 
@@ -331,7 +344,7 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' periphery and arr
 The IR figure assumes the following hookup, and the SoC must provide at least this much:
 
 * a ``VDD`` strap and a ``VSS`` strap across the whole width of the block every 100 um, at y = 100, 200, ... 1,500 um,
-* a TopVia2 array at every crossing of a strap with a stripe of its own net, which gives 600 ``VDD`` feed points on 40 stripes and 615 ``VSS`` feed points on 41 stripes.
+* a TopVia2 array at every crossing of a strap with a stripe of its own net, which gives 600 ``VDD`` feed points on 40 stripes and 615 ``VSS`` feed points on 41 stripes on the 64-pixel block's grid (from release 1.0's run ``full2`` on, unchanged through release 4.0).
 
 The analysis takes each feed point as an ideal supply and puts both nets' points at the same y, so a ``VDD`` and ``VSS`` strap pair a few microns apart counts as one row. The ring stripes at the block's edges are not fed in the analysis. A coarser strap pitch lengthens the paths inside the block, and the feed points (``make feed-points``, at the generator's strap pitch) and sign-off's ``ir`` check must then be rerun with the real straps.
 
@@ -349,7 +362,7 @@ The specification's limit is a 3% static drop on each rail, and the drops of the
      - Measured
    * - block, from the feed points to every cell and macro pin
      - 0.5%
-     - 0.16% on the worse rail, ``VSS`` (release, typical corner, 31.6 mW with the workload's activity)
+     - 0.16% on the worse rail, ``VSS`` (release 1.0, run ``release``, typical corner, 31.6 mW with the workload's activity); 0.12% and 0.13% (``VSS``) in release 4.0 at 120 and 133 MHz (run ``rec40``)
    * - SoC, from its supply source to the feed points
      - 2.5%
      - the SoC's own analysis
@@ -362,7 +375,7 @@ The block's share leaves about three times its measured drop for changes in acti
 Clocks and what the SoC balances
 ================================
 
-Each clock enters at its own pin, and the four are asynchronous to each other. Insertion below is the late arrival at the sink clock pins, measured from the clock pin, on the release layout (route stage clock report, with the flow's nominal extraction). The figures are the same in ``func`` and ``shift``.
+Each clock enters at its own pin, and the four are asynchronous to each other. Insertion below is the late arrival at the sink clock pins, measured from the clock pin, on release 1.0's layout (route stage clock report, with the flow's nominal extraction). Later releases' mean arrivals are given in their own sections. The figures are the same in ``func`` and ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -393,11 +406,11 @@ Each clock enters at its own pin, and the four are asynchronous to each other. I
      - 0.801, 0.827, 0.821
      - 0.358, 0.364, 0.361
 
-With sign-off's extraction at the slow corner the core tree has 2.161 ns insertion and 0.331 ns skew over every sink, SRAM clock pins included, with the SRAM pins 0.250 ns ahead of the register mean of 2.086 ns (release, ``make check-clock-tree``), against the specification's 2.7 ns and 0.6 ns. At the fast corner the register mean is 0.916 ns.
+With sign-off's extraction at the slow corner the core tree has 2.161 ns insertion and 0.331 ns skew over every sink, SRAM clock pins included, with the SRAM pins 0.250 ns ahead of the register mean of 2.086 ns (release 1.0, run ``release``, ``make check-clock-tree``), against the specification's 2.7 ns and 0.6 ns. At the fast corner the register mean is 0.916 ns (the same run). Release 4.0 has 2.291 ns, 0.553 ns and a lead of 0.438 ns (run ``release40``).
 
-* ``core_clk``: the stream budgets are referred to the register nearest the mean arrival, 2.006 ns after the pin at the slow corner and 0.875 ns at the fast one. The SoC must balance its clock at the DSP's stream registers against our pin plus that mean. Any difference at either corner, including the difference between how the two trees scale from slow to fast, comes out of the 3.7 ns and 4.2 ns stream budgets.
-* ``ring_clk``: the same rule against a mean of 0.821 ns (slow) and 0.361 ns (fast). The ring's 16 ns budgets leave wide room.
-* ``lane_a_clk``, ``lane_b_clk``: nothing to balance. The lanes are source-synchronous, their budgets are taken against the clock pin, and the capture flops sit 0.91 ns (slow) and 0.39 ns (fast) after the pin, which the lane window already includes.
+* ``core_clk``: the stream budgets are referred to the register nearest the mean arrival, 2.006 ns after the pin at the slow corner and 0.875 ns at the fast one in release 1.0 (2.107 ns at the slow corner in release 4.0, section Release 4.0). The SoC must balance its clock at the DSP's stream registers against our pin plus that mean. Any difference at either corner, including the difference between how the two trees scale from slow to fast, comes out of the 3.7 ns and 4.2 ns stream budgets.
+* ``ring_clk``: the same rule against a mean of 0.821 ns (slow) and 0.361 ns (fast) in release 1.0 (1.124 ns at the slow corner in release 4.0). The ring's 16 ns budgets leave wide room.
+* ``lane_a_clk``, ``lane_b_clk``: nothing to balance. The lanes are source-synchronous, their budgets are taken against the clock pin, and the capture flops sit 0.91 ns (slow) and 0.39 ns (fast) after the pin in release 1.0, which the lane window already includes.
 
 Every clock must run while its own reset is released, and the lane clocks must also run through a core reset and its clear sweep.
 
@@ -447,7 +460,7 @@ The SoC's part of each path is given as input or output delay. Budgets of the co
      - input and output delay 16 ns
      - clock of each chain
 
-Inside the block this leaves 4.38 ns from the mean clock to a stream output pin and 3.56 ns from ``m_axis_tready`` to its register at 120 MHz, 3.55 and 2.73 ns at 133 MHz, and 23 ns for the ring ports at both (*Vaduz-HIST specification*, section Timing budgets). Every port path met these budgets in release. The least budget slack is +2.862 ns on the stream outputs and +1.089 ns on ``m_axis_tready`` at the slow corner, with hold slacks of +0.222 and +0.132 ns at the fast corner, and +18.457 ns on the ring ports (hand-off read-back).
+Inside the block this leaves 4.38 ns from the mean clock to a stream output pin and 3.56 ns from ``m_axis_tready`` to its register at 120 MHz, 3.55 and 2.73 ns at 133 MHz, and 23 ns for the ring ports at both (*Vaduz-HIST specification*, section Timing budgets). Every port path met these budgets in every release. In release 1.0 the least budget slack was +2.862 ns on the stream outputs and +1.089 ns on ``m_axis_tready`` at the slow corner, with hold slacks of +0.222 and +0.132 ns at the fast corner, and +18.457 ns on the ring ports (run ``release``, hand-off read-back). Release 4.0's stream slacks at both grades are in section Release 4.0.
 
 Lane capture window
 ===================
@@ -467,16 +480,16 @@ Each lane is center-aligned SDR at 100 MHz. Every data bit must be valid from 1.
    * - uncertainty
      - 0.30
      - 0.05
-   * - capture flop requirement at the pins (release, ``make check-lane-skew``)
+   * - capture flop requirement at the pins (release 1.0, run ``release``, ``make check-lane-skew``)
      - 0.496
      - -0.058
    * - margin
      - 0.954
      - 1.758
 
-The capture flops therefore use 0.438 ns of the 3.5 ns window. Within each lane the spread of data pin-to-D less clock pin-to-CK is 0.061 ns at worst (lane A, slow), with every bit between +0.003 and +0.080 ns, against the specification's 0.4 ns spread (release, ``make check-lane-skew``, both modes at the slow and fast corners on sign-off's extraction). The reports are in build/handoff/ and excerpted in the run record *Release 1.0*.
+The capture flops therefore use 0.438 ns of the 3.5 ns window. Within each lane the spread of data pin-to-D less clock pin-to-CK is 0.061 ns at worst (lane A, slow), with every bit between +0.003 and +0.080 ns, against the specification's 0.4 ns spread (release 1.0, run ``release``, ``make check-lane-skew``, both modes at the slow and fast corners on sign-off's extraction). Release 4.0 needs 0.515 ns and -0.054 ns at the pins, with a spread of 0.105 ns on lane B (run ``release40``). The reports are in build/handoff/ and excerpted in the run record *Release 1.0*.
 
-The Liberty models give the same window. Their setup arcs of the lane bits need 0.496 ns at worst at the slow corner and their hold arcs -0.058 ns at the fast corner, within 1.4 ps of the netlist on every bit (release, ``make handoff``).
+The Liberty models give the same window. Their setup arcs of the lane bits need 0.496 ns at worst at the slow corner and their hold arcs -0.058 ns at the fast corner, within 1.4 ps of the netlist on every bit (release 1.0, run ``release``, ``make handoff``).
 
 Resets
 ======
@@ -500,7 +513,7 @@ What a reset of one domain alone does in mid-traffic:
      - Effect
      - Ports ready again
    * - core
-     - ``m_axis_tvalid`` falls at once and a readout in progress is cut short, so the DSP must drop a frame that ends without pixel 63's last beat. ``readout_busy`` is high. Words at both lanes are lost uncounted and the FIFOs are flushed. The ring runs on.
+     - ``m_axis_tvalid`` falls at once and a readout in progress is cut short, so the DSP must drop a frame that ends without the last pixel's last beat (pixel 63, or 79 in ``vaduz_hist_80``). ``readout_busy`` is high. Words at both lanes are lost uncounted and the FIFOs are flushed. The ring runs on.
      - lane words from the third lane edge after ``readout_busy`` falls
    * - lane A or B
      - The lane's counters, link flags and FIFO write side clear and its words are ignored. The frame closes on the other lane alone, unless this lane is the only one enabled.
@@ -516,7 +529,7 @@ Shot pacing
 
 ``readout_busy`` is high from frame close until the last beat has been accepted and the last window entry written, and during a core reset and its clear sweep. The SoC holds the laser while it is high. After the last shot of a frame the SoC waits ``close_wait`` plus 44 core cycles from the later lane's closing marker at our pins, then samples ``readout_busy`` and fires again only when it is low. At the default ``close_wait`` of 512 this is 556 core cycles, 4.63 us at 120 MHz and 4.17 us at 133 MHz. The 44 cycles hold at both grades and are derived in *Vaduz-HIST interface*, section Shots.
 
-With ``m_axis_tready`` held high a readout takes at most 65.6 cycles per pixel from the closing marker at the pins to the last beat, 4,198 cycles at 64 pixels (35.0 us at 120 MHz, 31.5 us at 133 MHz). The bench's workload measured 4,182 cycles (release), and the same at both grades in release 4.0 (34.85 and 31.37 us). Backpressure from the DSP lengthens the readout beat for beat, and ``readout_busy`` falls within 12 core cycles after the last beat. A shot fired while it is high fills the lane FIFOs, and every word past 16 is dropped and counted in ``overflow_drops``.
+With ``m_axis_tready`` held high a readout takes at most 65.6 cycles per pixel from the closing marker at the pins to the last beat, 4,198 cycles at 64 pixels (35.0 us at 120 MHz, 31.5 us at 133 MHz). The bench's workload measured 4,182 cycles in release 1.0 (run ``release``), and the same at both grades in release 4.0 (34.85 and 31.37 us, run ``rec40``). The derivative's limit is 5,248 cycles (*Vaduz-HIST interface*, section Pixel count). Backpressure from the DSP lengthens the readout beat for beat, and ``readout_busy`` falls within 12 core cycles after the last beat. A shot fired while it is high fills the lane FIFOs, and every word past 16 is dropped and counted in ``overflow_drops``.
 
 Configuration and link test
 ===========================
@@ -529,7 +542,7 @@ Configuration and link test
 Scan
 ====
 
-Every flop is a scan flop. The chains follow the clock domains without lockup latches, so each chain's ``scan_in`` and ``scan_out`` are timed against its own clock. Chain lengths are from the release 1.0 layout. Release 1.1 has 789 flops on chains 4 and 5 and 415 on chain 9 (see Release 1.1), and later releases' are given in their own sections.
+Every flop is a scan flop. The chains follow the clock domains without lockup latches, so each chain's ``scan_in`` and ``scan_out`` are timed against its own clock. Chain lengths are from release 1.0's layout (run ``release``). Release 1.1 has 789 flops on chains 4 and 5 and 415 on chain 9 (see Release 1.1), and later releases' are given in their own sections. The derivative has twelve chains (section 80-pixel derivative).
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +569,7 @@ Every flop is a scan flop. The chains follow the clock domains without lockup la
      - 408
      - ring segment, shadow and snapshots
 
-In ``shift`` every clock runs at 25 MHz (40 ns) from its own pin, so the SoC must give ``lane_a_clk`` and ``lane_b_clk`` a test clock in place of the TDC's forwarded clocks. A load of the longest chain takes 778 cycles (31.1 us).
+In ``shift`` every clock runs at 25 MHz (40 ns) from its own pin, so the SoC must give ``lane_a_clk`` and ``lane_b_clk`` a test clock in place of the TDC's forwarded clocks. A load of the longest chain takes 778 cycles (31.1 us) in release 1.0 and 782 cycles from release 2.1 to release 4.0.
 
 * ``scan_en`` high selects the scan path of every flop and enables every clock gate through its SCE pin.
 * ``test_mode`` high bypasses the reset synchronizers, so the reset pins act directly on the flops and must be held high while shifting. Together with ``scan_en`` it holds the SRAMs idle (MEN low).
@@ -567,7 +580,7 @@ The SRAMs' BIST pins are tied off inside the block, so the macros cannot be reac
 Fill and density
 ================
 
-The block's GDS has no metal fill, and the density rules were not checked at block level. Sign-off's DRC run is configured without the density deck, so release passed the main and extra rules and left density out. We leave both to the chip because density is judged over windows of the whole chip. The windows at the block's edges take in the SoC's own shapes, and TopMetal2, one of the density layers, is drawn over the block by the SoC alone.
+The block's GDS has no metal fill, and the density rules were not checked at block level. Sign-off's DRC run is configured without the density deck, so the main and extra rules pass and density is left out (release 1.0 in runs ``clean1`` and ``release`` on one geometry, release 4.0 in run ``rec40``). We leave both to the chip because density is judged over windows of the whole chip. The windows at the block's edges take in the SoC's own shapes, and TopMetal2, one of the density layers, is drawn over the block by the SoC alone.
 
 The SoC must therefore:
 
@@ -580,14 +593,15 @@ Note that the block's timing, lane skew and IR figures were extracted without fi
 Checks not run or not met
 =========================
 
-The block signed off in release. The following were not run, not met, or are covered only in part.
+Release 1.0 signed off in run ``release``, and release 4.0 at both grades in run ``release40``. The following were not run, not met, or are covered only in part.
 
 * Density rules were not checked at block level, and metal fill is not drawn (see Fill and density).
 * Timing, lane skew and IR were not extracted with fill or with the SoC's TopMetal2 above the block.
 * The static drop was analysed at the typical corner with ideal feed points every 100 um. Dynamic drop and current density were not checked.
 * Design review rows R9 and S1 (another domain's reset against the crossings) rest on zero-delay simulation and a harness whose synchronizers resolve a change one cycle late at random. Metastability and real route delays were not simulated.
 * Design review rows R1 and R8 (shot pacing around ``readout_busy``) rest on the bench's own model of the SoC. The SoC itself was not simulated.
-* Scan shift was simulated through all ten chains on the placed netlist, and shift timing is signed off. No test patterns were generated, so the fault coverage is not known. A capture cycle with ``scan_en`` low and ``test_mode`` high is timed in neither mode.
+* Scan shift was simulated through all ten chains of the 64-pixel block on the placed netlist, and shift timing is signed off. No test patterns were generated, so the fault coverage is not known. A capture cycle with ``scan_en`` low and ``test_mode`` high is timed in neither mode.
 * The SRAMs have no memory test path (BIST pins tied off).
-* Mutant survivors 20, 24 and 98 cannot be observed at the ports (*Vaduz-HIST specification*, section Verification).
+* Sign-off's mutant check on release 4.0's RTL leaves five survivors, 1, 17, 20, 25 and 100 (run ``rec40``). Mutants 20, 25 and 100 cannot be observed at the ports. Mutant 1 changes only power and mutant 17 only a lane reset, and the project's assertion fault and four-state reset check catch them (*Vaduz-HIST specification*, section Mutant survivors). Release 1.0's draw, numbered on its own RTL, left 20, 24 and 98 (run ``release``).
 * The hand-off check traces no scan chain through the routed netlist. The scan shift simulation runs on the placed netlist.
+* The derivative ``vaduz_hist_80`` is not signed off yet, and these notes give no measured figure of it. Its first full pass, with sign-off and the project's own checks, is recorded in the run record *Derivative vaduz_hist_80: trial and first pass*.

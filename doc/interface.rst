@@ -4,10 +4,12 @@ Vaduz-HIST interface
 
 Vaduz-HIST takes events from the TDC array over two forwarded-clock lanes, sends each frame's histograms to the point-cloud DSP over a 32-bit AXI4-Stream master, and is configured through one segment of the SoC's register ring. This document gives what is seen at the ports and registers. The function behind them is described in *Vaduz-HIST specification*.
 
+It holds for both levels, the 64-pixel block ``vaduz_hist`` and the 80-pixel derivative ``vaduz_hist_80``, which have the same port names, modes, ring map, lane word and stream format. What follows the pixel count is given for both in section Pixel count.
+
 Ports
 =====
 
-Budgets hold in ``func`` and are taken against the mean clock arrival at the port registers, except the lane data, which is taken against the lane clock pin. They are the same in the 120 MHz and the 133 MHz grade, which differ only in the core clock's period. Up to release 3.0 the reset pins had 8.0 ns. In ``shift`` the lane data keep their window, because the TDC keeps its source-synchronous timing, and every other port gets 16 ns. Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
+Budgets hold in ``func`` and are taken against the mean clock arrival at the port registers, except the lane data, which is taken against the lane clock pin. They are the same in the 120 MHz and the 133 MHz grade, which differ only in the core clock's period, and in the derivative, which has the 120 MHz grade alone. Up to release 3.0 the reset pins had 8.0 ns. In ``shift`` the lane data keep their window, because the TDC keeps its source-synchronous timing, and every other port gets 16 ns. Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +119,7 @@ Budgets hold in ``func`` and are taken against the mean clock arrival at the por
      - held low in func, 16 ns in shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 10
+     - 10 (12 in ``vaduz_hist_80``)
      - clock of each chain
      - west
      - 16 ns in shift
@@ -308,7 +310,7 @@ Release 1.0 has no ``saturated_pixels``, and its status bits 199:193 read zero.
 Stream
 ======
 
-A frame is ``PIXELS`` x 65 beats (4,160 at 64 pixels), pixel 0 first. Each pixel sends its descriptor and then its 64 words.
+A frame is ``PIXELS`` x 65 beats, pixel 0 first (section Pixel count). Each pixel sends its descriptor and then its 64 words.
 
 .. list-table::
    :header-rows: 1
@@ -353,6 +355,66 @@ Words 0 to 31 carry the fine slots (window 0 first, then window 1, unused slots 
      - sequence number of this frame
 
 The descriptor gives the windows this frame was binned with. Once ``m_axis_tvalid`` is high, the beat holds until ``m_axis_tready`` takes it, and ``m_axis_tvalid`` falls without a transfer only in core reset. With ``m_axis_tready`` held high the beats come one per cycle with no gap between pixels. ``readout_busy`` falls within 12 core cycles after the last beat is taken, once the last pixel's new window entry has been written. A held readout ends on the same cycle, although it writes no entry.
+
+Pixel count
+===========
+
+The table gives every figure at the ports and in the ring that follows ``PIXELS``, for both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``vaduz_hist``
+     - ``vaduz_hist_80``
+   * - ``PIXELS``, banks
+     - 64, 8
+     - 80, 10
+   * - pixels a lane (``PIXELS``/2)
+     - 32
+     - 40
+   * - local pixel index accepted in an event word (bits 6:1)
+     - 0 to 31
+     - 0 to 39
+   * - event words counted in ``format_errors`` (pixel field of a valid word with marker low)
+     - 32 to 63
+     - 40 to 63
+   * - global pixels of lane A
+     - 0 to 31, equal to the local index
+     - 0 to 39, equal to the local index
+   * - global pixels of lane B
+     - 32 to 63, local index plus 32
+     - 40 to 79, local index plus 40
+   * - ``saturated_pixels`` (status bits 199:193, 7 bits, reset 0)
+     - 0 to 64
+     - 0 to 80
+   * - pixels a frame, in stream order
+     - 0 to 63
+     - 0 to 79
+   * - beats a frame (``PIXELS`` x 65), beats with ``tlast``
+     - 4,160, 64
+     - 5,200, 80
+   * - readout with ``m_axis_tready`` high, from the closing marker at the pins to the last beat
+     - at most 4,198 core cycles (35.0 us at 120 MHz, 31.5 us at 133 MHz)
+     - at most 5,248 core cycles (43.7 us)
+   * - last beat of a frame, which a core reset can cut short
+     - pixel 63's last word
+     - pixel 79's last word
+   * - ``scan_in``, ``scan_out`` width
+     - 10
+     - 12
+   * - scan bits of the ``core_clk`` chains, ``lane_a_clk``, ``lane_b_clk``, ``ring_clk``
+     - 0 to 6, 7, 8, 9
+     - 0 to 8, 9, 10, 11
+   * - signal pins, pins with ``VDD`` and ``VSS``
+     - 114, 116
+     - 118, 120
+   * - core clock grades
+     - 120 MHz (8.333 ns) and 133 MHz (7.5 ns)
+     - 120 MHz (8.333 ns)
+
+Nothing else at the ports or in the ring depends on the pixel count. The ring segment is 200 bits at both sizes, and every configuration field and default, and every status field's position, width and reset value, is the same. So are the lane word, the descriptor and beat layout, the 512-cycle clear sweep, the 44 core cycles from the closing marker to ``readout_busy`` (section Shots) and the 12 cycles from the last beat to its fall.
 
 Where requests meet
 ===================

@@ -8,7 +8,9 @@ Returns move little from one frame to the next, so each pixel keeps 64 fine slot
 
 The block is one flat level, ``vaduz_hist``, in IHP SG13G2 with eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros. The size parameter is ``PIXELS``, planned at 64 and allowed from 48 to 80 in steps of 8 after trial synthesis. ``BANKS`` is ``PIXELS``/8, and each bank holds eight pixels. Lane A carries pixels 0 to ``PIXELS``/2-1 and lane B the rest. Each lane sends a local pixel index, and lane B's global pixel is its local index plus ``PIXELS``/2.
 
-Ports, the lane word, the ring register map and the stream format are given in *Vaduz-HIST interface*. The outline below is fixed at RTL freeze from the routed area. The timing and clock budgets are the plan's estimates, and the measured figures are in the run records.
+A second level, ``vaduz_hist_80``, is the same RTL at ``PIXELS`` = 80 for an 80-pixel column, with ten macros, its own outline and the 120 MHz grade alone. Its sizes, bank map and budgets are given in section 80-pixel derivative. Everything else in this specification holds for both levels, and a figure given for 64 pixels belongs to ``vaduz_hist``.
+
+Ports, the lane word, the ring register map and the stream format are given in *Vaduz-HIST interface*. The 64-pixel outline below was fixed at RTL freeze from the routed area, and the derivative's is fixed at its own freeze by the same rule. The timing and clock budgets are the plan's estimates, and the measured figures are in the run records.
 
 Units
 =====
@@ -199,7 +201,7 @@ Readout
 
 Pixels go out in order 0 to ``PIXELS``-1. Pixel p comes from bank p mod ``BANKS``, so successive pixels read different banks and overlap without a gap. Each pixel gives 65 beats, a descriptor followed by its 64 words. The descriptor carries the windows the frame was binned with, which is the table entry before the readout rewrites it. Port B writes zero to each word two cycles after it is read, and the pixel's new table entry is written after its last beat unless the readout is held (section Window hold). The beat and descriptor layouts are in *Vaduz-HIST interface*, section Stream.
 
-The gather from a bank's ``A_DOUT`` registers to the stream pins runs up to about 3.4 mm (bank 0 to the north-east corner). It has a register stage at each channel mouth and about every 800 um after, four or five in all. The readout issues a read only against a credit, and the output stage returns one credit for every beat that leaves. Its 16-beat skid buffer covers the round trip of about 14 beats, so ``m_axis_tready`` never reaches the sequencer within a cycle.
+In the 64-pixel floorplan the gather from a bank's ``A_DOUT`` registers to the stream pins runs up to about 3.4 mm (bank 0 to the north-east corner). It has a register stage at each channel mouth and about every 800 um after, four or five in all. The readout issues a read only against a credit, and the output stage returns one credit for every beat that leaves. Its 16-beat skid buffer covers the round trip of about 14 beats, so ``m_axis_tready`` never reaches the sequencer within a cycle.
 
 The readout borrows the window table's read port A, which is free because no event is in flight during a readout. After a core reset the table holds no windows.
 
@@ -238,7 +240,7 @@ Saturated pixels
 The readout counts the pixels of each frame that had at least one slot at 65,535 when streamed. The receiver's exposure control reads the count from the ring, so that it can lower the laser power or shorten the gate when returns pile up, without parsing the stream.
 
 * Each word is compared with 65,535 in both halves as it leaves the gather, descriptors excluded. A flag holds the result for the pixel in flight.
-* A 7-bit counter is cleared at readout start and steps at each pixel's last word if the pixel had a slot at 65,535, fine or coarse. The count runs from 0 to ``PIXELS``.
+* A counter is cleared at readout start and steps at each pixel's last word if the pixel had a slot at 65,535, fine or coarse. The count runs from 0 to ``PIXELS``, which the 7-bit field holds at every allowed size.
 * The count loads ``saturated_pixels`` (status bits 199:193) on the edge on which ``readout_done`` ends the readout, which is the edge on which frame control steps ``frame_seq``. The field holds through the next frame's readout.
 * The core status snapshot carries both fields, so a ring capture never shows a new ``frame_seq`` with the old count. The core status crossing is 36 bits wide.
 * A core reset clears the flag, the counter and the field, so after a reset during a readout the field reads 0.
@@ -265,7 +267,7 @@ Throughput and latency
 
 Each lane delivers at most one word per lane cycle (100 M words/s). The core can pop one word per lane per core cycle (120 M/s, or 133 M/s in the faster grade), and the margin of 20% (33%) drains the bank queues after conflicts. With every event of both lanes on one bank, the pair enters once every two core cycles and the FIFOs fill, which the workload's random pixels do not do.
 
-With ``m_axis_tready`` high a readout gives 65 beats per pixel with no idle cycle between pixels, 4,160 cycles at 64 pixels. The specification's limit is 65.6 cycles per pixel from the frame-closing marker at the pins to the last beat, which is 4,198 cycles (35.0 us, or 31.5 us at 7.5 ns) at 64 pixels. The frame close, the drain, the table read and the gather fill must therefore fit in 38 cycles at 64 pixels and in 29 at 48 pixels. The frame close takes about 11 of these when the FIFO holds nothing ahead of the marker (*Vaduz-HIST interface*, section Obligations of the SoC).
+With ``m_axis_tready`` high a readout gives 65 beats per pixel with no idle cycle between pixels, 4,160 cycles at 64 pixels. The specification's limit is 65.6 cycles per pixel from the frame-closing marker at the pins to the last beat, which is 4,198 cycles (35.0 us, or 31.5 us at 7.5 ns) at 64 pixels. The frame close, the drain, the table read and the gather fill must therefore fit in 38 cycles at 64 pixels and in 29 at 48 pixels. The frame close takes about 11 of these when the FIFO holds nothing ahead of the marker (*Vaduz-HIST interface*, section Obligations of the SoC). The derivative's figures are in section 80-pixel derivative.
 
 Capture to commit runs from the lane edge that captures an event at the pins to the core edge that writes its bin. Absent bank conflicts:
 
@@ -363,7 +365,7 @@ Every crossing gets ``set_max_delay -ignore_clock_latency`` of 7.0 ns with ``set
 Modes and scan
 ==============
 
-The modes are ``func`` and ``shift`` (scan shift, every clock at 25 MHz from its own pin). Every flop is a scan flop, and the chains follow the clock domains without lockup latches.
+The modes are ``func`` and ``shift`` (scan shift, every clock at 25 MHz from its own pin). Every flop is a scan flop, and the chains follow the clock domains without lockup latches. The core chains come first, then lane A, lane B and the ring. The 64-pixel block has the ten chains below. The derivative has nine core chains and twelve in all (section 80-pixel derivative).
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +392,7 @@ The flops are swapped after the floorplan and the chains stitched by location af
 Floorplan
 =========
 
-The outline is set by area. The RTL was frozen at commit babe8f8, and the routed design of commit 1f3b333 on the plan's trial outline had 684,290 um2 of standard cells. Each macro is 685.49 x 219.77 um (0.1507 mm2), so the eight macros take 1.205 mm2. At 52% utilization, counting cells and macros over the core, the core must be 1.889 / 0.52 = 3.634 mm2. The die, not the core, is 1.6:1. The core sits inside a margin of 52 sites (24.96 um) on the west and east and 7 rows (26.46 um) on the south and north, so that the cells' pins stay on the routing tracks. Solving for whole sites and rows gives a core of 5,062 sites by 396 rows, which is 2,429.76 x 1,496.88 um, in a die of 2,479.68 x 1,549.80 um (1.6000:1, 3.843 mm2). The routed design on this outline has 29,419 cells at 51.9%.
+The outline is set by area. For the 64-pixel block the RTL was frozen at commit babe8f8, and the routed design of commit 1f3b333 on the plan's trial outline had 684,290 um2 of standard cells. Each macro is 685.49 x 219.77 um (0.1507 mm2), so the eight macros take 1.205 mm2. At 52% utilization, counting cells and macros over the core, the core must be 1.889 / 0.52 = 3.634 mm2. The die, not the core, is 1.6:1. The core sits inside a margin of 52 sites (24.96 um) on the west and east and 7 rows (26.46 um) on the south and north, so that the cells' pins stay on the routing tracks. Solving for whole sites and rows gives a core of 5,062 sites by 396 rows, which is 2,429.76 x 1,496.88 um, in a die of 2,479.68 x 1,549.80 um (1.6000:1, 3.843 mm2). The routed design on this outline has 29,419 cells at 51.9%.
 
 The macros stand in two columns flush with the west and east core edges, in R0 and MX, so that their Metal4 supply pins run upright and their signal pins face the channels.
 
@@ -513,14 +515,36 @@ The core tree is a scripted trunk of large buffers from the west pin through the
    * - insertion
      - 2.35 ns, against the specification's 2.7 ns
 
-Skew must stay within 0.6 ns over all core sinks, the SRAM clock pins included. The SRAM clock pins run 0.35 to 0.45 ns ahead of the register mean, which gives the read path room at 7.5 ns and means that hold into the macros (about 1.0 ns at the slow corner) needs fewer buffers. Skew less lead has been 0.07 to 0.12 ns in every release, so a lead above about 0.5 ns would break the skew limit. The tree stage aims the lead at 0.44 ns on placement estimates, because the routed lead has come out 0.03 to 0.04 ns lower.
+Skew must stay within 0.6 ns over all core sinks, the SRAM clock pins included. The SRAM clock pins run ahead of the register mean, which gives the SRAM read room and means that hold into the macros (about 1.0 ns at the slow corner) needs fewer buffers. Skew less lead has been 0.07 to 0.12 ns in every release, so a lead above about 0.5 ns would break the skew limit. The lead window and the number of SRAMs are settings of each level, and the tree stage and the clock tree check both read them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 16 14 34
+
+   * - Layout
+     - SRAMs
+     - Lead window
+     - Aimed at
+     - Reason
+   * - 64 pixels (``vaduz_hist``, ``vaduz_hist_133``)
+     - 8
+     - 0.35 to 0.45 ns
+     - 0.44 ns
+     - at 7.5 ns the SRAM read lives on the lead (section Timing budgets)
+   * - 80 pixels (``vaduz_hist_80``)
+     - 10
+     - 0.2 to 0.35 ns
+     - about 0.30 ns
+     - 120 MHz alone, where the read has 0.80 ns before the lead, and a smaller lead keeps the larger die's skew within 0.6 ns
+
+The tree stage aims the lead on placement estimates, and the routed lead has come out 0.03 to 0.04 ns lower on the 64-pixel layout.
 
 Each lane tree is rooted at its clock pin. The 21 capture flops hang on a short branch of their own, within 0.1 ns of each other, and the rest of the lane domain on another. Most of a lane's 481 sinks are FIFO entries behind their clock gates, which arrive near 1.0 ns at the slow corner. A delay cell ahead of each capture leaf brings the capture flops to about 0.87 ns, within 0.5 ns of the domain's mean arrival as sign-off requires of port registers, and an equal delay cell on each data bit keeps the design point. Within each lane, data pin-to-D less clock pin-to-CK must spread by at most 0.4 ns at both corners and in both modes. We aim the design point between -0.2 and +0.3 ns and put equal delay cells on every data bit where the branch needs them. Hold repair also runs with the shift constraints, so it adds no uneven buffers to one bit.
 
 Clock gating
 ============
 
-Every register group that is idle in most cycles of the workload sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. Of 6,845 flops, 5,772 sit behind 165 gates.
+Every register group that is idle in most cycles of the workload sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. In the 64-pixel block's netlist 5,772 of 6,845 flops sit behind 165 gates (release 4.0). The table gives the 64-pixel counts, and the derivative's are in section 80-pixel derivative.
 
 .. list-table::
    :header-rows: 1
@@ -628,7 +652,9 @@ Feed points are where the SoC's TopMetal2 straps cross our TopMetal1 stripes, as
 Timing budgets
 ==============
 
-The block has two grades on one layout. The specification's grade runs the core at 120 MHz (8.333 ns), and the faster grade at 133 MHz (7.5 ns), with the lanes at 100 MHz and the ring and scan shift at 25 MHz in both. The constraints take the functional core period from ``CORE_PERIOD_NS`` (default 8.333 ns), which each sign-off configuration sets as a mode variable: ``vaduz_hist`` at 8.333 ns and ``vaduz_hist_133`` at 7.5 ns. The flow builds and repairs the layout at 7.5 ns, so the same netlist, DEF, SPEF and GDS are signed off at both. Hold, shift, the lane window and every delay in ns at the ports are the same at both grades.
+The 64-pixel block has two grades on one layout. The specification's grade runs the core at 120 MHz (8.333 ns), and the faster grade at 133 MHz (7.5 ns), with the lanes at 100 MHz and the ring and scan shift at 25 MHz in both. The constraints take the functional core period from ``CORE_PERIOD_NS`` (default 8.333 ns), which each sign-off configuration sets as a mode variable: ``vaduz_hist`` at 8.333 ns and ``vaduz_hist_133`` at 7.5 ns. The flow builds and repairs the 64-pixel layout at 7.5 ns, so the same netlist, DEF, SPEF and GDS are signed off at both. Hold, shift, the lane window and every delay in ns at the ports are the same at both grades.
+
+The derivative has the 120 MHz grade alone. Its layout is built and signed off at 8.333 ns (``vaduz_hist_80``) with the same constraints, and its budgets are those of the 8.333 ns column below, except where section 80-pixel derivative says otherwise.
 
 All figures are at the slow corner (1.08 V, 125 C) with OCV. The SRAM access time comes from the macro's slow Liberty model.
 
@@ -645,7 +671,7 @@ All figures are at the slow corner (1.08 V, 125 C) with OCV. The SRAM access tim
    * - U stage (register, forward mux, increment, half merge, ``B_DIN``)
      - about 3.5 ns of 8.08 ns
      - about 3.5 ns of 7.25 ns
-   * - window read (64:1 mux of 28 bits), slot map
+   * - window read (64:1 mux of 28 bits at 64 pixels), slot map
      - one stage each, about 3 ns
      - one stage each, about 3 ns
    * - readout gather
@@ -739,3 +765,147 @@ Sign-off's mutant check passes with five survivors in its default draw on releas
      - Without a second push the mutant writes lane B's C5 entry into the first slot past the new count. That slot holds no event, and the push that later fills it writes it again. When the queue runs empty this slot is the head, so the head's address and half change while its valid flag is low. The bank ignores both for an invalid head, because port A then takes the readout address and the half only steers an event's write.
 
 Release 3.0's records said that ``a_port_a_idle`` kills mutant 1. It fails the mutant in the bench, but sign-off's mutant runs read the RTL without assertions, so mutant 1 survived there in release 3.0 too (run ``rec30``). Mutant 25 is release 3.0's 26 under a new number. The two equivalent control mutants hold a column group's gate enable high, which changes only power.
+
+80-pixel derivative
+===================
+
+A second SoC uses an 80-pixel SPAD column. For it we build ``vaduz_hist_80``, the same RTL at ``PIXELS`` = 80, which lies inside the allowed range of 48 to 80. Its top module is a wrapper that instantiates ``vaduz_hist`` with ``PIXELS`` = 80 and ``SCAN_CHAINS`` = 12, so that its GDS, LEF and Liberty carry their own name and sit beside the 64-pixel block's in one library. Port names, modes, clocks, the four resets, the ring map and the stream format are unchanged, and only ``scan_in`` and ``scan_out`` are wider. The derivative has one grade. It is closed and signed off at 8.333 ns against the specification's 120 MHz limits, on a layout and outline of its own. The 64-pixel block stays as release 4.0 built it, at both grades.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - 64 pixels
+     - 80 pixels
+   * - banks and ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros (``BANKS``)
+     - 8
+     - 10
+   * - pixels a lane (``LANE_PIXELS``)
+     - 32
+     - 40
+   * - global pixel index in the core (``PIX_W``)
+     - 6 bits
+     - 7 bits
+   * - window table
+     - 64 entries, 64:1 read
+     - 80 entries, 80:1 read
+   * - readout gather
+     - 4 pairs, 2 column groups
+     - 5 pairs, 3 column groups
+   * - clock gates
+     - 165
+     - 191
+   * - core flops
+     - 5,468 (release 4.0)
+     - about 6,414
+   * - core scan chains
+     - 7, at most 800 flops each
+     - 9, about 713 flops each
+   * - scan chains in all
+     - 10
+     - 12
+   * - SRAM clock pins
+     - 16
+     - 20
+
+The RTL at 80 pixels has 946 flops more than at 64, all on ``core_clk``: 512 in the window table, 352 in two more banks and their queues, 66 in the fifth gather pair and the third column group, and 16 in wider selects and counters. The lane and ring domains do not change. The same gating groups give 191 gates, two more for each of the bank D, U and write history stages and for the bank queues, one more gather pair, one more column group and 16 more window table entries. Each gate drives as many flops as at 64 pixels, except that dispatch's two lane gates take three more (the wider pixel index and bank select) and the readout's decision gate one more (the table write's pixel).
+
+Lanes and the bank map
+----------------------
+
+Lane A carries global pixels 0 to 39 and lane B pixels 40 to 79, each as a local index in the same 6-bit pixel field. The capture stage drops an event whose local index is 40 or more and counts it in ``format_errors``. Frame control forms the global pixel at C3 by adding 40 to lane B's index. At 64 pixels adding 32 only inverts bit 5, while at 80 pixels the addition is a 7-bit constant adder ahead of the window table's read address.
+
+Global pixel p lives in bank p mod 10 at row p div 10 (0 to 7), with the word address {row[2:0], slot[6:1]} as at 64 pixels. Because 40 is a multiple of 10, local index i on lane L (0 for A, 1 for B) lands in bank i mod 10 and row 4L + i div 10. Lane A therefore fills rows 0 to 3 and lane B rows 4 to 7 of every bank, and the two lanes never address the same word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - Local index i
+     - Bank
+     - Row on lane A (pixels)
+     - Row on lane B (pixels)
+   * - 0 to 9
+     - i
+     - 0 (0 to 9)
+     - 4 (40 to 49)
+   * - 10 to 19
+     - i - 10
+     - 1 (10 to 19)
+     - 5 (50 to 59)
+   * - 20 to 29
+     - i - 20
+     - 2 (20 to 29)
+     - 6 (60 to 69)
+   * - 30 to 39
+     - i - 30
+     - 3 (30 to 39)
+     - 7 (70 to 79)
+
+For example, pixel 79 is lane B's index 39 in bank 9, row 7, and pixel 37 is bank 7, row 3, where its slot 70 is bits 15:0 of word 227.
+
+No divider is built. In the C5 stage, between dispatch's C4 registers and its C5 registers, each lane has a constant table that compares the registered global pixel with every pixel number from 0 to 79 and gives a one-hot bank select and a 3-bit row. The entries (p mod 10 and p div 10) are fixed when the design is elaborated, so synthesis sees a 7-bit decode. The table works beside the slot map, and its outputs are registered in C5 with the word address and the half. The readout needs no table, because its sequencer rotates a one-hot bank select by one bank for each pixel and steps the row when the select wraps from bank 9 to bank 0.
+
+Window table and readout
+------------------------
+
+The window table holds 80 entries with the same two registered read ports and one write port. Each read is an 80:1 multiplexer of the entry, one logic level deeper than at 64 pixels, and lane B's read address comes through the constant adder above.
+
+Pixels go out in order 0 to 79, pixel p from bank p mod 10. The gather has five pairs, banks 2k and 2k+1 sharing a register as they share a channel, and three column groups, the third of which holds the fifth pair alone. The spine and output registers follow as at 64 pixels, so the RTL keeps the gather's depth. A frame is 80 x 65 = 5,200 beats. The limit of 65.6 cycles a pixel gives 5,248 cycles (43.7 us) from the closing marker at the pins to the last beat, so the frame close, the drain, the table read and the gather fill must fit in 48 cycles. The 64-pixel block took 22 on the workload (4,182 cycles, release 4.0, run ``rec40``).
+
+From bank 0 to the stream pins the gather runs about 3.7 to 3.9 mm in the derivative's floorplan and may need one or two more register stages. A credit comes back 10 edges after its read at 64 pixels, so the 16 credits leave room for them. A stage is added only where the trial's timing shows the need.
+
+The event path keeps its stage count, so capture to commit stays within the specification's 14 core cycles with the figures of section Throughput and latency. The queue inputs of banks 8 and 9 lie about 0.8 mm south of the slot map's registers, which is a register-to-register hop of one period with buffering.
+
+Scan
+----
+
+The core holds about 6,414 flops at 80 pixels, and eight chains of 800 would hold at most 6,400. The derivative therefore has nine core chains of about 713 flops (chains 0 to 8), then lane A (9), lane B (10) and the ring (11), twelve in all. The lane and ring chains are the same as at 64 pixels. The chain count is set from the trial netlist's flop count so that every core chain keeps room under 800 for a spare flop spliced in by a metal-only fix, and the stitch, the constraints and the checks follow it. ``scan_in`` and ``scan_out`` are 12 bits wide, which adds four pins for 120 in all. The pin count and order are fixed at the derivative's freeze.
+
+Floorplan
+---------
+
+The derivative is placed from the same data flow as the 64-pixel block. Ten macros take 1.507 mm2. Extrapolated from the trial synthesis at 56, 64 and 72 pixels (run record *Trial synthesis and the pixel count*), the cells with scan take about 0.80 mm2. At 52% utilization the core then needs about 4.44 mm2, about 2,682 x 1,654 um in a die of about 2,732 x 1,707 um. These are estimates for the trial.
+
+* A column of three pairs (1,749 um) is taller than that core, so banks 0 to 3 stand in the west column and banks 4 to 7 in the east column as at 64 pixels. The fifth pair (banks 8 and 9) stands at the south of the spine, centred, with its channel open to the spine at both ends.
+* The spine is about 1,311 um wide, which leaves about 313 um of logic on each side of the fifth pair.
+* The north strip grows to about 495 um and holds the lane front ends under their pins.
+* Dispatch and the window table sit in the upper spine, the readout gather between them and the fifth pair, and the stream stage at the north strip's east edge.
+* ``core_clk`` enters on the west edge at the gap between the west pairs, about 606 um above the die's south edge, and its trunk runs just above the fifth pair to the die centre.
+
+The trial places the derivative on the estimated outline. The outline is then fixed at the derivative's own RTL freeze by the rule of section Floorplan: 52% utilization, counting cells and macros over the core, from the routed design's cell area, a die of 1.6:1, the same margins of 52 sites on the west and east and 7 rows on the south and north, and whole sites and rows. It then becomes a locked goal on the die area.
+
+.. list-table:: Derivative's outline (filled in at the derivative's RTL freeze)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - RTL freeze commit
+     - *set at freeze*
+   * - routed design and its standard cell area
+     - *set at freeze*
+   * - core needed at 52% with ten macros
+     - *set at freeze*
+   * - core, sites by rows, and size
+     - *set at freeze*
+   * - die size, aspect and area
+     - *set at freeze*
+   * - routed cells and utilization on this outline
+     - *set at freeze*
+
+Clock tree and power
+--------------------
+
+Insertion must stay within 2.7 ns and skew within 0.6 ns over all core sinks, the 20 SRAM clock pins included, at the lead window of section Clock tree. The trunk keeps its seven stages, but the distribution reaches about 10% farther over about 950 more flops, so insertion is estimated at about 2.5 ns and is measured at the trial. Skew less lead was 0.115 ns in release 4.0 (run ``rec40``) and may reach 0.16 ns in the larger die, so a lead of 0.30 ns gives about 0.46 ns of skew.
+
+Power on the derivative's workload run is held to the specification's 28.5 mW (estimated at 18 to 20 mW), and the static drop to 3% on each rail, with the grid of section Power grid and layers.
+
+Verification
+------------
+
+The testbench takes the pixel count and the top module from a define that the derivative's design description sets, because sign-off's bench may not override parameters. The reference model and the case generator take the pixel count, and the derivative's cases lie beside the 64-pixel cases, which do not change. Every bench run, coverage, the mutants, gate simulation and the project's own checks (latency, four-state reset, crossing race, scan shift, lane skew, clock tree, utilization, floorplan and scan rules) run for both designs. The lockstep against release 2.1 keeps to the 64-pixel function. The derivative's first full pass and its figures are recorded in the run record *Derivative vaduz_hist_80: trial and first pass*.
