@@ -1,0 +1,68 @@
+include = ["signoff/vaduz_hist_80.limits.toml", "signoff/power_sources_80.toml"]
+design = "design_80.json"
+
+[files]
+synth = "build/vaduz_hist_80/synth/vaduz_hist_80.v"
+def = "build/vaduz_hist_80/flow/9_final.def"
+gds = "build/vaduz_hist_80/flow/vaduz_hist_80.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vaduz_hist_func.sdc"]
+vars = { CORE_PERIOD_NS = "8.333" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vaduz_hist_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_lane_a_fifo.wr_gray", "u_core.u_lane_b_fifo.wr_gray", "u_core.u_lane_a_fifo.rd_gray", "u_core.u_lane_b_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per step; the write pointer has two receiver flops behind its synchronizer so that the flush acts first"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_lane_a_fifo.lane_up", "u_core.u_lane_b_fifo.lane_up", "u_core.u_lane_a_fifo.read_closed", "u_core.u_lane_b_fifo.read_closed", "u_core.u_frame_ctrl.core_ready"]
+reason = "FIFO flush handshake levels: lane out of reset, core read side flushed, core out of reset and clear sweep done"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring.update_toggle", "u_core.u_ring_rst_sync.release_stage2"]
+reason = "configuration update toggle, and the synchronized ring reset that blocks the receivers' loads"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_core_status.request", "u_core.u_lane_a_status.request", "u_core.u_lane_b_status.request", "u_core.u_core_status.acknowledge", "u_core.u_lane_a_status.acknowledge", "u_core.u_lane_b_status.acknowledge"]
+reason = "status snapshot handshake toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_lane_a_fifo.g_entry[*].entry_data", "u_core.u_lane_a_fifo.g_entry[*].entry_loaded", "u_core.u_lane_b_fifo.g_entry[*].entry_data", "u_core.u_lane_b_fifo.g_entry[*].entry_loaded"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.shadow"]
+reason = "configuration held in the ring domain between updates, loaded on the synchronized update toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_core_status.snapshot", "u_core.u_lane_a_status.snapshot", "u_core.u_lane_b_status.snapshot"]
+reason = "status snapshots held in the source domain until the ring side's synchronized acknowledge copies them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane_a_rst_n", "lane_b_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "reset pins, asserted asynchronously and released through each domain's reset synchronizer"
