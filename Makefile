@@ -681,9 +681,9 @@ handoff: route gds
 feed-points: route
 	python3 scripts/feed_points.py $(FLOW_DIR)/9_final.def $(POWER_SOURCES)
 
-# The pin table of the integration notes
+# The design's pin table of the integration notes
 pin-table: route
-	python3 scripts/pin_table.py $(FLOW_DIR)/9_final.def doc/pins.rst
+	python3 scripts/pin_table.py $(FLOW_DIR)/9_final.def $(PIN_TABLE)
 
 # A release run applies sign-off's release bars and compares its figures with runs/signoff.csv, which
 # only a run of its own may write: make signoff SIGNOFF_FLAGS=--release.

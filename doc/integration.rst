@@ -279,7 +279,9 @@ Release 5.0 adds a second level, ``vaduz_hist_80``, for an SoC with an 80-pixel 
 * Lane A carries pixels 0 to 39 and lane B pixels 40 to 79, as local indices in the same 6-bit field, and a frame is 80 x 65 beats. These and the other figures that follow the pixel count are in *Vaduz-HIST interface*, section Pixel count.
 * We hold its static drop to the same 0.5% share of section Static IR share.
 
-Its outline, pin positions, mean clock arrivals, chain lengths, port slacks, lane window, power and IR drop will be given here from its sign-off run, which is recorded in *Derivative vaduz_hist_80: trial and first pass*. Until then no figure of the derivative is measured.
+Its outline was fixed at its RTL freeze: a die of 2,739.84 x 1,712.34 um (4,691,537.6 um2, 1.6001:1) with the 120 pins below, on the same edges and layers as the 64-pixel block's. Its mean clock arrivals, chain lengths, port slacks, lane window, power and IR drop will be given here from its release sign-off. The first full pass of the derivative, on its trial outline, is recorded in *Derivative vaduz_hist_80: trial and first pass*.
+
+.. include:: pins_80.rst
 
 Hand-off views
 ==============

@@ -879,24 +879,28 @@ The derivative is placed from the same data flow as the 64-pixel block. Ten macr
 
 The trial places the derivative on the estimated outline. The outline is then fixed at the derivative's own RTL freeze by the rule of section Floorplan: 52% utilization, counting cells and macros over the core, from the routed design's cell area, a die of 1.6:1, the same margins of 52 sites on the west and east and 7 rows on the south and north, and whole sites and rows. It then becomes a locked goal on the die area.
 
-.. list-table:: Derivative's outline (filled in at the derivative's RTL freeze)
+.. list-table:: Derivative's outline, fixed at its RTL freeze
    :header-rows: 1
-   :widths: 50 50
+   :widths: 44 56
 
    * - Figure
      - Value
-   * - RTL freeze commit
-     - *set at freeze*
-   * - routed design and its standard cell area
-     - *set at freeze*
-   * - core needed at 52% with ten macros
-     - *set at freeze*
-   * - core, sites by rows, and size
-     - *set at freeze*
-   * - die size, aspect and area
-     - *set at freeze*
-   * - routed cells and utilization on this outline
-     - *set at freeze*
+   * - RTL frozen at
+     - commit 253e269, the last change to ``rtl/``
+   * - routed design on the trial outline
+     - run ``pass80`` (commit f1e32bd): 33,892 cells, 819,067 um2 of standard cells, 52.3% of the trial core of 2,683.68 x 1,655.64 um
+   * - core needed at 52% with the ten macros (1,506,501 um2)
+     - 2,325,568 / 0.52 = 4,472,247 um2
+   * - core, nearest to 52% in whole sites and rows at 1.6:1
+     - 5,604 sites by 439 rows, 2,689.92 x 1,659.42 um (4,463,707 um2, 52.1%)
+   * - die
+     - 2,739.84 x 1,712.34 um, 1.6001:1, 4,691,537.6 um2
+   * - pins
+     - 120: 118 signal pins and ``VDD``, ``VSS``, in the order of the pin table of *Vaduz-HIST integration notes*, section 80-pixel derivative
+   * - routed design on this outline
+     - 34,215 cells at 52.1% (the flow's own extraction)
+
+The core of 440 rows would hold the needed area at 51.9%, and 439 rows come nearer to 52%. The 64-pixel block's 396 rows were both the nearest and the smallest core at or below 52%.
 
 Clock tree and power
 --------------------
@@ -909,3 +913,22 @@ Verification
 ------------
 
 The testbench takes the pixel count and the top module from a define that the derivative's design description sets, because sign-off's bench may not override parameters. The reference model and the case generator take the pixel count, and the derivative's cases lie beside the 64-pixel cases, which do not change. Every bench run, coverage, the mutants, gate simulation and the project's own checks (latency, four-state reset, crossing race, scan shift, lane skew, clock tree, utilization, floorplan and scan rules) run for both designs. The lockstep against release 2.1 keeps to the 64-pixel function. The derivative's first full pass and its figures are recorded in the run record *Derivative vaduz_hist_80: trial and first pass*.
+
+Sign-off draws the derivative's mutants from its own RTL, so their numbers differ from the 64-pixel block's. Its runs at 80 pixels carry two steps that the locked 64-pixel runs lack: a forward into the upper half of a word, and a ring capture at the first ring edge after a ring reset without test mode. With them the mutant check passes with three survivors (run ``pass80``), none of which a port shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Survivor
+     - Mutation
+     - Why no bench run observes it
+   * - 9
+     - ``vh_dispatch``, ``bank_blocked``, the one-event term ``|request & ~room_for_one`` held at 0
+     - The 64-pixel block's survivor 20 in another bank: the term is always zero, for the reason given there.
+   * - 16
+     - ``vh_window_table``, ``read_a_enable`` held at 1
+     - Port A's output register then reloads in idle cycles. Dispatch uses the entry only with a valid event, and a stalled event keeps its own copy, while the readout uses it only while it is active. Only power changes. Sign-off did not prove this within its time, so the mutant counts as a survivor.
+   * - 110
+     - ``vh_bank`` of bank 4, ``port_a_enable`` held at 1
+     - The 64-pixel block's survivor 1 in another bank. The assertion ``a_port_a_idle`` fails it in the bench, and sign-off's mutant runs ignore assertions.

@@ -42,5 +42,6 @@ HIER_PREFIX :=
 OWN_CHECKS_EXTRA := check-faults lockstep lockstep-faults assertion-faults spare-eco-faults eco-slack-faults power-breakdown \
                     power-phases power-faults
 SIGNOFF_VIEWS := handoff abstract base-layers
+PIN_TABLE := doc/pins.rst
 POWER_SOURCES := signoff/power_sources.toml
 LATENCY_PERIODS := 8.333 7.5

@@ -13,9 +13,10 @@ SCAN_CHAINS := 12
 CORE_CHAINS := 9
 
 # OUTLINE
-# Trial outline from the plan's estimate, until the derivative's RTL freeze
-CORE_SITES := 5591
-CORE_ROWS := 438
+# Fixed at the derivative's RTL freeze: the routed cells of run pass80 (819,067 um2) and the ten macros
+# (1,506,501 um2) fill the nearest to 52% of this core that whole sites and rows give in a 1.6:1 die
+CORE_SITES := 5604
+CORE_ROWS := 439
 
 # MACROS AND CLOCK TREE
 # At 120 MHz alone the SRAM read has room, so the lead stays low to keep the core skew, which counts the
@@ -41,5 +42,6 @@ HIER_PREFIX := u_core.
 # has no views or base layers to hold yet.
 OWN_CHECKS_EXTRA := spine-faults power-breakdown power-phases
 SIGNOFF_VIEWS :=
+PIN_TABLE := doc/pins_80.rst
 POWER_SOURCES := signoff/power_sources_80.toml
 LATENCY_PERIODS := 8.333
