@@ -43,3 +43,7 @@ g75d,afe212b,0.215,0.000,0.054,0,,,"tree nets over 8 loads split: slack, electri
 g75e,7393ec5,0.294,0.000,0.099,0,,711657,"SRAM lead aimed at 0.44 ns, routed 0.438 ns, skew 0.553 ns: slack, electrical, clocks, power pass at both levels; 15.57 mW at 8.333 ns, 16.72 at 7.5 ns; setup +0.935 ns at 8.333 ns; figures at 7.5 ns"
 rec40,a81b083,0.935,0.000,0.099,0,0,711660,"release 4.0: signoff run --record of vaduz_hist and vaduz_hist_133 on a clean checkout beside the lock, main and extra DRC rules: SIGNOFF PASS at both (29 passed each); 15.57 mW at 8.333 ns, 16.72 mW at 7.5 ns, setup +0.294 ns at 7.5 ns, IR 0.12% and 0.13%; own checks of both grades pass on the same layout (38 faults seen); 107 min"
 release40,a701404,0.935,0.000,0.099,0,0,711657,"release 4.0: make signoff with the release bars on a clean checkout beside the lock: SIGNOFF PASS for vaduz_hist (30 passed) and vaduz_hist_133 (30 passed), lock and record included; 15.57 mW at 8.333 ns, 16.72 mW at 7.5 ns, setup +0.294 ns at 7.5 ns; own checks of both grades, hand-off with read-back, abstract against release 3.0's outline and pins, base-layer check pass (38 faults seen); 27 min"
+5_place80,fc6d437,0.851,0.000,-0.223,,,732292,"vaduz_hist_80 first placement on the trial outline (5,591 sites x 438 rows), func slow, estimated wires, ideal clocks; 30,841 cells; the spare stage had stopped once with no room for a cluster beside the trunk band"
+6_cts80,fc6d437,0.720,0.000,0.102,,,,"vaduz_hist_80 clock trees on placement estimates: core insertion 2.319 ns, skew 0.367 ns, SRAM lead 0.296 ns after three lead buffers; shift setup 0.405 ns (reset recovery under the 7.0 ns bound)"
+pass80,f1e32bd,0.948,0.000,0.082,0,0,819067,"vaduz_hist_80 first full pass: make DESIGN=vaduz_hist_80 signoff (--record) on a clean checkout beside the lock, trial outline: SIGNOFF PASS (29 passed), main and extra DRC rules; 16.02 mW; IR 0.125%; insertion 2.309 ns, skew 0.415 ns, SRAM lead 0.320 ns; every own check passes; 41 min"
+freeze80,8fb68a7,0.943,0.000,0.088,0,0,820406,"vaduz_hist_80 on its fixed outline, 5,604 sites x 439 rows (die 2,739.84 x 1,712.34 um): 34,215 routed cells at 52.1%, the flow's own extraction; insertion 2.233 ns, skew 0.352 ns, SRAM lead 0.277 ns; every own check passes"
