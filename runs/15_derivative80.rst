@@ -157,6 +157,24 @@ derivative gives the derivation, and the integration notes the 120 pins in their
 
 .. image:: ../doc/images/routed_80_pass80.png
 
+The 64-pixel block after this work, run rel64
+---------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 8fb68a7 beside the lock, build folder
+empty: the 64-pixel layout from every stage, both levels with the release bars (lock and record compared
+with runs/signoff.csv), then every own check of both grades, the hand-off with read-back, the abstract
+against release 1.1's and the base layers. Exit 0, 36 minutes, 38 faults seen::
+
+  SIGNOFF PASS vaduz_hist: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS vaduz_hist_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  PASS abstract against the release: outline 2479.68 x 1549.80 um and 116 pins equal
+  PASS base_layers: 10 base layers of build/flow/vaduz_hist.gds (17160138 polygons) match
+    doc/masks/release40_base_layers.tsv, 48 s
+
+The figures equal release 4.0's (power 15.572 and 16.719 mW, setup +0.935 and +0.294 ns, hold +0.099 ns),
+and the lockstep against release 2.1 passes all twelve runs. The 64-pixel netlist and layout are as
+release 4.0 built them.
+
 Not checked
 -----------
 

@@ -68,7 +68,8 @@ Closed:
 - Release 4.0 (commit a701404), release 3.0's function with the readout's clock gates narrowed, closed at
   7.5 ns on one layout: SIGNOFF PASS for `vaduz_hist` (30 passed) and `vaduz_hist_133` (30 passed) with
   the release bars, lock and record included, and every own check of both grades passed (38 faults seen),
-  in the release run `release40` on a clean checkout of a701404.
+  in the release run `release40` on a clean checkout of a701404. Main at 8fb68a7, with the derivative's
+  build beside it, gives the same layout and figures with the release bars (run `rel64`).
 - Equivalence with release 2.1 at the ports and SRAM pins, by a lockstep simulation of both RTLs over the
   twelve bench runs (`make lockstep`).
 
