@@ -157,6 +157,55 @@ derivative gives the derivation, and the integration notes the 120 pins in their
 
 .. image:: ../doc/images/routed_80_pass80.png
 
+Sign-off on the fixed outline, run pass80f
+------------------------------------------
+
+``make DESIGN=vaduz_hist_80 signoff`` again, on a clean checkout of commit dfbe740 beside the lock with the
+build folder empty, now on the fixed outline. Its ``--record`` wrote the derivative's rows of
+runs/signoff.csv. Exit 0, 42 minutes::
+
+  PASS  slack        39 of 39 items passed, 112 s
+  PASS  clocks       28 of 28 items passed, 216 s
+  PASS  power        6 of 6 items passed, 266 s
+  PASS  ir           2 of 2 items passed, 522 s
+  PASS  lvs          10 of 10 items passed, 605 s
+  PASS  mutants      2 of 2 items passed, 777 s
+  PASS  drc          3 of 3 items passed, 2304 s
+  figures: bench_lane_rate_pct=100 bench_readout_cycles=5222 bench_pixels=80 synth_cells=24636
+    die_area_um2=4.6915e+06 core_area_um2=4.4637e+06 cell_area_um2=8.2041e+05 wire_length_um=2.4816e+06
+    power_mw=16.091 period_ns=8.333 setup_slack_ns=0.94173 hold_slack_ns=0.079121 timed_endpoints=47680
+    exceptions=10 excepted_endpoints=16734 max_delays_ns=7 readout_cycles_per_pixel=65.275
+  SIGNOFF PASS vaduz_hist_80: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The mutant survivors are 9, 16 and 110 again, and every own check passed.
+
+===========================================  ==========================  ==========================
+figure                                       trial outline, pass80       fixed outline, pass80f
+===========================================  ==========================  ==========================
+die (um)                                     2,733.60 x 1,708.56         2,739.84 x 1,712.34
+routed cells, utilization                    33,892, 52.3%               34,215, 52.1%
+setup WNS, func slow (ns)                    +0.948 (lane A capture)     +0.942 (SRAM read, bank 4)
+``m_axis_tready`` into the stream stage      +0.940                      +1.030
+stream outputs (ns)                          +2.814                      +2.645
+hold WNS, fast, func and shift (ns)          +0.083, +0.082              +0.079, +0.079
+shift setup, slow (ns)                       +3.644                      +3.760
+core insertion, skew at slow (ns)            2.309, 0.415                2.344, 0.372
+SRAM lead at slow (ns)                       0.320                       0.276
+lane skew (ns)                               0.068                       0.063
+capture to commit at 8.333 ns (cycles)       12.20 (13.20)               12.20 (13.20)
+readout (cycles)                             5,222                       5,222
+power on the workload (mW)                   16.02                       16.09
+binning, readout window (mW)                 24.41, 16.17                24.54, 16.24
+static drop VDD / VSS                        0.116% / 0.125%             0.131% / 0.133%
+spare clusters, worst radius                 89, 192.1 um                89, 190.7 um
+===========================================  ==========================  ==========================
+
+The worst hold path runs from bank 4's ``u_half`` to the scan input of bank 5's ``u_word[3]``, a shift hop
+between neighbouring banks, and its 0.079 ns is the same in both modes. The derivative's limits hold no
+outline goal yet, so sign-off does not hold the die area to the fixed outline.
+
+.. image:: ../doc/images/routed_80.png
+
 The 64-pixel block after this work, run rel64
 ---------------------------------------------
 

@@ -33,6 +33,23 @@ vaduz_hist_133,setup_slack_ns,0.293721
 vaduz_hist_133,synth_cells,23105
 vaduz_hist_133,timed_endpoints,41852
 vaduz_hist_133,wire_length_um,2.13267e+06
+vaduz_hist_80,bench_lane_rate_pct,100
+vaduz_hist_80,bench_pixels,80
+vaduz_hist_80,bench_readout_cycles,5222
+vaduz_hist_80,cell_area_um2,820406
+vaduz_hist_80,core_area_um2,4.46371e+06
+vaduz_hist_80,die_area_um2,4.69154e+06
+vaduz_hist_80,excepted_endpoints,16734
+vaduz_hist_80,exceptions,10
+vaduz_hist_80,hold_slack_ns,0.079121
+vaduz_hist_80,max_delays_ns,7
+vaduz_hist_80,period_ns,8.333
+vaduz_hist_80,power_mw,16.0906
+vaduz_hist_80,readout_cycles_per_pixel,65.275
+vaduz_hist_80,setup_slack_ns,0.941731
+vaduz_hist_80,synth_cells,24636
+vaduz_hist_80,timed_endpoints,47680
+vaduz_hist_80,wire_length_um,2.48158e+06
 vaduz_hist_eco1,bench_lane_rate_pct,100
 vaduz_hist_eco1,bench_pixels,64
 vaduz_hist_eco1,bench_readout_cycles,4182

@@ -74,10 +74,10 @@ Closed:
   twelve bench runs (`make lockstep`).
 
 Open:
-- The 80-pixel derivative `vaduz_hist_80` (`make DESIGN=vaduz_hist_80`) is laid out and not yet signed off
-  at its fixed outline. Its first full pass, run `pass80` on commit f1e32bd and the trial outline, gave
-  SIGNOFF PASS; its RTL is frozen at 253e269 and its outline fixed at 8fb68a7 (run record *Derivative
-  vaduz_hist_80: trial and first pass*).
+- The 80-pixel derivative `vaduz_hist_80` (`make DESIGN=vaduz_hist_80`) is laid out and not yet released:
+  RTL frozen at 253e269, outline fixed at 8fb68a7, SIGNOFF PASS in run `pass80f` on commit dfbe740 (and
+  `pass80` on the trial outline), but no outline goal is locked and no hand-off views are built (run
+  record *Derivative vaduz_hist_80: trial and first pass*).
 - Power in a binning window rose from 21.5 to 24.1 mW at 120 MHz, because the readout's sequencer, gather
   spine and peak finder now run on the free clock. The whole workload and the readout fell.
 - At 133 MHz the channels' SRAM read endpoints keep +0.29 ns, so a metal-only fix there has little room
