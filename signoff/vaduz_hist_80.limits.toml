@@ -103,3 +103,9 @@ max = 65.6                       # 5,248 cycles for 80 pixels
 [[goal]]
 figure = "power_mw"              # on the workload run's activity, the same budget as the 64-pixel block
 max = 28.5
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"          # fixed at the derivative's RTL freeze: 2,739.84 x 1,712.34 um, 1.6:1, 52% utilization
+min = 4691530.0
+max = 4691550.0
