@@ -1,6 +1,4 @@
 # VADUZ-HIST BUILD
-NUM_THREADS ?= 8
-
 include tools/tools.mk
 
 LAYOUT_VIEWER ?= openroad
@@ -11,6 +9,12 @@ LAYOUT_VIEWER ?= openroad
 DESIGN ?= vaduz_hist
 DESIGN_SETTINGS := flow/designs/$(DESIGN).mk
 include $(DESIGN_SETTINGS)
+
+# THREADS
+# Each design's pinned thread count (DESIGN_THREADS: 8 for the 64-pixel block, 7 for the derivative),
+# so that both layouts run side by side on the machine's 15 cores. The derivative's routed DEF at 7
+# threads equals the one at 8.
+NUM_THREADS ?= $(DESIGN_THREADS)
 export DESIGN_TOP CORE_SITES CORE_ROWS SRAM_COUNT SRAM_LEAD_AIM HIER_PREFIX SPARE_LATTICE_RADIUS
 
 SYNTH_DIR := $(BUILD_DIR)/synth
@@ -598,7 +602,7 @@ handoff-views:
 # extraction), and the hand-off SDC the committed SDC's port slacks within
 # READBACK_SDC_TOLERANCE, the rounding of the written numbers. HANDOFF_CHECKS picks the checks.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
-HANDOFF_CHECKS ?= views lanes abstract timing
+HANDOFF_CHECKS ?= views lanes abstract pins timing
 READBACK_OUT ?= $(HANDOFF_CHECK_DIR)/readback
 READBACK_CORNERS ?= $(HANDOFF_CORNERS)
 READBACK_TOLERANCE := 0.015
@@ -610,16 +614,18 @@ LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 handoff-check:
 	mkdir -p $(READBACK_OUT)
 	status=0; \
-	$(if $(filter views,$(HANDOFF_CHECKS)),python3 scripts/check_handoff.py --dir $(HANDOFF_CHECK_DIR) \
+	$(if $(filter views,$(HANDOFF_CHECKS)),python3 scripts/check_handoff.py --design $(DESIGN_TOP) --dir $(HANDOFF_CHECK_DIR) \
 	    --corners $(HANDOFF_CORNERS) --lane-corners $(LANE_CORNERS) --grades $(HANDOFF_GRADES) || status=1;) \
 	$(if $(filter lanes,$(HANDOFF_CHECKS)),python3 scripts/check_lane_skew.py \
 	    $(foreach corner,$(LANE_CORNERS),$(HANDOFF_CHECK_DIR)/lane_skew_$(corner).rpt) --corners $(LANE_CORNERS) \
 	    --max-spread $(LANE_SKEW_MAX) --point-min $(LANE_POINT_MIN) --point-max $(LANE_POINT_MAX) \
 	    --valid $(LANE_VALID) || status=1;) \
-	$(if $(filter abstract,$(HANDOFF_CHECKS)),python3 scripts/check_abstract.py --lef $(HANDOFF_CHECK_DIR)/vaduz_hist.lef \
-	    --gds $(HANDOFF_CHECK_DIR)/vaduz_hist.gds --netlist $(HANDOFF_CHECK_DIR)/vaduz_hist.v --layer-map $(LAYER_MAP) \
-	    --report $(READBACK_OUT)/abstract.rpt || status=1;) \
-	$(if $(filter timing,$(HANDOFF_CHECKS)),python3 scripts/handoff_readback.py --views $(HANDOFF_CHECK_DIR) \
+	$(if $(filter abstract,$(HANDOFF_CHECKS)),python3 scripts/check_abstract.py --design $(DESIGN_TOP) \
+	    --lef $(HANDOFF_CHECK_DIR)/$(DESIGN_TOP).lef --gds $(HANDOFF_CHECK_DIR)/$(DESIGN_TOP).gds \
+	    --netlist $(HANDOFF_CHECK_DIR)/$(DESIGN_TOP).v --layer-map $(LAYER_MAP) --report $(READBACK_OUT)/abstract.rpt || status=1;) \
+	$(if $(filter pins,$(HANDOFF_CHECKS)),python3 scripts/pin_table.py --lef $(HANDOFF_CHECK_DIR)/$(DESIGN_TOP).lef \
+	    --check $(PIN_TABLE) || status=1;) \
+	$(if $(filter timing,$(HANDOFF_CHECKS)),python3 scripts/handoff_readback.py --design $(DESIGN_TOP) --views $(HANDOFF_CHECK_DIR) \
 	    --db $(HANDOFF_DB) --constraints constraints --grades $(HANDOFF_GRADES) --corners $(READBACK_CORNERS) \
 	    --liberty-dirs $(READBACK_LIBERTY_DIRS) --timer '$(LAYOUT)' --out $(READBACK_OUT) \
 	    --tolerance $(READBACK_TOLERANCE) --sdc-tolerance $(READBACK_SDC_TOLERANCE) --hide $(READBACK_HIDDEN) \
@@ -638,7 +644,11 @@ expect_handoff_failure = if $(MAKE) --no-print-directory $(2) > $(HANDOFF_FAULT_
         grep -E '^(PASS|FAIL)' $(HANDOFF_FAULT_DIR)/$(1).log; echo "fault seen: $(1)"; fi
 fault_views = python3 -B tests/faults/$(1).py $(HANDOFF_DIR) $(HANDOFF_FAULT_DIR)/$(1)
 fault_check = handoff-check HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR)/$(1) HANDOFF_CHECKS=$(2) READBACK_CORNERS=slow
-SDC_GRADE_PERIOD_FAULT := vaduz_hist_133_func_slow.sdc): core_clk period 8.333 ns
+# The grade fault gives the last grade's slow functional SDC the other grade's core period
+SDC_GRADE := $(lastword $(HANDOFF_GRADES))
+SDC_GRADE_WRONG_PERIOD := $(if $(filter 7.5,$(word 2,$(subst :, ,$(SDC_GRADE)))),8.333,7.5)
+SDC_GRADE_PERIOD_FAULT := $(firstword $(subst :, ,$(SDC_GRADE)))_func_slow.sdc): core_clk period $(SDC_GRADE_WRONG_PERIOD) ns
+HANDOFF_BASE_GRADE := $(firstword $(subst :, ,$(firstword $(HANDOFF_GRADES))))
 
 handoff-faults:
 	rm -rf $(HANDOFF_FAULT_DIR)
@@ -650,14 +660,15 @@ handoff-faults:
 	DB=$(HANDOFF_DB) FAULT_DB=$(HANDOFF_FAULT_DIR)/sram_clock_moved.odb $(LAYOUT) tests/faults/sram_clock_moved.tcl \
 	    > $(HANDOFF_FAULT_DIR)/sram_clock_moved_db.log 2>&1 || (tail -n 5 $(HANDOFF_FAULT_DIR)/sram_clock_moved_db.log; exit 1)
 	$(call expect_handoff_failure,sram_clock_moved,check-clock-tree HANDOFF_DB=$(HANDOFF_FAULT_DIR)/sram_clock_moved.odb \
-	    CLOCK_TREE_OUT=$(HANDOFF_FAULT_DIR)/clock_tree,between g_bank[3].u_bank.u_sram.u_macro/B_CLK)
+	    CLOCK_TREE_OUT=$(HANDOFF_FAULT_DIR)/clock_tree,between $(HIER_PREFIX)g_bank[3].u_bank.u_sram.u_macro/B_CLK)
 	$(call fault_views,liberty_hold_dropped)
 	$(call expect_handoff_failure,liberty_hold_dropped,$(call fault_check,liberty_hold_dropped,views),lane_b_data[7] has no hold_rising arc against lane_b_clk)
 	$(call fault_views,sdc_helper_kept)
 	$(call expect_handoff_failure,sdc_helper_kept,$(call fault_check,sdc_helper_kept,timing),/opt/signoff/sdc.tcl)
 	$(call fault_views,sdc_derate_dropped)
-	$(call expect_handoff_failure,sdc_derate_dropped,$(call fault_check,sdc_derate_dropped,timing),slow vaduz_hist func hand-off SDC:)
-	$(call fault_views,sdc_grade_period)
+	$(call expect_handoff_failure,sdc_derate_dropped,$(call fault_check,sdc_derate_dropped,timing),slow $(HANDOFF_BASE_GRADE) func hand-off SDC:)
+	python3 -B tests/faults/sdc_grade_period.py $(HANDOFF_DIR) $(HANDOFF_FAULT_DIR)/sdc_grade_period \
+	    $(SDC_GRADE) $(SDC_GRADE_WRONG_PERIOD)
 	$(call expect_handoff_failure,sdc_grade_period,$(call fault_check,sdc_grade_period,views),$(SDC_GRADE_PERIOD_FAULT))
 	$(call fault_views,liberty_setup_shifted)
 	$(call expect_handoff_failure,liberty_setup_shifted,$(call fault_check,liberty_setup_shifted,timing),slow model: lane_a_data[11] max lane_a_clk)
@@ -665,6 +676,8 @@ handoff-faults:
 	$(call expect_handoff_failure,lef_pin_moved,$(call fault_check,lef_pin_moved,abstract),pin lane_b_data[3]: LEF Metal4 shape)
 	$(call fault_views,lane_summary_edited)
 	$(call expect_handoff_failure,lane_summary_edited,$(call fault_check,lane_summary_edited,lanes),lane b func slow: the summary gives spread)
+	$(call fault_views,lef_pins_swapped)
+	$(call expect_handoff_failure,lef_pins_swapped,$(call fault_check,lef_pins_swapped,pins),differ from $(PIN_TABLE) in)
 
 # The release's views in build/handoff, read back, and the read-back's faults
 handoff: route gds
@@ -693,7 +706,45 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_FAILED := $(CHECK_DIR)/signoff_failed.txt
 # The design's settings give its sign-off levels, its own checks beyond make checks (OWN_CHECKS_EXTRA) and
 # which of the hand-off, abstract and base-layer steps it takes (SIGNOFF_VIEWS).
-signoff: gds feed-points
+#
+# Without DESIGN on make's command line, make signoff takes every design: both layouts are built to GDS
+# side by side, each at its pinned thread count (8 + 7 on 15 cores), and then each design is signed off in
+# turn, one sign-off run at a time: vaduz_hist and vaduz_hist_133 on the 64-pixel layout, vaduz_hist_80 on
+# the derivative's. make DESIGN=NAME signoff takes one design. Wall times go to build/signoff_designs.
+DESIGNS := vaduz_hist vaduz_hist_80
+SIGNOFF_DESIGNS_DIR := build/signoff_designs
+.PHONY: signoff-design signoff-designs
+ifeq ($(origin DESIGN),file)
+signoff: signoff-designs
+else
+signoff: signoff-design
+endif
+
+signoff-designs:
+	rm -rf $(SIGNOFF_DESIGNS_DIR)
+	mkdir -p $(SIGNOFF_DESIGNS_DIR)
+	start=$$(date +%s); \
+	for design in $(DESIGNS); do \
+	    ( $(MAKE) --no-print-directory DESIGN=$$design gds feed-points > $(SIGNOFF_DESIGNS_DIR)/layout_$$design.log 2>&1; \
+	      echo $$? > $(SIGNOFF_DESIGNS_DIR)/layout_$$design.status ) & \
+	done; \
+	wait; \
+	echo "layouts of $(DESIGNS) side by side: $$(( $$(date +%s) - start )) s" | tee $(SIGNOFF_DESIGNS_DIR)/times.txt; \
+	status=0; \
+	for design in $(DESIGNS); do \
+	    if [ "$$(cat $(SIGNOFF_DESIGNS_DIR)/layout_$$design.status)" != 0 ]; then \
+	        tail -n 20 $(SIGNOFF_DESIGNS_DIR)/layout_$$design.log; echo "FAIL signoff: the layout of $$design"; status=1; \
+	    fi; \
+	done; \
+	for design in $(DESIGNS); do \
+	    begin=$$(date +%s); \
+	    $(MAKE) --no-print-directory DESIGN=$$design signoff-design || { echo "FAIL signoff: $$design"; status=1; }; \
+	    echo "sign-off and own checks of $$design: $$(( $$(date +%s) - begin )) s" | tee -a $(SIGNOFF_DESIGNS_DIR)/times.txt; \
+	done; \
+	echo "make signoff in all: $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_DESIGNS_DIR)/times.txt; \
+	exit $$status
+
+signoff-design: gds feed-points
 	mkdir -p $(CHECK_DIR)
 	rm -f $(SIGNOFF_FAILED)
 	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || echo sign-off:$$level >> $(SIGNOFF_FAILED); done
@@ -886,23 +937,22 @@ power-faults:
 	    > $(POWER_DIR)/faults/dropped.log 2>&1; then echo "FAIL faults: power_activity_dropped passed"; exit 1; fi
 	grep 'have no activity from the dump' $(POWER_DIR)/faults/dropped.log && echo "fault seen: power_activity_dropped"
 
-# ABSTRACT AGAINST RELEASE 1.1
-# Release 4.0 keeps release 3.0's outline and 116 pins, which equal release 1.1's,
-# so the SoC takes the new abstract in place of the old one. The reference is the outline and pins of
-# release 1.1's hand-off abstract, written by scripts/abstract_pins.py. The comparison must fail on an
-# abstract with one pin moved.
-RELEASE_ABSTRACT := doc/abstracts/vaduz_hist_release11.lef
+# ABSTRACT AGAINST THE RELEASED ONE
+# A release keeps the outline and pins of the design's reference abstract (RELEASE_ABSTRACT), so the SoC
+# takes the new abstract in place of the old one: release 1.1's for the 64-pixel block, release 5.0's for
+# the derivative. A reference is the outline and pins of a released hand-off abstract, written by
+# scripts/abstract_pins.py. The comparison must fail on an abstract with one pin moved.
 ABSTRACT_FAULT_DIR := $(CHECK_DIR)/faults/abstract
 
 .PHONY: abstract-compare abstract-faults
 abstract-compare:
-	python3 scripts/compare_abstracts.py $(RELEASE_ABSTRACT) $(HANDOFF_DIR)/vaduz_hist.lef
+	python3 scripts/compare_abstracts.py --design $(DESIGN_TOP) $(RELEASE_ABSTRACT) $(HANDOFF_DIR)/$(DESIGN_TOP).lef
 
 abstract-faults:
 	rm -rf $(ABSTRACT_FAULT_DIR)
 	mkdir -p $(ABSTRACT_FAULT_DIR)
 	python3 -B tests/faults/lef_pin_moved.py $(HANDOFF_DIR) $(ABSTRACT_FAULT_DIR)/lef_pin_moved
-	if python3 scripts/compare_abstracts.py $(RELEASE_ABSTRACT) $(ABSTRACT_FAULT_DIR)/lef_pin_moved/vaduz_hist.lef \
+	if python3 scripts/compare_abstracts.py --design $(DESIGN_TOP) $(RELEASE_ABSTRACT) $(ABSTRACT_FAULT_DIR)/lef_pin_moved/$(DESIGN_TOP).lef \
 	        > $(ABSTRACT_FAULT_DIR)/compare.log 2>&1; then \
 	    cat $(ABSTRACT_FAULT_DIR)/compare.log; echo "FAIL faults: abstract_pin_moved passed"; exit 1; \
 	elif ! grep -qF 'pin lane_b_data[3]: shapes differ' $(ABSTRACT_FAULT_DIR)/compare.log; then \
@@ -926,15 +976,15 @@ check-spares-dont-touch:
 	python3 scripts/check_spares.py --def $(SPARE_DEF) --table $(SPARE_TABLE) \
 	    --dont-touch $(or $(SPARE_DONT_TOUCH),$(SPARE_OUT)/dont_touch.csv) $(if $(filter %/5_place.odb,$(SPARE_DB)),--flops-free)
 
-# BASE LAYERS OF RELEASE 4.0
-# Every layer but Metal1 to TopMetal2 and their vias must stay as release 4.0 draws it, so that a metal-only
-# ECO fits the released base masks. The table holds a digest of each layer of release 4.0's GDS as
-# released, and check-base-layers fails when a base layer of BASE_LAYERS_GDS differs from it, is missing or
-# is extra. The ECO stage runs the check on its rebuilt start. The tables of releases 2.0 and 3.0 stay in
+# BASE LAYERS OF THE RELEASE
+# Every layer but Metal1 to TopMetal2 and their vias must stay as the design's last release draws it, so
+# that a metal-only ECO fits the released base masks. The design's table (BASE_LAYERS_TABLE: release 4.0's
+# for the 64-pixel block, release 5.0's for the derivative) holds a digest of each layer of the released
+# GDS, and check-base-layers fails when a base layer of BASE_LAYERS_GDS differs from it, is missing or is
+# extra. The ECO stage runs the check on its rebuilt start. The tables of releases 2.0 and 3.0 stay in
 # doc/masks, as the bases of fixes to those releases.
-BASE_LAYERS_TABLE := doc/masks/release40_base_layers.tsv
-BASE_LAYERS_GDS ?= $(FLOW_DIR)/vaduz_hist.gds
-BASE_LAYERS := $(PYTHON_EXE) scripts/base_layers.py --jobs 4
+BASE_LAYERS_GDS ?= $(FLOW_DIR)/$(DESIGN_TOP).gds
+BASE_LAYERS := $(PYTHON_EXE) scripts/base_layers.py --top $(DESIGN_TOP) --jobs 4
 BASE_LAYERS_FAULT_DIR := $(CHECK_DIR)/faults/base_layers
 base_layers_table_present = test -f $(BASE_LAYERS_TABLE) || { echo "FAIL $(1): no base-layer table $(BASE_LAYERS_TABLE); \
     write it with make base-layers-table from a clean rebuild of the release and commit it"; exit 1; }
@@ -943,9 +993,9 @@ base_layers_table_present = test -f $(BASE_LAYERS_TABLE) || { echo "FAIL $(1): n
 
 # The table is written again only from a GDS of release 4.0 whose sign-off figures equal its release run.
 # Without GDS=... it is this checkout's own GDS, built first.
-BASE_LAYERS_SOURCE ?= $(or $(GDS),$(FLOW_DIR)/vaduz_hist.gds)
+BASE_LAYERS_SOURCE ?= $(or $(GDS),$(FLOW_DIR)/$(DESIGN_TOP).gds)
 base-layers-table: $(if $(GDS),,gds)
-	$(BASE_LAYERS) table $(or $(GDS),$(FLOW_DIR)/vaduz_hist.gds) $(BASE_LAYERS_TABLE) --source "$(BASE_LAYERS_SOURCE)"
+	$(BASE_LAYERS) table $(or $(GDS),$(FLOW_DIR)/$(DESIGN_TOP).gds) $(BASE_LAYERS_TABLE) --source "$(BASE_LAYERS_SOURCE)"
 
 check-base-layers:
 	$(call base_layers_table_present,check-base-layers)
@@ -1147,7 +1197,7 @@ $(ECO_EDIT_STAMP): $(ECO_PLAN_STAMP) $(ROUTE_STAMP) $(GDS_STAMP)
 	rm -f $(STAMP_DIR)/eco_edit.*
 	mkdir -p $(ECO_FLOW_DIR)/reports
 	$(call base_layers_table_present,eco-edit)
-	$(BASE_LAYERS) check $(FLOW_DIR)/vaduz_hist.gds $(BASE_LAYERS_TABLE)
+	$(BASE_LAYERS) check $(FLOW_DIR)/$(DESIGN_TOP).gds $(BASE_LAYERS_TABLE)
 	START_DB=$(FLOW_DIR)/9_final.odb ECO_PLAN=$(ECO_PLAN_DIR)/eco_plan.tcl ECO_RECORD=$(ECO_FLOW_DIR)/eco_edit.tsv \
 	    FLOW_DIR=$(ECO_FLOW_DIR) $(LAYOUT) flow/eco_edit.tcl > $(ECO_FLOW_DIR)/10_eco_edit.log 2>&1 \
 	    || (tail -20 $(ECO_FLOW_DIR)/10_eco_edit.log; exit 1)

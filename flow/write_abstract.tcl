@@ -3,6 +3,6 @@ set parasitics [load_parasitics]
 puts "parasitics: $parasitics"
 
 # ABSTRACT AND NETLISTS
-write_abstract_lef $env(VIEW_DIR)/vaduz_hist.lef
-write_verilog $env(VIEW_DIR)/vaduz_hist.v
-write_verilog -include_pwr_gnd $env(VIEW_DIR)/vaduz_hist_pg.v
+write_abstract_lef $env(VIEW_DIR)/$env(DESIGN_TOP).lef
+write_verilog $env(VIEW_DIR)/$env(DESIGN_TOP).v
+write_verilog -include_pwr_gnd $env(VIEW_DIR)/$env(DESIGN_TOP)_pg.v

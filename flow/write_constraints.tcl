@@ -17,7 +17,7 @@ foreach mode $modes {
     set_mode $mode
 }
 # The SPEF that the model of this corner was written with: a given one, else the hand-off's extraction.
-set spef [expr {[info exists env(SPEF)] && $env(SPEF) ne "" ? $env(SPEF) : "$env(VIEW_DIR)/vaduz_hist_$corner.spef"}]
+set spef [expr {[info exists env(SPEF)] && $env(SPEF) ne "" ? $env(SPEF) : "$env(VIEW_DIR)/$env(DESIGN_TOP)_$corner.spef"}]
 read_spef -name parasitics $spef
 foreach mode $modes {
     define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner] -spef parasitics

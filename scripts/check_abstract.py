@@ -7,7 +7,8 @@ import sys
 
 import klayout.db as db
 
-DESIGN = "vaduz_hist"
+# The design's top module, which names its views: set from --design
+DESIGN = None
 METALS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 SOC_LAYER = "TopMetal2"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -139,13 +140,16 @@ def supply_nets(layout, top, layers):
 
 
 def main():
+    global DESIGN
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True, help="top module, which names the views")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--layer-map", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    DESIGN = args.design
 
     failures = []
     lines = [f"Abstract LEF {args.lef} read against GDS {args.gds}", ""]

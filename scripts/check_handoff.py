@@ -6,7 +6,8 @@ import os
 import re
 import sys
 
-DESIGN = "vaduz_hist"
+# The design's top module, which names its views: set from --design
+DESIGN = None
 CLOCKS = ("core_clk", "lane_a_clk", "lane_b_clk", "ring_clk")
 LANE_BITS = 21
 # The SRAM's fast view is at -55 C and the written model takes its temperature, so either stands for the
@@ -244,13 +245,16 @@ def check_sdc(path, core_period, grade):
 
 
 def main():
+    global DESIGN
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True, help="top module, which names the views")
     parser.add_argument("--dir", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--lane-corners", nargs="+", required=True)
     parser.add_argument("--grades", nargs="+", required=True,
                         help="name:period of each grade, the prefix of its SDC files and its functional core period")
     args = parser.parse_args()
+    DESIGN = args.design
     grades = [(grade.split(":")[0], float(grade.split(":")[1])) for grade in args.grades]
     view = lambda name: os.path.join(args.dir, name)
 

@@ -4,6 +4,7 @@
 import argparse
 import sys
 
+import check_abstract
 from check_abstract import AbstractError, read_lef
 
 
@@ -27,7 +28,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("release")
     parser.add_argument("eco")
+    parser.add_argument("--design", required=True, help="top module, the macro of both abstracts")
     args = parser.parse_args()
+    check_abstract.DESIGN = args.design
     try:
         release = read_lef(args.release)
         eco = read_lef(args.eco)

@@ -10,8 +10,11 @@ import subprocess
 import sys
 import tempfile
 
-DESIGN = "vaduz_hist"
+# The design's top module, which names its views: set from --design
+DESIGN = None
 MODES = ("func", "shift")
+# The committed constraints serve every size under the one name
+CONSTRAINTS = "vaduz_hist"
 LANES = ("a", "b")
 SESSION_SCRIPT = "flow/readback_timing.tcl"
 # The netlist is linked from Liberty alone, which the timer notes once.
@@ -186,7 +189,9 @@ def lane_rows(netlist, model):
 
 
 def main():
+    global DESIGN
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True, help="top module, which names the views")
     parser.add_argument("--views", required=True)
     parser.add_argument("--db", required=True, help="routed database, timed with the committed constraints")
     parser.add_argument("--constraints", required=True)
@@ -201,6 +206,7 @@ def main():
     parser.add_argument("--hide", nargs="*", default=[], help="folders that an isolated session must not see")
     parser.add_argument("--threads", default="4")
     args = parser.parse_args()
+    DESIGN = args.design
     grades = [tuple(grade.split(":", 1)) for grade in args.grades]
     # The first grade's functional SDC times the model and gives the budgets and clock insertion.
     base_func = f"{grades[0][0]}_func"
@@ -283,7 +289,7 @@ def main():
                                    READBACK_CORNER=corner, READBACK_LIBERTY=" ".join(cells), READBACK_DB=args.db,
                                    READBACK_SPEF=spef, READBACK_OUT=dump,
                                    READBACK_SDC=" ".join(f"{grade}_{mode} "
-                                                         f"{os.path.join(args.constraints, f'{DESIGN}_{mode}.sdc')}"
+                                                         f"{os.path.join(args.constraints, f'{CONSTRAINTS}_{mode}.sdc')}"
                                                          for mode in MODES))
                 log = os.path.join(args.out, f"design_{grade}_{corner}.log")
                 with open(log, "w") as handle:

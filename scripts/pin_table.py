@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+"""Write the pin table of the integration notes from the routed DEF, or hold an abstract LEF's pins to it."""
 import argparse
 import re
 import sys
@@ -70,6 +71,49 @@ def read_pins(def_path):
         })
     if len(pins) != int(section.group(1)):
         fail(f"PINS declares {section.group(1)} pins, {len(pins)} were read")
+    return die_box, pins
+
+
+# LEF READING
+# An abstract LEF of the block: its origin at 0 0 (the abstract read-back checks that), so the die is
+# its SIZE, and each pin a list of rectangles on named layers.
+def read_lef_pins(lef_path):
+    try:
+        text = open(lef_path).read()
+    except OSError as error:
+        fail(f"{lef_path}: {error.strerror}")
+    macros = re.findall(r"^MACRO (\S+)\s*\n(.*?)^END \1\s*$", text, re.M | re.S)
+    if len(macros) != 1:
+        fail(f"{lef_path} holds {len(macros)} macros, not one")
+    body = macros[0][1]
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", body, re.M)
+    if not size:
+        fail(f"{lef_path} has no SIZE")
+    die_box = (0.0, 0.0, float(size.group(1)), float(size.group(2)))
+    pins = []
+    for name, pin in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\s*$", body, re.M | re.S):
+        use = re.search(r"^\s*USE (\w+) ;", pin, re.M)
+        direction = re.search(r"^\s*DIRECTION (\w+) ;", pin, re.M)
+        shapes = []
+        layer = None
+        for line in pin.splitlines():
+            named = re.match(r"\s*LAYER (\S+) ;", line)
+            rect = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+            if named:
+                layer = named.group(1)
+            elif rect:
+                if layer is None:
+                    fail(f"pin {name} has a RECT before any LAYER")
+                x0, y0, x1, y1 = (float(value) for value in rect.groups())
+                shapes.append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+            elif re.match(r"\s*(POLYGON|VIA)\b", line):
+                fail(f"pin {name}: shape not read: {line.strip()}")
+        if not shapes:
+            fail(f"pin {name} has no shape")
+        pins.append({"name": name, "use": use.group(1) if use else "SIGNAL",
+                     "direction": direction.group(1) if direction else "", "shapes": shapes})
+    if not pins:
+        fail(f"{lef_path} has no pins")
     return die_box, pins
 
 
@@ -227,15 +271,21 @@ def supply_table(pins):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("def_path")
-    parser.add_argument("output")
+    parser.add_argument("def_path", nargs="?", help="the routed DEF, whose pins make the table")
+    parser.add_argument("output", nargs="?", help="the table written")
+    parser.add_argument("--lef", help="read the pins of an abstract LEF in place of a DEF")
+    parser.add_argument("--check", metavar="TABLE",
+                        help="write nothing, and fail unless the pins read give this committed table line for line")
     args = parser.parse_args()
+    source = args.lef or args.def_path
+    if not source or bool(args.lef) == bool(args.def_path) or bool(args.check) == bool(args.output):
+        fail("give a DEF or --lef, and an output or --check")
 
-    die_box, pins = read_pins(args.def_path)
+    die_box, pins = read_lef_pins(args.lef) if args.lef else read_pins(args.def_path)
     supplies = [pin for pin in pins if pin["use"] in ("POWER", "GROUND")]
     signals = [pin for pin in pins if pin["use"] not in ("POWER", "GROUND")]
     if not supplies or not signals:
-        fail(f"{args.def_path} has {len(supplies)} supply and {len(signals)} signal pins")
+        fail(f"{source} has {len(supplies)} supply and {len(signals)} signal pins")
 
     signal_lines, sizes = signal_table(signals, die_box)
     size_notes = []
@@ -254,10 +304,29 @@ def main():
         "",
     ]
     lines += signal_lines + [""] + supply_table(supplies) + [""]
+    if args.check:
+        # The first line names the generator, and every other line must be equal.
+        try:
+            committed = open(args.check).read().split("\n")
+        except OSError as error:
+            fail(f"{args.check}: {error.strerror}")
+        differences = [(number, mine, theirs) for number, (mine, theirs)
+                       in enumerate(zip(lines, committed), start=1) if number > 1 and mine != theirs]
+        if len(lines) != len(committed):
+            differences.append((min(len(lines), len(committed)) + 1, f"{len(lines)} lines", f"{len(committed)} lines"))
+        for number, mine, theirs in differences[:4]:
+            print(f"  line {number}: {source} gives {mine.strip()!r}, the table {theirs.strip()!r}")
+        if differences:
+            print(f"FAIL pin table: the pins of {source} differ from {args.check} in {len(differences)} lines")
+            return 1
+        print(f"PASS pin table: the {len(signals)} signal and {len(supplies)} supply pins of {source} give"
+              f" {args.check}: die {um(die_box[2] - die_box[0])} x {um(die_box[3] - die_box[1])} um, sides, order,"
+              " layers, positions and pitches")
+        return 0
     with open(args.output, "w") as stream:
         stream.write("\n".join(lines))
     print(f"pin_table: {len(signals)} signal and {len(supplies)} supply pins written to {args.output}")
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -13,6 +13,10 @@ PIXELS := 64
 SCAN_CHAINS := 10
 CORE_CHAINS := 7
 
+# THREADS
+# Pinned for every stage and sign-off run of this design
+DESIGN_THREADS := 8
+
 # OUTLINE
 # Whole sites and rows of the core, fixed at RTL freeze
 CORE_SITES := 5062
@@ -39,6 +43,8 @@ HIER_PREFIX :=
 # SIGN-OFF
 # Own checks beyond make checks, the views, the abstract against release 1.1's and the base layers of
 # release 4.0
+RELEASE_ABSTRACT := doc/abstracts/vaduz_hist_release11.lef
+BASE_LAYERS_TABLE := doc/masks/release40_base_layers.tsv
 OWN_CHECKS_EXTRA := check-faults lockstep lockstep-faults assertion-faults spare-eco-faults eco-slack-faults power-breakdown \
                     power-phases power-faults
 SIGNOFF_VIEWS := handoff abstract base-layers

@@ -12,6 +12,11 @@ PIXELS := 80
 SCAN_CHAINS := 12
 CORE_CHAINS := 9
 
+# THREADS
+# Pinned for every stage and sign-off run of this design, one less than the 64-pixel block's, so that
+# both layouts run side by side on 15 cores
+DESIGN_THREADS := 7
+
 # OUTLINE
 # Fixed at the derivative's RTL freeze: the routed cells of run pass80 (819,067 um2) and the ten macros
 # (1,506,501 um2) fill the nearest to 52% of this core that whole sites and rows give in a 1.6:1 die
@@ -38,10 +43,13 @@ WRAPPER_RTL := rtl/vaduz_hist_80.sv
 HIER_PREFIX := u_core.
 
 # SIGN-OFF
-# Own checks beyond make checks. The checks' faults are seen on the 64-pixel block, and the derivative
-# has no views or base layers to hold yet.
+# Own checks beyond make checks; the faults of checks that read no layout are seen on the 64-pixel block.
+# The views with their read-back faults, the abstract against release 5.0's and the base layers of
+# release 5.0.
 OWN_CHECKS_EXTRA := spine-faults power-breakdown power-phases
-SIGNOFF_VIEWS :=
+SIGNOFF_VIEWS := handoff abstract base-layers
+RELEASE_ABSTRACT := doc/abstracts/vaduz_hist_80_release50.lef
+BASE_LAYERS_TABLE := doc/masks/vaduz_hist_80_release50_base_layers.tsv
 PIN_TABLE := doc/pins_80.rst
 POWER_SOURCES := signoff/power_sources_80.toml
 LATENCY_PERIODS := 8.333

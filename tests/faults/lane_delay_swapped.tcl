@@ -2,7 +2,7 @@
 read_db $env(DB)
 
 set block [ord::get_db_block]
-set flop [$block findInst {u_lane_a_capture.capture_word[5]$_DFF_PP0_}]
+set flop [$block findInst "$env(HIER_PREFIX)u_lane_a_capture.capture_word\[5\]\$_DFF_PP0_"]
 set delay ""
 foreach iterm [[[$flop findITerm D] getNet] getITerms] {
     if {[$iterm isOutputSignal]} { set delay [$iterm getInst] }

@@ -1,4 +1,5 @@
 # deliberate test bug: the LEF of a copy of the views puts pin lane_b_data[3] one track east of its GDS shape (make handoff-faults)
+import os
 import re
 import sys
 
@@ -6,7 +7,7 @@ from view_copy import linked_copy, read, replace
 
 source, target = sys.argv[1:3]
 linked_copy(source, target)
-name = "vaduz_hist.lef"
+name = f"{os.environ['DESIGN_TOP']}.lef"
 text = read(target, name)
 pin = re.search(r"^  PIN lane_b_data\[3\]\n.*?^  END lane_b_data\[3\]\n", text, re.M | re.S)
 rect = pin and re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", pin.group(0))

@@ -1,4 +1,5 @@
 # deliberate test bug: a copy of the views whose slow model loses the hold arc of lane_b_data[7] (make handoff-faults)
+import os
 import re
 import shutil
 import sys
@@ -9,7 +10,7 @@ target = Path(sys.argv[2])
 shutil.rmtree(target, ignore_errors=True)
 shutil.copytree(source, target)
 
-models = sorted(target.glob("vaduz_hist_slow_*.lib"))
+models = sorted(target.glob(f"{os.environ['DESIGN_TOP']}_slow_*.lib"))
 if len(models) != 1:
     sys.exit(f"expected one slow model in {source}, found {len(models)}")
 text = models[0].read_text()

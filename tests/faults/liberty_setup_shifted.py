@@ -8,7 +8,7 @@ from view_copy import linked_copy, read, replace
 
 source, target = sys.argv[1:3]
 linked_copy(source, target)
-models = glob.glob(os.path.join(target, "vaduz_hist_slow_*.lib"))
+models = glob.glob(os.path.join(target, f"{os.environ['DESIGN_TOP']}_slow_*.lib"))
 if len(models) != 1:
     sys.exit(f"expected one slow model in {source}, found {len(models)}")
 name = os.path.basename(models[0])

@@ -2,7 +2,7 @@
 read_db $env(DB)
 
 set block [ord::get_db_block]
-set macro [$block findInst {g_bank[3].u_bank.u_sram.u_macro}]
+set macro [$block findInst "$env(HIER_PREFIX)g_bank\[3\].u_bank.u_sram.u_macro"]
 set trunk [$block findInst core_clk_trunk_1]
 if {$macro eq "NULL" || $trunk eq "NULL"} { error "bank 3's macro or the trunk stage is missing" }
 set clock_pin [$macro findITerm B_CLK]
