@@ -52,11 +52,11 @@ check). Its figures are from that run and from the run `rec40`, the whole sign-o
 | command | what it does |
 |---|---|
 | `make` | synthesis into build/synth/ (the default goal); `make gds` runs every layout stage to the merged GDS in build/flow/ |
-| `make signoff` | every stage to GDS, the whole sign-off runs of `vaduz_hist` and `vaduz_hist_133` on the one layout, then the own checks of both grades, the hand-off views and the abstract comparison; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make handoff` | GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC for each grade and mode, and lane skew reports in build/handoff/, each read back as a new user reads it |
+| `make signoff` | both layouts to GDS side by side, then the whole sign-off runs of `vaduz_hist` and `vaduz_hist_133` on the 64-pixel layout and of `vaduz_hist_80` on the derivative's, each with its own checks, hand-off views, abstract comparison and base-layer check; `SIGNOFF_FLAGS=--release` applies the release bars; `make DESIGN=vaduz_hist_80 signoff` takes one design |
+| `make handoff` | GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC for each grade and mode, and lane skew reports in build/handoff/ (the derivative's in build/vaduz_hist_80/handoff/), each read back as a new user reads it |
 | `make ci` | the test command that `.ci/run` calls: sign-off's function checks, the flow through placement with its gate and equivalence check, sign-off's early run and the own checks |
 
-`NUM_THREADS` (default 8) sets the thread count. `make checks check-faults` runs the own checks and faults,
+`NUM_THREADS` overrides the design's pinned thread count (8 for the 64-pixel block, 7 for the derivative). `make checks check-faults` runs the own checks and faults,
 `make lockstep` compares the RTL with release 2.1's over the bench runs, and after a sign-off run
 `make power-breakdown power-phases` splits each grade's power by unit, clock gate and phase of the workload.
 The layout is built against the 133 MHz grade: the constraints read the core period from `CORE_PERIOD_NS`,
