@@ -711,9 +711,16 @@ SIGNOFF_FAILED := $(CHECK_DIR)/signoff_failed.txt
 # side by side, each at its pinned thread count (8 + 7 on 15 cores), and then each design is signed off in
 # turn, one sign-off run at a time: vaduz_hist and vaduz_hist_133 on the 64-pixel layout, vaduz_hist_80 on
 # the derivative's. make DESIGN=NAME signoff takes one design. Wall times go to build/signoff_designs.
+# This make exports the 64-pixel block's flow period and thread count, which the derivative's settings
+# leave to the environment, so each design's make starts without them (design_make) and prints the
+# settings it builds with.
 DESIGNS := vaduz_hist vaduz_hist_80
 SIGNOFF_DESIGNS_DIR := build/signoff_designs
-.PHONY: signoff-design signoff-designs
+design_make = env -u CORE_PERIOD_NS -u NUM_THREADS $(MAKE) --no-print-directory DESIGN=$(1)
+.PHONY: signoff-design signoff-designs settings
+settings:
+	@echo "design $(DESIGN_TOP): flow core period $(CORE_PERIOD_NS) ns, $(NUM_THREADS) threads, build folder $(BUILD_DIR)"
+
 ifeq ($(origin DESIGN),file)
 signoff: signoff-designs
 else
@@ -725,10 +732,11 @@ signoff-designs:
 	mkdir -p $(SIGNOFF_DESIGNS_DIR)
 	start=$$(date +%s); \
 	for design in $(DESIGNS); do \
-	    ( $(MAKE) --no-print-directory DESIGN=$$design gds feed-points > $(SIGNOFF_DESIGNS_DIR)/layout_$$design.log 2>&1; \
+	    ( $(call design_make,$$design) settings gds feed-points > $(SIGNOFF_DESIGNS_DIR)/layout_$$design.log 2>&1; \
 	      echo $$? > $(SIGNOFF_DESIGNS_DIR)/layout_$$design.status ) & \
 	done; \
 	wait; \
+	head -n 1 $(SIGNOFF_DESIGNS_DIR)/layout_*.log; \
 	echo "layouts of $(DESIGNS) side by side: $$(( $$(date +%s) - start )) s" | tee $(SIGNOFF_DESIGNS_DIR)/times.txt; \
 	status=0; \
 	for design in $(DESIGNS); do \
@@ -738,7 +746,7 @@ signoff-designs:
 	done; \
 	for design in $(DESIGNS); do \
 	    begin=$$(date +%s); \
-	    $(MAKE) --no-print-directory DESIGN=$$design signoff-design || { echo "FAIL signoff: $$design"; status=1; }; \
+	    $(call design_make,$$design) settings signoff-design || { echo "FAIL signoff: $$design"; status=1; }; \
 	    echo "sign-off and own checks of $$design: $$(( $$(date +%s) - begin )) s" | tee -a $(SIGNOFF_DESIGNS_DIR)/times.txt; \
 	done; \
 	echo "make signoff in all: $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_DESIGNS_DIR)/times.txt; \
