@@ -345,7 +345,7 @@ The plan's section on the 80-pixel derivative ``vaduz_hist_80``, the same RTL at
 
 Both rows are covered by the derivative's first full pass, run ``pass80`` (run record *Derivative vaduz_hist_80: trial and first pass*), which gave SIGNOFF PASS for ``vaduz_hist_80`` with every own check:
 
-* D1: the floorplan and scan check holds twelve chains of 713, 712, 713, 712, 713, 712, 713, 712, 712, 481, 481 and 415 flops, and the scan shift passes through all twelve. The 120 pins are fixed at the freeze in the derivative's pin table, written from its routed DEF. Its abstract LEF is not written yet, so the abstract's pin count is still to be checked.
+* D1: the floorplan and scan check holds twelve chains of 713, 712, 713, 712, 713, 712, 713, 712, 712, 481, 481 and 415 flops, and the scan shift passes through all twelve. The 120 pins are fixed at the freeze in the derivative's pin table, written from its routed DEF. The derivative's abstract LEF holds the 120 pins (118 signal pins and the two supplies), agrees with the GDS, gives the committed pin table line for line in the hand-off read-back, and equals release 5.0's abstract reference (run ``release50b``).
 * D2: the clock tree check reads each layout's window and SRAM count. The derivative gives an SRAM lead of 0.320 ns in its window of 0.2 to 0.35 ns over ten SRAMs, with skew 0.415 ns and insertion 2.309 ns, and the 64-pixel layout 0.438 ns in 0.35 to 0.45 ns over eight (run ``rel64``). Sign-off's hold check of ``vaduz_hist_80``, the SRAM pins included, passes with +0.082 ns at worst.
 
 Row R13, the fifth pair at the south of the spine, meets its first layout in the derivative and is held by the floorplan check's rule for a pair in the spine, which passes in run ``pass80`` and fails on both of its deliberate bad inputs.
@@ -355,7 +355,7 @@ Status
 
 On release 4.0 every bench run named in the tables passes, in the simulator and in sign-off's bench check, and the own scripts for latency, the lane crossing race (S1), lane skew, the clock tree and utilization pass on the routed design at both grades (runs ``rec40`` and ``release40``). The timing rows are covered by sign-off's slack and clocks checks on the routed, extracted layout at the slow, typical and fast corners in both modes. The run records give the figures and the commits they come from.
 
-Rows D1 and D2 are covered by the derivative's first full pass (run ``pass80``), except the abstract's pin count, which waits for the derivative's hand-off views. Two more rows are covered only in part:
+Rows D1 and D2 are covered by the derivative's first full pass (run ``pass80``), and the abstract's pin count of row D1 by its hand-off read-back in the release run ``release50b``. Two more rows are covered only in part:
 
 * R9 and S1 rest on zero-delay simulation and a harness whose synchronizer model resolves a changed input one cycle late at random. Metastability and real route delays are not simulated.
 * R1 and R8 rest on the bench's own model of the SoC, which follows the interface's rules for holding shots. The SoC itself is not simulated.

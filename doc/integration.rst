@@ -2,7 +2,7 @@
 Vaduz-HIST integration notes
 =============================
 
-Vaduz-HIST is delivered as one hard block, ``vaduz_hist``, for IHP SG13G2. It sits between the two halves of the TDC array on its north side and the point-cloud DSP on its east side, and joins the SoC's register ring, clocks, resets and scan on its west side. From release 4.0 the same layout is delivered in two grades, with the core clock at 120 MHz or at 133 MHz (section Release 4.0). A second level, ``vaduz_hist_80``, is the same design for an 80-pixel column and joins release 5.0 at its sign-off (section 80-pixel derivative). These notes give what the SoC needs to place, power, time and test it. What is seen at the ports is specified in *Vaduz-HIST interface*, and the function behind them in *Vaduz-HIST specification*.
+Vaduz-HIST is delivered as one hard block, ``vaduz_hist``, for IHP SG13G2. It sits between the two halves of the TDC array on its north side and the point-cloud DSP on its east side, and joins the SoC's register ring, clocks, resets and scan on its west side. From release 4.0 the same layout is delivered in two grades, with the core clock at 120 MHz or at 133 MHz (section Release 4.0). A second level, ``vaduz_hist_80``, is the same design for an 80-pixel column, delivered from release 5.0 (commit 4446585, run ``release50b``) beside the unchanged 64-pixel block (section 80-pixel derivative). These notes give what the SoC needs to place, power, time and test it. What is seen at the ports is specified in *Vaduz-HIST interface*, and the function behind them in *Vaduz-HIST specification*.
 
 Every measured figure names the release and the run that produced it. The run ``release`` is release 1.0's whole sign-off run with the release bars on a clean checkout of the release commit 69000ad, which gave SIGNOFF PASS. Its layout is the same as that of the earlier whole runs ``full3`` and ``clean1``, because no input of the layout has changed since commit d326708. "Release 1.0's layout" marks a figure that the project's own checks or the route stage's reports took from that same routed layout. The run record *Release 1.0* holds the report lines. Later releases' figures are given in their own sections, and the sections after them keep release 1.0's figures, each marked, where the later releases did not change them or report them apart.
 
@@ -279,14 +279,70 @@ Release 5.0 adds a second level, ``vaduz_hist_80``, for an SoC with an 80-pixel 
 * Lane A carries pixels 0 to 39 and lane B pixels 40 to 79, as local indices in the same 6-bit field, and a frame is 80 x 65 beats. These and the other figures that follow the pixel count are in *Vaduz-HIST interface*, section Pixel count.
 * We hold its static drop to the same 0.5% share of section Static IR share.
 
-Its outline was fixed at its RTL freeze: a die of 2,739.84 x 1,712.34 um (4,691,537.6 um2, 1.6001:1) with the 120 pins below, on the same edges and layers as the 64-pixel block's. Its mean clock arrivals, chain lengths, port slacks, lane window, power and IR drop will be given here from its release sign-off. The first full pass of the derivative, on its trial outline, is recorded in *Derivative vaduz_hist_80: trial and first pass*.
+Its outline was fixed at its RTL freeze: a die of 2,739.84 x 1,712.34 um (4,691,537.6 um2, 1.6001:1) with the 120 pins below, on the same edges and layers as the 64-pixel block's. Sign-off holds the die area to it as a goal of the derivative's limits from release 5.0 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``vaduz_hist``, release 4.0, 120 MHz
+     - ``vaduz_hist_80``, release 5.0, 120 MHz
+   * - outline, pins
+     - 2,479.68 x 1,549.80 um, 116 pins
+     - 2,739.84 x 1,712.34 um, 120 pins
+   * - SRAM macros, routed cells, utilization
+     - 8; 31,005 cells, 52.7%
+     - 10; 34,215 cells, 52.1%
+   * - power on the workload (typical corner)
+     - 15.57 mW, clock network 5.82 mW
+     - 16.09 mW, clock network 6.39 mW
+   * - power in a binning window, in a readout window
+     - 24.1 mW, 15.8 mW
+     - 24.5 mW, 16.2 mW
+   * - static IR drop, worst rail
+     - 0.12% (VSS)
+     - 0.13% (VSS)
+   * - core clock insertion at slow
+     - 2.291 ns, skew 0.553 ns, SRAM lead 0.438 ns (window 0.35 to 0.45 ns)
+     - 2.344 ns, skew 0.372 ns, SRAM lead 0.276 ns (window 0.2 to 0.35 ns)
+   * - mean clock arrivals of ``core_clk`` and ``ring_clk`` at slow
+     - 2.107 and 1.124 ns (sign-off)
+     - 2.156 and 1.080 ns (sign-off)
+   * - stream port budget slack at slow
+     - outputs +2.719 ns (``readout_busy``), ``m_axis_tready`` +1.701 ns
+     - outputs +2.530 ns (``readout_busy``), ``m_axis_tready`` +1.004 ns
+   * - port hold slack at fast
+     - stream outputs +0.182 ns, ``m_axis_tready`` +0.122 ns, ring inputs +0.253 ns
+     - stream outputs +0.197 ns, ``m_axis_tready`` +0.173 ns, ring inputs +0.246 ns
+   * - lane window and lane skew
+     - setup 0.515 ns (slow) and hold -0.054 ns (fast) needed at the pins, spread 0.105 ns (lane B)
+     - setup 0.503 ns (slow) and hold -0.061 ns (fast) needed at the pins, spread 0.063 ns (lane B)
+   * - scan chains
+     - 782 on chain 0, 781 on chains 1 to 6; chains 7 to 9 481, 481 and 415
+     - 713 on chains 0, 2, 4 and 6, 712 on chains 1, 3, 5, 7 and 8; chains 9 to 11 481, 481 and 415
+   * - capture to commit, worst case (limit 14 core cycles)
+     - 12.20 core cycles, 13.20 with a late synchronizer edge
+     - 12.20 core cycles, 13.20 with a late synchronizer edge
+   * - readout on the workload
+     - 4,182 core cycles, 34.85 us, for 64 pixels
+     - 5,222 core cycles, 43.52 us, for 80 pixels (limit 5,248)
+   * - SDC
+     - ``vaduz_hist_{func,shift}_{corner}.sdc``
+     - ``vaduz_hist_80_{func,shift}_{corner}.sdc``
+
+The derivative keeps every port budget of section Port budgets at 120 MHz, so the SoC's side of each stream, ring and lane path is the same for both sizes. ``m_axis_tready`` keeps less slack inside the block than at 64 pixels: +1.004 ns against +1.701 ns at the slow corner in the hand-off read-back (the endpoint report of run ``pass80f`` gave +1.030 ns). Its budget counts from the core clock's mean register arrival, and the stream stage's count register that it feeds takes its clock about 0.31 ns before that mean in the larger tree (run record *Derivative vaduz_hist_80: trial and first pass*). The rest is the path from the pin, about 2.3 ns through six cells of the smallest sizes, which the repair left because they meet the budget. The 4.2 ns budget holds with 1.0 ns to spare, so a SoC that meets it needs nothing more, but it should not count on the 64-pixel block's margin.
+
+The SoC balances the derivative's clocks by the same rules as the 64-pixel block's (section Clocks and what the SoC balances), against its own mean arrivals above: ``core_clk`` 2.156 ns at the slow corner and 0.957 ns at the fast one, ``ring_clk`` 1.080 and 0.477 ns (sign-off). Its supply stripes follow the 64-pixel grid over the larger die, 44 ``VDD`` and 45 ``VSS`` stripes, which give 748 and 765 feed points with the straps of section Power at y = 100, 200, ... 1,700 um. Its static drop is 0.131% on ``VDD`` and 0.133% on ``VSS``, within the block's 0.5% share. The power by phase comes from ``make DESIGN=vaduz_hist_80 power-phases`` in 6.5 us of binning and one readout of the workload run, and the whole workload gives 16.087 mW there against sign-off's 16.09 mW.
+
+The figures are from the release run ``release50b`` (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 4446585), whose derivative layout equals that of run ``pass80f`` (commit dfbe740, figures in runs/signoff.csv), and from the same run's hand-off read-back, power by phase and clock tree check (run record *Release 5.0: the 80-pixel derivative released*). The 64-pixel column is release 4.0's (run ``release40``), which the same run rebuilt with the same DEF.
 
 .. include:: pins_80.rst
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views from the routed database. From release 4.0 one set of GDS, LEF, Liberty, netlists and SPEF serves both grades, because no arc of the Liberty model depends on the core period, and only the SDC comes for each grade.
+``make handoff`` writes the views from the routed database. From release 4.0 one set of GDS, LEF, Liberty, netlists and SPEF serves both grades, because no arc of the Liberty model depends on the core period, and only the SDC comes for each grade. From release 5.0 ``make DESIGN=vaduz_hist_80 handoff`` writes the derivative's views the same way, each file named after ``vaduz_hist_80`` (``vaduz_hist_80.lef``, ``vaduz_hist_80_slow_1p08V_125C.lib``, ``vaduz_hist_80_func_slow.sdc`` and so on), with the SDC of its one grade at 120 MHz. Each timing view and each SDC is written in a session that loads its corner alone.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +365,7 @@ Hand-off views
    * - lane skew reports
      - data pin-to-D less clock pin-to-CK for every bit of each lane, in both modes at the slow and fast corners
 
-``make handoff`` reads the views back as a new user would, in a folder that holds only copies of them. The LEF agrees with the GDS in its outline, its 114 signal pins and its 85 supply stripes, and its obstructions cover every shape from Metal1 to TopMetal1 (release 1.0, run ``release``). Release 4.0's LEF has the same outline and 116 pins, supplies included (run ``release40``). The Liberty model in place of the netlist gives the netlist's port slacks, lane windows and clock insertion within 15 ps at every corner (releases 1.0 and 4.0, runs ``release`` and ``release40``). The largest difference in release 1.0 was 10.2 ps, on ``ring_clk``'s outputs at the slow corner (its candidate run on commit 8eaee36), and comes from the interpolation of the model's tables. The hand-off SDC of each grade gives the committed constraints' port slacks at that grade's period within 1 ps (release 4.0, run ``release40``).
+``make handoff`` reads the views back as a new user would, in a folder that holds only copies of them. The LEF agrees with the GDS in its outline, its 114 signal pins and its 85 supply stripes, and its obstructions cover every shape from Metal1 to TopMetal1 (release 1.0, run ``release``). Release 4.0's LEF has the same outline and 116 pins, supplies included (run ``release40``). The Liberty model in place of the netlist gives the netlist's port slacks, lane windows and clock insertion within 15 ps at every corner (releases 1.0 and 4.0, runs ``release`` and ``release40``). The largest difference in release 1.0 was 10.2 ps, on ``ring_clk``'s outputs at the slow corner (its candidate run on commit 8eaee36), and comes from the interpolation of the model's tables. The hand-off SDC of each grade gives the committed constraints' port slacks at that grade's period within 1 ps (release 4.0, run ``release40``). The read-back also writes the pin table from the LEF and holds it to the committed one, line by line, from release 5.0. The derivative's LEF agrees with its GDS in its outline of 2,739.84 x 1,712.34 um, its 118 signal pins and its 93 supply stripes, gives its pin table in section 80-pixel derivative, and its obstructions cover Metal1 to TopMetal1 and leave TopMetal2 free. Its model is within 4.1 ps of its netlist at every corner, and its hand-off SDC within 1 ps of the committed constraints (run ``release50b``).
 
 * The model's setup and hold arcs already hold the block's 5% OCV, so the SoC must not derate them again. Its clock-to-output arcs take the SoC's own derate.
 * The model's clock insertion figures are nominal, without derate.
@@ -324,7 +380,7 @@ The 64-pixel block's die is 2,479.68 x 1,549.80 um (1.6:1), fixed at RTL freeze 
 * East: the stream and ``readout_busy`` on Metal3, in the north strip above the east macro column.
 * West: ``core_clk`` at y = 606.06 um, in the gap between the two west macro pairs, and the resets, ring and scan pins on Metal3 in the north strip above the west macro column.
 
-The table below is generated from release 4.0's routed DEF, whose pins equal release 1.0's. The LEF written by ``make handoff`` remains the reference for the shapes. The derivative's pins are given after its sign-off (section 80-pixel derivative).
+The table below is generated from release 4.0's routed DEF, whose pins equal release 1.0's. The LEF written by ``make handoff`` remains the reference for the shapes. The derivative's pins are in section 80-pixel derivative.
 
 .. include:: pins.rst
 
@@ -595,7 +651,7 @@ Note that the block's timing, lane skew and IR figures were extracted without fi
 Checks not run or not met
 =========================
 
-Release 1.0 signed off in run ``release``, and release 4.0 at both grades in run ``release40``. The following were not run, not met, or are covered only in part.
+Release 1.0 signed off in run ``release``, release 4.0 at both grades in run ``release40``, and release 5.0 with the derivative in run ``release50b``. The following were not run, not met, or are covered only in part.
 
 * Density rules were not checked at block level, and metal fill is not drawn (see Fill and density).
 * Timing, lane skew and IR were not extracted with fill or with the SoC's TopMetal2 above the block.
@@ -606,4 +662,4 @@ Release 1.0 signed off in run ``release``, and release 4.0 at both grades in run
 * The SRAMs have no memory test path (BIST pins tied off).
 * Sign-off's mutant check on release 4.0's RTL leaves five survivors, 1, 17, 20, 25 and 100 (run ``rec40``). Mutants 20, 25 and 100 cannot be observed at the ports. Mutant 1 changes only power and mutant 17 only a lane reset, and the project's assertion fault and four-state reset check catch them (*Vaduz-HIST specification*, section Mutant survivors). Release 1.0's draw, numbered on its own RTL, left 20, 24 and 98 (run ``release``).
 * The hand-off check traces no scan chain through the routed netlist. The scan shift simulation runs on the placed netlist.
-* The derivative ``vaduz_hist_80`` is not signed off yet, and these notes give no measured figure of it. Its first full pass, with sign-off and the project's own checks, is recorded in the run record *Derivative vaduz_hist_80: trial and first pass*.
+* The derivative ``vaduz_hist_80`` is signed off with the release bars in run ``release50b``. The faults of the project's checks that read no layout (the lockstep, the assertion faults, the ECO slack and spare faults, the power faults and the checks' own faults) are seen on the 64-pixel block alone, and the metal-only ECO stages serve the 64-pixel block alone. The derivative's base-layer table is committed for its first fix.

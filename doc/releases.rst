@@ -2,7 +2,7 @@
 Vaduz-HIST releases
 ===================
 
-Vaduz-HIST goes to chip integration as numbered releases of the hard block ``vaduz_hist``. Each release is one commit of this repository, and a clean checkout of that commit builds it. A release counts as signed off when ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout gives SIGNOFF PASS with sign-off's release bars. What each release changes for the SoC is given in *Vaduz-HIST integration notes*, and the report lines of each run are in its run record.
+Vaduz-HIST goes to chip integration as numbered releases of the hard block ``vaduz_hist`` and, from release 5.0, of its 80-pixel derivative ``vaduz_hist_80``. Each release is one commit of this repository, and a clean checkout of that commit builds it. A release counts as signed off when ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout gives SIGNOFF PASS with sign-off's release bars. What each release changes for the SoC is given in *Vaduz-HIST integration notes*, and the report lines of each run are in its run record.
 
 Release history
 ===============
@@ -39,15 +39,20 @@ Release history
      - a701404
      - 133 MHz grade: release 3.0's function with the readout's clock gates narrowed, one layout closed at 7.5 ns and signed off as ``vaduz_hist`` (120 MHz) and ``vaduz_hist_133`` (133 MHz), with release 3.0's outline and pins
      - run ``release40``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, SIGNOFF PASS for ``vaduz_hist`` (30 passed) and ``vaduz_hist_133`` (30 passed) with lock and record, and every own check of both grades. Its figures were recorded by the run ``rec40`` (``--record``, main and extra DRC rules) on commit a81b083, whose layout inputs are the same.
+   * - 5.0
+     - 4446585
+     - the 80-pixel derivative ``vaduz_hist_80`` (120 MHz, 120 pins, outline locked) with its hand-off views, abstract reference and base-layer table, beside release 4.0's 64-pixel block, unchanged at both grades
+     - run ``release50b``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, both layouts built side by side, SIGNOFF PASS for ``vaduz_hist``, ``vaduz_hist_133`` and ``vaduz_hist_80`` (30 passed each) with lock and record, and every own check of both sizes. The derivative's figures were recorded by the run ``pass80f`` (``--record``, main and extra DRC rules) on commit dfbe740, and the 64-pixel block's by ``rec40``; the layouts are the same.
 
-The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells*, *ECO 2: window hold, metal-only*, *Release 3.0: power recovery* and *Release 4.0: 133 MHz grade*.
+The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells*, *ECO 2: window hold, metal-only*, *Release 3.0: power recovery*, *Release 4.0: 133 MHz grade*, *Derivative vaduz_hist_80: trial and first pass* and *Release 5.0: the 80-pixel derivative released*.
 
 Building a release
 ==================
 
-Main builds and signs off release 4.0 at both grades, as ``vaduz_hist`` and ``vaduz_hist_133``. Earlier releases are rebuilt from their own commits, and a checkout of each builds and signs off that release with ``make signoff``:
+Main builds and signs off release 5.0: the 64-pixel block at both grades, as ``vaduz_hist`` and ``vaduz_hist_133``, and the derivative ``vaduz_hist_80``. Earlier releases are rebuilt from their own commits, and a checkout of each builds and signs off that release with ``make signoff``:
 
-* release 4.0 from main, or from commit a701404,
+* release 5.0 from main, or from commit 4446585; ``make DESIGN=vaduz_hist_80 signoff`` builds and signs off the derivative alone,
+* release 4.0 from main, whose 64-pixel layout is release 4.0's, or from commit a701404,
 * release 3.0 from commit 6e9845c,
 * release 2.0 from commit 97fc1e0,
 * release 2.1 from commit e2b751c, where release 2.0 is built first and ECO 2 is then made on its routed database,
@@ -60,7 +65,7 @@ Release 2.0 was placed and routed with 65 clusters of 17 spare cells, marked bel
 
 .. image:: images/spares.png
 
-Releases 3.0 and 4.0 were each placed again with clusters of the same mix and the same 200 um coverage, and their base layers are held in the tables doc/masks/release30_base_layers.tsv and doc/masks/release40_base_layers.tsv. Main's ECO stages read release 4.0's.
+Releases 3.0 and 4.0 were each placed again with clusters of the same mix and the same 200 um coverage, and their base layers are held in the tables doc/masks/release30_base_layers.tsv and doc/masks/release40_base_layers.tsv. Main's ECO stages read release 4.0's. The derivative was placed with 89 clusters of the same mix, every site within 190.7 um of one (doc/spare_clusters_80.csv), and its base layers are held in doc/masks/vaduz_hist_80_release50_base_layers.tsv. The ECO stages do not yet take the derivative.
 
 Release 2.1 was such a fix. The window hold in configuration bit 68 is built from seven of the spares, marked below on the layout without its metal, and only metal and via masks change (Metal1 to Metal5 and Via1 to Via4).
 

@@ -902,6 +902,8 @@ The trial places the derivative on the estimated outline. The outline is then fi
 
 The core of 440 rows would hold the needed area at 51.9%, and 439 rows come nearer to 52%. The 64-pixel block's 396 rows were both the nearest and the smallest core at or below 52%.
 
+The specification's lock holds this outline as a goal of the derivative's limits from release 5.0: a die area of 4,691,530 to 4,691,550 um2. The abstract of release 5.0 (outline and pins, in doc/abstracts) and its base-layer table (doc/masks) are the references that a later release or metal-only fix of the derivative is held to.
+
 Clock tree and power
 --------------------
 

@@ -49,3 +49,5 @@ pass80,f1e32bd,0.948,0.000,0.082,0,0,819067,"vaduz_hist_80 first full pass: make
 freeze80,8fb68a7,0.943,0.000,0.088,0,0,820406,"vaduz_hist_80 on its fixed outline, 5,604 sites x 439 rows (die 2,739.84 x 1,712.34 um): 34,215 routed cells at 52.1%, the flow's own extraction; insertion 2.233 ns, skew 0.352 ns, SRAM lead 0.277 ns; every own check passes"
 rel64,8fb68a7,0.935,0.000,0.099,0,0,711657,"64-pixel block after the derivative's changes: make signoff SIGNOFF_FLAGS=--release on a clean checkout beside the lock: SIGNOFF PASS for vaduz_hist and vaduz_hist_133 (30 passed each), lock and record included; base layers match release 4.0's table; lockstep, hand-off with read-back and abstract pass; 38 faults seen; 36 min"
 pass80f,dfbe740,0.942,0.000,0.079,0,0,820406,"vaduz_hist_80 on its fixed outline: make DESIGN=vaduz_hist_80 signoff (--record) on a clean checkout beside the lock: SIGNOFF PASS (29 passed), main and extra DRC rules; 16.09 mW; IR 0.133%; insertion 2.344 ns, skew 0.372 ns, SRAM lead 0.276 ns; every own check passes; figures in runs/signoff.csv; 42 min"
+release50a,abebb06,0.942,0.000,0.065,0,0,,"release 5.0 candidate: make signoff SIGNOFF_FLAGS=--release for both designs on a clean checkout beside the lock: SIGNOFF PASS for vaduz_hist, vaduz_hist_133 and vaduz_hist_80 (30 passed each), but the derivative was built at the 64-pixel block's exported flow period of 7.5 ns (34,549 cells, 15.96 mW, hold +0.065 ns) and failed its base-layer check; 49 min"
+release50b,4446585,0.942,0.000,0.079,0,0,820406,"release 5.0: make signoff SIGNOFF_FLAGS=--release on a clean checkout beside the lock, both layouts side by side (88 s): SIGNOFF PASS for vaduz_hist and vaduz_hist_133 (30 passed each, DEF equal to release40's) and vaduz_hist_80 (30 passed, outline goal met, DEF equal to pass80f's); every own check of both sizes, hand-off with read-back, pin table, abstract and base layers pass; 39 + 16 faults seen; derivative bench 39.1 s; 54 min"

@@ -6,46 +6,50 @@ the pixel's 128 bin slots (two fine windows around last frame's peaks plus 64 co
 16-bit saturating bin in one of eight two-port 512x32 SRAM banks. At frame end the block streams every
 pixel's bins over AXI4-Stream, finds the peaks and writes the next frame's windows. A 25 MHz register ring
 configures it and reads its status. The block is one flat level in IHP SG13G2, and one layout is signed off
-at two grades: `vaduz_hist` with the core at 120 MHz, and `vaduz_hist_133` at 133 MHz.
+at two grades: `vaduz_hist` with the core at 120 MHz, and `vaduz_hist_133` at 133 MHz. The derivative
+`vaduz_hist_80` is the same design at 80 pixels, with ten SRAM banks, on a layout and outline of its own,
+signed off at 120 MHz.
 
 ![Routed design](doc/images/routed.png)
 
 The eight SRAMs stand in two columns with their bank pipelines in the channels, and the spine holds
 dispatch, the window table and the readout gather. Clusters of spare cells are spread over the logic, so
-that a later fix can change the metal and via masks alone.
+that a later fix can change the metal and via masks alone. The derivative's layout is in
+[its picture](doc/images/routed_80.png).
 
 ## Targets and results
 
-Release 4.0 is commit a701404, signed off by the release run `release40` (`make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of a701404: both levels with the release bars and every own
-check). Its figures are from that run and from the run `rec40`, the whole sign-off runs of both levels with
-`--record` on a clean checkout of commit a81b083, whose layout and figures are the same (run record
-*Release 4.0: 133 MHz grade*). Release 3.0's are from the run `rec30` on commit c41aa61. Core-clock figures of the
-133 MHz grade are against its own limits (7.5 ns, bounds of 7.0 ns); the rest are the same at both grades.
+Release 5.0 is commit 4446585, signed off by the release run `release50b` (`make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of 4446585: both layouts built side by side, all three levels
+with the release bars and every own check of both sizes; run record *Release 5.0: the 80-pixel derivative
+released*). The 64-pixel layout is release 4.0's, and its figures are from the run `rec40` on commit
+a81b083; the derivative's are from the run `pass80f` on commit dfbe740. The release run rebuilt both
+layouts with the same DEF and gave the same figures. Core-clock figures of the 133 MHz grade are against
+its own limits (7.5 ns, bounds of 7.0 ns); the rest are the same at both grades.
 
-| target | specification | release 3.0 | release 4.0, 120 MHz | release 4.0, 133 MHz | source |
+| target | specification | `vaduz_hist`, 120 MHz | `vaduz_hist_133`, 133 MHz | `vaduz_hist_80`, 120 MHz | source |
 |---|---|---|---|---|---|
-| core clock, slow corner, 5% OCV | 120 MHz (133 MHz grade: 7.5 ns), 0.25 ns uncertainty | setup WNS +0.944 ns, TNS 0 | +0.935 ns (a lane capture path), core_clk +1.126 ns | +0.294 ns (SRAM read), TNS 0 | sign-off slack, `make timing-modes` |
-| lane clocks | 100 MHz, 0.30 ns | capture setup +0.944 / +0.955 ns | +0.947 / +0.935 ns | same | `make timing-modes` |
-| hold | 50 ps on every clock, fast corner too | +0.050 ns (into an SRAM data pin) | +0.099 ns; SRAM data pins +0.12 ns | same | sign-off slack |
-| shift mode | 25 MHz on every clock | setup +3.337 ns, hold +0.068 ns | setup +2.150 ns, hold +0.099 ns | same | sign-off slack |
-| crossings and reset pins | bounded, 8.0 ns (grade: 7.0 ns) | 8.0 ns bounds | 7.0 ns bounds, worst slack +3.982 ns | same | sign-off sdc, slack |
-| lane input window | valid 1.75 ns either side of the edge | setup 0.506, hold -0.059 ns needed | setup 0.515, hold -0.054 ns needed | same | `make check-lane-skew`, `make handoff` |
-| lane skew | within 0.4 ns per lane | 0.072 ns | 0.105 ns | same | `make check-lane-skew` |
-| core clock tree | insertion 2.7 ns, skew 0.6 ns | 2.296 / 0.363 ns; SRAM lead 0.293 ns | 2.291 / 0.553 ns; SRAM lead 0.438 ns (window 0.35 to 0.45) | same | `make check-clock-tree` |
-| clock pin slew | within 150 ps | 51.9 ps | 51.5 ps | same | sign-off clocks |
-| stream ports | outputs 3.7 ns, tready 4.2 ns | +2.956 / +1.412 ns | +2.719 / +1.701 ns | +1.885 / +0.868 ns | hand-off read-back |
-| capture to commit | within 14 core cycles | 12.20 (13.20 with a late synchronizer edge) | 12.20 (13.20) | 12.33 (13.33) | `make check-latency` |
-| lane rate, readout | 100%, at most 65.6 cycles a pixel | 100%, 65.3 | 100%, 65.3 (34.9 us) | 100%, 65.3 (31.4 us) | bench `workload` |
-| power | at most 28.5 mW on the workload | 18.55 mW | 15.57 mW (clock 5.82) | 16.72 mW (clock 6.32) | sign-off power |
-| power by phase | reported | binning 21.5, readout 20.6 mW | binning 24.1, readout 15.8 mW | binning 24.3, readout 17.1 mW | `make power-phases` |
-| static IR drop | within 3% per rail | 0.14% | 0.12% (VSS) | 0.13% (VSS) | sign-off ir |
-| cells | about 31,000 placed | 30,088 routed | 31,005 routed (18,929 without buffers and inverters), 1,105 spares | same | route report |
-| spare cells | every site within 200 um of a cluster | 65 clusters, 195.5 um | 65 clusters, 195.5 um | same | `make check-spares` |
-| outline, pins | die fixed at RTL freeze | 2,479.68 x 1,549.80 um, 116 pins | equal to release 3.0 | same | sign-off goals, abstract comparison |
-| utilization | 52% | 53.0% routed | 52.7% routed (51.05% placed) | same | `make check-utilization` |
-| scan chains | at most 800 flops on a core chain | 782 worst | 782 worst; 782 781 781 781 781 781 781 481 481 415 | same | `make check-scan` |
-| DRC and LVS | clean, no waiver | clean (density not run) | clean (density not run) | same | sign-off drc, lvs |
+| core clock, slow corner, 5% OCV | 120 MHz (133 MHz grade: 7.5 ns), 0.25 ns uncertainty | setup WNS +0.935 ns (a lane capture path), core_clk +1.126 ns | +0.294 ns (SRAM read), TNS 0 | +0.942 ns (SRAM read), TNS 0 | sign-off slack, `make timing-modes` |
+| lane clocks | 100 MHz, 0.30 ns | capture setup +0.947 / +0.935 ns | same | +0.953 / +0.947 ns | hand-off read-back |
+| hold | 50 ps on every clock, fast corner too | +0.099 ns; SRAM data pins +0.12 ns | same | +0.079 ns (a shift hop between banks) | sign-off slack |
+| shift mode | 25 MHz on every clock | setup +2.150 ns, hold +0.099 ns | same | setup +2.157 ns, hold +0.079 ns | sign-off slack |
+| crossings and reset pins | bounded, 8.0 ns (grade: 7.0 ns) | 7.0 ns bounds, worst slack +3.982 ns | same | 7.0 ns bounds | sign-off sdc, slack |
+| lane input window | valid 1.75 ns either side of the edge | setup 0.515, hold -0.054 ns needed | same | setup 0.503, hold -0.061 ns needed | `make check-lane-skew` |
+| lane skew | within 0.4 ns per lane | 0.105 ns | same | 0.063 ns | `make check-lane-skew` |
+| core clock tree | insertion 2.7 ns, skew 0.6 ns | 2.291 / 0.553 ns; SRAM lead 0.438 ns (window 0.35 to 0.45) | same | 2.344 / 0.372 ns; SRAM lead 0.276 ns (window 0.2 to 0.35) | `make check-clock-tree` |
+| clock pin slew | within 150 ps | 51.5 ps | same | 52.8 ps | sign-off clocks |
+| stream ports | outputs 3.7 ns, tready 4.2 ns | +2.719 / +1.701 ns | +1.885 / +0.868 ns | +2.530 / +1.004 ns | hand-off read-back |
+| capture to commit | within 14 core cycles | 12.20 (13.20 with a late synchronizer edge) | 12.33 (13.33) | 12.20 (13.20) | `make check-latency` |
+| lane rate, readout | 100%, at most 65.6 cycles a pixel | 100%, 65.3 (34.9 us) | 100%, 65.3 (31.4 us) | 100%, 65.3 (5,222 cycles, 43.5 us) | bench `workload` |
+| power | at most 28.5 mW on the workload | 15.57 mW (clock 5.82) | 16.72 mW (clock 6.32) | 16.09 mW (clock 6.39) | sign-off power |
+| power by phase | reported | binning 24.1, readout 15.8 mW | binning 24.3, readout 17.1 mW | binning 24.5, readout 16.2 mW | `make power-phases` |
+| static IR drop | within 3% per rail | 0.12% (VSS) | 0.13% (VSS) | 0.13% (VSS) | sign-off ir |
+| cells | about 31,000 placed (64 pixels) | 31,005 routed, 1,105 spares | same | 34,215 routed | route report |
+| spare cells | every site within 200 um of a cluster | 65 clusters, 195.5 um | same | 89 clusters, 190.7 um | `make check-spares` |
+| outline, pins | die fixed at RTL freeze | 2,479.68 x 1,549.80 um, 116 pins, equal to release 3.0 | same | 2,739.84 x 1,712.34 um (locked goal), 120 pins | sign-off goals, abstract and pin table read-back |
+| utilization | 52% | 52.7% routed (51.05% placed) | same | 52.1% routed (50.2% placed) | `make check-utilization` |
+| scan chains | at most 800 flops on a core chain | 782 worst of 10 chains | same | 713 worst of 12 chains | `make check-scan` |
+| DRC and LVS | clean, no waiver | clean (density not run) | same | clean (density not run) | sign-off drc, lvs |
 
 ## Building and checking
 
@@ -64,25 +68,33 @@ which the flow sets to 7.5 ns and each sign-off configuration sets for its own g
 
 ## Status
 
+The figures in this README hold for commit 4446585 (release 5.0): its release run `release50b` gave the same
+sign-off figures as the runs named above them.
+
 Closed:
-- Release 4.0 (commit a701404), release 3.0's function with the readout's clock gates narrowed, closed at
-  7.5 ns on one layout: SIGNOFF PASS for `vaduz_hist` (30 passed) and `vaduz_hist_133` (30 passed) with
-  the release bars, lock and record included, and every own check of both grades passed (38 faults seen),
-  in the release run `release40` on a clean checkout of a701404. Main at 8fb68a7, with the derivative's
-  build beside it, gives the same layout and figures with the release bars (run `rel64`).
+- Release 5.0 (commit 4446585): the 80-pixel derivative `vaduz_hist_80` beside release 4.0's 64-pixel
+  block, in one release run `release50b` (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout, both
+  layouts side by side, 54 minutes): SIGNOFF PASS for `vaduz_hist`, `vaduz_hist_133` and `vaduz_hist_80`
+  (30 passed each) with the release bars, lock, goals and record included; every own check of both sizes
+  passed, with 39 faults seen on the 64-pixel block and 16 on the derivative.
+- The derivative's outline is a locked goal (4,691,537.6 um2) and met. Its hand-off views (GDS, LEF,
+  Liberty and SPEF at three corners, netlists, SDC of `func` and `shift` at 120 MHz, lane skew reports)
+  are read back, its abstract holds the 120 pins in the order of its pin table and equals its committed
+  reference, and its base layers match the table committed from a clean rebuild.
+- The 64-pixel layout is release 4.0's (same DEF, base layers match release 4.0's table), at both grades.
 - Equivalence with release 2.1 at the ports and SRAM pins, by a lockstep simulation of both RTLs over the
   twelve bench runs (`make lockstep`).
 
 Open:
-- The 80-pixel derivative `vaduz_hist_80` (`make DESIGN=vaduz_hist_80`) is laid out and not yet released:
-  RTL frozen at 253e269, outline fixed at 8fb68a7, SIGNOFF PASS in run `pass80f` on commit dfbe740 (and
-  `pass80` on the trial outline), but no outline goal is locked and no hand-off views are built (run
-  record *Derivative vaduz_hist_80: trial and first pass*).
-- Power in a binning window rose from 21.5 to 24.1 mW at 120 MHz, because the readout's sequencer, gather
-  spine and peak finder now run on the free clock. The whole workload and the readout fell.
-- At 133 MHz the channels' SRAM read endpoints keep +0.29 ns, so a metal-only fix there has little room
-  beyond a spare's 0.25 ns of wire (*Vaduz-HIST specification*, section Spare cells).
-- The metal-only ECO stages stop on an antenna violation and repair neither hold nor slew with spare buffers.
+- The derivative's twelve bench runs took 39.1 s in the release run, against sign-off's note of about 40 s
+  for all runs together (28.5 to 34.7 s before). No check timed out.
+- `m_axis_tready` keeps +1.00 ns in the derivative against +1.70 ns at 64 pixels: the stream stage's count
+  register is clocked about 0.31 ns before the core mean in the larger tree. It meets its 4.2 ns budget.
+- The metal-only ECO stages serve the 64-pixel block alone; they stop on an antenna violation and repair
+  neither hold nor slew with spare buffers. At 133 MHz the channels' SRAM read endpoints keep +0.29 ns, so
+  a metal-only fix there has little room beyond a spare's 0.25 ns of wire.
+- Power in a binning window is 24.1 mW at 120 MHz (24.5 mW in the derivative), above release 3.0's 21.5 mW,
+  because the readout's sequencer, gather spine and peak finder run on the free clock.
 - DRC density rules were not checked at block level, and no metal fill is drawn. The SoC must fill over the
   block (*Vaduz-HIST integration notes*, section Fill and density).
 - Mutant survivors of sign-off's draw that no port shows are listed with their reasons and the own checks
@@ -100,9 +112,11 @@ latency and race harnesses, and Python 3 with NumPy runs the model and the check
 
 ## Releases
 
-Main builds and signs off release 4.0 (commit a701404) at both grades, as `vaduz_hist` and `vaduz_hist_133`. Release 3.0 is
-rebuilt from its commit, 6e9845c, and releases 2.0 and 2.1 from 97fc1e0 and e2b751c; a checkout of each
-builds and signs off that release with `make signoff`.
+Main builds and signs off release 5.0 (commit 4446585): the 64-pixel block at both grades, as `vaduz_hist`
+and `vaduz_hist_133`, with release 4.0's layout (commit a701404), and the derivative `vaduz_hist_80`.
+Release 3.0 is rebuilt from its commit, 6e9845c, and releases 2.0 and 2.1 from 97fc1e0 and e2b751c; a
+checkout of each builds and signs off that release with `make signoff`. A later release of either size
+is held to its abstract in doc/abstracts/ and its base-layer table in doc/masks/.
 The metal-only ECO stages (`scripts/eco_spares.py`, `flow/eco_edit.tcl`, `flow/eco_route.tcl`) stay for the
 next metal-only fix, a patch of the RTL in eco/ applied to a copy of the sources. `make eco` runs the plan,
 edit, route and GDS stages on the release's rebuilt routed database, checked against the release's
