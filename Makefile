@@ -265,6 +265,12 @@ check-cdc-race:
 check-utilization:
 	python3 scripts/check_utilization.py --def $(PLACED_DEF)
 
+# The placed pins give the design's committed pin table line for line (the hand-off read-back holds the
+# abstract LEF to it in the same way, and its fault swaps two pins).
+.PHONY: check-pins
+check-pins:
+	python3 scripts/pin_table.py $(PLACED_DEF) --check $(PIN_TABLE)
+
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --flow-dir flow $(FLOORPLAN_ARGS)
 

@@ -36,6 +36,7 @@ step early signoff run signoff/vaduz_hist.toml --early build/flow/5_place.def --
 step early-133 signoff run signoff/vaduz_hist_133.toml --early build/flow/5_place.def --out build/signoff/ci_early_133 -j 8
 step check-floorplan make check-floorplan
 step check-utilization make check-utilization
+step check-pins make check-pins
 step check-scan make check-scan
 step check-spares make check-spares check-spares-dont-touch SPARE_DEF=build/flow/5_place.def
 
@@ -52,7 +53,7 @@ step place-80 make DESIGN=vaduz_hist_80 place
 step check-place-80 make DESIGN=vaduz_hist_80 check-place
 step equiv-80 make DESIGN=vaduz_hist_80 equiv
 step early-80 signoff run signoff/vaduz_hist_80.toml --early build/vaduz_hist_80/flow/5_place.def --out build/signoff/ci_early_80 -j 8
-step layout-checks-80 make DESIGN=vaduz_hist_80 check-floorplan check-utilization check-scan spine-faults
+step layout-checks-80 make DESIGN=vaduz_hist_80 check-floorplan check-utilization check-pins check-scan spine-faults
 step check-spares-80 make DESIGN=vaduz_hist_80 check-spares check-spares-dont-touch SPARE_DEF=build/vaduz_hist_80/flow/5_place.def
 step rtl-checks-80 make DESIGN=vaduz_hist_80 check-latency check-reset-x
 
