@@ -148,6 +148,12 @@ mean register arrival, and the stream stage's count register takes its clock abo
 mean in the larger tree, with the rest in six small cells from the pin (run record *Derivative
 vaduz_hist_80: trial and first pass*). It meets the 4.2 ns budget and was left as it is.
 
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone of af9a972 passed 25 steps in 6 minutes, among them the new
+``check-pins`` on both designs' placed DEFs.
+
 What is not checked
 -------------------
 
