@@ -32,22 +32,22 @@ modes = ["func"]
 period_ns = 40.0               # 25 MHz register ring
 uncertainty_ns = [0.05, 1.0]
 
-# SCAN SHIFT MODE CLOCKS
+# SCAN SHIFT AND CAPTURE MODE CLOCKS
 [[timing.clock]]
 name = ["core_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name = ["lane_a_clk", "lane_b_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.30]
 
 [[timing.clock]]
 name = ["ring_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
 
@@ -70,16 +70,16 @@ modes = ["func"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
-# SCAN SHIFT MODE PORTS
+# SCAN SHIFT AND CAPTURE MODE PORTS
 [[timing.port]]
 name = ["lane_a_data*", "lane_b_data*"]
-modes = ["shift"]
-input_ns = [1.75, 8.25]        # the TDC keeps its source-synchronous window in every mode
+modes = ["shift", "capture"]
+input_ns = [1.75, 8.25]        # the same window in every mode: the TDC's, or the tester's in capture
 against = "pin"
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
