@@ -29,9 +29,13 @@ if {$mode eq "func"} {
     # Scan shift is off and the reset synchronizers are in use in functional mode.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$mode eq "shift"} {
     # Shift mode: every flop shifts, clock gates are open, the SRAMs are idle and resets come straight from their pins.
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Capture mode: resets come straight from their pins, while the clock gates and SRAM enables follow the
+    # function. scan_en stays live, because its fall before the capture edge is timed only here.
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -91,7 +95,7 @@ set core_chains [expr {[llength $scan_inputs] - 3}]
 set chain_clocks [concat [lrepeat $core_chains core_clk] lane_a_clk lane_b_clk ring_clk]
 set scan_outputs [get_ports {scan_out[*]}]
 
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     set chain 0
     foreach clock $chain_clocks {
         set outside [at_mean_arrival $clock]
@@ -101,8 +105,15 @@ if {$mode eq "shift"} {
         set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
         incr chain
     }
-    set_input_delay {*}$core_outside -max 16.0 [get_ports {scan_en test_mode}]
-    set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+    if {$mode eq "shift"} {
+        set_input_delay {*}$core_outside -max 16.0 [get_ports {scan_en test_mode}]
+        set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+    } else {
+        # scan_en reaches the SE, SCE and SRAM enable pins of all four domains, and the tester changes it only
+        # while every clock is stopped for a 40 ns period, so it is bounded like the reset pins.
+        set_max_delay $max_delay -ignore_clock_latency -from [get_ports scan_en]
+        set_false_path -hold -from [get_ports scan_en]
+    }
 } else {
     # The tester holds the scan ports still in functional mode, so they get a bound in place of a budget.
     set_max_delay $max_delay -from $scan_inputs

@@ -18,6 +18,10 @@ vars = { CORE_PERIOD_NS = "8.333" }
 name = "shift"
 sdc = ["constraints/vaduz_hist_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/vaduz_hist_capture.sdc"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -66,3 +70,17 @@ scheme = "reset"
 from = ["core_rst_n", "lane_a_rst_n", "lane_b_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "reset pins, asserted asynchronously and released through each domain's reset synchronizer"
+
+# CAPTURE-MODE CROSSINGS
+# Test mode bypasses the reset synchronizers, and scan_en is live in capture alone.
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["capture"]
+reason = "scan enable into the SE, SCE and SRAM enable pins of all four domains; the tester changes it only while every clock is stopped for at least one 40 ns period, so it is settled before the next edge in any domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lane_a_rst_n", "lane_b_rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers: each reset pin clears its own flops directly, and ring_rst_n reaches the first stages of the core's and both lanes' ring-reset synchronizers; the tester holds every reset pin high through load, capture and unload and changes one only while every clock is stopped"
