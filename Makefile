@@ -439,6 +439,7 @@ HANDOFF_DB ?= $(firstword $(wildcard $(FLOW_DIR)/9_final.odb) $(FLOW_DIR)/6_cts.
 HANDOFF_SPEF ?=
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift capture
 HANDOFF_GDS := $(FLOW_DIR)/$(DESIGN_TOP).gds
 
 # Each grade is the name of its sign-off configuration, which prefixes its SDC files, and its functional
@@ -586,7 +587,7 @@ handoff-views:
 	        > $(HANDOFF_WORK)/model_$$corner.log 2>&1 || { tail -n 3 $(HANDOFF_WORK)/model_$$corner.log; status=1; }; \
 	    for grade in $(HANDOFF_GRADES); do \
 	        log=$(HANDOFF_WORK)/constraints_$${grade%%:*}_$$corner.log; \
-	        $(call timing_session,$$corner,$${grade#*:}) GRADE=$${grade%%:*} VIEW_DIR=$(HANDOFF_DIR) \
+	        $(call timing_session,$$corner,$${grade#*:}) GRADE=$${grade%%:*} VIEW_DIR=$(HANDOFF_DIR) MODES="$(HANDOFF_MODES)" \
 	            $(LAYOUT) flow/write_constraints.tcl > $$log 2>&1 || { tail -n 3 $$log; status=1; }; \
 	    done; \
 	done; \
@@ -684,12 +685,48 @@ handoff-faults:
 	$(call expect_handoff_failure,lane_summary_edited,$(call fault_check,lane_summary_edited,lanes),lane b func slow: the summary gives spread)
 	$(call fault_views,lef_pins_swapped)
 	$(call expect_handoff_failure,lef_pins_swapped,$(call fault_check,lef_pins_swapped,pins),differ from $(PIN_TABLE) in)
+	$(call fault_views,sdc_scan_en_held)
+	$(call expect_handoff_failure,sdc_scan_en_held,$(call fault_check,sdc_scan_en_held,timing),slow $(HANDOFF_BASE_GRADE) capture hand-off SDC: scan_en)
+
+# UNCHANGED FUNCTIONAL AND SHIFT CONSTRAINTS
+# The SDC that the timer writes for func and shift at every grade and corner must equal release 5.0's, so
+# that a new mode or an edit of the shared constraints changes no command that those modes execute. The
+# table holds release 5.0's digests, from make handoff-sdc-table on that release's hand-off views.
+# A copy with one edited line must fail (make handoff-sdc-fault).
+HANDOFF_SDC_TABLE ?= doc/handoff/$(DESIGN_TOP)_release50_sdc.sha256
+HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
+.PHONY: check-handoff-sdc handoff-sdc-table handoff-sdc-fault
+check-handoff-sdc:
+	test -s $(HANDOFF_SDC_TABLE) || { echo "FAIL handoff-sdc: no table $(HANDOFF_SDC_TABLE)"; exit 1; }
+	cd $(HANDOFF_SDC_DIR) && grep -v '^#' $(abspath $(HANDOFF_SDC_TABLE)) | sha256sum --check --strict - \
+	    || { echo "FAIL handoff-sdc: func or shift constraints differ from $(HANDOFF_SDC_TABLE)"; exit 1; }
+	@echo "PASS handoff-sdc: $$(grep -cv '^#' $(HANDOFF_SDC_TABLE)) func and shift SDC files equal $(HANDOFF_SDC_TABLE)"
+
+handoff-sdc-table:
+	mkdir -p $(dir $(HANDOFF_SDC_TABLE))
+	{ echo "# func and shift SDC of the hand-off views, written by make handoff-sdc-table HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR)"; \
+	  cd $(HANDOFF_SDC_DIR) && sha256sum $$(ls *_func_*.sdc *_shift_*.sdc | sort); } > $(HANDOFF_SDC_TABLE).new
+	mv $(HANDOFF_SDC_TABLE).new $(HANDOFF_SDC_TABLE)
+
+handoff-sdc-fault:
+	rm -rf $(HANDOFF_FAULT_DIR)/sdc_edited
+	mkdir -p $(HANDOFF_FAULT_DIR)/sdc_edited
+	cp $(HANDOFF_SDC_DIR)/*_func_*.sdc $(HANDOFF_SDC_DIR)/*_shift_*.sdc $(HANDOFF_FAULT_DIR)/sdc_edited/
+	sed -i 's/^set_clock_uncertainty -setup 0.2500 core_clk$$/set_clock_uncertainty -setup 0.2000 core_clk/' \
+	    $(HANDOFF_FAULT_DIR)/sdc_edited/$(DESIGN_TOP)_shift_slow.sdc
+	if $(MAKE) --no-print-directory check-handoff-sdc HANDOFF_SDC_DIR=$(HANDOFF_FAULT_DIR)/sdc_edited \
+	        > $(HANDOFF_FAULT_DIR)/sdc_edited.log 2>&1; then \
+	    cat $(HANDOFF_FAULT_DIR)/sdc_edited.log; echo "FAIL faults: sdc_edited passed its check"; exit 1; \
+	elif ! grep -qF '$(DESIGN_TOP)_shift_slow.sdc: FAILED' $(HANDOFF_FAULT_DIR)/sdc_edited.log; then \
+	    cat $(HANDOFF_FAULT_DIR)/sdc_edited.log; echo "FAIL faults: sdc_edited failed, but not on its file"; exit 1; \
+	else grep -F 'FAILED' $(HANDOFF_FAULT_DIR)/sdc_edited.log | head -n 2; echo "fault seen: sdc_edited"; fi
 
 # The release's views in build/handoff, read back, and the read-back's faults
 handoff: route gds
 	status=0; \
 	$(MAKE) --no-print-directory handoff-views || status=1; \
 	$(MAKE) --no-print-directory handoff-faults || status=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc handoff-sdc-fault || status=1; \
 	exit $$status
 
 # SIGN-OFF

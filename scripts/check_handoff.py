@@ -13,9 +13,10 @@ LANE_BITS = 21
 # The SRAM's fast view is at -55 C and the written model takes its temperature, so either stands for the
 # fast corner.
 CORNER_CONDITIONS = {"slow": (1.08, (125.0,)), "typ": (1.20, (25.0,)), "fast": (1.32, (-40.0, -55.0))}
-# Held by case analysis in both modes, so the model has no arc on them
+# Held by case analysis in the model's mode, so the model has no arc on them
 HELD = ("scan_en", "test_mode")
-SHIFT_CORE_PERIOD = 40.0
+MODES = ("func", "shift", "capture")
+TEST_CORE_PERIOD = 40.0
 # What a written SDC must not need: a file, a package or a helper of the sign-off installation
 OUTSIDE = re.compile(r"^\s*(source|package\s+require|load)\b|/opt/signoff|\b(at_mean_arrival|mean_clock_arrival|clock_arrival)\b"
                      r"|\[\s*(file|info\s+script|open|glob)\b|\benv\(", re.M)
@@ -222,7 +223,7 @@ def check_spef(path):
 
 
 # SDC
-def check_sdc(path, core_period, grade):
+def check_sdc(path, core_period, grade, mode):
     text = read_text(path)
     problems = [f"line {text.count(chr(10), 0, match.start()) + 1} needs more than the file: {match.group(0).strip()}"
                 for match in OUTSIDE.finditer(text)]
@@ -234,6 +235,15 @@ def check_sdc(path, core_period, grade):
         problems.append("a driving cell names a library")
     if not re.search(r"^set_case_analysis", text, re.M):
         problems.append("no case analysis")
+    # In capture only test_mode is held, and scan_en keeps its bound
+    if mode == "capture":
+        commands = re.sub(r"\\\n\s*", " ", text).splitlines()
+        scan_en = re.compile(r"\[get_ports \{?scan_en\}?\]")
+        if any(command.startswith("set_case_analysis") and scan_en.search(command) for command in commands):
+            problems.append("scan_en is held by case analysis in capture")
+        if not any(command.startswith("set_max_delay") and "-from" in command and scan_en.search(command)
+                   for command in commands):
+            problems.append("scan_en has no bound in capture")
     period = re.search(r"^create_clock -name core_clk -period (\S+)", text, re.M)
     if period and abs(float(period.group(1)) - core_period) > 1e-4:
         problems.insert(0, f"core_clk period {float(period.group(1)):g} ns, not the {core_period:g} ns of {grade}")
@@ -316,11 +326,11 @@ def main():
     # One copy for each grade, mode and corner, because the register nearest the mean clock arrival, which
     # the port budgets refer to, is found again at every corner.
     for grade, period in grades:
-        for mode in ("func", "shift"):
-            core_period = period if mode == "func" else SHIFT_CORE_PERIOD
+        for mode in MODES:
+            core_period = period if mode == "func" else TEST_CORE_PERIOD
             for corner in args.corners:
                 name = f"{grade}_{mode}_{corner}.sdc"
-                judge(f"SDC, {grade}, {mode}, {corner}", name, lambda: check_sdc(view(name), core_period, grade),
+                judge(f"SDC, {grade}, {mode}, {corner}", name, lambda: check_sdc(view(name), core_period, grade, mode),
                       f"write_sdc -mode {mode}, CORE_PERIOD_NS {period:g}, {corner} corner alone, read after its SPEF")
     notes.append(f"the GDS, LEF, netlists, Liberty models and SPEF are the same for every grade"
                  f" ({', '.join(f'{grade} {period:g} ns' for grade, period in grades)}), because no timing arc"

@@ -12,7 +12,7 @@ import tempfile
 
 # The design's top module, which names its views: set from --design
 DESIGN = None
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 # The committed constraints serve every size under the one name
 CONSTRAINTS = "vaduz_hist"
 LANES = ("a", "b")
