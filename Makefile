@@ -806,8 +806,9 @@ signoff-design: gds feed-points
 	test ! -s $(SIGNOFF_FAILED) || { echo "FAIL signoff: $$(paste -sd' ' $(SIGNOFF_FAILED))"; exit 1; }
 
 # TESTBENCH IN THE SIMULATOR
-# All twelve runs of the top-level testbench, each passing only on its closing BENCH PASS line. The bench
-# builds the design's top from the same defines as the own harnesses.
+# All twelve runs of the top-level testbench, each passing only on its closing BENCH PASS line and a clean
+# exit, because a failed assertion makes the simulator exit with an error while the bench may still print
+# its line. The bench builds the design's top from the same defines as the own harnesses.
 BENCH_RUNS := workload windows conflicts forward backpressure linktest errors resets_core resets_lane ring overflow lanes
 BENCH_OUT := $(BUILD_DIR)/bench/sim
 
@@ -820,8 +821,9 @@ bench:
 	status=0; \
 	for run in $(BENCH_RUNS); do \
 	    $(call SIMULATE,$(BENCH_OUT)/files.f,vaduz_hist_tb,1,+test=$$run) > $(BENCH_OUT)/$$run.log 2>&1; \
-	    if tail -n 1 $(BENCH_OUT)/$$run.log | grep -q '^BENCH PASS'; then echo "PASS bench $$run"; \
-	    else echo "FAIL bench $$run (see $(BENCH_OUT)/$$run.log)"; status=1; fi; \
+	    result=$$?; \
+	    if [ $$result -eq 0 ] && tail -n 1 $(BENCH_OUT)/$$run.log | grep -q '^BENCH PASS'; then echo "PASS bench $$run"; \
+	    else echo "FAIL bench $$run (exit $$result, see $(BENCH_OUT)/$$run.log)"; status=1; fi; \
 	done; \
 	exit $$status
 
@@ -879,37 +881,36 @@ lockstep-faults:
 	else grep 'names no register' $(LOCKSTEP_FAULT_DIR)/misspelled.log; echo "fault seen: lockstep_register_misspelled"; fi
 
 # ASSERTION FAULTS
-# Four assertions guard what no port shows: the window hold taken in the readout_start cycle, a clock gate
-# that opens only for its group's work, a gate that closes only on an idle stage, and an SRAM port enabled
-# only for an access. Each must fail a bench run on a copy of the RTL with its fault: the hold taken a cycle
-# late, a bank's first gate stuck open, the decision gate closed while stage 5 holds a pixel, and port A's
-# enable stuck high (sign-off's mutant 1, which its mutant runs cannot see, because they ignore assertions).
-# A case is patch:run:file:assertion.
-ASSERTION_FAULTS := hold_taken_late.patch:windows:vh_readout.sv:hold_taken gate_stuck_open.patch:workload:vh_bank.sv:a_d_gate \
-                    decision_gate_early_close.patch:workload:vh_readout.sv:a_decision_gate \
-                    port_a_stuck_open.patch:workload:vh_bank.sv:a_port_a_idle
+# Assertions that guard what no port shows, in the RTL or bound into it from the bench, must each fail a
+# bench run on a copy of the sources with its fault. The design's settings list the cases (ASSERTION_FAULTS)
+# as patch:run:file:assertion, where the file is the one under rtl/ or tb/ that holds the assertion. The
+# copy's file list is the bench's own, with the design's defines and wrapper, so each fault runs at its size.
+# A case whose assertion is not found exactly once, or whose file the bench does not compile, fails.
 ASSERTION_FAULT_DIR := $(CHECK_DIR)/faults/assertions
 
 .PHONY: assertion-faults
 assertion-faults:
 	rm -rf $(ASSERTION_FAULT_DIR)
 	mkdir -p $(ASSERTION_FAULT_DIR)
+	test -n "$(strip $(ASSERTION_FAULTS))" || { echo "FAIL faults: no assertion faults listed for $(DESIGN_TOP)"; exit 1; }
 	for case in $(ASSERTION_FAULTS); do \
 	    set -- $$(echo $$case | tr : ' '); patch=$$1; run=$$2; file=$$3; assertion=$$4; \
 	    name=$${patch%.patch}; \
-	    mkdir -p $(ASSERTION_FAULT_DIR)/$$name; \
-	    cp -r rtl $(ASSERTION_FAULT_DIR)/$$name/; \
-	    patch -s -p1 -d $(ASSERTION_FAULT_DIR)/$$name < tests/faults/$$patch || exit 1; \
-	    sed 's|^rtl/|$(ASSERTION_FAULT_DIR)/'$$name'/rtl/|' tb/files.f > $(ASSERTION_FAULT_DIR)/$$name/files.f; \
-	    line=$$(grep -n "^ *$$assertion *: *assert" $(ASSERTION_FAULT_DIR)/$$name/rtl/$$file | cut -d: -f1); \
-	    test -n "$$line" || { echo "FAIL faults: $$assertion not found in $$file"; exit 1; }; \
-	    if $(call SIMULATE,$(ASSERTION_FAULT_DIR)/$$name/files.f,vaduz_hist_tb,1,+test=$$run) \
-	            > $(ASSERTION_FAULT_DIR)/$$name/$$run.log 2>&1; then \
+	    copy=$(ASSERTION_FAULT_DIR)/$$name; \
+	    mkdir -p $$copy; \
+	    cp -r rtl tb $$copy/; \
+	    patch -s -p1 -d $$copy < tests/faults/$$patch || exit 1; \
+	    { printf '%s\n' $(HARNESS_DEFINES); cat tb/files.f; printf '%s\n' $(WRAPPER_RTL); } \
+	        | sed -e "s|^rtl/|$$copy/rtl/|" -e "s|^tb/|$$copy/tb/|" > $$copy/files.f; \
+	    grep -qxF "$$copy/$$file" $$copy/files.f || { echo "FAIL faults: $$file is not among the bench's files"; exit 1; }; \
+	    line=$$(grep -n "^ *$$assertion *: *assert" $$copy/$$file | cut -d: -f1); \
+	    test "$$(echo $$line | wc -w)" = 1 || { echo "FAIL faults: $$assertion not found once in $$file"; exit 1; }; \
+	    if $(call SIMULATE,$$copy/files.f,vaduz_hist_tb,1,+test=$$run) > $$copy/$$run.log 2>&1; then \
 	        echo "FAIL faults: $$name passed bench run $$run"; exit 1; \
-	    elif ! grep -q "rtl/$$file:$$line:.*assert" $(ASSERTION_FAULT_DIR)/$$name/$$run.log; then \
-	        tail -n 5 $(ASSERTION_FAULT_DIR)/$$name/$$run.log; \
+	    elif ! grep -q "$$copy/$$file:$$line:.*assert" $$copy/$$run.log; then \
+	        tail -n 5 $$copy/$$run.log; \
 	        echo "FAIL faults: $$name failed bench run $$run, but not on $$assertion"; exit 1; \
-	    else grep -m 1 "rtl/$$file:$$line:" $(ASSERTION_FAULT_DIR)/$$name/$$run.log; echo "fault seen: $$name ($$assertion)"; fi; \
+	    else grep -m 1 "$$copy/$$file:$$line:" $$copy/$$run.log; echo "fault seen: $$name ($$assertion at $(PIXELS) pixels)"; fi; \
 	done
 
 # POWER BREAKDOWN AND POWER BY PHASE

@@ -54,6 +54,7 @@ step check-place-80 make DESIGN=vaduz_hist_80 check-place
 step equiv-80 make DESIGN=vaduz_hist_80 equiv
 step early-80 signoff run signoff/vaduz_hist_80.toml --early build/vaduz_hist_80/flow/5_place.def --out build/signoff/ci_early_80 -j 8
 step layout-checks-80 make DESIGN=vaduz_hist_80 check-floorplan check-utilization check-pins check-scan spine-faults
+step assertion-faults-80 make DESIGN=vaduz_hist_80 assertion-faults
 step check-spares-80 make DESIGN=vaduz_hist_80 check-spares check-spares-dont-touch SPARE_DEF=build/vaduz_hist_80/flow/5_place.def
 step rtl-checks-80 make DESIGN=vaduz_hist_80 check-latency check-reset-x
 

@@ -51,3 +51,14 @@ SIGNOFF_VIEWS := handoff abstract base-layers
 PIN_TABLE := doc/pins.rst
 POWER_SOURCES := signoff/power_sources.toml
 LATENCY_PERIODS := 8.333 7.5
+
+# ASSERTION FAULTS
+# Cases of patch:run:file:assertion: the window hold taken a cycle late, a bank's first gate stuck open, the
+# decision gate closed while stage 5 holds a pixel, port A of a bank enabled while idle (mutant 1, which
+# sign-off's mutant runs cannot see, because they ignore assertions), and a pair let onto three kept
+# entries, so that a queue holds five.
+ASSERTION_FAULTS := hold_taken_late.patch:windows:rtl/vh_readout.sv:hold_taken \
+                    gate_stuck_open.patch:workload:rtl/vh_bank.sv:a_d_gate \
+                    decision_gate_early_close.patch:workload:rtl/vh_readout.sv:a_decision_gate \
+                    port_a_stuck_open.patch:workload:rtl/vh_bank.sv:a_port_a_idle \
+                    queue_holds_five.patch:conflicts:tb/vh_bench_bind.sv:a_queue_bound
