@@ -340,6 +340,43 @@ spine-faults:
 	$(call expect_failure,check-floorplan PLACED_DEF=$(FAULT_DIR)/layout/spine_pair_off_centre.def,spine_pair_off_centre,bank 8 is centred 40.000 um east)
 	$(call expect_failure,check-floorplan PLACED_DEF=$(FAULT_DIR)/layout/spine_pair_lifted.def,spine_pair_lifted,the spine pair starts 37.800 um above)
 
+# SCAN DESCRIPTION
+# The STIL description of the chains and test modes is written from the routed netlist. check-scan-routed
+# builds its harness and vectors from that description alone and shifts the routed netlist through it, so a
+# tracing error shows as a cell or unload mismatch. The faults are two bad copies of the description, and a
+# copy of the routed netlist with the last hops of two chains crossed, which the description writer must refuse.
+ROUTED_NETLIST ?= $(FLOW_DIR)/9_final.v
+SCAN_DESCRIPTION ?= $(BUILD_DIR)/scan/$(DESIGN_TOP).stil
+SCAN_ROUTED_OUT = $(CHECK_OUT)/scan_routed
+
+.PHONY: scan-description check-scan-routed scan-description-faults
+
+scan-description:
+	python3 scripts/scan_description.py --netlist $(ROUTED_NETLIST) --design $(DESIGN_TOP) --hier-prefix=$(HIER_PREFIX) \
+	    --chains $(SCAN_CHAINS) --core-chains $(CORE_CHAINS) --out $(SCAN_DESCRIPTION)
+
+check-scan-routed:
+	rm -rf $(SCAN_ROUTED_OUT)
+	mkdir -p $(SCAN_ROUTED_OUT)
+	python3 scripts/scan_bench.py --description $(SCAN_DESCRIPTION) --top $(DESIGN_TOP) --out-dir $(SCAN_ROUTED_OUT)
+	printf '%s\n' $(HARNESS_DEFINES) $(ROUTED_NETLIST) $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_ROUTED_OUT)/scan_routed_tb.sv \
+	    > $(SCAN_ROUTED_OUT)/files.f
+	$(call SIMULATE,$(SCAN_ROUTED_OUT)/files.f,scan_routed_tb,1,+vectors=$(SCAN_ROUTED_OUT)/vectors.txt \
+	    +report=$(SCAN_ROUTED_OUT)/shift.rpt) > $(SCAN_ROUTED_OUT)/shift.log 2>&1; echo $$? > $(SCAN_ROUTED_OUT)/shift.status
+	python3 scripts/check_scan_routed.py --description $(SCAN_DESCRIPTION) --report $(SCAN_ROUTED_OUT)/shift.rpt \
+	    --status $(SCAN_ROUTED_OUT)/shift.status --log $(SCAN_ROUTED_OUT)/shift.log --chains $(SCAN_CHAINS)
+
+scan-description-faults: FAULT_DIR := $(CHECK_DIR)/scan_description_faults
+scan-description-faults:
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)
+	python3 tests/faults/scan_cells_swapped.py $(SCAN_DESCRIPTION) $(FAULT_DIR)/cells_swapped.stil
+	$(call expect_failure,check-scan-routed SCAN_DESCRIPTION=$(FAULT_DIR)/cells_swapped.stil CHECK_OUT=$(FAULT_DIR)/cells_swapped,scan_cells_swapped,chain_2: [0-9]* cell checks differ)
+	python3 tests/faults/scan_out_wrong.py $(SCAN_DESCRIPTION) $(FAULT_DIR)/out_wrong.stil
+	$(call expect_failure,check-scan-routed SCAN_DESCRIPTION=$(FAULT_DIR)/out_wrong.stil CHECK_OUT=$(FAULT_DIR)/out_wrong,scan_out_wrong,chain_3 unload: [0-9]* bits at scan_out\[4\] differ)
+	python3 tests/faults/scan_outputs_crossed.py $(ROUTED_NETLIST) $(FAULT_DIR)/outputs_crossed.v
+	$(call expect_failure,scan-description ROUTED_NETLIST=$(FAULT_DIR)/outputs_crossed.v SCAN_DESCRIPTION=$(FAULT_DIR)/outputs_crossed.stil,scan_outputs_crossed,chain 3 from scan_in\[3\] ends at scan_out\[4\])
+
 # EQUIVALENCE CHECK AND PLACEMENT GATE
 # equiv proves the netlist named by EQUIV_NETLIST (the placed one by default) equal to the RTL, and
 # check-place holds the placed database to its constraints, macro rules and supply connections in both
@@ -440,6 +477,7 @@ HANDOFF_SPEF ?=
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
+HANDOFF_SCAN = $(HANDOFF_DIR)/$(DESIGN_TOP).stil
 HANDOFF_GDS := $(FLOW_DIR)/$(DESIGN_TOP).gds
 
 # Each grade is the name of its sign-off configuration, which prefixes its SDC files, and its functional
@@ -594,6 +632,7 @@ handoff-views:
 	$(call timing_session,slow) VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT) flow/write_abstract.tcl \
 	    > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -n 3 $(HANDOFF_WORK)/abstract.log; status=1; }; \
 	if [ $$status -ne 0 ]; then echo views > $(HANDOFF_WORK)/failed; fi
+	$(MAKE) --no-print-directory scan-description SCAN_DESCRIPTION=$(HANDOFF_SCAN) || echo scan-description >> $(HANDOFF_WORK)/failed
 	$(MAKE) --no-print-directory check-lane-skew LANE_SKEW_OUT=$(HANDOFF_DIR) || echo lane-skew >> $(HANDOFF_WORK)/failed
 	$(MAKE) --no-print-directory handoff-check || echo read-back >> $(HANDOFF_WORK)/failed
 	test ! -s $(HANDOFF_WORK)/failed || { echo "FAIL handoff-views: $$(paste -sd' ' $(HANDOFF_WORK)/failed)"; exit 1; }
@@ -727,6 +766,7 @@ handoff: route gds
 	$(MAKE) --no-print-directory handoff-views || status=1; \
 	$(MAKE) --no-print-directory handoff-faults || status=1; \
 	$(MAKE) --no-print-directory check-handoff-sdc handoff-sdc-fault || status=1; \
+	$(MAKE) --no-print-directory check-scan-routed scan-description-faults SCAN_DESCRIPTION=$(HANDOFF_SCAN) || status=1; \
 	exit $$status
 
 # SIGN-OFF
