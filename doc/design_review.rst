@@ -350,6 +350,48 @@ Both rows are covered by the derivative's first full pass, run ``pass80`` (run r
 
 Row R13, the fifth pair at the south of the spine, meets its first layout in the derivative and is held by the floorplan check's rule for a pair in the spine, which passes in run ``pass80`` and fails on both of its deliberate bad inputs.
 
+Release 5.1: capture mode and the scan view
+===========================================
+
+The plan's section on capture mode and the scan view was reviewed against the requirements, the constraints of every mode, the sign-off configurations, the locked limits, the reset synchronizer, SRAM, clock gate and synchronizer wrappers, and the integration notes' scan and reset sections. The SRAM idle term, the clock gates, the reset pins' 7.0 ns bound, the locked limits extended to ``capture`` and the at-speed claim for launch on capture (``test_mode`` is used in the reset synchronizer and the SRAM wrapper alone) passed without a fault. Rows C1 to C5 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - ``scan_en`` timed with a 16 ns input delay against ``core_clk`` also reaches the SE pins of the lane and ring chains (about 1,370 flops at 64 pixels) and the SCE pins of their clock gates. Those paths start on ``core_clk`` and fall under the 7.0 ns crossing bound, so they miss by about 11 ns, the crossings check finds a core input entering three other domains with no scheme, and the pair's false hold removes a clocked port's hold check.
+     - serious
+     - In ``capture``, ``scan_en`` has no input delay: a commented 7.0 ns bound without clock latency and no hold check from the pin, a capture-only static crossing entry, and a test protocol that changes ``scan_en`` only with every clock stopped for one 40 ns period.
+     - Sign-off timing and crossings in ``capture`` at all three levels
+   * - C2
+     - With ``test_mode`` high, ``ring_rst_n`` passes the bypass into the D pins of the core's and both lanes' ring-reset synchronizers, and the four reset pins reach their flops directly. The ``func`` reset entry does not hold in ``capture``, so the crossings check fails there.
+     - serious
+     - Capture-only crossing entries for the bypassed reset pins, with written reasons. The ``func`` entry is unchanged.
+     - ``signoff run --only crossings`` at all three levels
+   * - C3
+     - A new SDC and an edit of the shared constraints change the synthesis and layout keys, so both sizes rebuild from synthesis. A slip in a line that ``func`` or ``shift`` executes would change a route or a hold buffer, and the base-layer and abstract checks would not show it.
+     - minor
+     - ``func`` and ``shift`` execute the same commands, shown by comparing the SDC that the timer writes for them with release 5.0's. New assertions go in a bind module under tb/, so rtl/ does not change.
+     - ``make check-handoff-sdc``; routed DEF digests against release 5.0's
+   * - C4
+     - In ``capture`` the 42 lane capture flops load from the lane pins on the tester's lane clock, but no TDC launches the data then, so the flops can capture unknown values.
+     - minor
+     - The integration notes and the scan description require the SoC to hold the lane data still or drive them from the tester within the window, or else mask the 42 flops.
+     - Integration notes and scan description
+   * - C5
+     - A scan description written by tracing the routed netlist and read back by tracing it again repeats any tracer error.
+     - minor
+     - The routed-netlist scan shift simulation is driven by the description, checks each named cell, and unloads at the named ``scan_out`` bit. Faults: two cells swapped, a wrong ``scan_out`` bit.
+     - ``make check-scan-routed`` and ``make scan-description-faults`` at both sizes
+
+C1's fix was timed on release 5.0's layouts before the release run (run record *Release 5.1: capture mode on release 5.0's layouts*). Its crossing entries and the bound hold at all three levels, and the derivative meets the bound with +0.699 ns at the slow corner. The 64-pixel layout does not. The path from ``scan_en`` through the SRAM idle term to ``A_MEN`` of bank 4 arrives at 8.452 ns at the slow corner against 6.488 ns (7.0 ns less the macro's 0.512 ns setup), so ``vaduz_hist`` and ``vaduz_hist_133`` miss by 1.964 ns on 26 SRAM enable pins. The falling edge alone misses by 1.08 ns. The locked limits allow no bound above 8.0 ns, which still leaves -0.96 ns, and a per-domain input delay instead of the bound fails sign-off's check that every path from an asynchronous input into another domain has a bound. The layout is to stay that of release 5.0, so this row is open for the 64-pixel block.
+
 Status
 ======
 

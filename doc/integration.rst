@@ -635,6 +635,74 @@ In ``shift`` every clock runs at 25 MHz (40 ns) from its own pin, so the SoC mus
 
 The SRAMs' BIST pins are tied off inside the block, so the macros cannot be reached by a memory test from outside.
 
+Capture
+-------
+
+From release 5.1 a capture cycle is a third mode, ``capture``, in every sign-off configuration and in the hand-off constraints (``<level>_capture_<corner>.sdc`` beside those of ``func`` and ``shift``). The test settings of the three modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 38
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Reset pins
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - functional
+     - functional, from the TDC and the SoC
+   * - ``shift``
+     - 1
+     - 1
+     - held high
+     - every clock at 40 ns from its own pin, all four together
+   * - ``capture``
+     - 1
+     - 0
+     - held high
+     - 40 ns pulses from the tester, one clock domain at a time
+
+In ``capture`` the reset synchronizers are bypassed, and the clock gates and SRAM enables follow the function because both take ``scan_en``. The SoC's test must keep to these rules:
+
+* ``scan_en`` changes only while every clock is stopped for at least one 40 ns period, before and after the change. Its tree reaches the SE, SCE and SRAM enable pins of all four domains and is timed against a 7.0 ns bound in ``capture``.
+* A capture pulses one clock domain at a time, because the four domains stay asynchronous and their crossings have no hold check. Where a pattern pulses more than one domain, the receivers of each crossing below must be masked in it.
+* No TDC launches the lane data in capture. The SoC must hold ``lane_a_data`` and ``lane_b_data`` still (TDC idle), or drive them from the tester inside the lane window of 1.75 to 8.25 ns around the tester's lane clock edge. Otherwise the 42 lane capture flops (``u_lane_a_capture.capture_word[0..20]`` and ``u_lane_b_capture.capture_word[0..20]``) must be masked.
+* Every reset pin is held high through load, capture and unload.
+
+Receivers of the crossings, by receiving domain (from sign-off's crossing search in ``capture`` on release 5.0's layouts, the same at both sizes apart from the derivative's ``u_core.`` prefix):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Domain
+     - Flops
+     - Receivers
+   * - ``core_clk``
+     - 123
+     - ``u_lane_a_fifo.rd_data``, ``u_lane_a_fifo.head_valid`` and the same in ``u_lane_b_fifo``, ``u_core_config.copy``, and the first stages ``u_lane_[ab]_fifo.u_wr_gray_cdc.u_sync.sync_stage1``, ``u_lane_[ab]_fifo.u_lane_ready_sync.sync_stage1``, ``u_core_config.u_toggle_sync.sync_stage1``, ``u_core_status.u_request_sync.sync_stage1``
+   * - ``lane_a_clk``
+     - 10
+     - ``u_lane_a_config.copy``, and the first stages ``u_lane_a_fifo.u_rd_gray_cdc.u_sync.sync_stage1``, ``u_lane_a_fifo.u_core_ready_sync.sync_stage1``, ``u_lane_a_fifo.u_read_closed_sync.sync_stage1``, ``u_lane_a_config.u_toggle_sync.sync_stage1``, ``u_lane_a_status.u_request_sync.sync_stage1``
+   * - ``lane_b_clk``
+     - 10
+     - the same in lane B
+   * - ``ring_clk``
+     - 131
+     - ``u_core_status.dst_data``, ``u_lane_a_status.dst_data``, ``u_lane_b_status.dst_data``, and the first stages ``u_*_status.u_acknowledge_sync.sync_stage1``
+
+An at-speed capture on the functional clocks times as ``func`` with the reset pins held high and ``scan_en`` low (*Vaduz-HIST specification*, section Modes and scan).
+
+Scan description
+----------------
+
+The hand-off views hold a scan description of each level in STIL (``vaduz_hist.stil``, ``vaduz_hist_80.stil``), written from the routed netlist: its signals and signal groups, each chain's ``scan_in`` and ``scan_out`` bits, clock, length and ordered cells, one 40 ns waveform table, and the ``test_setup``, ``load_unload`` and four capture procedures with the rules above. The 64-pixel block's chains hold 782, 781 (six chains), 481, 481 and 415 flops, and the derivative's 713, 712, 713, 712, 713, 712, 713, 712, 712, 481, 481 and 415. No chain inverts. The tied spare flops (130 and 178) are on no chain. The description is driven through a scan shift simulation of the routed netlist that loads every chain, checks each named cell and unloads at the named bit (``make check-scan-routed``). In its waveform table every clock pulses high from 0 to 20 ns, inputs change at 0 ns and are taken by the next edge, the lane data change at 5 ns inside their window, and outputs are strobed at 30 ns.
+
+No pattern generator is installed, so no test patterns were generated and the fault coverage is not known.
+
 Fill and density
 ================
 
@@ -658,8 +726,8 @@ Release 1.0 signed off in run ``release``, release 4.0 at both grades in run ``r
 * The static drop was analysed at the typical corner with ideal feed points every 100 um. Dynamic drop and current density were not checked.
 * Design review rows R9 and S1 (another domain's reset against the crossings) rest on zero-delay simulation and a harness whose synchronizers resolve a change one cycle late at random. Metastability and real route delays were not simulated.
 * Design review rows R1 and R8 (shot pacing around ``readout_busy``) rest on the bench's own model of the SoC. The SoC itself was not simulated.
-* Scan shift was simulated through all ten chains of the 64-pixel block on the placed netlist, and shift timing is signed off. No test patterns were generated, so the fault coverage is not known. A capture cycle with ``scan_en`` low and ``test_mode`` high is timed in neither mode.
+* No test patterns were generated, because no pattern generator is installed, so the fault coverage is not known. The scan description was read back only by the project's own reader and the routed-netlist shift simulation; no STIL checker is installed. The four capture procedures were parsed but not simulated, and the shift of all four domains together was simulated one domain at a time.
+* ``capture`` timing misses at the slow corner on the 64-pixel layout (``vaduz_hist`` and ``vaduz_hist_133``): ``scan_en`` reaches the SRAM enable pins through the idle term in up to 8.452 ns against the 7.0 ns bound, 1.964 ns short, on 26 pins. The derivative meets it with +0.699 ns. The SoC's test may rely on the protocol's stopped clocks, which give ``scan_en`` a whole 40 ns period, but sign-off does not yet cover it (*Vaduz-HIST design review*, row C1).
 * The SRAMs have no memory test path (BIST pins tied off).
 * Sign-off's mutant check on release 4.0's RTL leaves five survivors, 1, 17, 20, 25 and 100 (run ``rec40``). Mutants 20, 25 and 100 cannot be observed at the ports. Mutant 1 changes only power and mutant 17 only a lane reset, and the project's assertion fault and four-state reset check catch them (*Vaduz-HIST specification*, section Mutant survivors). Release 1.0's draw, numbered on its own RTL, left 20, 24 and 98 (run ``release``).
-* The hand-off check traces no scan chain through the routed netlist. The scan shift simulation runs on the placed netlist.
 * The derivative ``vaduz_hist_80`` is signed off with the release bars in run ``release50b``. The faults of the project's checks that read no layout (the lockstep, the assertion faults, the ECO slack and spare faults, the power faults and the checks' own faults) are seen on the 64-pixel block alone, and the metal-only ECO stages serve the 64-pixel block alone. The derivative's base-layer table is committed for its first fix.

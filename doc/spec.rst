@@ -365,7 +365,7 @@ Every crossing gets ``set_max_delay -ignore_clock_latency`` of 7.0 ns with ``set
 Modes and scan
 ==============
 
-The modes are ``func`` and ``shift`` (scan shift, every clock at 25 MHz from its own pin). Every flop is a scan flop, and the chains follow the clock domains without lockup latches. The core chains come first, then lane A, lane B and the ring. The 64-pixel block has the ten chains below. The derivative has nine core chains and twelve in all (section 80-pixel derivative).
+The modes are ``func``, ``shift`` (scan shift, every clock at 25 MHz from its own pin) and, from release 5.1, ``capture`` (a capture cycle at 25 MHz with ``scan_en`` low and ``test_mode`` high). Every flop is a scan flop, and the chains follow the clock domains without lockup latches. The core chains come first, then lane A, lane B and the ring. The 64-pixel block has the ten chains below. The derivative has nine core chains and twelve in all (section 80-pixel derivative).
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +388,15 @@ The modes are ``func`` and ``shift`` (scan shift, every clock at 25 MHz from its
      - ring segment, shadow and snapshots
 
 The flops are swapped after the floorplan and the chains stitched by location after global placement, so the RTL ties ``scan_out`` low and leaves ``scan_in`` unread. ``scan_en`` drives the SCE pin of every clock gate. ``test_mode`` bypasses the reset synchronizers and, together with ``scan_en``, holds the SRAMs' MEN low so that the macros stay idle during shift.
+
+In ``capture`` the clocks run at 40 ns from their own pins as in ``shift``. ``test_mode`` is held high, so the reset pins act directly on their flops, while the clock gates and the SRAM enables follow the function because both take ``scan_en``, which is low. ``scan_en`` feeds all four domains, so it is timed like a reset pin: no input delay, a 7.0 ns bound without clock latency and no hold check. The tester changes it only while every clock is stopped for at least one 40 ns period. A capture pulses one clock domain at a time, because the domains stay asynchronous.
+
+At-speed capture on the functional clocks (launch on capture with ``test_mode`` high) needs no mode of its own. ``test_mode`` is used in two RTL lines only:
+
+* ``vh_reset_sync``: ``assign rst_out_n = test_mode ? rst_in_n : release_stage2;``
+* ``vh_bank_sram``: ``assign shift_hold = test_mode & scan_en;``, which clears both port enables of the macro.
+
+With every reset pin held high the first gives a constant high reset, as the released synchronizers give in ``func``, and with ``scan_en`` low the second is zero, as in ``func``. Every other path is the same logic in both, so an at-speed capture times as ``func`` at the grade's core period.
 
 Floorplan
 =========
@@ -756,7 +765,7 @@ Sign-off's mutant check passes with five survivors in its default draw on releas
      - No bench run resets a lane after a link test has locked it, and sign-off's two-state simulation starts the flop at 0. The four-state reset check reads the whole status through the ring after every reset is released and fails on this mutant (``make check-faults``, fault ``reset_x_locked``).
    * - 20
      - ``vh_dispatch``, ``bank_blocked``, lane B's request to bank 5 held at 0 in the one-event term ``|request & ~room_for_one``
-     - The term is always zero. The bank takes a valid queue head in every cycle, and a queue never holds more than four entries, so at most three are kept through a cycle and ``room_for_one`` is always true. The bound holds from reset on, because dispatch lets a pair in only onto at most two kept entries and one event onto at most three. A single event therefore never meets a full queue, and only the pair term can stall dispatch.
+     - The term is always zero. The bank takes a valid queue head in every cycle, and a queue never holds more than four entries, so at most three are kept through a cycle and ``room_for_one`` is always true. The bound holds from reset on, because dispatch lets a pair in only onto at most two kept entries and one event onto at most three. A single event therefore never meets a full queue, and only the pair term can stall dispatch. From release 5.1 the bench asserts the bound in every bank queue (``a_queue_bound``, in the bench's bind module tb/vh_bench_bind.sv, so the RTL is unchanged), and a copy in which dispatch lets a pair onto three kept entries fails it in the conflicts run at both sizes (``make assertion-faults``, fault ``queue_holds_five``). Sign-off's bench does not carry the bind module, because its design check refuses a bind in the bench, and its mutant runs ignore assertions anyway.
    * - 25
      - ``vh_window_table``, read port B, bit 27 (``start1[11]``) of pixel 10's entry inverted
      - Port B serves lane B, whose events are pixels 32 to 63, because the capture stage drops an event whose local index is 32 or more. Port B reads pixel 10 only for a lane B shot marker with pixel field 42, which is not checked. A marker never enters C4 as a valid event, so the entry read for it maps no slot. The readout reads the table on port A.
@@ -902,6 +911,8 @@ The trial places the derivative on the estimated outline. The outline is then fi
 
 The core of 440 rows would hold the needed area at 51.9%, and 439 rows come nearer to 52%. The 64-pixel block's 396 rows were both the nearest and the smallest core at or below 52%.
 
+The rule and the utilization check read different netlists. The rule counts the routed design's cells, 52.1% on this outline. The utilization check and the floorplan check read the placed design, before the clock tree and the timing and hold repair of the later stages, and hold it to 52 +/- 2%, which the derivative meets with 50.18% (run ``release50b``), 0.18 points above the check's floor of 50%.
+
 The specification's lock holds this outline as a goal of the derivative's limits from release 5.0: a die area of 4,691,530 to 4,691,550 um2. The abstract of release 5.0 (outline and pins, in doc/abstracts) and its base-layer table (doc/masks) are the references that a later release or metal-only fix of the derivative is held to.
 
 Clock tree and power
@@ -927,10 +938,10 @@ Sign-off draws the derivative's mutants from its own RTL, so their numbers diffe
      - Why no bench run observes it
    * - 9
      - ``vh_dispatch``, ``bank_blocked``, the one-event term ``|request & ~room_for_one`` held at 0
-     - The 64-pixel block's survivor 20 in another bank: the term is always zero, for the reason given there.
+     - The 64-pixel block's survivor 20 in another bank: the term is always zero, for the reason given there. ``a_queue_bound`` holds the bound in the bench, and fault ``queue_holds_five`` fails it at this size too.
    * - 16
      - ``vh_window_table``, ``read_a_enable`` held at 1
-     - Port A's output register then reloads in idle cycles. Dispatch uses the entry only with a valid event, and a stalled event keeps its own copy, while the readout uses it only while it is active. Only power changes. Sign-off did not prove this within its time, so the mutant counts as a survivor.
+     - Port A's output register then reloads in idle cycles. Dispatch uses the entry only with a valid event, and a stalled event keeps its own copy, while the readout uses it only while it is active. Only power changes. Sign-off did not prove this within its time, so the mutant counts as a survivor. No assertion of the RTL fails it, and all twelve bench runs pass with the gate held open. The bench's bind module asserts that the port A gate opens only with ``read_a_enable`` (``a_read_a_gate``), and the same mutation fails it in the workload run (``make assertion-faults``, fault ``table_gate_stuck_open``).
    * - 110
      - ``vh_bank`` of bank 4, ``port_a_enable`` held at 1
-     - The 64-pixel block's survivor 1 in another bank. The assertion ``a_port_a_idle`` fails it in the bench, and sign-off's mutant runs ignore assertions.
+     - The 64-pixel block's survivor 1 in another bank. The assertion ``a_port_a_idle`` fails it in the bench (fault ``port_a_stuck_open``, run at this size from release 5.1), and sign-off's mutant runs ignore assertions.
