@@ -392,6 +392,8 @@ The plan's section on capture mode and the scan view was reviewed against the re
 
 C1's fix was timed on release 5.0's layouts before the release run (run record *Release 5.1: capture mode on release 5.0's layouts*). Its crossing entries and the bound hold at all three levels, and the derivative meets the bound with +0.699 ns at the slow corner. The 64-pixel layout does not. The path from ``scan_en`` through the SRAM idle term to ``A_MEN`` of bank 4 arrives at 8.452 ns at the slow corner against 6.488 ns (7.0 ns less the macro's 0.512 ns setup), so ``vaduz_hist`` and ``vaduz_hist_133`` miss by 1.964 ns on 26 SRAM enable pins. The falling edge alone misses by 1.08 ns. The locked limits allow no bound above 8.0 ns, which still leaves -0.96 ns, and a per-domain input delay instead of the bound fails sign-off's check that every path from an asynchronous input into another domain has a bound. The layout is to stay that of release 5.0, so this row is open for the 64-pixel block.
 
+Rows C2 to C5 are covered on both layouts. The crossings check passes in ``capture`` at ``vaduz_hist`` and ``vaduz_hist_80`` with the capture entries and fails without them (C2). Both sizes rebuilt with the new constraints give release 5.0's routed DEFs, and the func and shift SDC that the timer writes equal release 5.0's (C3). The scan description names the 42 lane capture flops and the rule for the lane data, as do the integration notes (C4). The routed-netlist shift driven by the description passes at both sizes and fails on both bad copies (C5). The runs are in the run record *Release 5.1 work: capture mode on release 5.0's layouts* (``rec51`` and the hand-off runs before it).
+
 Status
 ======
 

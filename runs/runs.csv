@@ -51,3 +51,4 @@ rel64,8fb68a7,0.935,0.000,0.099,0,0,711657,"64-pixel block after the derivative'
 pass80f,dfbe740,0.942,0.000,0.079,0,0,820406,"vaduz_hist_80 on its fixed outline: make DESIGN=vaduz_hist_80 signoff (--record) on a clean checkout beside the lock: SIGNOFF PASS (29 passed), main and extra DRC rules; 16.09 mW; IR 0.133%; insertion 2.344 ns, skew 0.372 ns, SRAM lead 0.276 ns; every own check passes; figures in runs/signoff.csv; 42 min"
 release50a,abebb06,0.942,0.000,0.065,0,0,,"release 5.0 candidate: make signoff SIGNOFF_FLAGS=--release for both designs on a clean checkout beside the lock: SIGNOFF PASS for vaduz_hist, vaduz_hist_133 and vaduz_hist_80 (30 passed each), but the derivative was built at the 64-pixel block's exported flow period of 7.5 ns (34,549 cells, 15.96 mW, hold +0.065 ns) and failed its base-layer check; 49 min"
 release50b,4446585,0.942,0.000,0.079,0,0,820406,"release 5.0: make signoff SIGNOFF_FLAGS=--release on a clean checkout beside the lock, both layouts side by side (88 s): SIGNOFF PASS for vaduz_hist and vaduz_hist_133 (30 passed each, DEF equal to release40's) and vaduz_hist_80 (30 passed, outline goal met, DEF equal to pass80f's); every own check of both sizes, hand-off with read-back, pin table, abstract and base layers pass; 39 + 16 faults seen; derivative bench 39.1 s; 54 min"
+rec51,2546010,-1.964,,0.099,,,,"release 5.1 work, not a release: make signoff (no release bars, no record) on a clean checkout beside the lock, both layouts side by side (136 s), DEFs equal release 5.0's: SIGNOFF FAIL for vaduz_hist and vaduz_hist_133 (28 passed; capture setup -1.964 ns at the slow corner, scan_en to 26 SRAM enables, and the record check, whose figures predate capture); 64-pixel own checks, hand-off with capture SDC and scan description, abstract and base layers pass, 45 faults seen"

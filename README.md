@@ -33,6 +33,7 @@ its own limits (7.5 ns, bounds of 7.0 ns); the rest are the same at both grades.
 | lane clocks | 100 MHz, 0.30 ns | capture setup +0.947 / +0.935 ns | same | +0.953 / +0.947 ns | hand-off read-back |
 | hold | 50 ps on every clock, fast corner too | +0.099 ns; SRAM data pins +0.12 ns | same | +0.079 ns (a shift hop between banks) | sign-off slack |
 | shift mode | 25 MHz on every clock | setup +2.150 ns, hold +0.099 ns | same | setup +2.157 ns, hold +0.079 ns | sign-off slack |
+| capture mode | 25 MHz on every clock, `scan_en` bounded at 7.0 ns | **fails**: setup -1.964 ns slow (`scan_en` to 26 SRAM enables), +1.740 typical, +3.835 fast; hold +0.302 / +0.175 / +0.099 ns | same | setup +0.699 / +3.308 / +4.776 ns, hold +0.283 / +0.155 / +0.079 ns (slow / typical / fast) | sign-off slack, run `rec51` |
 | crossings and reset pins | bounded, 8.0 ns (grade: 7.0 ns) | 7.0 ns bounds, worst slack +3.982 ns | same | 7.0 ns bounds | sign-off sdc, slack |
 | lane input window | valid 1.75 ns either side of the edge | setup 0.515, hold -0.054 ns needed | same | setup 0.503, hold -0.061 ns needed | `make check-lane-skew` |
 | lane skew | within 0.4 ns per lane | 0.105 ns | same | 0.063 ns | `make check-lane-skew` |
@@ -57,7 +58,7 @@ its own limits (7.5 ns, bounds of 7.0 ns); the rest are the same at both grades.
 |---|---|
 | `make` | synthesis into build/synth/ (the default goal); `make gds` runs every layout stage to the merged GDS in build/flow/ |
 | `make signoff` | both layouts to GDS side by side, then the whole sign-off runs of `vaduz_hist` and `vaduz_hist_133` on the 64-pixel layout and of `vaduz_hist_80` on the derivative's, each with its own checks, hand-off views, abstract comparison and base-layer check; `SIGNOFF_FLAGS=--release` applies the release bars; `make DESIGN=vaduz_hist_80 signoff` takes one design |
-| `make handoff` | GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC for each grade and mode, and lane skew reports in build/handoff/ (the derivative's in build/vaduz_hist_80/handoff/), each read back as a new user reads it |
+| `make handoff` | GDS, abstract LEF, Liberty and SPEF at three corners, netlists, SDC for each grade and mode (`func`, `shift`, `capture`), the STIL scan description with its routed-netlist shift, and lane skew reports in build/handoff/ (the derivative's in build/vaduz_hist_80/handoff/), each read back as a new user reads it |
 | `make ci` | the test command that `.ci/run` calls: sign-off's function checks, the flow through placement with its gate and equivalence check, sign-off's early run and the own checks |
 
 `NUM_THREADS` overrides the design's pinned thread count (8 for the 64-pixel block, 7 for the derivative). `make checks check-faults` runs the own checks and faults,
@@ -69,7 +70,17 @@ which the flow sets to 7.5 ns and each sign-off configuration sets for its own g
 ## Status
 
 The figures in this README hold for commit 4446585 (release 5.0): its release run `release50b` gave the same
-sign-off figures as the runs named above them.
+sign-off figures as the runs named above them. The capture-mode row is from the whole run `rec51` on commit
+2546010, whose routed DEFs of both sizes equal release 5.0's.
+
+Release 5.1 (capture mode and the scan view) is not made. Main carries its work: the `capture` mode in the
+constraints and all three sign-off configurations with its crossing entries, the capture SDC in the hand-off
+views, the scan description in STIL from the routed netlist with a routed-netlist scan shift driven by it,
+and the bench's bind module with the queue-bound and port A gate assertions (run record *Release 5.1 work:
+capture mode on release 5.0's layouts*). In run `rec51` `vaduz_hist` and `vaduz_hist_133` fail sign-off on
+`capture` setup at the slow corner (-1.964 ns, `scan_en` to 26 SRAM enable pins) and on the record check,
+whose figures predate the new mode. Every own check of the 64-pixel block, its hand-off with the capture
+SDC and scan description, and the abstract and base-layer checks pass.
 
 Closed:
 - Release 5.0 (commit 4446585): the 80-pixel derivative `vaduz_hist_80` beside release 4.0's 64-pixel
@@ -86,6 +97,11 @@ Closed:
   twelve bench runs (`make lockstep`).
 
 Open:
+- `capture` setup at the slow corner on the 64-pixel layout: `scan_en` reaches the SRAM enables through
+  the idle term in 8.452 ns against the 7.0 ns bound (the locked limits allow at most 8.0 ns). A fix needs
+  either a change of the layout, which release 5.1 was to keep, or a bound that the locked limits do not
+  allow (*Vaduz-HIST design review*, row C1). runs/signoff.csv needs a `--record` run with `capture` before
+  a release run.
 - The derivative's twelve bench runs took 39.1 s in the release run, against sign-off's note of about 40 s
   for all runs together (28.5 to 34.7 s before). No check timed out.
 - `m_axis_tready` keeps +1.00 ns in the derivative against +1.70 ns at 64 pixels: the stream stage's count
@@ -97,10 +113,12 @@ Open:
   because the readout's sequencer, gather spine and peak finder run on the free clock.
 - DRC density rules were not checked at block level, and no metal fill is drawn. The SoC must fill over the
   block (*Vaduz-HIST integration notes*, section Fill and density).
-- Mutant survivors of sign-off's draw that no port shows are listed with their reasons and the own checks
-  that catch two of them (*Vaduz-HIST specification*, section Mutant survivors).
-- No test patterns were generated, so fault coverage is not known. A capture cycle with `scan_en` low and
-  `test_mode` high is timed in neither mode.
+- Mutant survivors of sign-off's draw that no port shows are listed with their reasons. Assertion faults
+  catch survivors 1, 20 (64 pixels), 9, 16 and 110 (80 pixels) in the project's bench, and the four-state
+  reset check catches 17 (*Vaduz-HIST specification*, section Mutant survivors). Sign-off's bench does not
+  carry the bind module, because its design check refuses a bind.
+- No test patterns were generated, because no pattern generator is installed, so the fault coverage is not
+  known. The STIL description is read back only by the project's own reader and the routed-netlist shift.
 - Metastability and real route delays at the crossings were not simulated.
 
 ## Tools
