@@ -148,7 +148,10 @@ The 64-pixel block's own checks, hand-off (capture SDC, scan description, routed
 shift SDC against release 5.0's), abstract and base-layer checks passed, with 45 faults seen (release
 5.0's 39, ``queue_holds_five``, ``sdc_scan_en_held``, ``sdc_edited`` and the three scan description faults). Sign-off's bench took 28.1 s of simulation at ``vaduz_hist`` and 16.7 s at
 ``vaduz_hist_133``, with a CI run sharing the machine for part of the time. The 64-pixel part took
-4,196 s. DERIVATIVE_RESULT
+4,196 s. The derivative's sign-off run had passed every check it had finished, slack in all three
+modes, mutants, gate simulation, LVS and IR among them, when this record was written. Its verdict, own checks
+and hand-off in this run were still running and are not recorded; its hand-off with the capture SDC,
+scan description and routed-netlist shift passed on the rebuilt layout of 3ca132d before the run.
 
 What was not checked
 --------------------
