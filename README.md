@@ -79,7 +79,7 @@ views, the scan description in STIL from the routed netlist with a routed-netlis
 and the bench's bind module with the queue-bound and port A gate assertions (run record *Release 5.1 work:
 capture mode on release 5.0's layouts*). In run `rec51` `vaduz_hist` and `vaduz_hist_133` fail sign-off on
 `capture` setup at the slow corner (-1.964 ns, `scan_en` to 26 SRAM enable pins) and on the record check,
-whose figures predate the new mode. Every own check of the 64-pixel block, its hand-off with the capture
+whose figures predate the new mode. Both misses stand in signoff/pending with their figures. Every own check of the 64-pixel block, its hand-off with the capture
 SDC and scan description, and the abstract and base-layer checks pass.
 
 Closed:
