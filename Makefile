@@ -44,7 +44,7 @@ FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/libraries.tcl flow/floorplan.tcl)
 SCAN_KEY := $(call key,$(FLOORPLAN_KEY),flow/scan_swap.tcl)
 PDN_KEY := $(call key,$(SCAN_KEY),flow/pdn.tcl)
 PLACE_KEY := $(call key,$(PDN_KEY),flow/place.tcl flow/route_layers.tcl flow/scan_stitch.tcl flow/tie_share.tcl flow/spares.tcl flow/fanout_tree.tcl $(SDC_FILES))
-PLACE_REPORT_KEY := $(call key,$(PLACE_KEY),flow/report_timing.tcl flow/report_summary.tcl flow/picture.tcl)
+PLACE_REPORT_KEY := $(call key,$(PLACE_KEY)$(FLOW_MODES),flow/report_timing.tcl flow/report_summary.tcl flow/picture.tcl)
 
 SYNTH_STAMP := $(STAMP_DIR)/synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(STAMP_DIR)/floorplan.$(FLOORPLAN_KEY)
@@ -71,9 +71,13 @@ $(SYNTH_STAMP):
 	touch $@
 
 # LAYOUT STAGES
+# Every stage from the clock tree on times the three modes together, so that repair sees the capture bound
+# on scan_en as well as the functional and shift paths.
+FLOW_MODES := func shift capture
+
 define layout_stage
 	rm -f $(STAMP_DIR)/$(1).*
-	$(LAYOUT) flow/$(2).tcl > $(FLOW_DIR)/$(3).log 2>&1 || (tail -20 $(FLOW_DIR)/$(3).log; exit 1)
+	MODES="$(FLOW_MODES)" $(LAYOUT) flow/$(2).tcl > $(FLOW_DIR)/$(3).log 2>&1 || (tail -20 $(FLOW_DIR)/$(3).log; exit 1)
 	touch $@
 endef
 
@@ -92,7 +96,7 @@ $(PLACE_STAMP): $(PDN_STAMP)
 # PLACED REPORTS AND PICTURE
 $(PLACE_REPORT_STAMP): $(PLACE_STAMP)
 	rm -f $(STAMP_DIR)/place_report.*
-	for mode in func shift; do \
+	for mode in $(FLOW_MODES); do \
 	    STAGE=5_place MODE=$$mode SDC_FILE=constraints/vaduz_hist_$$mode.sdc REPORT=$(FLOW_DIR)/reports/place_$$mode.rpt \
 	        $(LAYOUT) flow/report_timing.tcl > $(FLOW_DIR)/report_place_$$mode.log 2>&1 || exit 1; \
 	done
@@ -101,7 +105,7 @@ $(PLACE_REPORT_STAMP): $(PLACE_STAMP)
 	    $(LAYOUT_VIEWER) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	test -s $(FLOW_DIR)/place.png
 	cat $(FLOW_DIR)/reports/place_cells.rpt
-	head -n 1 $(FLOW_DIR)/reports/place_func.rpt $(FLOW_DIR)/reports/place_shift.rpt
+	head -n 2 $(foreach mode,$(FLOW_MODES),$(FLOW_DIR)/reports/place_$(mode).rpt)
 	touch $@
 
 # SPARE CELL TABLE
@@ -113,7 +117,7 @@ spare-table:
 	cp $(FLOW_DIR)/spare_clusters.csv $(SPARE_TABLE)
 
 # CLOCK TREES
-CTS_KEY := $(call key,$(PLACE_KEY),flow/corners.tcl flow/cts.tcl $(SDC_FILES))
+CTS_KEY := $(call key,$(PLACE_KEY)$(FLOW_MODES),flow/corners.tcl flow/cts.tcl $(SDC_FILES))
 CTS_REPORT_KEY := $(call key,$(CTS_KEY),flow/report_clocks.tcl flow/report_slack.tcl)
 CTS_STAMP := $(STAMP_DIR)/cts.$(CTS_KEY)
 CTS_REPORT_STAMP := $(STAMP_DIR)/cts_report.$(CTS_REPORT_KEY)
@@ -128,10 +132,10 @@ $(CTS_REPORT_STAMP): $(CTS_STAMP)
 	rm -f $(STAMP_DIR)/cts_report.*
 	STAGE=6_cts REPORT=$(FLOW_DIR)/reports/cts_clocks.rpt \
 	    $(LAYOUT) flow/report_clocks.tcl > $(FLOW_DIR)/report_cts_clocks.log 2>&1
-	STAGE=6_cts PARASITICS=placement REPORT=$(FLOW_DIR)/reports/cts_slack.rpt \
+	MODES="$(FLOW_MODES)" STAGE=6_cts PARASITICS=placement REPORT=$(FLOW_DIR)/reports/cts_slack.rpt \
 	    $(LAYOUT) flow/report_slack.tcl > $(FLOW_DIR)/report_cts_slack.log 2>&1
 	cat $(FLOW_DIR)/reports/cts_clocks.rpt
-	head -n 4 $(FLOW_DIR)/reports/cts_slack.rpt
+	head -n 8 $(FLOW_DIR)/reports/cts_slack.rpt
 	touch $@
 
 # ROUTING
@@ -158,10 +162,14 @@ $(GROUTE_STAMP): $(CTS_STAMP)
 $(ROUTE_STAMP): $(GROUTE_STAMP)
 	$(call layout_stage,route,droute,8_droute)
 
-# Timing is extracted and reported one corner a session, as sign-off does.
+# Timing is extracted and reported one corner a session, as sign-off does. Capture must keep 0.3 ns at the
+# slow corner on these routes, the margin that sign-off asks of it.
+ROUTE_CAPTURE_FLOOR := 0.3
+
 $(ROUTE_REPORT_STAMP): $(ROUTE_STAMP)
 	rm -f $(STAMP_DIR)/route_report.*
 	for corner in $(ROUTE_CORNERS); do \
+	    MODES="$(FLOW_MODES)" CAPTURE_SETUP_FLOOR=$(ROUTE_CAPTURE_FLOOR) CAPTURE_FLOOR_CORNERS=slow \
 	    STAGE=9_final PARASITICS=extracted CORNERS=$$corner REPORT=$(FLOW_DIR)/reports/route_slack_$$corner.rpt \
 	        $(LAYOUT) flow/report_slack.tcl > $(FLOW_DIR)/report_route_slack_$$corner.log 2>&1 || exit 1; \
 	    STAGE=9_final CORNERS=$$corner SPEF=$(FLOW_DIR)/9_final_$$corner.spef REPORT=$(FLOW_DIR)/reports/route_clocks_$$corner.rpt \
@@ -172,8 +180,30 @@ $(ROUTE_REPORT_STAMP): $(ROUTE_STAMP)
 	    $(LAYOUT_VIEWER) -exit -no_init flow/picture.tcl > $(FLOW_DIR)/picture_route.log 2>&1
 	test -s $(FLOW_DIR)/route.png
 	cat $(FLOW_DIR)/reports/route_cells.rpt
-	head -n 2 $(FLOW_DIR)/reports/route_slack_*.rpt
+	head -n 5 $(FLOW_DIR)/reports/route_slack_*.rpt
+	grep -hE "^(PASS|FAIL) capture|from scan_en" $(FLOW_DIR)/reports/route_slack_*.rpt
 	touch $@
+
+# CAPTURE FLOOR FAULT
+# The routed stage's capture floor must fail on a copy of the routed design whose scan_en tree is made of
+# delay cells. The larger cells overlap the old wires, so the copy is timed on placement estimates.
+CAPTURE_FLOOR_FAULT_DIR = $(CHECK_DIR)/capture_floor_fault
+
+.PHONY: capture-floor-fault
+capture-floor-fault:
+	rm -rf $(CAPTURE_FLOOR_FAULT_DIR)
+	mkdir -p $(CAPTURE_FLOOR_FAULT_DIR)
+	DB=$(FLOW_DIR)/9_final.odb OUT=$(CAPTURE_FLOOR_FAULT_DIR) $(LAYOUT) tests/faults/scan_enable_slowed.tcl \
+	    > $(CAPTURE_FLOOR_FAULT_DIR)/edit.log 2>&1 || (tail -n 5 $(CAPTURE_FLOOR_FAULT_DIR)/edit.log; exit 1)
+	if MODES="$(FLOW_MODES)" CAPTURE_SETUP_FLOOR=$(ROUTE_CAPTURE_FLOOR) CAPTURE_FLOOR_CORNERS=slow FLOW_DIR=$(CAPTURE_FLOOR_FAULT_DIR) \
+	    STAGE=9_final PARASITICS=placement CORNERS=slow REPORT=$(CAPTURE_FLOOR_FAULT_DIR)/route_slack_slow.rpt \
+	    $(LAYOUT) flow/report_slack.tcl > $(CAPTURE_FLOOR_FAULT_DIR)/report.log 2>&1; then \
+	    echo "FAIL faults: scan_enable_slowed passed the capture floor"; exit 1; \
+	fi
+	grep -q '^FAIL capture setup at the slow corner' $(CAPTURE_FLOOR_FAULT_DIR)/route_slack_slow.rpt || \
+	    { tail -n 5 $(CAPTURE_FLOOR_FAULT_DIR)/report.log; echo "FAIL faults: scan_enable_slowed failed without naming the floor"; exit 1; }
+	grep -h '^FAIL capture\|from scan_en' $(CAPTURE_FLOOR_FAULT_DIR)/route_slack_slow.rpt
+	echo "fault seen: scan_enable_slowed"
 
 # GDS
 $(GDS_STAMP): $(ROUTE_STAMP)
@@ -839,7 +869,7 @@ signoff-design: gds feed-points
 	mkdir -p $(CHECK_DIR)
 	rm -f $(SIGNOFF_FAILED)
 	for level in $(SIGNOFF_LEVELS); do signoff run signoff/$$level.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || echo sign-off:$$level >> $(SIGNOFF_FAILED); done
-	$(MAKE) --no-print-directory checks check-lane-skew check-clock-tree $(OWN_CHECKS_EXTRA) || echo own-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory checks check-lane-skew check-clock-tree capture-floor-fault $(OWN_CHECKS_EXTRA) || echo own-checks >> $(SIGNOFF_FAILED)
 	$(if $(filter handoff,$(SIGNOFF_VIEWS)),$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED))
 	$(if $(filter abstract,$(SIGNOFF_VIEWS)),$(MAKE) --no-print-directory abstract-compare abstract-faults || echo abstract >> $(SIGNOFF_FAILED))
 	$(if $(filter base-layers,$(SIGNOFF_VIEWS)),$(MAKE) --no-print-directory check-base-layers base-layers-faults || echo base-layers >> $(SIGNOFF_FAILED))

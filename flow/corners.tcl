@@ -80,3 +80,15 @@ proc sram_hold_target {} {
         set_clock_uncertainty -hold 0.11 [get_pins -hierarchical {*u_macro/A_CLK *u_macro/B_CLK}]
     }
 }
+
+# SCAN ENABLE REPAIR BOUND
+# The capture bound on scan_en is 7.0 ns. On release 5.0's 64-pixel layout sign-off's slow extraction read
+# this load-bound path 0.51 ns slower than the flow's own, and capture must keep 0.3 ns at sign-off. The
+# repair stages therefore aim scan_en at 7.0 - 0.3 - 0.5 = 6.2 ns. This stays in the flow and is never
+# written into a view.
+proc scan_enable_repair_bound {} {
+    global modes
+    if {"capture" ni $modes} return
+    set_mode capture
+    set_max_delay 6.2 -ignore_clock_latency -from [get_ports scan_en]
+}

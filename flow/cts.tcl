@@ -245,6 +245,7 @@ write_db $env(FLOW_DIR)/6_1_tree.odb
 set ::clock_tree_built 1
 read_constraints
 sram_hold_target
+scan_enable_repair_bound
 estimate_parasitics -placement
 
 # SRAM CLOCK LEAD

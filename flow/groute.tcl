@@ -3,6 +3,7 @@ read_db $env(FLOW_DIR)/6_cts.odb
 set ::clock_tree_built 1
 read_constraints
 sram_hold_target
+scan_enable_repair_bound
 define_scenes
 source $platform/setRC.tcl
 source $env(ROUTE_HOOK)

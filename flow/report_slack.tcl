@@ -27,6 +27,19 @@ foreach mode $modes {
             [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
     }
 }
+
+# SCAN ENABLE IN CAPTURE
+# The capture figure above is mostly set by scan paths, so the paths from scan_en get a line of their own.
+if {"capture" in $modes} {
+    foreach corner $corners {
+        set slack {}
+        foreach path [find_timing_paths -scenes capture_$corner -path_delay max -from [get_ports scan_en]] {
+            set slack [get_property $path slack]
+        }
+        if {$slack eq ""} { error "no timed path from scan_en at the $corner corner" }
+        puts $report [format "scene capture_%s from scan_en: setup WNS %7.3f ns" $corner $slack]
+    }
+}
 close $report
 
 # PATHS
@@ -40,3 +53,19 @@ foreach mode $modes {
     }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $env(REPORT)
+
+# CAPTURE SETUP FLOOR
+# The routed stage must leave capture the margin that sign-off's slower extraction takes away.
+if {[info exists env(CAPTURE_SETUP_FLOOR)] && "capture" in $modes} {
+    foreach corner $corners {
+        if {$corner ni $env(CAPTURE_FLOOR_CORNERS)} continue
+        set slack [sta::worst_slack -max -scene capture_$corner]
+        set verdict [expr {$slack >= $env(CAPTURE_SETUP_FLOOR) ? "PASS" : "FAIL"}]
+        set line [format "%s capture setup at the %s corner: WNS %.3f ns, floor %.3f ns" $verdict $corner $slack $env(CAPTURE_SETUP_FLOOR)]
+        set stream [open $env(REPORT) a]
+        puts $stream $line
+        close $stream
+        puts $line
+        if {$verdict eq "FAIL"} { error $line }
+    }
+}

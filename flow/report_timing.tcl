@@ -14,6 +14,14 @@ set total_hold [sta::total_negative_slack -min]
 set summary [open $report w]
 puts $summary [format "mode %s  setup WNS %.3f ns TNS %.3f ns  hold WNS %.3f ns TNS %.3f ns" \
     $env(MODE) $worst_setup $total_setup $worst_hold $total_hold]
+if {$env(MODE) eq "capture"} {
+    set slack {}
+    foreach path [find_timing_paths -path_delay max -from [get_ports scan_en]] {
+        set slack [get_property $path slack]
+    }
+    if {$slack eq ""} { error "no timed path from scan_en" }
+    puts $summary [format "mode capture from scan_en: setup WNS %.3f ns" $slack]
+}
 close $summary
 
 # PATHS
