@@ -371,11 +371,17 @@ spine-faults:
 	$(call expect_failure,check-floorplan PLACED_DEF=$(FAULT_DIR)/layout/spine_pair_lifted.def,spine_pair_lifted,the spine pair starts 37.800 um above)
 
 # SCAN DESCRIPTION
-# The STIL description of the chains and test modes is written from the routed netlist. check-scan-routed
-# builds its harness and vectors from that description alone and shifts the routed netlist through it, so a
-# tracing error shows as a cell or unload mismatch. The faults are two bad copies of the description, and a
-# copy of the routed netlist with the last hops of two chains crossed, which the description writer must refuse.
+# The STIL description of the chains and test modes is written from the routed netlist, and its waveform is
+# checked against the routed design's mean clock arrivals at both corners. check-scan-routed builds its harness
+# and vectors from that description alone and shifts the routed netlist through it at the described times, so
+# a tracing error shows as a cell or unload mismatch. The faults are four bad copies of the description (two
+# cells swapped, two scan_out bits traded, the old load_unload with a data vector before Shift and a pulse
+# after it, and clocks that pulse when the inputs change), and two inputs that the description writer must
+# refuse: a copy of the routed netlist with the last hops of two chains crossed, and a slow clock report in
+# which ring_clk arrives 5 ns late.
 ROUTED_NETLIST ?= $(FLOW_DIR)/9_final.v
+SCAN_CLOCKS_SLOW ?= $(FLOW_DIR)/reports/route_clocks_slow.rpt
+SCAN_CLOCKS_FAST ?= $(FLOW_DIR)/reports/route_clocks_fast.rpt
 SCAN_DESCRIPTION ?= $(BUILD_DIR)/scan/$(DESIGN_TOP).stil
 SCAN_ROUTED_OUT = $(CHECK_OUT)/scan_routed
 
@@ -383,7 +389,8 @@ SCAN_ROUTED_OUT = $(CHECK_OUT)/scan_routed
 
 scan-description:
 	python3 scripts/scan_description.py --netlist $(ROUTED_NETLIST) --design $(DESIGN_TOP) --hier-prefix=$(HIER_PREFIX) \
-	    --chains $(SCAN_CHAINS) --core-chains $(CORE_CHAINS) --out $(SCAN_DESCRIPTION)
+	    --chains $(SCAN_CHAINS) --core-chains $(CORE_CHAINS) --clocks-slow $(SCAN_CLOCKS_SLOW) \
+	    --clocks-fast $(SCAN_CLOCKS_FAST) --out $(SCAN_DESCRIPTION)
 
 check-scan-routed:
 	rm -rf $(SCAN_ROUTED_OUT)
@@ -406,6 +413,12 @@ scan-description-faults:
 	$(call expect_failure,check-scan-routed SCAN_DESCRIPTION=$(FAULT_DIR)/out_wrong.stil CHECK_OUT=$(FAULT_DIR)/out_wrong,scan_out_wrong,chain_3 unload: [0-9]* bits at scan_out\[4\] differ)
 	python3 tests/faults/scan_outputs_crossed.py $(ROUTED_NETLIST) $(FAULT_DIR)/outputs_crossed.v
 	$(call expect_failure,scan-description ROUTED_NETLIST=$(FAULT_DIR)/outputs_crossed.v SCAN_DESCRIPTION=$(FAULT_DIR)/outputs_crossed.stil,scan_outputs_crossed,chain 3 from scan_in\[3\] ends at scan_out\[4\])
+	python3 tests/faults/scan_old_procedure.py $(SCAN_DESCRIPTION) $(FAULT_DIR)/old_procedure.stil
+	$(call expect_failure,check-scan-routed SCAN_DESCRIPTION=$(FAULT_DIR)/old_procedure.stil CHECK_OUT=$(FAULT_DIR)/old_procedure,scan_old_procedure,chain_0: [0-9]* cell checks differ)
+	python3 tests/faults/scan_edge_inputs.py $(SCAN_DESCRIPTION) $(FAULT_DIR)/edge_inputs.stil
+	$(call expect_failure,check-scan-routed SCAN_DESCRIPTION=$(FAULT_DIR)/edge_inputs.stil CHECK_OUT=$(FAULT_DIR)/edge_inputs,scan_edge_inputs,an input change or strobe at 0.0 ns coincides with a clock edge)
+	python3 tests/faults/scan_arrival_late.py $(SCAN_CLOCKS_SLOW) $(FAULT_DIR)/route_clocks_slow.rpt
+	$(call expect_failure,scan-description SCAN_CLOCKS_SLOW=$(FAULT_DIR)/route_clocks_slow.rpt SCAN_DESCRIPTION=$(FAULT_DIR)/arrival_late.stil,scan_arrival_late,ring_clk: inputs change 5.000 ns after the pin edge)
 
 # EQUIVALENCE CHECK AND PLACEMENT GATE
 # equiv proves the netlist named by EQUIV_NETLIST (the placed one by default) equal to the RTL, and

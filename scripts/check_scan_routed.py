@@ -15,6 +15,8 @@ CELL = re.compile(r"^cell (?P<name>\S+) load (?P<load>\d+) cell (?P<index>\d+) e
                   r"got (?P<seen>[01xXzZ])$")
 UNLOAD = re.compile(r"^unload (?P<name>\S+) vector (?P<vector>\d+) output (?P<output>\d+) expected (?P<expected>[01]) "
                     r"got (?P<seen>[01xXzZ])$")
+APPLIED = re.compile(r"^timing (?P<event>rise|fall|strobe|period|inputs (?P<count>\d+)) at (?P<at>-?[0-9.]+)$")
+SHIFT_PROCEDURE = "load_unload"
 TOTALS = re.compile(r"^loads (?P<loads>\d+) of (?P<planned>\d+) vectors (?P<vectors>\d+) "
                     r"other_mismatches (?P<other>\d+)$")
 
@@ -35,6 +37,28 @@ def main():
         print(f"  {error}")
         print(f"FAIL scan routed: {args.description} could not be read")
         return 1
+
+    # DESCRIBED TIMES
+    try:
+        tables = {stil_reader.unquote(statement.words[1])
+                  for statement in description.procedures.get(SHIFT_PROCEDURE, []) if statement.keyword == "W"}
+        if len(tables) != 1:
+            raise stil_reader.StilError(f"{SHIFT_PROCEDURE} names {len(tables)} waveform tables, one is expected")
+        table = tables.pop()
+        waveforms = description.waveform_tables.get(table, {"waveforms": {}})["waveforms"]
+        clocks = [signal for signal, shape in waveforms.items() if "P" in shape]
+        timing = stil_reader.Timing(description, table, clocks)
+    except (stil_reader.StilError, IndexError) as error:
+        print(f"  {error}")
+        print(f"FAIL scan routed: the timing of {args.description} could not be read")
+        return 1
+    described = [("rise", timing.rise), ("fall", timing.fall), ("strobe", timing.strobe), ("period", timing.period)]
+    for at in set(timing.input_times.values()):
+        count = sum(1 for time in timing.input_times.values() if time == at)
+        described.append((f"inputs {count}", at))
+    described.sort(key=lambda event: (event[1], event[0]))
+    applied = []
+
     chains = {chain["name"]: chain for chain in description.chains}
     cells = [(chain["name"], position, cell) for chain in description.chains
              for position, cell in enumerate(chain["cells"])]
@@ -71,6 +95,8 @@ def main():
                 details.setdefault(match["name"], []).append(
                     f"unload vector {match['vector']} at {chains.get(match['name'], {}).get('ScanOut')} gave "
                     f"{match['seen']}, expected {match['expected']}")
+            elif match := APPLIED.match(line):
+                applied.append((match["event"], float(match["at"])))
             elif match := TOTALS.match(line):
                 totals = {key: int(value) for key, value in match.groupdict().items()}
             else:
@@ -81,6 +107,27 @@ def main():
             problems.append(f"{totals['loads']} of {totals['planned']} loads were checked")
         elif totals["other"]:
             problems.append(f"{totals['other']} strobes of outputs outside the chains differ")
+
+    # The harness must have applied the described times, not times of its own.
+    if args.report.exists():
+        unmatched = list(applied)
+        mistimed = []
+        for event, at in described:
+            match = next((index for index, (name, time) in enumerate(unmatched)
+                          if name == event and abs(time - at) < 0.0005), None)
+            if match is None:
+                times = [f"{time:.3f} ns" for name, time in unmatched if name == event]
+                applied_at = f"applied it at {', '.join(times)}" if times else "never applied it"
+                mistimed.append(f"the description has {event} at {at:.3f} ns, the harness {applied_at}")
+            else:
+                del unmatched[match]
+        mistimed += [f"the harness applied {event} at {at:.3f} ns, which the description lacks"
+                     for event, at in unmatched]
+        if not mistimed:
+            print("  applied in each vector: " + ", ".join(
+                f"{event.split()[1]} inputs at {at:g} ns" if event.startswith("inputs") else f"{event} at {at:g} ns"
+                for event, at in described))
+        problems += mistimed
 
     loads = totals["loads"] if totals else 0
     lengths = []

@@ -14,58 +14,8 @@ from stil_reader import StilError
 RANDOM_LOADS = 2
 SETUP_MACRO = "test_setup"
 SHIFT_PROCEDURE = "load_unload"
-# Inputs go in 1 ps after their time in the waveform table. The netlist runs without delays, and on silicon
-# the pins' hold budget keeps an input that changes at a clock edge out of that edge.
-INPUT_LAG_NS = 0.001
 BUS_BIT = re.compile(r"^(?P<bus>[A-Za-z_][A-Za-z0-9_]*)\[(?P<bit>\d+)\]$")
 PLAIN = re.compile(r"^[A-Za-z_][A-Za-z0-9_]*$")
-
-
-class Timing:
-    """Event times of the one waveform table the procedures use."""
-
-    def __init__(self, description, table_name, clocks):
-        table = description.waveform_tables.get(table_name)
-        if table is None:
-            raise StilError(f"waveform table {table_name} is not defined")
-        self.period = table["period"]
-        waveforms = table["waveforms"]
-        pulses = set()
-        for clock in clocks:
-            shape = waveforms.get(clock, {})
-            if set(shape) != {"0", "P"} or [event for _, event in shape["P"]] != ["U", "D"] \
-                    or [event for _, event in shape["0"]] != ["D"]:
-                raise StilError(f"clock {clock} needs the characters 0 (D) and P (U then D)")
-            pulses.add(tuple(at for at, _ in shape["P"]))
-        if len(pulses) != 1:
-            raise StilError("the clocks pulse at different times")
-        self.rise, self.fall = pulses.pop()
-        self.input_times = {}
-        self.strobe = None
-        for signal, direction in description.signals.items():
-            if signal in clocks:
-                continue
-            shape = waveforms.get(signal)
-            if shape is None:
-                raise StilError(f"signal {signal} has no waveform in {table_name}")
-            if direction == "In":
-                times = {at for character in "01" for at, _ in shape.get(character, [])}
-                if set(shape) - set("01N") or len(times) != 1:
-                    raise StilError(f"input {signal} needs 0, 1 and N at one time")
-                self.input_times[signal] = times.pop()
-            else:
-                strobes = {at for character in "LH" for at, event in shape.get(character, []) if event in "LH"}
-                if set(shape) - set("LHX") or len(strobes) != 1:
-                    raise StilError(f"output {signal} needs L, H and X with one strobe")
-                strobe = strobes.pop()
-                if self.strobe not in (None, strobe):
-                    raise StilError("the outputs are strobed at different times")
-                self.strobe = strobe
-        events = [self.rise, self.fall, self.strobe] + list(self.input_times.values())
-        if min(events) < 0 or max(events) >= self.period:
-            raise StilError("an event lies outside the period")
-        if self.strobe <= self.fall:
-            raise StilError("the strobe must follow the clock pulse")
 
 
 class Bench:
@@ -93,7 +43,7 @@ class Bench:
             if clock not in waveform_clocks:
                 raise StilError(f"ScanMasterClock {clock} has no pulse in the waveform table")
         self.all_clocks = waveform_clocks
-        self.timing = Timing(description, next(iter(tables)), self.all_clocks)
+        self.timing = stil_reader.Timing(description, next(iter(tables)), self.all_clocks)
         self.inputs = [signal for signal, kind in description.signals.items()
                        if kind == "In" and signal not in self.all_clocks]
         self.outputs = [signal for signal, kind in description.signals.items() if kind == "Out"]
@@ -316,20 +266,32 @@ class Bench:
         lines.append("  // VECTOR")
         events = [(timing.rise, "rise"), (timing.fall, "fall"), (timing.strobe, "strobe")]
         for at in sorted(set(timing.input_times.values())):
-            events.append((at + INPUT_LAG_NS, f"inputs {at}"))
+            events.append((at, f"inputs {at}"))
         events.sort()
+        labels = []
+        for at, kind in events:
+            if kind.startswith("inputs"):
+                count = sum(1 for signal in self.inputs if timing.input_times[signal] == at)
+                labels.append(f"inputs {count}")
+            else:
+                labels.append(kind)
         lines += ["  int checked [CHAINS];", "  int cell_mismatches [CHAINS];", "  int unloaded [CHAINS];",
                   "  int unload_mismatches [CHAINS];", "  int other_mismatches;", "  int vector_count;",
-                  "  int report;", "",
+                  "  int report;",
+                  f"  localparam int EVENTS = {len(events)};",
+                  "  localparam string EVENT_NAME [EVENTS] = '{" + ", ".join(f'"{label}"' for label in labels) + "};",
+                  "  realtime event_at [EVENTS];       // applied times of the first vector, from its start", "",
                   "  function automatic logic level(byte character);",
                   "    return character == \"1\" ? 1'b1 : character == \"0\" ? 1'b0 : 1'bx;",
                   "  endfunction", "",
-                  "  task automatic run_vector(string clocks, string inputs, string outputs);"]
+                  "  task automatic run_vector(string clocks, string inputs, string outputs);",
+                  "    realtime started = $realtime;"]
         now = 0.0
-        for at, kind in events:
+        for number, (at, kind) in enumerate(events):
             if at > now:
                 lines.append(f"    #({at - now:.3f});")
                 now = at
+            lines.append(f"    if (vector_count == 0) event_at[{number}] = $realtime - started;")
             if kind == "rise":
                 lines.append("    for (int i = 0; i < CLOCKS; i++) if (clocks[i] == \"P\") clock_drive[i] = 1'b1;")
             elif kind == "fall":
@@ -356,7 +318,13 @@ class Bench:
                 for index, signal in enumerate(self.inputs):
                     if timing.input_times[signal] == at_ns:
                         lines.append(f"    input_drive[{index}] = level(inputs[{index}]);")
-        lines += [f"    #({timing.period - now:.3f});", "    vector_count++;", "  endtask", ""]
+        lines += [f"    #({timing.period - now:.3f});",
+                  "    if (vector_count == 0) begin",
+                  "      for (int i = 0; i < EVENTS; i++)",
+                  "        $fdisplay(report, \"timing %s at %.3f\", EVENT_NAME[i], event_at[i]);",
+                  "      $fdisplay(report, \"timing period at %.3f\", $realtime - started);",
+                  "    end",
+                  "    vector_count++;", "  endtask", ""]
 
         lines += ["  task automatic check_cells(string expected, int load);",
                   "    for (int i = 0; i < CELLS; i++) begin",

@@ -11,13 +11,20 @@ import layout_reader
 CLOCKS = ("core_clk", "lane_a_clk", "lane_b_clk", "ring_clk")
 RESETS = ("core_rst_n", "lane_a_rst_n", "lane_b_rst_n", "ring_rst_n")
 LANE_BUSES = {"lane_a_clk": "lane_a_data", "lane_b_clk": "lane_b_data"}
-PERIOD_NS = 40
-PULSE_NS = 20
-STROBE_NS = 30
-# Lane data change inside the source-synchronous window (1.75 ns to 8.25 ns after the lane clock edge), so
-# that a tester driving them in capture meets the capture flops' own budget.
-LANE_DATA_NS = 5
 TIMING = "scan_timing"
+PERIOD_NS = 40
+INPUT_NS = 0
+LANE_DATA_NS = 0
+STROBE_NS = 30
+RISE_NS = 35
+FALL_NS = 39
+
+# Port budgets of shift and capture. The scan and control budgets count from the mean register clock
+# arrival of the port's clock, the lane window from the lane clock edge at the pin.
+INPUT_DELAY_MAX_NS = 16.0
+OUTPUT_DELAY_MAX_NS = 16.0
+LANE_WINDOW_NS = (1.75, 8.25)
+RESET_BOUND_NS = 7.0
 
 TOKEN = re.compile(r"/\*.*?\*/|//[^\n]*|\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S",
                    re.S)
@@ -429,6 +436,92 @@ def capture_flops(netlist, bits):
     return found
 
 
+# CLOCK ARRIVALS
+ARRIVAL_ROW = re.compile(r"^(?P<name>\S+)\s+(?P<scene>\S+)\s+(?P<sinks>\d+)\s+(?P<low>-?\d+\.\d+)\s+"
+                         r"(?P<high>-?\d+\.\d+)\s+(?P<mean>-?\d+\.\d+)\s+(?P<rest>\S.*)$")
+
+
+def register_arrivals(path, corner):
+    """Mean register clock arrival of each clock, the worst over the report's scenes of one corner."""
+    if not path.exists():
+        raise DescriptionError(f"clock report {path} not found")
+    lines = path.read_text().splitlines()
+    if len(lines) < 2 or not lines[0].startswith("Clock insertion and skew") \
+            or lines[1].split() != ["clock", "scene", "sinks", "min", "max", "mean", "skew"]:
+        raise DescriptionError(f"{path} does not start with the clock insertion table")
+    pick = max if corner == "slow" else min
+    means = {}
+    rows = {}
+    clock = None
+    for number, line in enumerate(lines[2:], 3):
+        if not line.strip():
+            break
+        match = ARRIVAL_ROW.match(line)
+        if not match:
+            raise DescriptionError(f"{path} line {number} not understood: {line.strip()}")
+        name, scene = match["name"], match["scene"]
+        if not scene.endswith(f"_{corner}"):
+            raise DescriptionError(f"{path} line {number} is of scene {scene}, not of the {corner} corner")
+        if name in CLOCKS:
+            clock = (name, scene)
+            rows[clock] = {"clock": float(match["mean"])}
+        elif name in ("registers", "SRAM") and clock is not None and clock[1] == scene:
+            rows[clock][name] = float(match["mean"])
+        else:
+            raise DescriptionError(f"{path} line {number} names {name} in scene {scene} under no clock")
+    else:
+        raise DescriptionError(f"{path} ends inside the clock insertion table")
+    scenes = sorted({scene for _, scene in rows})
+    if not scenes:
+        raise DescriptionError(f"{path} holds no clock row")
+    for scene in scenes:
+        for name in CLOCKS:
+            row = rows.get((name, scene))
+            if row is None:
+                raise DescriptionError(f"{path} has no row of {name} in scene {scene}")
+            # The SRAM clock pins are no registers, so core_clk is read from its register row.
+            if (name == "core_clk" or "SRAM" in row) and "registers" not in row:
+                raise DescriptionError(f"{path} gives {name} in scene {scene} no register row")
+            mean = row.get("registers", row["clock"])
+            means[name] = pick(means.get(name, mean), mean)
+    return means, scenes
+
+
+def waveform_windows(slow, fast):
+    """Each clock's windows after the pin edge of the pulse before, and the rules that the waveform breaks."""
+    edge = RISE_NS - PERIOD_NS
+    changed = INPUT_NS - edge
+    strobed = STROBE_NS - edge
+    lane_changed = LANE_DATA_NS - edge
+    windows = []
+    problems = []
+    for clock in CLOCKS:
+        earliest = slow[clock]
+        latest = INPUT_DELAY_MAX_NS + fast[clock]
+        strobe_earliest = PERIOD_NS - OUTPUT_DELAY_MAX_NS + slow[clock]
+        windows.append((clock, slow[clock], fast[clock], earliest, latest, strobe_earliest))
+        if changed < earliest:
+            problems.append(f"{clock}: inputs change {changed:.3f} ns after the pin edge, before the slow corner's "
+                            f"mean register arrival of {earliest:.3f} ns")
+        if changed > latest:
+            problems.append(f"{clock}: inputs change {changed:.3f} ns after the pin edge, later than "
+                            f"{latest:.3f} ns ({INPUT_DELAY_MAX_NS:g} ns plus the fast corner's mean register arrival)")
+        if strobed < strobe_earliest:
+            problems.append(f"{clock}: outputs are strobed {strobed:.3f} ns after the pin edge, before "
+                            f"{strobe_earliest:.3f} ns ({PERIOD_NS - OUTPUT_DELAY_MAX_NS:g} ns plus the slow "
+                            "corner's mean register arrival)")
+    if not LANE_WINDOW_NS[0] <= lane_changed <= LANE_WINDOW_NS[1]:
+        problems.append(f"the lane data change {lane_changed:.3f} ns after the lane clock edge, outside "
+                        f"{LANE_WINDOW_NS[0]} to {LANE_WINDOW_NS[1]} ns")
+    if not 0 <= INPUT_NS < STROBE_NS < RISE_NS < FALL_NS < PERIOD_NS or not 0 <= LANE_DATA_NS < RISE_NS:
+        problems.append(f"the events (inputs {INPUT_NS}, lane data {LANE_DATA_NS}, strobe {STROBE_NS}, pulse "
+                        f"{RISE_NS} to {FALL_NS} ns) are not in the order inputs, strobe, pulse within {PERIOD_NS} ns")
+    if RISE_NS - INPUT_NS < RESET_BOUND_NS:
+        problems.append(f"the reset pins change {RISE_NS - INPUT_NS} ns before the pulse, within their "
+                        f"{RESET_BOUND_NS} ns bound")
+    return windows, problems
+
+
 # STIL
 def quoted(name):
     if '"' in name:
@@ -455,7 +548,12 @@ def annotation(text, indent):
     return [f"{pad}Ann {{*"] + [f"{pad}  {line}" for line in lines] + [f"{pad}*}}"]
 
 
-def write_stil(netlist, design, chains, lanes, spares, source):
+def verbatim(lines, indent):
+    pad = " " * indent
+    return [f"{pad}Ann {{*"] + [f"{pad}  {line}" for line in lines] + [f"{pad}*}}"]
+
+
+def write_stil(netlist, design, chains, lanes, spares, source, windows, arrival_source):
     inputs = [bit for port in netlist.port_order for bit in netlist.port_bits[port]
               if netlist.direction[bit] == "input"]
     outputs = [bit for port in netlist.port_order for bit in netlist.port_bits[port]
@@ -521,15 +619,33 @@ def write_stil(netlist, design, chains, lanes, spares, source):
     lines += ["}", ""]
 
     # TIMING
+    edge = RISE_NS - PERIOD_NS
     lines += ["Timing {", f'  WaveformTable "{TIMING}" {{', f"    Period '{PERIOD_NS}ns';"]
     lines += annotation(
-        "Each clock edge at 0 ns takes the inputs of the vector before, because the inputs change at 0 ns and "
-        "are timed from 0 ns to 16 ns after the edge, hold included. The strobe at 30 ns sees the state "
-        f"after the edge of its own vector. The lane data change at {LANE_DATA_NS} ns, inside their "
-        "source-synchronous window of 1.75 ns to 8.25 ns after the lane clock edge.", 4)
+        f"Every clock pulses high from {RISE_NS} ns to {FALL_NS} ns, late in the vector. The inputs change at "
+        f"{INPUT_NS} ns and the outputs are strobed at {STROBE_NS} ns, so each pulse takes the inputs of its own "
+        "vector and each strobe sees the state left by the pulse of the vector before. From the pin edge of that "
+        f"pulse ({edge} ns) the inputs change at {INPUT_NS - edge} ns and the strobe comes at {STROBE_NS - edge} ns. "
+        "The scan and control budgets of shift and capture count from the mean register clock arrival of the "
+        "port's clock. An input must therefore change after the pin edge no earlier than the slow corner's mean "
+        f"arrival and no later than {INPUT_DELAY_MAX_NS:g} ns plus the fast corner's, and a strobe must come no "
+        f"earlier than {PERIOD_NS - OUTPUT_DELAY_MAX_NS:g} ns plus the slow corner's mean arrival. The lane data are "
+        f"timed at the pin and change at {LANE_DATA_NS} ns, {LANE_DATA_NS - edge} ns after their lane clock edge and "
+        f"inside the window of {LANE_WINDOW_NS[0]} ns to {LANE_WINDOW_NS[1]} ns. The reset pins change "
+        f"{RISE_NS - INPUT_NS} ns before the pulse, more than their bound of {RESET_BOUND_NS} ns.", 4)
+    table = ["Mean register clock arrivals of the routed design (core_clk without its SRAM clock pins) and the",
+             "windows after the pin edge, in ns. The arrivals are the latest over the slow scenes and the earliest",
+             "over the fast scenes:"]
+    table += [f"  {corner}: {name}, scenes {', '.join(scenes)}" for corner, name, scenes in arrival_source]
+    table.append(f"{'clock':<12} {'slow':>6} {'fast':>6} {'inputs from':>12} {'to':>7} {'strobe from':>12}")
+    table += [f"{clock:<12} {slow:>6.3f} {fast:>6.3f} {earliest:>12.3f} {latest:>7.3f} {strobe:>12.3f}"
+              for clock, slow, fast, earliest, latest, strobe in windows]
+    table.append(f"The inputs change at {INPUT_NS - edge:.3f}, the outputs are strobed at {STROBE_NS - edge:.3f} "
+                 f"and the lane data change at {LANE_DATA_NS - edge:.3f}.")
+    lines += verbatim(table, 4)
     lines += ["    Waveforms {",
-              f"      \"_clocks\" {{ 0 {{ '0ns' D; }} P {{ '0ns' U; '{PULSE_NS}ns' D; }} }}",
-              "      \"_edge_inputs\" { 01N { '0ns' D/U/N; } }",
+              f"      \"_clocks\" {{ 0 {{ '0ns' D; }} P {{ '{RISE_NS}ns' U; '{FALL_NS}ns' D; }} }}",
+              f"      \"_edge_inputs\" {{ 01N {{ '{INPUT_NS}ns' D/U/N; }} }}",
               f"      \"_lane_data\" {{ 01N {{ '{LANE_DATA_NS}ns' D/U/N; }} }}",
               f"      \"_outputs\" {{ LHX {{ '0ns' X; '{STROBE_NS}ns' L/H/X; }} }}",
               "    }", "  }", "}", ""]
@@ -562,18 +678,15 @@ def write_stil(netlist, design, chains, lanes, spares, source):
     lines.append('  "load_unload" {')
     lines += annotation(
         "Shift mode: test_mode and scan_en high, the four reset pins high, m_axis_tready low, and every clock "
-        f"pulsed with a period of {PERIOD_NS} ns (25 MHz) from its own pin. The vector before Shift applies the first "
-        "scan_in bit and strobes the cell next to scan_out before any edge. Each Shift vector's edge takes the "
-        "bit of the vector before, and the last pulse takes the final bit, so a chain of n cells sees n edges. "
-        "The first bit applied ends in the cell next to scan_out, and a shorter chain takes its padding at the "
-        "start of its data.", 4)
+        f"pulsed with a period of {PERIOD_NS} ns (25 MHz) from its own pin. A chain of n cells takes n Shift "
+        "vectors. Shift vector k applies scan_in bit k and strobes scan_out bit k, both before its own pulse, so "
+        "the first strobe reads the cell next to scan_out before any edge and the last pulse takes the final bit. "
+        "No data vector comes before the Shift vectors and no pulse after them. The first bit applied ends in the "
+        "cell next to scan_out, and a shorter chain takes its padding at the start of its data.", 4)
     lines += [f'    W "{TIMING}";', f"    C {{ {test_settings} }}",
               "    V { }", '    V { "scan_en"=1; }', "    V { }",
-              f"    V {{ {assign('_si', len(scan_ins), '#')} {assign('_so', len(scan_outs), '#')} }}",
               f"    Shift {{ V {{ {assign('_si', len(scan_ins), '#')} {assign('_so', len(scan_outs), '#')} "
               f"{pulsed} }} }}",
-              f"    V {{ {assign('_so', len(scan_outs), 'X')} {pulsed} }}",
-              f"    V {{ {stopped} }}",
               "  }"]
     for clock in CLOCKS:
         lines.append(f'  "capture_{clock}" {{')
@@ -603,8 +716,32 @@ def main():
     parser.add_argument("--hier-prefix", default="", help="prefix of the core's instance names, such as u_core.")
     parser.add_argument("--chains", required=True, type=int)
     parser.add_argument("--core-chains", required=True, type=int)
+    parser.add_argument("--clocks-slow", required=True, type=pathlib.Path,
+                        help="clock insertion report of the routed design at the slow corner")
+    parser.add_argument("--clocks-fast", required=True, type=pathlib.Path,
+                        help="clock insertion report of the routed design at the fast corner")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
+
+    # WAVEFORM AGAINST THE ROUTED CLOCKS
+    try:
+        slow, slow_scenes = register_arrivals(args.clocks_slow, "slow")
+        fast, fast_scenes = register_arrivals(args.clocks_fast, "fast")
+    except (DescriptionError, OSError, ValueError) as error:
+        print(f"  {error}")
+        print("FAIL scan description: the clock arrivals of the routed design could not be read")
+        return 1
+    windows, problems = waveform_windows(slow, fast)
+    for clock, slow_mean, fast_mean, earliest, latest, strobe in windows:
+        print(f"  {clock}: mean register arrival {slow_mean:.3f} ns slow, {fast_mean:.3f} ns fast; inputs "
+              f"{earliest:.3f} to {latest:.3f} ns and strobe from {strobe:.3f} ns after the pin edge")
+    if problems:
+        for problem in problems:
+            print(f"  {problem}")
+        print(f"FAIL scan description: the waveform breaks the port budgets of the routed design, "
+              f"{args.out} not written")
+        return 1
+    arrival_source = [("slow", args.clocks_slow.name, slow_scenes), ("fast", args.clocks_fast.name, fast_scenes)]
 
     try:
         library = layout_reader.Library(layout_reader.DEFAULT_LEFS)
@@ -615,7 +752,7 @@ def main():
             raise DescriptionError(f"the netlist's module is {netlist.top}, expected {args.design}")
         chains, spares = trace_chains(netlist, args.chains, args.core_chains, args.hier_prefix)
         lanes = lane_capture_flops(netlist)
-        text = write_stil(netlist, args.design, chains, lanes, spares, args.netlist.name)
+        text = write_stil(netlist, args.design, chains, lanes, spares, args.netlist.name, windows, arrival_source)
     except (DescriptionError, layout_reader.LayoutError, OSError, ValueError) as error:
         print(f"  {error}")
         print(f"FAIL scan description: {args.netlist} could not be described")
@@ -626,7 +763,8 @@ def main():
     lengths = " ".join(str(len(chain["cells"])) for chain in chains)
     inverting = sum(1 for chain in chains if chain["inverting"])
     print(f"PASS scan description: {args.out}, {len(chains)} chains of {lengths} flops, {inverting} inverting, "
-          f"{spares} tied spare flops, {sum(len(flops) for _, flops in lanes.values())} lane capture flops")
+          f"{spares} tied spare flops, {sum(len(flops) for _, flops in lanes.values())} lane capture flops, "
+          f"inputs at {INPUT_NS} ns, strobe at {STROBE_NS} ns, pulse {RISE_NS} to {FALL_NS} ns")
     return 0
 
 

@@ -65,6 +65,62 @@ def time_ns(token):
     return float(match.group(1))
 
 
+class Timing:
+    """Event times of a waveform table in which every clock pulses at the same times."""
+
+    def __init__(self, description, table_name, clocks):
+        table = description.waveform_tables.get(table_name)
+        if table is None:
+            raise StilError(f"waveform table {table_name} is not defined")
+        self.period = table["period"]
+        waveforms = table["waveforms"]
+        pulses = set()
+        for clock in clocks:
+            shape = waveforms.get(clock, {})
+            if set(shape) != {"0", "P"} or [event for _, event in shape["P"]] != ["U", "D"] \
+                    or [event for _, event in shape["0"]] != ["D"]:
+                raise StilError(f"clock {clock} needs the characters 0 (D) and P (U then D)")
+            pulses.add(tuple(at for at, _ in shape["P"]))
+        if len(pulses) != 1:
+            raise StilError("the clocks pulse at different times")
+        self.rise, self.fall = pulses.pop()
+        if self.fall <= self.rise:
+            raise StilError(f"the clock pulse falls at {self.fall} ns, not after its rise at {self.rise} ns")
+        self.input_times = {}
+        self.strobe = None
+        for signal, direction in description.signals.items():
+            if signal in clocks:
+                continue
+            shape = waveforms.get(signal)
+            if shape is None:
+                raise StilError(f"signal {signal} has no waveform in {table_name}")
+            if direction == "In":
+                times = {at for character in "01" for at, _ in shape.get(character, [])}
+                if set(shape) - set("01N") or len(times) != 1:
+                    raise StilError(f"input {signal} needs 0, 1 and N at one time")
+                self.input_times[signal] = times.pop()
+            else:
+                strobes = {at for character in "LH" for at, event in shape.get(character, []) if event in "LH"}
+                if set(shape) - set("LHX") or len(strobes) != 1:
+                    raise StilError(f"output {signal} needs L, H and X with one strobe")
+                strobe = strobes.pop()
+                if self.strobe not in (None, strobe):
+                    raise StilError("the outputs are strobed at different times")
+                self.strobe = strobe
+        if self.strobe is None:
+            raise StilError(f"waveform table {table_name} strobes no output")
+        events = [self.rise, self.fall, self.strobe] + list(self.input_times.values())
+        if min(events) < 0 or max(events) >= self.period:
+            raise StilError("an event lies outside the period")
+
+        # Two events at one time may be taken in either order by a simulator or a pattern generator.
+        for at in sorted(set(self.input_times.values())) + [self.strobe]:
+            if at in (self.rise, self.fall):
+                raise StilError(f"an input change or strobe at {at} ns coincides with a clock edge")
+        if self.strobe in self.input_times.values():
+            raise StilError(f"the strobe at {self.strobe} ns coincides with an input change")
+
+
 class Description:
     def __init__(self, path):
         self.signals = {}              # name -> In or Out, in order
