@@ -1161,14 +1161,15 @@ base-layers-faults:
 # A fix after release is a patch of the sources in eco/ (eco/*.patch), made on the released layout with
 # metal alone. Without a patch the ECO stages stop at once, and none of them is part of make signoff.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DIR := build/eco
+ECO_DIR := $(BUILD_DIR)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/vaduz_hist.v
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_PLAN_DIR := $(ECO_DIR)/plan
 ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_PLAN_ARGS = --def $(FLOW_DIR)/9_final.def --liberty $(ECO_LIBERTY) --clusters doc/spare_clusters.csv
+ECO_PLAN_ARGS = --def $(FLOW_DIR)/9_final.def --liberty $(ECO_LIBERTY) --clusters doc/spare_clusters.csv \
+                --wire-ps-per-um $(ECO_WIRE_PS_PER_UM) --capture-margin $(ECO_CAPTURE_MARGIN)
 ECO_FAULT_DIR := $(CHECK_DIR)/eco/faults
 ECO_TARGETS := eco eco-sources eco-synth eco-plan eco-edit eco-route eco-gds eco-plan-faults eco-start-faults eco-faults
 
@@ -1215,10 +1216,12 @@ spare-eco-faults:
 	$(call expect_failure,check-spares-dont-touch SPARE_DEF=$(FLOW_DIR)/9_final.def \
 	    SPARE_DONT_TOUCH=$(SPARE_ECO_FAULT_DIR)/spare_flop_dont_touch_dropped.csv SPARE_OUT=$(SPARE_ECO_FAULT_DIR)/out,spare_flop_dont_touch_dropped,ff_0 lacks dont_touch)
 
-# SLACK OF THE FIX AT BOTH GRADES
+# SLACK OF THE FIX AT BOTH GRADES AND IN CAPTURE
 # Before the edit, the plan's targets are timed on the release's routed database at the slow corner at each
 # grade's core period, into and out of each target. The margin is the slack into the target less the wire
-# to its farthest spare, and the stage fails when it is negative at either grade.
+# to its farthest spare, and the stage fails when it is negative at either grade. Each new flop's SCE leaf
+# is timed in capture as well, with the worst slack through the leaf less the wire from its driver to the
+# flop, and fails the stage in the same way.
 # The wire figure is a spare gate's slow-corner load slope (4.5 to 9 ns/pF, about 6 over the cluster's
 # gates) on the signal wire's 0.173 fF/um, with the 5% late derate and the slower input slope of the next
 # stage: about 1.25 ps/um, so a spare at the 200 um cluster radius costs 0.25 ns.
@@ -1241,21 +1244,85 @@ check-eco-slack:
 	if [ $$status -ne 0 ]; then grep -q '^FAIL' $(ECO_SLACK_REPORT) 2>/dev/null || echo "FAIL eco slack: the session stopped"; exit 1; fi
 
 # A synthetic plan on the release's routed database: an inverter from the nearest cluster in front of a
-# register with ample slack must pass, and one about 400 um from the worst core_clk endpoint must fail.
+# register with ample slack, with a new flop beside it on a scan_en leaf of ample capture slack, must pass.
+# An inverter about 400 um from the worst core_clk endpoint must fail, and so must a new flop on the leaf of
+# least capture slack placed where the wire from the leaf's driver costs 0.25 ns more than that slack.
 eco-slack-faults: FAULT_DIR := $(ECO_SLACK_FAULT_DIR)
 eco-slack-faults:
 	rm -rf $(ECO_SLACK_FAULT_DIR)
 	mkdir -p $(ECO_SLACK_FAULT_DIR)
 	DB=$(ECO_SLACK_DB) SPARE_TABLE=$(SPARE_TABLE) OUT=$(ECO_SLACK_FAULT_DIR) GRADE_PERIODS="$(ECO_GRADE_PERIODS)" \
-	    FAR_UM=400 AMPLE_NS=3.0 NUM_THREADS=$(CHECK_THREADS) $(LAYOUT) tests/faults/eco_slack_cases.tcl \
+	    FAR_UM=400 AMPLE_NS=3.0 WIRE_PS_PER_UM=$(ECO_WIRE_PS_PER_UM) NUM_THREADS=$(CHECK_THREADS) $(LAYOUT) tests/faults/eco_slack_cases.tcl \
 	    > $(ECO_SLACK_FAULT_DIR)/cases.log 2>&1 || (tail -n 20 $(ECO_SLACK_FAULT_DIR)/cases.log; exit 1)
-	grep -E '^(ample|tight).tsv' $(ECO_SLACK_FAULT_DIR)/cases.log
+	grep -E '^(ample|tight|capture_tight).tsv' $(ECO_SLACK_FAULT_DIR)/cases.log
 	$(MAKE) --no-print-directory check-eco-slack ECO_SLACK_TABLE=$(ECO_SLACK_FAULT_DIR)/ample.tsv \
 	    ECO_SLACK_REPORT=$(ECO_SLACK_FAULT_DIR)/ample.rpt > $(ECO_SLACK_FAULT_DIR)/ample_run.log 2>&1 \
 	    || (cat $(ECO_SLACK_FAULT_DIR)/ample_run.log; exit 1)
 	grep -E '^(  |PASS|FAIL)' $(ECO_SLACK_FAULT_DIR)/ample.rpt
 	$(call expect_failure,check-eco-slack ECO_SLACK_TABLE=$(ECO_SLACK_FAULT_DIR)/tight.tsv \
 	    ECO_SLACK_REPORT=$(ECO_SLACK_FAULT_DIR)/tight.rpt,eco_slack_tight,FAIL eco slack: .* margin -[0-9.]* ns at 7.5 ns)
+	$(call expect_failure,check-eco-slack ECO_SLACK_TABLE=$(ECO_SLACK_FAULT_DIR)/capture_tight.tsv \
+	    ECO_SLACK_REPORT=$(ECO_SLACK_FAULT_DIR)/capture_tight.rpt,eco_slack_capture_tight,SCE leaf .* capture margin -[0-9.]* ns)
+
+# SCAN ENABLE LEAVES IN CAPTURE
+# A new flop's SCE joins a scan_en leaf, and in capture that leaf may also carry the path to a clock gate
+# or an SRAM idle term. The plan reads each leaf's worst capture slack at the slow corner, timed on the
+# release's routed database, and takes the nearest leaf with room whose slack less the added wire keeps
+# 0.8 ns: the 0.3 ns that sign-off asks of capture, and the 0.5 ns by which sign-off's extraction read
+# release 5.0's scan_en path slower than this session's.
+ECO_CAPTURE_MARGIN := 0.8
+ECO_SCAN_LEAVES_DB ?= $(FLOW_DIR)/9_final.odb
+ECO_SCAN_LEAVES ?= $(ECO_PLAN_DIR)/scan_leaves.tsv
+ECO_LEAF_FAULT_DIR := $(ECO_FAULT_DIR)/leaves
+
+.PHONY: eco-scan-leaves eco-spares-plan eco-leaf-faults
+
+eco-scan-leaves:
+	rm -f $(ECO_SCAN_LEAVES)
+	mkdir -p $(dir $(ECO_SCAN_LEAVES))
+	DB=$(ECO_SCAN_LEAVES_DB) TABLE=$(ECO_SCAN_LEAVES) NUM_THREADS=$(CHECK_THREADS) $(LAYOUT) flow/eco_scan_leaves.tcl \
+	    > $(basename $(ECO_SCAN_LEAVES)).log 2>&1 || (tail -n 20 $(basename $(ECO_SCAN_LEAVES)).log; exit 1)
+	test -s $(ECO_SCAN_LEAVES)
+	grep '^scan enable leaves' $(basename $(ECO_SCAN_LEAVES)).log
+
+# One run of the planner on a given netlist and leaf table, for the cases below.
+eco-spares-plan:
+	mkdir -p $(ECO_SPARES_OUT)
+	python3 -B scripts/eco_spares.py $(ECO_PLAN_ARGS) --patched $(ECO_SPARES_NETLIST) --scan-leaves $(ECO_SPARES_LEAVES) \
+	    --plan $(ECO_SPARES_OUT)/eco_plan.tcl --table $(ECO_SPARES_OUT)/eco_spares.tsv --report $(ECO_SPARES_OUT)/eco_plan.rpt
+
+# The cases need no patch: the fix is a copy of the release's netlist with one new register beside
+# table_write_en. With the measured table the planner must pass and the slack session agree. With the
+# taken leaf's slack negative it must take another leaf, and with every leaf's negative, or the taken leaf
+# missing or unparsed, it must fail.
+eco_leaf_case = ECO_SPARES_NETLIST=$(ECO_LEAF_FAULT_DIR)/patched.v ECO_SPARES_LEAVES=$(ECO_LEAF_FAULT_DIR)/$(1).tsv \
+                ECO_SPARES_OUT=$(ECO_LEAF_FAULT_DIR)/$(1)
+
+eco-leaf-faults: FAULT_DIR := $(ECO_LEAF_FAULT_DIR)
+eco-leaf-faults:
+	rm -rf $(ECO_LEAF_FAULT_DIR)
+	mkdir -p $(ECO_LEAF_FAULT_DIR)
+	python3 tests/faults/eco_leaf_flop.py $(NETLIST) $(ECO_LEAF_FAULT_DIR)/patched.v
+	$(MAKE) --no-print-directory eco-scan-leaves ECO_SCAN_LEAVES=$(ECO_LEAF_FAULT_DIR)/measured.tsv
+	$(MAKE) --no-print-directory eco-spares-plan $(call eco_leaf_case,measured) > $(ECO_LEAF_FAULT_DIR)/measured_plan.log 2>&1 \
+	    || (cat $(ECO_LEAF_FAULT_DIR)/measured_plan.log; exit 1)
+	grep -E '^(SCE of|PASS)' $(ECO_LEAF_FAULT_DIR)/measured_plan.log
+	$(MAKE) --no-print-directory check-eco-slack ECO_SLACK_TABLE=$(ECO_LEAF_FAULT_DIR)/measured/eco_spares.tsv \
+	    ECO_SLACK_REPORT=$(ECO_LEAF_FAULT_DIR)/measured/eco_slack.rpt > $(ECO_LEAF_FAULT_DIR)/measured_slack.log 2>&1 \
+	    || (cat $(ECO_LEAF_FAULT_DIR)/measured_slack.log; exit 1)
+	grep -E '^(  .* in capture|PASS)' $(ECO_LEAF_FAULT_DIR)/measured/eco_slack.rpt
+	python3 tests/faults/eco_leaf_tables.py $(ECO_LEAF_FAULT_DIR)/measured/eco_spares.tsv $(ECO_LEAF_FAULT_DIR)/measured.tsv \
+	    $(ECO_LEAF_FAULT_DIR)
+	$(MAKE) --no-print-directory eco-spares-plan $(call eco_leaf_case,nearest_negative) \
+	    > $(ECO_LEAF_FAULT_DIR)/nearest_negative_plan.log 2>&1 || (cat $(ECO_LEAF_FAULT_DIR)/nearest_negative_plan.log; exit 1)
+	grep -E '^(SCE of|PASS)' $(ECO_LEAF_FAULT_DIR)/nearest_negative_plan.log
+	if [ "$$(grep -o 'SCE=[^,]*' $(ECO_LEAF_FAULT_DIR)/measured/eco_spares.tsv)" = \
+	     "$$(grep -o 'SCE=[^,]*' $(ECO_LEAF_FAULT_DIR)/nearest_negative/eco_spares.tsv)" ]; then \
+	    echo "FAIL faults: eco_leaf_nearest_negative kept the leaf without capture slack"; exit 1; fi; \
+	echo "fault seen: eco_leaf_nearest_negative took another leaf"
+	$(call expect_failure,eco-spares-plan $(call eco_leaf_case,all_negative),eco_leaf_all_negative,FAIL no scan enable leaf with room keeps)
+	$(call expect_failure,eco-spares-plan $(call eco_leaf_case,leaf_missing),eco_leaf_missing,FAIL scan enable leaf .* is not in the capture slack table)
+	$(call expect_failure,eco-spares-plan $(call eco_leaf_case,leaf_unparsed),eco_leaf_unparsed,FAIL .* is not a net and its slack)
 
 ifeq ($(ECO_PATCHES),)
 $(ECO_TARGETS):
@@ -1301,8 +1368,9 @@ $(ECO_SYNTH_STAMP): $(ECO_SOURCES_STAMP)
 # the release's routed netlist with the patched netlist, maps their cones onto spare cells and picks the
 # spares, tree leaves and scan hops. The edit stage only rewires: no cell is added, removed, moved or
 # resized. The route stage routes the nets whose pins changed and nothing else.
-ECO_PLAN_KEY := $(call key,$(ECO_SYNTH_KEY)$(ROUTE_KEY),scripts/eco_spares.py scripts/eco_plan.py scripts/layout_reader.py $(SPARE_TABLE) \
-                flow/corners.tcl flow/eco_slack.tcl $(SDC_FILES))
+ECO_PLAN_KEY := $(call key,$(ECO_SYNTH_KEY)$(ROUTE_KEY)$(ECO_CAPTURE_MARGIN)$(ECO_WIRE_PS_PER_UM),scripts/eco_spares.py \
+                scripts/eco_plan.py scripts/layout_reader.py $(SPARE_TABLE) flow/corners.tcl flow/eco_scan_leaves.tcl \
+                flow/eco_slack.tcl $(SDC_FILES))
 ECO_EDIT_KEY := $(call key,$(ECO_PLAN_KEY)$(GDS_KEY),flow/libraries.tcl flow/eco_edit.tcl scripts/base_layers.py $(wildcard $(BASE_LAYERS_TABLE)))
 ECO_ROUTE_KEY := $(call key,$(ECO_EDIT_KEY),flow/eco_route.tcl flow/route_layers.tcl $(ROUTE_HOOK))
 ECO_ROUTE_REPORT_KEY := $(call key,$(ECO_ROUTE_KEY),flow/report_slack.tcl flow/report_clocks.tcl flow/report_summary.tcl flow/picture.tcl)
@@ -1322,8 +1390,9 @@ eco: eco-route eco-gds
 $(ECO_PLAN_STAMP): $(ECO_SYNTH_STAMP) $(ROUTE_STAMP)
 	rm -f $(STAMP_DIR)/eco_plan.*
 	mkdir -p $(ECO_PLAN_DIR)
-	python3 -B scripts/eco_spares.py $(ECO_PLAN_ARGS) --patched $(ECO_NETLIST) --plan $(ECO_PLAN_DIR)/eco_plan.tcl \
-	    --table $(ECO_PLAN_DIR)/eco_spares.tsv --report $(ECO_PLAN_DIR)/eco_plan.rpt
+	$(MAKE) --no-print-directory eco-scan-leaves
+	python3 -B scripts/eco_spares.py $(ECO_PLAN_ARGS) --patched $(ECO_NETLIST) --scan-leaves $(ECO_SCAN_LEAVES) \
+	    --plan $(ECO_PLAN_DIR)/eco_plan.tcl --table $(ECO_PLAN_DIR)/eco_spares.tsv --report $(ECO_PLAN_DIR)/eco_plan.rpt
 	$(MAKE) --no-print-directory check-eco-slack
 	touch $@
 
@@ -1388,8 +1457,10 @@ eco-plan-faults: $(ECO_SYNTH_STAMP) $(ROUTE_STAMP)
 	rm -rf $(ECO_FAULT_DIR)/plan
 	mkdir -p $(ECO_FAULT_DIR)/plan
 	python3 tests/faults/eco_plan_output.py $(ECO_NETLIST) $(ECO_FAULT_DIR)/plan/output_changed.v
+	$(MAKE) --no-print-directory eco-scan-leaves ECO_SCAN_LEAVES=$(ECO_FAULT_DIR)/plan/scan_leaves.tsv
 	$(call expect_eco_failure,output_changed,python3 -B scripts/eco_spares.py $(ECO_PLAN_ARGS) \
-	    --patched $(ECO_FAULT_DIR)/plan/output_changed.v --plan $(ECO_FAULT_DIR)/plan/plan.tcl \
+	    --patched $(ECO_FAULT_DIR)/plan/output_changed.v --scan-leaves $(ECO_FAULT_DIR)/plan/scan_leaves.tsv \
+	    --plan $(ECO_FAULT_DIR)/plan/plan.tcl \
 	    --table $(ECO_FAULT_DIR)/plan/spares.tsv --report $(ECO_FAULT_DIR)/plan/plan.rpt,FAIL output readout_busy changes)
 
 eco-start-faults: $(ECO_PLAN_STAMP)
@@ -1400,6 +1471,6 @@ eco-start-faults: $(ECO_PLAN_STAMP)
 	$(call expect_eco_failure,loose_spare,env START_DB=$(ECO_FAULT_DIR)/start/loose_spare.odb ECO_PLAN=$(ECO_PLAN_DIR)/eco_plan.tcl \
 	    ECO_RECORD=$(ECO_FAULT_DIR)/start/eco_edit.tsv FLOW_DIR=$(ECO_FAULT_DIR)/start $(LAYOUT) flow/eco_edit.tcl,1 of 1105 spares in the start database lack dont_touch)
 
-eco-faults: eco-plan-faults eco-start-faults spare-eco-faults
+eco-faults: eco-plan-faults eco-start-faults spare-eco-faults eco-leaf-faults
 
 endif

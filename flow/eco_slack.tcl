@@ -17,6 +17,11 @@ foreach period $grade_periods {
     define_scene ${grade_mode}_slow -mode $grade_mode -liberty [dict get $corner_libraries slow]
     lappend grade_scenes $period ${grade_mode}_slow
 }
+
+# CAPTURE
+# scan_en is live in capture, and each new flop's SCE joins one of its leaves.
+read_sdc -mode capture constraints/vaduz_hist_capture.sdc
+define_scene capture_slow -mode capture -liberty [dict get $corner_libraries slow]
 source $platform/setRC.tcl
 
 # PARASITICS
@@ -27,7 +32,7 @@ read_spef $spef
 
 # PLAN TABLE
 # Rows name their target in the role: "gate of" a register for a cone gate, the register itself for the
-# spare flop that becomes it.
+# spare flop that becomes it. A new flop's D on a release net stands for its cone's input like a gate's.
 set stream [open $env(ECO_TABLE)]
 set header [split [gets $stream] \t]
 if {$header ne {instance master cluster role connections}} {
@@ -36,6 +41,8 @@ if {$header ne {instance master cluster role connections}} {
 set spares_of {}
 set flop_of {}
 set inputs_of {}
+set d_net_of {}
+set scan_leaf_of {}
 while {[gets $stream line] >= 0} {
     if {[string trim $line] eq ""} continue
     lassign [split $line \t] instance master cluster role connections
@@ -48,6 +55,14 @@ while {[gets $stream line] >= 0} {
     } else {
         set target $role
         dict set flop_of $target $instance
+        foreach connection [split $connections ,] {
+            lassign [split $connection =] pin net
+            if {$pin eq "D" && [get_nets -quiet $net] ne ""} {
+                dict lappend inputs_of $target $net
+                dict set d_net_of $target $net
+            }
+            if {$pin eq "SCE"} { dict set scan_leaf_of $target $net }
+        }
     }
     dict lappend spares_of $target $instance
 }
@@ -90,7 +105,7 @@ proc say {text} {
     puts $report $text
     puts $text
 }
-say "eco slack: [dict size $spares_of] targets, slow corner, func mode, wire $env(WIRE_PS_PER_UM) ps/um"
+say "eco slack: [dict size $spares_of] targets, slow corner, func at each grade and capture, wire $env(WIRE_PS_PER_UM) ps/um"
 
 set failures {}
 set worst_margin {}
@@ -124,6 +139,18 @@ foreach target [lsort [dict keys $spares_of]] {
         if {$farthest eq "" || $gap > $distance} {
             set farthest $spare
             set distance $gap
+        }
+    }
+    # A new flop whose D stays on a release net takes a wire from that net's driver.
+    if {[dict exists $d_net_of $target]} {
+        set driver [get_pins -quiet -of_objects [get_nets [dict get $d_net_of $target]] -filter "direction == output"]
+        if {[llength $driver] == 1} {
+            set there [center [get_full_name [get_property $driver instance]]]
+            set gap [expr {abs([lindex $there 0] - [lindex $here 0]) + abs([lindex $there 1] - [lindex $here 1])}]
+            if {$gap > $distance} {
+                set farthest [get_full_name $driver]
+                set distance $gap
+            }
         }
     }
     set wire [expr {$distance * $wire_per_um}]
@@ -166,14 +193,55 @@ foreach target [lsort [dict keys $spares_of]] {
                 dict set worst_margin $period $margin
             }
         }
-        say [format "  %s %s at %s ns: into %s out %s, spare %s %.1f um, wire %.3f, margin %s ns" \
+        say [format "  %s %s at %s ns: into %s out %s, farthest %s %.1f um, wire %.3f, margin %s ns" \
             $target $kind $period [signed $into] $out \
             $farthest $distance $wire [signed $margin]]
     }
+
+    # SCE LEAF IN CAPTURE
+    # The new SCE wire runs from the leaf's driver to the spare flop and slows every path through the leaf,
+    # those to clock gates and SRAM idle terms included.
+    if {$kind ne "new"} continue
+    if {![dict exists $scan_leaf_of $target]} {
+        lappend failures "new flop $cell of $target has no SCE leaf in the plan"
+        continue
+    }
+    set leaf_name [dict get $scan_leaf_of $target]
+    set leaf [get_nets -quiet $leaf_name]
+    if {$leaf eq ""} {
+        lappend failures "SCE leaf $leaf_name of $target is not in the database"
+        continue
+    }
+    set driver [get_pins -quiet -of_objects $leaf -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        lappend failures "SCE leaf $leaf_name of $target has no single driving cell in the database"
+        continue
+    }
+    set there [center [get_full_name [get_property $driver instance]]]
+    set leaf_distance [expr {abs([lindex $there 0] - [lindex $here 0]) + abs([lindex $there 1] - [lindex $here 1])}]
+    set leaf_wire [expr {$leaf_distance * $wire_per_um}]
+    set through [worst_slack capture_slow -from [get_ports scan_en] -through $leaf]
+    if {$through eq ""} {
+        set capture_margin ""
+        lappend failures "no capture path from scan_en through SCE leaf $leaf_name of $target"
+    } else {
+        set capture_margin [expr {$through - $leaf_wire}]
+        if {$capture_margin < 0} {
+            lappend failures [format "%s SCE leaf %s capture margin %+.3f ns, %.0f um from %s" \
+                $target $leaf_name $capture_margin $leaf_distance [get_full_name $driver]]
+        }
+        if {![dict exists $worst_margin capture] || $capture_margin < [dict get $worst_margin capture]} {
+            dict set worst_margin capture $capture_margin
+        }
+    }
+    say [format "  %s new in capture: SCE leaf %s through %s, driver %s %.1f um, wire %.3f, margin %s ns" \
+        $target $leaf_name [signed $through] [get_full_name $driver] $leaf_distance $leaf_wire [signed $capture_margin]]
 }
 
 foreach failure $failures { say "  $failure" }
-set summary [join [lmap {period margin} $worst_margin {format "%+.3f ns at %s ns" $margin $period}] ", "]
+set summary [join [lmap {scene margin} $worst_margin {
+    format [expr {$scene eq "capture" ? "%+.3f ns in %s" : "%+.3f ns at %s ns"}] $margin $scene
+}] ", "]
 if {[llength $failures]} {
     say "FAIL eco slack: [lindex $failures 0]"
     close $report

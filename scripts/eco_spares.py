@@ -5,12 +5,14 @@ ports: the release from its routed DEF, the patch from its synthesized netlist. 
 input computes another function, or that is new, is a target. Each target's cone is cut at the first nets
 that the release already has (by function, in either polarity), its function over those nets is mapped
 onto the masters that the spare clusters hold with the fewest gates, and the gates and new flops are
-assigned to free spares near the pins they join. New flops take the clock, reset and scan enable leaves
-nearest them that have room, and are spliced into the scan chain of their nearest core neighbours.
+assigned to free spares near the pins they join. New flops take the clock and reset leaves nearest them
+that have room, and the nearest scan enable leaf with room that keeps its capture margin, and are spliced
+into the scan chain of their nearest core neighbours.
 """
 import argparse
 import csv
 import itertools
+import math
 import re
 import sys
 
@@ -197,6 +199,31 @@ def cone_function(patched, net, leaves, leaf_tables, width):
     return value(net)
 
 
+# CAPTURE SLACK OF THE SCAN ENABLE LEAVES
+def read_scan_leaves(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Fail(f"capture slack table {path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != ["net", "capture_slack_ns"]:
+        raise Fail(f"{path} is not a capture slack table")
+    slack = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            value = float(fields[1]) if len(fields) == 2 and fields[0] else math.nan
+        except ValueError:
+            value = math.nan
+        if not math.isfinite(value):
+            raise Fail(f"{path} line {number} is not a net and its slack: {line!r}")
+        if fields[0] in slack:
+            raise Fail(f"{path} lists {fields[0]} twice")
+        slack[fields[0]] = value
+    if not slack:
+        raise Fail(f"{path} lists no scan enable leaf")
+    return slack
+
+
 # PLACES
 def center(layout, name):
     component = layout.components[name]
@@ -217,6 +244,9 @@ def main():
     parser.add_argument("--plan", required=True, help="Tcl plan to write")
     parser.add_argument("--table", required=True, help="table of used spares to write")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--scan-leaves", required=True, help="worst capture slack of each scan_en leaf net")
+    parser.add_argument("--wire-ps-per-um", type=float, required=True)
+    parser.add_argument("--capture-margin", type=float, required=True, help="ns kept on a chosen SCE leaf")
     args = parser.parse_args()
 
     report = []
@@ -233,6 +263,7 @@ def main():
 
 
 def run(args, report):
+    capture_slack = read_scan_leaves(args.scan_leaves)
     cells = read_liberty(args.liberty)
     layout = Layout(args.def_path, Library(DEFAULT_LEFS))
     release = release_from_def(layout, cells)
@@ -288,6 +319,7 @@ def run(args, report):
     new_value = {}
     for name in new_registers:
         q_net = patched.instances[name][1]["Q"][0]
+        patched.visit(q_net)
         new_value[patched.values[q_net]] = name
 
     def available(value):
@@ -487,6 +519,13 @@ def run(args, report):
             changes.append((name, "D", d_reference))
 
     # TREES OF THE NEW FLOPS
+    # Every scan_en leaf must have its capture slack in the table, or the choice would rest on distance.
+    scan_value = random_value("port:scan_en")
+    scan_leaves = [net for net in by_value.get(scan_value, []) if any(p == "SCE" for _, p in layout.nets[net])]
+    missing = sorted(net for net in scan_leaves if net not in capture_slack)
+    if new_registers and missing:
+        raise Fail(f"scan enable leaf {missing[0]} is not in the capture slack table {args.scan_leaves} "
+                   f"({len(missing)} of {len(scan_leaves)} leaves missing)")
     for name in new_registers:
         flop = flop_of[name]
         place = center(layout, flop)
@@ -505,14 +544,33 @@ def run(args, report):
             load_count[choices[0][1]] += 1
             entry[4][pin] = ("old", choices[0][1])
             del by_value_leaves
-        scan_value = random_value("port:scan_en")
-        leaves = [net for net in by_value.get(scan_value, []) if any(p == "SCE" for _, p in layout.nets[net])]
-        choices = sorted((gap(driver_place(net) or place, place), net) for net in leaves
+
+        # SCE goes to the nearest leaf with room whose capture slack less the added wire keeps the margin.
+        # The nearest, not the one of most slack, so that the new route stays short among wires that the
+        # router must leave in place.
+        choices = sorted((gap(driver_place(net) or place, place), net) for net in scan_leaves
                          if load_count[net] < MAX_FANOUT)
         if not choices:
             raise Fail(f"no scan enable leaf with room near {name}")
-        load_count[choices[0][1]] += 1
-        entry[4]["SCE"] = ("old", choices[0][1])
+        passed = []
+        for distance, net in choices:
+            wire = distance * args.wire_ps_per_um / 1000
+            margin = capture_slack[net] - wire
+            if margin >= args.capture_margin:
+                break
+            passed.append((distance, net, capture_slack[net], wire, margin))
+        else:
+            nearest = passed[0]
+            raise Fail(f"no scan enable leaf with room keeps {args.capture_margin:.3f} ns of capture slack less wire "
+                       f"for {name}; the nearest, {nearest[1]} at {nearest[0]:.1f} um, has {nearest[4]:+.3f} ns")
+        load_count[net] += 1
+        entry[4]["SCE"] = ("old", net)
+        line = (f"SCE of {name}: leaf {net} at {distance:.1f} um, capture slack {capture_slack[net]:+.3f} "
+                f"less wire {wire:.3f}, margin {margin:+.3f} ns")
+        if passed:
+            line += (f"; {len(passed)} nearer passed over, the nearest {passed[0][1]} at {passed[0][0]:.1f} um "
+                     f"with {passed[0][2]:+.3f} less {passed[0][3]:.3f}")
+        report.append(line)
 
     # SCAN CHAINS
     def scan_hop(net):
