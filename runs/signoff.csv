@@ -2,54 +2,54 @@ name,figure,value
 vaduz_hist,bench_lane_rate_pct,100
 vaduz_hist,bench_pixels,64
 vaduz_hist,bench_readout_cycles,4182
-vaduz_hist,cell_area_um2,711657
+vaduz_hist,cell_area_um2,713457
 vaduz_hist,core_area_um2,3.63706e+06
 vaduz_hist,die_area_um2,3.84301e+06
-vaduz_hist,excepted_endpoints,14842
-vaduz_hist,exceptions,10
-vaduz_hist,hold_slack_ns,0.099152
+vaduz_hist,excepted_endpoints,43170
+vaduz_hist,exceptions,13
+vaduz_hist,hold_slack_ns,0.081087
 vaduz_hist,max_delays_ns,7
 vaduz_hist,period_ns,8.333
-vaduz_hist,power_mw,15.5724
+vaduz_hist,power_mw,15.5445
 vaduz_hist,readout_cycles_per_pixel,65.3438
-vaduz_hist,setup_slack_ns,0.93486
+vaduz_hist,setup_slack_ns,0.936343
 vaduz_hist,synth_cells,23105
-vaduz_hist,timed_endpoints,41852
-vaduz_hist,wire_length_um,2.13267e+06
+vaduz_hist,timed_endpoints,70002
+vaduz_hist,wire_length_um,2.13484e+06
 vaduz_hist_133,bench_lane_rate_pct,100
 vaduz_hist_133,bench_pixels,64
 vaduz_hist_133,bench_readout_cycles,4182
-vaduz_hist_133,cell_area_um2,711657
+vaduz_hist_133,cell_area_um2,713457
 vaduz_hist_133,core_area_um2,3.63706e+06
 vaduz_hist_133,die_area_um2,3.84301e+06
-vaduz_hist_133,excepted_endpoints,14842
-vaduz_hist_133,exceptions,10
-vaduz_hist_133,hold_slack_ns,0.099152
+vaduz_hist_133,excepted_endpoints,43170
+vaduz_hist_133,exceptions,13
+vaduz_hist_133,hold_slack_ns,0.081087
 vaduz_hist_133,max_delays_ns,7
 vaduz_hist_133,period_ns,7.5
-vaduz_hist_133,power_mw,16.7195
+vaduz_hist_133,power_mw,16.6905
 vaduz_hist_133,readout_cycles_per_pixel,65.3438
-vaduz_hist_133,setup_slack_ns,0.293721
+vaduz_hist_133,setup_slack_ns,0.28508
 vaduz_hist_133,synth_cells,23105
-vaduz_hist_133,timed_endpoints,41852
-vaduz_hist_133,wire_length_um,2.13267e+06
+vaduz_hist_133,timed_endpoints,70002
+vaduz_hist_133,wire_length_um,2.13484e+06
 vaduz_hist_80,bench_lane_rate_pct,100
 vaduz_hist_80,bench_pixels,80
 vaduz_hist_80,bench_readout_cycles,5222
-vaduz_hist_80,cell_area_um2,820406
+vaduz_hist_80,cell_area_um2,809620
 vaduz_hist_80,core_area_um2,4.46371e+06
 vaduz_hist_80,die_area_um2,4.69154e+06
-vaduz_hist_80,excepted_endpoints,16734
-vaduz_hist_80,exceptions,10
-vaduz_hist_80,hold_slack_ns,0.079121
+vaduz_hist_80,excepted_endpoints,48906
+vaduz_hist_80,exceptions,13
+vaduz_hist_80,hold_slack_ns,0.08267
 vaduz_hist_80,max_delays_ns,7
 vaduz_hist_80,period_ns,8.333
-vaduz_hist_80,power_mw,16.0906
+vaduz_hist_80,power_mw,16.0387
 vaduz_hist_80,readout_cycles_per_pixel,65.275
-vaduz_hist_80,setup_slack_ns,0.941731
+vaduz_hist_80,setup_slack_ns,0.952948
 vaduz_hist_80,synth_cells,24636
-vaduz_hist_80,timed_endpoints,47680
-vaduz_hist_80,wire_length_um,2.48158e+06
+vaduz_hist_80,timed_endpoints,79768
+vaduz_hist_80,wire_length_um,2.48613e+06
 vaduz_hist_eco1,bench_lane_rate_pct,100
 vaduz_hist_eco1,bench_pixels,64
 vaduz_hist_eco1,bench_readout_cycles,4182
