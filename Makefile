@@ -771,11 +771,13 @@ handoff-faults:
 	$(call expect_handoff_failure,sdc_scan_en_held,$(call fault_check,sdc_scan_en_held,timing),slow $(HANDOFF_BASE_GRADE) capture hand-off SDC: scan_en)
 
 # UNCHANGED FUNCTIONAL AND SHIFT CONSTRAINTS
-# The SDC that the timer writes for func and shift at every grade and corner must equal release 5.0's, so
+# The SDC that the timer writes for func and shift at every grade and corner must equal release 6.0's, so
 # that a new mode or an edit of the shared constraints changes no command that those modes execute. The
-# table holds release 5.0's digests, from make handoff-sdc-table on that release's hand-off views.
-# A copy with one edited line must fail (make handoff-sdc-fault).
-HANDOFF_SDC_TABLE ?= doc/handoff/$(DESIGN_TOP)_release50_sdc.sha256
+# table holds release 6.0's digests, from make handoff-sdc-table on the hand-off views of its record run.
+# They differ from release 5.0's only in the reference pins of the stream and ring port budgets, which name
+# the register nearest the mean clock arrival of the rebuilt tree. A copy with one edited line must fail
+# (make handoff-sdc-fault).
+HANDOFF_SDC_TABLE ?= doc/handoff/$(DESIGN_TOP)_release60_sdc.sha256
 HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
 .PHONY: check-handoff-sdc handoff-sdc-table handoff-sdc-fault
 check-handoff-sdc:
