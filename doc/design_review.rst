@@ -390,9 +390,46 @@ The plan's section on capture mode and the scan view was reviewed against the re
      - The routed-netlist scan shift simulation is driven by the description, checks each named cell, and unloads at the named ``scan_out`` bit. Faults: two cells swapped, a wrong ``scan_out`` bit.
      - ``make check-scan-routed`` and ``make scan-description-faults`` at both sizes
 
-C1's fix was timed on release 5.0's layouts before the release run (run record *Release 5.1: capture mode on release 5.0's layouts*). Its crossing entries and the bound hold at all three levels, and the derivative meets the bound with +0.699 ns at the slow corner. The 64-pixel layout does not. The path from ``scan_en`` through the SRAM idle term to ``A_MEN`` of bank 4 arrives at 8.452 ns at the slow corner against 6.488 ns (7.0 ns less the macro's 0.512 ns setup), so ``vaduz_hist`` and ``vaduz_hist_133`` miss by 1.964 ns on 26 SRAM enable pins. The falling edge alone misses by 1.08 ns. The locked limits allow no bound above 8.0 ns, which still leaves -0.96 ns, and a per-domain input delay instead of the bound fails sign-off's check that every path from an asynchronous input into another domain has a bound. The layout is to stay that of release 5.0, so this row is open for the 64-pixel block.
+C1's fix was timed on release 5.0's layouts before the release run (run record *Release 5.1: capture mode on release 5.0's layouts*). Its crossing entries and the bound hold at all three levels, and the derivative meets the bound with +0.699 ns at the slow corner. The 64-pixel layout does not. The path from ``scan_en`` through the SRAM idle term to ``A_MEN`` of bank 4 arrives at 8.452 ns at the slow corner against 6.488 ns (7.0 ns less the macro's 0.512 ns setup), so ``vaduz_hist`` and ``vaduz_hist_133`` miss by 1.964 ns on 26 SRAM enable pins. The falling edge alone misses by 1.08 ns. The locked limits allow no bound above 8.0 ns, which still leaves -0.96 ns, and a per-domain input delay instead of the bound fails sign-off's check that every path from an asynchronous input into another domain has a bound. The layout was to stay that of release 5.0, so this row stayed open for the 64-pixel block in release 5.1, which was not made. Release 6.0 closes it on a new layout (section Release 6.0: the scan enable timed in the flow).
 
 Rows C2 to C5 are covered on both layouts. The crossings check passes in ``capture`` at ``vaduz_hist`` and ``vaduz_hist_80`` with the capture entries and fails without them (C2). Both sizes rebuilt with the new constraints give release 5.0's routed DEFs, and the func and shift SDC that the timer writes equal release 5.0's (C3). The scan description names the 42 lane capture flops and the rule for the lane data, as do the integration notes (C4). The routed-netlist shift driven by the description passes at both sizes and fails on both bad copies (C5). The runs are in the run record *Release 5.1 work: capture mode on release 5.0's layouts* (``rec51`` and the hand-off runs before it).
+
+Release 6.0: the scan enable timed in the flow
+==============================================
+
+The plan's section on release 6.0 was reviewed against the requirements, the locked limits, the run record of ``rec51``, the constraints, the placement, tree, route and ECO slack stages, and the scan description's writer and harness. The fix at the flow, the 7.0 ns bound, the absence of any hold repair for ``capture`` and the small cost of sizing the ``scan_en`` tree passed without a fault. Rows T1 to T4 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - With the ``capture`` scenes added, repair ends the ``scan_en`` path near its repair margin on the flow's own parasitics, and sign-off's slow extraction reads this load-bound path slower, so sign-off could fail again. Raising the shared setup margin would make the 7.5 ns SRAM read (+0.29 ns) unclosable.
+     - serious
+     - The repair sessions aim ``scan_en`` at 6.2 ns (7.0 ns less sign-off's 0.3 ns margin and the 0.5 ns extraction loss measured on release 5.0's path), never written into a view. The route stage reports capture slack on its extraction at both corners and fails under 0.3 ns at the slow corner.
+     - Route stage's capture report and fault ``scan_enable_slowed``; sign-off slack in ``capture`` at all three levels
+   * - T2
+     - With the clock pulse after the strobe, a ``load_unload`` that applies bit 1 in a vector before Shift and ends with an extra pulse loads bits 2 to n and bit n again.
+     - serious
+     - ``load_unload`` has n Shift vectors, each applying and strobing bit k before its own pulse, with no vector before them and no trailing pulse. The harness applies the described times.
+     - ``make check-scan-routed`` at both sizes; fault ``scan_old_procedure``
+   * - T3
+     - The scan and control budgets count from the mean register clock arrival, not from the tester's pin edge, so times taken at the pin can change ``scan_in`` inside the hold that sign-off checked and strobe ``scan_out`` before it is valid.
+     - minor
+     - Inputs change between the slow corner's mean arrival and 16 ns plus the fast corner's after the pin edge, strobes come at least 24 ns plus the slow corner's mean arrival after it, and the lane data 1.75 to 8.25 ns after their lane edge. The description writer checks every rule against the route stage's clock reports.
+     - ``make scan-description`` at both sizes; faults ``scan_arrival_late`` and ``scan_edge_inputs``
+   * - T4
+     - A metal-only fix hangs a spare flop's SCE on the nearest ``scan_en`` leaf, which may drive an SRAM idle term or clock gates near their capture margin, while the ECO's slack session times ``func`` alone.
+     - serious
+     - The ECO plan times every ``scan_en`` leaf in ``capture`` and takes the nearest leaf with room whose slack less the added wire keeps 0.8 ns. The ECO slack session gets a capture scene and fails on a negative margin through a chosen leaf.
+     - ``make eco-leaf-faults eco-slack-faults`` on the 6.0 base
+
+The runs are in the run record *Release 6.0: the scan enable timed in the flow*. T1 holds on the record run ``rec60``: on the ``scan_en`` paths capture setup at the slow corner is +3.539 ns at ``vaduz_hist`` and ``vaduz_hist_133`` and +2.622 ns at ``vaduz_hist_80``, and the route stage read +2.159 and +2.075 ns for all capture paths on its own extraction. On the 6.0 base the ECO plan chose a leaf 111 um away with +4.603 ns, and took another leaf when the nearest was given a negative slack (T4). C1 is closed on the 64-pixel layout by the record run ``rec60``, which gave SIGNOFF PASS at ``vaduz_hist`` and ``vaduz_hist_133`` with capture setup +3.539 ns on the ``scan_en`` paths at the slow corner.
 
 Status
 ======

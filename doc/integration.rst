@@ -339,6 +339,58 @@ The figures are from the release run ``release50b`` (``make signoff SIGNOFF_FLAG
 
 .. include:: pins_80.rst
 
+Release 6.0
+===========
+
+Release 6.0 is a new base of all three levels with release 5.0's RTL, constraints, floorplan, pins, outline, power grid, clock-tree structure, spare clusters and scan order. The flow's repair now times ``capture`` beside ``func`` and ``shift``, which re-sized the ``scan_en`` tree and the SRAM idle-term nets, and ``capture`` is signed off at every level. Release 5.1 was not made, and its content (the ``capture`` mode and its SDC, the scan description and the routed-netlist scan shift) is delivered here.
+
+* The GDS, netlists, SPEF, Liberty and SDC of release 6.0 replace release 5.0's at both sizes. The LEF's outline and pins do not change (2,479.68 x 1,549.80 um with 116 pins, and 2,739.84 x 1,712.34 um with 120 pins), so the SoC's floorplan stays.
+* The written ``func`` and ``shift`` SDC differ from release 5.0's only in the reference pin of the stream and ring port budgets, which names the register nearest the mean clock arrival of the rebuilt tree.
+* The scan description's waveform changed (section Scan description).
+
+Figures from the record run ``rec60`` (commit 8944cba), whose layouts the release run rebuilt:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - ``vaduz_hist``, 120 MHz
+     - ``vaduz_hist_133``, 133 MHz
+     - ``vaduz_hist_80``, 120 MHz
+   * - ``capture`` setup, slow / fast (``scan_en`` bound)
+     - +3.539 / +5.666 ns (release 5.0's layout: -1.964 ns)
+     - the same
+     - +2.622 / +5.433 ns
+   * - ``capture`` hold, slow / fast
+     - +0.287 / +0.081 ns
+     - the same
+     - +0.279 / +0.083 ns
+   * - core setup, slow
+     - +0.936 ns
+     - +0.285 ns (SRAM read)
+     - +0.953 ns
+   * - hold, every mode
+     - +0.081 ns
+     - the same
+     - +0.083 ns
+   * - core insertion, skew, SRAM lead
+     - 2.285, 0.535, 0.435 ns
+     - the same
+     - 2.374, 0.418, 0.304 ns
+   * - lane skew (spread)
+     - 0.105 ns
+     - the same
+     - 0.088 ns
+   * - stream outputs, ``m_axis_tready`` (budget slack)
+     - +2.774 / +1.770 ns
+     - +1.941 / +0.937 ns
+     - +2.703 / +1.251 ns
+   * - power on the workload
+     - 15.54 mW
+     - 16.69 mW
+     - 16.04 mW
+
 Hand-off views
 ==============
 
@@ -699,7 +751,7 @@ An at-speed capture on the functional clocks times as ``func`` with the reset pi
 Scan description
 ----------------
 
-The hand-off views hold a scan description of each level in STIL (``vaduz_hist.stil``, ``vaduz_hist_80.stil``), written from the routed netlist: its signals and signal groups, each chain's ``scan_in`` and ``scan_out`` bits, clock, length and ordered cells, one 40 ns waveform table, and the ``test_setup``, ``load_unload`` and four capture procedures with the rules above. The 64-pixel block's chains hold 782, 781 (six chains), 481, 481 and 415 flops, and the derivative's 713, 712, 713, 712, 713, 712, 713, 712, 712, 481, 481 and 415. No chain inverts. The tied spare flops (130 and 178) are on no chain. The description is driven through a scan shift simulation of the routed netlist that loads every chain, checks each named cell and unloads at the named bit (``make check-scan-routed``). In its waveform table every clock pulses high from 0 to 20 ns, inputs change at 0 ns and are taken by the next edge, the lane data change at 5 ns inside their window, and outputs are strobed at 30 ns.
+The hand-off views hold a scan description of each level in STIL (``vaduz_hist.stil``, ``vaduz_hist_80.stil``), written from the routed netlist: its signals and signal groups, each chain's ``scan_in`` and ``scan_out`` bits, clock, length and ordered cells, one 40 ns waveform table, and the ``test_setup``, ``load_unload`` and four capture procedures with the rules above. The 64-pixel block's chains hold 782, 781 (six chains), 481, 481 and 415 flops, and the derivative's 713, 712, 713, 712, 713, 712, 713, 712, 712, 481, 481 and 415. No chain inverts. The tied spare flops (130 and 178) are on no chain. The description is driven through a scan shift simulation of the routed netlist that loads every chain, checks each named cell and unloads at the named bit (``make check-scan-routed``). From release 6.0 its waveform table keeps every input change away from the clock edges. Every clock pulses high from 35 to 39 ns, the scan, control, reset and lane data inputs change at 0 ns, and the outputs are strobed at 30 ns, before the pulse. Measured from the previous pulse's pin edge, the inputs change 5 ns after it, which lies in the window of every scan and control budget counted from the mean register clock arrival (2.168 to 16.463 ns over both sizes) and in the lane window (1.75 to 8.25 ns), and the strobe comes 35 ns after it, at least 8.8 ns after the scan outputs are valid. Each Shift vector of ``load_unload`` applies and strobes one bit before its own pulse, so a chain of n cells takes n Shift vectors with no vector before them and no pulse after them (*Vaduz-HIST specification*, section Scan description timing). Release 5.1 was not made, so its waveform, with the pulse at 0 ns and the inputs changing with it, was never handed off.
 
 No pattern generator is installed, so no test patterns were generated and the fault coverage is not known.
 

@@ -398,6 +398,57 @@ At-speed capture on the functional clocks (launch on capture with ``test_mode`` 
 
 With every reset pin held high the first gives a constant high reset, as the released synchronizers give in ``func``, and with ``scan_en`` low the second is zero, as in ``func``. Every other path is the same logic in both, so an at-speed capture times as ``func`` at the grade's core period.
 
+Scan description timing
+-----------------------
+
+The scan description has one 40 ns waveform table for ``shift`` and ``capture``. Every clock pulses high from 35 to 39 ns. The scan, control, reset and lane data inputs change at 0 ns, and the outputs are strobed at 30 ns. A pulse therefore takes the inputs of its own vector, and a strobe sees the state left by the pulse of the vector before. No input changes at a clock edge, because a pattern generator may order equal times either way.
+
+The scan and control budgets (input delay 0 to 16 ns, output delay up to 16 ns) count from the mean register clock arrival of the port's clock, not from the pin. Measured from the pin edge of the previous pulse, an input must change no earlier than the slow corner's mean arrival and no later than 16 ns plus the fast corner's. A strobe must come no earlier than 24 ns plus the slow corner's mean arrival, and before the next pulse. The lane data are timed at the pin and must change 1.75 to 8.25 ns after their lane clock edge. The reset pins and ``scan_en`` have a 7.0 ns bound in place of a budget, so they change at least 7.0 ns before the pulse.
+
+With the pulse at 35 ns the previous pin edge lies at -5 ns. Inputs changing at 0 ns then fall 5 ns after the edge, in the middle of the lane window, and the strobe at 30 ns comes 35 ns after it. The pulse of 4 ns is well above the scan flops' minimum pulse width at the tree's clock slews. The mean register arrivals of the release 6.0 layouts (route stage reports of run ``rec60``) give these windows, measured from the pin edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - 64 px slow
+     - 64 px fast
+     - 80 px slow
+     - 80 px fast
+     - inputs (both sizes)
+     - strobe from
+   * - ``core_clk`` (registers)
+     - 2.133 ns
+     - 0.932 ns
+     - 2.168 ns
+     - 0.950 ns
+     - 2.168 to 16.932 ns
+     - 26.168 ns
+   * - ``lane_a_clk``
+     - 1.154 ns
+     - 0.497 ns
+     - 1.159 ns
+     - 0.504 ns
+     - 1.159 to 16.497 ns
+     - 25.159 ns
+   * - ``lane_b_clk``
+     - 1.128 ns
+     - 0.486 ns
+     - 1.074 ns
+     - 0.463 ns
+     - 1.128 to 16.463 ns
+     - 25.128 ns
+   * - ``ring_clk``
+     - 1.136 ns
+     - 0.500 ns
+     - 1.082 ns
+     - 0.482 ns
+     - 1.136 to 16.482 ns
+     - 25.136 ns
+
+The input change at 5 ns keeps at least 2.8 ns from either end, and the strobe at 35 ns at least 8.8 ns from its earliest time. Because the pulse follows the strobe, Shift vector k applies ``scan_in`` bit k and strobes ``scan_out`` bit k before its own pulse. ``load_unload`` therefore has n Shift vectors for a chain of n cells, with no data vector before them and no pulse after them. A chain shorter than the others of its clock takes its padding at the start of its data. ``make scan-description`` reads the route stage's clock reports at both corners, checks every rule for every clock, writes the arrivals and windows into the waveform table, and writes nothing when a rule fails.
+
 Floorplan
 =========
 
@@ -701,8 +752,13 @@ All figures are at the slow corner (1.08 V, 125 C) with OCV. The SRAM access tim
    * - crossings, reset pins, scan ports in func
      - 7.0 ns maximum delay, no hold check
      - 7.0 ns, below the core period, so the bits of a Gray pointer still arrive within one period of either clock
+   * - ``scan_en`` in ``capture``
+     - 7.0 ns maximum delay from the pin, less the setup of the pin it reaches (0.5 ns at ``A_MEN``)
+     - the same
 
 The ``A_MEN``, ``B_MEN`` and ``B_WEN`` pins need 0.32 to 0.85 ns of setup and pay the whole SRAM clock lead, and their paths have the room. The repair stages ask the SRAM clock pins for 0.06 ns more hold than the constraints do, because sign-off's extraction has read hold into ``B_DIN`` about 0.03 ns thinner than the flow's routes. This margin stays in the flow and is never written into a view.
+
+No repair step saw a bound on ``scan_en`` before release 6.0, because ``func`` and ``shift`` hold it constant, and the tree stage's setup repair took its fanout tree to the smallest buffers. From release 6.0 the clock tree, global route and detailed route stages time ``capture`` beside ``func`` and ``shift``. Sign-off's extraction read release 5.0's ``scan_en`` path to ``A_MEN`` 0.51 ns slower than the flow's at the slow corner (8.452 against 7.946 ns), and ``capture`` must keep 0.3 ns at sign-off, so the repair stages aim ``scan_en`` at 7.0 - 0.3 - 0.5 = 6.2 ns. The shared setup margin stays at 0.1 ns, because a larger one would make the 7.5 ns SRAM read (+0.29 ns) an endpoint that repair cannot close. The routed stage fails when ``capture`` keeps less than 0.3 ns at the slow corner on its own extraction. Like the SRAM hold margin, the 6.2 ns aim stays in the flow.
 
 Verification
 ============

@@ -19,36 +19,35 @@ that a later fix can change the metal and via masks alone. The derivative's layo
 
 ## Targets and results
 
-Release 5.0 is commit 4446585, signed off by the release run `release50b` (`make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of 4446585: both layouts built side by side, all three levels
-with the release bars and every own check of both sizes; run record *Release 5.0: the 80-pixel derivative
-released*). The 64-pixel layout is release 4.0's, and its figures are from the run `rec40` on commit
-a81b083; the derivative's are from the run `pass80f` on commit dfbe740. The release run rebuilt both
-layouts with the same DEF and gave the same figures. Core-clock figures of the 133 MHz grade are against
-its own limits (7.5 ns, bounds of 7.0 ns); the rest are the same at both grades.
+Release 6.0 is a new base of all three levels, built by the flow with `capture` timed in its repair. The
+figures are from the record run `rec60` (`make signoff` on a clean checkout of commit 8944cba, both
+layouts side by side; run record *Release 6.0: the scan enable timed in the flow*). The release run
+`release60` on commit 9954dc0 rebuilds the same layouts. Core-clock figures of the 133 MHz grade are against
+its own limits (7.5 ns, bounds of 7.0 ns); the rest are the same at both grades. Slow / fast means the
+slow and the fast corner.
 
 | target | specification | `vaduz_hist`, 120 MHz | `vaduz_hist_133`, 133 MHz | `vaduz_hist_80`, 120 MHz | source |
 |---|---|---|---|---|---|
-| core clock, slow corner, 5% OCV | 120 MHz (133 MHz grade: 7.5 ns), 0.25 ns uncertainty | setup WNS +0.935 ns (a lane capture path), core_clk +1.126 ns | +0.294 ns (SRAM read), TNS 0 | +0.942 ns (SRAM read), TNS 0 | sign-off slack, `make timing-modes` |
-| lane clocks | 100 MHz, 0.30 ns | capture setup +0.947 / +0.935 ns | same | +0.953 / +0.947 ns | hand-off read-back |
-| hold | 50 ps on every clock, fast corner too | +0.099 ns; SRAM data pins +0.12 ns | same | +0.079 ns (a shift hop between banks) | sign-off slack |
-| shift mode | 25 MHz on every clock | setup +2.150 ns, hold +0.099 ns | same | setup +2.157 ns, hold +0.079 ns | sign-off slack |
-| capture mode | 25 MHz on every clock, `scan_en` bounded at 7.0 ns | **fails**: setup -1.964 ns slow (`scan_en` to 26 SRAM enables), +1.740 typical, +3.835 fast; hold +0.302 / +0.175 / +0.099 ns | same | setup +0.699 / +3.308 / +4.776 ns, hold +0.283 / +0.155 / +0.079 ns (slow / typical / fast) | sign-off slack, run `rec51` |
-| crossings and reset pins | bounded, 8.0 ns (grade: 7.0 ns) | 7.0 ns bounds, worst slack +3.982 ns | same | 7.0 ns bounds | sign-off sdc, slack |
-| lane input window | valid 1.75 ns either side of the edge | setup 0.515, hold -0.054 ns needed | same | setup 0.503, hold -0.061 ns needed | `make check-lane-skew` |
-| lane skew | within 0.4 ns per lane | 0.105 ns | same | 0.063 ns | `make check-lane-skew` |
-| core clock tree | insertion 2.7 ns, skew 0.6 ns | 2.291 / 0.553 ns; SRAM lead 0.438 ns (window 0.35 to 0.45) | same | 2.344 / 0.372 ns; SRAM lead 0.276 ns (window 0.2 to 0.35) | `make check-clock-tree` |
-| clock pin slew | within 150 ps | 51.5 ps | same | 52.8 ps | sign-off clocks |
-| stream ports | outputs 3.7 ns, tready 4.2 ns | +2.719 / +1.701 ns | +1.885 / +0.868 ns | +2.530 / +1.004 ns | hand-off read-back |
+| core clock, slow corner, 5% OCV | 120 MHz (133 MHz grade: 7.5 ns), 0.25 ns uncertainty | setup WNS +0.936 ns (a lane capture path), TNS 0 | +0.285 ns (SRAM read), TNS 0 | +0.953 ns (a lane capture path), TNS 0 | sign-off slack |
+| lane clocks | 100 MHz, 0.30 ns | capture setup +0.936 / +0.955 ns | same | +0.956 / +0.953 ns | hand-off read-back |
+| hold | 50 ps on every clock, fast corner too | +0.081 ns (a scan hop in the readout) | same | +0.083 ns (a scan hop between banks) | sign-off slack |
+| shift mode | 25 MHz on every clock | setup +1.997 / +4.895 ns, hold +0.288 / +0.081 ns | same | setup +1.932 / +4.882 ns, hold +0.279 / +0.083 ns | sign-off slack |
+| capture mode | 25 MHz on every clock, `scan_en` bounded at 7.0 ns | setup +1.997 / +4.895 ns (`scan_en` paths +3.539 / +5.666 ns), hold +0.287 / +0.081 ns | same | setup +1.932 / +4.882 ns (`scan_en` paths +2.622 / +5.433 ns), hold +0.279 / +0.083 ns | sign-off slack |
+| crossings and reset pins | bounded, 8.0 ns (grade: 7.0 ns) | 7.0 ns bounds, met | same | 7.0 ns bounds, met | sign-off sdc, slack |
+| lane input window | valid 1.75 ns either side of the edge | setup 0.514, hold -0.055 ns needed | same | setup 0.497, hold -0.053 ns needed | `make check-lane-skew` |
+| lane skew | within 0.4 ns per lane | 0.105 ns | same | 0.088 ns | `make check-lane-skew` |
+| core clock tree | insertion 2.7 ns, skew 0.6 ns | 2.285 / 0.535 ns; SRAM lead 0.435 ns (window 0.35 to 0.45) | same | 2.374 / 0.418 ns; SRAM lead 0.304 ns (window 0.2 to 0.35) | `make check-clock-tree` |
+| clock pin slew | within 150 ps | 51.7 ps | same | 53.1 ps | sign-off clocks |
+| stream ports | outputs 3.7 ns, tready 4.2 ns | +2.774 / +1.770 ns | +1.941 / +0.937 ns | +2.703 / +1.251 ns | hand-off read-back |
 | capture to commit | within 14 core cycles | 12.20 (13.20 with a late synchronizer edge) | 12.33 (13.33) | 12.20 (13.20) | `make check-latency` |
 | lane rate, readout | 100%, at most 65.6 cycles a pixel | 100%, 65.3 (34.9 us) | 100%, 65.3 (31.4 us) | 100%, 65.3 (5,222 cycles, 43.5 us) | bench `workload` |
-| power | at most 28.5 mW on the workload | 15.57 mW (clock 5.82) | 16.72 mW (clock 6.32) | 16.09 mW (clock 6.39) | sign-off power |
-| power by phase | reported | binning 24.1, readout 15.8 mW | binning 24.3, readout 17.1 mW | binning 24.5, readout 16.2 mW | `make power-phases` |
-| static IR drop | within 3% per rail | 0.12% (VSS) | 0.13% (VSS) | 0.13% (VSS) | sign-off ir |
-| cells | about 31,000 placed (64 pixels) | 31,005 routed, 1,105 spares | same | 34,215 routed | route report |
+| power | at most 28.5 mW on the workload | 15.54 mW (clock 5.81) | 16.69 mW (clock 6.31) | 16.04 mW (clock 6.38) | sign-off power |
+| power by phase | reported | binning 24.0, readout 15.8 mW | binning 24.3, readout 17.0 mW | binning 24.5, readout 16.2 mW | `make power-phases` |
+| static IR drop | within 3% per rail | 0.13% | 0.14% | 0.13% | sign-off ir |
+| cells | about 31,000 placed (64 pixels) | 31,204 placed, 1,105 spares | same | 34,891 placed | sign-off size |
 | spare cells | every site within 200 um of a cluster | 65 clusters, 195.5 um | same | 89 clusters, 190.7 um | `make check-spares` |
-| outline, pins | die fixed at RTL freeze | 2,479.68 x 1,549.80 um, 116 pins, equal to release 3.0 | same | 2,739.84 x 1,712.34 um (locked goal), 120 pins | sign-off goals, abstract and pin table read-back |
-| utilization | 52% | 52.7% routed (51.05% placed) | same | 52.1% routed (50.2% placed) | `make check-utilization` |
+| outline, pins | die fixed at RTL freeze | 2,479.68 x 1,549.80 um, 116 pins, equal to release 5.0 | same | 2,739.84 x 1,712.34 um (locked goal), 120 pins, equal to release 5.0 | sign-off goals, abstract and pin table read-back |
+| utilization | 52% | 52.75% routed (51.05% placed) | same | 51.9% routed (50.18% placed) | `make check-utilization`, sign-off size |
 | scan chains | at most 800 flops on a core chain | 782 worst of 10 chains | same | 713 worst of 12 chains | `make check-scan` |
 | DRC and LVS | clean, no waiver | clean (density not run) | same | clean (density not run) | sign-off drc, lvs |
 
@@ -69,47 +68,34 @@ which the flow sets to 7.5 ns and each sign-off configuration sets for its own g
 
 ## Status
 
-The figures in this README hold for commit 4446585 (release 5.0): its release run `release50b` gave the same
-sign-off figures as the runs named above them. The capture-mode row is from the whole run `rec51` on commit
-2546010, whose routed DEFs of both sizes equal release 5.0's.
-
-Release 5.1 (capture mode and the scan view) is not made. Main carries its work: the `capture` mode in the
-constraints and all three sign-off configurations with its crossing entries, the capture SDC in the hand-off
-views, the scan description in STIL from the routed netlist with a routed-netlist scan shift driven by it,
-and the bench's bind module with the queue-bound and port A gate assertions (run record *Release 5.1 work:
-capture mode on release 5.0's layouts*). In run `rec51` `vaduz_hist` and `vaduz_hist_133` fail sign-off on
-`capture` setup at the slow corner (-1.964 ns, `scan_en` to 26 SRAM enable pins) and on the record check,
-whose figures predate the new mode. Both misses stand in signoff/pending with their figures. Every own check of the 64-pixel block, its hand-off with the capture
-SDC and scan description, and the abstract and base-layer checks pass.
+Release 6.0's release run `release60` (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
+9954dc0) is running; its result is not yet recorded here. The figures above are from the record run
+`rec60` on 8944cba, which gave SIGNOFF PASS for `vaduz_hist`, `vaduz_hist_133` and `vaduz_hist_80` (29
+passed each) with the same layouts. In that run every own check of both sizes passed except two that
+still read release 5.0's references: the base-layer tables and the written-SDC digests. Both were written
+again from its GDS and views (commits cac7199 and 9954dc0) and pass on them. signoff/pending is empty.
 
 Closed:
-- Release 5.0 (commit 4446585): the 80-pixel derivative `vaduz_hist_80` beside release 4.0's 64-pixel
-  block, in one release run `release50b` (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout, both
-  layouts side by side, 54 minutes): SIGNOFF PASS for `vaduz_hist`, `vaduz_hist_133` and `vaduz_hist_80`
-  (30 passed each) with the release bars, lock, goals and record included; every own check of both sizes
-  passed, with 39 faults seen on the 64-pixel block and 16 on the derivative.
-- The derivative's outline is a locked goal (4,691,537.6 um2) and met. Its hand-off views (GDS, LEF,
-  Liberty and SPEF at three corners, netlists, SDC of `func` and `shift` at 120 MHz, lane skew reports)
-  are read back, its abstract holds the 120 pins in the order of its pin table and equals its committed
-  reference, and its base layers match the table committed from a clean rebuild.
-- The 64-pixel layout is release 4.0's (same DEF, base layers match release 4.0's table), at both grades.
-- Equivalence with release 2.1 at the ports and SRAM pins, by a lockstep simulation of both RTLs over the
-  twelve bench runs (`make lockstep`).
+- `capture` setup on the 64-pixel layout. The tree stage's setup repair, which sizes every cell for slack
+  and area, had taken the untimed `scan_en` tree to buf_1. The repair stages now time `capture` and aim
+  `scan_en` at 6.2 ns, and the routed stage fails under +0.3 ns of capture slack. Capture setup at the slow
+  corner went from -1.964 to +3.539 ns on the `scan_en` paths.
+- Release 5.1's content on the new base: the `capture` mode with its crossing entries and hand-off SDC,
+  the STIL scan description from each routed netlist with the new waveform (pulse at 35 to 39 ns, inputs
+  at 0 ns, strobe at 30 ns) and n-vector `load_unload`, the routed-netlist scan shift, the bench's bind
+  module assertions, and the ECO plan's capture timing of `scan_en` leaves.
+- Release 5.0 (commit 4446585) and earlier, as listed in [Vaduz-HIST releases](doc/releases.rst).
 
 Open:
-- `capture` setup at the slow corner on the 64-pixel layout: `scan_en` reaches the SRAM enables through
-  the idle term in 8.452 ns against the 7.0 ns bound (the locked limits allow at most 8.0 ns). A fix needs
-  either a change of the layout, which release 5.1 was to keep, or a bound that the locked limits do not
-  allow (*Vaduz-HIST design review*, row C1). runs/signoff.csv needs a `--record` run with `capture` before
-  a release run.
-- The derivative's twelve bench runs took 39.1 s in the release run, against sign-off's note of about 40 s
-  for all runs together (28.5 to 34.7 s before). No check timed out.
-- `m_axis_tready` keeps +1.00 ns in the derivative against +1.70 ns at 64 pixels: the stream stage's count
-  register is clocked about 0.31 ns before the core mean in the larger tree. It meets its 4.2 ns budget.
+- The release run `release60`, until its result is recorded.
+- Hold is +0.081 ns at the 64-pixel block, against +0.099 ns in release 5.0, on a direct scan hop whose
+  clocks moved by 22 ps in the rebuilt tree. It meets the 50 ps uncertainty that the limit includes.
+- The derivative's lane skew grew from 0.063 to 0.088 ns, because the repair now sizes down its lane data
+  input buffers. It meets 0.4 ns.
 - The metal-only ECO stages serve the 64-pixel block alone; they stop on an antenna violation and repair
   neither hold nor slew with spare buffers. At 133 MHz the channels' SRAM read endpoints keep +0.29 ns, so
   a metal-only fix there has little room beyond a spare's 0.25 ns of wire.
-- Power in a binning window is 24.1 mW at 120 MHz (24.5 mW in the derivative), above release 3.0's 21.5 mW,
+- Power in a binning window is 24.0 mW at 120 MHz (24.5 mW in the derivative), above release 3.0's 21.5 mW,
   because the readout's sequencer, gather spine and peak finder run on the free clock.
 - DRC density rules were not checked at block level, and no metal fill is drawn. The SoC must fill over the
   block (*Vaduz-HIST integration notes*, section Fill and density).
@@ -118,7 +104,8 @@ Open:
   reset check catches 17 (*Vaduz-HIST specification*, section Mutant survivors). Sign-off's bench does not
   carry the bind module, because its design check refuses a bind.
 - No test patterns were generated, because no pattern generator is installed, so the fault coverage is not
-  known. The STIL description is read back only by the project's own reader and the routed-netlist shift.
+  known. The STIL description is read back only by the project's own reader and the routed-netlist shift,
+  which simulates the shift of each chain but not the capture procedures.
 - Metastability and real route delays at the crossings were not simulated.
 
 ## Tools
@@ -130,11 +117,12 @@ latency and race harnesses, and Python 3 with NumPy runs the model and the check
 
 ## Releases
 
-Main builds and signs off release 5.0 (commit 4446585): the 64-pixel block at both grades, as `vaduz_hist`
-and `vaduz_hist_133`, with release 4.0's layout (commit a701404), and the derivative `vaduz_hist_80`.
-Release 3.0 is rebuilt from its commit, 6e9845c, and releases 2.0 and 2.1 from 97fc1e0 and e2b751c; a
-checkout of each builds and signs off that release with `make signoff`. A later release of either size
-is held to its abstract in doc/abstracts/ and its base-layer table in doc/masks/.
+Main builds and signs off release 6.0: the 64-pixel block at both grades, as `vaduz_hist` and
+`vaduz_hist_133`, and the derivative `vaduz_hist_80`, each a new base with release 5.0's outline and pins.
+Release 5.1 was not made, and its content is in release 6.0. Releases 5.0, 4.0 and 3.0 are rebuilt from
+their commits (4446585, a701404, 6e9845c), and releases 2.0 and 2.1 from 97fc1e0 and e2b751c; a checkout
+of each builds and signs off that release with `make signoff`. A later release of either size is held to
+its abstract in doc/abstracts/ and its base-layer table in doc/masks/.
 The metal-only ECO stages (`scripts/eco_spares.py`, `flow/eco_edit.tcl`, `flow/eco_route.tcl`) stay for the
 next metal-only fix, a patch of the RTL in eco/ applied to a copy of the sources. `make eco` runs the plan,
 edit, route and GDS stages on the release's rebuilt routed database, checked against the release's
