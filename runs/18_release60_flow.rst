@@ -84,6 +84,13 @@ any repair has seen the path.
      - +3.539 / +5.666 ns
      - +2.622 / +5.433 ns
 
+The change was judged on both sizes side by side in trial folders, from release 5.0's placed databases
+through the tree stage and global route, before either was routed. Global route left no overflow at
+either size, and the worst func setup on route estimates stayed where it was (+0.25 ns at 64 pixels and
+7.5 ns, +0.92 ns at 80 pixels, against +0.25 and +0.89 ns in release 5.0's build), so both were routed.
+``signoff run --only slack,electrical`` then passed at all three levels on the trial layouts, whose DEFs
+the record run rebuilt byte for byte (411b4622... and 2636ded3...).
+
 The routed report's capture floor reads +2.159 ns (64 px) and +2.075 ns (80 px) on all capture paths.
 
 The 64-pixel path before and after
