@@ -342,7 +342,7 @@ The figures are from the release run ``release50b`` (``make signoff SIGNOFF_FLAG
 Release 6.0
 ===========
 
-Release 6.0 is a new base of all three levels with release 5.0's RTL, constraints, floorplan, pins, outline, power grid, clock-tree structure, spare clusters and scan order. The flow's repair now times ``capture`` beside ``func`` and ``shift``, which re-sized the ``scan_en`` tree and the SRAM idle-term nets, and ``capture`` is signed off at every level. Release 5.1 was not made, and its content (the ``capture`` mode and its SDC, the scan description and the routed-netlist scan shift) is delivered here.
+Release 6.0 (commit 9954dc0, release run ``release60``) is a new base of all three levels with release 5.0's RTL, constraints, floorplan, pins, outline, power grid, clock-tree structure, spare clusters and scan order. The flow's repair now times ``capture`` beside ``func`` and ``shift``, which re-sized the ``scan_en`` tree and the SRAM idle-term nets, and ``capture`` is signed off at every level. Release 5.1 was not made, and its content (the ``capture`` mode and its SDC, the scan description and the routed-netlist scan shift) is delivered here.
 
 * The GDS, netlists, SPEF, Liberty and SDC of release 6.0 replace release 5.0's at both sizes. The LEF's outline and pins do not change (2,479.68 x 1,549.80 um with 116 pins, and 2,739.84 x 1,712.34 um with 120 pins), so the SoC's floorplan stays.
 * The written ``func`` and ``shift`` SDC differ from release 5.0's only in the reference pin of the stream and ring port budgets, which names the register nearest the mean clock arrival of the rebuilt tree.

@@ -44,15 +44,23 @@ Release history
      - the 80-pixel derivative ``vaduz_hist_80`` (120 MHz, 120 pins, outline locked) with its hand-off views, abstract reference and base-layer table, beside release 4.0's 64-pixel block, unchanged at both grades
      - run ``release50b``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, both layouts built side by side, SIGNOFF PASS for ``vaduz_hist``, ``vaduz_hist_133`` and ``vaduz_hist_80`` (30 passed each) with lock and record, and every own check of both sizes. The derivative's figures were recorded by the run ``pass80f`` (``--record``, main and extra DRC rules) on commit dfbe740, and the 64-pixel block's by ``rec40``; the layouts are the same.
 
-The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells*, *ECO 2: window hold, metal-only*, *Release 3.0: power recovery*, *Release 4.0: 133 MHz grade*, *Derivative vaduz_hist_80: trial and first pass* and *Release 5.0: the 80-pixel derivative released*.
+   * - 6.0
+     - 9954dc0
+     - the scan enable timed in the flow: a new base of ``vaduz_hist``, ``vaduz_hist_133`` and ``vaduz_hist_80`` with ``capture`` mode signed off, and the STIL scan description, routed-netlist scan shift, capture SDC and bench assertions that were to be release 5.1. The RTL, constraints, floorplan, pins, outline, power grid, clock-tree structure, spare clusters and scan order are release 5.0's, and the LEF's outline and pins equal release 5.0's.
+     - run ``release60``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, both layouts built side by side, SIGNOFF PASS for all three levels in ``func``, ``shift`` and ``capture`` with lock and record, and every own check of both sizes. The figures were recorded by the run ``rec60`` (``--record``) on commit 8944cba, whose layout inputs are the same.
+
+Release 5.1 (capture mode and the scan view) was not made, because ``capture`` missed setup on release 5.0's 64-pixel layout, which it was to keep. Its content is in release 6.0.
+
+The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells*, *ECO 2: window hold, metal-only*, *Release 3.0: power recovery*, *Release 4.0: 133 MHz grade*, *Derivative vaduz_hist_80: trial and first pass*, *Release 5.0: the 80-pixel derivative released*, *Release 5.1 work: capture mode on release 5.0's layouts* and *Release 6.0: the scan enable timed in the flow*.
 
 Building a release
 ==================
 
-Main builds and signs off release 5.0: the 64-pixel block at both grades, as ``vaduz_hist`` and ``vaduz_hist_133``, and the derivative ``vaduz_hist_80``. Earlier releases are rebuilt from their own commits, and a checkout of each builds and signs off that release with ``make signoff``:
+Main builds and signs off release 6.0: the 64-pixel block at both grades, as ``vaduz_hist`` and ``vaduz_hist_133``, and the derivative ``vaduz_hist_80``. Earlier releases are rebuilt from their own commits, and a checkout of each builds and signs off that release with ``make signoff``:
 
-* release 5.0 from main, or from commit 4446585; ``make DESIGN=vaduz_hist_80 signoff`` builds and signs off the derivative alone,
-* release 4.0 from main, whose 64-pixel layout is release 4.0's, or from commit a701404,
+* release 6.0 from main, or from commit 9954dc0; ``make DESIGN=vaduz_hist_80 signoff`` builds and signs off the derivative alone,
+* release 5.0 from commit 4446585,
+* release 4.0 from commit a701404,
 * release 3.0 from commit 6e9845c,
 * release 2.0 from commit 97fc1e0,
 * release 2.1 from commit e2b751c, where release 2.0 is built first and ECO 2 is then made on its routed database,
@@ -65,7 +73,7 @@ Release 2.0 was placed and routed with 65 clusters of 17 spare cells, marked bel
 
 .. image:: images/spares.png
 
-Releases 3.0 and 4.0 were each placed again with clusters of the same mix and the same 200 um coverage, and their base layers are held in the tables doc/masks/release30_base_layers.tsv and doc/masks/release40_base_layers.tsv. Main's ECO stages read release 4.0's. The derivative was placed with 89 clusters of the same mix, every site within 190.7 um of one (doc/spare_clusters_80.csv), and its base layers are held in doc/masks/vaduz_hist_80_release50_base_layers.tsv. The ECO stages do not yet take the derivative.
+Releases 3.0 and 4.0 were each placed again with clusters of the same mix and the same 200 um coverage, and their base layers are held in the tables doc/masks/release30_base_layers.tsv and doc/masks/release40_base_layers.tsv. The derivative was placed with 89 clusters of the same mix, every site within 190.7 um of one (doc/spare_clusters_80.csv), and its base layers are held in doc/masks/vaduz_hist_80_release50_base_layers.tsv. Release 6.0 keeps both placements and clusters, but its repair re-sized cells, so its base layers are held in doc/masks/release60_base_layers.tsv and doc/masks/vaduz_hist_80_release60_base_layers.tsv, and main's ECO stages read release 6.0's. The ECO stages do not yet take the derivative.
 
 Release 2.1 was such a fix. The window hold in configuration bit 68 is built from seven of the spares, marked below on the layout without its metal, and only metal and via masks change (Metal1 to Metal5 and Via1 to Via4).
 

@@ -22,7 +22,7 @@ that a later fix can change the metal and via masks alone. The derivative's layo
 Release 6.0 is a new base of all three levels, built by the flow with `capture` timed in its repair. The
 figures are from the record run `rec60` (`make signoff` on a clean checkout of commit 8944cba, both
 layouts side by side; run record *Release 6.0: the scan enable timed in the flow*). The release run
-`release60` on commit 9954dc0 rebuilds the same layouts. Core-clock figures of the 133 MHz grade are against
+`release60` on commit 9954dc0 rebuilt the same layouts and signed off all three levels. Core-clock figures of the 133 MHz grade are against
 its own limits (7.5 ns, bounds of 7.0 ns); the rest are the same at both grades. Slow / fast means the
 slow and the fast corner.
 
@@ -68,12 +68,13 @@ which the flow sets to 7.5 ns and each sign-off configuration sets for its own g
 
 ## Status
 
-Release 6.0's release run `release60` (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of
-9954dc0) is running; its result is not yet recorded here. The figures above are from the record run
-`rec60` on 8944cba, which gave SIGNOFF PASS for `vaduz_hist`, `vaduz_hist_133` and `vaduz_hist_80` (29
-passed each) with the same layouts. In that run every own check of both sizes passed except two that
-still read release 5.0's references: the base-layer tables and the written-SDC digests. Both were written
-again from its GDS and views (commits cac7199 and 9954dc0) and pass on them. signoff/pending is empty.
+Release 6.0 is commit 9954dc0, signed off by the release run `release60` (`make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of 9954dc0, 4,287 s): SIGNOFF PASS for `vaduz_hist`,
+`vaduz_hist_133` and `vaduz_hist_80` (30 passed each) in `func`, `shift` and `capture`, with lock and record,
+and every own check of both sizes passed with 54 and 28 faults seen. The hand-off views of both sizes were
+written and read back. The figures in this README are from the record run `rec60` on 8944cba; the release
+run rebuilt the same DEFs and its record check found the same figures (run record *Release 6.0: release
+run*). signoff/pending is empty.
 
 Closed:
 - `capture` setup on the 64-pixel layout. The tree stage's setup repair, which sizes every cell for slack
@@ -87,7 +88,6 @@ Closed:
 - Release 5.0 (commit 4446585) and earlier, as listed in [Vaduz-HIST releases](doc/releases.rst).
 
 Open:
-- The release run `release60`, until its result is recorded.
 - Hold is +0.081 ns at the 64-pixel block, against +0.099 ns in release 5.0, on a direct scan hop whose
   clocks moved by 22 ps in the rebuilt tree. It meets the 50 ps uncertainty that the limit includes.
 - The derivative's lane skew grew from 0.063 to 0.088 ns, because the repair now sizes down its lane data
