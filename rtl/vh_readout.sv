@@ -53,8 +53,53 @@ module vh_readout #(
   // in the cycles in which one of the three copies of the descriptor entry loads, once each per pixel.
   // A register that resets to a value other than zero must stay on the free clock, because a simulation in
   // two states sees the reset of a gated register only at a gated edge.
+  // The issue registers, gather spine, beat stage and peak finder hold outside a readout, so their gates open
+  // on readout_active alone. The readout_start cycle loads them, and every one of their valid bits has fallen
+  // by the readout_done cycle. The sequencer, which watches for readout_start, the credit count, the done
+  // control and the hold stay on the free clock.
   logic entry_clk;
   logic decision_clk;
+  logic issue_enable;
+  logic spine_enable;
+  logic sort_enable;
+  logic peak_enable;
+  logic issue_clk;
+  logic spine_clk;
+  logic sort_clk;
+  logic peak_clk;
+
+  assign issue_enable = readout_active;
+  assign spine_enable = readout_active;
+  assign sort_enable  = readout_active;
+  assign peak_enable  = readout_active;
+
+  vh_clock_gate u_issue_gate (
+    .clk     (clk),
+    .enable  (issue_enable),
+    .scan_en (scan_en),
+    .gclk    (issue_clk)
+  );
+
+  vh_clock_gate u_spine_gate (
+    .clk     (clk),
+    .enable  (spine_enable),
+    .scan_en (scan_en),
+    .gclk    (spine_clk)
+  );
+
+  vh_clock_gate u_sort_gate (
+    .clk     (clk),
+    .enable  (sort_enable),
+    .scan_en (scan_en),
+    .gclk    (sort_clk)
+  );
+
+  vh_clock_gate u_peak_gate (
+    .clk     (clk),
+    .enable  (peak_enable),
+    .scan_en (scan_en),
+    .gclk    (peak_clk)
+  );
 
   // WIDTHS OF THE NEXT WINDOWS
   logic [1:0] next_code0;
@@ -63,7 +108,7 @@ module vh_readout #(
 
   assign code1_room = 3'd4 - {1'b0, wcfg0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_code0 <= '0;
       next_code1 <= '0;
@@ -162,7 +207,7 @@ module vh_readout #(
   // ISSUE REGISTERS
   logic [3:0] side [5];    // {valid, descriptor, last, user} per stage; index = cycles after issue
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_read_valid   <= '0;
       bank_read_address <= '0;
@@ -183,7 +228,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage < 5; stage++) begin
         side[stage] <= '0;
@@ -309,7 +354,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge spine_clk or negedge rst_n) begin
     if (!rst_n) begin
       spine_valid      <= 1'b0;
       spine_data       <= '0;
@@ -332,7 +377,7 @@ module vh_readout #(
   // GATHER: OUTPUT
   logic beat_descriptor;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge spine_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid      <= 1'b0;
       beat_data       <= '0;
@@ -359,7 +404,7 @@ module vh_readout #(
 
   assign word_saturated = beat_valid && !beat_descriptor && (&beat_data[15:0] || &beat_data[31:16]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sort_clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_saturated  <= 1'b0;
       saturated_count  <= '0;
@@ -418,7 +463,7 @@ module vh_readout #(
   assign window1_end   = {1'b0, scan_entry[13:12]} + {1'b0, scan_entry[29:28]};
   assign upper_greater = beat_data[31:16] > beat_data[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sort_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_word <= '0;
     end else if (beat_valid) begin
@@ -430,7 +475,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sort_clk or negedge rst_n) begin
     if (!rst_n) begin
       sort_descriptor   <= 1'b0;
       sort_last         <= 1'b0;
@@ -511,7 +556,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       fine0_peak   <= '0;
       fine0_offset <= '0;
@@ -534,7 +579,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       coarse1_peak <= '0;
       coarse1_bin  <= '0;
@@ -563,7 +608,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sort_clk or negedge rst_n) begin
     if (!rst_n) begin
       track_last <= 1'b0;
     end else begin
@@ -918,7 +963,7 @@ module vh_readout #(
   assign write_code0 = d3_on0 ? next_code0 : 2'd0;
   assign write_code1 = d7_on1 ? next_code1 : 2'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_write_en <= 1'b0;
     end else begin
@@ -936,7 +981,7 @@ module vh_readout #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_count <= '0;
       writes_done <= 1'b0;
@@ -976,5 +1021,11 @@ module vh_readout #(
   a_decision_gate : assert property (@(posedge clk) disable iff (!rst_n) decision_enable == (track_last || d1_valid || d2_valid || d3_valid
                                      || d4_valid || d5_valid || d6_valid || d7_valid || d8_valid));
   a_entry_gate    : assert property (@(posedge clk) disable iff (!rst_n) entry_enable == (side[1][2] || beat_valid && beat_descriptor || sort_descriptor));
+
+  // The gates on readout_active open from the readout_start cycle through the readout_done cycle alone.
+  a_issue_gate : assert property (@(posedge clk) disable iff (!rst_n) issue_enable == (readout_start || draining || readout_done));
+  a_spine_gate : assert property (@(posedge clk) disable iff (!rst_n) spine_enable == (readout_start || draining || readout_done));
+  a_sort_gate  : assert property (@(posedge clk) disable iff (!rst_n) sort_enable == (readout_start || draining || readout_done));
+  a_peak_gate  : assert property (@(posedge clk) disable iff (!rst_n) peak_enable == (readout_start || draining || readout_done));
 
 endmodule
