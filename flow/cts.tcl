@@ -166,6 +166,83 @@ foreach lane {a b} {
     }
 }
 
+# READOUT GATES ON READOUT_ACTIVE
+# These gates are open in every readout cycle, so their trees cost power for three quarters of the workload.
+# The tree builder placed all four beside their common enable and reached flops 300 um away through three
+# levels of buf_16. Each gate moves to the middle of its flops instead, and drives one buffer beside it (two
+# where there are more than eight leaves), which drives leaf buffers of about eight flops each. A leaf is
+# sized by its own spread, because its load is mostly wire.
+proc place_of {iterm} {
+    global dbu
+    lassign [[$iterm getInst] getLocation] x y
+    return [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc centre {members} {
+    set count [llength $members]
+    return [list [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / $count}] \
+                 [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / $count}]]
+}
+
+proc spread {members} {
+    set xs [lmap member $members { lindex $member 1 }]
+    set ys [lmap member $members { lindex $member 2 }]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+                 [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Splits members into the given number of groups of near equal size by halving along the wider side.
+proc bisect {members groups} {
+    if {$groups <= 1} {
+        return [list $members]
+    }
+    lassign [spread $members] width height
+    set ordered [lsort -real -index [expr {$width >= $height ? 1 : 2}] $members]
+    set first [expr {$groups / 2}]
+    set cut [expr {round([llength $ordered] * double($first) / $groups)}]
+    return [concat [bisect [lrange $ordered 0 [expr {$cut - 1}]] $first] \
+                   [bisect [lrange $ordered $cut end] [expr {$groups - $first}]]]
+}
+
+set leaf_flops 8
+set readout_gates {}
+foreach group {issue spine sort peak} {
+    set gate [$block findInst "$env(HIER_PREFIX)u_readout.u_${group}_gate.u_gate"]
+    if {$gate eq "NULL"} {
+        error "no readout gate u_readout.u_${group}_gate in the netlist"
+    }
+    lappend readout_gates $gate
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated_net getITerms] { if {[$iterm isOutputSignal]} continue; place_of $iterm }]
+    lassign [centre $sinks] gx gy
+    $gate setLocation [microns $gx] [microns $gy]
+
+    set leaves {}
+    set index 0
+    foreach members [bisect $sinks [expr {int(ceil([llength $sinks] / double($leaf_flops)))}]] {
+        lassign [centre $members] lx ly
+        lassign [spread $members] width height
+        set cell [expr {$width + $height > 80.0 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+        set leaf [add_buffer $cell clkbuf_readout_${group}_leaf_$index $lx $ly]
+        move_loads [lmap member $members { lindex $member 0 }] $leaf
+        lappend leaves [list [$leaf findITerm A] $lx $ly]
+        lappend trunk $leaf
+        incr index
+    }
+
+    set index 0
+    foreach members [bisect $leaves [expr {int(ceil([llength $leaves] / 8.0))}]] {
+        set middle [add_buffer sg13g2_buf_8 clkbuf_readout_${group}_$index [expr {$gx + 4.0 + 6.0 * $index}] $gy]
+        [$middle findITerm A] connect $gated_net
+        foreach member $members {
+            [lindex $member 0] connect [[$middle findITerm X] getNet]
+        }
+        lappend trunk $middle
+        incr index
+    }
+    puts "readout gate $group: [llength $sinks] flops, [llength $leaves] leaves, $index buffers beside the gate at [format %.0f,%.0f $gx $gy]"
+}
+
 # LEGAL PLACES FOR THE HAND-BUILT TREE
 detailed_placement
 foreach buffer $trunk {
@@ -180,7 +257,7 @@ proc gated_nets {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        if {[string match *lgcp* [[$inst getMaster] getName]] && $inst ni $::readout_gates} {
             lappend found [[$inst findITerm GCLK] getNet]
         }
     }
