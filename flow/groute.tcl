@@ -27,16 +27,18 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-# Only where the routes miss, since the tree stage already repaired setup and hold with margin.
+# Setup only where the routes miss, since the tree stage already repaired it with margin. Hold keeps the
+# tree stage's 0.1 ns, because sign-off has read routed hold up to 0.03 ns below these estimates.
+set hold_margin 0.1
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+if {$setup_slack < 0.0 || $hold_slack < $hold_margin} {
     global_route -start_incremental
     if {$setup_slack < 0.0} {
         repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
     }
-    if {$hold_slack < 0.0} {
-        repair_timing -hold -hold_margin 0.1
+    if {$hold_slack < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin
     }
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report

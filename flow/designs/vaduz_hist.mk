@@ -24,11 +24,13 @@ CORE_ROWS := 396
 
 # MACROS AND CLOCK TREE
 # The SRAM clock lead window serves the read path at 7.5 ns, and the tree stage aims above its middle
-# because the routed lead comes out lower than the placement estimate.
+# because the routed lead comes out lower than the placement estimate. The lead is taken from the mean of
+# all registers, which the readout's small gated trees pull about 0.03 ns earlier without moving the bank
+# registers that take the read data, so the aim is 0.02 ns above release 6.0's.
 SRAM_COUNT := 8
 SRAM_LEAD_MIN := 0.35
 SRAM_LEAD_MAX := 0.45
-SRAM_LEAD_AIM := 0.44
+SRAM_LEAD_AIM := 0.46
 
 # SPARE CELLS
 # The committed table of the placement stage's spare clusters
