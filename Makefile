@@ -999,15 +999,18 @@ assertion-faults:
 	done
 
 # POWER BREAKDOWN AND POWER BY PHASE
-# The breakdown splits sign-off's power table of the routed layout by class and unit. Power by phase runs the
-# workload on the routed netlist, takes each net's activity in a binning and a readout window, and reports
-# them at the typical corner with sign-off's extraction. Both are reported, not held. The timer is OpenROAD's,
+# The breakdown splits a power table per instance of the routed layout by class and unit: sign-off's of the
+# whole run, or a window's. Power by phase runs the workload on the routed netlist, takes each net's activity
+# in a binning and a readout window, and reports them at the typical corner with sign-off's extraction, with
+# a power table per instance of each window. The report holds each level's windows and sign-off's figure of
+# the whole workload to the level's POWER_LIMITS, and fails on a level without them. The timer is OpenROAD's,
 # because the layout tool's power report gave 30% less sequential power than sign-off on the same activity.
 POWER_DIR := $(BUILD_DIR)/power
 POWER_DEF ?= $(FLOW_DIR)/9_final.def
 POWER_THREADS := 4
 POWER_TOLERANCE_PCT := 5
 POWER_TIMER ?= openroad -no_splash -exit
+POWER_REGISTER_UNIT := u_readout
 # Each grade's figures come from its own sign-off run, whose workload ran at its core period.
 POWER_GRADES := $(GRADES)
 POWER_LEVEL ?= $(firstword $(SIGNOFF_LEVELS))
@@ -1018,6 +1021,8 @@ POWER_PHASES = $(POWER_OUT)/phases
 power_session = DEF=$(POWER_DEF) SPEF=$$(ls $(POWER_SIGNOFF)/parasitics/typ_*.spef | head -n 1) \
     NUM_THREADS=$(POWER_THREADS) POWER_OUT=$(1) $(POWER_TIMER) flow/power_phases.tcl > $(1)/power.log 2>&1 \
     || (tail -n 5 $(1)/power.log; exit 1)
+power_report = python3 -B scripts/power_phases.py report --dir $(1) --signoff-mw $(signoff_power_mw) \
+    --tolerance-pct $(POWER_TOLERANCE_PCT) --level $(POWER_LEVEL) --limits $(POWER_LIMITS) --out $(1)/phases.txt
 signoff_power_mw = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
     $(POWER_SIGNOFF)/report.json)
 each_power_grade = status=0; for grade in $(POWER_GRADES); do \
@@ -1039,6 +1044,7 @@ power-breakdown-grade:
 	echo "$(POWER_LEVEL), core period $(POWER_PERIOD_NS) ns"
 	cat $(POWER_OUT)/breakdown.txt
 
+# The breakdowns of both windows are written before the report, which fails above a limit.
 power-phases-grade:
 	rm -rf $(POWER_PHASES)
 	mkdir -p $(POWER_PHASES)
@@ -1053,26 +1059,46 @@ power-phases-grade:
 	    { tail -n 5 $(POWER_PHASES)/sim.log; echo "FAIL power-phases: the workload run failed on the routed netlist"; exit 1; }
 	python3 -B scripts/power_phases.py activity --vcd $(POWER_PHASES)/nets.vcd --out-dir $(POWER_PHASES)
 	$(call power_session,$(POWER_PHASES))
-	python3 -B scripts/power_phases.py report --dir $(POWER_PHASES) --signoff-mw $(signoff_power_mw) \
-	    --tolerance-pct $(POWER_TOLERANCE_PCT) --out $(POWER_PHASES)/phases.txt
+	for window in binning readout; do \
+	    python3 -B scripts/power_breakdown.py --power $(POWER_PHASES)/instances_$$window.tsv --def $(POWER_DEF) \
+	        --out $(POWER_PHASES)/breakdown_$$window.txt --tsv $(POWER_PHASES)/breakdown_$$window.tsv --prefix '$(HIER_PREFIX)' \
+	        --registers $(POWER_REGISTER_UNIT) --registers-out $(POWER_PHASES)/readout_registers_$$window.txt \
+	        > $(POWER_PHASES)/breakdown_$$window.log || { cat $(POWER_PHASES)/breakdown_$$window.log; exit 1; }; \
+	    echo "$(POWER_LEVEL), $$window window, by unit and the registers of $(POWER_REGISTER_UNIT), mW"; \
+	    grep -E '^(unit|banks|$(POWER_REGISTER_UNIT)|clock trunk|total) ' $(POWER_PHASES)/breakdown_$$window.txt; \
+	    grep -E '^(register|free clock|behind clock gates|total) ' $(POWER_PHASES)/readout_registers_$$window.txt; \
+	done
 	echo "$(POWER_LEVEL), core period $(POWER_PERIOD_NS) ns"
-	cat $(POWER_PHASES)/phases.txt
+	$(call power_report,$(POWER_PHASES))
 
-# A power table with an instance that the DEF lacks, and a dump without bank 3's nets, must each fail.
-# The second needs the activity of a power-phases run.
+# A power table with an instance that the DEF lacks, a window's table per instance without its largest
+# instance, a dump without bank 3's nets and a readout window whose nets toggle a fifth more often must each
+# fail. The last three need a power-phases run, and the last one a readout window within its limit there, or
+# it would prove nothing.
 power-faults:
 	rm -rf $(POWER_DIR)/faults
-	mkdir -p $(POWER_DIR)/faults/dropped
+	mkdir -p $(POWER_DIR)/faults/dropped $(POWER_DIR)/faults/raised
 	python3 -B tests/faults/power_table_foreign.py $(POWER_SIGNOFF)/power/instances.tsv $(POWER_DIR)/faults/instances.tsv
 	if python3 -B scripts/power_breakdown.py --power $(POWER_DIR)/faults/instances.tsv --def $(POWER_DEF) \
 	    --out $(POWER_DIR)/faults/breakdown.txt --tsv $(POWER_DIR)/faults/breakdown.tsv > $(POWER_DIR)/faults/foreign.log 2>&1; \
 	then echo "FAIL faults: power_table_foreign passed"; exit 1; fi
 	grep 'not in the DEF' $(POWER_DIR)/faults/foreign.log && echo "fault seen: power_table_foreign"
-	python3 -B tests/faults/power_activity_dropped.py $(POWER_PHASES) $(POWER_DIR)/faults/dropped
+	python3 -B tests/faults/power_instances_dropped.py $(POWER_PHASES) $(POWER_DIR)/faults/instance_dropped
+	if $(call power_report,$(POWER_DIR)/faults/instance_dropped) > $(POWER_DIR)/faults/instance_dropped.log 2>&1; \
+	then echo "FAIL faults: power_instances_dropped passed"; exit 1; fi
+	grep 'the instances sum to' $(POWER_DIR)/faults/instance_dropped.log && echo "fault seen: power_instances_dropped"
+	python3 -B tests/faults/power_activity_dropped.py $(POWER_PHASES) $(POWER_DIR)/faults/dropped '$(HIER_PREFIX)'
 	$(call power_session,$(POWER_DIR)/faults/dropped)
-	if python3 -B scripts/power_phases.py report --dir $(POWER_DIR)/faults/dropped --out $(POWER_DIR)/faults/dropped/phases.txt \
-	    > $(POWER_DIR)/faults/dropped.log 2>&1; then echo "FAIL faults: power_activity_dropped passed"; exit 1; fi
+	if $(call power_report,$(POWER_DIR)/faults/dropped) > $(POWER_DIR)/faults/dropped.log 2>&1; \
+	then echo "FAIL faults: power_activity_dropped passed"; exit 1; fi
 	grep 'have no activity from the dump' $(POWER_DIR)/faults/dropped.log && echo "fault seen: power_activity_dropped"
+	awk '/^readout window/ { found = 1; exit !($$5 >= 0) } END { if (!found) exit 1 }' $(POWER_PHASES)/phases.txt || \
+	    { echo "FAIL faults: power_window_raised needs a readout window within its limit in $(POWER_PHASES)/phases.txt"; exit 1; }
+	python3 -B tests/faults/power_window_raised.py $(POWER_PHASES) $(POWER_DIR)/faults/raised
+	$(call power_session,$(POWER_DIR)/faults/raised)
+	if $(call power_report,$(POWER_DIR)/faults/raised) > $(POWER_DIR)/faults/raised.log 2>&1; \
+	then echo "FAIL faults: power_window_raised passed"; exit 1; fi
+	grep 'readout window .* is above the limit' $(POWER_DIR)/faults/raised.log && echo "fault seen: power_window_raised"
 
 # ABSTRACT AGAINST THE RELEASED ONE
 # A release keeps the outline and pins of the design's reference abstract (RELEASE_ABSTRACT), so the SoC

@@ -29,6 +29,8 @@ foreach net [get_nets *] {
     dict set pins_of_net [string map {\\ {}} [get_full_name $net]] [get_pins -quiet -of_objects $net]
 }
 set input_ports [get_ports -quiet * -filter "direction == input"]
+set instances [get_cells *]
+set scene [sta::cmd_scene]
 
 # POWER BY WINDOW
 # Every pin of a net takes the net's activity from the dump. An input port is set as well, because the
@@ -67,7 +69,7 @@ foreach window {whole binning readout} {
     set annotated 0
     set refused 0
     set left {}
-    foreach inst [get_cells *] {
+    foreach inst $instances {
         foreach pin [get_pins -quiet -of_objects $inst] {
             set net [get_nets -quiet -of_objects $pin]
             if {![llength $net] || $net eq "NULL"} continue
@@ -89,5 +91,15 @@ foreach window {whole binning readout} {
 
     report_power -digits 6 > $env(POWER_OUT)/power_$window.rpt
     flush $results
+
+    # POWER BY INSTANCE
+    # The same columns as sign-off's power table, so that the breakdown reads either.
+    set table [open $env(POWER_OUT)/instances_$window.tsv w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach inst $instances {
+        lassign [sta::instance_power $inst $scene] internal switching leakage total
+        puts $table "[string map {\\ {}} [get_full_name $inst]]\t[get_property $inst ref_name]\t$internal\t$switching\t$leakage\t$total"
+    }
+    close $table
 }
 close $results

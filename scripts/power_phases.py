@@ -10,6 +10,7 @@ WINDOWS = ("whole", "binning", "readout")
 GROUPS = ("total", "clock", "sequential", "combinational", "macro")
 LANE_VALID_BIT = 0
 MIN_BINNING_NS = 1000.0
+INSTANCE_TOLERANCE = 0.001
 
 
 class PowerError(Exception):
@@ -312,10 +313,54 @@ def read_results(directory):
         if set(table) != set(GROUPS):
             raise PowerError(f"power_{name}.rpt has no full table, only {sorted(table)}")
         results[name] = table
+
+        instances_sum = instance_total(directory / f"instances_{name}.tsv")
+        report_total = table["total"][3]
+        if abs(instances_sum - report_total) > INSTANCE_TOLERANCE * report_total:
+            raise PowerError(f"window {name}: the instances sum to {instances_sum * 1e3:.4f} mW against the "
+                             f"report's {report_total * 1e3:.4f} mW")
     return results, pins
 
 
+def instance_total(path):
+    """Sum of total_w over a power table per instance, in W."""
+    columns = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+    total = 0.0
+    with open(path) as table:
+        if table.readline().rstrip("\n").split("\t") != columns:
+            raise PowerError(f"{path.name} has not the columns {' '.join(columns)}")
+        count = 0
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                total += float(fields[5])
+            except (IndexError, ValueError):
+                raise PowerError(f"{path.name}:{number}: unparsed line")
+            count += 1
+    if not count:
+        raise PowerError(f"{path.name} has no instances")
+    return total
+
+
+def read_limits(entries, level):
+    """Limits in mW of one level, from entries of level:binning:readout:whole."""
+    limits = {}
+    for entry in entries:
+        words = entry.split(":")
+        try:
+            name, binning, readout, whole = words
+            limits[name] = {"binning": float(binning), "readout": float(readout), "whole": float(whole)}
+        except ValueError:
+            raise PowerError(f"power limit {entry!r} is not level:binning:readout:whole in mW")
+    if level not in limits:
+        raise PowerError(f"no power limits for level {level}")
+    return limits[level]
+
+
 def report(args):
+    limits = read_limits(args.limits, args.level)
+    if args.signoff_mw is None:
+        raise PowerError("no sign-off power figure to hold against the whole-workload limit")
     results, pins = read_results(args.dir)
     windows = {}
     for line in (pathlib.Path(args.dir) / "windows.tsv").read_text().splitlines()[1:]:
@@ -335,18 +380,30 @@ def report(args):
     lines.append(f"{annotated} of {count} pins take their activity from the dump, and {refused} on nets driven by "
                  "SRAMs the timer's own.")
     whole = results["whole"]["total"][3] * 1e3
-    if args.signoff_mw is not None:
-        difference = (whole - args.signoff_mw) / args.signoff_mw * 100
-        lines.append(f"whole workload {whole:.3f} mW against sign-off's {args.signoff_mw:.3f} mW ({difference:+.2f} %)")
+    difference = (whole - args.signoff_mw) / args.signoff_mw * 100
+    lines.append(f"whole workload {whole:.3f} mW against sign-off's {args.signoff_mw:.3f} mW ({difference:+.2f} %)")
+
+    figures = {"binning": ("binning window", results["binning"]["total"][3] * 1e3),
+               "readout": ("readout window", results["readout"]["total"][3] * 1e3),
+               "whole": ("whole workload (sign-off)", args.signoff_mw)}
+    lines += ["", f"Limits of {args.level}, mW", f"{'':26s} {'power':>8s} {'limit':>8s} {'margin':>8s}"]
+    failures = []
+    for key, (title, value) in figures.items():
+        margin = limits[key] - value
+        lines.append(f"{title:26s} {value:8.4f} {limits[key]:8.4f} {margin:+8.4f}")
+        if margin < 0:
+            failures.append(f"{title} {value:.4f} mW is above the limit of {limits[key]:.4f} mW")
+    if abs(difference) > args.tolerance_pct:
+        failures.append(f"whole workload differs from sign-off by {difference:+.2f} %, more than {args.tolerance_pct} %")
     text = "\n".join(lines) + "\n"
     pathlib.Path(args.out).write_text(text)
     print(text, end="")
-    if args.signoff_mw is not None and abs(difference) > args.tolerance_pct:
-        print(f"FAIL power-phases: whole workload differs from sign-off by {difference:+.2f} %, "
-              f"more than {args.tolerance_pct} %")
+    for failure in failures:
+        print(f"FAIL power-phases: {args.level}: {failure}")
+    if failures:
         return 1
-    print(f"PASS power-phases: binning {results['binning']['total'][3] * 1e3:.3f} mW, "
-          f"readout {results['readout']['total'][3] * 1e3:.3f} mW")
+    print(f"PASS power-phases: {args.level}, binning {figures['binning'][1]:.3f} mW, readout {figures['readout'][1]:.3f} mW, "
+          f"whole workload {args.signoff_mw:.3f} mW, each within its limit")
     return 0
 
 
@@ -366,6 +423,9 @@ def main():
     summary.add_argument("--dir", required=True)
     summary.add_argument("--signoff-mw", type=float)
     summary.add_argument("--tolerance-pct", type=float, default=5.0)
+    summary.add_argument("--level", required=True)
+    summary.add_argument("--limits", nargs="*", default=[], metavar="LEVEL:BINNING:READOUT:WHOLE",
+                         help="window and whole-workload limits in mW of each level")
     summary.add_argument("--out", required=True)
     args = parser.parse_args()
     try:

@@ -54,6 +54,10 @@ PIN_TABLE := doc/pins.rst
 POWER_SOURCES := signoff/power_sources.toml
 LATENCY_PERIODS := 8.333 7.5
 
+# POWER LIMITS
+# Level:binning:readout:whole in mW, the windows of power-phases and sign-off's figure of the whole workload
+POWER_LIMITS := vaduz_hist:22.5:16.0:15.54 vaduz_hist_133:22.8:17.2:16.69
+
 # ASSERTION FAULTS
 # Cases of patch:run:file:assertion: the window hold taken a cycle late, a bank's first gate stuck open, the
 # decision gate closed while stage 5 holds a pixel, port A of a bank enabled while idle (mutant 1, which

@@ -44,15 +44,20 @@ HIER_PREFIX := u_core.
 
 # SIGN-OFF
 # Own checks beyond make checks. The faults of checks that read no layout are seen on the 64-pixel block,
-# apart from the assertion faults, which have cases of this size. The views with their read-back faults,
-# the abstract against release 5.0's and the base layers of release 6.0.
-OWN_CHECKS_EXTRA := spine-faults assertion-faults power-breakdown power-phases
+# apart from the assertion faults, which have cases of this size. The power faults follow power-phases,
+# whose activity they take. The views with their read-back faults, the abstract against release 5.0's and
+# the base layers of release 6.0.
+OWN_CHECKS_EXTRA := spine-faults assertion-faults power-breakdown power-phases power-faults
 SIGNOFF_VIEWS := handoff abstract base-layers
 RELEASE_ABSTRACT := doc/abstracts/vaduz_hist_80_release50.lef
 BASE_LAYERS_TABLE := doc/masks/vaduz_hist_80_release60_base_layers.tsv
 PIN_TABLE := doc/pins_80.rst
 POWER_SOURCES := signoff/power_sources_80.toml
 LATENCY_PERIODS := 8.333
+
+# POWER LIMITS
+# Level:binning:readout:whole in mW, the windows of power-phases and sign-off's figure of the whole workload
+POWER_LIMITS := vaduz_hist_80:23.0:16.4:16.04
 
 # ASSERTION FAULTS
 # Cases of patch:run:file:assertion at this size: a pair let onto three kept entries, so that a queue holds
