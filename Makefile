@@ -345,6 +345,8 @@ check-faults:
 	$(call expect_failure,check-reset-x CHECK_RTL=$(FAULT_DIR)/reset_x/rtl CHECK_OUT=$(FAULT_DIR)/reset_x,reset_x,readout_busy unknown)
 	$(call patched_rtl,reset_x_gate,reset_x_gate_unreset.patch)
 	$(call expect_failure,check-reset-x CHECK_RTL=$(FAULT_DIR)/reset_x_gate/rtl CHECK_OUT=$(FAULT_DIR)/reset_x_gate,reset_x_gate,link_checker.u_gate.u_gate enable unknown)
+	$(call patched_rtl,reset_x_unlisted,reset_x_gate_unlisted.patch)
+	$(call expect_failure,check-reset-x CHECK_RTL=$(FAULT_DIR)/reset_x_unlisted/rtl CHECK_OUT=$(FAULT_DIR)/reset_x_unlisted,reset_x_unlisted,u_peak_clock_gate.u_gate is not in the list of gates)
 	$(call patched_rtl,reset_x_locked,reset_x_locked_unreset.patch)
 	$(call expect_failure,check-reset-x CHECK_RTL=$(FAULT_DIR)/reset_x_locked/rtl CHECK_OUT=$(FAULT_DIR)/reset_x_locked,reset_x_locked,ring_out unknown)
 	$(call patched_rtl,cdc_race,cdc_race_no_receivers.patch)

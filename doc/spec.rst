@@ -604,7 +604,7 @@ Each lane tree is rooted at its clock pin. The 21 capture flops hang on a short 
 Clock gating
 ============
 
-Every register group that is idle in most cycles of the workload sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. In the 64-pixel block's netlist 5,772 of 6,845 flops sit behind 165 gates (release 4.0). The table gives the 64-pixel counts, and the derivative's are in section 80-pixel derivative.
+Every register group that is idle in most cycles of the workload, or that holds while the block bins, sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. In the synthesized netlists of release 7.0's RTL (``make synth``), 6,058 of the 64-pixel block's 6,845 flops sit behind 169 gates, and 6,999 of the derivative's 7,789 behind 195. The table gives the 64-pixel counts, and the derivative's are in section 80-pixel derivative, except for the readout's gates on ``readout_active``, which the table gives at both sizes.
 
 .. list-table::
    :header-rows: 1
@@ -650,6 +650,22 @@ Every register group that is idle in most cycles of the workload sits behind a `
      - 1
      - 96
      - one of the three copies of the pixel's entry loads, once each per pixel
+   * - readout issue registers, side pipeline, table write enable and write count (``u_issue_gate``)
+     - 1
+     - 55 (80 pixels: 59)
+     - ``readout_active`` is high, from the ``readout_start`` cycle through the ``readout_done`` cycle
+   * - readout gather spine and beat stage (``u_spine_gate``)
+     - 1
+     - 72 (80 pixels: 72)
+     - ``readout_active`` is high
+   * - readout word sort, ``scan_word``, ``track_last`` and saturated count (``u_sort_gate``)
+     - 1
+     - 71 (80 pixels: 71)
+     - ``readout_active`` is high
+   * - readout fine and coarse running maxima (``u_peak_gate``)
+     - 1
+     - 88 (80 pixels: 88)
+     - ``readout_active`` is high
    * - window table read port A
      - 1
      - 32
@@ -693,9 +709,9 @@ Every register group that is idle in most cycles of the workload sits behind a `
 
 A register that keeps a previous value for an edge detect or a compare opens its gate in the cycle in which its input falls, so that a valid bit or ``link_test_q`` returns to zero. Otherwise a second link test would never see ``test_start``. A register that more than one unit reads is enabled by each of them, as read port A is by lane A and by the readout. Outside its enable a gated register holds, so a pipeline register's value in idle cycles differs from release 2.1's, where it loaded every cycle. Its contents are never read then.
 
-Not gated are the synchronizers and reset synchronizers, the lane capture flops with their short clock branch, the readout's sequencer, credit count, gather spine and peak finder, frame control, the ring and the SRAM clock pins. The readout's free groups work in nearly every cycle of a readout, and readouts fill three quarters of the workload. Gated on ``readout_active`` in release 3.0, each of them cost more in its gated tree than its flops saved, so a readout group is gated only where it has valid bits of its own and is idle in most readout cycles. The SRAM ports already hold MEN low when idle, and the macro's Liberty gives no clock energy then. The credit count resets to 16, and a simulation in two states sees the reset of a gated register only at a gated clock edge, so the count stays on the free clock. The configuration copy keeps its hold multiplexer for the same reason.
+Not gated are the synchronizers and reset synchronizers, the lane capture flops with their short clock branch, the readout's sequencer, credit count, done control and window hold, frame control, the ring and the SRAM clock pins. The readout's issue registers, gather spine, beat stage, word sort and peak finder work in nearly every cycle of a readout but hold while the block bins. Their four gates take ``readout_active`` itself as the enable. The ``readout_start`` cycle loads them, and every one of their valid bits has fallen by the ``readout_done`` cycle, so no finer term is needed, and a finer enable would add to sign-off's mutant draw a mutant that changes only power. The sequencer, which watches for ``readout_start``, stays on the free clock. The SRAM ports already hold MEN low when idle, and the macro's Liberty gives no clock energy then. The credit count resets to 16, and a simulation in two states sees the reset of a gated register only at a gated clock edge, so the count stays on the free clock. The configuration copy keeps its hold multiplexer for the same reason.
 
-Each gate's enable carries an assertion that names the only cycles in which it may be open, so that an enable stuck open, which changes only power, fails a bench run. The assertions ``a_port_a_idle`` and ``a_port_b_idle`` hold each bank's SRAM ports disabled when the bank is idle.
+Each gate's enable carries an assertion that names the only cycles in which it may be open, so that an enable stuck open, which changes only power, fails a bench run. The four gates on ``readout_active`` are held to the cycles from ``readout_start`` through ``readout_done`` by ``a_issue_gate``, ``a_spine_gate``, ``a_sort_gate`` and ``a_peak_gate``, and each enable held at 1 fails its assertion in the workload run at both sizes (``make assertion-faults``). The assertions ``a_port_a_idle`` and ``a_port_b_idle`` hold each bank's SRAM ports disabled when the bank is idle.
 
 Power grid and layers
 =====================
@@ -804,7 +820,7 @@ The ports show neither ``readout_start`` nor the copy's load, so the sweep prove
 Mutant survivors
 ----------------
 
-Sign-off's mutant check passes with five survivors in its default draw on release 4.0's RTL, the same five as on release 3.0's. Three cannot be seen at the ports, so no test can kill them, and the design is not changed for them. Two change only power or a reset and are caught by the project's own checks.
+Sign-off's mutant check passes with five survivors in its default draw on release 4.0's RTL, the same five as on release 3.0's. On release 7.0's RTL it draws the same mutants as in run ``release60`` and leaves the same five, catching 26 of 30 and 19 of 20 with the same two control mutants proved equivalent (sign-off's mutant check alone), so no draw falls in the four gates on ``readout_active``. Three cannot be seen at the ports, so no test can kill them, and the design is not changed for them. Two change only power or a reset and are caught by the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -862,8 +878,8 @@ Sizes
      - 4 pairs, 2 column groups
      - 5 pairs, 3 column groups
    * - clock gates
-     - 165
-     - 191
+     - 169
+     - 195
    * - core flops
      - 5,468 (release 4.0)
      - about 6,414
@@ -877,7 +893,7 @@ Sizes
      - 16
      - 20
 
-The RTL at 80 pixels has 946 flops more than at 64, all on ``core_clk``: 512 in the window table, 352 in two more banks and their queues, 66 in the fifth gather pair and the third column group, and 16 in wider selects and counters. The lane and ring domains do not change. The same gating groups give 191 gates, two more for each of the bank D, U and write history stages and for the bank queues, one more gather pair, one more column group and 16 more window table entries. Each gate drives as many flops as at 64 pixels, except that dispatch's two lane gates take three more (the wider pixel index and bank select) and the readout's decision gate one more (the table write's pixel).
+The RTL at 80 pixels has 946 flops more than at 64, all on ``core_clk``: 512 in the window table, 352 in two more banks and their queues, 66 in the fifth gather pair and the third column group, and 16 in wider selects and counters. The lane and ring domains do not change. The same gating groups give 195 gates, two more for each of the bank D, U and write history stages and for the bank queues, one more gather pair, one more column group and 16 more window table entries. Each gate drives as many flops as at 64 pixels, except that dispatch's two lane gates take three more (the wider pixel index and bank select), the readout's decision gate one more (the table write's pixel) and its issue gate four more (two bank read valid bits, the table read pixel and the write count).
 
 Lanes and the bank map
 ----------------------
@@ -983,7 +999,7 @@ Verification
 
 The testbench takes the pixel count and the top module from a define that the derivative's design description sets, because sign-off's bench may not override parameters. The reference model and the case generator take the pixel count, and the derivative's cases lie beside the 64-pixel cases, which do not change. Every bench run, coverage, the mutants, gate simulation and the project's own checks (latency, four-state reset, crossing race, scan shift, lane skew, clock tree, utilization, floorplan and scan rules) run for both designs. The lockstep against release 2.1 keeps to the 64-pixel function. The derivative's first full pass and its figures are recorded in the run record *Derivative vaduz_hist_80: trial and first pass*.
 
-Sign-off draws the derivative's mutants from its own RTL, so their numbers differ from the 64-pixel block's. Its runs at 80 pixels carry two steps that the locked 64-pixel runs lack: a forward into the upper half of a word, and a ring capture at the first ring edge after a ring reset without test mode. With them the mutant check passes with three survivors (run ``pass80``), none of which a port shows.
+Sign-off draws the derivative's mutants from its own RTL, so their numbers differ from the 64-pixel block's. Its runs at 80 pixels carry two steps that the locked 64-pixel runs lack: a forward into the upper half of a word, and a ring capture at the first ring edge after a ring reset without test mode. With them the mutant check passes with three survivors (run ``pass80``), none of which a port shows. On release 7.0's RTL it catches 28 of 30 and 18 of 20 (sign-off's mutant check alone) and leaves four survivors. The draw moves a little with the new RTL, so survivor 110 of run ``pass80`` is 109 there, and mutant 93, which run ``release60`` proved equivalent, is left undecided.
 
 .. list-table::
    :header-rows: 1
@@ -998,6 +1014,9 @@ Sign-off draws the derivative's mutants from its own RTL, so their numbers diffe
    * - 16
      - ``vh_window_table``, ``read_a_enable`` held at 1
      - Port A's output register then reloads in idle cycles. Dispatch uses the entry only with a valid event, and a stalled event keeps its own copy, while the readout uses it only while it is active. Only power changes. Sign-off did not prove this within its time, so the mutant counts as a survivor. No assertion of the RTL fails it, and all twelve bench runs pass with the gate held open. The bench's bind module asserts that the port A gate opens only with ``read_a_enable`` (``a_read_a_gate``), and the same mutation fails it in the workload run (``make assertion-faults``, fault ``table_gate_stuck_open``).
-   * - 110
+   * - 93
+     - ``vh_readout``, ``beat_valid`` held at 1 in the load condition of ``scan_entry`` (``beat_valid && beat_descriptor``)
+     - The term is redundant. The issue stage sets a descriptor bit only together with its valid bit, and the two bits of each stage share one clock through the side pipeline (``u_issue_gate``), the spine and the beat stage (``u_spine_gate``), so ``beat_descriptor`` is never high without ``beat_valid`` and no output changes. Run ``release60`` proved the mutant equivalent. Behind the new gates sign-off's proof did not settle it within its time, so it counts as a survivor, and no test can kill it.
+   * - 109
      - ``vh_bank`` of bank 4, ``port_a_enable`` held at 1
      - The 64-pixel block's survivor 1 in another bank. The assertion ``a_port_a_idle`` fails it in the bench (fault ``port_a_stuck_open``, run at this size from release 5.1), and sign-off's mutant runs ignore assertions.

@@ -9,12 +9,47 @@ import sys
 OUTPUTS = ("m_axis_tvalid", "m_axis_tlast", "m_axis_tuser", "readout_busy", "ring_out", "scan_out")
 MIN_CYCLES = 300
 
+# Every clock gate of the core, by its wrapper's instance below the top, with generate indices as [*]. Each
+# entry must report from every run, and a gate that matches none fails, so that a new gate is listed here.
+GATES = (
+    "g_bank[*].u_bank.u_d_gate",
+    "g_bank[*].u_bank.u_u_gate",
+    "g_bank[*].u_bank.u_written_gate",
+    "u_dispatch.g_lane_gate[*].u_gate",
+    "u_dispatch.g_queue[*].u_queue.u_gate",
+    "u_readout.g_pair[*].u_gate",
+    "u_readout.g_group[*].u_gate",
+    "u_readout.u_decision_gate",
+    "u_readout.u_entry_gate",
+    "u_readout.u_issue_gate",
+    "u_readout.u_spine_gate",
+    "u_readout.u_sort_gate",
+    "u_readout.u_peak_gate",
+    "u_window_table.u_read_a_gate",
+    "u_window_table.u_read_b_gate",
+    "u_window_table.g_entry[*].u_gate",
+    "u_lane_a_fifo.g_entry[*].u_clock_gate",
+    "u_lane_b_fifo.g_entry[*].u_clock_gate",
+    "u_stream_out.g_entry[*].u_gate",
+    "u_stream_out.u_output_gate",
+    "u_lane_a_link_checker.u_gate",
+    "u_lane_b_link_checker.u_gate",
+    "u_core_status.u_src_gate",
+    "u_core_status.u_dst_gate",
+    "u_lane_a_status.u_src_gate",
+    "u_lane_a_status.u_dst_gate",
+    "u_lane_b_status.u_src_gate",
+    "u_lane_b_status.u_dst_gate",
+    "u_core_config.g_gated.u_gate",
+)
+
 OUTPUT_LINE = re.compile(r"^output (?P<name>\w+) unknown_samples (?P<count>\d+) first_unknown_ns (?P<first>[\d.]+)$")
 GATE_LINE = re.compile(r"^gate (?P<name>\S+) samples (?P<samples>\d+) unknown_samples (?P<count>\d+) "
                        r"first_unknown_ns (?P<first>[\d.]+)$")
 START_LINE = re.compile(r"^start unknown_outputs (?P<count>\d+)$")
 RUN_LINE = re.compile(r"^run release_order (?P<order>[\d ]+) last_release_ns (?P<release>[\d.]+) "
                       r"watched_core_cycles (?P<cycles>\d+) samples (?P<samples>\d+)$")
+GATE_NAME = re.compile(r"^reset_x_tb\.dut\.(?:u_core\.)?(?P<wrapper>\S+)\.u_gate$")
 
 
 def judge(report, problems, unknown, gates):
@@ -31,6 +66,7 @@ def judge(report, problems, unknown, gates):
 
     seen = {}
     gate_count = 0
+    listed = set()
     start = None
     cycles = 0
     for number, line in enumerate(report.read_text().splitlines(), 1):
@@ -40,6 +76,12 @@ def judge(report, problems, unknown, gates):
             gate_count += 1
             if int(match["samples"]) == 0:
                 problems.append(f"{report.stem}: gate {match['name']} saw no clock edge while watched")
+            name = GATE_NAME.match(match["name"])
+            group = re.sub(r"\[\d+\]", "[*]", name["wrapper"]) if name else None
+            if group in GATES:
+                listed.add(group)
+            else:
+                problems.append(f"{report.stem}: gate {match['name']} is not in the list of gates")
             if int(match["count"]):
                 unknown.add(match["name"])
                 problems.append(f"{report.stem}: gate {match['name']} enable unknown in {match['count']} samples, "
@@ -66,6 +108,9 @@ def judge(report, problems, unknown, gates):
         problems.append(f"{report.stem}: no output was unknown before the resets, so the run did not start from X")
     if gate_count == 0:
         problems.append(f"{report.stem}: no clock gate reported its enable")
+    for group in GATES:
+        if group not in listed:
+            problems.append(f"{report.stem}: gate {group} did not report its enable")
     gates.add(gate_count)
     if cycles < MIN_CYCLES:
         problems.append(f"{report.stem}: watched {cycles} core cycles, fewer than {MIN_CYCLES}")
@@ -85,7 +130,8 @@ def main():
     for problem in problems:
         print(f"  {problem}")
     verdict = "FAIL" if problems else "PASS"
-    print(f"{verdict} reset_x: {len(OUTPUTS)} control outputs and {max(gates, default=0)} clock gate enables over "
+    print(f"{verdict} reset_x: {len(OUTPUTS)} control outputs and {max(gates, default=0)} clock gate enables "
+          f"({len(GATES)} listed gates) over "
           f"{min(cycles, default=0)} core cycles after the last reset release, {len(reports)} runs, "
           f"unknown: {', '.join(sorted(unknown)) or 'none'}")
     return 1 if problems else 0
