@@ -26,26 +26,30 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# TIMING REPAIR
-# Setup only where the routes miss, since the tree stage already repaired it with margin. Hold keeps the
-# tree stage's 0.1 ns, because sign-off has read routed hold up to 0.03 ns below these estimates.
+# SLEWS AND TIMING REPAIR
+# Slews keep a margin on the global routes, because sign-off's extraction has read a routed net 4% slower
+# than the flow, and a 380 um net that placement had left just under the slow library's 2.507 ns came out
+# over it. Doing it here leaves the placement and the clock tree as they were.
+# Setup is repaired only where the routes miss, since the tree stage already repaired it with margin. Hold
+# keeps the tree stage's 0.1 ns, because sign-off has read routed hold up to 0.03 ns below these estimates.
 set hold_margin 0.1
+global_route -start_incremental
+repair_design -slew_margin 20
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 if {$setup_slack < 0.0 || $hold_slack < $hold_margin} {
-    global_route -start_incremental
     if {$setup_slack < 0.0} {
         repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
     }
     if {$hold_slack < $hold_margin} {
         repair_timing -hold -hold_margin $hold_margin
     }
-    detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-    estimate_parasitics -global_routing
-    report_worst_slack -max
-    report_worst_slack -min
 }
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 
 # ANTENNAS
 # Diodes go on the nets that break the ratio on their global routes, with a margin for the detours that

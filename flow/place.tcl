@@ -58,10 +58,7 @@ source flow/fanout_tree.tcl
 
 # PORT BUFFERS AND DESIGN RULES
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-
-# Sign-off's extraction has read a routed net 4% slower than these estimates, and a 380 um net left
-# under the limit here came out over the slow library's 2.507 ns, so slews keep a margin.
-repair_design -slew_margin 20
+repair_design
 
 # DETAILED PLACEMENT
 detailed_placement
