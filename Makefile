@@ -1047,19 +1047,24 @@ power-breakdown-grade:
 	cat $(POWER_OUT)/breakdown.txt
 
 # The breakdowns of both windows are written before the report, which fails above a limit.
+# The workload on the netlist of a DEF, with each net's activity in each window: $(1) folder, $(2) DEF
+define power_workload
+rm -rf $(1)
+mkdir -p $(1)
+DEF=$(2) POWER_NETLIST=$(1)/final.v NUM_THREADS=$(POWER_THREADS) $(POWER_TIMER) flow/power_phases.tcl \
+    > $(1)/netlist.log 2>&1 || (tail -n 5 $(1)/netlist.log; exit 1)
+python3 -B scripts/power_phases.py dump-module --out $(1)/power_dump.sv
+printf '%s\n' $(HARNESS_DEFINES) $(1)/final.v $(CELL_MODELS) $(SRAM_MODELS) tb/vaduz_hist_tb.sv \
+    $(1)/power_dump.sv > $(1)/files.f
+$(call SIMULATE,$(1)/files.f,vaduz_hist_tb,1,+test=workload +period_ns=$(POWER_PERIOD_NS) \
+    +power_vcd=$(1)/nets.vcd) > $(1)/sim.log 2>&1; \
+tail -n 1 $(1)/sim.log | grep -q '^BENCH PASS' || \
+    { tail -n 5 $(1)/sim.log; echo "FAIL power-phases: the workload run failed on the netlist of $(2)"; exit 1; }
+python3 -B scripts/power_phases.py activity --vcd $(1)/nets.vcd --out-dir $(1)
+endef
+
 power-phases-grade:
-	rm -rf $(POWER_PHASES)
-	mkdir -p $(POWER_PHASES)
-	DEF=$(POWER_DEF) POWER_NETLIST=$(POWER_PHASES)/final.v NUM_THREADS=$(POWER_THREADS) $(POWER_TIMER) flow/power_phases.tcl \
-	    > $(POWER_PHASES)/netlist.log 2>&1 || (tail -n 5 $(POWER_PHASES)/netlist.log; exit 1)
-	python3 -B scripts/power_phases.py dump-module --out $(POWER_PHASES)/power_dump.sv
-	printf '%s\n' $(HARNESS_DEFINES) $(POWER_PHASES)/final.v $(CELL_MODELS) $(SRAM_MODELS) tb/vaduz_hist_tb.sv \
-	    $(POWER_PHASES)/power_dump.sv > $(POWER_PHASES)/files.f
-	$(call SIMULATE,$(POWER_PHASES)/files.f,vaduz_hist_tb,1,+test=workload +period_ns=$(POWER_PERIOD_NS) \
-	    +power_vcd=$(POWER_PHASES)/nets.vcd) > $(POWER_PHASES)/sim.log 2>&1; \
-	tail -n 1 $(POWER_PHASES)/sim.log | grep -q '^BENCH PASS' || \
-	    { tail -n 5 $(POWER_PHASES)/sim.log; echo "FAIL power-phases: the workload run failed on the routed netlist"; exit 1; }
-	python3 -B scripts/power_phases.py activity --vcd $(POWER_PHASES)/nets.vcd --out-dir $(POWER_PHASES)
+	$(call power_workload,$(POWER_PHASES),$(POWER_DEF))
 	$(call power_session,$(POWER_PHASES))
 	for window in binning readout; do \
 	    python3 -B scripts/power_breakdown.py --power $(POWER_PHASES)/instances_$$window.tsv --def $(POWER_DEF) \
@@ -1072,6 +1077,21 @@ power-phases-grade:
 	done
 	echo "$(POWER_LEVEL), core period $(POWER_PERIOD_NS) ns"
 	$(call power_report,$(POWER_PHASES))
+
+# POWER BEFORE ROUTING
+# The same windows on the tree stage's layout with placement parasitics, printed beside the limits to judge a
+# trial before it is routed. Nothing is held.
+POWER_TREE = $(POWER_OUT)/tree
+.PHONY: power-tree power-tree-grade
+power-tree:
+	$(call each_power_grade,power-tree-grade)
+
+power-tree-grade: cts
+	$(call power_workload,$(POWER_TREE),$(FLOW_DIR)/6_cts.def)
+	DEF=$(FLOW_DIR)/6_cts.def PARASITICS=placement NUM_THREADS=$(POWER_THREADS) POWER_OUT=$(POWER_TREE) \
+	    $(POWER_TIMER) flow/power_phases.tcl > $(POWER_TREE)/power.log 2>&1 || (tail -n 5 $(POWER_TREE)/power.log; exit 1)
+	python3 -B scripts/power_phases.py report --estimate --dir $(POWER_TREE) --level $(POWER_LEVEL) --limits $(POWER_LIMITS) \
+	    --out $(POWER_TREE)/phases.txt
 
 # A power table with an instance that the DEF lacks, a window's table per instance without its largest
 # instance, a dump without bank 3's nets and a readout window whose nets toggle a fifth more often must each

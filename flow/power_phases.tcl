@@ -21,7 +21,13 @@ read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $sram_dir/lib/${sram_cell}_typ_1p20V_25C.lib
 read_sdc constraints/vaduz_hist_func.sdc
 delete_clock [all_clocks]
-read_spef $env(SPEF)
+# The tree stage's estimate has no extraction yet and takes placement parasitics, when asked by name.
+if {[info exists env(PARASITICS)] && $env(PARASITICS) eq "placement"} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_spef $env(SPEF)
+}
 
 set_cmd_units -time ns
 set pins_of_net {}

@@ -359,6 +359,8 @@ def read_limits(entries, level):
 
 def report(args):
     limits = read_limits(args.limits, args.level)
+    if args.estimate:
+        return estimate(args, limits)
     if args.signoff_mw is None:
         raise PowerError("no sign-off power figure to hold against the whole-workload limit")
     results, pins = read_results(args.dir)
@@ -407,6 +409,26 @@ def report(args):
     return 0
 
 
+def estimate(args, limits):
+    """The windows of a layout before routing, with placement parasitics, beside the limits. Not held."""
+    results, pins = read_results(args.dir)
+    lines = [f"Estimated power by phase of {args.level} before routing (typical corner, placement parasitics), mW", "",
+             f"{'window':8s} {'total':>9s} {'limit':>9s} {'margin':>9s}"]
+    for name in WINDOWS:
+        value = results[name]["total"][3] * 1e3
+        limit = limits[name]
+        lines.append(f"{name:8s} {value:9.3f} {limit:9.3f} {limit - value:+9.3f}")
+    annotated, refused, count = pins["whole"]
+    lines.append("")
+    lines.append(f"{annotated} of {count} pins take their activity from the dump. The whole window stands in for "
+                 "sign-off's figure, and routing has moved these figures by 0.3 to 0.7 mW, so they judge a trial "
+                 "against another and are not held.")
+    text = "\n".join(lines) + "\n"
+    pathlib.Path(args.out).write_text(text)
+    print(text, end="")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -426,6 +448,7 @@ def main():
     summary.add_argument("--level", required=True)
     summary.add_argument("--limits", nargs="*", default=[], metavar="LEVEL:BINNING:READOUT:WHOLE",
                          help="window and whole-workload limits in mW of each level")
+    summary.add_argument("--estimate", action="store_true", help="a layout before routing: print, hold nothing")
     summary.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
