@@ -311,6 +311,24 @@ foreach net [$block getNets] {
     puts "clock net [$net getName]: [llength $loads] loads, [llength $moved] moved behind [get_full_name $buffer]"
 }
 
+# READ DATA CAPTURE
+# The SRAM read into each bank's U stage lives on the SRAM clock lead, which is held to the design's window
+# on the mean of all registers. Where the design names a cell, each U stage gate takes its clock through one
+# more buffer of that cell, so the read gains the buffer's delay without moving the lead. That puts the U
+# stage at the top of the register tree, and the core skew, which counts the SRAM pins, then needs the lead
+# lower in its window. The U stage's paths into port B pay the delay, and they have room.
+if {$env(READ_CAPTURE_DELAY_CELL) ne ""} {
+    foreach gate [$block getInsts] {
+        if {![string match "$env(HIER_PREFIX)g_bank*.u_bank.u_u_gate.u_gate" [$gate getName]]} continue
+        lassign [$gate getLocation] x y
+        set name [regsub -all {[^A-Za-z0-9_]+} [$gate getName] _]_capture_delay
+        set buffer [insert_buffer -buffer_cell $env(READ_CAPTURE_DELAY_CELL) -load_pins [list [get_pins "[$gate getName]/CLK"]] \
+                        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.78}]] -buffer_name $name -net_name $name]
+        set_dont_touch [list [get_full_name $buffer]]
+        puts "read capture delay [get_full_name $buffer] before [$gate getName]"
+    }
+}
+
 # Spare flops are left free until here, because a dont_touch flop stops the tree builder.
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
@@ -330,11 +348,11 @@ estimate_parasitics -placement
 # window (0.35 to 0.45 ns for the 64-pixel layout's read path at 7.5 ns). The core skew counts the SRAM
 # pins, so a lead much above 0.5 ns breaks its limit. Buffers in front of the tap take up the rest. A
 # buffer moves the lead by about 0.1 ns, so the chain is then sized, or cut by its last buffer, for the
-# lead nearest the target at the slow corner. The routed lead has come out 0.03 to 0.04 ns under this
-# placement estimate, so the target sits that much above the middle of the window.
+# lead nearest the target at the slow corner. Sign-off has read the routed lead 0.003 to 0.04 ns under this
+# placement estimate, so the target sits above the middle of the window.
 set lead_target $env(SRAM_LEAD_AIM)
 set lead_cell sg13g2_buf_2
-set trim_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+set trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc sram_lead {} {
     estimate_parasitics -placement
@@ -359,37 +377,78 @@ while {$lead > $lead_target && [llength $lead_buffers] < 6} {
     puts [format "SRAM clock lead %.3f ns after %d buffers" $lead [llength $lead_buffers]]
 }
 
+# The chain's buffers then take sizes of their own, every mix of the trim cells in turn, with the chain
+# as built and without its last buffer, because one size for all moves the lead in steps of up to 0.07 ns
+# and a buffer more or less by 0.1 ns, against a window 0.1 ns wide.
+proc size_mixes {count cells} {
+    if {$count == 0} {
+        return [list {}]
+    }
+    set mixes {}
+    foreach index [lsort -integer -unique [lmap cell $cells { lsearch $cells $cell }]] {
+        foreach rest [size_mixes [expr {$count - 1}] [lrange $cells $index end]] {
+            lappend mixes [concat [list [lindex $cells $index]] $rest]
+        }
+    }
+    return $mixes
+}
+
+proc sram_lead_with {buffers cells} {
+    global db
+    foreach buffer $buffers cell $cells { $buffer swapMaster [$db findMaster $cell] }
+    return [sram_lead]
+}
+
+proc cut_last_lead_buffer {} {
+    global lead_buffers sram_tap
+    set last [lindex $lead_buffers end]
+    set input_net [[$last findITerm A] getNet]
+    set output_net [[$last findITerm X] getNet]
+    $sram_tap setDoNotTouch 0
+    [$sram_tap findITerm A] connect $input_net
+    $sram_tap setDoNotTouch 1
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output_net
+    set lead_buffers [lrange $lead_buffers 0 end-1]
+}
+
 if {[llength $lead_buffers]} {
-    set best_cell none
-    set best_error [expr {abs($lead_before - $lead_target)}]
     foreach buffer $lead_buffers { $buffer setDoNotTouch 0 }
-    foreach cell $trim_cells {
-        foreach buffer $lead_buffers { $buffer swapMaster [$db findMaster $cell] }
-        set lead [sram_lead]
-        puts [format "SRAM clock lead %.3f ns with %d buffers of %s" $lead [llength $lead_buffers] $cell]
+    set best_error inf
+    foreach cells [size_mixes [llength $lead_buffers] $trim_cells] {
+        set lead [sram_lead_with $lead_buffers $cells]
+        puts [format "SRAM clock lead %.3f ns with buffers of %s" $lead [join $cells {, }]]
         if {abs($lead - $lead_target) < $best_error} {
-            set best_cell $cell
+            set best_cells $cells
             set best_error [expr {abs($lead - $lead_target)}]
         }
     }
-    if {$best_cell eq "none"} {
-        # The chain without its last buffer comes nearest: the tap takes that buffer's input net again.
-        set best_cell $lead_cell
-        set last [lindex $lead_buffers end]
-        set input_net [[$last findITerm A] getNet]
-        set output_net [[$last findITerm X] getNet]
-        $sram_tap setDoNotTouch 0
-        [$sram_tap findITerm A] connect $input_net
-        $sram_tap setDoNotTouch 1
-        odb::dbInst_destroy $last
-        odb::dbNet_destroy $output_net
-        set lead_buffers [lrange $lead_buffers 0 end-1]
+    set full_cells $best_cells
+    set full_error $best_error
+    cut_last_lead_buffer
+    set best_error inf
+    foreach cells [size_mixes [llength $lead_buffers] $trim_cells] {
+        set lead [sram_lead_with $lead_buffers $cells]
+        puts [format "SRAM clock lead %.3f ns with buffers of %s" $lead [join $cells {, }]]
+        if {abs($lead - $lead_target) < $best_error} {
+            set best_cells $cells
+            set best_error [expr {abs($lead - $lead_target)}]
+        }
     }
-    foreach buffer $lead_buffers {
-        $buffer swapMaster [$db findMaster $best_cell]
-        $buffer setDoNotTouch 1
+    if {$full_error < $best_error} {
+        # The whole chain came nearer: its last buffer goes back in front of the tap.
+        set location [list [expr {[lindex [$sram_tap getLocation] 0] / double($dbu)}] \
+                           [expr {[lindex [$sram_tap getLocation] 1] / double($dbu) - 3.78}]]
+        unset_dont_touch [$sram_tap getName]
+        set buffer [insert_buffer -buffer_cell $lead_cell -load_pins [list [get_pins [$sram_tap getName]/A]] \
+                        -location $location -buffer_name core_clk_sram_lead -net_name core_clk_sram_lead]
+        set_dont_touch [list [$sram_tap getName]]
+        lappend lead_buffers [$block findInst [get_full_name $buffer]]
+        set best_cells $full_cells
     }
-    puts [format "SRAM clock lead %.3f ns with %d buffers of %s" [sram_lead] [llength $lead_buffers] $best_cell]
+    set lead [sram_lead_with $lead_buffers $best_cells]
+    foreach buffer $lead_buffers { $buffer setDoNotTouch 1 }
+    puts [format "SRAM clock lead %.3f ns with buffers of %s" $lead [join $best_cells {, }]]
 }
 
 # SMALL TREES

@@ -31,8 +31,9 @@ report_worst_slack -min
 # than the flow, and a 380 um net that placement had left just under the slow library's 2.507 ns came out
 # over it. Doing it here leaves the placement and the clock tree as they were.
 # Setup is repaired only where the routes miss, since the tree stage already repaired it with margin. Hold
-# keeps the tree stage's 0.1 ns, because sign-off has read routed hold up to 0.03 ns below these estimates.
-set hold_margin 0.1
+# keeps 0.13 ns, because the detailed routes have read hold about 0.02 ns below these estimates and
+# sign-off another 0.03 ns below the flow, against the release's +0.07 ns.
+set hold_margin 0.13
 global_route -start_incremental
 repair_design -slew_margin 20
 set setup_slack [sta::worst_slack -max]

@@ -23,14 +23,17 @@ CORE_SITES := 5062
 CORE_ROWS := 396
 
 # MACROS AND CLOCK TREE
-# The SRAM clock lead window serves the read path at 7.5 ns, and the tree stage aims above its middle
-# because the routed lead comes out lower than the placement estimate. The lead is taken from the mean of
-# all registers, which the readout's small gated trees pull about 0.03 ns earlier without moving the bank
-# registers that take the read data, so the aim is 0.02 ns above release 6.0's.
+# The SRAM clock lead window serves the read path at 7.5 ns. With the readout's gated trees the register
+# tree came out about 0.04 ns faster at the banks than at the register mean, and the read path fell under
+# +0.25 ns at 7.5 ns even with the lead at the window's top. Each bank's U stage therefore takes its clock
+# one buf_2 later, and the lead aims lower in the window, because the U stage then sets the latest register
+# arrival and the core skew counts the SRAM pins. Below 0.40 ns the chain needs a third buffer, which
+# sign-off has read 0.03 ns further under the estimate, out of the window.
 SRAM_COUNT := 8
 SRAM_LEAD_MIN := 0.35
 SRAM_LEAD_MAX := 0.45
-SRAM_LEAD_AIM := 0.46
+SRAM_LEAD_AIM := 0.40
+READ_CAPTURE_DELAY_CELL := sg13g2_buf_2
 
 # SPARE CELLS
 # The committed table of the placement stage's spare clusters

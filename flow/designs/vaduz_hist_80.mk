@@ -30,6 +30,7 @@ SRAM_COUNT := 10
 SRAM_LEAD_MIN := 0.2
 SRAM_LEAD_MAX := 0.35
 SRAM_LEAD_AIM := 0.30
+READ_CAPTURE_DELAY_CELL :=
 
 # SPARE CELLS
 # The committed table of the placement stage's spare clusters
