@@ -773,13 +773,13 @@ handoff-faults:
 	$(call expect_handoff_failure,sdc_scan_en_held,$(call fault_check,sdc_scan_en_held,timing),slow $(HANDOFF_BASE_GRADE) capture hand-off SDC: scan_en)
 
 # UNCHANGED FUNCTIONAL AND SHIFT CONSTRAINTS
-# The SDC that the timer writes for func and shift at every grade and corner must equal release 6.0's, so
+# The SDC that the timer writes for func and shift at every grade and corner must equal the release's, so
 # that a new mode or an edit of the shared constraints changes no command that those modes execute. The
-# table holds release 6.0's digests, from make handoff-sdc-table on the hand-off views of its record run.
-# They differ from release 5.0's only in the reference pins of the stream and ring port budgets, which name
-# the register nearest the mean clock arrival of the rebuilt tree. A copy with one edited line must fail
+# table holds release 7.0's digests, from make handoff-sdc-table on the hand-off views of its record run.
+# Each base's digests differ from the last only in the reference pins of the stream and ring port budgets,
+# which name the register nearest the mean clock arrival of the rebuilt tree. A copy with one edited line must fail
 # (make handoff-sdc-fault).
-HANDOFF_SDC_TABLE ?= doc/handoff/$(DESIGN_TOP)_release60_sdc.sha256
+HANDOFF_SDC_TABLE ?= doc/handoff/$(DESIGN_TOP)_release70_sdc.sha256
 HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
 .PHONY: check-handoff-sdc handoff-sdc-table handoff-sdc-fault
 check-handoff-sdc:
@@ -1296,7 +1296,8 @@ check-eco-slack:
 # A synthetic plan on the release's routed database: an inverter from the nearest cluster in front of a
 # register with ample slack, with a new flop beside it on a scan_en leaf of ample capture slack, must pass.
 # An inverter about 400 um from the worst core_clk endpoint must fail, and so must a new flop on the leaf of
-# least capture slack placed where the wire from the leaf's driver costs 0.25 ns more than that slack.
+# least capture slack placed where the wire from the leaf's driver costs 0.25 ns more than that slack,
+# at a higher price a micron where no spare on the die lies that far.
 eco-slack-faults: FAULT_DIR := $(ECO_SLACK_FAULT_DIR)
 eco-slack-faults:
 	rm -rf $(ECO_SLACK_FAULT_DIR)
@@ -1312,7 +1313,7 @@ eco-slack-faults:
 	$(call expect_failure,check-eco-slack ECO_SLACK_TABLE=$(ECO_SLACK_FAULT_DIR)/tight.tsv \
 	    ECO_SLACK_REPORT=$(ECO_SLACK_FAULT_DIR)/tight.rpt,eco_slack_tight,FAIL eco slack: .* margin -[0-9.]* ns at 7.5 ns)
 	$(call expect_failure,check-eco-slack ECO_SLACK_TABLE=$(ECO_SLACK_FAULT_DIR)/capture_tight.tsv \
-	    ECO_SLACK_REPORT=$(ECO_SLACK_FAULT_DIR)/capture_tight.rpt,eco_slack_capture_tight,SCE leaf .* capture margin -[0-9.]* ns)
+	    ECO_SLACK_REPORT=$(ECO_SLACK_FAULT_DIR)/capture_tight.rpt ECO_WIRE_PS_PER_UM=$$(cat $(ECO_SLACK_FAULT_DIR)/capture_tight.wire),eco_slack_capture_tight,SCE leaf .* capture margin -[0-9.]* ns)
 
 # SCAN ENABLE LEAVES IN CAPTURE
 # A new flop's SCE joins a scan_en leaf, and in capture that leaf may also carry the path to a clock gate

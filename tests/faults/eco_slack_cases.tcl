@@ -139,4 +139,17 @@ set far [expr {max(0.0, ($slack + 0.25) * 1000.0 / $env(WIRE_PS_PER_UM))}]
 set stream [open $env(OUT)/capture_tight.tsv w]
 puts $stream "instance\tmaster\tcluster\trole\tconnections"
 close $stream
-write_flop $env(OUT)/capture_tight.tsv $ample [spare_at [lindex [dict get $leaves $leaf] 1] $far flops] $leaf
+set spare [spare_at [lindex [dict get $leaves $leaf] 1] $far flops]
+write_flop $env(OUT)/capture_tight.tsv $ample $spare $leaf
+
+# Where every leaf has more capture slack than the die's longest wire can take, as on release 7.0's
+# layout, the case keeps the farthest spare and prices its wire so that it costs 0.25 ns more than the slack.
+set rate $env(WIRE_PS_PER_UM)
+set reach [lindex $spare 2]
+if {$reach * $rate < ($slack + 0.25) * 1000.0} {
+    set rate [expr {($slack + 0.25) * 1000.0 / $reach}]
+    puts [format "capture_tight.tsv: the farthest spare is %.1f um away, so the case prices wire at %.3f ps/um" $reach $rate]
+}
+set stream [open $env(OUT)/capture_tight.wire w]
+puts $stream [format %.4f $rate]
+close $stream
