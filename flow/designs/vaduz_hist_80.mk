@@ -47,11 +47,11 @@ HIER_PREFIX := u_core.
 # Own checks beyond make checks. The faults of checks that read no layout are seen on the 64-pixel block,
 # apart from the assertion faults, which have cases of this size. The power faults follow power-phases,
 # whose activity they take. The views with their read-back faults, the abstract against release 5.0's and
-# the base layers of release 6.0.
+# the base layers of release 7.0.
 OWN_CHECKS_EXTRA := spine-faults assertion-faults power-breakdown power-phases power-faults
 SIGNOFF_VIEWS := handoff abstract base-layers
 RELEASE_ABSTRACT := doc/abstracts/vaduz_hist_80_release50.lef
-BASE_LAYERS_TABLE := doc/masks/vaduz_hist_80_release60_base_layers.tsv
+BASE_LAYERS_TABLE := doc/masks/vaduz_hist_80_release70_base_layers.tsv
 PIN_TABLE := doc/pins_80.rst
 POWER_SOURCES := signoff/power_sources_80.toml
 LATENCY_PERIODS := 8.333
@@ -62,9 +62,8 @@ POWER_LIMITS := vaduz_hist_80:23.0:16.4:16.04
 
 # ASSERTION FAULTS
 # Cases of patch:run:file:assertion at this size: a pair let onto three kept entries, so that a queue holds
-# five, port A of a bank enabled while idle (mutant 110), and the window table's port A gate held open
-# (mutant 16), and each of the readout's four gates on readout_active held open. Only power shows all but the
-# first.
+# five, port A of a bank enabled while idle (mutant 109), the window table's port A gate held open (mutant
+# 16), and each of the readout's four gates on readout_active held open. Only power shows all but the first.
 ASSERTION_FAULTS := queue_holds_five.patch:conflicts:tb/vh_bench_bind.sv:a_queue_bound \
                     port_a_stuck_open.patch:workload:rtl/vh_bank.sv:a_port_a_idle \
                     table_gate_stuck_open.patch:workload:tb/vh_bench_bind.sv:a_read_a_gate \
