@@ -431,6 +431,50 @@ The plan's section on release 6.0 was reviewed against the requirements, the loc
 
 The runs are in the run record *Release 6.0: the scan enable timed in the flow*. T1 holds on the record run ``rec60``: on the ``scan_en`` paths capture setup at the slow corner is +3.539 ns at ``vaduz_hist`` and ``vaduz_hist_133`` and +2.622 ns at ``vaduz_hist_80``, and the route stage read +2.159 and +2.075 ns for all capture paths on its own extraction. On the 6.0 base the ECO plan chose a leaf 111 um away with +4.603 ns, and took another leaf when the nearest was given a negative slack (T4). C1 is closed on the 64-pixel layout by the record run ``rec60``, which gave SIGNOFF PASS at ``vaduz_hist`` and ``vaduz_hist_133`` with capture setup +3.539 ns on the ``scan_en`` paths at the slow corner.
 
+Release 7.0: binning power
+==========================
+
+The plan's section on release 7.0 was reviewed against the requirements, the sections on releases 3.0, 4.0 and 6.0, the readout and bank RTL, the clock gate wrapper, the run records of releases 3.0, 4.0 and 6.0, the power by phase in the integration notes, the tree stage and the lockstep harness. The enable passed without a fault. ``readout_active`` is high in both the ``readout_start`` and the ``readout_done`` cycles, so every load at the start and every valid bit that falls at the end gets its edge. The gated registers already hold outside a readout, so the ports and the lockstep against release 2.1 do not change. A core reset in a readout clears them without a clock, and shift opens every gate through SCE. Rows W1 to W5 are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Finding
+     - Severity
+     - What was done
+     - Covered by
+   * - W1
+     - The plan asked for 2.0 mW off the binning window. In binning none of the readout's 319 free flops changes state, because bank read data reach it only through the gather pairs, which mask them behind their own gates. Only clock power can be saved, and at 2.6 uW of clock pin a flop plus the readout's clock cells the plan's own figures allow about 1.9 mW before the new gates' cost.
+     - serious
+     - The targets are 1.5 mW below release 6.0's binning figure at each level, 22.5, 22.8 and 23.0 mW. Release 3.0's 21.5 mW is no longer the aim. ``make power-phases`` splits each window by unit and register group, on release 6.0's layout and on the new one.
+     - ``make power-phases`` on the record and release runs at all three levels, and the breakdown before and after in the run record *Release 7.0: binning power*
+   * - W2
+     - A gate on ``readout_active`` is open in every readout cycle. With release 3.0's gated trees (6.8 to 7.6 uW a flop against 7.7 uW free), a readout rise within 0.1 mW allows a binning cut of 1.4 mW at most, and a 2.0 mW cut costs 0.32 to 0.66 mW in readout.
+     - serious
+     - The readout allowance is 0.2 mW. The peak finder's running maxima were gated first on a routed trial, with the tree built for its load, and measured before the groups were chosen. The tree stage builds each gated tree by hand, with the gate in the middle of its flops, one buf_8 beside it and leaves of about eight flops.
+     - The routed trial of ``u_peak_gate`` (binning saving 7.03 uW a flop, readout cost -0.06 uW a flop) and each gate's figures in the run record *Release 7.0: binning power*
+   * - W3
+     - Sign-off's mutant check needs 26 of 30, and the 64-pixel RTL catches exactly 26. A finer enable drawn with one of its operators stuck opens a gate in idle cycles with no change at the ports, so the score falls to 25 and no test can catch the mutant.
+     - serious
+     - The four gates take ``readout_active`` itself as their enable, which adds no expression to the draw. Each enable has an assertion naming the only cycles in which the gate may be open.
+     - Sign-off's mutant check at ``vaduz_hist`` and ``vaduz_hist_80`` on the new RTL (26 of 30 and 19 of 20 at 64 pixels, 28 of 30 and 18 of 20 at 80) and in the release run
+   * - W4
+     - The power-phases report printed PASS for any binning or readout figure and failed only when the whole run differed from sign-off's by more than 5%, so a layout above the targets would pass the release run.
+     - minor
+     - The report holds each level's binning, readout and whole-workload limits and fails above any of them.
+     - The power-phases limits and fault ``power_window_raised`` (``make power-faults``)
+   * - W5
+     - The plan said that power falls at any frame duty. With a 2.0 mW binning cut and a 0.1 mW readout rise, power rises whenever the time outside readouts is below a twentieth of the readout time, as in a one-shot frame of about 1.4 us before a 34.9 us readout.
+     - minor
+     - The break-even is stated: power falls when the time outside readouts exceeds the readout rise over the binning cut times the readout time, 4.7 us per readout at the targets at 120 MHz.
+     - The specification's section on power by phase, with the measured break-even
+
+The runs are in the run record *Release 7.0: binning power*. With power-phases on the build of the record run ``rec70`` the binning window is 21.90, 21.91 and 22.17 mW at ``vaduz_hist``, ``vaduz_hist_133`` and ``vaduz_hist_80``, and the readout window fell as well, to 15.70, 16.96 and 16.06 mW, so the block's power falls at every duty (W5).
+
+The plan's ceiling of 1.9 mW (W1) was low. On release 6.0's layout a free flop of the readout cost about 7.6 uW in both windows, 5.2 uW in its own clock pin and 2.35 uW in its share of the tree, so the ceiling was about 2.4 mW. The plan's 2.6 uW a flop had counted the clock pin's switching alone.
+
 Status
 ======
 

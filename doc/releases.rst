@@ -48,23 +48,50 @@ Release history
      - 9954dc0
      - the scan enable timed in the flow: a new base of ``vaduz_hist``, ``vaduz_hist_133`` and ``vaduz_hist_80`` with ``capture`` mode signed off, and the STIL scan description, routed-netlist scan shift, capture SDC and bench assertions that were to be release 5.1. The RTL, constraints, floorplan, pins, outline, power grid, clock-tree structure, spare clusters and scan order are release 5.0's, and the LEF's outline and pins equal release 5.0's.
      - run ``release60``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, both layouts built side by side, SIGNOFF PASS for all three levels in ``func``, ``shift`` and ``capture`` with lock and record, and every own check of both sizes. The figures were recorded by the run ``rec60`` (``--record``) on commit 8944cba, whose layout inputs are the same.
+   * - 7.0
+     - e6b4627
+     - binning power: a new base of ``vaduz_hist``, ``vaduz_hist_133`` and ``vaduz_hist_80`` with the readout's idle registers behind four clock gates on ``readout_active``. A binning window takes 21.9, 21.9 and 22.2 mW against release 6.0's 24.0, 24.3 and 24.5 mW, a readout window 15.7, 17.0 and 16.1 mW, and the whole workload 14.99, 16.04 and 15.48 mW. The outline, pins, floorplan, power grid, spare clusters and scan rules are release 6.0's, and the LEF's outline and pins equal release 6.0's.
+     - run ``release70``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, both layouts built side by side, SIGNOFF PASS for all three levels in ``func``, ``shift`` and ``capture`` with lock and record, and every own check of both sizes. The figures were recorded by the run ``rec70`` (``--record``) on commit c0b179c.
 
 Release 5.1 (capture mode and the scan view) was not made, because ``capture`` missed setup on release 5.0's 64-pixel layout, which it was to keep. Its content is in release 6.0.
 
-The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells*, *ECO 2: window hold, metal-only*, *Release 3.0: power recovery*, *Release 4.0: 133 MHz grade*, *Derivative vaduz_hist_80: trial and first pass*, *Release 5.0: the 80-pixel derivative released*, *Release 5.1 work: capture mode on release 5.0's layouts* and *Release 6.0: the scan enable timed in the flow*.
+The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells*, *ECO 2: window hold, metal-only*, *Release 3.0: power recovery*, *Release 4.0: 133 MHz grade*, *Derivative vaduz_hist_80: trial and first pass*, *Release 5.0: the 80-pixel derivative released*, *Release 5.1 work: capture mode on release 5.0's layouts*, *Release 6.0: the scan enable timed in the flow*, *Release 7.0: binning power* and *Release 7.0: release run*.
+
+Release 7.0
+-----------
+
+Release 4.0 left the readout's sequencer, issue registers, gather spine, beat stage and peak finder on the free clock, because they work in nearly every cycle of a readout and their gated trees of release 3.0 cost more there than they saved. They were clocked while the block binned too, so a binning window rose from 21.5 mW in release 3.0 to 24.0 mW in release 6.0 at 120 MHz. Release 7.0 is a new base of all three levels that gates them again, with trees built for their load.
+
+* The readout's registers that hold outside a readout sit behind four gates whose enable is ``readout_active`` itself: ``u_issue_gate`` (issue registers, side pipeline, table write enable and write count), ``u_spine_gate`` (gather spine and beat stage), ``u_sort_gate`` (word sort, ``scan_word``, ``track_last`` and the saturated count) and ``u_peak_gate`` (fine and coarse running maxima). They hold 286 flops at 64 pixels and 290 at 80. The sequencer, credit count, done control and window hold stay on the free clock.
+* The tree stage builds the four gated trees by hand. Each gate is moved to the middle of its flops, with one buf_8 beside it driving leaves of about eight flops.
+* Slews are repaired with a 20% margin on the global routes instead of at placement, and hold is repaired there up to 0.13 ns.
+* The SRAM lead chain is sized by every mix of trim cells, with and without its last buffer. At 64 pixels each bank's U stage gate takes its clock through one more buf_2, so the SRAM read into the U stage gains that delay, and the lead aims at 0.40 ns.
+* ``make power-phases`` holds each level's binning, readout and whole-workload power to its limits and fails above them (fault ``power_window_raised``). It writes a power table per instance for each window and lists the readout's registers by group. ``make power-tree`` estimates both windows at the tree stage.
+
+The outline, pins and their order, floorplan, macro places, power grid, lane front ends, scan rules, spare clusters and the scan waveform are release 6.0's. Release 7.0 closes the binning power that release 6.0 left open: 21.9 mW at 120 MHz against 24.0 mW, with the readout window at 15.7 mW against 15.8 mW (power-phases on the build of run ``rec70``). Release 3.0's 21.5 mW is not the aim, because part of the rise since then came from release 4.0's added cells and larger SRAM lead.
+
+Release 6.0
+-----------
+
+Release 6.0 closed ``capture`` setup on the 64-pixel layout. The tree stage's setup repair, which sizes every cell for slack and area, had taken the untimed ``scan_en`` tree down to buf_1. The repair stages now time ``capture`` and aim ``scan_en`` at 6.2 ns, and the route stage fails under +0.3 ns of capture slack. On the ``scan_en`` paths capture setup at the slow corner went from -1.964 to +3.539 ns (run ``rec60``).
+
+It also carries release 5.1's content on the new base: the ``capture`` mode with its crossing entries and hand-off SDC, the STIL scan description from each routed netlist with the new waveform (pulse at 35 to 39 ns, inputs at 0 ns, strobe at 30 ns) and an n-vector ``load_unload``, the routed-netlist scan shift, the bench's bind module assertions, and the ECO plan's capture timing of ``scan_en`` leaves.
 
 Building a release
 ==================
 
-Main builds and signs off release 6.0: the 64-pixel block at both grades, as ``vaduz_hist`` and ``vaduz_hist_133``, and the derivative ``vaduz_hist_80``. Earlier releases are rebuilt from their own commits, and a checkout of each builds and signs off that release with ``make signoff``:
+Main builds and signs off release 7.0: the 64-pixel block at both grades, as ``vaduz_hist`` and ``vaduz_hist_133``, and the derivative ``vaduz_hist_80``. Earlier releases are rebuilt from their own commits, and a checkout of each builds and signs off that release with ``make signoff``:
 
-* release 6.0 from main, or from commit 9954dc0; ``make DESIGN=vaduz_hist_80 signoff`` builds and signs off the derivative alone,
+* release 7.0 from main, or from commit e6b4627; ``make DESIGN=vaduz_hist_80 signoff`` builds and signs off the derivative alone,
+* release 6.0 from commit 9954dc0,
 * release 5.0 from commit 4446585,
 * release 4.0 from commit a701404,
 * release 3.0 from commit 6e9845c,
 * release 2.0 from commit 97fc1e0,
 * release 2.1 from commit e2b751c, where release 2.0 is built first and ECO 2 is then made on its routed database,
 * releases 1.0 and 1.1 from commits 69000ad and 8f7c0b2.
+
+A later release of either size is held to its abstract in doc/abstracts/ and to its base-layer table in doc/masks/.
 
 Spare cells
 ===========
@@ -73,7 +100,7 @@ Release 2.0 was placed and routed with 65 clusters of 17 spare cells, marked bel
 
 .. image:: images/spares.png
 
-Releases 3.0 and 4.0 were each placed again with clusters of the same mix and the same 200 um coverage, and their base layers are held in the tables doc/masks/release30_base_layers.tsv and doc/masks/release40_base_layers.tsv. The derivative was placed with 89 clusters of the same mix, every site within 190.7 um of one (doc/spare_clusters_80.csv), and its base layers are held in doc/masks/vaduz_hist_80_release50_base_layers.tsv. Release 6.0 keeps both placements and clusters, but its repair re-sized cells, so its base layers are held in doc/masks/release60_base_layers.tsv and doc/masks/vaduz_hist_80_release60_base_layers.tsv, and main's ECO stages read release 6.0's. The ECO stages do not yet take the derivative.
+Releases 3.0 and 4.0 were each placed again with clusters of the same mix and the same 200 um coverage, and their base layers are held in the tables doc/masks/release30_base_layers.tsv and doc/masks/release40_base_layers.tsv. The derivative was placed with 89 clusters of the same mix, every site within 190.7 um of one (doc/spare_clusters_80.csv), and its base layers are held in doc/masks/vaduz_hist_80_release50_base_layers.tsv. Release 6.0 keeps both placements and clusters, but its repair re-sized cells, so its base layers are held in doc/masks/release60_base_layers.tsv and doc/masks/vaduz_hist_80_release60_base_layers.tsv. Release 7.0 keeps the same clusters on new layouts, and its base layers are held in doc/masks/release70_base_layers.tsv and doc/masks/vaduz_hist_80_release70_base_layers.tsv, which main's ECO stages read. The ECO stages do not yet take the derivative.
 
 Release 2.1 was such a fix. The window hold in configuration bit 68 is built from seven of the spares, marked below on the layout without its metal, and only metal and via masks change (Metal1 to Metal5 and Via1 to Via4).
 

@@ -589,15 +589,19 @@ Skew must stay within 0.6 ns over all core sinks, the SRAM clock pins included. 
    * - 64 pixels (``vaduz_hist``, ``vaduz_hist_133``)
      - 8
      - 0.35 to 0.45 ns
-     - 0.44 ns
-     - at 7.5 ns the SRAM read lives on the lead (section Timing budgets)
+     - 0.40 ns (release 6.0: 0.44 ns)
+     - at 7.5 ns the SRAM read lives on the lead (section Timing budgets), and from release 7.0 the U stage takes its clock one buf_2 later
    * - 80 pixels (``vaduz_hist_80``)
      - 10
      - 0.2 to 0.35 ns
      - about 0.30 ns
      - 120 MHz alone, where the read has 0.80 ns before the lead, and a smaller lead keeps the larger die's skew within 0.6 ns
 
-The tree stage aims the lead on placement estimates, and the routed lead has come out 0.03 to 0.04 ns lower on the 64-pixel layout.
+The tree stage aims the lead on placement estimates and sizes the chain of buffers ahead of the SRAM tap by every mix of buf_2, buf_4, buf_8 and buf_16, with and without its last buffer. Sign-off has read the routed lead 0.003 to 0.04 ns under the estimate with two buffers, and about 0.03 ns further under with three.
+
+From release 7.0 the readout's gated trees leave the register tree about 0.04 ns faster at the banks than at the register mean, so a lead within its window no longer gave the 7.5 ns read +0.25 ns (+0.244 ns at a lead of 0.436 ns). On the 64-pixel layout each bank's U stage gate, which clocks the word register that takes ``A_DOUT``, therefore takes its clock through one more buf_2 (0.14 ns at the slow corner). The U stage then sets the latest register arrival, and the lead aims at 0.40 ns to keep the core skew within 0.6 ns. The U stage's paths into port B pay the delay and keep more than the read. The derivative takes no such buffer.
+
+The four gates on ``readout_active`` get trees built for their load. Each gate is moved to the middle of its flops, drives one buf_8 beside it (two where it has more than eight leaves), and that drives leaf buffers of about eight flops, a buf_2 where the leaf's flops span up to 80 um in x plus y and a buf_4 beyond. The tree builder's own trees for them ran three levels of buf_16 from beside the common enable, and cost more in a readout than the free clock had.
 
 Each lane tree is rooted at its clock pin. The 21 capture flops hang on a short branch of their own, within 0.1 ns of each other, and the rest of the lane domain on another. Most of a lane's 481 sinks are FIFO entries behind their clock gates, which arrive near 1.0 ns at the slow corner. A delay cell ahead of each capture leaf brings the capture flops to about 0.87 ns, within 0.5 ns of the domain's mean arrival as sign-off requires of port registers, and an equal delay cell on each data bit keeps the design point. Within each lane, data pin-to-D less clock pin-to-CK must spread by at most 0.4 ns at both corners and in both modes. We aim the design point between -0.2 and +0.3 ns and put equal delay cells on every data bit where the branch needs them. Hold repair also runs with the shift constraints, so it adds no uneven buffers to one bit.
 
@@ -712,6 +716,53 @@ A register that keeps a previous value for an edge detect or a compare opens its
 Not gated are the synchronizers and reset synchronizers, the lane capture flops with their short clock branch, the readout's sequencer, credit count, done control and window hold, frame control, the ring and the SRAM clock pins. The readout's issue registers, gather spine, beat stage, word sort and peak finder work in nearly every cycle of a readout but hold while the block bins. Their four gates take ``readout_active`` itself as the enable. The ``readout_start`` cycle loads them, and every one of their valid bits has fallen by the ``readout_done`` cycle, so no finer term is needed, and a finer enable would add to sign-off's mutant draw a mutant that changes only power. The sequencer, which watches for ``readout_start``, stays on the free clock. The SRAM ports already hold MEN low when idle, and the macro's Liberty gives no clock energy then. The credit count resets to 16, and a simulation in two states sees the reset of a gated register only at a gated clock edge, so the count stays on the free clock. The configuration copy keeps its hold multiplexer for the same reason.
 
 Each gate's enable carries an assertion that names the only cycles in which it may be open, so that an enable stuck open, which changes only power, fails a bench run. The four gates on ``readout_active`` are held to the cycles from ``readout_start`` through ``readout_done`` by ``a_issue_gate``, ``a_spine_gate``, ``a_sort_gate`` and ``a_peak_gate``, and each enable held at 1 fails its assertion in the workload run at both sizes (``make assertion-faults``). The assertions ``a_port_a_idle`` and ``a_port_b_idle`` hold each bank's SRAM ports disabled when the bank is idle.
+
+Power by phase
+==============
+
+A receiver frame bins for as long as the mirror dwells on one angular step and is read out at its end, so
+the block spends most of its time binning, and the SoC budgets from the binning figure. ``make
+power-phases`` runs the workload on the routed netlist and reports power at the typical corner, with
+sign-off's extraction, in two windows of that run: 6.5 us of binning at the full lane rate and one whole
+readout (89.2 to 95.7 us and 95.9 to 130.6 us at 120 MHz). Sign-off's power check gives the whole
+workload. The report holds each level to the limits below and fails above any of them. The locked goal of
+28.5 mW on the whole workload stands beside them.
+
+.. list-table:: Power limits, mW
+   :header-rows: 1
+
+   * - Level
+     - Binning window
+     - Readout window
+     - Whole workload
+   * - ``vaduz_hist`` (120 MHz)
+     - 22.5
+     - 16.0
+     - 15.54
+   * - ``vaduz_hist_133``
+     - 22.8
+     - 17.2
+     - 16.69
+   * - ``vaduz_hist_80``
+     - 23.0
+     - 16.4
+     - 16.04
+
+The binning limits are release 6.0's figures (24.0, 24.3 and 24.5 mW) less 1.5 mW. In binning the
+readout's registers outside a readout hold their values: bank read data reach the readout only through the
+gather pairs, which mask them with the bank's read valid bit and sit behind their own gates. Only their
+clock power can be saved. On release 6.0's layout each of the 319 free flops cost about 7.6 uW in a
+binning window at 120 MHz, 5.2 uW in its own clock pin and 2.35 uW in its share of the tree, so gating all
+but the credit count could save about 2.4 mW before the new gates' own cost. The readout limits allow
+0.2 mW over release 6.0's readout window (15.8, 17.0 and 16.2 mW), because each new gate is open in every
+readout cycle. The whole-workload limits are release 6.0's sign-off figures.
+
+Gating a group on ``readout_active`` saves its binning cost B and adds its gated tree's extra cost R over
+a readout. The block's power then falls whenever the time outside readouts exceeds R / B times the
+readout time. At the limits that is 0.2 / 1.5 of the readout, 4.7 us beside a 34.9 us readout at
+120 MHz. Measured in release 7.0 (power-phases on the build of record run ``rec70``), the binning window fell by 2.13 mW and the
+readout window by 0.06 mW at 120 MHz, so R is not positive and the block's power falls
+at every frame duty, one-shot frames included. The other levels give binning cuts of 2.37 mW at 133 MHz and 2.30 mW at 80 pixels, with readout windows 0.06 and 0.13 mW lower, so the same holds there.
 
 Power grid and layers
 =====================
