@@ -54,3 +54,4 @@ release50b,4446585,0.942,0.000,0.079,0,0,820406,"release 5.0: make signoff SIGNO
 rec51,2546010,-1.964,,0.099,,,,"release 5.1 work, not a release: make signoff (no release bars, no record) on a clean checkout beside the lock, both layouts side by side (136 s), DEFs equal release 5.0's: SIGNOFF FAIL for vaduz_hist and vaduz_hist_133 (28 passed; capture setup -1.964 ns at the slow corner, scan_en to 26 SRAM enables, and the record check, whose figures predate capture); 64-pixel own checks, hand-off with capture SDC and scan description, abstract and base layers pass, 45 faults seen"
 rec60,8944cba,0.936,0.000,0.081,0,0,713457,"release 6.0 record run: make signoff (--record) on a clean checkout, capture timed in the flow, both layouts side by side (193 s): SIGNOFF PASS for vaduz_hist and vaduz_hist_133 (29 passed; capture setup +3.539 ns slow on the scan_en paths, was -1.964) and vaduz_hist_80 (29 passed; setup +0.953, hold +0.083, capture +2.622, 809,620 um2); own checks pass except base layers and written-SDC digests, which still held release 5.0 references; figures in runs/signoff.csv; 7,411 s"
 release60,9954dc0,0.936,0.000,0.081,0,0,713457,"release 6.0: make signoff SIGNOFF_FLAGS=--release on a clean checkout, both layouts side by side (172 s), DEFs equal to rec60's: SIGNOFF PASS for vaduz_hist, vaduz_hist_133 and vaduz_hist_80 (30 passed each, lock and record included) in func, shift and capture; capture setup on the scan_en paths +3.539 ns (64 px) and +2.622 ns (80 px) at the slow corner; every own check of both sizes, hand-off with read-back, abstract and base layers pass; 54 + 28 faults seen; 4,287 s"
+rec70,c0b179c,0.942,0.000,0.088,0,0,714591,"release 7.0 record run: make signoff (--record) on a clean checkout, readout's idle registers behind four gates on readout_active, both layouts side by side (193 s): SIGNOFF PASS for vaduz_hist and vaduz_hist_133 (29 passed; setup +0.315 ns at 133 MHz) and vaduz_hist_80 (29 passed; setup +0.950, hold +0.097 ns); own checks failed on the release 6.0 base-layer tables and SDC digests and on fault eco_slack_capture_tight, which passed its bad input; power-phases on its build afterwards: binning 21.90 / 21.91 / 22.17 mW, readout 15.70 / 16.96 / 16.06 mW; derivative's own checks stopped to start the release run; figures in runs/signoff.csv"
