@@ -2,7 +2,7 @@
 Vaduz-HIST integration notes
 =============================
 
-Vaduz-HIST is delivered as one hard block, ``vaduz_hist``, for IHP SG13G2. It sits between the two halves of the TDC array on its north side and the point-cloud DSP on its east side, and joins the SoC's register ring, clocks, resets and scan on its west side. From release 4.0 the same layout is delivered in two grades, with the core clock at 120 MHz or at 133 MHz (section Release 4.0). A second level, ``vaduz_hist_80``, is the same design for an 80-pixel column, delivered from release 5.0 (commit 4446585, run ``release50b``) beside the unchanged 64-pixel block (section 80-pixel derivative). These notes give what the SoC needs to place, power, time and test it. What is seen at the ports is specified in *Vaduz-HIST interface*, and the function behind them in *Vaduz-HIST specification*.
+Vaduz-HIST is delivered as one hard block, ``vaduz_hist``, for IHP SG13G2. It sits between the two halves of the TDC array on its north side and the point-cloud DSP on its east side, and joins the SoC's register ring, clocks, resets and scan on its west side. From release 4.0 the same layout is delivered in two grades, with the core clock at 120 MHz or at 133 MHz (section Release 4.0). A second level, ``vaduz_hist_80``, is the same design for an 80-pixel column, delivered from release 5.0 (commit 4446585, run ``release50b``) beside the unchanged 64-pixel block (section 80-pixel derivative). Releases 6.0 and 7.0 are new bases of all three levels (sections Release 6.0 and Release 7.0). These notes give what the SoC needs to place, power, time and test it. What is seen at the ports is specified in *Vaduz-HIST interface*, and the function behind them in *Vaduz-HIST specification*.
 
 Every measured figure names the release and the run that produced it. The run ``release`` is release 1.0's whole sign-off run with the release bars on a clean checkout of the release commit 69000ad, which gave SIGNOFF PASS. Its layout is the same as that of the earlier whole runs ``full3`` and ``clean1``, because no input of the layout has changed since commit d326708. "Release 1.0's layout" marks a figure that the project's own checks or the route stage's reports took from that same routed layout. The run record *Release 1.0* holds the report lines. Later releases' figures are given in their own sections, and the sections after them keep release 1.0's figures, each marked, where the later releases did not change them or report them apart.
 
@@ -391,6 +391,75 @@ Figures from the record run ``rec60`` (commit 8944cba), whose layouts the releas
      - 16.69 mW
      - 16.04 mW
 
+Release 7.0
+===========
+
+Release 7.0 (commit e6b4627, release run ``release70``) is a new base of all three levels that lowers power in a binning window. The readout's registers that hold outside a readout, 286 flops at 64 pixels and 290 at 80, now sit behind four clock gates whose enable is ``readout_active`` (*Vaduz-HIST specification*, section Clock gating). The ports, the register ring and the stream behave as in release 6.0, and the lockstep against release 2.1 passes every bench run.
+
+* The GDS, netlists and SPEF of release 7.0 replace release 6.0's at both sizes, and the Liberty models and SDC are written again from them. The LEF's outline and pins do not change (2,479.68 x 1,549.80 um with 116 pins, and 2,739.84 x 1,712.34 um with 120 pins), so the SoC's floorplan and pin hookup stay.
+* The floorplan, macro places, power grid, lane front ends, scan rules, spare clusters and the scan description's waveform are release 6.0's.
+
+Power by phase comes from ``make power-phases`` as before, in 6.5 us of binning and in one readout of each level's workload run, at the typical corner with sign-off's extraction. From this release it holds each window and the whole workload to the level's limit below and fails above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Binning window, 6.0 / 7.0 (limit)
+     - Readout window, 6.0 / 7.0 (limit)
+     - Whole workload, 6.0 / 7.0 (limit)
+   * - ``vaduz_hist``, 120 MHz
+     - 24.0 / 21.9 mW (22.5)
+     - 15.8 / 15.7 mW (16.0)
+     - 15.54 / 14.99 mW (15.54)
+   * - ``vaduz_hist_133``, 133 MHz
+     - 24.3 / 21.9 mW (22.8)
+     - 17.0 / 17.0 mW (17.2)
+     - 16.69 / 16.04 mW (16.69)
+   * - ``vaduz_hist_80``, 120 MHz
+     - 24.5 / 22.2 mW (23.0)
+     - 16.2 / 16.1 mW (16.4)
+     - 16.04 / 15.48 mW (16.04)
+
+A gate on ``readout_active`` is open in every readout cycle, so it can raise a readout window while it lowers a binning window. With a binning cut B and a readout rise R, the block's power falls whenever the time outside readouts exceeds R/B times the readout time. At the limits (B = 1.5 mW and R = 0.2 mW at 120 MHz) that would be 4.7 us beside a 34.9 us readout. The measured readout window fell as well at every level, so R is negative and the block's power falls at every frame duty. The specification gives the break-even from the measured figures (*Vaduz-HIST specification*, section Power by phase).
+
+The four gated trees were built for their load, and the tree stage rebalanced the sinks behind them. At 64 pixels each bank's U stage now takes its clock through one more buf_2, which gives the SRAM read into it that delay, and the SRAM lead is aimed lower in its window, at 0.40 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Core clock at slow
+     - 64 pixels, 6.0
+     - 64 pixels, 7.0
+     - 80 pixels, 6.0
+     - 80 pixels, 7.0
+   * - insertion
+     - 2.285 ns
+     - 2.358 ns
+     - 2.374 ns
+     - 2.445 ns
+   * - skew
+     - 0.535 ns
+     - 0.593 ns
+     - 0.418 ns
+     - 0.487 ns
+   * - SRAM lead (window)
+     - 0.435 ns (0.35 to 0.45)
+     - 0.402 ns
+     - 0.304 ns (0.2 to 0.35)
+     - 0.260 ns
+   * - mean register arrival (sign-off)
+     - not given
+     - 2.088 ns
+     - not given
+     - 2.135 ns
+
+A SoC that used release 6.0 changes nothing at the pins. It takes the new views, balances its stream clock against the new mean register arrival above (section Clocks and what the SoC balances), and budgets the block's power from its level's new binning figure when its frames spend a larger share binning than the bench's workload.
+
+The figures are from the record run ``rec70`` (``make signoff`` with ``--record`` on a clean checkout of commit c0b179c), its 64-pixel own checks, power-phases run on its build afterwards and the derivative's clock tree check on the same DEF. The release run ``release70`` on commit e6b4627 rebuilt the same layouts (run records *Release 7.0: binning power* and *Release 7.0: release run*). Release 6.0 is rebuilt from its commit, 9954dc0.
+
 Hand-off views
 ==============
 
@@ -771,7 +840,7 @@ Note that the block's timing, lane skew and IR figures were extracted without fi
 Checks not run or not met
 =========================
 
-Release 1.0 signed off in run ``release``, release 4.0 at both grades in run ``release40``, and release 5.0 with the derivative in run ``release50b``. The following were not run, not met, or are covered only in part.
+Release 1.0 signed off in run ``release``, release 4.0 at both grades in run ``release40``, release 5.0 with the derivative in run ``release50b``, release 6.0 in run ``release60`` and release 7.0 at all three levels in run ``release70``. The following were not run, not met, or are covered only in part.
 
 * Density rules were not checked at block level, and metal fill is not drawn (see Fill and density).
 * Timing, lane skew and IR were not extracted with fill or with the SoC's TopMetal2 above the block.
@@ -779,7 +848,8 @@ Release 1.0 signed off in run ``release``, release 4.0 at both grades in run ``r
 * Design review rows R9 and S1 (another domain's reset against the crossings) rest on zero-delay simulation and a harness whose synchronizers resolve a change one cycle late at random. Metastability and real route delays were not simulated.
 * Design review rows R1 and R8 (shot pacing around ``readout_busy``) rest on the bench's own model of the SoC. The SoC itself was not simulated.
 * No test patterns were generated, because no pattern generator is installed, so the fault coverage is not known. The scan description was read back only by the project's own reader and the routed-netlist shift simulation; no STIL checker is installed. The four capture procedures were parsed but not simulated, and the shift of all four domains together was simulated one domain at a time.
-* ``capture`` timing misses at the slow corner on the 64-pixel layout (``vaduz_hist`` and ``vaduz_hist_133``): ``scan_en`` reaches the SRAM enable pins through the idle term in up to 8.452 ns against the 7.0 ns bound, 1.964 ns short, on 26 pins. The derivative meets it with +0.699 ns. The SoC's test may rely on the protocol's stopped clocks, which give ``scan_en`` a whole 40 ns period, but sign-off does not yet cover it (*Vaduz-HIST design review*, row C1).
 * The SRAMs have no memory test path (BIST pins tied off).
-* Sign-off's mutant check on release 4.0's RTL leaves five survivors, 1, 17, 20, 25 and 100 (run ``rec40``). Mutants 20, 25 and 100 cannot be observed at the ports. Mutant 1 changes only power and mutant 17 only a lane reset, and the project's assertion fault and four-state reset check catch them (*Vaduz-HIST specification*, section Mutant survivors). Release 1.0's draw, numbered on its own RTL, left 20, 24 and 98 (run ``release``).
-* The derivative ``vaduz_hist_80`` is signed off with the release bars in run ``release50b``. The faults of the project's checks that read no layout (the lockstep, the assertion faults, the ECO slack and spare faults, the power faults and the checks' own faults) are seen on the 64-pixel block alone, and the metal-only ECO stages serve the 64-pixel block alone. The derivative's base-layer table is committed for its first fix.
+* Sign-off's mutant check on release 7.0's RTL leaves release 6.0's five survivors at 64 pixels, 1, 17, 20, 25 and 100 (26 of 30 and 19 of 20). At 80 pixels it catches 28 of 30 and 18 of 20, and mutant 93, a redundant ``beat_valid`` term that run ``release60`` proved equivalent, is now undecided behind the new gates. Sign-off's bench does not carry the bench's bind module, because its design check refuses a bind, so the survivors that no port shows are caught by the project's own checks alone. The assertion faults catch survivors 1 and 20 at 64 pixels and 9, 16 and 109 at 80, and the four-state reset check catches 17. Mutant 93 changes no output, and no test can catch it (*Vaduz-HIST specification*, section Mutant survivors).
+* The lockstep, its faults and the project's checks' own faults, and the faults of the metal-only ECO stages, are seen on the 64-pixel block alone. The derivative runs the assertion, spine and power faults. The ECO stages serve the 64-pixel block alone, stop on an antenna violation, and repair neither hold nor slew with spare buffers. At 133 MHz the channels' SRAM read endpoints keep +0.315 ns, so a metal-only fix there has little room beyond a spare's 0.25 ns of wire.
+* Hold on the 64-pixel block is +0.088 ns on a scan hop into a bank's U stage, against +0.099 ns in release 5.0 and +0.081 ns in release 6.0, where a direct scan hop's clocks moved by 22 ps in the rebuilt tree. It meets the 50 ps uncertainty that the limit includes, and global route now repairs hold up to 0.13 ns to keep it.
+* The derivative's lane skew grew from 0.063 ns in release 5.0 to 0.088 ns in release 6.0, because the repair sizes its lane data input buffers down, and is 0.098 ns in release 7.0. It meets 0.4 ns.
