@@ -708,7 +708,7 @@ Shot pacing
 
 ``readout_busy`` is high from frame close until the last beat has been accepted and the last window entry written, and during a core reset and its clear sweep. The SoC holds the laser while it is high. After the last shot of a frame the SoC waits ``close_wait`` plus 44 core cycles from the later lane's closing marker at our pins, then samples ``readout_busy`` and fires again only when it is low. At the default ``close_wait`` of 512 this is 556 core cycles, 4.63 us at 120 MHz and 4.17 us at 133 MHz. The 44 cycles hold at both grades and are derived in *Vaduz-HIST interface*, section Shots.
 
-With ``m_axis_tready`` held high a readout takes at most 65.6 cycles per pixel from the closing marker at the pins to the last beat, 4,198 cycles at 64 pixels (35.0 us at 120 MHz, 31.5 us at 133 MHz). The bench's workload measured 4,182 cycles in release 1.0 (run ``release``), and the same at both grades in release 4.0 (34.85 and 31.37 us, run ``rec40``). The derivative's limit is 5,248 cycles (*Vaduz-HIST interface*, section Pixel count). Backpressure from the DSP lengthens the readout beat for beat, and ``readout_busy`` falls within 12 core cycles after the last beat. A shot fired while it is high fills the lane FIFOs, and every word past 16 is dropped and counted in ``overflow_drops``.
+With ``m_axis_tready`` held high a readout takes at most 65.6 cycles per pixel from the closing marker at the pins to the last beat, 4,198 cycles at 64 pixels (35.0 us at 120 MHz, 31.5 us at 133 MHz), under the condition given in *Vaduz-HIST interface*, section Pixel count. The bench's workload measured 4,182 cycles in release 1.0 (run ``release``), and the same at both grades in release 4.0 (34.85 and 31.37 us, run ``rec40``). The derivative's limit is 5,248 cycles (*Vaduz-HIST interface*, section Pixel count). Backpressure from the DSP lengthens the readout beat for beat, and ``readout_busy`` falls within 12 core cycles after the last beat. A shot fired while it is high fills the lane FIFOs, and every word past 17 (16 in the FIFO and one in its read register) is dropped and counted in ``overflow_drops``.
 
 Configuration and link test
 ===========================

@@ -395,7 +395,7 @@ The table gives every figure at the ports and in the ring that follows ``PIXELS`
    * - beats a frame (``PIXELS`` x 65), beats with ``tlast``
      - 4,160, 64
      - 5,200, 80
-   * - readout with ``m_axis_tready`` high, from the closing marker at the pins to the last beat
+   * - readout with ``m_axis_tready`` high, from the later closing marker at the pins to the last beat, under the condition below
      - at most 4,198 core cycles (35.0 us at 120 MHz, 31.5 us at 133 MHz)
      - at most 5,248 core cycles (43.7 us)
    * - last beat of a frame, which a core reset can cut short
@@ -413,6 +413,8 @@ The table gives every figure at the ports and in the ring that follows ``PIXELS`
    * - core clock grades
      - 120 MHz (8.333 ns) and 133 MHz (7.5 ns)
      - 120 MHz (8.333 ns)
+
+The readout bounds in the table hold when no word stands ahead of the closing markers in the lane FIFOs and the bank queues are empty when the frame closes. Words ahead of a marker and events still queued at the close add their frame close (up to 32 cycles, section Shots) and their drain.
 
 Nothing else at the ports or in the ring depends on the pixel count. The ring segment is 200 bits at both sizes, and every configuration field and default, and every status field's position, width and reset value, is the same. So are the lane word, the descriptor and beat layout, the 512-cycle clear sweep, the 44 core cycles from the closing marker to ``readout_busy`` (section Shots) and the 12 cycles from the last beat to its fall.
 
@@ -448,7 +450,7 @@ Where requests meet
    * - capture while counters move
      - Each domain's fields come from one snapshot, at most 8 ring cycles old. Which of two changes close together a capture sees is free.
    * - shot fired while ``readout_busy`` is high
-     - CLOSED lanes are not popped, so the returns fill the FIFO, and words past 16 are dropped and counted in ``overflow_drops``.
+     - CLOSED lanes are not popped, so the returns fill the FIFO, and words past 17 (16 in the FIFO and one in its read register) are dropped and counted in ``overflow_drops``.
    * - resynchronizing lane's closing marker during a readout
      - A lane in RESYNC is popped through the readout. A closing marker popped in READOUT, its last cycle included, closes the lane for the frame being read out, so the lane joins the next frame when the readout ends and that frame holds all of its events.
    * - link test started mid-traffic

@@ -267,7 +267,7 @@ Throughput and latency
 
 Each lane delivers at most one word per lane cycle (100 M words/s). The core can pop one word per lane per core cycle (120 M/s, or 133 M/s in the faster grade), and the margin of 20% (33%) drains the bank queues after conflicts. With every event of both lanes on one bank, the pair enters once every two core cycles and the FIFOs fill, which the workload's random pixels do not do.
 
-With ``m_axis_tready`` high a readout gives 65 beats per pixel with no idle cycle between pixels, 4,160 cycles at 64 pixels. The specification's limit is 65.6 cycles per pixel from the frame-closing marker at the pins to the last beat, which is 4,198 cycles (35.0 us, or 31.5 us at 7.5 ns) at 64 pixels. The frame close, the drain, the table read and the gather fill must therefore fit in 38 cycles at 64 pixels and in 29 at 48 pixels. The frame close takes about 11 of these when the FIFO holds nothing ahead of the marker (*Vaduz-HIST interface*, section Obligations of the SoC). The derivative's figures are in section 80-pixel derivative.
+With ``m_axis_tready`` high a readout gives 65 beats per pixel with no idle cycle between pixels, 4,160 cycles at 64 pixels. The specification's limit is 65.6 cycles per pixel from the frame-closing marker at the pins to the last beat, which is 4,198 cycles (35.0 us, or 31.5 us at 7.5 ns) at 64 pixels. The frame close, the drain, the table read and the gather fill must therefore fit in 38 cycles at 64 pixels and in 29 at 48 pixels. These budgets, like the limit, hold under the condition of *Vaduz-HIST interface*, section Pixel count: no word ahead of the closing markers and no event queued at the close. The frame close takes about 11 of these when the FIFO holds nothing ahead of the marker (*Vaduz-HIST interface*, section Obligations of the SoC). The derivative's figures are in section 80-pixel derivative.
 
 Capture to commit runs from the lane edge that captures an event at the pins to the core edge that writes its bin. Absent bank conflicts:
 
@@ -987,7 +987,7 @@ Window table and readout
 
 The window table holds 80 entries with the same two registered read ports and one write port. Each read is an 80:1 multiplexer of the entry, one logic level deeper than at 64 pixels, and lane B's read address comes through the constant adder above.
 
-Pixels go out in order 0 to 79, pixel p from bank p mod 10. The gather has five pairs, banks 2k and 2k+1 sharing a register as they share a channel, and three column groups, the third of which holds the fifth pair alone. The spine and output registers follow as at 64 pixels, so the RTL keeps the gather's depth. A frame is 80 x 65 = 5,200 beats. The limit of 65.6 cycles a pixel gives 5,248 cycles (43.7 us) from the closing marker at the pins to the last beat, so the frame close, the drain, the table read and the gather fill must fit in 48 cycles. The 64-pixel block took 22 on the workload (4,182 cycles, release 4.0, run ``rec40``).
+Pixels go out in order 0 to 79, pixel p from bank p mod 10. The gather has five pairs, banks 2k and 2k+1 sharing a register as they share a channel, and three column groups, the third of which holds the fifth pair alone. The spine and output registers follow as at 64 pixels, so the RTL keeps the gather's depth. A frame is 80 x 65 = 5,200 beats. The limit of 65.6 cycles a pixel gives 5,248 cycles (43.7 us) from the closing marker at the pins to the last beat, so the frame close, the drain, the table read and the gather fill must fit in 48 cycles under the same condition (section Throughput and latency). The 64-pixel block took 22 on the workload (4,182 cycles, release 4.0, run ``rec40``).
 
 From bank 0 to the stream pins the gather runs about 3.7 to 3.9 mm in the derivative's floorplan and may need one or two more register stages. A credit comes back 10 edges after its read at 64 pixels, so the 16 credits leave room for them. A stage is added only where the trial's timing shows the need.
 
