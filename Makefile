@@ -242,7 +242,11 @@ LATENCY_SEEDS := 1 2 3 4 5 6 7 8
 LATENCY_TB ?= tests/latency/latency_tb.sv
 RESET_X_SEEDS := 1 2 3
 CDC_RACE_SEEDS := 1 2 3 4 5 6 7 8
-CDC_RACE_RTL := vh_reset_sync.sv vh_clock_gate.sv vh_cdc_gray.sv vh_cdc_config.sv vh_lane_fifo.sv vh_ring.sv
+CDC_RACE_RTL := vh_reset_sync.sv vh_clock_gate.sv vh_cdc_gray.sv vh_cdc_config.sv vh_lane_fifo.sv vh_ring.sv vh_cdc_status.sv
+CDC_RACE_BENCH := tests/cdc_race/vh_sync2_race.sv tests/cdc_race/race_capture.sv tests/cdc_race/fifo_race.sv \
+                  tests/cdc_race/status_race.sv tests/cdc_race/cdc_race_tb.sv
+CDC_RACE_DEFINES ?=
+CDC_RACE_ARGS ?=
 # The own harnesses build the design's top and reach its core through the wrapper's instance.
 HARNESS_DEFINES := +define+BENCH_PIXELS=$(PIXELS) +define+BENCH_TOP=$(DESIGN_TOP) +define+BENCH_SCAN_CHAINS=$(SCAN_CHAINS) \
                    +define+BENCH_CORE=dut$(if $(HIER_PREFIX),.$(HIER_PREFIX:.=))
@@ -280,17 +284,36 @@ check-reset-x:
 	done
 	python3 scripts/check_reset_x.py $(foreach seed,$(RESET_X_SEEDS),$(CHECK_OUT)/reset_x/seed$(seed).rpt)
 
-# The FIFO and configuration crossings run with a synchronizer model that resolves a change a cycle late at
-# random and gives the reset routes one more flop than the data crossings.
+# The FIFO, configuration and status crossings run with a synchronizer model that resolves a recent change a
+# cycle late at random and gives the reset routes one more flop than the data crossings. Flops that sample
+# another domain's register take each bit at its own arrival time, which a clear also has.
 check-cdc-race:
 	rm -rf $(CHECK_OUT)/cdc_race
 	mkdir -p $(CHECK_OUT)/cdc_race
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module cdc_race_tb -j $(CHECK_THREADS) \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module cdc_race_tb -j $(CHECK_THREADS) $(CDC_RACE_DEFINES) \
 	    --Mdir $(CHECK_OUT)/cdc_race/obj -o cdc_race_tb $(addprefix $(CHECK_RTL)/,$(CDC_RACE_RTL)) $(CLOCK_GATE_MODEL) \
-	    tests/cdc_race/vh_sync2_race.sv tests/cdc_race/cdc_race_tb.sv > $(CHECK_OUT)/cdc_race/build.log 2>&1 \
-	    || (tail -20 $(CHECK_OUT)/cdc_race/build.log; exit 1)
+	    $(CDC_RACE_BENCH) > $(CHECK_OUT)/cdc_race/build.log 2>&1 || (tail -20 $(CHECK_OUT)/cdc_race/build.log; exit 1)
 	python3 scripts/check_cdc_race.py --binary $(CHECK_OUT)/cdc_race/obj/cdc_race_tb --seeds $(CDC_RACE_SEEDS) \
-	    --jobs $(CHECK_THREADS) --log-dir $(CHECK_OUT)/cdc_race/logs
+	    --jobs $(CHECK_THREADS) --log-dir $(CHECK_OUT)/cdc_race/logs $(CDC_RACE_ARGS)
+
+# Release 7.0's crossings cleared the shadow, the FIFO entries, the read pointer and the status snapshot at once
+# on a reset. This run passes only when the race checks find each of those faults in them, and it is not one
+# of the checks.
+CDC_RACE_RELEASE70 := 7570a99
+CDC_RACE_RELEASE70_OUT := $(CHECK_OUT)/cdc_race_release70
+CDC_RACE_RELEASE70_ROUTES := u_core_ready_sync u_read_closed_sync u_lane_ready_sync u_ring_rst_core_sync u_ring_rst_lane_sync
+CDC_RACE_RELEASE70_FAULTS := config_defaults config_mixed fifo_torn fifo_overflow status_cleared
+
+.PHONY: check-cdc-race-release70
+check-cdc-race-release70:
+	rm -rf $(CDC_RACE_RELEASE70_OUT)
+	mkdir -p $(CDC_RACE_RELEASE70_OUT)/rtl
+	for file in $(CDC_RACE_RTL); do \
+	    git show $(CDC_RACE_RELEASE70):rtl/$$file > $(CDC_RACE_RELEASE70_OUT)/rtl/$$file || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-cdc-race CHECK_RTL=$(CDC_RACE_RELEASE70_OUT)/rtl CHECK_OUT=$(CDC_RACE_RELEASE70_OUT) \
+	    CDC_RACE_DEFINES=+define+CDC_RACE_RELEASE70 \
+	    CDC_RACE_ARGS="--reset-routes $(CDC_RACE_RELEASE70_ROUTES) --expect-faults $(CDC_RACE_RELEASE70_FAULTS)"
 
 check-utilization:
 	python3 scripts/check_utilization.py --def $(PLACED_DEF)
@@ -351,6 +374,15 @@ check-faults:
 	$(call expect_failure,check-reset-x CHECK_RTL=$(FAULT_DIR)/reset_x_locked/rtl CHECK_OUT=$(FAULT_DIR)/reset_x_locked,reset_x_locked,ring_out unknown)
 	$(call patched_rtl,cdc_race,cdc_race_no_receivers.patch)
 	$(call expect_failure,check-cdc-race CHECK_RTL=$(FAULT_DIR)/cdc_race/rtl CHECK_OUT=$(FAULT_DIR)/cdc_race,cdc_race,stale head loads)
+	$(call patched_rtl,cdc_race_update_absorbed,cdc_race_update_absorbed.patch)
+	$(call expect_failure,check-cdc-race CHECK_RTL=$(FAULT_DIR)/cdc_race_update_absorbed/rtl \
+	    CHECK_OUT=$(FAULT_DIR)/cdc_race_update_absorbed,cdc_race_update_absorbed,config_lost: [1-9][0-9]* configuration copies that kept an older value)
+	$(call patched_rtl,cdc_race_status_answer_early,cdc_race_status_answer_early.patch)
+	$(call expect_failure,check-cdc-race CHECK_RTL=$(FAULT_DIR)/cdc_race_status_answer_early/rtl \
+	    CHECK_OUT=$(FAULT_DIR)/cdc_race_status_answer_early,cdc_race_status_answer_early,status_snapshots: [1-9][0-9]* status copies that mixed two snapshots)
+	$(MAKE) --no-print-directory check-cdc-race-release70 CHECK_OUT=$(FAULT_DIR)/cdc_race_release70_run > $(FAULT_DIR)/cdc_race_release70.log 2>&1 \
+	    || { tail -n 12 $(FAULT_DIR)/cdc_race_release70.log; echo "FAIL faults: the race checks missed a fault of release 7.0's crossings"; exit 1; }
+	grep -E '^PASS cdc-race' $(FAULT_DIR)/cdc_race_release70.log; echo "fault seen: cdc_race_release70"
 	python3 tests/faults/bad_floorplan.py $(PLACED_DEF) $(FAULT_DIR)/layout
 	$(call expect_failure,check-utilization PLACED_DEF=$(FAULT_DIR)/layout/wide_die.def,utilization,die aspect)
 	$(call expect_failure,check-floorplan PLACED_DEF=$(FAULT_DIR)/layout/rotated_macro.def,rotated_macro,bank 2 is R0)
@@ -922,6 +954,9 @@ bench:
 LOCKSTEP_DIR := build/lockstep
 LOCKSTEP_RELEASE := e2b751c
 LOCKSTEP_RELEASE_PATCH := eco/eco2_rtl.patch
+# Release 7.1 changed the function (rule a of the peak finder and the reset crossings). The same change,
+# written for release 2.1's RTL, is applied to it, so that the lockstep still compares the rest.
+LOCKSTEP_FUNCTION_PATCHES := tests/lockstep/release71_function.patch
 LOCKSTEP_REGISTERS ?= tests/lockstep/registers.txt
 LOCKSTEP_RTL ?= rtl
 LOCKSTEP_OUT ?= $(LOCKSTEP_DIR)/rtl
@@ -932,6 +967,7 @@ LOCKSTEP = python3 -B scripts/lockstep.py
 .PHONY: lockstep lockstep-sources lockstep-faults
 lockstep-sources:
 	$(LOCKSTEP) generate --release $(LOCKSTEP_RELEASE) --release-patch $(LOCKSTEP_RELEASE_PATCH) --rtl $(LOCKSTEP_RTL) \
+	    $(addprefix --function-patch ,$(LOCKSTEP_FUNCTION_PATCHES)) \
 	    --bench-files tb/files.f --registers $(LOCKSTEP_REGISTERS) --simulate '$(LOCKSTEP_SIMULATE)' --out $(LOCKSTEP_OUT)
 
 lockstep: lockstep-sources

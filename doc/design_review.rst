@@ -58,8 +58,8 @@ The last column names the bench run, the project's own script or the timing run 
    * - R9
      - ``lane_a_rst_n`` falls 0.1 ns before a core edge and clears the read pointer inside the setup window of the pop logic, so a garbage word can leave the FIFO.
      - medium
-     - Another domain's reset enters only through a local synchronizer, as a synchronous flush and gate.
-     - resets_core and resets_lane (resets at random phases of the other clocks), the FIFO head gated by the synchronized lane-ready flag, the sign-off crossing check
+     - Another domain's reset enters only through a local synchronizer, as a synchronous flush and gate. No register that another domain samples is cleared by a reset: the FIFO entries, the read pointer and the status snapshots have no reset, and the read pointer returns to zero only after the lane has reported its write side closed (specification, section Crossings).
+     - resets_core and resets_lane (resets at random phases of the other clocks), the FIFO head gated by the synchronized lane-ready flag, the crossing race harness's reset checks (``make check-cdc-race``: clears that reach a register's bits at different times and loads that resolve a changing bit at random), the sign-off crossing check for the listed schemes
    * - R10
      - Window 0 tracks target A at [992, 1008). A's tails fill coarse bin 15, window 1 acquires it and keeps A's tail as its fine peak, and target B never gets a window.
      - medium
@@ -103,7 +103,7 @@ The last column names the bench run, the project's own script or the timing run 
    * - S1
      - A ring or lane reset changes the crossing signals before the receiver is blocked. After an odd number of updates ``ring_rst_n`` clears the toggle and the shadow at once. Toggle and reset cross through separate synchronizers whose routes may differ by up to 8 ns, so the core can see the toggle change first and load reset values. A lane reset clears the FIFO write pointer from 5 to 0 in the same way, and the core pops stale entry 5 before its gate closes.
      - high
-     - Two receiver flops follow the synchronizers of the update toggle and of the write pointer, not of the reset, so the synchronized reset always acts first. Capture to commit becomes 13.2 cycles, within the specification's 14.
+     - Two receiver flops follow the synchronizers of the update toggle and of the write pointer, not of the reset, so the synchronized reset always acts first. The shadow keeps its value through the ring reset and takes its defaults on the first ring edge after the release, and the receivers block loads from the ring's configuration-open level, so an update already on its way loads the update or nothing. Capture to commit becomes 13.2 cycles, within the specification's 14.
      - ring, resets_core, resets_lane, latency, crossing race harness (``make check-cdc-race``: synchronizers that resolve a change a cycle late at random, reset routes one flop slower than the data crossings)
    * - S2
      - The next frame's first shot can start before ``readout_busy`` rises, because it rises only after capture, synchronizer, pop and frame close, and a further ``close_wait`` when a marker is lost. The returns of a shot fired early overflow the FIFOs.
@@ -370,7 +370,7 @@ The plan's section on capture mode and the scan view was reviewed against the re
      - In ``capture``, ``scan_en`` has no input delay: a commented 7.0 ns bound without clock latency and no hold check from the pin, a capture-only static crossing entry, and a test protocol that changes ``scan_en`` only with every clock stopped for one 40 ns period.
      - Sign-off timing and crossings in ``capture`` at all three levels
    * - C2
-     - With ``test_mode`` high, ``ring_rst_n`` passes the bypass into the D pins of the core's and both lanes' ring-reset synchronizers, and the four reset pins reach their flops directly. The ``func`` reset entry does not hold in ``capture``, so the crossings check fails there.
+     - With ``test_mode`` high, ``ring_rst_n`` passes the bypass into the D pins of the core's and both lanes' ring synchronizers (through the ring's configuration-open flop), and the four reset pins reach their flops directly. The ``func`` reset entry does not hold in ``capture``, so the crossings check fails there.
      - serious
      - Capture-only crossing entries for the bypassed reset pins, with written reasons. The ``func`` entry is unchanged.
      - ``signoff run --only crossings`` at all three levels

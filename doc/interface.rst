@@ -213,7 +213,7 @@ Configuration
    * - 67:52
      - ``acquire_min``
      - 16
-     - lowest coarse bin that a window acquires or keeps
+     - lowest coarse bin that a window acquires or keeps, and lowest window sum that a window tracks
    * - 68
      - ``window_hold``
      - 0
@@ -477,10 +477,10 @@ A reset ends at the second rising edge of its domain's clock that samples the pi
      - Alone in mid-traffic
      - First access after it ends
    * - core
-     - ``m_axis_tvalid`` falls at once and a readout in progress is cut short, so the DSP must drop a frame that ends without pixel ``PIXELS``-1's last beat. ``readout_busy`` is high. Words at both lanes are lost without being counted, and words already in the FIFOs are flushed. The ring goes on, and the core fields of the status may show the last snapshot or their reset values. The reset values are zero for every core field, ``readout_busy`` included, and a capture can show them until the first snapshot after the release arrives, within 8 ring cycles.
+     - ``m_axis_tvalid`` falls at once and a readout in progress is cut short, so the DSP must drop a frame that ends without pixel ``PIXELS``-1's last beat. ``readout_busy`` is high. Words at both lanes are lost without being counted, and words already in the FIFOs are flushed. The ring goes on, and the core fields of the status show the last snapshot taken before the reset until the first snapshot after the release arrives, within 8 ring cycles, which starts from the reset values. The reset values are zero for every core field, ``readout_busy`` included.
      - A lane word captured at the third lane clock edge after the core edge at which ``readout_busy`` falls is accepted. Earlier words may be lost without being counted. Enabled lanes are in RESYNC, so the first readout carries the frame in progress with every bin zero, no windows and ``frame_seq`` 0. The core's copy of ``window_hold`` is 0 in reset and reloads from the shadow with the other fields, so a hold left set in the shadow keeps the table without windows until the SoC clears it.
    * - lane A or B
-     - The lane's counters, link flags and FIFO write side clear, and its words are ignored. The core treats the lane as OFF within three core cycles and never pops the words left in its FIFO. Events already popped are binned. The frame closes when the other lane closes, without waiting for this one. When this lane is the only one enabled, the frame stays open until the lane closes on a marker after the reset.
+     - The lane's counters, link flags and FIFO write side clear, and its words are ignored. The core treats the lane as OFF within three core cycles. Until then it may still pop words written before the reset, each one whole, and after that it never pops the words left in its FIFO. Events popped are binned. The lane's status fields may show the last snapshot until the first snapshot after the release arrives, within 8 ring cycles of it. The frame closes when the other lane closes, without waiting for this one. When this lane is the only one enabled, the frame stays open until the lane closes on a marker after the reset.
      - Every word captured from the sixth lane clock edge on is written and counted, and words captured earlier may be ignored without being counted. This holds for a reset held at least four lane cycles, because the lane also waits until the core has closed its read side. The lane is in RESYNC, so words before the next closing marker are discarded.
    * - ring
      - ``ring_out`` is low and the strobes are ignored. The shadow returns to its defaults, while the core and lane copies keep their values, so binning and readout go on unchanged.

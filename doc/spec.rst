@@ -212,25 +212,27 @@ The peak finder sees every bin of the pixel as it passes. Ties always go to the 
 
 * F0 is the highest bin in slots [0, W0) of the current entry and o0 its slot (none when W0 = 0).
 * F1 is the highest bin in slots [W0, W0+W1) and o1 its slot less W0 (none when W1 = 0).
+* S0 is the sum of the bins in slots [0, W0), saturated at 65,535, and p0 and q0 are the first and last of those slots whose bin is not zero. S1, p1 and q1 are the same for slots [W0, W0+W1), less W0.
+* The centre offset of window 0 is u0 = o0 when F0 >= ``track_min``, and otherwise the middle of its occupied span, u0 = ceil((p0 + q0) / 2). u1 is the same for window 1.
 * C1 and C2 are the two highest coarse bins (slots 64 to 127), with bin indices c1 and c2 from 0 to 63, c1 different from c2 and C1 >= C2.
 
 The new widths come from the active settings at readout start: W0n = 16 ``wcfg0`` and W1n = 16 min(``wcfg1``, 4 - ``wcfg0``). A window searching a coarse bin steps through nph(W) = ceil(64/W) phases (4 for W = 16, 2 for 32 and 48). We write clamp(x, W) for min(max(x, 0), 4096 - W), and range(c) for [64c, 64c + 64).
 
 Next window 0 is off when W0n = 0. Otherwise the first rule that applies sets it:
 
-a. Track: W0 is not 0 and F0 >= ``track_min``. The start is clamp(start0 + o0 - W0n/2, W0n) and the phase 0.
+a. Track: W0 is not 0, and F0 >= ``track_min`` or S0 is at least ``acquire_min`` and not 0. The start is clamp(start0 + u0 - W0n/2, W0n) and the phase 0.
 b. Keep: W0 is not 0, b0 = start0[11:6] is c1 or c2, and that coarse bin is at least ``acquire_min``. The phase is (phase0 + 1) mod nph(W0n), the start is clamp(64 b0 + phase W0n, W0n), and window 0 takes coarse bin k0 = b0.
 c. Acquire: C1 >= ``acquire_min``. The phase is 0, the start clamp(64 c1, W0n), and window 0 takes k0 = c1.
 d. Off.
 
 Next window 1 is off when W1n = 0. N0 is the span [s0n, s0n + W0n) of the next window 0, empty when that window is off. k0 is none unless window 0 used rule b or c. The first rule that applies sets it:
 
-a. Track: W1 is not 0, F1 >= ``track_min``, and the centre start1 + o1 does not lie in N0. The start is clamp(start1 + o1 - W1n/2, W1n) and the phase 0.
+a. Track: W1 is not 0, F1 >= ``track_min`` or S1 is at least ``acquire_min`` and not 0, and the centre start1 + u1 does not lie in N0. The start is clamp(start1 + u1 - W1n/2, W1n) and the phase 0.
 b. Keep: W1 is not 0, b1 = start1[11:6] is c1 or c2, that coarse bin is at least ``acquire_min``, b1 is not k0, and range(b1) does not overlap N0. The phase is (phase1 + 1) mod nph(W1n) and the start clamp(64 b1 + phase W1n, W1n).
 c. Acquire: the first of c1 and c2 whose bin is at least ``acquire_min``, that is not k0 and whose range does not overlap N0. The phase is 0 and the start clamp(64 c, W1n).
 d. Off.
 
-An off window is written as start 0, wcode 0 and phase 0, and an on window with wcode = Wn/16. Rule b keeps a searching window on its coarse bin while that bin stays among the two highest, so two similar targets cannot trade windows every frame. A return anywhere in a coarse bin is then inside a fine window within nph(W) + 1 frames.
+An off window is written as start 0, wcode 0 and phase 0, and an on window with wcode = Wn/16. Rule b keeps a searching window on its coarse bin while that bin stays among the two highest, so two similar targets cannot trade windows every frame. A return anywhere in a coarse bin is then inside a fine window within nph(W) + 1 frames. Rule a holds a return once a window has found it. A window that holds a steady return of at least ``acquire_min`` counts a frame whole tracks it in every later frame, because its S stays at or above ``acquire_min`` while the coarse bins no longer see the return. The window centres on its highest slot when that slot reaches ``track_min``, which keeps a return of up to W/2 slots whole inside, and otherwise on the span of its nonzero bins, which keeps a return of up to W slots whole inside (window 1 only while its centre lies outside N0).
 
 Note that a target in the coarse bin next to window 0 gets no window 1 while window 0 reaches into that bin, because rule c refuses any coarse bin that overlaps N0. With W0n = 48 and a target at offset 56 of bin a, window 0 settles at [64a + 32, 64a + 80), and a second target in bin a+1 stays in the coarse bins.
 
@@ -318,15 +320,17 @@ The uncertainties for hold and setup are 0.05 and 0.25 ns on the core clock, 0.0
 Each domain has its own reset pin (``core_rst_n``, ``lane_a_rst_n``, ``lane_b_rst_n``, ``ring_rst_n``). A reset is asserted asynchronously and released through a reset synchronizer in its own domain, at the second rising clock edge that samples the pin high. Another domain's reset reaches a unit only through a local synchronizer, as a synchronous flush and a push or pop gate, never as an asynchronous clear.
 
 * Core reset clears frame control, the window table, dispatch, the banks' pipelines, the readout, the stream stage and the core counters. ``readout_busy`` is high from the assertion. When the reset is released the clear sweep writes zero to every word of every bank (512 cycles, banks in parallel), and the core's copy of the configuration is loaded from the ring's shadow once. The core reset ends when the sweep ends. ``readout_busy`` falls then, the active settings are taken from the core's copy, and every enabled lane enters RESYNC.
-* A lane reset clears the lane's capture stage, link checker, error counters, its copy of ``link_test`` and the FIFO's write side. The core sees the lane as not ready, holds the read pointer at zero and treats the lane as OFF. When the reset ends the lane's copy is loaded from the shadow once, and the core moves the lane to RESYNC if it is enabled and not in a link test.
-* Ring reset clears the ring's shift register, the shadow to its defaults and the status snapshots, holds ``ring_out`` low and ignores the strobes. The receivers keep their copies of the configuration, so binning and readout go on unchanged.
+* A lane reset clears the lane's capture stage, link checker, error counters, its copy of ``link_test`` and the FIFO's write pointer, but not the FIFO's entries. The core sees the lane as not ready, holds the read pointer at zero and treats the lane as OFF. When the reset ends the lane's copy is loaded from the shadow once, and the core moves the lane to RESYNC if it is enabled and not in a link test.
+* Ring reset clears the ring's shift register and its copies of the status, holds ``ring_out`` low and ignores the strobes. The shadow takes its defaults on the first ring edge after the release (section Configuration copies). The receivers keep their copies of the configuration, so binning and readout go on unchanged.
 
 No port accepts a transfer while the logic behind it is in reset. The lanes write nothing into a FIFO while either side of it is in reset or the sweep runs. The stream holds ``m_axis_tvalid`` low in core reset. The ring ignores its strobes in ring reset.
 
 Configuration copies
 --------------------
 
-The ring holds the shadow steady between updates and flips an update toggle on each ``ring_update``. Each receiver (core, lane A, lane B) passes the toggle through a synchronizer and two receiver flops, and loads its copy from the shadow when the delayed toggle changes. A ring reset, synchronized into the receiver without the extra flops, blocks loads and lets the receiver's toggle copy follow the delayed toggle without a load, so the copies keep their values. A receiver leaving its own reset realigns its toggle copy and loads the shadow once, unless the ring is in reset. The copies then equal the shadow whatever number of updates came before, and their reset values are the shadow's defaults.
+The ring holds the shadow steady between updates and flips an update toggle on each ``ring_update``. Each receiver (core, lane A, lane B) passes the toggle through a synchronizer and two receiver flops, and loads its copy from the shadow when the delayed toggle changes.
+
+The ring reset never changes the shadow while a receiver may load it. The shadow has no asynchronous reset. It keeps its value through the ring reset and takes its defaults on the first ring edge after the release, the edge on which the strobes start to act (an update on that edge wins, and a capture on it reads the defaults). The ring's ``config_open`` level is low from the reset's assertion to that edge. Each receiver takes it through a synchronizer without the extra flops, blocks loads while it is low and lets its toggle copy follow the delayed toggle without a load, so the copies keep their values. An update already on its way when the reset comes therefore loads the update or nothing, and the toggle change that the reset causes arrives two edges after loads are blocked. Loads resume as soon as the receiver sees ``config_open`` high. The first load then comes at least two receiver edges after ``config_open`` was first sampled high, when the shadow's defaults have settled, and the toggle of an update made on that ring edge arrives two edges after loads resume, so that update is kept even when the route or the synchronizer of ``config_open`` is one edge slower than the toggle's. A receiver leaving its own reset realigns its toggle copy and loads the shadow once, after ``config_open`` is seen high when the ring is in reset. The copies then equal the shadow whatever number of updates came before, and their reset values are the shadow's defaults.
 
 Crossings
 ---------
@@ -344,13 +348,16 @@ Crossings
    * - FIFO read pointer
      - core to lane
      - Gray code, synchronizer (``vh_cdc_gray``)
-   * - core ready, lane ready
+   * - FIFO entries
+     - lane to core
+     - held data, read only behind the delayed write pointer
+   * - core ready, read closed, lane ready, write open
      - core to lane, lane to core
      - level through ``vh_sync2``
    * - configuration
      - ring to core and lanes
      - held shadow, update toggle through ``vh_sync2`` and two receiver flops (``vh_cdc_config``)
-   * - ring reset
+   * - configuration open (ring reset)
      - ring to core and lanes
      - level through ``vh_sync2``
    * - status
@@ -361,6 +368,16 @@ Crossings
      - asynchronous assertion, synchronized release (``vh_reset_sync``)
 
 Every crossing gets ``set_max_delay -ignore_clock_latency`` of 7.0 ns with ``set_false_path -hold``, and no clock groups are declared. Because 7.0 ns is shorter than every receiving period at both grades, a reset and a toggle or pointer launched at one edge reach the receiver's synchronizers at most one receiver edge apart, and the synchronizer can add one more. The two receiver flops cover both, so the synchronized reset always acts first.
+
+No register that another domain samples is cleared by a reset. A reset reaches such a register's other side only as a gate that closes first, and the register itself changes only while that gate is closed:
+
+* FIFO entries have no reset. The core loads an entry only once its delayed copy of the write pointer shows it, so a lane reset leaves every entry that the core may still load whole, and a word popped in the cycles before the core sees the reset is a word written before it.
+* The FIFO write pointer clears with the lane reset, but the core sees the lane not ready two edges before the cleared pointer arrives.
+* The FIFO read pointer has no reset. It returns to zero only while the core's read side is closed and the core has seen the lane's ``write_open`` low, which the lane drops as soon as it sees the core not ready or enters its own reset. The lane therefore never compares a jumping read pointer while it writes or counts. ``read_closed`` tells the lane that the flush is done.
+* The configuration shadow has no asynchronous reset (section Configuration copies).
+* The status snapshots have no reset. The ring copies a snapshot only after the source has acknowledged a request, which it does on the same gated edge that loads the snapshot, so a source reset leaves the last snapshot whole and a copy across the reset takes it. The source's reset values reach the ring with the first snapshot after the release. A source reset also clears the acknowledge, while the ring may still copy on an acknowledge that it took in before the reset, at most three ring edges (120 ns) after the assertion. The source therefore answers no request in the 15 source edges after its reset ends (a 4-bit count behind its own clock gate), so its first new snapshot loads at least 18 source edges, 135 ns at 7.5 ns, after the assertion. The first snapshot after a release still reaches the ring within 8 ring cycles.
+
+Every register without a reset is loaded before any other domain reads it, so its value at power-up is never seen.
 
 Modes and scan
 ==============
@@ -608,7 +625,7 @@ Each lane tree is rooted at its clock pin. The 21 capture flops hang on a short 
 Clock gating
 ============
 
-Every register group that is idle in most cycles of the workload, or that holds while the block bins, sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. In the synthesized netlists of release 7.0's RTL (``make synth``), 6,058 of the 64-pixel block's 6,845 flops sit behind 169 gates, and 6,999 of the derivative's 7,789 behind 195. The table gives the 64-pixel counts, and the derivative's are in section 80-pixel derivative, except for the readout's gates on ``readout_active``, which the table gives at both sizes.
+Every register group that is idle in most cycles of the workload, or that holds while the block bins, sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. In the synthesized netlists of release 7.1's RTL (``make synth``), 6,058 of the 64-pixel block's 6,845 flops sit behind 169 gates, and 6,999 of the derivative's 7,789 behind 195. The table gives the 64-pixel counts, and the derivative's are in section 80-pixel derivative, except for the readout's gates on ``readout_active``, which the table gives at both sizes.
 
 .. list-table::
    :header-rows: 1
@@ -666,10 +683,14 @@ Every register group that is idle in most cycles of the workload, or that holds 
      - 1
      - 71 (80 pixels: 71)
      - ``readout_active`` is high
-   * - readout fine and coarse running maxima (``u_peak_gate``)
+   * - readout fine and coarse running maxima and track thresholds (``u_peak_gate``)
      - 1
-     - 88 (80 pixels: 88)
+     - 90 (80 pixels: 90)
      - ``readout_active`` is high
+   * - readout window sum, occupied span and window 0's track results (``u_window_gate``)
+     - 1
+     - 37 (80 pixels: 37)
+     - ``sort_descriptor``, ``sort_window0`` or ``sort_window1`` is high, at most 33 of each pixel's 65 beats
    * - window table read port A
      - 1
      - 32
@@ -706,16 +727,24 @@ Every register group that is idle in most cycles of the workload, or that holds 
      - 3
      - 38 to 48
      - the acknowledge has arrived
+   * - status answer hold (``u_hold_gate``)
+     - 3
+     - 4
+     - the count of 15 source cycles after a source reset has not reached zero
    * - core configuration copy
      - 1
      - 69
      - the copy loads, or no load has happened since reset
 
+The peak finder's window sum S, its flag for a sum past 65,535, the occupied span and window 0's track test and span middle sit behind ``u_window_gate``. One accumulator serves both windows: the first word of window 1 takes window 0's results into registers of their own and restarts it, and when W1 is 0 decision stage 1 reads window 0 from the accumulator. The gate opens for each descriptor, which clears the accumulator, and for each word of the two fine windows, and ``a_window_gate`` holds the enable to those cycles.
+
+The status answer hold's gate drives four flops, fewer than the rule's eight, because its count runs only in the 15 cycles after a source reset, and ungated it would clock twelve flops in every cycle.
+
 A register that keeps a previous value for an edge detect or a compare opens its gate in the cycle in which its input falls, so that a valid bit or ``link_test_q`` returns to zero. Otherwise a second link test would never see ``test_start``. A register that more than one unit reads is enabled by each of them, as read port A is by lane A and by the readout. Outside its enable a gated register holds, so a pipeline register's value in idle cycles differs from release 2.1's, where it loaded every cycle. Its contents are never read then.
 
 Not gated are the synchronizers and reset synchronizers, the lane capture flops with their short clock branch, the readout's sequencer, credit count, done control and window hold, frame control, the ring and the SRAM clock pins. The readout's issue registers, gather spine, beat stage, word sort and peak finder work in nearly every cycle of a readout but hold while the block bins. Their four gates take ``readout_active`` itself as the enable. The ``readout_start`` cycle loads them, and every one of their valid bits has fallen by the ``readout_done`` cycle, so no finer term is needed, and a finer enable would add to sign-off's mutant draw a mutant that changes only power. The sequencer, which watches for ``readout_start``, stays on the free clock. The SRAM ports already hold MEN low when idle, and the macro's Liberty gives no clock energy then. The credit count resets to 16, and a simulation in two states sees the reset of a gated register only at a gated clock edge, so the count stays on the free clock. The configuration copy keeps its hold multiplexer for the same reason.
 
-Each gate's enable carries an assertion that names the only cycles in which it may be open, so that an enable stuck open, which changes only power, fails a bench run. The four gates on ``readout_active`` are held to the cycles from ``readout_start`` through ``readout_done`` by ``a_issue_gate``, ``a_spine_gate``, ``a_sort_gate`` and ``a_peak_gate``, and each enable held at 1 fails its assertion in the workload run at both sizes (``make assertion-faults``). The assertions ``a_port_a_idle`` and ``a_port_b_idle`` hold each bank's SRAM ports disabled when the bank is idle.
+Each gate's enable carries an assertion that names the only cycles in which it may be open, so that an enable stuck open, which changes only power, fails a bench run. The four gates on ``readout_active`` are held to the cycles from ``readout_start`` through ``readout_done`` by ``a_issue_gate``, ``a_spine_gate``, ``a_sort_gate`` and ``a_peak_gate``, and each enable held at 1 fails its assertion in the workload run at both sizes (``make assertion-faults``). So do ``a_window_gate`` and the status sources' ``a_hold_gate``. The assertions ``a_port_a_idle`` and ``a_port_b_idle`` hold each bank's SRAM ports disabled when the bank is idle.
 
 Power by phase
 ==============

@@ -166,12 +166,13 @@ foreach lane {a b} {
     }
 }
 
-# READOUT GATES ON READOUT_ACTIVE
-# These gates are open in every readout cycle, so their trees cost power for three quarters of the workload.
-# The tree builder placed all four beside their common enable and reached flops 300 um away through three
-# levels of buf_16. Each gate moves to the middle of its flops instead, and drives one buffer beside it (two
-# where there are more than eight leaves), which drives leaf buffers of about eight flops each. A leaf is
-# sized by its own spread, because its load is mostly wire.
+# READOUT GATES
+# The four gates on readout_active are open in every readout cycle, so their trees cost power for three
+# quarters of the workload. The tree builder placed all four beside their common enable and reached flops
+# 300 um away through three levels of buf_16. Each gate moves to the middle of its flops instead, and drives
+# one buffer beside it (two where there are more than eight leaves), which drives leaf buffers of about eight
+# flops each. A leaf is sized by its own spread, because its load is mostly wire. The peak finder's window
+# gate, open for at most 33 of each pixel's 65 beats, gets the same tree.
 proc place_of {iterm} {
     global dbu
     lassign [[$iterm getInst] getLocation] x y
@@ -206,7 +207,7 @@ proc bisect {members groups} {
 
 set leaf_flops 8
 set readout_gates {}
-foreach group {issue spine sort peak} {
+foreach group {issue spine sort peak window} {
     set gate [$block findInst "$env(HIER_PREFIX)u_readout.u_${group}_gate.u_gate"]
     if {$gate eq "NULL"} {
         error "no readout gate u_readout.u_${group}_gate in the netlist"

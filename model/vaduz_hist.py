@@ -125,12 +125,32 @@ def highest(bins, first, count):
     return bins[first + offset], offset
 
 
+def occupancy(bins, first, count):
+    """Saturated sum of a window's bins and the first and last of its slots that are not zero."""
+    occupied = [k for k in range(count) if bins[first + k]]
+    total = min(sum(bins[first:first + count]), BIN_MAX)
+    return (total, occupied[0], occupied[-1]) if occupied else (total, None, None)
+
+
+def centre(bins, first, count, cfg):
+    """The offset that rule a centres a window on, or None when the window does not track."""
+    if count == 0:
+        return None
+    peak, offset = highest(bins, first, count)
+    if peak >= cfg.track_min:
+        return offset
+    total, low, high = occupancy(bins, first, count)
+    if total and total >= cfg.acquire_min:
+        return (low + high + 1) // 2
+    return None
+
+
 def next_entry(bins, entry, cfg):
     (start0, code0, phase0), (start1, code1, phase1) = entry
     width0, width1 = 16 * code0, 16 * code1
     new0, new1 = cfg.widths
-    fine0 = highest(bins, 0, width0)
-    fine1 = highest(bins, width0, width1)
+    centre0 = centre(bins, 0, width0, cfg)
+    centre1 = centre(bins, width0, width1, cfg)
     coarse = bins[64:]
     c1, c2 = sorted(range(64), key=lambda c: (-coarse[c], c))[:2]
 
@@ -138,8 +158,8 @@ def next_entry(bins, entry, cfg):
     window0, taken = (0, 0, 0), None
     if new0:
         bin0 = start0 >> 6
-        if width0 and fine0[0] >= cfg.track_min:
-            window0 = (clamp(start0 + fine0[1] - new0 // 2, new0), new0 // 16, 0)
+        if centre0 is not None:
+            window0 = (clamp(start0 + centre0 - new0 // 2, new0), new0 // 16, 0)
         elif width0 and bin0 in (c1, c2) and coarse[bin0] >= cfg.acquire_min:
             phase = (phase0 + 1) % phases(new0)
             window0, taken = (clamp(64 * bin0 + phase * new0, new0), new0 // 16, phase), bin0
@@ -157,8 +177,8 @@ def next_entry(bins, entry, cfg):
     window1 = (0, 0, 0)
     if new1:
         bin1 = start1 >> 6
-        if width1 and fine1[0] >= cfg.track_min and not inside(start1 + fine1[1]):
-            window1 = (clamp(start1 + fine1[1] - new1 // 2, new1), new1 // 16, 0)
+        if centre1 is not None and not inside(start1 + centre1):
+            window1 = (clamp(start1 + centre1 - new1 // 2, new1), new1 // 16, 0)
         elif (width1 and bin1 in (c1, c2) and coarse[bin1] >= cfg.acquire_min and bin1 != taken
               and not overlaps(bin1)):
             phase = (phase1 + 1) % phases(new1)
@@ -169,6 +189,24 @@ def next_entry(bins, entry, cfg):
                     window1 = (clamp(64 * c, new1), new1 // 16, 0)
                     break
     return [window0, window1]
+
+
+def unsettled(low, high, entry, cfg):
+    """Why rule a could go either way between the low and high bounds of a pixel's bins, or None.
+
+    A sum test or an occupied span can change with a mix of uncertain bins that neither bound shows alone,
+    so both are refused here rather than left to the comparison of the two bounds."""
+    (_, code0, _), (_, code1, _) = entry
+    floor = max(cfg.acquire_min, 1)
+    for first, count in ((0, 16 * code0), (16 * code0, 16 * code1)):
+        if count == 0:
+            continue
+        fewest, most = occupancy(low, first, count), occupancy(high, first, count)
+        if (fewest[0] >= floor) != (most[0] >= floor):
+            return f"uncertain bins could take the sum of slots {first} to {first + count - 1} across acquire_min"
+        if most[0] >= floor and highest(low, first, count)[0] < cfg.track_min and fewest[1:] != most[1:]:
+            return f"uncertain bins could move the occupied span of slots {first} to {first + count - 1}"
+    return None
 
 
 # BLOCK
@@ -403,6 +441,9 @@ class Model:
                 after = next_entry(self.lo[p], table[p], self.active)
                 if next_entry(self.hi[p], table[p], self.active) != after:
                     raise ModelError(f"pixel {p}: next windows depend on uncertain bins")
+                reason = unsettled(self.lo[p], self.hi[p], table[p], self.active)
+                if reason:
+                    raise ModelError(f"pixel {p}: {reason}")
                 afters.add(tuple(after))
             if any(h != l and h >= min(self.active.track_min, self.active.acquire_min)
                    for l, h in zip(self.lo[p], self.hi[p])):
@@ -526,6 +567,84 @@ def self_test():
     bins = [0] * SLOTS
     bins[31] = 30
     assert next_entry(bins, [(4064, 2, 0), (0, 0, 0)], Config())[0] == (4064, 2, 0)
+
+    # A return spread over stamps 568 to 574, 40 counts a frame with no slot at track_min. Rule a once tracked
+    # on the highest slot alone, which clearing a window below track_min reproduces, because rules b to d
+    # read only the coarse bins. That rule loses the return each time the window holds it whole.
+    def old_rule(bins, entry, cfg):
+        bins = list(bins)
+        first = 0
+        for _, code, _ in entry:
+            if code and highest(bins, first, 16 * code)[0] < cfg.track_min:
+                bins[first:first + 16 * code] = [0] * (16 * code)
+            first += 16 * code
+        return next_entry(bins, entry, cfg)
+
+    def diffuse_run(rule, cfg, extra=()):
+        entry, seen = [(0, 0, 0), (0, 0, 0)], []
+        for _ in range(9):
+            seen.append(entry)
+            bins = [0] * SLOTS
+            for ts in [568 + k % 7 for k in range(40)] + list(extra):
+                bins[slot_of(entry, ts)] += 1
+            entry = rule(bins, entry, cfg)
+        return seen
+
+    def held(seen, window):
+        return [start <= 568 and 574 < start + 16 * code for start, code, _ in (entry[window] for entry in seen)]
+
+    cfg = Config(shots_per_frame=1)
+    narrow = diffuse_run(next_entry, cfg)
+    assert narrow[:4] == [[(0, 0, 0), (0, 0, 0)], [(512, 2, 0), (0, 0, 0)], [(544, 2, 1), (0, 0, 0)],
+                          [(555, 2, 0), (0, 0, 0)]] and narrow[4:] == [narrow[3]] * 5
+    assert [entry[0] for entry in diffuse_run(old_rule, cfg)][:7] == [(0, 0, 0), (512, 2, 0), (544, 2, 1),
+                                                                     (0, 0, 0), (512, 2, 0), (544, 2, 1), (0, 0, 0)]
+    wide = replace(cfg, wcfg0=3)
+    assert [entry[0] for entry in diffuse_run(next_entry, wide)][:5] == [(0, 0, 0), (512, 3, 0), (560, 3, 1),
+                                                                        (547, 3, 0), (547, 3, 0)]
+    second = diffuse_run(next_entry, cfg, extra=[2000] * 60)
+    assert [entry[1] for entry in second][1:7] == [(512, 1, 0), (528, 1, 1), (544, 1, 2), (560, 1, 3), (563, 1, 0),
+                                                  (563, 1, 0)]
+    for settings, window, extra in ((cfg, 0, ()), (wide, 0, ()), (cfg, 1, [2000] * 60)):
+        new = held(diffuse_run(next_entry, settings, extra), window)
+        found = new.index(True)
+        assert all(new[found:])
+        assert not all(held(diffuse_run(old_rule, settings, extra), window)[found:])
+
+    # a single slot at track_min or above still centres the window on it, whatever the span
+    bins = [0] * SLOTS
+    bins[26] = 40
+    assert next_entry(bins, [(544, 2, 1), (0, 0, 0)], cfg)[0] == (554, 2, 0)
+    bins[2] = bins[31] = 5
+    assert next_entry(bins, [(544, 2, 1), (0, 0, 0)], cfg)[0] == (554, 2, 0)
+
+    # Below track_min the span decides, and a sum under acquire_min or of zero never tracks. With acquire_min
+    # at 0 an empty window falls through to rule c, which acquires coarse bin 0.
+    bins[26] = 7
+    assert next_entry(bins, [(544, 2, 1), (0, 0, 0)], cfg)[0] == (545, 2, 0)
+    bins[26] = 0
+    assert next_entry(bins, [(544, 2, 1), (0, 0, 0)], cfg)[0] == (0, 0, 0)
+    assert next_entry([0] * SLOTS, [(544, 2, 1), (0, 0, 0)], replace(cfg, acquire_min=0))[0] == (0, 2, 0)
+
+    # uncertain bins that could move the sum across acquire_min, or the span, are refused
+    low, high = [0] * SLOTS, [0] * SLOTS
+    entry = [(544, 2, 0), (0, 0, 0)]
+    for slot in range(10, 15):
+        low[slot] = high[slot] = 3
+    assert unsettled(low, high, entry, cfg) is None
+    high[20] = 1
+    assert "sum" in unsettled(low, high, entry, cfg)
+    low[20] = 1
+    assert unsettled(low, high, entry, cfg) is None
+    high[25] = 1
+    assert "span" in unsettled(low, high, entry, cfg)
+    high[25], high[12] = 0, 4
+    assert unsettled(low, high, entry, cfg) is None
+
+    # both bounds centre on slot 15 here, while slot 8 alone would move the centre to 14
+    high[8] = high[22] = 1
+    assert next_entry(low, entry, cfg) == next_entry(high, entry, cfg)
+    assert "span" in unsettled(low, high, entry, cfg)
 
     # window_hold in bit 68, reserved bits 71:69 above it
     assert Config(window_hold=1, reserved=5).pack() >> 68 == 0b1011

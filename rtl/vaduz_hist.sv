@@ -83,9 +83,10 @@ module vaduz_hist #(
   logic [71:0]  core_config;
   logic         lane_a_link_test;
   logic         lane_b_link_test;
-  logic         ring_rst_core_n;
-  logic         ring_rst_lane_a_n;
-  logic         ring_rst_lane_b_n;
+  logic         ring_config_open;
+  logic         ring_open_core;
+  logic         ring_open_lane_a;
+  logic         ring_open_lane_b;
 
   vh_ring u_ring (
     .clk           (ring_clk),
@@ -97,28 +98,29 @@ module vaduz_hist #(
     .ring_out      (ring_out),
     .shadow        (ring_shadow),
     .update_toggle (ring_update_toggle),
+    .config_open   (ring_config_open),
     .status        (ring_status)
   );
 
   vh_sync2 u_ring_rst_core_sync (
     .clk   (core_clk),
     .rst_n (core_rst_sync_n),
-    .d     (ring_rst_sync_n),
-    .q     (ring_rst_core_n)
+    .d     (ring_config_open),
+    .q     (ring_open_core)
   );
 
   vh_sync2 u_ring_rst_lane_a_sync (
     .clk   (lane_a_clk),
     .rst_n (lane_a_rst_sync_n),
-    .d     (ring_rst_sync_n),
-    .q     (ring_rst_lane_a_n)
+    .d     (ring_config_open),
+    .q     (ring_open_lane_a)
   );
 
   vh_sync2 u_ring_rst_lane_b_sync (
     .clk   (lane_b_clk),
     .rst_n (lane_b_rst_sync_n),
-    .d     (ring_rst_sync_n),
-    .q     (ring_rst_lane_b_n)
+    .d     (ring_config_open),
+    .q     (ring_open_lane_b)
   );
 
   vh_cdc_config #(
@@ -128,7 +130,7 @@ module vaduz_hist #(
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
     .scan_en         (scan_en),
-    .ring_rst_sync_n (ring_rst_core_n),
+    .ring_open       (ring_open_core),
     .update_toggle   (ring_update_toggle),
     .shadow          (ring_shadow),
     .copy            (core_config)
@@ -141,7 +143,7 @@ module vaduz_hist #(
     .clk             (lane_a_clk),
     .rst_n           (lane_a_rst_sync_n),
     .scan_en         (scan_en),
-    .ring_rst_sync_n (ring_rst_lane_a_n),
+    .ring_open       (ring_open_lane_a),
     .update_toggle   (ring_update_toggle),
     .shadow          (ring_shadow[2]),
     .copy            (lane_a_link_test)
@@ -154,7 +156,7 @@ module vaduz_hist #(
     .clk             (lane_b_clk),
     .rst_n           (lane_b_rst_sync_n),
     .scan_en         (scan_en),
-    .ring_rst_sync_n (ring_rst_lane_b_n),
+    .ring_open       (ring_open_lane_b),
     .update_toggle   (ring_update_toggle),
     .shadow          (ring_shadow[3]),
     .copy            (lane_b_link_test)

@@ -6,7 +6,7 @@ module vh_cdc_config #(
   input  logic             clk,            // receiver clock
   input  logic             rst_n,          // receiver reset, synchronized
   input  logic             scan_en,
-  input  logic             ring_rst_sync_n,// ring reset, already synchronized into this domain
+  input  logic             ring_open,      // ring's configuration-open level, already synchronized into this domain
   input  logic             update_toggle,  // ring domain
   input  logic [WIDTH-1:0] shadow,         // ring domain, held between updates
   output logic [WIDTH-1:0] copy
@@ -23,25 +23,24 @@ module vh_cdc_config #(
   );
 
   // RECEIVER FLOPS
-  // The toggle takes two more flops than the ring reset, so a ring reset is always seen before
-  // the toggle change that it causes. The ring-ready delay matches them so that loads resume only
-  // once the delayed toggle again shows the ring's value.
+  // ring_open is the ring's configuration-open level, low from a ring reset's assertion to the first ring
+  // edge after its release, on which the shadow takes its defaults. The shadow keeps its value until then,
+  // so a load of an update already on its way takes the update or is blocked, and never sees the defaults
+  // arrive. The toggle takes two more flops than ring_open, so loads are blocked before the toggle change
+  // that the reset causes arrives. Loads resume as soon as ring_open is seen high: the load comes at least
+  // two receiver edges after ring_open was first sampled high, when the shadow's defaults have settled, and
+  // the toggle of an update made on that ring edge arrives two edges after the unblock, so that update is
+  // not absorbed even when ring_open's route or synchronizer is one edge slower than the toggle's.
   logic toggle_delay1;
   logic toggle_delay2;
-  logic ring_ready1;
-  logic ring_ready2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_delay1 <= 1'b0;
       toggle_delay2 <= 1'b0;
-      ring_ready1   <= 1'b0;
-      ring_ready2   <= 1'b0;
     end else begin
       toggle_delay1 <= toggle_synced;
       toggle_delay2 <= toggle_delay1;
-      ring_ready1   <= ring_rst_sync_n;
-      ring_ready2   <= ring_ready1;
     end
   end
 
@@ -50,7 +49,7 @@ module vh_cdc_config #(
   logic toggle_seen;
   logic reload;                 // one load owed since the receiver's own reset
 
-  assign loads_blocked = !ring_rst_sync_n || !ring_ready2;
+  assign loads_blocked = !ring_open;
 
   logic copy_load;
 

@@ -1,4 +1,6 @@
-// Asynchronous lane FIFO in flops, 16 entries, Gray pointers, flushed by either side's reset.
+// Asynchronous lane FIFO in flops, 16 entries, Gray pointers, flushed by either side's reset. Registers that
+// the other side samples (entries and pointers) are never cleared by a reset: each changes only while the
+// other side's gate is closed.
 module vh_lane_fifo #(
   parameter int WIDTH = 19
 ) (
@@ -23,7 +25,6 @@ module vh_lane_fifo #(
   localparam int DEPTH = 16;
 
   logic [WIDTH-1:0] storage [DEPTH];
-  logic [DEPTH-1:0] entry_written;       // entry written since the lane reset
   logic [4:0]       wr_bin;
   logic [4:0]       wr_gray;
   logic [4:0]       rd_bin;
@@ -96,14 +97,14 @@ module vh_lane_fifo #(
   end
 
   // ENTRIES
-  // A lane reset clears the entries at once, while the core may still read them for the few cycles
-  // before it sees the reset. The written flags clear with them, so the core drops a cleared entry
-  // instead of passing on an all-zero word.
+  // The core reads an entry on its own edges, so the entries have no reset: a lane reset leaves every entry
+  // whole, and a word that the core loads before it sees the reset is a word written before it. An entry
+  // is read only once the core's delayed copy of the write pointer shows it, so its value before the first
+  // write is never read.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic             entry_write;
     logic             entry_clk;
     logic [WIDTH-1:0] entry_data;
-    logic             entry_loaded;
 
     assign entry_write = write_accept & (wr_bin[3:0] == 4'(entry));
 
@@ -114,22 +115,29 @@ module vh_lane_fifo #(
       .gclk    (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge wr_rst_n) begin
-      if (!wr_rst_n) begin
-        entry_data <= '0;
-        entry_loaded <= 1'b0;
-      end else begin
-        entry_data <= wr_data;
-        entry_loaded <= 1'b1;
-      end
+    always_ff @(posedge entry_clk) begin
+      entry_data <= wr_data;
     end
 
-    assign storage[entry]       = entry_data;
-    assign entry_written[entry] = entry_loaded;
+    assign storage[entry] = entry_data;
+  end
+
+  // WRITE SIDE STATE FOR THE CORE
+  // High while the lane may write. The core moves its read pointer back to zero only once it has seen this
+  // low, so the lane never samples a read pointer that jumps while its write side is open.
+  logic write_open;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      write_open <= 1'b0;
+    end else begin
+      write_open <= core_ready_lane;
+    end
   end
 
   // CORE SIDE SYNCHRONIZERS
   logic       lane_ready_synced;
+  logic       write_open_core;
   logic [4:0] wr_gray_core;
 
   vh_sync2 u_lane_ready_sync (
@@ -137,6 +145,16 @@ module vh_lane_fifo #(
     .rst_n (rd_rst_n),
     .d     (lane_up),
     .q     (lane_ready_synced)
+  );
+
+  // reset to open, so that after a core reset the read pointer waits for the lane to report its write side closed
+  vh_sync2 #(
+    .RESET_VALUE (1'b1)
+  ) u_write_open_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (write_open),
+    .q     (write_open_core)
   );
 
   // two receiver flops behind the synchronizer, so that a lane reset flushes the read side
@@ -154,7 +172,11 @@ module vh_lane_fifo #(
   assign lane_ready = lane_ready_synced;
 
   // READ POINTER AND HEAD REGISTER
+  // The lane samples the read pointer, so the pointer has no reset. It returns to zero only while the read
+  // side is closed and the lane has reported its write side closed, which a core reset and a lane reset
+  // both cause. read_closed reports that flush to the lane.
   logic       read_open;
+  logic       read_flush;
   logic       fifo_empty;
   logic       head_valid;
   logic       head_taken;
@@ -162,27 +184,32 @@ module vh_lane_fifo #(
   logic [4:0] rd_bin_next;
 
   assign read_open   = lane_ready_synced & core_ready;
+  assign read_flush  = ~read_open & ~write_open_core;
   assign fifo_empty  = rd_gray == wr_gray_core;
   assign head_taken  = rd_pop & head_valid;
   assign head_load   = read_open & ~fifo_empty & (~head_valid | head_taken);
   assign rd_bin_next = rd_bin + 5'd1;
 
+  always_ff @(posedge rd_clk) begin
+    if (read_flush) begin
+      rd_bin  <= '0;
+      rd_gray <= '0;
+    end else if (head_load) begin
+      rd_bin  <= rd_bin_next;
+      rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+    end
+  end
+
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
-      rd_bin      <= '0;
-      rd_gray     <= '0;
       head_valid  <= 1'b0;
       read_closed <= 1'b1;
     end else begin
-      read_closed <= ~read_open;
+      read_closed <= read_flush;
       if (!read_open) begin
-        rd_bin     <= '0;
-        rd_gray    <= '0;
         head_valid <= 1'b0;
       end else if (head_load) begin
-        rd_bin     <= rd_bin_next;
-        rd_gray    <= rd_bin_next ^ (rd_bin_next >> 1);
-        head_valid <= entry_written[rd_bin[3:0]];
+        head_valid <= 1'b1;
       end else if (head_taken) begin
         head_valid <= 1'b0;
       end

@@ -50,7 +50,9 @@ module vh_readout #(
   // Each gather pair's gate is enabled by its two banks' read data valid bits and its own valid bit, and each
   // column group's by its two pairs' valid bits and its own. The decision gate, which also clocks the table
   // write's pixel and entry, is enabled by track_last and the eight decision valid bits. The entry gate opens
-  // in the cycles in which one of the three copies of the descriptor entry loads, once each per pixel.
+  // in the cycles in which one of the three copies of the descriptor entry loads, once each per pixel. The
+  // window gate, which clocks the peak finder's window sum and span, opens for each descriptor and for each
+  // word of the two fine windows.
   // A register that resets to a value other than zero must stay on the free clock, because a simulation in
   // two states sees the reset of a gated register only at a gated edge.
   // The issue registers, gather spine, beat stage and peak finder hold outside a readout, so their gates open
@@ -616,6 +618,132 @@ module vh_readout #(
     end
   end
 
+  // PEAK FINDER: WINDOW SUM AND OCCUPIED SPAN
+  // One accumulator serves both windows, because every word of window 0 passes before the first word of
+  // window 1. That first word takes window 0's track test and span middle into their own registers and
+  // restarts the accumulator, which then holds window 1 to the pixel's end. When W1 is 0 no word restarts
+  // it, and decision stage 1 reads window 0 from the accumulator itself.
+  // The sum is added as two bytes. The upper byte is added once for each carry (0 to 2) that the lower byte
+  // can give, and the lower byte's carry picks one, so that no carry ripples through all 16 bits in a cycle.
+  // The sum wraps, and a sticky flag set by the carry out of the upper byte stands for a sum of 65,535.
+  // The sorted pair tells which slots are occupied: the larger bin is not zero whenever either is, and the
+  // even slot is empty only when the odd slot holds the larger bin and the smaller is zero.
+  logic        window_clk;
+  logic        window_enable;
+  logic [15:0] window_sum;
+  logic        window_full;           // sum reached 65,536
+  logic [5:0]  window_first;          // first occupied slot a
+  logic [5:0]  window_last;           // last occupied slot b
+  logic        window1_started;       // the accumulator holds window 1
+  logic        window0_dense;         // window 0's S reaches acquire_min and is not zero
+  logic [5:0]  window0_middle;        // window 0's ceil((a + b) / 2)
+  logic        window_restart;        // first word of window 1
+  logic        window_empty;
+  logic        window_dense;
+  logic [5:0]  window_middle;
+  logic [4:0]  window_word;
+  logic [15:0] base_sum;
+  logic        base_full;
+  logic        base_empty;
+  logic        word_occupied;
+  logic        low_occupied;
+  logic        first_odd;             // first occupied slot of the word is the odd one
+  logic        last_odd;              // last occupied slot of the word is the odd one
+  logic [9:0]  sum_lower;
+  logic [9:0]  sum_upper [3];         // upper byte for a carry of 0, 1 and 2
+  logic [9:0]  sum_upper_total;
+
+  assign window_enable = sort_descriptor || sort_window0 || sort_window1;
+
+  vh_clock_gate u_window_gate (
+    .clk     (clk),
+    .enable  (window_enable),
+    .scan_en (scan_en),
+    .gclk    (window_clk)
+  );
+
+  // Track test and span middle of the window in the accumulator
+  assign window_empty  = !window_full && window_sum == 16'd0;
+  assign window_dense  = !window_empty && (window_full || window_sum >= acquire_min);
+  assign window_middle = 6'(({1'b0, window_first} + {1'b0, window_last} + 7'd1) >> 1);
+
+  // Word in slot order
+  assign window_restart = sort_window1 && !window1_started;
+  assign window_word    = sort_window1 ? sort_window1_word : sort_word;
+  assign word_occupied  = sort_high != 16'd0;
+  assign low_occupied   = sort_low != 16'd0;
+  assign first_odd      = sort_odd && !low_occupied;
+  assign last_odd       = sort_odd || low_occupied;
+
+  // Running sum
+  assign base_sum   = window_restart ? 16'd0 : window_sum;
+  assign base_full  = !window_restart && window_full;
+  assign base_empty = window_restart || window_empty;
+  assign sum_lower  = {2'b00, base_sum[7:0]} + {2'b00, sort_high[7:0]} + {2'b00, sort_low[7:0]};
+
+  for (genvar carry = 0; carry < 3; carry++) begin : g_upper
+    assign sum_upper[carry] = {2'b00, base_sum[15:8]} + {2'b00, sort_high[15:8]} + {2'b00, sort_low[15:8]} + 10'(carry);
+  end
+
+  assign sum_upper_total = sum_lower[9] ? sum_upper[2] : sum_lower[8] ? sum_upper[1] : sum_upper[0];
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_sum   <= '0;
+      window_full  <= 1'b0;
+      window_first <= '0;
+      window_last  <= '0;
+    end else if (sort_descriptor) begin
+      window_sum   <= '0;
+      window_full  <= 1'b0;
+      window_first <= '0;
+      window_last  <= '0;
+    end else if ((sort_window0 || sort_window1) && word_occupied) begin
+      window_sum  <= {sum_upper_total[7:0], sum_lower[7:0]};
+      window_full <= base_full || sum_upper_total[9:8] != 2'd0;
+      window_last <= {window_word, last_odd};
+      if (base_empty) begin
+        window_first <= {window_word, first_odd};
+      end
+    end else if (window_restart) begin
+      window_sum   <= '0;
+      window_full  <= 1'b0;
+      window_first <= '0;
+      window_last  <= '0;
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window1_started <= 1'b0;
+      window0_dense   <= 1'b0;
+      window0_middle  <= '0;
+    end else if (sort_descriptor) begin
+      window1_started <= 1'b0;
+    end else if (window_restart) begin
+      window1_started <= 1'b1;
+      window0_dense   <= window_dense;
+      window0_middle  <= window_middle;
+    end
+  end
+
+  // PEAK FINDER: TRACK THRESHOLDS
+  // Registered from the running maxima one cycle behind them, so that decision stage 1 picks its centre with
+  // a register rather than a 16-bit compare. A pixel's last fine word passes at least 32 words before its
+  // last word, so both are final when track_last is high.
+  logic fine0_strong;                 // F reaches track_min
+  logic fine1_strong;
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine0_strong <= 1'b0;
+      fine1_strong <= 1'b0;
+    end else begin
+      fine0_strong <= fine0_peak >= track_min;
+      fine1_strong <= fine1_peak >= track_min;
+    end
+  end
+
   // DECISION STAGE 1: THRESHOLDS AND CENTRES
   // The decision takes nine cycles after the pixel's last word, while the next pixel streams.
   logic        d1_valid;
@@ -637,6 +765,18 @@ module vh_readout #(
   logic        b1_strong;
   logic        c1_strong;
   logic        c2_strong;
+  logic        window1_on;            // W1 is not 0, so the accumulator holds window 1
+  logic        fine0_dense;           // window 0's S reaches acquire_min and is not zero
+  logic [5:0]  fine0_middle;
+  logic [5:0]  centre0_offset;        // u0
+  logic [5:0]  centre1_offset;        // u1
+
+  // Track test and centre offsets
+  assign window1_on     = track_entry[29:28] != 2'd0;
+  assign fine0_dense    = window1_on ? window0_dense : window_dense;
+  assign fine0_middle   = window1_on ? window0_middle : window_middle;
+  assign centre0_offset = fine0_strong ? fine0_offset : fine0_middle;
+  assign centre1_offset = fine1_strong ? fine1_offset : window_middle;
 
   assign c1_strong = coarse1_peak >= acquire_min;
   assign c2_strong = coarse2_peak >= acquire_min;
@@ -669,14 +809,14 @@ module vh_readout #(
         d1_phase1         <= track_entry[31:30];
         d1_coarse1        <= coarse1_bin;
         d1_coarse2        <= coarse2_bin;
-        d1_track0         <= track_entry[13:12] != 2'd0 && fine0_peak >= track_min;
-        d1_track1         <= track_entry[29:28] != 2'd0 && fine1_peak >= track_min;
+        d1_track0         <= track_entry[13:12] != 2'd0 && (fine0_strong || fine0_dense);
+        d1_track1         <= track_entry[29:28] != 2'd0 && (fine1_strong || window_dense);
         d1_coarse1_strong <= c1_strong;
         d1_coarse2_strong <= c2_strong;
         d1_keep0          <= track_entry[13:12] != 2'd0 && b0_strong;
         d1_keep1          <= track_entry[29:28] != 2'd0 && b1_strong;
-        d1_centre0        <= {1'b0, track_entry[11:0]} + {7'd0, fine0_offset};
-        d1_centre1        <= {1'b0, track_entry[27:16]} + {7'd0, fine1_offset};
+        d1_centre0        <= {1'b0, track_entry[11:0]} + {7'd0, centre0_offset};
+        d1_centre1        <= {1'b0, track_entry[27:16]} + {7'd0, centre1_offset};
       end
     end
   end
@@ -1021,6 +1161,7 @@ module vh_readout #(
   a_decision_gate : assert property (@(posedge clk) disable iff (!rst_n) decision_enable == (track_last || d1_valid || d2_valid || d3_valid
                                      || d4_valid || d5_valid || d6_valid || d7_valid || d8_valid));
   a_entry_gate    : assert property (@(posedge clk) disable iff (!rst_n) entry_enable == (side[1][2] || beat_valid && beat_descriptor || sort_descriptor));
+  a_window_gate   : assert property (@(posedge clk) disable iff (!rst_n) window_enable == (sort_descriptor || sort_window0 || sort_window1));
 
   // The gates on readout_active open from the readout_start cycle through the readout_done cycle alone.
   a_issue_gate : assert property (@(posedge clk) disable iff (!rst_n) issue_enable == (readout_start || draining || readout_done));

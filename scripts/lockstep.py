@@ -67,7 +67,7 @@ def git(*words, binary=False):
     return result.stdout
 
 
-def release_sources(commit, patch_path, folder):
+def release_sources(commit, patch_path, folder, function_patches=()):
     if git("rev-parse", "--is-shallow-repository").strip() == "true":
         raise Failure(f"this checkout is shallow, so release commit {commit} cannot be read: "
                       "fetch the whole history (git fetch --unshallow) and run again")
@@ -82,6 +82,12 @@ def release_sources(commit, patch_path, folder):
     result = subprocess.run(["patch", "-s", "-p1", "-d", str(folder)], input=patch, capture_output=True)
     if result.returncode != 0:
         raise Failure(f"{patch_path} of {commit} does not apply: {result.stdout.decode()}{result.stderr.decode()}")
+    # later changes of the function, carried over to the release's RTL so that both sides do the same
+    for function_patch in function_patches:
+        result = subprocess.run(["patch", "-s", "-p1", "-d", str(folder), "-i", str(function_patch.resolve())],
+                                capture_output=True, text=True)
+        if result.returncode != 0:
+            raise Failure(f"{function_patch} does not apply to release {commit}'s RTL: {result.stdout}{result.stderr}")
     order = [line.strip() for line in git("show", f"{commit}:tb/files.f").splitlines()]
     return folder / "rtl", [pathlib.PurePosixPath(line).name for line in order if line.startswith("rtl/")]
 
@@ -366,7 +372,8 @@ def generate(args):
     (out / "scopes").mkdir()
 
     # SOURCES
-    release_rtl, release_order = release_sources(args.release, args.release_patch, out / "release21_checkout")
+    release_rtl, release_order = release_sources(args.release, args.release_patch, out / "release21_checkout",
+                                                 args.function_patch)
     bench_files = [line.strip() for line in args.bench_files.read_text().splitlines() if line.strip()]
     current_order = [pathlib.PurePosixPath(line).name for line in bench_files if line.startswith("rtl/")]
     others = [line for line in bench_files if not line.startswith("rtl/")]
@@ -469,6 +476,8 @@ def main():
     sources = commands.add_parser("generate")
     sources.add_argument("--release", required=True)
     sources.add_argument("--release-patch", required=True)
+    sources.add_argument("--function-patch", action="append", default=[], type=pathlib.Path,
+                         help="a later change of the function, applied to the release's RTL after its own patch")
     sources.add_argument("--rtl", required=True, type=pathlib.Path)
     sources.add_argument("--bench-files", required=True, type=pathlib.Path)
     sources.add_argument("--registers", required=True, type=pathlib.Path)

@@ -37,13 +37,13 @@ reason = "Gray-coded FIFO pointers, one bit changing per step; the write pointer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_a_fifo.lane_up", "u_lane_b_fifo.lane_up", "u_lane_a_fifo.read_closed", "u_lane_b_fifo.read_closed", "u_frame_ctrl.core_ready"]
-reason = "FIFO flush handshake levels: lane out of reset, core read side flushed, core out of reset and clear sweep done"
+from = ["u_lane_a_fifo.lane_up", "u_lane_b_fifo.lane_up", "u_lane_a_fifo.read_closed", "u_lane_b_fifo.read_closed", "u_lane_a_fifo.write_open", "u_lane_b_fifo.write_open", "u_frame_ctrl.core_ready"]
+reason = "FIFO flush handshake levels: lane out of reset, core read side flushed, lane write side open, core out of reset and clear sweep done"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.update_toggle", "u_ring_rst_sync.release_stage2"]
-reason = "configuration update toggle, and the synchronized ring reset that blocks the receivers' loads"
+from = ["u_ring.update_toggle", "u_ring.config_open"]
+reason = "configuration update toggle, and the ring's configuration-open level, low from a ring reset to the edge on which the shadow takes its defaults, that blocks the receivers' loads"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -52,18 +52,18 @@ reason = "status snapshot handshake toggles"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_lane_a_fifo.g_entry[*].entry_data", "u_lane_a_fifo.g_entry[*].entry_loaded", "u_lane_b_fifo.g_entry[*].entry_data", "u_lane_b_fifo.g_entry[*].entry_loaded"]
-reason = "FIFO words, read only behind the synchronized write pointer"
+from = ["u_lane_a_fifo.g_entry[*].entry_data", "u_lane_b_fifo.g_entry[*].entry_data"]
+reason = "FIFO words, without reset, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.shadow"]
-reason = "configuration held in the ring domain between updates, loaded on the synchronized update toggle"
+reason = "configuration held in the ring domain between updates and through a ring reset, loaded on the synchronized update toggle while the configuration-open level is high"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_status.snapshot", "u_lane_a_status.snapshot", "u_lane_b_status.snapshot"]
-reason = "status snapshots held in the source domain until the ring side's synchronized acknowledge copies them"
+reason = "status snapshots, without reset, held in the source domain until the ring side's synchronized acknowledge copies them"
 
 [[crossing]]
 scheme = "reset"
@@ -83,4 +83,4 @@ reason = "scan enable into the SE, SCE and SRAM enable pins of all four domains;
 scheme = "other"
 from = ["core_rst_n", "lane_a_rst_n", "lane_b_rst_n", "ring_rst_n"]
 modes = ["capture"]
-reason = "test mode bypasses the reset synchronizers: each reset pin clears its own flops directly, and ring_rst_n reaches the first stages of the core's and both lanes' ring-reset synchronizers; the tester holds every reset pin high through load, capture and unload and changes one only while every clock is stopped"
+reason = "test mode bypasses the reset synchronizers: each reset pin clears its own flops directly, and ring_rst_n, through the ring's configuration-open flop, reaches the first stages of the core's and both lanes' ring-open synchronizers; the tester holds every reset pin high through load, capture and unload and changes one only while every clock is stopped"

@@ -24,8 +24,29 @@ module vh_sync2 #(
   initial begin
     string path;
     path = $sformatf("%m");
-    reset_path = named(path, "ready_sync") || named(path, "read_closed_sync") || named(path, "rst_");
+    reset_path = named(path, "ready_sync") || named(path, "read_closed_sync") || named(path, "write_open_sync")
+                 || named(path, "rst_");
     if (reset_path) $display("INFO reset path %s", path);
+  end
+
+  // LATE RESOLUTION
+  // A change launched less than the crossings' 7.0 ns bound before an edge may reach the first flop at that
+  // edge or after it, so it resolves at random. An older change has arrived, and a Gray pointer that stepped
+  // twice between two edges is never taken with one step undone.
+  localparam real ROUTE = 7.0;
+
+  real changed_at [WIDTH];
+  logic [WIDTH-1:0] last_d = '0;
+
+  initial begin
+    for (int i = 0; i < WIDTH; i++) changed_at[i] = -1.0e9;
+  end
+
+  always @(d) begin
+    for (int i = 0; i < WIDTH; i++) begin
+      if (d[i] != last_d[i]) changed_at[i] = $realtime;
+    end
+    last_d = d;
   end
 
   // FLOPS
@@ -42,7 +63,7 @@ module vh_sync2 #(
       held   <= '0;
     end else begin
       for (int i = 0; i < WIDTH; i++) begin
-        if (d[i] != stage1[i] && !held[i] && $urandom_range(1) == 1) begin
+        if (d[i] != stage1[i] && !held[i] && $realtime - changed_at[i] < ROUTE && $urandom_range(1) == 1) begin
           held[i] <= 1'b1;
         end else begin
           stage1[i] <= d[i];
