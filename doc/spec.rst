@@ -618,14 +618,14 @@ The tree stage aims the lead on placement estimates and sizes the chain of buffe
 
 From release 7.0 the readout's gated trees leave the register tree about 0.04 ns faster at the banks than at the register mean, so a lead within its window no longer gave the 7.5 ns read +0.25 ns (+0.244 ns at a lead of 0.436 ns). On the 64-pixel layout each bank's U stage gate, which clocks the word register that takes ``A_DOUT``, therefore takes its clock through one more buf_2 (0.14 ns at the slow corner). The U stage then sets the latest register arrival, and the lead aims at 0.40 ns to keep the core skew within 0.6 ns. The U stage's paths into port B pay the delay and keep more than the read. The derivative takes no such buffer.
 
-The four gates on ``readout_active`` get trees built for their load. Each gate is moved to the middle of its flops, drives one buf_8 beside it (two where it has more than eight leaves), and that drives leaf buffers of about eight flops, a buf_2 where the leaf's flops span up to 80 um in x plus y and a buf_4 beyond. The tree builder's own trees for them ran three levels of buf_16 from beside the common enable, and cost more in a readout than the free clock had.
+The four gates on ``readout_active`` and the peak finder's window gate get trees built for their load. Each gate is moved to the middle of its flops, drives one buf_8 beside it (two where it has more than eight leaves), and that drives leaf buffers of about eight flops, a buf_2 where the leaf's flops span up to 80 um in x plus y and a buf_4 beyond. The tree builder's own trees for them ran three levels of buf_16 from beside the common enable, and cost more in a readout than the free clock had.
 
 Each lane tree is rooted at its clock pin. The 21 capture flops hang on a short branch of their own, within 0.1 ns of each other, and the rest of the lane domain on another. Most of a lane's 481 sinks are FIFO entries behind their clock gates, which arrive near 1.0 ns at the slow corner. A delay cell ahead of each capture leaf brings the capture flops to about 0.87 ns, within 0.5 ns of the domain's mean arrival as sign-off requires of port registers, and an equal delay cell on each data bit keeps the design point. Within each lane, data pin-to-D less clock pin-to-CK must spread by at most 0.4 ns at both corners and in both modes. We aim the design point between -0.2 and +0.3 ns and put equal delay cells on every data bit where the branch needs them. Hold repair also runs with the shift constraints, so it adds no uneven buffers to one bit.
 
 Clock gating
 ============
 
-Every register group that is idle in most cycles of the workload, or that holds while the block bins, sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. In the synthesized netlists of release 7.1's RTL (``make synth``), 6,058 of the 64-pixel block's 6,845 flops sit behind 169 gates, and 6,999 of the derivative's 7,789 behind 195. The table gives the 64-pixel counts, and the derivative's are in section 80-pixel derivative, except for the readout's gates on ``readout_active``, which the table gives at both sizes.
+Every register group that is idle in most cycles of the workload, or that holds while the block bins, sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. In the synthesized netlists of release 7.1's RTL (``make synth``), 6,077 of the 64-pixel block's 6,865 flops sit behind 173 gates, and 7,018 of the derivative's 7,809 behind 199. The table gives the 64-pixel counts, and the derivative's are in section 80-pixel derivative, except for the readout's gates on ``readout_active``, which the table gives at both sizes.
 
 .. list-table::
    :header-rows: 1
@@ -705,7 +705,7 @@ Every register group that is idle in most cycles of the workload, or that holds 
      - the entry is written
    * - lane FIFO entry
      - 32
-     - 20
+     - 19
      - the entry is written
    * - stream buffer entry
      - 15
@@ -900,7 +900,7 @@ The ports show neither ``readout_start`` nor the copy's load, so the sweep prove
 Mutant survivors
 ----------------
 
-Sign-off's mutant check passes with five survivors in its default draw on release 4.0's RTL, the same five as on release 3.0's. On release 7.0's RTL it draws the same mutants as in run ``release60`` and leaves the same five, catching 26 of 30 and 19 of 20 with the same two control mutants proved equivalent (sign-off's mutant check alone), so no draw falls in the four gates on ``readout_active``. Three cannot be seen at the ports, so no test can kill them, and the design is not changed for them. Two change only power or a reset and are caught by the project's own checks.
+Sign-off's mutant check passes with five survivors in its default draw on release 4.0's RTL, the same five as on release 3.0's. On release 7.1's RTL it catches 26 of 30 and 19 of 20 (sign-off's mutant check alone) and leaves the same five survivors as on release 7.0's, three of them under new numbers. One new draw falls in the peak finder's window accumulator: the sum's flag for a sum past 65,535 left out of the empty test, which a window of exactly 65,536 counts shows, and the forward run's last step gives one (at 64 pixels, for window 0 and for window 1). Three cannot be seen at the ports, so no test can kill them, and the design is not changed for them. Two change only power or a reset and are caught by the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -915,17 +915,17 @@ Sign-off's mutant check passes with five survivors in its default draw on releas
    * - 17
      - ``vh_link_checker`` of lane A, ``link_locked`` left out of the lane reset
      - No bench run resets a lane after a link test has locked it, and sign-off's two-state simulation starts the flop at 0. The four-state reset check reads the whole status through the ring after every reset is released and fails on this mutant (``make check-faults``, fault ``reset_x_locked``).
-   * - 20
+   * - 21
      - ``vh_dispatch``, ``bank_blocked``, lane B's request to bank 5 held at 0 in the one-event term ``|request & ~room_for_one``
      - The term is always zero. The bank takes a valid queue head in every cycle, and a queue never holds more than four entries, so at most three are kept through a cycle and ``room_for_one`` is always true. The bound holds from reset on, because dispatch lets a pair in only onto at most two kept entries and one event onto at most three. A single event therefore never meets a full queue, and only the pair term can stall dispatch. From release 5.1 the bench asserts the bound in every bank queue (``a_queue_bound``, in the bench's bind module tb/vh_bench_bind.sv, so the RTL is unchanged), and a copy in which dispatch lets a pair onto three kept entries fails it in the conflicts run at both sizes (``make assertion-faults``, fault ``queue_holds_five``). Sign-off's bench does not carry the bind module, because its design check refuses a bind in the bench, and its mutant runs ignore assertions anyway.
-   * - 25
+   * - 26
      - ``vh_window_table``, read port B, bit 27 (``start1[11]``) of pixel 10's entry inverted
      - Port B serves lane B, whose events are pixels 32 to 63, because the capture stage drops an event whose local index is 32 or more. Port B reads pixel 10 only for a lane B shot marker with pixel field 42, which is not checked. A marker never enters C4 as a valid event, so the entry read for it maps no slot. The readout reads the table on port A.
-   * - 100
+   * - 99
      - ``vh_bank_queue`` of bank 3, ``push[1]`` held at 1 where it selects the second pushed entry
      - Without a second push the mutant writes lane B's C5 entry into the first slot past the new count. That slot holds no event, and the push that later fills it writes it again. When the queue runs empty this slot is the head, so the head's address and half change while its valid flag is low. The bank ignores both for an invalid head, because port A then takes the readout address and the half only steers an event's write.
 
-Release 3.0's records said that ``a_port_a_idle`` kills mutant 1. It fails the mutant in the bench, but sign-off's mutant runs read the RTL without assertions, so mutant 1 survived there in release 3.0 too (run ``rec30``). Mutant 25 is release 3.0's 26 under a new number. The two equivalent control mutants hold a column group's gate enable high, which changes only power.
+Release 3.0's records said that ``a_port_a_idle`` kills mutant 1. It fails the mutant in the bench, but sign-off's mutant runs read the RTL without assertions, so mutant 1 survived there in release 3.0 too (run ``rec30``). Mutant 26 is release 3.0's 26, and release 7.0's 20, 25 and 100 are 21, 26 and 99. The two equivalent control mutants hold a column group's gate enable high, which changes only power.
 
 80-pixel derivative
 ===================
@@ -1079,7 +1079,7 @@ Verification
 
 The testbench takes the pixel count and the top module from a define that the derivative's design description sets, because sign-off's bench may not override parameters. The reference model and the case generator take the pixel count, and the derivative's cases lie beside the 64-pixel cases, which do not change. Every bench run, coverage, the mutants, gate simulation and the project's own checks (latency, four-state reset, crossing race, scan shift, lane skew, clock tree, utilization, floorplan and scan rules) run for both designs. The lockstep against release 2.1 keeps to the 64-pixel function. The derivative's first full pass and its figures are recorded in the run record *Derivative vaduz_hist_80: trial and first pass*.
 
-Sign-off draws the derivative's mutants from its own RTL, so their numbers differ from the 64-pixel block's. Its runs at 80 pixels carry two steps that the locked 64-pixel runs lack: a forward into the upper half of a word, and a ring capture at the first ring edge after a ring reset without test mode. With them the mutant check passes with three survivors (run ``pass80``), none of which a port shows. On release 7.0's RTL it catches 28 of 30 and 18 of 20 (sign-off's mutant check alone) and leaves four survivors. The draw moves a little with the new RTL, so survivor 110 of run ``pass80`` is 109 there, and mutant 93, which run ``release60`` proved equivalent, is left undecided.
+Sign-off draws the derivative's mutants from its own RTL, so their numbers differ from the 64-pixel block's. Its runs at 80 pixels carry two steps that the locked 64-pixel runs lack: a forward into the upper half of a word, and a ring capture at the first ring edge after a ring reset without test mode. With them the mutant check passes with three survivors (run ``pass80``), none of which a port shows. On release 7.1's RTL it catches 28 of 30 and 17 of 20 (sign-off's mutant check alone) and leaves five survivors. The draw moves a little with the RTL, so survivor 110 of run ``pass80`` is 108 there, mutant 93, which run ``release60`` proved equivalent, is left undecided, and mutant 100 is new.
 
 .. list-table::
    :header-rows: 1
@@ -1097,6 +1097,9 @@ Sign-off draws the derivative's mutants from its own RTL, so their numbers diffe
    * - 93
      - ``vh_readout``, ``beat_valid`` held at 1 in the load condition of ``scan_entry`` (``beat_valid && beat_descriptor``)
      - The term is redundant. The issue stage sets a descriptor bit only together with its valid bit, and the two bits of each stage share one clock through the side pipeline (``u_issue_gate``), the spine and the beat stage (``u_spine_gate``), so ``beat_descriptor`` is never high without ``beat_valid`` and no output changes. Run ``release60`` proved the mutant equivalent. Behind the new gates sign-off's proof did not settle it within its time, so it counts as a survivor, and no test can kill it.
-   * - 109
+   * - 100
+     - ``vh_cdc_config`` of lane B, the first flop of the update toggle's synchronizer left out of the lane reset
+     - After lane B's reset the flop keeps the ring's toggle, so the delayed toggle shows it one edge sooner. The receiver's copy then realigns its toggle with the load it owes after its reset, instead of one edge later with a second load of the same shadow. Both load the same value, so no output changes and no test can kill it.
+   * - 108
      - ``vh_bank`` of bank 4, ``port_a_enable`` held at 1
      - The 64-pixel block's survivor 1 in another bank. The assertion ``a_port_a_idle`` fails it in the bench (fault ``port_a_stuck_open``, run at this size from release 5.1), and sign-off's mutant runs ignore assertions.

@@ -969,6 +969,32 @@ def case_forward():
     c.check_core_status(during=3000)
     c.read_at_readout_end(ring_edges=3)
     c.check_status()
+
+    # window sums of exactly 65536
+    # Each window gets two slots of 32768, below track_min, so rule a tracks window 0 of pixel 5 and window 1
+    # of lane B's pixel 6 on the saturated sum alone, while the accumulator's 16 bits wrap to zero. A frame
+    # read out with the old track_min first places both windows. The step takes 0.77 ms of simulated time,
+    # so it runs at the planned 64 pixels alone, where it keeps the derivative's twelve runs within the
+    # bench's time.
+    if EXTENDED:
+        return c
+    strict = replace(cfg, track_min=40_000)
+    c.config(strict)
+    second = LANE_PIXELS + 6
+    c.segment([word(lane_word(5, 1000), count=20), closing_marker(cfg)],
+              [word(lane_word(6, 2000), count=30), word(lane_word(6, 1000), count=20), closing_marker(cfg)])
+    c.wait_readout()
+    (start0, code0, _), (start1, code1, _) = c.model.table[5][0], c.model.table[second][1]
+    assert code0 == 2 and code1 == 1 and c.model.table[second][0][1] == 2
+
+    lanes = [[word(lane_word(5, start0 + 20), count=32_768), word(lane_word(5, start0 + 27), count=32_768),
+              closing_marker(strict)],
+             [word(lane_word(6, start1 + 6), count=32_768), word(lane_word(6, start1 + 13), count=32_768),
+              closing_marker(strict)]]
+    c.segment(*lanes)
+    c.wait_readout()
+    assert c.model.table[5][0] == (start0 + 8, 2, 0) and c.model.table[second][1] == (start1 + 2, 1, 0)
+    c.sync_frame()
     return c
 
 
