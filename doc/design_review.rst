@@ -33,7 +33,7 @@ The last column names the bench run, the project's own script or the timing run 
    * - R4
      - A ring reset alone returns the update toggle to 0 and every receiver loads the reset shadow. After an even number of updates a core reset sees no toggle change and keeps running on defaults.
      - high
-     - A synchronized ring reset realigns each receiver's toggle copy without a load. A receiver leaving its own reset loads the shadow once.
+     - While a receiver sees the ring's configuration-open level low, from a ring reset to the edge on which the shadow takes its defaults, it realigns its toggle copy without a load. A receiver leaving its own reset loads the shadow once.
      - ring (ring reset after one and two updates, core reset after two)
    * - R5
      - A return at ts 1282 lies in coarse bin 20, but the window acquired on the bin centre is [1288, 1336) for W = 48, so the return never enters a fine window. A return on a bin edge is missed by both windows.
@@ -58,7 +58,7 @@ The last column names the bench run, the project's own script or the timing run 
    * - R9
      - ``lane_a_rst_n`` falls 0.1 ns before a core edge and clears the read pointer inside the setup window of the pop logic, so a garbage word can leave the FIFO.
      - medium
-     - Another domain's reset enters only through a local synchronizer, as a synchronous flush and gate. No register that another domain samples is cleared by a reset: the FIFO entries, the read pointer and the status snapshots have no reset, and the read pointer returns to zero only after the lane has reported its write side closed (specification, section Crossings).
+     - Another domain's reset enters only through a local synchronizer, as a synchronous flush and gate. A reset clears no register while another domain may still load from it: the FIFO entries, the read pointer and the status snapshots have no reset, and the read pointer returns to zero only after the lane has reported its write side closed (specification, section Crossings).
      - resets_core and resets_lane (resets at random phases of the other clocks), the FIFO head gated by the synchronized lane-ready flag, the crossing race harness's reset checks (``make check-cdc-race``: clears that reach a register's bits at different times and loads that resolve a changing bit at random), the sign-off crossing check for the listed schemes
    * - R10
      - Window 0 tracks target A at [992, 1008). A's tails fill coarse bin 15, window 1 acquires it and keeps A's tail as its fine peak, and target B never gets a window.

@@ -369,7 +369,7 @@ Crossings
 
 Every crossing gets ``set_max_delay -ignore_clock_latency`` of 7.0 ns with ``set_false_path -hold``, and no clock groups are declared. Because 7.0 ns is shorter than every receiving period at both grades, a reset and a toggle or pointer launched at one edge reach the receiver's synchronizers at most one receiver edge apart, and the synchronizer can add one more. The two receiver flops cover both, so the synchronized reset always acts first.
 
-No register that another domain samples is cleared by a reset. A reset reaches such a register's other side only as a gate that closes first, and the register itself changes only while that gate is closed:
+A reset clears no register while another domain may still load from it. A register that another domain samples either has no reset and changes only while the other side's gate is closed, or is cleared by its own domain's reset only behind a gate on the other side that closes first:
 
 * FIFO entries have no reset. The core loads an entry only once its delayed copy of the write pointer shows it, so a lane reset leaves every entry that the core may still load whole, and a word popped in the cycles before the core sees the reset is a word written before it.
 * The FIFO write pointer clears with the lane reset, but the core sees the lane not ready two edges before the cleared pointer arrives.

@@ -1,6 +1,6 @@
-// Asynchronous lane FIFO in flops, 16 entries, Gray pointers, flushed by either side's reset. Registers that
-// the other side samples (entries and pointers) are never cleared by a reset: each changes only while the
-// other side's gate is closed.
+// Asynchronous lane FIFO in flops, 16 entries, Gray pointers, flushed by either side's reset. No reset clears
+// a register while the other side may still load from it: the entries and the read pointer have no reset,
+// and the lane reset clears the write pointer only behind the core's lane-ready gate, which closes first.
 module vh_lane_fifo #(
   parameter int WIDTH = 19
 ) (
