@@ -460,6 +460,79 @@ A SoC that used release 6.0 changes nothing at the pins. It takes the new views,
 
 The figures are from the record run ``rec70`` (``make signoff`` with ``--record`` on a clean checkout of commit c0b179c), its 64-pixel own checks, power-phases run on its build afterwards and the derivative's clock tree check on the same DEF. The release run ``release70`` on commit e6b4627 rebuilt the same layouts (run records *Release 7.0: binning power* and *Release 7.0: release run*). Release 6.0 is rebuilt from its commit, 9954dc0.
 
+Release 7.1
+===========
+
+Release 7.1 (commit 7a8b415, release run ``release71``) mends three faults of release 7.0 and is a new base of all three levels, laid out once from the mended RTL. No ECO was made.
+
+* A fine window that finds a steady return spread over several slots keeps it. Rule a of the peak finder (*Vaduz-HIST specification*, section Peak finder) also tracks a window whose sum reaches ``acquire_min``, and then centres it on the window's occupied span when no single slot reaches ``track_min``. Descriptors and windows differ from release 7.0's for such returns. In release 7.0 such a window went off every other frame.
+* A ring reset at any time leaves every configuration copy with its old value or with an update already on its way, never the defaults or a mix. The shadow takes the defaults on the first ring edge after the reset's release, which is the edge on which the strobes start to act, so a capture on that edge and after still reads the defaults in bits 71:0.
+* No reset clears a register that another domain reads. In the up to three core cycles before the core treats a reset lane as OFF it may pop words written before the reset, each one whole. During a lane or core reset the domain's status fields show the last snapshot taken before it, and the first snapshot after the release comes at least 15 source cycles after it, still within 8 ring cycles (*Vaduz-HIST interface*, section Resets).
+
+The ports, the register ring, the stream format and every timing figure that the SoC budgets from are unchanged.
+
+* The GDS, netlists and SPEF of release 7.1 replace release 7.0's at both sizes, and the Liberty models and SDC are written again from them. The LEF's outline and pins do not change (2,479.68 x 1,549.80 um with 116 pins, and 2,739.84 x 1,712.34 um with 120 pins), so the SoC's floorplan and pin hookup stay.
+* The floorplan, macro places, power grid, lane front ends, scan rules, spare clusters and the scan description's waveform are release 7.0's. The base layers are held in doc/masks/release71_base_layers.tsv and doc/masks/vaduz_hist_80_release71_base_layers.tsv.
+
+Power by phase and the core clock trees, release 7.0 against release 7.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Binning window, 7.0 / 7.1 (limit)
+     - Readout window, 7.0 / 7.1 (limit)
+     - Whole workload, 7.0 / 7.1 (limit)
+   * - ``vaduz_hist``, 120 MHz
+     - 21.90 / 21.93 mW (22.5)
+     - 15.70 / 15.84 mW (16.0)
+     - 14.99 / 15.05 mW (15.54)
+   * - ``vaduz_hist_133``, 133 MHz
+     - 21.91 / 21.93 mW (22.8)
+     - 16.96 / 17.01 mW (17.2)
+     - 16.04 / 16.10 mW (16.69)
+   * - ``vaduz_hist_80``, 120 MHz
+     - 22.17 / 22.26 mW (23.0)
+     - 16.06 / 16.29 mW (16.4)
+     - 15.48 / 15.62 mW (16.04)
+
+The readout window rises by the peak finder's new flops (37 behind the window gate, open for the fine windows' words, and two on the peak gate) and their logic. A binning window is unchanged within 0.1 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Core clock at slow
+     - 64 pixels, 7.0
+     - 64 pixels, 7.1
+     - 80 pixels, 7.0
+     - 80 pixels, 7.1
+   * - insertion
+     - 2.358 ns
+     - 2.341 ns
+     - 2.445 ns
+     - 2.325 ns
+   * - skew
+     - 0.593 ns
+     - 0.583 ns
+     - 0.487 ns
+     - 0.404 ns
+   * - SRAM lead (window)
+     - 0.402 ns (0.35 to 0.45)
+     - 0.391 ns
+     - 0.260 ns (0.2 to 0.35)
+     - 0.310 ns
+   * - mean register arrival (sign-off)
+     - 2.088 ns
+     - 2.074 ns
+     - 2.135 ns
+     - 2.141 ns
+
+Setup at 133 MHz rose from +0.315 to +0.371 ns (SRAM read into a U stage), and hold is +0.087 and +0.098 ns. A SoC that used release 7.0 changes nothing at the pins. It takes the new views and balances its stream clock against the new mean register arrival above (section Clocks and what the SoC balances).
+
+The figures are from the record run ``rec71`` (``make signoff`` with ``--record`` on a clean checkout of commit 601083d), its own checks and power-phases of both sizes. The release run ``release71`` on commit 7a8b415 rebuilt the same layouts (run records *Release 7.1: the peak finder's tracking and the reset crossings* and *Release 7.1: release run*). Release 7.0 is rebuilt from its commit, e6b4627.
+
 Hand-off views
 ==============
 
@@ -793,7 +866,7 @@ In ``capture`` the reset synchronizers are bypassed, and the clock gates and SRA
 * No TDC launches the lane data in capture. The SoC must hold ``lane_a_data`` and ``lane_b_data`` still (TDC idle), or drive them from the tester inside the lane window of 1.75 to 8.25 ns around the tester's lane clock edge. Otherwise the 42 lane capture flops (``u_lane_a_capture.capture_word[0..20]`` and ``u_lane_b_capture.capture_word[0..20]``) must be masked.
 * Every reset pin is held high through load, capture and unload.
 
-Receivers of the crossings, by receiving domain (from sign-off's crossing search in ``capture`` on release 5.0's layouts, the same at both sizes apart from the derivative's ``u_core.`` prefix):
+Receivers of the crossings, by receiving domain (from sign-off's crossing search in ``capture`` in record run ``rec71`` of release 7.1, the same at both sizes apart from the derivative's ``u_core.`` prefix):
 
 .. list-table::
    :header-rows: 1
@@ -803,11 +876,11 @@ Receivers of the crossings, by receiving domain (from sign-off's crossing search
      - Flops
      - Receivers
    * - ``core_clk``
-     - 123
-     - ``u_lane_a_fifo.rd_data``, ``u_lane_a_fifo.head_valid`` and the same in ``u_lane_b_fifo``, ``u_core_config.copy``, and the first stages ``u_lane_[ab]_fifo.u_wr_gray_cdc.u_sync.sync_stage1``, ``u_lane_[ab]_fifo.u_lane_ready_sync.sync_stage1``, ``u_core_config.u_toggle_sync.sync_stage1``, ``u_core_status.u_request_sync.sync_stage1``
+     - 124
+     - ``u_lane_a_fifo.rd_data`` and the same in ``u_lane_b_fifo``, ``u_core_config.copy``, and the first stages ``u_lane_[ab]_fifo.u_wr_gray_cdc.u_sync.sync_stage1``, ``u_lane_[ab]_fifo.u_lane_ready_sync.sync_stage1``, ``u_lane_[ab]_fifo.u_write_open_sync.sync_stage1``, ``u_ring_rst_core_sync.sync_stage1``, ``u_core_config.u_toggle_sync.sync_stage1``, ``u_core_status.u_request_sync.sync_stage1``
    * - ``lane_a_clk``
-     - 10
-     - ``u_lane_a_config.copy``, and the first stages ``u_lane_a_fifo.u_rd_gray_cdc.u_sync.sync_stage1``, ``u_lane_a_fifo.u_core_ready_sync.sync_stage1``, ``u_lane_a_fifo.u_read_closed_sync.sync_stage1``, ``u_lane_a_config.u_toggle_sync.sync_stage1``, ``u_lane_a_status.u_request_sync.sync_stage1``
+     - 11
+     - ``u_lane_a_config.copy``, and the first stages ``u_lane_a_fifo.u_rd_gray_cdc.u_sync.sync_stage1``, ``u_lane_a_fifo.u_core_ready_sync.sync_stage1``, ``u_lane_a_fifo.u_read_closed_sync.sync_stage1``, ``u_ring_rst_lane_a_sync.sync_stage1``, ``u_lane_a_config.u_toggle_sync.sync_stage1``, ``u_lane_a_status.u_request_sync.sync_stage1``
    * - ``lane_b_clk``
      - 10
      - the same in lane B
@@ -840,16 +913,16 @@ Note that the block's timing, lane skew and IR figures were extracted without fi
 Checks not run or not met
 =========================
 
-Release 1.0 signed off in run ``release``, release 4.0 at both grades in run ``release40``, release 5.0 with the derivative in run ``release50b``, release 6.0 in run ``release60`` and release 7.0 at all three levels in run ``release70``. The following were not run, not met, or are covered only in part.
+Release 1.0 signed off in run ``release``, release 4.0 at both grades in run ``release40``, release 5.0 with the derivative in run ``release50b``, release 6.0 in run ``release60`` and release 7.0 at all three levels in run ``release70`` and release 7.1 in run ``release71``. The following were not run, not met, or are covered only in part.
 
 * Density rules were not checked at block level, and metal fill is not drawn (see Fill and density).
 * Timing, lane skew and IR were not extracted with fill or with the SoC's TopMetal2 above the block.
 * The static drop was analysed at the typical corner with ideal feed points every 100 um. Dynamic drop and current density were not checked.
-* Design review rows R9 and S1 (another domain's reset against the crossings) rest on zero-delay simulation and a harness whose synchronizers resolve a change one cycle late at random. Metastability and real route delays were not simulated.
+* Design review rows R9 and S1 (another domain's reset against the crossings) rest on zero-delay simulation and on the crossing race harness, whose synchronizers resolve a recent change a cycle late at random and whose flops that sample another domain take each bit at its own arrival, a clear included. Metastability and real route delays were not simulated. The harness does not model a gated clock clipped by a reset: a source reset asserted inside the setup window of a status snapshot gate's latch at a load edge can load part of a snapshot, and the ring copies it when the acknowledge was falling at that edge. The status answer hold after a source reset rests on the ring's 40 ns period and a source period of at least 7.5 ns (*Vaduz-HIST specification*, section Crossings).
 * Design review rows R1 and R8 (shot pacing around ``readout_busy``) rest on the bench's own model of the SoC. The SoC itself was not simulated.
 * No test patterns were generated, because no pattern generator is installed, so the fault coverage is not known. The scan description was read back only by the project's own reader and the routed-netlist shift simulation; no STIL checker is installed. The four capture procedures were parsed but not simulated, and the shift of all four domains together was simulated one domain at a time.
 * The SRAMs have no memory test path (BIST pins tied off).
-* Sign-off's mutant check on release 7.0's RTL leaves release 6.0's five survivors at 64 pixels, 1, 17, 20, 25 and 100 (26 of 30 and 19 of 20). At 80 pixels it catches 28 of 30 and 18 of 20, and mutant 93, a redundant ``beat_valid`` term that run ``release60`` proved equivalent, is now undecided behind the new gates. Sign-off's bench does not carry the bench's bind module, because its design check refuses a bind, so the survivors that no port shows are caught by the project's own checks alone. The assertion faults catch survivors 1 and 20 at 64 pixels and 9, 16 and 109 at 80, and the four-state reset check catches 17. Mutant 93 changes no output, and no test can catch it (*Vaduz-HIST specification*, section Mutant survivors).
-* The lockstep, its faults and the project's checks' own faults, and the faults of the metal-only ECO stages, are seen on the 64-pixel block alone. The derivative runs the assertion, spine and power faults. The ECO stages serve the 64-pixel block alone, stop on an antenna violation, and repair neither hold nor slew with spare buffers. At 133 MHz the channels' SRAM read endpoints keep +0.315 ns, so a metal-only fix there has little room beyond a spare's 0.25 ns of wire.
-* Hold on the 64-pixel block is +0.088 ns on a scan hop into a bank's U stage, against +0.099 ns in release 5.0 and +0.081 ns in release 6.0, where a direct scan hop's clocks moved by 22 ps in the rebuilt tree. It meets the 50 ps uncertainty that the limit includes, and global route now repairs hold up to 0.13 ns to keep it.
+* Sign-off's mutant check on release 7.1's RTL leaves release 6.0's five survivors at 64 pixels, now numbered 1, 17, 21, 26 and 99 (26 of 30 and 19 of 20). At 80 pixels it catches 28 of 30 and 17 of 20; mutant 93, a redundant ``beat_valid`` term that run ``release60`` proved equivalent, is undecided behind the readout's gates, and mutant 100, the lane B toggle synchronizer's first flop left out of the lane reset, changes only when the copy realigns. Sign-off's bench does not carry the bench's bind module, because its design check refuses a bind, so the survivors that no port shows are caught by the project's own checks alone. The assertion faults catch survivors 1 and 21 at 64 pixels and 9, 16 and 108 at 80, and the four-state reset check catches 17. Mutants 93 and 100 change no output, and no test can catch them (*Vaduz-HIST specification*, section Mutant survivors).
+* The lockstep, its faults and the project's checks' own faults, and the faults of the metal-only ECO stages, are seen on the 64-pixel block alone. The derivative runs the assertion, spine and power faults. The ECO stages serve the 64-pixel block alone, stop on an antenna violation, and repair neither hold nor slew with spare buffers. At 133 MHz the channels' SRAM read endpoints keep +0.371 ns, so a metal-only fix there has little room beyond a spare's 0.25 ns of wire. The ECO stages were last used for ECO 2 (release 2.1, commit e2b751c). Release 7.1 was laid out again instead, so no ECO patch of it is in the tree.
+* Hold on the 64-pixel block is +0.087 ns, on ``scan_in`` into a chain's first flop in ``shift`` at the fast corner, against +0.099 ns in release 5.0, +0.081 ns in release 6.0 and +0.088 ns in release 7.0. It meets the 50 ps uncertainty that the limit includes, and global route now repairs hold up to 0.13 ns to keep it.
 * The derivative's lane skew grew from 0.063 ns in release 5.0 to 0.088 ns in release 6.0, because the repair sizes its lane data input buffers down, and is 0.098 ns in release 7.0. It meets 0.4 ns.

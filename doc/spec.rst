@@ -793,6 +793,13 @@ readout time. At the limits that is 0.2 / 1.5 of the readout, 4.7 us beside a 34
 readout window by 0.06 mW at 120 MHz, so R is not positive and the block's power falls
 at every frame duty, one-shot frames included. The other levels give binning cuts of 2.37 mW at 133 MHz and 2.30 mW at 80 pixels, with readout windows 0.06 and 0.13 mW lower, so the same holds there.
 
+Release 7.1's peak finder adds flops that work in a readout (section Clock gating). Against release 6.0
+(power-phases on the build of record run ``rec71``) the binning window is 2.10, 2.35 and 2.21 mW lower at
+120 MHz, 133 MHz and 80 pixels, and the readout window 0.08 mW higher, 0.01 mW lower and 0.11 mW higher. The
+gating therefore still lowers the block's power at every frame duty at 133 MHz, and whenever the time
+outside readouts exceeds 4% of the readout time at 120 MHz (1.3 us beside 34.9 us) and 5% at 80 pixels
+(2.2 us beside 43.5 us).
+
 Power grid and layers
 =====================
 
