@@ -52,10 +52,14 @@ Release history
      - e6b4627
      - binning power: a new base of ``vaduz_hist``, ``vaduz_hist_133`` and ``vaduz_hist_80`` with the readout's idle registers behind four clock gates on ``readout_active``. A binning window takes 21.9, 21.9 and 22.2 mW against release 6.0's 24.0, 24.3 and 24.5 mW, a readout window 15.7, 17.0 and 16.1 mW, and the whole workload 14.99, 16.04 and 15.48 mW. The outline, pins, floorplan, power grid, spare clusters and scan rules are release 6.0's, and the LEF's outline and pins equal release 6.0's.
      - run ``release70``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, both layouts built side by side, SIGNOFF PASS for all three levels in ``func``, ``shift`` and ``capture`` with lock and record, and every own check of both sizes. The figures were recorded by the run ``rec70`` (``--record``) on commit c0b179c.
+   * - 7.1
+     - 7a8b415
+     - three design faults of release 7.0 mended in the RTL, the specification and the model, with every level laid out again: a fine window keeps a return spread over several slots (rule a also tracks on the window's sum), a ring reset never loads the defaults into a configuration copy, and no reset clears a register that another domain may still load from. A readout window takes 15.8, 17.0 and 16.3 mW (release 7.0: 15.7, 17.0 and 16.1), a binning window is unchanged within 0.1 mW, and the outline, pins, floorplan, power grid, spare clusters and scan rules are release 7.0's.
+     - run ``release71``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, both layouts built side by side. SIGNOFF PASS for all three levels in ``func``, ``shift`` and ``capture`` with lock and record, and every own check of both sizes. The figures were recorded by the run ``rec71`` (``--record``) on commit 601083d.
 
 Release 5.1 (capture mode and the scan view) was not made, because ``capture`` missed setup on release 5.0's 64-pixel layout, which it was to keep. Its content is in release 6.0.
 
-The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells*, *ECO 2: window hold, metal-only*, *Release 3.0: power recovery*, *Release 4.0: 133 MHz grade*, *Derivative vaduz_hist_80: trial and first pass*, *Release 5.0: the 80-pixel derivative released*, *Release 5.1 work: capture mode on release 5.0's layouts*, *Release 6.0: the scan enable timed in the flow*, *Release 7.0: binning power* and *Release 7.0: release run*.
+The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells*, *ECO 2: window hold, metal-only*, *Release 3.0: power recovery*, *Release 4.0: 133 MHz grade*, *Derivative vaduz_hist_80: trial and first pass*, *Release 5.0: the 80-pixel derivative released*, *Release 5.1 work: capture mode on release 5.0's layouts*, *Release 6.0: the scan enable timed in the flow*, *Release 7.0: binning power*, *Release 7.0: release run*, *Release 7.1: the peak finder's tracking and the reset crossings* and *Release 7.1: release run*.
 
 Release 7.0
 -----------
@@ -100,7 +104,7 @@ Release 2.0 was placed and routed with 65 clusters of 17 spare cells, marked bel
 
 .. image:: images/spares.png
 
-Releases 3.0 and 4.0 were each placed again with clusters of the same mix and the same 200 um coverage, and their base layers are held in the tables doc/masks/release30_base_layers.tsv and doc/masks/release40_base_layers.tsv. The derivative was placed with 89 clusters of the same mix, every site within 190.7 um of one (doc/spare_clusters_80.csv), and its base layers are held in doc/masks/vaduz_hist_80_release50_base_layers.tsv. Release 6.0 keeps both placements and clusters, but its repair re-sized cells, so its base layers are held in doc/masks/release60_base_layers.tsv and doc/masks/vaduz_hist_80_release60_base_layers.tsv. Release 7.0 keeps the same clusters on new layouts, and its base layers are held in doc/masks/release70_base_layers.tsv and doc/masks/vaduz_hist_80_release70_base_layers.tsv, which main's ECO stages read. The ECO stages do not yet take the derivative.
+Releases 3.0 and 4.0 were each placed again with clusters of the same mix and the same 200 um coverage, and their base layers are held in the tables doc/masks/release30_base_layers.tsv and doc/masks/release40_base_layers.tsv. The derivative was placed with 89 clusters of the same mix, every site within 190.7 um of one (doc/spare_clusters_80.csv), and its base layers are held in doc/masks/vaduz_hist_80_release50_base_layers.tsv. Release 6.0 keeps both placements and clusters, but its repair re-sized cells, so its base layers are held in doc/masks/release60_base_layers.tsv and doc/masks/vaduz_hist_80_release60_base_layers.tsv. Release 7.0 keeps the same clusters on new layouts, and its base layers are held in doc/masks/release70_base_layers.tsv and doc/masks/vaduz_hist_80_release70_base_layers.tsv. Release 7.1 keeps them again on new layouts, and its base layers are held in doc/masks/release71_base_layers.tsv and doc/masks/vaduz_hist_80_release71_base_layers.tsv, which main's ECO stages read. The ECO stages do not yet take the derivative.
 
 Release 2.1 was such a fix. The window hold in configuration bit 68 is built from seven of the spares, marked below on the layout without its metal, and only metal and via masks change (Metal1 to Metal5 and Via1 to Via4).
 

@@ -980,7 +980,7 @@ Sizes
      - 16
      - 20
 
-The RTL at 80 pixels has 946 flops more than at 64, all on ``core_clk``: 512 in the window table, 352 in two more banks and their queues, 66 in the fifth gather pair and the third column group, and 16 in wider selects and counters. The lane and ring domains do not change. The same gating groups give 195 gates, two more for each of the bank D, U and write history stages and for the bank queues, one more gather pair, one more column group and 16 more window table entries. Each gate drives as many flops as at 64 pixels, except that dispatch's two lane gates take three more (the wider pixel index and bank select), the readout's decision gate one more (the table write's pixel) and its issue gate four more (two bank read valid bits, the table read pixel and the write count).
+The RTL at 80 pixels has 946 flops more than at 64, all on ``core_clk``: 512 in the window table, 352 in two more banks and their queues, 66 in the fifth gather pair and the third column group, and 16 in wider selects and counters. The lane and ring domains do not change. The same gating groups give 199 gates, two more for each of the bank D, U and write history stages and for the bank queues, one more gather pair, one more column group and 16 more window table entries. Each gate drives as many flops as at 64 pixels, except that dispatch's two lane gates take three more (the wider pixel index and bank select), the readout's decision gate one more (the table write's pixel) and its issue gate four more (two bank read valid bits, the table read pixel and the write count).
 
 Lanes and the bank map
 ----------------------

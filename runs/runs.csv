@@ -57,3 +57,4 @@ release60,9954dc0,0.936,0.000,0.081,0,0,713457,"release 6.0: make signoff SIGNOF
 rec70,c0b179c,0.942,0.000,0.088,0,0,714591,"release 7.0 record run: make signoff (--record) on a clean checkout, readout's idle registers behind four gates on readout_active, both layouts side by side (193 s): SIGNOFF PASS for vaduz_hist and vaduz_hist_133 (29 passed; setup +0.315 ns at 133 MHz) and vaduz_hist_80 (29 passed; setup +0.950, hold +0.097 ns); own checks failed on the release 6.0 base-layer tables and SDC digests and on fault eco_slack_capture_tight, which passed its bad input; power-phases on its build afterwards: binning 21.90 / 21.91 / 22.17 mW, readout 15.70 / 16.96 / 16.06 mW; derivative's own checks stopped to start the release run; figures in runs/signoff.csv"
 release70,e6b4627,0.942,0.000,0.088,0,0,714591,"release 7.0: make signoff SIGNOFF_FLAGS=--release on a clean checkout, both layouts side by side (154 s), DEFs equal to rec70's: SIGNOFF PASS for vaduz_hist, vaduz_hist_133 and vaduz_hist_80 (30 passed each, lock and record included) in func, shift and capture; power-phases within the limits at all three levels (binning 21.90 / 21.91 / 22.17 mW, readout 15.70 / 16.96 / 16.06 mW); every own check of both sizes, hand-off with read-back, abstract and base layers pass; 61 + 36 faults seen; 4,251 s"
 rec71,601083d,0.942,0.000,0.087,0,0,727005,"release 7.1 record run: make signoff (--record) on a clean checkout, the peak finder's rule a on the window sum and the reset-crossing mends, both layouts side by side (197 s), DEFs equal to the trial layouts of ccbb9a4: SIGNOFF PASS for vaduz_hist and vaduz_hist_133 (29 passed; setup +0.371 ns at 133 MHz) and vaduz_hist_80 (29 passed; setup +0.955, hold +0.098 ns); own checks failed on release 7.0's base-layer tables and written-SDC digests alone; power-phases within the limits (binning 21.93 / 21.93 / 22.26 mW, readout 15.84 / 17.01 / 16.29 mW); figures in runs/signoff.csv; 7,323 s"
+release71,7a8b415,0.942,0.000,0.087,0,0,727005,"release 7.1: make signoff SIGNOFF_FLAGS=--release on a clean checkout, both layouts side by side (175 s), DEFs equal to rec71's: SIGNOFF PASS for vaduz_hist, vaduz_hist_133 and vaduz_hist_80 (30 passed each, lock and record included) in func, shift and capture; power-phases within the limits at all three levels (binning 21.93 / 21.93 / 22.26 mW, readout 15.84 / 17.01 / 16.29 mW); every own check of both sizes, hand-off with read-back, abstract and base layers pass; 66 + 38 faults seen; 4,070 s"

@@ -17,35 +17,36 @@ metal-only fixes. The derivative's layout is in [its picture](doc/images/routed_
 
 ## Targets and results
 
-The figures are those of release 7.0, from the record run `rec70` (`make signoff` with `--record` on a
-clean checkout of commit c0b179c, both layouts side by side; run record *Release 7.0: binning
-power*). Core-clock figures of the 133 MHz grade are against its own limits (7.5 ns, bounds of 7.0 ns),
-and the rest are the same at both grades. Slow / fast means the slow and the fast corner.
+The figures are those of release 7.1, from the record run `rec71` (`make signoff` with `--record` on a
+clean checkout of commit 601083d, both layouts side by side; run record *Release 7.1: the peak finder's
+tracking and the reset crossings*). Core-clock figures of the 133 MHz grade are against its own limits
+(7.5 ns, bounds of 7.0 ns), and the rest are the same at both grades. Slow / fast means the slow and the
+fast corner.
 
 | target | specification | `vaduz_hist`, 120 MHz | `vaduz_hist_133`, 133 MHz | `vaduz_hist_80`, 120 MHz | source |
 |---|---|---|---|---|---|
-| core clock, slow corner, 5% OCV | 120 MHz (133 MHz grade: 7.5 ns), 0.25 ns uncertainty | setup WNS +0.942 ns (a lane capture path), TNS 0 | +0.315 ns (SRAM read into a U stage), TNS 0 | +0.950 ns (a lane capture path), TNS 0 | sign-off slack |
-| lane clocks | 100 MHz, 0.30 ns | capture setup +0.942 (lane A) ns | same | +0.950 (lane B) ns | hand-off read-back |
-| hold | 50 ps on every clock, fast corner too | +0.088 ns (a scan hop into a bank's U stage) | same | +0.097 ns (a scan hop into a bank's U stage) | sign-off slack |
-| shift mode | 25 MHz on every clock | setup +1.911 / +4.919 ns, hold +0.282 / +0.088 ns | same | setup +1.677 / +4.806 ns, hold +0.353 / +0.097 ns | sign-off slack |
-| capture mode | 25 MHz on every clock, `scan_en` bounded at 7.0 ns | setup +1.911 / +4.919 ns, hold +0.282 / +0.088 ns | same | setup +1.677 / +4.806 ns, hold +0.353 / +0.097 ns | sign-off slack |
+| core clock, slow corner, 5% OCV | 120 MHz (133 MHz grade: 7.5 ns), 0.25 ns uncertainty | setup WNS +0.942 ns (a lane capture path), TNS 0 | +0.371 ns (SRAM read into a U stage), TNS 0 | +0.955 ns (a lane capture path), TNS 0 | sign-off slack |
+| lane clocks | 100 MHz, 0.30 ns | capture setup +0.942 (lane B) ns | same | +0.955 (lane B) ns | hand-off read-back |
+| hold | 50 ps on every clock, fast corner too | +0.087 ns (`scan_in` into a chain's first flop, shift mode) | same | +0.098 ns (`scan_in` into a chain's first flop, shift mode) | sign-off slack |
+| shift mode | 25 MHz on every clock | setup +1.805 / +4.986 ns, hold +0.263 / +0.087 ns | same | setup +1.543 / +4.738 ns, hold +0.345 / +0.098 ns | sign-off slack |
+| capture mode | 25 MHz on every clock, `scan_en` bounded at 7.0 ns | setup +1.805 / +4.986 ns, hold +0.263 / +0.087 ns | same | setup +1.543 / +4.738 ns, hold +0.345 / +0.098 ns | sign-off slack |
 | crossings and reset pins | bounded, 8.0 ns (grade: 7.0 ns) | 7.0 ns bounds, met | same | 7.0 ns bounds, met | sign-off sdc, slack |
-| lane input window | valid 1.75 ns either side of the edge | setup 0.508, hold -0.052 ns needed | same | setup 0.500, hold -0.052 ns needed | `make check-lane-skew` |
-| lane skew | within 0.4 ns per lane | 0.101 ns | same | 0.098 ns | `make check-lane-skew` |
-| core clock tree | insertion 2.7 ns, skew 0.6 ns | 2.358 / 0.593 ns; SRAM lead 0.402 ns (window 0.35 to 0.45) | same | 2.445 / 0.487 ns; SRAM lead 0.260 ns (window 0.2 to 0.35) | `make check-clock-tree` |
-| clock pin slew | within 150 ps | 83.7 ps | same | 92.3 ps | sign-off clocks |
-| stream ports | outputs 3.7 ns, tready 4.2 ns | +2.694 / +1.845 ns | +1.861 / +1.012 ns | +3.021 / +1.531 ns | hand-off read-back |
+| lane input window | valid 1.75 ns either side of the edge | setup 0.508, hold -0.050 ns needed | same | setup 0.495, hold -0.053 ns needed | `make check-lane-skew` |
+| lane skew | within 0.4 ns per lane | 0.104 ns | same | 0.088 ns | `make check-lane-skew` |
+| core clock tree | insertion 2.7 ns, skew 0.6 ns | 2.341 / 0.583 ns; SRAM lead 0.391 ns (window 0.35 to 0.45) | same | 2.325 / 0.404 ns; SRAM lead 0.310 ns (window 0.2 to 0.35) | `make check-clock-tree` |
+| clock pin slew | within 150 ps | 86.0 ps | same | 84.5 ps | sign-off clocks |
+| stream ports | outputs 3.7 ns, tready 4.2 ns | +3.164 / +1.633 ns | +2.331 / +0.800 ns | +2.894 / +1.703 ns | hand-off read-back |
 | capture to commit | within 14 core cycles | 12.20 (13.20 with a late synchronizer edge) | 12.33 (13.33) | 12.20 (13.20) | `make check-latency` |
 | lane rate, readout | 100%, at most 65.6 cycles a pixel | 100%, 65.3 (34.9 us) | 100%, 65.3 (31.4 us) | 100%, 65.3 (5,222 cycles, 43.5 us) | bench `workload` |
-| power, whole workload | at most 28.5 mW (release 7.0: 15.54 / 16.69 / 16.04 mW) | 14.99 mW (clock 5.64) | 16.04 mW (clock 6.12) | 15.48 mW (clock 6.14) | sign-off power, held by `make power-phases` |
-| power, binning window | at most 22.5 / 22.8 / 23.0 mW | 21.90 mW (6.0: 24.03) | 21.91 mW (6.0: 24.28) | 22.17 mW (6.0: 24.47) | `make power-phases` |
-| power, readout window | at most 16.0 / 17.2 / 16.4 mW | 15.70 mW (6.0: 15.76) | 16.96 mW (6.0: 17.02) | 16.06 mW (6.0: 16.18) | `make power-phases` |
-| static IR drop | within 3% per rail | 0.11% | 0.13% | 0.11% | sign-off ir |
-| cells | about 31,000 placed (64 pixels) | 31,316 placed, 1,105 spares | same | 35,615 placed | sign-off size |
+| power, whole workload | at most 28.5 mW (release 7.0: 15.54 / 16.69 / 16.04 mW) | 15.05 mW (clock 5.65) | 16.10 mW (clock 6.13) | 15.62 mW (clock 6.26) | sign-off power, held by `make power-phases` |
+| power, binning window | at most 22.5 / 22.8 / 23.0 mW | 21.93 mW (7.0: 21.90) | 21.93 mW (7.0: 21.91) | 22.26 mW (7.0: 22.17) | `make power-phases` |
+| power, readout window | at most 16.0 / 17.2 / 16.4 mW | 15.84 mW (7.0: 15.70) | 17.01 mW (7.0: 16.96) | 16.29 mW (7.0: 16.06) | `make power-phases` |
+| static IR drop | within 3% per rail | 0.11% | 0.12% | 0.11% | sign-off ir |
+| cells | about 31,000 placed (64 pixels) | 32,225 placed, 1,105 spares | same | 36,752 placed | sign-off size |
 | spare cells | every site within 200 um of a cluster | 65 clusters, 195.5 um | same | 89 clusters, 190.7 um | `make check-spares` |
 | outline, pins | die fixed at RTL freeze | 2,479.68 x 1,549.80 um, 116 pins, equal to release 6.0 | same | 2,739.84 x 1,712.34 um (locked goal), 120 pins, equal to release 6.0 | sign-off goals, abstract and pin table read-back |
-| utilization | 52% | 52.78% routed (50.96% placed) | same | 51.99% routed (50.24% placed) | `make check-utilization`, sign-off size |
-| scan chains | at most 800 flops on a core chain | 782 worst of 10 chains | same | 713 worst of 12 chains | `make check-scan` |
+| utilization | 52% | 53.13% routed (51.19% placed) | same | 52.24% routed (50.42% placed) | `make check-utilization`, sign-off size |
+| scan chains | at most 800 flops on a core chain | 788 worst of 10 chains | same | 718 worst of 12 chains | `make check-scan` |
 | DRC and LVS | clean, no waiver | clean (density not run) | same | clean (density not run) | sign-off drc, lvs |
 
 ## Building and checking
@@ -60,24 +61,36 @@ and the rest are the same at both grades. Slow / fast means the slow and the fas
 
 `NUM_THREADS` overrides the design's pinned thread count (8 for the 64-pixel block, 7 for the derivative).
 `make checks check-faults` runs the own checks and faults, and `make lockstep` compares the RTL with
-release 2.1's over the bench runs. The layout is built against the 133 MHz grade: the constraints read the
+release 2.1's over the bench runs, with release 7.1's change of function applied to release 2.1's RTL. The layout is built against the 133 MHz grade: the constraints read the
 core period from `CORE_PERIOD_NS`, which the flow sets to 7.5 ns and each sign-off configuration sets for
 its own grade.
 
 ## Status
 
-Release 7.0 is commit e6b4627, signed off by the release run `release70` (`make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout, 4,251 s): SIGNOFF PASS for `vaduz_hist`,
-`vaduz_hist_133` and `vaduz_hist_80` in `func`, `shift` and `capture`, and every own check of both sizes
-passed with 61 and 36 faults seen. It lowers power in a binning window by gating the
-readout's idle registers on `readout_active`. Release 6.0 is rebuilt from commit 9954dc0.
+Release 7.1 is commit 7a8b415, signed off by the release run `release71` (`make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout, 4,070 s): SIGNOFF PASS for `vaduz_hist`, `vaduz_hist_133`
+and `vaduz_hist_80` in `func`, `shift` and `capture`, and every own check of both sizes passed with 66 and
+38 faults seen. It mends three design faults of release 7.0: a fine window that found a return spread over
+several slots lost it again, a ring reset just after a ring update could load the defaults into a
+configuration copy, and a reset of one domain cleared registers that another domain was reading (FIFO
+entries, the FIFO read pointer, the status snapshots). The RTL, the specification and the reference model
+changed together, and every level was laid out again from the mended RTL. Release 7.0 is rebuilt from
+commit e6b4627.
+
+No ECO was made for release 7.1. The metal-only ECO stages stay in the tree for a later fix on release
+7.1's layout and read its base-layer tables; they were last used for ECO 2, release 2.1, at commit e2b751c
+(*Vaduz-HIST releases*, section Metal-only ECO stages).
 
 Open:
 - Density rules were not checked at block level and no metal fill is drawn, so the SoC fills over the block.
 - No test patterns were generated, because no pattern generator is installed, so the fault coverage is not
   known.
-- Metastability and real route delays at the crossings were not simulated.
+- Metastability and real route delays at the crossings were not simulated. The crossing race harness models
+  late synchronizer resolution and per-bit arrival of sampled registers, clears included, but not a gated
+  clock clipped by a reset at a status snapshot's load edge; the status answer hold after a source reset
+  rests on the ring's 40 ns period.
 - Mutant survivors that no port shows are caught by the project's own checks, not by sign-off's bench.
+- At 80 pixels two mutant survivors (93 and 100) change no output, and no test can catch them.
 - The metal-only ECO stages serve the 64-pixel block alone.
 
 The details are in the [Vaduz-HIST integration notes](doc/integration.rst), section Checks not run or not
