@@ -215,24 +215,27 @@ The peak finder sees every bin of the pixel as it passes. Ties always go to the 
 * S0 is the sum of the bins in slots [0, W0), saturated at 65,535, and p0 and q0 are the first and last of those slots whose bin is not zero. S1, p1 and q1 are the same for slots [W0, W0+W1), less W0.
 * The centre offset of window 0 is u0 = o0 when F0 >= ``track_min``, and otherwise the middle of its occupied span, u0 = ceil((p0 + q0) / 2). u1 is the same for window 1.
 * C1 and C2 are the two highest coarse bins (slots 64 to 127), with bin indices c1 and c2 from 0 to 63, c1 different from c2 and C1 >= C2.
+* Window 0 holds part of a return when its occupied span reaches exactly one of its ends (p0 = 0 or q0 = W0 - 1, not both), the coarse bin e0 that holds the window's slot at that end is c1 or c2, and S0 + C(e0) >= ``acquire_min``, where C(e0) is that coarse bin. e0 is (start0 + W0 - 1)[11:6] when q0 = W0 - 1 and start0[11:6] when p0 = 0. Window 1 is judged the same way with S1, p1, q1, start1 and W1.
 
 The new widths come from the active settings at readout start: W0n = 16 ``wcfg0`` and W1n = 16 min(``wcfg1``, 4 - ``wcfg0``). A window searching a coarse bin steps through nph(W) = ceil(64/W) phases (4 for W = 16, 2 for 32 and 48). We write clamp(x, W) for min(max(x, 0), 4096 - W), and range(c) for [64c, 64c + 64).
 
 Next window 0 is off when W0n = 0. Otherwise the first rule that applies sets it:
 
-a. Track: W0 is not 0, and F0 >= ``track_min`` or S0 is at least ``acquire_min`` and not 0. The start is clamp(start0 + u0 - W0n/2, W0n) and the phase 0.
+a. Track: W0 is not 0, and at least one of these holds: F0 >= ``track_min``, S0 is at least ``acquire_min`` and not 0, or window 0 holds part of a return. The start is clamp(start0 + u0 - W0n/2, W0n) and the phase 0.
 b. Keep: W0 is not 0, b0 = start0[11:6] is c1 or c2, and that coarse bin is at least ``acquire_min``. The phase is (phase0 + 1) mod nph(W0n), the start is clamp(64 b0 + phase W0n, W0n), and window 0 takes coarse bin k0 = b0.
 c. Acquire: C1 >= ``acquire_min``. The phase is 0, the start clamp(64 c1, W0n), and window 0 takes k0 = c1.
 d. Off.
 
 Next window 1 is off when W1n = 0. N0 is the span [s0n, s0n + W0n) of the next window 0, empty when that window is off. k0 is none unless window 0 used rule b or c. The first rule that applies sets it:
 
-a. Track: W1 is not 0, F1 >= ``track_min`` or S1 is at least ``acquire_min`` and not 0, and the centre start1 + u1 does not lie in N0. The start is clamp(start1 + u1 - W1n/2, W1n) and the phase 0.
+a. Track: W1 is not 0, the centre start1 + u1 does not lie in N0, and at least one of these holds: F1 >= ``track_min``, S1 is at least ``acquire_min`` and not 0, or window 1 holds part of a return. The start is clamp(start1 + u1 - W1n/2, W1n) and the phase 0.
 b. Keep: W1 is not 0, b1 = start1[11:6] is c1 or c2, that coarse bin is at least ``acquire_min``, b1 is not k0, and range(b1) does not overlap N0. The phase is (phase1 + 1) mod nph(W1n) and the start clamp(64 b1 + phase W1n, W1n).
 c. Acquire: the first of c1 and c2 whose bin is at least ``acquire_min``, that is not k0 and whose range does not overlap N0. The phase is 0 and the start clamp(64 c, W1n).
 d. Off.
 
-An off window is written as start 0, wcode 0 and phase 0, and an on window with wcode = Wn/16. Rule b keeps a searching window on its coarse bin while that bin stays among the two highest, so two similar targets cannot trade windows every frame. A return anywhere in a coarse bin is then inside a fine window within nph(W) + 1 frames. Rule a holds a return once a window has found it. A window that holds a steady return of at least ``acquire_min`` counts a frame whole tracks it in every later frame, because its S stays at or above ``acquire_min`` while the coarse bins no longer see the return. The window centres on its highest slot when that slot reaches ``track_min``, which keeps a return of up to W/2 slots whole inside, and otherwise on the span of its nonzero bins, which keeps a return of up to W slots whole inside (window 1 only while its centre lies outside N0).
+An off window is written as start 0, wcode 0 and phase 0, and an on window with wcode = Wn/16. Rule b keeps a searching window on its coarse bin while that bin stays among the two highest, so two similar targets cannot trade windows every frame. A return anywhere in a coarse bin is then inside a fine window within nph(W) + 1 frames. This holds for a steady return of up to W/2 slots, each of them occupied, with at least ``acquire_min`` counts a frame, that lies in one coarse bin with nothing else in that bin's range, while that bin stays among the two highest. A search phase that holds part of such a return tracks it on its occupied part, because that part reaches the window's end at which the return leaves it, and the coarse bin at that end holds the rest. The centre then moves far enough that the next frame holds the return whole. Rule a holds a return once a window has found it. A window that holds a steady return of at least ``acquire_min`` counts a frame whole tracks it in every later frame, because its S stays at or above ``acquire_min`` while the coarse bins no longer see the return. The window centres on its highest slot when that slot reaches ``track_min``, which keeps a return of up to W/2 slots whole inside, and otherwise on the span of its nonzero bins, which keeps a return of up to W slots whole inside (window 1 only while its centre lies outside N0).
+
+A window whose span reaches both of its ends is not judged as holding part of a return, so that stray counts at both edges of a searching window do not hold it in place.
 
 Note that a target in the coarse bin next to window 0 gets no window 1 while window 0 reaches into that bin, because rule c refuses any coarse bin that overlaps N0. With W0n = 48 and a target at offset 56 of bin a, window 0 settles at [64a + 32, 64a + 80), and a second target in bin a+1 stays in the coarse bins.
 
@@ -689,7 +692,7 @@ Every register group that is idle in most cycles of the workload, or that holds 
      - ``readout_active`` is high
    * - readout window sum, occupied span and window 0's track results (``u_window_gate``)
      - 1
-     - 37 (80 pixels: 37)
+     - 55 (80 pixels: 55)
      - ``sort_descriptor``, ``sort_window0`` or ``sort_window1`` is high, at most 33 of each pixel's 65 beats
    * - window table read port A
      - 1
@@ -736,7 +739,7 @@ Every register group that is idle in most cycles of the workload, or that holds 
      - 69
      - the copy loads, or no load has happened since reset
 
-The peak finder's window sum S, its flag for a sum past 65,535, the occupied span and window 0's track test and span middle sit behind ``u_window_gate``. One accumulator serves both windows: the first word of window 1 takes window 0's results into registers of their own and restarts it, and when W1 is 0 decision stage 1 reads window 0 from the accumulator. The gate opens for each descriptor, which clears the accumulator, and for each word of the two fine windows, and ``a_window_gate`` holds the enable to those cycles.
+The peak finder's window sum S, its flag for a sum past 65,535, the occupied span and window 0's track test, span middle, sum and occupied ends sit behind ``u_window_gate``. One accumulator serves both windows: the first word of window 1 takes window 0's results into registers of their own and restarts it, and when W1 is 0 decision stage 1 reads window 0 from the accumulator. The gate opens for each descriptor, which clears the accumulator, and for each word of the two fine windows, and ``a_window_gate`` holds the enable to those cycles.
 
 The status answer hold's gate drives four flops, fewer than the rule's eight, because its count runs only in the 15 cycles after a source reset, and ungated it would clock twelve flops in every cycle.
 

@@ -132,7 +132,24 @@ def occupancy(bins, first, count):
     return (total, occupied[0], occupied[-1]) if occupied else (total, None, None)
 
 
-def centre(bins, first, count, cfg):
+def ranked(bins):
+    """The two highest coarse bins, c1 and c2."""
+    coarse = bins[64:]
+    return tuple(sorted(range(64), key=lambda c: (-coarse[c], c))[:2])
+
+
+def holds_part(bins, first, count, start, cfg):
+    """A window whose occupied span reaches exactly one of its ends holds part of a return, and the rest is
+    in the coarse bin of the slot at that end. The two together must reach acquire_min, and that coarse bin
+    must be c1 or c2."""
+    total, low, high = occupancy(bins, first, count)
+    if not total or (low == 0) == (high == count - 1):
+        return False
+    end = (start + count - 1 if high == count - 1 else start) >> 6
+    return end in ranked(bins) and total + bins[64 + end] >= cfg.acquire_min
+
+
+def centre(bins, first, count, cfg, start=None):
     """The offset that rule a centres a window on, or None when the window does not track."""
     if count == 0:
         return None
@@ -140,19 +157,19 @@ def centre(bins, first, count, cfg):
     if peak >= cfg.track_min:
         return offset
     total, low, high = occupancy(bins, first, count)
-    if total and total >= cfg.acquire_min:
+    if total and (total >= cfg.acquire_min or start is not None and holds_part(bins, first, count, start, cfg)):
         return (low + high + 1) // 2
     return None
 
 
-def next_entry(bins, entry, cfg):
+def next_entry(bins, entry, cfg, parts=True):
     (start0, code0, phase0), (start1, code1, phase1) = entry
     width0, width1 = 16 * code0, 16 * code1
     new0, new1 = cfg.widths
-    centre0 = centre(bins, 0, width0, cfg)
-    centre1 = centre(bins, width0, width1, cfg)
+    centre0 = centre(bins, 0, width0, cfg, start0 if parts else None)
+    centre1 = centre(bins, width0, width1, cfg, start1 if parts else None)
     coarse = bins[64:]
-    c1, c2 = sorted(range(64), key=lambda c: (-coarse[c], c))[:2]
+    c1, c2 = ranked(bins)
 
     # window 0
     window0, taken = (0, 0, 0), None
@@ -196,16 +213,30 @@ def unsettled(low, high, entry, cfg):
 
     A sum test or an occupied span can change with a mix of uncertain bins that neither bound shows alone,
     so both are refused here rather than left to the comparison of the two bounds."""
-    (_, code0, _), (_, code1, _) = entry
+    (start0, code0, _), (start1, code1, _) = entry
     floor = max(cfg.acquire_min, 1)
-    for first, count in ((0, 16 * code0), (16 * code0, 16 * code1)):
+    for first, count, start in ((0, 16 * code0, start0), (16 * code0, 16 * code1, start1)):
         if count == 0:
             continue
+        slots = f"slots {first} to {first + count - 1}"
         fewest, most = occupancy(low, first, count), occupancy(high, first, count)
         if (fewest[0] >= floor) != (most[0] >= floor):
-            return f"uncertain bins could take the sum of slots {first} to {first + count - 1} across acquire_min"
+            return f"uncertain bins could take the sum of {slots} across acquire_min"
         if most[0] >= floor and highest(low, first, count)[0] < cfg.track_min and fewest[1:] != most[1:]:
-            return f"uncertain bins could move the occupied span of slots {first} to {first + count - 1}"
+            return f"uncertain bins could move the occupied span of {slots}"
+        if fewest[0] < floor and highest(high, first, count)[0] < cfg.track_min:
+            ends = {(bins[first] > 0, bins[first + count - 1] > 0) for bins in (low, high)}
+            if len(ends) > 1:
+                return f"uncertain bins could change which ends of {slots} are occupied"
+            (low_end, high_end), = ends
+            if low_end != high_end:
+                end = (start + count - 1 if high_end else start) >> 6
+                outcomes = set()
+                for own, other, total in ((high, low, most[0]), (low, high, fewest[0])):
+                    mixed = other[:64] + [own[64 + c] if c == end else other[64 + c] for c in range(64)]
+                    outcomes.add(end in ranked(mixed) and total + own[64 + end] >= cfg.acquire_min)
+                if len(outcomes) > 1 or True in outcomes and fewest[1:] != most[1:]:
+                    return f"uncertain bins could decide whether {slots} hold part of a return"
     return None
 
 
@@ -610,6 +641,61 @@ def self_test():
         found = new.index(True)
         assert all(new[found:])
         assert not all(held(diffuse_run(old_rule, settings, extra), window)[found:])
+
+    # A return of three counts on each of stamps 1436 to 1443, across the boundary at offset 32 of coarse
+    # bin 22. Judged without the coarse bin, the window holds 12 counts and the bin keeps 12, so the window
+    # goes off every other frame. Window 1 is tested behind a strong return for window 0 at stamp 3000.
+    def split_run(rule, cfg, stamps, extra=()):
+        entry, seen = [(0, 0, 0), (0, 0, 0)], []
+        for _ in range(10):
+            seen.append(entry)
+            bins = [0] * SLOTS
+            for ts in [ts for ts in stamps for _ in range(3)] + list(extra):
+                bins[slot_of(entry, ts)] += 1
+            entry = rule(bins, entry, cfg)
+        return seen
+
+    def whole_from(seen, window, stamps):
+        return [start <= stamps[0] and stamps[-1] < start + 16 * code
+                for start, code, _ in (entry[window] for entry in seen)]
+
+    def part_blind(bins, entry, cfg):
+        return next_entry(bins, entry, cfg, parts=False)
+
+    split = list(range(1436, 1444))
+    assert [entry[0] for entry in split_run(next_entry, cfg, split)][:4] == [(0, 0, 0), (1408, 2, 0), (1422, 2, 0),
+                                                                           (1424, 2, 0)]
+    for code0, code1, window, extra in ((2, 1, 0, ()), (1, 1, 0, ()), (3, 1, 0, ()), (2, 2, 1, [3000] * 60),
+                                        (1, 3, 1, [3000] * 60)):
+        settings = replace(cfg, wcfg0=code0, wcfg1=code1)
+        width = 16 * (code0 if window == 0 else min(code1, 4 - code0))
+        for boundary in range(width, 64, width):
+            stamps = list(range(1408 + boundary - 4, 1408 + boundary + 4))
+            new = whole_from(split_run(next_entry, settings, stamps, extra), window, stamps)
+            assert all(new[phases(width):]), (code0, code1, boundary, new)
+            assert not all(whole_from(split_run(part_blind, settings, stamps, extra), window, stamps)[3:])
+
+    # every return of up to W/2 occupied slots in one coarse bin, the first, the 23rd and the last
+    def flat_run(settings, window, stamps, extra):
+        entry, seen = [(0, 0, 0), (0, 0, 0)], []
+        share = -(-cfg.acquire_min // len(stamps))
+        for _ in range(7):
+            seen.append(entry)
+            bins = [0] * SLOTS
+            for ts in [ts for ts in stamps for _ in range(share)] + list(extra):
+                bins[slot_of(entry, ts)] += 1
+            entry = next_entry(bins, entry, settings)
+        return whole_from(seen, window, stamps)
+
+    for code0, code1, window, extra in ((2, 1, 0, ()), (1, 1, 0, ()), (3, 1, 0, ()), (1, 1, 1, [3000] * 60),
+                                        (2, 2, 1, [3000] * 60), (1, 3, 1, [3000] * 60)):
+        settings = replace(cfg, wcfg0=code0, wcfg1=code1)
+        width = 16 * (code0 if window == 0 else min(code1, 4 - code0))
+        for base in (0, 1408, 4032):
+            for length in range(1, width // 2 + 1):
+                for offset in range(64 - length + 1):
+                    stamps = list(range(base + offset, base + offset + length))
+                    assert all(flat_run(settings, window, stamps, extra)[phases(width):]), (code0, window, stamps)
 
     # a single slot at track_min or above still centres the window on it, whatever the span
     bins = [0] * SLOTS

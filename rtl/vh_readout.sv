@@ -628,6 +628,8 @@ module vh_readout #(
   // The sum wraps, and a sticky flag set by the carry out of the upper byte stands for a sum of 65,535.
   // The sorted pair tells which slots are occupied: the larger bin is not zero whenever either is, and the
   // even slot is empty only when the odd slot holds the larger bin and the smaller is zero.
+  // Window 0's sum and end flags are kept for the test of a return held in part, which decision stage 1
+  // makes against the coarse bins once they have passed.
   logic        window_clk;
   logic        window_enable;
   logic [15:0] window_sum;
@@ -637,10 +639,18 @@ module vh_readout #(
   logic        window1_started;       // the accumulator holds window 1
   logic        window0_dense;         // window 0's S reaches acquire_min and is not zero
   logic [5:0]  window0_middle;        // window 0's ceil((a + b) / 2)
+  logic [15:0] window0_sum;
+  logic        window0_low_end;       // slot 0 occupied
+  logic        window0_high_end;      // slot W0 - 1 occupied
   logic        window_restart;        // first word of window 1
   logic        window_empty;
   logic        window_dense;
   logic [5:0]  window_middle;
+  logic [5:0]  window0_top;           // W0 - 1
+  logic [5:0]  window1_top;           // W1 - 1
+  logic [5:0]  window_top;
+  logic        window_low_end;
+  logic        window_high_end;
   logic [4:0]  window_word;
   logic [15:0] base_sum;
   logic        base_full;
@@ -666,6 +676,13 @@ module vh_readout #(
   assign window_empty  = !window_full && window_sum == 16'd0;
   assign window_dense  = !window_empty && (window_full || window_sum >= acquire_min);
   assign window_middle = 6'(({1'b0, window_first} + {1'b0, window_last} + 7'd1) >> 1);
+
+  // Occupied ends of the window in the accumulator
+  assign window0_top     = {track_entry[13:12] - 2'd1, 4'hf};
+  assign window1_top     = {track_entry[29:28] - 2'd1, 4'hf};
+  assign window_top      = window1_started ? window1_top : window0_top;
+  assign window_low_end  = !window_empty && window_first == 6'd0;
+  assign window_high_end = !window_empty && window_last == window_top;
 
   // Word in slot order
   assign window_restart = sort_window1 && !window1_started;
@@ -715,15 +732,21 @@ module vh_readout #(
 
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
-      window1_started <= 1'b0;
-      window0_dense   <= 1'b0;
-      window0_middle  <= '0;
+      window1_started  <= 1'b0;
+      window0_dense    <= 1'b0;
+      window0_middle   <= '0;
+      window0_sum      <= '0;
+      window0_low_end  <= 1'b0;
+      window0_high_end <= 1'b0;
     end else if (sort_descriptor) begin
       window1_started <= 1'b0;
     end else if (window_restart) begin
-      window1_started <= 1'b1;
-      window0_dense   <= window_dense;
-      window0_middle  <= window_middle;
+      window1_started  <= 1'b1;
+      window0_dense    <= window_dense;
+      window0_middle   <= window_middle;
+      window0_sum      <= window_sum;
+      window0_low_end  <= window_low_end;
+      window0_high_end <= window_high_end;
     end
   end
 
@@ -770,6 +793,17 @@ module vh_readout #(
   logic [5:0]  fine0_middle;
   logic [5:0]  centre0_offset;        // u0
   logic [5:0]  centre1_offset;        // u1
+  logic [15:0] fine0_sum;
+  logic        fine0_low_end;
+  logic        fine0_high_end;
+  logic [11:0] end0_slot;             // window 0's slot at its occupied end
+  logic [11:0] end1_slot;
+  logic [15:0] end0_coarse;           // C(e0)
+  logic [15:0] end1_coarse;
+  logic        end0_ranked;           // e0 is c1 or c2
+  logic        end1_ranked;
+  logic        part0;                 // window 0 holds part of a return
+  logic        part1;
 
   // Track test and centre offsets
   assign window1_on     = track_entry[29:28] != 2'd0;
@@ -777,6 +811,23 @@ module vh_readout #(
   assign fine0_middle   = window1_on ? window0_middle : window_middle;
   assign centre0_offset = fine0_strong ? fine0_offset : fine0_middle;
   assign centre1_offset = fine1_strong ? fine1_offset : window_middle;
+
+  // Part of a return
+  // A window whose occupied span reaches exactly one of its ends is judged on its sum together with the coarse
+  // bin of its slot at that end, which holds the rest of a return that the window cuts.
+  assign fine0_sum      = window1_on ? window0_sum : window_sum;
+  assign fine0_low_end  = window1_on ? window0_low_end : window_low_end;
+  assign fine0_high_end = window1_on ? window0_high_end : window_high_end;
+  assign end0_slot      = fine0_high_end ? track_entry[11:0] + {6'd0, window0_top} : track_entry[11:0];
+  assign end1_slot      = window_high_end ? track_entry[27:16] + {6'd0, window1_top} : track_entry[27:16];
+  assign end0_ranked    = end0_slot[11:6] == coarse1_bin || end0_slot[11:6] == coarse2_bin;
+  assign end1_ranked    = end1_slot[11:6] == coarse1_bin || end1_slot[11:6] == coarse2_bin;
+  assign end0_coarse    = end0_slot[11:6] == coarse1_bin ? coarse1_peak : coarse2_peak;
+  assign end1_coarse    = end1_slot[11:6] == coarse1_bin ? coarse1_peak : coarse2_peak;
+  assign part0 = (fine0_low_end != fine0_high_end) && end0_ranked
+                 && {1'b0, fine0_sum} + {1'b0, end0_coarse} >= {1'b0, acquire_min};
+  assign part1 = (window_low_end != window_high_end) && end1_ranked
+                 && {1'b0, window_sum} + {1'b0, end1_coarse} >= {1'b0, acquire_min};
 
   assign c1_strong = coarse1_peak >= acquire_min;
   assign c2_strong = coarse2_peak >= acquire_min;
@@ -809,8 +860,8 @@ module vh_readout #(
         d1_phase1         <= track_entry[31:30];
         d1_coarse1        <= coarse1_bin;
         d1_coarse2        <= coarse2_bin;
-        d1_track0         <= track_entry[13:12] != 2'd0 && (fine0_strong || fine0_dense);
-        d1_track1         <= track_entry[29:28] != 2'd0 && (fine1_strong || window_dense);
+        d1_track0         <= track_entry[13:12] != 2'd0 && (fine0_strong || fine0_dense || part0);
+        d1_track1         <= track_entry[29:28] != 2'd0 && (fine1_strong || window_dense || part1);
         d1_coarse1_strong <= c1_strong;
         d1_coarse2_strong <= c2_strong;
         d1_keep0          <= track_entry[13:12] != 2'd0 && b0_strong;

@@ -25,6 +25,7 @@ step() {
 }
 
 # FUNCTION
+step model python3 -B model/vaduz_hist.py
 step function signoff run signoff/vaduz_hist.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 14
 step function-133 signoff run signoff/vaduz_hist_133.toml --only lock,design,bench --out build/signoff/ci_function_133 -j 14
 
