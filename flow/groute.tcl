@@ -47,6 +47,13 @@ if {$setup_slack < 0.0 || $hold_slack < $hold_margin} {
     }
 }
 detailed_placement
+# The overflow check below judges these routes, not the first ones. The router would otherwise write the
+# first routes' markers into the report again.
+file delete -force $congestion_report
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+}
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 report_worst_slack -max
