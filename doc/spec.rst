@@ -628,7 +628,7 @@ Each lane tree is rooted at its clock pin. The 21 capture flops hang on a short 
 Clock gating
 ============
 
-Every register group that is idle in most cycles of the workload, or that holds while the block bins, sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. In the synthesized netlists of release 7.1's RTL (``make synth``), 6,077 of the 64-pixel block's 6,865 flops sit behind 173 gates, and 7,018 of the derivative's 7,809 behind 199. The table gives the 64-pixel counts, and the derivative's are in section 80-pixel derivative, except for the readout's gates on ``readout_active``, which the table gives at both sizes.
+Every register group that is idle in most cycles of the workload, or that holds while the block bins, sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. In the synthesized netlists of release 7.2's RTL (``make synth``), 6,095 of the 64-pixel block's 6,883 flops sit behind 173 gates, and 7,036 of the derivative's 7,827 behind 199. The table gives the 64-pixel counts, and the derivative's are in section 80-pixel derivative, except for the readout's gates on ``readout_active``, which the table gives at both sizes.
 
 .. list-table::
    :header-rows: 1
@@ -796,12 +796,12 @@ readout time. At the limits that is 0.2 / 1.5 of the readout, 4.7 us beside a 34
 readout window by 0.06 mW at 120 MHz, so R is not positive and the block's power falls
 at every frame duty, one-shot frames included. The other levels give binning cuts of 2.37 mW at 133 MHz and 2.30 mW at 80 pixels, with readout windows 0.06 and 0.13 mW lower, so the same holds there.
 
-Release 7.1's peak finder adds flops that work in a readout (section Clock gating). Against release 6.0
-(power-phases on the build of record run ``rec71``) the binning window is 2.10, 2.35 and 2.21 mW lower at
-120 MHz, 133 MHz and 80 pixels, and the readout window 0.08 mW higher, 0.01 mW lower and 0.11 mW higher. The
+The peak finder of releases 7.1 and 7.2 adds flops that work in a readout (section Clock gating). Against release 6.0
+(power-phases on the build of record run ``rec72``) the binning window is 2.16, 2.41 and 2.24 mW lower at
+120 MHz, 133 MHz and 80 pixels, and the readout window 0.08 mW higher, 0.05 mW lower and 0.09 mW higher. The
 gating therefore still lowers the block's power at every frame duty at 133 MHz, and whenever the time
-outside readouts exceeds 4% of the readout time at 120 MHz (1.3 us beside 34.9 us) and 5% at 80 pixels
-(2.2 us beside 43.5 us).
+outside readouts exceeds 4% of the readout time at 120 MHz (1.3 us beside 34.9 us) and at 80 pixels
+(1.7 us beside 43.5 us).
 
 Power grid and layers
 =====================
@@ -910,7 +910,7 @@ The ports show neither ``readout_start`` nor the copy's load, so the sweep prove
 Mutant survivors
 ----------------
 
-Sign-off's mutant check passes with five survivors in its default draw on release 4.0's RTL, the same five as on release 3.0's. On release 7.1's RTL it catches 26 of 30 and 19 of 20 (sign-off's mutant check alone) and leaves the same five survivors as on release 7.0's, three of them under new numbers. One new draw falls in the peak finder's window accumulator: the sum's flag for a sum past 65,535 left out of the empty test, which a window of exactly 65,536 counts shows, and the forward run's last step gives one (at 64 pixels, for window 0 and for window 1). Three cannot be seen at the ports, so no test can kill them, and the design is not changed for them. Two change only power or a reset and are caught by the project's own checks.
+Sign-off's mutant check passes with five survivors in its default draw on release 4.0's RTL, the same five as on release 3.0's. On release 7.2's RTL it catches 26 of 30 and 19 of 20 (sign-off's mutant check alone) and leaves the same five survivors as on release 7.0's, three of them under new numbers. One new draw falls in the peak finder's window accumulator: the sum's flag for a sum past 65,535 left out of the empty test, which a window of exactly 65,536 counts shows, and the forward run's last step gives one (at 64 pixels, for window 0 and for window 1). Three cannot be seen at the ports, so no test can kill them, and the design is not changed for them. Two change only power or a reset and are caught by the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -1089,7 +1089,7 @@ Verification
 
 The testbench takes the pixel count and the top module from a define that the derivative's design description sets, because sign-off's bench may not override parameters. The reference model and the case generator take the pixel count, and the derivative's cases lie beside the 64-pixel cases, which do not change. Every bench run, coverage, the mutants, gate simulation and the project's own checks (latency, four-state reset, crossing race, scan shift, lane skew, clock tree, utilization, floorplan and scan rules) run for both designs. The lockstep against release 2.1 keeps to the 64-pixel function. The derivative's first full pass and its figures are recorded in the run record *Derivative vaduz_hist_80: trial and first pass*.
 
-Sign-off draws the derivative's mutants from its own RTL, so their numbers differ from the 64-pixel block's. Its runs at 80 pixels carry two steps that the locked 64-pixel runs lack: a forward into the upper half of a word, and a ring capture at the first ring edge after a ring reset without test mode. With them the mutant check passes with three survivors (run ``pass80``), none of which a port shows. On release 7.1's RTL it catches 28 of 30 and 17 of 20 (sign-off's mutant check alone) and leaves five survivors. The draw moves a little with the RTL, so survivor 110 of run ``pass80`` is 108 there, mutant 93, which run ``release60`` proved equivalent, is left undecided, and mutant 100 is new.
+Sign-off draws the derivative's mutants from its own RTL, so their numbers differ from the 64-pixel block's. Its runs at 80 pixels carry two steps that the locked 64-pixel runs lack: a forward into the upper half of a word, and a ring capture at the first ring edge after a ring reset without test mode. With them the mutant check passes with three survivors (run ``pass80``), none of which a port shows. On release 7.2's RTL, as on release 7.1's, it catches 28 of 30 and 17 of 20 (sign-off's mutant check alone) and leaves five survivors. The draw moves a little with the RTL, so survivor 110 of run ``pass80`` is 108 there, mutant 93, which run ``release60`` proved equivalent, is left undecided, and mutant 100 is new.
 
 .. list-table::
    :header-rows: 1
