@@ -56,10 +56,14 @@ Release history
      - 7a8b415
      - three design faults of release 7.0 mended in the RTL, the specification and the model, with every level laid out again: a fine window keeps a return spread over several slots (rule a also tracks on the window's sum), a ring reset never loads the defaults into a configuration copy, and no reset clears a register that another domain may still load from. A readout window takes 15.8, 17.0 and 16.3 mW (release 7.0: 15.7, 17.0 and 16.1), a binning window is unchanged within 0.1 mW, and the outline, pins, floorplan, power grid, spare clusters and scan rules are release 7.0's.
      - run ``release71``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, both layouts built side by side. SIGNOFF PASS for all three levels in ``func``, ``shift`` and ``capture`` with lock and record, and every own check of both sizes. The figures were recorded by the run ``rec71`` (``--record``) on commit 601083d.
+   * - 7.2
+     - aaf709c
+     - a design fault of release 7.1 mended in the RTL, the specification and the model, with every level laid out again: a fine window that holds part of a return, cut by a window or phase boundary, keeps it (rule a also judges such a window on its sum with the coarse bin at its occupied end). A readout window takes 15.8, 17.0 and 16.3 mW and a binning window 21.9, 21.9 and 22.2 mW, each within 0.06 mW of release 7.1's. TopMetal1 is no longer derated in global routing, and the outline, pins, floorplan, power grid, spare clusters and scan rules are release 7.1's.
+     - run ``release72``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, both layouts built side by side. SIGNOFF PASS for all three levels in ``func``, ``shift`` and ``capture`` with lock and record, and every own check of both sizes. The figures were recorded by the run ``rec72`` (``--record``) on commit 170fa67.
 
 Release 5.1 (capture mode and the scan view) was not made, because ``capture`` missed setup on release 5.0's 64-pixel layout, which it was to keep. Its content is in release 6.0.
 
-The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells*, *ECO 2: window hold, metal-only*, *Release 3.0: power recovery*, *Release 4.0: 133 MHz grade*, *Derivative vaduz_hist_80: trial and first pass*, *Release 5.0: the 80-pixel derivative released*, *Release 5.1 work: capture mode on release 5.0's layouts*, *Release 6.0: the scan enable timed in the flow*, *Release 7.0: binning power*, *Release 7.0: release run*, *Release 7.1: the peak finder's tracking and the reset crossings* and *Release 7.1: release run*.
+The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells*, *ECO 2: window hold, metal-only*, *Release 3.0: power recovery*, *Release 4.0: 133 MHz grade*, *Derivative vaduz_hist_80: trial and first pass*, *Release 5.0: the 80-pixel derivative released*, *Release 5.1 work: capture mode on release 5.0's layouts*, *Release 6.0: the scan enable timed in the flow*, *Release 7.0: binning power*, *Release 7.0: release run*, *Release 7.1: the peak finder's tracking and the reset crossings*, *Release 7.1: release run*, *Release 7.2: a return that a window holds in part* and *Release 7.2: release run*.
 
 Release 7.0
 -----------

@@ -58,3 +58,5 @@ rec70,c0b179c,0.942,0.000,0.088,0,0,714591,"release 7.0 record run: make signoff
 release70,e6b4627,0.942,0.000,0.088,0,0,714591,"release 7.0: make signoff SIGNOFF_FLAGS=--release on a clean checkout, both layouts side by side (154 s), DEFs equal to rec70's: SIGNOFF PASS for vaduz_hist, vaduz_hist_133 and vaduz_hist_80 (30 passed each, lock and record included) in func, shift and capture; power-phases within the limits at all three levels (binning 21.90 / 21.91 / 22.17 mW, readout 15.70 / 16.96 / 16.06 mW); every own check of both sizes, hand-off with read-back, abstract and base layers pass; 61 + 36 faults seen; 4,251 s"
 rec71,601083d,0.942,0.000,0.087,0,0,727005,"release 7.1 record run: make signoff (--record) on a clean checkout, the peak finder's rule a on the window sum and the reset-crossing mends, both layouts side by side (197 s), DEFs equal to the trial layouts of ccbb9a4: SIGNOFF PASS for vaduz_hist and vaduz_hist_133 (29 passed; setup +0.371 ns at 133 MHz) and vaduz_hist_80 (29 passed; setup +0.955, hold +0.098 ns); own checks failed on release 7.0's base-layer tables and written-SDC digests alone; power-phases within the limits (binning 21.93 / 21.93 / 22.26 mW, readout 15.84 / 17.01 / 16.29 mW); figures in runs/signoff.csv; 7,323 s"
 release71,7a8b415,0.942,0.000,0.087,0,0,727005,"release 7.1: make signoff SIGNOFF_FLAGS=--release on a clean checkout, both layouts side by side (175 s), DEFs equal to rec71's: SIGNOFF PASS for vaduz_hist, vaduz_hist_133 and vaduz_hist_80 (30 passed each, lock and record included) in func, shift and capture; power-phases within the limits at all three levels (binning 21.93 / 21.93 / 22.26 mW, readout 15.84 / 17.01 / 16.29 mW); every own check of both sizes, hand-off with read-back, abstract and base layers pass; 66 + 38 faults seen; 4,070 s"
+rec72,170fa67,0.948,0.000,0.103,0,0,731285,"release 7.2 record run: make signoff (--record) on a clean checkout, the peak finder's rule a on a window that holds part of a return, both layouts side by side (204 s), DEFs equal to the trial layouts of 2c26e2c: SIGNOFF PASS for vaduz_hist and vaduz_hist_133 (29 passed; setup +0.351 ns at 133 MHz) and vaduz_hist_80 (29 passed; setup +0.875, hold +0.081 ns); every own check of both sizes passed with 66 + 38 faults seen; power-phases within the limits (binning 21.87 / 21.87 / 22.23 mW, readout 15.84 / 16.97 / 16.27 mW); figures in runs/signoff.csv; 7,189 s"
+release72,aaf709c,0.948,0.000,0.103,0,0,731285,"release 7.2: make signoff SIGNOFF_FLAGS=--release on a clean checkout, both layouts side by side (173 s), DEFs equal to rec72's: SIGNOFF PASS for vaduz_hist, vaduz_hist_133 and vaduz_hist_80 (30 passed each, lock and record included) in func, shift and capture; power-phases within the limits at all three levels (binning 21.87 / 21.87 / 22.23 mW, readout 15.84 / 16.97 / 16.27 mW); every own check of both sizes, hand-off with read-back, abstract and base layers pass; 66 + 38 faults seen; 3,833 s"

@@ -17,36 +17,36 @@ metal-only fixes. The derivative's layout is in [its picture](doc/images/routed_
 
 ## Targets and results
 
-The figures are those of release 7.1, from the record run `rec71` (`make signoff` with `--record` on a
-clean checkout of commit 601083d, both layouts side by side; run record *Release 7.1: the peak finder's
-tracking and the reset crossings*). Core-clock figures of the 133 MHz grade are against its own limits
+The figures are those of release 7.2, from the record run `rec72` (`make signoff` with `--record` on a
+clean checkout of commit 170fa67, both layouts side by side; run record *Release 7.2: a return that a
+window holds in part*). Core-clock figures of the 133 MHz grade are against its own limits
 (7.5 ns, bounds of 7.0 ns), and the rest are the same at both grades. Slow / fast means the slow and the
 fast corner.
 
 | target | specification | `vaduz_hist`, 120 MHz | `vaduz_hist_133`, 133 MHz | `vaduz_hist_80`, 120 MHz | source |
 |---|---|---|---|---|---|
-| core clock, slow corner, 5% OCV | 120 MHz (133 MHz grade: 7.5 ns), 0.25 ns uncertainty | setup WNS +0.942 ns (a lane capture path), TNS 0 | +0.371 ns (SRAM read into a U stage), TNS 0 | +0.955 ns (a lane capture path), TNS 0 | sign-off slack |
-| lane clocks | 100 MHz, 0.30 ns | capture setup +0.942 (lane B) ns | same | +0.955 (lane B) ns | hand-off read-back |
-| hold | 50 ps on every clock, fast corner too | +0.087 ns (`scan_in` into a chain's first flop, shift mode) | same | +0.098 ns (`scan_in` into a chain's first flop, shift mode) | sign-off slack |
-| shift mode | 25 MHz on every clock | setup +1.805 / +4.986 ns, hold +0.263 / +0.087 ns | same | setup +1.543 / +4.738 ns, hold +0.345 / +0.098 ns | sign-off slack |
-| capture mode | 25 MHz on every clock, `scan_en` bounded at 7.0 ns | setup +1.805 / +4.986 ns, hold +0.263 / +0.087 ns | same | setup +1.543 / +4.738 ns, hold +0.345 / +0.098 ns | sign-off slack |
+| core clock, slow corner, 5% OCV | 120 MHz (133 MHz grade: 7.5 ns), 0.25 ns uncertainty | setup WNS +0.948 ns (a lane capture path), TNS 0 | +0.351 ns (SRAM read into a U stage), TNS 0 | +0.875 ns (SRAM read into a U stage), TNS 0 | sign-off slack |
+| lane clocks | 100 MHz, 0.30 ns | capture setup +0.948 (lane A) ns | same | +0.947 (lane A) ns | hand-off read-back |
+| hold | 50 ps on every clock, fast corner too | +0.103 ns (a bank's read valid into its U stage) | same | +0.081 ns (`scan_in` into a chain's first flop, shift mode) | sign-off slack |
+| shift mode | 25 MHz on every clock | setup +2.258 / +5.039 ns, hold +0.360 / +0.103 ns | same | setup +2.136 / +5.027 ns, hold +0.259 / +0.081 ns | sign-off slack |
+| capture mode | 25 MHz on every clock, `scan_en` bounded at 7.0 ns | setup +2.258 / +5.039 ns, hold +0.360 / +0.103 ns | same | setup +2.136 / +5.027 ns, hold +0.259 / +0.081 ns | sign-off slack |
 | crossings and reset pins | bounded, 8.0 ns (grade: 7.0 ns) | 7.0 ns bounds, met | same | 7.0 ns bounds, met | sign-off sdc, slack |
-| lane input window | valid 1.75 ns either side of the edge | setup 0.508, hold -0.050 ns needed | same | setup 0.495, hold -0.053 ns needed | `make check-lane-skew` |
-| lane skew | within 0.4 ns per lane | 0.104 ns | same | 0.088 ns | `make check-lane-skew` |
-| core clock tree | insertion 2.7 ns, skew 0.6 ns | 2.341 / 0.583 ns; SRAM lead 0.391 ns (window 0.35 to 0.45) | same | 2.325 / 0.404 ns; SRAM lead 0.310 ns (window 0.2 to 0.35) | `make check-clock-tree` |
-| clock pin slew | within 150 ps | 86.0 ps | same | 84.5 ps | sign-off clocks |
-| stream ports | outputs 3.7 ns, tready 4.2 ns | +3.164 / +1.633 ns | +2.331 / +0.800 ns | +2.894 / +1.703 ns | hand-off read-back |
+| lane input window | valid 1.75 ns either side of the edge | setup 0.502, hold -0.053 ns needed | same | setup 0.503, hold -0.054 ns needed | `make check-lane-skew` |
+| lane skew | within 0.4 ns per lane | 0.101 ns | same | 0.096 ns | `make check-lane-skew` |
+| core clock tree | insertion 2.7 ns, skew 0.6 ns | 2.375 / 0.562 ns; SRAM lead 0.392 ns (window 0.35 to 0.45) | same | 2.471 / 0.424 ns; SRAM lead 0.262 ns (window 0.2 to 0.35) | `make check-clock-tree` |
+| clock pin slew | within 150 ps | 89.8 ps | same | 84.8 ps | sign-off clocks |
+| stream ports | outputs 3.7 ns, tready 4.2 ns | +2.789 / +1.734 ns | +1.956 / +0.901 ns | +2.968 / +1.262 ns | hand-off read-back |
 | capture to commit | within 14 core cycles | 12.20 (13.20 with a late synchronizer edge) | 12.33 (13.33) | 12.20 (13.20) | `make check-latency` |
 | lane rate, readout | 100%, at most 65.6 cycles a pixel | 100%, 65.3 (34.9 us) | 100%, 65.3 (31.4 us) | 100%, 65.3 (5,222 cycles, 43.5 us) | bench `workload` |
-| power, whole workload | at most 28.5 mW (release 7.0: 15.54 / 16.69 / 16.04 mW) | 15.05 mW (clock 5.65) | 16.10 mW (clock 6.13) | 15.62 mW (clock 6.26) | sign-off power, held by `make power-phases` |
-| power, binning window | at most 22.5 / 22.8 / 23.0 mW | 21.93 mW (7.0: 21.90) | 21.93 mW (7.0: 21.91) | 22.26 mW (7.0: 22.17) | `make power-phases` |
-| power, readout window | at most 16.0 / 17.2 / 16.4 mW | 15.84 mW (7.0: 15.70) | 17.01 mW (7.0: 16.96) | 16.29 mW (7.0: 16.06) | `make power-phases` |
-| static IR drop | within 3% per rail | 0.11% | 0.12% | 0.11% | sign-off ir |
-| cells | about 31,000 placed (64 pixels) | 32,225 placed, 1,105 spares | same | 36,752 placed | sign-off size |
+| power, whole workload | at most 28.5 mW (release 7.0: 15.54 / 16.69 / 16.04 mW) | 15.01 mW (clock 5.61) | 16.06 mW (clock 6.08) | 15.57 mW (clock 6.18) | sign-off power, held by `make power-phases` |
+| power, binning window | at most 22.5 / 22.8 / 23.0 mW | 21.87 mW (7.1: 21.93) | 21.87 mW (7.1: 21.93) | 22.23 mW (7.1: 22.26) | `make power-phases` |
+| power, readout window | at most 16.0 / 17.2 / 16.4 mW | 15.84 mW (7.1: 15.84) | 16.97 mW (7.1: 17.01) | 16.27 mW (7.1: 16.29) | `make power-phases` |
+| static IR drop | within 3% per rail | 0.12% | 0.13% | 0.14% | sign-off ir |
+| cells | about 31,000 placed (64 pixels) | 33,133 placed, 1,105 spares | same | 38,304 placed | sign-off size |
 | spare cells | every site within 200 um of a cluster | 65 clusters, 195.5 um | same | 89 clusters, 190.7 um | `make check-spares` |
 | outline, pins | die fixed at RTL freeze | 2,479.68 x 1,549.80 um, 116 pins, equal to release 6.0 | same | 2,739.84 x 1,712.34 um (locked goal), 120 pins, equal to release 6.0 | sign-off goals, abstract and pin table read-back |
-| utilization | 52% | 53.13% routed (51.19% placed) | same | 52.24% routed (50.42% placed) | `make check-utilization`, sign-off size |
-| scan chains | at most 800 flops on a core chain | 788 worst of 10 chains | same | 718 worst of 12 chains | `make check-scan` |
+| utilization | 52% | 53.24% routed (51.39% placed) | same | 52.52% routed (50.65% placed) | `make check-utilization`, sign-off size |
+| scan chains | at most 800 flops on a core chain | 791 worst of 10 chains | same | 720 worst of 12 chains | `make check-scan` |
 | DRC and LVS | clean, no waiver | clean (density not run) | same | clean (density not run) | sign-off drc, lvs |
 
 ## Building and checking
@@ -61,25 +61,26 @@ fast corner.
 
 `NUM_THREADS` overrides the design's pinned thread count (8 for the 64-pixel block, 7 for the derivative).
 `make checks check-faults` runs the own checks and faults, and `make lockstep` compares the RTL with
-release 2.1's over the bench runs, with release 7.1's change of function applied to release 2.1's RTL. The layout is built against the 133 MHz grade: the constraints read the
+release 2.1's over the bench runs, with the changes of function of releases 7.1 and 7.2 applied to release 2.1's RTL. The layout is built against the 133 MHz grade: the constraints read the
 core period from `CORE_PERIOD_NS`, which the flow sets to 7.5 ns and each sign-off configuration sets for
 its own grade.
 
 ## Status
 
-Release 7.1 is commit 7a8b415, signed off by the release run `release71` (`make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout, 4,070 s): SIGNOFF PASS for `vaduz_hist`, `vaduz_hist_133`
-and `vaduz_hist_80` in `func`, `shift` and `capture`, and every own check of both sizes passed with 66 and
-38 faults seen. It mends three design faults of release 7.0: a fine window that found a return spread over
-several slots lost it again, a ring reset just after a ring update could load the defaults into a
-configuration copy, and a reset of one domain cleared registers that another domain was reading (FIFO
-entries, the FIFO read pointer, the status snapshots). The RTL, the specification and the reference model
-changed together, and every level was laid out again from the mended RTL. Release 7.0 is rebuilt from
-commit e6b4627.
+Release 7.2 is commit aaf709c, signed off by the release run `release72` (`make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout, 3,833 s): SIGNOFF PASS for `vaduz_hist`,
+`vaduz_hist_133` and `vaduz_hist_80` in `func`, `shift` and `capture`, and every own check of both sizes
+passed with 66 and 38 faults seen. It mends a design fault of release 7.1: the peak finder dropped
+a return that a fine window held only in part, when neither the window's part nor its coarse bin's part
+reached `acquire_min`. A window whose occupied span reaches exactly one of its ends is now judged on its
+sum together with the coarse bin at that end. The RTL, the specification and the reference model changed
+together, the windows case carries the fault's input and fails on release 7.1's RTL, and every level was
+laid out again from the mended RTL. Release 7.1 is rebuilt from commit 7a8b415.
 
-No ECO was made for release 7.1. The metal-only ECO stages stay in the tree for a later fix on release
-7.1's layout and read its base-layer tables; they were last used for ECO 2, release 2.1, at commit e2b751c
-(*Vaduz-HIST releases*, section Metal-only ECO stages).
+No ECO was made for releases 7.1 and 7.2. The metal-only ECO stages and their patches stay in the tree
+for a later fix on release 7.2's layout and read its base-layer tables. The layout build and CI do not run
+them, and `make signoff` runs only their fault checks. They were last used for ECO 2, release 2.1, at
+commit e2b751c (*Vaduz-HIST releases*, section Metal-only ECO stages).
 
 Open:
 - Density rules were not checked at block level and no metal fill is drawn, so the SoC fills over the block.
@@ -89,6 +90,11 @@ Open:
   late synchronizer resolution and per-bit arrival of sampled registers, clears included, but not a gated
   clock clipped by a reset at a status snapshot's load edge; the status answer hold after a source reset
   rests on the ring's 40 ns period.
+- A window judges part of a return only when that part reaches the window's end, so a return with an
+  empty slot exactly at a window or phase boundary can still be dropped. The bench checks W0 = 16 at one
+  phase boundary only, because the windows case fills the bench's 32 frames; the model's self test covers
+  every boundary.
+- Placed cells are 33,133 against the specification's "about 31,000" (release 7.1: 32,225).
 - Mutant survivors that no port shows are caught by the project's own checks, not by sign-off's bench.
 - At 80 pixels two mutant survivors (93 and 100) change no output, and no test can catch them.
 - The metal-only ECO stages serve the 64-pixel block alone.
