@@ -215,25 +215,26 @@ The peak finder sees every bin of the pixel as it passes. Ties always go to the 
 * S0 is the sum of the bins in slots [0, W0), saturated at 65,535, and p0 and q0 are the first and last of those slots whose bin is not zero. S1, p1 and q1 are the same for slots [W0, W0+W1), less W0.
 * The centre offset of window 0 is u0 = o0 when F0 >= ``track_min``, and otherwise the middle of its occupied span, u0 = ceil((p0 + q0) / 2). u1 is the same for window 1.
 * C1 and C2 are the two highest coarse bins (slots 64 to 127), with bin indices c1 and c2 from 0 to 63, c1 different from c2 and C1 >= C2.
-* Window 0 holds part of a return when its occupied span reaches exactly one of its ends (p0 = 0 or q0 = W0 - 1, not both), the coarse bin e0 that holds the window's slot at that end is c1 or c2, and S0 + C(e0) >= ``acquire_min``, where C(e0) is that coarse bin. e0 is (start0 + W0 - 1)[11:6] when q0 = W0 - 1 and start0[11:6] when p0 = 0. Window 1 is judged the same way with S1, p1, q1, start1 and W1.
+* C(k) is coarse bin k, and sums with a coarse bin are taken in 17 bits, without saturation.
+* Window 0 holds part of a return when its occupied span reaches exactly one of its ends (p0 = 0 or q0 = W0 - 1, not both), the slot r0 just outside that end lies in [0, 4096), and its coarse bin e0 = r0[11:6] is c1 or c2 with C(e0) < ``acquire_min`` <= S0 + C(e0). r0 is start0 + W0 when q0 = W0 - 1 and start0 - 1 when p0 = 0. e0 is where the rest of a return that leaves the window at that end lies. A rest that reaches ``acquire_min`` alone is left to rule b. Window 1 is judged the same way with S1, p1, q1, start1 and W1.
 
 The new widths come from the active settings at readout start: W0n = 16 ``wcfg0`` and W1n = 16 min(``wcfg1``, 4 - ``wcfg0``). A window searching a coarse bin steps through nph(W) = ceil(64/W) phases (4 for W = 16, 2 for 32 and 48). We write clamp(x, W) for min(max(x, 0), 4096 - W), and range(c) for [64c, 64c + 64).
 
 Next window 0 is off when W0n = 0. Otherwise the first rule that applies sets it:
 
 a. Track: W0 is not 0, and at least one of these holds: F0 >= ``track_min``, S0 is at least ``acquire_min`` and not 0, or window 0 holds part of a return. The start is clamp(start0 + u0 - W0n/2, W0n) and the phase 0.
-b. Keep: W0 is not 0, b0 = start0[11:6] is c1 or c2, and that coarse bin is at least ``acquire_min``. The phase is (phase0 + 1) mod nph(W0n), the start is clamp(64 b0 + phase W0n, W0n), and window 0 takes coarse bin k0 = b0.
+b. Keep: W0 is not 0, b0 = start0[11:6] is c1 or c2, and S0 + C(b0) >= ``acquire_min``. The phase is (phase0 + 1) mod nph(W0n), the start is clamp(64 b0 + phase W0n, W0n), and window 0 takes coarse bin k0 = b0.
 c. Acquire: C1 >= ``acquire_min``. The phase is 0, the start clamp(64 c1, W0n), and window 0 takes k0 = c1.
 d. Off.
 
 Next window 1 is off when W1n = 0. N0 is the span [s0n, s0n + W0n) of the next window 0, empty when that window is off. k0 is none unless window 0 used rule b or c. The first rule that applies sets it:
 
 a. Track: W1 is not 0, the centre start1 + u1 does not lie in N0, and at least one of these holds: F1 >= ``track_min``, S1 is at least ``acquire_min`` and not 0, or window 1 holds part of a return. The start is clamp(start1 + u1 - W1n/2, W1n) and the phase 0.
-b. Keep: W1 is not 0, b1 = start1[11:6] is c1 or c2, that coarse bin is at least ``acquire_min``, b1 is not k0, and range(b1) does not overlap N0. The phase is (phase1 + 1) mod nph(W1n) and the start clamp(64 b1 + phase W1n, W1n).
+b. Keep: W1 is not 0, b1 = start1[11:6] is c1 or c2, S1 + C(b1) >= ``acquire_min``, b1 is not k0, and range(b1) does not overlap N0. The phase is (phase1 + 1) mod nph(W1n) and the start clamp(64 b1 + phase W1n, W1n).
 c. Acquire: the first of c1 and c2 whose bin is at least ``acquire_min``, that is not k0 and whose range does not overlap N0. The phase is 0 and the start clamp(64 c, W1n).
 d. Off.
 
-An off window is written as start 0, wcode 0 and phase 0, and an on window with wcode = Wn/16. Rule b keeps a searching window on its coarse bin while that bin stays among the two highest, so two similar targets cannot trade windows every frame. A return anywhere in a coarse bin is then inside a fine window within nph(W) + 1 frames. This holds for a steady return of up to W/2 slots, each of them occupied, with at least ``acquire_min`` counts a frame, that lies in one coarse bin with nothing else in that bin's range, while that bin stays among the two highest. A search phase that holds part of such a return tracks it on its occupied part, because that part reaches the window's end at which the return leaves it, and the coarse bin at that end holds the rest. The centre then moves far enough that the next frame holds the return whole. Rule a holds a return once a window has found it. A window that holds a steady return of at least ``acquire_min`` counts a frame whole tracks it in every later frame, because its S stays at or above ``acquire_min`` while the coarse bins no longer see the return. The window centres on its highest slot when that slot reaches ``track_min``, which keeps a return of up to W/2 slots whole inside, and otherwise on the span of its nonzero bins, which keeps a return of up to W slots whole inside (window 1 only while its centre lies outside N0).
+An off window is written as start 0, wcode 0 and phase 0, and an on window with wcode = Wn/16. Rule b keeps a searching window on its coarse bin while that bin stays among the two highest and, with what the window holds, reaches ``acquire_min``, so two similar targets cannot trade windows every frame and a phase that holds part of a return does not end the search. Take a steady return of up to W/2 slots with at least ``acquire_min`` counts a frame, which lies in one coarse bin while that bin stays among the two highest. It is inside a fine window within nph(W) + 1 frames when it lies inside one search phase, with one count of up to three anywhere else in its bin. It is inside within nph(W) + 2 frames when a phase boundary cuts it, whether or not each of its slots is occupied. A phase that holds part of a cut return tracks it on that part when the rest bin alone is below ``acquire_min``, and the centre then moves far enough that the next frame holds the return whole. Otherwise rule b steps to the next phase, which holds the rest, and so it does when the part stops at an empty slot short of the window's end. No rule can save that frame in every case: one count at a window's end beside a return elsewhere in its bin that alone reaches ``acquire_min`` gives the window the same sum and rest bin as the first slot of a return that continues past that end. Rule a holds a return once a window has found it. A window that holds a steady return of at least ``acquire_min`` counts a frame whole tracks it in every later frame, because its S stays at or above ``acquire_min`` while the coarse bins no longer see the return. The window centres on its highest slot when that slot reaches ``track_min``, which keeps a return of up to W/2 slots whole inside, and otherwise on the span of its nonzero bins, which keeps a return of up to W slots whole inside (window 1 only while its centre lies outside N0).
 
 A window whose span reaches both of its ends is not judged as holding part of a return, so that stray counts at both edges of a searching window do not hold it in place.
 

@@ -138,15 +138,25 @@ def ranked(bins):
     return tuple(sorted(range(64), key=lambda c: (-coarse[c], c))[:2])
 
 
-def holds_part(bins, first, count, start, cfg):
-    """A window whose occupied span reaches exactly one of its ends holds part of a return, and the rest is
-    in the coarse bin of the slot at that end. The two together must reach acquire_min, and that coarse bin
-    must be c1 or c2."""
+def rest_bin(bins, first, count, start):
+    """The coarse bin of the slot just outside the end that a window's occupied span reaches, when the span
+    reaches exactly one of the window's ends and that slot lies in the range, or None. That bin holds the rest
+    of a return that leaves the window at that end."""
     total, low, high = occupancy(bins, first, count)
     if not total or (low == 0) == (high == count - 1):
+        return None
+    outside = start + count if high == count - 1 else start - 1
+    return outside >> 6 if 0 <= outside < 4096 else None
+
+
+def holds_part(bins, first, count, start, cfg):
+    """A window holds part of a return when its rest bin is c1 or c2, is below acquire_min alone, and reaches
+    acquire_min together with the window's sum. A rest bin that reaches acquire_min alone is left to rule b."""
+    rest = rest_bin(bins, first, count, start)
+    if rest is None or rest not in ranked(bins):
         return False
-    end = (start + count - 1 if high == count - 1 else start) >> 6
-    return end in ranked(bins) and total + bins[64 + end] >= cfg.acquire_min
+    total = occupancy(bins, first, count)[0]
+    return bins[64 + rest] < cfg.acquire_min <= total + bins[64 + rest]
 
 
 def centre(bins, first, count, cfg, start=None):
@@ -177,7 +187,7 @@ def next_entry(bins, entry, cfg, parts=True):
         bin0 = start0 >> 6
         if centre0 is not None:
             window0 = (clamp(start0 + centre0 - new0 // 2, new0), new0 // 16, 0)
-        elif width0 and bin0 in (c1, c2) and coarse[bin0] >= cfg.acquire_min:
+        elif width0 and bin0 in (c1, c2) and coarse[bin0] + occupancy(bins, 0, width0)[0] >= cfg.acquire_min:
             phase = (phase0 + 1) % phases(new0)
             window0, taken = (clamp(64 * bin0 + phase * new0, new0), new0 // 16, phase), bin0
         elif coarse[c1] >= cfg.acquire_min:
@@ -196,8 +206,8 @@ def next_entry(bins, entry, cfg, parts=True):
         bin1 = start1 >> 6
         if centre1 is not None and not inside(start1 + centre1):
             window1 = (clamp(start1 + centre1 - new1 // 2, new1), new1 // 16, 0)
-        elif (width1 and bin1 in (c1, c2) and coarse[bin1] >= cfg.acquire_min and bin1 != taken
-              and not overlaps(bin1)):
+        elif (width1 and bin1 in (c1, c2) and coarse[bin1] + occupancy(bins, width0, width1)[0] >= cfg.acquire_min
+              and bin1 != taken and not overlaps(bin1)):
             phase = (phase1 + 1) % phases(new1)
             window1 = (clamp(64 * bin1 + phase * new1, new1), new1 // 16, phase)
         else:
@@ -228,15 +238,20 @@ def unsettled(low, high, entry, cfg):
             ends = {(bins[first] > 0, bins[first + count - 1] > 0) for bins in (low, high)}
             if len(ends) > 1:
                 return f"uncertain bins could change which ends of {slots} are occupied"
-            (low_end, high_end), = ends
-            if low_end != high_end:
-                end = (start + count - 1 if high_end else start) >> 6
+            rest = rest_bin(high, first, count, start)
+            if rest is not None:
                 outcomes = set()
-                for own, other, total in ((high, low, most[0]), (low, high, fewest[0])):
-                    mixed = other[:64] + [own[64 + c] if c == end else other[64 + c] for c in range(64)]
-                    outcomes.add(end in ranked(mixed) and total + own[64 + end] >= cfg.acquire_min)
+                for own, other, total in ((high, low, most[0]), (low, high, fewest[0]), (low, high, most[0]),
+                                          (high, low, fewest[0])):
+                    mixed = other[:64] + [own[64 + c] if c == rest else other[64 + c] for c in range(64)]
+                    outcomes.add(rest in ranked(mixed)
+                                 and own[64 + rest] < cfg.acquire_min <= total + own[64 + rest])
                 if len(outcomes) > 1 or True in outcomes and fewest[1:] != most[1:]:
                     return f"uncertain bins could decide whether {slots} hold part of a return"
+        # rule b's sum of the window and its own coarse bin
+        own_bin = start >> 6
+        if (fewest[0] + low[64 + own_bin] >= cfg.acquire_min) != (most[0] + high[64 + own_bin] >= cfg.acquire_min):
+            return f"uncertain bins could take the sum of {slots} and their coarse bin across acquire_min"
     return None
 
 
@@ -687,15 +702,63 @@ def self_test():
             entry = next_entry(bins, entry, settings)
         return whole_from(seen, window, stamps)
 
-    for code0, code1, window, extra in ((2, 1, 0, ()), (1, 1, 0, ()), (3, 1, 0, ()), (1, 1, 1, [3000] * 60),
-                                        (2, 2, 1, [3000] * 60), (1, 3, 1, [3000] * 60)):
+    # A return inside one search phase is whole from frame nph(W) + 1, and one that a phase boundary cuts from
+    # frame nph(W) + 2 at the latest.
+    windows = ((2, 1, 0, ()), (1, 1, 0, ()), (3, 1, 0, ()), (1, 1, 1, [3000] * 60), (2, 2, 1, [3000] * 60),
+               (1, 3, 1, [3000] * 60))
+    for code0, code1, window, extra in windows:
         settings = replace(cfg, wcfg0=code0, wcfg1=code1)
         width = 16 * (code0 if window == 0 else min(code1, 4 - code0))
         for base in (0, 1408, 4032):
             for length in range(1, width // 2 + 1):
                 for offset in range(64 - length + 1):
                     stamps = list(range(base + offset, base + offset + length))
-                    assert all(flat_run(settings, window, stamps, extra)[phases(width):]), (code0, window, stamps)
+                    cut = offset // width != (offset + length - 1) // width
+                    found = phases(width) + cut
+                    assert all(flat_run(settings, window, stamps, extra)[found:]), (code0, window, stamps)
+
+    # One empty slot: a return of W/2 slots (eight at most) across each phase boundary, three counts on each of
+    # its occupied slots, with any one of its inner slots empty.
+    def counted_run(settings, window, counts, extra, frames=8):
+        entry, seen = [(0, 0, 0), (0, 0, 0)], []
+        for _ in range(frames):
+            seen.append(entry)
+            bins = [0] * SLOTS
+            for ts, n in list(counts) + [(ts, 1) for ts in extra]:
+                bins[slot_of(entry, ts)] += n
+            entry = next_entry(bins, entry, settings)
+        return seen
+
+    for code0, code1, window, extra in windows:
+        settings = replace(cfg, wcfg0=code0, wcfg1=code1)
+        width = 16 * (code0 if window == 0 else min(code1, 4 - code0))
+        length = min(width // 2, 8)
+        for boundary in range(width, 64, width):
+            stamps = list(range(1408 + boundary - length // 2, 1408 + boundary + length - length // 2))
+            for empty in range(1, length - 1):
+                counts = [(ts, 3) for k, ts in enumerate(stamps) if k != empty]
+                seen = counted_run(settings, window, counts, extra)
+                assert all(whole_from(seen, window, stamps)[phases(width) + 1:]), (code0, window, stamps, empty)
+
+    # One count of up to three anywhere else in the bin of a return that lies inside one search phase
+    for code0, code1, window, extra in windows:
+        settings = replace(cfg, wcfg0=code0, wcfg1=code1)
+        width = 16 * (code0 if window == 0 else min(code1, 4 - code0))
+        length = min(width // 2, 8)
+        for first in (52, 64 - width, width - length):
+            stamps = list(range(1408 + first, 1408 + first + length))
+            counts = [(ts, -(-cfg.acquire_min // length)) for ts in stamps]
+            for offset in [k for k in range(64) if not first <= k < first + length]:
+                for stray in (1, 2, 3):
+                    seen = counted_run(settings, window, counts + [(1408 + offset, stray)], extra)
+                    assert all(whole_from(seen, window, stamps)[phases(width):]), (code0, window, first, offset)
+
+    # the two returns that release 7.2's part test lost: an empty slot just inside the end of window 0's first
+    # phase, and one count at the first slot of the phase before the return's
+    seen = counted_run(cfg, 0, [(ts, 3) for ts in (1436, 1437, 1438, 1440, 1441, 1442, 1443)], ())
+    assert [entry[0] for entry in seen][:5] == [(0, 0, 0), (1408, 2, 0), (1440, 2, 1), (1426, 2, 0), (1424, 2, 0)]
+    seen = counted_run(replace(cfg, wcfg0=3), 0, [(ts, 3) for ts in range(372, 380)] + [(320, 1)], ())
+    assert [entry[0] for entry in seen][:4] == [(0, 0, 0), (320, 3, 0), (368, 3, 1), (352, 3, 0)]
 
     # a single slot at track_min or above still centres the window on it, whatever the span
     bins = [0] * SLOTS

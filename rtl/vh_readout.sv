@@ -796,12 +796,16 @@ module vh_readout #(
   logic [15:0] fine0_sum;
   logic        fine0_low_end;
   logic        fine0_high_end;
-  logic [11:0] end0_slot;             // window 0's slot at its occupied end
-  logic [11:0] end1_slot;
-  logic [15:0] end0_coarse;           // C(e0)
-  logic [15:0] end1_coarse;
-  logic        end0_ranked;           // e0 is c1 or c2
-  logic        end1_ranked;
+  logic [12:0] rest0_slot;            // r0, the slot just outside window 0's occupied end; bit 12 off the range
+  logic [12:0] rest1_slot;
+  logic        rest0_c1;              // e0 = r0[11:6] is c1
+  logic        rest0_c2;
+  logic        rest1_c1;
+  logic        rest1_c2;
+  logic        fine0_c1_dense;        // S0 + C1 reaches acquire_min
+  logic        fine0_c2_dense;
+  logic        fine1_c1_dense;        // S1 + C1 reaches acquire_min
+  logic        fine1_c2_dense;
   logic        part0;                 // window 0 holds part of a return
   logic        part1;
 
@@ -812,27 +816,43 @@ module vh_readout #(
   assign centre0_offset = fine0_strong ? fine0_offset : fine0_middle;
   assign centre1_offset = fine1_strong ? fine1_offset : window_middle;
 
+  // Sums of each window with C1 and with C2
+  // Rule b keeps a window whose sum together with its own coarse bin reaches acquire_min, and the part test
+  // below takes the coarse bin of the slot just outside the window. Both bins can only count when they are c1
+  // or c2, so each window's sum is compared with acquire_min against both, in 17 bits, and the bin picks a
+  // result after the compares. A saturated sum needs no care here, because rule a then tracks the window.
+  assign fine0_sum      = window1_on ? window0_sum : window_sum;
+  assign fine0_c1_dense = {1'b0, fine0_sum} + {1'b0, coarse1_peak} >= {1'b0, acquire_min};
+  assign fine0_c2_dense = {1'b0, fine0_sum} + {1'b0, coarse2_peak} >= {1'b0, acquire_min};
+  assign fine1_c1_dense = {1'b0, window_sum} + {1'b0, coarse1_peak} >= {1'b0, acquire_min};
+  assign fine1_c2_dense = {1'b0, window_sum} + {1'b0, coarse2_peak} >= {1'b0, acquire_min};
+
   // Part of a return
   // A window whose occupied span reaches exactly one of its ends is judged on its sum together with the coarse
-  // bin of its slot at that end, which holds the rest of a return that the window cuts.
-  assign fine0_sum      = window1_on ? window0_sum : window_sum;
+  // bin of the slot just outside that end, which holds the rest of a return that leaves the window there, as
+  // long as that bin alone is below acquire_min. Below slot 0 and above slot 4095 there is no rest: start - 1
+  // wraps to 8191 and start + W reaches 4096, and both set bit 12.
   assign fine0_low_end  = window1_on ? window0_low_end : window_low_end;
   assign fine0_high_end = window1_on ? window0_high_end : window_high_end;
-  assign end0_slot      = fine0_high_end ? track_entry[11:0] + {6'd0, window0_top} : track_entry[11:0];
-  assign end1_slot      = window_high_end ? track_entry[27:16] + {6'd0, window1_top} : track_entry[27:16];
-  assign end0_ranked    = end0_slot[11:6] == coarse1_bin || end0_slot[11:6] == coarse2_bin;
-  assign end1_ranked    = end1_slot[11:6] == coarse1_bin || end1_slot[11:6] == coarse2_bin;
-  assign end0_coarse    = end0_slot[11:6] == coarse1_bin ? coarse1_peak : coarse2_peak;
-  assign end1_coarse    = end1_slot[11:6] == coarse1_bin ? coarse1_peak : coarse2_peak;
-  assign part0 = (fine0_low_end != fine0_high_end) && end0_ranked
-                 && {1'b0, fine0_sum} + {1'b0, end0_coarse} >= {1'b0, acquire_min};
-  assign part1 = (window_low_end != window_high_end) && end1_ranked
-                 && {1'b0, window_sum} + {1'b0, end1_coarse} >= {1'b0, acquire_min};
+  assign rest0_slot     = fine0_high_end ? {1'b0, track_entry[11:0]} + {7'd0, track_entry[13:12], 4'd0}
+                                         : {1'b0, track_entry[11:0]} - 13'd1;
+  assign rest1_slot     = window_high_end ? {1'b0, track_entry[27:16]} + {7'd0, track_entry[29:28], 4'd0}
+                                          : {1'b0, track_entry[27:16]} - 13'd1;
+  assign rest0_c1       = !rest0_slot[12] && rest0_slot[11:6] == coarse1_bin;
+  assign rest0_c2       = !rest0_slot[12] && rest0_slot[11:6] == coarse2_bin;
+  assign rest1_c1       = !rest1_slot[12] && rest1_slot[11:6] == coarse1_bin;
+  assign rest1_c2       = !rest1_slot[12] && rest1_slot[11:6] == coarse2_bin;
+  assign part0 = (fine0_low_end != fine0_high_end)
+                 && ((rest0_c1 && !c1_strong && fine0_c1_dense) || (rest0_c2 && !c2_strong && fine0_c2_dense));
+  assign part1 = (window_low_end != window_high_end)
+                 && ((rest1_c1 && !c1_strong && fine1_c1_dense) || (rest1_c2 && !c2_strong && fine1_c2_dense));
 
   assign c1_strong = coarse1_peak >= acquire_min;
   assign c2_strong = coarse2_peak >= acquire_min;
-  assign b0_strong = (track_entry[11:6] == coarse1_bin && c1_strong) || (track_entry[11:6] == coarse2_bin && c2_strong);
-  assign b1_strong = (track_entry[27:22] == coarse1_bin && c1_strong) || (track_entry[27:22] == coarse2_bin && c2_strong);
+  assign b0_strong = (track_entry[11:6] == coarse1_bin && fine0_c1_dense)
+                     || (track_entry[11:6] == coarse2_bin && fine0_c2_dense);
+  assign b1_strong = (track_entry[27:22] == coarse1_bin && fine1_c1_dense)
+                     || (track_entry[27:22] == coarse2_bin && fine1_c2_dense);
 
   always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
