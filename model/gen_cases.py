@@ -801,17 +801,20 @@ STRONG_STAMP = 3000
 
 @dataclass
 class CutRun:
-    """The same count on each of eight stamps, four either side of offset boundary of coarse bin 22, on a lane's
-    local pixel in frames first to last, where the window is width stamps wide. A run of window 1 adds a strong
-    return at stamp 3000, which window 0 takes."""
+    """The same count on each of eight stamps, four either side of offset middle of a coarse bin, on a lane's
+    local pixel in frames first to last, where the window is width stamps wide. Stamps in empty get no count and
+    a stray stamp gets one. A run of window 1 adds a strong return at stamp 3000, which window 0 takes."""
     lane: int
     local: int
     window: int
     width: int
-    boundary: int
+    middle: int
     first: int
     last: int
     counts: int = 3
+    coarse: int = CUT_BIN
+    empty: tuple = ()
+    stray: int = None
 
     @property
     def pixel(self):
@@ -819,33 +822,51 @@ class CutRun:
 
     @property
     def stamps(self):
-        low = 64 * CUT_BIN + self.boundary - 4
+        low = 64 * self.coarse + self.middle - 4
         return range(low, low + 8)
 
     @property
+    def cut(self):
+        return (self.stamps[0] % 64) // self.width != (self.stamps[-1] % 64) // self.width
+
+    @property
     def whole(self):
-        return self.boundary // self.width + 2
+        if not self.cut:
+            return phases(self.width) + 1
+        if self.empty:
+            return phases(self.width) + 2
+        return self.middle // self.width + 2
 
     def events(self):
-        stamps = [ts for ts in self.stamps for _ in range(self.counts)]
+        stamps = [ts for ts in self.stamps if ts not in self.empty for _ in range(self.counts)]
+        if self.stray is not None:
+            stamps.append(self.stray)
         if self.window:
             stamps += [STRONG_STAMP] * 60
         return pixel_events(self.local, stamps)
+
+    def outside(self, entry):
+        """Counts of the run that the entry's windows leave to the coarse bin, which is the stray's at most."""
+        if self.stray is None or any(start <= self.stray < start + 16 * code for start, code, _ in entry):
+            return 0
+        return 1
 
 
 class CutReturns:
     """Returns that a searching window first holds in part, because they cross a boundary between its phases.
     Counting a run's first frame as 1, the window must hold the return whole from the frame after the one in
     which its phase at the boundary holds part of it, which is frame nph(W) + 1 at the latest, and in every
-    later frame of the run."""
+    later frame of the run. A cut return with an empty stamp is whole from frame nph(W) + 2, and a return
+    inside one phase with a stray count in its bin from frame nph(W) + 1."""
 
     def __init__(self, seed, runs):
         self.rng = random.Random(seed)
         self.runs = runs
         self.pixels = {run.pixel for run in runs}
         self.parted = set()
+        self.edged = set()
         assert len(self.pixels) == len(runs)
-        assert all(run.whole <= phases(run.width) + 1 for run in runs)
+        assert all(run.whole <= phases(run.width) + 2 for run in runs)
 
     def active(self, number):
         return [run for run in self.runs if run.first <= number <= run.last]
@@ -874,13 +895,18 @@ class CutReturns:
             if next_entry(frame[run.pixel][1], entry, self.settings, parts=False) != c.model.table[run.pixel]:
                 self.parted.add(run.pixel)
 
+            # a window that ends on the empty stamp or begins on the stray
+            if code and (start + 16 * code - 1 in run.empty or start == run.stray):
+                self.edged.add(run.pixel)
+
             # whole in the window from then on
             if number - run.first + 1 >= run.whole:
                 where = (number, run, entry)
                 assert 16 * code == run.width and start <= run.stamps[0] and run.stamps[-1] < start + run.width, where
-                assert frame[run.pixel][1][64 + CUT_BIN] == 0, where
+                assert frame[run.pixel][1][64 + run.coarse] == run.outside(entry), where
             if number == run.last:
-                assert run.pixel in self.parted, run
+                assert run.pixel in self.parted or not run.cut, run
+                assert run.pixel in self.edged or not (run.empty or run.stray is not None), run
 
     def finish(self, c, taken=()):
         """The windows of the runs' pixels are off again, except where a later step took the pixel over, so the
@@ -927,12 +953,14 @@ def case_windows():
     c = Case("windows", 12)
     cfg = Config(wcfg0=3, wcfg1=3, track_min=20, acquire_min=100)
 
-    # Lane A's pixel 5 gets the return across offset 32 of window 0 from the first frame after the reset's
-    # readout, three pixels the same across each boundary of window 1 at 16 stamps, and one across offset 48
-    # of window 0 from the first frame that is read out with W0 = 48.
-    cuts = CutReturns(72, [CutRun(0, 5, 0, 32, 32, 1, 5), CutRun(0, 9, 1, 16, 16, 1, 8),
-                           CutRun(1, 9, 1, 16, 32, 1, 8), CutRun(1, 10, 1, 16, 48, 1, 8),
-                           CutRun(0, 10, 0, 48, 48, 6, 8)])
+    # Lane A's pixel 6 gets the return across offset 32 of window 0 from the first frame after the reset's
+    # readout, and pixel 5 the same with stamp 1439 empty. Three pixels get the return across each boundary of
+    # window 1 at 16 stamps. From the first frame that is read out with W0 = 48, pixel 10 gets one across
+    # offset 48 of window 0, and pixel 7 one at offsets 52 to 59 of coarse bin 5 with a stray count at offset 0.
+    cuts = CutReturns(72, [CutRun(0, 6, 0, 32, 32, 1, 5), CutRun(0, 5, 0, 32, 32, 1, 5, empty=(1439,)),
+                           CutRun(0, 9, 1, 16, 16, 1, 8), CutRun(1, 9, 1, 16, 32, 1, 8),
+                           CutRun(1, 10, 1, 16, 48, 1, 8), CutRun(0, 10, 0, 48, 48, 6, 8),
+                           CutRun(0, 7, 0, 48, 56, 6, 8, coarse=5, stray=320)])
     diffuse_steps(c, cfg, cuts)
     rng = c.rng
 
