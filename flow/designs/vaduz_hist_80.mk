@@ -47,11 +47,11 @@ HIER_PREFIX := u_core.
 # Own checks beyond make checks. The faults of checks that read no layout are seen on the 64-pixel block,
 # apart from the assertion faults, which have cases of this size. The power faults follow power-phases,
 # whose activity they take. The views with their read-back faults, the abstract against release 5.0's and
-# the base layers of release 7.2.
+# the base layers of release 7.3.
 OWN_CHECKS_EXTRA := spine-faults assertion-faults power-breakdown power-phases power-faults
 SIGNOFF_VIEWS := handoff abstract base-layers
 RELEASE_ABSTRACT := doc/abstracts/vaduz_hist_80_release50.lef
-BASE_LAYERS_TABLE := doc/masks/vaduz_hist_80_release72_base_layers.tsv
+BASE_LAYERS_TABLE := doc/masks/vaduz_hist_80_release73_base_layers.tsv
 PIN_TABLE := doc/pins_80.rst
 POWER_SOURCES := signoff/power_sources_80.toml
 LATENCY_PERIODS := 8.333
