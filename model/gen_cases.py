@@ -803,7 +803,8 @@ STRONG_STAMP = 3000
 class CutRun:
     """The same count on each of eight stamps, four either side of offset middle of a coarse bin, on a lane's
     local pixel in frames first to last, where the window is width stamps wide. Stamps in empty get no count and
-    a stray stamp gets one. A run of window 1 adds a strong return at stamp 3000, which window 0 takes."""
+    a stray stamp gets one. A run of window 1 adds a strong return at stamp 3000, which window 0 takes. A run of
+    window 0 can add second counts at stamp 3000, a weaker return that keeps window 1 on."""
     lane: int
     local: int
     window: int
@@ -815,6 +816,7 @@ class CutRun:
     coarse: int = CUT_BIN
     empty: tuple = ()
     stray: int = None
+    second: int = 0
 
     @property
     def pixel(self):
@@ -843,6 +845,7 @@ class CutRun:
             stamps.append(self.stray)
         if self.window:
             stamps += [STRONG_STAMP] * 60
+        stamps += [STRONG_STAMP] * self.second
         return pixel_events(self.local, stamps)
 
     def outside(self, entry):
@@ -954,10 +957,13 @@ def case_windows():
     cfg = Config(wcfg0=3, wcfg1=3, track_min=20, acquire_min=100)
 
     # Lane A's pixel 6 gets the return across offset 32 of window 0 from the first frame after the reset's
-    # readout, and pixel 5 the same with stamp 1439 empty. Three pixels get the return across each boundary of
-    # window 1 at 16 stamps. From the first frame that is read out with W0 = 48, pixel 10 gets one across
-    # offset 48 of window 0, and pixel 7 one at offsets 52 to 59 of coarse bin 5 with a stray count at offset 0.
+    # readout, and pixel 5 the same with stamp 1439 empty. Lane B's pixel 11 gets it too, beside 20 counts at
+    # stamp 3000 for window 1, so that window 0 tracks the part at its high end while window 1 is on. Three
+    # pixels get the return across each boundary of window 1 at 16 stamps. From the first frame that is read
+    # out with W0 = 48, pixel 10 gets one across offset 48 of window 0, and pixel 7 one at offsets 52 to 59 of
+    # coarse bin 5 with a stray count at offset 0.
     cuts = CutReturns(72, [CutRun(0, 6, 0, 32, 32, 1, 5), CutRun(0, 5, 0, 32, 32, 1, 5, empty=(1439,)),
+                           CutRun(1, 11, 0, 32, 32, 1, 5, second=20),
                            CutRun(0, 9, 1, 16, 16, 1, 8), CutRun(1, 9, 1, 16, 32, 1, 8),
                            CutRun(1, 10, 1, 16, 48, 1, 8), CutRun(0, 10, 0, 48, 48, 6, 8),
                            CutRun(0, 7, 0, 48, 56, 6, 8, coarse=5, stray=320)])
