@@ -538,7 +538,7 @@ Release 7.2
 
 Release 7.2 (commit aaf709c, release run ``release72``) mends one fault of release 7.1 and is a new base of all three levels, laid out once from the mended RTL. No ECO was made.
 
-* A fine window that holds part of a return keeps it. When a window's occupied span reaches exactly one of its ends, the coarse bin of its slot at that end is c1 or c2, and the window's sum together with that coarse bin reaches ``acquire_min``, rule a tracks the window and centres it on what it holds (*Vaduz-HIST specification*, section Peak finder). A steady return of up to W/2 occupied slots, alone in a coarse bin that stays among the two highest, is then whole inside a fine window within nph(W) + 1 frames wherever a window or phase boundary cuts it. In release 7.1 such a return was dropped in every other frame when neither part reached ``acquire_min``. Descriptors and windows differ from release 7.1's for such returns.
+* A fine window that holds part of a return keeps it. Rule a also tracks a window whose occupied span reaches exactly one of its ends when its sum together with a coarse bin at that end reaches ``acquire_min``. In release 7.1 a return that a phase boundary cut was dropped in every other frame when neither part reached ``acquire_min``. Descriptors and windows differ from release 7.1's for such returns. Release 7.3 replaced this test (section Release 7.3).
 
 The ports, the register ring, the stream format and every timing figure that the SoC budgets from are unchanged.
 
@@ -603,6 +603,79 @@ The peak finder's 18 new flops sit behind the window gate, which is open for the
 Setup at 133 MHz is +0.351 ns (release 7.1: +0.371 ns), an SRAM read into a U stage, and at 80 pixels +0.875 ns (+0.955 ns), now also an SRAM read. Hold is +0.103 and +0.081 ns. A SoC that used release 7.1 changes nothing at the pins. It takes the new views and balances its stream clock against the new mean register arrival above (section Clocks and what the SoC balances).
 
 The figures are from the record run ``rec72`` (``make signoff`` with ``--record`` on a clean checkout of commit 170fa67), its own checks and power-phases of both sizes. The release run ``release72`` on commit aaf709c rebuilt the same layouts (run records *Release 7.2: a return that a window holds in part* and *Release 7.2: release run*). Release 7.1 is rebuilt from its commit, 7a8b415.
+
+Release 7.3
+===========
+
+Release 7.3 (commit b75e87e, release run ``release73``) mends two faults of release 7.2 in the peak finder and is a new base of all three levels, laid out once from the mended RTL. No ECO was made.
+
+* A return with an empty slot just inside a search phase's end is found. Rule b now keeps a searching window whose sum together with its own coarse bin reaches ``acquire_min``, so the search steps on to the phase that holds the rest (*Vaduz-HIST specification*, section Peak finder).
+* One count at a searching window's end no longer pulls the window out of its search. A window is judged to hold part of a return on the coarse bin of the slot just outside its occupied end, and only while that bin alone is below ``acquire_min``.
+* A steady return inside one search phase is whole inside a fine window within nph(W) + 1 frames, with one count of up to three elsewhere in its bin, as in release 7.1. A return that a phase boundary cuts takes up to nph(W) + 2 frames, with or without an empty slot. Descriptors and windows differ from release 7.2's for such returns.
+
+The ports, the register ring, the stream format and every timing figure that the SoC budgets from are unchanged.
+
+* The GDS, netlists and SPEF of release 7.3 replace release 7.2's at both sizes, and the Liberty models and SDC are written again from them. The LEF's outline and pins do not change, so the SoC's floorplan and pin hookup stay.
+* The floorplan, macro places, power grid, lane front ends, scan rules, spare clusters, routing settings and the scan description's waveform are release 7.2's. The base layers are held in doc/masks/release73_base_layers.tsv and doc/masks/vaduz_hist_80_release73_base_layers.tsv.
+
+Power by phase and the core clock trees, release 7.2 against release 7.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Binning window, 7.2 / 7.3 (limit)
+     - Readout window, 7.2 / 7.3 (limit)
+     - Whole workload, 7.2 / 7.3 (limit)
+   * - ``vaduz_hist``, 120 MHz
+     - 21.87 / 21.77 mW (22.5)
+     - 15.84 / 15.89 mW (16.0)
+     - 15.01 / 15.05 mW (15.54)
+   * - ``vaduz_hist_133``, 133 MHz
+     - 21.87 / 21.79 mW (22.8)
+     - 16.97 / 17.00 mW (17.2)
+     - 16.06 / 16.10 mW (16.69)
+   * - ``vaduz_hist_80``, 120 MHz
+     - 22.23 / 22.11 mW (23.0)
+     - 16.27 / 16.31 mW (16.4)
+     - 15.57 / 15.59 mW (16.04)
+
+The mend adds no flop. Its compares work in the readout, and the readout windows rose by 0.03 to 0.05 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Core clock at slow
+     - 64 pixels, 7.2
+     - 64 pixels, 7.3
+     - 80 pixels, 7.2
+     - 80 pixels, 7.3
+   * - insertion
+     - 2.375 ns
+     - 2.306 ns
+     - 2.471 ns
+     - 2.485 ns
+   * - skew
+     - 0.562 ns
+     - 0.544 ns
+     - 0.424 ns
+     - 0.404 ns
+   * - SRAM lead (window)
+     - 0.392 ns (0.35 to 0.45)
+     - 0.405 ns
+     - 0.262 ns (0.2 to 0.35)
+     - 0.303 ns
+   * - mean register arrival (sign-off)
+     - 2.112 ns
+     - 2.067 ns
+     - 2.219 ns
+     - 2.284 ns
+
+Setup at 133 MHz is +0.341 ns (release 7.2: +0.351 ns), an SRAM read into a U stage, and at 80 pixels +0.955 ns (+0.875 ns), a lane capture path again. Hold is +0.094 ns at 64 pixels, on a scan hop into the core configuration copy at the fast corner, and +0.073 ns at 80, on ``scan_in`` into a chain's first flop in ``shift``. A SoC that used release 7.2 changes nothing at the pins. It takes the new views and balances its stream clock against the new mean register arrival above (section Clocks and what the SoC balances).
+
+The figures are from the record run ``rec73`` (``make signoff`` with ``--record`` on a clean checkout of commit 37c19d1), its own checks and power-phases of both sizes. The release run ``release73`` on commit b75e87e rebuilt the same layouts (run records *Release 7.3: the part test of the peak finder, mended* and *Release 7.3: release run*). Release 7.2 is rebuilt from its commit, aaf709c.
 
 Hand-off views
 ==============
@@ -937,7 +1010,7 @@ In ``capture`` the reset synchronizers are bypassed, and the clock gates and SRA
 * No TDC launches the lane data in capture. The SoC must hold ``lane_a_data`` and ``lane_b_data`` still (TDC idle), or drive them from the tester inside the lane window of 1.75 to 8.25 ns around the tester's lane clock edge. Otherwise the 42 lane capture flops (``u_lane_a_capture.capture_word[0..20]`` and ``u_lane_b_capture.capture_word[0..20]``) must be masked.
 * Every reset pin is held high through load, capture and unload.
 
-Receivers of the crossings, by receiving domain (from sign-off's crossing search in ``capture`` in record run ``rec72`` of release 7.2, the same as in release 7.1 and at both sizes apart from the derivative's ``u_core.`` prefix):
+Receivers of the crossings, by receiving domain (from sign-off's crossing search in ``capture`` in record run ``rec73`` of release 7.3, the same as in releases 7.1 and 7.2 and at both sizes apart from the derivative's ``u_core.`` prefix):
 
 .. list-table::
    :header-rows: 1
@@ -984,7 +1057,7 @@ Note that the block's timing, lane skew and IR figures were extracted without fi
 Checks not run or not met
 =========================
 
-Release 1.0 signed off in run ``release``, release 4.0 at both grades in run ``release40``, release 5.0 with the derivative in run ``release50b``, release 6.0 in run ``release60`` and release 7.0 at all three levels in run ``release70``, release 7.1 in run ``release71`` and release 7.2 in run ``release72``. The following were not run, not met, or are covered only in part.
+Release 1.0 signed off in run ``release``, release 4.0 at both grades in run ``release40``, release 5.0 with the derivative in run ``release50b``, release 6.0 in run ``release60`` and release 7.0 at all three levels in run ``release70``, release 7.1 in run ``release71``, release 7.2 in run ``release72`` and release 7.3 in run ``release73``. The following were not run, not met, or are covered only in part.
 
 * Density rules were not checked at block level, and metal fill is not drawn (see Fill and density).
 * Timing, lane skew and IR were not extracted with fill or with the SoC's TopMetal2 above the block.
@@ -993,8 +1066,9 @@ Release 1.0 signed off in run ``release``, release 4.0 at both grades in run ``r
 * Design review rows R1 and R8 (shot pacing around ``readout_busy``) rest on the bench's own model of the SoC. The SoC itself was not simulated.
 * No test patterns were generated, because no pattern generator is installed, so the fault coverage is not known. The scan description was read back only by the project's own reader and the routed-netlist shift simulation; no STIL checker is installed. The four capture procedures were parsed but not simulated, and the shift of all four domains together was simulated one domain at a time.
 * The SRAMs have no memory test path (BIST pins tied off).
-* A window judges part of a return only when the part reaches the window's end, so a return with an empty slot exactly at a window or phase boundary can be dropped as in release 7.1, and so can a return whose coarse remainder is not among the two highest coarse bins. The bench holds at most 32 frames, all used by the windows case, so it checks W0 = 16 at one phase boundary in one frame. The reference model's self test covers every boundary of every width for both windows (*Vaduz-HIST specification*, section Peak finder).
-* Sign-off's mutant check on release 7.2's RTL leaves release 6.0's five survivors at 64 pixels, now numbered 1, 17, 21, 26 and 99 (26 of 30 and 19 of 20). At 80 pixels it catches 28 of 30 and 17 of 20; mutant 93, a redundant ``beat_valid`` term that run ``release60`` proved equivalent, is undecided behind the readout's gates, and mutant 100, the lane B toggle synchronizer's first flop left out of the lane reset, changes only when the copy realigns. Sign-off's bench does not carry the bench's bind module, because its design check refuses a bind, so the survivors that no port shows are caught by the project's own checks alone. The assertion faults catch survivors 1 and 21 at 64 pixels and 9, 16 and 108 at 80, and the four-state reset check catches 17. Mutants 93 and 100 change no output, and no test can catch them (*Vaduz-HIST specification*, section Mutant survivors).
-* The lockstep, its faults and the project's checks' own faults, and the faults of the metal-only ECO stages, are seen on the 64-pixel block alone. The derivative runs the assertion, spine and power faults. The ECO stages serve the 64-pixel block alone, stop on an antenna violation, and repair neither hold nor slew with spare buffers. At 133 MHz the channels' SRAM read endpoints keep +0.351 ns, so a metal-only fix there has little room beyond a spare's 0.25 ns of wire. The ECO stages were last used for ECO 2 (release 2.1, commit e2b751c). Releases 7.1 and 7.2 were laid out again instead, so no ECO patch of either is in the tree.
-* Hold on the 64-pixel block is +0.103 ns, on a bank's read valid into its U stage at the fast corner, against +0.099 ns in release 5.0, +0.081 ns in release 6.0, +0.088 ns in release 7.0 and +0.087 ns in release 7.1. At 80 pixels it is +0.081 ns, on ``scan_in`` into a chain's first flop in ``shift``. It meets the 50 ps uncertainty that the limit includes, and global route now repairs hold up to 0.13 ns to keep it.
-* The derivative's lane skew grew from 0.063 ns in release 5.0 to 0.088 ns in release 6.0, because the repair sizes its lane data input buffers down, was 0.098 ns in release 7.0 and is 0.096 ns in release 7.2. It meets 0.4 ns.
+* Rules a and b credit a coarse bin only while it is c1 or c2. When a window holds part of a return and two other coarse bins each hold more than the rest, the window goes off, and the whole return is acquired at the same phase in the next frame, so it is never found. The reference model shows it with the windows case's return on 1436 to 1443 at W0 = 32 and counts of 15 and 14 in two other coarse bins. The specification's promise is made only for a return whose coarse bin stays among the two highest in such a frame (*Vaduz-HIST specification*, section Peak finder).
+* The bench holds at most 32 frames, all used by the windows case, so it checks a cut return at W0 = 16 at one phase boundary in one frame, and an empty slot and a stray count at one boundary and one offset each. The reference model's self test takes every boundary of every width for both windows, every inner empty slot and a stray count at every offset of the bin (*Vaduz-HIST specification*, section Peak finder).
+* Sign-off's mutant check on release 7.3's RTL leaves release 6.0's five survivors at 64 pixels, now numbered 1, 17, 21, 26 and 99 (26 of 30 and 19 of 20). At 80 pixels it catches 28 of 30 and 17 of 20; mutant 93, a redundant ``beat_valid`` term that run ``release60`` proved equivalent, is undecided behind the readout's gates, and mutant 100, the lane B toggle synchronizer's first flop left out of the lane reset, changes only when the copy realigns. Sign-off's bench does not carry the bench's bind module, because its design check refuses a bind, so the survivors that no port shows are caught by the project's own checks alone. The assertion faults catch survivors 1 and 21 at 64 pixels and 9, 16 and 108 at 80, and the four-state reset check catches 17. Mutants 93 and 100 change no output, and no test can catch them (*Vaduz-HIST specification*, section Mutant survivors).
+* The lockstep, its faults and the project's checks' own faults, and the faults of the metal-only ECO stages, are seen on the 64-pixel block alone. The derivative runs the assertion, spine and power faults. The ECO stages serve the 64-pixel block alone, stop on an antenna violation, and repair neither hold nor slew with spare buffers. At 133 MHz the channels' SRAM read endpoints keep +0.341 ns, so a metal-only fix there has little room beyond a spare's 0.25 ns of wire. The ECO stages were last used for ECO 2 (release 2.1, commit e2b751c). Releases 7.1 to 7.3 were laid out again instead, so no ECO patch of any of them is in the tree.
+* Hold on the 64-pixel block is +0.094 ns, on a scan hop into the core configuration copy at the fast corner, against +0.099 ns in release 5.0, +0.081 ns in release 6.0, +0.088 ns in release 7.0, +0.087 ns in release 7.1 and +0.103 ns in release 7.2. At 80 pixels it is +0.073 ns, on ``scan_in`` into a chain's first flop in ``shift``. It meets the 50 ps uncertainty that the limit includes, and global route now repairs hold up to 0.13 ns to keep it.
+* The derivative's lane skew grew from 0.063 ns in release 5.0 to 0.088 ns in release 6.0, because the repair sizes its lane data input buffers down, was 0.098 ns in release 7.0 and 0.096 ns in release 7.2, and is 0.091 ns in release 7.3. It meets 0.4 ns.

@@ -234,7 +234,7 @@ b. Keep: W1 is not 0, b1 = start1[11:6] is c1 or c2, S1 + C(b1) >= ``acquire_min
 c. Acquire: the first of c1 and c2 whose bin is at least ``acquire_min``, that is not k0 and whose range does not overlap N0. The phase is 0 and the start clamp(64 c, W1n).
 d. Off.
 
-An off window is written as start 0, wcode 0 and phase 0, and an on window with wcode = Wn/16. Rule b keeps a searching window on its coarse bin while that bin stays among the two highest and, with what the window holds, reaches ``acquire_min``, so two similar targets cannot trade windows every frame and a phase that holds part of a return does not end the search. Take a steady return of up to W/2 slots with at least ``acquire_min`` counts a frame, which lies in one coarse bin while that bin stays among the two highest. It is inside a fine window within nph(W) + 1 frames when it lies inside one search phase, with one count of up to three anywhere else in its bin. It is inside within nph(W) + 2 frames when a phase boundary cuts it, whether or not each of its slots is occupied. A phase that holds part of a cut return tracks it on that part when the rest bin alone is below ``acquire_min``, and the centre then moves far enough that the next frame holds the return whole. Otherwise rule b steps to the next phase, which holds the rest, and so it does when the part stops at an empty slot short of the window's end. No rule can save that frame in every case: one count at a window's end beside a return elsewhere in its bin that alone reaches ``acquire_min`` gives the window the same sum and rest bin as the first slot of a return that continues past that end. Rule a holds a return once a window has found it. A window that holds a steady return of at least ``acquire_min`` counts a frame whole tracks it in every later frame, because its S stays at or above ``acquire_min`` while the coarse bins no longer see the return. The window centres on its highest slot when that slot reaches ``track_min``, which keeps a return of up to W/2 slots whole inside, and otherwise on the span of its nonzero bins, which keeps a return of up to W slots whole inside (window 1 only while its centre lies outside N0).
+An off window is written as start 0, wcode 0 and phase 0, and an on window with wcode = Wn/16. Rule b keeps a searching window on its coarse bin while that bin stays among the two highest and, with what the window holds, reaches ``acquire_min``, so two similar targets cannot trade windows every frame and a phase that holds part of a return does not end the search. Take a steady return of up to W/2 slots with at least ``acquire_min`` counts a frame, which lies in one coarse bin that stays among the two highest, also in a frame in which a window holds part of the return and the bin counts only the rest. It is inside a fine window within nph(W) + 1 frames when it lies inside one search phase, with one count of up to three anywhere else in its bin. It is inside within nph(W) + 2 frames when a phase boundary cuts it, whether or not each of its slots is occupied. A phase that holds part of a cut return tracks it on that part when the rest bin alone is below ``acquire_min``, and the centre then moves far enough that the next frame holds the return whole. Otherwise rule b steps to the next phase, which holds the rest, and so it does when the part stops at an empty slot short of the window's end. No rule can save that frame in every case: one count at a window's end beside a return elsewhere in its bin that alone reaches ``acquire_min`` gives the window the same sum and rest bin as the first slot of a return that continues past that end. Rule a holds a return once a window has found it. A window that holds a steady return of at least ``acquire_min`` counts a frame whole tracks it in every later frame, because its S stays at or above ``acquire_min`` while the coarse bins no longer see the return. The window centres on its highest slot when that slot reaches ``track_min``, which keeps a return of up to W/2 slots whole inside, and otherwise on the span of its nonzero bins, which keeps a return of up to W slots whole inside (window 1 only while its centre lies outside N0).
 
 A window whose span reaches both of its ends is not judged as holding part of a return, so that stray counts at both edges of a searching window do not hold it in place.
 
@@ -797,12 +797,12 @@ readout time. At the limits that is 0.2 / 1.5 of the readout, 4.7 us beside a 34
 readout window by 0.06 mW at 120 MHz, so R is not positive and the block's power falls
 at every frame duty, one-shot frames included. The other levels give binning cuts of 2.37 mW at 133 MHz and 2.30 mW at 80 pixels, with readout windows 0.06 and 0.13 mW lower, so the same holds there.
 
-The peak finder of releases 7.1 and 7.2 adds flops that work in a readout (section Clock gating). Against release 6.0
-(power-phases on the build of record run ``rec72``) the binning window is 2.16, 2.41 and 2.24 mW lower at
-120 MHz, 133 MHz and 80 pixels, and the readout window 0.08 mW higher, 0.05 mW lower and 0.09 mW higher. The
+The peak finder of releases 7.1 to 7.3 adds logic that works in a readout (section Clock gating). Against release 6.0
+(power-phases on the build of record run ``rec73``) the binning window is 2.26, 2.50 and 2.37 mW lower at
+120 MHz, 133 MHz and 80 pixels, and the readout window 0.13 mW higher, 0.02 mW lower and 0.13 mW higher. The
 gating therefore still lowers the block's power at every frame duty at 133 MHz, and whenever the time
-outside readouts exceeds 4% of the readout time at 120 MHz (1.3 us beside 34.9 us) and at 80 pixels
-(1.7 us beside 43.5 us).
+outside readouts exceeds 6% of the readout time at 120 MHz (2.0 us beside 34.9 us) and 5% at 80 pixels
+(2.3 us beside 43.5 us).
 
 Power grid and layers
 =====================
@@ -911,7 +911,7 @@ The ports show neither ``readout_start`` nor the copy's load, so the sweep prove
 Mutant survivors
 ----------------
 
-Sign-off's mutant check passes with five survivors in its default draw on release 4.0's RTL, the same five as on release 3.0's. On release 7.2's RTL it catches 26 of 30 and 19 of 20 (sign-off's mutant check alone) and leaves the same five survivors as on release 7.0's, three of them under new numbers. One new draw falls in the peak finder's window accumulator: the sum's flag for a sum past 65,535 left out of the empty test, which a window of exactly 65,536 counts shows, and the forward run's last step gives one (at 64 pixels, for window 0 and for window 1). Three cannot be seen at the ports, so no test can kill them, and the design is not changed for them. Two change only power or a reset and are caught by the project's own checks.
+Sign-off's mutant check passes with five survivors in its default draw on release 4.0's RTL, the same five as on release 3.0's. On release 7.3's RTL, as on release 7.2's, it catches 26 of 30 and 19 of 20 (sign-off's mutant check alone) and leaves the same five survivors as on release 7.0's, three of them under new numbers. One new draw falls in the peak finder's window accumulator: the sum's flag for a sum past 65,535 left out of the empty test, which a window of exactly 65,536 counts shows, and the forward run's last step gives one (at 64 pixels, for window 0 and for window 1). Three cannot be seen at the ports, so no test can kill them, and the design is not changed for them. Two change only power or a reset and are caught by the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -1090,7 +1090,7 @@ Verification
 
 The testbench takes the pixel count and the top module from a define that the derivative's design description sets, because sign-off's bench may not override parameters. The reference model and the case generator take the pixel count, and the derivative's cases lie beside the 64-pixel cases, which do not change. Every bench run, coverage, the mutants, gate simulation and the project's own checks (latency, four-state reset, crossing race, scan shift, lane skew, clock tree, utilization, floorplan and scan rules) run for both designs. The lockstep against release 2.1 keeps to the 64-pixel function. The derivative's first full pass and its figures are recorded in the run record *Derivative vaduz_hist_80: trial and first pass*.
 
-Sign-off draws the derivative's mutants from its own RTL, so their numbers differ from the 64-pixel block's. Its runs at 80 pixels carry two steps that the locked 64-pixel runs lack: a forward into the upper half of a word, and a ring capture at the first ring edge after a ring reset without test mode. With them the mutant check passes with three survivors (run ``pass80``), none of which a port shows. On release 7.2's RTL, as on release 7.1's, it catches 28 of 30 and 17 of 20 (sign-off's mutant check alone) and leaves five survivors. The draw moves a little with the RTL, so survivor 110 of run ``pass80`` is 108 there, mutant 93, which run ``release60`` proved equivalent, is left undecided, and mutant 100 is new.
+Sign-off draws the derivative's mutants from its own RTL, so their numbers differ from the 64-pixel block's. Its runs at 80 pixels carry two steps that the locked 64-pixel runs lack: a forward into the upper half of a word, and a ring capture at the first ring edge after a ring reset without test mode. With them the mutant check passes with three survivors (run ``pass80``), none of which a port shows. On release 7.3's RTL, as on releases 7.1 and 7.2, it catches 28 of 30 and 17 of 20 (sign-off's mutant check alone) and leaves five survivors. Release 7.3's draw holds one control mutant in the peak finder, window 0's high-end flag never loaded (mutant 110), which only a window 0 that holds part of a return at its high end while the pixel's window 1 is on can show; the windows case has such a run and catches it. The draw moves a little with the RTL, so survivor 110 of run ``pass80`` is 108 there, mutant 93, which run ``release60`` proved equivalent, is left undecided, and mutant 100 is new.
 
 .. list-table::
    :header-rows: 1

@@ -60,3 +60,5 @@ rec71,601083d,0.942,0.000,0.087,0,0,727005,"release 7.1 record run: make signoff
 release71,7a8b415,0.942,0.000,0.087,0,0,727005,"release 7.1: make signoff SIGNOFF_FLAGS=--release on a clean checkout, both layouts side by side (175 s), DEFs equal to rec71's: SIGNOFF PASS for vaduz_hist, vaduz_hist_133 and vaduz_hist_80 (30 passed each, lock and record included) in func, shift and capture; power-phases within the limits at all three levels (binning 21.93 / 21.93 / 22.26 mW, readout 15.84 / 17.01 / 16.29 mW); every own check of both sizes, hand-off with read-back, abstract and base layers pass; 66 + 38 faults seen; 4,070 s"
 rec72,170fa67,0.948,0.000,0.103,0,0,731285,"release 7.2 record run: make signoff (--record) on a clean checkout, the peak finder's rule a on a window that holds part of a return, both layouts side by side (204 s), DEFs equal to the trial layouts of 2c26e2c: SIGNOFF PASS for vaduz_hist and vaduz_hist_133 (29 passed; setup +0.351 ns at 133 MHz) and vaduz_hist_80 (29 passed; setup +0.875, hold +0.081 ns); every own check of both sizes passed with 66 + 38 faults seen; power-phases within the limits (binning 21.87 / 21.87 / 22.23 mW, readout 15.84 / 16.97 / 16.27 mW); figures in runs/signoff.csv; 7,189 s"
 release72,aaf709c,0.948,0.000,0.103,0,0,731285,"release 7.2: make signoff SIGNOFF_FLAGS=--release on a clean checkout, both layouts side by side (173 s), DEFs equal to rec72's: SIGNOFF PASS for vaduz_hist, vaduz_hist_133 and vaduz_hist_80 (30 passed each, lock and record included) in func, shift and capture; power-phases within the limits at all three levels (binning 21.87 / 21.87 / 22.23 mW, readout 15.84 / 16.97 / 16.27 mW); every own check of both sizes, hand-off with read-back, abstract and base layers pass; 66 + 38 faults seen; 3,833 s"
+rec73,37c19d1,0.950,0.000,0.094,0,0,730889,"release 7.3 record run: make signoff (--record) on a clean checkout, the peak finder's part test on the coarse bin outside the window and rule b on S + C(b), both layouts side by side (169 s), DEFs equal to the trial layouts of 9767ece: SIGNOFF PASS for vaduz_hist and vaduz_hist_133 (29 passed; setup +0.341 ns at 133 MHz) and vaduz_hist_80 (29 passed; setup +0.955, hold +0.073 ns); every own check of both sizes passed with 66 + 38 faults seen; power-phases within the limits (binning 21.77 / 21.79 / 22.11 mW, readout 15.89 / 17.00 / 16.31 mW); mutant 110 survived at 80 pixels (16 of 20 control), caught after the windows case of b75e87e; figures in runs/signoff.csv; 6,372 s"
+release73,b75e87e,0.950,0.000,0.094,0,0,730889,"release 7.3: make signoff SIGNOFF_FLAGS=--release on a clean checkout, both layouts side by side (165 s), DEFs equal to rec73's: SIGNOFF PASS for vaduz_hist, vaduz_hist_133 and vaduz_hist_80 (30 passed each, lock and record included) in func, shift and capture; power-phases within the limits at all three levels (binning 21.77 / 21.79 / 22.11 mW, readout 15.89 / 17.00 / 16.31 mW); mutants 26/30 + 19/20 and 28/30 + 17/20; every own check of both sizes, hand-off with read-back, abstract and base layers pass; 66 + 38 faults seen; 3,806 s"
