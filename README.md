@@ -17,35 +17,35 @@ metal-only fixes. The derivative's layout is in [its picture](doc/images/routed_
 
 ## Targets and results
 
-The figures are those of release 7.2, from the record run `rec72` (`make signoff` with `--record` on a
-clean checkout of commit 170fa67, both layouts side by side; run record *Release 7.2: a return that a
-window holds in part*). Core-clock figures of the 133 MHz grade are against its own limits
+The figures are those of release 7.3, from the record run `rec73` (`make signoff` with `--record` on a
+clean checkout of commit 37c19d1, both layouts side by side; run record *Release 7.3: the part test of
+the peak finder, mended*). Core-clock figures of the 133 MHz grade are against its own limits
 (7.5 ns, bounds of 7.0 ns), and the rest are the same at both grades. Slow / fast means the slow and the
 fast corner.
 
 | target | specification | `vaduz_hist`, 120 MHz | `vaduz_hist_133`, 133 MHz | `vaduz_hist_80`, 120 MHz | source |
 |---|---|---|---|---|---|
-| core clock, slow corner, 5% OCV | 120 MHz (133 MHz grade: 7.5 ns), 0.25 ns uncertainty | setup WNS +0.948 ns (a lane capture path), TNS 0 | +0.351 ns (SRAM read into a U stage), TNS 0 | +0.875 ns (SRAM read into a U stage), TNS 0 | sign-off slack |
-| lane clocks | 100 MHz, 0.30 ns | capture setup +0.948 (lane A) ns | same | +0.947 (lane A) ns | hand-off read-back |
-| hold | 50 ps on every clock, fast corner too | +0.103 ns (a bank's read valid into its U stage) | same | +0.081 ns (`scan_in` into a chain's first flop, shift mode) | sign-off slack |
-| shift mode | 25 MHz on every clock | setup +2.258 / +5.039 ns, hold +0.360 / +0.103 ns | same | setup +2.136 / +5.027 ns, hold +0.259 / +0.081 ns | sign-off slack |
-| capture mode | 25 MHz on every clock, `scan_en` bounded at 7.0 ns | setup +2.258 / +5.039 ns, hold +0.360 / +0.103 ns | same | setup +2.136 / +5.027 ns, hold +0.259 / +0.081 ns | sign-off slack |
+| core clock, slow corner, 5% OCV | 120 MHz (133 MHz grade: 7.5 ns), 0.25 ns uncertainty | setup WNS +0.950 ns (a lane capture path), TNS 0 | +0.341 ns (SRAM read into a U stage), TNS 0 | +0.955 ns (a lane capture path), TNS 0 | sign-off slack |
+| lane clocks | 100 MHz, 0.30 ns | capture setup +0.950 (lane A) ns | same | +0.955 (lane B) ns | hand-off read-back |
+| hold | 50 ps on every clock, fast corner too | +0.094 ns (a scan hop into the core configuration copy) | same | +0.073 ns (`scan_in` into a chain's first flop, shift mode) | sign-off slack |
+| shift mode | 25 MHz on every clock | setup +2.016 / +4.963 ns, hold +0.322 / +0.094 ns | same | setup +1.730 / +4.758 ns, hold +0.322 / +0.073 ns | sign-off slack |
+| capture mode | 25 MHz on every clock, `scan_en` bounded at 7.0 ns | setup +2.016 / +4.963 ns, hold +0.322 / +0.094 ns | same | setup +1.730 / +4.758 ns, hold +0.322 / +0.073 ns | sign-off slack |
 | crossings and reset pins | bounded, 8.0 ns (grade: 7.0 ns) | 7.0 ns bounds, met | same | 7.0 ns bounds, met | sign-off sdc, slack |
-| lane input window | valid 1.75 ns either side of the edge | setup 0.502, hold -0.053 ns needed | same | setup 0.503, hold -0.054 ns needed | `make check-lane-skew` |
-| lane skew | within 0.4 ns per lane | 0.101 ns | same | 0.096 ns | `make check-lane-skew` |
-| core clock tree | insertion 2.7 ns, skew 0.6 ns | 2.375 / 0.562 ns; SRAM lead 0.392 ns (window 0.35 to 0.45) | same | 2.471 / 0.424 ns; SRAM lead 0.262 ns (window 0.2 to 0.35) | `make check-clock-tree` |
-| clock pin slew | within 150 ps | 89.8 ps | same | 84.8 ps | sign-off clocks |
-| stream ports | outputs 3.7 ns, tready 4.2 ns | +2.789 / +1.734 ns | +1.956 / +0.901 ns | +2.968 / +1.262 ns | hand-off read-back |
+| lane input window | valid 1.75 ns either side of the edge | setup 0.501, hold -0.053 ns needed | same | setup 0.495, hold -0.053 ns needed | `make check-lane-skew` |
+| lane skew | within 0.4 ns per lane | 0.097 ns | same | 0.091 ns | `make check-lane-skew` |
+| core clock tree | insertion 2.7 ns, skew 0.6 ns | 2.306 / 0.544 ns; SRAM lead 0.405 ns (window 0.35 to 0.45) | same | 2.485 / 0.404 ns; SRAM lead 0.303 ns (window 0.2 to 0.35) | `make check-clock-tree` |
+| clock pin slew | within 150 ps | 84.7 ps | same | 95.4 ps | sign-off clocks |
+| stream ports | outputs 3.7 ns, tready 4.2 ns | +3.095 / +1.463 ns | +2.262 / +0.630 ns | +3.045 / +1.505 ns | hand-off read-back |
 | capture to commit | within 14 core cycles | 12.20 (13.20 with a late synchronizer edge) | 12.33 (13.33) | 12.20 (13.20) | `make check-latency` |
 | lane rate, readout | 100%, at most 65.6 cycles a pixel | 100%, 65.3 (34.9 us) | 100%, 65.3 (31.4 us) | 100%, 65.3 (5,222 cycles, 43.5 us) | bench `workload` |
-| power, whole workload | at most 28.5 mW (release 7.0: 15.54 / 16.69 / 16.04 mW) | 15.01 mW (clock 5.61) | 16.06 mW (clock 6.08) | 15.57 mW (clock 6.18) | sign-off power, held by `make power-phases` |
-| power, binning window | at most 22.5 / 22.8 / 23.0 mW | 21.87 mW (7.1: 21.93) | 21.87 mW (7.1: 21.93) | 22.23 mW (7.1: 22.26) | `make power-phases` |
-| power, readout window | at most 16.0 / 17.2 / 16.4 mW | 15.84 mW (7.1: 15.84) | 16.97 mW (7.1: 17.01) | 16.27 mW (7.1: 16.29) | `make power-phases` |
-| static IR drop | within 3% per rail | 0.12% | 0.13% | 0.14% | sign-off ir |
-| cells | about 31,000 placed (64 pixels) | 33,133 placed, 1,105 spares | same | 38,304 placed | sign-off size |
+| power, whole workload | at most 28.5 mW (release 7.0: 15.54 / 16.69 / 16.04 mW) | 15.05 mW (clock 5.64) | 16.10 mW (clock 6.11) | 15.59 mW (clock 6.19) | sign-off power, held by `make power-phases` |
+| power, binning window | at most 22.5 / 22.8 / 23.0 mW | 21.77 mW (7.2: 21.87) | 21.79 mW (7.2: 21.87) | 22.11 mW (7.2: 22.23) | `make power-phases` |
+| power, readout window | at most 16.0 / 17.2 / 16.4 mW | 15.89 mW (7.2: 15.84) | 17.00 mW (7.2: 16.97) | 16.31 mW (7.2: 16.27) | `make power-phases` |
+| static IR drop | within 3% per rail | 0.13% | 0.14% | 0.14% | sign-off ir |
+| cells | about 31,000 placed (64 pixels) | 32,933 placed, 1,105 spares | same | 38,590 placed | sign-off size |
 | spare cells | every site within 200 um of a cluster | 65 clusters, 195.5 um | same | 89 clusters, 190.7 um | `make check-spares` |
 | outline, pins | die fixed at RTL freeze | 2,479.68 x 1,549.80 um, 116 pins, equal to release 6.0 | same | 2,739.84 x 1,712.34 um (locked goal), 120 pins, equal to release 6.0 | sign-off goals, abstract and pin table read-back |
-| utilization | 52% | 53.24% routed (51.39% placed) | same | 52.52% routed (50.65% placed) | `make check-utilization`, sign-off size |
+| utilization | 52% | 53.23% routed (51.38% placed) | same | 52.55% routed (50.68% placed) | `make check-utilization`, sign-off size |
 | scan chains | at most 800 flops on a core chain | 791 worst of 10 chains | same | 720 worst of 12 chains | `make check-scan` |
 | DRC and LVS | clean, no waiver | clean (density not run) | same | clean (density not run) | sign-off drc, lvs |
 
@@ -61,24 +61,25 @@ fast corner.
 
 `NUM_THREADS` overrides the design's pinned thread count (8 for the 64-pixel block, 7 for the derivative).
 `make checks check-faults` runs the own checks and faults, and `make lockstep` compares the RTL with
-release 2.1's over the bench runs, with the changes of function of releases 7.1 and 7.2 applied to release 2.1's RTL. The layout is built against the 133 MHz grade: the constraints read the
+release 2.1's over the bench runs, with the changes of function of releases 7.1 to 7.3 applied to release 2.1's RTL. The layout is built against the 133 MHz grade: the constraints read the
 core period from `CORE_PERIOD_NS`, which the flow sets to 7.5 ns and each sign-off configuration sets for
 its own grade.
 
 ## Status
 
-Release 7.2 is commit aaf709c, signed off by the release run `release72` (`make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout, 3,833 s): SIGNOFF PASS for `vaduz_hist`,
+Release 7.3 is commit b75e87e, signed off by the release run `release73` (`make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout, 3,806 s): SIGNOFF PASS for `vaduz_hist`,
 `vaduz_hist_133` and `vaduz_hist_80` in `func`, `shift` and `capture`, and every own check of both sizes
-passed with 66 and 38 faults seen. It mends a design fault of release 7.1: the peak finder dropped
-a return that a fine window held only in part, when neither the window's part nor its coarse bin's part
-reached `acquire_min`. A window whose occupied span reaches exactly one of its ends is now judged on its
-sum together with the coarse bin at that end. The RTL, the specification and the reference model changed
-together, the windows case carries the fault's input and fails on release 7.1's RTL, and every level was
-laid out again from the mended RTL. Release 7.1 is rebuilt from commit 7a8b415.
+passed with 66 and 38 faults seen. It mends two design faults of release 7.2's peak finder: a return with
+an empty slot just inside a search phase's end was never found, and one count at a searching window's end
+pulled the window off its search for good. A window now holds part of a return only on the coarse bin
+just outside its occupied end while that bin alone is below `acquire_min`, and rule b keeps a searching
+window whose sum together with its own coarse bin reaches `acquire_min`. The RTL, the specification and
+the reference model changed together, the windows case carries both inputs and fails on release 7.2's
+RTL, and every level was laid out again from the mended RTL. Release 7.2 is rebuilt from commit aaf709c.
 
-No ECO was made for releases 7.1 and 7.2. The metal-only ECO stages and their patches stay in the tree
-for a later fix on release 7.2's layout and read its base-layer tables. The layout build and CI do not run
+No ECO was made for releases 7.1 to 7.3. The metal-only ECO stages and their patches stay in the tree
+for a later fix on release 7.3's layout and read its base-layer tables. The layout build and CI do not run
 them, and `make signoff` runs only their fault checks. They were last used for ECO 2, release 2.1, at
 commit e2b751c (*Vaduz-HIST releases*, section Metal-only ECO stages).
 
@@ -90,11 +91,12 @@ Open:
   late synchronizer resolution and per-bit arrival of sampled registers, clears included, but not a gated
   clock clipped by a reset at a status snapshot's load edge; the status answer hold after a source reset
   rests on the ring's 40 ns period.
-- A window judges part of a return only when that part reaches the window's end, so a return with an
-  empty slot exactly at a window or phase boundary can still be dropped. The bench checks W0 = 16 at one
-  phase boundary only, because the windows case fills the bench's 32 frames; the model's self test covers
-  every boundary.
-- Placed cells are 33,133 against the specification's "about 31,000" (release 7.1: 32,225).
+- The peak finder credits a coarse bin only while it is among the two highest. A return whose own coarse
+  bin, with part of the return in a window, falls behind two other coarse bins is never found.
+- The bench checks a cut return at W0 = 16 at one phase boundary, and the empty slot and the stray count
+  at one place each, because the windows case fills the bench's 32 frames; the model's self test covers
+  every boundary, empty slot and stray offset.
+- Placed cells are 32,933 against the specification's "about 31,000" (release 7.2: 33,133).
 - Mutant survivors that no port shows are caught by the project's own checks, not by sign-off's bench.
 - At 80 pixels two mutant survivors (93 and 100) change no output, and no test can catch them.
 - The metal-only ECO stages serve the 64-pixel block alone.
