@@ -954,11 +954,11 @@ bench:
 LOCKSTEP_DIR := build/lockstep
 LOCKSTEP_RELEASE := e2b751c
 LOCKSTEP_RELEASE_PATCH := eco/eco2_rtl.patch
-# Releases 7.1 to 7.3 changed the function (rules a and b of the peak finder, and the reset crossings in 7.1). The
+# Releases 7.1 to 7.4 changed the function (rules a and b of the peak finder, and the reset crossings in 7.1). The
 # same changes, written for release 2.1's RTL, are applied to it in order, so that the lockstep still
 # compares the rest.
 LOCKSTEP_FUNCTION_PATCHES := tests/lockstep/release71_function.patch tests/lockstep/release72_function.patch \
-    tests/lockstep/release73_function.patch
+    tests/lockstep/release73_function.patch tests/lockstep/release74_function.patch
 LOCKSTEP_REGISTERS ?= tests/lockstep/registers.txt
 LOCKSTEP_RTL ?= rtl
 LOCKSTEP_OUT ?= $(LOCKSTEP_DIR)/rtl

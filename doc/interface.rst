@@ -213,7 +213,7 @@ Configuration
    * - 67:52
      - ``acquire_min``
      - 16
-     - lowest coarse bin that a window acquires, lowest window sum that a window tracks, and lowest sum of a window with its own coarse bin that keeps the window on that bin, or with the coarse bin just outside its occupied end that tracks it on part of a return
+     - lowest coarse bin that a window acquires, lowest window sum that a window tracks, and lowest sum of a window with its own coarse bin that keeps the window on that bin, or with the coarse bin just outside the half of the window that holds its occupied span that tracks it on part of a return
    * - 68
      - ``window_hold``
      - 0

@@ -216,27 +216,27 @@ The peak finder sees every bin of the pixel as it passes. Ties always go to the 
 * The centre offset of window 0 is u0 = o0 when F0 >= ``track_min``, and otherwise the middle of its occupied span, u0 = ceil((p0 + q0) / 2). u1 is the same for window 1.
 * C1 and C2 are the two highest coarse bins (slots 64 to 127), with bin indices c1 and c2 from 0 to 63, c1 different from c2 and C1 >= C2.
 * C(k) is coarse bin k, and sums with a coarse bin are taken in 17 bits, without saturation.
-* Window 0 holds part of a return when its occupied span reaches exactly one of its ends (p0 = 0 or q0 = W0 - 1, not both), the slot r0 just outside that end lies in [0, 4096), and its coarse bin e0 = r0[11:6] is c1 or c2 with C(e0) < ``acquire_min`` <= S0 + C(e0). r0 is start0 + W0 when q0 = W0 - 1 and start0 - 1 when p0 = 0. e0 is where the rest of a return that leaves the window at that end lies. A rest that reaches ``acquire_min`` alone is left to rule b. Window 1 is judged the same way with S1, p1, q1, start1 and W1.
+* Window 0 holds part of a return when its occupied span lies wholly in one half of the window (q0 < W0/2 or p0 >= W0/2), the slot r0 just outside that half lies in [0, 4096), and its coarse bin e0 = r0[11:6] has C(e0) < ``acquire_min`` <= S0 + C(e0), whatever the rank of e0. r0 is start0 + W0 when p0 >= W0/2 and start0 - 1 when q0 < W0/2. e0 is where the rest of a return that leaves the window on that side lies. A rest that reaches ``acquire_min`` alone is left to rule b. Window 1 is judged the same way with S1, p1, q1, start1 and W1.
 
 The new widths come from the active settings at readout start: W0n = 16 ``wcfg0`` and W1n = 16 min(``wcfg1``, 4 - ``wcfg0``). A window searching a coarse bin steps through nph(W) = ceil(64/W) phases (4 for W = 16, 2 for 32 and 48). We write clamp(x, W) for min(max(x, 0), 4096 - W), and range(c) for [64c, 64c + 64).
 
 Next window 0 is off when W0n = 0. Otherwise the first rule that applies sets it:
 
 a. Track: W0 is not 0, and at least one of these holds: F0 >= ``track_min``, S0 is at least ``acquire_min`` and not 0, or window 0 holds part of a return. The start is clamp(start0 + u0 - W0n/2, W0n) and the phase 0.
-b. Keep: W0 is not 0, b0 = start0[11:6] is c1 or c2, and S0 + C(b0) >= ``acquire_min``. The phase is (phase0 + 1) mod nph(W0n), the start is clamp(64 b0 + phase W0n, W0n), and window 0 takes coarse bin k0 = b0.
+b. Keep: W0 is not 0, and for b0 = start0[11:6] the sum S0 + C(b0) reaches ``acquire_min`` and b0 ranks among the two highest coarse bins with S0 counted in it (b0 is c1 or c2, or S0 + C(b0) > C2). The phase is (phase0 + 1) mod nph(W0n), the start is clamp(64 b0 + phase W0n, W0n), and window 0 takes coarse bin k0 = b0.
 c. Acquire: C1 >= ``acquire_min``. The phase is 0, the start clamp(64 c1, W0n), and window 0 takes k0 = c1.
 d. Off.
 
 Next window 1 is off when W1n = 0. N0 is the span [s0n, s0n + W0n) of the next window 0, empty when that window is off. k0 is none unless window 0 used rule b or c. The first rule that applies sets it:
 
 a. Track: W1 is not 0, the centre start1 + u1 does not lie in N0, and at least one of these holds: F1 >= ``track_min``, S1 is at least ``acquire_min`` and not 0, or window 1 holds part of a return. The start is clamp(start1 + u1 - W1n/2, W1n) and the phase 0.
-b. Keep: W1 is not 0, b1 = start1[11:6] is c1 or c2, S1 + C(b1) >= ``acquire_min``, b1 is not k0, and range(b1) does not overlap N0. The phase is (phase1 + 1) mod nph(W1n) and the start clamp(64 b1 + phase W1n, W1n).
+b. Keep: W1 is not 0, for b1 = start1[11:6] the sum S1 + C(b1) reaches ``acquire_min`` and b1 is c1 or c2 or S1 + C(b1) > C2, b1 is not k0, and range(b1) does not overlap N0. The phase is (phase1 + 1) mod nph(W1n) and the start clamp(64 b1 + phase W1n, W1n).
 c. Acquire: the first of c1 and c2 whose bin is at least ``acquire_min``, that is not k0 and whose range does not overlap N0. The phase is 0 and the start clamp(64 c, W1n).
 d. Off.
 
-An off window is written as start 0, wcode 0 and phase 0, and an on window with wcode = Wn/16. Rule b keeps a searching window on its coarse bin while that bin stays among the two highest and, with what the window holds, reaches ``acquire_min``, so two similar targets cannot trade windows every frame and a phase that holds part of a return does not end the search. Take a steady return of up to W/2 slots with at least ``acquire_min`` counts a frame, which lies in one coarse bin that stays among the two highest, also in a frame in which a window holds part of the return and the bin counts only the rest. It is inside a fine window within nph(W) + 1 frames when it lies inside one search phase, with one count of up to three anywhere else in its bin. It is inside within nph(W) + 2 frames when a phase boundary cuts it, whether or not each of its slots is occupied. A phase that holds part of a cut return tracks it on that part when the rest bin alone is below ``acquire_min``, and the centre then moves far enough that the next frame holds the return whole. Otherwise rule b steps to the next phase, which holds the rest, and so it does when the part stops at an empty slot short of the window's end. No rule can save that frame in every case: one count at a window's end beside a return elsewhere in its bin that alone reaches ``acquire_min`` gives the window the same sum and rest bin as the first slot of a return that continues past that end. Rule a holds a return once a window has found it. A window that holds a steady return of at least ``acquire_min`` counts a frame whole tracks it in every later frame, because its S stays at or above ``acquire_min`` while the coarse bins no longer see the return. The window centres on its highest slot when that slot reaches ``track_min``, which keeps a return of up to W/2 slots whole inside, and otherwise on the span of its nonzero bins, which keeps a return of up to W slots whole inside (window 1 only while its centre lies outside N0).
+An off window is written as start 0, wcode 0 and phase 0, and an on window with wcode = Wn/16. Rule b keeps a searching window on its coarse bin while that bin, with what the window holds counted in it, stays among the two highest and reaches ``acquire_min``, so two similar targets cannot trade windows every frame and a phase that holds part of a return does not end the search. Take a steady return of up to W/2 slots with at least ``acquire_min`` counts a frame, which lies in one coarse bin that stays among the two highest when what a window holds of the return is counted in that bin. It is inside a fine window within nph(W) + 1 frames when it lies inside one search phase, with one count of up to three anywhere else in its bin. It is inside within nph(W) + 2 frames when a phase boundary cuts it, whatever slots of it are empty, those on both sides of the boundary included. A phase whose occupied span lies in the half next to the boundary tracks the part it holds when the rest bin alone is below ``acquire_min``, and the centre then moves far enough that the next frame holds the return whole. Otherwise rule b steps to the next phase, which holds the rest. No rule can save that frame in every case: one count at a window's end beside a return elsewhere in its bin that alone reaches ``acquire_min`` gives the window the same sum and rest bin as the first slot of a return that continues past that end. Rule a holds a return once a window has found it. A window that holds a steady return of at least ``acquire_min`` counts a frame whole tracks it in every later frame, because its S stays at or above ``acquire_min`` while the coarse bins no longer see the return. The window centres on its highest slot when that slot reaches ``track_min``, which keeps a return of up to W/2 slots whole inside, and otherwise on the span of its nonzero bins, which keeps a return of up to W slots whole inside (window 1 only while its centre lies outside N0).
 
-A window whose span reaches both of its ends is not judged as holding part of a return, so that stray counts at both edges of a searching window do not hold it in place.
+A window whose span crosses the middle of the window is not judged as holding part of a return, so that stray counts at both edges of a searching window do not hold it in place.
 
 Note that a target in the coarse bin next to window 0 gets no window 1 while window 0 reaches into that bin, because rule c refuses any coarse bin that overlaps N0. With W0n = 48 and a target at offset 56 of bin a, window 0 settles at [64a + 32, 64a + 80), and a second target in bin a+1 stays in the coarse bins.
 
@@ -695,6 +695,10 @@ Every register group that is idle in most cycles of the workload, or that holds 
      - 1
      - 55 (80 pixels: 55)
      - ``sort_descriptor``, ``sort_window0`` or ``sort_window1`` is high, at most 33 of each pixel's 65 beats
+   * - readout own and rest coarse bins of each window (``u_bin_gate``)
+     - 1
+     - 36 (80 pixels: 36)
+     - ``sort_descriptor`` is high, or the sorted coarse word holds b0, b1, e0 or e1, at most 5 of each pixel's 65 beats
    * - window table read port A
      - 1
      - 32
@@ -740,7 +744,7 @@ Every register group that is idle in most cycles of the workload, or that holds 
      - 69
      - the copy loads, or no load has happened since reset
 
-The peak finder's window sum S, its flag for a sum past 65,535, the occupied span and window 0's track test, span middle, sum and occupied ends sit behind ``u_window_gate``. One accumulator serves both windows: the first word of window 1 takes window 0's results into registers of their own and restarts it, and when W1 is 0 decision stage 1 reads window 0 from the accumulator. The gate opens for each descriptor, which clears the accumulator, and for each word of the two fine windows, and ``a_window_gate`` holds the enable to those cycles.
+The peak finder's window sum S, its flag for a sum past 65,535, the occupied span and window 0's track test, span middle, sum and the halves that hold its span sit behind ``u_window_gate``. One accumulator serves both windows: the first word of window 1 takes window 0's results into registers of their own and restarts it, and when W1 is 0 decision stage 1 reads window 0 from the accumulator. The gate opens for each descriptor, which clears the accumulator, and for each word of the two fine windows, and ``a_window_gate`` holds the enable to those cycles. Behind ``u_bin_gate``, each window's S + C(b) and its part test against e are taken as the coarse words pass, and ``a_bin_gate`` holds that enable to the descriptor and the words that hold one of the four bins.
 
 The status answer hold's gate drives four flops, fewer than the rule's eight, because its count runs only in the 15 cycles after a source reset, and ungated it would clock twelve flops in every cycle.
 
@@ -748,7 +752,7 @@ A register that keeps a previous value for an edge detect or a compare opens its
 
 Not gated are the synchronizers and reset synchronizers, the lane capture flops with their short clock branch, the readout's sequencer, credit count, done control and window hold, frame control, the ring and the SRAM clock pins. The readout's issue registers, gather spine, beat stage, word sort and peak finder work in nearly every cycle of a readout but hold while the block bins. Their four gates take ``readout_active`` itself as the enable. The ``readout_start`` cycle loads them, and every one of their valid bits has fallen by the ``readout_done`` cycle, so no finer term is needed, and a finer enable would add to sign-off's mutant draw a mutant that changes only power. The sequencer, which watches for ``readout_start``, stays on the free clock. The SRAM ports already hold MEN low when idle, and the macro's Liberty gives no clock energy then. The credit count resets to 16, and a simulation in two states sees the reset of a gated register only at a gated clock edge, so the count stays on the free clock. The configuration copy keeps its hold multiplexer for the same reason.
 
-Each gate's enable carries an assertion that names the only cycles in which it may be open, so that an enable stuck open, which changes only power, fails a bench run. The four gates on ``readout_active`` are held to the cycles from ``readout_start`` through ``readout_done`` by ``a_issue_gate``, ``a_spine_gate``, ``a_sort_gate`` and ``a_peak_gate``, and each enable held at 1 fails its assertion in the workload run at both sizes (``make assertion-faults``). So do ``a_window_gate`` and the status sources' ``a_hold_gate``. The assertions ``a_port_a_idle`` and ``a_port_b_idle`` hold each bank's SRAM ports disabled when the bank is idle.
+Each gate's enable carries an assertion that names the only cycles in which it may be open, so that an enable stuck open, which changes only power, fails a bench run. The four gates on ``readout_active`` are held to the cycles from ``readout_start`` through ``readout_done`` by ``a_issue_gate``, ``a_spine_gate``, ``a_sort_gate`` and ``a_peak_gate``, and each enable held at 1 fails its assertion in the workload run at both sizes (``make assertion-faults``). So do ``a_window_gate``, ``a_bin_gate`` and the status sources' ``a_hold_gate``. The assertions ``a_port_a_idle`` and ``a_port_b_idle`` hold each bank's SRAM ports disabled when the bank is idle.
 
 Power by phase
 ==============

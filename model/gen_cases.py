@@ -649,18 +649,21 @@ def two_lanes(cfg, events_a, events_b):
 
 
 # WINDOW HOLD
-HOLD_CONFIG = Config(wcfg0=2, wcfg1=0, shots_per_frame=2, close_wait=2000, track_min=6, acquire_min=8)
+HOLD_CONFIG = Config(wcfg0=2, wcfg1=2, shots_per_frame=2, close_wait=2000, track_min=6, acquire_min=8)
 
 
-def hop_lanes(c, step, returns=8):
+def hop_lanes(c, step, returns=8, cuts=None):
     """Every pixel's returns at offset 40 of a coarse bin that moves with each step, so that a frame acquires a
-    32-stamp window at the start of its bin and its returns miss the windows that any earlier step left."""
+    32-stamp window at the start of its bin and its returns miss the windows that any earlier step left. The
+    cut returns replace them on their own pixels."""
     events = [[], []]
     for p in range(PIXELS):
         coarse = (7 * step + p) % 60 + 2
         events[p // LANE_PIXELS] += [word(lane_word(p % LANE_PIXELS, 64 * coarse + 40 + k % 8)) for k in range(returns)]
     for lane in (0, 1):
         c.rng.shuffle(events[lane])
+    if cuts:
+        cuts.mix(c, events, step)
     return two_lanes(c.model.active, *events)
 
 
@@ -704,29 +707,41 @@ def hold_sweep(c, first_step, trials=7):
 
 
 def window_hold_steps(c):
+    """Window hold under HOLD_CONFIG, which the last frame of the steps before writes, so that the first
+    readout here already uses it. Window 1 is 32 stamps wide and stays off on the returns of the steps.
+
+    In steps 0 to 4 lane A's pixel 13 gets the return on 1436 to 1443 across window 1's offset 32 with 1439
+    and 1440 empty, two counts a stamp, and lane B's pixel 14 one count on every stamp beside coarse bins 3 and
+    50 that outrank the rest in bin 22. Both also get the strong return at stamp 3000 for window 0. The
+    readouts of steps 2 and 3 keep every window, so both returns stay whole from their third frame on."""
     cfg = HOLD_CONFIG
     hold = replace(cfg, window_hold=1)
+    cuts = CutReturns(73, [CutRun(0, 13, 1, 32, 32, 0, 4, 2, empty=(1439, 1440)),
+                           CutRun(1, 14, 1, 32, 32, 0, 4, 1, other=((range(212, 217), 1), (range(3230, 3237), 1)))])
 
-    # the old settings switch every window off, then the new ones acquire the bins of step 1
-    c.config(cfg)
+    # every window moves to the bins of step 0, then of step 1
     for step in range(2):
-        c.segment(*hop_lanes(c, step))
+        c.segment(*hop_lanes(c, step, cuts=cuts))
         c.wait_readout()
+        cuts.check(c, step)
 
     # hold written while the frame bins: that readout and the next keep the windows of step 1
-    split_frame(c, hop_lanes(c, 2), hold)
+    split_frame(c, hop_lanes(c, 2, cuts=cuts), hold)
     c.wait_readout()
     held(c)
+    cuts.check(c, 2, held=True)
 
     # cleared during a readout that started with the hold, which still keeps the windows
-    c.segment(*hop_lanes(c, 3))
+    c.segment(*hop_lanes(c, 3, cuts=cuts))
     c.config_in_readout(cfg)
     held(c)
+    cuts.check(c, 3, held=True)
 
     # set during a readout that started without it, which writes the windows of step 4
-    c.segment(*hop_lanes(c, 4))
+    c.segment(*hop_lanes(c, 4, cuts=cuts))
     c.config_in_readout(hold)
     assert c.model.tables[0][0][0][0] == 64 * ((7 * 4) % 60 + 2)
+    cuts.check(c, 4)
 
     # the sweep's first frame carries the windows of step 4
     hold_sweep(c, 5)
@@ -803,8 +818,9 @@ STRONG_STAMP = 3000
 class CutRun:
     """The same count on each of eight stamps, four either side of offset middle of a coarse bin, on a lane's
     local pixel in frames first to last, where the window is width stamps wide. Stamps in empty get no count and
-    a stray stamp gets one. A run of window 1 adds a strong return at stamp 3000, which window 0 takes. A run of
-    window 0 can add second counts at stamp 3000, a weaker return that keeps window 1 on."""
+    a stray stamp gets one. Other holds pairs of stamps and a count for each, returns in coarse bins of their
+    own. A run of window 1 adds a strong return at stamp 3000, which window 0 takes. A run of window 0 can add
+    second counts at stamp 3000, a weaker return that keeps window 1 on."""
     lane: int
     local: int
     window: int
@@ -817,6 +833,7 @@ class CutRun:
     empty: tuple = ()
     stray: int = None
     second: int = 0
+    other: tuple = ()
 
     @property
     def pixel(self):
@@ -846,6 +863,7 @@ class CutRun:
         if self.window:
             stamps += [STRONG_STAMP] * 60
         stamps += [STRONG_STAMP] * self.second
+        stamps += [ts for others, count in self.other for ts in others for _ in range(count)]
         return pixel_events(self.local, stamps)
 
     def outside(self, entry):
@@ -860,7 +878,8 @@ class CutReturns:
     Counting a run's first frame as 1, the window must hold the return whole from the frame after the one in
     which its phase at the boundary holds part of it, which is frame nph(W) + 1 at the latest, and in every
     later frame of the run. A cut return with an empty stamp is whole from frame nph(W) + 2, and a return
-    inside one phase with a stray count in its bin from frame nph(W) + 1."""
+    inside one phase with a stray count in its bin from frame nph(W) + 1. A readout that holds its windows is
+    left out of the part test."""
 
     def __init__(self, seed, runs):
         self.rng = random.Random(seed)
@@ -888,14 +907,15 @@ class CutReturns:
                     events[lane] += run.events()
             self.rng.shuffle(events[lane])
 
-    def check(self, c, number):
+    def check(self, c, number, held=False):
         frame = c.model.frames[-1]
         for run in self.active(number):
             entry = self.binned[run.pixel]
             start, code, _ = entry[run.window]
 
             # a readout that tracks on part of the return, which the rules without that test would not do
-            if next_entry(frame[run.pixel][1], entry, self.settings, parts=False) != c.model.table[run.pixel]:
+            parts = next_entry(frame[run.pixel][1], entry, self.settings, parts=False) != c.model.table[run.pixel]
+            if parts and not held:
                 self.parted.add(run.pixel)
 
             # a window that ends on the empty stamp or begins on the stray
@@ -958,12 +978,16 @@ def case_windows():
 
     # Lane A's pixel 6 gets the return across offset 32 of window 0 from the first frame after the reset's
     # readout, and pixel 5 the same with stamp 1439 empty. Lane B's pixel 11 gets it too, beside 20 counts at
-    # stamp 3000 for window 1, so that window 0 tracks the part at its high end while window 1 is on. Three
-    # pixels get the return across each boundary of window 1 at 16 stamps. From the first frame that is read
-    # out with W0 = 48, pixel 10 gets one across offset 48 of window 0, and pixel 7 one at offsets 52 to 59 of
-    # coarse bin 5 with a stray count at offset 0.
+    # stamp 3000 for window 1, so that window 0 tracks the part at its high end while window 1 is on. Lane A's
+    # pixel 8 gets it with both stamps at the boundary empty, so that neither phase reaches it, and lane B's
+    # pixel 8 beside returns in coarse bins 3 and 50 that outrank the rest in bin 22. Three pixels get the
+    # return across each boundary of window 1 at 16 stamps. From the first frame that is read out with
+    # W0 = 48, pixel 10 gets one across offset 48 of window 0, and pixel 7 one at offsets 52 to 59 of coarse
+    # bin 5 with a stray count at offset 0.
     cuts = CutReturns(72, [CutRun(0, 6, 0, 32, 32, 1, 5), CutRun(0, 5, 0, 32, 32, 1, 5, empty=(1439,)),
                            CutRun(1, 11, 0, 32, 32, 1, 5, second=20),
+                           CutRun(0, 8, 0, 32, 32, 1, 5, empty=(1439, 1440)),
+                           CutRun(1, 8, 0, 32, 32, 1, 5, other=((range(212, 217), 3), (range(3230, 3237), 2))),
                            CutRun(0, 9, 1, 16, 16, 1, 8), CutRun(1, 9, 1, 16, 32, 1, 8),
                            CutRun(1, 10, 1, 16, 48, 1, 8), CutRun(0, 10, 0, 48, 48, 6, 8),
                            CutRun(0, 7, 0, 48, 56, 6, 8, coarse=5, stray=320)])
@@ -1015,6 +1039,9 @@ def case_windows():
             c.config(Config(wcfg0=1, wcfg1=3, track_min=20, acquire_min=100))
         if number == 6:
             c.config(Config(wcfg0=0, wcfg1=3, track_min=20, acquire_min=100))
+        if number == 8:
+            # written a frame early, so that the first readout of the window hold steps uses it
+            c.config(HOLD_CONFIG)
         stamps = frame_stamps(number)
         events = [[], []]
         for lane in (0, 1):

@@ -139,24 +139,33 @@ def ranked(bins):
 
 
 def rest_bin(bins, first, count, start):
-    """The coarse bin of the slot just outside the end that a window's occupied span reaches, when the span
-    reaches exactly one of the window's ends and that slot lies in the range, or None. That bin holds the rest
-    of a return that leaves the window at that end."""
+    """The coarse bin of the slot just outside a window, on the side of the half that holds the window's whole
+    occupied span, when that slot lies in the range, or None. That bin holds the rest of a return that leaves
+    the window on that side."""
     total, low, high = occupancy(bins, first, count)
-    if not total or (low == 0) == (high == count - 1):
+    if not total or low < count // 2 <= high:
         return None
-    outside = start + count if high == count - 1 else start - 1
+    outside = start + count if low >= count // 2 else start - 1
     return outside >> 6 if 0 <= outside < 4096 else None
 
 
 def holds_part(bins, first, count, start, cfg):
-    """A window holds part of a return when its rest bin is c1 or c2, is below acquire_min alone, and reaches
-    acquire_min together with the window's sum. A rest bin that reaches acquire_min alone is left to rule b."""
+    """A window holds part of a return when its rest bin is below acquire_min alone and reaches acquire_min
+    together with the window's sum, whatever the bin's rank. A rest bin that reaches acquire_min alone is left
+    to rule b."""
     rest = rest_bin(bins, first, count, start)
-    if rest is None or rest not in ranked(bins):
+    if rest is None:
         return False
     total = occupancy(bins, first, count)[0]
     return bins[64 + rest] < cfg.acquire_min <= total + bins[64 + rest]
+
+
+def keeps(bins, first, count, start, cfg):
+    """Rule b's test of a searching window's own coarse bin b, ranked with the window's sum counted in it."""
+    own = start >> 6
+    total = occupancy(bins, first, count)[0] + bins[64 + own]
+    c1, c2 = ranked(bins)
+    return total >= cfg.acquire_min and (own in (c1, c2) or total > bins[64 + c2])
 
 
 def centre(bins, first, count, cfg, start=None):
@@ -187,7 +196,7 @@ def next_entry(bins, entry, cfg, parts=True):
         bin0 = start0 >> 6
         if centre0 is not None:
             window0 = (clamp(start0 + centre0 - new0 // 2, new0), new0 // 16, 0)
-        elif width0 and bin0 in (c1, c2) and coarse[bin0] + occupancy(bins, 0, width0)[0] >= cfg.acquire_min:
+        elif width0 and keeps(bins, 0, width0, start0, cfg):
             phase = (phase0 + 1) % phases(new0)
             window0, taken = (clamp(64 * bin0 + phase * new0, new0), new0 // 16, phase), bin0
         elif coarse[c1] >= cfg.acquire_min:
@@ -206,8 +215,7 @@ def next_entry(bins, entry, cfg, parts=True):
         bin1 = start1 >> 6
         if centre1 is not None and not inside(start1 + centre1):
             window1 = (clamp(start1 + centre1 - new1 // 2, new1), new1 // 16, 0)
-        elif (width1 and bin1 in (c1, c2) and coarse[bin1] + occupancy(bins, width0, width1)[0] >= cfg.acquire_min
-              and bin1 != taken and not overlaps(bin1)):
+        elif width1 and keeps(bins, width0, width1, start1, cfg) and bin1 != taken and not overlaps(bin1):
             phase = (phase1 + 1) % phases(new1)
             window1 = (clamp(64 * bin1 + phase * new1, new1), new1 // 16, phase)
         else:
@@ -218,11 +226,29 @@ def next_entry(bins, entry, cfg, parts=True):
     return [window0, window1]
 
 
-def unsettled(low, high, entry, cfg):
-    """Why rule a could go either way between the low and high bounds of a pixel's bins, or None.
+def halves(low, high, first, count):
+    """The sides that a window's occupied span can lie on, for any bins between the low and the high bounds:
+    'low' or 'high' for a span wholly in that half, 'both' for one across the middle, None when empty."""
+    def side(bins):
+        occupied = [k for k in range(count) if bins[first + k]]
+        if not occupied:
+            return None
+        if occupied[-1] < count // 2:
+            return "low"
+        return "high" if occupied[0] >= count // 2 else "both"
 
-    A sum test or an occupied span can change with a mix of uncertain bins that neither bound shows alone,
-    so both are refused here rather than left to the comparison of the two bounds."""
+    fewest, most = side(low), side(high)
+    if fewest is not None:
+        return {fewest, most}
+    maybe = [k for k in range(count) if high[first + k]]
+    return {None} | {"low" for k in maybe if k < count // 2} | {"high" for k in maybe if k >= count // 2} | {most}
+
+
+def unsettled(low, high, entry, cfg):
+    """Why rule a or rule b could go either way between the low and high bounds of a pixel's bins, or None.
+
+    A sum test, an occupied span or a rank can change with a mix of uncertain bins that neither bound shows
+    alone, so these are refused here rather than left to the comparison of the two bounds."""
     (start0, code0, _), (start1, code1, _) = entry
     floor = max(cfg.acquire_min, 1)
     for first, count, start in ((0, 16 * code0, start0), (16 * code0, 16 * code1, start1)):
@@ -234,24 +260,32 @@ def unsettled(low, high, entry, cfg):
             return f"uncertain bins could take the sum of {slots} across acquire_min"
         if most[0] >= floor and highest(low, first, count)[0] < cfg.track_min and fewest[1:] != most[1:]:
             return f"uncertain bins could move the occupied span of {slots}"
+
+        # part of a return, on either side that the span can take
         if fewest[0] < floor and highest(high, first, count)[0] < cfg.track_min:
-            ends = {(bins[first] > 0, bins[first + count - 1] > 0) for bins in (low, high)}
-            if len(ends) > 1:
-                return f"uncertain bins could change which ends of {slots} are occupied"
-            rest = rest_bin(high, first, count, start)
-            if rest is not None:
-                outcomes = set()
-                for own, other, total in ((high, low, most[0]), (low, high, fewest[0]), (low, high, most[0]),
-                                          (high, low, fewest[0])):
-                    mixed = other[:64] + [own[64 + c] if c == rest else other[64 + c] for c in range(64)]
-                    outcomes.add(rest in ranked(mixed)
-                                 and own[64 + rest] < cfg.acquire_min <= total + own[64 + rest])
-                if len(outcomes) > 1 or True in outcomes and fewest[1:] != most[1:]:
-                    return f"uncertain bins could decide whether {slots} hold part of a return"
-        # rule b's sum of the window and its own coarse bin
-        own_bin = start >> 6
-        if (fewest[0] + low[64 + own_bin] >= cfg.acquire_min) != (most[0] + high[64 + own_bin] >= cfg.acquire_min):
-            return f"uncertain bins could take the sum of {slots} and their coarse bin across acquire_min"
+            outcomes = set()
+            for side in halves(low, high, first, count):
+                outside = {"low": start - 1, "high": start + count}.get(side)
+                if outside is None or not 0 <= outside < 4096:
+                    outcomes.add(False)
+                    continue
+                rest = 64 + (outside >> 6)
+                for bin_count in range(low[rest], high[rest] + 1):
+                    for total in (fewest[0], most[0]):
+                        outcomes.add(bin_count < cfg.acquire_min <= total + bin_count)
+            if len(outcomes) > 1 or True in outcomes and fewest[1:] != most[1:]:
+                return f"uncertain bins could decide whether {slots} hold part of a return"
+
+        # rule b, with the own bin at its lowest and the others at their highest, and the other way round
+        own = 64 + (start >> 6)
+        outcomes = set()
+        for mine, theirs, total in ((high, low, most[0]), (low, high, fewest[0])):
+            mixed = [0] * 64 + [mine[own] if 64 + c == own else theirs[64 + c] for c in range(64)]
+            with_sum = total + mine[own]
+            c1, c2 = ranked(mixed)
+            outcomes.add(with_sum >= cfg.acquire_min and (own - 64 in (c1, c2) or with_sum > mixed[64 + c2]))
+        if len(outcomes) > 1:
+            return f"uncertain bins could decide whether rule b keeps {slots}"
     return None
 
 
@@ -753,10 +787,46 @@ def self_test():
                     seen = counted_run(settings, window, counts + [(1408 + offset, stray)], extra)
                     assert all(whole_from(seen, window, stamps)[phases(width):]), (code0, window, first, offset)
 
+    # Every pattern of empty inner slots in a return of W/2 slots (eight at most) across each phase boundary,
+    # both slots at the boundary empty among them. The occupied slots share acquire_min counts.
+    for code0, code1, window, extra in windows:
+        settings = replace(cfg, wcfg0=code0, wcfg1=code1)
+        width = 16 * (code0 if window == 0 else min(code1, 4 - code0))
+        length = min(width // 2, 8)
+        for boundary in range(width, 64, width):
+            stamps = list(range(1408 + boundary - length // 2, 1408 + boundary + length - length // 2))
+            for empty in range(1 << (length - 2)):
+                occupied = [ts for k, ts in enumerate(stamps) if k in (0, length - 1) or not empty >> (k - 1) & 1]
+                counts = [(ts, -(-cfg.acquire_min // len(occupied))) for ts in occupied]
+                seen = counted_run(settings, window, counts, extra)
+                assert all(whole_from(seen, window, stamps)[phases(width) + 1:]), (code0, window, stamps, empty)
+
+    # The rest outranked: a return of three counts on each of eight slots across each phase boundary, with
+    # 15 and 14 counts in two other coarse bins, which outrank what a window that holds part of it leaves.
+    for code0, code1, window, extra in windows:
+        settings = replace(cfg, wcfg0=code0, wcfg1=code1)
+        width = 16 * (code0 if window == 0 else min(code1, 4 - code0))
+        for boundary in range(width, 64, width):
+            stamps = list(range(1408 + boundary - 4, 1408 + boundary + 4))
+            others = [(ts, 3) for ts in range(212, 217)] + [(ts, 2) for ts in range(3230, 3237)]
+            seen = counted_run(settings, window, [(ts, 3) for ts in stamps] + others, extra)
+            assert all(whole_from(seen, window, stamps)[phases(width) + 1:]), (code0, window, stamps)
+
+    # the two returns that release 7.3's rules lost, with both slots at the boundary empty and with the rest
+    # outranked, for both windows
+    empty_pair = [(ts, 3) for ts in (1436, 1437, 1438, 1441, 1442, 1443)]
+    outranked = ([(ts, 3) for ts in range(1436, 1444)] + [(ts, 3) for ts in range(212, 217)]
+                 + [(ts, 2) for ts in range(3230, 3237)])
+    for counts, third in ((empty_pair, (1421, 2, 0)), (outranked, (1422, 2, 0))):
+        seen = counted_run(cfg, 0, counts, ())
+        assert [entry[0] for entry in seen][:4] == [(0, 0, 0), (1408, 2, 0), third, (1424, 2, 0)]
+        seen = counted_run(replace(cfg, wcfg0=1, wcfg1=2), 1, counts, [3008] * 60)
+        assert [entry[1] for entry in seen][:4] == [(0, 0, 0), (1408, 2, 0), third, (1424, 2, 0)]
+
     # the two returns that release 7.2's part test lost: an empty slot just inside the end of window 0's first
     # phase, and one count at the first slot of the phase before the return's
     seen = counted_run(cfg, 0, [(ts, 3) for ts in (1436, 1437, 1438, 1440, 1441, 1442, 1443)], ())
-    assert [entry[0] for entry in seen][:5] == [(0, 0, 0), (1408, 2, 0), (1440, 2, 1), (1426, 2, 0), (1424, 2, 0)]
+    assert [entry[0] for entry in seen][:4] == [(0, 0, 0), (1408, 2, 0), (1421, 2, 0), (1424, 2, 0)]
     seen = counted_run(replace(cfg, wcfg0=3), 0, [(ts, 3) for ts in range(372, 380)] + [(320, 1)], ())
     assert [entry[0] for entry in seen][:4] == [(0, 0, 0), (320, 3, 0), (368, 3, 1), (352, 3, 0)]
 
@@ -789,6 +859,24 @@ def self_test():
     assert "span" in unsettled(low, high, entry, cfg)
     high[25], high[12] = 0, 4
     assert unsettled(low, high, entry, cfg) is None
+
+    # An uncertain count can move a searching window's span out of its upper half, and one in a third coarse
+    # bin can outrank the window's own bin with its sum. Both are refused.
+    few, many = [0] * SLOTS, [0] * SLOTS
+    searching = [(1408, 2, 0), (0, 0, 0)]
+    for slot in (28, 29, 30):
+        few[slot] = many[slot] = 3
+    few[64 + 22] = many[64 + 22] = 9
+    assert unsettled(few, many, searching, cfg) is None
+    many[3] = 1
+    assert "part of a return" in unsettled(few, many, searching, cfg)
+    few, many = [0] * SLOTS, [0] * SLOTS
+    for slot, count in ((10, 7), (11, 7), (25, 1), (64 + 22, 1), (64 + 3, 16), (64 + 50, 15)):
+        few[slot] = many[slot] = count
+    assert next_entry(few, searching, cfg)[0] == (1440, 2, 1)
+    assert unsettled(few, many, searching, cfg) is None
+    many[64 + 50] = 16
+    assert "rule b" in unsettled(few, many, searching, cfg)
 
     # both bounds centre on slot 15 here, while slot 8 alone would move the centre to 14
     high[8] = high[22] = 1

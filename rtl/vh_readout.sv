@@ -628,8 +628,8 @@ module vh_readout #(
   // The sum wraps, and a sticky flag set by the carry out of the upper byte stands for a sum of 65,535.
   // The sorted pair tells which slots are occupied: the larger bin is not zero whenever either is, and the
   // even slot is empty only when the odd slot holds the larger bin and the smaller is zero.
-  // Window 0's sum and end flags are kept for the test of a return held in part, which decision stage 1
-  // makes against the coarse bins once they have passed.
+  // Window 0's sum and the halves that hold its span are kept for the test of a return held in part, which
+  // the coarse bins take as they pass.
   logic        window_clk;
   logic        window_enable;
   logic [15:0] window_sum;
@@ -640,17 +640,15 @@ module vh_readout #(
   logic        window0_dense;         // window 0's S reaches acquire_min and is not zero
   logic [5:0]  window0_middle;        // window 0's ceil((a + b) / 2)
   logic [15:0] window0_sum;
-  logic        window0_low_end;       // slot 0 occupied
-  logic        window0_high_end;      // slot W0 - 1 occupied
+  logic        window0_lower;         // span wholly below W0 / 2
+  logic        window0_upper;         // span wholly at or above W0 / 2
   logic        window_restart;        // first word of window 1
   logic        window_empty;
   logic        window_dense;
   logic [5:0]  window_middle;
-  logic [5:0]  window0_top;           // W0 - 1
-  logic [5:0]  window1_top;           // W1 - 1
-  logic [5:0]  window_top;
-  logic        window_low_end;
-  logic        window_high_end;
+  logic [5:0]  window_half;           // W / 2 of the window in the accumulator
+  logic        window_lower;
+  logic        window_upper;
   logic [4:0]  window_word;
   logic [15:0] base_sum;
   logic        base_full;
@@ -677,12 +675,10 @@ module vh_readout #(
   assign window_dense  = !window_empty && (window_full || window_sum >= acquire_min);
   assign window_middle = 6'(({1'b0, window_first} + {1'b0, window_last} + 7'd1) >> 1);
 
-  // Occupied ends of the window in the accumulator
-  assign window0_top     = {track_entry[13:12] - 2'd1, 4'hf};
-  assign window1_top     = {track_entry[29:28] - 2'd1, 4'hf};
-  assign window_top      = window1_started ? window1_top : window0_top;
-  assign window_low_end  = !window_empty && window_first == 6'd0;
-  assign window_high_end = !window_empty && window_last == window_top;
+  // Half of the window in the accumulator that holds its whole span
+  assign window_half  = window1_started ? {1'b0, track_entry[29:28], 3'd0} : {1'b0, track_entry[13:12], 3'd0};
+  assign window_lower = !window_empty && window_last < window_half;
+  assign window_upper = !window_empty && window_first >= window_half;
 
   // Word in slot order
   assign window_restart = sort_window1 && !window1_started;
@@ -736,8 +732,8 @@ module vh_readout #(
       window0_dense    <= 1'b0;
       window0_middle   <= '0;
       window0_sum      <= '0;
-      window0_low_end  <= 1'b0;
-      window0_high_end <= 1'b0;
+      window0_lower    <= 1'b0;
+      window0_upper    <= 1'b0;
     end else if (sort_descriptor) begin
       window1_started <= 1'b0;
     end else if (window_restart) begin
@@ -745,8 +741,98 @@ module vh_readout #(
       window0_dense    <= window_dense;
       window0_middle   <= window_middle;
       window0_sum      <= window_sum;
-      window0_low_end  <= window_low_end;
-      window0_high_end <= window_high_end;
+      window0_lower    <= window_lower;
+      window0_upper    <= window_upper;
+    end
+  end
+
+  // PEAK FINDER: OWN AND REST COARSE BINS
+  // Rule b ranks a searching window's own coarse bin b with the window's sum counted in it, and the part test
+  // judges the coarse bin e of the slot just outside the half that holds the window's span. Either bin can be
+  // any coarse bin, so each is taken as its word passes, by which time every fine word has passed and the
+  // sums are final. The gate opens only on the descriptor and on those words.
+  // Below slot 0 and above slot 4095 there is no rest: start - 1 wraps to 8191 and start + W reaches 4096,
+  // and both set bit 12.
+  logic        bin_clk;
+  logic        bin_enable;
+  logic        window1_on;            // W1 is not 0, so the accumulator holds window 1
+  logic [15:0] fine0_sum;
+  logic        fine0_lower;
+  logic        fine0_upper;
+  logic [12:0] rest0_slot;            // r0, the slot just outside window 0's occupied half
+  logic [12:0] rest1_slot;
+  logic        rest0_valid;
+  logic        rest1_valid;
+  logic        own0_here;             // the sorted word holds b0
+  logic        own1_here;
+  logic        rest0_here;            // the sorted word holds e0
+  logic        rest1_here;
+  logic [15:0] own0_count;            // C(b0) in the sorted word
+  logic [15:0] own1_count;
+  logic [15:0] rest0_count;
+  logic [15:0] rest1_count;
+  logic [16:0] rest0_total;           // S0 + C(e0)
+  logic [16:0] rest1_total;
+  logic [16:0] own0_total;            // S0 + C(b0)
+  logic [16:0] own1_total;
+  logic        part0;                 // window 0 holds part of a return
+  logic        part1;
+
+  assign window1_on  = track_entry[29:28] != 2'd0;
+  assign fine0_sum   = window1_on ? window0_sum : window_sum;
+  assign fine0_lower = window1_on ? window0_lower : window_lower;
+  assign fine0_upper = window1_on ? window0_upper : window_upper;
+  assign rest0_slot  = fine0_upper ? {1'b0, track_entry[11:0]} + {7'd0, track_entry[13:12], 4'd0}
+                                   : {1'b0, track_entry[11:0]} - 13'd1;
+  assign rest1_slot  = window_upper ? {1'b0, track_entry[27:16]} + {7'd0, track_entry[29:28], 4'd0}
+                                    : {1'b0, track_entry[27:16]} - 13'd1;
+  assign rest0_valid = (fine0_lower || fine0_upper) && !rest0_slot[12];
+  assign rest1_valid = (window_lower || window_upper) && !rest1_slot[12];
+
+  assign own0_here  = sort_coarse && track_entry[11:7] == sort_word;
+  assign own1_here  = sort_coarse && track_entry[27:23] == sort_word;
+  assign rest0_here = sort_coarse && rest0_slot[11:7] == sort_word;
+  assign rest1_here = sort_coarse && rest1_slot[11:7] == sort_word;
+
+  // The larger bin of the word is the odd one when sort_odd is high.
+  assign own0_count  = track_entry[6] == sort_odd ? sort_high : sort_low;
+  assign own1_count  = track_entry[22] == sort_odd ? sort_high : sort_low;
+  assign rest0_count = rest0_slot[6] == sort_odd ? sort_high : sort_low;
+  assign rest1_count = rest1_slot[6] == sort_odd ? sort_high : sort_low;
+  assign rest0_total = {1'b0, fine0_sum} + {1'b0, rest0_count};
+  assign rest1_total = {1'b0, window_sum} + {1'b0, rest1_count};
+
+  assign bin_enable = sort_descriptor || own0_here || own1_here || rest0_here || rest1_here;
+
+  vh_clock_gate u_bin_gate (
+    .clk     (clk),
+    .enable  (bin_enable),
+    .scan_en (scan_en),
+    .gclk    (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      own0_total <= '0;
+      own1_total <= '0;
+      part0      <= 1'b0;
+      part1      <= 1'b0;
+    end else if (sort_descriptor) begin
+      part0 <= 1'b0;
+      part1 <= 1'b0;
+    end else begin
+      if (own0_here) begin
+        own0_total <= {1'b0, fine0_sum} + {1'b0, own0_count};
+      end
+      if (own1_here) begin
+        own1_total <= {1'b0, window_sum} + {1'b0, own1_count};
+      end
+      if (rest0_here) begin
+        part0 <= rest0_valid && rest0_count < acquire_min && rest0_total >= {1'b0, acquire_min};
+      end
+      if (rest1_here) begin
+        part1 <= rest1_valid && rest1_count < acquire_min && rest1_total >= {1'b0, acquire_min};
+      end
     end
   end
 
@@ -788,71 +874,28 @@ module vh_readout #(
   logic        b1_strong;
   logic        c1_strong;
   logic        c2_strong;
-  logic        window1_on;            // W1 is not 0, so the accumulator holds window 1
   logic        fine0_dense;           // window 0's S reaches acquire_min and is not zero
   logic [5:0]  fine0_middle;
   logic [5:0]  centre0_offset;        // u0
   logic [5:0]  centre1_offset;        // u1
-  logic [15:0] fine0_sum;
-  logic        fine0_low_end;
-  logic        fine0_high_end;
-  logic [12:0] rest0_slot;            // r0, the slot just outside window 0's occupied end; bit 12 off the range
-  logic [12:0] rest1_slot;
-  logic        rest0_c1;              // e0 = r0[11:6] is c1
-  logic        rest0_c2;
-  logic        rest1_c1;
-  logic        rest1_c2;
-  logic        fine0_c1_dense;        // S0 + C1 reaches acquire_min
-  logic        fine0_c2_dense;
-  logic        fine1_c1_dense;        // S1 + C1 reaches acquire_min
-  logic        fine1_c2_dense;
-  logic        part0;                 // window 0 holds part of a return
-  logic        part1;
+  logic        b0_ranked;             // b0 is c1 or c2, or S0 + C(b0) above C2
+  logic        b1_ranked;
 
   // Track test and centre offsets
-  assign window1_on     = track_entry[29:28] != 2'd0;
   assign fine0_dense    = window1_on ? window0_dense : window_dense;
   assign fine0_middle   = window1_on ? window0_middle : window_middle;
   assign centre0_offset = fine0_strong ? fine0_offset : fine0_middle;
   assign centre1_offset = fine1_strong ? fine1_offset : window_middle;
 
-  // Sums of each window with C1 and with C2
-  // Rule b keeps a window whose sum together with its own coarse bin reaches acquire_min, and the part test
-  // below takes the coarse bin of the slot just outside the window. Both bins can only count when they are c1
-  // or c2, so each window's sum is compared with acquire_min against both, in 17 bits, and the bin picks a
-  // result after the compares. A saturated sum needs no care here, because rule a then tracks the window.
-  assign fine0_sum      = window1_on ? window0_sum : window_sum;
-  assign fine0_c1_dense = {1'b0, fine0_sum} + {1'b0, coarse1_peak} >= {1'b0, acquire_min};
-  assign fine0_c2_dense = {1'b0, fine0_sum} + {1'b0, coarse2_peak} >= {1'b0, acquire_min};
-  assign fine1_c1_dense = {1'b0, window_sum} + {1'b0, coarse1_peak} >= {1'b0, acquire_min};
-  assign fine1_c2_dense = {1'b0, window_sum} + {1'b0, coarse2_peak} >= {1'b0, acquire_min};
-
-  // Part of a return
-  // A window whose occupied span reaches exactly one of its ends is judged on its sum together with the coarse
-  // bin of the slot just outside that end, which holds the rest of a return that leaves the window there, as
-  // long as that bin alone is below acquire_min. Below slot 0 and above slot 4095 there is no rest: start - 1
-  // wraps to 8191 and start + W reaches 4096, and both set bit 12.
-  assign fine0_low_end  = window1_on ? window0_low_end : window_low_end;
-  assign fine0_high_end = window1_on ? window0_high_end : window_high_end;
-  assign rest0_slot     = fine0_high_end ? {1'b0, track_entry[11:0]} + {7'd0, track_entry[13:12], 4'd0}
-                                         : {1'b0, track_entry[11:0]} - 13'd1;
-  assign rest1_slot     = window_high_end ? {1'b0, track_entry[27:16]} + {7'd0, track_entry[29:28], 4'd0}
-                                          : {1'b0, track_entry[27:16]} - 13'd1;
-  assign rest0_c1       = !rest0_slot[12] && rest0_slot[11:6] == coarse1_bin;
-  assign rest0_c2       = !rest0_slot[12] && rest0_slot[11:6] == coarse2_bin;
-  assign rest1_c1       = !rest1_slot[12] && rest1_slot[11:6] == coarse1_bin;
-  assign rest1_c2       = !rest1_slot[12] && rest1_slot[11:6] == coarse2_bin;
-  assign part0 = (fine0_low_end != fine0_high_end)
-                 && ((rest0_c1 && !c1_strong && fine0_c1_dense) || (rest0_c2 && !c2_strong && fine0_c2_dense));
-  assign part1 = (window_low_end != window_high_end)
-                 && ((rest1_c1 && !c1_strong && fine1_c1_dense) || (rest1_c2 && !c2_strong && fine1_c2_dense));
-
+  // Rule b
   assign c1_strong = coarse1_peak >= acquire_min;
   assign c2_strong = coarse2_peak >= acquire_min;
-  assign b0_strong = (track_entry[11:6] == coarse1_bin && fine0_c1_dense)
-                     || (track_entry[11:6] == coarse2_bin && fine0_c2_dense);
-  assign b1_strong = (track_entry[27:22] == coarse1_bin && fine1_c1_dense)
-                     || (track_entry[27:22] == coarse2_bin && fine1_c2_dense);
+  assign b0_ranked = track_entry[11:6] == coarse1_bin || track_entry[11:6] == coarse2_bin
+                     || own0_total > {1'b0, coarse2_peak};
+  assign b1_ranked = track_entry[27:22] == coarse1_bin || track_entry[27:22] == coarse2_bin
+                     || own1_total > {1'b0, coarse2_peak};
+  assign b0_strong = b0_ranked && own0_total >= {1'b0, acquire_min};
+  assign b1_strong = b1_ranked && own1_total >= {1'b0, acquire_min};
 
   always_ff @(posedge decision_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1233,6 +1276,9 @@ module vh_readout #(
                                      || d4_valid || d5_valid || d6_valid || d7_valid || d8_valid));
   a_entry_gate    : assert property (@(posedge clk) disable iff (!rst_n) entry_enable == (side[1][2] || beat_valid && beat_descriptor || sort_descriptor));
   a_window_gate   : assert property (@(posedge clk) disable iff (!rst_n) window_enable == (sort_descriptor || sort_window0 || sort_window1));
+  a_bin_gate      : assert property (@(posedge clk) disable iff (!rst_n) bin_enable == (sort_descriptor || sort_coarse
+                                     && (track_entry[11:7] == sort_word || track_entry[27:23] == sort_word
+                                         || rest0_slot[11:7] == sort_word || rest1_slot[11:7] == sort_word)));
 
   // The gates on readout_active open from the readout_start cycle through the readout_done cycle alone.
   a_issue_gate : assert property (@(posedge clk) disable iff (!rst_n) issue_enable == (readout_start || draining || readout_done));

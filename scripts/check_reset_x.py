@@ -26,6 +26,7 @@ GATES = (
     "u_readout.u_sort_gate",
     "u_readout.u_peak_gate",
     "u_readout.u_window_gate",
+    "u_readout.u_bin_gate",
     "u_window_table.u_read_a_gate",
     "u_window_table.u_read_b_gate",
     "u_window_table.g_entry[*].u_gate",

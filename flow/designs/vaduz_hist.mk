@@ -65,8 +65,8 @@ POWER_LIMITS := vaduz_hist:22.5:16.0:15.54 vaduz_hist_133:22.8:17.2:16.69
 # Cases of patch:run:file:assertion: the window hold taken a cycle late, a bank's first gate stuck open, the
 # decision gate closed while stage 5 holds a pixel, port A of a bank enabled while idle (mutant 1, which
 # sign-off's mutant runs cannot see, because they ignore assertions), and a pair let onto three kept
-# entries, so that a queue holds five. Each of the readout's four gates on readout_active and its window gate
-# held open changes only power, and its assertion fails in the first idle cycle after reset. A status
+# entries, so that a queue holds five. Each of the readout's four gates on readout_active, its window gate and
+# its bin gate held open changes only power, and its assertion fails in the first idle cycle after reset. A status
 # source's answer-hold gate held open lets its count wrap, and its assertion fails when the count first
 # reaches zero.
 ASSERTION_FAULTS := hold_taken_late.patch:windows:rtl/vh_readout.sv:hold_taken \
@@ -79,4 +79,5 @@ ASSERTION_FAULTS := hold_taken_late.patch:windows:rtl/vh_readout.sv:hold_taken \
                     sort_gate_stuck_open.patch:workload:rtl/vh_readout.sv:a_sort_gate \
                     peak_gate_stuck_open.patch:workload:rtl/vh_readout.sv:a_peak_gate \
                     window_gate_stuck_open.patch:workload:rtl/vh_readout.sv:a_window_gate \
+                    bin_gate_stuck_open.patch:workload:rtl/vh_readout.sv:a_bin_gate \
                     hold_gate_stuck_open.patch:workload:rtl/vh_cdc_status.sv:a_hold_gate

@@ -63,7 +63,7 @@ POWER_LIMITS := vaduz_hist_80:23.0:16.4:16.04
 # ASSERTION FAULTS
 # Cases of patch:run:file:assertion at this size: a pair let onto three kept entries, so that a queue holds
 # five, port A of a bank enabled while idle (mutant 109), the window table's port A gate held open (mutant
-# 16), each of the readout's four gates on readout_active held open, its window gate held open, and a status
+# 16), each of the readout's four gates on readout_active held open, its window gate and its bin gate held open, and a status
 # source's answer-hold gate held open. Only power shows all but the first and the last, whose count wraps.
 ASSERTION_FAULTS := queue_holds_five.patch:conflicts:tb/vh_bench_bind.sv:a_queue_bound \
                     port_a_stuck_open.patch:workload:rtl/vh_bank.sv:a_port_a_idle \
@@ -73,4 +73,5 @@ ASSERTION_FAULTS := queue_holds_five.patch:conflicts:tb/vh_bench_bind.sv:a_queue
                     sort_gate_stuck_open.patch:workload:rtl/vh_readout.sv:a_sort_gate \
                     peak_gate_stuck_open.patch:workload:rtl/vh_readout.sv:a_peak_gate \
                     window_gate_stuck_open.patch:workload:rtl/vh_readout.sv:a_window_gate \
+                    bin_gate_stuck_open.patch:workload:rtl/vh_readout.sv:a_bin_gate \
                     hold_gate_stuck_open.patch:workload:rtl/vh_cdc_status.sv:a_hold_gate
