@@ -55,6 +55,18 @@ if {$markers ne "NULL"} {
     odb::dbMarkerCategory_destroy $markers
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+
+# The incremental route spreads overflow only in a few passes around it, and the hold buffers can leave an
+# edge or two over. A full route of the repaired placement then gets the first route's iterations.
+if {[file exists $congestion_report]} {
+    file delete -force $congestion_report
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    global_route -congestion_iterations 100 -allow_congestion -verbose \
+        -congestion_report_file $congestion_report
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
