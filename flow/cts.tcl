@@ -173,6 +173,10 @@ foreach lane {a b} {
 # one buffer beside it (two where there are more than eight leaves), which drives leaf buffers of about eight
 # flops each. A leaf is sized by its own spread, because its load is mostly wire. The peak finder's window
 # gate, open for at most 33 of each pixel's 65 beats, gets the same tree.
+# So do the other gates that are open through most of a readout or of binning: the window table's read
+# gates, the gather's pair and group gates and the stream output gate. The tree
+# builder's eight buf_16 behind read port A took 6.7 uW a flop in a readout, against 1.6 to 2.0 uW for the
+# hand-built trees.
 proc place_of {iterm} {
     global dbu
     lassign [[$iterm getInst] getLocation] x y
@@ -207,11 +211,37 @@ proc bisect {members groups} {
 
 set leaf_flops 8
 set readout_gates {}
-foreach group {issue spine sort peak window} {
-    set gate [$block findInst "$env(HIER_PREFIX)u_readout.u_${group}_gate.u_gate"]
-    if {$gate eq "NULL"} {
-        error "no readout gate u_readout.u_${group}_gate in the netlist"
+set hand_trees {
+    readout_issue    u_readout.u_issue_gate
+    readout_spine    u_readout.u_spine_gate
+    readout_sort     u_readout.u_sort_gate
+    readout_peak     u_readout.u_peak_gate
+    readout_window   u_readout.u_window_gate
+    readout_pair     u_readout.g_pair*.u_gate
+    readout_group    u_readout.g_group*.u_gate
+    table_read_a     u_window_table.u_read_a_gate
+    table_read_b     u_window_table.u_read_b_gate
+    stream_output    u_stream_out.u_output_gate
+}
+set hand_gates {}
+foreach {label pattern} $hand_trees {
+    set found [lsort [lmap inst [$block getInsts] {
+        if {![string match "$env(HIER_PREFIX)${pattern}.u_gate" [$inst getName]]} continue
+        $inst getName
+    }]]
+    if {$found eq ""} {
+        error "no gate $pattern in the netlist"
     }
+    set index 0
+    foreach name $found {
+        set group [expr {[llength $found] > 1 ? "${label}_$index" : $label}]
+        lappend hand_gates $group $name
+        incr index
+    }
+}
+foreach {group name} $hand_gates {
+    set gate [$block findInst $name]
+    set path $name
     lappend readout_gates $gate
     set gated_net [[$gate findITerm GCLK] getNet]
     set sinks [lmap iterm [$gated_net getITerms] { if {[$iterm isOutputSignal]} continue; place_of $iterm }]
@@ -224,7 +254,7 @@ foreach group {issue spine sort peak window} {
         lassign [centre $members] lx ly
         lassign [spread $members] width height
         set cell [expr {$width + $height > 80.0 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
-        set leaf [add_buffer $cell clkbuf_readout_${group}_leaf_$index $lx $ly]
+        set leaf [add_buffer $cell clkbuf_${group}_leaf_$index $lx $ly]
         move_loads [lmap member $members { lindex $member 0 }] $leaf
         lappend leaves [list [$leaf findITerm A] $lx $ly]
         lappend trunk $leaf
@@ -233,7 +263,7 @@ foreach group {issue spine sort peak window} {
 
     set index 0
     foreach members [bisect $leaves [expr {int(ceil([llength $leaves] / 8.0))}]] {
-        set middle [add_buffer sg13g2_buf_8 clkbuf_readout_${group}_$index [expr {$gx + 4.0 + 6.0 * $index}] $gy]
+        set middle [add_buffer sg13g2_buf_8 clkbuf_${group}_$index [expr {$gx + 4.0 + 6.0 * $index}] $gy]
         [$middle findITerm A] connect $gated_net
         foreach member $members {
             [lindex $member 0] connect [[$middle findITerm X] getNet]
@@ -241,7 +271,7 @@ foreach group {issue spine sort peak window} {
         lappend trunk $middle
         incr index
     }
-    puts "readout gate $group: [llength $sinks] flops, [llength $leaves] leaves, $index buffers beside the gate at [format %.0f,%.0f $gx $gy]"
+    puts "gate $path: [llength $sinks] flops, [llength $leaves] leaves, $index buffers beside the gate at [format %.0f,%.0f $gx $gy]"
 }
 
 # LEGAL PLACES FOR THE HAND-BUILT TREE
