@@ -852,7 +852,7 @@ class CutRun:
     def whole(self):
         if not self.cut:
             return phases(self.width) + 1
-        if self.empty:
+        if self.empty or self.stray is not None:
             return phases(self.width) + 2
         return self.middle // self.width + 2
 
@@ -877,15 +877,15 @@ class CutReturns:
     """Returns that a searching window first holds in part, because they cross a boundary between its phases.
     Counting a run's first frame as 1, the window must hold the return whole from the frame after the one in
     which its phase at the boundary holds part of it, which is frame nph(W) + 1 at the latest, and in every
-    later frame of the run. A cut return with an empty stamp is whole from frame nph(W) + 2, and a return
-    inside one phase with a stray count in its bin from frame nph(W) + 1. A readout that holds its windows is
-    left out of the part test."""
+    later frame of the run. A cut return with an empty stamp or a stray count is whole from frame nph(W) + 2,
+    and a return inside one phase with a stray count in its bin from frame nph(W) + 1. A readout that holds its
+    windows is left out of the part test."""
 
     def __init__(self, seed, runs):
         self.rng = random.Random(seed)
         self.runs = runs
         self.pixels = {run.pixel for run in runs}
-        self.parted = set()
+        self.parted = {}
         self.edged = set()
         assert len(self.pixels) == len(runs)
         assert all(run.whole <= phases(run.width) + 2 for run in runs)
@@ -916,7 +916,8 @@ class CutReturns:
             # a readout that tracks on part of the return, which the rules without that test would not do
             parts = next_entry(frame[run.pixel][1], entry, self.settings, parts=False) != c.model.table[run.pixel]
             if parts and not held:
-                self.parted.add(run.pixel)
+                side = "low" if start > run.stamps[0] else "high"
+                self.parted.setdefault(run.pixel, set()).add((side, entry[1 - run.window][1] != 0))
 
             # a window that ends on the empty stamp or begins on the stray
             if code and (start + 16 * code - 1 in run.empty or start == run.stray):
@@ -928,8 +929,15 @@ class CutReturns:
                 assert 16 * code == run.width and start <= run.stamps[0] and run.stamps[-1] < start + run.width, where
                 assert frame[run.pixel][1][64 + run.coarse] == run.outside(entry), where
             if number == run.last:
-                assert run.pixel in self.parted or not run.cut, run
-                assert run.pixel in self.edged or not (run.empty or run.stray is not None), run
+                parted = self.parted.get(run.pixel, set())
+                assert parted or not run.cut, run
+                assert run.pixel in self.edged or not (run.empty or run.stray is not None and not run.cut), run
+
+                # A stray in the lower half of the first phase keeps that phase from the part test, so the part
+                # must be tracked from the lower half of the next phase, beside window 1 when a weaker return
+                # keeps it on.
+                if run.cut and run.stray is not None:
+                    assert any(side == "low" and (other or not run.second) for side, other in parted), (run, parted)
 
     def finish(self, c, taken=()):
         """The windows of the runs' pixels are off again, except where a later step took the pixel over, so the
@@ -979,13 +987,16 @@ def case_windows():
     # Lane A's pixel 6 gets the return across offset 32 of window 0 from the first frame after the reset's
     # readout, and pixel 5 the same with stamp 1439 empty. Lane B's pixel 11 gets it too, beside 20 counts at
     # stamp 3000 for window 1, so that window 0 tracks the part at its high end while window 1 is on. Lane A's
-    # pixel 8 gets it with both stamps at the boundary empty, so that neither phase reaches it, and lane B's
-    # pixel 8 beside returns in coarse bins 3 and 50 that outrank the rest in bin 22. Three pixels get the
-    # return across each boundary of window 1 at 16 stamps. From the first frame that is read out with
-    # W0 = 48, pixel 10 gets one across offset 48 of window 0, and pixel 7 one at offsets 52 to 59 of coarse
-    # bin 5 with a stray count at offset 0.
+    # pixel 11 gets the same with a stray count at stamp 1410, which keeps the first phase from the part test,
+    # so that the second phase tracks the part at its low end while window 1 is on. Lane A's pixel 8 gets it
+    # with both stamps at the boundary empty, so that neither phase reaches it, and lane B's pixel 8 beside
+    # returns in coarse bins 3 and 50 that outrank the rest in bin 22. Three pixels get the return across each
+    # boundary of window 1 at 16 stamps. From the first frame that is read out with W0 = 48, pixel 10 gets one
+    # across offset 48 of window 0, and pixel 7 one at offsets 52 to 59 of coarse bin 5 with a stray count at
+    # offset 0.
     cuts = CutReturns(72, [CutRun(0, 6, 0, 32, 32, 1, 5), CutRun(0, 5, 0, 32, 32, 1, 5, empty=(1439,)),
                            CutRun(1, 11, 0, 32, 32, 1, 5, second=20),
+                           CutRun(0, 11, 0, 32, 32, 1, 5, stray=1410, second=20),
                            CutRun(0, 8, 0, 32, 32, 1, 5, empty=(1439, 1440)),
                            CutRun(1, 8, 0, 32, 32, 1, 5, other=((range(212, 217), 3), (range(3230, 3237), 2))),
                            CutRun(0, 9, 1, 16, 16, 1, 8), CutRun(1, 9, 1, 16, 32, 1, 8),
