@@ -622,7 +622,7 @@ The tree stage aims the lead on placement estimates and sizes the chain of buffe
 
 From release 7.0 the readout's gated trees leave the register tree about 0.04 ns faster at the banks than at the register mean, so a lead within its window no longer gave the 7.5 ns read +0.25 ns (+0.244 ns at a lead of 0.436 ns). On the 64-pixel layout each bank's U stage gate, which clocks the word register that takes ``A_DOUT``, therefore takes its clock through one more buf_2 (0.14 ns at the slow corner). The U stage then sets the latest register arrival, and the lead aims at 0.40 ns to keep the core skew within 0.6 ns. The U stage's paths into port B pay the delay and keep more than the read. The derivative takes no such buffer.
 
-The four gates on ``readout_active``, the peak finder's window gate, the gather's pair and group gates, the window table's two read gates and the stream output gate get trees built for their load. Each gate is moved to the middle of its flops, drives one buf_8 beside it (two where it has more than eight leaves), and that drives leaf buffers of about eight flops, a buf_2 where the leaf's flops span up to 80 um in x plus y and a buf_4 beyond. The tree builder's own trees for them ran three levels of buf_16 from beside the common enable, and cost more in a readout than the free clock had. The gather's gates, read port A and the stream output gate are open through most of a readout, and read port B whenever lane B's stage 3 holds an event. Behind read port A the tree builder's eight buf_16 took 6.7 uW a flop in a readout, against 1.6 to 2.0 uW for the hand-built trees (trial layouts of release 7.4).
+The four gates on ``readout_active``, the peak finder's window gate, the gather's pair and group gates, the window table's two read gates and the stream output gate get trees built for their load. Each gate is moved to the middle of its flops, drives one buf_8 beside it (two where it has more than eight leaves), and that drives leaf buffers of about eight flops, a buf_2 where the leaf's flops span up to 80 um in x plus y, a buf_4 up to 300 um and a buf_8 beyond, because a gather pair's flops can spread over 700 um. The tree builder's own trees for them ran three levels of buf_16 from beside the common enable, and cost more in a readout than the free clock had. The gather's gates, read port A and the stream output gate are open through most of a readout, and read port B whenever lane B's stage 3 holds an event. Behind read port A the tree builder's eight buf_16 took 6.7 uW a flop in a readout, against 1.6 to 2.0 uW for the hand-built trees (trial layouts of release 7.4).
 
 Each lane tree is rooted at its clock pin. The 21 capture flops hang on a short branch of their own, within 0.1 ns of each other, and the rest of the lane domain on another. Most of a lane's 481 sinks are FIFO entries behind their clock gates, which arrive near 1.0 ns at the slow corner. A delay cell ahead of each capture leaf brings the capture flops to about 0.87 ns, within 0.5 ns of the domain's mean arrival as sign-off requires of port registers, and an equal delay cell on each data bit keeps the design point. Within each lane, data pin-to-D less clock pin-to-CK must spread by at most 0.4 ns at both corners and in both modes. We aim the design point between -0.2 and +0.3 ns and put equal delay cells on every data bit where the branch needs them. Hold repair also runs with the shift constraints, so it adds no uneven buffers to one bit.
 

@@ -174,9 +174,10 @@ foreach lane {a b} {
 # flops each. A leaf is sized by its own spread, because its load is mostly wire. The peak finder's window
 # gate, open for at most 33 of each pixel's 65 beats, gets the same tree.
 # So do the other gates that are open through most of a readout or of binning: the window table's read
-# gates, the gather's pair and group gates and the stream output gate. The tree
-# builder's eight buf_16 behind read port A took 6.7 uW a flop in a readout, against 1.6 to 2.0 uW for the
-# hand-built trees.
+# gates, the gather's pair and group gates and the stream output gate. The tree builder's eight buf_16
+# behind read port A took 6.7 uW a flop in a readout, against 1.6 to 2.0 uW for the hand-built trees.
+# A gather pair's flops can spread over 700 um, and a buf_4 leaf across 719 um gave a clock pin slew of
+# 149.7 ps against the 150 ps limit, so a leaf that spreads over 300 um is a buf_8.
 proc place_of {iterm} {
     global dbu
     lassign [[$iterm getInst] getLocation] x y
@@ -253,7 +254,7 @@ foreach {group name} $hand_gates {
     foreach members [bisect $sinks [expr {int(ceil([llength $sinks] / double($leaf_flops)))}]] {
         lassign [centre $members] lx ly
         lassign [spread $members] width height
-        set cell [expr {$width + $height > 80.0 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+        set cell [expr {$width + $height > 300.0 ? "sg13g2_buf_8" : $width + $height > 80.0 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
         set leaf [add_buffer $cell clkbuf_${group}_leaf_$index $lx $ly]
         move_loads [lmap member $members { lindex $member 0 }] $leaf
         lappend leaves [list [$leaf findITerm A] $lx $ly]
