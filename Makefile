@@ -807,11 +807,11 @@ handoff-faults:
 # UNCHANGED FUNCTIONAL AND SHIFT CONSTRAINTS
 # The SDC that the timer writes for func and shift at every grade and corner must equal the release's, so
 # that a new mode or an edit of the shared constraints changes no command that those modes execute. The
-# table holds release 7.3's digests, from make handoff-sdc-table on the hand-off views of its layout.
+# table holds release 7.4's digests, from make handoff-sdc-table on the hand-off views of its layout.
 # Each base's digests differ from the last only in the reference pins of the stream and ring port budgets,
 # which name the register nearest the mean clock arrival of the rebuilt tree. A copy with one edited line must fail
 # (make handoff-sdc-fault).
-HANDOFF_SDC_TABLE ?= doc/handoff/$(DESIGN_TOP)_release73_sdc.sha256
+HANDOFF_SDC_TABLE ?= doc/handoff/$(DESIGN_TOP)_release74_sdc.sha256
 HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)
 .PHONY: check-handoff-sdc handoff-sdc-table handoff-sdc-fault
 check-handoff-sdc:

@@ -49,7 +49,7 @@ HIER_PREFIX :=
 # Own checks beyond make checks, the views, the abstract against release 1.1's and the base layers of
 # release 7.3
 RELEASE_ABSTRACT := doc/abstracts/vaduz_hist_release11.lef
-BASE_LAYERS_TABLE := doc/masks/release73_base_layers.tsv
+BASE_LAYERS_TABLE := doc/masks/release74_base_layers.tsv
 OWN_CHECKS_EXTRA := check-faults lockstep lockstep-faults assertion-faults spare-eco-faults eco-slack-faults eco-leaf-faults \
                     power-breakdown power-phases power-faults
 SIGNOFF_VIEWS := handoff abstract base-layers
