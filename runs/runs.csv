@@ -62,3 +62,8 @@ rec72,170fa67,0.948,0.000,0.103,0,0,731285,"release 7.2 record run: make signoff
 release72,aaf709c,0.948,0.000,0.103,0,0,731285,"release 7.2: make signoff SIGNOFF_FLAGS=--release on a clean checkout, both layouts side by side (173 s), DEFs equal to rec72's: SIGNOFF PASS for vaduz_hist, vaduz_hist_133 and vaduz_hist_80 (30 passed each, lock and record included) in func, shift and capture; power-phases within the limits at all three levels (binning 21.87 / 21.87 / 22.23 mW, readout 15.84 / 16.97 / 16.27 mW); every own check of both sizes, hand-off with read-back, abstract and base layers pass; 66 + 38 faults seen; 3,833 s"
 rec73,37c19d1,0.950,0.000,0.094,0,0,730889,"release 7.3 record run: make signoff (--record) on a clean checkout, the peak finder's part test on the coarse bin outside the window and rule b on S + C(b), both layouts side by side (169 s), DEFs equal to the trial layouts of 9767ece: SIGNOFF PASS for vaduz_hist and vaduz_hist_133 (29 passed; setup +0.341 ns at 133 MHz) and vaduz_hist_80 (29 passed; setup +0.955, hold +0.073 ns); every own check of both sizes passed with 66 + 38 faults seen; power-phases within the limits (binning 21.77 / 21.79 / 22.11 mW, readout 15.89 / 17.00 / 16.31 mW); mutant 110 survived at 80 pixels (16 of 20 control), caught after the windows case of b75e87e; figures in runs/signoff.csv; 6,372 s"
 release73,b75e87e,0.950,0.000,0.094,0,0,730889,"release 7.3: make signoff SIGNOFF_FLAGS=--release on a clean checkout, both layouts side by side (165 s), DEFs equal to rec73's: SIGNOFF PASS for vaduz_hist, vaduz_hist_133 and vaduz_hist_80 (30 passed each, lock and record included) in func, shift and capture; power-phases within the limits at all three levels (binning 21.77 / 21.79 / 22.11 mW, readout 15.89 / 17.00 / 16.31 mW); mutants 26/30 + 19/20 and 28/30 + 17/20; every own check of both sizes, hand-off with read-back, abstract and base layers pass; 66 + 38 faults seen; 3,806 s"
+trial74a,8dfa1e4,0.302,0.000,0.056,0,0,,"release 7.4 trial layouts, both sizes: global route at 64 pixels first left 2 gcell edges over after the hold buffers, cleared by a full route of the repaired placement; signoff --only slack,electrical,clocks passed (WNS at 133 MHz, hold at 64 pixels); power-phases failed the readout windows, 16.05 mW of 16.0 at 64 pixels and 16.53 of 16.4 at 80"
+trial74b,4d38d62,0.346,0.000,0.103,0,0,,"hand-built trees behind the gather, window table read and stream output gates: readout windows 15.61 / 16.68 / 15.60 mW; worst clock pin slew 149.7 ps of 150 at 64 pixels (a buf_4 leaf over 719 um)"
+trial74c,7c177a4,0.345,0.000,0.076,0,0,,"buf_8 leaves over 300 um: clock pin slew 90.6 ps; readout windows 15.76 / 16.84 / 15.92 mW; base-layer tables and SDC digests written from these layouts"
+rec74,3f18814,0.943,0.000,0.076,0,0,734442,"release 7.4 record run: make signoff (--record) on a clean checkout, a part held in either half of a window and rule b ranked with the window's sum (u_bin_gate, 36 flops), hand-built trees behind the gather, window table read and stream output gates, buf_8 leaves over 300 um, a full global route after a congested incremental route; both layouts side by side (174 s), DEFs equal to the trial layouts of 7c177a4: SIGNOFF PASS for vaduz_hist and vaduz_hist_133 (29 passed; setup +0.345 ns at 133 MHz) and vaduz_hist_80 (29 passed; setup +0.945, hold +0.091 ns); every own check of both sizes passed with 67 + 39 faults seen; power-phases within the limits (binning 21.86 / 21.89 / 22.00 mW, readout 15.76 / 16.84 / 15.92 mW); mutants 26/30 + 19/20 and 28/30 + 17/20; figures in runs/signoff.csv; 7,427 s"
+release74,66ddc30,0.943,0.000,0.076,0,0,734442,"release 7.4: make signoff SIGNOFF_FLAGS=--release on a clean checkout, both layouts side by side (204 s), DEFs equal to rec74's: SIGNOFF PASS for vaduz_hist, vaduz_hist_133 and vaduz_hist_80 (30 passed each, lock and record included) in func, shift and capture; power-phases within the limits at all three levels (binning 21.86 / 21.89 / 22.00 mW, readout 15.76 / 16.84 / 15.92 mW); mutants 26/30 + 19/20 and 28/30 + 17/20; every own check of both sizes, hand-off with read-back, abstract and base layers pass; 67 + 39 faults seen; 4,444 s"
