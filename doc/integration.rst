@@ -610,7 +610,7 @@ Release 7.3
 Release 7.3 (commit b75e87e, release run ``release73``) mends two faults of release 7.2 in the peak finder and is a new base of all three levels, laid out once from the mended RTL. No ECO was made.
 
 * A return with an empty slot just inside a search phase's end is found. Rule b now keeps a searching window whose sum together with its own coarse bin reaches ``acquire_min``, so the search steps on to the phase that holds the rest (*Vaduz-HIST specification*, section Peak finder).
-* One count at a searching window's end no longer pulls the window out of its search. A window is judged to hold part of a return on the coarse bin of the slot just outside its occupied end, and only while that bin alone is below ``acquire_min``.
+* One count at a searching window's end no longer pulls the window out of its search. A window is judged to hold part of a return on the coarse bin of the slot just outside its occupied end, and only while that bin alone is below ``acquire_min``. Release 7.4 replaced this test (section Release 7.4).
 * A steady return inside one search phase is whole inside a fine window within nph(W) + 1 frames, with one count of up to three elsewhere in its bin, as in release 7.1. A return that a phase boundary cuts takes up to nph(W) + 2 frames, with or without an empty slot. Descriptors and windows differ from release 7.2's for such returns.
 
 The ports, the register ring, the stream format and every timing figure that the SoC budgets from are unchanged.
@@ -676,6 +676,79 @@ The mend adds no flop. Its compares work in the readout, and the readout windows
 Setup at 133 MHz is +0.341 ns (release 7.2: +0.351 ns), an SRAM read into a U stage, and at 80 pixels +0.955 ns (+0.875 ns), a lane capture path again. Hold is +0.094 ns at 64 pixels, on a scan hop into the core configuration copy at the fast corner, and +0.073 ns at 80, on ``scan_in`` into a chain's first flop in ``shift``. A SoC that used release 7.2 changes nothing at the pins. It takes the new views and balances its stream clock against the new mean register arrival above (section Clocks and what the SoC balances).
 
 The figures are from the record run ``rec73`` (``make signoff`` with ``--record`` on a clean checkout of commit 37c19d1), its own checks and power-phases of both sizes. The release run ``release73`` on commit b75e87e rebuilt the same layouts (run records *Release 7.3: the part test of the peak finder, mended* and *Release 7.3: release run*). Release 7.2 is rebuilt from its commit, aaf709c.
+
+Release 7.4
+===========
+
+Release 7.4 (commit 66ddc30, release run ``release74``) mends two faults of release 7.3 in the peak finder and is a new base of all three levels, laid out once from the mended RTL. No ECO was made.
+
+* A return that a phase boundary cuts is found whatever slots of it are empty, both slots at the boundary included. A window now holds part of a return when its occupied span lies wholly in one half of it, not only when the span reaches one end (*Vaduz-HIST specification*, section Peak finder).
+* A window that holds part of a return keeps it when two other coarse bins outrank the rest it leaves. The part test judges the rest bin whatever its rank, and rule b ranks a searching window's own coarse bin with the window's sum counted in it.
+* A steady return inside one search phase is whole inside a fine window within nph(W) + 1 frames, with one count of up to three elsewhere in its bin, and one that a phase boundary cuts within nph(W) + 2 frames, as in release 7.3. Descriptors and windows differ from release 7.3's for such returns.
+
+The ports, the register ring, the stream format and every timing figure that the SoC budgets from are unchanged.
+
+* The GDS, netlists and SPEF of release 7.4 replace release 7.3's at both sizes, and the Liberty models and SDC are written again from them. The LEF's outline and pins do not change, so the SoC's floorplan and pin hookup stay.
+* The floorplan, macro places, power grid, lane front ends, scan rules, spare clusters and the scan description's waveform are release 7.3's. The tree stage now builds the trees behind the gather's pair and group gates, both window table read gates and the stream output gate by hand, as it does for the readout's gates, and global route routes the repaired placement again when the incremental route leaves overflow. The base layers are held in doc/masks/release74_base_layers.tsv and doc/masks/vaduz_hist_80_release74_base_layers.tsv.
+
+Power by phase and the core clock trees, release 7.3 against release 7.4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Binning window, 7.3 / 7.4 (limit)
+     - Readout window, 7.3 / 7.4 (limit)
+     - Whole workload, 7.3 / 7.4 (limit)
+   * - ``vaduz_hist``, 120 MHz
+     - 21.77 / 21.86 mW (22.5)
+     - 15.89 / 15.76 mW (16.0)
+     - 15.05 / 14.97 mW (15.54)
+   * - ``vaduz_hist_133``, 133 MHz
+     - 21.79 / 21.89 mW (22.8)
+     - 17.00 / 16.84 mW (17.2)
+     - 16.10 / 16.02 mW (16.69)
+   * - ``vaduz_hist_80``, 120 MHz
+     - 22.11 / 22.00 mW (23.0)
+     - 16.31 / 15.92 mW (16.4)
+     - 15.59 / 15.27 mW (16.04)
+
+The mend adds 36 flops behind one gate and their compares, about 0.06 mW in a readout. The hand-built trees took back more than that in a readout. The tree builder's trees move by up to 0.3 mW from one layout to the next, so the margins are read with that in mind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Core clock at slow
+     - 64 pixels, 7.3
+     - 64 pixels, 7.4
+     - 80 pixels, 7.3
+     - 80 pixels, 7.4
+   * - insertion
+     - 2.306 ns
+     - 2.416 ns
+     - 2.485 ns
+     - 2.316 ns
+   * - skew
+     - 0.544 ns
+     - 0.570 ns
+     - 0.404 ns
+     - 0.381 ns
+   * - SRAM lead (window)
+     - 0.405 ns (0.35 to 0.45)
+     - 0.404 ns
+     - 0.303 ns (0.2 to 0.35)
+     - 0.283 ns
+   * - mean register arrival (sign-off)
+     - 2.067 ns
+     - 2.145 ns
+     - 2.284 ns
+     - 2.132 ns
+
+Setup at 133 MHz is +0.345 ns (release 7.3: +0.341 ns), an SRAM read into a U stage, and at 80 pixels +0.945 ns (+0.955 ns), now an SRAM read too. Hold is +0.076 ns at 64 pixels and +0.091 ns at 80, each on a ``scan_in`` pin into a window table entry's first chain flop in ``shift`` at the fast corner. A SoC that used release 7.3 changes nothing at the pins. It takes the new views and balances its stream clock against the new mean register arrival above (section Clocks and what the SoC balances).
+
+The figures are from the record run ``rec74`` (``make signoff`` with ``--record`` on a clean checkout of commit 3f18814), its own checks and power-phases of both sizes. The release run ``release74`` on commit 66ddc30 rebuilt the same layouts (run records *Release 7.4: a part held in either half of a window* and *Release 7.4: release run*). Release 7.3 is rebuilt from its commit, b75e87e.
 
 Hand-off views
 ==============
@@ -1010,7 +1083,7 @@ In ``capture`` the reset synchronizers are bypassed, and the clock gates and SRA
 * No TDC launches the lane data in capture. The SoC must hold ``lane_a_data`` and ``lane_b_data`` still (TDC idle), or drive them from the tester inside the lane window of 1.75 to 8.25 ns around the tester's lane clock edge. Otherwise the 42 lane capture flops (``u_lane_a_capture.capture_word[0..20]`` and ``u_lane_b_capture.capture_word[0..20]``) must be masked.
 * Every reset pin is held high through load, capture and unload.
 
-Receivers of the crossings, by receiving domain (from sign-off's crossing search in ``capture`` in record run ``rec73`` of release 7.3, the same as in releases 7.1 and 7.2 and at both sizes apart from the derivative's ``u_core.`` prefix):
+Receivers of the crossings, by receiving domain (from sign-off's crossing search in ``capture`` in record run ``rec74`` of release 7.4, at both sizes apart from the derivative's ``u_core.`` prefix):
 
 .. list-table::
    :header-rows: 1
@@ -1026,7 +1099,7 @@ Receivers of the crossings, by receiving domain (from sign-off's crossing search
      - 11
      - ``u_lane_a_config.copy``, and the first stages ``u_lane_a_fifo.u_rd_gray_cdc.u_sync.sync_stage1``, ``u_lane_a_fifo.u_core_ready_sync.sync_stage1``, ``u_lane_a_fifo.u_read_closed_sync.sync_stage1``, ``u_ring_rst_lane_a_sync.sync_stage1``, ``u_lane_a_config.u_toggle_sync.sync_stage1``, ``u_lane_a_status.u_request_sync.sync_stage1``
    * - ``lane_b_clk``
-     - 10
+     - 11
      - the same in lane B
    * - ``ring_clk``
      - 131
@@ -1057,7 +1130,7 @@ Note that the block's timing, lane skew and IR figures were extracted without fi
 Checks not run or not met
 =========================
 
-Release 1.0 signed off in run ``release``, release 4.0 at both grades in run ``release40``, release 5.0 with the derivative in run ``release50b``, release 6.0 in run ``release60`` and release 7.0 at all three levels in run ``release70``, release 7.1 in run ``release71``, release 7.2 in run ``release72`` and release 7.3 in run ``release73``. The following were not run, not met, or are covered only in part.
+Release 1.0 signed off in run ``release``, release 4.0 at both grades in run ``release40``, release 5.0 with the derivative in run ``release50b``, release 6.0 in run ``release60`` and release 7.0 at all three levels in run ``release70``, release 7.1 in run ``release71``, release 7.2 in run ``release72``, release 7.3 in run ``release73`` and release 7.4 in run ``release74``. The following were not run, not met, or are covered only in part.
 
 * Density rules were not checked at block level, and metal fill is not drawn (see Fill and density).
 * Timing, lane skew and IR were not extracted with fill or with the SoC's TopMetal2 above the block.
@@ -1066,9 +1139,8 @@ Release 1.0 signed off in run ``release``, release 4.0 at both grades in run ``r
 * Design review rows R1 and R8 (shot pacing around ``readout_busy``) rest on the bench's own model of the SoC. The SoC itself was not simulated.
 * No test patterns were generated, because no pattern generator is installed, so the fault coverage is not known. The scan description was read back only by the project's own reader and the routed-netlist shift simulation; no STIL checker is installed. The four capture procedures were parsed but not simulated, and the shift of all four domains together was simulated one domain at a time.
 * The SRAMs have no memory test path (BIST pins tied off).
-* Rules a and b credit a coarse bin only while it is c1 or c2. When a window holds part of a return and two other coarse bins each hold more than the rest, the window goes off, and the whole return is acquired at the same phase in the next frame, so it is never found. The reference model shows it with the windows case's return on 1436 to 1443 at W0 = 32 and counts of 15 and 14 in two other coarse bins. The specification's promise is made only for a return whose coarse bin stays among the two highest in such a frame (*Vaduz-HIST specification*, section Peak finder).
-* The bench holds at most 32 frames, all used by the windows case, so it checks a cut return at W0 = 16 at one phase boundary in one frame, and an empty slot and a stray count at one boundary and one offset each. The reference model's self test takes every boundary of every width for both windows, every inner empty slot and a stray count at every offset of the bin (*Vaduz-HIST specification*, section Peak finder).
-* Sign-off's mutant check on release 7.3's RTL leaves release 6.0's five survivors at 64 pixels, now numbered 1, 17, 21, 26 and 99 (26 of 30 and 19 of 20). At 80 pixels it catches 28 of 30 and 17 of 20; mutant 93, a redundant ``beat_valid`` term that run ``release60`` proved equivalent, is undecided behind the readout's gates, and mutant 100, the lane B toggle synchronizer's first flop left out of the lane reset, changes only when the copy realigns. Sign-off's bench does not carry the bench's bind module, because its design check refuses a bind, so the survivors that no port shows are caught by the project's own checks alone. The assertion faults catch survivors 1 and 21 at 64 pixels and 9, 16 and 108 at 80, and the four-state reset check catches 17. Mutants 93 and 100 change no output, and no test can catch them (*Vaduz-HIST specification*, section Mutant survivors).
-* The lockstep, its faults and the project's checks' own faults, and the faults of the metal-only ECO stages, are seen on the 64-pixel block alone. The derivative runs the assertion, spine and power faults. The ECO stages serve the 64-pixel block alone, stop on an antenna violation, and repair neither hold nor slew with spare buffers. At 133 MHz the channels' SRAM read endpoints keep +0.341 ns, so a metal-only fix there has little room beyond a spare's 0.25 ns of wire. The ECO stages were last used for ECO 2 (release 2.1, commit e2b751c). Releases 7.1 to 7.3 were laid out again instead, so no ECO patch of any of them is in the tree.
-* Hold on the 64-pixel block is +0.094 ns, on a scan hop into the core configuration copy at the fast corner, against +0.099 ns in release 5.0, +0.081 ns in release 6.0, +0.088 ns in release 7.0, +0.087 ns in release 7.1 and +0.103 ns in release 7.2. At 80 pixels it is +0.073 ns, on ``scan_in`` into a chain's first flop in ``shift``. It meets the 50 ps uncertainty that the limit includes, and global route now repairs hold up to 0.13 ns to keep it.
-* The derivative's lane skew grew from 0.063 ns in release 5.0 to 0.088 ns in release 6.0, because the repair sizes its lane data input buffers down, was 0.098 ns in release 7.0 and 0.096 ns in release 7.2, and is 0.091 ns in release 7.3. It meets 0.4 ns.
+* The bench holds at most 32 frames, all used by the windows case, so it checks a cut return at W0 = 16 at one phase boundary in one frame, and one empty slot, both slots at a boundary empty, the stray count and the outranked rest at one boundary or offset each. The reference model's self test takes every boundary of every width for both windows, every pattern of empty inner slots, a stray count at every offset of the bin and a rest outranked by two other coarse bins (*Vaduz-HIST specification*, section Peak finder).
+* Sign-off's mutant check on release 7.4's RTL leaves release 6.0's five survivors at 64 pixels, now numbered 1, 17, 21, 26 and 100 (26 of 30 and 19 of 20). At 80 pixels it catches 28 of 30 and 17 of 20; mutant 93, a redundant ``beat_valid`` term that run ``release60`` proved equivalent, is undecided behind the readout's gates, and mutant 100, the lane B toggle synchronizer's first flop left out of the lane reset, changes only when the copy realigns. Sign-off's bench does not carry the bench's bind module, because its design check refuses a bind, so the survivors that no port shows are caught by the project's own checks alone. The assertion faults catch survivors 1 and 21 at 64 pixels and 9, 16 and 109 at 80, and the four-state reset check catches 17. Mutants 93 and 100 change no output, and no test can catch them (*Vaduz-HIST specification*, section Mutant survivors).
+* The lockstep, its faults and the project's checks' own faults, and the faults of the metal-only ECO stages, are seen on the 64-pixel block alone. The derivative runs the assertion, spine and power faults. The ECO stages serve the 64-pixel block alone, stop on an antenna violation, and repair neither hold nor slew with spare buffers. At 133 MHz the channels' SRAM read endpoints keep +0.345 ns, so a metal-only fix there has little room beyond a spare's 0.25 ns of wire. The ECO stages were last used for ECO 2 (release 2.1, commit e2b751c). Releases 7.1 to 7.4 were laid out again instead, so no ECO patch of any of them is in the tree.
+* Hold on the 64-pixel block is +0.076 ns, on ``scan_in`` into a chain's first flop in ``shift`` at the fast corner, against +0.099 ns in release 5.0, +0.081 ns in release 6.0, +0.088 ns in release 7.0, +0.087 ns in release 7.1, +0.103 ns in release 7.2 and +0.094 ns in release 7.3. At 80 pixels it is +0.091 ns, on the same kind of path. It meets the 50 ps uncertainty that the limit includes, and global route now repairs hold up to 0.13 ns to keep it.
+* The derivative's lane skew grew from 0.063 ns in release 5.0 to 0.088 ns in release 6.0, because the repair sizes its lane data input buffers down, was 0.098 ns in release 7.0 and 0.096 ns in release 7.2, and is 0.091 ns in release 7.3 and 0.088 ns in release 7.4. It meets 0.4 ns.

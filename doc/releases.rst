@@ -64,10 +64,14 @@ Release history
      - b75e87e
      - two design faults of release 7.2's peak finder mended in the RTL, the specification and the model, with every level laid out again: a return with an empty slot just inside a search phase's end is found, and one count at a searching window's end no longer ends the search (the part test takes the coarse bin just outside the window, and rule b keeps a window on its sum with its own coarse bin). A readout window takes 15.9, 17.0 and 16.3 mW and a binning window 21.8, 21.8 and 22.1 mW, and the outline, pins, floorplan, power grid, spare clusters, routing settings and scan rules are release 7.2's.
      - run ``release73``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, both layouts built side by side. SIGNOFF PASS for all three levels in ``func``, ``shift`` and ``capture`` with lock and record, and every own check of both sizes. The figures were recorded by the run ``rec73`` (``--record``) on commit 37c19d1, whose layout inputs are the same.
+   * - 7.4
+     - 66ddc30
+     - two design faults of release 7.3's peak finder mended in the RTL, the specification and the model, with every level laid out again: a return that a phase boundary cuts is found with both slots at the boundary empty, and when two other coarse bins outrank the rest that a window leaves (a window holds part of a return when its span lies in one half of it, the rest bin is judged whatever its rank, and rule b ranks the window's own bin with its sum counted in it). The gather, window table read and stream output gates get hand-built trees. A readout window takes 15.8, 16.8 and 15.9 mW and a binning window 21.9, 21.9 and 22.0 mW, and the outline, pins, floorplan, power grid, spare clusters and scan rules are release 7.3's.
+     - run ``release74``: ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, both layouts built side by side. SIGNOFF PASS for all three levels in ``func``, ``shift`` and ``capture`` with lock and record, and every own check of both sizes. The figures were recorded by the run ``rec74`` (``--record``) on commit 3f18814, whose layout inputs are the same.
 
 Release 5.1 (capture mode and the scan view) was not made, because ``capture`` missed setup on release 5.0's 64-pixel layout, which it was to keep. Its content is in release 6.0.
 
-The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells*, *ECO 2: window hold, metal-only*, *Release 3.0: power recovery*, *Release 4.0: 133 MHz grade*, *Derivative vaduz_hist_80: trial and first pass*, *Release 5.0: the 80-pixel derivative released*, *Release 5.1 work: capture mode on release 5.0's layouts*, *Release 6.0: the scan enable timed in the flow*, *Release 7.0: binning power*, *Release 7.0: release run*, *Release 7.1: the peak finder's tracking and the reset crossings*, *Release 7.1: release run*, *Release 7.2: a return that a window holds in part*, *Release 7.2: release run*, *Release 7.3: the part test of the peak finder, mended* and *Release 7.3: release run*.
+The run records are *Release 1.0*, *ECO 1: saturated pixel count*, *Release 2.0: new base with spare cells*, *ECO 2: window hold, metal-only*, *Release 3.0: power recovery*, *Release 4.0: 133 MHz grade*, *Derivative vaduz_hist_80: trial and first pass*, *Release 5.0: the 80-pixel derivative released*, *Release 5.1 work: capture mode on release 5.0's layouts*, *Release 6.0: the scan enable timed in the flow*, *Release 7.0: binning power*, *Release 7.0: release run*, *Release 7.1: the peak finder's tracking and the reset crossings*, *Release 7.1: release run*, *Release 7.2: a return that a window holds in part*, *Release 7.2: release run*, *Release 7.3: the part test of the peak finder, mended*, *Release 7.3: release run*, *Release 7.4: a part held in either half of a window* and *Release 7.4: release run*.
 
 Release 7.0
 -----------
@@ -92,9 +96,10 @@ It also carries release 5.1's content on the new base: the ``capture`` mode with
 Building a release
 ==================
 
-Main builds and signs off release 7.3: the 64-pixel block at both grades, as ``vaduz_hist`` and ``vaduz_hist_133``, and the derivative ``vaduz_hist_80``. Earlier releases are rebuilt from their own commits, and a checkout of each builds and signs off that release with ``make signoff``:
+Main builds and signs off release 7.4: the 64-pixel block at both grades, as ``vaduz_hist`` and ``vaduz_hist_133``, and the derivative ``vaduz_hist_80``. Earlier releases are rebuilt from their own commits, and a checkout of each builds and signs off that release with ``make signoff``:
 
-* release 7.3 from main, or from commit b75e87e; ``make DESIGN=vaduz_hist_80 signoff`` builds and signs off the derivative alone,
+* release 7.4 from main, or from commit 66ddc30; ``make DESIGN=vaduz_hist_80 signoff`` builds and signs off the derivative alone,
+* release 7.3 from commit b75e87e,
 * release 7.2 from commit aaf709c,
 * release 7.1 from commit 7a8b415,
 * release 7.0 from commit e6b4627,

@@ -629,7 +629,7 @@ Each lane tree is rooted at its clock pin. The 21 capture flops hang on a short 
 Clock gating
 ============
 
-Every register group that is idle in most cycles of the workload, or that holds while the block bins, sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. In the synthesized netlists of release 7.2's RTL (``make synth``), 6,095 of the 64-pixel block's 6,883 flops sit behind 173 gates, and 7,036 of the derivative's 7,827 behind 199. The table gives the 64-pixel counts, and the derivative's are in section 80-pixel derivative, except for the readout's gates on ``readout_active``, which the table gives at both sizes.
+Every register group that is idle in most cycles of the workload, or that holds while the block bins, sits behind a ``vh_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A gate drives at least 8 flops, its enable comes from registers through at most a few gates, and ``scan_en`` drives its SCE pin, so every gate is open in shift. In the synthesized netlists of release 7.4's RTL (``make synth``), 6,131 of the 64-pixel block's 6,919 flops sit behind 174 gates, and 7,072 of the derivative's 7,863 behind 200. The table gives the 64-pixel counts, and the derivative's are in section 80-pixel derivative, except for the readout's gates on ``readout_active``, which the table gives at both sizes.
 
 .. list-table::
    :header-rows: 1
@@ -801,12 +801,11 @@ readout time. At the limits that is 0.2 / 1.5 of the readout, 4.7 us beside a 34
 readout window by 0.06 mW at 120 MHz, so R is not positive and the block's power falls
 at every frame duty, one-shot frames included. The other levels give binning cuts of 2.37 mW at 133 MHz and 2.30 mW at 80 pixels, with readout windows 0.06 and 0.13 mW lower, so the same holds there.
 
-The peak finder of releases 7.1 to 7.3 adds logic that works in a readout (section Clock gating). Against release 6.0
-(power-phases on the build of record run ``rec73``) the binning window is 2.26, 2.50 and 2.37 mW lower at
-120 MHz, 133 MHz and 80 pixels, and the readout window 0.13 mW higher, 0.02 mW lower and 0.13 mW higher. The
-gating therefore still lowers the block's power at every frame duty at 133 MHz, and whenever the time
-outside readouts exceeds 6% of the readout time at 120 MHz (2.0 us beside 34.9 us) and 5% at 80 pixels
-(2.3 us beside 43.5 us).
+The peak finder of releases 7.1 to 7.4 adds logic that works in a readout (section Clock gating), and release 7.4
+gives the gather, window table read and stream output gates hand-built trees. Against release 6.0 (power-phases on
+the build of record run ``rec74``) the binning window is 2.17, 2.39 and 2.47 mW lower at 120 MHz, 133 MHz
+and 80 pixels, and the readout window 0.003, 0.19 and 0.27 mW lower. The gating therefore lowers the
+block's power at every frame duty at all three levels.
 
 Power grid and layers
 =====================
@@ -915,7 +914,7 @@ The ports show neither ``readout_start`` nor the copy's load, so the sweep prove
 Mutant survivors
 ----------------
 
-Sign-off's mutant check passes with five survivors in its default draw on release 4.0's RTL, the same five as on release 3.0's. On release 7.3's RTL, as on release 7.2's, it catches 26 of 30 and 19 of 20 (sign-off's mutant check alone) and leaves the same five survivors as on release 7.0's, three of them under new numbers. One new draw falls in the peak finder's window accumulator: the sum's flag for a sum past 65,535 left out of the empty test, which a window of exactly 65,536 counts shows, and the forward run's last step gives one (at 64 pixels, for window 0 and for window 1). Three cannot be seen at the ports, so no test can kill them, and the design is not changed for them. Two change only power or a reset and are caught by the project's own checks.
+Sign-off's mutant check passes with five survivors in its default draw on release 4.0's RTL, the same five as on release 3.0's. On release 7.4's RTL, as on releases 7.2 and 7.3, it catches 26 of 30 and 19 of 20 (sign-off's mutant check alone) and leaves the same five survivors as on release 7.0's, four of them under new numbers. One new draw falls in the peak finder's window accumulator: the sum's flag for a sum past 65,535 left out of the empty test, which a window of exactly 65,536 counts shows, and the forward run's last step gives one (at 64 pixels, for window 0 and for window 1). Three cannot be seen at the ports, so no test can kill them, and the design is not changed for them. Two change only power or a reset and are caught by the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -936,11 +935,11 @@ Sign-off's mutant check passes with five survivors in its default draw on releas
    * - 26
      - ``vh_window_table``, read port B, bit 27 (``start1[11]``) of pixel 10's entry inverted
      - Port B serves lane B, whose events are pixels 32 to 63, because the capture stage drops an event whose local index is 32 or more. Port B reads pixel 10 only for a lane B shot marker with pixel field 42, which is not checked. A marker never enters C4 as a valid event, so the entry read for it maps no slot. The readout reads the table on port A.
-   * - 99
+   * - 100
      - ``vh_bank_queue`` of bank 3, ``push[1]`` held at 1 where it selects the second pushed entry
      - Without a second push the mutant writes lane B's C5 entry into the first slot past the new count. That slot holds no event, and the push that later fills it writes it again. When the queue runs empty this slot is the head, so the head's address and half change while its valid flag is low. The bank ignores both for an invalid head, because port A then takes the readout address and the half only steers an event's write.
 
-Release 3.0's records said that ``a_port_a_idle`` kills mutant 1. It fails the mutant in the bench, but sign-off's mutant runs read the RTL without assertions, so mutant 1 survived there in release 3.0 too (run ``rec30``). Mutant 26 is release 3.0's 26, and release 7.0's 20, 25 and 100 are 21, 26 and 99. The two equivalent control mutants hold a column group's gate enable high, which changes only power.
+Release 3.0's records said that ``a_port_a_idle`` kills mutant 1. It fails the mutant in the bench, but sign-off's mutant runs read the RTL without assertions, so mutant 1 survived there in release 3.0 too (run ``rec30``). Mutant 26 is release 3.0's 26, and release 7.0's 20, 25 and 100 are 21, 26 and 100 (99 in releases 7.1 to 7.3). The two equivalent control mutants hold a column group's gate enable high, which changes only power.
 
 80-pixel derivative
 ===================
@@ -973,8 +972,8 @@ Sizes
      - 4 pairs, 2 column groups
      - 5 pairs, 3 column groups
    * - clock gates
-     - 169
-     - 195
+     - 174
+     - 200
    * - core flops
      - 5,468 (release 4.0)
      - about 6,414
@@ -988,7 +987,7 @@ Sizes
      - 16
      - 20
 
-The RTL at 80 pixels has 946 flops more than at 64, all on ``core_clk``: 512 in the window table, 352 in two more banks and their queues, 66 in the fifth gather pair and the third column group, and 16 in wider selects and counters. The lane and ring domains do not change. The same gating groups give 199 gates, two more for each of the bank D, U and write history stages and for the bank queues, one more gather pair, one more column group and 16 more window table entries. Each gate drives as many flops as at 64 pixels, except that dispatch's two lane gates take three more (the wider pixel index and bank select), the readout's decision gate one more (the table write's pixel) and its issue gate four more (two bank read valid bits, the table read pixel and the write count).
+The RTL at 80 pixels has 946 flops more than at 64, all on ``core_clk``: 512 in the window table, 352 in two more banks and their queues, 66 in the fifth gather pair and the third column group, and 16 in wider selects and counters. The lane and ring domains do not change. The same gating groups give 200 gates, two more for each of the bank D, U and write history stages and for the bank queues, one more gather pair, one more column group and 16 more window table entries. Each gate drives as many flops as at 64 pixels, except that dispatch's two lane gates take three more (the wider pixel index and bank select), the readout's decision gate one more (the table write's pixel) and its issue gate four more (two bank read valid bits, the table read pixel and the write count).
 
 Lanes and the bank map
 ----------------------
@@ -1094,7 +1093,7 @@ Verification
 
 The testbench takes the pixel count and the top module from a define that the derivative's design description sets, because sign-off's bench may not override parameters. The reference model and the case generator take the pixel count, and the derivative's cases lie beside the 64-pixel cases, which do not change. Every bench run, coverage, the mutants, gate simulation and the project's own checks (latency, four-state reset, crossing race, scan shift, lane skew, clock tree, utilization, floorplan and scan rules) run for both designs. The lockstep against release 2.1 keeps to the 64-pixel function. The derivative's first full pass and its figures are recorded in the run record *Derivative vaduz_hist_80: trial and first pass*.
 
-Sign-off draws the derivative's mutants from its own RTL, so their numbers differ from the 64-pixel block's. Its runs at 80 pixels carry two steps that the locked 64-pixel runs lack: a forward into the upper half of a word, and a ring capture at the first ring edge after a ring reset without test mode. With them the mutant check passes with three survivors (run ``pass80``), none of which a port shows. On release 7.3's RTL, as on releases 7.1 and 7.2, it catches 28 of 30 and 17 of 20 (sign-off's mutant check alone) and leaves five survivors. Release 7.3's draw holds one control mutant in the peak finder, window 0's high-end flag never loaded (mutant 110), which only a window 0 that holds part of a return at its high end while the pixel's window 1 is on can show; the windows case has such a run and catches it. The draw moves a little with the RTL, so survivor 110 of run ``pass80`` is 108 there, mutant 93, which run ``release60`` proved equivalent, is left undecided, and mutant 100 is new.
+Sign-off draws the derivative's mutants from its own RTL, so their numbers differ from the 64-pixel block's. Its runs at 80 pixels carry two steps that the locked 64-pixel runs lack: a forward into the upper half of a word, and a ring capture at the first ring edge after a ring reset without test mode. With them the mutant check passes with three survivors (run ``pass80``), none of which a port shows. On release 7.4's RTL, as on releases 7.1 to 7.3, it catches 28 of 30 and 17 of 20 (sign-off's mutant check alone) and leaves five survivors. Release 7.4's draw holds one control mutant in the peak finder, window 0's lower-half flag loaded in every cycle (mutant 108), which only a window 0 that holds part of a return in its lower half while the pixel's window 1 is on can show; the windows case has such a run (lane A's pixel 11) and catches it. The draw moves a little with the RTL, so survivor 110 of run ``pass80`` is 109 there, mutant 93, which run ``release60`` proved equivalent, is left undecided, and mutant 100 is new.
 
 .. list-table::
    :header-rows: 1
@@ -1115,6 +1114,6 @@ Sign-off draws the derivative's mutants from its own RTL, so their numbers diffe
    * - 100
      - ``vh_cdc_config`` of lane B, the first flop of the update toggle's synchronizer left out of the lane reset
      - After lane B's reset the flop keeps the ring's toggle, so the delayed toggle shows it one edge sooner. The receiver's copy then realigns its toggle with the load it owes after its reset, instead of one edge later with a second load of the same shadow. Both load the same value, so no output changes and no test can kill it.
-   * - 108
+   * - 109
      - ``vh_bank`` of bank 4, ``port_a_enable`` held at 1
      - The 64-pixel block's survivor 1 in another bank. The assertion ``a_port_a_idle`` fails it in the bench (fault ``port_a_stuck_open``, run at this size from release 5.1), and sign-off's mutant runs ignore assertions.
